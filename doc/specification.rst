@@ -173,7 +173,8 @@ Key                Value
 ``lookahead``      ``initial`` and ``final``: overflow, setup and hold per scene, area
 ``area``           ``before_um2`` and ``after_um2``, the cell area before and after,
                    and ``growth_pct``
-``runtime``        seconds, trial count, peak memory in MB
+``runtime``        seconds, trial count, peak memory in MB, trial times, and
+                   ``time_stopped`` (section 8.3)
 ``provisional``    the thresholds and budgets that the run took from provisional
                    defaults (section 8), each as ``thresholds.NAME`` or
                    ``budgets.NAME``; empty when every one was given
@@ -894,5 +895,9 @@ about 30 minutes of trials, so one round is the default.
 
 While it runs, the tool also guards the time directly. It starts no new
 trial once the time left is less than the look-aheads still due, each
-taking T_LA as measured on the initial one, plus T_out and the replays.
-The report counts the trials stopped by this guard.
+taking T_LA as measured on the initial one, plus T_out and the replays,
+each taken as the measured load time. The rounds' replays are reserved
+even when the look-ahead is off, as in the formula above. The report
+counts the candidates
+left untried by this guard (``time_stopped``), and a spot that it stopped
+says so in its reason.

@@ -38,6 +38,7 @@ proc congrelief::relieve {config_file {exclude {}} {out_dir ""} {final 1} {resul
     ::congrelief::${child}::reset
   }
   set start [clock milliseconds]
+  set ::congrelief::trial::run_start $start
   variable config
 
   # Analysis
@@ -53,11 +54,13 @@ proc congrelief::relieve {config_file {exclude {}} {out_dir ""} {final 1} {resul
       fail OUTPUT "folder of '$path' does not exist"
     }
   }
-  load::run
-  set ::congrelief::changes::input_fingerprint [changes::fingerprint]
-  grid::restore_routes
-  grid::find_clock_nets
-  timer::update
+  set load_start [clock milliseconds]
+  timed load::run
+  set ::congrelief::trial::load_seconds [expr {([clock milliseconds] - $load_start) / 1000.0}]
+  set ::congrelief::changes::input_fingerprint [timed changes::fingerprint]
+  foreach step {grid::restore_routes grid::find_clock_nets timer::update} {
+    timed $step
+  }
   set out_dir [dict get $config out_dir]
   file mkdir $out_dir
   if {$result_odb eq ""} {
@@ -68,25 +71,24 @@ proc congrelief::relieve {config_file {exclude {}} {out_dir ""} {final 1} {resul
   }
   set ::congrelief::lookahead::outputs [dict create odb $result_odb changes $changes_file]
 
-  lookahead::initial
-  grid::read_map
-  hotspot::find
-  trace::run
-  timer::record_scenes before
-  trial::start
+  foreach step {lookahead::initial grid::read_map hotspot::find trace::run
+                {timer::record_scenes before} trial::start} {
+    timed $step
+  }
 
   # Relief loop
-  relief::run $exclude
+  timed [list relief::run $exclude]
 
   # Outputs and final check
-  timer::record_scenes after
-  changes::write $changes_file
-  write_db $result_odb
-  set status [lookahead::final $result_odb]
+  timed {timer::record_scenes after}
+  timed [list changes::write $changes_file]
+  timed [list write_db $result_odb]
+  set status [timed [list lookahead::final $result_odb]]
 
   set runtime [dict merge [dict create seconds [expr {([clock milliseconds] - $start) / 1000.0}] \
                  trials [dict size $::congrelief::changes] peak_mb [load::peak_memory_mb] \
-                 trial_seconds $::congrelief::trial::seconds] $::congrelief::trial::routes]
+                 trial_seconds $::congrelief::trial::seconds \
+                 time_stopped $::congrelief::trial::time_stopped] $::congrelief::trial::routes]
   set area [dict create before [dict get $::congrelief::trial::baseline area] after [trial::cell_area]]
   trial::write_runtime [file join $out_dir runtime.txt] $runtime
   report::write $out_dir $runtime [lookahead::report_entry] $area

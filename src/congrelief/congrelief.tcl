@@ -52,6 +52,16 @@ proc congrelief::log {message} {
   puts "congrelief: $message"
 }
 
+# Runs one step of a command and logs its wall time, so that a slow step of a
+# large block shows in the log as it ends.
+proc congrelief::timed {step} {
+  set start [clock milliseconds]
+  set result [uplevel 1 [list namespace eval [namespace current] $step]]
+  set label [string range [string map {"\n" " "} $step] 0 39]
+  log [format "%-40s %8.1f s" $label [expr {([clock milliseconds] - $start) / 1000.0}]]
+  return $result
+}
+
 #------------------------------------------------------------------------------
 # Analysis
 #------------------------------------------------------------------------------
@@ -61,13 +71,10 @@ proc congrelief::analyze {config_file} {
   set start [clock milliseconds]
 
   config::read $config_file
-  load::run
-  grid::load_routes
-  timer::update
-  grid::read_map
-  hotspot::find
-  trace::run
-  timer::record_scenes before
+  foreach step {load::run grid::load_routes timer::update grid::read_map hotspot::find
+                trace::run {timer::record_scenes before}} {
+    timed $step
+  }
 
   variable config
   set runtime [dict create seconds [expr {([clock milliseconds] - $start) / 1000.0}] \

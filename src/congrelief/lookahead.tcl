@@ -29,6 +29,14 @@ proc congrelief::lookahead::report_entry {} {
   return $entry
 }
 
+proc congrelief::lookahead::initial_seconds {} {
+  variable results
+  if {[dict exists $results initial seconds]} {
+    return [dict get $results initial seconds]
+  }
+  return 0.0
+}
+
 proc congrelief::lookahead::enabled {} {
   set entry [dict get $::congrelief::config lookahead]
   return [expr {[dict get $entry enable] && [dict get $entry script] ne ""}]

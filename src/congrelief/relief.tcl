@@ -1622,7 +1622,9 @@ proc congrelief::relief::run {exclude_list} {
   variable order
   variable recommendations
   set exclude $exclude_list
-  set guard [::congrelief::timer::guard_set]
+  set guard [::congrelief::timed ::congrelief::timer::guard_set]
+  ::congrelief::log "freeze guard: [dict size [dict get $guard instances]] instances,\
+    [dict size [dict get $guard nets]] nets"
 
   foreach id [dict keys $::congrelief::hotspots] {
     set hotspot [dict get $::congrelief::hotspots $id]
@@ -1634,6 +1636,7 @@ proc congrelief::relief::run {exclude_list} {
     set tried {}
     set kept {}
     set capped {}
+    set timed_out 0
     foreach action [dict get $order $class] {
       if {[closed $class $hotspot]} {
         break
@@ -1654,6 +1657,11 @@ proc congrelief::relief::run {exclude_list} {
         }
         if {![::congrelief::trial::within_cap [dict get $candidate class] $scope]} {
           lappend capped $action
+          continue
+        }
+        if {![::congrelief::trial::time_allows]} {
+          incr ::congrelief::trial::time_stopped
+          set timed_out 1
           continue
         }
         set record [::congrelief::trial::run $candidate]
@@ -1724,7 +1732,9 @@ proc congrelief::relief::run {exclude_list} {
         dict set ::congrelief::hotspots $id result open
         set reason [expr {[llength $tried] ? "no change passed its checks" : "no change was tried"}]
       }
-      if {[llength $capped]} {
+      if {$timed_out} {
+        append reason ", and the run's time guard stopped further trials"
+      } elseif {[llength $capped]} {
         append reason ", and the trial caps of [join $capped {, }] stopped further trials"
       } elseif {[llength $tried] == 0} {
         append reason ", since no candidate change was found"

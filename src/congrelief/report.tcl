@@ -590,7 +590,12 @@ proc congrelief::report::runtime_json {runtime} {
   dict for {key value} [trial_figures $runtime] {
     lappend pairs $key [num $value]
   }
+  lappend pairs time_stopped [num [time_stopped $runtime]]
   return [obj $pairs]
+}
+
+proc congrelief::report::time_stopped {runtime} {
+  return [expr {[dict exists $runtime time_stopped] ? [dict get $runtime time_stopped] : 0}]
 }
 
 proc congrelief::report::lookahead_json {lookahead} {
@@ -730,7 +735,8 @@ proc congrelief::report::text {runtime {lookahead {}} {area {}}} {
   set trials [trial_figures $runtime]
   lappend lines "run time [dict get $runtime seconds] s, [dict get $runtime trials] trials\
     taking [dict get $trials trial_seconds] s (mean [dict get $trials trial_mean_seconds] s,\
-    longest [dict get $trials trial_max_seconds] s), peak [dict get $runtime peak_mb] MB"
+    longest [dict get $trials trial_max_seconds] s), peak [dict get $runtime peak_mb] MB,\
+    [time_stopped $runtime] candidates left untried by the time guard"
   if {[llength [provisional]]} {
     lappend lines "provisional values used: [join [provisional] {, }]"
   }

@@ -134,12 +134,26 @@ proc congrelief::timer::guard_set {{guard_ns ""}} {
     return [dict create instances $instances nets $nets]
   }
 
+  # A pin's slack property is its worst over every scene. Where no fast scene
+  # comes within the band, that worst is a slow one and needs no path search.
+  # A register's clock pin is left to its outputs then, because its property
+  # lies below every path through the register.
+  set fast_clear 1
+  foreach name [scene_names fast] {
+    if {[sta::worst_slack_scene [sta::find_scene $name] max] < $limit_seconds} {
+      set fast_clear 0
+    }
+  }
+
   foreach pin [get_pins -hierarchical *] {
     set slack [get_property $pin slack_max]
     if {![string is double -strict $slack] || $slack >= $limit} {
       continue
     }
     if {[$pin is_top_level_port]} {
+      continue
+    }
+    if {$fast_clear && [get_property $pin is_register_clock]} {
       continue
     }
     set inst [get_full_name [$pin instance]]
@@ -154,10 +168,12 @@ proc congrelief::timer::guard_set {{guard_ns ""}} {
     if {[dict exists $instances $inst] && ($net_name eq "" || [dict exists $nets $net_name])} {
       continue
     }
-    set ends [find_timing_paths -through $pin -path_delay max -scenes $slow \
-                -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $ends] == 0 || [[lindex $ends 0] slack] >= $limit_seconds} {
-      continue
+    if {!$fast_clear} {
+      set ends [find_timing_paths -through $pin -path_delay max -scenes $slow \
+                  -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $ends] == 0 || [[lindex $ends 0] slack] >= $limit_seconds} {
+        continue
+      }
     }
     dict set instances $inst 1
     if {$net_name ne ""} {

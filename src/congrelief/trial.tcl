@@ -12,6 +12,9 @@ namespace eval congrelief::trial {
   variable next_id    1
   variable check_undo [expr {[info exists ::env(CONGRELIEF_CHECK_UNDO)] && $::env(CONGRELIEF_CHECK_UNDO)}]
   variable seconds    {}
+  variable run_start  0
+  variable load_seconds 0.0
+  variable time_stopped 0
   variable routes     {}
   variable timing     fresh
   variable clock_hold {}
@@ -42,6 +45,8 @@ proc congrelief::trial::reset {} {
   set incremental 0
   set next_id 1
   set seconds {}
+  variable time_stopped
+  set time_stopped 0
   set routes [dict create undo_drift 0 resyncs 0 resync_drift 0 \
                 resync_seconds 0.0 full_route_seconds 0.0]
   set timing fresh
@@ -1268,6 +1273,26 @@ proc congrelief::trial::put_back {places} {
 }
 
 # Time of each phase of the trials, summed over the run
+# No trial starts once the time left is less than what is still due: the
+# final look-ahead and each feedback round's look-ahead at the initial one's
+# measured length, and the outputs and each round's replay at the measured
+# load time.
+proc congrelief::trial::time_allows {} {
+  variable run_start
+  variable load_seconds
+  if {$run_start == 0} {
+    return 1
+  }
+  set budgets [dict get $::congrelief::config budgets]
+  set rounds [dict get $budgets rounds]
+  set due [expr {(1 + $rounds) * $load_seconds}]
+  if {[::congrelief::lookahead::enabled]} {
+    set due [expr {$due + (1 + $rounds) * [::congrelief::lookahead::initial_seconds]}]
+  }
+  set left [expr {[dict get $budgets time_min] * 60.0 - ([clock milliseconds] - $run_start) / 1000.0}]
+  return [expr {$left >= $due}]
+}
+
 proc congrelief::trial::lap {label} {
   variable phases
   variable lap_start
