@@ -11,7 +11,13 @@ COLOURS = {
     "cell": (110, 150, 210),
     "macro": (90, 90, 90),
     "hot": (230, 40, 30),
+    "spot": (250, 160, 20),
+    "drc": (200, 0, 200),
 }
+
+# Markers and spots smaller than these sizes in pixels are drawn at them
+MARKER_PIXELS = 3
+SPOT_PIXELS = 10
 
 
 def read_boxes(path):
@@ -44,21 +50,27 @@ def main():
     height = int((die[3] - die[1]) * scale) + 1
     pixels = bytearray([255] * width * height * 3)
 
-    # Macros and cells first, hot spots over them
-    for layer in ("cell", "macro", "hot"):
+    # Macros and cells first, hot spots and markers over them
+    for layer in ("cell", "macro", "hot", "spot", "drc"):
         colour = COLOURS[layer]
         for kind, (x0, y0, x1, y1) in boxes:
             if kind != layer:
                 continue
             c0, c1 = int((x0 - die[0]) * scale), max(int((x0 - die[0]) * scale) + 1, int((x1 - die[0]) * scale))
             r0, r1 = int((die[3] - y1) * scale), max(int((die[3] - y1) * scale) + 1, int((die[3] - y0) * scale))
+            if layer in ("drc", "spot"):
+                least = MARKER_PIXELS if layer == "drc" else SPOT_PIXELS
+                middle_c, middle_r = (c0 + c1) // 2, (r0 + r1) // 2
+                if c1 - c0 < least:
+                    c0, c1 = middle_c - least // 2, middle_c + least - least // 2
+                if r1 - r0 < least:
+                    r0, r1 = middle_r - least // 2, middle_r + least - least // 2
             for row in range(max(r0, 0), min(r1, height)):
                 for col in range(max(c0, 0), min(c1, width)):
                     at = (row * width + col) * 3
-                    if layer == "hot":
-                        pixels[at:at + 3] = bytes(colour)
-                    else:
-                        pixels[at:at + 3] = bytes(colour)
+                    if layer == "spot" and r0 + 1 < row < r1 - 2 and c0 + 1 < col < c1 - 2:
+                        continue
+                    pixels[at:at + 3] = bytes(colour)
     write_png(sys.argv[2], width, height, pixels)
 
 

@@ -4,7 +4,9 @@
 # usage: openroad -exit -no_init runs/picture.tcl
 # env: PICTURE_DB (database), PICTURE_BOXES (output text), PICTURE_ROUTE (1 to
 # restore the global route and dump GCells that overflow), PICTURE_SCRIPT
-# (optional script sourced before that route)
+# (optional script sourced before that route), PICTURE_SPOTS (optional tool
+# report.json whose hot-spot boxes are drawn), PICTURE_DRC (optional
+# detailed-route violation report whose markers are drawn)
 read_db $::env(PICTURE_DB)
 set block [ord::get_db_block]
 set scale [expr {1.0 / [$block getDbUnitsPerMicron]}]
@@ -48,5 +50,30 @@ if {[info exists ::env(PICTURE_ROUTE)] && $::env(PICTURE_ROUTE)} {
             }
         }
     }
+}
+# Hot spots from the tool's report
+if {[info exists ::env(PICTURE_SPOTS)] && $::env(PICTURE_SPOTS) ne ""} {
+    package require json
+    set channel [open $::env(PICTURE_SPOTS)]
+    set report [json::json2dict [read $channel]]
+    close $channel
+    foreach spot [dict get $report hotspots] {
+        puts $out "spot [join [dict get $spot bbox_um]]"
+    }
+}
+
+# Detailed-route violations, one marker each
+if {[info exists ::env(PICTURE_DRC)] && $::env(PICTURE_DRC) ne ""} {
+    set channel [open $::env(PICTURE_DRC)]
+    set markers 0
+    while {[gets $channel line] >= 0} {
+        if {[regexp {bbox = \( *([-\d.]+), *([-\d.]+) *\) - \( *([-\d.]+), *([-\d.]+) *\)} $line \
+                 -> x0 y0 x1 y1]} {
+            puts $out "drc $x0 $y0 $x1 $y1"
+            incr markers
+        }
+    }
+    close $channel
+    puts "picture: $markers violation markers"
 }
 close $out
