@@ -7,7 +7,9 @@ $(error FLOW_HOME must name the ORFS flow folder)
 endif
 NUM_CORES ?= 8
 VARIANT   ?= base
+BASELINE  ?= $(VARIANT)_baseline
 FLOW_ARGS ?=
+RELIEF_ARGS ?=
 
 export FLOW_HOME NUM_CORES
 
@@ -17,7 +19,7 @@ STAGE = python3 $(ROOT)/flow/stage.py --variant $(VARIANT) --make-args "$(FLOW_A
         router_small_rtl_json router_continue router_small_continue \
         router_relief_config router_relief router_noedit \
         router_small_relief_config router_small_relief router_small_noedit router_small_e2e \
-        router_fill_check router_small_fill_check
+        router_fill_check router_small_fill_check router_thresholds router_small_thresholds
 
 #------------------------------------------------------------------------------
 # Full size
@@ -65,11 +67,13 @@ router_small_continue:
 #------------------------------------------------------------------------------
 # Folders and ORFS call for design $(1) in variant $(2)
 results = $(ROOT)/build/$(1)/results/asap7/$(1)/$(2)
+reports = $(ROOT)/build/$(1)/reports/asap7/$(1)/$(2)
 orfs    = $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
           WORK_HOME=$(ROOT)/build/$(1) FLOW_VARIANT=$(VARIANT) $(FLOW_ARGS)
 
 # Targets for one size: $(1) is the target prefix and $(2) the design. The
-# tool runs on the variant's 3_6_groute.odb and writes to its relief folder.
+# tool runs on the variant's 3_6_groute.odb with the design's relief_run.cfg
+# over the flow's configuration, and writes to the variant's relief folder.
 # Its change list is replayed onto a fresh copy of that database into the
 # continuation's own variant, which then runs from the clock tree to final.
 define relief_targets
@@ -78,9 +82,10 @@ $(1)_relief_config: $(1)_groute
 	$$(call orfs,$(2)) run RUN_SCRIPT=$(ROOT)/flow/relief_config.tcl RUN_LOG_NAME_STEM=3_7_relief_config
 
 $(1)_relief: $(1)_relief_config
-	$(ROOT)/bin/congrelief relieve $$(call results,$(2),$$(VARIANT))/relief.cfg
+	cp $(ROOT)/flow/$(2)/relief_run.cfg $$(call results,$(2),$$(VARIANT))/relief_run.cfg
+	$(ROOT)/bin/congrelief relieve $$(call results,$(2),$$(VARIANT))/relief_run.cfg $$(RELIEF_ARGS)
 	mkdir -p $$(call results,$(2),$$(VARIANT)_relief)
-	$(ROOT)/bin/congrelief replay $$(call results,$(2),$$(VARIANT))/relief.cfg \
+	$(ROOT)/bin/congrelief replay $$(call results,$(2),$$(VARIANT))/relief_run.cfg \
 	    -changes $$(call results,$(2),$$(VARIANT))/relief/changes.tcl \
 	    -output $$(call results,$(2),$$(VARIANT)_relief)/3_8_replayed.odb
 	cp $$(call results,$(2),$$(VARIANT))/3_6_groute.sdc $$(call results,$(2),$$(VARIANT)_relief)/3_8_replayed.sdc
@@ -103,6 +108,16 @@ $(1)_noedit: $(1)_relief_config
 	python3 $(ROOT)/flow/stage.py --design $(2) --variant $$(VARIANT)_noedit --force \
 	    --from-odb $$(call results,$(2),$$(VARIANT)_noedit)/3_8_replayed.odb \
 	    --make-args "$$(FLOW_ARGS)" --stages seed,cts,route,final
+
+# Thresholds set from the stock run BASELINE that continued from the
+# variant's database, written beside its final database
+$(1)_thresholds: $(1)_relief_config
+	THRESHOLDS_CONFIG=$$(call results,$(2),$$(VARIANT))/relief.cfg \
+	THRESHOLDS_DRC=$$(call reports,$(2),$$(BASELINE))/5_route_drc.rpt \
+	THRESHOLDS_FINAL_ODB=$$(call results,$(2),$$(BASELINE))/6_final.odb \
+	THRESHOLDS_FINAL_SPEF=$$(call results,$(2),$$(BASELINE))/6_final.spef \
+	THRESHOLDS_OUT=$$(call results,$(2),$$(BASELINE))/thresholds.txt \
+	    openroad -exit -no_init -no_splash $(ROOT)/flow/thresholds.tcl
 
 $(1)_fill_check:
 	FILL_CHECK_DB=$$(or $$(DB),$$(call results,$(2),$$(VARIANT)_baseline)/6_final.odb) \
