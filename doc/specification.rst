@@ -763,7 +763,9 @@ serves.
 The channel width is the widest gap in the baseline floorplan, between
 facing macro edges or a macro edge and the core edge, that shows overflow
 or detailed-route violations in the stock run, rounded up to whole GCells.
-It is at least two GCells.
+It is at least two GCells. A strip that crosses another macro, or that is
+wider than the length over which its edges face, is logic area rather than
+a channel and is not counted.
 
 Above 32 loads a net is a broadcast (a select, enable or reset) rather than
 one bit of a bus, and a split among clusters of loads can shorten it. A
@@ -778,6 +780,10 @@ baseline, each of the 1000 worst setup endpoints at the slow corner, in
 either mode, is compared between the placement stage (ideal clocks,
 global-route parasitics) and the final extracted database. The guard band
 is the 95th percentile of the slack lost, and zero if no slack is lost.
+The 1000 endpoints are the worst by final slack, each compared in the
+mode where its final slack is worst, and every setup-type check counts
+(recovery and maximum delay included). ``make router_thresholds`` derives
+all four values from a baseline run (``flow/thresholds.tcl``).
 
 8.2 Budgets
 -----------

@@ -462,7 +462,7 @@ proc congrelief::lookahead::final {result_odb} {
   variable outputs
   variable round_share
   if {![enabled]} {
-    return [expr {[::congrelief::grid::overflow_in] > 0 ? "open" : "clean"}]
+    return [::congrelief::report::status]
   }
   set reference [dict get $results initial]
   set out_dir [dict get $::congrelief::config out_dir]

@@ -1692,7 +1692,6 @@ proc congrelief::relief::run {exclude_list} {
     set ::congrelief::trial::spot_drift 0
     ::congrelief::trial::fresh_timing
     set scenes_ok [within_setup_budget]
-    set reverted 0
     while {!$scenes_ok && [llength $kept]} {
       set last [lindex $kept end]
       if {![::congrelief::trial::revertible $last]} {
@@ -1700,14 +1699,12 @@ proc congrelief::relief::run {exclude_list} {
       }
       ::congrelief::trial::revert $last
       set kept [lrange $kept 0 end-1]
-      incr reverted
-      ::congrelief::grid::reread_map
-      ::congrelief::trial::fresh_timing
       ::congrelief::log "$last taken back, $id is over the setup budget"
-      set scenes_ok [within_setup_budget]
-    }
-    if {$reverted} {
+
+      # Judged on a full route, as the spot's own check was, because the
+      # incremental routes of the undo differ from it by more than the budget
       ::congrelief::trial::resync
+      set scenes_ok [within_setup_budget]
     }
     if {[llength $tried]} {
       foreach name [::congrelief::timer::scene_names] {
