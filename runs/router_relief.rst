@@ -1,0 +1,70 @@
+=====================================
+Relief runs on the full router
+=====================================
+
+1. Runs
+=======
+
+The tool ran on the 78% variant's global route at placement
+(``3_6_groute.odb``, 45,709 instances), with ``flow/noc_router/relief_run.cfg``
+over the flow's configuration and the look-ahead off (``-lookahead 0``).
+The router has no overflow at placement at 75%, 78% or 82%
+(``runs/router_baseline.rst``), so every spot is a pin-access spot. The
+thresholds were CI's (high-water ratio 0.7, 16 pins in a GCell), because
+the baseline's detailed route had not ended when the run began; the
+guard band, the channel width and every budget were the provisional
+defaults, which the report lists. The run was held to 90 minutes.
+
+A profile run on the 75% variant came first. It had stalled for over
+50 minutes before its first trial, in the freeze guard's path search per
+pin; with the guard changed (commit 51722c9) it reached its first trial
+after 4 minutes, and its trials took 98 to 117 s when kept and 14 to 31 s
+when undone.
+
+2. Run 1: relief stopped at the fifth spot
+==========================================
+
+Run 1 (commit 99cded3) found nine spots and kept three paddings at H2
+and H3. At H5 it kept two paddings, and the full route after the spot
+put the slow scenes over the setup budget. Both changes were taken back,
+but the check after each take-back read timing on the undo's incremental
+routes, which still stood over the budget, so relief stopped with H6 to
+H9 untried::
+
+    C10 taken back, H5 is over the setup budget
+    C9 taken back, H5 is over the setup budget
+    setup budget exceeded in a slow scene after H5, relief stops
+
+The full route that followed was within the budget. Each take-back is
+now judged on a full route, as the spot's own check is (commit dc3be8f).
+Run 1 also printed "clean" while its report said "open"; it now prints
+the report's status.
+
+3. Run 2
+========
+
+Run 2 (commit dc3be8f) tried every spot. Its figures are given in the
+following table.
+
+==========================  ==============================================
+Figure                      Run 2
+==========================  ==============================================
+Hot spots                   9, all pin access, one GCell each
+Trials                      24, of which 7 kept (all padding)
+Spots reduced               5 (H2, H3, H5, H6, H8); none below both thresholds
+Spots open                  4 (H1, H4 no candidate; H7, H9 no change passed)
+Pins at the densest GCell   H2 17 to 10, H5 20 to 15, H8 17 to 12
+Run time                    2,528 s (trials 986 s, six full routes 963 s)
+Peak memory                 3,805 MB
+Setup TNS, func slow        -44.269 to -44.245 ns (placement timing)
+Setup WNS, func slow        -0.2755 to -0.2754 ns
+Replay                      172 steps onto a fresh copy
+==========================  ==============================================
+
+The spots lie in the switch and virtual-channel allocators, the
+crossbar, the input units' buffers and the interface's receive side, as
+the picture ``router_u78_relief_spots.png`` shows (cells blue, SRAMs
+grey, spots orange). For H1 and H4 the tool found no candidate change;
+why was not looked into. The pin swaps tried at H3, H5 and H8 left the
+pin count of the spot's GCell unchanged, so none was kept.
+

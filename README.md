@@ -46,7 +46,7 @@ runs these steps, each timed, ending with a line `N passed, N failed`:
 
 | Step | What it runs |
 |---|---|
-| `unit_tests` | `tests/unit/run.sh`: 88 tests on small ASAP7 and IHP SG13G2 blocks built from the installed LEF at test time; failures are compared with `tests/unit/known_misses.txt` |
+| `unit_tests` | `tests/unit/run.sh`: 96 tests on small ASAP7 and IHP SG13G2 blocks built from the installed LEF at test time; failures are compared with `tests/unit/known_misses.txt` |
 | `router_bench` | the router's self-checking bench on the reduced parameter set (Verilator) |
 | `router_small` | `make router_small_groute`: the reduced router from synthesis to `3_6_groute.odb` |
 | `tool_end_to_end` | `tests/e2e/run_small.sh`: relieve, replay and verify on the reduced router, without the look-ahead, and the report checked |
@@ -181,14 +181,17 @@ Each item gives its reason. Items marked *miss* are targets not met;
     and fail. All 270 cells of the combinational crossbar are ties, so
     the crossbar is never traced alone, and ties are loose (78 have ten
     candidates or more). Hot-spot module shares are not scored.
-20. *weak* The time guard of the specification's section 8.3
-    (`time_min`) is read but not applied; only the trial caps bound a
-    run, and CI's end-to-end step uses its own small caps.
-21. *weak* `relieve` spends most of its time outside the trials: 954 s on
-    the reduced router with no spot at all, on a loaded machine, against
-    48 s for `analyze`. The route restore with its guide check and the
-    four-scene timing were not profiled. `relieve` also prints "clean"
-    where its report's status is "open".
+20. *weak* The time guard reserves the replays of the feedback rounds
+    even when the look-ahead is off, and takes the output and replay
+    times as the measured load time, not measured themselves.
+21. *weak* At full size `relieve` spends about 4 minutes before its first
+    trial (78% router: load 23 s, route restore with its guide check
+    92 s, map 50 s, tracing 36 s, freeze guard 18 s), and each spot that
+    keeps a change is followed by a full route of about 150 s. The
+    freeze guard trusts each pin's slack property wherever no fast scene
+    comes within the band, and leaves register clock pins to their
+    outputs; it searches paths per pin only otherwise, which took over
+    50 minutes at full size before this was changed.
 22. *weak* The equivalence proof was seen to fail on a wrong pin swap on
     a block without macros only; on the reduced router, with its two
     SRAMs as black boxes, it has been seen to pass only.
