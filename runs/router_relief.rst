@@ -59,6 +59,8 @@ Peak memory                 3,805 MB
 Setup TNS, func slow        -44.269 to -44.245 ns (placement timing)
 Setup WNS, func slow        -0.2755 to -0.2754 ns
 Replay                      172 steps onto a fresh copy
+Verify                      replay against result: 0 differences;
+                            netlist proved equal (ABC ``dprove``), 237 s
 ==========================  ==============================================
 
 The spots lie in the switch and virtual-channel allocators, the

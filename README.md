@@ -65,10 +65,10 @@ change list. Records are kept in `runs/`.
 
 ## Status
 
-The figures below come from runs on commit 98a97da (the clean-clone CI
-run) and on the commits after it up to the one that carries this README,
-which changed the verify step and CI's end-to-end configuration only; the
-full-size figures name their run record.
+The CI figures come from a clean clone of commit 74e5bc2 (all five steps
+passed in 1,532 s on a loaded machine); the commits after it changed the
+relief loop's take-back check, the printed status and documents. The
+full-size figures name their run record and commit.
 
 ### Met
 
@@ -77,23 +77,31 @@ full-size figures name their run record.
   tested in mid-traffic with an access in the first cycle after it.
 - The stock flow for the router at full size, with its clocks fixed from
   the reports of two runs (`runs/router_clock.rst`): router 1.6 ns,
-  interface 2.6 ns, slow mode 3.2 ns.
+  interface 2.6 ns, slow mode 3.2 ns. At 78% utilization it runs from
+  synthesis to the final database and its detailed route ends clean
+  (`runs/router_baseline.rst`, with the repair after global route
+  skipped, known issue 25).
+- The tool at full size (`runs/router_relief.rst`, run 2, commit
+  dc3be8f) on the 78% router's global route at placement: nine
+  pin-access spots traced to their modules, 24 trials, seven paddings
+  kept at five spots in 42 minutes (peak 3.8 GB), the change list
+  replayed onto a fresh copy with no difference from the tool's result,
+  and the netlist proved equal by Yosys and ABC.
 - Tracing against a hierarchical synthesis of the reduced router
   (`make router_small_trace_score`, `runs/router_small_trace.rst`): 13 of
   7,983 traced cells wrong (0.16%) and 3,239 of 3,239 ties right, within
   the specification's bar, with the caveats of known issue 19.
-- Analysis time: 48 s on the reduced router, 118 to 344 s on the full
-  router (the latter with the whole block rerouted to overflow).
-- Unit tests: 88 passed, 0 failed, in 133 s (the CI step on a clean
-  clone of this session's code).
+- Analysis time: 48 s on the reduced router, 128 s on the full router at
+  75% (the profile run of `runs/router_relief.rst`).
+- Unit tests: 96 passed, 0 failed, in 159 s (the CI step on the clean
+  clone of 74e5bc2).
 - The tool end to end on the reduced router (`tests/e2e/run_small.sh`,
-  CI's thresholds and caps, no look-ahead): five pin-access spots, seven
-  trials, two paddings kept (H1 and H2 lose one pin each at their densest
-  GCell), replay identical to the tool's result (0 differences), and the
-  edited netlist proved equal to the input by Yosys and ABC. The run took
-  1,008 s on a loaded machine, of which the trials took 56 s.
+  CI's thresholds and caps, no look-ahead): five pin-access spots, two
+  paddings kept, replay identical to the tool's result (0 differences),
+  and the edited netlist proved equal to the input by Yosys and ABC. The
+  CI step took 344 s on the clean clone of 74e5bc2.
 - The reduced router from synthesis to its global route at placement in
-  464 s on a clean clone.
+  760 s on that clone (464 s on an idle machine earlier).
 
 ### Open
 
@@ -104,14 +112,13 @@ The known issues are listed in one place, below.
 Each item gives its reason. Items marked *miss* are targets not met;
 *weak* are shortfalls found by a probe, a test or by reasoning.
 
-1. *miss* The router's baseline is not frozen. Two fixes to the clocks
-   and one to the crossing bounds restarted the utilization runs (75% and
-   78%, `runs/router_clock.rst`). At this commit both were still in the
-   global-route stage after the tree, whose timing repair had run for over
-   an hour (75%: iteration 1,040 at -52 ps), so no detailed route exists
-   at any utilization yet. The frozen utilization, the baseline figures
-   and the no-edit noise are not recorded, and the thresholds that come
-   from the baseline (section 8 of the specification) stay provisional.
+1. *miss* The router's baseline is not frozen. At 75%, 78% and 82% the
+   global route at placement has no overflow, and the 78% run's detailed
+   route ended with no violation (`runs/router_baseline.rst`), so the
+   utilization must go higher. The 82% continuation was still in its
+   detailed route at this commit. The baseline figures, the no-edit
+   noise and the thresholds and budgets that come from them (section 8
+   of the specification) stay provisional.
 2. *miss* The reduced router does not overflow at placement. Three
    attempts, recorded in `runs/router_small_floorplan.rst`, all left the
    global route without overflow: utilization from 55% to 75% (80% and
@@ -123,9 +130,12 @@ Each item gives its reason. Items marked *miss* are targets not met;
 3. *miss* The reduced router has about 11,000 cells at synthesis (13,600
    placed) against about 6,000. The interface's reorder state for sixteen
    sources alone is about 3,000 cells, and no function was cut.
-4. *miss* No full-size relief run has reached detailed routing, so none of
-   the bars (clean detailed route, timing within noise, area, legality,
-   equivalence) is shown on the router yet.
+4. *miss* No full-size relief run has reached detailed routing yet. The
+   78% relief run's continuation (`u78_relief`) was in the stock flow at
+   this commit, so none of the bars (clean detailed route, timing within
+   noise, area, legality) is shown on the router, and the no-edit run was
+   not made. The relief run used CI's pin-access thresholds, not ones
+   derived from a baseline, and the look-ahead was off.
 5. *weak* The look-ahead takes about 10 minutes on the reduced router and
    is estimated at about 60 minutes at full size, against 20 in the tool's
    budget. CI runs the end-to-end step without it.
@@ -135,9 +145,9 @@ Each item gives its reason. Items marked *miss* are targets not met;
    change does not become a new spot, a closed spot reopening as pin
    access is not checked, and the cut-back bisection has no time bound.
 7. *weak* A trial that passes the map checks costs 17 to 48 s on the
-   reduced router, mostly the timing update; scaled, about 70 s or more
-   at full size. A full reroute of a congested full router took up to
-   2,132 s in a probe.
+   reduced router and 68 to 101 s on the full router (78%, relief run 2),
+   mostly the four-scene timing update; an undone trial costs 11 to 25 s.
+   Each spot that keeps a change adds a full route of about 160 s.
 8. *weak* The clock allowances are rounded to whole tracks per GCell and
    layer, while the specification allows fractions; at 0.25 track per
    sink they add nothing on the reduced router.
@@ -202,3 +212,20 @@ Each item gives its reason. Items marked *miss* are targets not met;
     on a clean clone of commit 8f9b786 the steps took 133 s (unit tests),
     60 s (bench), 498 s (reduced router to its global route), 926 s (tool
     end to end) and 194 s (planted faults), and all five passed.
+25. *miss* The stock repair after global route is skipped in every run
+    of the router (`flow/pre_global_route.tcl`): at 75% it spent 90
+    minutes on 1,200 moves and stood at -52 ps, and at 5% of the
+    endpoints it still took 12 s a move in the timer's path search. The
+    baseline is therefore weaker than the stock flow with every repair
+    step on.
+26. *weak* `flow/thresholds.tcl` has not yet derived thresholds from a
+    full-size baseline. On a reduced-router route stopped after two
+    passes (532 violations) no pair of high-water ratio and pin density
+    covered 90% of the violations (best 0.50 and 6 pins: 76% of them,
+    marking 48% of the GCells), because most violations lay in GCells of
+    six pins or fewer; mapping each violation to one 0.57 um GCell is
+    noisy.
+27. *weak* On the 78% router the tool found no candidate change for two
+    of its nine spots (H1, H4), and the cause was not looked into. Every
+    kept change was a padding; the pin swaps tried never moved a pin out
+    of the spot's GCell.
