@@ -96,3 +96,39 @@ was stopped once in its global-route stage to free the machine and was
 started again from its tree (``u82_baseline``); its result decides the
 next step.
 
+4. Sign-off of the 78% run
+==========================
+
+``signoff run signoff/noc_router.toml --only timing,layout,logic
+-D variant=u78 -D final=u78_baseline`` took 23 minutes (peak 6.3 GB). Its
+figures are given in the following table (times in ns).
+
+=========================  ===========  ===========
+Figure                     func         slow
+=========================  ===========  ===========
+Setup WNS, SS              -0.056       -0.045
+Setup TNS, SS              -3.73        -3.04
+Failing endpoints, SS      195 of 8080  155 of 8080
+Setup WNS, FF              0.460        0.997
+Hold WNS, FF               0.007        0.007
+Hold WNS, SS               0.030        0.030
+=========================  ===========  ===========
+
+Cell area was 6,555.5 um2 (macros 3,611.5 um2) in a core of
+12,392.4 um2, 82.3% utilized after the tree and repairs, with no router
+violation. Placement, size, grid, structure, macros, equivalence, RTL
+proof, parasitics, electrical, corners, routing, exceptions,
+constraints, clocks and SDC passed; frozen and antenna had nothing to
+judge. Setup at the slow corner failed in both modes, with the worst
+paths in the reorder state and at the mesh inputs, which is the cost of
+the skipped repair after global route (section 2).
+
+The crossings check failed on three items. Synthesis merges the top bit
+of each Gray credit count with the binary count's, so the synchronizer
+samples that bit from ``src_bin``, and the reset entry named a flag that
+the RTL no longer has. With both corrected in the limits file,
+``--only crossings`` passed, 9 of 9 items. Power and IR drop could not
+run, because the bench sets the top's parameters at its instance and so
+does not build on the final netlist; both are rows of
+``signoff/pending``.
+

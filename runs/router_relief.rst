@@ -66,7 +66,9 @@ Verify                      replay against result: 0 differences;
 The spots lie in the switch and virtual-channel allocators, the
 crossbar, the input units' buffers and the interface's receive side, as
 the picture ``router_u78_relief_spots.png`` shows (cells blue, SRAMs
-grey, spots orange). For H1 and H4 the tool found no candidate change;
-why was not looked into. The pin swaps tried at H3, H5 and H8 left the
+grey, spots orange). For H1 and H4 the tool found no candidate change,
+because a probe on the same database found all four cells in each of
+their GCells frozen by the guard band (the provisional 0.02 ns, against
+a placement-stage WNS of -275 ps). The pin swaps tried at H3, H5 and H8 left the
 pin count of the spot's GCell unchanged, so none was kept.
 

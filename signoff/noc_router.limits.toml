@@ -74,9 +74,14 @@ from   = ["u_fifo_to_router.mem", "u_fifo_to_ni.mem"]
 reason = "FIFO words are read only once the synchronized write pointer shows them"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_credit_to_ni.src_bin", "u_credit_to_router.src_bin"]
+reason = "synthesis merges the top bit of each Gray credit count with the binary count's, which is equal, so the synchronizer samples that bit from the binary register"
+
+[[crossing]]
 scheme = "reset"
-from   = ["rst_core_n", "rst_ni_n", "u_reset.link_busy"]
-reason = "outside resets, and the router's link-busy flag that holds the interface in reset"
+from   = ["rst_core_n", "rst_ni_n"]
+reason = "outside resets, one for each clock domain"
 
 [[crossing]]
 scheme = "static"

@@ -225,7 +225,7 @@ Each item gives its reason. Items marked *miss* are targets not met;
     marking 48% of the GCells), because most violations lay in GCells of
     six pins or fewer; mapping each violation to one 0.57 um GCell is
     noisy.
-27. *weak* On the 78% router the tool found no candidate change for two
-    of its nine spots (H1, H4), and the cause was not looked into. Every
-    kept change was a padding; the pin swaps tried never moved a pin out
-    of the spot's GCell.
+27. *weak* On the 78% router every cell of two of the nine spots (H1,
+    H4) was frozen by the provisional guard band, so the tool had no
+    candidate there. Every kept change was a padding; the pin swaps tried
+    never moved a pin out of the spot's GCell.
