@@ -149,7 +149,8 @@ tests are in ``tests/unit/`` and run records in ``runs/``. A record marked
        the budget is 2 hours with the look-aheads. The serial time of one
        trial is measured on the reduced router and scaled.
      - Run time and trial count in the report's ``runtime`` of every
-       full-size run, recorded in ``runs/router_relief.rst`` (to come)
+       full-size run, recorded in ``runs/router_relief.rst`` (run 2: 24
+       trials in 42 minutes, without the look-ahead)
    * - R10
      - Three full flows at once (two in detailed routing at about 15.5 GB
        each, the tool at 16 GB) reach 47 GB of the 48 GB machine. The
@@ -159,8 +160,9 @@ tests are in ``tests/unit/`` and run records in ``runs/``. A record marked
      - At most two full flows run at once, with the tool stage ahead of
        them. The baseline runs once and its figures are kept, and the full
        flow resumes by stage.
-     - Peak memory in ``runs/router_baseline.rst`` and
-       ``runs/router_relief.rst`` (both to come)
+     - Peak memory in ``runs/router_baseline.rst`` (16.3 GB in the
+       detailed route at 78%) and ``runs/router_relief.rst`` (3.8 GB for
+       the tool)
    * - R11
      - A tool share of 1% of cell area with 2% in reserve ignores that later
        repair grows the tool's own cells too, and that the difference in

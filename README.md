@@ -59,9 +59,13 @@ router through the stock flow stage by stage in `build/`, which is a link
 to a cache folder made by hand. A stage is redone only when a hash over
 its settings and the content of the files they name changes.
 `make router_relief` runs the tool on the variant's global route at
-placement, replays the change list onto a fresh copy and continues the
-stock flow from it; `make router_noedit` does the same with an empty
-change list. Records are kept in `runs/`.
+placement with `flow/noc_router/relief_run.cfg` over the flow's
+configuration (`RELIEF_ARGS="-lookahead 0"` leaves the look-ahead out),
+replays the change list onto a fresh copy and continues the stock flow
+from it; `make router_noedit` does the same with an empty change list.
+`make router_thresholds VARIANT=V` derives the thresholds of the
+specification's section 8.1 from the variant's baseline run. Records are
+kept in `runs/`.
 
 ## Status
 
@@ -178,7 +182,8 @@ Each item gives its reason. Items marked *miss* are targets not met;
     gate).
 16. *weak* The stock flow repairs hold in the mission mode only; on the
     reduced router's look-ahead the slow mode's fast-corner hold WNS was
-    -0.11 ns.
+    -0.11 ns. At full size (78%) sign-off found hold met in both modes
+    (+7 ps at FF).
 17. *weak* A call of the relief-configuration target with an explicit
     variant once found the synthesis stamp changed and began to
     resynthesize; the cause was not found, and the run was stopped.
