@@ -577,9 +577,13 @@ the legalizer's padding and the name counters.
   of all kept changes on one path add up.
 - The cell area added by the kept changes is within ``area_pct``.
 
-When a spot is done, all four scenes are timed. If either mode at the slow
-corner is then over a setup budget, the spot's kept changes are undone,
-the last kept first, until both modes are within it.
+When a spot is done, the block is routed again in full and all four
+scenes are timed. If either mode at the slow corner is then over a setup
+budget, the spot's kept changes are undone, the last kept first, each
+followed by a full route, until both modes are within it, and the spot's
+reason counts the changes taken back. If the block stays over the budget
+once no kept change of the spot can be undone, relief stops there and the
+report says so.
 
 7.7 Look-ahead, feedback rounds and unfixable spots
 ---------------------------------------------------

@@ -1637,6 +1637,10 @@ proc congrelief::relief::run {exclude_list} {
     set kept {}
     set capped {}
     set timed_out 0
+
+    # Trials of this spot are timed in the slow scene that is worst now
+    ::congrelief::trial::fresh_timing
+    set ::congrelief::trial::spot_scene [dict get [::congrelief::timer::worst_setup] scene]
     foreach action [dict get $order $class] {
       if {[closed $class $hotspot]} {
         break
@@ -1692,6 +1696,7 @@ proc congrelief::relief::run {exclude_list} {
     set ::congrelief::trial::spot_drift 0
     ::congrelief::trial::fresh_timing
     set scenes_ok [within_setup_budget]
+    set taken_back 0
     while {!$scenes_ok && [llength $kept]} {
       set last [lindex $kept end]
       if {![::congrelief::trial::revertible $last]} {
@@ -1699,6 +1704,7 @@ proc congrelief::relief::run {exclude_list} {
       }
       ::congrelief::trial::revert $last
       set kept [lrange $kept 0 end-1]
+      incr taken_back
       ::congrelief::log "$last taken back, $id is over the setup budget"
 
       # Judged on a full route, as the spot's own check was, because the
@@ -1722,12 +1728,20 @@ proc congrelief::relief::run {exclude_list} {
       dict set ::congrelief::hotspots $id reason ""
     } else {
       set capped [lsort -unique $capped]
+      set failed [expr {[llength $tried] - [llength $kept] - $taken_back}]
       if {[llength $kept]} {
         dict set ::congrelief::hotspots $id result reduced
-        set reason "[llength $kept] of [llength $tried] changes kept, the rest failed their checks"
+        set reason "[llength $kept] of [llength $tried] changes kept"
       } else {
         dict set ::congrelief::hotspots $id result open
-        set reason [expr {[llength $tried] ? "no change passed its checks" : "no change was tried"}]
+        set reason [expr {[llength $tried] ? "no change kept" : "no change was tried"}]
+      }
+      if {$failed > 0} {
+        append reason ", $failed failed [expr {$failed == 1 ? "its" : "their"}] checks"
+      }
+      if {$taken_back} {
+        append reason ", $taken_back passed [expr {$taken_back == 1 ? "its trial and was" : "their trials and were"}]\
+          taken back because the block ended over the setup budget"
       }
       if {$timed_out} {
         append reason ", and the run's time guard stopped further trials"

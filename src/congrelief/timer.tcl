@@ -86,10 +86,11 @@ proc congrelief::timer::record_scenes {when} {
 }
 
 # Worst setup scene over all scenes, for the per-trial timing judgement.
+# The slow-corner scene with the lower setup WNS
 proc congrelief::timer::worst_setup {} {
   set worst ""
   set worst_wns 1e30
-  foreach name [scene_names] {
+  foreach name [scene_names slow] {
     set wns [seconds_to_ns [sta::worst_slack_scene [sta::find_scene $name] max]]
     if {$wns < $worst_wns} {
       set worst $name

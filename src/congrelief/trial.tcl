@@ -15,6 +15,7 @@ namespace eval congrelief::trial {
   variable run_start  0
   variable load_seconds 0.0
   variable time_stopped 0
+  variable spot_scene ""
   variable routes     {}
   variable timing     fresh
   variable clock_hold {}
@@ -46,7 +47,9 @@ proc congrelief::trial::reset {} {
   set next_id 1
   set seconds {}
   variable time_stopped
+  variable spot_scene
   set time_stopped 0
+  set spot_scene ""
   set routes [dict create undo_drift 0 resyncs 0 resync_drift 0 \
                 resync_seconds 0.0 full_route_seconds 0.0]
   set timing fresh
@@ -932,7 +935,11 @@ proc congrelief::trial::run {candidate} {
 
   set start [clock milliseconds]
   variable blamed
+  variable spot_scene
   set blamed {}
+  if {$spot_scene eq ""} {
+    set spot_scene [dict get [::congrelief::timer::worst_setup] scene]
+  }
   set class [dict get $candidate class]
   set scope [expr {[dict exists $candidate scope] ? [dict get $candidate scope] : ""}]
   set key [expr {$scope eq "" ? $class : "$class:$scope"}]
@@ -1104,8 +1111,8 @@ proc congrelief::trial::run {candidate} {
     set_timing stale
     fresh_timing
     set timed 1
-    set worst [::congrelief::timer::worst_setup]
-    set scene [dict get $worst scene]
+    set scene $spot_scene
+    set worst [dict merge [dict create scene $scene] [::congrelief::timer::setup_of $scene]]
     set reference [dict get $baseline scenes $scene]
     set wns_loss [expr {max(0.0, [dict get $reference wns_ns] - [dict get $worst wns_ns])}]
     set tns_loss [expr {max(0.0, [dict get $reference tns_ns] - [dict get $worst tns_ns])}]
