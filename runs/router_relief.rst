@@ -72,3 +72,29 @@ their GCells frozen by the guard band (the provisional 0.02 ns, against
 a placement-stage WNS of -275 ps). The pin swaps tried at H3, H5 and H8 left the
 pin count of the spot's GCell unchanged, so none was kept.
 
+4. Continued flow
+=================
+
+Run 2's change list was replayed onto a fresh copy of the 78% variant's
+``3_6_groute.odb`` and the stock flow continued from it (``u78_relief``)
+with the baseline's settings. Its clock-tree stage ended exactly as the
+baseline's did (setup -2.710 ps after repair, 2,343 hold buffers, 2,477 s
+on a loaded machine), as the guard band kept every change off the paths
+that repair worked on. The overflow and usage at each stage are given in
+the following table.
+
+==============================  ==============  ==============  ==========
+Stage                           Baseline        Relief          Unit
+==============================  ==============  ==============  ==========
+Tool's map after relief         (no tool run)   0               tracks
+Look-ahead                      not run         not run
+Global route after the tree     0               0               tracks
+Usage after the tree, M2        51.15           51.17           %
+Usage after the tree, M3        49.75           49.94           %
+Usage after the tree, total     25.53           25.52           %
+==============================  ==============  ==============  ==========
+
+At this commit the continuation was in its detailed route, so its
+violations, timing, area and legality are not recorded yet, and the bars
+are not shown.
+
