@@ -79,7 +79,11 @@ cells are traced as inferred. The look-ahead script runs the flow's own
 clock tree and global route stages for the design that
 ``LOOKAHEAD_DESIGN`` names. The thresholds, budgets and caps are left at
 the specification's values here, so the report lists them as
-provisional. A macro that must not move, and any instance or net that the
+provisional. A run's own values go in a second file beside it, which
+sources this one and changes its dictionary; ``make router_relief``
+copies ``flow/noc_router/relief_run.cfg`` there for the full router, and
+``make router_thresholds`` derives the thresholds from a baseline run.
+A macro that must not move, and any instance or net that the
 tool must leave alone, is named in ``dont_touch`` as a list of patterns.
 
 3. Commands
