@@ -132,3 +132,22 @@ run, because the bench sets the top's parameters at its instance and so
 does not build on the final netlist; both are rows of
 ``signoff/pending``.
 
+5. Detailed route at 82%
+========================
+
+The 82% continuation's detailed route stood at eight violations from its
+sixth pass to its 31st (of 64) when this record was written, as the
+following table shows. A route that still holds them at its end makes
+82% the utilization to freeze.
+
+=========  ======  =====  =====  ====  ===  ===  =====
+Pass       0       1      2      3     4    5    6-31
+=========  ======  =====  =====  ====  ===  ===  =====
+Violations 15,748  2,591  2,140  126   19   9    8
+=========  ======  =====  =====  ====  ===  ===  =====
+
+Its tree stage ended at -6.8 ps after repair (2,400 s, peak 1.6 GB). Its
+final database, sign-off, the thresholds to be derived from its
+violations (``make router_thresholds VARIANT=u82``) and its picture with
+the violation markers are not recorded yet.
+

@@ -94,7 +94,49 @@ Usage after the tree, M3        49.75           49.94           %
 Usage after the tree, total     25.53           25.52           %
 ==============================  ==============  ==============  ==========
 
-At this commit the continuation was in its detailed route, so its
-violations, timing, area and legality are not recorded yet, and the bars
-are not shown.
+The continuation's detailed route ended clean, in one pass more than
+the baseline's and 18 minutes sooner on the same loaded machine, as the
+following table shows.
 
+=========  ======  =====  =====  ====  ===  ===  ===  ===
+Pass       0       1      2      3     4    5    6    7
+=========  ======  =====  =====  ====  ===  ===  ===  ===
+Baseline   15,001  2,180  1,696  50    6    6    0
+Relief     14,980  2,246  1,743  51    4    3    3    0
+=========  ======  =====  =====  ====  ===  ===  ===  ===
+
+The route took 1 hour 33 minutes (peak 14.2 GB) and the final stage
+426 s. The fill check (``make router_fill_check``) found every site of
+its 412 rows holding a cell or filler. Because the baseline at 78% is
+itself clean, this run shows that the tool's changes leave the route
+clean, not that they clear violations.
+
+5. Sign-off against the baseline
+================================
+
+``signoff run ... --only slack,placement,equiv,electrical -D variant=u78
+-D final=u78_relief`` was run first, for its figures before the
+session's end; the full ``--only timing,layout,logic`` run was started
+beside it. The figures are compared with the baseline's in the following
+table (ns unless marked).
+
+=========================  ===========  ===========  ===========
+Figure                     Baseline     Relief       Change
+=========================  ===========  ===========  ===========
+Setup WNS, func, SS        -0.0560      -0.0638      -0.0078
+Setup TNS, func, SS        -3.730       -3.567       +0.163
+Setup WNS, slow, SS        -0.0453      -0.0408      +0.0045
+Setup TNS, slow, SS        -3.040       -2.921       +0.119
+Hold WNS, both modes, FF   0.0070       0.0083       +0.0013
+Cell area (um2)            6,555.47     6,555.47     0
+Detailed-route violations  0            0            0
+=========================  ===========  ===========  ===========
+
+Placement, the equivalence of the final netlist to the synthesized one
+and the electrical checks passed. The func mode's setup WNS is 7.8 ps
+worse than the baseline's, on the same mesh-input path, while TNS
+improved in both modes. Whether 7.8 ps lies within the noise of a rerun
+is not known, because the no-edit run was not made, so this bar is
+undecided. The relief run's spots and thresholds came from CI's values
+on a design whose baseline is clean, so the run does not show the tool
+clearing violations.

@@ -90,7 +90,10 @@ full-size figures name their run record and commit.
   pin-access spots traced to their modules, 24 trials, seven paddings
   kept at five spots in 42 minutes (peak 3.8 GB), the change list
   replayed onto a fresh copy with no difference from the tool's result,
-  and the netlist proved equal by Yosys and ABC.
+  and the netlist proved equal by Yosys and ABC. The continued stock
+  flow routed clean (0 violations, as the baseline), with legal
+  placement, equal cell area, an equivalent final netlist and hold met;
+  setup is listed under known issue 4.
 - Tracing against a hierarchical synthesis of the reduced router
   (`make router_small_trace_score`, `runs/router_small_trace.rst`): 13 of
   7,983 traced cells wrong (0.16%) and 3,239 of 3,239 ties right, within
@@ -119,8 +122,11 @@ Each item gives its reason. Items marked *miss* are targets not met;
 1. *miss* The router's baseline is not frozen. At 75%, 78% and 82% the
    global route at placement has no overflow, and the 78% run's detailed
    route ended with no violation (`runs/router_baseline.rst`), so the
-   utilization must go higher. The 82% continuation was still in its
-   detailed route at this commit. The baseline figures, the no-edit
+   utilization must go higher. The 82% continuation's detailed route
+   held eight violations from its sixth pass to its 31st of 64 at this
+   commit, so 82% is likely the one to freeze, but its route had not
+   ended. The relief run was made on the 78% router before this was
+   known. The baseline figures, the no-edit
    noise and the thresholds and budgets that come from them (section 8
    of the specification) stay provisional.
 2. *miss* The reduced router does not overflow at placement. Three
@@ -134,12 +140,14 @@ Each item gives its reason. Items marked *miss* are targets not met;
 3. *miss* The reduced router has about 11,000 cells at synthesis (13,600
    placed) against about 6,000. The interface's reorder state for sixteen
    sources alone is about 3,000 cells, and no function was cut.
-4. *miss* No full-size relief run has reached detailed routing yet. The
-   78% relief run's continuation (`u78_relief`) was in the stock flow at
-   this commit, so none of the bars (clean detailed route, timing within
-   noise, area, legality) is shown on the router, and the no-edit run was
-   not made. The relief run used CI's pin-access thresholds, not ones
-   derived from a baseline, and the look-ahead was off.
+4. *miss* The full-size relief run was made on the 78% router, whose
+   baseline already routes clean, with CI's pin-access thresholds and
+   the look-ahead off (`runs/router_relief.rst`). Its continuation
+   routed clean with equal cell area, legal placement and an equivalent
+   netlist, but the func mode's setup WNS at SS is 7.8 ps worse than the
+   baseline's (-63.8 against -56.0 ps; TNS better in both modes). The
+   no-edit run was not made, so whether that lies within the noise is
+   undecided, and the run does not show the tool clearing violations.
 5. *weak* The look-ahead takes about 10 minutes on the reduced router and
    is estimated at about 60 minutes at full size, against 20 in the tool's
    budget. CI runs the end-to-end step without it.
