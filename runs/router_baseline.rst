@@ -136,12 +136,12 @@ does not build on the final netlist; both are rows of
 ========================
 
 The 82% continuation's detailed route stood at eight violations from its
-sixth pass to its 31st (of 64) when this record was written, as the
+sixth pass to its 48th (of 64) when this record was written, as the
 following table shows. A route that still holds them at its end makes
 82% the utilization to freeze.
 
 =========  ======  =====  =====  ====  ===  ===  =====
-Pass       0       1      2      3     4    5    6-31
+Pass       0       1      2      3     4    5    6-48
 =========  ======  =====  =====  ====  ===  ===  =====
 Violations 15,748  2,591  2,140  126   19   9    8
 =========  ======  =====  =====  ====  ===  ===  =====

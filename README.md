@@ -123,7 +123,7 @@ Each item gives its reason. Items marked *miss* are targets not met;
    global route at placement has no overflow, and the 78% run's detailed
    route ended with no violation (`runs/router_baseline.rst`), so the
    utilization must go higher. The 82% continuation's detailed route
-   held eight violations from its sixth pass to its 31st of 64 at this
+   held eight violations from its sixth pass to its 48th of 64 at this
    commit, so 82% is likely the one to freeze, but its route had not
    ended. The relief run was made on the 78% router before this was
    known. The baseline figures, the no-edit
