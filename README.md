@@ -242,3 +242,10 @@ Each item gives its reason. Items marked *miss* are targets not met;
     H4) was frozen by the provisional guard band, so the tool had no
     candidate there. Every kept change was a padding; the pin swaps tried
     never moved a pin out of the spot's GCell.
+28. *weak* In `report.json` a spot's `changes` is a flat array
+    (`["tried", "C7 C8", "kept", "C7"]`) rather than an object of id
+    lists, and a kept padding's `reroute -nets` list includes the clock
+    net, which the trial then holds on its old route.
+29. *weak* The tool accepts a corner named fast that is slower than the
+    one named slow without a check, and the guard band's derivation in
+    `flow/thresholds.tcl` reads one SPEF for the slow corner only.
