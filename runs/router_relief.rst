@@ -140,3 +140,9 @@ is not known, because the no-edit run was not made, so this bar is
 undecided. The relief run's spots and thresholds came from CI's values
 on a design whose baseline is clean, so the run does not show the tool
 clearing violations.
+
+The full ``--only timing,layout,logic`` run on the relief continuation
+had, when this record was last written, passed placement, grid, size,
+structure, macros, equivalence, crossings, electrical, parasitics,
+corners, RTL proof and routing, with slack failing as above; its
+clocks, constraints and SDC checks had not ended.
