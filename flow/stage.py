@@ -50,6 +50,7 @@ OWN_VARIABLES = {
 # are already built, and are left out as well.
 IGNORED = {"NUM_CORES", "FLOW_VARIANT", "WORK_HOME", "DESIGN_CONFIG",
            "DESIGN_DIR", "ROUTER_ROOT", "FLOW_HOME"}
+# OPENROAD_ARGS carries NUM_CORES as -threads, which is dropped from it.
 
 
 def read_variables(make_args, objects_dir):
@@ -88,21 +89,44 @@ def file_digest(path, cache={}):
 
 
 def stage_digest(stage, previous, values, yaml_stages, build_dir, extra_files):
-    digest = hashlib.sha256()
-    digest.update(previous.encode())
+    """The stamp, and the lines that went into it after the previous stamp"""
+    lines = []
     for name in sorted(values):
         if name in IGNORED or name.startswith("RESULTS_") or not reads(stage, name, yaml_stages):
             continue
         value = values[name]
         if build_dir in value:
             continue
-        digest.update(f"{name}={value.replace(ROOT, '@ROOT')}\n".encode())
+        if name == "OPENROAD_ARGS":
+            value = re.sub(r"\s*-threads\s+\S+", "", value)
+        lines.append(f"{name}={value.replace(ROOT, '@ROOT')}\n")
         for token in value.split():
             if os.path.isfile(token):
-                digest.update(f"{token.replace(ROOT, '@ROOT')}:{file_digest(token)}\n".encode())
+                lines.append(f"{token.replace(ROOT, '@ROOT')}:{file_digest(token)}\n")
     for path in extra_files:
-        digest.update(f"{path.replace(ROOT, '@ROOT')}:{file_digest(path)}\n".encode())
-    return digest.hexdigest()
+        lines.append(f"{path.replace(ROOT, '@ROOT')}:{file_digest(path)}\n")
+    digest = hashlib.sha256()
+    digest.update(previous.encode())
+    for line in lines:
+        digest.update(line.encode())
+    return digest.hexdigest(), lines
+
+
+def explain_change(stamp_file, previous, lines):
+    """Prints what differs from the inputs that the kept stamp was made of"""
+    inputs_file = stamp_file + ".inputs"
+    if not os.path.exists(inputs_file):
+        print("stage.py:   no input list kept with the old stamp", flush=True)
+        return
+    with open(inputs_file) as handle:
+        old = handle.readlines()
+    if old and old[0].startswith("previous=") and old[0] != f"previous={previous}\n":
+        print("stage.py:   the previous stage's stamp changed", flush=True)
+    old_set, new_set = set(old[1:]), set(lines)
+    for line in sorted(old_set - new_set):
+        print(f"stage.py:   was  {line.rstrip()}", flush=True)
+    for line in sorted(new_set - old_set):
+        print(f"stage.py:   now  {line.rstrip()}", flush=True)
 
 
 def peak_memory_mb(time_file):
@@ -120,6 +144,8 @@ def main():
     parser.add_argument("--stages", required=True, help="comma-separated stage names")
     parser.add_argument("--from-odb", help="database that the seed stage copies in as 3_place.odb")
     parser.add_argument("--make-args", default="", help="extra ORFS variables, NAME=VALUE ...")
+    parser.add_argument("--dry-run", action="store_true",
+                        help="say which stages would run, and why, without running them")
     parser.add_argument("--force", action="store_true",
                         help="run every requested stage, even where its stamp matches")
     options = parser.parse_args()
@@ -184,11 +210,18 @@ def main():
 
     for stage in requested:
         steps, output, extra = commands[stage]
-        digest = stage_digest(stage, previous, values, yaml_stages, build_dir, extra)
+        digest, lines = stage_digest(stage, previous, values, yaml_stages, build_dir, extra)
         stamp_file = os.path.join(stamps, stage)
         current = open(stamp_file).read().strip() if os.path.exists(stamp_file) else ""
         if not options.force and current == digest and os.path.exists(os.path.join(results, output)):
             print(f"stage.py: {options.design}/{options.variant} {stage} is up to date")
+            previous = digest
+            continue
+        if current and current != digest:
+            print(f"stage.py: {options.design}/{options.variant} {stage} inputs changed", flush=True)
+            explain_change(stamp_file, previous, lines)
+        if options.dry_run:
+            print(f"stage.py: {options.design}/{options.variant} {stage} would run", flush=True)
             previous = digest
             continue
 
@@ -207,6 +240,9 @@ def main():
 
         with open(stamp_file, "w") as handle:
             handle.write(digest + "\n")
+        with open(stamp_file + ".inputs", "w") as handle:
+            handle.write(f"previous={previous}\n")
+            handle.writelines(lines)
         with open(summary, "a") as handle:
             handle.write(f"{time.strftime('%Y-%m-%d %H:%M:%S')}  {stage:<10} "
                          f"{elapsed:8.0f} s  {peak:8.0f} MB\n")

@@ -192,9 +192,16 @@ Each item gives its reason. Items marked *miss* are targets not met;
     reduced router's look-ahead the slow mode's fast-corner hold WNS was
     -0.11 ns. At full size (78%) sign-off found hold met in both modes
     (+7 ps at FF).
-17. *weak* A call of the relief-configuration target with an explicit
-    variant once found the synthesis stamp changed and began to
-    resynthesize; the cause was not found, and the run was stopped.
+17. *weak* The stage stamps of the router's placement variants made
+    before this commit (u75, u78, u82) took the thread count into the
+    synthesis stamp, through the `-threads` that ORFS puts into
+    `OPENROAD_ARGS`, so a call with another `NUM_CORES` found synthesis
+    changed and began to resynthesize (it was stopped twice).
+    `flow/stage.py` now drops `-threads` from that value, keeps the list
+    of inputs beside each stamp, prints which inputs changed, and has
+    `--dry-run`. The old stamps still differ, so the steps after global
+    route of those variants are run by their own commands, which the run
+    records give.
 18. The scratchpad block and the router's netlist drop are specified but
     not built, as planned for the second release; tracing is not scored
     on the scratchpad.
