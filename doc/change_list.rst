@@ -99,6 +99,8 @@ The commands and their options are listed in the following table.
    * - ``reroute -nets L``
      - Marks the listed nets as changed. The tool reroutes them
        incrementally, and a replay routes once, at the end of the list.
+       The tool lists no clock net, because it holds clock nets on their
+       old routes. A replay accepts a list that names one.
 
 An ``expect`` line follows every legalization step for each instance that
 the step moved, and gives the place and orientation the tool saw. A replay

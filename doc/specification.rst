@@ -197,7 +197,8 @@ Key                     Value
 ``modules``             list of ``{path share named net_name connectivity inferred}``
 ``channel``             ``{id edges width_um length_um tracks buses}`` or empty
 ``nets``                list of ``{name share fanout}``, the largest first
-``changes``             ids of the changes tried, and which were kept
+``changes``             ``{tried kept}``, the ids of the changes tried and of those
+                        kept, each a list (``["C7","C8"]``) written even when empty
 ``result``              ``relieved``, ``reduced``, ``unfixable`` or ``open``
 ``reason``              a sentence for anything left
 ``arithmetic``          the unfixable test of 7.7 for a spot left ``open`` or
@@ -261,6 +262,11 @@ Command                                                               Effect
 ``expect`` lines follow every legalization step and give the result the
 tool saw. A replay that lands anywhere else stops, so a replay either
 reproduces the tool's database or fails.
+
+A ``reroute`` list never names a clock net of either mode, whatever the
+kind of change, because clock nets are never edited (7.8) and are held on
+their old routes during trials. A replay still accepts a list that names
+one, as lists written by earlier versions may.
 
 6.2 Fingerprint
 ---------------
@@ -881,7 +887,8 @@ share the caps. The trial loop therefore has::
   T_trial = time_min - T_load - (2 + rounds) x T_LA - T_out - rounds x T_replay
 
 where T_load covers loading, the map and tracing, T_out the outputs, and
-T_replay one replay of the list. The caps hold when::
+T_replay one replay of the list. With the look-ahead off, the T_LA and
+T_replay terms are zero. The caps hold when::
 
   sum over kinds of cap x t_kind + N_spots x t_scenes <= T_trial
 
@@ -904,10 +911,13 @@ With two rounds the look-aheads alone would take 80 minutes and leave
 about 30 minutes of trials, so one round is the default.
 
 While it runs, the tool also guards the time directly. It starts no new
-trial once the time left is less than the look-aheads still due, each
-taking T_LA as measured on the initial one, plus T_out and the replays,
-each taken as the measured load time. The rounds' replays are reserved
-even when the look-ahead is off, as in the formula above. The report
-counts the candidates
-left untried by this guard (``time_stopped``), and a spot that it stopped
-says so in its reason.
+trial once the time left is less than the reserve::
+
+  T_reserve = (1 + rounds) x T_LA + T_out + rounds x T_replay   (look-ahead on)
+  T_reserve = T_out                                             (look-ahead off)
+
+where T_LA is measured on the initial look-ahead, and T_out and each
+T_replay are taken as the measured load time. With the look-ahead off no
+final check or feedback round follows the trials, so only the outputs are
+reserved. The report counts the candidates left untried by this guard
+(``time_stopped``), and a spot that it stopped says so in its reason.

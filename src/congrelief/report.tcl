@@ -417,6 +417,15 @@ proc congrelief::report::untried_reason {id} {
   return "no change was tried, because the caps of all its actions were reached: [join $reached {, }]"
 }
 
+# A spot that relief never reached has no change record
+proc congrelief::report::spot_change_ids {spot key} {
+  set changes [dict get $spot changes]
+  if {[dict exists $changes $key]} {
+    return [dict get $changes $key]
+  }
+  return {}
+}
+
 proc congrelief::report::spot_json {spot} {
   set modules {}
   foreach module [dict get $spot modules] {
@@ -446,8 +455,8 @@ proc congrelief::report::spot_json {spot} {
   }
   set cells [lmap cell [dict get $spot gcells list] {nums $cell}]
   set changes {}
-  foreach change [dict get $spot changes] {
-    lappend changes [str $change]
+  foreach key {tried kept} {
+    lappend changes $key [strs [spot_change_ids $spot $key]]
   }
   set arithmetic null
   if {[dict get $spot arithmetic] ne ""} {
@@ -476,7 +485,7 @@ proc congrelief::report::spot_json {spot} {
     modules     [arr $modules] \
     channel     $channel \
     nets        [arr $nets] \
-    changes     [arr $changes] \
+    changes     [obj $changes] \
     result      [str [dict get $spot result]] \
     reason      [str [dict get $spot reason]] \
     arithmetic  $arithmetic]]

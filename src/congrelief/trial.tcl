@@ -1031,12 +1031,20 @@ proc congrelief::trial::run {candidate} {
     }
     # A removed buffer takes one of its two nets with it
     set all_nets {}
+    set rerouted {}
     foreach name [lsort -unique [concat $watched_nets [nets_of_insts [dict get $candidate free]]]] {
-      if {[$block findNet $name] ne "NULL"} {
-        lappend all_nets $name
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        continue
+      }
+      lappend all_nets $name
+      if {[$net getSigType] ne "CLOCK" && ![::congrelief::grid::is_clock_net $name]} {
+        lappend rerouted $name
       }
     }
-    step [list reroute -nets $all_nets]
+    # Clock nets are held on their old routes and never edited, so no
+    # change list names them
+    step [list reroute -nets $rerouted]
   } on error {message options} {
     set reason "not applied: [regsub {^congrelief: [A-Z_]+: } $message {}]"
   }
@@ -1279,11 +1287,11 @@ proc congrelief::trial::put_back {places} {
   }
 }
 
-# Time of each phase of the trials, summed over the run
 # No trial starts once the time left is less than what is still due: the
-# final look-ahead and each feedback round's look-ahead at the initial one's
-# measured length, and the outputs and each round's replay at the measured
-# load time.
+# outputs at the measured load time and, with the look-ahead on, the final
+# look-ahead and each feedback round's look-ahead at the initial one's
+# measured length and each round's replay at the measured load time.
+# Without the look-ahead no round can follow, so only the outputs are due.
 proc congrelief::trial::time_allows {} {
   variable run_start
   variable load_seconds
@@ -1291,15 +1299,17 @@ proc congrelief::trial::time_allows {} {
     return 1
   }
   set budgets [dict get $::congrelief::config budgets]
-  set rounds [dict get $budgets rounds]
-  set due [expr {(1 + $rounds) * $load_seconds}]
+  set due $load_seconds
   if {[::congrelief::lookahead::enabled]} {
-    set due [expr {$due + (1 + $rounds) * [::congrelief::lookahead::initial_seconds]}]
+    set rounds [dict get $budgets rounds]
+    set due [expr {$due + (1 + $rounds) * [::congrelief::lookahead::initial_seconds] \
+                     + $rounds * $load_seconds}]
   }
   set left [expr {[dict get $budgets time_min] * 60.0 - ([clock milliseconds] - $run_start) / 1000.0}]
   return [expr {$left >= $due}]
 }
 
+# Time of each phase of the trials, summed over the run
 proc congrelief::trial::lap {label} {
   variable phases
   variable lap_start

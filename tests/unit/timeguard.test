@@ -37,10 +37,12 @@ unit::setup {
     return $files
   }
 
-  # Look-ahead off, so the reserve of the guard is the outputs and the
-  # replays of every feedback round, each at the measured load time.
-  # A hundred rounds put that reserve above a one-minute budget as soon as
-  # the load takes 0.6 s, and below two hours up to a load of 70 s.
+  # Look-ahead off, so the reserve of the guard is the outputs alone, at
+  # the measured load time, and the replays of the hundred feedback rounds
+  # are not reserved. The load of this block takes seconds, so each run
+  # sets the load time that the guard sees: 61 s is above a one-minute
+  # budget, and 100 s is within two hours but would not be with the
+  # rounds' replays added.
   set rounds 100
   proc time_config {name time_min} {
     set config [unit::config_for $::hot asap7]
@@ -55,14 +57,17 @@ unit::setup {
     return $config
   }
 
-  # Relief in its own openroad process, which prints the load time it
-  # measured
-  proc relieve {name config} {
+  # Relief in its own openroad process, with the load time replaced as
+  # soon as it is measured, which prints the load time the guard used
+  proc relieve {name config load} {
     set file [unit::write_config $name $config]
     set script [unit::write_file [unit::path $name.relieve.tcl] \
-      [string map [list @SRC@ [list [file join $unit::root src]] @CONFIG@ [list $file]] {
+      [string map [list @SRC@ [list [file join $unit::root src]] @CONFIG@ [list $file] \
+                     @LOAD@ [list $load]] {
         lappend auto_path @SRC@
         package require congrelief
+        trace add variable ::congrelief::trial::load_seconds write \
+          [list apply {{load args} {set ::congrelief::trial::load_seconds $load}} @LOAD@]
         set status [congrelief::relieve_congestion @CONFIG@ -lookahead 0]
         puts "RELIEF STATUS $status"
         puts "RELIEF LOAD $::congrelief::trial::load_seconds"
@@ -78,8 +83,8 @@ unit::setup {
               changes [file join $out_dir changes.tcl]]
   }
 
-  set stopped [relieve stopped [time_config stopped 1]]
-  set free    [relieve free [time_config free 120]]
+  set stopped [relieve stopped [time_config stopped 1] 61.0]
+  set free    [relieve free [time_config free 120] 100.0]
 
   #------------------------------------------------------------------------------
   # Freeze guard
@@ -194,9 +199,9 @@ proc change_count {file} {
   return [llength [lsearch -all -index 0 [unit::change_steps $file] change]]
 }
 
-test timeguard-1 {a reserve above the one-minute budget leaves every candidate untried} -setup unit::ready -body {
+test timeguard-1 {an output reserve above the one-minute budget leaves every candidate untried} -setup unit::ready -body {
   set report [dict get $stopped report]
-  list [expr {(1 + $rounds) * [dict get $stopped load] > 60}] \
+  list [expr {[dict get $stopped load] > 60}] \
     [dict get $report runtime trials] [llength [dict get $report changes]] \
     [tried_count $report] [change_count [dict get $stopped changes]]
 } -result {1 0 0 0 0}
@@ -226,9 +231,10 @@ test timeguard-3 {every spot with candidates gives the time guard as its reason}
   list [expr {[llength $had] > 0}] $missing
 } -result {1 {}}
 
-test timeguard-4 {with two hours the same block runs trials and the guard stops none} -setup unit::ready -body {
+test timeguard-4 {with two hours and no look-ahead the rounds' replays are not reserved} -setup unit::ready -body {
   set report [dict get $free report]
-  list [expr {(1 + $rounds) * [dict get $free load] < 120 * 60 - [dict get $report runtime seconds]}] \
+  set load [dict get $free load]
+  list [expr {$load < 120 * 60 - [dict get $report runtime seconds] && (1 + $rounds) * $load > 120 * 60}] \
     [expr {[dict get $report runtime trials] >= 1}] [expr {[llength [dict get $report changes]] >= 1}] \
     [dict get $report runtime time_stopped] [time_stopped_spots $report]
 } -result {1 1 1 0 {}}
