@@ -87,7 +87,9 @@ The commands and their options are listed in the following table.
    * - ``macro -inst I -location {X Y} -orient O``
      - Moves a macro, in R0, R180, MX or MY only, and rebuilds rows, end
        caps, taps and the supply grid around both footprints with the
-       floorplan scripts of the run configuration.
+       floorplan scripts of the run configuration. A change that opens a
+       macro pin edge holds one such step for each macro of the stack that
+       moves, the farthest first.
    * - ``swap_pins -inst I -pins {A B}``
      - Exchanges the nets on two connected input pins of one instance.
    * - ``insert_buffer -net N -loads L -cell M -location {X Y} -name B

@@ -338,3 +338,19 @@ listed in the following table.
      - The tracing score of the reduced router: 99.82% of the cells that
        are not ties right, and 2,695 of 2,695 ties right. No unit test
        yet.
+   * - R21
+     - Two macros stacked with no gap, whose pins lie closer to the edge
+       than the kit's wide-metal spacing (``rd_out[0]`` of a
+       fakeram7_128x64 is 0.048 um from its edge, and ASAP7's M4 asks
+       0.072 um next to the neighbour's obstruction), leave detailed-route
+       violations that no global route shows. The congestion map finds no
+       spot there, and no cell action can clear them. The router at 82%
+       ends its stock route with eight such violations.
+     - high
+     - Macro pin edges are found from the placement and the technology
+       (specification 7.3) and relieved by a macro guide that opens the
+       joint by the missing clearance, moving the macros beyond it into
+       free room; a joint without room is listed as unfixable with its
+       clearance arithmetic (7.5, 7.7).
+     - ``macro_edge.test``, and ``runs/router_relief.rst`` section 7,
+       where analysis of the 82% router finds all eight joints

@@ -46,10 +46,13 @@ Variable       Contents
 ``grid``       ``gcell_dbu``, ``origin``, ``cols``, ``rows``, ``layers`` (name to
                ``{dir capacity}``), ``cap`` and ``use``: dict of ``layer`` to a dict of
                ``"col,row"`` to tracks, only non-zero entries, clock allowance included
-``hotspots``   id to a dict with the keys of the report's hot spot
+``hotspots``   id to a dict with the keys of the report's hot spot, plus ``edge`` (the
+               abutment of a macro pin edge with its hazard pins) and ``edge_pins``
+               (``{before after}``) for a macro pin edge
 ``owners``     instance name to ``{module how}``, ``how`` one of ``named``,
                ``net_name``, ``connectivity``, ``inferred``
-``channels``   id to ``{edges box width_um length_um tracks buses}``
+``channels``   id to ``{edges box width_um length_um tracks buses}``, plus
+               ``bus_usage`` and ``spot`` for a macro pin edge
 ``changes``    id to a dict with the keys of the report's change, plus ``steps``: the
                change-list lines that replay it
 ``scenes``     scene name to ``{mode corner}`` and the latest figures

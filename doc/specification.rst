@@ -190,12 +190,17 @@ Key                     Value
 ``class``               ``dense_logic``, ``macro_channel``, ``spread_net`` or ``pin_access``
 ``bbox_um``             ``{x0 y0 x1 y1}``
 ``gcells``              count, and list of ``{col row}``
-``layers``              layers that overflow or pass the high-water ratio
+``layers``              layers that overflow or pass the high-water ratio, or for a
+                        macro pin edge the layers of its hazard pins
 ``overflow``            ``{before after}`` in tracks, summed over GCells and layers
 ``peak_ratio``          ``{before after}``: highest usage over capacity
 ``pin_density``         ``{before after}``: most pins in one GCell
 ``modules``             list of ``{path share named net_name connectivity inferred}``
-``channel``             ``{id edges width_um length_um tracks buses}`` or empty
+``channel``             ``{id edges width_um length_um tracks buses hazard_pins
+                        hazards}`` or empty, ``hazard_pins`` being ``{before after}``
+                        for a macro pin edge (7.3) and null otherwise, and
+                        ``hazards`` the list of ``{inst pin net layer spacing_um
+                        distance_um}`` found at analysis, empty for other channels
 ``nets``                list of ``{name share fanout}``, the largest first
 ``changes``             ``{tried kept}``, the ids of the changes tried and of those
                         kept, each a list (``["C7","C8"]``) written even when empty
@@ -206,7 +211,8 @@ Key                     Value
 ======================  ==============================================================
 
 The arithmetic has the keys listed in the following table. Sums run over
-the spot's GCells and its layers, and every figure is in tracks.
+the spot's GCells and its layers, and every figure is in tracks except
+those of ``clearance``, which are in um.
 
 ========================  ============================================================
 Key                       Value
@@ -222,10 +228,15 @@ Key                       Value
 ``gcells``                list of ``{gcell layer fixed_demand capacity terms}`` for
                           each GCell and layer where F > C, ``gcell`` being
                           ``{col row}`` and ``terms`` holding the three terms of F
+``clearance``             for a macro pin edge ``{needed_um shift_um room_um}``, the
+                          clearance missing, the shift that opens it and the most
+                          room of a side that may move, 0 when neither may (7.7);
+                          null for any other spot
 ========================  ============================================================
 
 Each change has ``id`` (``C1`` …), ``kind``, ``args``, ``hotspot``,
-``gain`` (overflow, or ratio and pins for pin access), ``cost`` (setup WNS
+``gain`` (overflow, ratio and pins for pin access, or ``hazard_pins`` for
+a macro pin edge), ``cost`` (setup WNS
 and TNS per scene in ns, hold delta in ns, area in um2), ``slew_ok``,
 ``moved_neighbours``, ``verdict`` (``kept`` or ``undone``) and ``reason``.
 
@@ -373,9 +384,10 @@ which a trial gains.
        pins in one GCell falls, and neither rises
      - both are below threshold in every GCell
    * - ``macro_channel``
-     - the spot overlaps a macro channel (7.4)
-     - the spot's overflow falls by at least one track
-     - overflow is zero
+     - the spot overlaps a macro channel (7.4), or it is a macro pin edge
+     - the spot's overflow falls by at least one track, or for a macro pin
+       edge its count of hazard pins falls
+     - overflow is zero, or for a macro pin edge no hazard pin is left
    * - ``spread_net``
      - spread nets (7.4) carry at least ``spread_share`` of the spot's
        traced usage
@@ -389,6 +401,41 @@ which a trial gains.
 A spot whose overflow reaches zero while some of its GCells still pass
 both pin-access thresholds becomes a ``pin_access`` spot under the same
 number and is relieved on.
+
+Macro pin edges are found from the placement and the technology, because
+the global router sees no overflow there. Every pair of macros whose
+facing edges abut, or lie closer than the largest spacing of any routing
+layer, is checked for hazard pins. A hazard pin is a signal pin of either
+macro, connected to a net, one of whose shapes lies nearer to an
+obstruction of the other macro, or to a pin shape of the other macro on
+another net, on the same routing layer, than the spacing that rule
+requires between the two shapes. That spacing is read from the layer's
+``SPACINGTABLE PARALLELRUNLENGTH`` (or ``TWOWIDTHS``) rule at the width of
+the wider shape and at the two shapes' parallel run length, so a pin next
+to a macro's obstruction is held to the wide-metal row. A layer without
+such a table falls back to its minimum spacing, and the log names it. Each
+pair with at least one hazard pin is one hot spot of class
+``macro_channel``, whatever its overflow. Its GCells are those that hold
+the centres of its hazard pins, and its overflow and ratios are read from
+the map like any other spot's. These spots are ranked after the map's
+spots by their count of hazard pins, the most first, with ties in the
+order of the two macro names, and are numbered on from the last of the
+map's spots.
+
+The following table works the test for the pin ``rd_out[0]`` of a
+fakeram7_128x64 on ASAP7, placed directly on another fakeram7_128x64 in the
+same orientation. Its LEF gives an M4 obstruction over the whole macro.
+
+============================================  ==========================
+Quantity                                      Value
+============================================  ==========================
+Pin shape on M4, in the upper macro           0.000 0.048 0.024 0.072 um
+Distance to the lower macro's M4 obstruction  0.048 um
+Width of that obstruction                     16.72 um
+M4 spacing for width 0.025 um or more         0.072 um
+Clearance missing                             0.024 um
+Shift, rounded up to the M4 pitch             0.048 um
+============================================  ==========================
 
 7.4 Tracing
 -----------
@@ -436,7 +483,15 @@ of its cells were found each way.
 A macro channel is the strip between two facing macro edges, or a macro
 edge and the core edge, with a gap of at least one routing track pitch and
 at most ``channel_width_um``, and a facing length above zero. A spot that overlaps a channel is charged to it,
-to the one it overlaps most if there are several. The nets that cross a
+to the one it overlaps most if there are several.
+
+A macro pin edge (7.3) is a channel of its own, numbered after the others.
+Its record gives the two facing edges, the gap as its width (0 where the
+macros abut) and the length over which they face. Its buses are the nets on
+its hazard pins, grouped as below, and those nets are also the spot's nets,
+each weighted by its hazard pins, so that its modules are those of the
+instances on them. A spot found on the map is never charged to a macro pin
+edge. The nets that cross a
 channel are grouped into buses by name stem (the name less its bit index)
 and by the modules of their driver and loads. A net whose fanout exceeds
 ``fanout_limit`` and whose guides cross two or more spots is a spread net.
@@ -517,11 +572,32 @@ depends on a density limit being honoured later.
 
 A macro guide is kept only if placement is legal, the tap rule holds,
 every supply net passes the grid check and the macro's supply pins reach
-the grid. Candidate moves are screened by the channel's track arithmetic
-first: a move is tried only if the tracks along the widened channel cover
-the tracks its buses need. At most two moves are tried for each channel.
+the grid. A supply pin shape that the input's grid already left without a
+via is not held against the move, because pdngen puts no via on a strap
+along an edge that abuts another macro.
+
+Candidate moves are screened by the channel's track arithmetic first: a
+move is tried only if the tracks along the widened channel cover the
+tracks its buses need. At most two moves are tried for each channel.
 Without floorplan scripts, or where the rebuild fails for the kit, the move
 is reported as a recommendation with its arithmetic and is not applied.
+
+The macro guide of a macro pin edge opens the abutment along its stacking
+axis by the largest clearance that its hazard pins miss, rounded up to a
+whole pitch of every hazard layer in that direction and to the
+manufacturing grid, so that the pins stay on their tracks. One side of the
+abutment moves away from the other. The macro on that side and every macro
+that faces a moving macro beyond it, closer than the shift, move by the
+same amount, so that no other abutment of the stack closes. The room of a
+side is the free distance beyond its moving macros, to the core edge or
+the next macro. A side is a candidate when none of its macros is
+dont-touch and its room covers the shift, and the side that moves fewer
+macros is tried first, then the one with more room. The change holds one
+``macro`` step for each moving macro, the farthest first, so that no step
+overlaps another macro, and each step rebuilds the floorplan. The trial
+gains when the count of hazard pins, taken from the placed shapes after
+the move, falls. Only the macro guide is tried at a macro pin edge, since
+no other action moves a macro pin.
 
 A project check on the final database, ``flow/check_fill.tcl``
 (``make router_fill_check`` or ``make router_small_fill_check``), fails on
@@ -536,7 +612,8 @@ the spot carried by the nets and pins that the candidate moves or rewires.
 Class              Actions, in order
 =================  ==========================================================
 ``dense_logic``    padding, blockage, pin swap, buffer edit
-``macro_channel``  gap, blockage, macro guide, buffer edit
+``macro_channel``  gap, blockage, macro guide, buffer edit; only the macro
+                   guide at a macro pin edge
 ``spread_net``     buffer edit
 ``pin_access``     padding, pin swap, gap
 =================  ==========================================================
@@ -673,6 +750,17 @@ guard that stopped relief. A ``pin_access`` spot is listed as unfixable
 when the pins of fixed objects alone reach ``pin_density`` in one of its
 GCells. That listing excuses only the spot's closure, never a
 detailed-route violation there.
+
+A macro pin edge left open is listed as unfixable when no side of its
+abutment that may move has room for its shift (7.5), and its arithmetic
+then gives the clearance missing, the shift and the room of the better
+side under ``clearance``. Its reason names any dont-touch macro that holds
+a side. That listing excuses the spacing at its hazard pins, never
+overflow in its GCells. The figures are taken from the placement as it
+stands at the end of relief. For example, ten fakeram7_128x64 macros in
+two stacks of five, abutted, with 0.54 um free above each stack and none
+below, need 4 x 0.048 = 0.192 um of that room, so none of their abutments
+is unfixable.
 
 The following table works the test for one GCell of Metal2 (vertical,
 0.42 um pitch) under the control pins of an RM_IHPSG13_1P_256x48 macro on

@@ -146,51 +146,19 @@ proc congrelief::hotspot::find {} {
     ::congrelief::fail GRID "the congestion map has not been read"
   }
   set flagged [flagged_cells]
-  set per_um [::congrelief::grid::dbu_per_um]
   set spots {}
   foreach group [components $flagged] {
     set layers {}
-    set x0 1e18
-    set y0 1e18
-    set x1 -1e18
-    set y1 -1e18
-    set cells {}
     foreach key $group {
       foreach layer [dict get $flagged $key] {
         dict set layers $layer 1
       }
-      lassign [split $key ,] column row
-      lappend cells [list $column $row]
-      lassign [::congrelief::grid::gcell_box $column $row] bx0 by0 bx1 by1
-      set x0 [expr {min($x0, $bx0)}]
-      set y0 [expr {min($y0, $by0)}]
-      set x1 [expr {max($x1, $bx1)}]
-      set y1 [expr {max($y1, $by1)}]
     }
     set figures [measure_cells $group]
     set score [expr {[dict get $figures overflow] + [dict get $figures excess]}]
     set class [expr {[dict get $figures overflow] == 0 ? "pin_access" : "dense_logic"}]
     set layer_list [lsort -command ::congrelief::hotspot::layer_order [dict keys $layers]]
-    lappend spots [dict create \
-      score       $score \
-      class       $class \
-      bbox_um     [list [format %.3f [expr {$x0 / double($per_um)}]] \
-                        [format %.3f [expr {$y0 / double($per_um)}]] \
-                        [format %.3f [expr {$x1 / double($per_um)}]] \
-                        [format %.3f [expr {$y1 / double($per_um)}]]] \
-      gcells      [dict create count [llength $cells] list $cells] \
-      layers      $layer_list \
-      overflow    [list [dict get $figures overflow] [dict get $figures overflow]] \
-      peak_ratio  [list [dict get $figures peak_ratio] [dict get $figures peak_ratio]] \
-      pin_density [list [dict get $figures pins] [dict get $figures pins]] \
-      low_ratio   [list [dict get $figures low_ratio] [dict get $figures low_ratio]] \
-      modules     {} \
-      channel     {} \
-      nets        {} \
-      changes     {} \
-      result      open \
-      reason      "" \
-      arithmetic  {}]
+    lappend spots [record $score $class $group $layer_list $figures]
   }
 
   set spots [lsort -real -decreasing -index 1 \
@@ -202,8 +170,68 @@ proc congrelief::hotspot::find {} {
     set id H[incr rank]
     dict set hotspots $id [dict merge [dict create id $id] $spot]
   }
+
+  # Abutments at macro pin edges follow the map's spots, the most hazard
+  # pins first
+  set edges [lsort -decreasing -command ::congrelief::hotspot::by_hazards \
+               [::congrelief::trace::macro_edges]]
+  foreach edge $edges {
+    set id H[incr rank]
+    dict set hotspots $id [edge_spot $id $edge]
+  }
   set ::congrelief::hotspots $hotspots
   return [dict keys $hotspots]
+}
+
+proc congrelief::hotspot::by_hazards {a b} {
+  return [expr {[llength [dict get $a hazards]] - [llength [dict get $b hazards]]}]
+}
+
+# A macro pin edge spot holds the GCells of its hazard pins. Its overflow
+# figures are read from the map like any other spot's, and its gain is
+# measured by its hazard pins.
+proc congrelief::hotspot::edge_spot {id edge} {
+  set keys {}
+  set layers {}
+  foreach hazard [dict get $edge hazards] {
+    lassign [dict get $hazard box] x0 y0 x1 y1
+    set column [::congrelief::grid::column_of [expr {($x0 + $x1) / 2}]]
+    set row [::congrelief::grid::row_of [expr {($y0 + $y1) / 2}]]
+    dict set keys $column,$row 1
+    dict set layers [dict get $hazard layer] 1
+  }
+  set figures [measure_cells [dict keys $keys]]
+  set count [llength [dict get $edge hazards]]
+  set layer_list [lsort -command ::congrelief::hotspot::layer_order [dict keys $layers]]
+  set spot [record 0 macro_channel [lsort -dictionary [dict keys $keys]] $layer_list $figures]
+  return [dict merge [dict create id $id] $spot [dict create edge $edge edge_pins [list $count $count]]]
+}
+
+# A spot's record as analysis leaves it, before tracing and relief
+proc congrelief::hotspot::record {score class keys layers figures} {
+  set per_um [::congrelief::grid::dbu_per_um]
+  set x0 1e18
+  set y0 1e18
+  set x1 -1e18
+  set y1 -1e18
+  set cells {}
+  foreach key $keys {
+    lassign [split $key ,] column row
+    lappend cells [list $column $row]
+    lassign [::congrelief::grid::gcell_box $column $row] bx0 by0 bx1 by1
+    set x0 [expr {min($x0, $bx0)}]
+    set y0 [expr {min($y0, $by0)}]
+    set x1 [expr {max($x1, $bx1)}]
+    set y1 [expr {max($y1, $by1)}]
+  }
+  set bbox [lmap value [list $x0 $y0 $x1 $y1] {format %.3f [expr {$value / double($per_um)}]}]
+  set record [dict create score $score class $class bbox_um $bbox \
+                gcells [dict create count [llength $cells] list $cells] layers $layers]
+  foreach {key figure} {overflow overflow peak_ratio peak_ratio pin_density pins low_ratio low_ratio} {
+    dict set record $key [list [dict get $figures $figure] [dict get $figures $figure]]
+  }
+  return [dict merge $record [dict create modules {} channel {} nets {} changes {} \
+                                result open reason "" arithmetic {}]]
 }
 
 proc congrelief::hotspot::layer_order {a b} {

@@ -284,9 +284,14 @@ proc congrelief::lookahead::budget {name fallback} {
 
 # GCells of the spots listed as unfixable, whose overflow the final check
 # excuses
+# A macro pin edge listed as unfixable excuses the spacing at its pins,
+# never overflow, so its GCells are not counted
 proc congrelief::lookahead::unfixable_gcells {} {
   set cells {}
   dict for {id spot} $::congrelief::hotspots {
+    if {[dict exists $spot edge]} {
+      continue
+    }
     if {[dict exists $spot result] && [dict get $spot result] eq "unfixable"} {
       foreach key [::congrelief::trial::spot_keys $spot] {
         dict set cells $key 1

@@ -975,6 +975,9 @@ proc congrelief::relief::by_spot_usage {keys candidates} {
 # the channel is then shifted away from it, keeping its orientation.
 proc congrelief::relief::macro {id hotspot} {
   variable recommendations
+  if {[dict exists $hotspot edge]} {
+    return [edge_guides $id $hotspot]
+  }
   if {![dict exists $hotspot channel] || [dict get $hotspot channel] eq ""} {
     return {}
   }
@@ -1061,6 +1064,9 @@ proc congrelief::relief::channel_arithmetic {hotspot entry} {
 }
 
 proc congrelief::relief::recommendation_text {entry} {
+  if {[dict exists $entry text]} {
+    return "[dict get $entry text]; not applied because [dict get $entry reason]"
+  }
   return "macro guide recommended for [dict get $entry channel]: widen it from\
     [dict get $entry width_um] um by [dict get $entry widen_um] um\
     (capacity [dict get $entry capacity_tracks] tracks, usage [dict get $entry usage_tracks],\
@@ -1122,6 +1128,181 @@ proc congrelief::relief::pin_edge {master orient} {
   }
   set map [dict get $flips $orient]
   return [expr {[dict exists $map $edge] ? [dict get $map $edge] : $edge}]
+}
+
+#------------------------------------------------------------------------------
+# Macro pin edges
+#------------------------------------------------------------------------------
+
+# Free distance from one macro's span to another's that faces it beyond,
+# in the direction of the sign, or empty when they do not face
+proc congrelief::relief::span_gap {span other sign} {
+  lassign $span low high across_low across_high
+  lassign $other other_low other_high other_across_low other_across_high
+  if {$other_across_low >= $across_high || $other_across_high <= $across_low} {
+    return ""
+  }
+  set gap [expr {$sign > 0 ? $other_low - $high : $low - $other_high}]
+  return [expr {$gap >= 0 ? $gap : ""}]
+}
+
+# Macros that move with one side of an abutment: the macro on that side and
+# every macro that faces a member across the stacking axis, beyond it, and
+# closer than the shift. The room is the free distance beyond the members,
+# to the core edge or the next macro, in the direction of the move.
+# Members come ordered from the far end, which is the order they can move in
+# without overlapping each other.
+proc congrelief::relief::stack_side {edge side shift} {
+  set block [ord::get_db_block]
+  set vertical [expr {[dict get $edge orient] eq "H"}]
+  set sign [expr {$side eq "upper" ? 1 : -1}]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$vertical} {
+      dict set spans [$inst getName] [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+    } else {
+      dict set spans [$inst getName] [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  set core [$block getCoreArea]
+  set limit [expr {$vertical ? ($sign > 0 ? [$core yMax] : [$core yMin]) \
+                             : ($sign > 0 ? [$core xMax] : [$core xMin])}]
+
+  set start [dict get $edge $side]
+  set members [list $start]
+  set queue [list $start]
+  while {[llength $queue]} {
+    set queue [lassign $queue name]
+    dict for {other span} $spans {
+      if {$other in $members} {
+        continue
+      }
+      set gap [span_gap [dict get $spans $name] $span $sign]
+      if {$gap ne "" && $gap < $shift} {
+        lappend members $other
+        lappend queue $other
+      }
+    }
+  }
+
+  set room ""
+  set blocked {}
+  foreach name $members {
+    lassign [dict get $spans $name] low high across_low across_high
+    set free [expr {$sign > 0 ? $limit - $high : $low - $limit}]
+    dict for {other span} $spans {
+      if {$other in $members} {
+        continue
+      }
+      set gap [span_gap [dict get $spans $name] $span $sign]
+      if {$gap ne ""} {
+        set free [expr {min($free, $gap)}]
+      }
+    }
+    set room [expr {$room eq "" ? $free : min($room, $free)}]
+    set inst [$block findInst $name]
+    if {[$inst isDoNotTouch] || [::congrelief::changes::matches_dont_touch $name]} {
+      lappend blocked "$name may not move"
+    }
+  }
+  set ordered [lsort -integer -index 1 [expr {$sign > 0 ? "-decreasing" : "-increasing"}] \
+                 [lmap name $members {list $name [lindex [dict get $spans $name] 0]}]]
+  return [dict create macros [lmap entry $ordered {lindex $entry 0}] room_dbu $room blocked $blocked]
+}
+
+# Shift that an abutment needs and the room on each side of it, as the
+# macros now stand. The spot is unfixable when no side that may move has
+# the room.
+proc congrelief::relief::edge_clearance {hotspot} {
+  set per_um [::congrelief::grid::dbu_per_um]
+  set now [::congrelief::trace::edge_now [dict get $hotspot edge]]
+  if {$now eq ""} {
+    return {}
+  }
+  set sizes [::congrelief::trace::edge_shift $now]
+  set shift [dict get $sizes shift_dbu]
+  set sides {}
+  set best ""
+  foreach side {upper lower} {
+    set stack [stack_side $now $side $shift]
+    dict set sides $side $stack
+    if {[llength [dict get $stack blocked]] == 0
+        && ($best eq "" || [dict get $stack room_dbu] > [dict get $sides $best room_dbu])} {
+      set best $side
+    }
+  }
+  set room [expr {$best eq "" ? 0 : [dict get $sides $best room_dbu]}]
+  return [dict create edge $now sides $sides \
+            needed_um [format %.3f [expr {double([dict get $sizes needed_dbu]) / $per_um}]] \
+            shift_um  [format %.3f [expr {double($shift) / $per_um}]] \
+            room_um   [format %.3f [expr {double($room) / $per_um}]] \
+            shift_dbu $shift room_dbu $room \
+            unfixable [expr {$room < $shift}]]
+}
+
+# A macro guide for an abutment opens it by the missing clearance, rounded
+# up to the pitch of the hazard layers, by shifting the macros on one side
+# into the free room at the end of their stack. The side that moves fewer
+# macros comes first.
+proc congrelief::relief::edge_guides {id hotspot} {
+  variable recommendations
+  set clearance [edge_clearance $hotspot]
+  if {$clearance eq ""} {
+    return {}
+  }
+  set channel_id [dict get $hotspot channel id]
+  set shift [dict get $clearance shift_dbu]
+  set edge [dict get $clearance edge]
+  set text "macro guide recommended for $channel_id: open the abutment of\
+    [dict get $edge lower] and [dict get $edge upper] by [dict get $clearance shift_um] um\
+    (clearance missing [dict get $clearance needed_um] um, room [dict get $clearance room_um] um)"
+  if {[dict get $::congrelief::config floorplan] eq ""} {
+    lappend recommendations [dict create hotspot $id channel $channel_id text $text reason \
+      "no floorplan scripts in the run configuration to rebuild rows, taps and grid"]
+    return {}
+  }
+
+  set block [ord::get_db_block]
+  set options {}
+  dict for {side stack} [dict get $clearance sides] {
+    if {[llength [dict get $stack blocked]] || [dict get $stack room_dbu] < $shift} {
+      continue
+    }
+    set sign [expr {$side eq "upper" ? 1 : -1}]
+    set edits {}
+    foreach name [dict get $stack macros] {
+      set inst [$block findInst $name]
+      lassign [$inst getLocation] x y
+      if {[dict get $edge orient] eq "H"} {
+        set y [expr {$y + $sign * $shift}]
+      } else {
+        set x [expr {$x + $sign * $shift}]
+      }
+      lappend edits [list macro -inst $name -location [list $x $y] -orient [$inst getOrient]]
+    }
+    set names [dict get $stack macros]
+    lappend options [list [llength $names] [expr {-[dict get $stack room_dbu]}] \
+      [candidate macro macro $id \
+         [list insts $names side $side shift_um [dict get $clearance shift_um]] \
+         $edits {} {} [::congrelief::trial::nets_of_insts $names] $channel_id]]
+  }
+  if {[llength $options] == 0} {
+    set reasons {}
+    dict for {side stack} [dict get $clearance sides] {
+      lappend reasons "$side side [join [concat [dict get $stack blocked] \
+        [list "room [format %.3f [expr {double([dict get $stack room_dbu]) / [::congrelief::grid::dbu_per_um]}]] um"]] {, }]"
+    }
+    lappend recommendations [dict create hotspot $id channel $channel_id text $text \
+      reason "no side can move: [join $reasons {; }]"]
+    return {}
+  }
+  set options [lsort -integer -index 1 $options]
+  set options [lsort -integer -index 0 $options]
+  return [lmap option $options {lindex $option 2}]
 }
 
 #------------------------------------------------------------------------------
@@ -1312,6 +1493,11 @@ proc congrelief::relief::rebuild_floorplan {} {
     }
   }
 
+  # The timing graph is dropped first, because pdngen writing the supply
+  # pins while the graph is live ends the session with ORD-2008. The SDC is
+  # kept, and the caller times the moved macro afresh anyway.
+  sta::network_changed_non_sdc
+
   clear_rows
   run_floorplan_script rows
   clear_physical_cells
@@ -1437,7 +1623,7 @@ proc congrelief::relief::tap_spacing {} {
 # Floorplan checks after a rebuild. The tap rule is that every row segment
 # starts and ends with an end cap and no two taps in a row are further
 # apart than in the input.
-proc congrelief::relief::floorplan_problems {macro spacing} {
+proc congrelief::relief::floorplan_problems {macro spacing {known {}}} {
   set block [ord::get_db_block]
   set problems {}
   if {[catch {check_placement} message]} {
@@ -1498,12 +1684,19 @@ proc congrelief::relief::floorplan_problems {macro spacing} {
       lappend problems "check_power_grid fails on [$net getName] ($message)"
     }
   }
-  lappend problems {*}[unreached_supply_pins $macro]
+  dict for {key message} [unreached_supply_shapes $macro] {
+    if {$key ni $known} {
+      lappend problems $message
+    }
+  }
   return $problems
 }
 
-# Supply pin shapes of the macro that no via of their net lands on
-proc congrelief::relief::unreached_supply_pins {macro} {
+# Supply pin shapes of the macro that no via of their net lands on, keyed
+# by pin and shape index, so that shapes the input's grid already left
+# unreached can be told from new ones. A strap on an edge that abuts
+# another macro gets no via from pdngen.
+proc congrelief::relief::unreached_supply_shapes {macro} {
   set problems {}
   foreach iterm [$macro getITerms] {
     if {[$iterm getSigType] ni {POWER GROUND}} {
@@ -1512,7 +1705,7 @@ proc congrelief::relief::unreached_supply_pins {macro} {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-      lappend problems "supply pin $pin of [$macro getName] is unconnected"
+      dict set problems $pin "supply pin $pin of [$macro getName] is unconnected"
       continue
     }
     set vias {}
@@ -1528,9 +1721,11 @@ proc congrelief::relief::unreached_supply_pins {macro} {
         }
       }
     }
+    set index 0
     foreach geometry [$iterm getGeometries] {
       lassign $geometry layer rect
       set layer [$layer getName]
+      incr index
       set reached 0
       foreach via $vias {
         lassign $via bottom top x0 y0 x1 y1
@@ -1541,9 +1736,8 @@ proc congrelief::relief::unreached_supply_pins {macro} {
         }
       }
       if {!$reached} {
-        lappend problems "supply pin $pin of [$macro getName] on $layer at\
+        dict set problems $pin#$index "supply pin $pin of [$macro getName] on $layer at\
           {[$rect xMin] [$rect yMin]} reaches no via of [$net getName]"
-        break
       }
     }
   }
@@ -1574,15 +1768,20 @@ proc congrelief::relief::move_macro {inst x y orient} {
   }
 
   set spacing [tap_spacing]
+  set unreached [dict keys [unreached_supply_shapes $inst]]
   set status [$inst getPlacementStatus]
+  set moved_before $last_move
   $inst setPlacementStatus PLACED
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus $status
   rebuild_floorplan
   set moved [legalize_out $inst]
-  set last_move $moved
-  set problems [floorplan_problems $inst $spacing]
+
+  # A guide that moves a stack of macros moves them one by one, so a cell
+  # keeps the place it had before the first of them
+  set last_move [dict merge $moved $moved_before]
+  set problems [floorplan_problems $inst $spacing $unreached]
   if {[llength $problems]} {
     ::congrelief::fail MACRO "move of $name is recommended, not applied: [lindex $problems 0]\
       and [expr {[llength $problems] - 1}] more"
@@ -1596,6 +1795,9 @@ proc congrelief::relief::move_macro {inst x y orient} {
 
 proc congrelief::relief::closed {class hotspot} {
   set measure [::congrelief::trial::spot_measure $hotspot]
+  if {[dict exists $measure hazards]} {
+    return [expr {[dict get $measure hazards] == 0}]
+  }
   if {$class eq "pin_access"} {
     set thresholds [dict get $::congrelief::config thresholds]
     return [expr {[dict get $measure ratio] <= [dict get $thresholds high_water] \
@@ -1641,7 +1843,10 @@ proc congrelief::relief::run {exclude_list} {
     # Trials of this spot are timed in the slow scene that is worst now
     ::congrelief::trial::fresh_timing
     set ::congrelief::trial::spot_scene [dict get [::congrelief::timer::worst_setup] scene]
-    foreach action [dict get $order $class] {
+
+    # A macro pin edge opens only by moving macros
+    set actions [expr {[dict exists $hotspot edge] ? {macro} : [dict get $order $class]}]
+    foreach action $actions {
       if {[closed $class $hotspot]} {
         break
       }
@@ -1723,6 +1928,11 @@ proc congrelief::relief::run {exclude_list} {
     dict set ::congrelief::hotspots $id overflow [list [dict get $before overflow] [dict get $after overflow]]
     dict set ::congrelief::hotspots $id peak_ratio [list [format %.3f [dict get $before ratio]] [format %.3f [dict get $after ratio]]]
     dict set ::congrelief::hotspots $id pin_density [list [dict get $before pins] [dict get $after pins]]
+    if {[dict exists $after hazards]} {
+      set pins [list [lindex [dict get $hotspot edge_pins] 0] [dict get $after hazards]]
+      dict set ::congrelief::hotspots $id edge_pins $pins
+      dict set ::congrelief::hotspots $id channel hazard_pins $pins
+    }
     if {[closed $class $hotspot]} {
       dict set ::congrelief::hotspots $id result relieved
       dict set ::congrelief::hotspots $id reason ""

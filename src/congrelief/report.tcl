@@ -154,12 +154,30 @@ proc congrelief::report::arithmetic {id} {
     set remaining [lindex [dict get $spot overflow] 1]
     set unfixable [expr {$remaining > 0 && $remaining <= $excess}]
   }
+
+  # A macro pin edge is unfixable when no side of the abutment that may
+  # move has room for the shift
+  set clearance {}
+  set pinned {}
+  if {[dict exists $spot edge]} {
+    set figures [::congrelief::relief::edge_clearance $spot]
+    if {$figures ne ""} {
+      set clearance [dict create needed_um [dict get $figures needed_um] \
+                       shift_um [dict get $figures shift_um] room_um [dict get $figures room_um]]
+      set unfixable [dict get $figures unfixable]
+      dict for {side stack} [dict get $figures sides] {
+        lappend pinned {*}[dict get $stack blocked]
+      }
+    }
+  }
   return [dict create \
     fixed_demand [format %.1f $total_demand] \
     capacity     $total_capacity \
     excess       [format %.1f $excess] \
     terms        $sums \
     gcells       $cells \
+    clearance    $clearance \
+    pinned       $pinned \
     unfixable    $unfixable]
 }
 
@@ -373,7 +391,14 @@ proc congrelief::report::prepare_spots {} {
     dict set ::congrelief::hotspots $id arithmetic $figures
     if {[dict get $figures unfixable]} {
       dict set ::congrelief::hotspots $id result unfixable
-      if {[dict get $spot class] eq "pin_access"} {
+      if {[dict get $figures clearance] ne ""} {
+        set clearance [dict get $figures clearance]
+        set reason "the abutment must open by [dict get $clearance shift_um] um and the macros\
+          that may move have [dict get $clearance room_um] um of room at the end of their stack"
+        if {[llength [dict get $figures pinned]]} {
+          append reason " ([join [dict get $figures pinned] {, }])"
+        }
+      } elseif {[dict get $spot class] eq "pin_access"} {
         set reason "pins of fixed objects alone reach the pin density limit in one of its GCells"
       } else {
         set reason "the overflow of [lindex [dict get $spot overflow] 1] tracks left is within\
@@ -448,10 +473,23 @@ proc congrelief::report::spot_json {spot} {
                             from [str [dict get $bus from]] to [strs [dict get $bus to]] \
                             tracks [num [dict get $bus tracks]]]]
     }
+    set hazard_pins null
+    set hazards {}
+    if {[dict exists $entry hazard_pins]} {
+      set hazard_pins [obj [list before [num [lindex [dict get $entry hazard_pins] 0]] \
+                              after [num [lindex [dict get $entry hazard_pins] 1]]]]
+      foreach hazard [dict get $entry hazards] {
+        lappend hazards [obj [list inst [str [dict get $hazard inst]] pin [str [dict get $hazard pin]] \
+                                net [str [dict get $hazard net]] layer [str [dict get $hazard layer]] \
+                                spacing_um [num [dict get $hazard spacing_um]] \
+                                distance_um [num [dict get $hazard distance_um]]]]
+      }
+    }
     set channel [obj [list id [str [dict get $entry id]] edges [strs [dict get $entry edges]] \
                         width_um [num [dict get $entry width_um]] \
                         length_um [num [dict get $entry length_um]] \
-                        tracks [flat_obj [dict get $entry tracks]] buses [arr $buses]]]
+                        tracks [flat_obj [dict get $entry tracks]] buses [arr $buses] \
+                        hazard_pins $hazard_pins hazards [arr $hazards]]]
   }
   set cells [lmap cell [dict get $spot gcells list] {nums $cell}]
   set changes {}
@@ -468,10 +506,15 @@ proc congrelief::report::spot_json {spot} {
                             capacity [num [dict get $cell capacity]] \
                             terms [flat_obj [dict get $cell terms]]]]
     }
+    set clearance null
+    if {[dict exists $figures clearance] && [dict get $figures clearance] ne ""} {
+      set clearance [flat_obj [dict get $figures clearance]]
+    }
     set arithmetic [obj [list fixed_demand [num [dict get $figures fixed_demand]] \
                            capacity [num [dict get $figures capacity]] \
                            excess [num [dict get $figures excess]] \
-                           terms [flat_obj [dict get $figures terms]] gcells [arr $excess_cells]]]
+                           terms [flat_obj [dict get $figures terms]] gcells [arr $excess_cells] \
+                           clearance $clearance]]
   }
   return [obj [list \
     id          [str [dict get $spot id]] \
@@ -704,6 +747,14 @@ proc congrelief::report::text {runtime {lookahead {}} {area {}}} {
         lappend lines "    bus [dict get $bus stem] ([dict get $bus nets] nets) [dict get $bus from] ->\
           [join [dict get $bus to] ,]  [dict get $bus tracks] tracks"
       }
+      if {[dict exists $channel hazard_pins]} {
+        lappend lines "    hazard pins [join [dict get $channel hazard_pins] { -> }]"
+        foreach hazard [lrange [dict get $channel hazards] 0 9] {
+          lappend lines [format "    pin %-32s %-5s %s um from the other macro, spacing %s um" \
+                           [dict get $hazard inst]/[dict get $hazard pin] [dict get $hazard layer] \
+                           [dict get $hazard distance_um] [dict get $hazard spacing_um]]
+        }
+      }
     }
     foreach net [lrange [dict get $spot nets] 0 4] {
       lappend lines [format "  net %-50s %6.3f  fanout %d" [dict get $net name] [dict get $net share] [dict get $net fanout]]
@@ -716,6 +767,11 @@ proc congrelief::report::text {runtime {lookahead {}} {area {}}} {
       set figures [dict get $spot arithmetic]
       lappend lines "  fixed demand [dict get $figures fixed_demand] against capacity\
         [dict get $figures capacity], excess [dict get $figures excess] ([dict get $figures terms])"
+      if {[dict exists $figures clearance] && [dict get $figures clearance] ne ""} {
+        set clearance [dict get $figures clearance]
+        lappend lines "  clearance missing [dict get $clearance needed_um] um, shift\
+          [dict get $clearance shift_um] um, room [dict get $clearance room_um] um"
+      }
       foreach cell [dict get $figures gcells] {
         lappend lines [format "    GCell %-9s %-6s fixed demand %6s capacity %4d  %s" \
                          [join [dict get $cell gcell] ,] [dict get $cell layer] \

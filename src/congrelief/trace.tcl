@@ -27,6 +27,8 @@ namespace eval congrelief::trace {
 
   variable entries     {}
 
+  variable spacing_fallback {}
+
   variable bits         {}
   variable owner_of_bit {}
   variable comb_mask    0
@@ -41,7 +43,7 @@ proc congrelief::trace::reset {} {
   foreach name {cells drivers loads inputs outputs fanouts rtl details spot_nets spread
                 succ pred comb flop_nodes memories blackboxes net_nodes state_memo
                 source_memo sink_memo entries bits owner_of_bit forward backward
-                sink_sets backward_hex} {
+                sink_sets backward_hex spacing_fallback} {
     variable $name
     set $name {}
   }
@@ -1342,6 +1344,9 @@ proc congrelief::trace::collect_spot_nets {} {
   set wanted {}
   set all {}
   foreach id [dict keys $::congrelief::hotspots] {
+    if {[dict exists $::congrelief::hotspots $id edge]} {
+      continue
+    }
     foreach layer [spot_layers $id] {
       foreach key [::congrelief::hotspot::keys_of $id] {
         dict lappend wanted $layer,$key $id
@@ -1457,6 +1462,25 @@ proc congrelief::trace::macros {} {
 
 # Strips narrower than the limit between two facing macro edges, or between
 # a macro edge and the core edge, over the length that both edges share.
+# Capacity and usage of each layer, summed over the given GCells
+proc congrelief::trace::track_totals {keys} {
+  set tracks {}
+  dict for {layer info} [dict get $::congrelief::grid layers] {
+    set capacity 0
+    set usage 0
+    foreach key $keys {
+      if {[dict exists $::congrelief::grid cap $layer $key]} {
+        incr capacity [dict get $::congrelief::grid cap $layer $key]
+      }
+      if {[dict exists $::congrelief::grid use $layer $key]} {
+        incr usage [dict get $::congrelief::grid use $layer $key]
+      }
+    }
+    dict set tracks $layer [dict create capacity $capacity usage $usage]
+  }
+  return $tracks
+}
+
 proc congrelief::trace::find_channels {} {
   set per_um [::congrelief::grid::dbu_per_um]
   set limit [expr {[dict get $::congrelief::config thresholds channel_width_um] * $per_um}]
@@ -1508,20 +1532,7 @@ proc congrelief::trace::find_channels {} {
     set width [expr {$orient eq "V" ? $x1 - $x0 : $y1 - $y0}]
     set length [expr {$orient eq "V" ? $y1 - $y0 : $x1 - $x0}]
     set keys [box_gcells $box]
-    set tracks {}
-    dict for {layer info} [dict get $::congrelief::grid layers] {
-      set capacity 0
-      set usage 0
-      foreach key $keys {
-        if {[dict exists $::congrelief::grid cap $layer $key]} {
-          incr capacity [dict get $::congrelief::grid cap $layer $key]
-        }
-        if {[dict exists $::congrelief::grid use $layer $key]} {
-          incr usage [dict get $::congrelief::grid use $layer $key]
-        }
-      }
-      dict set tracks $layer [dict create capacity $capacity usage $usage]
-    }
+    set tracks [track_totals $keys]
     set id CH[incr count]
     dict set channels $id [dict create \
       edges $edges box $box orient $orient \
@@ -1558,7 +1569,297 @@ proc congrelief::trace::name_stem {name} {
 proc congrelief::trace::channel_buses {id} {
   set channel [dict get $::congrelief::channels $id]
   set keys [dict get $channel gcells]
-  set usage [::congrelief::grid::nets_in $keys [dict keys [dict get $::congrelief::grid layers]]]
+  return [group_buses [::congrelief::grid::nets_in $keys [dict keys [dict get $::congrelief::grid layers]]]]
+}
+
+proc congrelief::trace::by_tracks {a b} {
+  return [expr {[dict get $a tracks] - [dict get $b tracks]}]
+}
+
+#------------------------------------------------------------------------------
+# Macro pin edges
+#------------------------------------------------------------------------------
+
+# Spacing that a shape of the given width and parallel run length needs on
+# a layer, in DBU. Layers without a width table fall back to their minimum
+# spacing, which the log names once.
+proc congrelief::trace::required_spacing {layer width prl} {
+  variable spacing_fallback
+  if {[$layer hasV55SpacingRules]} {
+    return [$layer findV55Spacing $width $prl]
+  }
+  if {[$layer hasTwoWidthsSpacingRules]} {
+    return [$layer findTwSpacing $width $width $prl]
+  }
+  set name [$layer getName]
+  if {![dict exists $spacing_fallback $name]} {
+    dict set spacing_fallback $name 1
+    ::congrelief::log "$name has no spacing table, its minimum spacing\
+      [$layer getSpacing] DBU is taken for wide metal"
+  }
+  return [$layer getSpacing]
+}
+
+# Largest spacing any shape needs on any routing layer, which bounds the
+# gap at which two macro edges still interact
+proc congrelief::trace::widest_spacing {} {
+  set reach 0
+  set huge [expr {1 << 30}]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      set reach [expr {max($reach, [required_spacing $layer $huge $huge])}]
+    }
+  }
+  return $reach
+}
+
+# Master coordinates to the block's, for an instance at its location and
+# orientation
+proc congrelief::trace::placed_box {inst box} {
+  set master [$inst getMaster]
+  lassign $box x0 y0 x1 y1
+  set corners {}
+  foreach {x y} [list $x0 $y0 $x1 $y1 0 0 [$master getWidth] [$master getHeight]] {
+    switch [$inst getOrient] {
+      R0     { lappend corners $x $y }
+      R90    { lappend corners [expr {-$y}] $x }
+      R180   { lappend corners [expr {-$x}] [expr {-$y}] }
+      R270   { lappend corners $y [expr {-$x}] }
+      MY     { lappend corners [expr {-$x}] $y }
+      MX     { lappend corners $x [expr {-$y}] }
+      MXR90  { lappend corners $y $x }
+      MYR90  { lappend corners [expr {-$y}] [expr {-$x}] }
+    }
+  }
+  lassign $corners ax ay bx by mx0 my0 mx1 my1
+  lassign [$inst getLocation] lx ly
+  set dx [expr {$lx - min($mx0, $mx1)}]
+  set dy [expr {$ly - min($my0, $my1)}]
+  return [list [expr {min($ax, $bx) + $dx}] [expr {min($ay, $by) + $dy}] \
+               [expr {max($ax, $bx) + $dx}] [expr {max($ay, $by) + $dy}]]
+}
+
+# Routing-layer shapes of a macro near a box: obstructions, and pins with
+# their net (empty when the pin is open). Each is {kind layer box pin net}.
+proc congrelief::trace::macro_shapes {inst near} {
+  lassign $near nx0 ny0 nx1 ny1
+  set shapes {}
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    set layer [$obstruction getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set box [placed_box $inst [list [$obstruction xMin] [$obstruction yMin] \
+                                 [$obstruction xMax] [$obstruction yMax]]]
+    lassign $box x0 y0 x1 y1
+    if {$x0 < $nx1 && $x1 > $nx0 && $y0 < $ny1 && $y1 > $ny0} {
+      lappend shapes [list obs [$layer getName] $box "" ""]
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getType] ne "ROUTING"} {
+        continue
+      }
+      set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      lassign $box x0 y0 x1 y1
+      if {$x0 < $nx1 && $x1 > $nx0 && $y0 < $ny1 && $y1 > $ny0} {
+        lappend shapes [list pin [$layer getName] $box [[$iterm getMTerm] getName] $net_name]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Facing edges of two macros: {orient gap low high}, orient H when b lies
+# above a (the strip between them runs horizontally) and V when b lies to
+# its right, or empty when they do not face each other within reach
+proc congrelief::trace::facing {a b reach} {
+  set abox [$a getBBox]
+  set bbox [$b getBBox]
+  foreach {orient gap low high} [list \
+      H [expr {[$bbox yMin] - [$abox yMax]}] [expr {max([$abox xMin], [$bbox xMin])}] \
+        [expr {min([$abox xMax], [$bbox xMax])}] \
+      V [expr {[$bbox xMin] - [$abox xMax]}] [expr {max([$abox yMin], [$bbox yMin])}] \
+        [expr {min([$abox yMax], [$bbox yMax])}]] {
+    if {$gap >= 0 && $gap < $reach && $high > $low} {
+      return [list $orient $gap $low $high]
+    }
+  }
+  return {}
+}
+
+# Signal pins of either macro whose shapes lie nearer to the other macro's
+# obstruction or pins, on the same routing layer, than the spacing that
+# the wider of the two shapes needs. For each one the shift along the
+# stacking axis that would give it that spacing is kept.
+proc congrelief::trace::pair_hazards {a b reach} {
+  set face [facing $a $b $reach]
+  if {$face eq ""} {
+    return {}
+  }
+  lassign $face orient gap low high
+  set tech [ord::get_db_tech]
+  set abox [$a getBBox]
+  set bbox [$b getBBox]
+  if {$orient eq "H"} {
+    set strip [list $low [expr {[$abox yMax] - $reach}] $high [expr {[$bbox yMin] + $reach}]]
+  } else {
+    set strip [list [expr {[$abox xMax] - $reach}] $low [expr {[$bbox xMin] + $reach}] $high]
+  }
+  set shapes [dict create [$a getName] [macro_shapes $a $strip] [$b getName] [macro_shapes $b $strip]]
+  set hazards {}
+  foreach {own other} [list $a $b $b $a] {
+    foreach pin [dict get $shapes [$own getName]] {
+      lassign $pin kind layer_name box pin_name net
+      if {$kind ne "pin" || $net eq ""} {
+        continue
+      }
+      set layer [$tech findLayer $layer_name]
+      lassign $box px0 py0 px1 py1
+      set pin_width [expr {min($px1 - $px0, $py1 - $py0)}]
+      set worst {}
+      foreach shape [dict get $shapes [$other getName]] {
+        lassign $shape - shape_layer shape_box - shape_net
+        if {$shape_layer ne $layer_name || ($shape_net ne "" && $shape_net eq $net)} {
+          continue
+        }
+        lassign $shape_box sx0 sy0 sx1 sy1
+        set dx [expr {max(0, $sx0 - $px1, $px0 - $sx1)}]
+        set dy [expr {max(0, $sy0 - $py1, $py0 - $sy1)}]
+        set run_x [expr {min($px1, $sx1) - max($px0, $sx0)}]
+        set run_y [expr {min($py1, $sy1) - max($py0, $sy0)}]
+        set prl [expr {max(0, $dx > 0 ? $run_y : $run_x)}]
+        set width [expr {max($pin_width, min($sx1 - $sx0, $sy1 - $sy0))}]
+        set spacing [required_spacing $layer $width $prl]
+        set distance [expr {hypot($dx, $dy)}]
+        if {$distance >= $spacing} {
+          continue
+        }
+        # Opening the abutment adds to the separation along the stacking
+        # axis only
+        lassign [expr {$orient eq "H" ? [list $dy $dx] : [list $dx $dy]}] along across
+        set shift [expr {int(ceil(sqrt(max(0.0, double($spacing) * $spacing - double($across) * $across)) - $along))}]
+        if {$worst eq "" || $shift > [dict get $worst shift_dbu]} {
+          set worst [dict create inst [$own getName] pin $pin_name net $net layer $layer_name box $box \
+                       spacing_dbu $spacing distance_dbu [expr {int(floor($distance))}] shift_dbu $shift]
+        }
+      }
+      set key "[$own getName]/$pin_name"
+      if {$worst ne "" && (![dict exists $hazards $key]
+                           || [dict get $hazards $key shift_dbu] < [dict get $worst shift_dbu])} {
+        dict set hazards $key $worst
+      }
+    }
+  }
+  if {[dict size $hazards] == 0} {
+    return {}
+  }
+  if {$orient eq "H"} {
+    set box [list $low [$abox yMax] $high [$bbox yMin]]
+    set edges [list [$a getName] top [$b getName] bottom]
+  } else {
+    set box [list [$abox xMax] $low [$bbox xMin] $high]
+    set edges [list [$a getName] right [$b getName] left]
+  }
+  return [dict create lower [$a getName] upper [$b getName] orient $orient edges $edges \
+            box $box gap_dbu $gap length_dbu [expr {$high - $low}] \
+            hazards [dict values $hazards]]
+}
+
+# Every pair of macros whose facing edges abut or lie within the widest
+# spacing, with the hazard pins between them
+proc congrelief::trace::macro_edges {} {
+  set block [::congrelief::load::block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst isPlaced]} {
+      lappend macros $inst
+    }
+  }
+  set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
+  set reach [widest_spacing]
+  set edges {}
+  foreach a $macros {
+    foreach b $macros {
+      if {$a ne $b} {
+        set edge [pair_hazards $a $b $reach]
+        if {$edge ne ""} {
+          lappend edges $edge
+        }
+      }
+    }
+  }
+  return $edges
+}
+
+# Hazard pins of one abutment as the macros now stand
+proc congrelief::trace::edge_now {edge} {
+  set block [::congrelief::load::block]
+  set a [$block findInst [dict get $edge lower]]
+  set b [$block findInst [dict get $edge upper]]
+  return [pair_hazards $a $b [widest_spacing]]
+}
+
+proc congrelief::trace::edge_hazard_count {edge} {
+  set now [edge_now $edge]
+  return [expr {$now eq "" ? 0 : [llength [dict get $now hazards]]}]
+}
+
+# The shift that opens every hazard of an abutment, rounded up to the
+# pitch of each hazard layer so that the pins stay on their tracks
+proc congrelief::trace::edge_shift {edge} {
+  set tech [ord::get_db_tech]
+  set needed 0
+  set step 1
+  foreach hazard [dict get $edge hazards] {
+    set needed [expr {max($needed, [dict get $hazard shift_dbu])}]
+    set layer [$tech findLayer [dict get $hazard layer]]
+    set pitch [expr {[dict get $edge orient] eq "H" ? [$layer getPitchY] : [$layer getPitchX]}]
+    if {$pitch <= 0} {
+      set pitch [$layer getPitch]
+    }
+    if {$pitch > 0} {
+      set step [expr {$step * $pitch / [gcd $step $pitch]}]
+    }
+  }
+  if {[$tech hasManufacturingGrid]} {
+    set grid [$tech getManufacturingGrid]
+    set step [expr {$step * $grid / [gcd $step $grid]}]
+  }
+  return [dict create needed_dbu $needed step_dbu $step \
+            shift_dbu [expr {int(ceil(double($needed) / $step)) * $step}]]
+}
+
+# Hazard pins as the report gives them, in um
+proc congrelief::trace::edge_hazard_list {edge} {
+  set per_um [::congrelief::grid::dbu_per_um]
+  set list {}
+  foreach hazard [dict get $edge hazards] {
+    lappend list [dict create inst [dict get $hazard inst] pin [dict get $hazard pin] \
+                    net [normalize [dict get $hazard net]] layer [dict get $hazard layer] \
+                    spacing_um [format %.3f [expr {double([dict get $hazard spacing_dbu]) / $per_um}]] \
+                    distance_um [format %.3f [expr {double([dict get $hazard distance_dbu]) / $per_um}]]]
+  }
+  return $list
+}
+
+proc congrelief::trace::gcd {a b} {
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+
+# Buses of a list of nets with their tracks, grouped by name stem and by the
+# modules of driver and loads, the ten largest
+proc congrelief::trace::group_buses {usage} {
   set groups {}
   dict for {net tracks} $usage {
     if {[::congrelief::grid::is_clock_net $net]} {
@@ -1594,8 +1895,26 @@ proc congrelief::trace::channel_buses {id} {
   return [lrange $buses 0 9]
 }
 
-proc congrelief::trace::by_tracks {a b} {
-  return [expr {[dict get $a tracks] - [dict get $b tracks]}]
+# Channel record of an abutment: the strip between the facing edges, zero
+# wide where they touch, over the GCells of its hazard pins
+proc congrelief::trace::edge_channel {id spot_id} {
+  set per_um [::congrelief::grid::dbu_per_um]
+  set spot [dict get $::congrelief::hotspots $spot_id]
+  set edge [dict get $spot edge]
+  set keys [::congrelief::hotspot::keys_of $spot_id]
+  set tracks [track_totals $keys]
+  set usage {}
+  set layers [dict keys [dict get $::congrelief::grid layers]]
+  set routed [::congrelief::grid::nets_in $keys $layers]
+  foreach hazard [dict get $edge hazards] {
+    set net [dict get $hazard net]
+    dict set usage $net [expr {[dict exists $routed $net] ? [dict get $routed $net] : 0}]
+  }
+  dict set ::congrelief::channels $id [dict create \
+    edges [dict get $edge edges] box [dict get $edge box] orient [dict get $edge orient] \
+    width_um  [format %.3f [expr {double([dict get $edge gap_dbu]) / $per_um}]] \
+    length_um [format %.3f [expr {double([dict get $edge length_dbu]) / $per_um}]] \
+    tracks $tracks gcells $keys buses {} bus_usage $usage spot $spot_id]
 }
 
 #------------------------------------------------------------------------------
@@ -1623,6 +1942,9 @@ proc congrelief::trace::run {} {
   }
   set spot_channel {}
   foreach id [dict keys $::congrelief::hotspots] {
+    if {[dict exists $::congrelief::hotspots $id edge]} {
+      continue
+    }
     set overlap {}
     foreach key [::congrelief::hotspot::keys_of $id] {
       if {[dict exists $channel_of $key]} {
@@ -1634,6 +1956,25 @@ proc congrelief::trace::run {} {
     if {[dict size $overlap]} {
       dict set spot_channel $id [lindex [lsort -stride 2 -index 1 -integer -decreasing $overlap] 0]
     }
+  }
+
+  # An abutment at a macro pin edge is its own channel, and its nets are
+  # those on its hazard pins
+  set count [dict size $::congrelief::channels]
+  set edge_channels {}
+  foreach id [dict keys $::congrelief::hotspots] {
+    if {![dict exists $::congrelief::hotspots $id edge]} {
+      continue
+    }
+    set channel CH[incr count]
+    edge_channel $channel $id
+    dict set spot_channel $id $channel
+    dict set edge_channels $channel 1
+    set usage {}
+    foreach hazard [dict get $::congrelief::hotspots $id edge hazards] {
+      dict incr usage [dict get $hazard net]
+    }
+    dict set spot_nets $id $usage
   }
 
   # Only the cells on the nets of the spots and of their channels are
@@ -1648,6 +1989,9 @@ proc congrelief::trace::run {} {
   }
   set layers [dict keys [dict get $::congrelief::grid layers]]
   foreach channel [lsort -unique [dict values $spot_channel]] {
+    if {[dict exists $edge_channels $channel]} {
+      continue
+    }
     set keys [dict get $::congrelief::channels $channel gcells]
     foreach net [dict keys [::congrelief::grid::nets_in $keys $layers]] {
       if {![::congrelief::grid::is_clock_net $net]} {
@@ -1696,7 +2040,10 @@ proc congrelief::trace::run {} {
     if {[dict exists $spot_channel $id]} {
       set best [dict get $spot_channel $id]
       set channel [dict get $::congrelief::channels $best]
-      if {[dict get $channel buses] eq ""} {
+      if {[dict get $channel buses] eq "" && [dict exists $channel bus_usage]} {
+        dict set ::congrelief::channels $best buses [group_buses [dict get $channel bus_usage]]
+        set channel [dict get $::congrelief::channels $best]
+      } elseif {[dict get $channel buses] eq ""} {
         dict set ::congrelief::channels $best buses [channel_buses $best]
         set channel [dict get $::congrelief::channels $best]
       }
@@ -1707,6 +2054,12 @@ proc congrelief::trace::run {} {
       set entry [dict create id $best edges [dict get $channel edges] \
                    width_um [dict get $channel width_um] length_um [dict get $channel length_um] \
                    tracks $tracks buses [dict get $channel buses]]
+    }
+    if {[dict exists $::congrelief::hotspots $id edge]} {
+      dict set entry hazard_pins [dict get $::congrelief::hotspots $id edge_pins]
+      dict set entry hazards [edge_hazard_list [dict get $::congrelief::hotspots $id edge]]
+      dict set ::congrelief::hotspots $id channel $entry
+      continue
     }
     dict set ::congrelief::hotspots $id channel $entry
     ::congrelief::hotspot::classify $id [expr {double($spread_tracks) / max(1, $total)}]

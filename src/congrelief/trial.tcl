@@ -555,13 +555,20 @@ proc congrelief::trial::spot_keys {hotspot} {
 proc congrelief::trial::spot_measure {hotspot {grid ""}} {
   set keys [spot_keys $hotspot]
   set low [::congrelief::grid::low_layers]
-  return [dict create \
+  set measure [dict create \
     overflow [::congrelief::grid::overflow_in $keys "" $grid] \
     ratio    [::congrelief::grid::peak_ratio_in $keys $low $grid] \
     pins     [::congrelief::grid::peak_pins_in $keys]]
+  if {[dict exists $hotspot edge]} {
+    dict set measure hazards [::congrelief::trace::edge_hazard_count [dict get $hotspot edge]]
+  }
+  return $measure
 }
 
 proc congrelief::trial::gained {class before after} {
+  if {[dict exists $before hazards]} {
+    return [expr {[dict get $after hazards] < [dict get $before hazards]}]
+  }
   if {$class eq "pin_access"} {
     set ratio_down [expr {[dict get $after ratio] < [dict get $before ratio] - 1e-9}]
     set pins_down [expr {[dict get $after pins] < [dict get $before pins]}]
@@ -1434,6 +1441,9 @@ proc congrelief::trial::new_instances {steps} {
 }
 
 proc congrelief::trial::gain_of {class before after} {
+  if {[dict exists $before hazards]} {
+    return [dict create hazard_pins [expr {[dict get $before hazards] - [dict get $after hazards]}]]
+  }
   if {$class eq "pin_access"} {
     return [dict create \
       ratio [format %.3f [expr {[dict get $before ratio] - [dict get $after ratio]}]] \
@@ -1443,6 +1453,9 @@ proc congrelief::trial::gain_of {class before after} {
 }
 
 proc congrelief::trial::describe {class before after} {
+  if {[dict exists $before hazards]} {
+    return "hazard pins [dict get $before hazards] to [dict get $after hazards]"
+  }
   if {$class eq "pin_access"} {
     return "ratio [format %.3f [dict get $before ratio]] to [format %.3f [dict get $after ratio]],\
       pins [dict get $before pins] to [dict get $after pins]"
