@@ -135,19 +135,104 @@ does not build on the final netlist; both are rows of
 5. Detailed route at 82%
 ========================
 
-The 82% continuation's detailed route stood at eight violations from its
-sixth pass to its 48th (of 64) when this record was written, as the
-following table shows. A route that still holds them at its end makes
-82% the utilization to freeze.
+The 82% continuation's detailed route fell to eight violations by its
+sixth pass and held them, as the following table shows (passes 6 to 50
+from its own reports every fifth pass).
 
 =========  ======  =====  =====  ====  ===  ===  =====
-Pass       0       1      2      3     4    5    6-48
+Pass       0       1      2      3     4    5    6-50
 =========  ======  =====  =====  ====  ===  ===  =====
 Violations 15,748  2,591  2,140  126   19   9    8
 =========  ======  =====  =====  ====  ===  ===  =====
 
-Its tree stage ended at -6.8 ps after repair (2,400 s, peak 1.6 GB). Its
-final database, sign-off, the thresholds to be derived from its
-violations (``make router_thresholds VARIANT=u82``) and its picture with
-the violation markers are not recorded yet.
+All eight are metal spacing on M4, each between an SRAM and the
+``rd_out[0]`` net of the SRAM stacked on it, at the four joints of each
+macro column (x 18.75 and 93.96 um, y 23.76, 45.36, 66.96 and
+88.56 um)::
 
+    violation type: Metal Spacing
+      srcs: inst:u_ni.u_rx.g_bank\[0\].u_sram.g_128x64.u_macro
+            net:u_ni.u_rx.g_bank\[1\].u_sram.rdata\[0\]
+      bbox = (18.7480, 23.7600) - (18.7720, 23.8080) on Layer M4
+
+The cause is the floorplan, not the cell density. ``flow/macro_place.tcl``
+stacks each column of five 21.6 um SRAMs with the room left in the core
+height shared among the four joints and each macro snapped to the 0.27 um
+rows. At 78% that gave joints of 0.816 um; at 82% the core is
+108.54 um high, each joint's share is 0.135 um, and the row snap takes it
+to zero, so the macros abut. ``rd_out[0]`` lies 0.048 um above its
+macro's lower edge on M4, and the kit's M4 spacing table asks 0.072 um
+between a wire and wide metal, which the neighbour's M4 obstruction is.
+The global route at placement shows neither overflow nor a pin-access
+GCell there, so these are violations that the congestion map does not
+show.
+
+82% is frozen as the utilization at which the stock flow leaves
+detailed-route violations, with the RTL, constraints and flow settings
+of commit 99cded3, which the 82% runs used and which have not changed
+since.
+
+6. Frozen baseline at 82%
+=========================
+
+The 82% continuation (``u82_baseline``, from the 82% variant's
+``3_6_groute.odb``) ran its detailed route to the last of its 64 passes
+with the eight violations of section 5 (8,150 s on 7 threads, peak
+14.7 GB) and its final stage in 304 s (2.4 GB). ``signoff run
+signoff/noc_router.toml --only timing,layout,logic -D variant=u82 -D
+final=u82_baseline`` in a fresh process gave the figures of the following
+table (ns unless marked; TNS is the sum over the endpoints that miss).
+
+=========================  ===========  ===========  ===========  ===========
+Figure                     func, SS     func, FF     slow, SS     slow, FF
+=========================  ===========  ===========  ===========  ===========
+Setup WNS                  -0.1548      +0.4141      -0.0393      +1.0404
+Setup TNS                  -6.814       0            -3.431       0
+Hold WNS                   +0.0311      +0.0047      +0.0270      +0.0047
+Hold TNS                   0            0            0            0
+=========================  ===========  ===========  ===========  ===========
+
+The other figures are given in the following table.
+
+==============================  ==========================================
+Figure                          u82_baseline
+==============================  ==========================================
+Router violations               8 (M4 metal spacing at the SRAM joints)
+Cell area                       6,543.9 um2
+Other classes                   clock slew 65.72 ps at 3 of 7,356 clock
+                                pins (limit 60 ps, TT, both modes); every
+                                other check of the three groups passed
+                                (placement, size, structure, grid,
+                                macros, equivalence, crossings,
+                                electrical, parasitics, corners, RTL,
+                                exceptions, constrained, SDC)
+Sign-off time                   about 17 minutes
+==============================  ==========================================
+
+The worst func path at SS starts at the mesh input ``link_in_flit[260]``
+and ends in input unit 3's buffer, as at 78%, but is 99 ps worse; the
+slow mode's worst path is in the interface's receive side. The picture
+``router_u82_baseline_violations.png`` shows the placement at the global
+route, the eight violation markers (red) at the column joints, and the
+tool's spots of that variant (orange), which section 7 of
+``runs/router_relief.rst`` explains.
+
+The thresholds derived from this baseline (``flow/thresholds.tcl``,
+section 8.1 of the specification) are given in the following table.
+
+====================  ==========  ==============================================
+Threshold             Value       Note
+====================  ==========  ==============================================
+high_water,           none        no pair of 0.50 to 1.00 and 6 to 18 pins
+pin_density                       marks any GCell holding one of the eight
+                                  violations, which lie at macro pins on M4
+channel_width_um      1.140       the floor of two GCells, since abutted
+                                  macros leave no strip for the finder
+guard_band_ns         0.2491      95th percentile of setup slack lost from
+                                  placement to final at the 1,000 worst
+                                  endpoints (619 lost slack)
+====================  ==========  ==============================================
+
+The pin-access pair therefore stays at CI's provisional values. The
+guard band is twelve times the provisional 0.02 ns, so a run with it
+freezes far more cells than runs 2 and 3 did.

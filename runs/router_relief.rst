@@ -146,3 +146,56 @@ had, when this record was last written, passed placement, grid, size,
 structure, macros, equivalence, crossings, electrical, parasitics,
 corners, RTL proof and routing, with slack failing as above; its
 clocks, constraints and SDC checks had not ended.
+
+6. Run 3 on the frozen 82% router
+=================================
+
+Run 3 (tool at commit 8e8e288, replay and verification at commit
+ec6fc09) ran on the 82% variant's ``3_6_groute.odb`` (45,604 instances)
+with the same configuration as run 2: CI's pin-access thresholds, the
+provisional guard band and budgets, the look-ahead off and 90 minutes.
+Its figures are given in the following table.
+
+==========================  ==============================================
+Figure                      Run 3
+==========================  ==============================================
+Hot spots                   17, all pin access, one GCell each
+Trials                      40 (22 padding, 18 pin swap), 15 kept (padding)
+Spots reduced               10; none below both thresholds
+Spots open                  7 (6 with no candidate, H10 none passed)
+Run time                    3,641 s (trials 1,724 s, ten full routes
+                            1,185 s); 0 candidates stopped by the time guard
+Peak memory                 4,943 MB
+Setup WNS, func slow        -0.2142 to -0.2132 ns (placement timing)
+Setup TNS, func slow        -34.185 to -33.994 ns
+Cell area                   9,759.673 um2 before and after
+Replay                      329 steps onto a fresh copy, 75 s, 1.26 GB
+Verify                      replay against result: 0 differences;
+                            netlist proved equal (ABC ``dprove``)
+==========================  ==============================================
+
+The picture ``router_u82_relief_spots.png`` shows the spots (orange) on
+the relieved placement. The six spots without a candidate lie in the
+switch allocator and the interface's receive side, whose cells the
+provisional guard band froze. No pin swap changed the pin count of its
+GCell, because a swap exchanges nets on pins of one cell and moves no
+pin out of the GCell.
+
+The continuation from run 3's replayed database went through the tree
+stage (1,239 s) and the global route after it, and was stopped in its
+detailed route once the cause of the baseline's violations was found
+(section 7), since none of run 3's changes is near them. Both runs'
+global routes after the tree have no overflow, as the following table
+shows.
+
+==============================  ==============  ==============  ==========
+Stage                           Baseline        Run 3           Unit
+==============================  ==============  ==============  ==========
+Tool's map at placement         0               0               tracks
+Look-ahead                      not run         not run
+Global route after the tree     0               0               tracks
+Usage after the tree, M2        53.23           53.30           %
+Usage after the tree, M3        52.46           52.53           %
+Setup WNS after the tree        -154.88         -154.88         ps
+Setup TNS after the tree        -20.414         -20.415         ns
+==============================  ==============  ==============  ==========

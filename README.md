@@ -119,16 +119,13 @@ The known issues are listed in one place, below.
 Each item gives its reason. Items marked *miss* are targets not met;
 *weak* are shortfalls found by a probe, a test or by reasoning.
 
-1. *miss* The router's baseline is not frozen. At 75%, 78% and 82% the
-   global route at placement has no overflow, and the 78% run's detailed
-   route ended with no violation (`runs/router_baseline.rst`), so the
-   utilization must go higher. The 82% continuation's detailed route
-   held eight violations from its sixth pass to its 48th of 64 at this
-   commit, so 82% is likely the one to freeze, but its route had not
-   ended. The relief run was made on the 78% router before this was
-   known. The baseline figures, the no-edit
-   noise and the thresholds and budgets that come from them (section 8
-   of the specification) stay provisional.
+1. *weak* The router's baseline is frozen at 82%, where the stock flow
+   leaves eight detailed-route violations (`runs/router_baseline.rst`,
+   sections 5 and 6). They come from the floorplan rather than the cell
+   density. `flow/macro_place.tcl` shares the core's spare height among
+   the joints of each SRAM column and snaps each macro to the rows, and
+   at 82% each joint's 0.135 um share snaps to zero, so the macros abut.
+   No utilization between 78% and 82% was tried.
 2. *miss* The reduced router does not overflow at placement. Three
    attempts, recorded in `runs/router_small_floorplan.rst`, all left the
    global route without overflow: utilization from 55% to 75% (80% and
@@ -211,9 +208,10 @@ Each item gives its reason. Items marked *miss* are targets not met;
     and fail. All 270 cells of the combinational crossbar are ties, so
     the crossbar is never traced alone, and ties are loose (78 have ten
     candidates or more). Hot-spot module shares are not scored.
-20. *weak* The time guard reserves the replays of the feedback rounds
-    even when the look-ahead is off, and takes the output and replay
-    times as the measured load time, not measured themselves.
+20. *weak* The time guard takes the output and replay times as the
+    measured load time, not measured themselves. A feedback round's child
+    run times itself from its own start against the whole `time_min`,
+    not against the parent's time left.
 21. *weak* At full size `relieve` spends about 4 minutes before its first
     trial (78% router: load 23 s, route restore with its guide check
     92 s, map 50 s, tracing 36 s, freeze guard 18 s), and each spot that
@@ -249,10 +247,11 @@ Each item gives its reason. Items marked *miss* are targets not met;
     H4) was frozen by the provisional guard band, so the tool had no
     candidate there. Every kept change was a padding; the pin swaps tried
     never moved a pin out of the spot's GCell.
-28. *weak* In `report.json` a spot's `changes` is a flat array
-    (`["tried", "C7 C8", "kept", "C7"]`) rather than an object of id
-    lists, and a kept padding's `reroute -nets` list includes the clock
-    net, which the trial then holds on its old route.
+28. *weak* The tool leaves clock nets out of every `reroute` list by
+    net type or by the clock nets of either mode. `outputs.test` cannot
+    tell the two tests apart, because the tool's own first global route
+    marks every clock of the SDCs as a clock net, and only paddings have
+    been seen to move registers in its runs.
 29. *weak* The tool accepts a corner named fast that is slower than the
     one named slow without a check, and the guard band's derivation in
     `flow/thresholds.tcl` reads one SPEF for the slow corner only.
