@@ -869,9 +869,11 @@ proc congrelief::trial::touched_pins {insts nets} {
       }
     }
   }
+  # The sinks of a clock net are register clock pins, whose slack is no
+  # data-path delay while clocks are ideal, so clock nets are left out.
   foreach name $nets {
     set net [$block findNet $name]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [::congrelief::grid::is_clock_net $name]} {
       continue
     }
     foreach iterm [$net getITerms] {
