@@ -135,8 +135,9 @@ tests are in ``tests/unit/`` and run records in ``runs/``. A record marked
        written into the specification as zero. Setup budgets are cumulative
        over the kept changes. The look-ahead compares timing and area with
        the baseline at the same stage.
-     - The forced no-edit run (``make router_noedit``), not recorded yet.
-       Look-ahead comparison in ``runs/router_relief.rst`` (to come).
+     - The forced no-edit run on the 82% router, in
+       ``runs/router_noedit.rst``. Look-ahead comparison in
+       ``runs/router_relief.rst`` (to come).
    * - R9
      - A 60-minute budget cannot hold the trial loop. Each trial times the
        whole block in four scenes and legalizes it all, and a macro move
@@ -221,9 +222,10 @@ sections named carry the fix.
        fails on any row site that holds neither a cell nor a filler
        (specification 7.5).
      - The fill check ``flow/check_fill.tcl`` (``make
-       router_small_fill_check``) on the final database, whose result on
-       the full router goes into ``runs/router_relief.rst`` (to come). No
-       unit test yet of the hook.
+       router_small_fill_check``) on the final database. On the full
+       router it found every site of the 78% relief continuation filled
+       (``runs/router_relief.rst``, section 4). No unit test yet of the
+       hook.
    * - R14
      - The test for an unfixable spot counted demand that a change could
        still remove: the clock allowance of sinks that may move, dont-touch
