@@ -79,11 +79,11 @@ final figures below are the ones to judge.
 The 78% baseline (``u78_baseline``) routed clean. The detailed router's
 passes went as the following table shows.
 
-=========  ======  =====  =====  ====  ====  ====  ====
-Pass       0       1      2      3     4     5     6
-=========  ======  =====  =====  ====  ====  ====  ====
-Violations 15,001  2,180  1,696  50    6     6     0
-=========  ======  =====  =====  ====  ====  ====  ====
+==========  ======  =====  =====  ====  ====  ====  ====
+Pass        0       1      2      3     4     5     6
+==========  ======  =====  =====  ====  ====  ====  ====
+Violations  15,001  2,180  1,696  50    6     6     0
+==========  ======  =====  =====  ====  ====  ====  ====
 
 The global route after the tree had no overflow (M2 51.2%, M3 49.8%).
 The global-route stage took 18 minutes (peak 2.0 GB), the detailed route
@@ -139,11 +139,11 @@ The 82% continuation's detailed route fell to eight violations by its
 sixth pass and held them, as the following table shows (passes 6 to 50
 from its own reports every fifth pass).
 
-=========  ======  =====  =====  ====  ===  ===  =====
-Pass       0       1      2      3     4    5    6-50
-=========  ======  =====  =====  ====  ===  ===  =====
-Violations 15,748  2,591  2,140  126   19   9    8
-=========  ======  =====  =====  ====  ===  ===  =====
+==========  ======  =====  =====  ====  ===  ===  =====
+Pass        0       1      2      3     4    5    6-50
+==========  ======  =====  =====  ====  ===  ===  =====
+Violations  15,748  2,591  2,140  126   19   9    8
+==========  ======  =====  =====  ====  ===  ===  =====
 
 All eight are metal spacing on M4, each between an SRAM and the
 ``rd_out[0]`` net of the SRAM stacked on it, at the four joints of each
@@ -176,8 +176,9 @@ since.
 =========================
 
 The 82% continuation (``u82_baseline``, from the 82% variant's
-``3_6_groute.odb``) ran its detailed route to the last of its 64 passes
-with the eight violations of section 5 (8,150 s on 7 threads, peak
+``3_6_groute.odb``) ran its detailed route to the end of its schedule of
+64 iterations (48 run, the rest skipped by the router, DRT-0200) with
+the eight violations of section 5 (8,150 s on 7 threads, peak
 14.7 GB) and its final stage in 304 s (2.4 GB). ``signoff run
 signoff/noc_router.toml --only timing,layout,logic -D variant=u82 -D
 final=u82_baseline`` in a fresh process gave the figures of the following

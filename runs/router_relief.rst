@@ -199,3 +199,131 @@ Usage after the tree, M3        52.46           52.53           %
 Setup WNS after the tree        -154.88         -154.88         ps
 Setup TNS after the tree        -20.414         -20.415         ns
 ==============================  ==============  ==============  ==========
+
+7. Macro pin edges
+==================
+
+The eight violations that the 82% baseline keeps lie at the joints of its
+stacked SRAMs (``runs/router_baseline.rst``, section 5), where no map
+threshold marks a GCell. The tool now finds such joints from the
+placement and the layer's spacing table (specification 7.3). Its
+analysis of the 82% variant's ``3_6_groute.odb`` (commit 4153f80, 136 s,
+2.1 GB) found the 17 pin-access spots of run 3 and eight macro pin edges,
+H18 to H25, one at each joint, each with one hazard pin (``rd_out[0]`` on
+M4, 0.048 um from the neighbour's obstruction against 0.072 um), a
+channel of width 0, a missing clearance of 0.024 um, a shift of 0.048 um
+and 0.54 um of room. The eight spots hold the eight violation markers of
+the baseline and no other spot was found, as the picture
+``router_u82_baseline_violations.png`` shows.
+
+Run 4 (commit 4153f80) ran on run 3's replayed database with the
+pin-access thresholds set out of reach, so that only the eight joints
+were spots. Each macro guide moves the macros above its joint up by
+0.048 um and rebuilds rows, end caps, taps and the supply grid. Its
+figures are given in the following table.
+
+==========================  ==============================================
+Figure                      Run 4
+==========================  ==============================================
+Spots                       8 macro pin edges
+Trials                      8 macro guides, 1 kept (C4 at H4, the top
+                            joint of the left column, one macro moved)
+Run time                    3,554 s (trials 2,832 s, 289 to 529 s each)
+Peak memory                 3,771 MB
+==========================  ==============================================
+
+Of the seven guides undone, one was refused for a setup TNS loss of
+0.567 ns in the func mode at the slow corner and six for a fall of 8 ps
+to 1.46 ns in minimum path delay. A probe of the first guide found that
+the worst path moved by 3.4 ps and the TNS by the sum of such shifts over
+the failing endpoints, after the full global route that a macro guide
+takes. The hold figure was wrong: the guide watches the SRAM's clock net,
+so the set of touched pins held thousands of register clock pins, whose
+arrival under ideal clocks is no data-path delay. Clock pins are now left
+out of that set (commit e76695b), and run 5 repeated run 4 with it
+(tool at commit fcb4a57). Its figures are given in the following table.
+
+==========================  ==============================================
+Figure                      Run 5
+==========================  ==============================================
+Spots                       8 macro pin edges
+Trials                      8 macro guides (12 macro moves), 7 kept
+Spots relieved              7 (H2 to H8), each with 0 hazard pins left
+Spot open                   H1, whose guide was refused for the setup TNS
+                            drift of the full route (0.567 ns, as in run 4)
+Setup WNS, func slow        -0.2132 to -0.2126 ns (placement timing)
+Setup TNS, func slow        -33.992 to -33.826 ns
+Run time                    3,099 s (trials 1,983 s, 170 to 360 s each)
+Peak memory                 3,810 MB
+==========================  ==============================================
+
+Run 5's list replays onto a fresh copy of run 3's replayed database with
+no difference from the tool's result, and its netlist was proved equal
+to the input (ABC ``dprove``, 9 minutes 25 s for both checks); run 4's list
+passed the same two checks. Run 5's list has not been carried through the
+stock flow.
+
+Before the run, the ORD-2008 stop (an invalid master term type) ended the
+first attempt in ``pdngen``, which writes the supply pins while the
+timing graph is live. The rebuild now drops the timing graph first.
+
+8. Opened joints through the stock flow
+=======================================
+
+To learn whether opening the joints clears the violations before a
+relief run with macro guides could be continued, the joints were opened
+by hand on the 82% variant's ``3_6_groute.odb`` with
+``runs/open_joints.tcl``: each column's k-th SRAM from the bottom moved
+up by k x 0.048 um (0.192 um at the top, of the 0.54 um free), and rows,
+end caps, taps and the supply grid were rebuilt with the variant's own
+floorplan scripts, as a macro guide does. Detailed placement moved no
+cell. The stock flow then continued from it (``u82_joints``) with the
+baseline's settings. It is the change that the tool's eight guides make
+together, without the paddings of run 3 and without the tool's trial
+judgement.
+
+The detailed route ended clean in nine passes, as the following table
+shows, in 5,557 s at a peak of 13.9 GB, against the baseline's eight
+violations left at the end of its 64 iterations.
+
+=========  ======  =====  =====  ====  ===  ===  ===  ===  ===
+Pass       0       1      2      3     4    5    6    7    8
+=========  ======  =====  =====  ====  ===  ===  ===  ===  ===
+Baseline   15,748  2,591  2,140  126   19   9    8    8    8 (to end)
+Joints     16,644  2,638  2,090  82    10   12   3    3    0
+=========  ======  =====  =====  ====  ===  ===  ===  ===  ===
+
+After pass 5 none of the remaining violations lay at a joint. The tree
+stage took 1,272 s and ended at -156.12 ps (TNS -20.22 ns) against the
+baseline's -154.88 ps (-20.41 ns), and the global route after it had no
+overflow (M2 at 53.19% against 53.23%). The final stage took 314 s.
+
+Sign-off (``--only timing,layout,logic -D variant=u82 -D
+final=u82_joints``, 16 minutes) gave the figures of the following table
+against the baseline's (ns unless marked).
+
+=========================  ===========  ===========  ===========
+Figure                     Baseline     Joints       Change
+=========================  ===========  ===========  ===========
+Router violations          8            0            -8
+Setup WNS, func, SS        -0.1548      -0.1552      -0.0004
+Setup TNS, func, SS        -6.814       -5.954       +0.860
+Setup WNS, slow, SS        -0.0393      -0.0411      -0.0018
+Setup TNS, slow, SS        -3.431       -3.054       +0.377
+Hold WNS, both modes, FF   +0.0047      -0.0028      -0.0075
+Hold TNS, both modes, FF   0            -0.0103      -0.0103
+Clock slew over 60 ps      3 pins       14 pins      +11
+Cell area (um2)            6,543.9      6,534.2      -9.7
+=========================  ===========  ===========  ===========
+
+Routing, placement, grid, macros, equivalence, crossings and the
+electrical checks passed. Five hold endpoints at FF miss by 2.8 ps at
+most, all on data inputs of one SRAM (``wd_in`` of input unit 3's bank
+1), which need about 50 ps of hold at every corner and which the stock
+hold repair left short after its own run on the new layout. The clock
+slew limit, missed by the baseline too, is missed at more pins. The
+setup WNS moved by 0.4 and 1.8 ps, and TNS improved in both modes. The
+noise of the stock flow against which these changes are judged comes
+from the no-edit run (``runs/router_noedit.rst``). The run shows that
+the joints are the whole cause of the baseline's violations; it is not
+a relief run, since no tool judged or wrote these moves.

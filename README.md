@@ -46,7 +46,7 @@ runs these steps, each timed, ending with a line `N passed, N failed`:
 
 | Step | What it runs |
 |---|---|
-| `unit_tests` | `tests/unit/run.sh`: 96 tests on small ASAP7 and IHP SG13G2 blocks built from the installed LEF at test time; failures are compared with `tests/unit/known_misses.txt` |
+| `unit_tests` | `tests/unit/run.sh`: 139 tests on small ASAP7 and IHP SG13G2 blocks built from the installed LEF at test time; failures are compared with `tests/unit/known_misses.txt` |
 | `router_bench` | the router's self-checking bench on the reduced parameter set (Verilator) |
 | `router_small` | `make router_small_groute`: the reduced router from synthesis to `3_6_groute.odb` |
 | `tool_end_to_end` | `tests/e2e/run_small.sh`: relieve, replay and verify on the reduced router, without the look-ahead, and the report checked |
@@ -69,10 +69,12 @@ kept in `runs/`.
 
 ## Status
 
-The CI figures come from a clean clone of commit 74e5bc2 (all five steps
-passed in 1,532 s on a loaded machine); the commits after it changed the
-relief loop's take-back check, the printed status and documents. The
-full-size figures name their run record and commit.
+The CI figures come from a clean clone of commit fcb4a57, on which all
+five steps passed (unit tests 248 s, bench 19 s, reduced router 577 s,
+end to end 254 s, planted faults 277 s). The commits after it changed
+records, documents and the experiment script `runs/open_joints.tcl`,
+which CI does not run.
+The full-size figures name their run record and commit.
 
 ### Met
 
@@ -81,36 +83,60 @@ full-size figures name their run record and commit.
   tested in mid-traffic with an access in the first cycle after it.
 - The stock flow for the router at full size, with its clocks fixed from
   the reports of two runs (`runs/router_clock.rst`): router 1.6 ns,
-  interface 2.6 ns, slow mode 3.2 ns. At 78% utilization it runs from
-  synthesis to the final database and its detailed route ends clean
-  (`runs/router_baseline.rst`, with the repair after global route
-  skipped, known issue 25).
-- The tool at full size (`runs/router_relief.rst`, run 2, commit
-  dc3be8f) on the 78% router's global route at placement: nine
-  pin-access spots traced to their modules, 24 trials, seven paddings
-  kept at five spots in 42 minutes (peak 3.8 GB), the change list
-  replayed onto a fresh copy with no difference from the tool's result,
-  and the netlist proved equal by Yosys and ABC. The continued stock
-  flow routed clean (0 violations, as the baseline), with legal
-  placement, equal cell area, an equivalent final netlist and hold met;
-  setup is listed under known issue 4.
+  interface 2.6 ns, slow mode 3.2 ns. At 78% utilization its detailed
+  route ends clean, and at 82% it leaves eight violations.
+- The baseline frozen at 82% (`runs/router_baseline.rst`, sections 5
+  and 6, RTL, constraints and flow settings of commit 99cded3). Sign-off
+  in a fresh process (`signoff run --only timing,layout,logic`): setup
+  WNS -154.8 ps and TNS -6.81 ns in the func mode at SS, -39.3 ps and
+  -3.43 ns in the slow mode at SS, setup met at FF, hold met in both modes
+  at both corners (worst +4.7 ps at FF), eight router violations (M4
+  spacing at the SRAM joints), clock slew 65.7 ps at 3 pins against
+  60 ps, cell area 6,543.9 um2, every other check of the three groups
+  passing. Detailed route 8,150 s at a peak of 14.7 GB.
+- The thresholds of section 8.1 derived from that baseline
+  (`flow/thresholds.tcl`): guard band 0.249 ns, channel width 1.14 um,
+  and no pin-access pair, since none of the eight violations lies in a
+  pin-access GCell (known issue 26).
+- The tool at full size on the 82% router (`runs/router_relief.rst`,
+  sections 6 and 7): run 3 (17 pin-access spots, 40 trials, 15 paddings
+  kept in 61 minutes at 4.9 GB, replay with 0 differences, netlist proved
+  equal), and an analysis that finds each of the eight joints that hold
+  the baseline's violations as a macro pin edge, with no other such spot.
+  With the hold check fixed, run 5 opened seven of the eight joints by
+  macro guides (7 kept of 8 tried, 52 minutes, 3.8 GB), on run 3's
+  replayed database (known issue 30).
+- The forced no-edit run on the 82% router (`runs/router_noedit.rst`):
+  the empty list replays to a database identical in every byte to the
+  input, and the continued stock flow repeats the baseline exactly (every
+  database to `6_final.odb` identical in every byte, the SPEF and GDS
+  differing only in their dates), so the noise is zero and so is every
+  timing budget of section 8.2.
 - Tracing against a hierarchical synthesis of the reduced router
   (`make router_small_trace_score`, `runs/router_small_trace.rst`): 13 of
   7,983 traced cells wrong (0.16%) and 3,239 of 3,239 ties right, within
   the specification's bar, with the caveats of known issue 19.
-- Analysis time: 48 s on the reduced router, 128 s on the full router at
-  75% (the profile run of `runs/router_relief.rst`).
-- Unit tests: 96 passed, 0 failed, in 159 s (the CI step on the clean
-  clone of 74e5bc2).
+- Unit tests: 139 passed, 0 failed, in 248 s (the CI step on the clean
+  clone of fcb4a57).
 - The tool end to end on the reduced router (`tests/e2e/run_small.sh`,
-  CI's thresholds and caps, no look-ahead): five pin-access spots, two
-  paddings kept, replay identical to the tool's result (0 differences),
-  and the edited netlist proved equal to the input by Yosys and ABC. The
-  CI step took 344 s on the clean clone of 74e5bc2.
-- The reduced router from synthesis to its global route at placement in
-  760 s on that clone (464 s on an idle machine earlier).
+  CI's thresholds and caps, no look-ahead), with the replay identical to
+  the tool's result and the edited netlist proved equal to the input by
+  Yosys and ABC: five pin-access spots and two paddings kept, in 254 s
+  on the clean clone of fcb4a57.
 
 ### Open
+
+- The relief of the frozen baseline through the stock flow to sign-off:
+  run 3's continuation was stopped once the cause of the violations was
+  found, and no run with the tool's macro guides has been continued yet.
+  The same joints opened by hand (`runs/open_joints.tcl`,
+  `runs/router_relief.rst` section 8) routed clean in nine passes, with
+  setup WNS 0.4 and 1.8 ps worse, TNS better in both modes, 9.7 um2 less
+  cell area, but hold at FF missed by 2.8 ps at five inputs of one SRAM
+  and clock slew over its limit at 14 pins against 3 (known issue 34).
+- The look-ahead at full size, and with it the comparison of predicted,
+  look-ahead and post-tree overflow (known issue 5).
+- Runs with the zero budgets that the no-edit run sets (known issue 35).
 
 The known issues are listed in one place, below.
 
@@ -137,14 +163,15 @@ Each item gives its reason. Items marked *miss* are targets not met;
 3. *miss* The reduced router has about 11,000 cells at synthesis (13,600
    placed) against about 6,000. The interface's reorder state for sixteen
    sources alone is about 3,000 cells, and no function was cut.
-4. *miss* The full-size relief run was made on the 78% router, whose
-   baseline already routes clean, with CI's pin-access thresholds and
-   the look-ahead off (`runs/router_relief.rst`). Its continuation
-   routed clean with equal cell area, legal placement and an equivalent
-   netlist, but the func mode's setup WNS at SS is 7.8 ps worse than the
-   baseline's (-63.8 against -56.0 ps; TNS better in both modes). The
-   no-edit run was not made, so whether that lies within the noise is
-   undecided, and the run does not show the tool clearing violations.
+4. *miss* No relief of the frozen 82% baseline has yet been carried
+   through the stock flow to sign-off. Run 3 relieved pin-access spots
+   only, whose cells lie far from the eight violations, and its
+   continuation was stopped after the global route. On the 78% router,
+   whose baseline routes clean, run 2's continuation routed clean with
+   equal cell area and an equivalent netlist, but its func-mode setup WNS
+   at SS was 7.8 ps worse than the baseline's (-63.8 against -56.0 ps;
+   TNS better in both modes). The 82% no-edit run shows the stock flow
+   to be deterministic, so that loss is not noise.
 5. *weak* The look-ahead takes about 10 minutes on the reduced router and
    is estimated at about 60 minutes at full size, against 20 in the tool's
    budget. CI runs the end-to-end step without it.
@@ -226,27 +253,29 @@ Each item gives its reason. Items marked *miss* are targets not met;
 23. *weak* `trial.tcl` keeps its own windowed map reader beside
     `grid::read_window`, and `flow/remove_gaps.tcl` repeats
     `congrelief::remove_gap_reservations`.
-24. *weak* CI takes 30 minutes on this machine, over its 20-minute aim:
-    on a clean clone of commit 8f9b786 the steps took 133 s (unit tests),
-    60 s (bench), 498 s (reduced router to its global route), 926 s (tool
-    end to end) and 194 s (planted faults), and all five passed.
+24. *weak* CI takes about 23 minutes on this machine, over its 20-minute
+    aim: on a clean clone of commit fcb4a57, with two detailed routes
+    running beside it, the steps took 248 s (unit tests), 19 s (bench),
+    577 s (reduced router to its global route), 254 s (tool end to end)
+    and 277 s (planted faults), and all five passed.
 25. *miss* The stock repair after global route is skipped in every run
     of the router (`flow/pre_global_route.tcl`): at 75% it spent 90
     minutes on 1,200 moves and stood at -52 ps, and at 5% of the
     endpoints it still took 12 s a move in the timer's path search. The
     baseline is therefore weaker than the stock flow with every repair
     step on.
-26. *weak* `flow/thresholds.tcl` has not yet derived thresholds from a
-    full-size baseline. On a reduced-router route stopped after two
-    passes (532 violations) no pair of high-water ratio and pin density
-    covered 90% of the violations (best 0.50 and 6 pins: 76% of them,
-    marking 48% of the GCells), because most violations lay in GCells of
-    six pins or fewer; mapping each violation to one 0.57 um GCell is
-    noisy.
+26. *miss* The pin-access pair (high-water ratio and pin density) cannot
+    be derived from the frozen baseline. Its eight violations lie at macro
+    pins on M4, and no pair from 0.50 to 1.00 and 6 to 18 pins marks a
+    GCell holding one of them, so every relief run keeps CI's provisional
+    0.7 and 16. On a reduced-router route stopped after two passes, no pair
+    covered 90% either (best 76%). The derived guard band, 0.249 ns, has
+    not yet been used in a run.
 27. *weak* On the 78% router every cell of two of the nine spots (H1,
-    H4) was frozen by the provisional guard band, so the tool had no
-    candidate there. Every kept change was a padding; the pin swaps tried
-    never moved a pin out of the spot's GCell.
+    H4), and on the 82% router of six of the 17, was frozen by the
+    provisional guard band, so the tool had no candidate there. Every kept change was a padding; the pin swaps tried
+    never moved a pin out of the spot's GCell, since a swap exchanges nets
+    on pins of one cell.
 28. *weak* The tool leaves clock nets out of every `reroute` list by
     net type or by the clock nets of either mode. `outputs.test` cannot
     tell the two tests apart, because the tool's own first global route
@@ -255,3 +284,43 @@ Each item gives its reason. Items marked *miss* are targets not met;
 29. *weak* The tool accepts a corner named fast that is slower than the
     one named slow without a check, and the guard band's derivation in
     `flow/thresholds.tcl` reads one SPEF for the slow corner only.
+30. *miss* At full size, a macro guide is judged on setup after a full
+    global route, whose own drift (3.4 ps of WNS, 0.57 ns of TNS summed
+    over the failing endpoints, on run 4's first guide) exceeds the
+    provisional TNS budget of 0.05 ns, while a 0.048 um move cannot cost
+    that much. The guide should be compared with a full route of the
+    unmoved block. Run 4 kept one guide of eight, six of the others being
+    refused by the hold check that counted clock pins; run 5, with that
+    fixed, kept seven and left the first joint (a move of four macros)
+    open on this drift.
+31. *weak* Macro pin edges are checked with the pin's own shape and its
+    parallel run to the neighbour only: a routed wire that runs longer
+    beside the obstruction, end-of-line, corner and via rules are not
+    modelled, and ASAP7's M1 to M3 have no spacing table, so their
+    minimum spacing stands in. Joints are found once, at analysis, so a
+    joint that another guide closes is not found. The shift is not
+    snapped to the site grid, and each macro of a guide rebuilds the
+    whole floorplan (about 5 minutes a guide of up to four macros at full
+    size). A supply pin shape that the input's grid already left without
+    a via is not held against a move.
+32. *weak* `macro_edge.test` does not cover stacks of more than two
+    macros, the choice of side, side-by-side joints, hazards against
+    another macro's pin, or the spacing fallbacks. No unit test builds
+    the timing graph before a floorplan rebuild, which is where the
+    ORD-2008 stop came from, and the rebuild drops the parasitics, so any
+    timing query after it must re-estimate first (the trial does).
+33. *weak* `holdset.test` checks the pins of a clock that only the slow
+    mode defines, but the tool's own first global route marks that net as
+    a clock in the database, so the test cannot tell the mode-based test
+    from the net-type test. No case shows a trial refused for hold because
+    of a clock pin.
+34. *miss* With the SRAM joints opened by hand, the stock flow's own hold
+    repair left five data inputs of one SRAM 2.8 ps short at FF (the
+    baseline met hold by 4.7 ps), and clock slew exceeded 60 ps at 14
+    pins against the baseline's 3. The no-edit run repeats the baseline
+    exactly, so these come from the changed layout, not from noise. The
+    hold and slew of a run with the tool's guides have not been measured.
+35. *miss* Every full-size relief run so far used the provisional setup
+    budgets (0.05 ns of TNS among them), not the zero budgets that the
+    no-edit run sets. With zero budgets the full-route drift of known
+    issue 30 would refuse more macro guides.
