@@ -260,8 +260,10 @@ Peak memory                 3,810 MB
 Run 5's list replays onto a fresh copy of run 3's replayed database with
 no difference from the tool's result, and its netlist was proved equal
 to the input (ABC ``dprove``, 9 minutes 25 s for both checks); run 4's list
-passed the same two checks. Run 5's list has not been carried through the
-stock flow.
+passed the same two checks. The picture ``router_u82_run5_spots.png``
+shows run 5's eight spots (orange) at the joints; the shifts of 0.048 to
+0.192 um are below the picture's resolution. Run 5's list has not been
+carried through the stock flow.
 
 Before the run, the ORD-2008 stop (an invalid master term type) ended the
 first attempt in ``pdngen``, which writes the supply pins while the
