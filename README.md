@@ -170,8 +170,9 @@ Each item gives its reason. Items marked *miss* are targets not met;
    whose baseline routes clean, run 2's continuation routed clean with
    equal cell area and an equivalent netlist, but its func-mode setup WNS
    at SS was 7.8 ps worse than the baseline's (-63.8 against -56.0 ps;
-   TNS better in both modes). The 82% no-edit run shows the stock flow
-   to be deterministic, so that loss is not noise.
+   TNS better in both modes). The 82% no-edit run repeated its baseline
+   exactly, which suggests that this loss is not noise either; no
+   no-edit run was made at 78%.
 5. *weak* The look-ahead takes about 10 minutes on the reduced router and
    is estimated at about 60 minutes at full size, against 20 in the tool's
    budget. CI runs the end-to-end step without it.
