@@ -829,19 +829,20 @@ The thresholds are given in the following table.
 Name                        Default        Meaning
 ==========================  =============  ========================================================
 ``high_water``              0.90           usage ratio on the two lowest routing layers for a
-                                           pin-access GCell (starting value, set from
-                                           ``runs/router_baseline.rst``)
-``pin_density``             set from run   pins in one GCell for a pin-access GCell (set from
-                                           ``runs/router_baseline.rst``)
-``channel_width_um``        set from run   widest gap still called a macro channel (set from
-                                           ``runs/router_baseline.rst``)
+                                           pin-access GCell (starting value; the 82% baseline
+                                           gives no pair, ``runs/router_baseline.rst``
+                                           section 6, so runs take 0.7 from CI)
+``pin_density``             16             pins in one GCell for a pin-access GCell (CI's
+                                           value, for the same reason)
+``channel_width_um``        1.14           widest gap still called a macro channel (set from
+                                           ``runs/router_baseline.rst``, section 6)
 ``fanout_limit``            32             fanout above which a net crossing two or more spots is
                                            a spread net
 ``spread_share``            0.25           share of a spot's traced usage on spread nets for the
                                            ``spread_net`` class
-``guard_band_ns``           set from run   setup slack at the slow corner below which cells and
+``guard_band_ns``           0.249          setup slack at the slow corner below which cells and
                                            nets are frozen, in either mode (set from
-                                           ``runs/router_baseline.rst``)
+                                           ``runs/router_baseline.rst``, section 6)
 ``clock_tracks_per_sink``   0.25           tree allowance k in tracks per sink and direction,
                                            replaced by the initial look-ahead's figure
 ``hold_buffer_tracks``      1.0            routing demand r of one expected hold buffer, replaced
@@ -891,18 +892,19 @@ The budgets are given in the following table.
 ========================  ===============  ======================================================
 Name                      Default          Meaning
 ========================  ===============  ======================================================
-``setup_wns_ns``          set from run     cumulative setup WNS loss allowed at the slow corner,
+``setup_wns_ns``          0                cumulative setup WNS loss allowed at the slow corner,
                                            each mode (set from ``runs/router_noedit.rst``)
-``setup_tns_ns``          set from run     cumulative setup TNS loss allowed at the slow corner,
+``setup_tns_ns``          0                cumulative setup TNS loss allowed at the slow corner,
                                            each mode (set from ``runs/router_noedit.rst``)
-``hold_wns_ns``           set from run     hold WNS loss allowed at the fast corner in the
+``hold_wns_ns``           0                hold WNS loss allowed at the fast corner in the
                                            look-ahead (set from ``runs/router_noedit.rst``)
-``hold_tns_ns``           set from run     hold TNS loss allowed at the fast corner in the
+``hold_tns_ns``           0                hold TNS loss allowed at the fast corner in the
                                            look-ahead (set from ``runs/router_noedit.rst``)
 ``hold_delta_ns``         from Liberty     loss of minimum data-path delay allowed on a touched
                                            path, at the fast corner
-``area_pct``              1/(1+g)          cell area the tool may add, in percent of its input's
-                                           cell area (g set from ``runs/router_baseline.rst``)
+``area_pct``              0.94             cell area the tool may add, in percent of its input's
+                                           cell area, 1/(1+g) with g = 0.064 (set from
+                                           ``runs/router_baseline.rst``, section 6)
 ``lookahead_area_pct``    3 - 2 g_late     cell area the final look-ahead may add over the
                                            initial one, in percent (g_late set from
                                            ``runs/router_baseline.rst``)

@@ -234,6 +234,10 @@ guard_band_ns         0.2491      95th percentile of setup slack lost from
                                   endpoints (619 lost slack)
 ====================  ==========  ==============================================
 
-The pin-access pair therefore stays at CI's provisional values. The
+The growth g of the standard-cell area from the global route at
+placement to the final database, which sets the tool's area cap
+1%/(1+g) (specification 8.2), is 6,543.9 / 6,148.2 - 1 = 0.064, counted
+without the SRAMs, end caps, taps and fillers, so the cap is 0.94%. The
+pin-access pair stays at CI's provisional values. The
 guard band is twelve times the provisional 0.02 ns, so a run with it
 freezes far more cells than runs 2 and 3 did.

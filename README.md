@@ -96,6 +96,7 @@ The full-size figures name their run record and commit.
   passing. Detailed route 8,150 s at a peak of 14.7 GB.
 - The thresholds of section 8.1 derived from that baseline
   (`flow/thresholds.tcl`): guard band 0.249 ns, channel width 1.14 um,
+  area cap 0.94% (g = 0.064), zero timing budgets from the no-edit run,
   and no pin-access pair, since none of the eight violations lies in a
   pin-access GCell (known issue 26).
 - The tool at full size on the 82% router (`runs/router_relief.rst`,
