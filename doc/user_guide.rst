@@ -160,8 +160,18 @@ after. Its modules are listed with their shares, largest first, and with
 how their cells were traced. A module with many cells traced as
 ``inferred`` is a guess, and where a tie names two modules the report
 lists both. A channel spot gives the channel's width, length and tracks,
-and the buses that cross it. The spot's result is one of those in the
-following table.
+and the buses that cross it.
+
+A macro pin edge is a joint between two macros where a pin lies closer to
+the other macro than the layer's spacing allows. The global route does
+not see it, and the detailed route leaves a spacing violation there. Its
+channel has width 0 where the macros abut, its buses are the nets on the
+hazard pins, and ``hazard_pins`` gives their count before and after.
+Such a spot is opened by a macro guide that moves the macros beyond the
+joint, and where the stack has no room its arithmetic gives the
+clearance missing, the shift and the room.
+
+The spot's result is one of those in the following table.
 
 ==============  ===================================================================
 Result          What to do
