@@ -18,6 +18,8 @@ File                Contents
 ``commands.tcl``    ``relieve_congestion``, ``replay_congestion_changes``,
                     ``verify_congestion_changes`` and their options
 ``config.tcl``      reading and checking the run configuration
+``liberty.tcl``     Liberty reader for the fast corner's buffers and the hold limit
+                    (``liberty::hold_limit``, run before the database is loaded)
 ``load.tcl``        database, Liberty, SDC, scenes and the input checks
 ``timer.tcl``       scene timing, slack queries, guard set, slew and capacitance checks
 ``grid.tcl``        GCell grid, capacity and usage per layer, clock allowances
@@ -41,8 +43,9 @@ following table.
 =============  ==========================================================================
 Variable       Contents
 =============  ==========================================================================
-``config``     the checked run configuration, plus ``provisional``: the thresholds
-               and budgets taken from provisional defaults
+``config``     the checked run configuration, plus ``provisional`` (the thresholds
+               taken from provisional defaults) and ``hold_limit`` (``{ns buffer
+               source}``, as in the report)
 ``grid``       ``gcell_dbu``, ``origin``, ``cols``, ``rows``, ``layers`` (name to
                ``{dir capacity}``), ``cap`` and ``use``: dict of ``layer`` to a dict of
                ``"col,row"`` to tracks, only non-zero entries, clock allowance included

@@ -131,13 +131,16 @@ Key                      Needed    Value
 ``budgets``              no        dict, section 8; default values from section 8
 ``caps``                 no        dict of class to trial cap, section 8
 ``dont_touch``           no        extra instance and net name patterns to leave alone
+``dont_use``             no        cell name patterns the flow may not use, left out of the hold
+                                   limit (8.2) and of buffer edits; default: none
 =======================  ========  ===============================================================
 
 The flow writes the run configuration of each design and variant with
 ``flow/relief_config.tcl`` (``make router_relief_config`` or
 ``make router_small_relief_config``), as
 ``build/<design>/results/asap7/<design>/<variant>/relief.cfg`` beside the
-``3_6_groute.odb`` that it names. Its ``lookahead`` entry names
+``3_6_groute.odb`` that it names. Its ``dont_use`` entry is the flow's
+``DONT_USE_CELLS``, and its ``lookahead`` entry names
 ``flow/lookahead.tcl``, with the ``vars`` given in the following table.
 
 ====================  ==========================================================
@@ -178,6 +181,9 @@ Key                Value
 ``provisional``    the thresholds and budgets that the run took from provisional
                    defaults (section 8), each as ``thresholds.NAME`` or
                    ``budgets.NAME``; empty when every one was given
+``hold_limit``     ``{ns buffer source}``: the hold limit of section 8.2 in ns, the
+                   buffer that sets it (null when the configuration gives it), and
+                   ``source``, ``liberty`` or ``configuration``
 ``status``         ``clean``, ``listed`` (only unfixable spots left), or ``open``
 =================  ===================================================================
 
@@ -905,9 +911,10 @@ Name                      Default          Meaning
 ``area_pct``              0.94             cell area the tool may add, in percent of its input's
                                            cell area, 1/(1+g) with g = 0.064 (set from
                                            ``runs/router_baseline.rst``, section 6)
-``lookahead_area_pct``    3 - 2 g_late     cell area the final look-ahead may add over the
-                                           initial one, in percent (g_late set from
-                                           ``runs/router_baseline.rst``)
+``lookahead_area_pct``    3.0              cell area the final look-ahead may add over the
+                                           initial one, in percent, 3 - 2 g_late with
+                                           g_late = 0 (set from ``runs/router_baseline.rst``,
+                                           section 6)
 ``rounds``                1                feedback rounds after a lost final look-ahead
 ``time_min``              120              wall time of one run, look-aheads included
 ========================  ===============  ======================================================
@@ -933,8 +940,20 @@ Before the tree, hold slack says nothing about the routed block, so a
 trial is judged by the minimum data-path delay it takes from each touched
 path. The limit is the delay of one hold buffer: the smallest fast-corner
 delay of any buffer the flow may use, driving a load equal to its own
-input capacitance. The tool computes it from the fast-corner Liberty at
-load and prints it in the report. A path that loses less than this costs
+input capacitance. Unless the run configuration gives ``hold_delta_ns``,
+the tool computes it at load from the Liberty of the ``fast`` corner. A
+buffer is a cell with one input and one output whose function is that
+input, and cells marked ``dont_use`` in Liberty or matched by the
+configuration's ``dont_use`` are left out. Each buffer's delay is the
+larger of its rise and fall cell delays, read at a load equal to its own
+input pin capacitance and at the table's smallest input transition, which
+gives the least delay the buffer can have. A load below the table's first
+index is extrapolated linearly, as the timer does. The limit is the
+smallest of these delays, 10.79 ps on ASAP7 RVT at FF with the platform's
+dont-use list (BUFx6f) and 39.51 ps on IHP SG13G2 at 1.32 V and -40 C
+(sg13g2_buf_1). The report gives the limit and the buffer that sets it.
+Like the setup budgets, the limit is compared at 1 ps, so 10.79 ps
+refuses a loss of 11.5 ps or more. A path that loses less than this costs
 at most one more hold buffer at its endpoint, which the hold allowance
 already holds.
 

@@ -78,8 +78,9 @@ Yosys JSON of the elaborated RTL, written by the flow, and without it more
 cells are traced as inferred. The look-ahead script runs the flow's own
 clock tree and global route stages for the design that
 ``LOOKAHEAD_DESIGN`` names. The thresholds, budgets and caps are left at
-the specification's values here, so the report lists them as
-provisional. A run's own values go in a second file beside it, which
+the specification's values here, and the report lists the pin-access pair
+as provisional. ``dont_use`` holds the flow's ``DONT_USE_CELLS``, which
+the tool leaves out of the hold limit and of buffer edits. A run's own values go in a second file beside it, which
 sources this one and changes its dictionary; ``make router_relief``
 copies ``flow/noc_router/relief_run.cfg`` there for the full router, and
 ``make router_thresholds`` derives the thresholds from a baseline run.
@@ -196,7 +197,8 @@ cap stopped the search.
 
 The report ends with setup and hold for each scene before and after,
 the initial and final look-ahead figures, the cell area before and after
-with its growth, and the run time, trial count and peak memory. A final
+with its growth, the run time, trial count and peak memory, and the hold
+limit with the buffer that sets it. A final
 look-ahead that lost lists each loss with the changes held responsible
 and the feedback rounds that followed. Values of the specification that
 are still provisional are marked where the run used them.

@@ -119,6 +119,11 @@ if {![file exists $rtl_hierarchy]} {
     error "relief_config: $rtl_hierarchy is missing"
 }
 
+set dont_use {}
+if {[info exists ::env(DONT_USE_CELLS)]} {
+    set dont_use [regexp -all -inline {\S+} $::env(DONT_USE_CELLS)]
+}
+
 set text [banner relief.cfg "Tool run configuration of $variant"]
 append text {
 # Written by flow/relief_config.tcl from the flow's variables. Relative
@@ -134,6 +139,7 @@ foreach {key value} [list \
         route_script  relief_route.tcl \
         floorplan     [dict create rows relief_rows.tcl taps relief_taps.tcl pdn relief_pdn.tcl] \
         rtl_hierarchy rtl_hierarchy.json \
+        dont_use      $dont_use \
         lookahead     [dict create script [file join $flow_dir lookahead.tcl] \
                            vars [dict create LOOKAHEAD_DESIGN $::env(DESIGN_NICKNAME) \
                                              LOOKAHEAD_SDC [file join $results 3_6_groute.sdc] \

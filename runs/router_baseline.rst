@@ -238,6 +238,10 @@ The growth g of the standard-cell area from the global route at
 placement to the final database, which sets the tool's area cap
 1%/(1+g) (specification 8.2), is 6,543.9 / 6,148.2 - 1 = 0.064, counted
 without the SRAMs, end caps, taps and fillers, so the cap is 0.94%. The
+growth after the global route stage, g_late, is zero: the cell area
+counted the same way is 6,543.9 um2 in ``5_1_grt.odb``, ``5_2_route.odb``
+and ``6_final.odb``, so the final look-ahead's area limit of
+specification 8.2 is 3 - 2 g_late = 3.0%. The
 pin-access pair stays at CI's provisional values. The
 guard band is twelve times the provisional 0.02 ns, so a run with it
 freezes far more cells than runs 2 and 3 did.

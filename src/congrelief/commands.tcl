@@ -55,6 +55,7 @@ proc congrelief::relieve {config_file {exclude {}} {out_dir ""} {final 1} {resul
     }
   }
   set load_start [clock milliseconds]
+  timed liberty::hold_limit
   timed load::run
   set ::congrelief::trial::load_seconds [expr {([clock milliseconds] - $load_start) / 1000.0}]
   set ::congrelief::changes::input_fingerprint [timed changes::fingerprint]

@@ -5,39 +5,40 @@
 namespace eval congrelief::config {
   variable top_keys {
     db guides tech_lef corners modes rc_script route_script floorplan
-    rtl_hierarchy out_dir lookahead thresholds budgets caps dont_touch
+    rtl_hierarchy out_dir lookahead thresholds budgets caps dont_touch dont_use
   }
   variable required_keys {db corners modes rc_script out_dir}
 
   variable default_thresholds {
     high_water             0.90
-    pin_density            40
-    channel_width_um       12.0
+    pin_density            16
+    channel_width_um       1.14
     fanout_limit           32
     spread_share           0.25
-    guard_band_ns          0.02
+    guard_band_ns          0.249
     clock_tracks_per_sink  0.25
     hold_buffer_tracks     1.0
     hold_short_ns          0.0
   }
+
+  # A run that does not give hold_delta_ns takes it from the fast corner's
+  # Liberty at load, so it has no default.
   variable default_budgets {
-    setup_wns_ns        0.005
-    setup_tns_ns        0.05
-    hold_wns_ns         0.005
-    hold_tns_ns         0.05
-    hold_delta_ns       0.005
-    area_pct            1.0
+    setup_wns_ns        0
+    setup_tns_ns        0
+    hold_wns_ns         0
+    hold_tns_ns         0
+    area_pct            0.94
     lookahead_area_pct  3.0
     rounds              1
     time_min            120
   }
+  variable optional_budgets {hold_delta_ns}
 
-  # Values that the specification sets from a run record are provisional
-  # here. The report lists each one that a run takes from these defaults.
+  # The baseline gives no pin-access pair, so these two stay provisional.
+  # The report lists each one that a run takes from these defaults.
   variable provisional {
-    thresholds {pin_density channel_width_um guard_band_ns}
-    budgets    {setup_wns_ns setup_tns_ns hold_wns_ns hold_tns_ns hold_delta_ns area_pct
-                lookahead_area_pct}
+    thresholds {high_water pin_density}
   }
   variable default_caps {
     padding 40 blockage 20 gap 10 macro 2 pin_swap 200 buffer 60
@@ -114,7 +115,9 @@ proc congrelief::config::check_ranges {cfg} {
   }
   foreach name {setup_wns_ns setup_tns_ns hold_wns_ns hold_tns_ns hold_delta_ns area_pct
                 lookahead_area_pct} {
-    check_range $cfg budgets $name 0 1e9
+    if {[dict exists $cfg budgets $name]} {
+      check_range $cfg budgets $name 0 1e9
+    }
   }
   foreach name {rounds time_min} {
     if {![string is integer -strict [dict get $cfg budgets $name]]} {
@@ -131,6 +134,7 @@ proc congrelief::config::read {file} {
   variable default_thresholds
   variable default_budgets
   variable default_caps
+  variable optional_budgets
   variable provisional
 
   if {![file readable $file]} {
@@ -258,12 +262,13 @@ proc congrelief::config::read {file} {
 
   # Thresholds, budgets and caps
   set defaulted {}
-  foreach {key defaults} [list thresholds $default_thresholds budgets $default_budgets \
-                            caps $default_caps] {
+  foreach {key defaults optional} [list thresholds $default_thresholds {} \
+                                     budgets $default_budgets $optional_budgets \
+                                     caps $default_caps {}] {
     set given {}
     if {[dict exists $raw $key]} {
       set given [dict get $raw $key]
-      check_dict $key $given [dict keys $defaults]
+      check_dict $key $given [concat [dict keys $defaults] $optional]
       dict for {name number} $given {
         check_number "$key $name" $number
       }
@@ -280,14 +285,24 @@ proc congrelief::config::read {file} {
   dict set cfg provisional $defaulted
   check_ranges $cfg
 
-  set dont_touch {}
-  if {[dict exists $raw dont_touch]} {
-    set dont_touch [dict get $raw dont_touch]
-    if {[catch {llength $dont_touch}]} {
-      error "dont_touch must be a list of name patterns"
-    }
+  if {[dict exists $cfg budgets hold_delta_ns]} {
+    dict set cfg hold_limit [dict create ns [dict get $cfg budgets hold_delta_ns] buffer "" \
+                               source configuration]
+  } else {
+    dict set cfg hold_limit [dict create ns "" buffer "" source liberty]
   }
-  dict set cfg dont_touch $dont_touch
+
+  # Name patterns
+  foreach {key what} {dont_touch "name patterns" dont_use "cell name patterns"} {
+    set patterns {}
+    if {[dict exists $raw $key]} {
+      set patterns [dict get $raw $key]
+      if {[catch {llength $patterns}]} {
+        error "$key must be a list of $what"
+      }
+    }
+    dict set cfg $key $patterns
+  }
 
   set ::congrelief::config $cfg
   return $cfg

@@ -842,10 +842,12 @@ proc congrelief::relief::is_buffer {inst} {
 }
 
 proc congrelief::relief::buffer_cell {} {
+  set dont_use [dict get $::congrelief::config dont_use]
   foreach cell [get_lib_cells -quiet *] {
     if {[$cell is_buffer] && ![sta::liberty_cell_property $cell dont_use]} {
       set name [get_name $cell]
-      if {[[ord::get_db] findMaster $name] ne "NULL"} {
+      if {![::congrelief::liberty::excluded $name $dont_use]
+            && [[ord::get_db] findMaster $name] ne "NULL"} {
         return $name
       }
     }

@@ -367,6 +367,34 @@ proc congrelief::report::provisional {} {
   return {}
 }
 
+# Limit on the loss of minimum data-path delay, and where it came from
+proc congrelief::report::hold_limit_json {} {
+  set config $::congrelief::config
+  if {![dict exists $config hold_limit] || [dict get $config hold_limit ns] eq ""} {
+    return null
+  }
+  set limit [dict get $config hold_limit]
+  set buffer null
+  if {[dict get $limit buffer] ne ""} {
+    set buffer [str [dict get $limit buffer]]
+  }
+  return [obj [list ns [num [dict get $limit ns]] buffer $buffer \
+                 source [str [dict get $limit source]]]]
+}
+
+proc congrelief::report::hold_limit_text {} {
+  set config $::congrelief::config
+  if {![dict exists $config hold_limit] || [dict get $config hold_limit ns] eq ""} {
+    return "hold limit not set"
+  }
+  set limit [dict get $config hold_limit]
+  set text [format "hold limit %.4f ns" [dict get $limit ns]]
+  if {[dict get $limit source] eq "liberty"} {
+    return "$text from Liberty, set by [dict get $limit buffer]"
+  }
+  return "$text from the configuration"
+}
+
 proc congrelief::report::status {} {
   set status clean
   dict for {id spot} $::congrelief::hotspots {
@@ -701,6 +729,7 @@ proc congrelief::report::json {runtime {lookahead {}} {area {}}} {
     area        [obj [list before_um2 [num [format %.3f $before]] after_um2 [num [format %.3f $after]] \
                          growth_pct [num [format %.3f $growth]]]] \
     runtime     [runtime_json $runtime] \
+    hold_limit  [hold_limit_json] \
     provisional [strs [provisional]] \
     status      [str [status]]]]
 }
@@ -802,6 +831,7 @@ proc congrelief::report::text {runtime {lookahead {}} {area {}}} {
     taking [dict get $trials trial_seconds] s (mean [dict get $trials trial_mean_seconds] s,\
     longest [dict get $trials trial_max_seconds] s), peak [dict get $runtime peak_mb] MB,\
     [time_stopped $runtime] candidates left untried by the time guard"
+  lappend lines [hold_limit_text]
   if {[llength [provisional]]} {
     lappend lines "provisional values used: [join [provisional] {, }]"
   }

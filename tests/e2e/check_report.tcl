@@ -16,8 +16,17 @@ if {[llength $problems] == 0} {
     close $handle
 
     # Report keys of the specification
-    foreach key {tool input grid scenes hotspots changes caps lookahead area runtime status} {
+    foreach key {tool input grid scenes hotspots changes caps lookahead area runtime hold_limit status} {
         if {![dict exists $report $key]} { lappend problems "report has no key $key" }
+    }
+}
+if {[llength $problems] == 0} {
+    # The flow's configuration gives no hold_delta_ns, so the limit comes
+    # from the fast corner's Liberty and names its buffer
+    set limit [dict get $report hold_limit]
+    if {$limit eq "null" || [dict get $limit source] ne "liberty" || [dict get $limit buffer] in {"" null}
+            || !([string is double -strict [dict get $limit ns]] && [dict get $limit ns] > 0)} {
+        lappend problems "hold limit not taken from Liberty: $limit"
     }
 }
 if {[llength $problems] == 0} {
@@ -48,6 +57,7 @@ if {[llength $problems] == 0} {
     if {![string match "header -fingerprint *" $first]} { lappend problems "change list has no header" }
 
     puts "e2e: [llength $spots] hot spots, [llength [dict get $report changes]] changes tried, status [dict get $report status]"
+    puts "e2e: hold limit [dict get $report hold_limit]"
 }
 
 foreach problem $problems { puts "e2e: $problem" }

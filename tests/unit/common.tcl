@@ -673,7 +673,7 @@ proc unit::only_change {report} {
 # are missing from a report read by tcllib json
 proc unit::report_key_problems {report} {
   set problems {}
-  set top {tool input grid scenes hotspots changes caps lookahead area runtime status}
+  set top {tool input grid scenes hotspots changes caps lookahead area runtime hold_limit status}
   foreach key $top {
     if {![dict exists $report $key]} {
       lappend problems "report has no key $key"
@@ -689,6 +689,11 @@ proc unit::report_key_problems {report} {
   }
   if {![dict exists [dict get $report input] fingerprint]} {
     lappend problems "input has no fingerprint"
+  }
+  foreach key {ns buffer source} {
+    if {![dict exists [dict get $report hold_limit] $key]} {
+      lappend problems "hold_limit has no $key"
+    }
   }
   foreach scene [dict get $report scenes] {
     foreach key {mode corner when setup_wns_ns setup_tns_ns hold_wns_ns hold_tns_ns

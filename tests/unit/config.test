@@ -35,9 +35,18 @@ unit::setup {
 test config-1 {defaults of section 8 fill keys that are not given} -setup unit::ready -body {
   unit::load_package
   set config [congrelief::config::read [unit::write_config defaults $base_config]]
-  list [dict get $config thresholds high_water] [dict get $config thresholds fanout_limit] \
-    [dict create {*}[dict get $config caps]] [dict get $config guides] [dict get $config dont_touch]
-} -result {0.90 32 {padding 40 blockage 20 gap 10 macro 2 pin_swap 200 buffer 60} {} {}}
+  set thresholds {}
+  foreach name {high_water pin_density channel_width_um guard_band_ns fanout_limit} {
+    lappend thresholds [dict get $config thresholds $name]
+  }
+  set budgets {}
+  foreach name {setup_wns_ns setup_tns_ns hold_wns_ns hold_tns_ns area_pct lookahead_area_pct} {
+    lappend budgets [dict get $config budgets $name]
+  }
+  list $thresholds $budgets [dict exists $config budgets hold_delta_ns] [dict get $config provisional] \
+    [dict create {*}[dict get $config caps]] [dict get $config guides] [dict get $config dont_touch] \
+    [dict get $config dont_use]
+} -result {{0.90 16 1.14 0.249 32} {0 0 0 0 0.94 3.0} 0 {thresholds.high_water thresholds.pin_density} {padding 40 blockage 20 gap 10 macro 2 pin_swap 200 buffer 60} {} {} {}}
 
 test config-2 {relative paths count from the file's own folder} -setup unit::ready -body {
   unit::load_package
@@ -105,6 +114,12 @@ test config-10 {the look-ahead is on unless its entry sets enable to 0} -setup u
   set second [congrelief::config::read [unit::write_config lookahead_off $off]]
   list [dict get $first lookahead enable] [dict get $second lookahead enable]
 } -result {1 0}
+
+test config-11 {a loss that rounds to 0 ps is within a zero budget} -setup unit::ready -body {
+  unit::load_package
+  congrelief::config::read [unit::write_config zero_budgets $base_config]
+  lmap loss {0.0004 0.0006 0.001 -0.002} {congrelief::trial::over_budget $loss setup_wns_ns}
+} -result {0 1 1 0}
 
 #------------------------------------------------------------------------------
 # Fingerprint

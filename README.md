@@ -271,8 +271,9 @@ Each item gives its reason. Items marked *miss* are targets not met;
     pins on M4, and no pair from 0.50 to 1.00 and 6 to 18 pins marks a
     GCell holding one of them, so every relief run keeps CI's provisional
     0.7 and 16. On a reduced-router route stopped after two passes, no pair
-    covered 90% either (best 76%). The derived guard band, 0.249 ns, has
-    not yet been used in a run.
+    covered 90% either (best 76%). The tool's defaults now hold the
+    other values of the specification's section 8, so the pin-access
+    pair is the only provisional value a run can take.
 27. *weak* On the 78% router every cell of two of the nine spots (H1,
     H4), and on the 82% router of six of the 17, was frozen by the
     provisional guard band, so the tool had no candidate there. Every kept change was a padding; the pin swaps tried
@@ -286,15 +287,20 @@ Each item gives its reason. Items marked *miss* are targets not met;
 29. *weak* The tool accepts a corner named fast that is slower than the
     one named slow without a check, and the guard band's derivation in
     `flow/thresholds.tcl` reads one SPEF for the slow corner only.
-30. *miss* At full size, a macro guide is judged on setup after a full
-    global route, whose own drift (3.4 ps of WNS, 0.57 ns of TNS summed
-    over the failing endpoints, on run 4's first guide) exceeds the
-    provisional TNS budget of 0.05 ns, while a 0.048 um move cannot cost
-    that much. The guide should be compared with a full route of the
-    unmoved block. Run 4 kept one guide of eight, six of the others being
-    refused by the hold check that counted clock pins; run 5, with that
-    fixed, kept seven and left the first joint (a move of four macros)
-    open on this drift.
+30. *miss* At full size, the macro guide of the left column's first
+    joint (run 5's H1, four SRAMs moved up by 0.048 um) was refused for a
+    setup TNS loss of 0.567 ns (WNS 3.4 ps) in the func mode at the slow
+    corner, measured after the full global route that a macro guide
+    takes. The route before the trial is already a full route: on run 3's
+    replayed database, a full route changed none of the routes restored
+    from the saved guides and left every scene's WNS and TNS unchanged to
+    the last digit. The loss is therefore the guide's own effect through
+    the global route near the moved pins, not drift of the comparison,
+    and the trial refused it as the specification requires. With all
+    eight joints opened by hand, sign-off's setup TNS improved in both
+    modes (section 8 of `runs/router_relief.rst`), so the placement-time
+    estimate may be pessimistic here. The joint's lower side has no room
+    to move, so the tool has no other candidate for it.
 31. *weak* Macro pin edges are checked with the pin's own shape and its
     parallel run to the neighbour only: a routed wire that runs longer
     beside the obstruction, end-of-line, corner and via rules are not
