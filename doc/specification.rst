@@ -350,9 +350,16 @@ GCell and layer:
 Allowances may be fractional. The initial look-ahead (7.7) sets k, b, m and
 r by matching the clock-net usage, the tree and hold buffers added and
 their usage in its post-tree route with the allowances predicted on the
-input. A GCell whose look-ahead usage still exceeds the calibrated
-prediction keeps the excess as a local allowance, so that spots that appear
-only after the tree are found and relieved like any other. With the
+input. The calibrated prediction still misses the look-ahead locally,
+because the tree's wires run between its buffers rather than at the sinks.
+Each GCell and layer therefore keeps the difference between the
+look-ahead's usage and the calibrated prediction as a local allowance, of
+either sign, so that the map of the input equals the look-ahead's. Spots
+that appear only after the tree are then found and relieved like any
+other, and a GCell that the prediction overfills while the tree leaves it
+free is not a spot. The local allowance stays fixed while relief moves
+cells, and the sink, tree and hold allowances follow the moved cells. The
+look-ahead's GCell grid must equal the input's, or the run stops. With the
 look-ahead disabled, k and r keep their configured values, m is 1 and b is
 0, and the report marks the map uncalibrated.
 
