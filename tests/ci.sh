@@ -4,42 +4,99 @@
 #==============================================================================
 set -u
 cd "$(dirname "$0")/.."
-root=$PWD
 log_dir=build/ci
 mkdir -p "$log_dir"
 
-passed=0
-failed=0
-failures=()
-
-step() {
-    local name=$1
-    shift
-    local start=$SECONDS
-    echo "ci: $name started"
-    if "$@" >"$log_dir/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "ci: $name passed in $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log_dir/$name.log:"
-        tail -n 25 "$log_dir/$name.log" | sed 's/^/    /'
-    fi
-}
+# Cores
+# The reduced router takes NUM_CORES (8 by default) in pin access only, and
+# one or two cores elsewhere. Four unit test files at a time then fit beside
+# it, and beside the end-to-end run (three threads) in the planted faults.
+export UNIT_JOBS=${UNIT_JOBS:-4}
 
 #------------------------------------------------------------------------------
 # Steps
 #------------------------------------------------------------------------------
-step unit_tests       tests/unit_with_misses.sh
-step router_bench     tests/cases/noc_router/tb/run.sh small
-step router_small     make --no-print-directory router_small_groute
-step tool_end_to_end  tests/e2e/run_small.sh
-step planted_faults   tests/faults/run.sh
+# A step starts as soon as the step that it needs has passed, and fails
+# without running if that step failed. The end-to-end run and the planted
+# faults share build/noc_router_small. The first writes its relief files
+# there and the second reads only 3_place.odb, so the two can run together.
+steps=(
+    "unit_tests       -             tests/unit_with_misses.sh"
+    "router_bench     -             tests/cases/noc_router/tb/run.sh small"
+    "router_small     -             make --no-print-directory router_small_groute"
+    "tool_end_to_end  router_small  tests/e2e/run_small.sh"
+    "planted_faults   router_small  tests/faults/run.sh"
+)
+
+declare -A needs commands state started names_by_pid
+order=()
+for entry in "${steps[@]}"; do
+    read -r name need command <<<"$entry"
+    order+=("$name")
+    needs[$name]=$need
+    commands[$name]=$command
+    state[$name]=waiting
+done
+
+passed=0
+failed=0
+
+fail() {
+    failed=$((failed + 1))
+    state[$1]=failed
+}
+
+#------------------------------------------------------------------------------
+# Run
+#------------------------------------------------------------------------------
+begin=$SECONDS
+while :; do
+    for name in "${order[@]}"; do
+        [ "${state[$name]}" = waiting ] || continue
+        need=${needs[$name]}
+        if [ "$need" = - ] || [ "${state[$need]}" = passed ]; then
+            echo "ci: $name started"
+            started[$name]=$SECONDS
+            ${commands[$name]} >"$log_dir/$name.log" 2>&1 &
+            names_by_pid[$!]=$name
+            state[$name]=running
+        elif [ "${state[$need]}" = failed ]; then
+            fail "$name"
+            echo "ci: $name FAILED, not run because $need failed"
+        fi
+    done
+    [ ${#names_by_pid[@]} -gt 0 ] || break
+
+    ended=
+    wait -n -p ended "${!names_by_pid[@]}"
+    status=$?
+    if [ -z "$ended" ]; then
+        [ $status -eq 127 ] || continue
+        for pid in "${!names_by_pid[@]}"; do
+            fail "${names_by_pid[$pid]}"
+            echo "ci: ${names_by_pid[$pid]} FAILED, its process was lost"
+            unset "names_by_pid[$pid]"
+        done
+        continue
+    fi
+    name=${names_by_pid[$ended]}
+    unset "names_by_pid[$ended]"
+    elapsed=$((SECONDS - ${started[$name]}))
+    if [ $status -eq 0 ]; then
+        passed=$((passed + 1))
+        state[$name]=passed
+        echo "ci: $name passed in $elapsed s"
+    else
+        fail "$name"
+        echo "ci: $name FAILED in $elapsed s, last lines of $log_dir/$name.log:"
+        tail -n 25 "$log_dir/$name.log" | sed 's/^/    /'
+    fi
+done
 
 echo
-for name in "${failures[@]}"; do
-    echo "ci: failed step $name"
+echo "ci: all steps took $((SECONDS - begin)) s"
+for name in "${order[@]}"; do
+    [ "${state[$name]}" = passed ] || echo "ci: failed step $name"
 done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -2,9 +2,9 @@
 # run.tcl  Unit test runner
 #==============================================================================
 
-# Every *.test file runs in its own openroad process, two at a time.  A file
-# that ends without its RESULT line (crash, time-out, missing tool) counts
-# as one failed test.
+# Every *.test file runs in its own openroad process, UNIT_JOBS at a time
+# (two by default).  A file that ends without its RESULT line (crash,
+# time-out, missing tool) counts as one failed test.
 
 set here    [file dirname [file normalize [info script]]]
 set root    [file dirname [file dirname $here]]
@@ -14,6 +14,14 @@ if {[info exists ::env(UNIT_BUILD)] && $::env(UNIT_BUILD) ne ""} {
 }
 set logs    [file join $build logs]
 set jobs    2
+if {[info exists ::env(UNIT_JOBS)] && $::env(UNIT_JOBS) ne ""} {
+  if {![string is integer -strict $::env(UNIT_JOBS)] || $::env(UNIT_JOBS) < 1} {
+    puts "UNIT_JOBS must be a whole number of at least 1, not '$::env(UNIT_JOBS)'"
+    puts "0 passed, 1 failed"
+    exit 1
+  }
+  set jobs $::env(UNIT_JOBS)
+}
 set timeout 600
 
 set pattern *.test
@@ -45,8 +53,8 @@ proc launch {file} {
   return $name
 }
 
-# Files that took longest in the last run start first, so that the two
-# jobs end close together; files without a record count as longest
+# Files that took longest in the last run start first, so that the jobs
+# end close together; files without a record count as longest
 set record [file join $build durations.txt]
 set last {}
 if {[file readable $record]} {

@@ -255,11 +255,15 @@ Each item gives its reason. Items marked *miss* are targets not met;
 23. *weak* `trial.tcl` keeps its own windowed map reader beside
     `grid::read_window`, and `flow/remove_gaps.tcl` repeats
     `congrelief::remove_gap_reservations`.
-24. *weak* CI takes about 23 minutes on this machine, over its 20-minute
-    aim: on a clean clone of commit fcb4a57, with two detailed routes
-    running beside it, the steps took 248 s (unit tests), 19 s (bench),
-    577 s (reduced router to its global route), 254 s (tool end to end)
-    and 277 s (planted faults), and all five passed.
+24. *weak* CI runs its steps side by side where they do not depend on
+    each other (unit tests, bench and the reduced router's build first,
+    then the end to end beside the planted faults), and took 732 and
+    793 s on clean copies with two full-size flows running beside it,
+    against 1,255 s one step after another. Its length is now the build
+    followed by the end to end (about 12 minutes), which running in
+    parallel cannot shorten, and its core counts are fixed for a
+    15-core machine (four unit test files at a time, eight cores for the
+    build). Stopping `tests/ci.sh` alone leaves its running steps alive.
 25. *miss* The stock repair after global route is skipped in every run
     of the router (`flow/pre_global_route.tcl`): at 75% it spent 90
     minutes on 1,200 moves and stood at -52 ps, and at 5% of the
