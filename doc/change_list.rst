@@ -123,8 +123,9 @@ back keeps its fingerprint.
 5. Replay
 =========
 
-A replay reads the run configuration, the database named there and the
-slow-corner Liberty, and then runs the list from the top. The output
+A replay reads the run configuration, the database named there, the
+Liberty of both corners and each mode's SDC, with the load checks of
+specification 7.1, and then runs the list from the top. The output
 database is written only after the last command has succeeded. The input
 database is only read. The checks that stop a replay are listed in the
 following table, each with the name that its error message carries

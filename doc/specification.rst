@@ -305,8 +305,9 @@ The database must be placed and legal, every routable signal net must have
 guides, every master must have Liberty at both corners, and each mode's
 SDC must read without error. Any failure stops the run with one message of
 the form ``congrelief: CHECK: detail`` before anything is changed, CHECK
-being the name of the check that failed (``PLACEMENT``, ``GUIDES``,
-``LIBERTY``, ``SDC``, ``CONFIG``, ``CHANGES``). The
+being the name of the check that failed (``DATABASE``, ``PLACEMENT``,
+``GUIDES``, ``LIBERTY``, ``SDC``, ``TIMER``, ``CONFIG``, ``CHANGES``,
+``OUTPUT``, ``USAGE``). The
 timer is set as the sign-off scripts set it: clock reconvergence pessimism
 removal, recovery and removal checks and clock-gating checks are enabled
 explicitly, since reading an SDC no longer sets them. The routes are
@@ -421,7 +422,8 @@ facing edges abut, or lie closer than the largest spacing of any routing
 layer, is checked for hazard pins. A hazard pin is a signal pin of either
 macro, connected to a net, one of whose shapes lies nearer to an
 obstruction of the other macro, or to a pin shape of the other macro on
-another net, on the same routing layer, than the spacing that rule
+another net (supply pins and unconnected pins included), on the same
+routing layer, than the spacing that rule
 requires between the two shapes. That spacing is read from the layer's
 ``SPACINGTABLE PARALLELRUNLENGTH`` (or ``TWOWIDTHS``) rule at the width of
 the wider shape and at the two shapes' parallel run length, so a pin next
@@ -454,7 +456,8 @@ Shift, rounded up to the M4 pitch             0.048 um
 -----------
 
 Each spot gets the nets whose guides cross its GCells on a layer that
-overflows or passes the high-water ratio there. Each net is weighted by
+overflows, or whose usage ratio reaches ``high_water``, in that GCell.
+Every routing layer is tested. Each net is weighted by
 the tracks it uses there, and its share is that weight over the spot's
 total. Clock nets are not traced.
 
@@ -466,7 +469,9 @@ ways that applies.
    and ``.``, escaped names and generate scopes are parsed, and the path is
    the name less its last element.
 2. ``net_name``: from the path of its output net's name, or else the
-   longest path common to the names of its input nets.
+   longest path common to the names of its input nets. Clock nets are
+   left out, and the input nets count only when every one of them carries
+   a path and their common path is not the top.
 3. ``connectivity``: from the RTL's module connectivity, when the run
    configuration gives ``rtl_hierarchy``. The elaborated RTL is read as a
    graph of bits, and flat nets whose names are RTL signals (module
@@ -495,7 +500,10 @@ of its cells were found each way.
 
 A macro channel is the strip between two facing macro edges, or a macro
 edge and the core edge, with a gap of at least one routing track pitch and
-at most ``channel_width_um``, and a facing length above zero. A spot that overlaps a channel is charged to it,
+at most ``channel_width_um``, both limits included, and a facing length
+above zero. The pitch is the smallest LEF pitch of the map's routing
+layers across their preferred direction (0.036 um on ASAP7, 0.42 um on
+IHP SG13G2). A spot that overlaps a channel is charged to it,
 to the one it overlaps most if there are several.
 
 A macro pin edge (7.3) is a channel of its own, numbered after the others.

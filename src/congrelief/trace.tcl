@@ -79,20 +79,6 @@ proc congrelief::trace::join_path {path cell} {
   return [expr {$path eq "" ? $cell : "$path/$cell"}]
 }
 
-proc congrelief::trace::parent_of {path} {
-  set index [string last / $path]
-  return [expr {$index < 0 ? "" : [string range $path 0 [expr {$index - 1}]]}]
-}
-
-proc congrelief::trace::ancestors {path} {
-  set result [list $path]
-  while {$path ne ""} {
-    set path [parent_of $path]
-    lappend result $path
-  }
-  return $result
-}
-
 proc congrelief::trace::common_parent {paths} {
   if {[llength $paths] == 0} {
     return ""
@@ -283,12 +269,6 @@ proc congrelief::trace::read_rtl {file} {
   dict set rtl name_index [name_index]
   build_graph
   return [dict size $instances]
-}
-
-proc congrelief::trace::by_depth {a b} {
-  set da [expr {$a eq "" ? 0 : [llength [split $a /]]}]
-  set db [expr {$b eq "" ? 0 : [llength [split $b /]]}]
-  return [expr {$da - $db}]
 }
 
 # Net and cell names of every instance, for names that lost their prefix.
@@ -494,6 +474,20 @@ proc congrelief::trace::direct_owner {inst kind} {
         }
       }
     }
+  }
+
+  # Input net names, only when every one carries a path
+  set paths {}
+  foreach net [signal_inputs $inst] {
+    set path [expr {$have_rtl ? [lindex [resolve $net] 0] : [name_module $net]}]
+    if {$path eq ""} {
+      return {}
+    }
+    lappend paths $path
+  }
+  set module [common_parent $paths]
+  if {$module ne ""} {
+    return [list $module net_name]
   }
   return {}
 }
@@ -1318,24 +1312,20 @@ proc congrelief::trace::signal_inputs {inst} {
 # Nets of each hot spot
 #------------------------------------------------------------------------------
 
-proc congrelief::trace::spot_layers {id} {
-  set spot [dict get $::congrelief::hotspots $id]
-  if {[dict get $spot class] eq "pin_access"} {
-    return [::congrelief::grid::low_layers]
-  }
-  set layers {}
-  foreach layer [dict keys [dict get $::congrelief::grid layers]] {
-    foreach key [::congrelief::hotspot::keys_of $id] {
-      if {[::congrelief::grid::overflow_at $layer $key] > 0} {
-        lappend layers $layer
-        break
+# Layers of each GCell of a spot that overflow or reach the high-water
+# ratio in that GCell, as layer,col,row keys
+proc congrelief::trace::spot_pairs {id} {
+  set high_water [dict get $::congrelief::config thresholds high_water]
+  set pairs {}
+  foreach key [::congrelief::hotspot::keys_of $id] {
+    foreach layer [dict keys [dict get $::congrelief::grid layers]] {
+      if {[::congrelief::grid::overflow_at $layer $key] > 0
+          || [::congrelief::grid::ratio_at $layer $key] >= $high_water} {
+        lappend pairs $layer,$key
       }
     }
   }
-  if {[llength $layers] == 0} {
-    set layers [dict get $spot layers]
-  }
-  return $layers
+  return $pairs
 }
 
 # One pass over all routes gives every spot its nets and their usage there.
@@ -1347,10 +1337,8 @@ proc congrelief::trace::collect_spot_nets {} {
     if {[dict exists $::congrelief::hotspots $id edge]} {
       continue
     }
-    foreach layer [spot_layers $id] {
-      foreach key [::congrelief::hotspot::keys_of $id] {
-        dict lappend wanted $layer,$key $id
-      }
+    foreach pair [spot_pairs $id] {
+      dict lappend wanted $pair $id
     }
     foreach key [::congrelief::hotspot::keys_of $id] {
       dict lappend all $key $id
@@ -1460,8 +1448,6 @@ proc congrelief::trace::macros {} {
   return $result
 }
 
-# Strips narrower than the limit between two facing macro edges, or between
-# a macro edge and the core edge, over the length that both edges share.
 # Capacity and usage of each layer, summed over the given GCells
 proc congrelief::trace::track_totals {keys} {
   set tracks {}
@@ -1481,9 +1467,31 @@ proc congrelief::trace::track_totals {keys} {
   return $tracks
 }
 
+# Smallest track pitch of the map's routing layers, across each layer's
+# preferred direction, in DBU
+proc congrelief::trace::track_pitch {} {
+  set tech [ord::get_db_tech]
+  set pitch 0
+  foreach name [dict keys [dict get $::congrelief::grid layers]] {
+    set layer [$tech findLayer $name]
+    set step [expr {[$layer getDirection] eq "HORIZONTAL" ? [$layer getPitchY] : [$layer getPitchX]}]
+    if {$step <= 0} {
+      set step [$layer getPitch]
+    }
+    if {$step > 0 && ($pitch == 0 || $step < $pitch)} {
+      set pitch $step
+    }
+  }
+  return $pitch
+}
+
+# Strips from one track pitch to the channel width wide between two facing
+# macro edges, or between a macro edge and the core edge, over the length
+# that both edges share
 proc congrelief::trace::find_channels {} {
   set per_um [::congrelief::grid::dbu_per_um]
-  set limit [expr {[dict get $::congrelief::config thresholds channel_width_um] * $per_um}]
+  set limit [expr {int(round([dict get $::congrelief::config thresholds channel_width_um] * $per_um))}]
+  set least [expr {max(1, [track_pitch])}]
   set core [[::congrelief::load::block] getCoreArea]
   set cx0 [$core xMin]
   set cy0 [$core yMin]
@@ -1502,14 +1510,14 @@ proc congrelief::trace::find_channels {} {
       set gap [expr {$bx0 - $ax1}]
       set low [expr {max($ay0, $by0)}]
       set high [expr {min($ay1, $by1)}]
-      if {$gap > 0 && $gap < $limit && $high > $low} {
+      if {$gap >= $least && $gap <= $limit && $high > $low} {
         lappend found [list [list $name right $other left] [list $ax1 $low $bx0 $high] V]
       }
       # b above a
       set gap [expr {$by0 - $ay1}]
       set low [expr {max($ax0, $bx0)}]
       set high [expr {min($ax1, $bx1)}]
-      if {$gap > 0 && $gap < $limit && $high > $low} {
+      if {$gap >= $least && $gap <= $limit && $high > $low} {
         lappend found [list [list $name top $other bottom] [list $low $ay1 $high $by0] H]
       }
     }
@@ -1518,7 +1526,7 @@ proc congrelief::trace::find_channels {} {
         right  [expr {$cx1 - $ax1}] [list $ax1 $ay0 $cx1 $ay1] V \
         bottom [expr {$ay0 - $cy0}] [list $ax0 $cy0 $ax1 $ay0] H \
         top    [expr {$cy1 - $ay1}] [list $ax0 $ay1 $ax1 $cy1] H] {
-      if {$gap > 0 && $gap < $limit} {
+      if {$gap >= $least && $gap <= $limit} {
         lappend found [list [list $name $side core $side] $box $orient]
       }
     }
@@ -1639,8 +1647,9 @@ proc congrelief::trace::placed_box {inst box} {
                [expr {max($ax, $bx) + $dx}] [expr {max($ay, $by) + $dy}]]
 }
 
-# Routing-layer shapes of a macro near a box: obstructions, and pins with
-# their net (empty when the pin is open). Each is {kind layer box pin net}.
+# Routing-layer shapes of a macro near a box: obstructions, supply pins and
+# signal pins, each pin with its net (empty when the pin is open). Each is
+# {kind layer box pin net}.
 proc congrelief::trace::macro_shapes {inst near} {
   lassign $near nx0 ny0 nx1 ny1
   set shapes {}
@@ -1657,9 +1666,7 @@ proc congrelief::trace::macro_shapes {inst near} {
     }
   }
   foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} {
-      continue
-    }
+    set kind [expr {[$iterm getSigType] in {POWER GROUND} ? "supply" : "pin"}]
     set net [$iterm getNet]
     set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
     foreach geometry [$iterm getGeometries] {
@@ -1670,7 +1677,7 @@ proc congrelief::trace::macro_shapes {inst near} {
       set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
       lassign $box x0 y0 x1 y1
       if {$x0 < $nx1 && $x1 > $nx0 && $y0 < $ny1 && $y1 > $ny0} {
-        lappend shapes [list pin [$layer getName] $box [[$iterm getMTerm] getName] $net_name]
+        lappend shapes [list $kind [$layer getName] $box [[$iterm getMTerm] getName] $net_name]
       }
     }
   }
@@ -1696,9 +1703,11 @@ proc congrelief::trace::facing {a b reach} {
 }
 
 # Signal pins of either macro whose shapes lie nearer to the other macro's
-# obstruction or pins, on the same routing layer, than the spacing that
-# the wider of the two shapes needs. For each one the shift along the
-# stacking axis that would give it that spacing is kept.
+# obstruction or pins on another net, on the same routing layer, than the
+# spacing that the wider of the two shapes needs. For each one the shift
+# along the stacking axis that would give it that spacing is kept. Supply
+# pins and open pins of the other macro count, because their metal needs
+# the same spacing from a signal as any shape of another net.
 proc congrelief::trace::pair_hazards {a b reach} {
   set face [facing $a $b $reach]
   if {$face eq ""} {
