@@ -49,6 +49,25 @@ Of the 7983 traced cells outside ties, 13 are wrong (0.16%, limit 5%), and
 none of the 3239 ties misses its module. All 11222 cells of the twin are
 traced. Finding the owners took 19 s. The run passes.
 
+The run on checkout 3374a82, after tracing took the input nets' common
+path as a fallback (specification 7.4, step 2) and chose a spot's nets
+for each GCell and layer, gave the counts in the following table.
+
+==============  ======  ======  ======
+Method          Cells   Right   Wrong
+==============  ======  ======  ======
+named           1781    1781    0
+net_name        249     238     11
+connectivity    4326    4326    0
+inferred        1630    1628    2
+tie             3236    3236    0
+==============  ======  ======  ======
+
+Of the 7986 traced cells outside ties, 13 are wrong (0.16%), and none of
+the 3236 ties misses its module. The 61 cells that moved to ``net_name``
+are all right. Cells inferred to the top and not judged fell from 1524 to
+1514.
+
 An earlier score taken by hand, with a hierarchical synthesis that
 predated the last RTL change and an earlier version of the tracer, had
 1906 ties of which 31 missed their module, and so failed the bar. The
@@ -77,8 +96,8 @@ The run of section 2 was repeated afterwards with the built table.
 ==============
 
 The rules of section 7.4 count a cell ``inferred`` to a parent as right
-whenever the true module lies under it. In this run 1524 of the
-1643 inferred cells are charged to the top, so their module is not judged
+whenever the true module lies under it. In the run on 111c28b 1524 of the
+1643 inferred cells (1514 of 1630 on 3374a82) are charged to the top, so their module is not judged
 at all. Most lie in the input buffers (480 in ``u_router/u_local_in``,
 147 in each mesh input) and the two clock-crossing FIFOs (185 and 183).
 Counted as wrong, they would give 19% wrong.

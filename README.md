@@ -114,8 +114,9 @@ The full-size figures name their run record and commit.
   differing only in their dates), so the noise is zero and so is every
   timing budget of section 8.2.
 - Tracing against a hierarchical synthesis of the reduced router
-  (`make router_small_trace_score`, `runs/router_small_trace.rst`): 13 of
-  7,983 traced cells wrong (0.16%) and 3,239 of 3,239 ties right, within
+  (`make router_small_trace_score`, `runs/router_small_trace.rst`, commit
+  3374a82): 13 of 7,986 traced cells wrong (0.16%) and 3,236 of 3,236 ties
+  right, within
   the specification's bar, with the caveats of known issue 19.
 - Unit tests: 139 passed, 0 failed, in 248 s (the CI step on the clean
   clone of fcb4a57).
