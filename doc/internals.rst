@@ -48,7 +48,8 @@ Variable       Contents
                source}``, as in the report)
 ``grid``       ``gcell_dbu``, ``origin``, ``cols``, ``rows``, ``layers`` (name to
                ``{dir capacity}``), ``cap`` and ``use``: dict of ``layer`` to a dict of
-               ``"col,row"`` to tracks, only non-zero entries, clock allowance included
+               ``"col,row"`` to tracks, only non-zero entries, tree, hold and local
+               allowances included
 ``hotspots``   id to a dict with the keys of the report's hot spot, plus ``edge`` (the
                abutment of a macro pin edge with its hazard pins) and ``edge_pins``
                (``{before after}``) for a macro pin edge

@@ -94,8 +94,10 @@ Command      Option              Default                  Value
 Without the look-ahead there is no final check (7.7), the map stays
 uncalibrated (7.2), and ``relieve`` exits with 0 whatever the report's
 status. The feedback rounds of 7.7 run ``relieve`` in a child process
-with two more options, ``-out_dir DIR`` for the round's own folder and
-``-exclude FILE`` for the changes barred.
+with three more options, ``-out_dir DIR`` for the round's own folder,
+``-exclude FILE`` for the changes barred, and ``-calibration FILE``, the
+initial look-ahead's figures, so that the round's map is calibrated like
+the run's own.
 
 4. Run configuration
 ====================
@@ -184,6 +186,13 @@ Key                Value
 ``hold_limit``     ``{ns buffer source}``: the hold limit of section 8.2 in ns, the
                    buffer that sets it (null when the configuration gives it), and
                    ``source``, ``liberty`` or ``configuration``
+``calibration``    ``{calibrated k b m r hold_sites sinks expected_hold_buffers
+                   clock_tracks tree_sites hold_buffers hold_tracks local}``: the
+                   factors of 7.2, the width of an expected hold buffer in sites,
+                   and the totals they were matched to; ``local`` is
+                   ``{gcell_layers added removed}`` in tracks. Uncalibrated,
+                   ``calibrated`` is false and the look-ahead totals and ``local``
+                   are null
 ``status``         ``clean``, ``listed`` (only unfixable spots left), or ``open``
 =================  ===================================================================
 
@@ -360,7 +369,29 @@ that appear only after the tree are then found and relieved like any
 other, and a GCell that the prediction overfills while the tree leaves it
 free is not a spot. The local allowance stays fixed while relief moves
 cells, and the sink, tree and hold allowances follow the moved cells. The
-look-ahead's GCell grid must equal the input's, or the run stops. With the
+look-ahead's GCell grid must equal the input's, or the run stops with
+``LOOKAHEAD``. Usage in the map never falls below zero.
+
+The factors are matched over the whole block. k is the look-ahead's
+clock-net tracks divided by twice the input's clock sinks. The tree
+allowance of each direction is spread over the layers of that direction
+in proportion to the look-ahead's clock tracks on them. Without the
+look-ahead the input's clock routes set the proportion, and a direction
+without clock routes takes its lowest layer. b is the sites of the cells
+that the look-ahead added on clock nets, divided by the input's clock
+sinks. m is the number of hold buffers that the look-ahead added (the
+cells that the hold repair names ``hold1``, ``hold2`` and so on) divided
+by the number expected on the input. When no endpoint is short of hold on
+the input, m stays 1 and those buffers are held by the local allowance
+alone. The hold repair places each buffer midway along the net it splits,
+so r is the growth in tracks of the nets on the hold buffers' pins over
+the same nets of the input, a new net counting in full, divided by the
+look-ahead's hold buffers. All expected buffers of an endpoint are counted
+in the endpoint's GCell. An expected buffer is as wide as the look-ahead's
+hold buffers on average, or, without the look-ahead, as the buffer that
+sets the hold limit. A route uses one track on every GCell edge it
+crosses. Free sites are the row sites of a GCell that no cell and no hard
+blockage covers, each row counting in the GCell that holds its centre. With the
 look-ahead disabled, k and r keep their configured values, m is 1 and b is
 0, and the report marks the map uncalibrated.
 
@@ -700,9 +731,10 @@ in the environment variable ``CONGRELIEF_LOOKAHEAD_IN``, together with the
 ``vars`` of the run configuration, and must leave its routed result as
 ``lookahead.odb`` in the folder named by ``CONGRELIEF_LOOKAHEAD_OUT``. Gap
 reservations stay in the copy, as they stay in the stock flow until filler
-insertion (7.5). From the result the tool reads the overflow of every
-GCell and layer, the clock-net usage, the hold buffers added and where
-they are, setup at the slow corner and hold at the fast corner in both
+insertion (7.5). From the result the tool reads the usage and overflow of
+every GCell and layer, the clock-net usage of every GCell and layer, the
+tree cells and hold buffers added with their GCells and widths in sites,
+the tracks of the nets on the hold buffers' pins, setup at the slow corner and hold at the fast corner in both
 modes, and cell area.
 
 The initial look-ahead runs on the input. Its result is the baseline at

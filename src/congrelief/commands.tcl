@@ -32,11 +32,13 @@ proc congrelief::check_options {command args_list allowed} {
 # Relief
 #------------------------------------------------------------------------------
 
-proc congrelief::relieve {config_file {exclude {}} {out_dir ""} {final 1} {result_odb ""} {changes_file ""}} {
+proc congrelief::relieve {config_file {exclude {}} {out_dir ""} {final 1} {result_odb ""} {changes_file ""}
+                          {calibration ""}} {
   reset
   foreach child {changes trial relief lookahead} {
     ::congrelief::${child}::reset
   }
+  set ::congrelief::lookahead::calibration_file $calibration
   set start [clock milliseconds]
   set ::congrelief::trial::run_start $start
   variable config
@@ -102,7 +104,7 @@ proc congrelief::relieve_congestion {args} {
   }
   set config_file [lindex $args 0]
   set options [lrange $args 1 end]
-  check_options relieve_congestion $options {-exclude -out_dir -lookahead -output -changes}
+  check_options relieve_congestion $options {-exclude -out_dir -lookahead -output -changes -calibration}
   set exclude {}
   set exclude_file [option_value $options -exclude ""]
   if {$exclude_file ne ""} {
@@ -112,7 +114,7 @@ proc congrelief::relieve_congestion {args} {
   }
   set status [relieve $config_file $exclude [option_value $options -out_dir ""] \
                 [option_value $options -lookahead 1] [option_value $options -output ""] \
-                [option_value $options -changes ""]]
+                [option_value $options -changes ""] [option_value $options -calibration ""]]
   log "relief finished: $status, report in [dict get $::congrelief::config out_dir]"
   if {$status ni {clean listed} && [lookahead::enabled]} {
     fail LOOKAHEAD "overflow or a timing loss remains after the final look-ahead ($status)"

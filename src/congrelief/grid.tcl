@@ -10,11 +10,13 @@ namespace eval congrelief::grid {
   variable clock_nets {}
   variable clock_use {}
   variable allowance {}
+  variable sites     {}
+  variable calibration {}
   variable pins      {}
 }
 
 proc congrelief::grid::reset {} {
-  foreach name {x_edges y_edges layer_order runs clock_nets clock_use allowance pins} {
+  foreach name {x_edges y_edges layer_order runs clock_nets clock_use allowance sites calibration pins} {
     variable $name
     set $name {}
   }
@@ -391,15 +393,13 @@ proc congrelief::grid::subtract_clock_usage {grid} {
   return $grid
 }
 
-# The tree allowance goes onto the layers that the router chose for the
-# clock nets, in the same proportion; without clock routes it goes onto the
-# two lowest layers.
-proc congrelief::grid::clock_layer_shares {grid} {
-  variable clock_use
+# The tree allowance of each direction goes onto the layers that the clock
+# routes use in that direction, in the same proportion. A direction without
+# clock routes takes its lowest layer.
+proc congrelief::grid::clock_layer_shares {grid use} {
   variable layer_order
   set totals {}
-  set sum 0
-  dict for {layer entries} $clock_use {
+  dict for {layer entries} $use {
     if {![dict exists $grid layers $layer]} {
       continue
     }
@@ -407,22 +407,34 @@ proc congrelief::grid::clock_layer_shares {grid} {
     dict for {key value} $entries {
       incr count $value
     }
-    dict set totals $layer $count
-    incr sum $count
+    if {$count > 0} {
+      dict set totals [dict get $grid layers $layer dir] $layer $count
+    }
   }
   set shares {}
-  if {$sum > 0} {
-    dict for {layer count} $totals {
-      dict set shares $layer [expr {double($count) / $sum}]
+  foreach direction {H V} {
+    if {[dict exists $totals $direction]} {
+      set sum 0
+      dict for {layer count} [dict get $totals $direction] {
+        incr sum $count
+      }
+      dict for {layer count} [dict get $totals $direction] {
+        dict set shares $layer [expr {double($count) / $sum}]
+      }
+      continue
     }
-  } else {
-    foreach layer [lrange $layer_order 0 1] {
-      dict set shares $layer [expr {1.0 / min(2, [llength $layer_order])}]
+    foreach layer $layer_order {
+      if {[dict get $grid layers $layer dir] eq $direction} {
+        dict set shares $layer 1.0
+        break
+      }
     }
   }
   return $shares
 }
 
+# Endpoints below the threshold at the fast corner, each with its worst
+# slack in seconds over both modes
 proc congrelief::grid::hold_short_endpoints {threshold_ns} {
   set fast_scenes {}
   dict for {name scene} $::congrelief::scenes {
@@ -443,55 +455,291 @@ proc congrelief::grid::hold_short_endpoints {threshold_ns} {
     foreach end $ends {
       set pin [$end pin]
       set name [get_full_name $pin]
-      if {![dict exists $pins $name]} {
-        dict set pins $name [list $pin [$end slack]]
+      set slack [$end slack]
+      if {![dict exists $pins $name] || $slack < [lindex [dict get $pins $name] 1]} {
+        dict set pins $name [list $pin $slack]
       }
     }
   }
   return $pins
 }
 
-proc congrelief::grid::add_allowances {grid} {
-  variable allowance
-  variable layer_order
-  set thresholds [dict get $::congrelief::config thresholds]
-  set per_sink [dict get $thresholds clock_tracks_per_sink]
-  set per_hold [dict get $thresholds hold_buffer_tracks]
-  set allowance {}
+# Delay d of one hold buffer, from the hold limit; zero when the run has
+# not set it, and every short endpoint then counts one buffer
+proc congrelief::grid::hold_buffer_delay {} {
+  set config $::congrelief::config
+  if {[dict exists $config hold_limit ns] && [dict get $config hold_limit ns] ne ""} {
+    return [dict get $config hold_limit ns]
+  }
+  if {[dict exists $config budgets hold_delta_ns]} {
+    return [dict get $config budgets hold_delta_ns]
+  }
+  return 0
+}
 
-  # Clock tree
+# Expected hold buffers by GCell. All buffers of an endpoint are counted in
+# the endpoint's own GCell, although the hold repair places each one midway
+# along the net it splits. The local allowance takes up the difference.
+proc congrelief::grid::expected_hold_buffers {} {
+  set short_ns [dict get $::congrelief::config thresholds hold_short_ns]
+  set delay_ns [hold_buffer_delay]
+  set block [::congrelief::load::block]
+  set counts {}
+  dict for {name entry} [hold_short_endpoints $short_ns] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set buffers 1
+    if {$delay_ns > 0} {
+      set slack_ns [::congrelief::timer::seconds_to_ns [lindex $entry 1]]
+      set buffers [expr {int(ceil(($short_ns - $slack_ns) / $delay_ns - 1e-9))}]
+    }
+    if {$buffers > 0} {
+      dict incr counts [iterm_gcell $iterm] $buffers
+    }
+  }
+  return $counts
+}
+
+# Width in sites of the buffer that sets the hold limit, one site when the
+# configuration gives the limit without naming a buffer
+proc congrelief::grid::hold_limit_sites {} {
+  set config $::congrelief::config
+  if {[dict exists $config hold_limit buffer] && [dict get $config hold_limit buffer] ne ""} {
+    set master [[ord::get_db] findMaster [dict get $config hold_limit buffer]]
+    set row [lindex [[::congrelief::load::block] getRows] 0]
+    if {$master ne "NULL" && $master ne "" && $row ne ""} {
+      return [expr {max(1, int(round(double([$master getWidth]) / [[$row getSite] getWidth])))}]
+    }
+  }
+  return 1
+}
+
+proc congrelief::grid::sum_of {counts} {
+  set total 0
+  dict for {key count} $counts {
+    set total [expr {$total + $count}]
+  }
+  return $total
+}
+
+proc congrelief::grid::same_grid {metrics} {
+  variable x_edges
+  variable y_edges
+  lassign [dict get $metrics edges] la_x la_y
+  if {$la_x eq $x_edges && $la_y eq $y_edges} {
+    return
+  }
+  set describe {{xs ys} {
+    return "[llength $xs] x [llength $ys] GCells from ([lindex $xs 0], [lindex $ys 0]),\
+      first [expr {[lindex $xs 1] - [lindex $xs 0]}] DBU wide"
+  }}
+  ::congrelief::fail LOOKAHEAD "the look-ahead's GCell grid ([apply $describe $la_x $la_y]) differs\
+    from the input's ([apply $describe $x_edges $y_edges]), so its usage cannot calibrate the map;\
+    the look-ahead's global route must keep the input's GCell size"
+}
+
+# Tracks of one net's route, one for each GCell edge it crosses
+proc congrelief::grid::net_tracks {net} {
+  variable runs
+  set tracks 0
+  if {[dict exists $runs $net]} {
+    foreach run [dict get $runs $net] {
+      incr tracks [llength [run_gcells $run]]
+    }
+  }
+  return $tracks
+}
+
+# Allowance factors of the map. The initial look-ahead's figures set them
+# by totals over the block: k from its clock tracks, b from the sites of
+# its tree cells and m from its hold buffers against those expected. The
+# hold repair puts each buffer midway along a net it splits, so r is the
+# growth of the nets on the hold buffers' pins over the same nets of the
+# input, which already carried most of that wire.
+proc congrelief::grid::calibrate {metrics sink_count hold_count} {
+  set thresholds [dict get $::congrelief::config thresholds]
+  set sinks [sum_of $sink_count]
+  set expected [sum_of $hold_count]
+  set result [dict create calibrated 0 \
+    k [dict get $thresholds clock_tracks_per_sink] b 0.0 m 1.0 \
+    r [dict get $thresholds hold_buffer_tracks] hold_sites [hold_limit_sites] \
+    sinks $sinks expected_hold_buffers $expected]
+  if {$metrics eq ""} {
+    return $result
+  }
+
+  set clock_tracks 0
+  dict for {layer entries} [dict get $metrics clock_use] {
+    set clock_tracks [expr {$clock_tracks + [sum_of $entries]}]
+  }
+  set tree_sites 0
+  foreach cell [dict get $metrics added tree_cells] {
+    incr tree_sites [lindex $cell 2]
+  }
+  set hold_cells [dict get $metrics added hold_cells]
+  set buffers [llength $hold_cells]
+  set hold_sites 0
+  foreach cell $hold_cells {
+    incr hold_sites [lindex $cell 2]
+  }
+  set hold_tracks 0
+  dict for {net tracks} [dict get $metrics added hold_nets] {
+    incr hold_tracks [expr {$tracks - [net_tracks $net]}]
+  }
+  set hold_tracks [expr {max(0, $hold_tracks)}]
+  dict set result calibrated 1
+  dict set result clock_tracks $clock_tracks
+  dict set result tree_sites $tree_sites
+  dict set result hold_buffers $buffers
+  dict set result hold_tracks $hold_tracks
+  if {$sinks > 0} {
+    dict set result k [expr {double($clock_tracks) / (2 * $sinks)}]
+    dict set result b [expr {double($tree_sites) / $sinks}]
+  }
+  if {$expected > 0} {
+    dict set result m [expr {double($buffers) / $expected}]
+  }
+  if {$buffers > 0} {
+    dict set result r [expr {double($hold_tracks) / $buffers}]
+    dict set result hold_sites [expr {double($hold_sites) / $buffers}]
+  }
+  return $result
+}
+
+# Difference between the look-ahead's usage and the calibrated prediction,
+# in every GCell and layer of the input's map
+proc congrelief::grid::add_local {grid metrics} {
+  variable allowance
+  set added 0.0
+  set removed 0.0
+  set count 0
+  foreach layer [dict keys [dict get $grid layers]] {
+    set keys {}
+    foreach source [list $grid $metrics] {
+      if {[dict exists $source use $layer]} {
+        foreach key [dict keys [dict get $source use $layer]] {
+          dict set keys $key 1
+        }
+      }
+    }
+    if {[dict exists $allowance $layer]} {
+      foreach key [dict keys [dict get $allowance $layer]] {
+        dict set keys $key 1
+      }
+    }
+    foreach key [dict keys $keys] {
+      set predicted 0.0
+      if {[dict exists $grid use $layer $key]} {
+        set predicted [dict get $grid use $layer $key]
+      }
+      if {[dict exists $allowance $layer $key]} {
+        dict for {part value} [dict get $allowance $layer $key] {
+          set predicted [expr {$predicted + $value}]
+        }
+      }
+      set actual 0
+      if {[dict exists $metrics use $layer $key]} {
+        set actual [dict get $metrics use $layer $key]
+      }
+      set local [expr {$actual - $predicted}]
+      if {abs($local) < 1e-9} {
+        continue
+      }
+      dict set allowance $layer $key local $local
+      incr count
+      if {$local > 0} {
+        set added [expr {$added + $local}]
+      } else {
+        set removed [expr {$removed - $local}]
+      }
+    }
+  }
+  return [dict create gcell_layers $count added $added removed $removed]
+}
+
+# Allowances in place of the clock nets, calibrated by the initial
+# look-ahead when its figures are given. Tree and hold buffers also take
+# sites, which gap reservations must leave free.
+proc congrelief::grid::add_allowances {grid {metrics ""}} {
+  variable allowance
+  variable sites
+  variable calibration
+  variable clock_use
+  variable layer_order
+  set allowance {}
+  set sites {}
+
   set sink_count {}
   foreach iterm [clock_sinks] {
     dict incr sink_count [iterm_gcell $iterm]
   }
-  set shares [clock_layer_shares $grid]
+  set hold_count [expected_hold_buffers]
+  if {$metrics ne ""} {
+    same_grid $metrics
+    set shares [clock_layer_shares $grid [dict get $metrics clock_use]]
+  } else {
+    set shares [clock_layer_shares $grid $clock_use]
+  }
+  set calibration [calibrate $metrics $sink_count $hold_count]
+  dict set ::congrelief::config thresholds clock_tracks_per_sink [dict get $calibration k]
+  dict set ::congrelief::config thresholds hold_buffer_tracks [dict get $calibration r]
+
+  # Clock tree
+  set per_sink [dict get $calibration k]
+  set tree_sites [dict get $calibration b]
   dict for {key count} $sink_count {
     dict for {layer share} $shares {
       dict set allowance $layer $key tree [expr {$per_sink * $count * $share}]
     }
+    if {$tree_sites > 0} {
+      dict set sites $key tree [expr {$tree_sites * $count}]
+    }
   }
 
   # Hold buffers at short endpoints of the fast corner
-  set block [::congrelief::load::block]
-  set short_count {}
-  dict for {name entry} [hold_short_endpoints [dict get $thresholds hold_short_ns]] {
-    set iterm [[ord::get_db_block] findITerm $name]
-    if {$iterm eq "NULL" || $iterm eq ""} {
+  set per_hold [dict get $calibration r]
+  set factor [dict get $calibration m]
+  set low_layers [lrange $layer_order 0 1]
+  dict for {key count} $hold_count {
+    set buffers [expr {$factor * $count}]
+    if {$buffers <= 0} {
       continue
     }
-    dict incr short_count [iterm_gcell $iterm]
-  }
-  set low_layers [lrange $layer_order 0 1]
-  dict for {key count} $short_count {
     foreach layer $low_layers {
-      dict set allowance $layer $key hold [expr {$per_hold * $count / double([llength $low_layers])}]
+      dict set allowance $layer $key hold [expr {$per_hold * $buffers / double([llength $low_layers])}]
     }
+    dict set sites $key hold [expr {$buffers * [dict get $calibration hold_sites]}]
   }
 
+  # Local difference to the look-ahead
+  if {$metrics ne ""} {
+    dict set calibration local [add_local $grid $metrics]
+    log_calibration
+  }
   return [fold_allowances $grid]
 }
 
-# Allowances go into the usage in whole tracks
+proc congrelief::grid::log_calibration {} {
+  variable calibration
+  set local [dict get $calibration local]
+  ::congrelief::log [format "map calibrated: k %.3f tracks per sink and direction (%d clock tracks,\
+    %d sinks), b %.2f sites per sink, m %.3f (%d hold buffers for %d expected), r %.3f tracks per\
+    hold buffer, local allowance +%.1f/-%.1f tracks on %d GCell layers" \
+    [dict get $calibration k] [dict get $calibration clock_tracks] [dict get $calibration sinks] \
+    [dict get $calibration b] [dict get $calibration m] [dict get $calibration hold_buffers] \
+    [dict get $calibration expected_hold_buffers] [dict get $calibration r] \
+    [dict get $local added] [dict get $local removed] [dict get $local gcell_layers]]
+  if {[dict get $calibration expected_hold_buffers] == 0 && [dict get $calibration hold_buffers] > 0} {
+    ::congrelief::log "no endpoint is short of hold before the tree, so m stays 1 and the\
+      look-ahead's hold buffers are held by the local allowance alone"
+  }
+}
+
+# Allowances go into the usage in whole tracks. A negative local allowance
+# can take a GCell below zero once relief has moved nets out of it, so the
+# usage stops at zero.
 proc congrelief::grid::fold_allowances {grid} {
   variable allowance
   dict for {layer entries} $allowance {
@@ -500,7 +748,7 @@ proc congrelief::grid::fold_allowances {grid} {
       if {[dict exists $grid use $layer $key]} {
         set current [dict get $grid use $layer $key]
       }
-      dict set grid use $layer $key [expr {$current + [allowance_tracks $parts]}]
+      dict set grid use $layer $key [expr {max(0, $current + [allowance_tracks $parts])}]
     }
   }
   return $grid
@@ -512,6 +760,18 @@ proc congrelief::grid::allowance_tracks {parts} {
     set extra [expr {$extra + $value}]
   }
   return [expr {int(round($extra))}]
+}
+
+# Sites that the tree and hold buffers are expected to take in a GCell
+proc congrelief::grid::expected_sites {key} {
+  variable sites
+  set total 0.0
+  if {[dict exists $sites $key]} {
+    dict for {part value} [dict get $sites $key] {
+      set total [expr {$total + $value}]
+    }
+  }
+  return $total
 }
 
 proc congrelief::grid::count_pins {} {
@@ -536,7 +796,7 @@ proc congrelief::grid::read_map {} {
   find_clock_nets
   set grid [read_router_grid]
   set grid [subtract_clock_usage $grid]
-  set grid [add_allowances $grid]
+  set grid [add_allowances $grid [::congrelief::lookahead::calibration]]
   count_pins
   set ::congrelief::grid $grid
   return $grid
@@ -597,7 +857,7 @@ proc congrelief::grid::read_window {window {grid ""}} {
           set usage [expr {max(0, $usage - [dict get $clock_use $name $key])}]
         }
         if {[dict exists $allowance $name $key]} {
-          dict set layer_use $key [expr {$usage + [allowance_tracks [dict get $allowance $name $key]]}]
+          dict set layer_use $key [expr {max(0, $usage + [allowance_tracks [dict get $allowance $name $key]])}]
         } elseif {$usage != 0} {
           dict set layer_use $key $usage
         } else {

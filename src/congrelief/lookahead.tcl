@@ -6,11 +6,14 @@ namespace eval congrelief::lookahead {
   variable results {}
   variable outputs {}
   variable round_share 0.5
+  variable calibration_file ""
 }
 
 proc congrelief::lookahead::reset {} {
   variable results
+  variable calibration_file
   set results {}
+  set calibration_file ""
 }
 
 # Initial and final figures in the form the report takes, empty when the
@@ -116,13 +119,11 @@ proc congrelief::lookahead::measure_here {config_file odb dir {from ""}} {
   set grid [::congrelief::grid::read_router_grid]
 
   # Tracks of the built clock tree, one for each GCell a clock route crosses
+  ::congrelief::grid::subtract_clock_usage $grid
+  set clock_use $::congrelief::grid::clock_use
   set clock_tracks 0
-  dict for {net items} $::congrelief::grid::runs {
-    if {[::congrelief::grid::is_clock_net $net]} {
-      foreach run $items {
-        incr clock_tracks [llength [::congrelief::grid::run_gcells $run]]
-      }
-    }
+  dict for {layer entries} $clock_use {
+    incr clock_tracks [::congrelief::grid::sum_of $entries]
   }
 
   set overflow {}
@@ -157,15 +158,10 @@ proc congrelief::lookahead::measure_here {config_file odb dir {from ""}} {
       }
     }
   }
-  set usage {}
-  dict for {layer entries} [dict get $grid use] {
-    dict for {key value} $entries {
-      dict incr usage $key $value
-    }
-  }
-  set metrics [dict create overflow $total overflow_cells $overflow usage $usage \
-                 scenes $scenes failing $failing area_um2 [::congrelief::trial::cell_area] \
-                 added [added_cells $from] clock_tracks $clock_tracks]
+  set edges [list $::congrelief::grid::x_edges $::congrelief::grid::y_edges]
+  set metrics [dict create overflow $total overflow_cells $overflow use [dict get $grid use] \
+                 edges $edges scenes $scenes failing $failing area_um2 [::congrelief::trial::cell_area] \
+                 added [added_cells $from] clock_tracks $clock_tracks clock_use $clock_use]
   set channel [open [file join $dir metrics.tcl] w]
   puts $channel [list set metrics $metrics]
   close $channel
@@ -173,9 +169,13 @@ proc congrelief::lookahead::measure_here {config_file odb dir {from ""}} {
 
 # Cells that the tree stage and the repairs after it added, by kind, with
 # the GCell of each: tree cells touch a clock net, every other new cell is a
-# repair buffer (hold buffers among them).
+# repair cell. Tree cells and hold buffers are listed as {name gcell sites},
+# and the signal nets on the hold buffers' pins with the tracks of each.
+# Hold buffers are told from other repair cells by the name that the
+# resizer's hold repair gives them (hold1, hold2 ...).
 proc congrelief::lookahead::added_cells {from} {
-  set result [dict create tree 0 repair 0 repair_area_um2 0.0 repair_gcells {}]
+  set result [dict create tree 0 repair 0 repair_area_um2 0.0 repair_gcells {} \
+                tree_cells {} hold_cells {} hold_nets {}]
   if {$from eq "" || ![file exists $from]} {
     return $result
   }
@@ -187,30 +187,45 @@ proc congrelief::lookahead::added_cells {from} {
   }
   odb::dbDatabase_destroy $db
   set dbu [::congrelief::grid::dbu_per_um]
-  foreach inst [[ord::get_db_block] getInsts] {
+  set block [ord::get_db_block]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach inst [$block getInsts] {
     if {[dict exists $names [$inst getName]]} {
       continue
     }
+    set master [$inst getMaster]
+    set sites [expr {max(1, int(round(double([$master getWidth]) / $site)))}]
+    lassign [$inst getLocation] x y
+    set key [::congrelief::grid::gcell_of $x $y]
     set clock 0
+    set nets {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [::congrelief::grid::is_clock_net [$net getName]])} {
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK" || [::congrelief::grid::is_clock_net [$net getName]]} {
         set clock 1
       }
+      lappend nets [$net getName]
     }
     if {$clock} {
       dict incr result tree
+      dict lappend result tree_cells [list [$inst getName] $key $sites]
       continue
     }
     dict incr result repair
-    set master [$inst getMaster]
     dict set result repair_area_um2 [expr {[dict get $result repair_area_um2] \
       + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    lassign [$inst getLocation] x y
-    set key [::congrelief::grid::gcell_of $x $y]
     set gcells [dict get $result repair_gcells]
     dict incr gcells $key
     dict set result repair_gcells $gcells
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      dict lappend result hold_cells [list [$inst getName] $key $sites]
+      foreach net $nets {
+        dict set result hold_nets $net [::congrelief::grid::net_tracks $net]
+      }
+    }
   }
   return $result
 }
@@ -245,26 +260,35 @@ proc congrelief::lookahead::run {odb name} {
 # Initial run and calibration
 #------------------------------------------------------------------------------
 
-# The tree allowance per clock sink and direction is set so that the
-# allowance of every sink adds up to the tracks that the look-ahead's clock
-# routes use. The rest of the usage the look-ahead gains over the input
-# comes from the hold and repair buffers and from nets that the tree moved,
-# and is not charged to the clock.
+# The map is calibrated from these figures when it is read
 proc congrelief::lookahead::initial {} {
+  variable results
+  variable calibration_file
   if {![enabled]} {
+    if {$calibration_file ne ""} {
+      if {![file readable $calibration_file]} {
+        ::congrelief::fail LOOKAHEAD "look-ahead figures '$calibration_file' cannot be read"
+      }
+      set metrics ""
+      source $calibration_file
+      dict set results calibration $metrics
+      ::congrelief::log "map calibration taken from $calibration_file"
+    }
     return ""
   }
-  set metrics [run [dict get $::congrelief::config db] initial]
-  ::congrelief::grid::find_clock_nets
-  set sinks [llength [::congrelief::grid::clock_sinks]]
-  set tracks [dict get $metrics clock_tracks]
-  if {$sinks > 0 && $tracks > 0} {
-    set per_sink [expr {double($tracks) / (2 * $sinks)}]
-    dict set ::congrelief::config thresholds clock_tracks_per_sink [format %.3f $per_sink]
-    ::congrelief::log "tree allowance calibrated to [format %.3f $per_sink] tracks per sink and\
-      direction from $tracks clock tracks and $sinks sinks"
+  return [run [dict get $::congrelief::config db] initial]
+}
+
+# Figures that calibrate the map: the initial look-ahead's, or those a
+# feedback round was handed; empty when the map stays uncalibrated
+proc congrelief::lookahead::calibration {} {
+  variable results
+  foreach name {initial calibration} {
+    if {[dict exists $results $name]} {
+      return [dict get $results $name]
+    }
   }
-  return $metrics
+  return ""
 }
 
 #------------------------------------------------------------------------------
@@ -529,7 +553,8 @@ proc congrelief::lookahead::relief_round {dir exclude} {
   puts $channel [list lappend auto_path [file dirname [::congrelief::verify::package_dir]]]
   puts $channel "package require congrelief"
   puts $channel [list congrelief::relieve_congestion [dict get $::congrelief::config source] \
-                   -exclude $exclude_file -out_dir $dir -lookahead 0]
+                   -exclude $exclude_file -out_dir $dir -lookahead 0 \
+                   -calibration [file join [dict get $::congrelief::config out_dir] lookahead initial metrics.tcl]]
   close $channel
   ::congrelief::verify::openroad_child $script {} [file join $dir round.log]
   set odb [file join $dir relieved.odb]

@@ -626,7 +626,7 @@ proc congrelief::relief::gap {id hotspot} {
   set allowance 0.0
   foreach layer [::congrelief::grid::low_layers] {
     foreach key $keys {
-      dict for {part value} [::congrelief::grid::allowance_at $layer $key] {
+      dict for {part value} [dict remove [::congrelief::grid::allowance_at $layer $key] local] {
         set allowance [expr {$allowance + $value}]
       }
     }
@@ -665,13 +665,43 @@ proc congrelief::relief::gap {id hotspot} {
       set cursor [expr {max($cursor, $end)}]
     }
   }
-  if {$best eq "" || $best_width < 4 * $site || $best_width > $free_total / 2} {
+  if {$best eq "" || $best_width < 4 * $site || $best_width > $free_total / 2 || ![gap_fits $best]} {
     return {}
   }
   set name [::congrelief::trial::next_name congrelief_gap_]
   return [list [dict merge [candidate gap gap $id [list box $best] \
                               [list [list blockage -name $name -box $best -soft 0 -max_density 0]] \
                               {} {} {}] [dict create reserve_um2 [expr {double($best_width) * ([lindex $best 3] - [lindex $best 1])}]]]]
+}
+
+# In every GCell that a gap covers, the reserved sites and the sites that
+# the tree and hold buffers are expected to take must fit in the free
+# sites. A row counts in the GCell that holds its centre.
+proc congrelief::relief::gap_fits {box} {
+  lassign $box x0 y0 x1 y1
+  set site [site_width]
+  set half [expr {[row_height] / 2}]
+  set inside {{value low high} {expr {$value >= $low && $value < $high}}}
+  for {set column [::congrelief::grid::column_of $x0]} {$column <= [::congrelief::grid::column_of [expr {$x1 - 1}]]} {incr column} {
+    for {set row [::congrelief::grid::row_of $y0]} {$row <= [::congrelief::grid::row_of [expr {$y1 - 1}]]} {incr row} {
+      lassign [::congrelief::grid::gcell_box $column $row] cx0 cy0 cx1 cy1
+      set free 0
+      foreach run [free_runs [list $cx0 $cy0 $cx1 $cy1] {0 0 0 0}] {
+        lassign $run left right y
+        if {[apply $inside [expr {$y + $half}] $cy0 $cy1]} {
+          incr free [expr {(min($right, $cx1) - max($left, $cx0)) / $site}]
+        }
+      }
+      set reserved 0
+      if {[apply $inside [expr {$y0 + $half}] $cy0 $cy1]} {
+        set reserved [expr {max(0, min($x1, $cx1) - max($x0, $cx0)) / $site}]
+      }
+      if {$reserved + [::congrelief::grid::expected_sites $column,$row] > $free} {
+        return 0
+      }
+    }
+  }
+  return 1
 }
 
 #------------------------------------------------------------------------------

@@ -107,9 +107,10 @@ proc congrelief::report::arithmetic {id} {
       set pins [expr {[dict exists $pin_tracks $layer,$key] ? [dict get $pin_tracks $layer,$key] : 0}]
       set nets [expr {[dict exists $dont_touch $layer,$key] ? [dict get $dont_touch $layer,$key] : 0}]
       # The map holds the allowance in whole tracks, so the fixed sinks
-      # take their share of that figure
+      # take their share of that figure. The local allowance is left out,
+      # because it belongs to no sink.
       set sinks 0.0
-      set parts [::congrelief::grid::allowance_at $layer $key]
+      set parts [dict remove [::congrelief::grid::allowance_at $layer $key] local]
       if {[dict exists $parts tree]} {
         set all 0.0
         dict for {part value} $parts {
@@ -393,6 +394,47 @@ proc congrelief::report::hold_limit_text {} {
     return "$text from Liberty, set by [dict get $limit buffer]"
   }
   return "$text from the configuration"
+}
+
+# Allowance factors of the map and how they were set
+proc congrelief::report::calibration_json {} {
+  set figures $::congrelief::grid::calibration
+  if {$figures eq ""} {
+    return null
+  }
+  set pairs [list calibrated [expr {[dict get $figures calibrated] ? "true" : "false"}]]
+  foreach name {k b m r hold_sites} {
+    lappend pairs $name [num [format %.4f [dict get $figures $name]]]
+  }
+  foreach name {sinks expected_hold_buffers clock_tracks tree_sites hold_buffers hold_tracks} {
+    lappend pairs $name [expr {[dict exists $figures $name] ? [num [dict get $figures $name]] : "null"}]
+  }
+  if {[dict exists $figures local]} {
+    set local [dict get $figures local]
+    lappend pairs local [obj [list gcell_layers [num [dict get $local gcell_layers]] \
+                                added [num [format %.3f [dict get $local added]]] \
+                                removed [num [format %.3f [dict get $local removed]]]]]
+  } else {
+    lappend pairs local null
+  }
+  return [obj $pairs]
+}
+
+proc congrelief::report::calibration_text {} {
+  set figures $::congrelief::grid::calibration
+  if {$figures eq ""} {
+    return "map not read"
+  }
+  set factors [format "k %.3f tracks per sink and direction, b %.2f sites per sink, m %.3f, r %.3f\
+    tracks per hold buffer" [dict get $figures k] [dict get $figures b] [dict get $figures m] \
+    [dict get $figures r]]
+  if {![dict get $figures calibrated]} {
+    return "map uncalibrated: $factors"
+  }
+  set local [dict get $figures local]
+  return [format "map calibrated by the initial look-ahead: %s, local allowance +%.1f/-%.1f tracks\
+    on %d GCell layers" $factors [dict get $local added] [dict get $local removed] \
+    [dict get $local gcell_layers]]
 }
 
 proc congrelief::report::status {} {
@@ -730,6 +772,7 @@ proc congrelief::report::json {runtime {lookahead {}} {area {}}} {
                          growth_pct [num [format %.3f $growth]]]] \
     runtime     [runtime_json $runtime] \
     hold_limit  [hold_limit_json] \
+    calibration [calibration_json] \
     provisional [strs [provisional]] \
     status      [str [status]]]]
 }
@@ -832,6 +875,7 @@ proc congrelief::report::text {runtime {lookahead {}} {area {}}} {
     longest [dict get $trials trial_max_seconds] s), peak [dict get $runtime peak_mb] MB,\
     [time_stopped $runtime] candidates left untried by the time guard"
   lappend lines [hold_limit_text]
+  lappend lines [calibration_text]
   if {[llength [provisional]]} {
     lappend lines "provisional values used: [join [provisional] {, }]"
   }

@@ -301,7 +301,7 @@ proc congrelief::trial::read_map {} {
       if {[dict exists $grid use $layer $key]} {
         set current [dict get $grid use $layer $key]
       }
-      dict set grid use $layer $key [expr {$current + int(round($extra))}]
+      dict set grid use $layer $key [expr {max(0, $current + int(round($extra)))}]
     }
   }
   set ::congrelief::grid $grid
@@ -347,7 +347,7 @@ proc congrelief::trial::read_window {grid window} {
           dict for {part amount} [dict get $allowance $name $key] {
             set extra [expr {$extra + $amount}]
           }
-          set value [expr {($present ? $value : 0) + int(round($extra))}]
+          set value [expr {max(0, ($present ? $value : 0) + int(round($extra)))}]
           set present 1
         }
         if {$present} {
