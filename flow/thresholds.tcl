@@ -285,33 +285,33 @@ set counts    [lsort -integer $counts]
 set pins_p50  [percentile $counts 50]
 set pins_p100 [percentile $counts 100]
 
-# For one ratio, the pin counts of the GCells above it are histogrammed, and
-# the counts above each candidate density are summed from the top down.
+# For one ratio, the pin counts of the GCells that reach it are histogrammed,
+# and the counts that reach each candidate density are summed from the top down.
 set pairs {}
 for {set step 10} {$step <= 20} {incr step} {
   set high_water [expr {$step * 5 / 100.0}]
   set cell_histogram {}
   set violation_histogram {}
   dict for {key ratio} $cell_ratio {
-    if {$ratio > $high_water} {
+    if {$ratio >= $high_water} {
       dict incr cell_histogram [dict get $cell_pins $key]
     }
   }
   foreach key $counted_cells {
-    if {[dict exists $cell_ratio $key] && [dict get $cell_ratio $key] > $high_water} {
+    if {[dict exists $cell_ratio $key] && [dict get $cell_ratio $key] >= $high_water} {
       dict incr violation_histogram [dict get $cell_pins $key]
     }
   }
   set marked 0
   set covered 0
   for {set pins $pins_p100} {$pins >= $pins_p50} {incr pins -1} {
-    dict set pairs [list $high_water $pins] [list $marked $covered]
     if {[dict exists $cell_histogram $pins]} {
       incr marked [dict get $cell_histogram $pins]
     }
     if {[dict exists $violation_histogram $pins]} {
       incr covered [dict get $violation_histogram $pins]
     }
+    dict set pairs [list $high_water $pins] [list $marked $covered]
   }
 }
 

@@ -281,6 +281,13 @@ proc congrelief::grid::iterm_gcell {iterm} {
             [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A pin counts in the GCell of the centre of its shapes
+proc congrelief::grid::pin_gcell {term} {
+  set box [$term getBBox]
+  return [gcell_of [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 #------------------------------------------------------------------------------
 # Map
 #------------------------------------------------------------------------------
@@ -786,7 +793,12 @@ proc congrelief::grid::count_pins {} {
       if {[$iterm getNet] eq "NULL"} {
         continue
       }
-      dict incr pins [iterm_gcell $iterm]
+      dict incr pins [pin_gcell $iterm]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      dict incr pins [pin_gcell $bterm]
     }
   }
   return $pins

@@ -1,5 +1,5 @@
 #==============================================================================
-# hotspot.tcl  Hot-spot detection, ranking, classes and gain
+# hotspot.tcl  Hot-spot detection, ranking and classes
 #==============================================================================
 
 namespace eval congrelief::hotspot {}
@@ -10,13 +10,26 @@ proc congrelief::hotspot::thresholds {} {
   return [dict get $::congrelief::config thresholds]
 }
 
-# GCells that overflow on any layer, or that pass the high-water ratio on one
-# of the two lowest routing layers while holding more pins than the limit.
+# A pin-access GCell holds at least pin_density pins and reaches the
+# high-water ratio on one of the two lowest routing layers
+proc congrelief::hotspot::pin_access_at {key count {grid ""}} {
+  if {$count < [dict get [thresholds] pin_density]} {
+    return 0
+  }
+  set high_water [dict get [thresholds] high_water]
+  foreach layer [::congrelief::grid::low_layers] {
+    if {[::congrelief::grid::ratio_at $layer $key $grid] >= $high_water} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# GCells that overflow on any layer, or that pass both pin-access
+# thresholds, each with its layers
 proc congrelief::hotspot::flagged_cells {} {
   set grid $::congrelief::grid
   set high_water [dict get [thresholds] high_water]
-  set pin_limit [dict get [thresholds] pin_density]
-  set low [::congrelief::grid::low_layers]
   set flagged {}
 
   dict for {key layers} [::congrelief::grid::overflow_cells $grid] {
@@ -25,11 +38,11 @@ proc congrelief::hotspot::flagged_cells {} {
     }
   }
   dict for {key count} $::congrelief::grid::pins {
-    if {$count <= $pin_limit} {
+    if {![pin_access_at $key $count $grid]} {
       continue
     }
-    foreach layer $low {
-      if {[::congrelief::grid::ratio_at $layer $key $grid] > $high_water} {
+    foreach layer [::congrelief::grid::low_layers] {
+      if {[::congrelief::grid::ratio_at $layer $key $grid] >= $high_water} {
         if {![dict exists $flagged $key] || $layer ni [dict get $flagged $key]} {
           dict lappend flagged $key $layer
         }
@@ -92,9 +105,9 @@ proc congrelief::hotspot::excess_tracks {keys} {
   return $excess
 }
 
-# Figures of a GCell set on the current map, used before and after each
-# change: overflow, peak ratio over all layers, peak ratio on the two lowest
-# layers and the most pins in one GCell.
+# Figures of a GCell set on the current map: overflow, peak ratio over all
+# layers, peak ratio on the two lowest layers, the most pins in one GCell
+# and the excess over the high-water ratio.
 proc congrelief::hotspot::measure_cells {keys} {
   set grid $::congrelief::grid
   set layers [dict keys [dict get $grid layers]]
@@ -112,28 +125,6 @@ proc congrelief::hotspot::keys_of {id} {
     lappend keys [join $cell ,]
   }
   return $keys
-}
-
-proc congrelief::hotspot::measure {id} {
-  return [measure_cells [keys_of $id]]
-}
-
-# Gain of a change by the class measure: tracks of overflow for dense logic,
-# channels and spread nets; for pin access the fall of the low-layer ratio
-# or of the pin count, with the spot closed once both pass their limits.
-proc congrelief::hotspot::gain {id before after} {
-  set class [dict get $::congrelief::hotspots $id class]
-  if {$class ne "pin_access"} {
-    set value [expr {[dict get $before overflow] - [dict get $after overflow]}]
-    return [dict create gain $value improved [expr {$value > 0}] \
-              closed [expr {[dict get $after overflow] == 0}]]
-  }
-  set ratio [expr {[dict get $before low_ratio] - [dict get $after low_ratio]}]
-  set pins [expr {[dict get $before pins] - [dict get $after pins]}]
-  set closed [expr {[dict get $after low_ratio] <= [dict get [thresholds] high_water] \
-                      && [dict get $after pins] <= [dict get [thresholds] pin_density]}]
-  return [dict create gain [dict create ratio [format %.3f $ratio] pins $pins] \
-            improved [expr {$ratio > 0 || $pins > 0}] closed $closed]
 }
 
 #------------------------------------------------------------------------------

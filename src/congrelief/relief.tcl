@@ -11,9 +11,9 @@ namespace eval congrelief::relief {
   variable narrow_limit 3
   variable order {
     dense_logic   {padding blockage pin_swap buffer}
-    pin_access    {pin_swap padding}
-    macro_channel {macro gap padding buffer}
-    spread_net    {buffer padding}
+    macro_channel {gap blockage macro buffer}
+    spread_net    {buffer}
+    pin_access    {padding pin_swap gap}
   }
 }
 
@@ -126,6 +126,39 @@ proc congrelief::relief::area_in {insts} {
 proc congrelief::relief::candidate {class kind hotspot arguments edits free after nets {scope ""}} {
   return [dict create class $class kind $kind hotspot $hotspot args $arguments \
             edits $edits free $free after $after nets $nets scope $scope]
+}
+
+# New objects are named only when their trial starts, so that a candidate
+# that is never tried, or is undone, uses up no number and a kept change
+# takes the next free one. Until then each name is its prefix and "<n>".
+proc congrelief::relief::unnamed {prefix} {
+  return "$prefix<n>"
+}
+
+proc congrelief::relief::named {candidate} {
+  if {![dict exists $candidate fresh]} {
+    return $candidate
+  }
+  set map {}
+  foreach prefix [dict get $candidate fresh] {
+    dict set map [unnamed $prefix] [::congrelief::trial::next_name $prefix]
+  }
+  foreach field {edits after} {
+    dict set candidate $field [lmap words [dict get $candidate $field] {
+      lmap word $words {name_for $map $word}
+    }]
+  }
+  foreach field {free nets} {
+    dict set candidate $field [lmap word [dict get $candidate $field] {name_for $map $word}]
+  }
+  return [dict remove $candidate fresh]
+}
+
+proc congrelief::relief::name_for {map word} {
+  if {[dict exists $map $word]} {
+    return [dict get $map $word]
+  }
+  return $word
 }
 
 proc congrelief::relief::excluded {candidate} {
@@ -583,13 +616,13 @@ proc congrelief::relief::blockage {id hotspot} {
         continue
       }
       set target [expr {max(0.0, $area / $region)}]
-      set name [::congrelief::trial::next_name congrelief_soft_]
-      lappend edits [list blockage -name $name -box $box -soft 1 \
+      lappend edits [list blockage -name [unnamed congrelief_soft_] -box $box -soft 1 \
                        -max_density [format %.1f [expr {min(100.0, 100.0 * $target)}]]]
       set names [names $moved]
-      lappend result [candidate blockage blockage $id \
+      lappend result [dict merge [candidate blockage blockage $id \
                         [list box $box target [format %.2f $target] cells [llength $names] gcell $seed] \
-                        $edits $names {} [::congrelief::trial::nets_of_insts $names]]
+                        $edits $names {} [::congrelief::trial::nets_of_insts $names]] \
+                        [dict create fresh congrelief_soft_]]
     }
   }
   return $result
@@ -640,19 +673,37 @@ proc congrelief::relief::gap {id hotspot} {
   set best ""
   set best_width 0
   set free_total 0
-  foreach row [[ord::get_db_block] getRows] {
+
+  # Cells that reach into the box from outside, and hard blockages, take
+  # their sites as well
+  set block [ord::get_db_block]
+  set occupied {}
+  foreach inst [$block getInsts] {
+    set bbox [$inst getBBox]
+    lappend occupied [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set bbox [$blockage getBBox]
+      lappend occupied [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    }
+  }
+  foreach row [$block getRows] {
     set rbox [$row getBBox]
     if {[$rbox yMin] < $y0 || [$rbox yMax] > $y1} {
       continue
     }
     set used {}
-    foreach inst [insts_in [list $x0 [$rbox yMin] $x1 [$rbox yMax]] 0] {
-      set bbox [$inst getBBox]
-      lappend used [list [$bbox xMin] [$bbox xMax]]
+    foreach item $occupied {
+      lassign $item ox0 oy0 ox1 oy1
+      if {$ox1 > $x0 && $ox0 < $x1 && $oy1 > [$rbox yMin] && $oy0 < [$rbox yMax]} {
+        lappend used [list $ox0 $ox1]
+      }
     }
+    set right_end [expr {min($x1, [$rbox xMax])}]
     set cursor [expr {max($x0, [$rbox xMin])}]
     set cursor [expr {[$rbox xMin] + (($cursor - [$rbox xMin] + $site - 1) / $site) * $site}]
-    foreach span [concat [lsort -integer -index 0 $used] [list [list $x1 $x1]]] {
+    foreach span [concat [lsort -integer -index 0 $used] [list [list $right_end $right_end]]] {
       lassign $span start end
       set width [expr {$start - $cursor}]
       if {$width >= $site} {
@@ -668,10 +719,10 @@ proc congrelief::relief::gap {id hotspot} {
   if {$best eq "" || $best_width < 4 * $site || $best_width > $free_total / 2 || ![gap_fits $best]} {
     return {}
   }
-  set name [::congrelief::trial::next_name congrelief_gap_]
   return [list [dict merge [candidate gap gap $id [list box $best] \
-                              [list [list blockage -name $name -box $best -soft 0 -max_density 0]] \
-                              {} {} {}] [dict create reserve_um2 [expr {double($best_width) * ([lindex $best 3] - [lindex $best 1])}]]]]
+                              [list [list blockage -name [unnamed congrelief_gap_] -box $best -soft 0 -max_density 0]] \
+                              {} {} {}] [dict create fresh congrelief_gap_ \
+                                           reserve_um2 [expr {double($best_width) * ([lindex $best 3] - [lindex $best 1])}]]]]
 }
 
 # In every GCell that a gap covers, the reserved sites and the sites that
@@ -813,9 +864,9 @@ proc congrelief::relief::far_centroid {net iterm} {
 }
 
 # A swap is proposed where the two nets reach their pins crossed over: the
-# left pin's net comes from the right and the other way round. Swaps are
-# ranked by the wire length they save, weighted by the tracks the two nets
-# use in the spot, which is the demand the swap can take out of it.
+# left pin's net comes from the right and the other way round. Swaps come
+# in order of the wire length they save, weighted by the tracks the two
+# nets use in the spot, which breaks ties of expected gain.
 proc congrelief::relief::pin_swap {id hotspot} {
   set keys [::congrelief::trial::spot_keys $hotspot]
   set usage [::congrelief::grid::nets_in $keys [dict keys [dict get $::congrelief::grid layers]]]
@@ -928,12 +979,13 @@ proc congrelief::relief::buffer {id hotspot} {
       continue
     }
     set location [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
-    set buffer_name [::congrelief::trial::next_name congrelief_buf_]
-    set net_name [::congrelief::trial::next_name congrelief_net_]
-    lappend result [candidate buffer buffer $id [list edit split net $name loads [llength $loads]] \
+    set buffer_name [unnamed congrelief_buf_]
+    set net_name [unnamed congrelief_net_]
+    lappend result [dict merge [candidate buffer buffer $id [list edit split net $name loads [llength $loads]] \
                       [list [list insert_buffer -net $name -loads $loads -cell $cell \
                                -location $location -name $buffer_name -net_name $net_name]] \
-                      [list $buffer_name] {} [list $name $net_name]]
+                      [list $buffer_name] {} [list $name $net_name]] \
+                      [dict create fresh {congrelief_buf_ congrelief_net_}]]
   }
 
   # Move or remove buffers that sit in the spot
@@ -977,23 +1029,82 @@ proc congrelief::relief::buffer {id hotspot} {
     lappend result [candidate buffer buffer $id [list edit remove inst $name] \
                       [list [list remove_buffer -inst $name]] {} {} $nets]
   }
-  return [by_spot_usage $keys $result]
+  return $result
 }
 
-# Candidates ordered by the tracks that the nets they rewire or move use in
-# the spot, the largest first, ties kept in their order
-proc congrelief::relief::by_spot_usage {keys candidates} {
-  set usage [::congrelief::grid::nets_in $keys [dict keys [dict get $::congrelief::grid layers]]]
-  set ranked {}
-  foreach candidate $candidates {
-    set tracks 0
-    foreach net [dict get $candidate nets] {
-      if {[dict exists $usage $net]} {
-        incr tracks [dict get $usage $net]
+#------------------------------------------------------------------------------
+# Expected gain
+#------------------------------------------------------------------------------
+
+# Cells that a candidate moves and pins that it rewires, from its steps
+proc congrelief::relief::moved_objects {candidate} {
+  set cells {}
+  set pins {}
+  foreach words [dict get $candidate edits] {
+    set options [lrange $words 1 end]
+    switch [lindex $words 0] {
+      pad {
+        lappend cells {*}[dict get $options -insts]
+      }
+      place - macro - remove_buffer {
+        lappend cells [dict get $options -inst]
+      }
+      swap_pins {
+        foreach pin [dict get $options -pins] {
+          lappend pins [dict get $options -inst]/$pin
+        }
+      }
+      insert_buffer {
+        lappend pins {*}[dict get $options -loads]
       }
     }
-    lappend ranked [list $tracks $candidate]
   }
+  return [list [lsort -unique $cells] [lsort -unique $pins]]
+}
+
+# The usage in the spot that a candidate carries: the tracks there of the
+# nets it moves or rewires, and one track for each of its pins there, as
+# the unfixable arithmetic counts a pin. Clock nets are not in the map.
+proc congrelief::relief::expected_gain {candidate spot usage} {
+  set block [ord::get_db_block]
+  set gain 0
+  foreach net [lsort -unique [dict get $candidate nets]] {
+    if {[dict exists $usage $net] && ![::congrelief::grid::is_clock_net $net]} {
+      incr gain [dict get $usage $net]
+    }
+  }
+  lassign [moved_objects $candidate] cells pins
+  set iterms {}
+  foreach name $cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend iterms {*}[$inst getITerms]
+    }
+  }
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL"} {
+      lappend iterms $iterm
+    }
+  }
+  foreach iterm [lsort -unique $iterms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}
+        && [dict exists $spot [::congrelief::grid::iterm_gcell $iterm]]} {
+      incr gain
+    }
+  }
+  return $gain
+}
+
+# Candidates by expected gain, the largest first, ties in the order they
+# were made
+proc congrelief::relief::by_expected_gain {hotspot candidates} {
+  set spot {}
+  foreach key [::congrelief::trial::spot_keys $hotspot] {
+    dict set spot $key 1
+  }
+  set usage [::congrelief::grid::nets_in [dict keys $spot] [dict keys [dict get $::congrelief::grid layers]]]
+  set ranked [lmap candidate $candidates {list [expected_gain $candidate $spot $usage] $candidate}]
   return [lmap entry [lsort -integer -decreasing -index 0 $ranked] {lindex $entry 1}]
 }
 
@@ -1832,10 +1943,24 @@ proc congrelief::relief::closed {class hotspot} {
   }
   if {$class eq "pin_access"} {
     set thresholds [dict get $::congrelief::config thresholds]
-    return [expr {[dict get $measure ratio] <= [dict get $thresholds high_water] \
-                    && [dict get $measure pins] <= [dict get $thresholds pin_density]}]
+    return [expr {[dict get $measure ratio] < [dict get $thresholds high_water] \
+                    && [dict get $measure pins] < [dict get $thresholds pin_density]}]
   }
   return [expr {[dict get $measure overflow] == 0}]
+}
+
+# A spot that no longer overflows but still holds a pin-access GCell is
+# relieved on as a pin-access spot
+proc congrelief::relief::pin_access_left {hotspot} {
+  if {[dict exists $hotspot edge] || [dict get $hotspot class] eq "pin_access"} {
+    return 0
+  }
+  foreach key [::congrelief::trial::spot_keys $hotspot] {
+    if {[::congrelief::hotspot::pin_access_at $key [::congrelief::grid::pins_at $key]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc congrelief::relief::within_setup_budget {} {
@@ -1867,6 +1992,7 @@ proc congrelief::relief::run {exclude_list} {
       continue
     }
     set before [::congrelief::trial::spot_measure $hotspot]
+    set first_class $class
     set tried {}
     set kept {}
     set capped {}
@@ -1878,15 +2004,29 @@ proc congrelief::relief::run {exclude_list} {
 
     # A macro pin edge opens only by moving macros
     set actions [expr {[dict exists $hotspot edge] ? {macro} : [dict get $order $class]}]
-    foreach action $actions {
+    while 1 {
       if {[closed $class $hotspot]} {
+        if {![pin_access_left $hotspot]} {
+          break
+        }
+        set class pin_access
+        dict set ::congrelief::hotspots $id class $class
+        set hotspot [dict get $::congrelief::hotspots $id]
+        set actions [dict get $order $class]
+        ::congrelief::log "$id no longer overflows and is relieved on as a pin-access spot"
+      }
+      if {[llength $actions] == 0} {
         break
       }
+      set actions [lassign $actions action]
       if {$action ne "macro" && ![::congrelief::trial::within_cap $action]} {
         lappend capped $action
         continue
       }
       set queue [$action $id $hotspot]
+      if {![dict exists $hotspot edge]} {
+        set queue [by_expected_gain $hotspot $queue]
+      }
       while {[llength $queue]} {
         set queue [lassign $queue candidate]
         if {[excluded $candidate]} {
@@ -1905,15 +2045,18 @@ proc congrelief::relief::run {exclude_list} {
           set timed_out 1
           continue
         }
-        set record [::congrelief::trial::run $candidate]
+        set counters $::congrelief::counters
+        set record [::congrelief::trial::run [named $candidate]]
         dict set ::congrelief::changes [dict get $record id] class [dict get $candidate class]
         lappend tried [dict get $record id]
         if {[dict get $record verdict] eq "kept"} {
+          dict set ::congrelief::changes [dict get $record id] restore counters $counters
           lappend kept [dict get $record id]
           if {[closed $class $hotspot]} {
             break
           }
         } else {
+          set ::congrelief::counters $counters
           set retry [narrowed $candidate $::congrelief::trial::blamed]
           if {$retry ne ""} {
             set queue [linsert $queue 0 $retry]
@@ -1955,7 +2098,14 @@ proc congrelief::relief::run {exclude_list} {
       }
     }
 
+    # A spot that overflows again once changes are taken back keeps the
+    # class it started with
     set after [::congrelief::trial::spot_measure $hotspot]
+    if {$class ne $first_class && [dict get $after overflow] > 0} {
+      set class $first_class
+      dict set ::congrelief::hotspots $id class $class
+      set hotspot [dict get $::congrelief::hotspots $id]
+    }
     dict set ::congrelief::hotspots $id changes [dict create tried $tried kept $kept]
     dict set ::congrelief::hotspots $id overflow [list [dict get $before overflow] [dict get $after overflow]]
     dict set ::congrelief::hotspots $id peak_ratio [list [format %.3f [dict get $before ratio]] [format %.3f [dict get $after ratio]]]

@@ -411,7 +411,7 @@ proc congrelief::trial::pin_counts {names} {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
         continue
       }
-      dict incr counts [::congrelief::grid::iterm_gcell $iterm]
+      dict incr counts [::congrelief::grid::pin_gcell $iterm]
     }
   }
   return $counts
@@ -760,20 +760,10 @@ proc congrelief::trial::nets_of_pins {pins} {
 }
 
 proc congrelief::trial::pin_access_cells {grid pins} {
-  set thresholds [dict get $::congrelief::config thresholds]
-  set high_water [dict get $thresholds high_water]
-  set pin_limit [dict get $thresholds pin_density]
-  set low [::congrelief::grid::low_layers]
   set cells {}
   dict for {key count} $pins {
-    if {$count <= $pin_limit} {
-      continue
-    }
-    foreach layer $low {
-      if {[::congrelief::grid::ratio_at $layer $key $grid] > $high_water} {
-        dict set cells $key 1
-        break
-      }
+    if {[::congrelief::hotspot::pin_access_at $key $count $grid]} {
+      dict set cells $key 1
     }
   }
   return $cells

@@ -849,8 +849,9 @@ proc unit::report_rule_problems {report thresholds} {
     set after [dict get $spot overflow after]
     lappend results [dict get $spot result]
     if {[dict get $spot class] eq "pin_access"} {
-      if {$before != 0} {
-        lappend problems "$id is pin_access with overflow $before"
+      # A spot whose overflow was relieved becomes pin access (7.3)
+      if {$before != 0 && $after != 0} {
+        lappend problems "$id is pin_access with overflow $before to $after"
       }
       if {[dict exists $thresholds high_water]
           && [dict get $spot peak_ratio before] < [dict get $thresholds high_water]} {
