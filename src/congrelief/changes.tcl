@@ -532,7 +532,14 @@ proc congrelief::cl::blockage {args} {
   if {$density > 0} {
     $blockage setMaxDensity $density
   }
-  odb::dbStringProperty_create $blockage name $name
+  # Undo by the journal leaves a destroyed blockage's property behind, and
+  # a new blockage that takes its place finds it there
+  set stale [odb::dbStringProperty_find $blockage name]
+  if {$stale ne "NULL" && $stale ne ""} {
+    $stale setValue $name
+  } else {
+    odb::dbStringProperty_create $blockage name $name
+  }
   lappend blockages $name
   return $blockage
 }

@@ -338,16 +338,7 @@ proc congrelief::report::fixed_sink_share {key} {
 #------------------------------------------------------------------------------
 
 proc congrelief::report::cell_area {} {
-  set area 0.0
-  set per_um [::congrelief::grid::dbu_per_um]
-  foreach inst [[::congrelief::load::block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      continue
-    }
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($per_um * $per_um)}]
-  }
-  return $area
+  return [::congrelief::trial::cell_area]
 }
 
 # The input's fingerprint is taken at load, because relief changes the
@@ -452,13 +443,27 @@ proc congrelief::report::status {} {
   return $status
 }
 
+# A reduced spot takes the unfixable test as an open one does, but keeps
+# no arithmetic when it stays reduced. The peak ratio of a spot that
+# relief measured is its peak over every layer at the start and the end
+# of its relief, and the low-layer ratio by which relief judged it goes
+# to low_ratio.
 proc congrelief::report::prepare_spots {} {
+  set peaks $::congrelief::trial::spot_peaks
   dict for {id spot} $::congrelief::hotspots {
-    if {[dict get $spot result] ni {open unfixable}} {
+    if {[dict exists $peaks $id]} {
+      lassign [dict get $peaks $id first] peak_before low_before
+      lassign [dict get $peaks $id last] peak_after low_after
+      dict set ::congrelief::hotspots $id peak_ratio [list [format %.3f $peak_before] [format %.3f $peak_after]]
+      dict set ::congrelief::hotspots $id low_ratio [list [format %.3f $low_before] [format %.3f $low_after]]
+    }
+    if {[dict get $spot result] ni {open reduced unfixable}} {
       continue
     }
     set figures [arithmetic $id]
-    dict set ::congrelief::hotspots $id arithmetic $figures
+    if {[dict get $spot result] ne "reduced" || [dict get $figures unfixable]} {
+      dict set ::congrelief::hotspots $id arithmetic $figures
+    }
     if {[dict get $figures unfixable]} {
       dict set ::congrelief::hotspots $id result unfixable
       if {[dict get $figures clearance] ne ""} {

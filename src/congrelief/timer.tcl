@@ -188,42 +188,45 @@ proc congrelief::timer::guard_set {{guard_ns ""}} {
 # Hold measure
 #------------------------------------------------------------------------------
 
-proc congrelief::timer::min_path_delay {pins {scenes ""}} {
-  if {$scenes eq ""} {
-    set scenes [scene_names fast]
-  }
+# Timing endpoints in the fan-out of a set of pins, given by name
+proc congrelief::timer::fanout_endpoints {pins} {
   set objects {}
   foreach pin $pins {
-    if {[string match "_*_p_Pin" $pin]} {
-      lappend objects $pin
-    } else {
-      set object [get_pins -quiet $pin]
-      if {$object ne ""} {
-        lappend objects $object
-      }
-    }
+    lappend objects {*}[get_pins -quiet $pin]
   }
   if {[llength $objects] == 0} {
-    return ""
+    return {}
   }
-  set ends [find_timing_paths -through $objects -path_delay min -scenes $scenes \
-              -group_path_count 100000 -endpoint_path_count 1]
-  set best ""
-  foreach end $ends {
-    set path [$end path]
-    set start [$path start_path]
-    set delay [seconds_to_ns [expr {[$end data_arrival_time] - [$start arrival]}]]
-    if {$best eq "" || $delay < $best} {
-      set best $delay
-    }
-  }
-  return $best
+  return [lsort -unique [get_fanout -from $objects -endpoints_only]]
 }
 
-proc congrelief::timer::min_path_delays {pins {scenes ""}} {
+# Minimum data arrival at each endpoint, from its worst hold path in each
+# of the scenes, as a dict of "scene endpoint" to {arrival_ns clock
+# slack_ns}, the clock being the one that launches the path. Clocks are
+# ideal before the tree, so the launch time of a path is set by its clock
+# alone and a loss of arrival is a loss of data-path delay. Without a list
+# of endpoint pins every endpoint is read.
+proc congrelief::timer::min_path_delays {scenes {endpoints all}} {
   set result {}
-  foreach pin $pins {
-    dict set result $pin [min_path_delay [list $pin] $scenes]
+  set target {}
+  if {$endpoints ne "all"} {
+    if {[llength $endpoints] == 0} {
+      return $result
+    }
+    set target [list -to $endpoints]
+  }
+  foreach scene $scenes {
+    set ends [find_timing_paths {*}$target -path_delay min -scenes [list $scene] \
+                -group_path_count 100000000 -endpoint_path_count 1]
+    foreach end $ends {
+      set clock [get_property $end startpoint_clock]
+      set clock [expr {$clock eq "" || $clock eq "NULL" ? "" : [get_name $clock]}]
+      set key [list $scene [get_full_name [$end pin]]]
+      set figures [list [seconds_to_ns [$end data_arrival_time]] $clock [seconds_to_ns [$end slack]]]
+      if {![dict exists $result $key] || [lindex $figures 0] < [lindex [dict get $result $key] 0]} {
+        dict set result $key $figures
+      }
+    }
   }
   return $result
 }

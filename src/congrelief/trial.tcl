@@ -25,6 +25,8 @@ namespace eval congrelief::trial {
   variable guide_cache {}
   variable repeating  {}
   variable blamed     {}
+  variable hold_reference {}
+  variable spot_peaks {}
 }
 
 proc congrelief::trial::reset {} {
@@ -63,6 +65,10 @@ proc congrelief::trial::reset {} {
   set repeating {}
   set blamed {}
   unset -nocomplain last_table
+  variable hold_reference
+  variable spot_peaks
+  set hold_reference {}
+  set spot_peaks {}
 }
 
 #------------------------------------------------------------------------------
@@ -455,13 +461,17 @@ proc congrelief::trial::fresh_timing {} {
 # Baseline and budgets
 #------------------------------------------------------------------------------
 
+# Cell area counts standard cells only: macros, end caps, taps and fillers
+# (LEF classes BLOCK, ENDCAP, CORE WELLTAP and CORE SPACER) are left out,
+# as in the baseline's growth g that sets the area budget.
 proc congrelief::trial::cell_area {} {
   set block [ord::get_db_block]
   set dbu [[$block getTech] getDbUnitsPerMicron]
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    set type [$master getType]
+    if {![string match CORE* $type] || $type in {CORE_SPACER CORE_WELLTAP}} {
       continue
     }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
@@ -477,6 +487,10 @@ proc congrelief::trial::start {} {
   }
   set baseline [dict create scenes $scenes area [cell_area] \
                   spent [dict create setup_wns_ns 0.0 setup_tns_ns 0.0 area_um2 0.0]]
+
+  # Hold reference of every endpoint at the fast corner
+  variable hold_reference
+  set hold_reference [::congrelief::timer::min_path_delays [::congrelief::timer::scene_names fast]]
   return $baseline
 }
 
@@ -552,15 +566,26 @@ proc congrelief::trial::spot_keys {hotspot} {
   return $keys
 }
 
+# The ratio is that of the two lowest layers, by which a pin-access spot
+# gains, and peak the ratio over every layer, which the report gives.
+# Both are kept for each spot as relief first and last measured them.
 proc congrelief::trial::spot_measure {hotspot {grid ""}} {
+  variable spot_peaks
   set keys [spot_keys $hotspot]
   set low [::congrelief::grid::low_layers]
   set measure [dict create \
     overflow [::congrelief::grid::overflow_in $keys "" $grid] \
     ratio    [::congrelief::grid::peak_ratio_in $keys $low $grid] \
+    peak     [::congrelief::grid::peak_ratio_in $keys [dict keys [dict get $::congrelief::grid layers]] $grid] \
     pins     [::congrelief::grid::peak_pins_in $keys]]
   if {[dict exists $hotspot edge]} {
     dict set measure hazards [::congrelief::trace::edge_hazard_count [dict get $hotspot edge]]
+  }
+  if {$grid eq "" && [dict exists $hotspot id]} {
+    set id [dict get $hotspot id]
+    set now [list [dict get $measure peak] [dict get $measure ratio]]
+    set first [expr {[dict exists $spot_peaks $id] ? [dict get $spot_peaks $id first] : $now}]
+    dict set spot_peaks $id [dict create first $first last $now]
   }
   return $measure
 }
@@ -875,36 +900,49 @@ proc congrelief::trial::touched_pins {insts nets} {
   return [dict keys $pins]
 }
 
-# Before the tree, clock arrivals are ideal and the hold requirement of an
-# endpoint does not move with a change, so the loss of hold slack through a
-# pin equals the loss of minimum data-path delay on its worst path. The
-# vertex slack is read directly, which costs no path search per pin.
+# Minimum data arrival at the fast corner on the endpoints that a set of
+# pins reaches, keyed as the reference that start takes from the input
 proc congrelief::trial::hold_delays {pins} {
-  set result {}
-  foreach pin $pins {
-    if {[[ord::get_db_block] findITerm $pin] eq "NULL"} {
-      continue
-    }
-    set object [get_pins -quiet $pin]
-    if {$object eq ""} {
-      continue
-    }
-    set slack [get_property $object slack_min]
-    if {[string is double -strict $slack] && abs($slack) < 1e20} {
-      dict set result $pin [::congrelief::timer::user_to_ns $slack]
-    }
-  }
-  return $result
+  set endpoints [::congrelief::timer::fanout_endpoints $pins]
+  return [::congrelief::timer::min_path_delays [::congrelief::timer::scene_names fast] $endpoints]
 }
 
-proc congrelief::trial::hold_loss {before after} {
-  set loss 0.0
-  dict for {pin delay} $before {
-    if {[dict exists $after $pin]} {
-      set loss [expr {max($loss, $delay - [dict get $after $pin])}]
+# Largest loss against the input's figures, as {loss_ns "scene endpoint"}.
+# A loss is taken on the data arrival while the worst path keeps its
+# launching clock. Once another clock launches it, the launch times
+# differ and the hold slack is compared instead, since the requirement at
+# the endpoint moves with the clock.
+proc congrelief::trial::hold_loss {now} {
+  variable hold_reference
+  set worst 0.0
+  set where ""
+  dict for {key figures} $now {
+    if {![dict exists $hold_reference $key]} {
+      continue
+    }
+    lassign [dict get $hold_reference $key] arrival clock slack
+    lassign $figures now_arrival now_clock now_slack
+    if {$clock eq $now_clock} {
+      set loss [expr {$arrival - $now_arrival}]
+    } else {
+      set loss [expr {$slack - $now_slack}]
+    }
+    if {$loss > $worst} {
+      set worst $loss
+      set where $key
     }
   }
-  return $loss
+  return [list $worst $where]
+}
+
+# A gap holds sites for buffers that do not exist yet, so the map of a
+# trial cannot show its gain, and it is left to the final look-ahead. That
+# look-ahead also judges the list of a feedback round, which runs with its
+# own look-ahead off and the barred changes given. Without any look-ahead
+# a gap must gain like every other change.
+proc congrelief::trial::judged_later {class} {
+  return [expr {$class eq "gap" && ([::congrelief::lookahead::enabled]
+                                    || [llength $::congrelief::relief::exclude])}]
 }
 
 proc congrelief::trial::placement_legal {} {
@@ -972,8 +1010,6 @@ proc congrelief::trial::run {candidate} {
   lap timer_update
   set watched_nets [dict get $candidate nets]
   set violations_before [limit_violators $watched_nets]
-  set hold_pins [touched_pins [dict get $candidate free] $watched_nets]
-  set hold_before [hold_delays $hold_pins]
   set fingerprint_before [expr {$check_undo ? [::congrelief::changes::fingerprint] : ""}]
   set floorplan_before [expr {$macro_edit ? [::congrelief::relief::floorplan_state] : ""}]
   lap hold_slew_before
@@ -1100,9 +1136,7 @@ proc congrelief::trial::run {candidate} {
     set grown [outside_growth $hotspot_id $keys $grid_before $::congrelief::grid]
     set blamed [nets_into $grown $moved $guides_after]
     set new_access [new_pin_access $grid_before $pins_before]
-    # A gap is judged by the look-ahead, since it holds back buffers that do
-    # not exist yet, so here it only has to leave the map unharmed.
-    if {$class ne "gap" && ![gained $spot_class $measure_before $measure_after]} {
+    if {![gained $spot_class $measure_before $measure_after] && ![judged_later $class]} {
       set reason "no gain in its hot spot ([describe $spot_class $measure_before $measure_after])"
     } elseif {[llength $grown]} {
       set reason "overflow grows at [lindex $grown 0]"
@@ -1124,7 +1158,8 @@ proc congrelief::trial::run {candidate} {
     set wns_loss [expr {max(0.0, [dict get $reference wns_ns] - [dict get $worst wns_ns])}]
     set tns_loss [expr {max(0.0, [dict get $reference tns_ns] - [dict get $worst tns_ns])}]
 
-    set hold_loss [hold_loss $hold_before [hold_delays $hold_pins]]
+    set hold_pins [touched_pins [dict get $candidate free] [concat $watched_nets [new_nets $steps]]]
+    lassign [hold_loss [hold_delays $hold_pins]] hold_loss hold_where
     set area [cell_area]
     set area_added [expr {$area - [dict get $baseline area]}]
     set cost [dict create scene $scene setup_wns_ns [format %.4f [dict get $worst wns_ns]] \
@@ -1143,7 +1178,9 @@ proc congrelief::trial::run {candidate} {
     } elseif {[over_budget $tns_loss setup_tns_ns]} {
       set reason "setup TNS in $scene would lose [format %.4f $tns_loss] ns, budget [budget setup_tns_ns]"
     } elseif {[over_budget $hold_loss hold_delta_ns]} {
-      set reason "minimum path delay falls by [format %.4f $hold_loss] ns on a touched path"
+      lassign $hold_where hold_scene hold_endpoint
+      set reason "minimum data-path delay to $hold_endpoint in $hold_scene would fall by\
+        [format %.4f $hold_loss] ns against the input, limit [budget hold_delta_ns] ns"
     } elseif {$area_added > [dict get $baseline area] * [budget area_pct] / 100.0} {
       set reason "cell area would grow by [format %.2f $area_added] um2, over the area budget"
     } else {

@@ -147,19 +147,6 @@ test holdset-5 {moved registers give their outputs and none of the clock pins} -
 # Trial on registers
 #------------------------------------------------------------------------------
 
-# Pins whose minimum path delay the trial found over the budget, from the
-# two readings of the trial
-proc over_budget_pins {before after} {
-  set pins {}
-  dict for {pin delay} $before {
-    if {[dict exists $after $pin]
-        && [congrelief::trial::over_budget [expr {$delay - [dict get $after $pin]}] hold_delta_ns]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
 unit::setup {
   # The hold readings of the trial are kept, and the spot's congestion
   # checks pass, so that the trial is judged on timing whatever its gain
@@ -198,26 +185,16 @@ unit::setup {
   }
   puts "trial [dict get $record verdict]: [dict get $record reason]"
   puts "moved registers: $moved"
-  foreach label {clock data} {
-    set worst {}
-    lassign $readings first second
-    dict for {pin delay} $first {
-      if {([net_of_pin $pin] in {clk clk2}) == ($label eq "clock") && [dict exists $second $pin]} {
-        lappend worst [list $pin [expr {$delay - [dict get $second $pin]}]]
-      }
-    }
-    puts "largest losses at $label pins: [lrange [lsort -real -decreasing -index 1 $worst] 0 2]"
-  }
 }
 
 test holdset-6 {the trial watched both clock nets and was timed for hold} -setup unit::ready -body {
   list [expr {"clk" in $nets && "clk2" in $nets}] \
     [llength $readings] [dict exists $record cost hold_delta_ns]
-} -result {1 2 1}
+} -result {1 1 1}
 
 test holdset-7 {no clock pin takes part in the trial's hold judgement} -setup unit::ready -body {
-  lassign $readings before after
-  clock_pins_of {clk clk2} [concat [over_budget_pins $before $after] [dict keys $before]]
-} -result {}
+  set endpoints [lmap key [dict keys [lindex $readings 0]] {lindex $key 1}]
+  list [expr {[llength $endpoints] > 0}] [clock_pins_of {clk clk2} $endpoints]
+} -result {1 {}}
 
 unit::end
