@@ -130,7 +130,8 @@ database is written only after the last command has succeeded. The input
 database is only read. The checks that stop a replay are listed in the
 following table, each with the name that its error message carries
 (``congrelief: NAME: detail``). Every one of them ends
-``bin/congrelief`` with exit status 2.
+``bin/congrelief`` with exit status 2. Inside a relief run the same errors are
+failures of the tool and end it with status 1.
 
 ===============  ===========================================================
 Check            Stops the replay when

@@ -208,7 +208,9 @@ Key                     Value
 ``layers``              layers that overflow or pass the high-water ratio, or for a
                         macro pin edge the layers of its hazard pins
 ``overflow``            ``{before after}`` in tracks, summed over GCells and layers
-``peak_ratio``          ``{before after}``: highest usage over capacity
+``peak_ratio``          ``{before after}``: highest usage over capacity on any
+                        routing layer of the spot's GCells, at the start and end
+                        of its relief
 ``pin_density``         ``{before after}``: most pins in one GCell
 ``modules``             list of ``{path share named net_name connectivity inferred}``
 ``channel``             ``{id edges width_um length_um tracks buses hazard_pins
@@ -445,7 +447,10 @@ which a trial gains.
 
 A spot whose overflow reaches zero while some of its GCells still pass
 both pin-access thresholds becomes a ``pin_access`` spot under the same
-number and is relieved on.
+number and is relieved on. A spot that overflows again when its changes
+are taken back returns to its first class. A pin-access GCell is closed
+when its usage ratio is below ``high_water`` or its pins are below
+``pin_density``.
 
 Macro pin edges are found from the placement and the technology, because
 the global router sees no overflow there. Every pair of macros whose
@@ -659,6 +664,9 @@ blockage that the flow hook missed.
 Each class tries the actions in the order of the following table. Within
 each action, candidates are ordered by expected gain, which is the usage in
 the spot carried by the nets and pins that the candidate moves or rewires.
+A net counts with the tracks it uses in the spot's GCells, and a pin inside
+the spot counts as one track. Ties keep the order in which the candidates
+were made.
 
 =================  ==========================================================
 Class              Actions, in order
@@ -710,7 +718,19 @@ the legalizer's padding and the name counters.
 - On every touched path, the minimum data-path delay at the fast corner has
   lost no more than ``hold_delta_ns`` against the input's, so the losses
   of all kept changes on one path add up.
+- The gain of the spot's class, except for a gap reservation when a final
+  look-ahead will judge the change list.
 - The cell area added by the kept changes is within ``area_pct``.
+
+The input's hold figures are read once, at the start of relief, for every
+endpoint in each fast-corner scene: the data arrival of its worst hold
+path and the clock that launches it. After a trial the endpoints in the
+fan-out of the touched pins are read again. A loss is the fall of that
+arrival, or the fall of hold slack where another clock now launches the
+worst path. A gap reservation changes no route, so a trial cannot show its
+gain. It is kept without gain when a final look-ahead will judge the
+change list (the look-ahead is on, or the run is a feedback round), and
+without a look-ahead it must gain like any other change.
 
 When a spot is done, the block is routed again in full and all four
 scenes are timed. If either mode at the slow corner is then over a setup
@@ -965,6 +985,10 @@ Name                      Default          Meaning
 ``rounds``                1                feedback rounds after a lost final look-ahead
 ``time_min``              120              wall time of one run, look-aheads included
 ========================  ===============  ======================================================
+
+Cell area, wherever the budgets, the report and the look-ahead use it, is
+the area of the standard cells. Macros, end caps, taps and fillers (LEF
+classes BLOCK, ENDCAP, CORE WELLTAP and CORE SPACER) are left out, as in g.
 
 The bars allow no timing loss beyond the noise of a rerun with no edits.
 That noise is measured by the forced no-edit run, as the difference of each
