@@ -188,8 +188,20 @@ Each item gives its reason. Items marked *miss* are targets not met;
    mostly the four-scene timing update; an undone trial costs 11 to 25 s.
    Each spot that keeps a change adds a full route of about 160 s.
 8. *weak* The clock allowances are rounded to whole tracks per GCell and
-   layer, while the specification allows fractions; at 0.25 track per
-   sink they add nothing on the reduced router.
+   layer, while the specification allows fractions. The map's
+   calibration (specification 7.2) recognises the look-ahead's hold
+   buffers by the resizer's names (`hold1`, `hold2` and so on), so a
+   change of that naming would leave m at zero. With the default
+   `hold_short_ns` of 0 no endpoint is expected to need a hold buffer, so
+   on the reduced router all 163 of the look-ahead's hold buffers went
+   into the local allowance and m was not matched. The tree and hold
+   allowances are computed when the map is read and do not yet follow
+   cells that relief moves, which 7.2 requires; the expected buffer sites
+   are checked by gap reservations only, not by padding or blockage
+   moves. Trials against the calibrated map may see overflow in GCells
+   where the look-ahead's route sits at capacity (9 tracks after a CI-caps
+   run on the reduced router, against 0 uncalibrated). The calibration
+   has not run at full size.
 9. *weak* Macro guides propose shifts only, never flips, and no macro
    guide or buffer-edit inverse has yet been exercised in a kept change of
    a relief run.
@@ -254,7 +266,8 @@ Each item gives its reason. Items marked *miss* are targets not met;
     a block without macros only; on the reduced router, with its two
     SRAMs as black boxes, it has been seen to pass only.
 23. *weak* `trial.tcl` keeps its own windowed map reader beside
-    `grid::read_window`, and `flow/remove_gaps.tcl` repeats
+    `grid::read_window`, which nothing calls, as nothing calls
+    `grid::net_gcells`; `flow/remove_gaps.tcl` repeats
     `congrelief::remove_gap_reservations`.
 24. *weak* CI runs its steps side by side where they do not depend on
     each other (unit tests, bench and the reduced router's build first,
@@ -337,3 +350,57 @@ Each item gives its reason. Items marked *miss* are targets not met;
     budgets (0.05 ns of TNS among them), not the zero budgets that the
     no-edit run sets. With zero budgets the full-route drift of known
     issue 30 would refuse more macro guides.
+36. *weak* Parts of the specification are not built or differ, found by
+    reading the code against it section by section:
+    - 7.5 padding: the flow's global padding is not read or added when
+      legalizing (no effect on the router, whose flow sets none);
+    - 7.5 gap: a gap is the widest empty run of sites in a row of the
+      spot, at least four sites and at most half of the spot's free run,
+      not a strip placed at a channel mouth or macro pin edge;
+    - 7.6: a pin-access GCell outside the spot that gets a higher usage
+      ratio or more pins is not refused, only a GCell that newly becomes
+      one;
+    - 7.6 and 7.7: a spot's reason names caps and the time guard, but
+      reads "N failed their checks" for budgets and "no candidate change
+      was found" where the freeze guard froze every cell;
+    - 7.7: the losses, blamed changes, feedback rounds and cut-back of
+      the final look-ahead are kept but not written to the report; the
+      report's status looks only at spots, so a lost look-ahead can be
+      reported clean while the run exits 1; after a feedback round is
+      adopted or the list is cut back, the report's spots, scenes and
+      area still describe the first run; responsible changes are blamed
+      by any failing path in any scene and by location, not by the
+      worst path of the lost scene, and a gap can never be blamed;
+    - 7.7 unfixable arithmetic: every macro clock sink counts as fixed,
+      also for a macro that a guide may move, and standard cells placed
+      FIXED are left out of the fixed objects;
+    - 7.2: clock guides give back their tracks per route segment edge,
+      so overlapping segments count twice and a segment's last GCell
+      gets nothing back;
+    - 8.3: a feedback round's child run starts its caps afresh instead of
+      sharing the run's;
+    - 4: `tech_lef` is checked to exist but used nowhere;
+    - 5 and 7.5: a change's cost is recorded for the worst scene only,
+      the run time gives total, mean and longest trial only, a buffer
+      split moves the loads inside the spot rather than clusters of
+      loads, and slew and capacitance are checked in slow-corner scenes
+      only.
+37. *weak* No unit test covers: a route that differs from its saved
+    guides (the GUIDES stop); the hold allowance and its thresholds;
+    tracing by generate scope, escaped names and `.` separators, and
+    the module given to inferred cells; channels between stacked macros
+    or a macro and the core edge, buses, spread nets and the
+    `spread_net` class; a channel macro guide with its track screen; the
+    look-ahead, a feedback round, the cut-back and the final check's
+    excuse for unfixable spots. `relief_order.test` drives the
+    reclassification of a spot and the name numbering with a stand-in
+    for the trial, so they have not been seen on a real block, and a
+    spot reclassified as pin access is judged by ratio and pins only, so
+    overflow on upper layers inside its own GCells could grow. The
+    tracing fixes (`trace_rules.test`, `trace_spec.test`) are tested on
+    hand-set map state, and the IHP track pitch was read from its LEF
+    but not run. The hold check reads the fan-out of the touched pins
+    from the timing graph without case analysis, and endpoints reached
+    only through nets a trial moved as neighbours are not read again.
+    Whether a gap trial belongs to a feedback round is told from the
+    `-exclude` option alone.
