@@ -17,7 +17,7 @@ make --no-print-directory router_small_relief_config || exit 1
 # CI's own configuration: the flow's, with few trials per class, so that
 # the step stays within its share of the CI time. The reduced router has
 # no overflow at placement, so lower pin-access thresholds mark its densest
-# GCells (five spots) for relief.
+# GCells for relief.
 ci_config=$results/relief_ci.cfg
 cat > "$ci_config" <<'CFG'
 set config [source [file join [file dirname [info script]] relief.cfg]]
