@@ -629,9 +629,11 @@ depends on a density limit being honoured later.
 
 A macro guide is kept only if placement is legal, the tap rule holds,
 every supply net passes the grid check and the macro's supply pins reach
-the grid. A supply pin shape that the input's grid already left without a
-via is not held against the move, because pdngen puts no via on a strap
-along an edge that abuts another macro.
+the grid. A supply pin shape that the grid left without a via before the
+change's first macro step is not held against the move, because pdngen
+puts no via on a strap along an edge that abuts, or nearly abuts, another
+macro. A guide moves a stack one macro at a time, and an intermediate
+place of a neighbour does not count.
 
 Candidate moves are screened by the channel's track arithmetic first: a
 move is tried only if the tracks along the widened channel cover the
@@ -643,18 +645,30 @@ The macro guide of a macro pin edge opens the abutment along its stacking
 axis by the largest clearance that its hazard pins miss, rounded up to a
 whole pitch of every hazard layer in that direction and to the
 manufacturing grid, so that the pins stay on their tracks. One side of the
-abutment moves away from the other. The macro on that side and every macro
-that faces a moving macro beyond it, closer than the shift, move by the
-same amount, so that no other abutment of the stack closes. The room of a
-side is the free distance beyond its moving macros, to the core edge or
-the next macro. A side is a candidate when none of its macros is
-dont-touch and its room covers the shift, and the side that moves fewer
-macros is tried first, then the one with more room. The change holds one
+abutment moves away from the other. Each pair of facing macros has a
+clear gap, the gap at which none of its pins is a hazard by the spacing
+rule of 7.3. It depends only on how deep the pins and shapes lie behind
+the facing edges, so it is known whatever the pair's gap is now. The
+macro on the moving side moves, and so does every macro that faces a
+moving macro beyond it closer than the shift plus the clear gap of their
+pair, all by the same amount. Every other abutment that the move
+approaches therefore keeps at least its clear gap, and a pair that already
+has hazard pins keeps its gap. The room of a side is the free distance
+beyond its moving macros to the core edge, or to the next macro less the
+clear gap of that pair. A side is a candidate when none of its macros is
+dont-touch and its room covers the shift. The side that moves fewer
+macros is tried first, then the one with more room. Where a dont-touch
+macro would have to move only to keep its pair's clear gap, the reason
+names it and the gap that the pair would be left with. The change holds one
 ``macro`` step for each moving macro, the farthest first, so that no step
 overlaps another macro, and each step rebuilds the floorplan. The trial
 gains when the count of hazard pins, taken from the placed shapes after
-the move, falls. Only the macro guide is tried at a macro pin edge, since
-no other action moves a macro pin.
+the move, falls. A macro guide of any spot is refused when a pair of
+macros other than the spot's own abutment has more hazard pins after the
+move than before it. The hazard pins of every pair within the largest
+spacing are counted again on the placed shapes, as at analysis, and the
+reason names the pair. Only the macro guide is tried at a macro pin edge,
+since no other action moves a macro pin.
 
 A project check on the final database, ``flow/check_fill.tcl``
 (``make router_fill_check`` or ``make router_small_fill_check``), fails on
@@ -721,6 +735,13 @@ the legalizer's padding and the name counters.
 - The gain of the spot's class, except for a gap reservation when a final
   look-ahead will judge the change list.
 - The cell area added by the kept changes is within ``area_pct``.
+
+When relief ends, the hazard pins of every macro pin edge are counted
+again on the placement as it then stands, because a later spot's guide can
+move the macros of a spot already judged. That count is the spot's hazard
+pins after, and it sets the result: ``relieved`` at zero, ``reduced``
+below the count at analysis, and ``open`` otherwise. A count that differs
+from the one at the end of the spot's own trials is given in its reason.
 
 The input's hold figures are read once, at the start of relief, for every
 endpoint in each fast-corner scene: the data arrival of its worst hold

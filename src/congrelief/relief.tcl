@@ -8,6 +8,7 @@ namespace eval congrelief::relief {
   variable recommendations {}
   variable symmetric {}
   variable last_move {}
+  variable unreached_at_start {}
   variable narrow_limit 3
   variable order {
     dense_logic   {padding blockage pin_swap buffer}
@@ -21,9 +22,11 @@ proc congrelief::relief::reset {} {
   variable guard
   variable exclude
   variable recommendations
+  variable unreached_at_start
   set guard {}
   set exclude {}
   set recommendations {}
+  set unreached_at_start {}
 }
 
 #------------------------------------------------------------------------------
@@ -1290,13 +1293,16 @@ proc congrelief::relief::span_gap {span other sign} {
 }
 
 # Macros that move with one side of an abutment: the macro on that side and
-# every macro that faces a member across the stacking axis, beyond it, and
-# closer than the shift. The room is the free distance beyond the members,
-# to the core edge or the next macro, in the direction of the move.
+# every macro that faces a member beyond it, across the stacking axis,
+# closer than the shift plus the gap at which that pair has no hazard pin.
+# A pair that would otherwise close, or that is already a hazard, then
+# keeps its gap. The room is the free distance beyond the members, to the
+# core edge, or to the next macro less the gap that its pair needs.
 # Members come ordered from the far end, which is the order they can move in
 # without overlapping each other.
 proc congrelief::relief::stack_side {edge side shift} {
   set block [ord::get_db_block]
+  set per_um [::congrelief::grid::dbu_per_um]
   set vertical [expr {[dict get $edge orient] eq "H"}]
   set sign [expr {$side eq "upper" ? 1 : -1}]
   set spans {}
@@ -1314,10 +1320,14 @@ proc congrelief::relief::stack_side {edge side shift} {
   set core [$block getCoreArea]
   set limit [expr {$vertical ? ($sign > 0 ? [$core yMax] : [$core yMin]) \
                              : ($sign > 0 ? [$core xMax] : [$core xMin])}]
+  set reach [::congrelief::trace::widest_spacing]
 
+  # Members, and the clearance each pair beyond them needs
   set start [dict get $edge $side]
   set members [list $start]
   set queue [list $start]
+  set needs {}
+  set held {}
   while {[llength $queue]} {
     set queue [lassign $queue name]
     dict for {other span} $spans {
@@ -1325,13 +1335,25 @@ proc congrelief::relief::stack_side {edge side shift} {
         continue
       }
       set gap [span_gap [dict get $spans $name] $span $sign]
-      if {$gap ne "" && $gap < $shift} {
-        lappend members $other
-        lappend queue $other
+      if {$gap eq "" || $gap >= $shift + $reach} {
+        continue
       }
+      if {$gap >= $shift} {
+        set need [pair_need $name $other $sign]
+        dict set needs $name $other $need
+        if {$gap >= $shift + $need} {
+          continue
+        }
+        dict set held $other [format "moving %s without it would leave their gap %.3f um,\
+          below the %.3f um their pins need" $name [expr {double($gap - $shift) / $per_um}] \
+          [expr {double($need) / $per_um}]]
+      }
+      lappend members $other
+      lappend queue $other
     }
   }
 
+  # Room beyond the members
   set room ""
   set blocked {}
   foreach name $members {
@@ -1342,19 +1364,39 @@ proc congrelief::relief::stack_side {edge side shift} {
         continue
       }
       set gap [span_gap [dict get $spans $name] $span $sign]
-      if {$gap ne ""} {
-        set free [expr {min($free, $gap)}]
+      if {$gap eq "" || $gap - $reach >= $free} {
+        continue
       }
+      if {![dict exists $needs $name $other]} {
+        dict set needs $name $other [pair_need $name $other $sign]
+      }
+      set free [expr {min($free, $gap - [dict get $needs $name $other])}]
     }
     set room [expr {$room eq "" ? $free : min($room, $free)}]
     set inst [$block findInst $name]
     if {[$inst isDoNotTouch] || [::congrelief::changes::matches_dont_touch $name]} {
-      lappend blocked "$name may not move"
+      if {[dict exists $held $name]} {
+        lappend blocked "$name may not move, and [dict get $held $name]"
+      } else {
+        lappend blocked "$name may not move"
+      }
     }
   }
   set ordered [lsort -integer -index 1 [expr {$sign > 0 ? "-decreasing" : "-increasing"}] \
                  [lmap name $members {list $name [lindex [dict get $spans $name] 0]}]]
-  return [dict create macros [lmap entry $ordered {lindex $entry 0}] room_dbu $room blocked $blocked]
+  return [dict create macros [lmap entry $ordered {lindex $entry 0}] room_dbu $room \
+            blocked $blocked]
+}
+
+# Gap that a member and the macro beyond it need between them, zero when
+# no pin of either can come near the other
+proc congrelief::relief::pair_need {name other sign} {
+  set block [ord::get_db_block]
+  set near [$block findInst $name]
+  set far [$block findInst $other]
+  set clear [expr {$sign > 0 ? [::congrelief::trace::pair_clearance $near $far] \
+                             : [::congrelief::trace::pair_clearance $far $near]}]
+  return [expr {$clear eq "" ? 0 : $clear}]
 }
 
 # Shift that an abutment needs and the room on each side of it, as the
@@ -1468,7 +1510,8 @@ proc congrelief::relief::supply_nets {} {
 }
 
 # Rows, end caps and taps, and the special wiring and pins of the supply
-# nets, in a form that restores them exactly and compares as text
+# nets, in a form that restores them exactly and compares as text. The
+# hazard pins of every abutment are kept with them for the trial's guard.
 proc congrelief::relief::floorplan_state {} {
   set block [ord::get_db_block]
   set rows {}
@@ -1525,7 +1568,28 @@ proc congrelief::relief::floorplan_state {} {
       dict set pins [$bterm getName] $bpins
     }
   }
-  return [dict create rows $rows cells $cells wires $wires pins $pins]
+  return [dict create rows $rows cells $cells wires $wires pins $pins \
+            abutments [::congrelief::trace::abutment_counts]]
+}
+
+# Reason to refuse a macro move after which an abutment other than the
+# spot's own has more hazard pins than in the floorplan state taken before
+# it, or empty
+proc congrelief::relief::closed_abutment {hotspot_id floorplan} {
+  set hotspot [dict get $::congrelief::hotspots $hotspot_id]
+  set own {}
+  if {[dict exists $hotspot edge]} {
+    set own [list [dict get $hotspot edge lower] [dict get $hotspot edge upper]]
+  }
+  set before [dict get $floorplan abutments]
+  dict for {pair count} [::congrelief::trace::abutment_counts] {
+    set was [expr {[dict exists $before $pair] ? [dict get $before $pair] : 0}]
+    if {$pair ne $own && $count > $was} {
+      return "the abutment of [lindex $pair 0] and [lindex $pair 1] would have $count hazard\
+        [expr {$count == 1 ? "pin" : "pins"}], $was before"
+    }
+  }
+  return ""
 }
 
 proc congrelief::relief::clear_rows {} {
@@ -1839,7 +1903,7 @@ proc congrelief::relief::floorplan_problems {macro spacing {known {}}} {
 # by pin and shape index, so that shapes the input's grid already left
 # unreached can be told from new ones. A strap on an edge that abuts
 # another macro gets no via from pdngen.
-proc congrelief::relief::unreached_supply_shapes {macro} {
+proc congrelief::relief::unreached_supply_shapes {macro {net_vias {}}} {
   set problems {}
   foreach iterm [$macro getITerms] {
     if {[$iterm getSigType] ni {POWER GROUND}} {
@@ -1851,18 +1915,10 @@ proc congrelief::relief::unreached_supply_shapes {macro} {
       dict set problems $pin "supply pin $pin of [$macro getName] is unconnected"
       continue
     }
-    set vias {}
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia]} {
-          set via [$box getBlockVia]
-          if {$via eq "NULL"} {
-            set via [$box getTechVia]
-          }
-          lappend vias [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName] \
-                          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
+    if {[dict exists $net_vias [$net getName]]} {
+      set vias [dict get $net_vias [$net getName]]
+    } else {
+      set vias [supply_vias $net]
     }
     set index 0
     foreach geometry [$iterm getGeometries] {
@@ -1885,6 +1941,40 @@ proc congrelief::relief::unreached_supply_shapes {macro} {
     }
   }
   return $problems
+}
+
+# Vias of a supply net as {bottom top x0 y0 x1 y1}
+proc congrelief::relief::supply_vias {net} {
+  set vias {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        lappend vias [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName] \
+                        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $vias
+}
+
+# Supply shapes that no via reaches, for every macro, with the vias of each
+# supply net collected once
+proc congrelief::relief::unreached_by_macro {} {
+  set net_vias {}
+  foreach net [supply_nets] {
+    dict set net_vias [$net getName] [supply_vias $net]
+  }
+  set shapes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set shapes [$inst getName] [dict keys [unreached_supply_shapes $inst $net_vias]]
+    }
+  }
+  return $shapes
 }
 
 # A macro is shifted or flipped with its pin edge on the same side, the
@@ -1910,8 +2000,17 @@ proc congrelief::relief::move_macro {inst x y orient} {
     ::congrelief::fail MACRO "move is recommended, not applied: $problem"
   }
 
+  # A guide that moves a stack of macros moves them one at a time, and a
+  # supply shape that an intermediate place of a neighbour happens to reach
+  # is not held against the final one. Each macro is therefore compared
+  # with its unreached shapes from before the first move of the change.
+  variable unreached_at_start
+  set change $::congrelief::cl::current
+  if {$change eq "" || [lindex $unreached_at_start 0] ne $change} {
+    set unreached_at_start [list $change [unreached_by_macro]]
+  }
+  set unreached [dict get [lindex $unreached_at_start 1] $name]
   set spacing [tap_spacing]
-  set unreached [dict keys [unreached_supply_shapes $inst]]
   set status [$inst getPlacementStatus]
   set moved_before $last_move
   $inst setPlacementStatus PLACED
@@ -1973,6 +2072,34 @@ proc congrelief::relief::within_setup_budget {} {
     }
   }
   return 1
+}
+
+# Hazard pins and result of every macro pin edge as the macros stand when
+# relief ends, because a later spot's guide can open or close an abutment
+# after its own spot was judged
+proc congrelief::relief::recount_edges {} {
+  dict for {id spot} $::congrelief::hotspots {
+    if {![dict exists $spot edge]} {
+      continue
+    }
+    lassign [dict get $spot edge_pins] before judged
+    set count [::congrelief::trace::edge_hazard_count [dict get $spot edge]]
+    if {$count == $judged} {
+      continue
+    }
+    set pins [list $before $count]
+    dict set ::congrelief::hotspots $id edge_pins $pins
+    dict set ::congrelief::hotspots $id channel hazard_pins $pins
+    set reason ""
+    if {$count > 0} {
+      set reason [string trim "[dict get $spot reason]. its hazard pins went from $judged to $count\
+        after its own trials, because later changes moved macros" ". "]
+    }
+    set result [expr {$count == 0 ? "relieved" : ($count < $before ? "reduced" : "open")}]
+    dict set ::congrelief::hotspots $id result $result
+    dict set ::congrelief::hotspots $id reason $reason
+    ::congrelief::log "$id has $count hazard pins at the end of relief, $judged when it was judged"
+  }
 }
 
 proc congrelief::relief::run {exclude_list} {
@@ -2157,4 +2284,5 @@ proc congrelief::relief::run {exclude_list} {
       break
     }
   }
+  recount_edges
 }

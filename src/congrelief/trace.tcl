@@ -1707,12 +1707,10 @@ proc congrelief::trace::facing {a b reach} {
 # spacing that the wider of the two shapes needs. For each one the shift
 # along the stacking axis that would give it that spacing is kept. Supply
 # pins and open pins of the other macro count, because their metal needs
-# the same spacing from a signal as any shape of another net.
-proc congrelief::trace::pair_hazards {a b reach} {
-  set face [facing $a $b $reach]
-  if {$face eq ""} {
-    return {}
-  }
+# the same spacing from a signal as any shape of another net. The scan
+# also gives the gap at which no pin of the pair is a hazard, whatever the
+# gap now is, because the shapes keep their depth behind each edge.
+proc congrelief::trace::pair_scan {a b face reach} {
   lassign $face orient gap low high
   set tech [ord::get_db_tech]
   set abox [$a getBBox]
@@ -1724,6 +1722,7 @@ proc congrelief::trace::pair_hazards {a b reach} {
   }
   set shapes [dict create [$a getName] [macro_shapes $a $strip] [$b getName] [macro_shapes $b $strip]]
   set hazards {}
+  set clear 0
   foreach {own other} [list $a $b $b $a] {
     foreach pin [dict get $shapes [$own getName]] {
       lassign $pin kind layer_name box pin_name net
@@ -1747,14 +1746,18 @@ proc congrelief::trace::pair_hazards {a b reach} {
         set prl [expr {max(0, $dx > 0 ? $run_y : $run_x)}]
         set width [expr {max($pin_width, min($sx1 - $sx0, $sy1 - $sy0))}]
         set spacing [required_spacing $layer $width $prl]
-        set distance [expr {hypot($dx, $dy)}]
-        if {$distance >= $spacing} {
-          continue
-        }
+
         # Opening the abutment adds to the separation along the stacking
         # axis only
         lassign [expr {$orient eq "H" ? [list $dy $dx] : [list $dx $dy]}] along across
         set shift [expr {int(ceil(sqrt(max(0.0, double($spacing) * $spacing - double($across) * $across)) - $along))}]
+        if {$across < $spacing} {
+          set clear [expr {max($clear, $gap + $shift)}]
+        }
+        set distance [expr {hypot($dx, $dy)}]
+        if {$distance >= $spacing} {
+          continue
+        }
         if {$worst eq "" || $shift > [dict get $worst shift_dbu]} {
           set worst [dict create inst [$own getName] pin $pin_name net $net layer $layer_name box $box \
                        spacing_dbu $spacing distance_dbu [expr {int(floor($distance))}] shift_dbu $shift]
@@ -1767,9 +1770,23 @@ proc congrelief::trace::pair_hazards {a b reach} {
       }
     }
   }
+  return [dict create hazards $hazards clear_dbu $clear]
+}
+
+# Abutment of two macros with its hazard pins, or empty when it has none
+proc congrelief::trace::pair_hazards {a b reach} {
+  set face [facing $a $b $reach]
+  if {$face eq ""} {
+    return {}
+  }
+  lassign $face orient gap low high
+  set scan [pair_scan $a $b $face $reach]
+  set hazards [dict get $scan hazards]
   if {[dict size $hazards] == 0} {
     return {}
   }
+  set abox [$a getBBox]
+  set bbox [$b getBBox]
   if {$orient eq "H"} {
     set box [list $low [$abox yMax] $high [$bbox yMin]]
     set edges [list [$a getName] top [$b getName] bottom]
@@ -1780,6 +1797,16 @@ proc congrelief::trace::pair_hazards {a b reach} {
   return [dict create lower [$a getName] upper [$b getName] orient $orient edges $edges \
             box $box gap_dbu $gap length_dbu [expr {$high - $low}] \
             hazards [dict values $hazards]]
+}
+
+# Gap at which two macros that face each other, b above or right of a, have
+# no hazard pin, or empty when they do not face each other at all
+proc congrelief::trace::pair_clearance {a b} {
+  set face [facing $a $b [expr {1 << 40}]]
+  if {$face eq ""} {
+    return ""
+  }
+  return [dict get [pair_scan $a $b $face [widest_spacing]] clear_dbu]
 }
 
 # Every pair of macros whose facing edges abut or lie within the widest
@@ -1819,6 +1846,16 @@ proc congrelief::trace::edge_now {edge} {
 proc congrelief::trace::edge_hazard_count {edge} {
   set now [edge_now $edge]
   return [expr {$now eq "" ? 0 : [llength [dict get $now hazards]]}]
+}
+
+# Hazard pins of every pair of macros within the widest spacing, keyed by
+# the pair, lower or left macro first; pairs without one are left out
+proc congrelief::trace::abutment_counts {} {
+  set counts {}
+  foreach edge [macro_edges] {
+    dict set counts [list [dict get $edge lower] [dict get $edge upper]] [llength [dict get $edge hazards]]
+  }
+  return $counts
 }
 
 # The shift that opens every hazard of an abutment, rounded up to the

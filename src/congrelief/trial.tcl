@@ -1138,6 +1138,9 @@ proc congrelief::trial::run {candidate} {
     set new_access [new_pin_access $grid_before $pins_before]
     if {![gained $spot_class $measure_before $measure_after] && ![judged_later $class]} {
       set reason "no gain in its hot spot ([describe $spot_class $measure_before $measure_after])"
+    } elseif {$macro_edit
+              && [set closed [::congrelief::relief::closed_abutment $hotspot_id $floorplan_before]] ne ""} {
+      set reason $closed
     } elseif {[llength $grown]} {
       set reason "overflow grows at [lindex $grown 0]"
     } elseif {[llength $new_access]} {

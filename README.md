@@ -323,15 +323,19 @@ Each item gives its reason. Items marked *miss* are targets not met;
     parallel run to the neighbour only: a routed wire that runs longer
     beside the obstruction, end-of-line, corner and via rules are not
     modelled, and ASAP7's M1 to M3 have no spacing table, so their
-    minimum spacing stands in. Joints are found once, at analysis, so a
-    joint that another guide closes is not found. The shift is not
+    minimum spacing stands in. A guide protects the other joints it
+    approaches along its stacking axis only; macros side by side are
+    protected by the trial's recount of hazard pins, which refuses the
+    guide without offering another. Keeping every joint's clear gap
+    pushes more macros along (ten macro steps a column of five instead of
+    seven). The shift is not
     snapped to the site grid, and each macro of a guide rebuilds the
     whole floorplan (about 5 minutes a guide of up to four macros at full
-    size). A supply pin shape that the input's grid already left without
-    a via is not held against a move.
-32. *weak* `macro_edge.test` does not cover stacks of more than two
-    macros, the choice of side, side-by-side joints, hazards against
-    another macro's pin, or the spacing fallbacks. No unit test builds
+    size). A supply pin shape that the grid left without a via before a
+    guide's first macro step is not held against the move.
+32. *weak* `macro_edge.test` and `edge_chain.test` (stacks of three and
+    five, the choice of side, the recount) do not cover side-by-side
+    joints or the spacing fallbacks. No unit test builds
     the timing graph before a floorplan rebuild, which is where the
     ORD-2008 stop came from, and the rebuild drops the parasitics, so any
     timing query after it must re-estimate first (the trial does).
