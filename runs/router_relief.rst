@@ -329,3 +329,77 @@ noise of the stock flow against which these changes are judged comes
 from the no-edit run (``runs/router_noedit.rst``). The run shows that
 the joints are the whole cause of the baseline's violations; it is not
 a relief run, since no tool judged or wrote these moves.
+
+9. Runs 3 and 5 through the stock flow
+======================================
+
+Run 5's change list was replayed (38 steps, 8.5 minutes, 1.38 GB) onto a
+fresh copy of run 3's replayed database, which holds run 3's 15 paddings,
+and the stock flow continued from it (``u82_relief5``) with the
+baseline's settings. The layout is therefore the result of the tool's two
+runs on the 82% router, each replayed in turn. Both lists were made with
+the provisional budgets and thresholds of their time (sections 6 and 7).
+
+The tree stage took 1,487 s, the global route stage 949 s, the detailed
+route 7,156 s at a peak of 14.4 GB, and the final stage 395 s. The global
+route after the tree had no overflow (M2 at 53.40% against the
+baseline's 53.23%), with setup at -113.7 ps (TNS -18.95 ns) against the
+baseline's -130.7 ps (-18.99 ns) in the flow's own report. The detailed
+route ended with four violations, as the following table shows.
+
+=========  ======  =====  =====  ====  ===  ===  ====================
+Pass       0       1      2      3     4    5    6 to 63
+=========  ======  =====  =====  ====  ===  ===  ====================
+Baseline   15,748  2,591  2,140  126   19   9    8 (to the end)
+Run 5      16,415  2,604  2,257  102   10   6    4 (to the end)
+=========  ======  =====  =====  ====  ===  ===  ====================
+
+The four are M4 spacing at the two lowest joints of each SRAM column, at
+y = 23.76 and 45.36 um. Of run 5's seven kept guides, only the moves of
+the two top macros of each column survive in the replayed layout (by
+0.048 and 0.096 um), so the two upper joints are open and the two lower
+ones abut as in the baseline. The first joint's guide was refused (known
+issue 30). The guides of the second joints opened them by moving the
+three macros above up, and the guides of the third joints then chose the
+lower side and moved the macro between the two joints down by the same
+0.048 um, closing the second joints again. The spots were found once, at
+analysis, and the report counted each spot's hazard pins only after its
+own guide, so it called seven joints relieved. The picture
+``router_u82_relief5_route.png`` shows the spots (orange) and the four
+violation markers (magenta) at the lower joints.
+
+Sign-off (``--only timing,layout,logic -D variant=u82 -D
+final=u82_relief5``, 15 minutes) gave the figures of the following table
+against the baseline's (ns unless marked).
+
+=========================  ===========  ===========  ===========
+Figure                     Baseline     Run 5        Change
+=========================  ===========  ===========  ===========
+Router violations          8            4            -4
+Setup WNS, func, SS        -0.1548      -0.1163      +0.0385
+Setup TNS, func, SS        -6.814       -6.654       +0.160
+Setup WNS, slow, SS        -0.0393      -0.0412      -0.0019
+Setup TNS, slow, SS        -3.431       -3.595       -0.164
+Hold WNS, both modes, FF   +0.0047      +0.0076      +0.0029
+Clock slew                 65.7 ps      48.8 ps      limit met
+Cell area (um2)            6,543.9      6,543.9      0
+=========================  ===========  ===========  ===========
+
+Placement, size, grid, structure, macros, equivalence, crossings, RTL,
+parasitics, corners, electrical, clocks, SDC, constraints and exceptions
+passed; routing failed on the four violations and slack on setup at SS
+in both modes, as in the baseline. Power and IR drop stayed open for the
+reason given in ``runs/router_baseline.rst`` section 4. The slow mode
+lost 1.9 ps of WNS and 0.164 ns of TNS against a baseline that the
+no-edit run repeats exactly, so the loss is the changes' and misses the
+bar. The func mode gained 38.5 ps of WNS, and hold and clock slew now
+meet their limits.
+
+The fix (commit e4a3e70) keeps every other joint's clear gap: a side
+pushes along each macro that would come closer than its pair's clear gap,
+room counts that gap, a trial refuses a guide that adds a hazard pin to
+any pair outside its own spot, and the hazard pins of every macro pin
+edge are counted again when relief ends. On a test column of five
+abutted macros, ``edge_chain.test`` opens all four joints by 0.048 um,
+moving four, three, two and one macros up, as ``runs/open_joints.tcl``
+did by hand. The fix has not yet run at full size.
