@@ -144,6 +144,8 @@ Check            Stops the replay when
                  kind, a new name is already taken, or an edit did not take
 ``LEGALIZE``     the legalizer fails
 ``EXPECT``       an instance is not where the tool saw it
+``MACRO``        a macro step cannot be applied (no floorplan scripts in the
+                 run configuration, or the rebuilt floorplan fails its checks)
 ``OUTPUT``       the folder of the output database does not exist
 ===============  ===========================================================
 

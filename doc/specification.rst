@@ -313,7 +313,8 @@ Each step of a run is described below in the order the tool takes it.
 ------------------
 
 The database must be placed and legal, every routable signal net must have
-guides, every master must have Liberty at both corners, and each mode's
+guides, every master except taps, end caps and fillers must have Liberty
+at both corners, and each mode's
 SDC must read without error. Any failure stops the run with one message of
 the form ``congrelief: CHECK: detail`` before anything is changed, CHECK
 being the name of the check that failed (``DATABASE``, ``PLACEMENT``,
@@ -429,7 +430,7 @@ which a trial gains.
      - no GCell of the spot overflows
      - the peak usage ratio on the two lowest layers falls, or the most
        pins in one GCell falls, and neither rises
-     - both are below threshold in every GCell
+     - no GCell of the spot passes both thresholds
    * - ``macro_channel``
      - the spot overlaps a macro channel (7.4), or it is a macro pin edge
      - the spot's overflow falls by at least one track, or for a macro pin
@@ -1120,5 +1121,8 @@ trial once the time left is less than the reserve::
 where T_LA is measured on the initial look-ahead, and T_out and each
 T_replay are taken as the measured load time. With the look-ahead off no
 final check or feedback round follows the trials, so only the outputs are
-reserved. The report counts the candidates left untried by this guard
-(``time_stopped``), and a spot that it stopped says so in its reason.
+reserved. Once the guard has fired, no more candidates are made, because
+making them takes about as long as a short trial at full size. The report
+counts the candidates left untried by this guard, and each action whose
+candidates were not made as one (``time_stopped``), and a spot that it
+stopped says so in its reason.

@@ -2041,9 +2041,12 @@ proc congrelief::relief::closed {class hotspot} {
     return [expr {[dict get $measure hazards] == 0}]
   }
   if {$class eq "pin_access"} {
-    set thresholds [dict get $::congrelief::config thresholds]
-    return [expr {[dict get $measure ratio] < [dict get $thresholds high_water] \
-                    && [dict get $measure pins] < [dict get $thresholds pin_density]}]
+    foreach key [::congrelief::trial::spot_keys $hotspot] {
+      if {[::congrelief::hotspot::pin_access_at $key [::congrelief::grid::pins_at $key]]} {
+        return 0
+      }
+    }
+    return 1
   }
   return [expr {[dict get $measure overflow] == 0}]
 }
@@ -2125,12 +2128,21 @@ proc congrelief::relief::run {exclude_list} {
     set capped {}
     set timed_out 0
 
-    # Trials of this spot are timed in the slow scene that is worst now
-    ::congrelief::trial::fresh_timing
-    set ::congrelief::trial::spot_scene [dict get [::congrelief::timer::worst_setup] scene]
-
     # A macro pin edge opens only by moving macros
     set actions [expr {[dict exists $hotspot edge] ? {macro} : [dict get $order $class]}]
+
+    # Once the time guard has fired, no candidates are made, since making
+    # them takes about as long as a short trial at full size. Each action
+    # left counts once.
+    if {![::congrelief::trial::time_allows]} {
+      incr ::congrelief::trial::time_stopped [llength $actions]
+      set timed_out 1
+      set actions {}
+    } else {
+      # Trials of this spot are timed in the slow scene that is worst now
+      ::congrelief::trial::fresh_timing
+      set ::congrelief::trial::spot_scene [dict get [::congrelief::timer::worst_setup] scene]
+    }
     while 1 {
       if {[closed $class $hotspot]} {
         if {![pin_access_left $hotspot]} {
@@ -2148,6 +2160,11 @@ proc congrelief::relief::run {exclude_list} {
       set actions [lassign $actions action]
       if {$action ne "macro" && ![::congrelief::trial::within_cap $action]} {
         lappend capped $action
+        continue
+      }
+      if {![::congrelief::trial::time_allows]} {
+        incr ::congrelief::trial::time_stopped
+        set timed_out 1
         continue
       }
       set queue [$action $id $hotspot]

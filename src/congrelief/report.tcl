@@ -878,7 +878,7 @@ proc congrelief::report::text {runtime {lookahead {}} {area {}}} {
   lappend lines "run time [dict get $runtime seconds] s, [dict get $runtime trials] trials\
     taking [dict get $trials trial_seconds] s (mean [dict get $trials trial_mean_seconds] s,\
     longest [dict get $trials trial_max_seconds] s), peak [dict get $runtime peak_mb] MB,\
-    [time_stopped $runtime] candidates left untried by the time guard"
+    [time_stopped $runtime] candidates or actions left untried by the time guard"
   lappend lines [hold_limit_text]
   lappend lines [calibration_text]
   if {[llength [provisional]]} {

@@ -322,11 +322,12 @@ test relief_order-2 {a GCell one pin short, or just under the ratio, is not mark
   list [marked $probe_ratio [expr {$probe_pins + 1}]] [marked [expr {$probe_ratio + 0.001}] $probe_pins]
 } -result {0 0}
 
-test relief_order-3 {a pin-access spot at either threshold is open, and closes below both} -setup unit::ready -body {
-  list [probe_closed $probe_ratio [expr {$probe_pins + 1}]] \
+test relief_order-3 {a pin-access spot is open at both thresholds, and closes once either value is below} -setup unit::ready -body {
+  list [probe_closed $probe_ratio $probe_pins] \
+    [probe_closed $probe_ratio [expr {$probe_pins + 1}]] \
     [probe_closed [expr {$probe_ratio + 0.001}] $probe_pins] \
     [probe_closed [expr {$probe_ratio + 0.001}] [expr {$probe_pins + 1}]]
-} -result {0 0 1}
+} -result {0 1 1 1}
 
 #------------------------------------------------------------------------------
 # Action order of each class
@@ -354,7 +355,14 @@ test relief_order-6 {a spread_net spot tries buffer edits only} -setup unit::rea
 } -result {buffer buffer}
 
 test relief_order-7 {a pin_access spot tries padding, pin swap, gap} -setup unit::ready -body {
-  relieve_one H1 pin_access
+  # The spot stays open only while one of its GCells passes both thresholds
+  set saved $::thresholds
+  dict set ::thresholds pin_density 1
+  try {
+    relieve_one H1 pin_access
+  } finally {
+    set ::thresholds $saved
+  }
   list $called [expr {[trial_actions] eq [productive_actions]}] [llength $trials]
 } -match glob -result {{padding pin_swap gap} 1 [1-9]*}
 

@@ -912,13 +912,16 @@ part synthetic base {
   set marked_spots [find_spots $marking [dict create high_water 0.75 pin_density $pin_count]]
 
   # Closure of spot A, with one input under the threshold at a time
-  set closure {}
-  set spot_a [lindex [dict values $congrelief::hotspots] \
-                [lsearch -exact [lmap spot [dict values $congrelief::hotspots] {unit::spot_keys $spot}] $key_a]]
-  foreach {label usage bump} [list open 6 0 ratio 5 0 pins 6 1] {
-    set ::congrelief::grid [synthetic_map [list M2 $key_a 8 $usage]]
-    dict set ::congrelief::config thresholds pin_density [expr {$pin_count + $bump}]
-    lappend closure $label [congrelief::relief::closed pin_access $spot_a]
+  set closure "spot A was not found"
+  set index [lsearch -exact [lmap spot [dict values $congrelief::hotspots] {unit::spot_keys $spot}] $key_a]
+  if {$index >= 0} {
+    set spot_a [lindex [dict values $congrelief::hotspots] $index]
+    set closure {}
+    foreach {label usage bump} [list open 6 0 ratio 5 0 pins 6 1] {
+      set ::congrelief::grid [synthetic_map [list M2 $key_a 8 $usage]]
+      dict set ::congrelief::config thresholds pin_density [expr {$pin_count + $bump}]
+      lappend closure $label [congrelief::relief::closed pin_access $spot_a]
+    }
   }
 
   # Peak ratio of one GCell that overflows on M2 (9/8 = 1.125) and on M6
