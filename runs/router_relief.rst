@@ -403,3 +403,46 @@ edge are counted again when relief ends. On a test column of five
 abutted macros, ``edge_chain.test`` opens all four joints by 0.048 um,
 moving four, three, two and one macros up, as ``runs/open_joints.tcl``
 did by hand. The fix has not yet run at full size.
+
+10. Full run with the look-ahead
+================================
+
+A run with the look-ahead on (tool at commit 5f9b4ff) took the 82%
+variant's ``3_6_groute.odb`` with the values of
+``flow/noc_router/relief_run.cfg`` at that commit: the thresholds and
+zero budgets of specification section 8, a hold limit of 0.010 ns, 240
+minutes and six cores for each look-ahead. Its figures, read from its
+log while it ran, are given in the following table.
+
+==========================  ==============================================
+Figure                      Full run
+==========================  ==============================================
+Initial look-ahead          2,702 s (tree stage 1,561 s, global route
+                            1,005 s), overflow 0
+Map calibration             1.054 tracks per sink and direction
+Freeze guard                11,619 instances
+Trials                      79, 11 kept (paddings, blockages, 1 buffer)
+Trial loop                  8,523 s
+Macro pin edges reached     none
+Final look-ahead            started, outcome not known
+==========================  ==============================================
+
+The calibration of that commit put the whole tree allowance on the
+sinks' GCells, so the map predicted overflow of 1 to 4 tracks at
+sink-dense GCells where the look-ahead's post-tree route had none. The
+run spent its trials on those spots and never reached the macro pin
+edges, which rank after the map's spots. Once the time guard fired, it
+went on making every remaining spot's candidates only to count them, for
+about 40 minutes.
+
+The change list, the relieved database and the replayed copy for the
+final look-ahead were written, and the final look-ahead was running when
+the machine was shut down. That ended the run and removed its build
+folder, so the report, the log and the final look-ahead's result were
+lost, and nothing of this run went through the stock flow.
+
+Two fixes followed. The calibration of specification 7.2 (commit
+547ca9c) keeps the difference to the look-ahead's usage as a local
+allowance of either sign, which made the reduced router's map equal its
+look-ahead's. Since commit d406b1f no candidates are made after the time
+guard fires.

@@ -176,8 +176,12 @@ Each item gives its reason. Items marked *miss* are targets not met;
    exactly, which suggests that this loss is not noise either; no
    no-edit run was made at 78%.
 5. *weak* The look-ahead takes about 10 minutes on the reduced router and
-   is estimated at about 60 minutes at full size, against 20 in the tool's
-   budget. CI runs the end-to-end step without it.
+   45 minutes at full size (82% router: tree stage 1,561 s and global
+   route 1,005 s on six cores, `runs/router_relief.rst` section 10), so
+   the specification's `time_min` of 120 minutes cannot hold both
+   look-aheads and the trials. The full-size run set 240 minutes in its
+   configuration (`flow/noc_router/relief_run.cfg`). CI runs the end-to-end
+   step without the look-ahead.
 6. *weak* The final look-ahead's feedback round reruns relief in a child
    process with the blamed changes barred, instead of replaying up to the
    first blamed change and retrying the later ones. Overflow near no kept
@@ -217,7 +221,10 @@ Each item gives its reason. Items marked *miss* are targets not met;
     design, because the RTL has no `NOC_ROUTER_REDUCED` define yet; the
     bench overrides parameters and reaches inside the design, which the
     function group does not allow. All three are rows of
-    `signoff/pending`.
+    `signoff/pending`. At full size, sign-off's power and IR drop checks
+    stay open, because the bench sets the top's parameters at its
+    instance and so does not build on the final netlist (two more rows of
+    `signoff/pending`).
 14. *weak* The clock-mux cells are kept by synthesis only; the flow does
     not set them dont-touch, so repair may resize them.
 15. *weak* After a single-domain reset the interface resynchronizes each
@@ -344,12 +351,12 @@ Each item gives its reason. Items marked *miss* are targets not met;
     a clock in the database, so the test cannot tell the mode-based test
     from the net-type test. No case shows a trial refused for hold because
     of a clock pin.
-34. *miss* With the SRAM joints opened by hand, the stock flow's own hold
-    repair left five data inputs of one SRAM 2.8 ps short at FF (the
-    baseline met hold by 4.7 ps), and clock slew exceeded 60 ps at 14
-    pins against the baseline's 3. The no-edit run repeats the baseline
-    exactly, so these come from the changed layout, not from noise. The
-    hold and slew of a run with the tool's guides have not been measured.
+34. *weak* With the SRAM joints opened by hand (an experiment, not a
+    relief run), the stock flow's own hold repair left five data inputs of
+    one SRAM 2.8 ps short at FF, and clock slew exceeded 60 ps at 14 pins
+    against the baseline's 3. Runs 3 and 5 through the stock flow met
+    both (hold +7.6 ps at FF, clock slew 48.8 ps), so the experiment's
+    misses came from its own moves.
 35. *miss* Every full-size relief run so far used the provisional setup
     budgets (0.05 ns of TNS among them), not the zero budgets that the
     no-edit run sets. With zero budgets the full-route drift of known
@@ -408,3 +415,18 @@ Each item gives its reason. Items marked *miss* are targets not met;
     only through nets a trial moved as neighbours are not read again.
     Whether a gap trial belongs to a feedback round is told from the
     `-exclude` option alone.
+38. *weak* Once the time guard had fired, the full-size run went on
+    making every remaining spot's candidates only to count them, for about
+    40 minutes, and its trial loop took 8,523 s. Since commit d406b1f no
+    candidates are made after the guard fires, and an action left untried
+    counts once in `time_stopped`. The fix has not run at full size.
+39. *weak* In the full-size run with the look-ahead, the map calibrated
+    by tracks per sink alone (1.054 tracks per sink and direction) put the
+    whole tree allowance on the sinks' GCells and predicted overflow of 1
+    to 4 tracks at sink-dense GCells, while the look-ahead's post-tree
+    route had none, so the run spent its trials on spots that the tree
+    leaves free and never reached the macro pin edges, which rank after
+    the map's spots. Since commit 547ca9c the calibration of
+    specification 7.2 keeps the difference to the look-ahead's usage as a
+    local allowance, which made the reduced router's map equal the
+    look-ahead's; it has not run at full size.
