@@ -7,6 +7,7 @@ $(error FLOW_HOME must name the ORFS flow folder)
 endif
 NUM_CORES ?= 8
 VARIANT   ?= base
+RELIEF_CFG ?= relief_run.cfg
 BASELINE  ?= $(VARIANT)_baseline
 FLOW_ARGS ?=
 RELIEF_ARGS ?=
@@ -82,10 +83,10 @@ $(1)_relief_config: $(1)_groute
 	$$(call orfs,$(2)) run RUN_SCRIPT=$(ROOT)/flow/relief_config.tcl RUN_LOG_NAME_STEM=3_7_relief_config
 
 $(1)_relief: $(1)_relief_config
-	cp $(ROOT)/flow/$(2)/relief_run.cfg $$(call results,$(2),$$(VARIANT))/relief_run.cfg
-	$(ROOT)/bin/congrelief relieve $$(call results,$(2),$$(VARIANT))/relief_run.cfg $$(RELIEF_ARGS)
+	cp $(ROOT)/flow/$(2)/*.cfg $$(call results,$(2),$$(VARIANT))/
+	$(ROOT)/bin/congrelief relieve $$(call results,$(2),$$(VARIANT))/$$(RELIEF_CFG) $$(RELIEF_ARGS)
 	mkdir -p $$(call results,$(2),$$(VARIANT)_relief)
-	$(ROOT)/bin/congrelief replay $$(call results,$(2),$$(VARIANT))/relief_run.cfg \
+	$(ROOT)/bin/congrelief replay $$(call results,$(2),$$(VARIANT))/$$(RELIEF_CFG) \
 	    -changes $$(call results,$(2),$$(VARIANT))/relief/changes.tcl \
 	    -output $$(call results,$(2),$$(VARIANT)_relief)/3_8_replayed.odb
 	cp $$(call results,$(2),$$(VARIANT))/3_6_groute.sdc $$(call results,$(2),$$(VARIANT)_relief)/3_8_replayed.sdc
