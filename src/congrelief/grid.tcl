@@ -494,8 +494,14 @@ proc congrelief::grid::expected_hold_buffers {} {
   set counts {}
   dict for {name entry} [hold_short_endpoints $short_ns] {
     set iterm [$block findITerm $name]
-    if {$iterm eq "NULL" || $iterm eq ""} {
-      continue
+    if {$iterm ne "NULL" && $iterm ne ""} {
+      set gcell [iterm_gcell $iterm]
+    } else {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL" || $bterm eq ""} {
+        continue
+      }
+      set gcell [pin_gcell $bterm]
     }
     set buffers 1
     if {$delay_ns > 0} {
@@ -503,7 +509,7 @@ proc congrelief::grid::expected_hold_buffers {} {
       set buffers [expr {int(ceil(($short_ns - $slack_ns) / $delay_ns - 1e-9))}]
     }
     if {$buffers > 0} {
-      dict incr counts [iterm_gcell $iterm] $buffers
+      dict incr counts $gcell $buffers
     }
   }
   return $counts

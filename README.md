@@ -209,8 +209,10 @@ Each item gives its reason. Items marked *miss* are targets not met;
 9. *weak* Macro guides propose shifts only, never flips, and no macro
    guide or buffer-edit inverse has yet been exercised in a kept change of
    a relief run.
-10. *weak* `analyze` reads the route saved in the database and no longer
-    checks the route script against the guides; only `relieve` does.
+10. *miss* `analyze` reads the route saved in the database and does not
+    check the route script against the guides as specification 7.1 asks
+    of every run; only `relieve` does. `gap_load-4` fails on it and is
+    listed in `tests/unit/known_misses.txt`.
 11. *weak* The relief unit block's overflow is partly forced by
     zero-capacity regions, and it passes on the committed seed but not on
     every seed tried.
