@@ -55,8 +55,12 @@ IGNORED = {"NUM_CORES", "FLOW_VARIANT", "WORK_HOME", "DESIGN_CONFIG",
 
 def read_variables(make_args, objects_dir):
     """The flow's resolved variables, as ORFS writes them for a design."""
+    # Variables given to the calling make (FLOW_ARGS, RELIEF_CFG and the
+    # like) reach ORFS through MAKEFLAGS and would enter every stamp.
+    environment = {name: value for name, value in os.environ.items()
+                   if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
     subprocess.run(["make", "-C", FLOW_HOME, "--no-print-directory", *make_args, "vars"],
-                   check=True, stdout=subprocess.DEVNULL)
+                   check=True, stdout=subprocess.DEVNULL, env=environment)
     values = {}
     pattern = re.compile(r'^export ([A-Za-z_][A-Za-z0-9_]*)="(.*)"$')
     with open(os.path.join(objects_dir, "vars.sh")) as handle:
