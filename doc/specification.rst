@@ -107,42 +107,45 @@ a flow can compute paths in it. Relative paths count from the file's own
 folder, and ``$env(NAME)`` is expanded by Tcl. Unknown keys are an error.
 The keys are listed in the following table.
 
-=======================  ========  ===============================================================
-Key                      Needed    Value
-=======================  ========  ===============================================================
-``db``                   yes       input database, placed and globally routed (3_6_groute.odb)
-``guides``               no        guide file; default: the guides saved in ``db``
-``tech_lef``             no        only for ``verify``'s fresh process; default: from ``db``
-``corners``              yes       dict of ``slow`` and ``fast``, each a dict with ``liberty`` (list)
-``modes``                yes       dict of mode name to a dict with ``sdc`` (one file) and
-                                   ``vars`` (optional dict of Tcl globals set before reading)
-``rc_script``            yes       script that sets layer and via RC (``set_layer_rc``,
-                                   ``set_wire_rc``)
-``route_script``         no        script run before every global route (layer adjustments,
-                                   routing layers); default: none
-``floorplan``            no        dict with ``rows``, ``taps`` and ``pdn`` scripts, used to rebuild
-                                   around a moved macro; without it macro guides are only
-                                   recommended
-``rtl_hierarchy``        no        Yosys JSON of the elaborated hierarchy before flattening
-``out_dir``              yes       folder for the report and change list, made if missing
-``lookahead``            no        dict: ``script`` (clock tree and global route script run in a
-                                   separate ``openroad``, 7.7), ``enable`` (0 or 1, default 1)
-                                   and ``vars`` (dict of environment variables set for the
-                                   script); without ``script`` the look-ahead is off
-``thresholds``           no        dict, section 8; default values from section 8
-``budgets``              no        dict, section 8; default values from section 8
-``caps``                 no        dict of class to trial cap, section 8
-``dont_touch``           no        extra instance and net name patterns to leave alone
-``dont_use``             no        cell name patterns the flow may not use, left out of the hold
-                                   limit (8.2) and of buffer edits; default: none
-=======================  ========  ===============================================================
+========================  ========  ===============================================================
+Key                       Needed    Value
+========================  ========  ===============================================================
+``db``                    yes       input database, placed and globally routed (3_6_groute.odb)
+``guides``                no        guide file; default: the guides saved in ``db``
+``tech_lef``              no        only for ``verify``'s fresh process; default: from ``db``
+``corners``               yes       dict of ``slow`` and ``fast``, each a dict with ``liberty`` (list)
+``modes``                 yes       dict of mode name to a dict with ``sdc`` (one file) and
+                                    ``vars`` (optional dict of Tcl globals set before reading)
+``rc_script``             yes       script that sets layer and via RC (``set_layer_rc``,
+                                    ``set_wire_rc``)
+``route_script``          no        script run before every global route (layer adjustments,
+                                    routing layers); default: none
+``floorplan``             no        dict with ``rows``, ``taps`` and ``pdn`` scripts, used to rebuild
+                                    around a moved macro; without it macro guides are only
+                                    recommended
+``rtl_hierarchy``         no        Yosys JSON of the elaborated hierarchy before flattening
+``out_dir``               yes       folder for the report and change list, made if missing
+``lookahead``             no        dict: ``script`` (clock tree and global route script run in a
+                                    separate ``openroad``, 7.7), ``enable`` (0 or 1, default 1)
+                                    and ``vars`` (dict of environment variables set for the
+                                    script); without ``script`` the look-ahead is off
+``thresholds``            no        dict, section 8; default values from section 8
+``budgets``               no        dict, section 8; default values from section 8
+``caps``                  no        dict of class to trial cap, section 8
+``dont_touch``            no        extra instance and net name patterns to leave alone
+``dont_use``              no        cell name patterns the flow may not use, left out of the hold
+                                    limit (8.2) and of buffer edits; default: none
+``global_padding_sites``  no        the flow's global padding in sites on each side, added to every
+                                    legalization (7.5); default: 0
+========================  ========  ===============================================================
 
 The flow writes the run configuration of each design and variant with
 ``flow/relief_config.tcl`` (``make router_relief_config`` or
 ``make router_small_relief_config``), as
 ``build/<design>/results/asap7/<design>/<variant>/relief.cfg`` beside the
 ``3_6_groute.odb`` that it names. Its ``dont_use`` entry is the flow's
-``DONT_USE_CELLS``, and its ``lookahead`` entry names
+``DONT_USE_CELLS``, its ``global_padding_sites`` the flow's
+``CELL_PAD_IN_SITES_DETAIL_PLACEMENT``, and its ``lookahead`` entry names
 ``flow/lookahead.tcl``, with the ``vars`` given in the following table.
 
 ====================  ==========================================================

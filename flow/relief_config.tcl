@@ -124,6 +124,11 @@ if {[info exists ::env(DONT_USE_CELLS)]} {
     set dont_use [regexp -all -inline {\S+} $::env(DONT_USE_CELLS)]
 }
 
+set global_padding 0
+if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
+    set global_padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+
 set text [banner relief.cfg "Tool run configuration of $variant"]
 append text {
 # Written by flow/relief_config.tcl from the flow's variables. Relative
@@ -140,12 +145,13 @@ foreach {key value} [list \
         floorplan     [dict create rows relief_rows.tcl taps relief_taps.tcl pdn relief_pdn.tcl] \
         rtl_hierarchy rtl_hierarchy.json \
         dont_use      $dont_use \
+        global_padding_sites $global_padding \
         lookahead     [dict create script [file join $flow_dir lookahead.tcl] \
                            vars [dict create LOOKAHEAD_DESIGN $::env(DESIGN_NICKNAME) \
                                              LOOKAHEAD_SDC [file join $results 3_6_groute.sdc] \
                                              FLOW_HOME $::env(FLOW_HOME)]] \
         out_dir       relief] {
-    append text [format "    %-13s %s \\\n" $key [list $value]]
+    append text [format "    %-20s %s \\\n" $key [list $value]]
 }
 set text [string trimright $text " \\\n"]
 append text "\n"

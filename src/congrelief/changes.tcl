@@ -391,11 +391,27 @@ proc congrelief::cl::change {args} {
 # Placement
 #------------------------------------------------------------------------------
 
+# The flow's global padding, in sites on each side
+proc congrelief::cl::global_padding {} {
+  if {[dict exists $::congrelief::config global_padding_sites]} {
+    return [dict get $::congrelief::config global_padding_sites]
+  }
+  return 0
+}
+
+proc congrelief::cl::apply_global_padding {} {
+  set sites [global_padding]
+  ::set_placement_padding -global -left $sites -right $sites
+}
+
+# The legalizer takes an instance's own padding in place of the global one
+# and cannot forget it, so cleared padding is set back to the global value.
 proc congrelief::cl::set_padding {inst left right} {
   variable padding
   dpl::set_padding_inst $inst $left $right
   set name [$inst getName]
-  if {$left == 0 && $right == 0} {
+  set global [global_padding]
+  if {$left == $global && $right == $global} {
     dict unset padding $name
   } else {
     dict set padding $name [list $left $right]
@@ -417,7 +433,7 @@ proc congrelief::cl::pad {args} {
 proc congrelief::cl::unpad {args} {
   set opt [options unpad $args {insts}]
   foreach name [dict get $opt insts] {
-    set_padding [inst $name] 0 0
+    set_padding [inst $name] [global_padding] [global_padding]
   }
 }
 
@@ -466,6 +482,7 @@ proc congrelief::cl::legalize {args} {
   if {!$prelocked} {
     set locked [lock_all_but [lmap inst [dict keys $free] {$inst getName}]]
   }
+  apply_global_padding
   set failed [catch {detailed_placement} message]
   unlock $locked
   if {$failed} {

@@ -6,6 +6,7 @@ namespace eval congrelief::config {
   variable top_keys {
     db guides tech_lef corners modes rc_script route_script floorplan
     rtl_hierarchy out_dir lookahead thresholds budgets caps dont_touch dont_use
+    global_padding_sites
   }
   variable required_keys {db corners modes rc_script out_dir}
 
@@ -291,6 +292,16 @@ proc congrelief::config::read {file} {
   } else {
     dict set cfg hold_limit [dict create ns "" buffer "" source liberty]
   }
+
+  # Legalizer padding of the flow's own stages, in sites on each side
+  set padding 0
+  if {[dict exists $raw global_padding_sites]} {
+    set padding [dict get $raw global_padding_sites]
+    if {![string is integer -strict $padding] || $padding < 0} {
+      error "global_padding_sites must be a whole number of sites, 0 or more, got '$padding'"
+    }
+  }
+  dict set cfg global_padding_sites $padding
 
   # Name patterns
   foreach {key what} {dont_touch "name patterns" dont_use "cell name patterns"} {

@@ -10,6 +10,7 @@ namespace eval congrelief::relief {
   variable last_move {}
   variable unreached_at_start {}
   variable narrow_limit 3
+  variable guard_hits {}
   variable order {
     dense_logic   {padding blockage pin_swap buffer}
     macro_channel {gap blockage macro buffer}
@@ -33,20 +34,60 @@ proc congrelief::relief::reset {} {
 # Editable objects
 #------------------------------------------------------------------------------
 
+# Cells and nets that the guard band alone kept out of a spot's candidates
+# are noted, so that the spot's reason can say so
 proc congrelief::relief::net_editable {net} {
   variable guard
+  variable guard_hits
   if {$net eq "NULL" || [::congrelief::changes::net_frozen $net] ne ""} {
     return 0
   }
-  return [expr {![dict exists $guard nets [$net getName]]}]
+  if {[dict exists $guard nets [$net getName]]} {
+    dict set guard_hits nets [$net getName] 1
+    return 0
+  }
+  return 1
 }
 
 proc congrelief::relief::inst_movable {inst} {
   variable guard
+  variable guard_hits
   if {[$inst getPlacementStatus] ne "PLACED" || [::congrelief::changes::inst_frozen $inst] ne ""} {
     return 0
   }
-  return [expr {![dict exists $guard instances [$inst getName]]}]
+  if {[dict exists $guard instances [$inst getName]]} {
+    dict set guard_hits instances [$inst getName] 1
+    return 0
+  }
+  return 1
+}
+
+proc congrelief::relief::guard_text {} {
+  variable guard_hits
+  set parts {}
+  foreach {key noun} {instances cell nets net} {
+    set count [expr {[dict exists $guard_hits $key] ? [dict size [dict get $guard_hits $key]] : 0}]
+    if {$count} {
+      lappend parts "$count $noun[expr {$count == 1 ? "" : "s"}]"
+    }
+  }
+  if {[llength $parts] == 0} {
+    return ""
+  }
+  set band [dict get $::congrelief::config thresholds guard_band_ns]
+  return "the guard band (guard_band_ns $band) froze [join $parts { and }]\
+    that its candidates would have moved or rewired"
+}
+
+# Trials refused by each budget, named as in the run configuration
+proc congrelief::relief::budget_text {refusals} {
+  set parts {}
+  foreach name {setup_wns_ns setup_tns_ns hold_delta_ns area_pct} {
+    if {[dict exists $refusals $name]} {
+      lappend parts "[dict get $refusals $name] over the $name budget"
+    }
+  }
+  return [join $parts {, }]
 }
 
 #------------------------------------------------------------------------------
@@ -301,10 +342,13 @@ proc congrelief::relief::cells_in_gcells {keys locked} {
   return $names
 }
 
+# The legalizer takes an instance's own padding in place of the global
+# one, so the flow's global padding is added to each side.
 proc congrelief::relief::padding_candidate {id pad free sites label} {
+  set sides [expr {$sites + [::congrelief::cl::global_padding]}]
   return [candidate padding padding $id \
             [list cells [llength $pad] sites $sites gcells $label free [llength $free]] \
-            [list [list pad -insts $pad -left $sites -right $sites]] $free \
+            [list [list pad -insts $pad -left $sides -right $sides]] $free \
             [list [list unpad -insts $pad]] [::congrelief::trial::nets_of_insts $pad]]
 }
 
@@ -1794,6 +1838,7 @@ proc congrelief::relief::legalize_out {macro} {
   }
   if {[dict size $free]} {
     set locked [::congrelief::cl::lock_all_but [dict keys $free]]
+    ::congrelief::cl::apply_global_padding
     set failed [catch {detailed_placement} message]
     ::congrelief::cl::unlock $locked
     if {$failed} {
@@ -2127,6 +2172,9 @@ proc congrelief::relief::run {exclude_list} {
     set kept {}
     set capped {}
     set timed_out 0
+    set refusals {}
+    variable guard_hits
+    set guard_hits {}
 
     # A macro pin edge opens only by moving macros
     set actions [expr {[dict exists $hotspot edge] ? {macro} : [dict get $order $class]}]
@@ -2193,6 +2241,9 @@ proc congrelief::relief::run {exclude_list} {
         set record [::congrelief::trial::run [named $candidate]]
         dict set ::congrelief::changes [dict get $record id] class [dict get $candidate class]
         lappend tried [dict get $record id]
+        if {$::congrelief::trial::refused_by ne ""} {
+          dict incr refusals $::congrelief::trial::refused_by
+        }
         if {[dict get $record verdict] eq "kept"} {
           dict set ::congrelief::changes [dict get $record id] restore counters $counters
           lappend kept [dict get $record id]
@@ -2274,17 +2325,25 @@ proc congrelief::relief::run {exclude_list} {
       }
       if {$failed > 0} {
         append reason ", $failed failed [expr {$failed == 1 ? "its" : "their"}] checks"
+        if {[dict size $refusals]} {
+          append reason " ([budget_text $refusals])"
+        }
       }
       if {$taken_back} {
         append reason ", $taken_back passed [expr {$taken_back == 1 ? "its trial and was" : "their trials and were"}]\
           taken back because the block ended over the setup budget"
       }
+      set frozen [guard_text]
       if {$timed_out} {
         append reason ", and the run's time guard stopped further trials"
       } elseif {[llength $capped]} {
         append reason ", and the trial caps of [join $capped {, }] stopped further trials"
       } elseif {[llength $tried] == 0} {
-        append reason ", since no candidate change was found"
+        append reason [expr {$frozen eq "" ? ", since no candidate change was found" : ", since $frozen"}]
+        set frozen ""
+      }
+      if {$frozen ne ""} {
+        append reason ", while $frozen"
       }
       dict set ::congrelief::hotspots $id reason $reason
     }

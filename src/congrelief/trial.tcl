@@ -27,6 +27,8 @@ namespace eval congrelief::trial {
   variable blamed     {}
   variable hold_reference {}
   variable spot_peaks {}
+  variable spot_cells {}
+  variable refused_by ""
 }
 
 proc congrelief::trial::reset {} {
@@ -794,21 +796,49 @@ proc congrelief::trial::pin_access_cells {grid pins} {
   return $cells
 }
 
+# No GCell may become a pin-access GCell, and a pin-access GCell outside the
+# spot on trial (spot_cells) may take neither a higher peak ratio on the two
+# lowest layers nor more pins. Returns the violations as text, the first
+# the one to report. The spot comes in a variable because tests replace
+# this proc with two-argument stubs.
 proc congrelief::trial::new_pin_access {before_grid before_pins} {
+  variable spot_cells
   set old [pin_access_cells $before_grid $before_pins]
-  set new {}
+  set problems {}
   foreach key [dict keys [pin_access_cells $::congrelief::grid $::congrelief::grid::pins]] {
     if {![dict exists $old $key]} {
-      lappend new $key
+      lappend problems "GCell $key passes the pin-access thresholds"
     }
   }
-  return $new
+
+  # Pin-access GCells outside the spot
+  set spot {}
+  foreach key $spot_cells {
+    dict set spot $key 1
+  }
+  set low [::congrelief::grid::low_layers]
+  foreach key [dict keys $old] {
+    if {[dict exists $spot $key]} {
+      continue
+    }
+    set ratio_before [::congrelief::grid::peak_ratio_in [list $key] $low $before_grid]
+    set ratio_after [::congrelief::grid::peak_ratio_in [list $key] $low]
+    set pins_before [expr {[dict exists $before_pins $key] ? [dict get $before_pins $key] : 0}]
+    set pins_after [::congrelief::grid::pins_at $key]
+    if {$ratio_after > $ratio_before + 1e-9} {
+      lappend problems [format "pin-access GCell %s outside the spot rises from ratio %.3f to %.3f" \
+                          $key $ratio_before $ratio_after]
+    } elseif {$pins_after > $pins_before} {
+      lappend problems "pin-access GCell $key outside the spot rises from $pins_before to $pins_after pins"
+    }
+  }
+  return $problems
 }
 
 # Slew and capacitance violators on the pins of a set of nets, as a dict of
-# "scene check pin" to slack in the timer's units. One report per slow scene
-# covers the whole block, and only the pins of the nets are kept, so that
-# the same pins are compared before and after a trial.
+# "scene check pin" to slack in the timer's units. One report per scene, at
+# both corners, covers the whole block, and only the pins of the nets are
+# kept, so that the same pins are compared before and after a trial.
 proc congrelief::trial::limit_violators {nets} {
   set wanted {}
   foreach name $nets {
@@ -831,7 +861,7 @@ proc congrelief::trial::limit_violators {nets} {
 
 proc congrelief::trial::limit_violators_all {{wanted ""}} {
   set result {}
-  foreach scene [::congrelief::timer::scene_names slow] {
+  foreach scene [::congrelief::timer::scene_names] {
     sta::redirect_string_begin
     set failed [catch {report_check_types -max_slew -max_capacitance -violators \
                          -scenes $scene -max_count 1000000} message]
@@ -969,11 +999,14 @@ proc congrelief::trial::run {candidate} {
   variable seconds
   variable routes
   variable guide_cache
+  variable spot_cells
 
   set start [clock milliseconds]
   variable blamed
   variable spot_scene
+  variable refused_by
   set blamed {}
+  set refused_by ""
   if {$spot_scene eq ""} {
     set spot_scene [dict get [::congrelief::timer::worst_setup] scene]
   }
@@ -1135,7 +1168,8 @@ proc congrelief::trial::run {candidate} {
 
     set grown [outside_growth $hotspot_id $keys $grid_before $::congrelief::grid]
     set blamed [nets_into $grown $moved $guides_after]
-    set new_access [new_pin_access $grid_before $pins_before]
+    set spot_cells $keys
+    set access_grown [new_pin_access $grid_before $pins_before]
     if {![gained $spot_class $measure_before $measure_after] && ![judged_later $class]} {
       set reason "no gain in its hot spot ([describe $spot_class $measure_before $measure_after])"
     } elseif {$macro_edit
@@ -1143,8 +1177,8 @@ proc congrelief::trial::run {candidate} {
       set reason $closed
     } elseif {[llength $grown]} {
       set reason "overflow grows at [lindex $grown 0]"
-    } elseif {[llength $new_access]} {
-      set reason "GCell [lindex $new_access 0] passes the pin-access thresholds"
+    } elseif {[llength $access_grown]} {
+      set reason [lindex $access_grown 0]
     } elseif {![placement_legal]} {
       set reason "placement is not legal"
     }
@@ -1165,8 +1199,16 @@ proc congrelief::trial::run {candidate} {
     lassign [hold_loss [hold_delays $hold_pins]] hold_loss hold_where
     set area [cell_area]
     set area_added [expr {$area - [dict get $baseline area]}]
-    set cost [dict create scene $scene setup_wns_ns [format %.4f [dict get $worst wns_ns]] \
-                setup_tns_ns [format %.4f [dict get $worst tns_ns]] \
+
+    # Cost in every scene, though only the spot's scene is judged
+    set wns_by_scene {}
+    set tns_by_scene {}
+    foreach name [::congrelief::timer::scene_names] {
+      set figures [::congrelief::timer::setup_of $name]
+      dict set wns_by_scene $name [format %.4f [expr {min([dict get $figures wns_ns], 1e6)}]]
+      dict set tns_by_scene $name [format %.4f [dict get $figures tns_ns]]
+    }
+    set cost [dict create scene $scene setup_wns_ns $wns_by_scene setup_tns_ns $tns_by_scene \
                 hold_delta_ns [format %.4f $hold_loss] area_um2 [format %.3f $area_added]]
     dict set record cost $cost
     set violations_after [limit_violators [lsort -unique [concat $watched_nets [new_nets $steps]]]]
@@ -1178,14 +1220,18 @@ proc congrelief::trial::run {candidate} {
       set blamed [nets_of_pins [lmap entry $broken {lindex $entry 2}]]
     } elseif {[over_budget $wns_loss setup_wns_ns]} {
       set reason "setup WNS in $scene would lose [format %.4f $wns_loss] ns, budget [budget setup_wns_ns]"
+      set refused_by setup_wns_ns
     } elseif {[over_budget $tns_loss setup_tns_ns]} {
       set reason "setup TNS in $scene would lose [format %.4f $tns_loss] ns, budget [budget setup_tns_ns]"
+      set refused_by setup_tns_ns
     } elseif {[over_budget $hold_loss hold_delta_ns]} {
       lassign $hold_where hold_scene hold_endpoint
       set reason "minimum data-path delay to $hold_endpoint in $hold_scene would fall by\
         [format %.4f $hold_loss] ns against the input, limit [budget hold_delta_ns] ns"
+      set refused_by hold_delta_ns
     } elseif {$area_added > [dict get $baseline area] * [budget area_pct] / 100.0} {
-      set reason "cell area would grow by [format %.2f $area_added] um2, over the area budget"
+      set reason "cell area would grow by [format %.2f $area_added] um2, over the area_pct budget"
+      set refused_by area_pct
     } else {
       set verdict kept
     }
@@ -1524,13 +1570,15 @@ proc congrelief::trial::new_nets {steps} {
   return $nets
 }
 
+# A cell whose own padding is cleared goes back to the global padding
 proc congrelief::trial::restore_padding {saved} {
   set block [ord::get_db_block]
+  set cleared [::congrelief::cl::global_padding]
   dict for {name sides} $::congrelief::cl::padding {
     if {![dict exists $saved $name]} {
       set inst [$block findInst $name]
       if {$inst ne "NULL"} {
-        dpl::set_padding_inst $inst 0 0
+        dpl::set_padding_inst $inst $cleared $cleared
       }
     }
   }
