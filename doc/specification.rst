@@ -94,10 +94,11 @@ Command      Option              Default                  Value
 Without the look-ahead there is no final check (7.7), the map stays
 uncalibrated (7.2), and ``relieve`` exits with 0 whatever the report's
 status. The feedback rounds of 7.7 run ``relieve`` in a child process
-with three more options, ``-out_dir DIR`` for the round's own folder,
-``-exclude FILE`` for the changes barred, and ``-calibration FILE``, the
+with four more options, ``-out_dir DIR`` for the round's own folder,
+``-exclude FILE`` for the changes barred, ``-calibration FILE``, the
 initial look-ahead's figures, so that the round's map is calibrated like
-the run's own.
+the run's own, and ``-limits FILE``, the run's trial counts, caps and
+deadline, which the round shares (8.3).
 
 4. Run configuration
 ====================
@@ -178,7 +179,14 @@ Key                Value
 ``hotspots``       list of hot spots, keys below
 ``changes``        list of changes tried, keys below
 ``caps``           per class: ``cap``, ``tried``, ``kept``
-``lookahead``      ``initial`` and ``final``: overflow, setup and hold per scene, area
+``lookahead``      ``initial`` and ``final``: overflow, setup and hold per scene, area,
+                   and for ``final`` its ``losses``, each ``{loss kind changes}`` with
+                   the changes responsible (7.7); ``rounds``, each ``{round from
+                   excluded}`` with its figures and losses; ``cut_back``, each prefix
+                   tried with its figures and losses; ``stopped``, why the rounds or
+                   the cut-back ended early; ``outcome`` (``held``, ``round``,
+                   ``cut_back`` or ``lost``); and ``adopted`` ``{list changes note}``,
+                   the list that the outputs hold when it is not the run's own
 ``area``           ``before_um2`` and ``after_um2``, the cell area before and after,
                    and ``growth_pct``
 ``runtime``        seconds, trial count, peak memory in MB, trial times, and
@@ -196,7 +204,8 @@ Key                Value
                    ``{gcell_layers added removed}`` in tracks. Uncalibrated,
                    ``calibrated`` is false and the look-ahead totals and ``local``
                    are null
-``status``         ``clean``, ``listed`` (only unfixable spots left), or ``open``
+``status``         ``clean``, ``listed`` (only unfixable spots left), or ``open``,
+                   which it always is when the final look-ahead's outcome is ``lost``
 =================  ===================================================================
 
 Each hot spot has the keys listed in the following table.

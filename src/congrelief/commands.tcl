@@ -33,7 +33,7 @@ proc congrelief::check_options {command args_list allowed} {
 #------------------------------------------------------------------------------
 
 proc congrelief::relieve {config_file {exclude {}} {out_dir ""} {final 1} {result_odb ""} {changes_file ""}
-                          {calibration ""}} {
+                          {calibration ""} {limits {}}} {
   reset
   foreach child {changes trial relief lookahead} {
     ::congrelief::${child}::reset
@@ -50,6 +50,13 @@ proc congrelief::relieve {config_file {exclude {}} {out_dir ""} {final 1} {resul
   }
   if {!$final} {
     dict set config lookahead enable 0
+  }
+
+  # Caps and deadline handed down by the run that started this round
+  if {[dict size $limits]} {
+    dict set config caps [dict get $limits caps]
+    set ::congrelief::trial::tried [dict get $limits tried]
+    dict set config budgets time_min [expr {([dict get $limits deadline_ms] - $start) / 60000.0}]
   }
   foreach path [list $result_odb $changes_file] {
     if {$path ne "" && ![file isdirectory [file dirname $path]]} {
@@ -86,16 +93,71 @@ proc congrelief::relieve {config_file {exclude {}} {out_dir ""} {final 1} {resul
   timed {timer::record_scenes after}
   timed [list changes::write $changes_file]
   timed [list write_db $result_odb]
-  set status [timed [list lookahead::final $result_odb]]
+  timed [list lookahead::final $result_odb]
 
   set runtime [dict merge [dict create seconds [expr {([clock milliseconds] - $start) / 1000.0}] \
                  trials [dict size $::congrelief::changes] peak_mb [load::peak_memory_mb] \
                  trial_seconds $::congrelief::trial::seconds \
                  time_stopped $::congrelief::trial::time_stopped] $::congrelief::trial::routes]
   set area [dict create before [dict get $::congrelief::trial::baseline area] after [trial::cell_area]]
+  set lookahead [lookahead::report_entry]
+  set area [adopted_figures $lookahead $area]
   trial::write_runtime [file join $out_dir runtime.txt] $runtime
-  report::write $out_dir $runtime [lookahead::report_entry] $area
-  return $status
+  report::write $out_dir $runtime $lookahead $area [expr {![dict exists $lookahead adopted summary]}]
+  if {[dict size $limits]} {
+    write_summary [file join $out_dir summary.tcl] $area
+  }
+  return [report::status $lookahead]
+}
+
+# What a feedback round's parent reads back when it adopts the round's
+# list: the spots and changes as the report gives them, the scenes and
+# area after relief, the overflow left in the map and the status
+proc congrelief::write_summary {file area} {
+  set scenes {}
+  foreach record $::congrelief::timer::records {
+    if {[dict get $record when] eq "after"} {
+      lappend scenes $record
+    }
+  }
+  set summary [dict create kept [llength [changes::kept_ids]] changes $::congrelief::changes \
+                 hotspots $::congrelief::hotspots area_after [dict get $area after] scenes_after $scenes \
+                 overflow_after [grid::overflow_in] status [report::status]]
+  set channel [open $file w]
+  puts $channel [list set summary $summary]
+  close $channel
+}
+
+# After a feedback round or a cut-back, the outputs hold another list than
+# the one relieved here. An adopted round's spots, changes, scenes and area
+# after relief replace this run's, from the round's own summary. A cut list
+# keeps this run's scenes, which the report marks as not timed again, and
+# its area drops by the area of the changes cut.
+proc congrelief::adopted_figures {lookahead area} {
+  if {![dict exists $lookahead adopted list]} {
+    return $area
+  }
+  set adopted [dict get $lookahead adopted]
+  if {[dict get $adopted list] eq "prefix"} {
+    dict set area after [expr {[dict get $area after] - [dict get $adopted area_removed_um2]}]
+    return $area
+  }
+  if {![dict exists $adopted summary]} {
+    return $area
+  }
+  set summary ""
+  source [dict get $adopted summary]
+  set records {}
+  foreach record $::congrelief::timer::records {
+    if {[dict get $record when] ne "after"} {
+      lappend records $record
+    }
+  }
+  set ::congrelief::timer::records [concat $records [dict get $summary scenes_after]]
+  set ::congrelief::hotspots [dict get $summary hotspots]
+  set ::congrelief::changes [dict get $summary changes]
+  dict set area after [dict get $summary area_after]
+  return $area
 }
 
 proc congrelief::relieve_congestion {args} {
@@ -104,7 +166,7 @@ proc congrelief::relieve_congestion {args} {
   }
   set config_file [lindex $args 0]
   set options [lrange $args 1 end]
-  check_options relieve_congestion $options {-exclude -out_dir -lookahead -output -changes -calibration}
+  check_options relieve_congestion $options {-exclude -out_dir -lookahead -output -changes -calibration -limits}
   set exclude {}
   set exclude_file [option_value $options -exclude ""]
   if {$exclude_file ne ""} {
@@ -112,11 +174,18 @@ proc congrelief::relieve_congestion {args} {
     set exclude [read $channel]
     close $channel
   }
+  set limits {}
+  set limits_file [option_value $options -limits ""]
+  if {$limits_file ne ""} {
+    set channel [open $limits_file r]
+    set limits [read $channel]
+    close $channel
+  }
   set status [relieve $config_file $exclude [option_value $options -out_dir ""] \
                 [option_value $options -lookahead 1] [option_value $options -output ""] \
-                [option_value $options -changes ""] [option_value $options -calibration ""]]
+                [option_value $options -changes ""] [option_value $options -calibration ""] $limits]
   log "relief finished: $status, report in [dict get $::congrelief::config out_dir]"
-  if {$status ni {clean listed} && [lookahead::enabled]} {
+  if {[lookahead::lost]} {
     fail LOOKAHEAD "overflow or a timing loss remains after the final look-ahead ($status)"
   }
   return $status

@@ -5,31 +5,88 @@
 namespace eval congrelief::lookahead {
   variable results {}
   variable outputs {}
-  variable round_share 0.5
   variable calibration_file ""
+  variable outcome ""
+  variable adopted {}
+  variable stopped ""
 }
 
 proc congrelief::lookahead::reset {} {
   variable results
   variable calibration_file
+  variable outcome
+  variable adopted
+  variable stopped
   set results {}
   set calibration_file ""
+  set outcome ""
+  set adopted {}
+  set stopped ""
 }
 
-# Initial and final figures in the form the report takes, empty when the
-# look-ahead did not run
+# Figures in the form the report takes, empty when the look-ahead did not
+# run: the initial and final look-aheads, each feedback round and each
+# prefix of the cut-back, every loss with the changes it names, the outcome
+# and the list that the outputs hold
 proc congrelief::lookahead::report_entry {} {
   variable results
+  variable outcome
+  variable adopted
+  variable stopped
   set entry {}
   foreach name {initial final} {
-    if {[dict exists $results $name]} {
+    if {[dict exists $results $name overflow]} {
       set metrics [dict get $results $name]
-      dict set entry $name [dict create overflow [dict get $metrics overflow] \
-                              scenes [dict get $metrics scenes] area_um2 [dict get $metrics area_um2] \
-                              seconds [dict get $metrics seconds]]
+      dict set entry $name [figures_of $metrics]
+      if {$name eq "final"} {
+        dict set entry final losses [losses_of $metrics]
+      }
     }
   }
+  if {[dict size $entry] == 0} {
+    return {}
+  }
+  set rounds {}
+  set prefixes {}
+  dict for {name metrics} $results {
+    if {[regexp {^round([0-9]+)$} $name -> number]} {
+      set from [expr {[dict exists $metrics from] ? [dict get $metrics from] : "relief"}]
+      set figures [dict merge [dict create round $number from $from excluded [dict get $metrics excluded]] \
+                     [figures_of $metrics] [dict create losses [losses_of $metrics]]]
+      lappend rounds $figures
+    } elseif {[regexp {^prefix([0-9]+)$} $name -> number]} {
+      lappend prefixes [dict merge [dict create changes $number] [figures_of $metrics] \
+                          [dict create losses [losses_of $metrics]]]
+    }
+  }
+  dict set entry rounds [lsort -integer -index 1 $rounds]
+  dict set entry cut_back $prefixes
+  dict set entry stopped $stopped
+  dict set entry outcome $outcome
+  dict set entry adopted $adopted
   return $entry
+}
+
+proc congrelief::lookahead::figures_of {metrics} {
+  return [dict create overflow [dict get $metrics overflow] scenes [dict get $metrics scenes] \
+            area_um2 [dict get $metrics area_um2] seconds [dict get $metrics seconds]]
+}
+
+proc congrelief::lookahead::losses_of {metrics} {
+  set list {}
+  if {[dict exists $metrics lost]} {
+    foreach loss [dict get $metrics lost] {
+      lappend list [dict create loss [dict get $loss text] kind [dict get $loss kind] \
+                      changes [expr {[dict exists $loss changes] ? [dict get $loss changes] : {}}]]
+    }
+  }
+  return $list
+}
+
+# A final look-ahead that still loses after the rounds and the cut-back
+proc congrelief::lookahead::lost {} {
+  variable outcome
+  return [expr {$outcome eq "lost"}]
 }
 
 proc congrelief::lookahead::initial_seconds {} {
@@ -140,26 +197,44 @@ proc congrelief::lookahead::measure_here {config_file odb dir {from ""}} {
       }
     }
   }
+
+  # GCells that pass both pin-access thresholds on the look-ahead's route
+  set pin_access {}
+  dict for {key count} [::congrelief::grid::count_pins] {
+    if {[::congrelief::hotspot::pin_access_at $key $count $grid]} {
+      lappend pin_access $key
+    }
+  }
+
   set scenes {}
   foreach name [::congrelief::timer::scene_names] {
     dict set scenes $name [::congrelief::timer::scene_figures $name]
   }
   set failing {}
+  set block [ord::get_db_block]
   foreach name [::congrelief::timer::scene_names] {
     foreach {check key} {max setup min hold} {
       set ends [find_timing_paths -path_delay $check -scenes $name -slack_max 0 \
                   -group_path_count 200 -endpoint_path_count 1]
       foreach end $ends {
         set pins {}
+        set nets {}
         foreach point [[$end path] pins] {
-          lappend pins [get_full_name $point]
+          set pin [get_full_name $point]
+          lappend pins $pin
+          set iterm [$block findITerm $pin]
+          if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend nets [[$iterm getNet] getName]
+          }
         }
-        lappend failing [list $name $key [get_full_name [$end pin]] $pins]
+        set slack [format %.4f [::congrelief::timer::seconds_to_ns [$end slack]]]
+        lappend failing [list $name $key [get_full_name [$end pin]] $pins $slack [lsort -unique $nets]]
       }
     }
   }
   set edges [list $::congrelief::grid::x_edges $::congrelief::grid::y_edges]
-  set metrics [dict create overflow $total overflow_cells $overflow use [dict get $grid use] \
+  set metrics [dict create overflow $total overflow_cells $overflow pin_access_cells $pin_access \
+                 use [dict get $grid use] \
                  edges $edges scenes $scenes failing $failing area_um2 [::congrelief::trial::cell_area] \
                  added [added_cells $from] clock_tracks $clock_tracks clock_use $clock_use]
   set channel [open [file join $dir metrics.tcl] w]
@@ -325,18 +400,25 @@ proc congrelief::lookahead::unfixable_gcells {} {
   return $cells
 }
 
+# Each loss is a dict of kind (overflow, reopened, setup, hold or area),
+# text, and for overflow or a reopened spot the GCells lost, for timing the
+# scene and the figure
 proc congrelief::lookahead::losses {reference metrics} {
   set lost {}
   set excused [unfixable_gcells]
   set overflow 0
+  set gcells {}
   dict for {key over} [dict get $metrics overflow_cells] {
     if {![dict exists $excused $key]} {
       incr overflow $over
+      lappend gcells $key
     }
   }
   if {$overflow > 0} {
-    lappend lost "overflow $overflow outside unfixable spots"
+    lappend lost [dict create kind overflow gcells $gcells \
+                    text "overflow $overflow outside unfixable spots"]
   }
+  lappend lost {*}[reopened $metrics]
   dict for {name figures} [dict get $metrics scenes] {
     if {![dict exists $reference scenes $name]} {
       continue
@@ -344,86 +426,296 @@ proc congrelief::lookahead::losses {reference metrics} {
     set base [dict get $reference scenes $name]
     set corner [dict get $::congrelief::scenes $name corner]
     if {$corner eq "slow"} {
-      foreach {key budget} {setup_wns_ns setup_wns_ns setup_tns_ns setup_tns_ns} {
-        if {[dict get $base $key] - [dict get $figures $key] > [budget $budget $budget] + 1e-9} {
-          lappend lost "$name $key [dict get $figures $key] against [dict get $base $key]"
-        }
-      }
+      set checks {setup_wns_ns setup_wns_ns setup_tns_ns setup_tns_ns}
     } else {
-      foreach key {hold_wns_ns hold_tns_ns} {
-        if {[dict get $base $key] - [dict get $figures $key] > [budget $key hold_delta_ns] + 1e-9} {
-          lappend lost "$name $key [dict get $figures $key] against [dict get $base $key]"
-        }
+      set checks {hold_wns_ns hold_delta_ns hold_tns_ns hold_delta_ns}
+    }
+    foreach {key fallback} $checks {
+      if {[dict get $base $key] - [dict get $figures $key] > [budget $key $fallback] + 1e-9} {
+        lappend lost [dict create kind [lindex [split $key _] 0] scene $name figure $key \
+                        text "$name $key [dict get $figures $key] against [dict get $base $key]"]
       }
     }
   }
   set area_limit [expr {[dict get $reference area_um2] * (1.0 + [budget lookahead_area_pct area_pct] / 100.0)}]
   if {[dict get $metrics area_um2] > $area_limit} {
-    lappend lost "area [format %.1f [dict get $metrics area_um2]] um2 over [format %.1f $area_limit]"
+    lappend lost [dict create kind area \
+                    text "area [format %.1f [dict get $metrics area_um2]] um2 over [format %.1f $area_limit]"]
   }
   return $lost
 }
 
-# Changes responsible for the losses of a look-ahead: for overflow, the
-# kept changes whose moved cells or rerouted nets have pins in a GCell that
-# overflows there or next to it; for setup or hold, those that touched a
-# cell on a failing path; for area, the changes that added the most area,
-# largest first, until the excess is covered.
-proc congrelief::lookahead::responsible {metrics {reference ""}} {
-  set cells {}
-  dict for {key over} [dict get $metrics overflow_cells] {
-    dict set cells $key 1
-    foreach near [::congrelief::relief::neighbours $key] {
-      dict set cells $near 1
+# Spots closed during relief that overflow again on the look-ahead's
+# route, or whose GCells pass both pin-access thresholds there
+proc congrelief::lookahead::reopened {metrics} {
+  set lost {}
+  set access {}
+  if {[dict exists $metrics pin_access_cells]} {
+    foreach key [dict get $metrics pin_access_cells] {
+      dict set access $key 1
     }
   }
-  set pins {}
-  foreach entry [dict get $metrics failing] {
-    foreach pin [lindex $entry 3] {
-      dict set pins [file dirname $pin] 1
+  dict for {id spot} $::congrelief::hotspots {
+    if {![dict exists $spot result] || [dict get $spot result] ne "relieved"} {
+      continue
+    }
+    set over 0
+    set crowded 0
+    set gcells {}
+    foreach key [::congrelief::trial::spot_keys $spot] {
+      set hit 0
+      if {[dict exists $metrics overflow_cells $key]} {
+        incr over [dict get $metrics overflow_cells $key]
+        set hit 1
+      }
+      if {[dict exists $access $key]} {
+        incr crowded
+        set hit 1
+      }
+      if {$hit} {
+        lappend gcells $key
+      }
+    }
+    if {[llength $gcells] == 0} {
+      continue
+    }
+    set figures {}
+    if {$over > 0} {
+      lappend figures "overflow $over"
+    }
+    if {$crowded > 0} {
+      lappend figures "$crowded GCells past both pin-access thresholds"
+    }
+    lappend lost [dict create kind reopened spot $id gcells $gcells \
+                    text "$id open again on the look-ahead's route: [join $figures {, }]"]
+  }
+  return $lost
+}
+
+proc congrelief::lookahead::loss_texts {lost} {
+  return [lmap loss $lost {dict get $loss text}]
+}
+
+# The losses with the kept changes responsible for each under changes, by
+# the rule of its kind. A feedback round's list is judged by lending its
+# changes to the rules for a while, since this process holds only the
+# relief run's own.
+proc congrelief::lookahead::blame {lost metrics reference args} {
+  if {[llength $args]} {
+    set own $::congrelief::changes
+    set ::congrelief::changes [lindex $args 0]
+    try {
+      return [blame $lost $metrics $reference]
+    } finally {
+      set ::congrelief::changes $own
+    }
+  }
+  set result {}
+  foreach loss $lost {
+    switch [dict get $loss kind] {
+      overflow - reopened {
+        set ids [overflow_changes [dict get $loss gcells]]
+      }
+      setup - hold {
+        set ids [timing_changes $metrics $reference [dict get $loss scene] [dict get $loss kind]]
+      }
+      area {
+        set ids [area_changes $metrics $reference]
+      }
+      default {
+        set ids {}
+      }
+    }
+    lappend result [dict replace $loss changes $ids]
+  }
+  return $result
+}
+
+proc congrelief::lookahead::responsible {lost} {
+  set ids {}
+  foreach loss $lost {
+    lappend ids {*}[dict get $loss changes]
+  }
+  return [lsort -unique $ids]
+}
+
+# Overflow: the kept changes whose moved cells or rerouted nets have pins
+# or guides in a lost GCell or next to it. A gap or blockage moves no cell
+# when it is made, so its box is taken in their place.
+proc congrelief::lookahead::overflow_changes {gcells} {
+  set near {}
+  foreach key $gcells {
+    dict set near $key 1
+    foreach next [::congrelief::relief::neighbours $key] {
+      dict set near $next 1
     }
   }
   set block [ord::get_db_block]
   set blamed {}
   foreach id [::congrelief::changes::kept_ids] {
-    set names [changed_instances $id]
-    foreach net [changed_nets $id] {
-      set object [$block findNet $net]
-      if {$object ne "NULL"} {
-        foreach iterm [$object getITerms] {
-          lappend names [[$iterm getInst] getName]
-        }
+    set keys {}
+    set recorded [changed_locations $id]
+    foreach name [changed_instances $id] {
+      set inst [$block findInst $name]
+      if {[dict exists $recorded $name]
+          && ($inst eq "NULL" || [$inst getLocation] ne [dict get $recorded $name])} {
+        lappend keys [::congrelief::grid::gcell_of {*}[dict get $recorded $name]]
+      } elseif {$inst ne "NULL"} {
+        lappend keys {*}[pin_gcells [$inst getITerms] $inst]
       }
     }
-    foreach name [lsort -unique $names] {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        continue
+    foreach net [changed_nets $id] {
+      lappend keys {*}[::congrelief::grid::net_gcells $net]
+      set object [$block findNet $net]
+      if {$object ne "NULL"} {
+        lappend keys {*}[pin_gcells [$object getITerms]]
       }
-      lassign [$inst getLocation] x y
-      if {[dict exists $cells [::congrelief::grid::gcell_of $x $y]] || [dict exists $pins $name]} {
+    }
+    foreach box [changed_boxes $id] {
+      lappend keys {*}[box_gcells $box]
+    }
+    foreach key $keys {
+      if {[dict exists $near $key]} {
         lappend blamed $id
         break
       }
     }
   }
-  if {$reference ne ""} {
-    set limit [expr {[dict get $reference area_um2] * (1.0 + [budget lookahead_area_pct area_pct] / 100.0)}]
-    set excess [expr {[dict get $metrics area_um2] - $limit}]
-    set ranked {}
-    foreach id [::congrelief::changes::kept_ids] {
-      lappend ranked [list $id [added_area $id]]
+  return $blamed
+}
+
+proc congrelief::lookahead::pin_gcells {iterms {inst ""}} {
+  set keys {}
+  foreach iterm $iterms {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
     }
-    foreach entry [lsort -real -decreasing -index 1 $ranked] {
-      lassign $entry id area
-      if {$excess <= 0 || $area <= 0} {
-        break
-      }
-      lappend blamed $id
-      set excess [expr {$excess - $area}]
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend keys [::congrelief::grid::gcell_of $x $y]
     }
   }
-  return [lsort -unique $blamed]
+  if {[llength $keys] == 0 && $inst ne ""} {
+    lassign [$inst getLocation] x y
+    lappend keys [::congrelief::grid::gcell_of $x $y]
+  }
+  return $keys
+}
+
+proc congrelief::lookahead::box_gcells {box} {
+  lassign $box x0 y0 x1 y1
+  set keys {}
+  for {set column [::congrelief::grid::column_of $x0]} {$column <= [::congrelief::grid::column_of [expr {max($x0, $x1 - 1)}]]} {incr column} {
+    for {set row [::congrelief::grid::row_of $y0]} {$row <= [::congrelief::grid::row_of [expr {max($y0, $y1 - 1)}]]} {incr row} {
+      lappend keys $column,$row
+    }
+  }
+  return $keys
+}
+
+# Where a change left its cells, from its expect, place and buffer lines.
+# A round's list was made in another process, so its cells stand there
+# and not in this database.
+proc congrelief::lookahead::changed_locations {id} {
+  set locations {}
+  foreach words [dict get $::congrelief::changes $id steps] {
+    set options [lrange $words 1 end]
+    switch [lindex $words 0] {
+      expect - place {
+        dict set locations [dict get $options -inst] [dict get $options -location]
+      }
+      insert_buffer {
+        dict set locations [dict get $options -name] [dict get $options -location]
+      }
+    }
+  }
+  return $locations
+}
+
+proc congrelief::lookahead::changed_boxes {id} {
+  set boxes {}
+  foreach words [dict get $::congrelief::changes $id steps] {
+    if {[lindex $words 0] eq "blockage"} {
+      lappend boxes [dict get [lrange $words 1 end] -box]
+    }
+  }
+  return $boxes
+}
+
+# Setup or hold: the kept changes that touched a cell or net on the worst
+# path to an endpoint of the lost scene whose slack is worse than in the
+# initial look-ahead. Only endpoints at or below zero slack are measured,
+# so one missing from the initial list had positive slack there.
+proc congrelief::lookahead::timing_changes {metrics reference scene check} {
+  set before {}
+  foreach entry [dict get $reference failing] {
+    lassign $entry name key endpoint pins slack
+    if {$name eq $scene && $key eq $check && $slack ne ""} {
+      dict set before $endpoint $slack
+    }
+  }
+  set block [ord::get_db_block]
+  set cells {}
+  set nets {}
+  foreach entry [dict get $metrics failing] {
+    lassign $entry name key endpoint pins slack path_nets
+    if {$name ne $scene || $key ne $check} {
+      continue
+    }
+    if {$slack ne "" && [dict exists $before $endpoint] && $slack >= [dict get $before $endpoint] - 1e-4} {
+      continue
+    }
+    foreach net $path_nets {
+      dict set nets $net 1
+    }
+    foreach pin $pins {
+      dict set cells [file dirname $pin] 1
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set blamed {}
+  foreach id [::congrelief::changes::kept_ids] {
+    set hit 0
+    foreach name [changed_instances $id] {
+      if {[dict exists $cells $name]} {
+        set hit 1
+      }
+    }
+    foreach net [changed_nets $id] {
+      if {[dict exists $nets $net]} {
+        set hit 1
+      }
+    }
+    if {$hit} {
+      lappend blamed $id
+    }
+  }
+  return $blamed
+}
+
+# Area: the kept changes that added the most area, largest first, until
+# the excess is covered
+proc congrelief::lookahead::area_changes {metrics reference} {
+  set limit [expr {[dict get $reference area_um2] * (1.0 + [budget lookahead_area_pct area_pct] / 100.0)}]
+  set excess [expr {[dict get $metrics area_um2] - $limit}]
+  set ranked {}
+  foreach id [::congrelief::changes::kept_ids] {
+    lappend ranked [list $id [added_area $id]]
+  }
+  set blamed {}
+  foreach entry [lsort -real -decreasing -index 1 $ranked] {
+    lassign $entry id area
+    if {$excess <= 0 || $area <= 0} {
+      break
+    }
+    lappend blamed $id
+    set excess [expr {$excess - $area}]
+  }
+  return $blamed
 }
 
 # Cell area a kept change added, in um2, from the buffers it inserted and
@@ -477,19 +769,23 @@ proc congrelief::lookahead::changed_instances {id} {
   return [lsort -unique $names]
 }
 
-proc congrelief::lookahead::signature {id} {
-  set change [dict get $::congrelief::changes $id]
+proc congrelief::lookahead::signature {id args} {
+  set changes [expr {[llength $args] ? [lindex $args 0] : $::congrelief::changes}]
+  set change [dict get $changes $id]
   return [list [dict get $change kind] [dict get $change hotspot] [dict get $change args]]
 }
 
 # With a losing final check, relief is run again in fresh processes with
-# the responsible changes excluded, for a bounded number of rounds within
-# a share of the elapsed time. The last resort cuts the list back to its
-# longest prefix that does not lose.
+# the responsible changes barred, for up to rounds rounds, each within the
+# caps and time that the run has left. The last resort cuts the list back
+# to its longest prefix that does not lose. The outcome is held, round,
+# cut_back or lost.
 proc congrelief::lookahead::final {result_odb} {
   variable results
   variable outputs
-  variable round_share
+  variable outcome
+  variable adopted
+  variable stopped
   if {![enabled]} {
     return [::congrelief::report::status]
   }
@@ -498,76 +794,127 @@ proc congrelief::lookahead::final {result_odb} {
   set replayed [replay_list [dict get $outputs changes] [file join $out_dir lookahead_replayed.odb] \
                   [file join $out_dir lookahead_replay.log]]
   set metrics [run $replayed final]
-  set lost [losses $reference $metrics]
+  set lost [blame [losses $reference $metrics] $metrics $reference]
   dict set results final lost $lost
+  set adopted [dict create list relief changes [llength [::congrelief::changes::kept_ids]]]
   if {[llength $lost] == 0} {
-    return clean
+    set outcome held
+    return [::congrelief::report::status [report_entry]]
   }
-  ::congrelief::log "final look-ahead loses: [join $lost {; }]"
+  ::congrelief::log "final look-ahead loses: [join [loss_texts $lost] {; }]"
 
+  # Feedback rounds
+  # Each round's losses name changes of the list that was judged, the
+  # relief run's at first and then the last round's, so the barred
+  # signatures are taken from that list.
   set exclude {}
+  set judged $::congrelief::changes
+  set from relief
   set rounds [budget rounds 1]
-  set budget_seconds [expr {[dict get $metrics seconds] * 4 * max(1, $rounds)}]
-  set start [clock seconds]
   for {set round 1} {$round <= $rounds} {incr round} {
-    set blamed [responsible $metrics $reference]
+    set blamed [responsible $lost]
     if {[llength $blamed] == 0} {
+      set stopped "round $round not run: no kept change is responsible for the losses"
+      break
+    }
+    set limits [round_limits $round $rounds]
+    if {[dict get $limits deadline_ms] <= [clock milliseconds] + 1000.0 * $::congrelief::trial::load_seconds} {
+      set stopped "round $round not run: the time left is spent"
       break
     }
     foreach id $blamed {
-      lappend exclude [signature $id]
-    }
-    if {[clock seconds] - $start > $budget_seconds * $round_share} {
-      ::congrelief::log "look-ahead rounds stop: time share used"
-      break
+      lappend exclude [signature $id $judged]
     }
     set round_dir [file join $out_dir round$round]
-    relief_round $round_dir $exclude
+    relief_round $round_dir $exclude $limits
     set round_odb [replay_list [file join $round_dir changes.tcl] [file join $round_dir replayed.odb] \
                      [file join $round_dir replay.log]]
     set metrics [run $round_odb round$round]
-    set lost [losses $reference $metrics]
-    dict set results round$round [dict merge $metrics [dict create excluded [llength $exclude] lost $lost]]
-    ::congrelief::log "look-ahead of round $round: [expr {[llength $lost] ? [join $lost {; }] : {no loss}}]"
-    if {[llength $lost] == 0} {
-      adopt_round $round_dir
-      return clean
+    set judged [round_changes $round_dir]
+    set round_lost [blame [losses $reference $metrics] $metrics $reference $judged]
+    dict set results round$round [dict merge $metrics \
+                                    [dict create excluded $blamed from $from lost $round_lost]]
+    ::congrelief::log "look-ahead of round $round:\
+      [expr {[llength $round_lost] ? [join [loss_texts $round_lost] {; }] : {no loss}}]"
+    if {[llength $round_lost] == 0} {
+      adopt_round $round_dir round$round
+      set outcome round
+      return [::congrelief::report::status [report_entry]]
     }
+    set lost $round_lost
+    set from round$round
+  }
+  if {$stopped ne ""} {
+    ::congrelief::log "feedback rounds stop: $stopped"
   }
 
   set cut [cut_back $reference]
-  if {$cut ne ""} {
-    return clean
-  }
-  return [expr {[dict get $metrics overflow] > 0 ? "open" : "lost"}]
+  set outcome [expr {$cut ne "" ? "cut_back" : "lost"}]
+  return [::congrelief::report::status [report_entry]]
 }
 
-proc congrelief::lookahead::relief_round {dir exclude} {
+# Caps and time left for a feedback round's child. The round shares the
+# run's caps, so the child starts from the trial counts of this run. Its
+# deadline leaves this round's replay and look-ahead, and those of the
+# rounds after it, to this process.
+proc congrelief::lookahead::round_limits {round rounds} {
+  set budgets [dict get $::congrelief::config budgets]
+  set load $::congrelief::trial::load_seconds
+  set deadline [expr {$::congrelief::trial::run_start + 1000.0 * (60.0 * [dict get $budgets time_min] \
+                        - ($rounds - $round + 1) * ([initial_seconds] + $load))}]
+  return [dict create caps [dict get $::congrelief::config caps] tried $::congrelief::trial::tried \
+            deadline_ms [expr {wide($deadline)}]]
+}
+
+proc congrelief::lookahead::relief_round {dir exclude {limits {}}} {
   file mkdir $dir
   set exclude_file [file join $dir exclude.tcl]
   set channel [open $exclude_file w]
   puts $channel $exclude
+  close $channel
+  set limits_file [file join $dir limits.tcl]
+  set channel [open $limits_file w]
+  puts $channel $limits
   close $channel
   set script [file join $dir round.tcl]
   set channel [open $script w]
   puts $channel [list lappend auto_path [file dirname [::congrelief::verify::package_dir]]]
   puts $channel "package require congrelief"
   puts $channel [list congrelief::relieve_congestion [dict get $::congrelief::config source] \
-                   -exclude $exclude_file -out_dir $dir -lookahead 0 \
+                   -exclude $exclude_file -out_dir $dir -lookahead 0 -limits $limits_file \
                    -calibration [file join [dict get $::congrelief::config out_dir] lookahead initial metrics.tcl]]
   close $channel
   ::congrelief::verify::openroad_child $script {} [file join $dir round.log]
   set odb [file join $dir relieved.odb]
-  if {![file exists $odb]} {
+  if {![file exists $odb] || ![file exists [file join $dir summary.tcl]]} {
     ::congrelief::fail LOOKAHEAD "relief round in $dir wrote no result"
   }
   return $odb
 }
 
-proc congrelief::lookahead::adopt_round {dir} {
+# Changes of a round's own run, as its summary holds them
+proc congrelief::lookahead::round_changes {dir} {
+  set summary ""
+  source [file join $dir summary.tcl]
+  return [dict get $summary changes]
+}
+
+# The relief run's own list is kept beside the outputs, because the
+# losses of the final look-ahead name its changes. The round's run leaves
+# its spots, changes, scenes and area after relief in summary.tcl, from
+# which the report describes the adopted list.
+proc congrelief::lookahead::adopt_round {dir name} {
   variable outputs
+  variable adopted
+  set out_dir [dict get $::congrelief::config out_dir]
+  file copy -force [dict get $outputs changes] [file join $out_dir relief_changes.tcl]
   file copy -force [file join $dir changes.tcl] [dict get $outputs changes]
   file copy -force [file join $dir relieved.odb] [dict get $outputs odb]
+  set summary ""
+  source [file join $dir summary.tcl]
+  set adopted [dict create list $name changes [dict get $summary kept] \
+                 overflow_after [dict get $summary overflow_after] summary [file join $dir summary.tcl] \
+                 relief_list [file join $out_dir relief_changes.tcl]]
   ::congrelief::log "adopted the change list of $dir"
 }
 
@@ -586,12 +933,23 @@ proc congrelief::lookahead::replay_list {changes odb log} {
 }
 
 proc congrelief::lookahead::cut_back {reference} {
+  variable results
+  variable outputs
+  variable stopped
   set ids [::congrelief::changes::kept_ids]
   set out_dir [dict get $::congrelief::config out_dir]
   set low 0
   set high [llength $ids]
   set best ""
+  set end [expr {$::congrelief::trial::run_start + 60000.0 * [budget time_min 120]}]
   while {$low < $high} {
+    if {$::congrelief::trial::run_start > 0
+        && $end - [clock milliseconds] < 1000.0 * ($::congrelief::trial::load_seconds + [initial_seconds])} {
+      set note "cut-back stopped with [expr {$high - $low}] prefix lengths undecided: the time left is spent"
+      set stopped [expr {$stopped eq "" ? $note : "$stopped; $note"}]
+      ::congrelief::log $note
+      break
+    }
     set middle [expr {($low + $high) / 2}]
     set prefix [lrange $ids 0 $middle-1]
     set file [file join $out_dir prefix_$middle.tcl]
@@ -599,9 +957,9 @@ proc congrelief::lookahead::cut_back {reference} {
     set odb [replay_list $file [file join $out_dir prefix_$middle.odb] [file join $out_dir prefix_$middle.log]]
     set metrics [run $odb prefix$middle]
     set lost [losses $reference $metrics]
-    variable results
     dict set results prefix$middle lost $lost
-    ::congrelief::log "cut-back: the first $middle of [llength $ids] changes [expr {[llength $lost] ? "lose ([join $lost {; }])" : "do not lose"}]"
+    ::congrelief::log "cut-back: the first $middle of [llength $ids] changes\
+      [expr {[llength $lost] ? "lose ([join [loss_texts $lost] {; }])" : "do not lose"}]"
     if {[llength $lost] == 0} {
       set best $middle
       set low [expr {$middle + 1}]
@@ -612,16 +970,40 @@ proc congrelief::lookahead::cut_back {reference} {
   if {$best eq ""} {
     return ""
   }
-  set prefix [lrange $ids 0 $best-1]
-  dict for {id change} $::congrelief::changes {
-    if {$id ni $prefix && [dict get $change verdict] eq "kept"} {
-      dict set ::congrelief::changes $id verdict undone
-      dict set ::congrelief::changes $id reason "cut back after the final look-ahead"
-    }
-  }
-  variable outputs
+  cut_to $ids $best
   file copy -force [file join $out_dir prefix_$best.tcl] [dict get $outputs changes]
   file copy -force [file join $out_dir prefix_$best.odb] [dict get $outputs odb]
   ::congrelief::log "change list cut back to its first $best changes"
   return $best
+}
+
+# The changes after the prefix are marked undone, and taken from the kept
+# changes of their spots. The cut database is not loaded here, so its cell
+# area is taken as the relief result's less the area those changes added,
+# and its scenes and spots are not timed or measured again.
+proc congrelief::lookahead::cut_to {ids best} {
+  variable adopted
+  set cut [lrange $ids $best end]
+  set removed 0.0
+  foreach id $cut {
+    set removed [expr {$removed + [added_area $id]}]
+    dict set ::congrelief::changes $id verdict undone
+    dict set ::congrelief::changes $id reason "cut back after the final look-ahead"
+  }
+  dict for {spot entry} $::congrelief::hotspots {
+    if {![dict exists $entry changes kept]} {
+      continue
+    }
+    set kept [dict get $entry changes kept]
+    set dropped [lmap id $kept {expr {$id in $cut ? $id : [continue]}}]
+    if {[llength $dropped] == 0} {
+      continue
+    }
+    dict set ::congrelief::hotspots $spot changes kept [lmap id $kept {expr {$id in $cut ? [continue] : $id}}]
+    set reason [dict get $entry reason]
+    set note "[join $dropped {, }] cut back after the final look-ahead, so its overflow\
+      and ratio after relief describe the full list and were not measured again"
+    dict set ::congrelief::hotspots $spot reason [expr {$reason eq "" ? $note : "$reason; $note"}]
+  }
+  set adopted [dict create list prefix changes $best area_removed_um2 $removed]
 }

@@ -428,7 +428,12 @@ proc congrelief::report::calibration_text {} {
     [dict get $local gcell_layers]]
 }
 
-proc congrelief::report::status {} {
+# A final look-ahead that still loses leaves the run open, whatever the
+# spots' results
+proc congrelief::report::status {{lookahead {}}} {
+  if {[dict exists $lookahead outcome] && [dict get $lookahead outcome] eq "lost"} {
+    return open
+  }
   set status clean
   dict for {id spot} $::congrelief::hotspots {
     set result [dict get $spot result]
@@ -725,29 +730,179 @@ proc congrelief::report::time_stopped {runtime} {
   return [expr {[dict exists $runtime time_stopped] ? [dict get $runtime time_stopped] : 0}]
 }
 
+proc congrelief::report::lookahead_figures_json {entry} {
+  set scenes {}
+  dict for {scene figures} [dict get $entry scenes] {
+    lappend scenes $scene [flat_obj $figures]
+  }
+  return [list overflow [num [dict get $entry overflow]] scenes [obj $scenes] \
+            area_um2 [num [dict get $entry area_um2]] seconds [num [dict get $entry seconds]]]
+}
+
+proc congrelief::report::losses_json {losses} {
+  return [arr [lmap loss $losses {obj [list loss [str [dict get $loss loss]] kind [str [dict get $loss kind]] \
+                                        changes [strs [dict get $loss changes]]]}]]
+}
+
+# Which list the report's figures after relief describe, once the outputs
+# hold another list than the one relieved in this run
+proc congrelief::report::adopted_note {adopted} {
+  switch [dict get $adopted list] {
+    relief {
+      return "the outputs hold the list of this run's [dict get $adopted changes] kept changes"
+    }
+    prefix {
+      return "the outputs hold the list cut back to its first [dict get $adopted changes] kept changes.\
+        The cut list was not timed or measured again, so the scenes after relief, the overflow\
+        after relief of every spot and the gains of the changes describe the full list.\
+        The area after relief is the full list's less the area that the cut changes added."
+    }
+    default {
+      set note "the outputs hold the list of feedback [dict get $adopted list]\
+        ([dict get $adopted changes] kept changes)"
+      if {[dict exists $adopted summary]} {
+        append note ", and the spots, changes, scenes and area after relief are those of its own run.\
+          The changes named by the final look-ahead are those of this run's list, kept as\
+          [file tail [dict get $adopted relief_list]]."
+      } else {
+        append note ", whose figures were not read back, so every figure after relief describes\
+          this run's list."
+      }
+      return $note
+    }
+  }
+}
+
 proc congrelief::report::lookahead_json {lookahead} {
   set pairs {}
   foreach when {initial final} {
     if {[dict exists $lookahead $when]} {
       set entry [dict get $lookahead $when]
-      set inner {}
-      dict for {key value} $entry {
-        if {[catch {dict size $value}] || [llength $value] < 2} {
-          lappend inner $key [num $value]
-        } else {
-          set scenes {}
-          dict for {scene figures} $value {
-            lappend scenes $scene [flat_obj $figures]
-          }
-          lappend inner $key [obj $scenes]
-        }
+      set inner [lookahead_figures_json $entry]
+      if {$when eq "final"} {
+        lappend inner losses [losses_json [dict get $entry losses]]
       }
       lappend pairs $when [obj $inner]
     } else {
       lappend pairs $when null
     }
   }
+  if {![dict exists $lookahead outcome]} {
+    return [obj [concat $pairs [list rounds [arr {}] cut_back [arr {}] stopped null outcome null adopted null]]]
+  }
+  set rounds {}
+  foreach round [dict get $lookahead rounds] {
+    lappend rounds [obj [concat [list round [num [dict get $round round]] from [str [dict get $round from]] \
+                                   excluded [strs [dict get $round excluded]]] \
+                           [lookahead_figures_json $round] \
+                           [list losses [losses_json [dict get $round losses]]]]]
+  }
+  set prefixes {}
+  foreach prefix [dict get $lookahead cut_back] {
+    lappend prefixes [obj [concat [list changes [num [dict get $prefix changes]]] \
+                             [lookahead_figures_json $prefix] \
+                             [list losses [losses_json [dict get $prefix losses]]]]]
+  }
+  set adopted null
+  if {[dict size [dict get $lookahead adopted]]} {
+    set figures [dict get $lookahead adopted]
+    set adopted [obj [list list [str [dict get $figures list]] changes [num [dict get $figures changes]] \
+                        note [str [adopted_note $figures]]]]
+  }
+  set stopped [dict get $lookahead stopped]
+  set outcome [dict get $lookahead outcome]
+  lappend pairs rounds [arr $rounds] cut_back [arr $prefixes] \
+    stopped [expr {$stopped eq "" ? "null" : [str $stopped]}] \
+    outcome [expr {$outcome eq "" ? "null" : [str $outcome]}] adopted $adopted
   return [obj $pairs]
+}
+
+proc congrelief::report::lookahead_scene_lines {scenes indent} {
+  set lines {}
+  dict for {scene figures} $scenes {
+    lappend lines [format "%s%-14s setup %s / %s ns  hold %s / %s ns" $indent $scene \
+                     [dict get $figures setup_wns_ns] [dict get $figures setup_tns_ns] \
+                     [dict get $figures hold_wns_ns] [dict get $figures hold_tns_ns]]
+  }
+  return $lines
+}
+
+proc congrelief::report::lookahead_text {lookahead} {
+  set lines {}
+  if {![dict exists $lookahead initial]} {
+    return {}
+  }
+  lappend lines "Look-ahead"
+  foreach when {initial final} {
+    if {![dict exists $lookahead $when]} {
+      continue
+    }
+    set entry [dict get $lookahead $when]
+    lappend lines [format "  %-8s overflow %d  area %.1f um2  %.1f s" $when [dict get $entry overflow] \
+                     [dict get $entry area_um2] [dict get $entry seconds]]
+    lappend lines {*}[lookahead_scene_lines [dict get $entry scenes] "    "]
+  }
+  set losses [expr {[dict exists $lookahead final losses] ? [dict get $lookahead final losses] : {}}]
+  foreach loss $losses {
+    lappend lines "  final loses: [loss_line $loss]"
+  }
+  if {![dict exists $lookahead rounds]} {
+    lappend lines ""
+    return $lines
+  }
+  foreach round [dict get $lookahead rounds] {
+    lappend lines [format "  round %d without %s of the %s list: overflow %d  area %.1f um2  %.1f s" \
+                     [dict get $round round] [join [dict get $round excluded] ,] [dict get $round from] \
+                     [dict get $round overflow] [dict get $round area_um2] [dict get $round seconds]]
+    lappend lines {*}[lookahead_scene_lines [dict get $round scenes] "    "]
+    foreach loss [dict get $round losses] {
+      lappend lines "    loses: [loss_line $loss]"
+    }
+    if {[llength [dict get $round losses]] == 0} {
+      lappend lines "    no loss"
+    }
+  }
+  foreach prefix [dict get $lookahead cut_back] {
+    set count [llength [dict get $prefix losses]]
+    lappend lines [format "  cut-back to the first %d changes: overflow %d  area %.1f um2  %.1f s" \
+                     [dict get $prefix changes] [dict get $prefix overflow] [dict get $prefix area_um2] \
+                     [dict get $prefix seconds]]
+    lappend lines "    [expr {$count ? "loses: [join [lmap loss [dict get $prefix losses] {dict get $loss loss}] {; }]" : {no loss}}]"
+  }
+  if {[dict get $lookahead stopped] ne ""} {
+    lappend lines "  [dict get $lookahead stopped]"
+  }
+  if {[dict get $lookahead outcome] ne ""} {
+    lappend lines "  outcome [dict get $lookahead outcome]"
+  }
+  if {[dict get $lookahead outcome] eq "lost"} {
+    lappend lines "  the final look-ahead still loses, so the run is open and ends with exit status 1"
+  }
+  if {[dict size [dict get $lookahead adopted]]} {
+    lappend lines "  [adopted_note [dict get $lookahead adopted]]"
+  }
+  lappend lines ""
+  return $lines
+}
+
+proc congrelief::report::loss_line {loss} {
+  set changes [dict get $loss changes]
+  return "[dict get $loss loss], changes responsible:\
+    [expr {[llength $changes] ? [join $changes { }] : {none}}]"
+}
+
+# Overflow left in the map after relief, of the list that the outputs hold
+proc congrelief::report::overflow_text {lookahead} {
+  set adopted [expr {[dict exists $lookahead adopted] ? [dict get $lookahead adopted] : {}}]
+  if {[dict exists $adopted overflow_after]} {
+    return "  total overflow [dict get $adopted overflow_after] tracks, from the run of\
+      feedback [dict get $adopted list]"
+  }
+  if {[dict exists $adopted list] && [dict get $adopted list] eq "prefix"} {
+    return "  total overflow [::congrelief::grid::overflow_in] tracks with the full list,\
+      not measured again for the cut list"
+  }
+  return "  total overflow [::congrelief::grid::overflow_in] tracks"
 }
 
 #------------------------------------------------------------------------------
@@ -779,7 +934,7 @@ proc congrelief::report::json {runtime {lookahead {}} {area {}}} {
     hold_limit  [hold_limit_json] \
     calibration [calibration_json] \
     provisional [strs [provisional]] \
-    status      [str [status]]]]
+    status      [str [status $lookahead]]]]
 }
 
 proc congrelief::report::text {runtime {lookahead {}} {area {}}} {
@@ -793,7 +948,7 @@ proc congrelief::report::text {runtime {lookahead {}} {area {}}} {
   dict for {name info} [dict get $grid layers] {
     lappend lines [format "  %-8s %s  capacity %8d" $name [dict get $info dir] [dict get $info capacity]]
   }
-  lappend lines "  total overflow [::congrelief::grid::overflow_in] tracks"
+  lappend lines [overflow_text $lookahead]
   lappend lines ""
   lappend lines "Scenes"
   lappend lines [format "  %-6s %-8s %-6s %10s %10s %10s %10s %6s %6s" when mode corner \
@@ -804,6 +959,11 @@ proc congrelief::report::text {runtime {lookahead {}} {area {}}} {
                      [dict get $record setup_wns_ns] [dict get $record setup_tns_ns] \
                      [dict get $record hold_wns_ns] [dict get $record hold_tns_ns] \
                      [dict get $record slew_violations] [dict get $record cap_violations]]
+  }
+  if {[dict exists $lookahead adopted list] && [dict get $lookahead adopted list] eq "prefix"} {
+    lappend lines "  the scenes after relief are those of the full list, not timed again for the cut list"
+  } elseif {[dict exists $lookahead adopted summary]} {
+    lappend lines "  the scenes after relief are those of the run of feedback [dict get $lookahead adopted list]"
   }
   lappend lines ""
   dict for {id spot} $::congrelief::hotspots {
@@ -874,6 +1034,7 @@ proc congrelief::report::text {runtime {lookahead {}} {area {}}} {
     }
     lappend lines ""
   }
+  lappend lines {*}[lookahead_text $lookahead]
   set trials [trial_figures $runtime]
   lappend lines "run time [dict get $runtime seconds] s, [dict get $runtime trials] trials\
     taking [dict get $trials trial_seconds] s (mean [dict get $trials trial_mean_seconds] s,\
@@ -884,13 +1045,17 @@ proc congrelief::report::text {runtime {lookahead {}} {area {}}} {
   if {[llength [provisional]]} {
     lappend lines "provisional values used: [join [provisional] {, }]"
   }
-  lappend lines "status [status]"
+  lappend lines "status [status $lookahead]"
   return [join $lines \n]
 }
 
-proc congrelief::report::write {out_dir runtime {lookahead {}} {area {}}} {
+# Spots taken from a feedback round's run come prepared by that run, and
+# are not prepared again against this run's database
+proc congrelief::report::write {out_dir runtime {lookahead {}} {area {}} {prepare 1}} {
   reset
-  prepare_spots
+  if {$prepare} {
+    prepare_spots
+  }
   set json [json $runtime $lookahead $area]
   set text [text $runtime $lookahead $area]
   file mkdir $out_dir
