@@ -160,6 +160,18 @@ proc congrelief::adopted_figures {lookahead area} {
   return $area
 }
 
+# Content of the file that an option names, empty without the option
+proc congrelief::option_file {options name} {
+  set file [option_value $options $name ""]
+  if {$file eq ""} {
+    return ""
+  }
+  set channel [open $file r]
+  set content [read $channel]
+  close $channel
+  return $content
+}
+
 proc congrelief::relieve_congestion {args} {
   if {[llength $args] < 1} {
     fail USAGE "relieve_congestion CONFIG"
@@ -167,20 +179,8 @@ proc congrelief::relieve_congestion {args} {
   set config_file [lindex $args 0]
   set options [lrange $args 1 end]
   check_options relieve_congestion $options {-exclude -out_dir -lookahead -output -changes -calibration -limits}
-  set exclude {}
-  set exclude_file [option_value $options -exclude ""]
-  if {$exclude_file ne ""} {
-    set channel [open $exclude_file r]
-    set exclude [read $channel]
-    close $channel
-  }
-  set limits {}
-  set limits_file [option_value $options -limits ""]
-  if {$limits_file ne ""} {
-    set channel [open $limits_file r]
-    set limits [read $channel]
-    close $channel
-  }
+  set exclude [option_file $options -exclude]
+  set limits [option_file $options -limits]
   set status [relieve $config_file $exclude [option_value $options -out_dir ""] \
                 [option_value $options -lookahead 1] [option_value $options -output ""] \
                 [option_value $options -changes ""] [option_value $options -calibration ""] $limits]
