@@ -184,9 +184,17 @@ Each item gives its reason. Items marked *miss* are targets not met;
    step without the look-ahead.
 6. *weak* The final look-ahead's feedback round reruns relief in a child
    process with the blamed changes barred, instead of replaying up to the
-   first blamed change and retrying the later ones. Overflow near no kept
-   change does not become a new spot, a closed spot reopening as pin
-   access is not checked, and the cut-back bisection has no time bound.
+   first blamed change and retrying the later ones. Since the round shares
+   the run's caps, it may have far fewer trials left than the list it
+   replaces. Overflow near no kept change does not become a new spot. The
+   rounds, the adoption of a round's list and the cut-back are tested with
+   stand-ins for the look-ahead, the replay and the child runs only
+   (`lookahead_report.test`, `lookahead_spec.test`); the area of a cut
+   list is estimated from the changes cut, not measured. Seven tests of
+   `lookahead_spec.test` fail on the report after an adopted round (its
+   caps, changes and final figures describe the round alone), on
+   overflow near no kept change, and on a deadline that has passed; they
+   are listed in `tests/unit/known_misses.txt`.
 7. *weak* A trial that passes the map checks costs 17 to 48 s on the
    reduced router and 68 to 101 s on the full router (78%, relief run 2),
    mostly the four-scene timing update; an undone trial costs 11 to 25 s.
@@ -365,47 +373,38 @@ Each item gives its reason. Items marked *miss* are targets not met;
     issue 30 would refuse more macro guides.
 36. *weak* Parts of the specification are not built or differ, found by
     reading the code against it section by section:
-    - 7.5 padding: the flow's global padding is not read or added when
-      legalizing (no effect on the router, whose flow sets none);
     - 7.5 gap: a gap is the widest empty run of sites in a row of the
       spot, at least four sites and at most half of the spot's free run,
       not a strip placed at a channel mouth or macro pin edge;
-    - 7.6: a pin-access GCell outside the spot that gets a higher usage
-      ratio or more pins is not refused, only a GCell that newly becomes
-      one;
-    - 7.6 and 7.7: a spot's reason names caps and the time guard, but
-      reads "N failed their checks" for budgets and "no candidate change
-      was found" where the freeze guard froze every cell;
-    - 7.7: the losses, blamed changes, feedback rounds and cut-back of
-      the final look-ahead are kept but not written to the report; the
-      report's status looks only at spots, so a lost look-ahead can be
-      reported clean while the run exits 1; after a feedback round is
-      adopted or the list is cut back, the report's spots, scenes and
-      area still describe the first run; responsible changes are blamed
-      by any failing path in any scene and by location, not by the
-      worst path of the lost scene, and a gap can never be blamed;
+    - 7.5: cells that a padding trial's legalization frees keep no
+      global padding, so the tree stage's legalization with the flow's
+      padding moves cells of the result (`reasons_spec-14`, a listed miss;
+      the router's flow sets no global padding);
+    - 7.6: a move whose new load breaks a capacitance limit that only one
+      corner's Liberty sets is kept (`reasons_spec-17` and `-23`, listed
+      misses). A probe outside the tool found that the check's command,
+      `report_check_types -violators -scenes`, reports such limits in
+      each scene, so the cause lies in how the trial picks the nets it
+      checks, and was not found;
     - 7.7 unfixable arithmetic: every macro clock sink counts as fixed,
       also for a macro that a guide may move, and standard cells placed
       FIXED are left out of the fixed objects;
     - 7.2: clock guides give back their tracks per route segment edge,
       so overlapping segments count twice and a segment's last GCell
       gets nothing back;
-    - 8.3: a feedback round's child run starts its caps afresh instead of
-      sharing the run's;
     - 4: `tech_lef` is checked to exist but used nowhere;
-    - 5 and 7.5: a change's cost is recorded for the worst scene only,
-      the run time gives total, mean and longest trial only, a buffer
-      split moves the loads inside the spot rather than clusters of
-      loads, and slew and capacitance are checked in slow-corner scenes
-      only.
-37. *weak* No unit test covers: a route that differs from its saved
-    guides (the GUIDES stop); the hold allowance and its thresholds;
-    tracing by generate scope, escaped names and `.` separators, and
-    the module given to inferred cells; channels between stacked macros
-    or a macro and the core edge, buses, spread nets and the
-    `spread_net` class; a channel macro guide with its track screen; the
-    look-ahead, a feedback round, the cut-back and the final check's
-    excuse for unfixable spots. `relief_order.test` drives the
+    - 5 and 7.5: the run time gives total, mean and longest trial only,
+      and a buffer split moves the loads inside the spot rather than
+      clusters of loads. A trial now reads setup in all four scenes and
+      slew and capacitance in all four, twice, which makes each trial
+      slower by an amount not yet measured at full size.
+37. *weak* No unit test covers: a channel macro guide with its track
+    screen; the real look-ahead (the unit tests of the final check use
+    stand-ins) and its excuse for unfixable spots; a spot touching
+    several channels; the bus `tracks` figure. The tests of tracing
+    names, channels and the hold allowance (`gap_trace.test`,
+    `gap_channel.test`, `gap_hold.test`) read the tool's internal state
+    on hand-set maps. `relief_order.test` drives the
     reclassification of a spot and the name numbering with a stand-in
     for the trial, so they have not been seen on a real block, and a
     spot reclassified as pin access is judged by ratio and pins only, so
