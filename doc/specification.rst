@@ -98,7 +98,11 @@ with four more options, ``-out_dir DIR`` for the round's own folder,
 ``-exclude FILE`` for the changes barred, ``-calibration FILE``, the
 initial look-ahead's figures, so that the round's map is calibrated like
 the run's own, and ``-limits FILE``, the run's trial counts, caps and
-deadline, which the round shares (8.3).
+deadline, which the round shares (8.3). With the look-ahead on,
+``-calibration FILE`` gives the figures of an initial look-ahead already
+run on the same input, which then stand in for the initial look-ahead. The
+file is the ``metrics.tcl`` that the look-ahead leaves in its folder, and
+it must hold the look-ahead's run time, which the time guard needs.
 
 4. Run configuration
 ====================
@@ -736,7 +740,13 @@ the legalizer's padding and the name counters.
   region's total overflow falls by more than the ring gains, because a
   spot surrounded by full GCells cannot be spread at all under a stricter
   rule (relief of a cluster in unit test ``relief.test``). A GCell of any
-  other spot, open or closed, may never gain overflow.
+  other spot, open or closed, may never gain overflow. A macro guide
+  routes the whole block again, and routes that shift near its moved pins
+  can fill a GCell far from the spot by a track. When a final look-ahead
+  will judge the change list, growth from a macro guide in GCells of no
+  other spot therefore does not refuse it. Those GCells are recorded with
+  the change and named in its reason, and the final look-ahead holds the
+  guide responsible for overflow in or next to them (7.7).
 - No GCell becomes a pin-access GCell, and no pin-access GCell outside the
   spot gets a higher usage ratio or more pins.
 - Placement is legal and no slew or capacitance limit is newly broken.

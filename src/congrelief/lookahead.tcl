@@ -325,6 +325,9 @@ proc congrelief::lookahead::run {odb name} {
   set routed [run_flow_script $odb $dir]
   set metrics [measure $routed $dir $odb]
   dict set metrics seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+  set channel [open [file join $dir metrics.tcl] a]
+  puts $channel [list dict set metrics seconds [dict get $metrics seconds]]
+  close $channel
   dict set results $name $metrics
   ::congrelief::log "look-ahead $name: overflow [dict get $metrics overflow],\
     area [format %.1f [dict get $metrics area_um2]] um2, [dict get $metrics seconds] s"
@@ -339,16 +342,29 @@ proc congrelief::lookahead::run {odb name} {
 proc congrelief::lookahead::initial {} {
   variable results
   variable calibration_file
-  if {![enabled]} {
-    if {$calibration_file ne ""} {
-      if {![file readable $calibration_file]} {
-        ::congrelief::fail LOOKAHEAD "look-ahead figures '$calibration_file' cannot be read"
-      }
-      set metrics ""
-      source $calibration_file
+  if {$calibration_file ne ""} {
+    if {![file readable $calibration_file]} {
+      ::congrelief::fail LOOKAHEAD "look-ahead figures '$calibration_file' cannot be read"
+    }
+    set metrics ""
+    source $calibration_file
+    if {![enabled]} {
       dict set results calibration $metrics
       ::congrelief::log "map calibration taken from $calibration_file"
+      return ""
     }
+
+    # An initial look-ahead of this input already ran, so its figures
+    # stand in for another one. The time guard needs its run time.
+    if {![dict exists $metrics seconds]} {
+      ::congrelief::fail LOOKAHEAD "look-ahead figures '$calibration_file' give no run time"
+    }
+    dict set metrics reused $calibration_file
+    dict set results initial $metrics
+    ::congrelief::log "initial look-ahead figures taken from $calibration_file, not run again"
+    return $metrics
+  }
+  if {![enabled]} {
     return ""
   }
   return [run [dict get $::congrelief::config db] initial]
@@ -573,6 +589,11 @@ proc congrelief::lookahead::overflow_changes {gcells} {
     }
     foreach box [changed_boxes $id] {
       lappend keys {*}[box_gcells $box]
+    }
+    if {[dict exists $::congrelief::changes $id deferred_overflow]} {
+      foreach item [dict get $::congrelief::changes $id deferred_overflow] {
+        lappend keys [lindex $item 0]
+      }
     }
     foreach key $keys {
       if {[dict exists $near $key]} {

@@ -971,8 +971,29 @@ proc congrelief::trial::hold_loss {now} {
 # own look-ahead off and the barred changes given. Without any look-ahead
 # a gap must gain like every other change.
 proc congrelief::trial::judged_later {class} {
-  return [expr {$class eq "gap" && ([::congrelief::lookahead::enabled]
-                                    || [llength $::congrelief::relief::exclude])}]
+  return [expr {$class eq "gap" && [final_check_follows]}]
+}
+
+proc congrelief::trial::final_check_follows {} {
+  return [expr {[::congrelief::lookahead::enabled] || [llength $::congrelief::relief::exclude]}]
+}
+
+# A macro guide reroutes the whole block, and routes that shift near its
+# moved pins can fill a GCell far from the spot by a track. Where a final
+# look-ahead follows, growth in GCells of no other spot is left to it and
+# recorded with the change, so that the look-ahead can blame the guide
+# there. Growth in another spot still refuses the guide.
+proc congrelief::trial::defer_growth {grown} {
+  set refused {}
+  set deferred {}
+  foreach item $grown {
+    if {[string match "* outside the region" $item] || [string match "* in the ring, *" $item]} {
+      lappend deferred [lrange $item 0 2]
+    } else {
+      lappend refused $item
+    }
+  }
+  return [list $refused $deferred]
 }
 
 proc congrelief::trial::placement_legal {} {
@@ -1167,6 +1188,10 @@ proc congrelief::trial::run {candidate} {
     dict set record gain [gain_of $spot_class $measure_before $measure_after]
 
     set grown [outside_growth $hotspot_id $keys $grid_before $::congrelief::grid]
+    if {$macro_edit && [final_check_follows]} {
+      lassign [defer_growth $grown] grown deferred
+      dict set record deferred_overflow $deferred
+    }
     set blamed [nets_into $grown $moved $guides_after]
     set spot_cells $keys
     set access_grown [new_pin_access $grid_before $pins_before]
@@ -1274,7 +1299,14 @@ proc congrelief::trial::run {candidate} {
   }
 
   dict set record verdict $verdict
-  dict set record reason [expr {$verdict eq "kept" ? "" : $reason}]
+  if {$verdict eq "kept" && [dict exists $record deferred_overflow]
+      && [llength [dict get $record deferred_overflow]]} {
+    set reason "overflow growth at [join [lmap item [dict get $record deferred_overflow] {join $item { }}] {, }]\
+      left to the final look-ahead"
+    dict set record reason $reason
+  } else {
+    dict set record reason [expr {$verdict eq "kept" ? "" : $reason}]
+  }
   foreach field {gain cost slew_ok moved_neighbours} {
     if {![dict exists $record $field]} {
       dict set record $field {}
