@@ -446,3 +446,99 @@ Two fixes followed. The calibration of specification 7.2 (commit
 allowance of either sign, which made the reduced router's map equal its
 look-ahead's. Since commit d406b1f no candidates are made after the time
 guard fires.
+
+11. Run 6: macro pin edges with the fixed guides
+================================================
+
+The machine was replaced before this run, so the 82% variant was built
+again from synthesis to its ``3_6_groute.odb`` (32 minutes on 15 cores).
+Its figures at placement repeat the frozen baseline's (45,604 instances,
+setup WNS -214.2 ps and TNS -34.185 ns in the func mode at SS). A first
+call of ``make router_relief`` then started synthesis over, because the
+stage stamps had taken in variables of the calling make (the thread
+count and the relief settings). It was stopped at once, and the stamps
+now leave out what the calling make passes (commit 13b8aab).
+
+Run 6 (tool at commit b986e14) used ``flow/noc_router/relief_edges.cfg``:
+the values of ``relief_run.cfg`` (section 8 thresholds, zero budgets,
+the hold limit from the fast Liberty, 10.8 ps) with the pin-access pair
+out of reach, and the look-ahead off, so that the eight SRAM joints were
+the spots it meant to relieve. The uncalibrated map also gave two
+dense-logic spots of one track each (H1, H2), from the clock allowances.
+Its figures are given in the following table.
+
+==========================  ==============================================
+Figure                      Run 6
+==========================  ==============================================
+Spots                       2 dense logic (H1, H2), 8 macro pin edges
+                            (H3 to H10)
+Trials                      9: 1 padding kept (H2), 8 macro guides
+Guides kept                 4 (H6, H8, H9, H10), each joint 0 hazard pins
+                            at the end
+Guides undone               3 for one track of overflow at GCell 73,160
+                            on M2 (H3, H4, H5), 1 for one track in spot H2
+                            (H7)
+Setup, func SS              WNS -0.2142 to -0.2137 ns, TNS -34.185 to
+                            -34.040 ns (placement timing)
+Cell area                   6,148.2 um2 before and after (standard cells)
+Run time                    3,435 s (trials 2,211 s, 182 to 397 s a guide)
+Peak memory                 4.3 GB
+==========================  ==============================================
+
+GCell 73,160 lies about 23 um right of the left column, level with its
+top SRAM, which each guide of the left column moves up. The full route
+that a guide takes shifted routes to that SRAM's pins there by a track,
+into a GCell that the clock allowances of the uncalibrated map had
+filled. The picture ``router_u82_run6_spots.png`` shows the spots
+(orange) on the relieved placement, with the left column's top joint
+opened.
+
+Run 6's list was replayed and continued through the stock flow
+(``u82_relief6``), section 14.
+
+12. Run 7: the full configuration with the look-ahead, stopped
+==============================================================
+
+Run 7 (tool at commit b986e14) ran ``relief_run.cfg`` unchanged, with
+the look-ahead on. Its initial look-ahead took 2,364 s and gave no
+overflow after the tree and global route, and calibrated the map with
+k = 1.054 tracks per sink and direction, b = 2.06 sites per sink and
+r = 14.1 tracks per hold buffer (2,325 hold buffers added, none
+expected, so m stayed 1 and the local allowance holds them).
+
+Its first 25 trials (pin-access spots first) kept one padding. Nine were
+undone for overflow growth of one or two tracks outside the spot's
+region, and fourteen pin swaps gained nothing. The calibrated map equals
+the look-ahead's post-tree route, which has no overflow. A likely cause,
+not checked GCell by GCell, is that this route fills many GCells to
+exactly their capacity, so that any net a trial reroutes into one of
+them counts as growth. The run was stopped after these
+trials to free the machine for run 9, which reuses its initial
+look-ahead.
+
+13. Run 8: macro pin edges on the calibrated map, stopped
+=========================================================
+
+Run 8 (tool at commit 1005136) repeated run 6 with the map calibrated
+from run 7's initial look-ahead (``-calibration``, look-ahead off). The
+calibration added a local allowance of +100,708 and -48,388 tracks over
+87,253 GCell layers, so that the map equals the look-ahead's route. That
+map has no overflow, and the two dense-logic spots of run 6 are gone: the
+eight joints were the only spots (known issue 39 at full size).
+
+Its first six guides were all undone for one track of overflow growth
+outside the spot's region (GCells 37,28, 37,123, 37,184 and 39,133 on M2,
+next to the left column's pins), and the run was stopped there. On the
+calibrated map, as in run 7, a full route after a guide moves some route
+into a GCell that the look-ahead's route left at its capacity. That
+growth is a track in a map predicted for after the tree, whose router
+then routes around it, against a detailed-route violation that the guide
+removes.
+
+The fix (commit 043cc6a) leaves such growth to the final look-ahead:
+when one follows, a macro guide's growth in GCells of no other spot no
+longer refuses it, the GCells are recorded with the change and named in
+its reason, and the final look-ahead holds the guide responsible for
+overflow in or next to them. Growth in another spot still refuses it. The
+same commit lets ``-calibration`` reuse an initial look-ahead of the same
+input when the look-ahead is on, which run 9 used to save 40 minutes.
