@@ -370,6 +370,16 @@ proc congrelief::lookahead::initial {} {
   return [run [dict get $::congrelief::config db] initial]
 }
 
+# The initial look-ahead's figures as a file, for a feedback round: the
+# file they were taken from when reused, else the one the run left
+proc congrelief::lookahead::initial_metrics_file {} {
+  variable results
+  if {[dict exists $results initial reused]} {
+    return [dict get $results initial reused]
+  }
+  return [file join [dict get $::congrelief::config out_dir] lookahead initial metrics.tcl]
+}
+
 # Figures that calibrate the map: the initial look-ahead's, or those a
 # feedback round was handed; empty when the map stays uncalibrated
 proc congrelief::lookahead::calibration {} {
@@ -903,7 +913,7 @@ proc congrelief::lookahead::relief_round {dir exclude {limits {}}} {
   puts $channel "package require congrelief"
   puts $channel [list congrelief::relieve_congestion [dict get $::congrelief::config source] \
                    -exclude $exclude_file -out_dir $dir -lookahead 0 -limits $limits_file \
-                   -calibration [file join [dict get $::congrelief::config out_dir] lookahead initial metrics.tcl]]
+                   -calibration [initial_metrics_file]]
   close $channel
   ::congrelief::verify::openroad_child $script {} [file join $dir round.log]
   set odb [file join $dir relieved.odb]
