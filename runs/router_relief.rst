@@ -542,3 +542,62 @@ its reason, and the final look-ahead holds the guide responsible for
 overflow in or next to them. Growth in another spot still refuses it. The
 same commit lets ``-calibration`` reuse an initial look-ahead of the same
 input when the look-ahead is on, which run 9 used to save 40 minutes.
+
+14. Runs 6 and 9 through the stock flow
+=======================================
+
+Run 6's list (one padding and four guides) was replayed onto a fresh copy
+of the 82% ``3_6_groute.odb`` (6 minutes, 1.4 GB) and the stock flow
+continued from it (``u82_relief6``). The tree stage took 1,495 s, the
+route stage 7,557 s at a peak of 14.6 GB and the final stage 328 s. The
+detailed route kept four violations from pass 7 to the end, all M4
+spacing at exactly the four joints that run 6 left closed (H3, H4, H5 on
+the left at y = 23.76, 45.36 and 66.96 um, H7 on the right at 23.76 um).
+The four opened joints routed clean, and no guide closed another joint,
+as commit e4a3e70 intended. The picture ``router_u82_relief6_route.png``
+shows the spots (orange) and the four markers (magenta) on the final
+placement.
+
+Sign-off (``--only timing,layout,logic -D variant=u82 -D
+final=u82_relief6``, 17 minutes) gave the figures of the following table
+against the baseline's recorded sign-off (ns unless marked). The
+baseline was not rebuilt on the new machine (its rebuild was stopped in
+the detailed route to free the machine); its recorded figures come from
+the same flow inputs, whose placement figures the rebuild repeated.
+
+=========================  ===========  ===========  ===========
+Figure                     Baseline     Run 6        Change
+=========================  ===========  ===========  ===========
+Router violations          8            4            -4
+Setup WNS, func, SS        -0.1548      -0.1691      -0.0143
+Setup TNS, func, SS        -6.814       -7.523       -0.709
+Setup WNS, slow, SS        -0.0393      -0.0425      -0.0032
+Setup TNS, slow, SS        -3.431       -3.785       -0.354
+Hold WNS, both modes, FF   +0.0047      +0.0078      +0.0031
+Clock checks               fail         pass
+Cell area (um2)            6,543.9      6,544.2      +0.3
+=========================  ===========  ===========  ===========
+
+Size, placement, structure, grid, macros, equivalence, crossings,
+parasitics, electrical, corners, RTL, constraints, exceptions, clocks and
+SDC passed. Routing failed on the four violations and slack on setup at
+SS in both modes. Power and IR drop stayed open, as before. Setup lost
+14.3 ps in the func mode and 3.2 ps in the slow mode against a baseline
+that the no-edit run repeats exactly, so the loss is the changes' and
+misses the bar, although each kept guide lost at most 0.5 ps at placement.
+
+Run 9 (tool at commit 043cc6a) ran ``relief_edges.cfg`` with the
+look-ahead on and run 7's initial look-ahead reused. With the growth of
+a guide left to the final look-ahead, it kept six guides (H2, H4 to H8)
+and refused two for setup against the zero budgets (H1, WNS 2.9 ps; H3,
+TNS 11.3 ps). Its final look-ahead (3,407 s) had no overflow and area
+6,544.0 um2 against 6,543.9, but lost setup after the tree: func-mode
+TNS at SS -12.696 against -12.601 ns, slow-mode WNS -109.8 against
+-103.7 ps and TNS -15.535 against -14.687 ns. The feedback round then
+stopped at once, because it asked for the initial look-ahead's figures
+in the run's own folder, where a reused look-ahead leaves none, so the
+run ended with ``LOOKAHEAD`` and wrote no report. Commit fe8f438 hands
+the round the file that was reused. Run 9's list, as written before the
+final look-ahead, was being continued through the stock flow
+(``u82_relief9``, tree stage 1,849 s) when the session ended, so it has
+no route result.

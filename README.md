@@ -46,7 +46,7 @@ runs these steps, each timed, ending with a line `N passed, N failed`:
 
 | Step | What it runs |
 |---|---|
-| `unit_tests` | `tests/unit/run.sh`: 139 tests on small ASAP7 and IHP SG13G2 blocks built from the installed LEF at test time; failures are compared with `tests/unit/known_misses.txt` |
+| `unit_tests` | `tests/unit/run.sh`: unit tests on small ASAP7 and IHP SG13G2 blocks built from the installed LEF at test time; failures are compared with `tests/unit/known_misses.txt` |
 | `router_bench` | the router's self-checking bench on the reduced parameter set (Verilator) |
 | `router_small` | `make router_small_groute`: the reduced router from synthesis to `3_6_groute.odb` |
 | `tool_end_to_end` | `tests/e2e/run_small.sh`: relieve, replay and verify on the reduced router, without the look-ahead, and the report checked |
@@ -69,11 +69,12 @@ kept in `runs/`.
 
 ## Status
 
-The CI figures come from a clean clone of commit fcb4a57, on which all
-five steps passed (unit tests 248 s, bench 19 s, reduced router 577 s,
-end to end 254 s, planted faults 277 s). The commits after it changed
-records, documents and the experiment script `runs/open_joints.tcl`,
-which CI does not run.
+The CI figures come from a clean clone of commit 8cbb6f8, on which all
+five steps passed in 1,523 s with the steps side by side (unit tests
+523 s, bench 41 s, reduced router 814 s, end to end 344 s, planted
+faults 709 s). The commits after it changed records, documents and one
+line of the feedback round (commit fe8f438, whose own unit tests
+`guide_defer.test` and `lookahead_report.test` passed, 33 of 33).
 The full-size figures name their run record and commit.
 
 ### Met
@@ -100,13 +101,14 @@ The full-size figures name their run record and commit.
   and no pin-access pair, since none of the eight violations lies in a
   pin-access GCell (known issue 26).
 - The tool at full size on the 82% router (`runs/router_relief.rst`,
-  sections 6 and 7): run 3 (17 pin-access spots, 40 trials, 15 paddings
-  kept in 61 minutes at 4.9 GB, replay with 0 differences, netlist proved
-  equal), and an analysis that finds each of the eight joints that hold
-  the baseline's violations as a macro pin edge, with no other such spot.
-  With the hold check fixed, run 5 opened seven of the eight joints by
-  macro guides (7 kept of 8 tried, 52 minutes, 3.8 GB), on run 3's
-  replayed database (known issue 30).
+  sections 6 to 14): the eight SRAM joints that hold the baseline's
+  violations are found as macro pin edges; run 6 opened four of them,
+  and the stock flow continued from its replayed list routed those four
+  clean, leaving four violations at exactly the four joints left closed,
+  with the netlist equivalent, hold met (+7.8 ps at FF), the clock checks
+  passing and cell area within 0.3 um2. The look-ahead ran at full size
+  (initial 2,364 s and final 3,407 s, no overflow after the tree in
+  either).
 - The forced no-edit run on the 82% router (`runs/router_noedit.rst`):
   the empty list replays to a database identical in every byte to the
   input, and the continued stock flow repeats the baseline exactly (every
@@ -118,27 +120,27 @@ The full-size figures name their run record and commit.
   3374a82): 13 of 7,986 traced cells wrong (0.16%) and 3,236 of 3,236 ties
   right, within
   the specification's bar, with the caveats of known issue 19.
-- Unit tests: 139 passed, 0 failed, in 248 s (the CI step on the clean
-  clone of fcb4a57).
+- Unit tests: the CI step passed on the clean clone of 8cbb6f8, with
+  the eleven failures listed in `tests/unit/known_misses.txt` and no
+  other (the whole suite ran 382 passed, 4 failed before the look-ahead
+  tests were added).
 - The tool end to end on the reduced router (`tests/e2e/run_small.sh`,
   CI's thresholds and caps, no look-ahead), with the replay identical to
   the tool's result and the edited netlist proved equal to the input by
-  Yosys and ABC: five pin-access spots and two paddings kept, in 254 s
-  on the clean clone of fcb4a57.
+  Yosys and ABC, in 344 s on the clean clone of 8cbb6f8.
 
 ### Open
 
-- The relief of the frozen baseline through the stock flow to sign-off:
-  run 3's continuation was stopped once the cause of the violations was
-  found, and no run with the tool's macro guides has been continued yet.
-  The same joints opened by hand (`runs/open_joints.tcl`,
-  `runs/router_relief.rst` section 8) routed clean in nine passes, with
-  setup WNS 0.4 and 1.8 ps worse, TNS better in both modes, 9.7 um2 less
-  cell area, but hold at FF missed by 2.8 ps at five inputs of one SRAM
-  and clock slew over its limit at 14 pins against 3 (known issue 34).
-- The look-ahead at full size, and with it the comparison of predicted,
-  look-ahead and post-tree overflow (known issue 5).
-- Runs with the zero budgets that the no-edit run sets (known issue 35).
+- A clean detailed route of the relieved 82% router. Run 6 left four
+  joints closed and lost setup at sign-off (func SS WNS 14.3 ps, slow SS
+  3.2 ps worse than the baseline); run 9 opened six but its final
+  look-ahead lost setup after the tree, its feedback round stopped on a
+  fault now fixed, and its continuation had no route result when the
+  session ended (known issues 4, 30 and 35).
+- The left column's lowest joints: their guides cost setup at placement
+  (2.9 ps WNS, 11.3 ps TNS) and the zero budgets refuse them.
+- Trials on the calibrated map are refused by one track of growth in
+  GCells the look-ahead left full (known issue 40).
 
 The known issues are listed in one place, below.
 
@@ -165,16 +167,14 @@ Each item gives its reason. Items marked *miss* are targets not met;
 3. *miss* The reduced router has about 11,000 cells at synthesis (13,600
    placed) against about 6,000. The interface's reorder state for sixteen
    sources alone is about 3,000 cells, and no function was cut.
-4. *miss* No relief of the frozen 82% baseline has yet been carried
-   through the stock flow to sign-off. Run 3 relieved pin-access spots
-   only, whose cells lie far from the eight violations, and its
-   continuation was stopped after the global route. On the 78% router,
-   whose baseline routes clean, run 2's continuation routed clean with
-   equal cell area and an equivalent netlist, but its func-mode setup WNS
-   at SS was 7.8 ps worse than the baseline's (-63.8 against -56.0 ps;
-   TNS better in both modes). The 82% no-edit run repeated its baseline
-   exactly, which suggests that this loss is not noise either; no
-   no-edit run was made at 78%.
+4. *miss* The relief of the frozen 82% baseline does not yet route
+   clean or hold timing. Run 6 carried through the stock flow left four
+   violations (from eight), at the four joints it did not open, and its
+   sign-off setup was 14.3 ps (func, SS) and 3.2 ps (slow, SS) worse than
+   the baseline's, although each guide lost under 0.5 ps at placement
+   (`runs/router_relief.rst` section 14). Run 9's final look-ahead also
+   lost setup after the tree (slow-mode WNS 6.1 ps). The placement-time
+   estimates that the trials use do not predict these losses.
 5. *weak* The look-ahead takes about 10 minutes on the reduced router and
    45 minutes at full size (82% router: tree stage 1,561 s and global
    route 1,005 s on six cores, `runs/router_relief.rst` section 10), so
@@ -367,10 +367,10 @@ Each item gives its reason. Items marked *miss* are targets not met;
     against the baseline's 3. Runs 3 and 5 through the stock flow met
     both (hold +7.6 ps at FF, clock slew 48.8 ps), so the experiment's
     misses came from its own moves.
-35. *miss* Every full-size relief run so far used the provisional setup
-    budgets (0.05 ns of TNS among them), not the zero budgets that the
-    no-edit run sets. With zero budgets the full-route drift of known
-    issue 30 would refuse more macro guides.
+35. *miss* With the zero budgets that the no-edit run sets, run 9
+    refused the guides of the left column's two lowest joints (setup WNS
+    2.9 ps and TNS 11.3 ps at placement), so no run has opened all eight
+    joints under the specification's budgets.
 36. *weak* Parts of the specification are not built or differ, found by
     reading the code against it section by section:
     - 7.5 gap: a gap is the widest empty run of sites in a row of the
@@ -431,3 +431,19 @@ Each item gives its reason. Items marked *miss* are targets not met;
     specification 7.2 keeps the difference to the look-ahead's usage as a
     local allowance, which made the reduced router's map equal the
     look-ahead's; it has not run at full size.
+40. *miss* On the calibrated map, which equals the initial look-ahead's
+    post-tree route, most trials at full size were refused for one or two
+    tracks of overflow growth outside the spot's region: 9 of 25 in run 7
+    (paddings at pin-access spots) and 6 of 6 macro guides in run 8
+    (`runs/router_relief.rst` sections 12 and 13). A likely cause, not
+    checked GCell by GCell, is that the look-ahead's route fills many
+    GCells to exactly their capacity, so that any rerouted net entering
+    one counts as growth, although the tree stage's router would route
+    around it. Since commit 043cc6a a macro guide's growth outside other
+    spots is left to the final look-ahead; growth from every other change
+    still refuses it.
+41. *weak* `-calibration` with the look-ahead on takes the file's
+    figures as the initial look-ahead of the input without checking the
+    input's fingerprint; only the GCell grid is compared. The GCells
+    whose growth a guide left to the final look-ahead are given in the
+    change's reason only, with no field of their own in `report.json`.
