@@ -101,8 +101,10 @@ the run's own, and ``-limits FILE``, the run's trial counts, caps and
 deadline, which the round shares (8.3). With the look-ahead on,
 ``-calibration FILE`` gives the figures of an initial look-ahead already
 run on the same input, which then stand in for the initial look-ahead. The
-file is the ``metrics.tcl`` that the look-ahead leaves in its folder, and
-it must hold the look-ahead's run time, which the time guard needs.
+file is the ``metrics.tcl`` that the look-ahead leaves in its folder. It
+must hold the look-ahead's run time, which the time guard needs, and the
+fingerprint of the database it ran on (6.2), which must equal the input's,
+or the run stops with ``LOOKAHEAD``.
 
 4. Run configuration
 ====================

@@ -327,6 +327,12 @@ proc congrelief::lookahead::run {odb name} {
   dict set metrics seconds [expr {([clock milliseconds] - $start) / 1000.0}]
   set channel [open [file join $dir metrics.tcl] a]
   puts $channel [list dict set metrics seconds [dict get $metrics seconds]]
+
+  # A later run may reuse these figures only on the same input
+  if {$name eq "initial"} {
+    dict set metrics input $::congrelief::changes::input_fingerprint
+    puts $channel [list dict set metrics input [dict get $metrics input]]
+  }
   close $channel
   dict set results $name $metrics
   ::congrelief::log "look-ahead $name: overflow [dict get $metrics overflow],\
@@ -358,6 +364,13 @@ proc congrelief::lookahead::initial {} {
     # stand in for another one. The time guard needs its run time.
     if {![dict exists $metrics seconds]} {
       ::congrelief::fail LOOKAHEAD "look-ahead figures '$calibration_file' give no run time"
+    }
+    if {![dict exists $metrics input]} {
+      ::congrelief::fail LOOKAHEAD "look-ahead figures '$calibration_file' name no input fingerprint"
+    }
+    if {[dict get $metrics input] ne $::congrelief::changes::input_fingerprint} {
+      ::congrelief::fail LOOKAHEAD "look-ahead figures '$calibration_file' come from another input\
+        ([dict get $metrics input], this run's is $::congrelief::changes::input_fingerprint)"
     }
     dict set metrics reused $calibration_file
     dict set results initial $metrics
