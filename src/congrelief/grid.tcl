@@ -67,8 +67,9 @@ proc congrelief::grid::restore_routes {} {
 }
 
 # The database keeps the guides and the GCell map of the flow's own global
-# route, so an analysis loads them as they are instead of routing again.
-# A guide file, or a database without a map, takes the full route.
+# route, so a look-ahead's measurement and the flow's threshold script load
+# them as they are instead of routing again. A guide file, or a database
+# without a map, takes the full route.
 proc congrelief::grid::load_routes {} {
   variable runs
   set block [::congrelief::load::block]

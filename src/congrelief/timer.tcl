@@ -42,19 +42,51 @@ proc congrelief::timer::update {} {
 }
 
 proc congrelief::timer::count_violations {scene check} {
-  sta::redirect_string_begin
-  set code [catch {report_check_types $check -violators -scenes $scene -max_count 1000000} message]
-  set text [sta::redirect_string_end]
-  if {$code} {
-    ::congrelief::fail TIMER "report_check_types $check for $scene failed: $message"
-  }
-  set count 0
-  foreach line [split $text \n] {
-    if {[string match "*(VIOLATED)*" $line]} {
-      incr count
+  return [dict size [limit_violations $scene $check]]
+}
+
+# Pins that break a slew or capacitance limit in one scene, as a dict of
+# pin to slack in the report's units. The report's -violators option
+# counts a slack within 1e-15 of zero as met, and the timer keeps
+# capacitance in farads, so every overshoot under 1 fF is dropped. The
+# worst pins are read from the full check instead, and their count is
+# doubled until a met pin shows.
+proc congrelief::timer::limit_violations {scene check} {
+  set count 1000
+  while {1} {
+    sta::redirect_string_begin
+    set failed [catch {report_check_types $check -scenes $scene -max_count $count} message]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+      ::congrelief::fail TIMER "report_check_types $check for $scene failed: $message"
     }
+    set violators {}
+    set listed 0
+    set met 0
+    set header 0
+    foreach line [split $text \n] {
+      if {[regexp {^max (slew|capacitance)} $line]} {
+        set header 1
+        continue
+      }
+      if {![string match "*(VIOLATED)*" $line] && ![string match "*(MET)*" $line]} {
+        continue
+      }
+      if {!$header || ![regexp {^(\S+)\s+\S+\s+\S+\s+(\S+)\s+\((VIOLATED|MET)\)} $line -> pin slack status]} {
+        ::congrelief::fail TIMER "unexpected line in the $check report of $scene: $line"
+      }
+      incr listed
+      if {$status eq "MET"} {
+        incr met
+      } else {
+        dict set violators $pin $slack
+      }
+    }
+    if {$listed < $count || $met} {
+      return $violators
+    }
+    set count [expr {$count * 2}]
   }
-  return $count
 }
 
 proc congrelief::timer::scene_figures {name} {

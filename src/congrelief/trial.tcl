@@ -836,9 +836,10 @@ proc congrelief::trial::new_pin_access {before_grid before_pins} {
 }
 
 # Slew and capacitance violators on the pins of a set of nets, as a dict of
-# "scene check pin" to slack in the timer's units. One report per scene, at
-# both corners, covers the whole block, and only the pins of the nets are
-# kept, so that the same pins are compared before and after a trial.
+# "scene check pin" to slack in the report's units. One report per scene
+# and check, at both corners, covers the whole block, and only the pins of
+# the nets are kept, so that the same pins are compared before and after a
+# trial.
 proc congrelief::trial::limit_violators {nets} {
   set wanted {}
   foreach name $nets {
@@ -862,27 +863,11 @@ proc congrelief::trial::limit_violators {nets} {
 proc congrelief::trial::limit_violators_all {{wanted ""}} {
   set result {}
   foreach scene [::congrelief::timer::scene_names] {
-    sta::redirect_string_begin
-    set failed [catch {report_check_types -max_slew -max_capacitance -violators \
-                         -scenes $scene -max_count 1000000} message]
-    set text [sta::redirect_string_end]
-    if {$failed} {
-      ::congrelief::fail TIMER "slew and capacitance check in $scene failed: $message"
-    }
-    set check ""
-    foreach line [split $text \n] {
-      if {[regexp {^max (slew|capacitance)} $line -> kind]} {
-        set check $kind
-        continue
-      }
-      if {![regexp {^(\S+)\s+\S+\s+\S+\s+(\S+)\s+\(VIOLATED\)} $line -> pin slack]} {
-        continue
-      }
-      if {$check eq ""} {
-        ::congrelief::fail TIMER "unexpected line in the slew and capacitance report: $line"
-      }
-      if {$wanted eq "" || [dict exists $wanted $pin]} {
-        dict set result [list $scene $check $pin] $slack
+    foreach check {slew capacitance} {
+      dict for {pin slack} [::congrelief::timer::limit_violations $scene -max_$check] {
+        if {$wanted eq "" || [dict exists $wanted $pin]} {
+          dict set result [list $scene $check $pin] $slack
+        }
       }
     }
   }

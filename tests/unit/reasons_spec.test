@@ -385,7 +385,8 @@ test reasons_spec-11 {the control's spot reason names no guard, since none stopp
 
 # The same block placed with a global padding of one site, as a flow that
 # sets CELL_PAD_IN_SITES_DETAIL_PLACEMENT to 1 places it. The flow's value
-# reaches the tool's process in that variable and in the route settings.
+# reaches the tool in the configuration's global_padding_sites, as the
+# flow's relief.cfg carries it, and in the route settings.
 reasons::setup padded {
   reasons::ready block
   set global_sites 1
@@ -424,6 +425,7 @@ reasons::setup padded {
 
   set padded_config [unit::config_for $padded asap7]
   dict set padded_config route_script $padded_route
+  dict set padded_config global_padding_sites $global_sites
   dict set padded_config out_dir [unit::path padded_out]
   dict set padded_config caps {padding 3 blockage 0 gap 0 macro 0 pin_swap 0 buffer 0}
   dict set padded_config thresholds {guard_band_ns -1000 pin_density 1000}
