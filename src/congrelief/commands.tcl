@@ -56,6 +56,9 @@ proc congrelief::relieve {config_file {exclude {}} {out_dir ""} {final 1} {resul
   if {[dict size $limits]} {
     dict set config caps [dict get $limits caps]
     set ::congrelief::trial::tried [dict get $limits tried]
+    if {[dict exists $limits next_id]} {
+      set ::congrelief::trial::next_id [dict get $limits next_id]
+    }
     dict set config budgets time_min [expr {([dict get $limits deadline_ms] - $start) / 60000.0}]
   }
   foreach path [list $result_odb $changes_file] {
@@ -96,7 +99,8 @@ proc congrelief::relieve {config_file {exclude {}} {out_dir ""} {final 1} {resul
   timed [list lookahead::final $result_odb]
 
   set runtime [dict merge [dict create seconds [expr {([clock milliseconds] - $start) / 1000.0}] \
-                 trials [dict size $::congrelief::changes] peak_mb [load::peak_memory_mb] \
+                 trials [expr {[dict size $::congrelief::changes] + $::congrelief::lookahead::round_trials}] \
+                 peak_mb [load::peak_memory_mb] \
                  trial_seconds $::congrelief::trial::seconds \
                  time_stopped $::congrelief::trial::time_stopped] $::congrelief::trial::routes]
   set area [dict create before [dict get $::congrelief::trial::baseline area] after [trial::cell_area]]
@@ -112,7 +116,9 @@ proc congrelief::relieve {config_file {exclude {}} {out_dir ""} {final 1} {resul
 
 # What a feedback round's parent reads back when it adopts the round's
 # list: the spots and changes as the report gives them, the scenes and
-# area after relief, the overflow left in the map and the status
+# area after relief, the overflow left in the map and the status, and the
+# trial counts, next change number and time guard count that the rounds
+# after it share
 proc congrelief::write_summary {file area} {
   set scenes {}
   foreach record $::congrelief::timer::records {
@@ -122,23 +128,27 @@ proc congrelief::write_summary {file area} {
   }
   set summary [dict create kept [llength [changes::kept_ids]] changes $::congrelief::changes \
                  hotspots $::congrelief::hotspots area_after [dict get $area after] scenes_after $scenes \
-                 overflow_after [grid::overflow_in] status [report::status]]
+                 overflow_after [grid::overflow_in] status [report::status] \
+                 tried $::congrelief::trial::tried next_id $::congrelief::trial::next_id \
+                 time_stopped $::congrelief::trial::time_stopped]
   set channel [open $file w]
   puts $channel [list set summary $summary]
   close $channel
 }
 
 # After a feedback round or a cut-back, the outputs hold another list than
-# the one relieved here. An adopted round's spots, changes, scenes and area
-# after relief replace this run's, from the round's own summary. A cut list
-# keeps this run's scenes, which the report marks as not timed again, and
-# its area drops by the area of the changes cut.
+# the one relieved here. An adopted round's spots, scenes and area after
+# relief replace this run's, from the round's own summary, and its changes
+# follow this run's, which it shares the caps with and which are no longer
+# kept. A cut list, or the list of a round that only removed, keeps this
+# run's scenes, which the report marks as not timed again, and its area
+# drops by the area of the changes cut.
 proc congrelief::adopted_figures {lookahead area} {
   if {![dict exists $lookahead adopted list]} {
     return $area
   }
   set adopted [dict get $lookahead adopted]
-  if {[dict get $adopted list] eq "prefix"} {
+  if {[dict exists $adopted area_removed_um2]} {
     dict set area after [expr {[dict get $area after] - [dict get $adopted area_removed_um2]}]
     return $area
   }
@@ -155,9 +165,44 @@ proc congrelief::adopted_figures {lookahead area} {
   }
   set ::congrelief::timer::records [concat $records [dict get $summary scenes_after]]
   set ::congrelief::hotspots [dict get $summary hotspots]
-  set ::congrelief::changes [dict get $summary changes]
+  set ::congrelief::changes [dict merge [own_changes_left $adopted] [dict get $summary changes]]
   dict set area after [dict get $summary area_after]
   return $area
+}
+
+# This run's changes as the report gives them once a round's list is
+# adopted: every kept one is undone, and each spot of the round lists the
+# changes tried at it here with its own
+proc congrelief::own_changes_left {adopted} {
+  set name [dict get $adopted list]
+  set barred [expr {[dict exists $adopted barred] ? [dict get $adopted barred] : {}}]
+  set changes $::congrelief::changes
+  set tried {}
+  dict for {id change} $changes {
+    if {[dict exists $change hotspot]} {
+      dict lappend tried [dict get $change hotspot] $id
+    }
+    if {[dict get $change verdict] ne "kept"} {
+      continue
+    }
+    dict set changes $id verdict undone
+    if {$id in $barred} {
+      dict set changes $id reason "barred by feedback $name, since a final look-ahead named it"
+    } else {
+      dict set changes $id reason "left out of the list of feedback $name, which relieved the\
+        block again without the barred changes"
+    }
+  }
+  dict for {spot ids} $tried {
+    if {[dict exists $::congrelief::hotspots $spot changes tried]} {
+      set own [dict get $::congrelief::hotspots $spot changes tried]
+      dict set ::congrelief::hotspots $spot changes tried [concat $ids $own]
+      set reason [dict get $::congrelief::hotspots $spot reason]
+      set note "[join $ids {, }] tried here by this run's own relief before feedback $name"
+      dict set ::congrelief::hotspots $spot reason [expr {$reason eq "" ? $note : "$reason; $note"}]
+    }
+  }
+  return $changes
 }
 
 # Content of the file that an option names, empty without the option

@@ -154,10 +154,31 @@ proc congrelief::hotspot::find {} {
 
   set spots [lsort -real -decreasing -index 1 \
                [lmap spot $spots {list $spot [dict get $spot score]}]]
+
+  # Spots that a feedback round's look-ahead added come last, so that every
+  # other spot keeps the id that the round's barred changes name
+  set added {}
+  set calibration [::congrelief::lookahead::calibration]
+  if {$calibration ne "" && [dict exists $calibration new_spots]} {
+    foreach key [dict get $calibration new_spots] {
+      dict set added $key 1
+    }
+  }
+  set later {}
   set hotspots {}
   set rank 0
   foreach entry $spots {
     set spot [lindex $entry 0]
+    set new [expr {[dict size $added] > 0}]
+    foreach cell [dict get $spot gcells list] {
+      if {![dict exists $added [join $cell ,]]} {
+        set new 0
+      }
+    }
+    if {$new} {
+      lappend later $spot
+      continue
+    }
     set id H[incr rank]
     dict set hotspots $id [dict merge [dict create id $id] $spot]
   }
@@ -169,6 +190,10 @@ proc congrelief::hotspot::find {} {
   foreach edge $edges {
     set id H[incr rank]
     dict set hotspots $id [edge_spot $id $edge]
+  }
+  foreach spot $later {
+    set id H[incr rank]
+    dict set hotspots $id [dict merge [dict create id $id] $spot]
   }
   set ::congrelief::hotspots $hotspots
   return [dict keys $hotspots]

@@ -9,6 +9,8 @@ namespace eval congrelief::lookahead {
   variable outcome ""
   variable adopted {}
   variable stopped ""
+  variable new_spots {}
+  variable round_trials 0
 }
 
 proc congrelief::lookahead::reset {} {
@@ -17,31 +19,38 @@ proc congrelief::lookahead::reset {} {
   variable outcome
   variable adopted
   variable stopped
+  variable new_spots
+  variable round_trials
   set results {}
   set calibration_file ""
   set outcome ""
   set adopted {}
   set stopped ""
+  set new_spots {}
+  set round_trials 0
 }
 
 # Figures in the form the report takes, empty when the look-ahead did not
 # run: the initial and final look-aheads, each feedback round and each
 # prefix of the cut-back, every loss with the changes it names, the outcome
-# and the list that the outputs hold
+# and the list that the outputs hold. Once a round's list or a prefix is
+# adopted, the final figures are those of its own check, while the final
+# losses stay those of the first check, which named the changes barred.
 proc congrelief::lookahead::report_entry {} {
   variable results
   variable outcome
   variable adopted
   variable stopped
   set entry {}
-  foreach name {initial final} {
-    if {[dict exists $results $name overflow]} {
-      set metrics [dict get $results $name]
-      dict set entry $name [figures_of $metrics]
-      if {$name eq "final"} {
-        dict set entry final losses [losses_of $metrics]
-      }
-    }
+  if {[dict exists $results initial overflow]} {
+    dict set entry initial [figures_of [dict get $results initial]]
+  }
+  set checked [checked_list]
+  if {[dict exists $results final overflow]} {
+    set name [expr {[dict exists $results $checked overflow] ? $checked : "final"}]
+    dict set entry final [dict merge [figures_of [dict get $results $name]] \
+                            [dict create list [expr {$name eq "final" ? "relief" : $name}] \
+                               losses [losses_of [dict get $results final]]]]
   }
   if {[dict size $entry] == 0} {
     return {}
@@ -65,6 +74,25 @@ proc congrelief::lookahead::report_entry {} {
   dict set entry outcome $outcome
   dict set entry adopted $adopted
   return $entry
+}
+
+# Name of the check whose list the outputs hold
+proc congrelief::lookahead::checked_list {} {
+  variable adopted
+  if {![dict exists $adopted list]} {
+    return final
+  }
+  switch -- [dict get $adopted list] {
+    relief {
+      return final
+    }
+    prefix {
+      return prefix[dict get $adopted changes]
+    }
+    default {
+      return [dict get $adopted list]
+    }
+  }
 }
 
 proc congrelief::lookahead::figures_of {metrics} {
@@ -536,7 +564,8 @@ proc congrelief::lookahead::loss_texts {lost} {
 }
 
 # The losses with the kept changes responsible for each under changes, by
-# the rule of its kind. A feedback round's list is judged by lending its
+# the rule of its kind, and for overflow the GCells that no kept change is
+# near under free. A feedback round's list is judged by lending its
 # changes to the rules for a while, since this process holds only the
 # relief run's own.
 proc congrelief::lookahead::blame {lost metrics reference args} {
@@ -554,6 +583,7 @@ proc congrelief::lookahead::blame {lost metrics reference args} {
     switch [dict get $loss kind] {
       overflow - reopened {
         set ids [overflow_changes [dict get $loss gcells]]
+        dict set loss free [unclaimed_gcells [dict get $loss gcells] $metrics]
       }
       setup - hold {
         set ids [timing_changes $metrics $reference [dict get $loss scene] [dict get $loss kind]]
@@ -589,36 +619,9 @@ proc congrelief::lookahead::overflow_changes {gcells} {
       dict set near $next 1
     }
   }
-  set block [ord::get_db_block]
   set blamed {}
   foreach id [::congrelief::changes::kept_ids] {
-    set keys {}
-    set recorded [changed_locations $id]
-    foreach name [changed_instances $id] {
-      set inst [$block findInst $name]
-      if {[dict exists $recorded $name]
-          && ($inst eq "NULL" || [$inst getLocation] ne [dict get $recorded $name])} {
-        lappend keys [::congrelief::grid::gcell_of {*}[dict get $recorded $name]]
-      } elseif {$inst ne "NULL"} {
-        lappend keys {*}[pin_gcells [$inst getITerms] $inst]
-      }
-    }
-    foreach net [changed_nets $id] {
-      lappend keys {*}[::congrelief::grid::net_gcells $net]
-      set object [$block findNet $net]
-      if {$object ne "NULL"} {
-        lappend keys {*}[pin_gcells [$object getITerms]]
-      }
-    }
-    foreach box [changed_boxes $id] {
-      lappend keys {*}[box_gcells $box]
-    }
-    if {[dict exists $::congrelief::changes $id deferred_overflow]} {
-      foreach item [dict get $::congrelief::changes $id deferred_overflow] {
-        lappend keys [lindex $item 0]
-      }
-    }
-    foreach key $keys {
+    foreach key [change_gcells $id] {
       if {[dict exists $near $key]} {
         lappend blamed $id
         break
@@ -626,6 +629,64 @@ proc congrelief::lookahead::overflow_changes {gcells} {
     }
   }
   return $blamed
+}
+
+# GCells where a kept change left cells, pins, guides or boxes
+proc congrelief::lookahead::change_gcells {id} {
+  set block [ord::get_db_block]
+  set keys {}
+  set recorded [changed_locations $id]
+  foreach name [changed_instances $id] {
+    set inst [$block findInst $name]
+    if {[dict exists $recorded $name]
+        && ($inst eq "NULL" || [$inst getLocation] ne [dict get $recorded $name])} {
+      lappend keys [::congrelief::grid::gcell_of {*}[dict get $recorded $name]]
+    } elseif {$inst ne "NULL"} {
+      lappend keys {*}[pin_gcells [$inst getITerms] $inst]
+    }
+  }
+  foreach net [changed_nets $id] {
+    lappend keys {*}[::congrelief::grid::net_gcells $net]
+    set object [$block findNet $net]
+    if {$object ne "NULL"} {
+      lappend keys {*}[pin_gcells [$object getITerms]]
+    }
+  }
+  foreach box [changed_boxes $id] {
+    lappend keys {*}[box_gcells $box]
+  }
+  if {[dict exists $::congrelief::changes $id deferred_overflow]} {
+    foreach item [dict get $::congrelief::changes $id deferred_overflow] {
+      lappend keys [lindex $item 0]
+    }
+  }
+  return $keys
+}
+
+# Lost GCells that overflow with no kept change in them or next to them
+proc congrelief::lookahead::unclaimed_gcells {gcells metrics} {
+  set claimed {}
+  foreach id [::congrelief::changes::kept_ids] {
+    foreach key [change_gcells $id] {
+      dict set claimed $key 1
+    }
+  }
+  set free {}
+  foreach key $gcells {
+    if {![dict exists $metrics overflow_cells $key] || [dict exists $claimed $key]} {
+      continue
+    }
+    set near 0
+    foreach next [::congrelief::relief::neighbours $key] {
+      if {[dict exists $claimed $next]} {
+        set near 1
+      }
+    }
+    if {!$near} {
+      lappend free $key
+    }
+  }
+  return $free
 }
 
 proc congrelief::lookahead::pin_gcells {iterms {inst ""}} {
@@ -820,10 +881,11 @@ proc congrelief::lookahead::signature {id args} {
 }
 
 # With a losing final check, relief is run again in fresh processes with
-# the responsible changes barred, for up to rounds rounds, each within the
-# caps and time that the run has left. The last resort cuts the list back
-# to its longest prefix that does not lose. The outcome is held, round,
-# cut_back or lost.
+# the responsible changes barred and the overflow that no kept change is
+# near as new spots, for up to rounds rounds, each within the caps and time
+# that the run has left. A round with no time left for trials only removes.
+# The last resort cuts the list back to its longest prefix that does not
+# lose. The outcome is held, round, cut_back or lost.
 proc congrelief::lookahead::final {result_odb} {
   variable results
   variable outputs
@@ -857,31 +919,62 @@ proc congrelief::lookahead::final {result_odb} {
   set rounds [budget rounds 1]
   for {set round 1} {$round <= $rounds} {incr round} {
     set blamed [responsible $lost]
-    if {[llength $blamed] == 0} {
+    set fresh [new_spot_gcells $lost $metrics]
+    if {[llength $blamed] == 0 && [llength $fresh] == 0} {
       set stopped "round $round not run: no kept change is responsible for the losses"
       break
     }
     set limits [round_limits $round $rounds]
-    if {[dict get $limits deadline_ms] <= [clock milliseconds] + 1000.0 * $::congrelief::trial::load_seconds} {
-      set stopped "round $round not run: the time left is spent"
+    set late [expr {[dict get $limits deadline_ms] <= [clock milliseconds] + 1000.0 * $::congrelief::trial::load_seconds}]
+    if {$late && [llength $blamed] == 0} {
+      set stopped "round $round not run: no kept change is responsible, and the time left allows\
+        no trial at the new spots"
       break
     }
     foreach id $blamed {
       lappend exclude [signature $id $judged]
     }
     set round_dir [file join $out_dir round$round]
-    relief_round $round_dir $exclude $limits
+    if {$late} {
+      set ids [::congrelief::changes::kept_ids]
+      set count [barred_prefix $ids $exclude]
+      if {$count == [llength $ids]} {
+        set stopped "round $round not run: the time left allows no trial, and no change of this\
+          run's own list is barred"
+        break
+      }
+      set note "round $round only removes: the time left allows no trial, so this run's own list\
+        is replayed up to its first barred change"
+      set stopped [expr {$stopped eq "" ? $note : "$stopped; $note"}]
+      ::congrelief::log $note
+      incr ::congrelief::trial::time_stopped [expr {[llength $ids] - $count}]
+      file mkdir $round_dir
+      ::congrelief::changes::write [file join $round_dir changes.tcl] [lrange $ids 0 $count-1]
+      set judged $::congrelief::changes
+      foreach id [lrange $ids $count end] {
+        dict set judged $id verdict undone
+      }
+    } else {
+      relief_round $round_dir $exclude $limits
+      set judged [round_changes $round_dir]
+      share_round_counts $round_dir
+    }
     set round_odb [replay_list [file join $round_dir changes.tcl] [file join $round_dir replayed.odb] \
                      [file join $round_dir replay.log]]
     set metrics [run $round_odb round$round]
-    set judged [round_changes $round_dir]
     set round_lost [blame [losses $reference $metrics] $metrics $reference $judged]
     dict set results round$round [dict merge $metrics \
                                     [dict create excluded $blamed from $from lost $round_lost]]
     ::congrelief::log "look-ahead of round $round:\
       [expr {[llength $round_lost] ? [join [loss_texts $round_lost] {; }] : {no loss}}]"
     if {[llength $round_lost] == 0} {
-      adopt_round $round_dir round$round
+      if {$late} {
+        cut_to $ids $count round$round
+        file copy -force [file join $round_dir changes.tcl] [dict get $outputs changes]
+        file copy -force $round_odb [dict get $outputs odb]
+      } else {
+        adopt_round $round_dir round$round [barred_ids $exclude]
+      }
       set outcome round
       return [::congrelief::report::status [report_entry]]
     }
@@ -897,6 +990,82 @@ proc congrelief::lookahead::final {result_odb} {
   return [::congrelief::report::status [report_entry]]
 }
 
+# Kept changes ahead of the first one whose signature is barred. Later
+# changes would need a trial each to be applied again after it.
+proc congrelief::lookahead::barred_prefix {ids exclude} {
+  set count 0
+  foreach id $ids {
+    if {[signature $id] in $exclude} {
+      break
+    }
+    incr count
+  }
+  return $count
+}
+
+# Kept changes of this run whose signature is barred
+proc congrelief::lookahead::barred_ids {exclude} {
+  return [lmap id [::congrelief::changes::kept_ids] {
+    expr {[signature $id] in $exclude ? $id : [continue]}
+  }]
+}
+
+# Overflow that no kept change is near, outside every spot of the run,
+# goes to the next round as a local allowance that matches the map to this
+# look-ahead's usage there, so that it forms a new spot. GCells handed down
+# by an earlier round are not counted again.
+proc congrelief::lookahead::new_spot_gcells {lost metrics} {
+  variable new_spots
+  set spotted {}
+  dict for {id spot} $::congrelief::hotspots {
+    foreach key [::congrelief::trial::spot_keys $spot] {
+      dict set spotted $key 1
+    }
+  }
+  set fresh {}
+  foreach loss $lost {
+    if {![dict exists $loss free] || ![dict exists $metrics use]} {
+      continue
+    }
+    foreach key [dict get $loss free] {
+      if {[dict exists $spotted $key] || [dict exists $new_spots $key]} {
+        continue
+      }
+      set use {}
+      dict for {layer entries} [dict get $metrics use] {
+        if {[dict exists $entries $key]} {
+          dict set use $layer [dict get $entries $key]
+        }
+      }
+      dict set new_spots $key $use
+      lappend fresh $key
+    }
+  }
+  if {[llength $fresh]} {
+    ::congrelief::log "overflow near no kept change forms a new spot at [join $fresh { }]"
+  }
+  return $fresh
+}
+
+# Initial look-ahead's figures for a round whose map takes new spots: the
+# usage of their GCells is the losing look-ahead's
+proc congrelief::lookahead::round_calibration {dir} {
+  variable results
+  variable new_spots
+  set metrics [dict get $results initial]
+  dict for {key use} $new_spots {
+    foreach layer [dict keys [dict get $metrics use]] {
+      dict set metrics use $layer $key [expr {[dict exists $use $layer] ? [dict get $use $layer] : 0}]
+    }
+  }
+  dict set metrics new_spots [dict keys $new_spots]
+  set file [file join $dir calibration.tcl]
+  set channel [open $file w]
+  puts $channel [list set metrics $metrics]
+  close $channel
+  return $file
+}
+
 # Caps and time left for a feedback round's child. The round shares the
 # run's caps, so the child starts from the trial counts of this run. Its
 # deadline leaves this round's replay and look-ahead, and those of the
@@ -907,10 +1076,11 @@ proc congrelief::lookahead::round_limits {round rounds} {
   set deadline [expr {$::congrelief::trial::run_start + 1000.0 * (60.0 * [dict get $budgets time_min] \
                         - ($rounds - $round + 1) * ([initial_seconds] + $load))}]
   return [dict create caps [dict get $::congrelief::config caps] tried $::congrelief::trial::tried \
-            deadline_ms [expr {wide($deadline)}]]
+            next_id $::congrelief::trial::next_id deadline_ms [expr {wide($deadline)}]]
 }
 
 proc congrelief::lookahead::relief_round {dir exclude {limits {}}} {
+  variable new_spots
   file mkdir $dir
   set exclude_file [file join $dir exclude.tcl]
   set channel [open $exclude_file w]
@@ -924,9 +1094,10 @@ proc congrelief::lookahead::relief_round {dir exclude {limits {}}} {
   set channel [open $script w]
   puts $channel [list lappend auto_path [file dirname [::congrelief::verify::package_dir]]]
   puts $channel "package require congrelief"
+  set calibration [expr {[dict size $new_spots] ? [round_calibration $dir] : [initial_metrics_file]}]
   puts $channel [list congrelief::relieve_congestion [dict get $::congrelief::config source] \
                    -exclude $exclude_file -out_dir $dir -lookahead 0 -limits $limits_file \
-                   -calibration [initial_metrics_file]]
+                   -calibration $calibration]
   close $channel
   ::congrelief::verify::openroad_child $script {} [file join $dir round.log]
   set odb [file join $dir relieved.odb]
@@ -943,11 +1114,25 @@ proc congrelief::lookahead::round_changes {dir} {
   return [dict get $summary changes]
 }
 
+# The trials of a round count against the caps of the rounds after it and
+# in the run's own figures, and its change ids are not used again
+proc congrelief::lookahead::share_round_counts {dir} {
+  variable round_trials
+  set summary ""
+  source [file join $dir summary.tcl]
+  incr round_trials [dict size [dict get $summary changes]]
+  if {[dict exists $summary tried]} {
+    set ::congrelief::trial::tried [dict get $summary tried]
+    set ::congrelief::trial::next_id [dict get $summary next_id]
+    incr ::congrelief::trial::time_stopped [dict get $summary time_stopped]
+  }
+}
+
 # The relief run's own list is kept beside the outputs, because the
 # losses of the final look-ahead name its changes. The round's run leaves
 # its spots, changes, scenes and area after relief in summary.tcl, from
 # which the report describes the adopted list.
-proc congrelief::lookahead::adopt_round {dir name} {
+proc congrelief::lookahead::adopt_round {dir name {barred {}}} {
   variable outputs
   variable adopted
   set out_dir [dict get $::congrelief::config out_dir]
@@ -958,7 +1143,7 @@ proc congrelief::lookahead::adopt_round {dir name} {
   source [file join $dir summary.tcl]
   set adopted [dict create list $name changes [dict get $summary kept] \
                  overflow_after [dict get $summary overflow_after] summary [file join $dir summary.tcl] \
-                 relief_list [file join $out_dir relief_changes.tcl]]
+                 relief_list [file join $out_dir relief_changes.tcl] barred $barred]
   ::congrelief::log "adopted the change list of $dir"
 }
 
@@ -1024,15 +1209,19 @@ proc congrelief::lookahead::cut_back {reference} {
 # The changes after the prefix are marked undone, and taken from the kept
 # changes of their spots. The cut database is not loaded here, so its cell
 # area is taken as the relief result's less the area those changes added,
-# and its scenes and spots are not timed or measured again.
-proc congrelief::lookahead::cut_to {ids best} {
+# and its scenes and spots are not timed or measured again. A feedback
+# round that only removes leaves such a prefix too, under its own name.
+proc congrelief::lookahead::cut_to {ids best {name ""}} {
   variable adopted
   set cut [lrange $ids $best end]
+  set why [expr {$name eq "" ? "cut back after the final look-ahead"
+                 : "removed by feedback $name, since the run's time guard left no time for a trial\
+                    to replace it or apply it again"}]
   set removed 0.0
   foreach id $cut {
     set removed [expr {$removed + [added_area $id]}]
     dict set ::congrelief::changes $id verdict undone
-    dict set ::congrelief::changes $id reason "cut back after the final look-ahead"
+    dict set ::congrelief::changes $id reason $why
   }
   dict for {spot entry} $::congrelief::hotspots {
     if {![dict exists $entry changes kept]} {
@@ -1045,9 +1234,10 @@ proc congrelief::lookahead::cut_to {ids best} {
     }
     dict set ::congrelief::hotspots $spot changes kept [lmap id $kept {expr {$id in $cut ? [continue] : $id}}]
     set reason [dict get $entry reason]
-    set note "[join $dropped {, }] cut back after the final look-ahead, so its overflow\
+    set note "[join $dropped {, }] $why, so its overflow\
       and ratio after relief describe the full list and were not measured again"
     dict set ::congrelief::hotspots $spot reason [expr {$reason eq "" ? $note : "$reason; $note"}]
   }
-  set adopted [dict create list prefix changes $best area_removed_um2 $removed]
+  set adopted [dict create list [expr {$name eq "" ? "prefix" : $name}] changes $best \
+                 area_removed_um2 $removed]
 }

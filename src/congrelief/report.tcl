@@ -758,12 +758,20 @@ proc congrelief::report::adopted_note {adopted} {
         The area after relief is the full list's less the area that the cut changes added."
     }
     default {
+      if {[dict exists $adopted area_removed_um2]} {
+        return "the outputs hold the list of feedback [dict get $adopted list], this run's list up to\
+          its first barred change ([dict get $adopted changes] kept changes), since no time was left\
+          for trials. That list was not timed or measured again, so the scenes after relief, the\
+          overflow after relief of every spot and the gains of the changes describe the full list.\
+          The area after relief is the full list's less the area that the removed changes added."
+      }
       set note "the outputs hold the list of feedback [dict get $adopted list]\
         ([dict get $adopted changes] kept changes)"
       if {[dict exists $adopted summary]} {
-        append note ", and the spots, changes, scenes and area after relief are those of its own run.\
+        append note ", and the spots, scenes and area after relief are those of its own run.\
           The changes named by the final look-ahead are those of this run's list, kept as\
-          [file tail [dict get $adopted relief_list]]."
+          [file tail [dict get $adopted relief_list]], and are listed as undone ahead of the\
+          round's own."
       } else {
         append note ", whose figures were not read back, so every figure after relief describes\
           this run's list."
@@ -780,6 +788,9 @@ proc congrelief::report::lookahead_json {lookahead} {
       set entry [dict get $lookahead $when]
       set inner [lookahead_figures_json $entry]
       if {$when eq "final"} {
+        if {[dict exists $entry list]} {
+          lappend inner list [str [dict get $entry list]]
+        }
         lappend inner losses [losses_json [dict get $entry losses]]
       }
       lappend pairs $when [obj $inner]
@@ -838,13 +849,21 @@ proc congrelief::report::lookahead_text {lookahead} {
       continue
     }
     set entry [dict get $lookahead $when]
-    lappend lines [format "  %-8s overflow %d  area %.1f um2  %.1f s" $when [dict get $entry overflow] \
-                     [dict get $entry area_um2] [dict get $entry seconds]]
+    set line [format "  %-8s overflow %d  area %.1f um2  %.1f s" $when [dict get $entry overflow] \
+                [dict get $entry area_um2] [dict get $entry seconds]]
+    if {[dict exists $entry list] && [dict get $entry list] ne "relief"} {
+      append line "  (check of the [dict get $entry list] list)"
+    }
+    lappend lines $line
     lappend lines {*}[lookahead_scene_lines [dict get $entry scenes] "    "]
   }
   set losses [expr {[dict exists $lookahead final losses] ? [dict get $lookahead final losses] : {}}]
+  set label "final loses"
+  if {[dict exists $lookahead final list] && [dict get $lookahead final list] ne "relief"} {
+    set label "first final check loses"
+  }
   foreach loss $losses {
-    lappend lines "  final loses: [loss_line $loss]"
+    lappend lines "  $label: [loss_line $loss]"
   }
   if {![dict exists $lookahead rounds]} {
     lappend lines ""
@@ -898,7 +917,7 @@ proc congrelief::report::overflow_text {lookahead} {
     return "  total overflow [dict get $adopted overflow_after] tracks, from the run of\
       feedback [dict get $adopted list]"
   }
-  if {[dict exists $adopted list] && [dict get $adopted list] eq "prefix"} {
+  if {[dict exists $adopted area_removed_um2]} {
     return "  total overflow [::congrelief::grid::overflow_in] tracks with the full list,\
       not measured again for the cut list"
   }
@@ -960,7 +979,7 @@ proc congrelief::report::text {runtime {lookahead {}} {area {}}} {
                      [dict get $record hold_wns_ns] [dict get $record hold_tns_ns] \
                      [dict get $record slew_violations] [dict get $record cap_violations]]
   }
-  if {[dict exists $lookahead adopted list] && [dict get $lookahead adopted list] eq "prefix"} {
+  if {[dict exists $lookahead adopted area_removed_um2]} {
     lappend lines "  the scenes after relief are those of the full list, not timed again for the cut list"
   } elseif {[dict exists $lookahead adopted summary]} {
     lappend lines "  the scenes after relief are those of the run of feedback [dict get $lookahead adopted list]"
