@@ -9,6 +9,7 @@ namespace eval congrelief::grid {
   variable runs      {}
   variable clock_nets {}
   variable clock_use {}
+  variable give_back {}
   variable allowance {}
   variable sites     {}
   variable calibration {}
@@ -16,7 +17,7 @@ namespace eval congrelief::grid {
 }
 
 proc congrelief::grid::reset {} {
-  foreach name {x_edges y_edges layer_order runs clock_nets clock_use allowance sites calibration pins} {
+  foreach name {x_edges y_edges layer_order runs clock_nets clock_use give_back allowance sites calibration pins} {
     variable $name
     set $name {}
   }
@@ -361,27 +362,63 @@ proc congrelief::grid::run_gcells {run} {
   return $keys
 }
 
+# GCells and layers that a net's guides cover, each once however the
+# boxes overlap
+proc congrelief::grid::guide_cover {net} {
+  set covered {}
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    set box [$guide getBox]
+    set last_column [column_of [expr {[$box xMax] - 1}]]
+    set last_row [row_of [expr {[$box yMax] - 1}]]
+    for {set column [column_of [$box xMin]]} {$column <= $last_column} {incr column} {
+      for {set row [row_of [$box yMin]]} {$row <= $last_row} {incr row} {
+        dict set covered $layer $column,$row 1
+      }
+    }
+  }
+  return $covered
+}
+
+# Clock usage is kept per crossed edge for the calibration, while the map
+# takes back one track on every GCell and layer that a clock net's guides
+# cover, once for each net.
 proc congrelief::grid::subtract_clock_usage {grid} {
   variable runs
   variable clock_nets
   variable clock_use
+  variable give_back
   set clock_use {}
+  set give_back {}
+  set block [::congrelief::load::block]
   dict for {name net} $clock_nets {
-    if {![dict exists $runs $name]} {
+    if {[dict exists $runs $name]} {
+      foreach run [dict get $runs $name] {
+        set layer [lindex $run 0]
+        foreach key [run_gcells $run] {
+          set count 1
+          if {[dict exists $clock_use $layer $key]} {
+            incr count [dict get $clock_use $layer $key]
+          }
+          dict set clock_use $layer $key $count
+        }
+      }
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL" || $net eq ""} {
       continue
     }
-    foreach run [dict get $runs $name] {
-      set layer [lindex $run 0]
-      foreach key [run_gcells $run] {
+    dict for {layer entries} [guide_cover $net] {
+      foreach key [dict keys $entries] {
         set count 1
-        if {[dict exists $clock_use $layer $key]} {
-          incr count [dict get $clock_use $layer $key]
+        if {[dict exists $give_back $layer $key]} {
+          incr count [dict get $give_back $layer $key]
         }
-        dict set clock_use $layer $key $count
+        dict set give_back $layer $key $count
       }
     }
   }
-  dict for {layer entries} $clock_use {
+  dict for {layer entries} $give_back {
     if {![dict exists $grid use $layer]} {
       continue
     }
@@ -838,7 +875,7 @@ proc congrelief::grid::reread_map {} {
 # clock-net usage and the allowances of the last full reading apply, since
 # trials do not reroute clock nets. Pin counts are left as they are.
 proc congrelief::grid::read_window {window {grid ""}} {
-  variable clock_use
+  variable give_back
   variable allowance
   set store [expr {$grid eq ""}]
   if {$store} {
@@ -872,8 +909,8 @@ proc congrelief::grid::read_window {window {grid ""}} {
           dict unset layer_cap $key
         }
         set usage [expr {int([$gcells getUsage $layer $column $row])}]
-        if {$usage != 0 && [dict exists $clock_use $name $key]} {
-          set usage [expr {max(0, $usage - [dict get $clock_use $name $key])}]
+        if {$usage != 0 && [dict exists $give_back $name $key]} {
+          set usage [expr {max(0, $usage - [dict get $give_back $name $key])}]
         }
         if {[dict exists $allowance $name $key]} {
           dict set layer_use $key [expr {max(0, $usage + [allowance_tracks [dict get $allowance $name $key]])}]

@@ -77,9 +77,10 @@ proc congrelief::report::flat_obj {dict} {
 # change removes: the pins of fixed objects (macros that no guide may move,
 # fixed cells, block pins), the tree allowance of sinks that cannot move,
 # and dont-touch nets whose pins are all on fixed objects. Capacity C is the
-# router's capacity less its blockage, with the blockage under a macro that
-# a guide may move given back. The spot is unfixable when its overflow after
-# relief is above zero and no more than the excess of F over C.
+# router's capacity less its blockage, with the blockage on the obstruction
+# layers of a macro that a guide may move given back. The spot is unfixable
+# when its overflow after relief is above zero and no more than the excess
+# of F over C.
 proc congrelief::report::arithmetic {id} {
   set grid $::congrelief::grid
   set spot [dict get $::congrelief::hotspots $id]
@@ -101,7 +102,7 @@ proc congrelief::report::arithmetic {id} {
       set cap [expr {[dict exists $grid cap $layer $key] ? [dict get $grid cap $layer $key] : 0}]
       set routed [expr {[dict exists $net_use $layer,$key] ? [dict get $net_use $layer,$key] : 0}]
       set blocked [expr {max(0, [router_usage $layer $key] - $routed)}]
-      set given_back [expr {[movable_macro_at $key] ? $blocked : 0}]
+      set given_back [expr {[movable_macro_at $layer $key] ? $blocked : 0}]
       set capacity [expr {max(0, $cap - $blocked + $given_back)}]
 
       set pins [expr {[dict exists $pin_tracks $layer,$key] ? [dict get $pin_tracks $layer,$key] : 0}]
@@ -193,16 +194,11 @@ proc congrelief::report::fixed_objects {} {
   set block [::congrelief::load::block]
   set map_layers [dict get $::congrelief::grid layers]
   set lowest [lindex [::congrelief::grid::low_layers] 0]
-  set macros_move [expr {[dict get $::congrelief::config floorplan] ne ""}]
   set pins {}
   set cell_pins {}
   set fixed_terms {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      if {$macros_move && ![macro_dont_touch $inst]} {
-        continue
-      }
-    } elseif {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    if {![fixed_inst $inst]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -265,6 +261,17 @@ proc congrelief::report::macro_dont_touch {inst} {
   return [expr {[$inst isDoNotTouch] || [::congrelief::changes::matches_dont_touch [$inst getName]]}]
 }
 
+# Every macro is FIRM once placed, so a macro is fixed only when it is
+# dont-touch. Without floorplan scripts a guide is still recommended, so
+# the macro counts as one that a guide may move. A standard cell placed
+# FIXED reads back as FIRM.
+proc congrelief::report::fixed_inst {inst} {
+  if {[[$inst getMaster] isBlock]} {
+    return [macro_dont_touch $inst]
+  }
+  return [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+}
+
 # Layer of a pin's shapes that the map holds, else the lowest map layer
 proc congrelief::report::pin_layer {mterm map_layers lowest} {
   foreach mpin [$mterm getMPins] {
@@ -278,25 +285,30 @@ proc congrelief::report::pin_layer {mterm map_layers lowest} {
   return $lowest
 }
 
-# A GCell under a macro that a guide may move
-proc congrelief::report::movable_macro_at {key} {
+# A GCell and layer under the obstruction of a macro that a guide may move
+proc congrelief::report::movable_macro_at {layer key} {
   variable movable_boxes
   if {![info exists movable_boxes]} {
     set movable_boxes {}
-    if {[dict get $::congrelief::config floorplan] ne ""} {
-      foreach inst [[::congrelief::load::block] getInsts] {
-        if {[[$inst getMaster] isBlock] && ![macro_dont_touch $inst]} {
-          set box [$inst getBBox]
-          lappend movable_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach inst [[::congrelief::load::block] getInsts] {
+      if {[[$inst getMaster] isBlock] && ![fixed_inst $inst]} {
+        set layers {}
+        foreach shape [[$inst getMaster] getObstructions] {
+          set object [$shape getTechLayer]
+          if {$object ne "NULL"} {
+            lappend layers [$object getName]
+          }
         }
+        set box [$inst getBBox]
+        lappend movable_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lsort -unique $layers]]
       }
     }
   }
   lassign [split $key ,] column row
   lassign [::congrelief::grid::gcell_box $column $row] x0 y0 x1 y1
   foreach box $movable_boxes {
-    lassign $box bx0 by0 bx1 by1
-    if {$bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0} {
+    lassign $box bx0 by0 bx1 by1 layers
+    if {$layer in $layers && $bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0} {
       return 1
     }
   }
@@ -318,8 +330,7 @@ proc congrelief::report::fixed_sink_share {key} {
     foreach iterm [::congrelief::grid::clock_sinks] {
       set gcell [::congrelief::grid::iterm_gcell $iterm]
       dict incr total $gcell
-      if {[[$iterm getInst] getPlacementStatus] in {FIRM LOCKED COVER} \
-            || [[[$iterm getInst] getMaster] isBlock]} {
+      if {[fixed_inst [$iterm getInst]]} {
         dict incr fixed_share $gcell
       }
     }

@@ -329,7 +329,7 @@ proc congrelief::trial::read_window {grid window} {
   set r1 [expr {min($r1, [dict get $grid rows] - 1)}]
   set gcells [[ord::get_db_block] getGCellGrid]
   set tech [ord::get_db_tech]
-  set clock_use $::congrelief::grid::clock_use
+  set give_back $::congrelief::grid::give_back
   set allowance $::congrelief::grid::allowance
   foreach name [dict keys [dict get $grid layers]] {
     set layer [$tech findLayer $name]
@@ -346,8 +346,8 @@ proc congrelief::trial::read_window {grid window} {
         }
         set value [expr {int([$gcells getUsage $layer $c $r])}]
         set present [expr {$value != 0}]
-        if {$present && [dict exists $clock_use $name $key]} {
-          set value [expr {max(0, $value - [dict get $clock_use $name $key])}]
+        if {$present && [dict exists $give_back $name $key]} {
+          set value [expr {max(0, $value - [dict get $give_back $name $key])}]
           set present [expr {$value != 0}]
         }
         if {[dict exists $allowance $name $key]} {

@@ -471,7 +471,7 @@ test relief_order-11 {a spot whose overflow is gone while pin-access GCells stay
   set classes [lmap trial $trials {dict get $trial class}]
   list $called [lindex $classes 0] [lsort -unique [lrange $classes 1 end]] [dict get $spot class] \
     [dict get $spot overflow] [dict get $spot result]
-} -result {{padding padding pin_swap gap} dense_logic pin_access pin_access {60 0} reduced}
+} -result {{padding padding pin_swap gap} dense_logic pin_access pin_access {57 0} reduced}
 
 test relief_order-12 {without pin-access GCells the same spot closes as dense_logic} -setup unit::ready -body {
   clear_then_relieve [expr {$full_pins + 1000}]
@@ -500,7 +500,7 @@ test relief_order-13 {a spot whose overflow returns when its change is taken bac
   set spot [dict get $congrelief::hotspots H1]
   list [lindex [lmap trial $trials {dict get $trial class}] end] [dict get $spot class] \
     [dict get $spot overflow] [dict get $spot result]
-} -result {pin_access dense_logic {60 60} open}
+} -result {pin_access dense_logic {57 57} open}
 
 unit::setup {
   unstub congrelief::trial::resync

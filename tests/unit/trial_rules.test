@@ -358,7 +358,11 @@ test trial_rules-14 {one pin or a thousandth of ratio short leaves it unmarked} 
 
 unit::setup {
   # Spots on the GCell of the RAM's data pin, whose M4 capacity the macro
-  # takes, so that the pin alone exceeds it
+  # takes, so that the pin alone exceeds it. The RAM is named dont-touch
+  # here, since a guide may move any other macro and its pins would then
+  # not be fixed demand.
+  set saved_config $congrelief::config
+  dict set congrelief::config dont_touch {ram0}
   lassign [split $ram_gcell ,] column row
   set layers [dict keys [dict get $congrelief::grid layers]]
   proc spot {id class result overflow layers} {
@@ -385,6 +389,7 @@ unit::setup {
   set prepared $congrelief::hotspots
   set congrelief::hotspots $saved_spots
   dict set congrelief::config thresholds $saved_thresholds
+  set congrelief::config $saved_config
   puts "fixed excess $excess tracks, fixed pins $fixed_pins at $ram_gcell"
 
   proc field {id key} {

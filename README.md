@@ -386,12 +386,6 @@ Each item gives its reason. Items marked *miss* are targets not met;
       `report_check_types -violators -scenes`, reports such limits in
       each scene, so the cause lies in how the trial picks the nets it
       checks, and was not found;
-    - 7.7 unfixable arithmetic: every macro clock sink counts as fixed,
-      also for a macro that a guide may move, and standard cells placed
-      FIXED are left out of the fixed objects;
-    - 7.2: clock guides give back their tracks per route segment edge,
-      so overlapping segments count twice and a segment's last GCell
-      gets nothing back;
     - 4: `tech_lef` is checked to exist but used nowhere;
     - 5 and 7.5: the run time gives total, mean and longest trial only,
       and a buffer split moves the loads inside the spot rather than
