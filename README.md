@@ -182,19 +182,30 @@ Each item gives its reason. Items marked *miss* are targets not met;
    look-aheads and the trials. The full-size run set 240 minutes in its
    configuration (`flow/noc_router/relief_run.cfg`). CI runs the end-to-end
    step without the look-ahead.
-6. *weak* The final look-ahead's feedback round reruns relief in a child
-   process with the blamed changes barred, instead of replaying up to the
-   first blamed change and retrying the later ones. Since the round shares
-   the run's caps, it may have far fewer trials left than the list it
-   replaces. Overflow near no kept change does not become a new spot. The
-   rounds, the adoption of a round's list and the cut-back are tested with
-   stand-ins for the look-ahead, the replay and the child runs only
-   (`lookahead_report.test`, `lookahead_spec.test`); the area of a cut
-   list is estimated from the changes cut, not measured. Seven tests of
-   `lookahead_spec.test` fail on the report after an adopted round (its
-   caps, changes and final figures describe the round alone), on
-   overflow near no kept change, and on a deadline that has passed; they
-   are listed in `tests/unit/known_misses.txt`.
+6. *weak* With time left for trials, the final look-ahead's feedback
+   round reruns relief in a child process with the blamed changes barred,
+   instead of replaying up to the first blamed change and retrying the
+   later ones. Since the round shares the run's caps, it may have far
+   fewer trials left than the list it replaces. Past the deadline a round
+   only removes: it replays the run's list up to the first barred change,
+   drops the later ones (each counted in `time_stopped`) and checks again,
+   so the run overruns `time_min` by one replay and one look-ahead, and
+   the removal-only list is not timed or measured again (its area is
+   estimated from the changes removed, as for a cut list). Overflow near
+   no kept change forms a new spot only outside every existing spot, and
+   only where the round's map matches the losing look-ahead's. The final
+   entry of the report takes the adopted list's check but keeps the first
+   check's losses, and its `list` key is not in specification section 5;
+   `runtime.trials` counts the rounds' trials while `trial_seconds` counts
+   this run's only. The rounds, the adoption of a round's list and the
+   cut-back are tested with stand-ins for the look-ahead, the replay and
+   the child runs only (`lookahead_report.test`, `lookahead_spec.test`).
+   Two tests of `lookahead_report.test` assert the opposite of
+   `lookahead_spec.test` and of the specification and fail as listed
+   misses: `report-4` expects an adopted round's change alone in the
+   report (section 5 lists every change tried, 8.3 has rounds share the
+   caps), and `final-2` expects the cut-back where 7.7 has a removal-only
+   round.
 7. *weak* A trial that passes the map checks costs 17 to 48 s on the
    reduced router and 68 to 101 s on the full router (78%, relief run 2),
    mostly the four-scene timing update; an undone trial costs 11 to 25 s.
@@ -217,10 +228,8 @@ Each item gives its reason. Items marked *miss* are targets not met;
 9. *weak* Macro guides propose shifts only, never flips, and no macro
    guide or buffer-edit inverse has yet been exercised in a kept change of
    a relief run.
-10. *miss* `analyze` reads the route saved in the database and does not
-    check the route script against the guides as specification 7.1 asks
-    of every run; only `relieve` does. `gap_load-4` fails on it and is
-    listed in `tests/unit/known_misses.txt`.
+10. *weak* `flow/thresholds.tcl` loads the saved routes without the
+    guide check that `analyze` and `relieve` make (specification 7.1).
 11. *weak* The relief unit block's overflow is partly forced by
     zero-capacity regions, and it passes on the committed seed but not on
     every seed tried.
@@ -376,22 +385,16 @@ Each item gives its reason. Items marked *miss* are targets not met;
     - 7.5 gap: a gap is the widest empty run of sites in a row of the
       spot, at least four sites and at most half of the spot's free run,
       not a strip placed at a channel mouth or macro pin edge;
-    - 7.5: cells that a padding trial's legalization frees keep no
-      global padding, so the tree stage's legalization with the flow's
-      padding moves cells of the result (`reasons_spec-14`, a listed miss;
-      the router's flow sets no global padding);
-    - 7.6: a move whose new load breaks a capacitance limit that only one
-      corner's Liberty sets is kept (`reasons_spec-17` and `-23`, listed
-      misses). A probe outside the tool found that the check's command,
-      `report_check_types -violators -scenes`, reports such limits in
-      each scene, so the cause lies in how the trial picks the nets it
-      checks, and was not found;
     - 4: `tech_lef` is checked to exist but used nowhere;
     - 5 and 7.5: the run time gives total, mean and longest trial only,
       and a buffer split moves the loads inside the spot rather than
-      clusters of loads. A trial now reads setup in all four scenes and
-      slew and capacitance in all four, twice, which makes each trial
-      slower by an amount not yet measured at full size.
+      clusters of loads. A trial reads setup in all four scenes and
+      slew and capacitance in all four, twice, from the full limit check
+      of up to 1,000 pins a scene (`report_check_types -violators` drops
+      overshoots under 1 fF, since the timer keeps capacitance in farads),
+      which makes each trial slower by an amount not yet measured at full
+      size. A capacitance slack within 1e-15 F of zero may be ranked out
+      of order by the timer's own comparison.
 37. *weak* No unit test covers: a channel macro guide with its track
     screen; the real look-ahead (the unit tests of the final check use
     stand-ins) and its excuse for unfixable spots; a spot touching
@@ -436,8 +439,25 @@ Each item gives its reason. Items marked *miss* are targets not met;
     around it. Since commit 043cc6a a macro guide's growth outside other
     spots is left to the final look-ahead; growth from every other change
     still refuses it.
-41. *weak* `-calibration` with the look-ahead on takes the file's
-    figures as the initial look-ahead of the input without checking the
-    input's fingerprint; only the GCell grid is compared. The GCells
-    whose growth a guide left to the final look-ahead are given in the
-    change's reason only, with no field of their own in `report.json`.
+41. *weak* A reused initial look-ahead is checked against the input's
+    fingerprint, which covers the database only, so a file from a
+    look-ahead with another script, `vars`, Liberty or SDC is accepted;
+    with the look-ahead off, the calibration file's fingerprint is not
+    checked, and its run time is not checked for sense. The report does
+    not say that the initial figures were reused (only the log does), and
+    the form of `metrics.tcl` is not specified. The GCells whose growth a
+    guide left to the final look-ahead are given in the change's reason
+    only, with no field of their own in `report.json`.
+42. *weak* The clock give-back of specification 7.2 follows the saved
+    guides, which cover the last GCell of each run and lower layers near
+    the pins, where the router may book no clock usage, so there a
+    track that another net uses can be given back (the calibration's
+    local allowance corrects it; an uncalibrated run under-counts
+    slightly). Two clock nets over one GCell give back two tracks. The
+    unfixable test finds a movable macro's obstruction by its bounding
+    box and the layers of its obstructions rather than the placed
+    obstruction shapes, which is loose at the edges of partial
+    obstructions, and the fixed clock sinks take their share of the map's
+    rounded tree allowance, which can differ from k times the fixed sinks
+    by up to half a track. Reading the clock guides at every full map
+    read has not been timed at full size.
