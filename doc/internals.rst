@@ -18,8 +18,9 @@ File                Contents
 ``commands.tcl``    ``relieve_congestion``, ``replay_congestion_changes``,
                     ``verify_congestion_changes`` and their options
 ``config.tcl``      reading and checking the run configuration
-``liberty.tcl``     Liberty reader for the fast corner's buffers and the hold limit
-                    (``liberty::hold_limit``, run before the database is loaded)
+``liberty.tcl``     Liberty reader for the buffers, the hold limit (``liberty::hold_limit``)
+                    and the corner order (``liberty::check_corners``), both run before
+                    the database is loaded
 ``load.tcl``        database, Liberty, SDC, scenes and the input checks
 ``timer.tcl``       scene timing, slack queries, guard set, slew and capacitance checks
 ``grid.tcl``        GCell grid, capacity and usage per layer, clock allowances

@@ -333,7 +333,14 @@ Each step of a run is described below in the order the tool takes it.
 The database must be placed and legal, every routable signal net must have
 guides, every master except taps, end caps and fillers must have Liberty
 at both corners, and each mode's
-SDC must read without error. Any failure stops the run with one message of
+SDC must read without error. The corner named ``fast`` must be faster
+than the one named ``slow``, so ``relieve`` stops with ``LIBERTY`` when
+any buffer (8.2) held at both corners and not marked ``dont_use`` in
+Liberty has a larger delay at the fast corner, both read at the slow
+corner's input pin capacitance and smallest input transition, or when no
+such buffer is held at both. ``analyze``, which
+changes nothing, logs that finding and goes on. Any failure stops the run
+with one message of
 the form ``congrelief: CHECK: detail`` before anything is changed, CHECK
 being the name of the check that failed (``DATABASE``, ``PLACEMENT``,
 ``GUIDES``, ``LIBERTY``, ``SDC``, ``TIMER``, ``CONFIG``, ``CHANGES``,
@@ -1143,10 +1150,21 @@ trial once the time left is less than the reserve::
   T_reserve = T_out                                             (look-ahead off)
 
 where T_LA is measured on the initial look-ahead, and T_out and each
-T_replay are taken as the measured load time. With the look-ahead off no
-final check or feedback round follows the trials, so only the outputs are
-reserved. Once the guard has fired, no more candidates are made, because
-making them takes about as long as a short trial at full size. The report
+T_replay are taken as the measured load time. That is T_load as the run
+measures it, the wall time from the start of loading to the first trial
+without the initial look-ahead. With the look-ahead off no final check or
+feedback round follows the trials, so only the outputs are reserved.
+Once the guard has fired, no more candidates are made, because making
+them takes about as long as a short trial at full size. The report
 counts the candidates left untried by this guard, and each action whose
 candidates were not made as one (``time_stopped``), and a spot that it
 stopped says so in its reason.
+
+Feedback round r hands its child run a deadline of the run's own end
+(its start plus ``time_min``) less (rounds - r + 1) x (T_LA + T_replay),
+which leaves this round's replay and look-ahead and those of the later
+rounds to the run. The child's guard counts the time left to that
+deadline, not from its own start, and reserves its own T_out only, since
+it runs without the look-ahead. The child is started only while at least
+2 x T_load is left to the deadline, which covers its own load and that
+reserve. With less time left the round only removes (7.7).

@@ -52,14 +52,19 @@ proc congrelief::relieve {config_file {exclude {}} {out_dir ""} {final 1} {resul
     dict set config lookahead enable 0
   }
 
-  # Caps and deadline handed down by the run that started this round
-  if {[dict size $limits]} {
+  # Caps and deadline handed down by the run that started this round. The
+  # time guard counts down to that deadline, not from this process's start.
+  if {[string trim $limits] ne ""} {
+    if {[catch {dict size $limits}] || ![dict exists $limits caps] || ![dict exists $limits tried]
+        || ![dict exists $limits deadline_ms] || ![string is wide -strict [dict get $limits deadline_ms]]} {
+      fail USAGE "-limits must give caps, tried and deadline_ms (a time in ms)"
+    }
     dict set config caps [dict get $limits caps]
     set ::congrelief::trial::tried [dict get $limits tried]
     if {[dict exists $limits next_id]} {
       set ::congrelief::trial::next_id [dict get $limits next_id]
     }
-    dict set config budgets time_min [expr {([dict get $limits deadline_ms] - $start) / 60000.0}]
+    set ::congrelief::trial::deadline_ms [dict get $limits deadline_ms]
   }
   foreach path [list $result_odb $changes_file] {
     if {$path ne "" && ![file isdirectory [file dirname $path]]} {
@@ -68,8 +73,8 @@ proc congrelief::relieve {config_file {exclude {}} {out_dir ""} {final 1} {resul
   }
   set load_start [clock milliseconds]
   timed liberty::hold_limit
+  timed liberty::check_corners
   timed load::run
-  set ::congrelief::trial::load_seconds [expr {([clock milliseconds] - $load_start) / 1000.0}]
   set ::congrelief::changes::input_fingerprint [timed changes::fingerprint]
   foreach step {grid::restore_routes grid::find_clock_nets timer::update} {
     timed $step
@@ -84,10 +89,15 @@ proc congrelief::relieve {config_file {exclude {}} {out_dir ""} {final 1} {resul
   }
   set ::congrelief::lookahead::outputs [dict create odb $result_odb changes $changes_file]
 
-  foreach step {lookahead::initial grid::read_map hotspot::find trace::run
-                {timer::record_scenes before} trial::start} {
+  set lookahead_start [clock milliseconds]
+  timed lookahead::initial
+  set lookahead_ms [expr {[clock milliseconds] - $lookahead_start}]
+  foreach step {grid::read_map hotspot::find trace::run {timer::record_scenes before} trial::start} {
     timed $step
   }
+
+  # Load time, everything ahead of the trials but the initial look-ahead
+  set ::congrelief::trial::load_seconds [expr {([clock milliseconds] - $load_start - $lookahead_ms) / 1000.0}]
 
   # Relief loop
   timed [list relief::run $exclude]
@@ -108,7 +118,7 @@ proc congrelief::relieve {config_file {exclude {}} {out_dir ""} {final 1} {resul
   set area [adopted_figures $lookahead $area]
   trial::write_runtime [file join $out_dir runtime.txt] $runtime
   report::write $out_dir $runtime $lookahead $area [expr {![dict exists $lookahead adopted summary]}]
-  if {[dict size $limits]} {
+  if {[string trim $limits] ne ""} {
     write_summary [file join $out_dir summary.tcl] $area
   }
   return [report::status $lookahead]

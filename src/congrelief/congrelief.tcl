@@ -71,8 +71,8 @@ proc congrelief::analyze {config_file} {
   set start [clock milliseconds]
 
   config::read $config_file
-  foreach step {liberty::hold_limit load::run grid::restore_routes timer::update grid::read_map
-                hotspot::find trace::run {timer::record_scenes before}} {
+  foreach step {liberty::hold_limit {liberty::check_corners 0} load::run grid::restore_routes
+                timer::update grid::read_map hotspot::find trace::run {timer::record_scenes before}} {
     timed $step
   }
 

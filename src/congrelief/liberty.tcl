@@ -162,6 +162,21 @@ proc congrelief::liberty::time_scale_ns {unit file} {
   return [expr {$factor * [dict get $scales $suffix]}]
 }
 
+# Empty when the library gives no capacitive_load_unit
+proc congrelief::liberty::capacitance_scale_pf {library file} {
+  set unit [complex $library capacitive_load_unit]
+  if {[llength $unit] == 0} {
+    return ""
+  }
+  set scales {ff 1e-3 pf 1.0}
+  lassign $unit factor suffix
+  set suffix [string tolower $suffix]
+  if {![string is double -strict $factor] || ![dict exists $scales $suffix]} {
+    error "$file: capacitive_load_unit '$unit' is not understood"
+  }
+  return [expr {$factor * [dict get $scales $suffix]}]
+}
+
 # Each template gives its axes as {variable index} pairs, in table order
 proc congrelief::liberty::templates {body} {
   set result {}
@@ -290,8 +305,8 @@ proc congrelief::liberty::interpolate {points values x} {
 }
 
 # Delay of one table at the given load, and the input transition it was
-# read at
-proc congrelief::liberty::table_delay {table templates load file} {
+# read at. Without a transition the table is read at its smallest one.
+proc congrelief::liberty::table_delay {table templates load file {slew ""}} {
   lassign $table arguments body
   set template [lindex $arguments 0]
   set axes {}
@@ -329,23 +344,33 @@ proc congrelief::liberty::table_delay {table templates load file} {
   if {$slew_axis < 0} {
     return [list [interpolate $load_points $values $load] 0.0]
   }
-  # The table is read at its smallest input transition, which gives the least
-  # delay the buffer can have and so the tightest limit.
-  set first [lindex [lsort -real -indices $slew_points] 0]
-  set row {}
-  if {$slew_axis == 0} {
-    set width [llength $load_points]
-    set row [lrange $values [expr {$first * $width}] [expr {$first * $width + $width - 1}]]
-  } else {
-    set width [llength $slew_points]
-    for {set j 0} {$j < [llength $load_points]} {incr j} {
-      lappend row [lindex $values [expr {$j * $width + $first}]]
-    }
-  }
-  if {[llength $row] != [llength $load_points]} {
+  if {[llength $values] != [llength $slew_points] * [llength $load_points]} {
     error "$file: table of template '$template' has [llength $values] values for its axes"
   }
-  return [list [interpolate $load_points $row $load] [lindex $slew_points $first]]
+
+  # Delay of each transition row at the load
+  set delays {}
+  set count [llength $load_points]
+  set width [llength $slew_points]
+  for {set k 0} {$k < $width} {incr k} {
+    set row {}
+    if {$slew_axis == 0} {
+      set row [lrange $values [expr {$k * $count}] [expr {$k * $count + $count - 1}]]
+    } else {
+      for {set j 0} {$j < $count} {incr j} {
+        lappend row [lindex $values [expr {$j * $width + $k}]]
+      }
+    }
+    lappend delays [interpolate $load_points $row $load]
+  }
+
+  # The table is read at its smallest input transition, which gives the least
+  # delay the buffer can have and so the tightest limit.
+  if {$slew eq ""} {
+    set first [lindex [lsort -real -indices $slew_points] 0]
+    return [list [lindex $delays $first] [lindex $slew_points $first]]
+  }
+  return [list [interpolate $slew_points $delays $slew] $slew]
 }
 
 #------------------------------------------------------------------------------
@@ -362,14 +387,17 @@ proc congrelief::liberty::excluded {name patterns} {
 }
 
 # Every usable buffer of the files, as a list of dicts of cell, input,
-# output, delay_ns, rise_ns, fall_ns, and the load and slew at which they
-# were read, in the library's own units
-proc congrelief::liberty::buffers {files dont_use} {
+# output, delay_ns, rise_ns, fall_ns, the load and slew at which they were
+# read, in the library's own units and as load_pf and slew_ns, and the file.
+# A cell named in points, a dict of cell to {slew_ns load_pf}, is read there
+# instead of at its own input capacitance and smallest transition.
+proc congrelief::liberty::buffers {files dont_use {points {}}} {
   set result {}
   foreach file $files {
     lassign [candidate_cells [read_text $file]] header cells
     set library [lindex [groups [parse $header] library] 0 1]
     set scale [time_scale_ns [attribute $library time_unit 1ns] $file]
+    set capacitance [capacitance_scale_pf $library $file]
     set templates [templates $library]
     foreach text $cells {
       set cell [lindex [groups [parse $text] cell] 0]
@@ -383,20 +411,31 @@ proc congrelief::liberty::buffers {files dont_use} {
         continue
       }
       set load [dict get $buffer load]
+      set at ""
+      if {[dict exists $points $name]} {
+        if {$capacitance eq ""} {
+          error "$file: capacitive_load_unit is not given"
+        }
+        lassign [dict get $points $name] slew_ns load_pf
+        set load [expr {$load_pf / $capacitance}]
+        set at [expr {$slew_ns / $scale}]
+      }
       set rise 0.0
       set fall 0.0
       set slew 0.0
       foreach arc [dict get $buffer arcs] {
         foreach {edge kind} {rise cell_rise fall cell_fall} {
           foreach table [groups $arc $kind] {
-            lassign [table_delay $table $templates $load $file] delay slew
+            lassign [table_delay $table $templates $load $file $at] delay slew
             set $edge [expr {max([set $edge], $delay * $scale)}]
           }
         }
       }
       lappend result [dict create cell $name input [dict get $buffer input] \
                         output [dict get $buffer output] delay_ns [expr {max($rise, $fall)}] \
-                        rise_ns $rise fall_ns $fall load $load slew $slew]
+                        rise_ns $rise fall_ns $fall load $load slew $slew \
+                        load_pf [expr {$capacitance eq "" ? "" : $load * $capacitance}] \
+                        slew_ns [expr {$slew * $scale}] file $file]
     }
   }
   return $result
@@ -437,4 +476,74 @@ proc congrelief::liberty::hold_limit {} {
   ::congrelief::log "hold limit [format %.4f [dict get $limit ns]] ns, [dict get $limit buffer]\
     into its own input at the fast corner"
   return $limit
+}
+
+#------------------------------------------------------------------------------
+# Corner order
+#------------------------------------------------------------------------------
+
+# Every buffer that both corners hold is read at one point, its slow-corner
+# input capacitance and smallest input transition, and must not be slower
+# at the fast corner. Returns the finding, empty when the corners are in
+# order; a fast corner that is slower, or corners with no buffer in
+# common, give a sentence.
+proc congrelief::liberty::corner_order {} {
+  set config $::congrelief::config
+  set slow_files [dict get $config corners slow liberty]
+  set fast_files [dict get $config corners fast liberty]
+
+  # Slow corner's own point of each buffer
+  set points {}
+  set buffer_files {}
+  foreach buffer [buffers $slow_files {}] {
+    if {[dict get $buffer load_pf] eq ""} {
+      error "[dict get $buffer file]: capacitive_load_unit is not given"
+    }
+    dict set points [dict get $buffer cell] [list [dict get $buffer slew_ns] [dict get $buffer load_pf]]
+    dict set buffer_files [dict get $buffer file] 1
+  }
+
+  # Both corners at that point
+  set slow {}
+  foreach buffer [buffers [dict keys $buffer_files] {} $points] {
+    dict set slow [dict get $buffer cell] [dict get $buffer delay_ns]
+  }
+  set common {}
+  set slower {}
+  foreach buffer [buffers $fast_files {} $points] {
+    set cell [dict get $buffer cell]
+    if {![dict exists $slow $cell]} {
+      continue
+    }
+    dict set common $cell 1
+    if {[dict get $buffer delay_ns] > [dict get $slow $cell]} {
+      lassign [dict get $points $cell] slew_ns load_pf
+      dict set slower $cell [format "%s takes %.3f ps at the fast corner and %.3f ps at the slow one\
+        (%.3f ps input transition, %.3f fF load)" $cell [expr {[dict get $buffer delay_ns] * 1e3}] \
+                        [expr {[dict get $slow $cell] * 1e3}] [expr {$slew_ns * 1e3}] [expr {$load_pf * 1e3}]]
+    }
+  }
+  if {[dict size $common] == 0} {
+    return "the corners hold no buffer cell in common, so which one is faster cannot be checked"
+  }
+  if {[dict size $slower]} {
+    return "the fast corner is slower than the slow one in [dict size $slower] of [dict size $common]\
+      buffers: [dict get $slower [lindex [lsort [dict keys $slower]] 0]]"
+  }
+  return ""
+}
+
+# relieve stops on a corner order that is wrong or cannot be checked,
+# analyze only logs it, since it changes nothing
+proc congrelief::liberty::check_corners {{stop 1}} {
+  if {[catch {corner_order} finding]} {
+    set finding "which corner is faster cannot be checked: $finding"
+  }
+  if {$finding eq ""} {
+    return
+  }
+  if {$stop} {
+    ::congrelief::fail LIBERTY $finding
+  }
+  ::congrelief::log "warning: $finding"
 }

@@ -924,8 +924,12 @@ proc congrelief::lookahead::final {result_odb} {
       set stopped "round $round not run: no kept change is responsible for the losses"
       break
     }
+    # The round's child loads before its first trial and keeps the outputs'
+    # reserve, each taken as the load time. With less than twice that left
+    # its time guard would allow no trial, and its list would be empty.
     set limits [round_limits $round $rounds]
-    set late [expr {[dict get $limits deadline_ms] <= [clock milliseconds] + 1000.0 * $::congrelief::trial::load_seconds}]
+    set late [expr {[dict get $limits deadline_ms] - [clock milliseconds]
+                    < 2000.0 * $::congrelief::trial::load_seconds}]
     if {$late && [llength $blamed] == 0} {
       set stopped "round $round not run: no kept change is responsible, and the time left allows\
         no trial at the new spots"
@@ -1071,10 +1075,9 @@ proc congrelief::lookahead::round_calibration {dir} {
 # deadline leaves this round's replay and look-ahead, and those of the
 # rounds after it, to this process.
 proc congrelief::lookahead::round_limits {round rounds} {
-  set budgets [dict get $::congrelief::config budgets]
   set load $::congrelief::trial::load_seconds
-  set deadline [expr {$::congrelief::trial::run_start + 1000.0 * (60.0 * [dict get $budgets time_min] \
-                        - ($rounds - $round + 1) * ([initial_seconds] + $load))}]
+  set deadline [expr {[::congrelief::trial::deadline]
+                      - 1000.0 * ($rounds - $round + 1) * ([initial_seconds] + $load)}]
   return [dict create caps [dict get $::congrelief::config caps] tried $::congrelief::trial::tried \
             next_id $::congrelief::trial::next_id deadline_ms [expr {wide($deadline)}]]
 }
@@ -1170,10 +1173,10 @@ proc congrelief::lookahead::cut_back {reference} {
   set low 0
   set high [llength $ids]
   set best ""
-  set end [expr {$::congrelief::trial::run_start + 60000.0 * [budget time_min 120]}]
   while {$low < $high} {
     if {$::congrelief::trial::run_start > 0
-        && $end - [clock milliseconds] < 1000.0 * ($::congrelief::trial::load_seconds + [initial_seconds])} {
+        && [::congrelief::trial::deadline] - [clock milliseconds]
+           < 1000.0 * ($::congrelief::trial::load_seconds + [initial_seconds])} {
       set note "cut-back stopped with [expr {$high - $low}] prefix lengths undecided: the time left is spent"
       set stopped [expr {$stopped eq "" ? $note : "$stopped; $note"}]
       ::congrelief::log $note

@@ -13,6 +13,7 @@ namespace eval congrelief::trial {
   variable check_undo [expr {[info exists ::env(CONGRELIEF_CHECK_UNDO)] && $::env(CONGRELIEF_CHECK_UNDO)}]
   variable seconds    {}
   variable run_start  0
+  variable deadline_ms ""
   variable load_seconds 0.0
   variable time_stopped 0
   variable spot_scene ""
@@ -71,6 +72,8 @@ proc congrelief::trial::reset {} {
   variable spot_peaks
   set hold_reference {}
   set spot_peaks {}
+  variable deadline_ms
+  set deadline_ms ""
 }
 
 #------------------------------------------------------------------------------
@@ -1389,6 +1392,17 @@ proc congrelief::trial::put_back {places} {
   }
 }
 
+# End of the run in ms: the deadline that a feedback round is handed, or
+# else time_min from this run's start
+proc congrelief::trial::deadline {} {
+  variable run_start
+  variable deadline_ms
+  if {$deadline_ms ne ""} {
+    return $deadline_ms
+  }
+  return [expr {$run_start + 60000.0 * [dict get $::congrelief::config budgets time_min]}]
+}
+
 # No trial starts once the time left is less than what is still due: the
 # outputs at the measured load time and, with the look-ahead on, the final
 # look-ahead and each feedback round's look-ahead at the initial one's
@@ -1407,7 +1421,7 @@ proc congrelief::trial::time_allows {} {
     set due [expr {$due + (1 + $rounds) * [::congrelief::lookahead::initial_seconds] \
                      + $rounds * $load_seconds}]
   }
-  set left [expr {[dict get $budgets time_min] * 60.0 - ([clock milliseconds] - $run_start) / 1000.0}]
+  set left [expr {([deadline] - [clock milliseconds]) / 1000.0}]
   return [expr {$left >= $due}]
 }
 
