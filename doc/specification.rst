@@ -793,6 +793,15 @@ reason counts the changes taken back. If the block stays over the budget
 once no kept change of the spot can be undone, relief stops there and the
 report says so.
 
+The setup budgets are cumulative (8.2), so a change kept at a later spot
+can gain the setup that an earlier spot's change was refused for. Once
+every spot has been relieved, each spot that kept no change, that is not
+relieved, and whose trials were all refused by the setup budgets alone
+is therefore relieved once more, in rank order, if a change was kept after
+its own relief ended. Its candidates are made again on the placement as
+it then stands, its tried changes count both attempts, and its reason
+begins with ``tried again after the other spots``.
+
 7.7 Look-ahead, feedback rounds and unfixable spots
 ---------------------------------------------------
 

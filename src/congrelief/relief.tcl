@@ -2160,75 +2160,73 @@ proc congrelief::relief::run {exclude_list} {
   ::congrelief::log "freeze guard: [dict size [dict get $guard instances]] instances,\
     [dict size [dict get $guard nets]] nets"
 
-  foreach id [dict keys $::congrelief::hotspots] {
-    set hotspot [dict get $::congrelief::hotspots $id]
-    set class [dict get $hotspot class]
-    if {![dict exists $order $class]} {
-      continue
-    }
-    set before [::congrelief::trial::spot_measure $hotspot]
-    set first_class $class
-    set tried {}
-    set kept {}
-    set capped {}
-    set timed_out 0
-    set refusals {}
-    variable guard_hits
-    set guard_hits {}
+  # A spot whose trials the setup budgets alone refused is tried once more
+  # after the other spots, when changes were kept after it, because the
+  # budgets are cumulative and those changes may have gained setup.
+  set passes [list [dict keys $::congrelief::hotspots]]
+  set retry_pass 0
+  set stopped 0
+  set spot_before {}
+  set spot_refusals {}
+  set kept_after {}
+  while {[llength $passes] && !$stopped} {
+    set passes [lassign $passes ids]
+    foreach id $ids {
+      set hotspot [dict get $::congrelief::hotspots $id]
+      set class [dict get $hotspot class]
+      if {![dict exists $order $class]} {
+        continue
+      }
+      if {![dict exists $spot_before $id]} {
+        dict set spot_before $id [::congrelief::trial::spot_measure $hotspot]
+      }
+      set before [dict get $spot_before $id]
+      set first_class $class
+      set tried {}
+      set kept {}
+      set refusals {}
+      if {$retry_pass} {
+        set tried [dict get $hotspot changes tried]
+        set refusals [dict get $spot_refusals $id]
+        ::congrelief::log "$id is tried again, since [expr {[kept_count] - [dict get $kept_after $id]}]\
+          changes were kept after its setup refusals"
+      }
+      set capped {}
+      set timed_out 0
+      variable guard_hits
+      set guard_hits {}
 
-    # A macro pin edge opens only by moving macros
-    set actions [expr {[dict exists $hotspot edge] ? {macro} : [dict get $order $class]}]
+      # A macro pin edge opens only by moving macros
+      set actions [expr {[dict exists $hotspot edge] ? {macro} : [dict get $order $class]}]
 
-    # Once the time guard has fired, no candidates are made, since making
-    # them takes about as long as a short trial at full size. Each action
-    # left counts once.
-    if {![::congrelief::trial::time_allows]} {
-      incr ::congrelief::trial::time_stopped [llength $actions]
-      set timed_out 1
-      set actions {}
-    } else {
-      # Trials of this spot are timed in the slow scene that is worst now
-      ::congrelief::trial::fresh_timing
-      set ::congrelief::trial::spot_scene [dict get [::congrelief::timer::worst_setup] scene]
-    }
-    while 1 {
-      if {[closed $class $hotspot]} {
-        if {![pin_access_left $hotspot]} {
+      # Once the time guard has fired, no candidates are made, since making
+      # them takes about as long as a short trial at full size. Each action
+      # left counts once.
+      if {![::congrelief::trial::time_allows]} {
+        incr ::congrelief::trial::time_stopped [llength $actions]
+        set timed_out 1
+        set actions {}
+      } else {
+        # Trials of this spot are timed in the slow scene that is worst now
+        ::congrelief::trial::fresh_timing
+        set ::congrelief::trial::spot_scene [dict get [::congrelief::timer::worst_setup] scene]
+      }
+      while 1 {
+        if {[closed $class $hotspot]} {
+          if {![pin_access_left $hotspot]} {
+            break
+          }
+          set class pin_access
+          dict set ::congrelief::hotspots $id class $class
+          set hotspot [dict get $::congrelief::hotspots $id]
+          set actions [dict get $order $class]
+          ::congrelief::log "$id no longer overflows and is relieved on as a pin-access spot"
+        }
+        if {[llength $actions] == 0} {
           break
         }
-        set class pin_access
-        dict set ::congrelief::hotspots $id class $class
-        set hotspot [dict get $::congrelief::hotspots $id]
-        set actions [dict get $order $class]
-        ::congrelief::log "$id no longer overflows and is relieved on as a pin-access spot"
-      }
-      if {[llength $actions] == 0} {
-        break
-      }
-      set actions [lassign $actions action]
-      if {$action ne "macro" && ![::congrelief::trial::within_cap $action]} {
-        lappend capped $action
-        continue
-      }
-      if {![::congrelief::trial::time_allows]} {
-        incr ::congrelief::trial::time_stopped
-        set timed_out 1
-        continue
-      }
-      set queue [$action $id $hotspot]
-      if {![dict exists $hotspot edge]} {
-        set queue [by_expected_gain $hotspot $queue]
-      }
-      while {[llength $queue]} {
-        set queue [lassign $queue candidate]
-        if {[excluded $candidate]} {
-          continue
-        }
-        set scope [dict get $candidate scope]
-        if {$action eq "macro"} {
-          set scope [dict get $hotspot channel id]
-        }
-        if {![::congrelief::trial::within_cap [dict get $candidate class] $scope]} {
+        set actions [lassign $actions action]
+        if {$action ne "macro" && ![::congrelief::trial::within_cap $action]} {
           lappend capped $action
           continue
         }
@@ -2237,128 +2235,199 @@ proc congrelief::relief::run {exclude_list} {
           set timed_out 1
           continue
         }
-        set counters $::congrelief::counters
-        set record [::congrelief::trial::run [named $candidate]]
-        dict set ::congrelief::changes [dict get $record id] class [dict get $candidate class]
-        lappend tried [dict get $record id]
-        if {$::congrelief::trial::refused_by ne ""} {
-          dict incr refusals $::congrelief::trial::refused_by
+        set queue [$action $id $hotspot]
+        if {![dict exists $hotspot edge]} {
+          set queue [by_expected_gain $hotspot $queue]
         }
-        if {[dict get $record verdict] eq "kept"} {
-          dict set ::congrelief::changes [dict get $record id] restore counters $counters
-          lappend kept [dict get $record id]
-          if {[closed $class $hotspot]} {
-            break
+        while {[llength $queue]} {
+          set queue [lassign $queue candidate]
+          if {[excluded $candidate]} {
+            continue
           }
-        } else {
-          set ::congrelief::counters $counters
-          set retry [narrowed $candidate $::congrelief::trial::blamed]
-          if {$retry ne ""} {
-            set queue [linsert $queue 0 $retry]
+          set scope [dict get $candidate scope]
+          if {$action eq "macro"} {
+            set scope [dict get $hotspot channel id]
+          }
+          if {![::congrelief::trial::within_cap [dict get $candidate class] $scope]} {
+            lappend capped $action
+            continue
+          }
+          if {![::congrelief::trial::time_allows]} {
+            incr ::congrelief::trial::time_stopped
+            set timed_out 1
+            continue
+          }
+          set counters $::congrelief::counters
+          set record [::congrelief::trial::run [named $candidate]]
+          dict set ::congrelief::changes [dict get $record id] class [dict get $candidate class]
+          lappend tried [dict get $record id]
+          if {$::congrelief::trial::refused_by ne ""} {
+            dict incr refusals $::congrelief::trial::refused_by
+          }
+          if {[dict get $record verdict] eq "kept"} {
+            dict set ::congrelief::changes [dict get $record id] restore counters $counters
+            lappend kept [dict get $record id]
+            if {[closed $class $hotspot]} {
+              break
+            }
+          } else {
+            set ::congrelief::counters $counters
+            set retry [narrowed $candidate $::congrelief::trial::blamed]
+            if {$retry ne ""} {
+              set queue [linsert $queue 0 $retry]
+            }
           }
         }
       }
-    }
 
-    # All four scenes once for each hot spot
-    # Undone trials may leave a few nets on other routes, and a kept change
-    # leaves the incremental routes of its own, so either is followed by one
-    # full route, which gives back exactly the routes of the database as it
-    # now stands.
-    if {[llength $kept] || $::congrelief::trial::spot_drift} {
-      ::congrelief::trial::resync
-    }
-    set ::congrelief::trial::spot_drift 0
-    ::congrelief::trial::fresh_timing
-    set scenes_ok [within_setup_budget]
-    set taken_back 0
-    while {!$scenes_ok && [llength $kept]} {
-      set last [lindex $kept end]
-      if {![::congrelief::trial::revertible $last]} {
+      # All four scenes once for each hot spot
+      # Undone trials may leave a few nets on other routes, and a kept change
+      # leaves the incremental routes of its own, so either is followed by one
+      # full route, which gives back exactly the routes of the database as it
+      # now stands.
+      if {[llength $kept] || $::congrelief::trial::spot_drift} {
+        ::congrelief::trial::resync
+      }
+      set ::congrelief::trial::spot_drift 0
+      ::congrelief::trial::fresh_timing
+      set scenes_ok [within_setup_budget]
+      set taken_back 0
+      while {!$scenes_ok && [llength $kept]} {
+        set last [lindex $kept end]
+        if {![::congrelief::trial::revertible $last]} {
+          break
+        }
+        ::congrelief::trial::revert $last
+        set kept [lrange $kept 0 end-1]
+        incr taken_back
+        ::congrelief::log "$last taken back, $id is over the setup budget"
+
+        # Judged on a full route, as the spot's own check was, because the
+        # incremental routes of the undo differ from it by more than the budget
+        ::congrelief::trial::resync
+        set scenes_ok [within_setup_budget]
+      }
+      if {[llength $tried]} {
+        foreach name [::congrelief::timer::scene_names] {
+          ::congrelief::timer::scene_figures $name
+        }
+      }
+
+      # A spot that overflows again once changes are taken back keeps the
+      # class it started with
+      set after [::congrelief::trial::spot_measure $hotspot]
+      if {$class ne $first_class && [dict get $after overflow] > 0} {
+        set class $first_class
+        dict set ::congrelief::hotspots $id class $class
+        set hotspot [dict get $::congrelief::hotspots $id]
+      }
+      dict set ::congrelief::hotspots $id changes [dict create tried $tried kept $kept]
+      dict set ::congrelief::hotspots $id overflow [list [dict get $before overflow] [dict get $after overflow]]
+      dict set ::congrelief::hotspots $id peak_ratio [list [format %.3f [dict get $before ratio]] [format %.3f [dict get $after ratio]]]
+      dict set ::congrelief::hotspots $id pin_density [list [dict get $before pins] [dict get $after pins]]
+      if {[dict exists $after hazards]} {
+        set pins [list [lindex [dict get $hotspot edge_pins] 0] [dict get $after hazards]]
+        dict set ::congrelief::hotspots $id edge_pins $pins
+        dict set ::congrelief::hotspots $id channel hazard_pins $pins
+      }
+      if {[closed $class $hotspot]} {
+        dict set ::congrelief::hotspots $id result relieved
+        dict set ::congrelief::hotspots $id reason ""
+      } else {
+        set capped [lsort -unique $capped]
+        set failed [expr {[llength $tried] - [llength $kept] - $taken_back}]
+        if {[llength $kept]} {
+          dict set ::congrelief::hotspots $id result reduced
+          set reason "[llength $kept] of [llength $tried] changes kept"
+        } else {
+          dict set ::congrelief::hotspots $id result open
+          set reason [expr {[llength $tried] ? "no change kept" : "no change was tried"}]
+        }
+        if {$failed > 0} {
+          append reason ", $failed failed [expr {$failed == 1 ? "its" : "their"}] checks"
+          if {[dict size $refusals]} {
+            append reason " ([budget_text $refusals])"
+          }
+        }
+        if {$taken_back} {
+          append reason ", $taken_back passed [expr {$taken_back == 1 ? "its trial and was" : "their trials and were"}]\
+            taken back because the block ended over the setup budget"
+        }
+        set frozen [guard_text]
+        if {$timed_out} {
+          append reason ", and the run's time guard stopped further trials"
+        } elseif {[llength $capped]} {
+          append reason ", and the trial caps of [join $capped {, }] stopped further trials"
+        } elseif {[llength $tried] == 0} {
+          append reason [expr {$frozen eq "" ? ", since no candidate change was found" : ", since $frozen"}]
+          set frozen ""
+        }
+        if {$frozen ne ""} {
+          append reason ", while $frozen"
+        }
+        dict set ::congrelief::hotspots $id reason $reason
+      }
+      set advice [lmap entry $recommendations {
+        expr {[dict get $entry hotspot] eq $id ? [recommendation_text $entry] : [continue]}
+      }]
+      if {[llength $advice] && [dict get $::congrelief::hotspots $id result] ne "relieved"} {
+        dict set ::congrelief::hotspots $id reason \
+          [string trim "[dict get $::congrelief::hotspots $id reason]. [join $advice {. }]" ". "]
+      }
+      if {$retry_pass} {
+        dict set ::congrelief::hotspots $id reason [string trim \
+          "tried again after the other spots; [dict get $::congrelief::hotspots $id reason]" "; "]
+      }
+      dict set spot_refusals $id $refusals
+      dict set kept_after $id [kept_count]
+      if {!$scenes_ok} {
+        dict set ::congrelief::hotspots $id reason "a kept change that cannot be taken back holds the block over the setup budget"
+        ::congrelief::log "setup budget exceeded in a slow scene after $id, relief stops"
+        set stopped 1
         break
       }
-      ::congrelief::trial::revert $last
-      set kept [lrange $kept 0 end-1]
-      incr taken_back
-      ::congrelief::log "$last taken back, $id is over the setup budget"
-
-      # Judged on a full route, as the spot's own check was, because the
-      # incremental routes of the undo differ from it by more than the budget
-      ::congrelief::trial::resync
-      set scenes_ok [within_setup_budget]
     }
-    if {[llength $tried]} {
-      foreach name [::congrelief::timer::scene_names] {
-        ::congrelief::timer::scene_figures $name
+    if {!$retry_pass && !$stopped} {
+      set retry_pass 1
+      set again [setup_refused_spots $spot_refusals $kept_after]
+      if {[llength $again]} {
+        lappend passes $again
       }
-    }
-
-    # A spot that overflows again once changes are taken back keeps the
-    # class it started with
-    set after [::congrelief::trial::spot_measure $hotspot]
-    if {$class ne $first_class && [dict get $after overflow] > 0} {
-      set class $first_class
-      dict set ::congrelief::hotspots $id class $class
-      set hotspot [dict get $::congrelief::hotspots $id]
-    }
-    dict set ::congrelief::hotspots $id changes [dict create tried $tried kept $kept]
-    dict set ::congrelief::hotspots $id overflow [list [dict get $before overflow] [dict get $after overflow]]
-    dict set ::congrelief::hotspots $id peak_ratio [list [format %.3f [dict get $before ratio]] [format %.3f [dict get $after ratio]]]
-    dict set ::congrelief::hotspots $id pin_density [list [dict get $before pins] [dict get $after pins]]
-    if {[dict exists $after hazards]} {
-      set pins [list [lindex [dict get $hotspot edge_pins] 0] [dict get $after hazards]]
-      dict set ::congrelief::hotspots $id edge_pins $pins
-      dict set ::congrelief::hotspots $id channel hazard_pins $pins
-    }
-    if {[closed $class $hotspot]} {
-      dict set ::congrelief::hotspots $id result relieved
-      dict set ::congrelief::hotspots $id reason ""
-    } else {
-      set capped [lsort -unique $capped]
-      set failed [expr {[llength $tried] - [llength $kept] - $taken_back}]
-      if {[llength $kept]} {
-        dict set ::congrelief::hotspots $id result reduced
-        set reason "[llength $kept] of [llength $tried] changes kept"
-      } else {
-        dict set ::congrelief::hotspots $id result open
-        set reason [expr {[llength $tried] ? "no change kept" : "no change was tried"}]
-      }
-      if {$failed > 0} {
-        append reason ", $failed failed [expr {$failed == 1 ? "its" : "their"}] checks"
-        if {[dict size $refusals]} {
-          append reason " ([budget_text $refusals])"
-        }
-      }
-      if {$taken_back} {
-        append reason ", $taken_back passed [expr {$taken_back == 1 ? "its trial and was" : "their trials and were"}]\
-          taken back because the block ended over the setup budget"
-      }
-      set frozen [guard_text]
-      if {$timed_out} {
-        append reason ", and the run's time guard stopped further trials"
-      } elseif {[llength $capped]} {
-        append reason ", and the trial caps of [join $capped {, }] stopped further trials"
-      } elseif {[llength $tried] == 0} {
-        append reason [expr {$frozen eq "" ? ", since no candidate change was found" : ", since $frozen"}]
-        set frozen ""
-      }
-      if {$frozen ne ""} {
-        append reason ", while $frozen"
-      }
-      dict set ::congrelief::hotspots $id reason $reason
-    }
-    set advice [lmap entry $recommendations {
-      expr {[dict get $entry hotspot] eq $id ? [recommendation_text $entry] : [continue]}
-    }]
-    if {[llength $advice] && [dict get $::congrelief::hotspots $id result] ne "relieved"} {
-      dict set ::congrelief::hotspots $id reason \
-        [string trim "[dict get $::congrelief::hotspots $id reason]. [join $advice {. }]" ". "]
-    }
-    if {!$scenes_ok} {
-      dict set ::congrelief::hotspots $id reason "a kept change that cannot be taken back holds the block over the setup budget"
-      ::congrelief::log "setup budget exceeded in a slow scene after $id, relief stops"
-      break
     }
   }
   recount_edges
+}
+
+# Changes kept at the spots relieved so far
+proc congrelief::relief::kept_count {} {
+  set count 0
+  dict for {id hotspot} $::congrelief::hotspots {
+    if {[dict exists $hotspot changes kept]} {
+      incr count [llength [dict get $hotspot changes kept]]
+    }
+  }
+  return $count
+}
+
+# Spots left without a kept change whose every refusal was a setup budget,
+# and after which some change was kept
+proc congrelief::relief::setup_refused_spots {spot_refusals kept_after} {
+  set again {}
+  dict for {id refusals} $spot_refusals {
+    set hotspot [dict get $::congrelief::hotspots $id]
+    if {[dict get $hotspot result] eq "relieved" || [llength [dict get $hotspot changes kept]]
+        || [dict size $refusals] == 0} {
+      continue
+    }
+    set other 0
+    foreach name [dict keys $refusals] {
+      if {$name ni {setup_wns_ns setup_tns_ns}} {
+        set other 1
+      }
+    }
+    if {!$other && [kept_count] > [dict get $kept_after $id]} {
+      lappend again $id
+    }
+  }
+  return $again
 }
