@@ -2263,6 +2263,9 @@ proc congrelief::relief::run {exclude_list} {
           lappend tried [dict get $record id]
           if {$::congrelief::trial::refused_by ne ""} {
             dict incr refusals $::congrelief::trial::refused_by
+          } elseif {[dict get $record verdict] ne "kept"} {
+            # Refused by the map, the limits or the legalizer
+            dict incr refusals other
           }
           if {[dict get $record verdict] eq "kept"} {
             dict set ::congrelief::changes [dict get $record id] restore counters $counters
