@@ -601,3 +601,48 @@ the round the file that was reused. Run 9's list, as written before the
 final look-ahead, was being continued through the stock flow
 (``u82_relief9``, tree stage 1,849 s) when the session ended, so it has
 no route result.
+
+15. Run 10 on a faster machine, and the cause of the look-ahead's loss
+======================================================================
+
+The machine was replaced, so the 82% variant was built again from
+synthesis to ``3_6_groute.odb`` (13 minutes). Its placement figures equal
+the recorded ones (setup WNS -214.2 ps, TNS -34,184.9 ps, 45,604
+instances, no overflow). Run 10 (tool at commit fe8f438) repeated run 9
+with ``relief_edges.cfg`` and the look-ahead on, this time with its own
+initial look-ahead. Every figure repeated run 9's to the last digit,
+which the following table gives.
+
+==========================  ==============================================
+Figure                      Run 10
+==========================  ==============================================
+Initial look-ahead          884 s, no overflow, k 1.054, b 2.06, r 14.1,
+                            2,325 hold buffers (run 7: 2,364 s, same
+                            figures)
+Trials                      8 guides, 1,695 s; kept H2, H4 to H8; H1
+                            refused for setup WNS 2.9 ps and H3 for TNS
+                            11.3 ps (func, SS, zero budgets)
+Final look-ahead            1,225 s, no overflow, area 6,544.0 um2
+Losses                      func SS TNS -12.696 against -12.601 ns; slow
+                            SS WNS -109.8 against -103.7 ps, TNS -15.535
+                            against -14.687 ns
+==========================  ==============================================
+
+The slow mode's loss is spread evenly: 155 of its 173 failing endpoints
+lost 5 to 6 ps, all at the interface's receive registers
+(``u_ni.u_rx.expected``), and no path to them passes a moved macro. The
+worst path, reported in both look-ahead databases, differs only in its
+launch clock. The wire from ``clkbuf_0_clk_ni`` to ``clkbuf_2_1_0_clk_ni``
+took 8.5 ps more (53.9 against 62.4 ps with the buffer), and the capture
+side 2.4 ps more, because the global route after the tree gave the tree's
+root net ``clknet_0_clk_ni`` another topology. The tree's buffers stand
+where they stood, and the supply grid differs from the input's only over
+the two SRAM columns (the M5 straps' top ends and the vias there), not in
+the middle of the block where this net runs. The loss is therefore the
+stock router's answer to a different congestion elsewhere, reached
+through a clock net that no change touched. The rule of specification
+7.7 blames changes on the data paths of the lost endpoints, so it cannot
+name the cause of such a loss; run 10's first feedback round barred the
+right column's four guides (H5 to H8), whose SRAMs lie on the func
+mode's lost paths. The round was stopped after its third trial to free
+the machine for run 11, which repeats the run with the fixed round.

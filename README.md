@@ -277,9 +277,11 @@ Each item gives its reason. Items marked *miss* are targets not met;
     the crossbar is never traced alone, and ties are loose (78 have ten
     candidates or more). Hot-spot module shares are not scored.
 20. *weak* The time guard takes the output and replay times as the
-    measured load time, not measured themselves. A feedback round's child
-    run times itself from its own start against the whole `time_min`,
-    not against the parent's time left.
+    measured load time (specification 8.3), and a replay's global route
+    is not measured. A round's child started with twice its parent's load
+    time left can still run out if its own load is slower, and its empty
+    list would then replace the run's if it held. The `-limits` file's
+    keys are the tool's own, not given by the specification.
 21. *weak* At full size `relieve` spends about 4 minutes before its first
     trial (78% router: load 23 s, route restore with its guide check
     92 s, map 50 s, tracing 36 s, freeze guard 18 s), and each spot that
@@ -328,9 +330,12 @@ Each item gives its reason. Items marked *miss* are targets not met;
     tell the two tests apart, because the tool's own first global route
     marks every clock of the SDCs as a clock net, and only paddings have
     been seen to move registers in its runs.
-29. *weak* The tool accepts a corner named fast that is slower than the
-    one named slow without a check, and the guard band's derivation in
-    `flow/thresholds.tcl` reads one SPEF for the slow corner only.
+29. *weak* The corner check compares buffers only, matched by cell name,
+    at one point of their tables, and reads the Liberty text again (about
+    2 s at full size); `analyze` only logs the finding, because
+    `timeguard.test` runs it on swapped corners. The guard band's
+    derivation in `flow/thresholds.tcl` reads one SPEF for the slow
+    corner only.
 30. *miss* At full size, the macro guide of the left column's first
     joint (run 5's H1, four SRAMs moved up by 0.048 um) was refused for a
     setup TNS loss of 0.567 ns (WNS 3.4 ps) in the func mode at the slow
@@ -461,3 +466,18 @@ Each item gives its reason. Items marked *miss* are targets not met;
     rounded tree allowance, which can differ from k times the fixed sinks
     by up to half a track. Reading the clock guides at every full map
     read has not been timed at full size.
+43. *weak* Three cases of `channel_spec.test` fail and are listed: a
+    spot over two channels is charged to the one over more GCells rather
+    than more area, a channel's `tracks` is the router capacity of every
+    GCell its strip touches (tracks under the macros included), and a
+    recommended channel guide does not name the macro to move. The
+    specification does not define a channel's `tracks`, a bus record's
+    keys, how "overlaps most" is measured, or how far a channel guide
+    widens and which macro it moves.
+44. *weak* The retry of spots refused by the setup budgets alone (7.6)
+    judges a trial by its first failed check, so a trial refused for
+    setup may also have been over hold or area. Eligibility is judged
+    once all spots are done, so a spot is not tried again because of a
+    change that another spot's retry keeps. A change that passed its
+    trial but was taken back for the setup budget does not bring its spot
+    back, and both attempts count against the caps and the time guard.
