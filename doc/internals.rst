@@ -56,8 +56,10 @@ Variable       Contents
                (``{before after}``) for a macro pin edge
 ``owners``     instance name to ``{module how}``, ``how`` one of ``named``,
                ``net_name``, ``connectivity``, ``inferred``
-``channels``   id to ``{edges box width_um length_um tracks buses}``, plus
-               ``bus_usage`` and ``spot`` for a macro pin edge
+``channels``   id to ``{edges box orient width_um length_um gcells buses}``, plus
+               ``hazard_nets`` and ``spot`` for a macro pin edge; ``tracks`` (layer to
+               tracks along the gap) and ``need`` (nets that cross) are added once a
+               spot is charged to the channel
 ``changes``    id to a dict with the keys of the report's change, plus ``steps``: the
                change-list lines that replay it
 ``scenes``     scene name to ``{mode corner}`` and the latest figures

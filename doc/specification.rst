@@ -231,11 +231,8 @@ Key                     Value
                         of its relief
 ``pin_density``         ``{before after}``: most pins in one GCell
 ``modules``             list of ``{path share named net_name connectivity inferred}``
-``channel``             ``{id edges width_um length_um tracks buses hazard_pins
-                        hazards}`` or empty, ``hazard_pins`` being ``{before after}``
-                        for a macro pin edge (7.3) and null otherwise, and
-                        ``hazards`` the list of ``{inst pin net layer spacing_um
-                        distance_um}`` found at analysis, empty for other channels
+``channel``             the channel that the spot is charged to (7.4), keys below,
+                        or empty
 ``nets``                list of ``{name share fanout}``, the largest first
 ``changes``             ``{tried kept}``, the ids of the changes tried and of those
                         kept, each a list (``["C7","C8"]``) written even when empty
@@ -244,6 +241,31 @@ Key                     Value
 ``arithmetic``          the unfixable test of 7.7 for a spot left ``open`` or
                         ``unfixable``, keys below; null for any other result
 ======================  ==============================================================
+
+A channel has the keys listed in the following table.
+
+=================  ===================================================================
+Key                Value
+=================  ===================================================================
+``id``             ``CH1``, ``CH2`` …
+``edges``          ``{macro side other side}``, the two facing edges, ``other`` being
+                   a macro or ``core``
+``width_um``       the gap between the edges
+``length_um``      the length over which the edges face
+``tracks``         for each routing layer of the map whose preferred direction runs
+                   along the channel, the tracks of its track grid that lie strictly
+                   between the two edges, counted once across the channel
+``buses``          the ten buses with the most nets, each ``{stem nets from to
+                   tracks}``
+``hazard_pins``    ``{before after}`` for a macro pin edge (7.3), null otherwise
+``hazards``        the list of ``{inst pin net layer spacing_um distance_um}`` found at
+                   analysis for a macro pin edge, empty for other channels
+=================  ===================================================================
+
+A bus gives its name stem, its count of nets, the module of their drivers
+(``(port)`` when a port drives them) and the modules of their loads. Its
+``tracks`` are the tracks that it needs along the channel, one for each of
+its nets, so they compare with the channel's ``tracks`` on the same basis.
 
 The arithmetic has the keys listed in the following table. Sums run over
 the spot's GCells and its layers, and every figure is in tracks except
@@ -566,7 +588,10 @@ at most ``channel_width_um``, both limits included, and a facing length
 above zero. The pitch is the smallest LEF pitch of the map's routing
 layers across their preferred direction (0.036 um on ASAP7, 0.42 um on
 IHP SG13G2). A spot that overlaps a channel is charged to it,
-to the one it overlaps most if there are several.
+to the one it overlaps most if there are several. The overlap is the area
+that the channel's strip shares with the spot's GCells, so a narrow strip
+that straddles two GCell rows does not outweigh a wider one inside a
+single row. On a tie the channel found first is taken.
 
 A macro pin edge (7.3) is a channel of its own, numbered after the others.
 Its record gives the two facing edges, the gap as its width (0 where the
@@ -574,10 +599,12 @@ macros abut) and the length over which they face. Its buses are the nets on
 its hazard pins, grouped as below, and those nets are also the spot's nets,
 each weighted by its hazard pins, so that its modules are those of the
 instances on them. A spot found on the map is never charged to a macro pin
-edge. The nets that cross a
-channel are grouped into buses by name stem (the name less its bit index)
-and by the modules of their driver and loads. A net whose fanout exceeds
-``fanout_limit`` and whose guides cross two or more spots is a spread net.
+edge. A net crosses any other channel when its route uses, on any layer,
+a GCell that the channel's strip overlaps. Clock nets are left out. The
+nets that cross a channel are grouped into buses by name stem (the name
+less its bit index) and by the modules of their driver and loads. A net
+whose fanout exceeds ``fanout_limit`` and whose guides cross two or more
+spots is a spread net.
 
 Tracing is scored against a hierarchical synthesis of the same RTL, in
 which every cell keeps its module's name. It is scored on the reduced
@@ -661,11 +688,31 @@ puts no via on a strap along an edge that abuts, or nearly abuts, another
 macro. A guide moves a stack one macro at a time, and an intermediate
 place of a neighbour does not count.
 
+The macro guide of a channel moves the macros on one side of it away from
+the channel and keeps their orientation. A macro that faces the core edge
+moves away from that edge. Every net that crosses the channel (7.4) needs
+one track along it, and the tracks along the channel are counted in its
+gap as in section 5, on the macros' places at the time of the guide. The
+shift is the least whole number of rows, or of sites for a vertical
+channel, at which the tracks along the widened channel cover the tracks
+its buses need. It is at least one row or site. The macros that move with
+the side and the room of the side are found as for a macro pin edge
+(below), so a macro beyond that would come closer than the shift plus the
+clear gap of its pair moves too.
+
 Candidate moves are screened by the channel's track arithmetic first: a
 move is tried only if the tracks along the widened channel cover the
-tracks its buses need. At most two moves are tried for each channel.
+tracks its buses need. A side is therefore tried only when its room covers
+the shift and none of its moving macros is dont-touch. The candidate of
+the side that moves fewer macros is made first, then that of the side
+with more room. At most two moves are tried for each channel.
 Without floorplan scripts, or where the rebuild fails for the kit, the move
 is reported as a recommendation with its arithmetic and is not applied.
+The recommendation names each macro to move, its direction, the shift and
+its new place, and gives the gap and the tracks along the channel before
+and after the move, the tracks its buses need and the spot's overflow.
+Where no side passes the screen, the reason gives the same figures for each
+side, with its room or the macro that may not move.
 
 The macro guide of a macro pin edge opens the abutment along its stacking
 axis by the largest clearance that its hazard pins miss, rounded up to a

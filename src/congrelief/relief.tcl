@@ -1159,10 +1159,11 @@ proc congrelief::relief::by_expected_gain {hotspot candidates} {
 # Macro guides
 #------------------------------------------------------------------------------
 
-# Macro moves are screened by the channel's track arithmetic: the channel
-# is widened by the share of its capacity that its overflow needs, and the
-# buses that cross it must fit the widened channel. Each movable macro on
-# the channel is then shifted away from it, keeping its orientation.
+# A channel guide moves the macros of one side of the channel away from
+# it, with every macro beyond that it would come too close to, as at a
+# macro pin edge. The shift is the least whole number of rows or sites at
+# which the tracks along the channel cover the tracks its buses need, so
+# the track screen and the room of the side decide whether it is tried.
 proc congrelief::relief::macro {id hotspot} {
   variable recommendations
   if {[dict exists $hotspot edge]} {
@@ -1175,93 +1176,194 @@ proc congrelief::relief::macro {id hotspot} {
   if {![dict exists $::congrelief::channels $channel_id]} {
     return {}
   }
-  set entry [dict get $::congrelief::channels $channel_id]
-  set arithmetic [channel_arithmetic $hotspot $entry]
-  set base [dict merge [dict create hotspot $id channel $channel_id] $arithmetic]
-  if {[dict get $::congrelief::config floorplan] eq ""} {
-    lappend recommendations [dict merge $base [dict create reason \
-      "no floorplan scripts in the run configuration to rebuild rows, taps and grid"]]
+  ::congrelief::trace::channel_figures $channel_id
+  set plan [channel_plan $hotspot [dict get $::congrelief::channels $channel_id]]
+  set moves {}
+  foreach side [dict get $plan sides] {
+    if {[dict get $side problem] eq ""} {
+      lappend moves $side
+    }
+  }
+  if {[llength $moves] == 0} {
+    lappend recommendations [dict create hotspot $id channel $channel_id note [screen_text $channel_id $plan]]
     return {}
   }
-  if {[dict get $arithmetic bus_tracks] > [dict get $arithmetic widened_tracks]} {
-    lappend recommendations [dict merge $base [dict create reason \
-      "its buses need more tracks than the widened channel holds"]]
+  set text "macro guide recommended for $channel_id: [join [lmap side $moves {move_text $plan $side}] {, or }]"
+  if {[dict get $::congrelief::config floorplan] eq ""} {
+    lappend recommendations [dict create hotspot $id channel $channel_id text $text reason \
+      "no floorplan scripts in the run configuration to rebuild rows, taps and grid"]
     return {}
   }
 
-  set block [ord::get_db_block]
-  set shift [dict get $arithmetic shift_dbu]
   set result {}
-  set blocked {}
-  foreach {name side} [lrange [dict get $entry edges] 0 3] {
-    if {$name eq "core"} {
-      continue
-    }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [$inst isDoNotTouch] || [::congrelief::changes::matches_dont_touch $name]} {
-      lappend blocked "$name may not move"
-      continue
-    }
-    lassign [$inst getLocation] x y
-    switch $side {
-      right  { set x [expr {$x - $shift}] }
-      left   { set x [expr {$x + $shift}] }
-      top    { set y [expr {$y - $shift}] }
-      bottom { set y [expr {$y + $shift}] }
-    }
-    set problem [macro_site_problem $inst $x $y [$inst getOrient]]
-    if {$problem ne ""} {
-      lappend blocked $problem
-      continue
-    }
+  foreach side $moves {
+    set names [dict get $side macros]
+    set edits [lmap name $names {
+      lassign [dict get $side places $name] x y orient
+      list macro -inst $name -location [list $x $y] -orient $orient
+    }]
     lappend result [candidate macro macro $id \
-                      [list inst $name to [list $x $y] orient [$inst getOrient] \
-                         widen_um [dict get $arithmetic widen_um]] \
-                      [list [list macro -inst $name -location [list $x $y] -orient [$inst getOrient]]] \
-                      {} {} [::congrelief::trial::nets_of_insts [list $name]] $channel_id]
-  }
-  if {[llength $result] == 0} {
-    lappend recommendations [dict merge $base [dict create reason \
-      "no macro on the channel can move by [dict get $arithmetic widen_um] um: [join $blocked {; }]"]]
+                      [list insts $names side [dict get $side side] shift_um [dict get $side shift_um]] \
+                      $edits {} {} [::congrelief::trial::nets_of_insts $names] $channel_id]
   }
   return $result
 }
 
-# Capacity and usage of the channel, summed over its GCells and layers,
-# and the widening in whole sites or rows that its overflow needs
-proc congrelief::relief::channel_arithmetic {hotspot entry} {
-  set capacity 0
-  set usage 0
-  dict for {layer figures} [dict get $entry tracks] {
-    incr capacity [dict get $figures capacity]
-    incr usage [dict get $figures usage]
-  }
-  set bus_tracks 0
-  foreach bus [dict get $entry buses] {
-    incr bus_tracks [lindex $bus end]
-  }
-  set overflow [::congrelief::grid::overflow_in [::congrelief::trial::spot_keys $hotspot]]
-  set width [dict get $entry width_um]
+# Track arithmetic of a channel as the macros now stand: its gap, the
+# tracks along it, the tracks its buses need, and for each side that holds
+# a macro the shift, the tracks along the widened channel and the room.
+# A side with a problem is not tried.
+proc congrelief::relief::channel_plan {hotspot entry} {
   set per_um [::congrelief::grid::dbu_per_um]
-  set step [expr {[dict get $entry orient] eq "V" ? [site_width] : [row_height]}]
-  set needed [expr {$capacity > 0 ? $width * double($overflow) / $capacity : $width}]
-  set shift [expr {max(1, int(ceil($needed * $per_um / $step))) * $step}]
-  set widened [expr {$width > 0 ? int($capacity * ($width + double($shift) / $per_um) / $width) : 0}]
-  return [dict create width_um $width capacity_tracks $capacity usage_tracks $usage \
-            overflow $overflow bus_tracks $bus_tracks \
-            widen_um [format %.3f [expr {double($shift) / $per_um}]] shift_dbu $shift \
-            widened_tracks $widened]
+  set orient [dict get $entry orient]
+  set edges [dict get $entry edges]
+  lassign [::congrelief::trace::gap_of [::congrelief::trace::edges_box $edges] $orient] low high
+  set tracks [::congrelief::trace::tracks_along $orient $low $high]
+  set need [dict get $entry need]
+  set step [expr {$orient eq "V" ? [site_width] : [row_height]}]
+  set positions {}
+  foreach name [::congrelief::trace::along_layers $orient] {
+    lappend positions {*}[::congrelief::trace::track_positions $name]
+  }
+
+  # The macro of a core channel moves away from the core edge
+  lassign $edges name name_side other
+  if {$other eq "core"} {
+    set side [expr {$name_side in {left bottom} ? "upper" : "lower"}]
+    set pairs [list $side [dict create orient $orient $side $name]]
+  } else {
+    set edge [dict create orient $orient lower $name upper $other]
+    set pairs [list upper $edge lower $edge]
+  }
+
+  set block [ord::get_db_block]
+  set sides {}
+  foreach {side edge} $pairs {
+    set shift [widening $positions $low $high $side [expr {$need - [::congrelief::grid::sum_of $tracks]}] $step]
+    set record [dict create side $side macros [list [dict get $edge $side]] shift_dbu $shift \
+                  shift_um "" widened {} room_dbu -1 room_um "" places {} problem ""]
+    if {$shift eq ""} {
+      dict set record problem "no widening inside the core holds them"
+      lappend sides $record
+      continue
+    }
+    set sign [expr {$side eq "upper" ? 1 : -1}]
+    set widened [expr {$side eq "upper" ? [list $low [expr {$high + $shift}]] \
+                                        : [list [expr {$low - $shift}] $high]}]
+    set stack [stack_side $edge $side $shift]
+    dict set record macros [dict get $stack macros]
+    dict set record shift_um [format %.3f [expr {double($shift) / $per_um}]]
+    dict set record widened [::congrelief::trace::tracks_along $orient {*}$widened]
+    dict set record room_dbu [dict get $stack room_dbu]
+    dict set record room_um [format %.3f [expr {double([dict get $stack room_dbu]) / $per_um}]]
+    if {[llength [dict get $stack blocked]]} {
+      dict set record problem [join [dict get $stack blocked] {, }]
+    } elseif {[dict get $stack room_dbu] < $shift} {
+      dict set record problem "its room is [dict get $record room_um] um"
+    }
+    foreach member [dict get $stack macros] {
+      set inst [$block findInst $member]
+      lassign [$inst getLocation] x y
+      if {$orient eq "H"} {
+        set y [expr {$y + $sign * $shift}]
+      } else {
+        set x [expr {$x + $sign * $shift}]
+      }
+      dict set record places $member [list $x $y [$inst getOrient]]
+    }
+    lappend sides $record
+  }
+
+  # Fewer macros first, then more room, as at a macro pin edge
+  set ordered [lsort -integer -decreasing -index 1 [lmap side $sides {list $side [dict get $side room_dbu]}]]
+  set ordered [lsort -integer -index 2 [lmap entry $ordered {
+    list {*}$entry [llength [dict get [lindex $entry 0] macros]]
+  }]]
+  return [dict create orient $orient width_um [format %.3f [expr {double($high - $low) / $per_um}]] \
+            tracks $tracks need $need \
+            overflow [::congrelief::grid::overflow_in [::congrelief::trial::spot_keys $hotspot]] \
+            sides [lmap entry $ordered {lindex $entry 0}]]
+}
+
+# Least shift of one edge of a gap, in whole steps and at least one, that
+# brings the given number of further track positions strictly inside it,
+# or empty when the positions run out
+proc congrelief::relief::widening {positions low high side short step} {
+  if {$short <= 0} {
+    return $step
+  }
+  if {$side eq "upper"} {
+    set beyond [lsort -integer [lmap position $positions {
+      expr {$position >= $high ? $position - $high : [continue]}
+    }]]
+  } else {
+    set beyond [lsort -integer [lmap position $positions {
+      expr {$position <= $low ? $low - $position : [continue]}
+    }]]
+  }
+  if {[llength $beyond] < $short} {
+    return ""
+  }
+  return [expr {([lindex $beyond $short-1] / $step + 1) * $step}]
+}
+
+proc congrelief::relief::direction_of {orient side} {
+  if {$orient eq "H"} {
+    return [expr {$side eq "upper" ? "up" : "down"}]
+  }
+  return [expr {$side eq "upper" ? "right" : "left"}]
+}
+
+# Tracks of a channel as text, the total and each layer
+proc congrelief::relief::tracks_text {tracks} {
+  set parts {}
+  dict for {layer count} $tracks {
+    lappend parts "$layer $count"
+  }
+  return "[::congrelief::grid::sum_of $tracks] ([join $parts {, }])"
+}
+
+proc congrelief::relief::move_text {plan side} {
+  set per_um [::congrelief::grid::dbu_per_um]
+  set places {}
+  dict for {name place} [dict get $side places] {
+    lassign $place x y
+    lappend places [format "(%.3f, %.3f)" [expr {double($x) / $per_um}] [expr {double($y) / $per_um}]]
+  }
+  set widened [format %.3f [expr {[dict get $plan width_um] + [dict get $side shift_um]}]]
+  return "move [join [dict keys [dict get $side places]] { and }]\
+    [direction_of [dict get $plan orient] [dict get $side side]] by [dict get $side shift_um] um\
+    to [join $places { and }] um, which widens the channel from [dict get $plan width_um] um to\
+    $widened um and the tracks along it from [tracks_text [dict get $plan tracks]] to\
+    [tracks_text [dict get $side widened]] for the [dict get $plan need] tracks that its buses\
+    need (overflow [dict get $plan overflow] tracks in the spot)"
+}
+
+# Why no guide of a channel is tried, side by side
+proc congrelief::relief::screen_text {channel_id plan} {
+  set reasons {}
+  foreach side [dict get $plan sides] {
+    set names [join [dict get $side macros] { and }]
+    set direction [direction_of [dict get $plan orient] [dict get $side side]]
+    if {[dict get $side shift_um] eq ""} {
+      lappend reasons "moving $names $direction, [dict get $side problem]"
+    } else {
+      lappend reasons "moving $names $direction by [dict get $side shift_um] um would give\
+        [tracks_text [dict get $side widened]] tracks, but [dict get $side problem]"
+    }
+  }
+  if {[llength $reasons] == 0} {
+    lappend reasons "no macro on it may move"
+  }
+  return "no macro guide for $channel_id: its buses need [dict get $plan need] tracks along it,\
+    which holds [tracks_text [dict get $plan tracks]] at [dict get $plan width_um] um; [join $reasons {; }]"
 }
 
 proc congrelief::relief::recommendation_text {entry} {
-  if {[dict exists $entry text]} {
-    return "[dict get $entry text]; not applied because [dict get $entry reason]"
+  if {[dict exists $entry note]} {
+    return [dict get $entry note]
   }
-  return "macro guide recommended for [dict get $entry channel]: widen it from\
-    [dict get $entry width_um] um by [dict get $entry widen_um] um\
-    (capacity [dict get $entry capacity_tracks] tracks, usage [dict get $entry usage_tracks],\
-    overflow [dict get $entry overflow], buses [dict get $entry bus_tracks] tracks,\
-    widened capacity [dict get $entry widened_tracks]); not applied because [dict get $entry reason]"
+  return "[dict get $entry text]; not applied because [dict get $entry reason]"
 }
 
 # Reason why a macro may not take a place, or empty

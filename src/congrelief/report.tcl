@@ -1008,8 +1008,10 @@ proc congrelief::report::text {runtime {lookahead {}} {area {}}} {
     }
     if {[dict get $spot channel] ne ""} {
       set channel [dict get $spot channel]
+      set along [join [lmap {layer count} [dict get $channel tracks] {list $layer $count}]]
       lappend lines "  channel [dict get $channel id] [dict get $channel edges]\
-        width [dict get $channel width_um] um length [dict get $channel length_um] um"
+        width [dict get $channel width_um] um length [dict get $channel length_um] um\
+        tracks along [expr {$along eq "" ? "none" : $along}]"
       foreach bus [lrange [dict get $channel buses] 0 4] {
         lappend lines "    bus [dict get $bus stem] ([dict get $bus nets] nets) [dict get $bus from] ->\
           [join [dict get $bus to] ,]  [dict get $bus tracks] tracks"

@@ -43,7 +43,7 @@ proc congrelief::trace::reset {} {
   foreach name {cells drivers loads inputs outputs fanouts rtl details spot_nets spread
                 succ pred comb flop_nodes memories blackboxes net_nodes state_memo
                 source_memo sink_memo entries bits owner_of_bit forward backward
-                sink_sets backward_hex spacing_fallback} {
+                sink_sets backward_hex spacing_fallback track_cache} {
     variable $name
     set $name {}
   }
@@ -1448,23 +1448,82 @@ proc congrelief::trace::macros {} {
   return $result
 }
 
-# Capacity and usage of each layer, summed over the given GCells
-proc congrelief::trace::track_totals {keys} {
+# Track positions of a routing layer across its preferred direction, in
+# DBU and sorted. The track grids do not change during a run.
+proc congrelief::trace::track_positions {name} {
+  variable track_cache
+  if {[dict exists $track_cache $name]} {
+    return [dict get $track_cache $name]
+  }
+  set layer [[ord::get_db_tech] findLayer $name]
+  set grid [[::congrelief::load::block] findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    ::congrelief::fail GRID "routing layer $name has no track grid, so the tracks along a channel cannot be counted"
+  }
+  set positions [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+  set positions [lsort -integer -unique $positions]
+  dict set track_cache $name $positions
+  return $positions
+}
+
+# Routing layers of the map that run along a channel of the given
+# orientation, in the map's order
+proc congrelief::trace::along_layers {orient} {
+  set names {}
+  dict for {name info} [dict get $::congrelief::grid layers] {
+    if {[dict get $info dir] eq $orient} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# Tracks of each layer along a channel that lie strictly between the two
+# edges of its gap, low and high across the channel in DBU
+proc congrelief::trace::tracks_along {orient low high} {
   set tracks {}
-  dict for {layer info} [dict get $::congrelief::grid layers] {
-    set capacity 0
-    set usage 0
-    foreach key $keys {
-      if {[dict exists $::congrelief::grid cap $layer $key]} {
-        incr capacity [dict get $::congrelief::grid cap $layer $key]
+  foreach name [along_layers $orient] {
+    set count 0
+    foreach position [track_positions $name] {
+      if {$position >= $high} {
+        break
       }
-      if {[dict exists $::congrelief::grid use $layer $key]} {
-        incr usage [dict get $::congrelief::grid use $layer $key]
+      if {$position > $low} {
+        incr count
       }
     }
-    dict set tracks $layer [dict create capacity $capacity usage $usage]
+    dict set tracks $name $count
   }
   return $tracks
+}
+
+# Gap of a channel box across its orientation, as {low high}
+proc congrelief::trace::gap_of {box orient} {
+  lassign $box x0 y0 x1 y1
+  return [expr {$orient eq "V" ? [list $x0 $x1] : [list $y0 $y1]}]
+}
+
+# Strip between a channel's two edges as the macros now stand
+proc congrelief::trace::edges_box {edges} {
+  set block [::congrelief::load::block]
+  lassign $edges name side other
+  set box [[$block findInst $name] getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ax0 ay0 ax1 ay1
+  if {$other eq "core"} {
+    set core [$block getCoreArea]
+    switch $side {
+      left   { return [list [$core xMin] $ay0 $ax0 $ay1] }
+      right  { return [list $ax1 $ay0 [$core xMax] $ay1] }
+      bottom { return [list $ax0 [$core yMin] $ax1 $ay0] }
+      top    { return [list $ax0 $ay1 $ax1 [$core yMax]] }
+    }
+  }
+  set box [[$block findInst $other] getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
+  if {$side eq "top"} {
+    return [list [expr {max($ax0, $bx0)}] $ay1 [expr {min($ax1, $bx1)}] $by0]
+  }
+  return [list $ax1 [expr {max($ay0, $by0)}] $bx0 [expr {min($ay1, $by1)}]]
 }
 
 # Smallest track pitch of the map's routing layers, across each layer's
@@ -1539,14 +1598,12 @@ proc congrelief::trace::find_channels {} {
     lassign $box x0 y0 x1 y1
     set width [expr {$orient eq "V" ? $x1 - $x0 : $y1 - $y0}]
     set length [expr {$orient eq "V" ? $y1 - $y0 : $x1 - $x0}]
-    set keys [box_gcells $box]
-    set tracks [track_totals $keys]
     set id CH[incr count]
     dict set channels $id [dict create \
       edges $edges box $box orient $orient \
       width_um  [format %.3f [expr {double($width) / $per_um}]] \
       length_um [format %.3f [expr {double($length) / $per_um}]] \
-      tracks $tracks gcells $keys buses {}]
+      gcells [box_gcells $box] buses {}]
   }
   set ::congrelief::channels $channels
   return [dict keys $channels]
@@ -1574,10 +1631,33 @@ proc congrelief::trace::name_stem {name} {
   return $stem
 }
 
-proc congrelief::trace::channel_buses {id} {
+# Signal nets that cross a channel: those routed in its GCells, or for a
+# macro pin edge those on its hazard pins
+proc congrelief::trace::channel_nets {id} {
   set channel [dict get $::congrelief::channels $id]
-  set keys [dict get $channel gcells]
-  return [group_buses [::congrelief::grid::nets_in $keys [dict keys [dict get $::congrelief::grid layers]]]]
+  if {[dict exists $channel hazard_nets]} {
+    set nets [dict get $channel hazard_nets]
+  } else {
+    set layers [dict keys [dict get $::congrelief::grid layers]]
+    set nets [dict keys [::congrelief::grid::nets_in [dict get $channel gcells] $layers]]
+  }
+  return [lmap net [lsort -unique $nets] {
+    expr {[::congrelief::grid::is_clock_net $net] ? [continue] : $net}
+  }]
+}
+
+# Buses, tracks and need of a channel, filled in once the first spot is
+# charged to it. Every net that crosses needs one track along the channel.
+proc congrelief::trace::channel_figures {id} {
+  if {[dict exists $::congrelief::channels $id need]} {
+    return
+  }
+  set channel [dict get $::congrelief::channels $id]
+  set nets [channel_nets $id]
+  set orient [dict get $channel orient]
+  dict set ::congrelief::channels $id buses [group_buses $nets]
+  dict set ::congrelief::channels $id need [llength $nets]
+  dict set ::congrelief::channels $id tracks [tracks_along $orient {*}[gap_of [dict get $channel box] $orient]]
 }
 
 proc congrelief::trace::by_tracks {a b} {
@@ -1903,14 +1983,12 @@ proc congrelief::trace::gcd {a b} {
   return $a
 }
 
-# Buses of a list of nets with their tracks, grouped by name stem and by the
-# modules of driver and loads, the ten largest
-proc congrelief::trace::group_buses {usage} {
+# Buses of a list of nets, grouped by name stem and by the modules of
+# driver and loads, the ten largest. A bus needs one track along its
+# channel for each of its nets.
+proc congrelief::trace::group_buses {nets} {
   set groups {}
-  dict for {net tracks} $usage {
-    if {[::congrelief::grid::is_clock_net $net]} {
-      continue
-    }
+  foreach net $nets {
     set insts [net_instances $net]
     set from "(port)"
     set driver [dict get $::congrelief::trace::drivers $net]
@@ -1924,18 +2002,15 @@ proc congrelief::trace::group_buses {usage} {
       }
     }
     set to [lsort [dict keys $to]]
-    set key [list [name_stem $net] $from $to]
-    dict set groups $key nets $net 1
-    dict set groups $key tracks [expr {[dict exists $groups $key tracks] \
-                                         ? [dict get $groups $key tracks] + $tracks : $tracks}]
+    dict set groups [list [name_stem $net] $from $to] $net 1
   }
   set buses {}
-  dict for {key entry} $groups {
+  dict for {key members} $groups {
     lassign $key stem from to
-    lappend buses [dict create stem $stem nets [dict size [dict get $entry nets]] \
+    lappend buses [dict create stem $stem nets [dict size $members] \
                      from [expr {$from eq "" ? "(top)" : $from}] \
                      to [lmap m $to {expr {$m eq "" ? "(top)" : $m}}] \
-                     tracks [dict get $entry tracks]]
+                     tracks [dict size $members]]
   }
   set buses [lsort -decreasing -integer -command ::congrelief::trace::by_tracks $buses]
   return [lrange $buses 0 9]
@@ -1947,20 +2022,12 @@ proc congrelief::trace::edge_channel {id spot_id} {
   set per_um [::congrelief::grid::dbu_per_um]
   set spot [dict get $::congrelief::hotspots $spot_id]
   set edge [dict get $spot edge]
-  set keys [::congrelief::hotspot::keys_of $spot_id]
-  set tracks [track_totals $keys]
-  set usage {}
-  set layers [dict keys [dict get $::congrelief::grid layers]]
-  set routed [::congrelief::grid::nets_in $keys $layers]
-  foreach hazard [dict get $edge hazards] {
-    set net [dict get $hazard net]
-    dict set usage $net [expr {[dict exists $routed $net] ? [dict get $routed $net] : 0}]
-  }
+  set nets [lmap hazard [dict get $edge hazards] {dict get $hazard net}]
   dict set ::congrelief::channels $id [dict create \
     edges [dict get $edge edges] box [dict get $edge box] orient [dict get $edge orient] \
     width_um  [format %.3f [expr {double([dict get $edge gap_dbu]) / $per_um}]] \
     length_um [format %.3f [expr {double([dict get $edge length_dbu]) / $per_um}]] \
-    tracks $tracks gcells $keys buses {} bus_usage $usage spot $spot_id]
+    gcells [::congrelief::hotspot::keys_of $spot_id] buses {} hazard_nets $nets spot $spot_id]
 }
 
 #------------------------------------------------------------------------------
@@ -1979,7 +2046,8 @@ proc congrelief::trace::run {} {
   find_channels
   set touched [collect_spot_nets]
 
-  # Channel of each spot: the one it overlaps most
+  # Channel of each spot: the one whose strip shares the most area with
+  # the spot's GCells, the lower numbered on a tie
   set channel_of {}
   dict for {id channel} $::congrelief::channels {
     foreach key [dict get $channel gcells] {
@@ -1993,14 +2061,28 @@ proc congrelief::trace::run {} {
     }
     set overlap {}
     foreach key [::congrelief::hotspot::keys_of $id] {
-      if {[dict exists $channel_of $key]} {
-        foreach channel [dict get $channel_of $key] {
-          dict incr overlap $channel
+      if {![dict exists $channel_of $key]} {
+        continue
+      }
+      lassign [::congrelief::grid::gcell_box {*}[split $key ,]] gx0 gy0 gx1 gy1
+      foreach channel [dict get $channel_of $key] {
+        lassign [dict get $::congrelief::channels $channel box] x0 y0 x1 y1
+        set width [expr {min($x1, $gx1) - max($x0, $gx0)}]
+        set height [expr {min($y1, $gy1) - max($y0, $gy0)}]
+        if {$width > 0 && $height > 0} {
+          dict set overlap $channel [expr {wide($width) * $height + \
+            ([dict exists $overlap $channel] ? [dict get $overlap $channel] : 0)}]
         }
       }
     }
-    if {[dict size $overlap]} {
-      dict set spot_channel $id [lindex [lsort -stride 2 -index 1 -integer -decreasing $overlap] 0]
+    set ranked {}
+    foreach channel [dict keys $::congrelief::channels] {
+      if {[dict exists $overlap $channel]} {
+        lappend ranked $channel [dict get $overlap $channel]
+      }
+    }
+    if {[llength $ranked]} {
+      dict set spot_channel $id [lindex [lsort -stride 2 -index 1 -integer -decreasing $ranked] 0]
     }
   }
 
@@ -2085,21 +2167,11 @@ proc congrelief::trace::run {} {
     set entry {}
     if {[dict exists $spot_channel $id]} {
       set best [dict get $spot_channel $id]
+      channel_figures $best
       set channel [dict get $::congrelief::channels $best]
-      if {[dict get $channel buses] eq "" && [dict exists $channel bus_usage]} {
-        dict set ::congrelief::channels $best buses [group_buses [dict get $channel bus_usage]]
-        set channel [dict get $::congrelief::channels $best]
-      } elseif {[dict get $channel buses] eq ""} {
-        dict set ::congrelief::channels $best buses [channel_buses $best]
-        set channel [dict get $::congrelief::channels $best]
-      }
-      set tracks {}
-      dict for {layer figures} [dict get $channel tracks] {
-        dict set tracks $layer [dict get $figures capacity]
-      }
       set entry [dict create id $best edges [dict get $channel edges] \
                    width_um [dict get $channel width_um] length_um [dict get $channel length_um] \
-                   tracks $tracks buses [dict get $channel buses]]
+                   tracks [dict get $channel tracks] buses [dict get $channel buses]]
     }
     if {[dict exists $::congrelief::hotspots $id edge]} {
       dict set entry hazard_pins [dict get $::congrelief::hotspots $id edge_pins]

@@ -400,13 +400,11 @@ Each item gives its reason. Items marked *miss* are targets not met;
       which makes each trial slower by an amount not yet measured at full
       size. A capacitance slack within 1e-15 F of zero may be ranked out
       of order by the timer's own comparison.
-37. *weak* No unit test covers: a channel macro guide with its track
-    screen; the real look-ahead (the unit tests of the final check use
-    stand-ins) and its excuse for unfixable spots; a spot touching
-    several channels; the bus `tracks` figure. The tests of tracing
-    names, channels and the hold allowance (`gap_trace.test`,
-    `gap_channel.test`, `gap_hold.test`) read the tool's internal state
-    on hand-set maps. `relief_order.test` drives the
+37. *weak* No unit test covers the real look-ahead (the unit tests of
+    the final check use stand-ins) and its excuse for unfixable spots.
+    The tests of tracing names, channels and the hold allowance
+    (`gap_trace.test`, `gap_channel.test`, `gap_hold.test`) read the
+    tool's internal state on hand-set maps. `relief_order.test` drives the
     reclassification of a spot and the name numbering with a stand-in
     for the trial, so they have not been seen on a real block, and a
     spot reclassified as pin access is judged by ratio and pins only, so
@@ -466,14 +464,17 @@ Each item gives its reason. Items marked *miss* are targets not met;
     rounded tree allowance, which can differ from k times the fixed sinks
     by up to half a track. Reading the clock guides at every full map
     read has not been timed at full size.
-43. *weak* Three cases of `channel_spec.test` fail and are listed: a
-    spot over two channels is charged to the one over more GCells rather
-    than more area, a channel's `tracks` is the router capacity of every
-    GCell its strip touches (tracks under the macros included), and a
-    recommended channel guide does not name the macro to move. The
-    specification does not define a channel's `tracks`, a bus record's
-    keys, how "overlaps most" is measured, or how far a channel guide
-    widens and which macro it moves.
+43. *weak* A channel guide is sized to the nets that the router already
+    sends through the channel, so on `channel_spec.test`'s block it moves
+    its macro 0.27 um and the spot's overflow falls from 5,364 to 5,175
+    tracks, where the earlier rule moved it 1.62 um and reached 3,590.
+    The need counts every non-clock net routed in a GCell that the strip
+    overlaps, crossing nets included, and the tracks along the channel
+    count track positions where rails or obstructions sit. The room to
+    the next macro keeps only that pair's pin clearance, not the tracks of
+    a channel beyond it. Vertical channels, downward or leftward moves,
+    stacked moves for channel guides, the overlap tie rule and IHP SG13G2
+    are untested, and no channel guide has run at full size.
 44. *weak* The retry of spots refused by the setup budgets alone (7.6)
     judges a trial by its first failed check, so a trial refused for
     setup may also have been over hold or area. Eligibility is judged
