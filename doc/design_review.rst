@@ -56,7 +56,7 @@ tests are in ``tests/unit/`` and run records in ``runs/``. A record marked
      - ``relief.test``, in which padded and blockage output stays put
        under the stock legalization, partial blockages are soft and gap
        blockages hard over empty sites. Look-ahead overflow in
-       ``runs/router_relief.rst`` (sections 12 to 14).
+       ``runs/router_relief.rst`` (sections 12 to 16).
    * - R3
      - Before the tree, paths into the SRAMs show hold near zero at the fast
        corner because clocks are ideal. A guard on the slack of any scene
@@ -70,7 +70,7 @@ tests are in ``tests/unit/`` and run records in ``runs/``. A record marked
      - ``timing.test``, in which a bus driver into a fakeram7 with negative
        ideal-clock hold is not frozen, while drivers of paths that fail
        setup in either mode are. Look-ahead hold in
-       ``runs/router_relief.rst`` (sections 12 to 14).
+       ``runs/router_relief.rst`` (sections 12 to 16).
    * - R4
      - The placement-time map holds every clock as one unbuffered net of
        thousands of sinks and traces it as a spread net. It lacks the tree,
@@ -83,7 +83,7 @@ tests are in ``tests/unit/`` and run records in ``runs/``. A record marked
        copy (stock clock tree stage, then stock global route) calibrates
        both at the start and serves as the final check, which fails the run
        if it overflows.
-     - ``runs/router_relief.rst`` (sections 12 to 14), with predicted overflow,
+     - ``runs/router_relief.rst`` (sections 12 to 16), with predicted overflow,
        look-ahead overflow and the stock post-tree global route side by
        side
    * - R5
@@ -137,7 +137,7 @@ tests are in ``tests/unit/`` and run records in ``runs/``. A record marked
        the baseline at the same stage.
      - The forced no-edit run on the 82% router, in
        ``runs/router_noedit.rst``. Look-ahead comparison in
-       ``runs/router_relief.rst`` (sections 12 to 14).
+       ``runs/router_relief.rst`` (sections 12 to 16).
    * - R9
      - A 60-minute budget cannot hold the trial loop. Each trial times the
        whole block in four scenes and legalizes it all, and a macro move
@@ -254,7 +254,7 @@ sections named carry the fix.
        spot is undone, and ``accept_pins.test``, in which a trial that
        takes a GCell outside its spot to the pin threshold is undone. No
        unit test yet of the final look-ahead's recheck of closed spots,
-       which ``runs/router_relief.rst`` (sections 12 to 14) will show.
+       which ``runs/router_relief.rst`` (sections 12 to 16) will show.
    * - R16
      - When the final look-ahead loses, the tool can only cut the change
        list back or fail, so one bad change late in the list throws away
@@ -265,7 +265,7 @@ sections named carry the fix.
        removed or replaced, and the rounds have their own time budget
        (specification 7.7 and 8).
      - No unit test yet. Rounds and removed changes in
-       ``runs/router_relief.rst`` (sections 12 to 14).
+       ``runs/router_relief.rst`` (sections 12 to 16).
    * - R17
      - In a test block, a port accepts a transfer while the other clock
        domain behind it is in reset. The transfer is lost, or sits in a FIFO

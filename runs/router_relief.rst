@@ -646,3 +646,72 @@ name the cause of such a loss; run 10's first feedback round barred the
 right column's four guides (H5 to H8), whose SRAMs lie on the func
 mode's lost paths. The round was stopped after its third trial to free
 the machine for run 11, which repeats the run with the fixed round.
+
+Run 10's list as written before the final look-ahead (six guides) was
+replayed and continued through the stock flow (``u82_relief10``: tree
+stage 647 s, route 2,640 s at a peak of 24.9 GB on 9 threads, final
+196 s). The detailed route kept two violations from pass 6 to the end,
+both M4 spacing at exactly the two joints that the run left closed
+(x = 18.75 um, y = 23.76 and 67.01 um, the left column's lowest joint and
+the joint above the first moved SRAM). The baseline was rebuilt from the
+same ``3_6_groute.odb`` beside it (``u82_baseline``) and signed off again
+with the same sign-off version; it repeated its recorded figures to the
+last digit. Sign-off (``--only timing,layout,logic``, 8 minutes each)
+gave the figures of the following table (ns unless marked).
+
+=========================  ===========  ===========  ===========
+Figure                     Baseline     Run 10       Change
+=========================  ===========  ===========  ===========
+Router violations          8            2            -6
+Setup WNS, func, SS        -0.1548      -0.1441      +0.0107
+Setup TNS, func, SS        -6.814       -7.905       -1.091
+Setup WNS, slow, SS        -0.0393      -0.0435      -0.0042
+Setup TNS, slow, SS        -3.431       -4.164       -0.733
+Hold WNS, both modes, FF   +0.0047      +0.0081      +0.0034
+Clock checks               fail         pass
+Cell area (um2)            6,543.9      6,544.0      +0.1
+=========================  ===========  ===========  ===========
+
+Placement, size, grid, structure, macros, equivalence, crossings,
+electrical, parasitics, corners, RTL, constraints, exceptions, clocks and
+SDC passed; power and IR drop stayed open. The func mode's worst slack
+improved by 10.7 ps, but TNS lost 1.09 ns in the func mode and 0.73 ns
+in the slow mode, and the slow mode's WNS lost 4.2 ps, so the timing bar
+is missed as in run 6. The picture ``router_u82_relief10_route.png``
+shows the final placement with the spots (orange) and the two markers.
+
+16. Runs 11 and 12: the feedback round, the cut-back and the setup retry
+========================================================================
+
+Run 11 (tool at commit 00cf580, with the fixed round, the new clock
+give-back and the full limit check) repeated run 10 with run 10's initial
+look-ahead reused (its ``metrics.tcl``, with the input's fingerprint
+taken from run 10's change-list header). Its trials kept the same six
+guides and refused H1 and H3 for the same setup losses, and its final
+look-ahead lost exactly as run 10's did. The following table gives the
+look-aheads that followed (slow corner, ns).
+
+===============================  ==========  ==========  ==========  ======
+List checked                     func TNS    slow WNS    slow TNS    Result
+===============================  ==========  ==========  ==========  ======
+Initial (input)                  -12.601     -0.1037     -14.687
+Six guides (H2, H4 to H8)        -12.696     -0.1098     -15.535     loses
+Round 1 (H5 to H8 barred)        -12.752     -0.1105     -15.626     loses
+First 3 of 6 (H2, H4, H5)        -12.601     -0.1061     -14.840     loses
+First 1 of 6 (H2 alone)          -12.721     -0.1105     -15.662     loses
+===============================  ==========  ==========  ==========  ======
+
+Every list lost setup after the tree, the guide of one joint alone
+included, and none changed overflow (none before or after). A single
+macro moved by 0.048 um changes the stock tree stage's result by as much
+as six guides do, through routes such as the clock root of section 15,
+so the specification's cut-back can only end at the empty list.
+
+Run 12 (tool at commit 7f22dfb) added the retry of section 7.6 for spots
+refused by the setup budgets alone. The six guides kept after H1 and H3
+had gained setup at placement (func-mode WNS -214.2 to -212.9 ps, TNS
+-34.185 to -33.942 ns, from ``analyze`` on run 11's relieved database),
+so both spots were tried again after H8. H3's guide was then kept, and
+H1's was refused again for a WNS loss of 2.8 ps. Its list of seven
+guides, as written before the final look-ahead, was continued through
+the stock flow (``u82_relief12``).
