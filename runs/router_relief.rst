@@ -715,3 +715,39 @@ so both spots were tried again after H8. H3's guide was then kept, and
 H1's was refused again for a WNS loss of 2.8 ps. Its list of seven
 guides, as written before the final look-ahead, was continued through
 the stock flow (``u82_relief12``).
+Its tree stage took 681 s, the route 2,202 s at a peak of 27.0 GB on 10
+threads, and the final stage 202 s. The detailed route kept one
+violation from pass 7 to the end, M4 spacing at exactly the joint left
+closed (x = 18.75 um, y = 23.76 um, H1). Sign-off gave the figures of
+the following table against the rebuilt baseline (ns unless marked).
+
+=========================  ===========  ===========  ===========
+Figure                     Baseline     Run 12       Change
+=========================  ===========  ===========  ===========
+Router violations          8            1            -7
+Setup WNS, func, SS        -0.1548      -0.1452      +0.0096
+Setup TNS, func, SS        -6.814       -7.355       -0.541
+Setup WNS, slow, SS        -0.0393      -0.0377      +0.0016
+Setup TNS, slow, SS        -3.431       -3.504       -0.073
+Hold WNS, both modes, FF   +0.0047      +0.0077      +0.0030
+Clock slew over 60 ps      3 pins       1 pin        -2
+Cell area (um2)            6,543.9      6,544.0      +0.1
+=========================  ===========  ===========  ===========
+
+Placement, size, grid, structure, macros, equivalence, crossings,
+electrical, parasitics, corners, RTL, constraints, exceptions and SDC
+passed; power and IR drop stayed open. Routing failed on the one
+violation, slack on setup at SS, and clocks on one pin's slew (60.2 ps
+against 60), which the baseline misses at three. Both worst slacks
+improved, but setup TNS is still worse than the baseline's in both
+modes, so the timing bar is missed. The picture
+``router_u82_relief12_route.png`` shows the final placement with the
+spots (orange) and the marker.
+
+Run 11 ended after 9,865 s (peak 4.4 GB) with its list cut back to no
+change and the status ``open``. Run 12's own final look-ahead and its
+round lost as run 11's did, and its cut-back was stopped when this record
+was written. The timing bar has now been missed by four runs of three
+kinds (no look-ahead, run 6; the look-ahead with its round and cut-back,
+runs 10 and 11; the setup retry, run 12), and it stays a listed miss with
+run 12's figures as the best.

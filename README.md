@@ -69,12 +69,10 @@ kept in `runs/`.
 
 ## Status
 
-The CI figures come from a clean clone of commit 8cbb6f8, on which all
-five steps passed in 1,523 s with the steps side by side (unit tests
-523 s, bench 41 s, reduced router 814 s, end to end 344 s, planted
-faults 709 s). The commits after it changed records, documents and one
-line of the feedback round (commit fe8f438, whose own unit tests
-`guide_defer.test` and `lookahead_report.test` passed, 33 of 33).
+The CI figures come from a clean clone of commit 7d343a6, on which all
+five steps passed in 708 s with the steps side by side (unit tests
+233 s, bench 10 s, reduced router 196 s, end to end 137 s, planted
+faults 512 s). The commits after it changed records and documents only.
 The full-size figures name their run record and commit.
 
 ### Met
@@ -101,14 +99,17 @@ The full-size figures name their run record and commit.
   and no pin-access pair, since none of the eight violations lies in a
   pin-access GCell (known issue 26).
 - The tool at full size on the 82% router (`runs/router_relief.rst`,
-  sections 6 to 14): the eight SRAM joints that hold the baseline's
-  violations are found as macro pin edges; run 6 opened four of them,
-  and the stock flow continued from its replayed list routed those four
-  clean, leaving four violations at exactly the four joints left closed,
-  with the netlist equivalent, hold met (+7.8 ps at FF), the clock checks
-  passing and cell area within 0.3 um2. The look-ahead ran at full size
-  (initial 2,364 s and final 3,407 s, no overflow after the tree in
-  either).
+  sections 6 to 16): the eight SRAM joints that hold the baseline's
+  violations are found as macro pin edges. Run 12 (commit 7f22dfb)
+  opened seven of them, and the stock flow continued from its replayed
+  list routed those seven clean, leaving one violation at exactly the
+  joint left closed, with the netlist equivalent, hold met (+7.7 ps at
+  FF), both worst setup slacks better than the baseline's (func SS
+  +9.6 ps, slow SS +1.6 ps) and cell area within 0.1 um2. The baseline,
+  rebuilt on the current machine and signed off again, repeated its
+  recorded figures exactly. The look-ahead, its feedback round and its
+  cut-back ran at full size (runs 10 to 12, 15 to 22 minutes a
+  look-ahead).
 - The forced no-edit run on the 82% router (`runs/router_noedit.rst`):
   the empty list replays to a database identical in every byte to the
   input, and the continued stock flow repeats the baseline exactly (every
@@ -120,25 +121,26 @@ The full-size figures name their run record and commit.
   3374a82): 13 of 7,986 traced cells wrong (0.16%) and 3,236 of 3,236 ties
   right, within
   the specification's bar, with the caveats of known issue 19.
-- Unit tests: the CI step passed on the clean clone of 8cbb6f8, with
-  the eleven failures listed in `tests/unit/known_misses.txt` and no
-  other (the whole suite ran 382 passed, 4 failed before the look-ahead
-  tests were added).
+- Unit tests: the CI step passed on the clean clone of 7d343a6, 513
+  passed and 2 failed, the two listed in `tests/unit/known_misses.txt`
+  (known issue 6) and no other.
 - The tool end to end on the reduced router (`tests/e2e/run_small.sh`,
   CI's thresholds and caps, no look-ahead), with the replay identical to
   the tool's result and the edited netlist proved equal to the input by
-  Yosys and ABC, in 344 s on the clean clone of 8cbb6f8.
+  Yosys and ABC, in 137 s on the clean clone of 7d343a6.
 
 ### Open
 
-- A clean detailed route of the relieved 82% router. Run 6 left four
-  joints closed and lost setup at sign-off (func SS WNS 14.3 ps, slow SS
-  3.2 ps worse than the baseline); run 9 opened six but its final
-  look-ahead lost setup after the tree, its feedback round stopped on a
-  fault now fixed, and its continuation had no route result when the
-  session ended (known issues 4, 30 and 35).
-- The left column's lowest joints: their guides cost setup at placement
-  (2.9 ps WNS, 11.3 ps TNS) and the zero budgets refuse them.
+- A clean detailed route of the relieved 82% router. Run 12 left one
+  violation, at the left column's lowest joint, whose guide still loses
+  2.8 ps of func-mode setup WNS at placement against the zero budgets
+  after a retry (known issues 30 and 35).
+- Setup TNS no worse than the baseline's. Run 12 lost 0.541 ns (func SS)
+  and 0.073 ns (slow SS) of TNS at sign-off, and every change list that
+  the look-ahead judged, one guide alone included, lost setup after the
+  tree through the stock router's routes of the clock tree, so the
+  cut-back ends at the empty list (known issue 4; missed by four runs of
+  three kinds).
 - Trials on the calibrated map are refused by one track of growth in
   GCells the look-ahead left full (known issue 40).
 
@@ -167,17 +169,26 @@ Each item gives its reason. Items marked *miss* are targets not met;
 3. *miss* The reduced router has about 11,000 cells at synthesis (13,600
    placed) against about 6,000. The interface's reorder state for sixteen
    sources alone is about 3,000 cells, and no function was cut.
-4. *miss* The relief of the frozen 82% baseline does not yet route
-   clean or hold timing. Run 6 carried through the stock flow left four
-   violations (from eight), at the four joints it did not open, and its
-   sign-off setup was 14.3 ps (func, SS) and 3.2 ps (slow, SS) worse than
-   the baseline's, although each guide lost under 0.5 ps at placement
-   (`runs/router_relief.rst` section 14). Run 9's final look-ahead also
-   lost setup after the tree (slow-mode WNS 6.1 ps). The placement-time
-   estimates that the trials use do not predict these losses.
+4. *miss* The relief of the frozen 82% baseline does not hold setup TNS.
+   Four runs of three kinds missed it (`runs/router_relief.rst` sections
+   14 to 16): run 6 without the look-ahead (func SS WNS 14.3 ps and TNS
+   0.71 ns worse than the baseline), runs 10 and 11 with the look-ahead,
+   its feedback round and its cut-back, and run 12 with the setup retry.
+   The best figures are run 12's: WNS better in both modes (+9.6 ps
+   func, +1.6 ps slow) but TNS worse by 0.541 ns (func) and 0.073 ns
+   (slow). In run 11 every list that the look-ahead judged, one guide of
+   0.048 um alone included, lost 5 to 7 ps of slow-mode WNS after the
+   tree, and the loss was traced to the global route of the clock root
+   `clknet_0_clk_ni` taking another topology (8.5 ps more on the launch
+   side), through a net that no change touched. The tool cannot steer
+   the stock tree stage and its router, the specification's blame rule
+   names only changes on data paths, and the cut-back therefore ends at
+   the empty list, which opens no joint. The placement-time estimates of
+   the trials do not predict these losses either.
 5. *weak* The look-ahead takes about 10 minutes on the reduced router and
-   45 minutes at full size (82% router: tree stage 1,561 s and global
-   route 1,005 s on six cores, `runs/router_relief.rst` section 10), so
+   45 minutes at full size on the earlier machine (82% router: tree stage
+   1,561 s and global route 1,005 s on six cores, `runs/router_relief.rst`
+   section 10) and 15 to 22 minutes on the current one (section 15), so
    the specification's `time_min` of 120 minutes cannot hold both
    look-aheads and the trials. The full-size run set 240 minutes in its
    configuration (`flow/noc_router/relief_run.cfg`). CI runs the end-to-end
@@ -381,10 +392,13 @@ Each item gives its reason. Items marked *miss* are targets not met;
     against the baseline's 3. Runs 3 and 5 through the stock flow met
     both (hold +7.6 ps at FF, clock slew 48.8 ps), so the experiment's
     misses came from its own moves.
-35. *miss* With the zero budgets that the no-edit run sets, run 9
-    refused the guides of the left column's two lowest joints (setup WNS
-    2.9 ps and TNS 11.3 ps at placement), so no run has opened all eight
-    joints under the specification's budgets.
+35. *miss* With the zero budgets that the no-edit run sets, the guide of
+    the left column's lowest joint (H1) is refused for a func-mode setup
+    WNS loss of 2.9 ps at placement, and 2.8 ps when it is tried again
+    after the other spots (run 12), so no run has opened all eight joints
+    under the specification's budgets. The retry opened the joint above
+    it (H3), whose 11.3 ps TNS loss the other guides' gain of 243 ps
+    covered.
 36. *weak* Parts of the specification are not built or differ, found by
     reading the code against it section by section:
     - 7.5 gap: a gap is the widest empty run of sites in a row of the
@@ -482,3 +496,7 @@ Each item gives its reason. Items marked *miss* are targets not met;
     change that another spot's retry keeps. A change that passed its
     trial but was taken back for the setup budget does not bring its spot
     back, and both attempts count against the caps and the time guard.
+45. *weak* After a cut-back, a spot whose kept changes were all cut keeps
+    the result `relieved`, with a reason saying that its figures describe
+    the full list (run 11's report), although its joint is closed again
+    in the list the outputs hold.
