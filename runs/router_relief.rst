@@ -744,6 +744,12 @@ modes, so the timing bar is missed. The picture
 ``router_u82_relief12_route.png`` shows the final placement with the
 spots (orange) and the marker.
 
+The tool's calibrated map predicted one track of overflow in H8's GCells
+after relief (run 11's report, six guides; run 12 wrote no report before
+it was stopped), while run 12's final look-ahead and the flow's own global
+route after the tree (``5_1_grt``, 27.60% usage against the baseline's
+27.61%) had none.
+
 Run 11 ended after 9,865 s (peak 4.4 GB) with its list cut back to no
 change and the status ``open``. Run 12's own final look-ahead and its
 round lost as run 11's did, and its cut-back was stopped when this record
