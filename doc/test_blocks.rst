@@ -607,6 +607,22 @@ That baseline's only detailed-route violations came from its abutted
 SRAMs, so a lower step is not expected to leave violations in the logic.
 The utilization is raised in 1% steps from 73% to 76%.
 
+
+The freeze rule of the requirements, the first step at which the stock
+flow leaves detailed-route violations, is not met in this window
+(``runs/router_floorplan.rst`` sections 7 to 10). At 74%, 75% and 76% the
+legalization after the stock repair leaves cells unplaced, in the global
+route stage at 74% and in the tree stage at 75% and 76%, so the flow
+stops before the detailed route. At 73% it completes and the detailed
+route ends clean. Three attempts at a step that routes with violations
+failed: the ramp itself on the plan with the SRAMs on the M4 tracks,
+each port's pins spread over its stretch, and a lower
+``PLACE_DENSITY_LB_ADDON``. The router is therefore frozen at 73%, the
+highest step that the stock flow completes, and its baseline there has
+no detailed-route violation. The bar on violations then asks that the
+relieved block stay at zero, and the tool's work at full size is on the
+pin-access spots that its map finds, since nothing overflows. This is
+known issue 1 of the README.
 The reduced set reaches the same limits at lower absolute areas. Its
 estimated fill is 86.4% at 73% and 91.7% at 77%, and the placer stops at
 78%, so its window is 73% to 77%.
@@ -708,8 +724,14 @@ database is signed off in a fresh process (``--only timing,layout,logic``)
 into ``build/signoff/release_baseline``, ``release_noedit`` and
 ``release_relief``, the thresholds of the tool are derived from the
 baseline, and ``flow/judge_bars.py`` judges the requirements' bars from the
-three sign-off reports and the relief run's global-route log. The bars are
-given in the following table.
+three sign-off reports and the relief run's global-route log.
+``RELIEF_ARGS="-lookahead 0"`` in the environment leaves the relief run's
+look-aheads out, and ``RELIEF_CFG=relief_run_nola.cfg`` then holds the run
+to the specification's default limit of 120 minutes in place of the 240
+that ``relief_run.cfg`` sets for the look-aheads. The log's first line
+names the commit, the ``RELIEF_CFG``, ``RELIEF_ARGS`` and ``NUM_CORES``
+given. The bars are given in the
+following table.
 
 =============================  =================================================
 Bar                            Met when

@@ -14,6 +14,13 @@ results=build/noc_router/results/asap7/noc_router
 logs=build/release/$variant
 mkdir -p "$logs"
 
+# RELIEF_CFG and RELIEF_ARGS reach the relief run's make through the
+# environment, "-lookahead 0" leaves the look-ahead out, and relief_run_nola.cfg
+# holds it to the specification's default limit;
+# the log names what was given
+echo "release: commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)," \
+    "RELIEF_CFG='${RELIEF_CFG:-relief_run.cfg}', RELIEF_ARGS='${RELIEF_ARGS:-}', NUM_CORES=${NUM_CORES:-default}"
+
 step() {
     local name=$1
     shift
