@@ -79,13 +79,17 @@ proc congrelief::relief::guard_text {} {
     that its candidates would have moved or rewired"
 }
 
-# Trials refused by each budget, named as in the run configuration
+# Trials refused by each budget, named as in the run configuration, and
+# those refused by the map, the limits or the legalizer ("other")
 proc congrelief::relief::budget_text {refusals} {
   set parts {}
   foreach name {setup_wns_ns setup_tns_ns hold_delta_ns area_pct} {
     if {[dict exists $refusals $name]} {
       lappend parts "[dict get $refusals $name] over the $name budget"
     }
+  }
+  if {[dict exists $refusals other]} {
+    lappend parts "[dict get $refusals other] by the map, the limits or the legalizer"
   }
   return [join $parts {, }]
 }
@@ -2439,8 +2443,9 @@ proc congrelief::relief::run {exclude_list {spots *}} {
         }
         if {$failed > 0} {
           append reason ", $failed failed [expr {$failed == 1 ? "its" : "their"}] checks"
-          if {[dict size $refusals]} {
-            append reason " ([budget_text $refusals])"
+          set refused_text [budget_text $refusals]
+          if {$refused_text ne ""} {
+            append reason " ($refused_text)"
           }
         }
         if {$taken_back} {

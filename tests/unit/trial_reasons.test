@@ -438,6 +438,10 @@ test trial_reasons-12 {refusals by several budgets are listed together, in the o
   congrelief::relief::budget_text {area_pct 1 setup_wns_ns 2 setup_tns_ns 1}
 } -result {2 over the setup_wns_ns budget, 1 over the setup_tns_ns budget, 1 over the area_pct budget}
 
+test trial_reasons-12b {refusals by no budget are named, and none leave an empty text} -setup unit::ready -body {
+  list [congrelief::relief::budget_text {other 2 setup_tns_ns 1}] [congrelief::relief::budget_text {}]
+} -result {{1 over the setup_tns_ns budget, 2 by the map, the limits or the legalizer} {}}
+
 #------------------------------------------------------------------------------
 # Global padding
 #------------------------------------------------------------------------------
