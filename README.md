@@ -210,46 +210,38 @@ Each item gives its reason. Items marked *miss* are targets not met;
 ends with the bar of the requirements that it bears on, if any, and why
 it is left as it is.
 
-1. *miss* The router's baseline is not yet re-frozen on its new
-   floorplan (`doc/test_blocks.rst` sections 1.11 to 1.13,
-   `runs/router_floorplan.rst` sections 5 to 8). The floorplan has been
+1. *miss* The freeze rule of the requirements, the first utilization at
+   which the stock flow leaves detailed-route violations, is not met on
+   the router's floorplan (`doc/test_blocks.rst` sections 1.11 to 1.13,
+   `runs/router_floorplan.rst` sections 5 to 10). The floorplan was
    corrected three times on the way: the rows of the edge channels were
-   cut, the north and south banks were stacked, and the SRAMs are now
-   moved onto the M4 tracks, after the first stock detailed route (73%)
-   stopped in its first pass with DRT-0255 at the pin edges of the SRAMs
-   that stood off the tracks. With that last change the tree stage passes
-   at 73% and 74% and fails at 75% (7 cells unplaced) and 76% (89), where
-   the detailed placement after the stock repair cannot place cells at
-   the mouth of port S's pins, and at 74% the legalization after the
-   global route stage's repair leaves one cell unplaced in the south-west
-   corner, so only 73% reaches the detailed route. The port's 142 link pins stand in two
-   ordered groups one track apart, 6.8 um of its 37 um stretch, so its
-   buffers and first registers crowd the rows behind that span. The
-   window on paper (73% to 76%, 95% of the free rows) is therefore wider
-   than the stock flow's, whose tree stage has failed somewhere in it on
-   every version of the plan. The placer fills the rows to its target
-   density, the lower bound plus `PLACE_DENSITY_LB_ADDON` of 0.10 (about
-   0.95 from 74% up), which the flow's own description names as a cause
-   of such failures. No global route at placement has overflowed at any
-   step (usage 23% to 24%). 73% routed clean in the stock flow
-   (`u73_baseline`, 1,786 s on 12 threads, none after iteration 6), so no
-   step that the stock flow completes leaves violations, and the freeze
-   rule of the requirements is not met on this floorplan as it stands.
-   Its sign-off in a fresh process passed every group but slack: setup
-   WNS -155 ps (func) and -61 ps (slow) at SS, and hold missed at FF by 8
-   and 10 ps at two SRAM address pins (`runs/router_floorplan.rst`
-   section 8, commit 1de8f96). Spreading each port's pins over its
-   stretch did not cure the tree stage, and neither did a lower
-   `PLACE_DENSITY_LB_ADDON` (0.05), which moves the placer's target by
-   0.004 only, since the target follows its lower bound of 0.91 to 0.95
-   from 74% up (`runs/router_floorplan.rst` sections 8 to 10). The
-   freeze point, the baseline's sign-off, the no-edit run and the
-   thresholds are open. The 82%
-   baseline and relief runs 1 to 12 belong to the old floorplan and stay
-   as history. The floorplan-stage row check uses the cell area before
-   placement (0.5% above the placed area), and the plan knows two banks
-   per unit and stops on any other macro name.
-   Bar: every bar, since each is judged against this baseline.
+   cut, the north and south banks were stacked, and the SRAMs were moved
+   onto the M4 tracks, after the first stock detailed route (73%) stopped
+   in its first pass with DRT-0255 at the pin edges of the SRAMs that
+   stood off the tracks. On the final plan the stock flow stops before
+   the detailed route at every step above 73% of the window (73% to 76%):
+   the legalization after the stock repair leaves cells unplaced, one in
+   the south-west corner after the global route stage's repair at 74%,
+   and 7 and 89 at the mouth of port S's pins after the tree stage's at
+   75% and 76%. The placer fills the rows to its target density, the
+   lower bound plus `PLACE_DENSITY_LB_ADDON` of 0.10 (about 0.95 from 74%
+   up), which the flow's own description names as a cause of such
+   failures, and no global route at placement overflows at any step
+   (usage 23% to 24%). Three attempts at a step that routes with
+   violations failed: the ramp itself, each port's pins spread over its
+   stretch, and `PLACE_DENSITY_LB_ADDON` of 0.05, which moves the
+   placer's target by 0.004 only, since the target follows its lower
+   bound of 0.91 to 0.95 from 74% up (`runs/router_floorplan.rst`
+   sections 8 to 10). The router is therefore frozen at 73%, the highest
+   step that the stock flow completes, where the stock detailed route
+   ends clean: the bar on violations asks the relieved block to stay at
+   zero, and the tool works there on pin-access spots only, since
+   nothing overflows. The 82% baseline and relief runs 1 to 12 belong to
+   the old floorplan and stay as history. The floorplan-stage row check
+   uses the cell area before placement (0.5% above the placed area), and
+   the plan knows two banks per unit and stops on any other macro name.
+   Bar: the baseline's freeze, and with it every bar that is judged
+   against the baseline.
 2. *miss* The reduced router does not overflow at placement. Three
    attempts, recorded in `runs/router_small_floorplan.rst`, all left the
    global route without overflow: utilization from 55% to 75% (80% and
