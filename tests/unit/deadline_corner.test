@@ -371,10 +371,12 @@ unit::setup {
   set child_hour [child_run child_hour $hot_short \
                     [dict create caps $child_caps tried {} deadline_ms [expr {[clock milliseconds] + 3600000}]] 61.0]
 
-  # The child keeps its own output reserve alone, 61 s here: 90 s to the
-  # deadline leaves trials, 50 s none, whatever time_min says
+  # The child keeps its own output reserve alone, 61 s here: 600 s to the
+  # deadline leaves every trial, 50 s none, whatever time_min says. At
+  # 90 s the child's start and load took the 29 s left on a loaded
+  # machine, and its guard stopped it after one trial.
   set child_near [child_run child_near $hot_short \
-                    [dict create caps $child_caps tried {} deadline_ms [expr {[clock milliseconds] + 90000}]] 61.0]
+                    [dict create caps $child_caps tried {} deadline_ms [expr {[clock milliseconds] + 600000}]] 61.0]
   set child_tight [child_run child_tight $hot_long \
                      [dict create caps $child_caps tried {} deadline_ms [expr {[clock milliseconds] + 50000}]] 61.0]
 
