@@ -340,33 +340,40 @@ only within the budgets (specification 7.6). The change list is then
 judged by a final look-ahead, followed when it loses by feedback rounds
 and a cut-back (section 5.6).
 
-The latest full-size run on record is run 12 (``runs/router_relief.rst``,
-section 16, tool at commit 7f22dfb). It was made on the router's earlier
-floorplan, at 82% utilization, whose SRAM columns abutted and held all
-eight violations of the baseline. That floorplan has since been replaced
-(README, known issue 1). It also ran an earlier version of the final
-check: its cut-back judged prefixes only, and the look-ahead's global
-route stage then skipped the stock repair. Run 12 repeated runs 10 and 11
-with the setup retry of specification 7.6 added, on the configuration
-that sets the pin-access pair out of reach so that the eight SRAM joints
-are the only spots (``relief_edges.cfg``). Its course is given in the
+The latest full-size run on record is the relief run of the 73% release
+(``runs/router_release.rst`` section 3, tool at commit 7f8b263). It ran
+without the look-ahead (``RELIEF_ARGS="-lookahead 0"``), held to 120
+minutes by ``relief_run_nola.cfg``, since at full size one look-ahead
+takes one to two hours (README, known issue 51). Without the look-ahead
+there is no final check and the map stays uncalibrated, so the run's
+list goes to the continuation as it was built. Its course is given in the
 following table.
 
 =====================================  ===========================================================
-Step                                   Run 12
+Step                                   73% relief run
 =====================================  ===========================================================
-Spots                                  8 macro pin edges, H1 to H8
-Trials                                 one macro guide each; 6 kept, H1 and H3 refused for setup
-                                       against the zero budgets, as in runs 10 and 11 (func SS
-                                       WNS 2.9 ps at H1, TNS 11.3 ps at H3)
-Retry after the other spots            H3 kept, H1 refused again for a WNS loss of 2.8 ps
-Change list                            7 macro guides
-Final look-ahead and round             lost setup after the tree, as run 11's did
-Cut-back                               stopped before it ended; no report written
+Spots                                  42, all of the pin-access class; nothing overflows
+Trials                                 34 (33 padding, 1 pin swap), 58 s each on average
+Change list                            17 padding changes, 345 replay steps
+Spots relieved                         16; 26 left open, 19 of them with no candidate since
+                                       the guard band froze their cells
+Run time                               6,591 s, of which 21 full routes took 2,786 s
 =====================================  ===========================================================
 
-The list of seven guides, as written before the final look-ahead, was
-replayed and continued through the stock flow.
+Each open spot's ``result`` line in ``report.txt`` says why it was left,
+for example::
+
+    result open: no change was tried, since the guard band (guard_band_ns 0.249) froze 28 cells that its candidates would have moved or rewired
+
+A block whose setup WNS at placement lies near the guard band, as this
+one's does (-0.255 ns against 0.249), leaves most spots of its critical
+region frozen; section 2.3 derives the band from the block's own
+baseline.
+
+Run 12 (``runs/router_relief.rst`` section 16) is the last run with the
+look-ahead on, made on the router's earlier floorplan at 82%, whose SRAM
+columns abutted; it kept seven macro guides at seven of the eight SRAM
+joints and lost setup TNS after the tree.
 
 4.4 Replay, verify and continue
 -------------------------------
@@ -374,25 +381,24 @@ replayed and continued through the stock flow.
 ``replay`` applies the change list to a fresh copy of ``3_6_groute.odb``,
 and the stock flow continues from the replayed database with the
 database's SDC beside it. ``verify`` (section 6) proves the result
-before it is signed off. The continuation of run 12's list
-(``u82_relief12``) is given in the following table against the rebuilt
-baseline, from ``runs/router_relief.rst`` section 16 (ns unless marked).
+before it is signed off. The continuation of the 73% relief run's list
+(``u73_relief``) is given in the following table against the baseline,
+from ``runs/router_release.rst`` section 4 (ns unless marked).
 
-=========================  ===========  ===========  ===========
-Figure                     Baseline     Run 12       Change
-=========================  ===========  ===========  ===========
-Router violations          8            1            -7
-Setup WNS, func, SS        -0.1548      -0.1452      +0.0096
-Setup TNS, func, SS        -6.814       -7.355       -0.541
-Setup WNS, slow, SS        -0.0393      -0.0377      +0.0016
-Setup TNS, slow, SS        -3.431       -3.504       -0.073
-Hold WNS, both modes, FF   +0.0047      +0.0077      +0.0030
-Cell area (um2)            6,543.9      6,544.0      +0.1
-=========================  ===========  ===========  ===========
+=========================  =================  =================
+Figure                     Baseline           Relief
+=========================  =================  =================
+Router violations          0                  0
+Setup WNS / TNS, func, SS  -0.1552 / -9.278   -0.1428 / -11.810
+Setup WNS / TNS, slow, SS  -0.0612 / -5.598   -0.0753 / -8.222
+Hold WNS, func / slow, FF  -0.0084 / -0.0104  -0.0084 / -0.0101
+Cell area (um2)            6,626.1            6,623.2
+=========================  =================  =================
 
-The one violation left lies at H1, the joint the run left closed. Setup
-TNS is still worse than the baseline's, so the run misses the timing bar
-(README, known issue 4).
+The run kept no violation and no overflow, but its setup TNS is worse in
+both modes and it misses the timing bars: judged at placement without
+the look-ahead, its padding cost under 1 ps, and the tree and the stock
+repairs after it gave another result (README, known issues 4 and 51).
 
 The gap reservations of a list must stay in the database until detailed
 routing's antenna repair, the last legalization, and be gone before

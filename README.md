@@ -89,17 +89,20 @@ kept in `runs/`.
 
 ## Status
 
-The router's floorplan and flow were changed in this round, so the 82%
-baseline and relief runs 1 to 12 are history: every bar is to be judged
-again on a baseline re-frozen on the new floorplan with every stock
-repair step on, which does not exist yet (known issue 1). The CI figures
-come from a clean clone of commit c507857, on which all eight steps
-passed in 1,022 s with the steps side by side, beside two full-size
-flows and a look-ahead at a load of 13 to 17 on 15 cores (unit tests
-334 s, bench 15 s, bench without probes 14 s, flow scripts 37 s, reduced
-router 285 s, end to end 154 s, SRAM equivalence 60 s, planted faults
-737 s). The commits after it changed records and documents only. The
-full-size figures name their run record and commit.
+The machine that held every earlier database was replaced, and this
+round rebuilt the router from committed files: the release target ran
+from a clean clone at 73%, the highest step that the stock flow
+completes, where the freeze rule of the requirements is not met (known
+issue 1). Its baseline, its no-edit run and a relief run without the
+look-ahead were each signed off in a fresh process
+(`runs/router_release.rst`). The CI figures come from a clean clone of
+commit 6724c6c, on which all eight steps passed in 1,481 s with the
+steps side by side, beside two full-size flows at a load of 15 to 20 on
+15 cores (unit tests 631 s: 581 passed and the 7 listed misses failed;
+bench 15 s, bench without probes 14 s, flow scripts 46 s, reduced router
+575 s, end to end 260 s, SRAM equivalence 113 s, planted faults 906 s).
+The commits after it changed records and documents only. The full-size
+figures name their run record and commit.
 
 ### Met
 
@@ -167,6 +170,16 @@ full-size figures name their run record and commit.
   sign-off reports and the relief run's global-route log
   (`doc/test_blocks.rst` section 1.15), with 53 tests written from those
   rules (CI step `flow_scripts`).
+- The release run from a clean clone at 73% (`make router_release
+  ROUTER_FREEZE=73`, `runs/router_release.rst`): the shared global route,
+  the baseline and the no-edit run through the stock flow, each signed
+  off in a fresh process, with the no-edit run equal to the baseline in
+  every figure (zero noise), and the baseline equal to the earlier 73%
+  run of `runs/router_floorplan.rst` section 8. The relief run and its
+  continuation ended with 0 detailed-route violations, no global-route
+  overflow, legal placement, 6,623.2 um2 of cells (-0.04%), its replay
+  identical and its netlist proved equal (known issue 51 says how it
+  was run).
 - The tool end to end on the reduced router (`tests/e2e/run_small.sh`,
   CI's thresholds and caps, no look-ahead), with the replay identical to
   the tool's result and the edited netlist proved equal to the input:
@@ -183,20 +196,22 @@ slow; known issue 4).
 
 ### Open
 
-- The baseline re-frozen on the new floorplan (known issue 1). With the
-  SRAMs on the M4 tracks the stock flow reaches the detailed route at 73%
-  only, and routes it clean: the legalization after the repair fails at
-  74% (global route stage), 75% and 76% (tree stage), and no step
-  overflows at placement. No step that the stock flow completes leaves
-  violations, so the freeze point of the requirements is not reached.
-- The no-edit run, the thresholds and the tool at full size on the new
-  baseline, with every bar judged by sign-off in a fresh process, and the
-  release run from a clean checkout (`make router_release`, built and not
-  run, known issue 51).
-- The stock repair after global route takes 47 to 65 minutes a stage
-  against the plan's 30 (known issue 25), and each look-ahead grows by as
-  much, so the time limit of specification 8.3 cannot hold a full-size
-  run with the look-ahead.
+- The freeze rule is not met (known issue 1): no step of the window that
+  the stock flow completes leaves detailed-route violations, and the
+  router is frozen at 73%, where the stock route ends clean.
+- The relief run at 73% (`runs/router_release.rst`, tool at commit
+  7f8b263, no look-ahead) misses the timing bars: with zero no-edit
+  noise, setup TNS at SS is worse in both modes (func -11.810 against
+  -9.278 ns, slow -8.222 against -5.598), slow setup WNS is worse
+  (-75.3 against -61.2 ps) and hold TNS at FF by 0.5 and 2.6 ps. It meets
+  the bars on violations (0), overflow (0), placement, cell area
+  (-0.04%), equivalence and other classes; 8 of 14 bars met. Its 16
+  relieved spots are pin-access spots by the specification's rule (known
+  issue 54).
+- The look-ahead, the final check and the cut-back have not run at full
+  size, since a look-ahead there takes one to two hours (known issues 25
+  and 51), and the thresholds cannot be derived from a clean baseline
+  (known issue 55).
 - The reduced router's global route at placement does not overflow
   anywhere in its window (known issue 2), so CI relieves pin-access spots
   only.
@@ -482,7 +497,13 @@ it is left as it is.
     followed by the end to end (about 12 minutes), which running in
     parallel cannot shorten, and its core counts are fixed for a
     15-core machine (four unit test files at a time, eight cores for the
-    build). Stopping `tests/ci.sh` alone leaves its running steps alive.
+    build). Beside three full-size flows at a load of 15 to 20 it took
+    1,481 s (clean clone of 6724c6c) and 2,312 s (d11bf44, with the
+    planted faults at 1,719 s), against the aim of twenty minutes.
+    `deadline_corner-18` failed on d11bf44 under that load, since its
+    child had 29 s for start and load; it now has 600 s. The other tests
+    of the time guard still measure wall time. Stopping `tests/ci.sh`
+    alone leaves its running steps alive.
     Bar: none; CI time.
 25. *miss* The stock repair after global route now runs in every router
     run, the look-ahead's included. On six threads the stage takes 47
@@ -756,16 +777,22 @@ it is left as it is.
     less time for trials than the full-size configuration's 240 minutes
     was set for, which has not been checked.
     Bar: the time limit, and memory.
-51. *weak* The release run (`make router_release`, `flow/release.sh`) is
-    built but has not run, and it has not been tried on the stand-in
-    flow either. The relief run in it needs the initial look-ahead, the
-    trials, the final look-ahead and the reserve of specification 8.3,
-    (1 + rounds) look-aheads and one cut-back group. With a look-ahead of
-    about an hour at full size (known issues 5 and 25), the 240 minutes of
-    `flow/noc_router/relief_run.cfg` leave no time for trials, so the
-    release needs a larger `time_min` and takes about seven hours, longer
-    than a session. The flow's stages resume from `build/` by their
-    stamps, but `relieve` itself does not.
+51. *miss* The release run with the look-ahead does not fit the time
+    limit or a session. At 73% the tree and global route stages, which
+    each look-ahead runs, took 24 and 87 minutes under a load of 15 to 20
+    (`runs/router_release.rst` section 2), so T_LA is near two hours
+    there and about one hour on an idle machine; the 240 minutes of
+    `flow/noc_router/relief_run.cfg` then leave no time for trials
+    (specification 8.3), and a run with them would take about seven
+    hours. The release of this round therefore ran the relief run
+    without the look-ahead (`RELIEF_ARGS="-lookahead 0"`), held to the
+    specification's default of 120 minutes by
+    `flow/noc_router/relief_run_nola.cfg`, so the final check, the
+    feedback rounds and the cut-back have not run at full size. That
+    relief run was started by hand from a second clean clone after the
+    release script's own, at 240 minutes, was stopped, so the bars were
+    judged by hand with the script's command. The flow's stages resume
+    from `build/` by their stamps, but `relieve` itself does not.
     Bar: the time limit, and the release itself.
 52. *weak* `flow/judge_bars.py` takes the noise of a figure as the size of
     its difference from the baseline either way, which the requirements
@@ -789,3 +816,30 @@ it is left as it is.
     the tool routed it as a clock.
     Bar: none directly; a wrong restore would stop the run, not pass a
     wrong map.
+
+54. *weak* The specification closes a pin-access spot when none of its
+    GCells passes both thresholds, so a GCell whose pins fall below
+    `pin_density` closes while its usage ratio stays above `high_water`.
+    The architecture and design review row R6 say "closed when both are
+    below threshold". Of the 16 spots the 73% relief run counts as
+    relieved, none has its peak ratio below 0.7 as well, and one (H35)
+    had its ratio rise from 0.80 to 0.87 as later padding beside it
+    landed (`runs/router_release.rst` section 3). The trial rule (a
+    trial gains only when neither measure rises) is checked on the
+    spot at its own trial, not again after later trials nearby.
+    Bar: none directly; the count of relieved spots reads higher than
+    the architecture's rule would give.
+55. *weak* The thresholds of `flow/noc_router/relief_run.cfg` were set
+    from the 82% baseline of the old floorplan, and cannot be derived
+    again at 73%: `make router_thresholds` stops there, as it must, since
+    the baseline has no detailed-route violation to compare predicted
+    spots with. Its guard band of 0.249 ns holds most of the critical
+    region at 73%, whose setup WNS at placement is -0.255 ns, and froze
+    the cells of 19 of the 42 spots, which got no candidate at all.
+    Bar: none directly; the tool relieves fewer spots than it might.
+56. *weak* At full size the relief run spent 2,786 of its 6,591 s in 21
+    full routes that re-synchronize the tool's routes with the router's
+    own, more than in its 34 trials (1,979 s), so under the 120 minutes
+    it tried 34 candidates against caps of 330 over the run and two for
+    each channel.
+    Bar: the time limit, through the number of trials it allows.
