@@ -89,6 +89,8 @@ orfs    = $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(ROOT)/flo
 # over the flow's configuration, and writes to the variant's relief folder.
 # Its change list is replayed onto a fresh copy of that database into the
 # continuation's own variant, which then runs from the clock tree to final.
+# A look-ahead or continuation stage whose stamp equals the stock run
+# BASELINE's is copied from there, since it would give the same result.
 define relief_targets
 $(1)_relief_config: $(1)_groute
 	$$(call orfs,$(2)) run-yosys RUN_YOSYS_ARGS="-c $(ROOT)/flow/rtl_hierarchy.tcl"
@@ -96,7 +98,7 @@ $(1)_relief_config: $(1)_groute
 
 $(1)_relief: $(1)_relief_config
 	cp $(ROOT)/flow/$(2)/*.cfg $$(call results,$(2),$$(VARIANT))/
-	LOOKAHEAD_MAKE_ARGS="$$(FLOW_ARGS)" \
+	LOOKAHEAD_MAKE_ARGS="$$(FLOW_ARGS)" LOOKAHEAD_REUSE="$(ROOT)/build/$(2):$$(BASELINE)" \
 	    $(ROOT)/bin/congrelief relieve $$(call results,$(2),$$(VARIANT))/$$(RELIEF_CFG) $$(RELIEF_ARGS)
 	mkdir -p $$(call results,$(2),$$(VARIANT)_relief)
 	$(ROOT)/bin/congrelief replay $$(call results,$(2),$$(VARIANT))/$$(RELIEF_CFG) \
@@ -106,6 +108,7 @@ $(1)_relief: $(1)_relief_config
 	python3 $(ROOT)/flow/stage.py --design $(2) --variant $$(VARIANT)_relief \
 	    --from-odb $$(call results,$(2),$$(VARIANT)_relief)/3_8_replayed.odb \
 	    --from-lookahead $$$$(python3 $(ROOT)/flow/adopted_lookahead.py $$(call results,$(2),$$(VARIANT))/relief) \
+	    --reuse $(ROOT)/build/$(2):$$(BASELINE) \
 	    --make-args "$$(FLOW_ARGS)" --stages seed,cts,grt,droute,final
 
 # A header-only list goes through the same replay, write and read. Its

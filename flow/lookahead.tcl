@@ -44,6 +44,14 @@ if {[info exists ::env(LOOKAHEAD_MAKE_ARGS)]} {
 set stage [list python3 [file join $root flow stage.py] --design $design --variant $variant \
              --work-home $work --from-odb [file join $out seed.odb] --make-args $make_args]
 
+# A finished stock run (WORK_HOME:VARIANT) whose stage stamps equal this
+# one's gave the same tree and route, so its results are copied instead.
+if {[info exists ::env(LOOKAHEAD_REUSE)]} {
+  foreach source $::env(LOOKAHEAD_REUSE) {
+    lappend stage --reuse $source
+  }
+}
+
 #------------------------------------------------------------------------------
 # Clock tree, with the project's POST_CTS_TCL, then global route
 #------------------------------------------------------------------------------
@@ -67,6 +75,22 @@ if {![file exists $routed]} {
   error "the global route stage wrote no database (see [file join $out stages.log])"
 }
 file copy -force $routed [file join $out lookahead.odb]
+
+# The time guard must see what a look-ahead costs, so a reused stage's own
+# run time is passed on to the tool.
+set reused 0
+set summary [open [file join $work stamps $variant stages.txt]]
+foreach line [split [read $summary] \n] {
+  if {[regexp {reused from \S+, which took ([0-9]+) s} $line -> seconds]} {
+    incr reused $seconds
+  }
+}
+close $summary
+if {$reused > 0} {
+  set channel [open [file join $out reused_seconds] w]
+  puts $channel $reused
+  close $channel
+}
 
 set channel [open [file join $out stages.txt] w]
 puts $channel [format "%-20s %8d" cts_seconds $cts_seconds]

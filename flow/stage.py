@@ -188,6 +188,52 @@ def lookahead_outputs(folder, nickname, stage, digest):
     return paths
 
 
+# Files of each stage in a variant's results, logs and reports, by prefix
+STAGE_FILES = {
+    "cts":    ["4_", "cts_"],
+    "grt":    ["5_1_", "route.guide", "5_global_route", "grt_"],
+    "droute": ["5_2_", "5_3_", "5_route", "drt_"],
+    "final":  ["6_", "final_"],
+}
+
+
+def reused_outputs(source, nickname, stage, digest):
+    """The files of a finished variant's stage whose stamp equals this run's,
+    given as WORK_HOME:VARIANT. The stamp covers the seed's content and every
+    setting, so that stage would give the same result here. Otherwise none."""
+    work, _, variant = source.rpartition(":")
+    stamp_file = os.path.join(work, "stamps", variant, stage)
+    if stage not in STAGE_FILES or not os.path.isfile(stamp_file):
+        return []
+    if open(stamp_file).read().strip() != digest:
+        print(f"stage.py:   {variant} {stage} not reused: its stamp differs from this run's", flush=True)
+        return []
+    files = []
+    for kind in ("results", "logs", "reports"):
+        folder = os.path.join(work, kind, "asap7", nickname, variant)
+        if not os.path.isdir(folder):
+            continue
+        for name in sorted(os.listdir(folder)):
+            if any(name.startswith(prefix) for prefix in STAGE_FILES[stage]):
+                files.append((kind, os.path.join(folder, name)))
+    if not any(kind == "results" for kind, _ in files):
+        print(f"stage.py:   {variant} {stage} not reused: no results", flush=True)
+        return []
+    return files
+
+
+def stage_seconds(work, variant, stage):
+    """Run time of a stage as its stamps' summary recorded it"""
+    seconds = 0.0
+    summary = os.path.join(work, "stamps", variant, "stages.txt")
+    if os.path.isfile(summary):
+        for line in open(summary):
+            fields = line.split()
+            if len(fields) >= 5 and fields[2] == stage and fields[4] == "s":
+                seconds = float(fields[3])
+    return seconds
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
@@ -198,6 +244,9 @@ def main():
     parser.add_argument("--from-lookahead",
                         help="look-ahead folder whose tree and global route the cts and grt "
                              "stages take, when their stamps equal this run's")
+    parser.add_argument("--reuse", action="append", default=[],
+                        help="WORK_HOME:VARIANT of a finished run whose stages are copied "
+                             "where their stamps equal this run's")
     parser.add_argument("--work-home", help="ORFS work folder, build/DESIGN unless given")
     parser.add_argument("--dry-run", action="store_true",
                         help="say which stages would run, and why, without running them")
@@ -279,7 +328,8 @@ def main():
             print(f"stage.py: {options.design}/{options.variant} {stage} inputs changed", flush=True)
             explain_change(stamp_file, previous, lines)
         if options.dry_run:
-            print(f"stage.py: {options.design}/{options.variant} {stage} would run", flush=True)
+            print(f"stage.py: {options.design}/{options.variant} {stage} would run (stamp {digest})",
+                  flush=True)
             previous = digest
             continue
 
@@ -296,6 +346,26 @@ def main():
                         f"{stage:<10} taken from {options.from_lookahead}")
             print(f"stage.py: {options.design}/{options.variant} {stage} taken from the look-ahead",
                   flush=True)
+            previous = digest
+            continue
+
+        reused = []
+        for source in options.reuse:
+            reused = reused_outputs(source, nickname, stage, digest)
+            if reused:
+                break
+        if reused:
+            folders = {"results": results, "logs": logs,
+                       "reports": os.path.join(build_dir, "reports", "asap7", nickname, options.variant)}
+            for kind, path in reused:
+                os.makedirs(folders[kind], exist_ok=True)
+                subprocess.run(["cp", "-r", path, folders[kind]], check=True)
+            work, _, variant = source.rpartition(":")
+            seconds = stage_seconds(work, variant, stage)
+            write_stamp(stamp_file, digest, previous, lines, summary,
+                        f"{stage:<10} reused from {variant}, which took {seconds:.0f} s")
+            print(f"stage.py: {options.design}/{options.variant} {stage} reused from {variant} "
+                  f"({seconds:.0f} s there)", flush=True)
             previous = digest
             continue
 

@@ -373,6 +373,21 @@ proc congrelief::lookahead::run {odb name} {
   set routed [run_flow_script $odb $dir]
   set metrics [measure $routed $dir $odb]
   dict set metrics seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+
+  # Stages that the script took from an identical earlier run count with
+  # the time they took there, so that T_LA stands for a look-ahead that runs
+  set reused_file [file join $dir reused_seconds]
+  if {[file exists $reused_file]} {
+    set channel [open $reused_file]
+    set reused [string trim [read $channel]]
+    close $channel
+    if {![string is double -strict $reused] || $reused < 0} {
+      ::congrelief::fail LOOKAHEAD "look-ahead script gave '$reused' in $reused_file, not a time in seconds"
+    }
+    dict set metrics reused_seconds $reused
+    dict set metrics seconds [expr {[dict get $metrics seconds] + $reused}]
+    ::congrelief::log "look-ahead $name: the script took stages from an earlier run, whose $reused s count in its time"
+  }
   set channel [open [file join $dir metrics.tcl] a]
   puts $channel [list dict set metrics seconds [dict get $metrics seconds]]
 
