@@ -992,7 +992,13 @@ settings, on a scratch copy in a separate ``openroad`` process started
 with the ``lookahead`` script. The script finds the database to start from
 in the environment variable ``CONGRELIEF_LOOKAHEAD_IN``, together with the
 ``vars`` of the run configuration, and must leave its routed result as
-``lookahead.odb`` in the folder named by ``CONGRELIEF_LOOKAHEAD_OUT``. Gap
+``lookahead.odb`` in the folder named by ``CONGRELIEF_LOOKAHEAD_OUT``.
+Where the script takes a stage's result from an earlier run of the same
+stage on a database of the same content with the same settings, it writes
+the seconds that run took, as one number, into a file ``reused_seconds``
+in that folder. The tool adds them to the look-ahead's measured time, so
+that T_LA (8.3) stands for a look-ahead that runs, and stops with
+``LOOKAHEAD`` when the file holds anything else. Gap
 reservations stay in the copy, as they stay in the stock flow until filler
 insertion (7.5). From the result the tool reads the usage and overflow of
 every GCell and layer, the clock-net usage of every GCell and layer, the

@@ -75,6 +75,12 @@ from it. The look-ahead runs its tree and global route through the same
 stage script, so the continuation takes them from the final look-ahead
 where the stamps agree (the replay is identical in every byte, as it was
 for run 12 of `runs/router_relief.rst`) and starts at the detailed route.
+A stage of a look-ahead or of the continuation whose stamp equals that of
+the stock run of the same database (`BASELINE`, by default
+`VARIANT_baseline`) is copied from it (`flow/stage.py --reuse`), so the
+initial look-ahead and the continuation of an empty list take the
+baseline's stages, and the initial look-ahead counts their recorded run
+time.
 `make router_noedit` does the same with an empty change list.
 `make router_thresholds VARIANT=V` derives the thresholds of the
 specification's section 8.1 from the variant's baseline run.
