@@ -64,12 +64,26 @@ IGNORED = {"NUM_CORES", "FLOW_VARIANT", "WORK_HOME", "DESIGN_CONFIG",
 # OPENROAD_ARGS carries NUM_CORES as -threads, which is dropped from it.
 
 
-def read_variables(make_args, objects_dir):
+def flow_environment(flow_variables):
+    """The environment for ORFS. Variables given to the calling make
+    (FLOW_ARGS, RELIEF_CFG and the like) reach ORFS through MAKEFLAGS and
+    would enter every stamp. ORFS leaves variables that come from the
+    environment out of vars.sh, and so out of the stamp, so the flow's own
+    variables and the platform's are dropped from it, and the design's and
+    platform's settings stand. The tool's route script sets some of them
+    (MIN_CLK_ROUTING_LAYER) before it starts a look-ahead."""
+    names = set(flow_variables)
+    pattern = re.compile(r"^\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*[:?]?=")
+    with open(os.path.join(FLOW_HOME, "platforms", "asap7", "config.mk")) as handle:
+        names.update(match.group(1) for match in map(pattern.match, handle) if match)
+    names.discard("FLOW_HOME")
+    return {name: value for name, value in os.environ.items()
+            if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")
+            and name not in names}
+
+
+def read_variables(make_args, objects_dir, environment):
     """The flow's resolved variables, as ORFS writes them for a design."""
-    # Variables given to the calling make (FLOW_ARGS, RELIEF_CFG and the
-    # like) reach ORFS through MAKEFLAGS and would enter every stamp.
-    environment = {name: value for name, value in os.environ.items()
-                   if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
     subprocess.run(["make", "-C", FLOW_HOME, "--no-print-directory", *make_args, "vars"],
                    check=True, stdout=subprocess.DEVNULL, env=environment)
     values = {}
@@ -297,7 +311,8 @@ def main():
                        for name, entry in yaml.safe_load(handle).items()}
 
     os.makedirs(objects, exist_ok=True)
-    values = read_variables(make_args, objects)
+    environment = flow_environment(yaml_stages)
+    values = read_variables(make_args, objects, environment)
 
     requested = options.stages.split(",")
     for stage in requested:
@@ -383,7 +398,7 @@ def main():
         start = time.time()
         peak = 0.0
         for step in steps:
-            result = subprocess.run(["/usr/bin/time", "-v", "-o", time_file, *step])
+            result = subprocess.run(["/usr/bin/time", "-v", "-o", time_file, *step], env=environment)
             peak = max(peak, peak_memory_mb(time_file))
             if result.returncode != 0:
                 sys.exit(f"stage.py: {options.design}/{options.variant} {stage} failed; logs in {logs}")
