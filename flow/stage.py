@@ -74,8 +74,10 @@ def flow_environment(flow_variables):
     (MIN_CLK_ROUTING_LAYER) before it starts a look-ahead."""
     names = set(flow_variables)
     pattern = re.compile(r"^\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*[:?]?=")
-    with open(os.path.join(FLOW_HOME, "platforms", "asap7", "config.mk")) as handle:
-        names.update(match.group(1) for match in map(pattern.match, handle) if match)
+    platform = os.path.join(FLOW_HOME, "platforms", "asap7", "config.mk")
+    if os.path.isfile(platform):
+        with open(platform) as handle:
+            names.update(match.group(1) for match in map(pattern.match, handle) if match)
     names.discard("FLOW_HOME")
     return {name: value for name, value in os.environ.items()
             if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")
