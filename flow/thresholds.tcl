@@ -185,8 +185,11 @@ foreach line [concat $lines [list "violation type: end of report"]] {
     dict set block layer $layer
   }
 }
+# Without violations the pin-access pair has nothing to cover, while the
+# channel width and the guard band are still set, and the run fails at the end
+set pair_unset ""
 if {[llength $violations] == 0} {
-  stop "$drc_file holds no detailed-route violations, so high_water and pin_density\
+  set pair_unset "$drc_file holds no detailed-route violations, so high_water and pin_density\
     cannot be set from this run"
 }
 puts "thresholds: [llength $violations] violations in $drc_file"
@@ -225,8 +228,8 @@ foreach violation $violations {
   }
 }
 set counted [llength $counted_cells]
-if {$counted == 0} {
-  stop "all [llength $violations] violations lie in overflowing GCells, so high_water and\
+if {$counted == 0 && $pair_unset eq ""} {
+  set pair_unset "all [llength $violations] violations lie in overflowing GCells, so high_water and\
     pin_density cannot be set from this run"
 }
 
@@ -288,7 +291,7 @@ set pins_p100 [percentile $counts 100]
 # For one ratio, the pin counts of the GCells that reach it are histogrammed,
 # and the counts that reach each candidate density are summed from the top down.
 set pairs {}
-for {set step 10} {$step <= 20} {incr step} {
+for {set step 10} {$step <= 20 && $pair_unset eq ""} {incr step} {
   set high_water [expr {$step * 5 / 100.0}]
   set cell_histogram {}
   set violation_histogram {}
@@ -342,9 +345,12 @@ dict for {pair figures} $pairs {
 
 # Without a pair that reaches the share, the rest is still derived and
 # reported around the pair of best coverage, and the run fails at the end.
-set pair_failure ""
+set pair_failure $pair_unset
 set centre $chosen
-if {$chosen eq ""} {
+if {$pair_unset ne ""} {
+  set centre {0.0 0}
+  dict set pairs $centre {0 0}
+} elseif {$chosen eq ""} {
   set centre $best
   set pair_failure "no pair of high_water 0.50 to 1.00 and pin_density $pins_p50 to $pins_p100\
     marks 90% of the $counted violations outside overflowing GCells (best\
@@ -488,7 +494,11 @@ set pair_figures "$marked GCells marked ([share $marked [llength $counts]] of th
   $covered of $counted violations covered ([share $covered $counted])"
 set water_value [format %.2f $high_water]
 set density_value $pin_density
-if {$pair_failure ne ""} {
+if {$pair_unset ne ""} {
+  set pair_figures "not set: $pair_unset"
+  set water_value none
+  set density_value none
+} elseif {$pair_failure ne ""} {
   set pair_figures "under 90% at every pair, best $water_value and $density_value: $pair_figures"
   set water_value none
   set density_value none
@@ -522,7 +532,9 @@ foreach {label value} [list \
   lappend report [format "  %-44s %s" $label $value]
 }
 lappend report ""
-if {$pair_failure eq ""} {
+if {$pair_unset ne ""} {
+  lappend report "  No pair is judged, since no violation lies outside overflowing GCells."
+} elseif {$pair_failure eq ""} {
   lappend report "  The chosen pair (<) and its neighbours:"
 } else {
   lappend report "  No pair covers 90%. The pair of best coverage (<) and its neighbours:"
@@ -531,7 +543,7 @@ lappend report ""
 lappend report [format "  %-10s  %-11s  %13s  %18s  %7s" \
                   high_water pin_density "marked GCells" "violations covered" share]
 lassign $centre centre_water centre_pins
-foreach step {-1 0 1} {
+foreach step [expr {$pair_unset eq "" ? {-1 0 1} : {}}] {
   set water [expr {(round($centre_water * 20) + $step) * 5 / 100.0}]
   foreach pins [list [expr {$centre_pins - 1}] $centre_pins [expr {$centre_pins + 1}]] {
     if {![dict exists $pairs [list $water $pins]]} {
