@@ -119,7 +119,11 @@ class Flow:
         return environment
 
     def results(self, work, variant):
-        return Path(work) / "results" / "asap7" / DESIGN / variant
+        return self.orfs_folder(work, "results", variant)
+
+    def orfs_folder(self, work, kind, variant):
+        """A variant's results, logs, reports or objects folder"""
+        return Path(work) / kind / "asap7" / DESIGN / variant
 
     def stamp(self, work, variant, stage):
         path = Path(work) / "stamps" / variant / stage
