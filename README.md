@@ -48,7 +48,7 @@ runs these steps, each timed, ending with a line `N passed, N failed`:
 |---|---|
 | `unit_tests` | `tests/unit/run.sh`: unit tests on small ASAP7 and IHP SG13G2 blocks built from the installed LEF at test time; failures are compared with `tests/unit/known_misses.txt` |
 | `router_bench` | the router's self-checking bench on the reduced parameter set (Verilator) |
-| `flow_scripts` | `tests/flow/run.sh`: stage stamps, the one-route lock and the continuation's use of the look-ahead, with `flow/stage.py` and `flow/lookahead.tcl` run on a stand-in ORFS flow (`tests/cases/flow_home`), and `flow/judge_bars.py` on small sign-off reports |
+| `flow_scripts` | `tests/flow/run.sh`: stage stamps, the one-route lock, the continuation's use of the look-ahead and stages reused from a finished run, with `flow/stage.py` and `flow/lookahead.tcl` run on a stand-in ORFS flow (`tests/cases/flow_home`), and `flow/judge_bars.py` on small sign-off reports |
 | `router_ports` | the router's bench on the reduced set without its probes inside the design, the form that sign-off builds and that runs on a netlist |
 | `router_small` | `make router_small_groute`: the reduced router from synthesis to `3_6_groute.odb` |
 | `tool_end_to_end` | `tests/e2e/run_small.sh`: relieve, replay and verify on the reduced router, without the look-ahead, and the report checked |
@@ -849,3 +849,9 @@ it is left as it is.
     it tried 34 candidates against caps of 330 over the run and two for
     each channel.
     Bar: the time limit, through the number of trials it allows.
+57. *miss* A look-ahead script that leaves NaN in `reused_seconds` stops
+    the tool with a Tcl error (`can't use non-numeric floating-point
+    value`) and exit status 1, not with `LOOKAHEAD`. Tcl reads NaN as a
+    double, and the tool checks only the form and the sign of the number
+    (`reused_seconds.test` 11).
+    Bar: none directly; bad input must give a clear error.
