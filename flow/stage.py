@@ -213,7 +213,7 @@ STAGE_FILES = {
 }
 
 
-def reused_outputs(source, nickname, stage, digest):
+def reused_outputs(source, nickname, stage, digest, output):
     """The files of a finished variant's stage whose stamp equals this run's,
     given as WORK_HOME:VARIANT. The stamp covers the seed's content and every
     setting, so that stage would give the same result here. Otherwise none."""
@@ -232,8 +232,8 @@ def reused_outputs(source, nickname, stage, digest):
         for name in sorted(os.listdir(folder)):
             if any(name.startswith(prefix) for prefix in STAGE_FILES[stage]):
                 files.append((kind, os.path.join(folder, name)))
-    if not any(kind == "results" for kind, _ in files):
-        print(f"stage.py:   {variant} {stage} not reused: no results", flush=True)
+    if not os.path.isfile(os.path.join(work, "results", "asap7", nickname, variant, output)):
+        print(f"stage.py:   {variant} {stage} not reused: {output} missing", flush=True)
         return []
     return files
 
@@ -247,6 +247,9 @@ def stage_seconds(work, variant, stage):
             fields = line.split()
             if len(fields) >= 5 and fields[2] == stage and fields[4] == "s":
                 seconds = float(fields[3])
+            match = re.search(rf"\s{stage}\s+reused from \S+, which took ([0-9]+) s", line)
+            if match:
+                seconds = float(match.group(1))
     return seconds
 
 
@@ -368,7 +371,7 @@ def main():
 
         reused = []
         for source in options.reuse:
-            reused = reused_outputs(source, nickname, stage, digest)
+            reused = reused_outputs(source, nickname, stage, digest, output)
             if reused:
                 break
         if reused:

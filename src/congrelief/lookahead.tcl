@@ -381,7 +381,7 @@ proc congrelief::lookahead::run {odb name} {
     set channel [open $reused_file]
     set reused [string trim [read $channel]]
     close $channel
-    if {![string is double -strict $reused] || $reused < 0} {
+    if {![regexp {^[0-9]+(\.[0-9]+)?$} $reused]} {
       ::congrelief::fail LOOKAHEAD "look-ahead script gave '$reused' in $reused_file, not a time in seconds"
     }
     dict set metrics reused_seconds $reused

@@ -849,9 +849,13 @@ it is left as it is.
     it tried 34 candidates against caps of 330 over the run and two for
     each channel.
     Bar: the time limit, through the number of trials it allows.
-57. *miss* A look-ahead script that leaves NaN in `reused_seconds` stops
-    the tool with a Tcl error (`can't use non-numeric floating-point
-    value`) and exit status 1, not with `LOOKAHEAD`. Tcl reads NaN as a
-    double, and the tool checks only the form and the sign of the number
-    (`reused_seconds.test` 11).
-    Bar: none directly; bad input must give a clear error.
+57. *weak* Stages are reused from a finished run by their stamps alone
+    (`flow/stage.py --reuse`), so a result changed by hand after its stage
+    ran would be copied as it is. Which of two matching sources is taken
+    follows the order given. A final look-ahead reports reused time like
+    the initial one, though only the initial one's sets T_LA. The check of
+    `reused_seconds` accepts a plain decimal number only (NaN, Inf and
+    exponents stop the run with `LOOKAHEAD`; `reused_seconds.test`, whose
+    case 11 failed on NaN before the check was tightened).
+    Bar: none directly; a stage taken wrongly would show in its stamp
+    summary, which names the run it was taken from.
