@@ -725,10 +725,18 @@ into ``build/signoff/release_baseline``, ``release_noedit`` and
 ``release_relief``, the thresholds of the tool are derived from the
 baseline, and ``flow/judge_bars.py`` judges the requirements' bars from the
 three sign-off reports and the relief run's global-route log.
+With the look-ahead on, the relief run starts once the baseline's global
+route stage has ended, and its initial look-ahead takes the baseline's
+tree and global route, whose stamps it equals, with their recorded run
+time as T_LA (111 minutes at 73%). ``relief_run.cfg`` therefore sets 280
+minutes and no feedback round, which leaves about 30 minutes for trials
+ahead of the final look-ahead and one group of the cut-back.
 ``RELIEF_ARGS="-lookahead 0"`` in the environment leaves the relief run's
 look-aheads out, and ``RELIEF_CFG=relief_run_nola.cfg`` then holds the run
-to the specification's default limit of 120 minutes in place of the 240
-that ``relief_run.cfg`` sets for the look-aheads. The log's first line
+to the specification's default limit of 120 minutes. The thresholds step
+fails on a baseline without detailed-route violations, since the
+pin-access pair cannot be set there, and the bars are judged all the
+same. The log's first line
 names the commit, the ``RELIEF_CFG``, ``RELIEF_ARGS`` and ``NUM_CORES``
 given. The bars are given in the
 following table.

@@ -53,8 +53,11 @@ made="make --no-print-directory -o router_relief_config VARIANT=$variant"
 (
     step baseline make --no-print-directory router_continue \
         FROM=$PWD/$results/$variant/3_6_groute.odb CONTINUE=${variant}_baseline FLOW_ARGS="$flow_args" &&
-    signoff_run baseline ${variant}_baseline &&
-    step thresholds $made router_thresholds FLOW_ARGS="$flow_args"
+    signoff_run baseline ${variant}_baseline || exit 1
+
+    # A clean baseline sets no pin-access pair, and the thresholds step then
+    # fails with the rest written; that judges no bar
+    step thresholds $made router_thresholds FLOW_ARGS="$flow_args" || true
 ) &
 baseline=$!
 (
@@ -62,7 +65,16 @@ baseline=$!
     signoff_run noedit ${variant}_noedit
 ) &
 noedit=$!
+# With the look-ahead on, the relief run waits for the baseline's global
+# route, so that its initial look-ahead is taken from there
 (
+    case "${RELIEF_ARGS:-}" in
+        *"-lookahead 0"*) ;;
+        *) until [ -f build/noc_router/stamps/${variant}_baseline/grt ]; do
+               kill -0 $baseline 2> /dev/null || exit 1
+               sleep 60
+           done ;;
+    esac
     step relief $made router_relief FLOW_ARGS="$flow_args" &&
     step verify bin/congrelief verify $results/$variant/relief.cfg \
         -changes $results/$variant/relief/changes.tcl &&
