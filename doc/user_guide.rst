@@ -144,8 +144,13 @@ environment variables for it. The project's ``flow/lookahead.tcl`` reads
 ``LOOKAHEAD_DESIGN``, the name of a flow configuration under ``flow/``,
 ``LOOKAHEAD_SDC``, used when no SDC lies beside the input, and
 ``FLOW_HOME``, and takes ``LOOKAHEAD_CORES`` (4 by default) for the
-stages' threads. A block outside this project's flow needs a script of its
-own to the same contract.
+stages' threads. With ``LOOKAHEAD_REUSE`` naming finished runs
+(``WORK_HOME:VARIANT``), it copies a stage whose stamp equals one of
+theirs instead of running it, and writes the time that stage took there
+into ``reused_seconds``, which the tool counts into the look-ahead's time.
+The router's relief target names its stock baseline, so the initial
+look-ahead is taken from it. A block outside this project's flow needs a
+script of its own to the same contract.
 
 A run's own choices are best kept in a second file beside the first,
 which sources it and changes its dictionary, as in the following example.
@@ -794,6 +799,9 @@ Look-ahead (tree and global route)     884 s initial, 1,225 s final     82%, rel
                                        2,702 s initial                  82%, the earlier machine, section 10
 ``relieve`` with look-ahead, round     9,865 s, peak 4.4 GB             82%, relief run 11
 and cut-back
+``relieve`` with look-ahead and        13,615 s, peak 5.6 GB            73%, ``runs/router_lookahead.rst``
+cut-back, initial one reused
+Look-ahead with the stock repair       5,633 s final, 5,187 s prefix    73%, ``runs/router_lookahead.rst``
 ``replay``                             75 s, 1.26 GB (329 steps)        82%, relief run 3
                                        6 minutes, 1.4 GB (4 guides)     82%, relief run 6
 ``verify``                             237 s                            78%, relief run 2
@@ -807,8 +815,8 @@ record is named. The stock repair after global route now runs in every
 router run, the look-ahead's included. On the 82% router's tree database
 that stage takes about 47 minutes on 6 threads at a peak of 2.15 GB
 (``runs/router_grt_repair.rst``), so each look-ahead grows by about that
-much over the times above. No relief run has yet measured a look-ahead
-with it.
+much over the times above; at 73% a look-ahead with it took 86 to 94
+minutes on 14 threads.
 
 A run must fit in ``time_min``, 120 minutes by default. The tool reserves
 the time of the final look-ahead, the rounds and one group of cut-back

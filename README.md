@@ -95,20 +95,22 @@ kept in `runs/`.
 
 ## Status
 
-The machine that held every earlier database was replaced, and this
-round rebuilt the router from committed files: the release target ran
-from a clean clone at 73%, the highest step that the stock flow
+The router is frozen at 73%, the highest step that the stock flow
 completes, where the freeze rule of the requirements is not met (known
 issue 1). Its baseline, its no-edit run and a relief run without the
-look-ahead were each signed off in a fresh process
-(`runs/router_release.rst`). The CI figures come from a clean clone of
-commit 6724c6c, on which all eight steps passed in 1,481 s with the
-steps side by side, beside two full-size flows at a load of 15 to 20 on
-15 cores (unit tests 631 s: 581 passed and the 7 listed misses failed;
-bench 15 s, bench without probes 14 s, flow scripts 46 s, reduced router
-575 s, end to end 260 s, SRAM equivalence 113 s, planted faults 906 s).
-The commits after it changed records and documents only. The full-size
-figures name their run record and commit.
+look-ahead were signed off in `runs/router_release.rst`. The first
+full-size relief run with the look-ahead, the final check and the
+cut-back (`runs/router_lookahead.rst`, tool at commit c47e66d) judged the
+relief list and one cut-back candidate, lost both on timing against zero
+noise, and adopted the empty list, so the block it handed back is the
+baseline and all 14 bars are met with none of its 55 spots relieved. The
+CI figures come from a clean clone of commit c7973f6, on which all eight
+steps passed in 1,587 s beside that run's look-ahead (unit tests 518 s:
+592 passed and the 7 listed misses failed; bench 14 s, bench without
+probes 12 s, flow scripts 43 s with 91 passed, reduced router 344 s, end
+to end 250 s, SRAM equivalence 128 s, planted faults 1,243 s). The
+commits after it changed the full-size run's configuration, records and
+documents only. The full-size figures name their run record and commit.
 
 ### Met
 
@@ -202,6 +204,14 @@ slow; known issue 4).
 
 ### Open
 
+- The relief run with the look-ahead (`runs/router_lookahead.rst`) meets
+  all 14 bars only by handing back the baseline: its final look-ahead
+  lost by 0.3 ps of slow-mode hold WNS at FF, a figure the look-ahead
+  reads as -194 ps where sign-off reads -10.4 ps (known issue 58), while
+  it gained 25.8 ps of mission-mode setup WNS, and the one cut-back
+  candidate lost 41 ps of slow-mode setup TNS. It took 227 minutes
+  against the specification's 120 (known issue 51).
+
 - The freeze rule is not met (known issue 1): no step of the window that
   the stock flow completes leaves detailed-route violations, and the
   router is frozen at 73%, where the stock route ends clean.
@@ -214,9 +224,11 @@ slow; known issue 4).
   (-0.04%), equivalence and other classes; 8 of 14 bars met. Its 16
   relieved spots are pin-access spots by the specification's rule (known
   issue 54).
-- The look-ahead, the final check and the cut-back have not run at full
-  size, since a look-ahead there takes one to two hours (known issues 25
-  and 51), and the thresholds cannot be derived from a clean baseline
+- The final check can judge only two lists at full size inside its
+  limit, since a look-ahead there takes one and a half to two hours
+  (known issues 25 and 51), and no feedback round has run at full size.
+  The pin-access pair cannot be derived from a clean baseline; the guard
+  band (0.153 ns) was derived at 73% and has not yet been used in a run
   (known issue 55).
 - The reduced router's global route at placement does not overflow
   anywhere in its window (known issue 2), so CI relieves pin-access spots
@@ -783,23 +795,21 @@ it is left as it is.
     less time for trials than the full-size configuration's 240 minutes
     was set for, which has not been checked.
     Bar: the time limit, and memory.
-51. *miss* The release run with the look-ahead does not fit the time
-    limit or a session. At 73% the tree and global route stages, which
-    each look-ahead runs, took 24 and 87 minutes under a load of 15 to 20
-    (`runs/router_release.rst` section 2), so T_LA is near two hours
-    there and about one hour on an idle machine; the 240 minutes of
-    `flow/noc_router/relief_run.cfg` then leave no time for trials
-    (specification 8.3), and a run with them would take about seven
-    hours. The release of this round therefore ran the relief run
-    without the look-ahead (`RELIEF_ARGS="-lookahead 0"`), held to the
-    specification's default of 120 minutes by
-    `flow/noc_router/relief_run_nola.cfg`, so the final check, the
-    feedback rounds and the cut-back have not run at full size. That
-    relief run was started by hand from a second clean clone after the
-    release script's own, at 240 minutes, was stopped, so the bars were
-    judged by hand with the script's command. The flow's stages resume
-    from `build/` by their stamps, but `relieve` itself does not.
-    Bar: the time limit, and the release itself.
+51. *miss* A relief run with the look-ahead does not fit the
+    specification's time limit of 120 minutes. At 73% one look-ahead
+    takes 86 to 111 minutes (the tree stage 17 to 24 and the global route
+    stage with its repair 75 to 87), so the final check alone needs more
+    than the limit. The run of `runs/router_lookahead.rst` took its
+    initial look-ahead from the stock baseline, whose stamps it equals
+    (`flow/stage.py --reuse`), counted the baseline's 111 minutes as
+    T_LA, and ran with 280 minutes and no feedback round: it took 227
+    minutes, of which 12 went to trials (24 of them, 130 candidates left
+    untried by the time guard), and judged two lists. The release script
+    now starts the relief run after the baseline's global route so that
+    it takes its initial look-ahead the same way; it has not run in that
+    form. `relieve` itself does not resume from `build/`.
+    Bar: the time limit, and the number of lists the final check can
+    judge.
 52. *weak* `flow/judge_bars.py` takes the noise of a figure as the size of
     its difference from the baseline either way, which the requirements
     leave open; it reads TNS and the counts of failing items from the
@@ -835,13 +845,18 @@ it is left as it is.
     spot at its own trial, not again after later trials nearby.
     Bar: none directly; the count of relieved spots reads higher than
     the architecture's rule would give.
-55. *weak* The thresholds of `flow/noc_router/relief_run.cfg` were set
-    from the 82% baseline of the old floorplan, and cannot be derived
-    again at 73%: `make router_thresholds` stops there, as it must, since
-    the baseline has no detailed-route violation to compare predicted
-    spots with. Its guard band of 0.249 ns holds most of the critical
-    region at 73%, whose setup WNS at placement is -0.255 ns, and froze
-    the cells of 19 of the 42 spots, which got no candidate at all.
+55. *weak* The pin-access pair of `flow/noc_router/relief_run.cfg` cannot
+    be derived at 73%: the baseline has no detailed-route violation to
+    compare predicted spots with, so `make router_thresholds` writes the
+    other values and then fails, as it must, and CI's pair of 0.7 and 16
+    stands. The guard band derived there is 0.153 ns (1,000 endpoints,
+    705 of them losing slack from placement to the final database), and
+    the channel width stays at its least of two GCells, 1.14 um, since no
+    channel shows trouble. The configuration takes both since commit
+    3d4d414. The run of `runs/router_lookahead.rst` still used the guard
+    band of 0.249 ns from the 82% baseline, which froze 12,436 instances,
+    and the 73% relief run without the look-ahead lost 19 of its 42 spots
+    to it.
     Bar: none directly; the tool relieves fewer spots than it might.
 56. *weak* At full size the relief run spent 2,786 of its 6,591 s in 21
     full routes that re-synchronize the tool's routes with the router's
@@ -859,3 +874,17 @@ it is left as it is.
     case 11 failed on NaN before the check was tightened).
     Bar: none directly; a stage taken wrongly would show in its stamp
     summary, which names the run it was taken from.
+58. *weak* The look-ahead reads the slow mode's hold at the fast corner
+    as -194 ps (204 ns of TNS) on the 73% baseline's global-routed
+    database, where sign-off reads -10.4 ps (0.02 ns) on its final one.
+    The worst paths start at the host ports, and the path from
+    `host_tx_last` into `u_ni.u_tx.sending`, clocked by `clk_ni` in both
+    modes, misses by 125.8 ps in the slow mode and meets by 19.7 ps in
+    the mission mode. A session with the fast Liberty alone, one with the
+    slow mode alone, and reading the constraints with `clock_tree_built`
+    set each left the figure unchanged (`runs/router_lookahead.rst`
+    section 4). The cause is not traced; the port budgets of sign-off's
+    `at_mean_arrival` are the likeliest place. The final check of that
+    run lost by 0.3 ps on this figure alone.
+    Bar: hold in the slow mode, through the final check, which may refuse
+    a list for a figure that sign-off does not see.
