@@ -1006,6 +1006,19 @@ tree cells and hold buffers added with their GCells and widths in sites,
 the tracks of the nets on the hold buffers' pins, setup at the slow corner and hold at the fast corner in both
 modes, and cell area.
 
+The result is timed as sign-off times a block with a built tree. Each
+mode's constraints are read alone, in a session of their own on the
+look-ahead's database with both corners, with the Tcl variable
+``::clock_tree_built`` set to 1 and every clock that is not virtual
+propagated, and written back with ``write_sdc``. Constraints that compute
+port delays from the tree's clock arrivals while they are read (such as a
+``-reference_pin`` at the register nearest the mean arrival) are thereby
+resolved as in sign-off's one-mode sessions, which a session holding both
+modes does not do. The four scenes are then timed from the written files,
+and a clock that is still ideal in any mode stops the run with
+``LOOKAHEAD``, as does a mode whose constraints cannot be read or written
+so.
+
 The initial look-ahead runs on the input. Its result is the baseline at
 the same stage, and it calibrates the allowances of 7.2. The final
 look-ahead runs on a fresh copy of the input onto which the change list

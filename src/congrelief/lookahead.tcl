@@ -196,27 +196,105 @@ proc congrelief::lookahead::measure_script {dir} {
   return $file
 }
 
+# A mode's constraints as sign-off reads them on a built tree. Sign-off
+# reads one mode in a session with ::clock_tree_built set, and constraints
+# may then compute port delays from the tree's clock arrivals while they are
+# read (sign-off's at_mean_arrival names the register nearest the mean
+# arrival as each port's -reference_pin). In a session that holds both
+# modes, those arrivals are not found while an SDC is read, so the ports
+# count from the ideal clock edge (the slow mode's hold at the fast corner
+# read -194 ps at full size where sign-off read -10 ps), and a second
+# constraint file read into the first mode left its clocks ideal. So each
+# mode is read alone in a child session on the look-ahead's database, with
+# both corners, ::clock_tree_built set and every clock propagated, and
+# written back with write_sdc, which keeps the reference pins; the
+# measuring session reads the written files.
+proc congrelief::lookahead::resolve_sdc {config_file odb mode dir} {
+  set out [file join $dir resolved_$mode.sdc]
+  file delete -force $out
+  set script [file join $dir resolve_$mode.tcl]
+  set channel [open $script w]
+  puts $channel [list lappend auto_path [file dirname [::congrelief::verify::package_dir]]]
+  puts $channel "package require congrelief"
+  puts $channel {congrelief::lookahead::resolve_sdc_here $::env(CONGRELIEF_CONFIG) $::env(CONGRELIEF_LOOKAHEAD_ODB) $::env(CONGRELIEF_RESOLVE_MODE) $::env(CONGRELIEF_RESOLVE_OUT)}
+  close $channel
+  set log [file join $dir resolve_$mode.log]
+  set pairs [list CONGRELIEF_CONFIG $config_file CONGRELIEF_LOOKAHEAD_ODB [file normalize $odb] \
+               CONGRELIEF_RESOLVE_MODE $mode CONGRELIEF_RESOLVE_OUT $out]
+  if {[::congrelief::verify::openroad_child $script $pairs $log] || ![file exists $out]} {
+    ::congrelief::fail LOOKAHEAD "mode $mode: its constraints could not be read on the look-ahead's tree (see $log)"
+  }
+  return $out
+}
+
+proc congrelief::lookahead::resolve_sdc_here {config_file odb mode out} {
+  ::congrelief::reset
+  ::congrelief::config::read $config_file
+  set config $::congrelief::config
+  if {![dict exists $config modes $mode]} {
+    ::congrelief::fail CONFIG "no mode $mode in $config_file"
+  }
+  suppress_message STA 1111
+  suppress_message STA 1212
+  ::congrelief::load::read_liberty_files $config
+  if {[catch {read_db $odb} message]} {
+    ::congrelief::fail DATABASE "cannot read $odb: $message"
+  }
+  foreach corner {slow fast} {
+    if {[catch {define_scene ${mode}_$corner -liberty [dict get $config corners $corner liberty]} message]} {
+      ::congrelief::fail SDC "scene ${mode}_$corner cannot be defined: $message"
+    }
+  }
+  set ::clock_tree_built 1
+  ::congrelief::load::read_mode_sdc "" [dict get $config modes $mode]
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual] && ![$clock is_propagated]} {
+      set_propagated_clock $clock
+    }
+  }
+  write_sdc -no_timestamp $out
+}
+
+# Every clock of every mode must be propagated in the measuring session.
+# A mode's clocks are those of its scenes' command mode.
+proc congrelief::lookahead::check_propagated {} {
+  set previous [sta::cmd_scene]
+  set ideal {}
+  dict for {name scene} $::congrelief::scenes {
+    sta::set_cmd_scene [sta::find_scene $name]
+    foreach clock [all_clocks] {
+      if {![$clock is_virtual] && ![$clock is_propagated]} {
+        lappend ideal "[dict get $scene mode]:[sta::get_name $clock]"
+      }
+    }
+  }
+  sta::set_cmd_scene $previous
+  set ideal [lsort -unique $ideal]
+  if {[llength $ideal]} {
+    ::congrelief::fail LOOKAHEAD "clocks left ideal on the look-ahead's tree: [join $ideal {, }]"
+  }
+}
+
 # Runs in the measuring child: the look-ahead database is timed with the
-# run's own scenes and propagated clocks, and its routes are loaded as the
-# stock stage left them. They are not routed again, because the repair
-# after the stock route changes nets that a fresh route with the run's own
-# settings would not reproduce.
+# run's own scenes, and its routes are loaded as the stock stage left them.
+# They are not routed again, because the repair after the stock route
+# changes nets that a fresh route with the run's own settings would not
+# reproduce. Each mode's constraints are first resolved on the built tree
+# (resolve_sdc), so that the modes are timed with propagated clocks and with
+# the port budgets that sign-off gives them.
 proc congrelief::lookahead::measure_here {config_file odb dir {from ""}} {
   ::congrelief::reset
   ::congrelief::config::read $config_file
+  set modes [dict get $::congrelief::config modes]
+  dict for {mode entry} $modes {
+    dict set modes $mode [dict create sdc [resolve_sdc $config_file $odb $mode $dir] vars {}]
+  }
+  dict set ::congrelief::config modes $modes
   dict set ::congrelief::config db $odb
   dict set ::congrelief::config guides ""
   ::congrelief::load::run
+  check_propagated
   ::congrelief::grid::load_routes
-  # Each mode's clocks are propagated through the built tree, by one more
-  # constraint file read into that mode.
-  set propagated [::congrelief::scratch_file propagated.sdc]
-  set channel [open $propagated w]
-  puts $channel {set_propagated_clock [all_clocks]}
-  close $channel
-  foreach mode [dict keys [dict get $::congrelief::config modes]] {
-    read_sdc -mode $mode $propagated
-  }
   ::congrelief::grid::find_clock_nets
   ::congrelief::timer::update
   set grid [::congrelief::grid::read_router_grid]
