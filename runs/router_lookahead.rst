@@ -202,3 +202,34 @@ and that at this time limit it can judge only two lists.
   WNS at the look-ahead, was not taken through detailed routing and
   sign-off, since the final check did not adopt it.
 - No bench was run on the final netlist, which is the baseline's.
+
+8. Cause of the slow-mode hold figure
+=====================================
+
+The figure was traced afterwards on the reduced router's baseline at its
+global route (``make router_small``), where the look-ahead's measurement
+read the slow mode's hold at FF as -112 ps. Two faults of the measuring
+session, which holds both modes, gave it:
+
+- The constraints compute each port's ``-reference_pin`` from the built
+  tree while they are read, and only with ``::clock_tree_built`` set.
+  The session did not set it, and with both modes loaded no clock arrival
+  is found at that point even when it is set, so every port counted from
+  the ideal clock edge while its registers saw the tree's insertion delay
+  (107 ps at the reduced router's ``u_ni.u_tx`` registers).
+- The clocks were propagated by a second file read into each mode. Its
+  ``all_clocks`` gave the slow mode's clocks in both reads, so the
+  mission mode was timed with ideal clocks. Its setup and hold figures in
+  the tables above are therefore ideal-clock figures.
+
+Since commit 1d8026e each mode is read alone on the look-ahead's database
+with ``::clock_tree_built`` set and written back, and the measurement
+reads the written files (specification 7.7). On the reduced router this
+gave the same figures as a one-mode session does:
+
+=====================  ====================  ====================
+Hold WNS at FF (ns)    Before the fix        Resolved
+=====================  ====================  ====================
+func                   0.0196 (ideal)        0.0117
+slow                   -0.1121               0.0117
+=====================  ====================  ====================

@@ -440,12 +440,14 @@ it is left as it is.
     gate, the stale-packet check on the reduced set, and a redundant link
     gate).
     Bar: none of the tool's; a property of the test block.
-16. *weak* The stock flow repairs hold in the mission mode only; on the
-    reduced router's look-ahead the slow mode's fast-corner hold WNS was
-    -0.11 ns. At full size (78%) sign-off found hold met in both modes
-    (+7 ps at FF).
-    Bar: hold in the slow mode; the baseline carries the same flow, and
-    sign-off has found hold met in both modes at full size.
+16. *weak* The stock flow repairs hold in the mission mode only. The
+    -0.11 ns of slow-mode hold at FF once read on the reduced router's
+    look-ahead was a fault of the measurement (known issue 58); resolved,
+    the reduced router's baseline reads +11.7 ps there. At 73% sign-off
+    reads the baseline's slow-mode hold at FF as -10.4 ps
+    (`runs/router_release.rst`).
+    Bar: hold in the slow mode, judged against the baseline, which carries
+    the same flow.
 17. *weak* The stage stamps changed form twice (the thread count left out,
     then seeds counted by content, the route stage split into `grt` and
     `droute`, and variables with no stage counted in every stage), so the
@@ -874,17 +876,14 @@ it is left as it is.
     case 11 failed on NaN before the check was tightened).
     Bar: none directly; a stage taken wrongly would show in its stamp
     summary, which names the run it was taken from.
-58. *weak* The look-ahead reads the slow mode's hold at the fast corner
-    as -194 ps (204 ns of TNS) on the 73% baseline's global-routed
-    database, where sign-off reads -10.4 ps (0.02 ns) on its final one.
-    The worst paths start at the host ports, and the path from
-    `host_tx_last` into `u_ni.u_tx.sending`, clocked by `clk_ni` in both
-    modes, misses by 125.8 ps in the slow mode and meets by 19.7 ps in
-    the mission mode. A session with the fast Liberty alone, one with the
-    slow mode alone, and reading the constraints with `clock_tree_built`
-    set each left the figure unchanged (`runs/router_lookahead.rst`
-    section 4). The cause is not traced; the port budgets of sign-off's
-    `at_mean_arrival` are the likeliest place. The final check of that
-    run lost by 0.3 ps on this figure alone.
-    Bar: hold in the slow mode, through the final check, which may refuse
-    a list for a figure that sign-off does not see.
+58. *weak* Until commit 1d8026e the look-ahead timed both modes in one
+    session in which the constraints' port budgets counted from the ideal
+    clock edge and the mission mode's clocks stayed ideal
+    (`runs/router_lookahead.rst` section 8). That run's final check lost
+    by 0.3 ps on the slow mode's hold at FF, which it read as -194 ps
+    where sign-off reads -10.4 ps. Each mode is now read alone on the
+    built tree with `::clock_tree_built` set and written back
+    (specification 7.7), which gave the one-mode figures on the reduced
+    router. The look-ahead figures of every earlier run are ideal-clock
+    figures in the mission mode.
+    Bar: setup and hold in both modes, through the final check.
