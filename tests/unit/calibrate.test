@@ -27,28 +27,8 @@ unit::setup {
   dict set config caps {padding 0 blockage 0 gap 0 macro 0 pin_swap 0 buffer 0}
   set config_file [unit::write_config calibrate $config]
 
-  # A small stand-in for the clock tree stage: tree, hold repair,
-  # legalization and the global route with the run's own settings
-  set lookahead_odb [unit::path lookahead.odb]
-  set script ""
-  foreach file [dict get $config corners fast liberty] {
-    append script "read_liberty [list $file]\n"
-  }
-  append script "read_sdc [list $func_sdc]\n"
-  append script "source [list [dict get $config rc_script]]\n"
-  append script {
-    clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} -root_buf BUFx4_ASAP7_75t_R \
-      -sink_clustering_enable
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
-    repair_timing -hold -hold_margin 0
-    detailed_placement
-  }
-  append script "source [list [dict get $config route_script]]\n"
-  append script "global_route -allow_congestion\n"
-  append script "write_db [list $lookahead_odb]\n"
-  unit::on_db $base $script lookahead_stages
-  unit::require_file $lookahead_odb
+  # Look-ahead database
+  set lookahead_odb [unit::tree_stage $base $config $func_sdc [unit::path lookahead.odb]]
 
   # The look-ahead is measured in its own process, as a run measures it
   unit::load_package

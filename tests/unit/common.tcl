@@ -311,6 +311,33 @@ proc unit::flow_route {odb kit masters sdc route_script name {out ""} {report ""
   return $output
 }
 
+# A small stand-in for the clock tree stage: tree, hold repair unless
+# told otherwise, legalization and the global route with the run's own
+# settings, in a fresh process with the fast corner and one SDC
+proc unit::tree_stage {odb config sdc out {hold_repair 1}} {
+  set script ""
+  foreach file [dict get $config corners fast liberty] {
+    append script "read_liberty [list $file]\n"
+  }
+  append script "read_sdc [list $sdc]\n"
+  append script "source [list [dict get $config rc_script]]\n"
+  append script {
+    clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} -root_buf BUFx4_ASAP7_75t_R \
+      -sink_clustering_enable
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+  }
+  if {$hold_repair} {
+    append script "repair_timing -hold -hold_margin 0\n"
+  }
+  append script "detailed_placement\n"
+  append script "source [list [dict get $config route_script]]\n"
+  append script "global_route -allow_congestion\n"
+  append script "write_db [list $out]\n"
+  on_db $odb $script [file rootname [file tail $out]]_stages
+  return [require_file $out]
+}
+
 # The floorplan stage's scripts of the test blocks, as the run
 # configuration names them
 proc unit::floorplan_scripts {kit} {
