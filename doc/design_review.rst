@@ -375,6 +375,24 @@ listed in the following table.
        listed miss) and ``gap_load.test`` 7 to 13; the 73% analyze and
        relieve pass the restore.
 
+   * - R23
+     - The look-ahead timed both modes in one session. The constraints
+       compute each port's ``-reference_pin`` from the built tree while
+       they are read, which needs ``::clock_tree_built`` and a session with
+       one mode, so every port counted from the ideal clock edge, and the
+       file that propagated the clocks reached the slow mode's clocks
+       only. The final check of the first full-size run with the look-ahead
+       lost on a slow-mode hold figure of -194 ps that sign-off read as
+       -10.4 ps, and the mission mode had been timed with ideal clocks.
+     - high
+     - Each mode is read alone on the look-ahead's database with the tree
+       built, written back with ``write_sdc`` and read from there, and a
+       clock left ideal stops the run (specification 7.7).
+     - ``lookahead_sdc.test`` (written from 7.7 by a helper who did not
+       write the code; six of its seven cases fail on the code before the
+       fix), and ``runs/router_lookahead.rst`` section 8 on the reduced
+       router
+
 4. Review of the floorplan and repair rule
 ==========================================
 

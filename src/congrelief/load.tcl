@@ -182,9 +182,7 @@ proc congrelief::load::read_mode_sdc {mode entry} {
     set ::$name $value
   }
   set file [dict get $entry sdc]
-  # An empty mode reads into the session's one mode
-  set mode_args [expr {$mode eq "" ? {} : [list -mode $mode]}]
-  if {[catch {read_sdc {*}$mode_args $file} message]} {
+  if {[catch {read_sdc -mode $mode $file} message]} {
     ::congrelief::fail SDC "mode $mode: $file does not read: $message"
   }
 }

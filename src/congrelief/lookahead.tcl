@@ -246,7 +246,13 @@ proc congrelief::lookahead::resolve_sdc_here {config_file odb mode out} {
     }
   }
   set ::clock_tree_built 1
-  ::congrelief::load::read_mode_sdc "" [dict get $config modes $mode]
+  set entry [dict get $config modes $mode]
+  dict for {name value} [dict get $entry vars] {
+    set ::$name $value
+  }
+  if {[catch {read_sdc [dict get $entry sdc]} message]} {
+    ::congrelief::fail SDC "mode $mode: [dict get $entry sdc] does not read on the built tree: $message"
+  }
   foreach clock [all_clocks] {
     if {![$clock is_virtual] && ![$clock is_propagated]} {
       set_propagated_clock $clock
@@ -431,13 +437,30 @@ proc congrelief::lookahead::added_cells {from} {
   return $result
 }
 
+# The child's own stop, as its log gives it
+proc congrelief::lookahead::child_error {log} {
+  if {![file readable $log]} {
+    return ""
+  }
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set found ""
+  foreach line [split $text \n] {
+    if {[regexp {congrelief: [A-Z_]+: (.*)$} $line -> message]} {
+      set found ": $message"
+    }
+  }
+  return $found
+}
+
 proc congrelief::lookahead::measure {odb dir from} {
   set log [file join $dir measure.log]
   set pairs [list CONGRELIEF_CONFIG [dict get $::congrelief::config source] \
                CONGRELIEF_LOOKAHEAD_ODB [file normalize $odb] CONGRELIEF_LOOKAHEAD_OUT $dir \
                CONGRELIEF_LOOKAHEAD_FROM [file normalize $from]]
   if {[::congrelief::verify::openroad_child [measure_script $dir] $pairs $log]} {
-    ::congrelief::fail LOOKAHEAD "look-ahead measurement failed (see $log)"
+    ::congrelief::fail LOOKAHEAD "look-ahead measurement failed[child_error $log] (see $log)"
   }
   set metrics ""
   source [file join $dir metrics.tcl]
