@@ -152,6 +152,11 @@ The router's relief target names its stock baseline, so the initial
 look-ahead is taken from it. A block outside this project's flow needs a
 script of its own to the same contract.
 
+The look-ahead's result is timed as sign-off times a block with a built
+tree. Each mode's SDC is read alone on it with ``::clock_tree_built`` set
+to 1, so an SDC that counts its port delays from the tree's clock
+arrivals must do so in that case, and every clock is propagated.
+
 A run's own choices are best kept in a second file beside the first,
 which sources it and changes its dictionary, as in the following example.
 Relative paths in both then count from the same folder.
@@ -718,12 +723,14 @@ take are given in the following table, with the exit status of
    * - ``LOOKAHEAD``
      - 1
      - the script failed or wrote no ``lookahead.odb``, its GCell grid
-       differs from the input's, a ``-calibration`` file of another
-       input, a failed child run or replay, or a final look-ahead that
-       still loses
-     - read the log it names (``lookahead/<name>/flow.log`` in
-       ``out_dir``) and check the script and its ``vars``; for a lost
-       check read section 5.6
+       differs from the input's, a mode's SDC does not read on the
+       look-ahead's tree or leaves a clock ideal there, a
+       ``-calibration`` file of another input, a failed child run or
+       replay, or a final look-ahead that still loses
+     - read the log it names (``lookahead/<name>/flow.log``,
+       ``measure.log`` or ``resolve_<mode>.log`` in ``out_dir``) and check
+       the script, its ``vars`` and the SDC with ``::clock_tree_built``
+       set; for a lost check read section 5.6
    * - ``CHANGES``
      - 2
      - a change list that cannot be read or parsed, an unknown command or
