@@ -201,7 +201,17 @@ def lookahead_outputs(folder, nickname, stage, digest):
     if missing:
         print(f"stage.py:   look-ahead {stage} not taken: {', '.join(missing)} missing", flush=True)
         return []
-    return paths
+    taken = [("results", path) for path in paths]
+
+    # Logs and reports go with the results, since the bars read the route's log
+    for kind in ("logs", "reports"):
+        folder = os.path.join(work, kind, "asap7", nickname, "lookahead")
+        if not os.path.isdir(folder):
+            continue
+        for name in sorted(os.listdir(folder)):
+            if any(name.startswith(prefix) for prefix in STAGE_FILES[stage]):
+                taken.append((kind, os.path.join(folder, name)))
+    return taken
 
 
 # Files of each stage in a variant's results, logs and reports, by prefix
@@ -360,8 +370,11 @@ def main():
         if options.from_lookahead and stage in ("cts", "grt") and not options.dry_run:
             taken = lookahead_outputs(options.from_lookahead, nickname, stage, digest)
         if taken:
-            for path in taken:
-                subprocess.run(["cp", path, results], check=True)
+            folders = {"results": results, "logs": logs,
+                       "reports": os.path.join(build_dir, "reports", "asap7", nickname, options.variant)}
+            for kind, path in taken:
+                os.makedirs(folders[kind], exist_ok=True)
+                subprocess.run(["cp", "-r", path, folders[kind]], check=True)
             write_stamp(stamp_file, digest, previous, lines, summary,
                         f"{stage:<10} taken from {options.from_lookahead}")
             print(f"stage.py: {options.design}/{options.variant} {stage} taken from the look-ahead",

@@ -72,8 +72,8 @@ placement with `flow/noc_router/relief_run.cfg` over the flow's
 configuration (`RELIEF_ARGS="-lookahead 0"` leaves the look-ahead out),
 replays the change list onto a fresh copy and continues the stock flow
 from it. The look-ahead runs its tree and global route through the same
-stage script, so the continuation takes them from the final look-ahead
-where the stamps agree (the replay is identical in every byte, as it was
+stage script, so the continuation takes them, with their logs and
+reports, from the final look-ahead where the stamps agree (the replay is identical in every byte, as it was
 for run 12 of `runs/router_relief.rst`) and starts at the detailed route.
 A stage of a look-ahead or of the continuation whose stamp equals that of
 the stock run of the same database (`BASELINE`, by default
