@@ -809,6 +809,9 @@ and cut-back
 ``relieve`` with look-ahead and        13,615 s, peak 5.6 GB            73%, ``runs/router_lookahead.rst``
 cut-back, initial one reused
 Look-ahead with the stock repair       5,633 s final, 5,187 s prefix    73%, ``runs/router_lookahead.rst``
+                                       2,619 s final, 2,938 s cut       73%, ``runs/router_lookahead2.rst``
+``relieve`` with look-ahead and        8,863 s, peak 9.2 GB             73%, ``runs/router_lookahead2.rst``
+cut-back of two lists side by side
 ``replay``                             75 s, 1.26 GB (329 steps)        82%, relief run 3
                                        6 minutes, 1.4 GB (4 guides)     82%, relief run 6
 ``verify``                             237 s                            78%, relief run 2
@@ -822,18 +825,17 @@ record is named. The stock repair after global route now runs in every
 router run, the look-ahead's included. On the 82% router's tree database
 that stage takes about 47 minutes on 6 threads at a peak of 2.15 GB
 (``runs/router_grt_repair.rst``), so each look-ahead grows by about that
-much over the times above; at 73% a look-ahead with it took 86 to 94
-minutes on 14 threads.
+much over the times above; at 73% a look-ahead with it took 44 to 94
+minutes on 14 threads, depending on the flows beside it.
 
 A run must fit in ``time_min``, 120 minutes by default. The tool reserves
 the time of the final look-ahead, the rounds and one group of cut-back
 candidates, and starts no trial once the time left is below that reserve
 (specification 8.3). The report counts the candidates left untried by
-this guard. The router's full-size runs set ``time_min`` to 240
-(``flow/noc_router/relief_run.cfg``) and each look-ahead to 6 threads,
-because two look-aheads of 15 to 22 minutes each (runs 10 to 12) and the
-trials did not fit in 120, and the repair after global route now adds
-about 47 minutes to each look-ahead. ``lookahead_parallel`` lists run
+this guard. The router's full-size runs set ``time_min`` to 200
+(``flow/noc_router/relief_run.cfg``) and each look-ahead to 14 threads,
+because the reserve of a final look-ahead and one cut-back group alone
+is about two hours at 73%. ``lookahead_parallel`` lists run
 side by side, each with its own tool process (about 4.4 GB in run 11)
 and its own look-ahead with its threads, so the cut-back needs that many
 times the memory and cores. Their memory together has not been measured.

@@ -98,19 +98,19 @@ kept in `runs/`.
 The router is frozen at 73%, the highest step that the stock flow
 completes, where the freeze rule of the requirements is not met (known
 issue 1). Its baseline, its no-edit run and a relief run without the
-look-ahead were signed off in `runs/router_release.rst`. The first
-full-size relief run with the look-ahead, the final check and the
-cut-back (`runs/router_lookahead.rst`, tool at commit c47e66d) judged the
-relief list and one cut-back candidate, lost both on timing against zero
-noise, and adopted the empty list, so the block it handed back is the
-baseline and all 14 bars are met with none of its 55 spots relieved. The
-CI figures come from a clean clone of commit c7973f6, on which all eight
-steps passed in 1,587 s beside that run's look-ahead (unit tests 518 s:
-592 passed and the 7 listed misses failed; bench 14 s, bench without
-probes 12 s, flow scripts 43 s with 91 passed, reduced router 344 s, end
-to end 250 s, SRAM equivalence 128 s, planted faults 1,243 s). The
-commits after it changed the full-size run's configuration, records and
-documents only. The full-size figures name their run record and commit.
+look-ahead were signed off in `runs/router_release.rst`, and rebuilt
+from committed files with the same figures in `runs/router_lookahead2.rst`.
+Two full-size relief runs with the look-ahead, the final check and the
+cut-back (`runs/router_lookahead.rst` at commit c47e66d, and
+`runs/router_lookahead2.rst` at commit fdc56a9, with the look-ahead timed
+as sign-off times the block) lost every list they judged on timing
+against zero noise and adopted the empty list, so the block handed back
+is the baseline and all 14 bars are met with none of the 55 spots
+relieved. The CI figures come from a clean clone of commit 331f77e, on
+which all eight steps passed in 860 s beside the second run (unit tests
+366 s, bench 11 s, bench without probes 11 s, flow scripts 41 s, reduced
+router 228 s, end to end 148 s, SRAM equivalence 77 s, planted faults
+632 s). The full-size figures name their run record and commit.
 
 ### Met
 
@@ -204,14 +204,17 @@ slow; known issue 4).
 
 ### Open
 
-- The relief run with the look-ahead (`runs/router_lookahead.rst`) meets
-  all 14 bars only by handing back the baseline: its final look-ahead
-  lost by 0.3 ps of slow-mode hold WNS at FF, a figure the look-ahead
-  reads as -194 ps where sign-off reads -10.4 ps (known issue 58), while
-  it gained 25.8 ps of mission-mode setup WNS, and the one cut-back
-  candidate lost 41 ps of slow-mode setup TNS. It took 227 minutes
-  against the specification's 120 (known issue 51).
-
+- The relief runs with the look-ahead meet all 14 bars only by handing
+  back the baseline. In `runs/router_lookahead2.rst` the five kept
+  changes gained 39 ps of mission-mode setup WNS at the look-ahead and
+  lost 2.3 ps of slow-mode setup WNS, 0.1 ps of hold at FF in both modes
+  and one reopened spot; the one cut-back candidate lost 3.3 ps of
+  slow-mode setup WNS, on endpoints no change touched (known issue 4).
+  The run took 148 minutes against the specification's 120 (known issue
+  51). The earlier run's loss on slow-mode hold was a fault of the
+  look-ahead's timing, fixed in commit 1d8026e (known issue 58).
+- The release target itself has not run since the look-ahead was turned
+  on; its steps ran one by one in `runs/router_lookahead2.rst`.
 - The freeze rule is not met (known issue 1): no step of the window that
   the stock flow completes leaves detailed-route violations, and the
   router is frozen at 73%, where the stock route ends clean.
@@ -224,12 +227,11 @@ slow; known issue 4).
   (-0.04%), equivalence and other classes; 8 of 14 bars met. Its 16
   relieved spots are pin-access spots by the specification's rule (known
   issue 54).
-- The final check can judge only two lists at full size inside its
-  limit, since a look-ahead there takes one and a half to two hours
-  (known issues 25 and 51), and no feedback round has run at full size.
-  The pin-access pair cannot be derived from a clean baseline; the guard
-  band (0.153 ns) was derived at 73% and has not yet been used in a run
-  (known issue 55).
+- The final check can judge two or three lists at full size, since a
+  look-ahead there takes 44 to 111 minutes (known issues 25 and 51), and
+  no feedback round has run at full size. The pin-access pair cannot be
+  derived from a clean baseline; the guard band of 0.153 ns derived at
+  73% was used in `runs/router_lookahead2.rst` (known issue 55).
 - The reduced router's global route at placement does not overflow
   anywhere in its window (known issue 2), so CI relieves pin-access spots
   only.
@@ -309,9 +311,17 @@ it is left as it is.
    losses either. The cut-back now builds lists that drop each blamed
    change alone, all of them, and prefixes, and adopts the best that
    holds (specification 7.7), with the stock repair after global route on
-   in the look-ahead. It has not run at full size, and since every list
-   of run 11 lost, one guide alone included, it may still end at the
-   empty list there.
+   in the look-ahead. On the re-floorplanned 73% block it has now run
+   twice (`runs/router_lookahead.rst`, `runs/router_lookahead2.rst`) and
+   ended at the empty list both times. In the second run, with the
+   corrected measurement, the five kept changes gained 39 ps of
+   mission-mode setup WNS at the look-ahead and lost 2.3 ps of slow-mode
+   WNS and 0.1 ps of hold at FF in both modes, and the list without the
+   one blamed change lost 3.3 ps of slow-mode WNS, each loss on
+   endpoints of the interface's receive logic that no change touched.
+   With the zero noise of the no-edit run every such move is a loss.
+   Bar: setup and hold against the baseline, through the list the final
+   check adopts; met at 73% only by handing back the baseline.
 5. *weak* The look-ahead takes about 10 minutes on the reduced router and
    45 minutes at full size on the earlier machine (82% router: tree stage
    1,561 s and global route 1,005 s on six cores, `runs/router_relief.rst`
@@ -806,9 +816,12 @@ it is left as it is.
     (`flow/stage.py --reuse`), counted the baseline's 111 minutes as
     T_LA, and ran with 280 minutes and no feedback round: it took 227
     minutes, of which 12 went to trials (24 of them, 130 candidates left
-    untried by the time guard), and judged two lists. The release script
-    now starts the relief run after the baseline's global route so that
-    it takes its initial look-ahead the same way; it has not run in that
+    untried by the time guard), and judged two lists. On a machine with
+    fewer flows beside it a look-ahead took 44 to 54 minutes, and the run
+    of `runs/router_lookahead2.rst` (200 minutes set) took 148 minutes
+    with 44 minutes of trials and three lists judged. The release script
+    starts the relief run after the baseline's global route so that it
+    takes its initial look-ahead the same way; it has not run in that
     form. `relieve` itself does not resume from `build/`.
     Bar: the time limit, and the number of lists the final check can
     judge.
@@ -858,7 +871,8 @@ it is left as it is.
     3d4d414. The run of `runs/router_lookahead.rst` still used the guard
     band of 0.249 ns from the 82% baseline, which froze 12,436 instances,
     and the 73% relief run without the look-ahead lost 19 of its 42 spots
-    to it.
+    to it. With 0.153 ns the run of `runs/router_lookahead2.rst` froze
+    8,978, and 5 of its 55 spots still had no candidate tried.
     Bar: none directly; the tool relieves fewer spots than it might.
 56. *weak* At full size the relief run spent 2,786 of its 6,591 s in 21
     full routes that re-synchronize the tool's routes with the router's
