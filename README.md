@@ -516,7 +516,11 @@ it is left as it is.
     any file it names included, and only a stage's main output is checked
     for presence (a missing `4_cts.sdc` does not run the tree again). The
     tests of `flow/stage.py` and `flow/lookahead.tcl` run them on a
-    stand-in ORFS flow, and `flow/lookahead.tcl` under `tclsh`.
+    stand-in ORFS flow, and `flow/lookahead.tcl` under `tclsh`. A stage
+    taken from the look-ahead copies its named results (database, SDC,
+    guides) and its logs and reports by prefix, while a reused stage
+    copies its results by prefix too, and neither copies a report whose
+    name has no stage prefix (the global route's `congestion.rpt`).
     Bar: none; a wrong stamp reruns or skips a stage of the flow, which
     the stage logs show.
 24. *weak* CI runs its steps side by side where they do not depend on
