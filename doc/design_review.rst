@@ -393,6 +393,19 @@ listed in the following table.
        fix), and ``runs/router_lookahead.rst`` section 8 on the reduced
        router
 
+   * - R24
+     - A continuation's tree and global route taken from the final
+       look-ahead brought their results only, so the continuation had no
+       ``5_1_grt.log`` and the bars on global-route overflow stopped
+       undecided after the second full-size run with the look-ahead.
+     - medium
+     - A taken stage brings its logs and reports by the stage's prefixes,
+       as a stage reused from a finished run does (``flow/stage.py``).
+     - ``tests/flow/test_lookahead_logs.py`` (written from the rule by a
+       helper who did not write the code; six of its nine tests fail on
+       the script before the fix), and the check run of the five-change
+       list in ``runs/router_lookahead2.rst``
+
 4. Review of the floorplan and repair rule
 ==========================================
 

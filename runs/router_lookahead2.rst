@@ -182,11 +182,66 @@ baseline).
 
 - The release target itself was not run (section 1).
 - No feedback round ran (``rounds`` 0).
-- The five changes and ``cut1`` were judged at the look-ahead only. They
-  were not routed in detail or signed off, so whether sign-off would see
-  the same losses is not known.
+- ``cut1`` was judged at the look-ahead only. The five-change list was
+  taken through the stock flow outside the tool (section 9).
 - The report gives the relief list's map at placement as "removes -186
   tracks of overflow", 186 tracks above the input's, where the
   look-ahead's route of the same list has no overflow. The cause is not
   traced (README known issue 6).
 - No bench was run on the final netlist, which is the baseline's.
+
+9. Check run of the five-change list
+====================================
+
+To see whether sign-off agrees with the final check, the five-change
+list that the check refused was continued outside the tool from the
+final look-ahead's replay, taking its tree and global route from that
+look-ahead (variant ``u73_relief5``, ``flow/stage.py`` at commit 949b473,
+whose taken stages now bring their logs)::
+
+    python3 flow/stage.py --design noc_router --variant u73_relief5 \
+        --from-odb .../u73_relief5/3_8_replayed.odb --from-lookahead .../u73/relief/lookahead/final \
+        --reuse .../build/noc_router:u73_baseline --make-args "ROUTER_UTILIZATION=73" \
+        --stages seed,cts,grt,droute,final
+
+Its detailed route took 1,672 s and ended with no violation. Sign-off in
+a fresh process failed on slack alone, as the baseline's does, and
+``flow/judge_bars.py`` against the baseline and the no-edit run met every
+bar, with setup better in both modes and hold no worse::
+
+    setup WNS func SS          pass  -0.1126 ns against -0.1552 ns, noise 0.0000 ns
+    setup WNS slow SS          pass  -0.0611 ns against -0.0612 ns, noise 0.0000 ns
+    setup TNS func SS          pass  -7.6000 ns against -9.2780 ns, noise 0.0000 ns
+    setup TNS slow SS          pass  -5.4010 ns against -5.5980 ns, noise 0.0000 ns
+    hold WNS func FF           pass  -0.0082 ns against -0.0084 ns, noise 0.0000 ns
+    hold WNS slow FF           pass  -0.0104 ns against -0.0104 ns, noise 0.0000 ns
+    cell area                  pass  6623.1 um2, -0.04% (at most +3.0%)
+    judge_bars: 14 of 14 bars met
+
+=========================  ====================  ====================
+Sign-off figure            Baseline              Five changes
+=========================  ====================  ====================
+Setup WNS / TNS, func SS   -0.1552 / -9.278      -0.1126 / -7.600
+Setup WNS / TNS, slow SS   -0.0612 / -5.598      -0.0611 / -5.401
+Hold WNS / TNS, func FF    -0.0084 / -0.0162     -0.0082 / -0.0159
+Hold WNS / TNS, slow FF    -0.0104 / -0.0202     -0.0104 / -0.0202
+Cell area, um2             6,626.1               6,623.1
+Routing violations         0                     0
+=========================  ====================  ====================
+
+So the final check refused a list that meets the bars. Its losses of
+2.3 ps of slow-mode setup WNS and 0.1 ps of hold at the global route did
+not survive the detailed route and extraction, where the list gained in
+both modes. With budgets of zero from the no-edit run, the look-ahead's
+own error against sign-off, a few picoseconds, decides the check (README
+known issue 59). The picture shows the list's final placement, fill
+included, with the 55 spots of the map
+(``runs/router_u73_lookahead2_list5_final.png``).
+
+.. image:: router_u73_lookahead2_list5_final.png
+
+``congrelief verify`` on the list passed (replay comparison against the
+look-ahead's replay 0 differences, equivalence of the pin swap proved by
+dprove). The block that the tool handed back is still the baseline. This check run
+is not the tool's result, and the spots that the five changes closed at
+placement (4 of 55) were not measured on the routed block.

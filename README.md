@@ -106,11 +106,15 @@ cut-back (`runs/router_lookahead.rst` at commit c47e66d, and
 as sign-off times the block) lost every list they judged on timing
 against zero noise and adopted the empty list, so the block handed back
 is the baseline and all 14 bars are met with none of the 55 spots
-relieved. The CI figures come from a clean clone of commit 331f77e, on
-which all eight steps passed in 860 s beside the second run (unit tests
-366 s, bench 11 s, bench without probes 11 s, flow scripts 41 s, reduced
-router 228 s, end to end 148 s, SRAM equivalence 77 s, planted faults
-632 s). The full-size figures name their run record and commit.
+relieved, although the refused list of the second run met every bar
+when taken through the stock flow outside the tool (known issue 59).
+The CI figures come from a clean clone of commit 410ad31, on which all
+eight steps passed in 891 s beside a full-size detailed route (unit tests
+380 s with 599 passed and the 7 listed misses failed, bench 9 s, bench
+without probes 8 s, flow scripts 74 s with 100 passed, reduced router
+270 s, end to end 149 s, SRAM equivalence 81 s, planted faults 621 s).
+The commits after it change records and documents only. The full-size
+figures name their run record and commit.
 
 ### Met
 
@@ -210,6 +214,9 @@ slow; known issue 4).
   lost 2.3 ps of slow-mode setup WNS, 0.1 ps of hold at FF in both modes
   and one reopened spot; the one cut-back candidate lost 3.3 ps of
   slow-mode setup WNS, on endpoints no change touched (known issue 4).
+  Taken through the stock flow outside the tool, the refused five-change
+  list met all 14 bars at sign-off, with mission-mode setup WNS 42.6 ps
+  better than the baseline's (known issue 59).
   The run took 148 minutes against the specification's 120 (known issue
   51). The earlier run's loss on slow-mode hold was a fault of the
   look-ahead's timing, fixed in commit 1d8026e (known issue 58).
@@ -905,3 +912,21 @@ it is left as it is.
     router. The look-ahead figures of every earlier run are ideal-clock
     figures in the mission mode.
     Bar: setup and hold in both modes, through the final check.
+59. *miss* The final check can refuse a list that meets the bars. In
+    `runs/router_lookahead2.rst` it refused five changes for 2.3 ps of
+    slow-mode setup WNS and 0.1 ps of hold at FF lost at the look-ahead's
+    global route, and the same list, taken through the stock flow and
+    signed off, met all 14 bars with setup better in both modes
+    (mission-mode WNS -112.6 against -155.2 ps, TNS -7.60 against
+    -9.28 ns) and hold no worse. The check compares global-route timing
+    with budgets from the no-edit run, which are zero because the flow
+    repeats itself exactly, so the look-ahead's few picoseconds of error
+    against sign-off decide it. The issue asks the check to hand back such
+    a list. Two attempts so far: the look-ahead runs the continuation's own
+    repairs (runs 11 and later), and the look-ahead timed as sign-off
+    times the block (commit 1d8026e). A third needs either a look-ahead
+    that routes in detail and extracts, about 30 minutes more a list at
+    73%, or budgets set from the look-ahead's own error against sign-off,
+    which the specification does not yet define.
+    Bar: every bar that is judged against the baseline, through the list
+    the tool adopts; the tool hands back the baseline instead.
