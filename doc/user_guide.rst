@@ -848,15 +848,18 @@ On the reduced router, CI's end-to-end run without the look-ahead takes
 The main limits are listed below. Each is described, with its evidence,
 in the README's known issues, whose numbers are given.
 
-- No run has yet relieved the router within every bar: run 12 left one
-  joint closed and lost setup TNS after the tree (issues 4, 30 and 35).
-- Every list judged at full size lost setup after the tree through the
-  stock router's route of a clock net that no change touched. The blame
-  rule names changes on data paths only (issue 4).
-- The cut-back of specification 7.7 that drops blamed changes has run on
-  the unit blocks only, with a stand-in look-ahead (issue 6).
-- The router's current floorplan has not yet been relieved, and the
-  reduced router has no overflow at any utilization that places
+- No run has yet relieved the router within every bar. On the 73%
+  router both runs with the look-ahead handed back the baseline (issue 4).
+- The final check judges global-route timing with budgets from the
+  no-edit run, which are zero on a flow that repeats itself, so it can
+  refuse a list that meets every bar at sign-off, as the 73% router's
+  five-change list did (issue 59).
+- Every list judged at full size lost slow-mode setup after the tree on
+  endpoints that no change touched. The blame rule names changes on data
+  paths only (issue 4).
+- The feedback rounds have run on the unit blocks only (issue 6).
+- The reduced router has no overflow at any utilization that places, and
+  the full router's freeze step leaves no detailed-route violation
   (issues 1 and 2).
 - The pin-access pair could not be derived from the router's baseline
   and stays provisional (issue 26).
