@@ -149,7 +149,9 @@ figures name their run record and commit.
   again), and the cut-back builds candidate lists side by side and adopts
   the one that closes the most spots. `final_check_spec.test` (40 tests
   written from the specification) passes on the unit blocks with a
-  stand-in look-ahead; it has not run at full size.
+  stand-in look-ahead. At full size the cut-back has built and judged
+  candidates side by side (`runs/router_lookahead2.rst`); no feedback
+  round has run there.
 - Tracing against a hierarchical synthesis at both sizes, scored in the
   three classes of specification 7.4 (`make router_small_trace_score`,
   `make router_trace_score`, `runs/router_small_trace.rst` and
@@ -410,8 +412,10 @@ it is left as it is.
    are checked by gap reservations only, not by padding or blockage
    moves. Trials against the calibrated map may see overflow in GCells
    where the look-ahead's route sits at capacity (9 tracks after a CI-caps
-   run on the reduced router, against 0 uncalibrated). The calibration
-   has not run at full size.
+   run on the reduced router, against 0 uncalibrated). At full size the
+   calibration ran in both 73% runs with the look-ahead (k 1.151 tracks
+   per sink and direction, m 1 with no hold buffer matched,
+   `runs/router_lookahead2.rst`).
    Bar: global-route overflow after the tree, which the final look-ahead
    judges directly, so a wrong allowance costs trials, not the bar.
 9. *weak* Macro guides propose shifts only, never flips, and no macro
@@ -705,7 +709,9 @@ it is left as it is.
     the map's spots. Since commit 547ca9c the calibration of
     specification 7.2 keeps the difference to the look-ahead's usage as a
     local allowance, which made the reduced router's map equal the
-    look-ahead's; it has not run at full size.
+    look-ahead's. Both 73% runs with the look-ahead used it, on a block
+    without overflow, so its effect on overflow spots has not been seen
+    at full size.
     Bar: overflow after the tree, judged by the final look-ahead; a poor
     calibration costs trials.
 40. *miss* On the calibrated map, which equals the initial look-ahead's
