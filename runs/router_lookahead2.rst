@@ -229,6 +229,21 @@ Cell area, um2             6,626.1               6,623.1
 Routing violations         0                     0
 =========================  ====================  ====================
 
+The list's changes against the baseline are compared at the look-ahead
+and at sign-off in the following table (ps; positive is better).
+
+=========================  ====================  ====================
+Change of the list         Look-ahead (global    Sign-off
+                           route)
+=========================  ====================  ====================
+Setup WNS, func SS         +39.2                 +42.6
+Setup TNS, func SS         +927                  +1,678
+Setup WNS, slow SS         -2.3                  +0.1
+Setup TNS, slow SS         +113                  +197
+Hold WNS, func FF          -0.1                  +0.2
+Hold WNS, slow FF          -0.1                  +0.0
+=========================  ====================  ====================
+
 So the final check refused a list that meets the bars. Its losses of
 2.3 ps of slow-mode setup WNS and 0.1 ps of hold at the global route did
 not survive the detailed route and extraction, where the list gained in
