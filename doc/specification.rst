@@ -138,8 +138,9 @@ Key                       Needed    Value
                                     with ``rtl_hierarchy``
 ``out_dir``               yes       folder for the report and change list, made if missing
 ``lookahead``             no        dict: ``script`` (clock tree and global route script run in a
-                                    separate ``openroad``, 7.7), ``enable`` (0 or 1, default 1)
-                                    and ``vars`` (dict of environment variables set for the
+                                    separate ``openroad``, 7.7), ``enable`` (0 or 1, default 1),
+                                    ``detail`` (0 or 1, default 0: 1 adds the detailed step of
+                                    7.7) and ``vars`` (dict of environment variables set for the
                                     script); without ``script`` the look-ahead is off
 ``thresholds``            no        dict, section 8; default values from section 8
 ``budgets``               no        dict, section 8; default values from section 8
@@ -197,7 +198,11 @@ Key                Value
 ``caps``           per class: ``cap``, ``tried``, ``kept``
 ``lookahead``      ``initial`` and ``final``, each with the look-ahead's
                    ``overflow``, ``scenes`` (setup and hold per scene),
-                   ``area_um2`` and ``seconds``. ``final`` is the check of the list
+                   ``area_um2`` and ``seconds``, and ``detailed`` (true when
+                   ``scenes`` come from the detailed step of 7.7),
+                   ``route_scenes`` (the same figures at the global route) and
+                   ``violations`` (the detailed route's violations, null
+                   without the detailed step). ``final`` is the check of the list
                    that the outputs hold, named in its ``list``, with its
                    ``losses``, each ``{loss kind changes}`` with the changes
                    responsible (7.7), empty when it holds. ``relief``, ``rounds``
@@ -345,7 +350,8 @@ Key                      Value
 ``overflow_removed``     tracks by which its map at placement has less overflow
                          than the input's
 ``overflow``             its final look-ahead's overflow, and likewise ``scenes``,
-                         ``area_um2`` and ``seconds``, as for ``final``
+                         ``area_um2``, ``seconds``, ``detailed``, ``route_scenes`` and
+                         ``violations``, as for ``final``
 ``losses``               each ``{loss kind changes}``, naming its own changes;
                          empty when it holds
 ``built``                false when its build, replay or look-ahead failed, and its
@@ -1019,8 +1025,36 @@ and a clock that is still ideal in any mode stops the run with
 ``LOOKAHEAD``, as does a mode whose constraints cannot be read or written
 so.
 
+With ``detail`` set to 1 in the ``lookahead`` entry, a look-ahead has a
+second, detailed step, which times the block on its detailed route and
+extracted parasitics, as sign-off does, instead of on its global route.
+The same script is started again with the same two folders and
+``CONGRELIEF_LOOKAHEAD_STAGE`` set to ``detail`` (the first start has it
+set to ``route``). It must carry on from the route it left, through the
+flow's own detailed route and the extraction of its final stage, and
+leave in the output folder ``detailed.odb``, the database routed in
+detail; ``detailed.spef``, its parasitics, read for every scene; and
+``detailed_violations``, the detailed router's count of violations as one
+whole number. A stage taken from an earlier run is reported in
+``reused_seconds`` as in the first step, and counts likewise. Each mode's
+constraints are resolved on ``detailed.odb`` as above, and the four
+scenes are timed there with the parasitics read. A missing or unreadable
+file, a count that is not a whole number, or a failed script stops the
+run with ``LOOKAHEAD``. Where detailed timing is meant, T_LA (8.3) is the
+time of both steps.
+
+The detailed step judges the timing that the bars judge. Global-route
+timing differs from the sign-off figures by several picoseconds, and the
+budgets of a flow that repeats itself exactly are zero, so the error of
+the global-route estimate alone can decide a list; the detailed step
+removes that error except for what the flow's own extraction and
+sign-off's differ by, which the initial and the final steps share.
+
 The initial look-ahead runs on the input. Its result is the baseline at
-the same stage, and it calibrates the allowances of 7.2. The final
+the same stage, and it calibrates the allowances of 7.2. With ``detail``
+set, the initial look-ahead always takes the detailed step, and figures
+given with ``-calibration`` must hold it (``detailed`` true), or the run
+stops with ``LOOKAHEAD``. The final
 look-ahead runs on a fresh copy of the input onto which the change list
 has been replayed, so it also checks the replay. It loses if any of the
 following holds:
@@ -1035,7 +1069,19 @@ following holds:
 - hold WNS or TNS at the fast corner, in either mode, is worse than the
   initial look-ahead's by more than the hold budgets;
 - cell area exceeds the initial look-ahead's by more than
-  ``lookahead_area_pct``.
+  ``lookahead_area_pct``;
+- with the detailed step, its detailed route leaves more violations than
+  the initial look-ahead's.
+
+The first, second and fifth items are the route losses, judged on the
+global route. With ``detail`` set, a judged list takes the detailed step
+only when it has no route loss. Its setup and hold are then compared with
+the initial look-ahead's detailed figures, and its ``scenes`` are the
+detailed ones. A list with a route loss loses whatever its timing, so its
+detailed step is left out, and its setup and hold are compared at the
+global route with the initial look-ahead's global-route figures, for the
+blame and the report. Without ``detail``, every list is judged at the
+global route.
 
 Each list is judged with its own spots, those it closed and those it
 lists as unfixable. The unfixable test below is therefore made on the
@@ -1048,9 +1094,12 @@ kept changes:
   rerouted nets have pins or guides in the lost GCells or next to them;
 - for setup or hold, the kept changes that touched a cell or net on the
   worst path to an endpoint of the lost scene whose slack is worse than in
-  the initial look-ahead;
+  the initial look-ahead, both taken from the step the list was judged at;
 - for area, the kept changes that added the most area, largest first,
-  until the excess is covered.
+  until the excess is covered;
+- for detailed-route violations, none, since the violations are not
+  placed on the map; the cut-back's prefixes and the empty list then
+  answer that loss.
 
 These are the list's blamed changes. Overflow that no kept change is near
 is added to the map as a local allowance and forms a new spot, numbered
@@ -1404,7 +1453,11 @@ which takes::
 
   T_group = T_build + T_replay + T_LA,   T_build = 2 x T_load
 
-since a build loads the input and writes its outputs. The trials of every
+since a build loads the input and writes its outputs. Where the flow lets
+only one detailed route run at a time, the detailed steps of candidates
+judged side by side take turns, so a group of p candidates lasts up to
+(p - 1) times the detailed route longer; a run configuration that takes
+the detailed step on such a flow sets ``lookahead_parallel`` to 1. The trials of every
 round share the caps. The trial loop therefore has::
 
   T_trial = time_min - T_load - (2 + rounds) x T_LA - T_out - rounds x T_replay - T_group
