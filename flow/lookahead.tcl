@@ -52,6 +52,78 @@ if {[info exists ::env(LOOKAHEAD_REUSE)]} {
   }
 }
 
+# The time guard must see what a look-ahead costs, so a reused stage's own
+# run time is passed on to the tool.
+proc write_reused {summary_file skip out} {
+  set reused 0
+  set summary [open $summary_file]
+  set lines [lrange [split [read $summary] \n] $skip end]
+  close $summary
+  foreach line $lines {
+    if {[regexp {reused from \S+, which took ([0-9]+) s} $line -> seconds]} {
+      incr reused $seconds
+    }
+  }
+  file delete -force [file join $out reused_seconds]
+  if {$reused > 0} {
+    set channel [open [file join $out reused_seconds] w]
+    puts $channel $reused
+    close $channel
+  }
+}
+
+proc summary_lines {summary_file} {
+  if {![file exists $summary_file]} {
+    return 0
+  }
+  set channel [open $summary_file]
+  set count [llength [split [string trimright [read $channel] \n] \n]]
+  close $channel
+  return $count
+}
+
+set summary_file [file join $work stamps $variant stages.txt]
+set step route
+if {[info exists ::env(CONGRELIEF_LOOKAHEAD_STAGE)]} {
+  set step $::env(CONGRELIEF_LOOKAHEAD_STAGE)
+}
+
+#------------------------------------------------------------------------------
+# Detailed route and final stage, after the route step
+#------------------------------------------------------------------------------
+# The flow's own extraction in its final stage gives the parasitics, and
+# the detailed router's last report gives the violations.
+if {$step eq "detail"} {
+  if {![file exists [file join $results 5_1_grt.odb]]} {
+    error "no global route to carry on from in $results"
+  }
+  set skip [summary_lines $summary_file]
+  set log [open [file join $out detail.log] w]
+  set start [clock seconds]
+  exec {*}$stage --stages droute,final >@ $log 2>@ $log
+  set detail_seconds [expr {[clock seconds] - $start}]
+  close $log
+
+  file copy -force [file join $results 6_final.odb] [file join $out detailed.odb]
+  file copy -force [file join $results 6_final.spef] [file join $out detailed.spef]
+  set report [file join $work reports asap7 $design $variant 5_route_drc.rpt]
+  set channel [open $report]
+  set violations [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  set channel [open [file join $out detailed_violations] w]
+  puts $channel $violations
+  close $channel
+
+  write_reused $summary_file $skip $out
+  set channel [open [file join $out stages.txt] a]
+  puts $channel [format "%-20s %8d" detail_seconds $detail_seconds]
+  close $channel
+  return
+}
+if {$step ne "route"} {
+  error "CONGRELIEF_LOOKAHEAD_STAGE is '$step', not route or detail"
+}
+
 #------------------------------------------------------------------------------
 # Clock tree, with the project's POST_CTS_TCL, then global route
 #------------------------------------------------------------------------------
@@ -76,21 +148,7 @@ if {![file exists $routed]} {
 }
 file copy -force $routed [file join $out lookahead.odb]
 
-# The time guard must see what a look-ahead costs, so a reused stage's own
-# run time is passed on to the tool.
-set reused 0
-set summary [open [file join $work stamps $variant stages.txt]]
-foreach line [split [read $summary] \n] {
-  if {[regexp {reused from \S+, which took ([0-9]+) s} $line -> seconds]} {
-    incr reused $seconds
-  }
-}
-close $summary
-if {$reused > 0} {
-  set channel [open [file join $out reused_seconds] w]
-  puts $channel $reused
-  close $channel
-}
+write_reused $summary_file 0 $out
 
 set channel [open [file join $out stages.txt] w]
 puts $channel [format "%-20s %8d" cts_seconds $cts_seconds]

@@ -188,7 +188,9 @@ def lookahead_outputs(folder, nickname, stage, digest):
     work = os.path.join(os.path.abspath(folder), "orfs")
     results = os.path.join(work, "results", "asap7", nickname, "lookahead")
     names = {"cts": ["4_cts.odb", "4_cts.sdc"],
-             "grt": ["5_1_grt.odb", "5_1_grt.sdc", "route.guide"]}[stage]
+             "grt": ["5_1_grt.odb", "5_1_grt.sdc", "route.guide"],
+             "droute": ["5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"],
+             "final": ["6_final.odb", "6_final.sdc", "6_final.spef", "6_final.v", "6_final.gds"]}[stage]
     stamp_file = os.path.join(work, "stamps", "lookahead", stage)
     if not os.path.isfile(stamp_file):
         print(f"stage.py:   look-ahead {stage} not taken: no stamp in {folder}", flush=True)
@@ -202,6 +204,9 @@ def lookahead_outputs(folder, nickname, stage, digest):
         print(f"stage.py:   look-ahead {stage} not taken: {', '.join(missing)} missing", flush=True)
         return []
     taken = [("results", path) for path in paths]
+    if stage in ("droute", "final"):
+        taken = [("results", os.path.join(results, name)) for name in sorted(os.listdir(results))
+                 if any(name.startswith(prefix) for prefix in STAGE_FILES[stage])]
 
     # Logs and reports go with the results, since the bars read the route's log
     for kind in ("logs", "reports"):
@@ -271,8 +276,9 @@ def main():
     parser.add_argument("--from-odb", help="database that the seed stage copies in as 3_place.odb")
     parser.add_argument("--make-args", default="", help="extra ORFS variables, NAME=VALUE ...")
     parser.add_argument("--from-lookahead",
-                        help="look-ahead folder whose tree and global route the cts and grt "
-                             "stages take, when their stamps equal this run's")
+                        help="look-ahead folder whose tree, global route and, after its "
+                             "detailed step, detailed route and final stage are taken where "
+                             "their stamps equal this run's")
     parser.add_argument("--reuse", action="append", default=[],
                         help="WORK_HOME:VARIANT of a finished run whose stages are copied "
                              "where their stamps equal this run's")
@@ -367,7 +373,7 @@ def main():
             os.remove(stamp_file)
 
         taken = []
-        if options.from_lookahead and stage in ("cts", "grt") and not options.dry_run:
+        if options.from_lookahead and stage in ("cts", "grt", "droute", "final") and not options.dry_run:
             taken = lookahead_outputs(options.from_lookahead, nickname, stage, digest)
         if taken:
             folders = {"results": results, "logs": logs,

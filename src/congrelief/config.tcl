@@ -234,16 +234,18 @@ proc congrelief::config::read {file} {
   dict set cfg floorplan $floorplan
 
   # Look-ahead
-  set lookahead [dict create script "" enable 1 vars {}]
+  set lookahead [dict create script "" enable 1 detail 0 vars {}]
   if {[dict exists $raw lookahead]} {
     set entry [dict get $raw lookahead]
-    check_dict lookahead $entry {script enable vars}
-    if {[dict exists $entry enable]} {
-      set enable [dict get $entry enable]
-      if {$enable ni {0 1}} {
-        error "lookahead enable must be 0 or 1"
+    check_dict lookahead $entry {script enable detail vars}
+    foreach key {enable detail} {
+      if {[dict exists $entry $key]} {
+        set value [dict get $entry $key]
+        if {$value ni {0 1}} {
+          error "lookahead $key must be 0 or 1"
+        }
+        dict set lookahead $key $value
       }
-      dict set lookahead enable $enable
     }
     if {[dict exists $entry script] && [dict get $entry script] ne ""} {
       dict set lookahead script [existing "lookahead script" [absolute $base [dict get $entry script]]]

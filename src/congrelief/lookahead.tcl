@@ -112,8 +112,15 @@ proc congrelief::lookahead::checked_list {} {
 
 proc congrelief::lookahead::figures_of {metrics} {
   set figures {}
-  foreach key {overflow scenes area_um2 seconds} {
+  foreach key {overflow scenes area_um2 seconds violations} {
     dict set figures $key [expr {[dict exists $metrics $key] ? [dict get $metrics $key] : ""}]
+  }
+  set detailed [expr {[dict exists $metrics detailed] && [dict get $metrics detailed]}]
+  dict set figures detailed $detailed
+  if {$detailed} {
+    dict set figures route_scenes [dict get $metrics route_scenes]
+  } else {
+    dict set figures route_scenes [dict get $figures scenes]
   }
   return $figures
 }
@@ -165,10 +172,11 @@ proc congrelief::lookahead::work_dir {name} {
 # vars in its environment as well (LOOKAHEAD_DESIGN, LOOKAHEAD_SDC).
 # A replayed copy has no constraints file beside it, as the flow's own
 # results have, so the one beside the input database is named instead.
-proc congrelief::lookahead::run_flow_script {odb dir} {
+proc congrelief::lookahead::run_flow_script {odb dir {step route}} {
   set script [dict get $::congrelief::config lookahead script]
-  set log [file join $dir flow.log]
-  set pairs [list CONGRELIEF_LOOKAHEAD_IN [file normalize $odb] CONGRELIEF_LOOKAHEAD_OUT $dir]
+  set log [file join $dir [expr {$step eq "route" ? "flow.log" : "flow_$step.log"}]]
+  set pairs [list CONGRELIEF_LOOKAHEAD_IN [file normalize $odb] CONGRELIEF_LOOKAHEAD_OUT $dir \
+               CONGRELIEF_LOOKAHEAD_STAGE $step]
   if {[dict exists $::congrelief::config lookahead vars]} {
     dict for {name value} [dict get $::congrelief::config lookahead vars] {
       lappend pairs $name $value
@@ -178,7 +186,16 @@ proc congrelief::lookahead::run_flow_script {odb dir} {
   if {![file exists [file rootname $odb].sdc] && [file exists $sdc] && [lsearch -exact $pairs LOOKAHEAD_SDC] < 0} {
     lappend pairs LOOKAHEAD_SDC $sdc
   }
+  file delete -force [file join $dir reused_seconds]
   set failed [::congrelief::verify::openroad_child $script $pairs $log]
+  if {$step eq "detail"} {
+    foreach name {detailed.odb detailed.spef detailed_violations} {
+      if {$failed || ![file exists [file join $dir $name]]} {
+        ::congrelief::fail LOOKAHEAD "look-ahead script's detailed step failed or wrote no $name (see $log)"
+      }
+    }
+    return [file join $dir detailed.odb]
+  }
   set result [file join $dir lookahead.odb]
   if {$failed || ![file exists $result]} {
     ::congrelief::fail LOOKAHEAD "look-ahead script failed or wrote no lookahead.odb (see $log)"
@@ -186,14 +203,39 @@ proc congrelief::lookahead::run_flow_script {odb dir} {
   return $result
 }
 
-proc congrelief::lookahead::measure_script {dir} {
-  set file [file join $dir measure.tcl]
+proc congrelief::lookahead::detail_enabled {} {
+  set entry [dict get $::congrelief::config lookahead]
+  return [expr {[enabled] && [dict exists $entry detail] && [dict get $entry detail]}]
+}
+
+# Seconds of the stages that the script took from an earlier run, 0 when
+# it ran them all
+proc congrelief::lookahead::reused_seconds {dir} {
+  set file [file join $dir reused_seconds]
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set reused [string trim [read $channel]]
+  close $channel
+  if {![regexp {^[0-9]+(\.[0-9]+)?$} $reused]} {
+    ::congrelief::fail LOOKAHEAD "look-ahead script gave '$reused' in $file, not a time in seconds"
+  }
+  return $reused
+}
+
+# A script for a child openroad that loads this package and runs one command
+proc congrelief::lookahead::child_script {file command} {
   set out [open $file w]
   puts $out [list lappend auto_path [file dirname [::congrelief::verify::package_dir]]]
   puts $out "package require congrelief"
-  puts $out {congrelief::lookahead::measure_here $::env(CONGRELIEF_CONFIG) $::env(CONGRELIEF_LOOKAHEAD_ODB) $::env(CONGRELIEF_LOOKAHEAD_OUT) $::env(CONGRELIEF_LOOKAHEAD_FROM)}
+  puts $out $command
   close $out
   return $file
+}
+
+proc congrelief::lookahead::measure_script {dir} {
+  return [child_script [file join $dir measure.tcl] {congrelief::lookahead::measure_here $::env(CONGRELIEF_CONFIG) $::env(CONGRELIEF_LOOKAHEAD_ODB) $::env(CONGRELIEF_LOOKAHEAD_OUT) $::env(CONGRELIEF_LOOKAHEAD_FROM)}]
 }
 
 # A mode's constraints as sign-off reads them on a built tree. Sign-off
@@ -209,25 +251,23 @@ proc congrelief::lookahead::measure_script {dir} {
 # both corners, ::clock_tree_built set and every clock propagated, and
 # written back with write_sdc, which keeps the reference pins; the
 # measuring session reads the written files.
-proc congrelief::lookahead::resolve_sdc {config_file odb mode dir} {
-  set out [file join $dir resolved_$mode.sdc]
+proc congrelief::lookahead::resolve_sdc {config_file odb mode dir {spef ""} {corners {slow fast}}} {
+  set tag [expr {[llength $corners] == 1 ? "${mode}_$corners" : $mode}]
+  set out [file join $dir resolved_$tag.sdc]
   file delete -force $out
-  set script [file join $dir resolve_$mode.tcl]
-  set channel [open $script w]
-  puts $channel [list lappend auto_path [file dirname [::congrelief::verify::package_dir]]]
-  puts $channel "package require congrelief"
-  puts $channel {congrelief::lookahead::resolve_sdc_here $::env(CONGRELIEF_CONFIG) $::env(CONGRELIEF_LOOKAHEAD_ODB) $::env(CONGRELIEF_RESOLVE_MODE) $::env(CONGRELIEF_RESOLVE_OUT)}
-  close $channel
-  set log [file join $dir resolve_$mode.log]
+  set script [child_script [file join $dir resolve_$tag.tcl] {congrelief::lookahead::resolve_sdc_here $::env(CONGRELIEF_CONFIG) $::env(CONGRELIEF_LOOKAHEAD_ODB) $::env(CONGRELIEF_RESOLVE_MODE) $::env(CONGRELIEF_RESOLVE_OUT) $::env(CONGRELIEF_RESOLVE_SPEF) $::env(CONGRELIEF_RESOLVE_CORNERS)}]
+  set log [file join $dir resolve_$tag.log]
   set pairs [list CONGRELIEF_CONFIG $config_file CONGRELIEF_LOOKAHEAD_ODB [file normalize $odb] \
-               CONGRELIEF_RESOLVE_MODE $mode CONGRELIEF_RESOLVE_OUT $out]
+               CONGRELIEF_RESOLVE_MODE $mode CONGRELIEF_RESOLVE_OUT $out \
+               CONGRELIEF_RESOLVE_SPEF [expr {$spef eq "" ? "" : [file normalize $spef]}] \
+               CONGRELIEF_RESOLVE_CORNERS $corners]
   if {[::congrelief::verify::openroad_child $script $pairs $log] || ![file exists $out]} {
     ::congrelief::fail LOOKAHEAD "mode $mode: its constraints could not be read on the look-ahead's tree (see $log)"
   }
   return $out
 }
 
-proc congrelief::lookahead::resolve_sdc_here {config_file odb mode out} {
+proc congrelief::lookahead::resolve_sdc_here {config_file odb mode out {spef ""} {corners {slow fast}}} {
   ::congrelief::reset
   ::congrelief::config::read $config_file
   set config $::congrelief::config
@@ -240,8 +280,18 @@ proc congrelief::lookahead::resolve_sdc_here {config_file odb mode out} {
   if {[catch {read_db $odb} message]} {
     ::congrelief::fail DATABASE "cannot read $odb: $message"
   }
-  foreach corner {slow fast} {
-    if {[catch {define_scene ${mode}_$corner -liberty [dict get $config corners $corner liberty]} message]} {
+  # Ports timed from the tree's clock arrivals pick their reference pin from
+  # the arrivals, so a detailed route's parasitics are read first
+  set parasitics {}
+  if {$spef ne ""} {
+    if {[catch {read_spef -name detailed $spef} message]} {
+      ::congrelief::fail LOOKAHEAD "$spef does not read: $message"
+    }
+    set parasitics {-spef detailed}
+  }
+  foreach corner $corners {
+    if {[catch {define_scene ${mode}_$corner -liberty [dict get $config corners $corner liberty] \
+                  {*}$parasitics} message]} {
       ::congrelief::fail SDC "scene ${mode}_$corner cannot be defined: $message"
     }
   }
@@ -279,6 +329,38 @@ proc congrelief::lookahead::check_propagated {} {
   if {[llength $ideal]} {
     ::congrelief::fail LOOKAHEAD "clocks left ideal on the look-ahead's tree: [join $ideal {, }]"
   }
+}
+
+# Setup and hold of every scene, and the worst failing paths of each with
+# their pins and nets, for the blame of timing losses
+proc congrelief::lookahead::timing_figures {} {
+  set scenes {}
+  foreach name [::congrelief::timer::scene_names] {
+    dict set scenes $name [::congrelief::timer::scene_figures $name]
+  }
+  set failing {}
+  set block [ord::get_db_block]
+  foreach name [::congrelief::timer::scene_names] {
+    foreach {check key} {max setup min hold} {
+      set ends [find_timing_paths -path_delay $check -scenes $name -slack_max 0 \
+                  -group_path_count 200 -endpoint_path_count 1]
+      foreach end $ends {
+        set pins {}
+        set nets {}
+        foreach point [[$end path] pins] {
+          set pin [get_full_name $point]
+          lappend pins $pin
+          set iterm [$block findITerm $pin]
+          if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend nets [[$iterm getNet] getName]
+          }
+        }
+        set slack [format %.4f [::congrelief::timer::seconds_to_ns [$end slack]]]
+        lappend failing [list $name $key [get_full_name [$end pin]] $pins $slack [lsort -unique $nets]]
+      }
+    }
+  }
+  return [list $scenes $failing]
 }
 
 # Runs in the measuring child: the look-ahead database is timed with the
@@ -336,32 +418,7 @@ proc congrelief::lookahead::measure_here {config_file odb dir {from ""}} {
     }
   }
 
-  set scenes {}
-  foreach name [::congrelief::timer::scene_names] {
-    dict set scenes $name [::congrelief::timer::scene_figures $name]
-  }
-  set failing {}
-  set block [ord::get_db_block]
-  foreach name [::congrelief::timer::scene_names] {
-    foreach {check key} {max setup min hold} {
-      set ends [find_timing_paths -path_delay $check -scenes $name -slack_max 0 \
-                  -group_path_count 200 -endpoint_path_count 1]
-      foreach end $ends {
-        set pins {}
-        set nets {}
-        foreach point [[$end path] pins] {
-          set pin [get_full_name $point]
-          lappend pins $pin
-          set iterm [$block findITerm $pin]
-          if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            lappend nets [[$iterm getNet] getName]
-          }
-        }
-        set slack [format %.4f [::congrelief::timer::seconds_to_ns [$end slack]]]
-        lappend failing [list $name $key [get_full_name [$end pin]] $pins $slack [lsort -unique $nets]]
-      }
-    }
-  }
+  lassign [timing_figures] scenes failing
   set edges [list $::congrelief::grid::x_edges $::congrelief::grid::y_edges]
   set abutments [::congrelief::trace::abutment_counts]
   set metrics [dict create overflow $total overflow_cells $overflow pin_access_cells $pin_access \
@@ -372,6 +429,75 @@ proc congrelief::lookahead::measure_here {config_file odb dir {from ""}} {
   set channel [open [file join $dir metrics.tcl] w]
   puts $channel [list set metrics $metrics]
   close $channel
+}
+
+# Runs in the measuring child of the detailed step: the database routed in
+# detail is timed with its extracted parasitics in every scene, each mode's
+# constraints resolved on it as for the route step.
+proc congrelief::lookahead::measure_detail_here {config_file odb spef dir} {
+  ::congrelief::reset
+  ::congrelief::config::read $config_file
+  set config $::congrelief::config
+  file mkdir $dir
+  # Sign-off times each corner in a session of its own, and the reference
+  # pins of ports timed from the clock arrivals follow that corner's
+  # arrivals, so each scene gets a mode of its own
+  set resolved {}
+  dict for {mode entry} [dict get $config modes] {
+    foreach corner {slow fast} {
+      dict set resolved ${mode}_$corner [resolve_sdc $config_file $odb $mode $dir $spef $corner]
+    }
+  }
+
+  suppress_message STA 1111
+  suppress_message STA 1212
+  ::congrelief::load::read_liberty_files $config
+  if {[catch {read_db $odb} message]} {
+    ::congrelief::fail DATABASE "cannot read $odb: $message"
+  }
+  dict for {name file} $resolved {
+    if {[catch {read_sdc -mode $name $file} message]} {
+      ::congrelief::fail SDC "scene $name: $file does not read: $message"
+    }
+  }
+  if {[catch {read_spef -name detailed $spef} message]} {
+    ::congrelief::fail LOOKAHEAD "$spef does not read: $message"
+  }
+  set scenes {}
+  dict for {mode entry} [dict get $config modes] {
+    foreach corner {slow fast} {
+      set name ${mode}_$corner
+      if {[catch {define_scene $name -mode $name -liberty [dict get $config corners $corner liberty] \
+                    -spef detailed} message]} {
+        ::congrelief::fail LOOKAHEAD "scene $name cannot be defined with $spef: $message"
+      }
+      dict set scenes $name [dict create mode $mode corner $corner]
+    }
+  }
+  set ::congrelief::scenes $scenes
+  ::congrelief::load::set_timer_options
+  check_propagated
+
+  lassign [timing_figures] scenes failing
+  set channel [open [file join $dir metrics.tcl] w]
+  puts $channel [list set metrics [dict create scenes $scenes failing $failing]]
+  close $channel
+}
+
+proc congrelief::lookahead::measure_detail {odb spef dir} {
+  set log [file join $dir measure_detail.log]
+  set script [child_script [file join $dir measure_detail.tcl] {congrelief::lookahead::measure_detail_here $::env(CONGRELIEF_CONFIG) $::env(CONGRELIEF_LOOKAHEAD_ODB) $::env(CONGRELIEF_LOOKAHEAD_SPEF) $::env(CONGRELIEF_LOOKAHEAD_OUT)}]
+  set out [file join $dir detail]
+  file delete -force $out
+  set pairs [list CONGRELIEF_CONFIG [dict get $::congrelief::config source] \
+               CONGRELIEF_LOOKAHEAD_ODB [file normalize $odb] CONGRELIEF_LOOKAHEAD_SPEF [file normalize $spef] \
+               CONGRELIEF_LOOKAHEAD_OUT $out]
+  if {[::congrelief::verify::openroad_child $script $pairs $log] || ![file exists [file join $out metrics.tcl]]} {
+    ::congrelief::fail LOOKAHEAD "detailed timing failed[child_error $log] (see $log)"
+  }
+  set metrics ""
+  source [file join $out metrics.tcl]
+  return $metrics
 }
 
 # Cells that the tree stage and the repairs after it added, by kind, with
@@ -477,14 +603,8 @@ proc congrelief::lookahead::run {odb name} {
 
   # Stages that the script took from an identical earlier run count with
   # the time they took there, so that T_LA stands for a look-ahead that runs
-  set reused_file [file join $dir reused_seconds]
-  if {[file exists $reused_file]} {
-    set channel [open $reused_file]
-    set reused [string trim [read $channel]]
-    close $channel
-    if {![regexp {^[0-9]+(\.[0-9]+)?$} $reused]} {
-      ::congrelief::fail LOOKAHEAD "look-ahead script gave '$reused' in $reused_file, not a time in seconds"
-    }
+  set reused [reused_seconds $dir]
+  if {$reused > 0} {
     dict set metrics reused_seconds $reused
     dict set metrics seconds [expr {[dict get $metrics seconds] + $reused}]
     ::congrelief::log "look-ahead $name: the script took stages from an earlier run, whose $reused s count in its time"
@@ -502,6 +622,60 @@ proc congrelief::lookahead::run {odb name} {
   ::congrelief::log "look-ahead $name: overflow [dict get $metrics overflow],\
     area [format %.1f [dict get $metrics area_um2]] um2, [dict get $metrics seconds] s"
   return $metrics
+}
+
+# The detailed step of a look-ahead already routed in its folder: the
+# scenes and failing paths then come from the detailed route and its
+# extraction, and the global route's scenes stay as route_scenes
+proc congrelief::lookahead::detail {odb name} {
+  variable results
+  set start [clock milliseconds]
+  set dir [file join [dict get $::congrelief::config out_dir] lookahead $name]
+  set detailed [run_flow_script $odb $dir detail]
+  set file [file join $dir detailed_violations]
+  set channel [open $file]
+  set violations [string trim [read $channel]]
+  close $channel
+  if {![regexp {^[0-9]+$} $violations]} {
+    ::congrelief::fail LOOKAHEAD "look-ahead script gave '$violations' in $file, not a count of violations"
+  }
+  set figures [measure_detail $detailed [file join $dir detailed.spef] $dir]
+  set reused [reused_seconds $dir]
+  set seconds [expr {([clock milliseconds] - $start) / 1000.0 + $reused}]
+  if {$reused > 0} {
+    ::congrelief::log "look-ahead $name: the detailed step took stages from an earlier run, whose $reused s count in its time"
+  }
+
+  set metrics [dict get $results $name]
+  set update [dict create detailed 1 route_scenes [dict get $metrics scenes] \
+                route_failing [dict get $metrics failing] scenes [dict get $figures scenes] \
+                failing [dict get $figures failing] violations $violations detail_seconds $seconds \
+                seconds [expr {[dict get $metrics seconds] + $seconds}]]
+  set channel [open [file join $dir metrics.tcl] a]
+  dict for {key value} $update {
+    puts $channel [list dict set metrics $key $value]
+  }
+  close $channel
+  set metrics [dict merge $metrics $update]
+  dict set results $name $metrics
+  ::congrelief::log "look-ahead $name: detailed step, $violations violations, $seconds s"
+  return $metrics
+}
+
+# A judged list takes the detailed step only when it holds at the global
+# route in every figure but timing, since it loses otherwise
+proc congrelief::lookahead::judge {odb name reference spots} {
+  set metrics [run $odb $name]
+  if {![detail_enabled]} {
+    return $metrics
+  }
+  set route_lost [route_losses $reference $metrics $spots]
+  if {[llength $route_lost]} {
+    ::congrelief::log "look-ahead $name: no detailed step, since the list loses at the global route\
+      ([join [loss_texts $route_lost] {; }])"
+    return $metrics
+  }
+  return [detail $odb $name]
 }
 
 #------------------------------------------------------------------------------
@@ -536,6 +710,10 @@ proc congrelief::lookahead::initial {} {
       ::congrelief::fail LOOKAHEAD "look-ahead figures '$calibration_file' come from another input\
         ([dict get $metrics input], this run's is $::congrelief::changes::input_fingerprint)"
     }
+    if {[detail_enabled] && !([dict exists $metrics detailed] && [dict get $metrics detailed])} {
+      ::congrelief::fail LOOKAHEAD "look-ahead figures '$calibration_file' hold no detailed step,\
+        which this run's look-ahead takes"
+    }
     dict set metrics reused $calibration_file
     dict set results initial $metrics
     ::congrelief::log "initial look-ahead figures taken from $calibration_file, not run again"
@@ -544,7 +722,11 @@ proc congrelief::lookahead::initial {} {
   if {![enabled]} {
     return ""
   }
-  return [run [dict get $::congrelief::config db] initial]
+  set metrics [run [dict get $::congrelief::config db] initial]
+  if {[detail_enabled]} {
+    set metrics [detail [dict get $::congrelief::config db] initial]
+  }
+  return $metrics
 }
 
 # The initial look-ahead's figures as a file, for a feedback round: the
@@ -613,20 +795,15 @@ proc congrelief::lookahead::losses {reference metrics {spots ""}} {
     set spots $::congrelief::hotspots
   }
   set lost {}
-  set excused [unfixable_gcells $spots]
-  set overflow 0
-  set gcells {}
-  dict for {key over} [dict get $metrics overflow_cells] {
-    if {![dict exists $excused $key]} {
-      incr overflow $over
-      lappend gcells $key
+  set area_lost {}
+  foreach loss [route_losses $reference $metrics $spots] {
+    if {[dict get $loss kind] eq "area"} {
+      lappend area_lost $loss
+    } else {
+      lappend lost $loss
     }
   }
-  if {$overflow > 0} {
-    lappend lost [dict create kind overflow gcells $gcells \
-                    text "overflow $overflow outside unfixable spots"]
-  }
-  lappend lost {*}[reopened $metrics $spots]
+  set reference [at_step $reference $metrics]
   dict for {name figures} [dict get $metrics scenes] {
     if {![dict exists $reference scenes $name]} {
       continue
@@ -645,6 +822,46 @@ proc congrelief::lookahead::losses {reference metrics {spots ""}} {
       }
     }
   }
+  lappend lost {*}$area_lost
+  if {[dict exists $metrics violations] && [dict exists $reference violations]
+      && [dict get $metrics violations] > [dict get $reference violations]} {
+    lappend lost [dict create kind violations \
+                    text "[dict get $metrics violations] detailed-route violations against\
+                      [dict get $reference violations]"]
+  }
+  return $lost
+}
+
+# The reference's figures at the step a list was judged at: a list without
+# the detailed step is compared with the initial look-ahead's global route
+proc congrelief::lookahead::at_step {reference metrics} {
+  if {[dict exists $metrics detailed] && [dict get $metrics detailed]} {
+    return $reference
+  }
+  if {[dict exists $reference route_scenes]} {
+    dict set reference scenes [dict get $reference route_scenes]
+    dict set reference failing [dict get $reference route_failing]
+  }
+  return $reference
+}
+
+# Overflow, reopened spots and area, judged at the global route
+proc congrelief::lookahead::route_losses {reference metrics spots} {
+  set lost {}
+  set excused [unfixable_gcells $spots]
+  set overflow 0
+  set gcells {}
+  dict for {key over} [dict get $metrics overflow_cells] {
+    if {![dict exists $excused $key]} {
+      incr overflow $over
+      lappend gcells $key
+    }
+  }
+  if {$overflow > 0} {
+    lappend lost [dict create kind overflow gcells $gcells \
+                    text "overflow $overflow outside unfixable spots"]
+  }
+  lappend lost {*}[reopened $metrics $spots]
   set area_limit [expr {[dict get $reference area_um2] * (1.0 + [budget lookahead_area_pct area_pct] / 100.0)}]
   if {[dict get $metrics area_um2] > $area_limit} {
     lappend lost [dict create kind area \
@@ -742,7 +959,8 @@ proc congrelief::lookahead::blame {lost metrics reference args} {
         dict set loss free [unclaimed_gcells [dict get $loss gcells] $metrics]
       }
       setup - hold {
-        set ids [timing_changes $metrics $reference [dict get $loss scene] [dict get $loss kind]]
+        set ids [timing_changes $metrics [at_step $reference $metrics] [dict get $loss scene] \
+                   [dict get $loss kind]]
       }
       area {
         set ids [area_changes $metrics $reference]
@@ -1062,7 +1280,7 @@ proc congrelief::lookahead::final {result_odb} {
   set out_dir [dict get $::congrelief::config out_dir]
   set replayed [replay_list [dict get $outputs changes] [file join $out_dir lookahead_replayed.odb] \
                   [file join $out_dir lookahead_replay.log]]
-  set metrics [run $replayed final]
+  set metrics [judge $replayed final $reference $::congrelief::hotspots]
   set lost [blame [losses $reference $metrics] $metrics $reference]
   dict set results final lost $lost
   dict set results final info [list_info relief "" [own_summary]]
@@ -1113,7 +1331,7 @@ proc congrelief::lookahead::final {result_odb} {
     share_round_counts $round_dir
     set round_odb [replay_list [file join $round_dir changes.tcl] [file join $round_dir replayed.odb] \
                      [file join $round_dir replay.log]]
-    set metrics [run $round_odb round$round]
+    set metrics [judge $round_odb round$round $reference [dict get $summary hotspots]]
     set round_lost [blame [losses $reference $metrics [dict get $summary hotspots]] $metrics $reference \
                       [dict get $summary changes]]
     dict set results round$round [dict merge $metrics [dict create excluded $blamed from $from lost $round_lost \
@@ -1638,17 +1856,12 @@ proc congrelief::lookahead::judge_batch {state batch number} {
 proc congrelief::lookahead::start_job {dir name limits calibration} {
   set job [dict create config [dict get $::congrelief::config source] \
              out_dir [dict get $::congrelief::config out_dir] dir $dir name $name limits $limits \
-             calibration $calibration]
+             calibration $calibration reference [initial_metrics_file]]
   set file [file join $dir job_input.tcl]
   set channel [open $file w]
   puts $channel [list set job $job]
   close $channel
-  set script [file join $dir job_run.tcl]
-  set channel [open $script w]
-  puts $channel [list lappend auto_path [file dirname [::congrelief::verify::package_dir]]]
-  puts $channel "package require congrelief"
-  puts $channel [list congrelief::lookahead::judge_job $file]
-  close $channel
+  set script [child_script [file join $dir job_run.tcl] [list congrelief::lookahead::judge_job $file]]
   set pipe [open |[list [::congrelief::verify::tool openroad] -exit -no_init -no_splash $script 2>@1] r]
   fconfigure $pipe -blocking 0
   return [dict create pipe $pipe log [open [file join $dir job.log] w]]
@@ -1710,7 +1923,10 @@ proc congrelief::lookahead::judge_job {file} {
           replay_list [file join $dir changes.tcl] [file join $dir replayed.odb] [file join $dir replay.log]
         }
         look-ahead {
-          run [file join $dir replayed.odb] $name
+          set metrics ""
+          source [dict get $job reference]
+          set spots [dict get [read_summary $dir] hotspots]
+          judge [file join $dir replayed.odb] $name $metrics $spots
         }
       }
     } message]

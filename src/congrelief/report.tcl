@@ -742,14 +742,20 @@ proc congrelief::report::time_stopped {runtime} {
 }
 
 proc congrelief::report::lookahead_figures_json {entry} {
-  set scenes {}
-  if {[dict get $entry scenes] ne ""} {
-    dict for {scene figures} [dict get $entry scenes] {
+  set pairs {}
+  foreach key {scenes route_scenes} {
+    set scenes {}
+    set given [expr {[dict exists $entry $key] ? [dict get $entry $key] : ""}]
+    dict for {scene figures} $given {
       lappend scenes $scene [flat_obj $figures]
     }
+    lappend pairs $key [expr {$given eq "" ? "null" : [obj $scenes]}]
   }
+  set detailed [expr {[dict exists $entry detailed] && [dict get $entry detailed]}]
+  set violations [expr {[dict exists $entry violations] ? [dict get $entry violations] : ""}]
   return [list overflow [num_or_null [dict get $entry overflow]] \
-            scenes [expr {[dict get $entry scenes] eq "" ? "null" : [obj $scenes]}] \
+            scenes [lindex $pairs 1] route_scenes [lindex $pairs 3] \
+            detailed [expr {$detailed ? "true" : "false"}] violations [num_or_null $violations] \
             area_um2 [num_or_null [dict get $entry area_um2]] seconds [num_or_null [dict get $entry seconds]]]
 }
 
@@ -941,8 +947,12 @@ proc congrelief::report::figures_text {entry} {
   if {[dict get $entry overflow] eq ""} {
     return "not judged"
   }
-  return [format "overflow %d  area %.1f um2  %.1f s" [dict get $entry overflow] [dict get $entry area_um2] \
-            [dict get $entry seconds]]
+  set text [format "overflow %d  area %.1f um2  %.1f s" [dict get $entry overflow] [dict get $entry area_um2] \
+              [dict get $entry seconds]]
+  if {[dict exists $entry detailed] && [dict get $entry detailed]} {
+    append text "  timed on its detailed route, [dict get $entry violations] violations"
+  }
+  return $text
 }
 
 # Losses of a judged list, and what its build kept, closed and refused
