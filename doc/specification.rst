@@ -1036,9 +1036,14 @@ leave in the output folder ``detailed.odb``, the database routed in
 detail; ``detailed.spef``, its parasitics, read for every scene; and
 ``detailed_violations``, the detailed router's count of violations as one
 whole number. A stage taken from an earlier run is reported in
-``reused_seconds`` as in the first step, and counts likewise. Each mode's
-constraints are resolved on ``detailed.odb`` as above, and the four
-scenes are timed there with the parasitics read. A missing or unreadable
+``reused_seconds`` as in the first step, and counts likewise. Each corner
+is timed on ``detailed.odb`` in a session of its own, which reads that
+corner's Liberty alone and then the parasitics, and each mode's
+constraints are resolved there as above. Sign-off times a block so, and
+both points matter at full size: reference pins picked from the clock
+arrivals follow the parasitics and the corner, and a cell that the
+constraints name (a port's driving cell) is taken from the first library
+read. A missing or unreadable
 file, a count that is not a whole number, or a failed script stops the
 run with ``LOOKAHEAD``. Where detailed timing is meant, T_LA (8.3) is the
 time of both steps.

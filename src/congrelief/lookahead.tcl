@@ -276,7 +276,7 @@ proc congrelief::lookahead::resolve_sdc_here {config_file odb mode out {spef ""}
   }
   suppress_message STA 1111
   suppress_message STA 1212
-  ::congrelief::load::read_liberty_files $config
+  ::congrelief::load::read_liberty_files [corner_config $config $corners]
   if {[catch {read_db $odb} message]} {
     ::congrelief::fail DATABASE "cannot read $odb: $message"
   }
@@ -431,22 +431,30 @@ proc congrelief::lookahead::measure_here {config_file odb dir {from ""}} {
   close $channel
 }
 
-# Runs in the measuring child of the detailed step: the database routed in
-# detail is timed with its extracted parasitics in every scene, each mode's
-# constraints resolved on it as for the route step.
-proc congrelief::lookahead::measure_detail_here {config_file odb spef dir} {
+# The configuration with the given corners alone, so that a session reads
+# only their Liberty. With both corners read, a cell named in the
+# constraints (a port's driving cell) is taken from the first library read.
+proc congrelief::lookahead::corner_config {config corners} {
+  set kept {}
+  foreach corner $corners {
+    dict set kept $corner [dict get $config corners $corner]
+  }
+  dict set config corners $kept
+  return $config
+}
+
+# Runs in a measuring child of the detailed step, one for each corner, as
+# sign-off times each corner in a session of its own: the database routed in
+# detail is timed with its extracted parasitics, each mode's constraints
+# resolved on it as for the route step.
+proc congrelief::lookahead::measure_detail_here {config_file odb spef dir corner} {
   ::congrelief::reset
   ::congrelief::config::read $config_file
-  set config $::congrelief::config
+  set config [corner_config $::congrelief::config $corner]
   file mkdir $dir
-  # Sign-off times each corner in a session of its own, and the reference
-  # pins of ports timed from the clock arrivals follow that corner's
-  # arrivals, so each scene gets a mode of its own
   set resolved {}
   dict for {mode entry} [dict get $config modes] {
-    foreach corner {slow fast} {
-      dict set resolved ${mode}_$corner [resolve_sdc $config_file $odb $mode $dir $spef $corner]
-    }
+    dict set resolved $mode [resolve_sdc $config_file $odb $mode $dir $spef $corner]
   }
 
   suppress_message STA 1111
@@ -455,49 +463,62 @@ proc congrelief::lookahead::measure_detail_here {config_file odb spef dir} {
   if {[catch {read_db $odb} message]} {
     ::congrelief::fail DATABASE "cannot read $odb: $message"
   }
-  dict for {name file} $resolved {
-    if {[catch {read_sdc -mode $name $file} message]} {
-      ::congrelief::fail SDC "scene $name: $file does not read: $message"
-    }
-  }
   if {[catch {read_spef -name detailed $spef} message]} {
     ::congrelief::fail LOOKAHEAD "$spef does not read: $message"
   }
-  set scenes {}
-  dict for {mode entry} [dict get $config modes] {
-    foreach corner {slow fast} {
-      set name ${mode}_$corner
-      if {[catch {define_scene $name -mode $name -liberty [dict get $config corners $corner liberty] \
-                    -spef detailed} message]} {
-        ::congrelief::fail LOOKAHEAD "scene $name cannot be defined with $spef: $message"
-      }
-      dict set scenes $name [dict create mode $mode corner $corner]
+  dict for {mode file} $resolved {
+    if {[catch {read_sdc -mode $mode $file} message]} {
+      ::congrelief::fail SDC "mode $mode: $file does not read: $message"
     }
+  }
+  set scenes {}
+  dict for {mode file} $resolved {
+    set name ${mode}_$corner
+    if {[catch {define_scene $name -mode $mode -liberty [dict get $config corners $corner liberty] \
+                  -spef detailed} message]} {
+      ::congrelief::fail LOOKAHEAD "scene $name cannot be defined with $spef: $message"
+    }
+    dict set scenes $name [dict create mode $mode corner $corner]
   }
   set ::congrelief::scenes $scenes
   ::congrelief::load::set_timer_options
   check_propagated
 
   lassign [timing_figures] scenes failing
-  set channel [open [file join $dir metrics.tcl] w]
+  set channel [open [file join $dir metrics_$corner.tcl] w]
   puts $channel [list set metrics [dict create scenes $scenes failing $failing]]
   close $channel
 }
 
 proc congrelief::lookahead::measure_detail {odb spef dir} {
-  set log [file join $dir measure_detail.log]
-  set script [child_script [file join $dir measure_detail.tcl] {congrelief::lookahead::measure_detail_here $::env(CONGRELIEF_CONFIG) $::env(CONGRELIEF_LOOKAHEAD_ODB) $::env(CONGRELIEF_LOOKAHEAD_SPEF) $::env(CONGRELIEF_LOOKAHEAD_OUT)}]
   set out [file join $dir detail]
   file delete -force $out
-  set pairs [list CONGRELIEF_CONFIG [dict get $::congrelief::config source] \
-               CONGRELIEF_LOOKAHEAD_ODB [file normalize $odb] CONGRELIEF_LOOKAHEAD_SPEF [file normalize $spef] \
-               CONGRELIEF_LOOKAHEAD_OUT $out]
-  if {[::congrelief::verify::openroad_child $script $pairs $log] || ![file exists [file join $out metrics.tcl]]} {
-    ::congrelief::fail LOOKAHEAD "detailed timing failed[child_error $log] (see $log)"
+  set script [child_script [file join $dir measure_detail.tcl] {congrelief::lookahead::measure_detail_here $::env(CONGRELIEF_CONFIG) $::env(CONGRELIEF_LOOKAHEAD_ODB) $::env(CONGRELIEF_LOOKAHEAD_SPEF) $::env(CONGRELIEF_LOOKAHEAD_OUT) $::env(CONGRELIEF_LOOKAHEAD_CORNER)}]
+  set figures [dict create scenes {} failing {}]
+  foreach corner {slow fast} {
+    set log [file join $dir measure_detail_$corner.log]
+    set pairs [list CONGRELIEF_CONFIG [dict get $::congrelief::config source] \
+                 CONGRELIEF_LOOKAHEAD_ODB [file normalize $odb] CONGRELIEF_LOOKAHEAD_SPEF [file normalize $spef] \
+                 CONGRELIEF_LOOKAHEAD_OUT $out CONGRELIEF_LOOKAHEAD_CORNER $corner]
+    set file [file join $out metrics_$corner.tcl]
+    if {[::congrelief::verify::openroad_child $script $pairs $log] || ![file exists $file]} {
+      ::congrelief::fail LOOKAHEAD "detailed timing at the $corner corner failed[child_error $log] (see $log)"
+    }
+    set metrics ""
+    source $file
+    dict set figures scenes [dict merge [dict get $figures scenes] [dict get $metrics scenes]]
+    dict lappend figures failing {*}[dict get $metrics failing]
   }
-  set metrics ""
-  source [file join $out metrics.tcl]
-  return $metrics
+
+  # Scenes in the order the run defines them
+  set ordered {}
+  dict for {mode entry} [dict get $::congrelief::config modes] {
+    foreach corner {slow fast} {
+      dict set ordered ${mode}_$corner [dict get $figures scenes ${mode}_$corner]
+    }
+  }
+  dict set figures scenes $ordered
+  return $figures
 }
 
 # Cells that the tree stage and the repairs after it added, by kind, with
