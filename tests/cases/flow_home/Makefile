@@ -89,7 +89,7 @@ output.do-5_route            = 5_route.odb
 input.do-5_route.sdc         = 5_route.odb
 output.do-5_route.sdc        = 5_route.sdc
 input.do-finish              = 5_route.odb
-output.do-finish             = 6_final.odb
+output.do-finish             = 6_final.odb 6_final.sdc 6_final.v 6_final.spef
 input.do-gds                 = 6_final.odb
 output.do-gds                = 6_final.gds
 

@@ -4,7 +4,8 @@
 #==============================================================================
 # STAND_IN_ROUTE_HOLD names a file that do-5_2_route waits for, up to a
 # minute. STAND_IN_FAIL names a step that fails, leaving its first result
-# as *-failed.odb as ORFS does.
+# as *-failed.odb as ORFS does. STAND_IN_ROUTE_VIOLATIONS makes
+# do-5_2_route write a detailed-route report with that many violations.
 set -u
 target=$1
 inputs=$2
@@ -49,4 +50,18 @@ for output in $outputs; do
     echo "$output from $digest by $target in $FLOW_VARIANT at $(date +%s.%N) pid $$" \
         > "$RESULTS_DIR/$output"
 done
+
+# Detailed-route report, in the router's marker format
+if [ "$target" = do-5_2_route ] && [ -n "${STAND_IN_ROUTE_VIOLATIONS:-}" ]; then
+    mkdir -p "$REPORTS_DIR"
+    : > "$REPORTS_DIR/5_route_drc.rpt"
+    count=0
+    while [ $count -lt "$STAND_IN_ROUTE_VIOLATIONS" ]; do
+        count=$((count + 1))
+        printf 'violation type: Metal Spacing\n\tsrcs: net:n%d net:n%d\n' $count $((count + 1)) \
+            >> "$REPORTS_DIR/5_route_drc.rpt"
+        printf '\tbbox = ( %d.1, 2.0 ) - ( %d.2, 2.1 ) on Layer M2\n' $count $count \
+            >> "$REPORTS_DIR/5_route_drc.rpt"
+    done
+fi
 echo "$(date +%s.%N) end $target $FLOW_VARIANT" >> "$log"
