@@ -115,8 +115,8 @@ Key                        Gives                                                
                            ``rtl_hierarchy``
 ``floorplan``              ``rows``, ``taps`` and ``pdn`` scripts, which         a macro guide is only recommended
                            rebuild the floorplan around a moved macro
-``lookahead``              ``script``, ``enable`` and ``vars`` of the            no calibration, no final check (section 4.3)
-                           look-ahead
+``lookahead``              ``script``, ``enable``, ``detail`` and ``vars`` of    no calibration, no final check (section 4.3)
+                           the look-ahead
 ``dont_touch``             instance and net name patterns to leave alone, and    every macro that is not dont-touch may move
                            every macro that must not move
 ``dont_use``               cell patterns the flow may not use, left out of the   every Liberty buffer counts
@@ -156,6 +156,21 @@ The look-ahead's result is timed as sign-off times a block with a built
 tree. Each mode's SDC is read alone on it with ``::clock_tree_built`` set
 to 1, so an SDC that counts its port delays from the tree's clock
 arrivals must do so in that case, and every clock is propagated.
+
+With ``detail`` set to 1, the script is started a second time with
+``CONGRELIEF_LOOKAHEAD_STAGE`` set to ``detail``, and must then carry the
+same work on through the flow's detailed route and final stage and leave
+``detailed.odb``, ``detailed.spef`` and ``detailed_violations`` (the
+router's count of violations). The final check then judges setup and hold
+on the extracted database, each corner in a session of its own, which
+gives sign-off's own figures where the flow's extraction is sign-off's.
+Set it when the budgets are small against the global route's timing
+error, which is the usual case: a flow that repeats itself exactly gives
+budgets of zero. Each judged list then costs one detailed route more,
+except a list that already loses at the global route, and where the flow
+lets one detailed route run at a time, ``lookahead_parallel`` should be 1.
+The project's script takes the detailed route and final stage through the
+same stage script, so the continuation takes them by stamp as well.
 
 A run's own choices are best kept in a second file beside the first,
 which sources it and changes its dictionary, as in the following example.

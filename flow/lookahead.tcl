@@ -1,11 +1,14 @@
 #==============================================================================
-# lookahead.tcl  Stock clock tree and global route on a copy
+# lookahead.tcl  Stock flow stages on a copy for the look-ahead
 #==============================================================================
 # Run by congrelief in its own openroad process. The database to look ahead
 # from is in CONGRELIEF_LOOKAHEAD_IN, and the routed result must be left as
-# lookahead.odb in CONGRELIEF_LOOKAHEAD_OUT. LOOKAHEAD_DESIGN names the flow
-# configuration (noc_router or noc_router_small). The SDC is the one beside
-# the input database, or LOOKAHEAD_SDC. Both come from the vars of the run
+# lookahead.odb in CONGRELIEF_LOOKAHEAD_OUT. With CONGRELIEF_LOOKAHEAD_STAGE
+# set to detail, a second start carries the same work tree through the
+# detailed route and final stage and leaves detailed.odb, detailed.spef and
+# detailed_violations there. LOOKAHEAD_DESIGN names the flow configuration
+# (noc_router or noc_router_small). The SDC is the one beside the input
+# database, or LOOKAHEAD_SDC. Both come from the vars of the run
 # configuration's lookahead entry, or from the caller's environment.
 
 set root   [file dirname [file dirname [file normalize [info script]]]]

@@ -71,10 +71,12 @@ second one waits.
 placement with `flow/noc_router/relief_run.cfg` over the flow's
 configuration (`RELIEF_ARGS="-lookahead 0"` leaves the look-ahead out),
 replays the change list onto a fresh copy and continues the stock flow
-from it. The look-ahead runs its tree and global route through the same
-stage script, so the continuation takes them, with their logs and
-reports, from the final look-ahead where the stamps agree (the replay is identical in every byte, as it was
-for run 12 of `runs/router_relief.rst`) and starts at the detailed route.
+from it. The look-ahead runs its tree and global route, and with its detailed step
+(`detail` 1 in `relief_run.cfg`) its detailed route and final stage,
+through the same stage script, so the continuation takes them, with their
+logs and reports, from the final look-ahead where the stamps agree (the
+replay is identical in every byte, as it was for run 12 of
+`runs/router_relief.rst`).
 A stage of a look-ahead or of the continuation whose stamp equals that of
 the stock run of the same database (`BASELINE`, by default
 `VARIANT_baseline`) is copied from it (`flow/stage.py --reuse`), so the
@@ -140,8 +142,10 @@ figures name their run record and commit.
   clock pins have joined the tree.
 - The flow resumes by stage on content stamps, one detailed route runs on
   the machine at a time, and a continuation takes the tree and global
-  route of the look-ahead that judged its list when the stamps agree
-  (CI step `flow_scripts`, 22 of its tests on a stand-in flow). Run 12's
+  route of the look-ahead that judged its list when the stamps agree,
+  and its detailed route and final stage after the detailed step
+  (CI step `flow_scripts`, 37 of its tests on a stand-in flow, 15 of them
+  in `tests/flow/test_lookahead_detail.py`). Run 12's
   continuation and final look-ahead gave identical tree and route
   databases.
 - The final check of specification 7.7: feedback rounds rebuild the
