@@ -121,7 +121,7 @@ if {$step eq "detail"} {
   set channel [open [file join $out stages.txt] a]
   puts $channel [format "%-20s %8d" detail_seconds $detail_seconds]
   close $channel
-  return
+  exit 0
 }
 if {$step ne "route"} {
   error "CONGRELIEF_LOOKAHEAD_STAGE is '$step', not route or detail"
