@@ -11,6 +11,10 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 STAGE_SCRIPT = ROOT / "flow" / "stage.py"
 LOOKAHEAD_SCRIPT = ROOT / "flow" / "lookahead.tcl"
+
+# The tool starts the script in openroad, which refuses some commands that
+# tclsh allows at the top level of a script (a return outside a proc)
+LOOKAHEAD_COMMAND = ["openroad", "-exit", "-no_init", "-no_splash", str(LOOKAHEAD_SCRIPT)]
 STAND_IN = ROOT / "tests" / "cases" / "flow_home"
 BUILD = Path(os.environ.get("FLOW_TESTS_BUILD") or ROOT / "build" / "flow_tests")
 
@@ -182,7 +186,7 @@ class Flow:
                      "LOOKAHEAD_DESIGN": DESIGN, "LOOKAHEAD_SDC": str(sdc),
                      "LOOKAHEAD_MAKE_ARGS": make_args}
         variables.update(env or {})
-        result = subprocess.run(["tclsh", str(LOOKAHEAD_SCRIPT)], env=self.environment(variables),
+        result = subprocess.run(LOOKAHEAD_COMMAND, env=self.environment(variables),
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                                 timeout=120)
         if result.returncode != 0:

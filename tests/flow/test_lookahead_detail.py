@@ -7,7 +7,7 @@ import re
 import subprocess
 import unittest
 
-from flowtools import (CONTINUE_STAGES, DESIGN, LOOKAHEAD_SCRIPT, STEPS, Flow, calls, read,
+from flowtools import (CONTINUE_STAGES, DESIGN, LOOKAHEAD_COMMAND, STEPS, Flow, calls, read,
                        write)
 from test_reuse import RECORDED
 
@@ -67,7 +67,7 @@ class LookAheadDetail(unittest.TestCase):
             variables["CONGRELIEF_LOOKAHEAD_STAGE"] = stage
         variables.update(env or {})
         before = len(calls(out / "orfs"))
-        result = subprocess.run(["tclsh", str(LOOKAHEAD_SCRIPT)], env=flow.environment(variables),
+        result = subprocess.run(LOOKAHEAD_COMMAND, env=flow.environment(variables),
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                                 timeout=120)
         started = [(step, variant) for _time, event, step, variant in calls(out / "orfs")[before:]
