@@ -406,6 +406,38 @@ listed in the following table.
        the script before the fix), and the check run of the five-change
        list in ``runs/router_lookahead2.rst``
 
+   * - R25
+     - The final check compared global-route timing with budgets from the
+       no-edit run, which are zero because the flow repeats itself
+       exactly, so the look-ahead's error of a few picoseconds against
+       sign-off decided it. In the second full-size run with the
+       look-ahead it refused a five-change list that, taken through the
+       stock flow, met all 14 bars with setup better in both modes.
+     - high
+     - With ``detail`` set, a list that holds at the global route in
+       every figure but timing is routed in detail and extracted by the
+       flow, and its setup and hold are timed there, each corner in a
+       session of its own with its Liberty alone, against the initial
+       look-ahead's detailed figures (specification 7.7).
+     - ``lookahead_detail.test`` (26 cases) and
+       ``tests/flow/test_lookahead_detail.py`` (15 tests), each written
+       from 7.7 by a helper who did not write the code and seen failing
+       on broken copies; on the 73% baseline's final database the step
+       gave sign-off's figures in all eight scene checks
+       (``runs/router_detail.rst``)
+
+   * - R26
+     - The detailed step ended the look-ahead script with a ``return`` at
+       its top level, which ``tclsh`` allows and ``openroad`` refuses. The
+       flow tests ran the script in ``tclsh`` and passed, and the first
+       release start stopped with ``LOOKAHEAD`` on the initial
+       look-ahead.
+     - medium
+     - The step ends with ``exit 0``, and the flow tests start the script
+       in ``openroad``, as the tool does.
+     - ``tests/flow/run.sh``: 9 of its 115 tests fail on the script with
+       the ``return``
+
 4. Review of the floorplan and repair rule
 ==========================================
 

@@ -940,3 +940,15 @@ it is left as it is.
     which the specification does not yet define.
     Bar: every bar that is judged against the baseline, through the list
     the tool adopts; the tool hands back the baseline instead.
+60. *weak* The tool's own session and the look-ahead's route step read
+    both corners' Liberty in one session. On the 73% baseline's final
+    database such a session gave hold at FF 3.0 ps worse than a session
+    that read the fast Liberty alone, which gives sign-off's figure
+    (`runs/router_detail.rst` section 2). The likeliest cause is the ports'
+    driving cell, which the constraints name without its library and which
+    is then taken from the slow library; it was not traced further. The
+    slow scenes are not affected, since the slow Liberty is read first.
+    The detailed step times each corner alone, so the final check of a
+    list without a route loss does not depend on it.
+    Bar: hold at FF, through the trials' hold limit and the timing of a
+    list that loses at the global route.
