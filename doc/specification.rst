@@ -1080,7 +1080,7 @@ following holds:
   the initial look-ahead's.
 
 The first, second and fifth items are the route losses, judged on the
-global route. With ``detail`` set, a judged list takes the detailed step
+global route, the second only without the detailed step (below). With ``detail`` set, a judged list takes the detailed step
 only when it has no route loss. Its setup and hold are then compared with
 the initial look-ahead's detailed figures, and its ``scenes`` are the
 detailed ones. A list with a route loss loses whatever its timing, so its
@@ -1088,6 +1088,17 @@ detailed step is left out, and its setup and hold are compared at the
 global route with the initial look-ahead's global-route figures, for the
 blame and the report. Without ``detail``, every list is judged at the
 global route.
+
+With ``detail`` set, a spot open again (the second item) is not a loss.
+A closed spot stands for demand that the detailed router or the global
+route would fail on, and with the detailed step the check counts those
+failures directly, as overflow outside the unfixable spots and as
+detailed-route violations, which are what the bars judge. A list that
+meets both is not refused for the map's own measure. The adopted list's
+spots that are open again are instead reported with the result ``open``,
+and the reason of each gives the figures that the loss would have given,
+so the report never calls a spot relieved that the final check found
+open.
 
 Each list is judged with its own spots, those it closed and those it
 lists as unfixable. The unfixable test below is therefore made on the

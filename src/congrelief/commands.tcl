@@ -126,6 +126,7 @@ proc congrelief::relieve {config_file {exclude {}} {out_dir ""} {final 1} {resul
   set area [dict create before [dict get $::congrelief::trial::baseline area] after [trial::cell_area]]
   set lookahead [lookahead::report_entry]
   set area [adopted_figures $lookahead $area]
+  lookahead::mark_reopened
   trial::write_runtime [file join $out_dir runtime.txt] $runtime
   report::write $out_dir $runtime $lookahead $area 0
   if {[string trim $limits] ne ""} {

@@ -12,6 +12,7 @@ namespace eval congrelief::lookahead {
   variable new_spots {}
   variable round_trials 0
   variable round_seconds {}
+  variable reopened_marks {}
 }
 
 proc congrelief::lookahead::reset {} {
@@ -23,6 +24,8 @@ proc congrelief::lookahead::reset {} {
   variable new_spots
   variable round_trials
   variable round_seconds
+  variable reopened_marks
+  set reopened_marks {}
   set results {}
   set calibration_file ""
   set outcome ""
@@ -882,7 +885,9 @@ proc congrelief::lookahead::route_losses {reference metrics spots} {
     lappend lost [dict create kind overflow gcells $gcells \
                     text "overflow $overflow outside unfixable spots"]
   }
-  lappend lost {*}[reopened $metrics $spots]
+  if {![detail_enabled]} {
+    lappend lost {*}[reopened $metrics $spots]
+  }
   set area_limit [expr {[dict get $reference area_um2] * (1.0 + [budget lookahead_area_pct area_pct] / 100.0)}]
   if {[dict get $metrics area_um2] > $area_limit} {
     lappend lost [dict create kind area \
@@ -1308,6 +1313,7 @@ proc congrelief::lookahead::final {result_odb} {
   set adopted [adopted_of relief [dict get $results final info]]
   if {[llength $lost] == 0} {
     set outcome held
+    note_reopened $metrics $::congrelief::hotspots
     return [::congrelief::report::status [report_entry]]
   }
   ::congrelief::log "final look-ahead loses: [join [loss_texts $lost] {; }]"
@@ -1625,7 +1631,38 @@ proc congrelief::lookahead::adopt_built {dir name {dropped {}}} {
                  [dict create from [dict get $info from] dropped $dropped \
                     overflow_after [dict get $summary overflow_after] \
                     summary [file join $dir summary.tcl] relief_list $relief_list]]
+  if {[dict exists $results $name overflow_cells]} {
+    note_reopened [dict get $results $name] [dict get $summary hotspots]
+  }
   ::congrelief::log "adopted the change list of $dir"
+}
+
+# With the detailed step, spots of the adopted list that its look-ahead
+# found open again are not a loss, and are reported open instead
+proc congrelief::lookahead::note_reopened {metrics spots} {
+  variable reopened_marks
+  set reopened_marks {}
+  if {![detail_enabled]} {
+    return
+  }
+  foreach loss [reopened $metrics $spots] {
+    dict set reopened_marks [dict get $loss spot] [dict get $loss text]
+  }
+}
+
+proc congrelief::lookahead::mark_reopened {} {
+  variable reopened_marks
+  dict for {id text} $reopened_marks {
+    if {![dict exists $::congrelief::hotspots $id]} {
+      continue
+    }
+    set spot [dict get $::congrelief::hotspots $id]
+    dict set spot result open
+    dict set spot reason "found open by the final check, which adopted its list since the\
+      detailed route and overflow meet the budgets: $text"
+    dict set ::congrelief::hotspots $id $spot
+    ::congrelief::log "$id reported open: $text"
+  }
 }
 
 proc congrelief::lookahead::adopt_round {dir name {barred {}}} {
