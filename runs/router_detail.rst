@@ -48,3 +48,67 @@ slow FF      1.0003                         -0.0104 / -0.0202
 ===========  =============================  =============================
 
 The two timing children took 203 s together at full size.
+
+3. Reduced router
+=================
+
+The reduced router was relieved with the detailed step on (its own
+``relief_run.cfg`` with ``detail`` 1, ``time_min`` 60 and
+``lookahead_parallel`` 1, tool at commit e31cc1f) after its stock
+baseline had run to final. The initial look-ahead took all four stages
+from the baseline. Its global-route timing reads mission-mode setup WNS
+as 6.4 ps where the detailed step reads 65.3 ps, which is the size of
+error that zero budgets meet.
+
+The 17 trials kept eight changes. The relief list lost at the detailed
+step by 3.7 ps of mission-mode setup WNS, on endpoints that no kept
+change touched, so no round ran and the cut-back bisected the list, as
+the following table shows (WNS in ns at the detailed step).
+
+============  =======  ============  ============  ============  ======
+List          Changes  func SS setup func FF hold  slow FF hold  Result
+============  =======  ============  ============  ============  ======
+initial       0        0.0653        0.0047        0.0030
+relief        8        0.0616        0.0053        0.0036        loses
+prefix4       4        0.0664        0.0056        0.0039        holds
+prefix6       6        0.0586        0.0042        0.0025        loses
+============  =======  ============  ============  ============  ======
+
+The time guard then stopped the bisection with one candidate unjudged,
+and ``prefix4`` was adopted with three spots closed. Every look-ahead's
+detailed route ended with 0 violations. The continuation took all four
+stages of ``prefix4``'s look-ahead by stamp::
+
+    stage.py: noc_router_small/base_relief cts taken from the look-ahead
+    stage.py: noc_router_small/base_relief grt taken from the look-ahead
+    stage.py: noc_router_small/base_relief droute taken from the look-ahead
+    stage.py: noc_router_small/base_relief final taken from the look-ahead
+
+The run took 2,894 s against its 60 minutes.
+
+4. The refused five-change list at the detailed step
+====================================================
+
+The five-change list that the final check of
+``runs/router_lookahead2.rst`` refused was continued outside the tool in
+that record (variant ``u73_relief5``). Its final database and
+parasitics were timed here by the detailed step's own procedure
+(``measure_detail``, commit 258ff44) and set beside the initial
+look-ahead's detailed figures of section 2, as the following table shows.
+
+===========  ==============================  ==============================
+Scene        Five-change list                Initial look-ahead (baseline)
+===========  ==============================  ==============================
+func SS      setup -0.1126 / -7.6002         setup -0.1552 / -9.2777
+func FF      hold -0.0082 / -0.0159          hold -0.0084 / -0.0162
+slow SS      setup -0.0611 / -5.4011         setup -0.0612 / -5.5983
+slow FF      hold -0.0104 / -0.0202          hold -0.0104 / -0.0202
+===========  ==============================  ==============================
+
+No figure is worse, so the list has no timing loss at the detailed step,
+and its detailed route had 0 violations. Its route step in that record
+found spot H49 open again, which before commit 258ff44 was a route loss
+of its own and would still have refused the list. With the detailed step
+a spot open again is now reported open instead (specification 7.7), so
+the list would be held. This is a judgment made outside a run, from the
+stored results; no relief run has adopted the list.

@@ -127,6 +127,7 @@ proc congrelief::relieve {config_file {exclude {}} {out_dir ""} {final 1} {resul
   set lookahead [lookahead::report_entry]
   set area [adopted_figures $lookahead $area]
   lookahead::mark_reopened
+  set lookahead [lookahead::report_entry]
   trial::write_runtime [file join $out_dir runtime.txt] $runtime
   report::write $out_dir $runtime $lookahead $area 0
   if {[string trim $limits] ne ""} {

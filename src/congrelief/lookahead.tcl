@@ -1381,6 +1381,11 @@ proc congrelief::lookahead::final {result_odb} {
   }
 
   cut_back $judged $lost $reference
+
+  # A lost check keeps the relief run's own list in the outputs
+  if {$outcome eq "lost"} {
+    note_reopened [dict get $results final] $::congrelief::hotspots
+  }
   return [::congrelief::report::status [report_entry]]
 }
 
@@ -1652,11 +1657,15 @@ proc congrelief::lookahead::note_reopened {metrics spots} {
 
 proc congrelief::lookahead::mark_reopened {} {
   variable reopened_marks
+  variable adopted
   dict for {id text} $reopened_marks {
     if {![dict exists $::congrelief::hotspots $id]} {
       continue
     }
     set spot [dict get $::congrelief::hotspots $id]
+    if {[dict get $spot result] eq "relieved" && [dict exists $adopted closed]} {
+      dict incr adopted closed -1
+    }
     dict set spot result open
     dict set spot reason "found open by the final check, which adopted its list since the\
       detailed route and overflow meet the budgets: $text"
