@@ -438,6 +438,23 @@ listed in the following table.
      - ``tests/flow/run.sh``: 9 of its 115 tests fail on the script with
        the ``return``
 
+   * - R27
+     - With the detailed step, the final check still refused a list for a
+       closed spot found open again at the global route, although the
+       step counts the overflow and detailed-route violations that such a
+       spot stands for. The five-change list of the second full-size run
+       with the look-ahead has no timing loss at the detailed step and
+       would still have been refused for spot H49.
+     - high
+     - With ``detail`` set, a spot open again is no loss. The list the
+       outputs hold, adopted, kept after a lost check or held, reports
+       each such spot ``open`` with the loss's figures in its reason, and
+       its count of closed spots follows (specification 7.7).
+     - ``lookahead_reopened.test`` (13 cases, written from 7.7 by a
+       helper who did not write the code and seen failing on broken
+       copies; its case overflow-3 found the lost path unmarked, fixed in
+       commit d7b67e9), and ``runs/router_detail.rst`` section 4
+
 4. Review of the floorplan and repair rule
 ==========================================
 
