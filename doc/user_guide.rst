@@ -592,6 +592,12 @@ adopted             the list the outputs hold, its kept changes, spots closed an
 A list loses by overflow outside unfixable spots, by reopening a spot it
 closed, by setup or hold worse than the initial look-ahead's beyond the
 budgets, or by area beyond ``lookahead_area_pct`` (specification 7.7).
+With the detailed step, a list without overflow or area loss is timed on
+its detailed route, and loses also by more detailed-route violations than
+the initial look-ahead's; a spot it reopened is then no loss, and is
+reported ``open`` with the figures in its reason. A line of the check
+ends with "timed on its detailed route" when its scenes come from that
+step.
 Its blamed changes are those near the lost GCells, on the worst paths of
 the lost scenes, or adding the most area. Among the cut-back lists that
 hold, the one adopted closes the most spots, then has the least overflow,
@@ -740,12 +746,16 @@ take are given in the following table, with the exit status of
      - the script failed or wrote no ``lookahead.odb``, its GCell grid
        differs from the input's, a mode's SDC does not read on the
        look-ahead's tree or leaves a clock ideal there, a
-       ``-calibration`` file of another input, a failed child run or
-       replay, or a final look-ahead that still loses
+       ``-calibration`` file of another input or, with ``detail``, one
+       without the detailed step, a detailed step that failed or left no
+       ``detailed.odb``, ``detailed.spef`` or whole count in
+       ``detailed_violations``, a failed child run or replay, or a final
+       look-ahead that still loses
      - read the log it names (``lookahead/<name>/flow.log``,
-       ``measure.log`` or ``resolve_<mode>.log`` in ``out_dir``) and check
-       the script, its ``vars`` and the SDC with ``::clock_tree_built``
-       set; for a lost check read section 5.6
+       ``flow_detail.log``, ``measure.log``,
+       ``measure_detail_<corner>.log`` or ``resolve_<mode>.log`` in
+       ``out_dir``) and check the script, its ``vars`` and the SDC with
+       ``::clock_tree_built`` set; for a lost check read section 5.6
    * - ``CHANGES``
      - 2
      - a change list that cannot be read or parsed, an unknown command or
