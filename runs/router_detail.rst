@@ -112,3 +112,53 @@ of its own and would still have refused the list. With the detailed step
 a spot open again is now reported open instead (specification 7.7), so
 the list would be held. This is a judgment made outside a run, from the
 stored results; no relief run has adopted the list.
+
+5. Release run as one command
+=============================
+
+``make router_release ROUTER_FREEZE=73`` ran from a clean clone of
+commit e31cc1f with ``relief_run.cfg`` at 210 minutes. Its first start,
+at commit 8080b3a, stopped on the initial look-ahead's detailed step,
+because the script ended that step with a ``return`` outside a proc,
+which ``openroad`` refuses (design review R26); the flow tests had run the
+script in ``tclsh``. The steps of the second start are given below::
+
+    release: groute passed 03:00:42
+    release: baseline passed 03:00:46
+    release: signoff_baseline SIGNOFF FAIL noc_router-u73 ... failed: slack
+    release: thresholds FAILED, see build/release/u73/thresholds.log
+    release: relief passed 03:30:36
+    release: verify passed 03:31:48
+    release: signoff_relief SIGNOFF FAIL noc_router-u73 ... failed: slack
+    release: noedit passed 04:49:39
+    release: signoff_noedit SIGNOFF FAIL noc_router-u73 ... failed: slack
+    release: bars FAILED, see build/release/u73/bars.log
+    judge_bars: undecided: no global-route log: ... u73_relief/5_1_grt.log
+
+The baseline's stages were up to date by their stamps, and the forced
+no-edit run repeated the tree, route and final stages in 109 minutes with
+sign-off figures equal to the baseline's, so the noise is zero again. The
+thresholds step fails as it must on a clean baseline (README known issue
+55), and its guard band is 0.153 ns again.
+
+The relief run loaded in 10 minutes and took its initial look-ahead, both
+steps, from the baseline (T_LA 5,295 s counted). Its time guard then left
+12 minutes for trials: 29 trials on five spots, one padding kept and taken
+back for setup, so the list was empty, its final look-ahead equalled the
+initial one, and the outcome was ``held`` with no spot relieved. The run
+took 1,775 s.
+
+The bars stopped undecided, a fault of the flow found here (README known
+issue 61). The continuation of an empty list has the baseline's stamps,
+and the ``u73_relief`` folder left by ``runs/router_lookahead2.rst``,
+written before commit 949b473 made taken stages bring their logs, was
+judged up to date by its results alone, without ``5_1_grt.log``. Judged
+by hand with the baseline's own global-route log, which is the same
+stage, 14 of 14 bars are met::
+
+    global-route overflow      pass  0
+    setup WNS func SS          pass  -0.1552 ns against -0.1552 ns, noise 0.0000 ns
+    hold TNS slow FF           pass  -0.0202 ns against -0.0202 ns, noise 0.0000 ns
+    judge_bars: 14 of 14 bars met
+
+They are met only because the block is the baseline.

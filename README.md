@@ -952,3 +952,15 @@ it is left as it is.
     list without a route loss does not depend on it.
     Bar: hold at FF, through the trials' hold limit and the timing of a
     list that loses at the global route.
+61. *weak* A stage is up to date when its stamp matches and its result
+    exists, whether or not its logs are there. In the release run of
+    `runs/router_detail.rst` the continuation of an empty list found the
+    `u73_relief` folder of an earlier run, written before taken stages
+    brought their logs (commit 949b473), up to date, so it had no
+    `5_1_grt.log` and `judge_bars.py` stopped undecided, as it must. The
+    bars were judged by hand with the baseline's log of the same stage.
+    Requiring the logs in `flow/stage.py` fails seven flow tests whose
+    stand-in flow writes no ORFS logs, so it was not done this time; a
+    fresh build folder does not meet the case.
+    Bar: none directly; it stops the release run's judgment, never
+    passes it.
