@@ -86,6 +86,23 @@ stages of ``prefix4``'s look-ahead by stamp::
 
 The run took 2,894 s against its 60 minutes.
 
+The adopted list was then verified (replay identical, equivalence
+proved), the forced no-edit run was made, and the baseline, the no-edit
+run and the relieved block were signed off in fresh processes
+(``signoff run --only timing,layout,logic``). ``judge_bars.py`` met 14 of
+14 bars, with setup and hold better than the baseline's and the same
+figures as the detailed step gave::
+
+    setup WNS func SS          pass  +0.0664 ns against +0.0653 ns, noise 0.0000 ns
+    setup WNS slow SS          pass  +0.0877 ns against +0.0805 ns, noise 0.0000 ns
+    hold WNS func FF           pass  +0.0056 ns against +0.0047 ns, noise 0.0000 ns
+    hold WNS slow FF           pass  +0.0039 ns against +0.0030 ns, noise 0.0000 ns
+    cell area                  pass  1629.5 um2, +0.00% (at most +3.0%)
+    judge_bars: 14 of 14 bars met
+
+This is the first run in which the final check handed back a list other
+than the empty one and the bars were met with spots relieved.
+
 4. The refused five-change list at the detailed step
 ====================================================
 
