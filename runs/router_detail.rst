@@ -100,9 +100,6 @@ figures as the detailed step gave::
     cell area                  pass  1629.5 um2, +0.00% (at most +3.0%)
     judge_bars: 14 of 14 bars met
 
-This is the first run in which the final check handed back a list other
-than the empty one and the bars were met with spots relieved.
-
 4. The refused five-change list at the detailed step
 ====================================================
 
