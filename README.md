@@ -110,11 +110,11 @@ against zero noise and adopted the empty list, so the block handed back
 is the baseline and all 14 bars are met with none of the 55 spots
 relieved, although the refused list of the second run met every bar
 when taken through the stock flow outside the tool (known issue 59).
-The CI figures come from a clean clone of commit 410ad31, on which all
-eight steps passed in 891 s beside a full-size detailed route (unit tests
-380 s with 599 passed and the 7 listed misses failed, bench 9 s, bench
-without probes 8 s, flow scripts 74 s with 100 passed, reduced router
-270 s, end to end 149 s, SRAM equivalence 81 s, planted faults 621 s).
+The CI figures come from a clean clone of commit d7b67e9, on which all
+eight steps passed in 721 s beside two full-size flows (unit tests
+509 s with 638 passed and the 7 listed misses failed, bench 18 s, bench
+without probes 17 s, flow scripts 101 s with 115 passed, reduced router
+348 s, end to end 177 s, SRAM equivalence 85 s, planted faults 373 s).
 The commits after it change records and documents only. The full-size
 figures name their run record and commit.
 
@@ -156,6 +156,18 @@ figures name their run record and commit.
   stand-in look-ahead. At full size the cut-back has built and judged
   candidates side by side (`runs/router_lookahead2.rst`); no feedback
   round has run there.
+- The look-ahead's detailed step (specification 7.7): a list that holds at
+  the global route is routed in detail and extracted by the flow and
+  timed there, each corner in a session of its own, and a spot it reopens
+  is reported open instead of refusing it. On the 73% baseline's final
+  database the step gives sign-off's figures in all eight scene checks,
+  and on the reduced router the cut-back adopted a four-change list that
+  met all 14 bars at sign-off with setup and hold better than the
+  baseline's (`runs/router_detail.rst` sections 2 and 3, commit e31cc1f).
+  It is tested by `lookahead_detail.test` (26 cases),
+  `lookahead_reopened.test` (13) and `tests/flow/test_lookahead_detail.py`
+  (15), each written from the specification by a helper who did not
+  write the code.
 - Tracing against a hierarchical synthesis at both sizes, scored in the
   three classes of specification 7.4 (`make router_small_trace_score`,
   `make router_trace_score`, `runs/router_small_trace.rst` and
