@@ -57,6 +57,12 @@ OWN_VARIABLES = {
 EXCLUSIVE = {"droute"}
 ROUTE_LOCK = os.path.join(tempfile.gettempdir(), "congrelief-detailed-route.lock")
 
+# Logs that the bars read, by stage. A stage whose log is missing from a
+# variant that keeps logs is run or taken again, since a folder written
+# before taken stages brought their logs would otherwise stay up to date
+# without them.
+STAGE_LOGS = {"cts": "4_1_cts.log", "grt": "5_1_grt.log", "droute": "5_2_route.log", "final": "6_report.log"}
+
 # Run settings that do not change any result. RESULTS_* list the files that
 # are already built, and are left out as well.
 IGNORED = {"NUM_CORES", "FLOW_VARIANT", "WORK_HOME", "DESIGN_CONFIG",
@@ -356,10 +362,15 @@ def main():
         digest, lines = stage_digest(stage, previous, values, yaml_stages, build_dir, extra)
         stamp_file = os.path.join(stamps, stage)
         current = open(stamp_file).read().strip() if os.path.exists(stamp_file) else ""
+        log_missing = (stage in STAGE_LOGS and os.path.isdir(logs)
+                       and not os.path.exists(os.path.join(logs, STAGE_LOGS[stage])))
         if not options.force and current == digest and os.path.exists(os.path.join(results, output)):
-            print(f"stage.py: {options.design}/{options.variant} {stage} is up to date")
-            previous = digest
-            continue
+            if not log_missing:
+                print(f"stage.py: {options.design}/{options.variant} {stage} is up to date")
+                previous = digest
+                continue
+            print(f"stage.py: {options.design}/{options.variant} {stage} has no {STAGE_LOGS[stage]}, "
+                  f"so it is done again", flush=True)
         if current and current != digest:
             print(f"stage.py: {options.design}/{options.variant} {stage} inputs changed", flush=True)
             explain_change(stamp_file, previous, lines)

@@ -51,6 +51,19 @@ for output in $outputs; do
         > "$RESULTS_DIR/$output"
 done
 
+# Stage logs that the stage script looks for, as ORFS names them
+case $target in
+    do-cts)       stage_log=4_1_cts ;;
+    do-5_1_grt)   stage_log=5_1_grt ;;
+    do-5_2_route) stage_log=5_2_route ;;
+    do-finish)    stage_log=6_report ;;
+    *)            stage_log= ;;
+esac
+if [ -n "$stage_log" ]; then
+    mkdir -p "$LOG_DIR"
+    echo "$target in $FLOW_VARIANT from $digest" > "$LOG_DIR/$stage_log.log"
+fi
+
 # Detailed-route report, in the router's marker format
 if [ "$target" = do-5_2_route ] && [ -n "${STAND_IN_ROUTE_VIOLATIONS:-}" ]; then
     mkdir -p "$REPORTS_DIR"
