@@ -37,6 +37,10 @@ STEPS = {
     "final":     ["do-finish", "do-gds"],
 }
 
+# Log that the stand-in writes for each stage, under its ORFS name
+STAGE_LOGS = {"cts": "4_1_cts.log", "grt": "5_1_grt.log", "droute": "5_2_route.log",
+              "final": "6_report.log"}
+
 # Variables of the calling shell that would reach the stand-in or the
 # scripts under test
 CLEARED = ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES", "NUM_CORES",
@@ -53,6 +57,12 @@ def write(path, text):
 
 def read(path):
     return Path(path).read_text()
+
+
+def stand_in_log(stage, variant):
+    """Pattern of the log that the stand-in writes when it runs a stage of a
+    variant"""
+    return rf"^{STEPS[stage][0]} in {variant} from [0-9a-f]{{16}}\n$"
 
 
 def calls(work):

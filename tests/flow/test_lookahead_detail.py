@@ -7,8 +7,8 @@ import re
 import subprocess
 import unittest
 
-from flowtools import (CONTINUE_STAGES, DESIGN, LOOKAHEAD_COMMAND, STEPS, Flow, calls, read,
-                       write)
+from flowtools import (CONTINUE_STAGES, DESIGN, LOOKAHEAD_COMMAND, STAGE_LOGS, STEPS, Flow,
+                       calls, read, stand_in_log, write)
 from test_reuse import RECORDED
 
 SEED_ODB = "replayed block, change list of 9 changes\n"
@@ -22,7 +22,8 @@ RESULTS = {"droute": ["5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_rou
            "final":  ["6_final.odb", "6_final.sdc", "6_final.v", "6_final.spef", "6_final.gds"]}
 
 # Logs and reports of those stages. The stand-in writes only the router's
-# report, so the rest are planted.
+# report and one log a stage, so the rest are planted, over its own logs in
+# the look-ahead.
 PLANTED = {"droute": {"logs":    ["5_2_route.log", "5_3_fillcell.log"],
                       "reports": ["drt_antennas.log"]},
            "final":  {"logs":    ["6_1_fill.log", "6_report.log"],
@@ -163,8 +164,12 @@ class LookAheadDetail(unittest.TestCase):
         ours, theirs = flow.results(work, VARIANT), self.lookahead_results(flow, lookahead)
         same = [name for name in RESULTS[stage] if read(ours / name) == read(theirs / name)]
         self.assertEqual(same, [], run.output)
+        own = flow.orfs_folder(work, "logs", VARIANT) / STAGE_LOGS[stage]
+        self.assertTrue(own.is_file(), run.output)
+        self.assertRegex(read(own), stand_in_log(stage, VARIANT), run.output)
         copied = [f"{kind}/{name}" for kind, names in PLANTED[stage].items() for name in names
-                  if (flow.orfs_folder(work, kind, VARIANT) / name).exists()]
+                  if (flow.orfs_folder(work, kind, VARIANT) / name).exists()
+                  and (kind, name) != ("logs", STAGE_LOGS[stage])]
         self.assertEqual(copied, [], run.output)
 
     #--------------------------------------------------------------------------

@@ -4,12 +4,12 @@
 
 import unittest
 
-from flowtools import CONTINUE_STAGES, DESIGN, Flow, read, write
+from flowtools import CONTINUE_STAGES, DESIGN, STAGE_LOGS, Flow, read, stand_in_log, write
 from test_lookahead import FLOW_ARGS, RESULTS, SEED_ODB, SEED_SDC
 
 # Logs and reports that the look-ahead's stages leave, under the stage's
-# name prefixes. The stand-in writes results only, so these are planted in
-# the look-ahead's folders.
+# name prefixes. The stand-in writes its results and one log a stage only,
+# so these are planted in the look-ahead's folders, over its own logs.
 FILES = {
     "cts": {"logs":    ["4_1_cts.log", "4_1_cts.json"],
             "reports": ["4_cts_final.rpt", "cts_final.rpt"]},
@@ -82,14 +82,25 @@ class LookAheadLogs(unittest.TestCase):
         self.assertIn(stage, run.stages_called(), run.output)
         for kind, names in FILES[stage].items():
             for name in names:
-                self.assertFalse((flow.orfs_folder(work, kind, VARIANT) / name).exists(),
-                                 f"{stage}: {kind}/{name} of the look-ahead copied\n{run.output}")
+                self.assert_not_copied(flow, work, run, kind, name,
+                                       f"{stage}: {kind}/{name} of the look-ahead copied")
 
     def assert_no_other_files(self, flow, work, run):
         for kind, names in OTHER_FILES.items():
             for name in names:
-                self.assertFalse((flow.orfs_folder(work, kind, VARIANT) / name).exists(),
-                                 f"{kind}/{name} copied\n{run.output}")
+                self.assert_not_copied(flow, work, run, kind, name, f"{kind}/{name} copied")
+
+    def assert_not_copied(self, flow, work, run, kind, name, message):
+        """A planted file is missing from the continuation, unless it is the
+        log that the stand-in wrote for a stage that the continuation ran"""
+        path = flow.orfs_folder(work, kind, VARIANT) / name
+        ran = [stage for stage in run.stages_called()
+               if kind == "logs" and STAGE_LOGS.get(stage) == name]
+        if not ran:
+            self.assertFalse(path.exists(), f"{message}\n{run.output}")
+            return
+        self.assertTrue(path.is_file(), f"{kind}/{name} missing\n{run.output}")
+        self.assertRegex(read(path), stand_in_log(ran[0], VARIANT), f"{message}\n{run.output}")
 
     #--------------------------------------------------------------------------
     # Stages taken
