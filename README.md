@@ -964,15 +964,18 @@ it is left as it is.
     list without a route loss does not depend on it.
     Bar: hold at FF, through the trials' hold limit and the timing of a
     list that loses at the global route.
-61. *weak* A stage is up to date when its stamp matches and its result
-    exists, whether or not its logs are there. In the release run of
-    `runs/router_detail.rst` the continuation of an empty list found the
-    `u73_relief` folder of an earlier run, written before taken stages
-    brought their logs (commit 949b473), up to date, so it had no
-    `5_1_grt.log` and `judge_bars.py` stopped undecided, as it must. The
-    bars were judged by hand with the baseline's log of the same stage.
-    Requiring the logs in `flow/stage.py` fails seven flow tests whose
-    stand-in flow writes no ORFS logs, so it was not done this time; a
-    fresh build folder does not meet the case.
+61. *weak* Until commit 9725ca3 a stage was up to date when its stamp
+    matched and its result existed, whether or not its logs were there.
+    In the release run of `runs/router_detail.rst` the continuation of an
+    empty list found the `u73_relief` folder of an earlier run, written
+    before taken stages brought their logs (commit 949b473), up to date,
+    so it had no `5_1_grt.log` and `judge_bars.py` stopped undecided, as
+    it must. The bars were judged by hand with the baseline's log of the
+    same stage. A stage whose ORFS log is missing from a variant that
+    keeps logs is now done again (`tests/flow/test_stage_logs.py`, written
+    by a helper who did not write the change; four of its six tests fail
+    on the script before it). A source that lacks the log itself is still
+    taken without it, and then again on every later call; no full-size
+    continuation has run with the change.
     Bar: none directly; it stops the release run's judgment, never
     passes it.
