@@ -110,11 +110,11 @@ against zero noise and adopted the empty list, so the block handed back
 is the baseline and all 14 bars are met with none of the 55 spots
 relieved, although the refused list of the second run met every bar
 when taken through the stock flow outside the tool (known issue 59).
-The CI figures come from a clean clone of commit d7b67e9, on which all
-eight steps passed in 721 s beside two full-size flows (unit tests
-509 s with 638 passed and the 7 listed misses failed, bench 18 s, bench
-without probes 17 s, flow scripts 101 s with 115 passed, reduced router
-348 s, end to end 177 s, SRAM equivalence 85 s, planted faults 373 s).
+The CI figures come from a clean clone of commit c7c7849, on which all
+eight steps passed in 674 s beside a full-size look-ahead (unit tests
+478 s with 638 passed and the 7 listed misses failed, bench 12 s, bench
+without probes 11 s, flow scripts 80 s with 121 passed, reduced router
+268 s, end to end 183 s, SRAM equivalence 88 s, planted faults 406 s).
 The commits after it change records and documents only. The full-size
 figures name their run record and commit.
 
