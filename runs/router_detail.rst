@@ -176,3 +176,48 @@ stage, 14 of 14 bars are met::
     judge_bars: 14 of 14 bars met
 
 They are met only because the block is the baseline.
+
+6. Full-size relief run with the detailed step
+==============================================
+
+The relief was run again from a clean clone of commit ce1631c, with
+``relief_run.cfg`` at 220 minutes (``make router_relief VARIANT=u73``),
+beside the release run's no-edit flow for its first hour. The picture
+shows the placement of the relief list with the 55 spots, all of the
+pin-access class (``runs/router_u73_detail_spots.png``).
+
+The initial look-ahead took both steps from the baseline (T_LA 5,295 s
+counted, 491 s spent). The time guard left 24 minutes for trials: 42
+trials on 13 spots, of which three paddings were kept (C31 at H10, C32
+at H11 and C37 at H12, the first three that ``runs/router_lookahead2.rst``
+kept) and three taken back for setup; 127 candidates were left untried by
+the guard. The list had no route loss. Its global route had no overflow,
+and its cell area was 6,621.5 um2 against 6,626.1. It therefore took the
+detailed step, which ended with 0 violations and lost on setup in both
+modes, as the following table shows (ns).
+
+===================  =============  ================  =====================
+Figure               Initial        Three-change      Global route, three
+                     (detailed)     list (detailed)   changes against initial
+===================  =============  ================  =====================
+func SS setup WNS    -0.1552        (not lost)        -0.1124 / -0.1438
+func SS setup TNS    -9.2777        -13.8635          -13.8312 / -13.5990
+slow SS setup WNS    -0.0612        -0.0932           -0.0887 / -0.0829
+slow SS setup TNS    -5.5983        -11.5388          -10.9562 / -9.7794
+slow FF hold TNS     -0.0202        -0.0203           0.0000 / 0.0000
+===================  =============  ================  =====================
+
+No kept change was on the worst path of a lost scene, so none was
+blamed, and no round ran (``rounds`` 0). With 64 minutes left, less than
+one cut-back group, the empty list was adopted unbuilt::
+
+    congrelief: final look-ahead loses: func_slow setup_tns_ns -13.8635 against -9.2777;
+      slow_slow setup_wns_ns -0.0932 against -0.0612; slow_slow setup_tns_ns -11.5388
+      against -5.5983; slow_fast hold_tns_ns -0.0203 against -0.0202
+    congrelief: cut-back stopped with 1 candidates unjudged: the time left is spent
+    congrelief: adopted the empty list unbuilt
+
+The run took 8,743 s (146 minutes) of its 220, at a peak of 17.7 GB for
+the whole make target (the detailed route) and 7.1 GB for the tool. The
+final look-ahead took 3,923 s for its tree and route and 2,269 s for its
+detailed step, on a machine shared with the release run and CI.
