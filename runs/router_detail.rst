@@ -200,7 +200,7 @@ modes, as the following table shows (ns).
 Figure               Initial        Three-change      Global route, three
                      (detailed)     list (detailed)   changes against initial
 ===================  =============  ================  =====================
-func SS setup WNS    -0.1552        (not lost)        -0.1124 / -0.1438
+func SS setup WNS    -0.1552        -0.1330           -0.1124 / -0.1438
 func SS setup TNS    -9.2777        -13.8635          -13.8312 / -13.5990
 slow SS setup WNS    -0.0612        -0.0932           -0.0887 / -0.0829
 slow SS setup TNS    -5.5983        -11.5388          -10.9562 / -9.7794

@@ -105,11 +105,19 @@ from committed files with the same figures in `runs/router_lookahead2.rst`.
 Two full-size relief runs with the look-ahead, the final check and the
 cut-back (`runs/router_lookahead.rst` at commit c47e66d, and
 `runs/router_lookahead2.rst` at commit fdc56a9, with the look-ahead timed
-as sign-off times the block) lost every list they judged on timing
-against zero noise and adopted the empty list, so the block handed back
-is the baseline and all 14 bars are met with none of the 55 spots
-relieved, although the refused list of the second run met every bar
-when taken through the stock flow outside the tool (known issue 59).
+as sign-off times the block) lost every list they judged on global-route
+timing against zero noise and adopted the empty list, although the
+refused list of the second run met every bar when taken through the stock
+flow outside the tool (known issue 59). The final check now times a list
+on its detailed route and extraction (`runs/router_detail.rst`, commits
+cc693ab to d7b67e9), which gives sign-off's figures on the baseline. On
+the reduced router it adopted a four-change list that met all 14 bars at
+sign-off. At full size (commit ce1631c) its three-change list lost 32 ps
+of slow-mode setup WNS and 5.9 ns of slow-mode TNS at the detailed step,
+no time was left for a cut-back candidate, and the empty list was adopted,
+so the 73% block handed back is again the baseline. The release target
+ran as one command (commit e31cc1f); its bars stopped undecided for a
+missing log (known issue 61) and were met, 14 of 14, when judged by hand.
 The CI figures come from a clean clone of commit c7c7849, on which all
 eight steps passed in 674 s beside a full-size look-ahead (unit tests
 478 s with 638 passed and the 7 listed misses failed, bench 12 s, bench
@@ -226,20 +234,22 @@ slow; known issue 4).
 
 ### Open
 
-- The relief runs with the look-ahead meet all 14 bars only by handing
-  back the baseline. In `runs/router_lookahead2.rst` the five kept
-  changes gained 39 ps of mission-mode setup WNS at the look-ahead and
-  lost 2.3 ps of slow-mode setup WNS, 0.1 ps of hold at FF in both modes
-  and one reopened spot; the one cut-back candidate lost 3.3 ps of
-  slow-mode setup WNS, on endpoints no change touched (known issue 4).
-  Taken through the stock flow outside the tool, the refused five-change
-  list met all 14 bars at sign-off, with mission-mode setup WNS 42.6 ps
-  better than the baseline's (known issue 59).
-  The run took 148 minutes against the specification's 120 (known issue
-  51). The earlier run's loss on slow-mode hold was a fault of the
-  look-ahead's timing, fixed in commit 1d8026e (known issue 58).
-- The release target itself has not run since the look-ahead was turned
-  on; its steps ran one by one in `runs/router_lookahead2.rst`.
+- The relief runs with the look-ahead at 73% meet all 14 bars only by
+  handing back the baseline. In `runs/router_detail.rst` section 6 the
+  final check timed the three-change list on its detailed route and
+  found it worse than the baseline by 32 ps of slow-mode setup WNS and
+  4.6 ns and 5.9 ns of setup TNS, on endpoints that no kept change
+  touched, and the time left allowed no cut-back candidate. The
+  five-change list of `runs/router_lookahead2.rst`, which holds the same
+  three changes and two more, met every bar at sign-off, so lists of the
+  same changes land far apart after the stock repair and route (known
+  issues 4 and 59). The run took 146 minutes against the specification's
+  120 (known issue 51).
+- The release target ran as one command in `runs/router_detail.rst`
+  section 5, but its relief run had 12 minutes for trials and kept no
+  change, and its bars stopped undecided for a missing global-route log
+  of a stale continuation folder (known issue 61, fixed since in
+  `flow/stage.py` and not yet run at full size).
 - The freeze rule is not met (known issue 1): no step of the window that
   the stock flow completes leaves detailed-route violations, and the
   router is frozen at 73%, where the stock route ends clean.
@@ -842,20 +852,19 @@ it is left as it is.
     Bar: the time limit, and memory.
 51. *miss* A relief run with the look-ahead does not fit the
     specification's time limit of 120 minutes. At 73% one look-ahead
-    takes 86 to 111 minutes (the tree stage 17 to 24 and the global route
-    stage with its repair 75 to 87), so the final check alone needs more
-    than the limit. The run of `runs/router_lookahead.rst` took its
-    initial look-ahead from the stock baseline, whose stamps it equals
-    (`flow/stage.py --reuse`), counted the baseline's 111 minutes as
-    T_LA, and ran with 280 minutes and no feedback round: it took 227
-    minutes, of which 12 went to trials (24 of them, 130 candidates left
-    untried by the time guard), and judged two lists. On a machine with
-    fewer flows beside it a look-ahead took 44 to 54 minutes, and the run
-    of `runs/router_lookahead2.rst` (200 minutes set) took 148 minutes
-    with 44 minutes of trials and three lists judged. The release script
-    starts the relief run after the baseline's global route so that it
-    takes its initial look-ahead the same way; it has not run in that
-    form. `relieve` itself does not resume from `build/`.
+    takes 44 to 111 minutes for its tree and route (the tree stage 12 to
+    24 and the global route stage with its repair 40 to 87), and the
+    detailed step adds 30 to 38 (`runs/router_detail.rst`), so the final
+    check alone needs more than the limit. The initial look-ahead is taken
+    from the stock baseline, whose stamps it equals, and counts the
+    baseline's 88 minutes as T_LA, so the guard reserves about 187 minutes
+    for the final check and one cut-back group. The run of
+    `runs/router_detail.rst` section 6 (220 minutes set) took 146 minutes
+    with 24 minutes of trials and judged one list; the release run (210
+    set) had 12 minutes of trials. Earlier, without the detailed step,
+    `runs/router_lookahead2.rst` (200 set) took 148 minutes with 44
+    minutes of trials and three lists judged. `relieve` itself does not
+    resume from `build/`.
     Bar: the time limit, and the number of lists the final check can
     judge.
 52. *weak* `flow/judge_bars.py` takes the noise of a figure as the size of
@@ -934,24 +943,29 @@ it is left as it is.
     router. The look-ahead figures of every earlier run are ideal-clock
     figures in the mission mode.
     Bar: setup and hold in both modes, through the final check.
-59. *miss* The final check can refuse a list that meets the bars. In
+59. *weak* The final check could refuse a list that meets the bars. In
     `runs/router_lookahead2.rst` it refused five changes for 2.3 ps of
     slow-mode setup WNS and 0.1 ps of hold at FF lost at the look-ahead's
     global route, and the same list, taken through the stock flow and
-    signed off, met all 14 bars with setup better in both modes
-    (mission-mode WNS -112.6 against -155.2 ps, TNS -7.60 against
-    -9.28 ns) and hold no worse. The check compares global-route timing
-    with budgets from the no-edit run, which are zero because the flow
-    repeats itself exactly, so the look-ahead's few picoseconds of error
-    against sign-off decide it. The issue asks the check to hand back such
-    a list. Two attempts so far: the look-ahead runs the continuation's own
-    repairs (runs 11 and later), and the look-ahead timed as sign-off
-    times the block (commit 1d8026e). A third needs either a look-ahead
-    that routes in detail and extracts, about 30 minutes more a list at
-    73%, or budgets set from the look-ahead's own error against sign-off,
-    which the specification does not yet define.
+    signed off, met all 14 bars with setup better in both modes. The
+    check compared global-route timing with budgets of zero from the
+    no-edit run, so the estimate's error decided it. Three attempts: the
+    look-ahead runs the continuation's own repairs (runs 11 and later);
+    it times the block as sign-off does (commit 1d8026e); and, the third,
+    a detailed step times each list that holds at the global route on its
+    detailed route and extraction, each corner in a session of its own,
+    and a spot reopened at the global route no longer refuses a list
+    (commits cc693ab to d7b67e9, `runs/router_detail.rst`). On the
+    baseline the step gives sign-off's figures in all eight scene checks;
+    timed the same way, the refused five-change list has no loss, and on
+    the reduced router the cut-back adopted a list that met all 14 bars.
+    At full size the one list judged lost at the detailed step by 32 ps
+    of slow-mode setup WNS, and the time limit left no cut-back candidate,
+    so no non-empty list has yet been adopted at 73%; what limits it now
+    is the number of lists a run can judge (known issue 51), not the
+    check's error.
     Bar: every bar that is judged against the baseline, through the list
-    the tool adopts; the tool hands back the baseline instead.
+    the tool adopts.
 60. *weak* The tool's own session and the look-ahead's route step read
     both corners' Liberty in one session. On the 73% baseline's final
     database such a session gave hold at FF 3.0 ps worse than a session
