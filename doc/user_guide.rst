@@ -365,8 +365,16 @@ only within the budgets (specification 7.6). The change list is then
 judged by a final look-ahead, followed when it loses by feedback rounds
 and a cut-back (section 5.6).
 
-The latest full-size run on record is the relief run of the 73% release
-(``runs/router_release.rst`` section 3, tool at commit 7f8b263). It ran
+The latest runs with the look-ahead and its detailed step are recorded
+in ``runs/router_detail.rst``. On the reduced router the relief list of
+eight changes lost 3.7 ps of setup at the detailed step, the cut-back's
+bisection adopted its first four changes, and that list met all 14 bars
+at sign-off. At 73% the three-change list lost 32 ps of slow-mode setup
+at the detailed step, and with no time left for a cut-back candidate the
+empty list was adopted unbuilt. The walk-through below uses the relief
+run of the 73% release without the look-ahead
+(``runs/router_release.rst`` section 3, tool at commit 7f8b263), which
+kept changes at full size. It ran
 without the look-ahead (``RELIEF_ARGS="-lookahead 0"``), held to 120
 minutes by ``relief_run_nola.cfg``, since at full size one look-ahead
 takes one to two hours (README, known issue 51). Without the look-ahead
@@ -837,6 +845,10 @@ Look-ahead with the stock repair       5,633 s final, 5,187 s prefix    73%, ``r
                                        2,619 s final, 2,938 s cut       73%, ``runs/router_lookahead2.rst``
 ``relieve`` with look-ahead and        8,863 s, peak 9.2 GB             73%, ``runs/router_lookahead2.rst``
 cut-back of two lists side by side
+Look-ahead with the detailed step      3,923 s route, 2,269 s detail    73%, ``runs/router_detail.rst``
+                                       (detailed route peak 17.7 GB)
+``relieve`` with the detailed step     8,743 s, peak 7.1 GB             73%, ``runs/router_detail.rst``
+                                       2,894 s                          reduced router, ``runs/router_detail.rst``
 ``replay``                             75 s, 1.26 GB (329 steps)        82%, relief run 3
                                        6 minutes, 1.4 GB (4 guides)     82%, relief run 6
 ``verify``                             237 s                            78%, relief run 2
