@@ -221,3 +221,50 @@ The run took 8,743 s (146 minutes) of its 220, at a peak of 17.7 GB for
 the whole make target (the detailed route) and 7.1 GB for the tool. The
 final look-ahead took 3,923 s for its tree and route and 2,269 s for its
 detailed step, on a machine shared with the release run and CI.
+
+The three-change list's look-ahead database, routed in detail and
+extracted by the flow, was then signed off in a fresh process (variant
+``u73_relief3``, a copy of that look-ahead's final stage) and judged
+against the baseline. Sign-off fails the same four bars with the same
+figures as the detailed step, so the check's refusal stands::
+
+    setup WNS func SS          pass  -0.1330 ns against -0.1552 ns, noise 0.0000 ns
+    setup WNS slow SS          FAIL  -0.0932 ns against -0.0612 ns, noise 0.0000 ns
+    setup TNS func SS          FAIL  -13.8600 ns against -9.2780 ns, noise 0.0000 ns
+    setup TNS slow SS          FAIL  -11.5400 ns against -5.5980 ns, noise 0.0000 ns
+    hold TNS slow FF           FAIL  -0.0203 ns against -0.0202 ns, noise 0.0000 ns
+    cell area                  pass  6621.5 um2, -0.07% (at most +3.0%)
+    judge_bars: 10 of 14 bars met, failed: setup WNS slow SS, setup TNS func SS,
+      setup TNS slow SS, hold TNS slow FF
+
+The three changes are three of the five that met every bar in
+``runs/router_lookahead2.rst``, where mission-mode setup TNS was 1.7 ns
+better than the baseline's. The stock repair and route after the tree
+land far apart for lists that differ by two paddings, and the check can
+only find a list that holds by judging more of them, which the time
+limit does not allow at full size (README known issues 4 and 51).
+
+The run's continuation took the empty list's stages and found the stale
+``u73_relief`` folder again, so its bars stopped undecided as in the
+release run. With ``flow/stage.py`` at commit 9725ca3 the same
+continuation took the tree and route again with their logs::
+
+    stage.py: noc_router/u73_relief cts has no 4_1_cts.log, so it is done again
+    stage.py: noc_router/u73_relief cts taken from the look-ahead
+    stage.py: noc_router/u73_relief grt has no 5_1_grt.log, so it is done again
+    stage.py: noc_router/u73_relief grt taken from the look-ahead
+
+and ``judge_bars.py`` then met 14 of 14 bars, the block being the
+baseline.
+
+7. Not run or not checked
+=========================
+
+- No feedback round ran (``rounds`` 0), and at full size no cut-back
+  candidate was judged with the detailed step.
+- The route step of the look-ahead still times both corners in one
+  session (README known issue 60); it now decides only lists with a route
+  loss.
+- The five-change list of section 4 was judged from stored results, not
+  in a run.
+- No bench was run on a final netlist.
