@@ -117,7 +117,9 @@ of slow-mode setup WNS and 5.9 ns of slow-mode TNS at the detailed step,
 no time was left for a cut-back candidate, and the empty list was adopted,
 so the 73% block handed back is again the baseline. The release target
 ran as one command (commit e31cc1f); its bars stopped undecided for a
-missing log (known issue 61) and were met, 14 of 14, when judged by hand.
+missing log (known issue 61, since fixed) and were met, 14 of 14, when
+judged by hand. Sign-off of the refused three-change list fails the same
+four bars with the same figures as the detailed step.
 The CI figures come from a clean clone of commit c7c7849, on which all
 eight steps passed in 674 s beside a full-size look-ahead (unit tests
 478 s with 638 passed and the 7 listed misses failed, bench 12 s, bench
@@ -249,7 +251,7 @@ slow; known issue 4).
   section 5, but its relief run had 12 minutes for trials and kept no
   change, and its bars stopped undecided for a missing global-route log
   of a stale continuation folder (known issue 61, fixed since in
-  `flow/stage.py` and not yet run at full size).
+  `flow/stage.py`, commit 9725ca3, and seen deciding them at full size).
 - The freeze rule is not met (known issue 1): no step of the window that
   the stock flow completes leaves detailed-route violations, and the
   router is frozen at 73%, where the stock route ends clean.
@@ -989,7 +991,9 @@ it is left as it is.
     keeps logs is now done again (`tests/flow/test_stage_logs.py`, written
     by a helper who did not write the change; four of its six tests fail
     on the script before it). A source that lacks the log itself is still
-    taken without it, and then again on every later call; no full-size
-    continuation has run with the change.
+    taken without it, and then again on every later call. At full size
+    the fixed script took the stale folder's tree and route again with
+    their logs, and the bars were then decided (`runs/router_detail.rst`
+    section 6).
     Bar: none directly; it stops the release run's judgment, never
     passes it.
