@@ -455,6 +455,19 @@ listed in the following table.
        copies; its case overflow-3 found the lost path unmarked, fixed in
        commit d7b67e9), and ``runs/router_detail.rst`` section 4
 
+   * - R28
+     - A stage was up to date on its stamp and result alone, so a
+       continuation folder written before taken stages brought their logs
+       stayed without ``5_1_grt.log``, and the release run's bars stopped
+       undecided.
+     - medium
+     - A stage whose ORFS log is missing from a variant that keeps logs is
+       done again (``flow/stage.py``), and the stand-in flow writes the
+       stage logs as ORFS does.
+     - ``tests/flow/test_stage_logs.py`` (written by a helper who did not
+       write the change; four of its six tests fail on the script before
+       it), and the continuation of ``runs/router_detail.rst`` section 6
+
 4. Review of the floorplan and repair rule
 ==========================================
 
