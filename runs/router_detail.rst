@@ -28,11 +28,13 @@ costs no second route.
 
 The step's timing was run on the 73% baseline's final database and
 parasitics and set beside that database's sign-off
-(``signoff run --only timing,layout,logic``). Its first form, with both
-corners' Liberty in one session, read hold at FF 3.0 ps worse than
-sign-off in both modes (README known issue 60). With one corner to a
-session the two agree to the reported digit, as the following table
-shows.
+(``signoff run --only timing,layout,logic``). Its first form read each
+mode's constraints before the parasitics, so the ports' reference pins
+were picked from arrivals without wire delay, and hold at FF read 6.4 ps
+better than sign-off. With the parasitics read first but both corners'
+Liberty in one session, hold at FF read 3.0 ps worse (README known issue
+60). With one corner to a session the two agree to the reported digit,
+as the following table shows.
 
 ===========  =============================  =============================
 Scene        Setup WNS / TNS (ns)           Hold WNS / TNS (ns)
@@ -52,10 +54,10 @@ The two timing children took 203 s together at full size.
 3. Reduced router
 =================
 
-The reduced router was relieved with the detailed step on (its own
-``relief_run.cfg`` with ``detail`` 1, ``time_min`` 60 and
-``lookahead_parallel`` 1, tool at commit e31cc1f) after its stock
-baseline had run to final. The initial look-ahead took all four stages
+The reduced router was relieved with the detailed step on (a
+configuration over its ``relief_run.cfg``, not committed, that set
+``detail`` 1, ``time_min`` 60 and ``lookahead_parallel`` 1; tool at
+commit e31cc1f) after its stock baseline had run to final. The initial look-ahead took all four stages
 from the baseline. Its global-route timing reads mission-mode setup WNS
 as 6.4 ps where the detailed step reads 65.3 ps, which is the size of
 error that zero budgets meet.
