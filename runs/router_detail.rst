@@ -54,10 +54,12 @@ The two timing children took 203 s together at full size.
 3. Reduced router
 =================
 
-The reduced router was relieved with the detailed step on (a
-configuration over its ``relief_run.cfg``, not committed, that set
-``detail`` 1, ``time_min`` 60 and ``lookahead_parallel`` 1; tool at
-commit e31cc1f) after its stock baseline had run to final. The initial look-ahead took all four stages
+The reduced router was relieved with the detailed step on
+(``make router_small_relief RELIEF_CFG=relief_detail.cfg``, whose
+configuration sets ``detail`` 1, ``time_min`` 60 and
+``lookahead_parallel`` 1; tool at commit e31cc1f, the configuration
+committed afterwards with the same content) after its stock baseline had
+run to final (``make router_small_continue``). The initial look-ahead took all four stages
 from the baseline. Its global-route timing reads mission-mode setup WNS
 as 6.4 ps where the detailed step reads 65.3 ps, which is the size of
 error that zero budgets meet.
