@@ -264,9 +264,10 @@ slow; known issue 4).
   (-0.04%), equivalence and other classes; 8 of 14 bars met. Its 16
   relieved spots are pin-access spots by the specification's rule (known
   issue 54).
-- The final check can judge two or three lists at full size, since a
-  look-ahead there takes 44 to 111 minutes (known issues 25 and 51), and
-  no feedback round has run at full size. The pin-access pair cannot be
+- The final check can judge two or three lists at full size without the
+  detailed step and one or two with it, since a look-ahead there takes
+  44 to 111 minutes and the detailed step 30 to 38 more (known issues 25
+  and 51), and no feedback round has run at full size. The pin-access pair cannot be
   derived from a clean baseline; the guard band of 0.153 ns derived at
   73% was used in `runs/router_lookahead2.rst` (known issue 55).
 - The reduced router's global route at placement does not overflow
