@@ -116,7 +116,8 @@ sign-off. At full size (commit ce1631c) its three-change list lost 32 ps
 of slow-mode setup WNS and 5.9 ns of slow-mode TNS at the detailed step,
 no time was left for a cut-back candidate, and the empty list was adopted,
 so the 73% block handed back is again the baseline. The release target
-ran as one command (commit e31cc1f); its bars stopped undecided for a
+ran as one command (commit e31cc1f), on a build folder that held the
+baseline's stages, not an empty one; its bars stopped undecided for a
 missing log (known issue 61, since fixed) and were met, 14 of 14, when
 judged by hand. Sign-off of the refused three-change list fails the same
 four bars with the same figures as the detailed step.
@@ -125,7 +126,8 @@ eight steps passed in 674 s beside a full-size look-ahead (unit tests
 478 s with 638 passed and the 7 listed misses failed, bench 12 s, bench
 without probes 11 s, flow scripts 80 s with 121 passed, reduced router
 268 s, end to end 183 s, SRAM equivalence 88 s, planted faults 406 s).
-The commits after it change records and documents only. The full-size
+The commits after it change records, documents and the reduced router's
+detailed-step relief configuration, which CI does not use. The full-size
 figures name their run record and commit.
 
 ### Met
