@@ -342,6 +342,8 @@ Key                      Value
 ``excluded``             for a round, the changes of ``from`` that it barred
 ``dropped``              for a cut-back list, the changes of ``from`` it leaves out
 ``batch``                for a cut-back list, its batch (1, 2 or 3)
+``early``                for a cut-back list, true when it was judged side by side with
+                         the final look-ahead of ``relief`` (7.7), else false
 ``changes``              the count of its kept changes
 ``kept``                 the ids of its kept changes, in list order
 ``refused``              changes applied again by its build and refused there, or
@@ -1186,6 +1188,33 @@ side, and then ``cut2`` = (C2, C5) and ``prefix1`` = (C2). If none of
 them holds, batch 2 has no length between lo = 0 and hi = 1, and batch 3
 judges the empty list.
 
+With ``lookahead_early`` = e above 0, the final check does not wait for
+the relief run's list L to lose before it builds candidates. It judges L
+together with the prefixes of L whose lengths the bisection would take
+first with p = e: round(i x \|L\| / (e + 1)), i = 1 … e, halves up, those
+strictly between 0 and \|L\| and each once. They are built and judged as
+the cut-back's candidates are, each in a job process of its own, and L by
+its replay and look-ahead in a job process of its own, all side by side;
+they are named ``prefix<k>``, reported as batch 2 with ``early`` true, and
+their detailed steps take turns with L's on the flow's one detailed route.
+When L holds, it is adopted with the outcome ``held``, as without them.
+When L loses, the cut-back follows with them already judged: the
+bisection counts them and never judges them again, and they stand as a
+batch judged before batch 1, so when one of them holds no batch starts
+and the one adopted is ranked among those that hold, as above. The early
+group is started only while the time left to the run's end is at least
+its reserve (8.3), and otherwise L is judged alone and the cut-back
+follows as above. Feedback rounds build from L's blamed changes, which the
+early group is started without, so a configuration that sets both
+``lookahead_early`` and ``rounds`` above 0 is refused (``CONFIG``).
+
+For example, with L = (C2, C4, C5, C7, C9) and e = 2, L, ``prefix2`` =
+(C2, C4) and ``prefix3`` = (C2, C4, C5) are judged side by side. If L
+loses and ``prefix3`` holds, ``prefix3`` is adopted with the outcome
+``cut_back`` and no batch starts. If neither prefix holds, the cut-back
+starts with batch 1 from L's blamed changes; its bisection then has
+hi = 2 and judges ``prefix1`` alone.
+
 The empty list replays to the input itself. When no candidate has held
 and the time left allows no further build, the empty list is adopted
 unbuilt: the initial look-ahead stands for its check, the outputs are a
@@ -1386,6 +1415,9 @@ Name                      Default          Meaning
 ``lookahead_parallel``    2                cut-back lists built and judged side by side (7.7),
                                            each with its own tool run and look-ahead, from 1
                                            to 16
+``lookahead_early``       0                prefixes of the relief run's list judged side by
+                                           side with its final look-ahead (7.7), from 0 to 15;
+                                           above 0 only with ``rounds`` 0
 ``time_min``              120              wall time of one run, look-aheads included
 ========================  ===============  ======================================================
 
@@ -1509,9 +1541,22 @@ trial once the time left is less than the reserve::
 
   T_reserve = (1 + rounds) x T_LA + T_out + rounds x T_replay + T_group   (look-ahead on)
   T_reserve = T_out                                                       (look-ahead off)
+  T_reserve = T_out + T_group + e x T_DS                                  (lookahead_early e above 0)
 
 where T_LA is measured on the initial look-ahead, and T_out and each
-T_replay are taken as the measured load time. That is T_load as the run
+T_replay are taken as the measured load time. With early candidates
+(7.7) the rounds are zero, and the final look-ahead of the relief run's
+list is judged side by side with its prefixes, whose builds are covered
+by T_group. Their trees and global routes run at once, but their
+detailed steps take turns on the flow's one detailed route, so the group
+ends up to e detailed steps later than one list alone would. T_DS is the
+initial look-ahead's detailed step, its ``detail_seconds``, and zero when
+the look-ahead takes no detailed step. No group of the cut-back is
+reserved beyond the early one, which takes its place; a later group
+starts only while the time left allows it, as below. At full size, with
+T_LA of 88 minutes, T_DS of 33 and e = 2, the reserve is about 174
+minutes against 187 for the final look-ahead and one group judged one
+after the other, and it judges three lists instead of two. That is T_load as the run
 measures it, the wall time from the start of loading to the first trial
 without the initial look-ahead. With the look-ahead off no final check or
 feedback round follows the trials, so only the outputs are reserved.
@@ -1531,7 +1576,9 @@ child is started only while at least 2 x T_load is left to the deadline,
 which covers its own load and that reserve. With less time left the round
 is not run, and the cut-back follows (7.7).
 
-A candidate of the cut-back is started only while the time left to the
+The early group of the final check is started only while the time
+left to the run's end is at least T_group + e x T_DS + T_out, and the
+deadline handed to its builds is that of a candidate, below. A candidate of the cut-back is started only while the time left to the
 run's end is at least T_group + T_out, and its build is handed the
 deadline of the run's end less T_out, T_replay and T_LA, which leaves it
 T_build at least. Its re-applied trials are stopped by the same guard as a

@@ -33,6 +33,7 @@ namespace eval congrelief::config {
     lookahead_area_pct  3.0
     rounds              1
     lookahead_parallel  2
+    lookahead_early     0
     time_min            120
   }
   variable optional_budgets {hold_delta_ns}
@@ -121,13 +122,21 @@ proc congrelief::config::check_ranges {cfg} {
       check_range $cfg budgets $name 0 1e9
     }
   }
-  foreach name {rounds lookahead_parallel time_min} {
+  foreach name {rounds lookahead_parallel lookahead_early time_min} {
     if {![string is integer -strict [dict get $cfg budgets $name]]} {
       error "budgets $name must be a whole number, got '[dict get $cfg budgets $name]'"
     }
   }
   check_range $cfg budgets rounds 0 100
   check_range $cfg budgets lookahead_parallel 1 16
+  check_range $cfg budgets lookahead_early 0 15
+
+  # Early candidates are judged before the relief run's list has lost, so
+  # no blamed change is known to build a feedback round from (7.7)
+  if {[dict get $cfg budgets lookahead_early] > 0 && [dict get $cfg budgets rounds] > 0} {
+    error "budgets lookahead_early [dict get $cfg budgets lookahead_early] needs rounds 0,\
+      got rounds [dict get $cfg budgets rounds]"
+  }
   check_range $cfg budgets time_min 1 1e6
 }
 

@@ -91,8 +91,8 @@ proc congrelief::lookahead::report_entry {} {
 proc congrelief::lookahead::list_record {name metrics} {
   set info [expr {[dict exists $metrics info] ? [dict get $metrics info] : {}}]
   set record [dict create name [expr {$name eq "final" ? "relief" : $name}] from "" dropped {} batch "" \
-                kept {} refused {} closed "" overflow_removed "" built 1]
-  foreach key {from dropped batch kept refused closed overflow_removed built} {
+                early 0 kept {} refused {} closed "" overflow_removed "" built 1]
+  foreach key {from dropped batch early kept refused closed overflow_removed built} {
     if {[dict exists $info $key]} {
       dict set record $key [dict get $info $key]
     }
@@ -1304,9 +1304,35 @@ proc congrelief::lookahead::final {result_odb} {
   }
   set reference [dict get $results initial]
   set out_dir [dict get $::congrelief::config out_dir]
-  set replayed [replay_list [dict get $outputs changes] [file join $out_dir lookahead_replayed.odb] \
-                  [file join $out_dir lookahead_replay.log]]
-  set metrics [judge $replayed final $reference $::congrelief::hotspots]
+  set judged [dict create name relief changes $::congrelief::changes hotspots $::congrelief::hotspots \
+                calibration [initial_metrics_file]]
+
+  # With early candidates the relief run's list is judged side by side with
+  # its first prefixes of the bisection, while the time left holds them
+  set state ""
+  set list [kept_of $::congrelief::changes]
+  set early [budget lookahead_early 0]
+  set lengths [early_lengths [llength $list] $early]
+  if {[llength $lengths]} {
+    set left [expr {([::congrelief::trial::deadline] - [clock milliseconds]) / 1000.0}]
+    if {$left >= [early_seconds] + $::congrelief::trial::load_seconds} {
+      set state [dict create judged $judged lost {} reference $reference seen [dict create $list 1] \
+                   names {} number 0 timed_out 0]
+      set state [judge_batch $state [lmap length $lengths {lrange $list 0 $length-1}] 2 1]
+    } else {
+      set stopped "early candidates not judged: the time left, [format %.0f $left] s, is less than\
+        their group's [format %.0f [expr {[early_seconds] + $::congrelief::trial::load_seconds}]] s"
+      incr ::congrelief::trial::time_stopped [llength $lengths]
+      ::congrelief::log $stopped
+    }
+  }
+  if {$state ne ""} {
+    set metrics [dict get $results final]
+  } else {
+    set replayed [replay_list [dict get $outputs changes] [file join $out_dir lookahead_replayed.odb] \
+                    [file join $out_dir lookahead_replay.log]]
+    set metrics [judge $replayed final $reference $::congrelief::hotspots]
+  }
   set lost [blame [losses $reference $metrics] $metrics $reference]
   dict set results final lost $lost
   dict set results final info [list_info relief "" [own_summary]]
@@ -1322,8 +1348,6 @@ proc congrelief::lookahead::final {result_odb} {
   # Each round's losses name changes of the list that was judged, the
   # relief run's at first and then the last round's, so the barred
   # signatures are taken from that list.
-  set judged [dict create name relief changes $::congrelief::changes hotspots $::congrelief::hotspots \
-                calibration [initial_metrics_file]]
   set exclude {}
   set rounds [budget rounds 1]
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -1380,7 +1404,7 @@ proc congrelief::lookahead::final {result_odb} {
     ::congrelief::log "feedback rounds stop: $stopped"
   }
 
-  cut_back $judged $lost $reference
+  cut_back $judged $lost $reference $state
 
   # A lost check keeps the relief run's own list in the outputs
   if {$outcome eq "lost"} {
@@ -1539,6 +1563,37 @@ proc congrelief::lookahead::round_calibration {dir} {
 # time each, a replay and a look-ahead
 proc congrelief::lookahead::group_seconds {} {
   return [expr {[initial_seconds] + 3.0 * $::congrelief::trial::load_seconds}]
+}
+
+# The initial look-ahead's detailed step, zero when the look-ahead takes
+# none; lists judged side by side take turns on the flow's one detailed
+# route, one such step each
+proc congrelief::lookahead::detail_step_seconds {} {
+  variable results
+  if {[detail_enabled] && [dict exists $results initial detail_seconds]} {
+    return [dict get $results initial detail_seconds]
+  }
+  return 0.0
+}
+
+# The early group of the final check: one group of the cut-back, whose
+# lists' detailed steps wait for each other (8.3)
+proc congrelief::lookahead::early_seconds {} {
+  return [expr {[group_seconds] + [budget lookahead_early 0] * [detail_step_seconds]}]
+}
+
+# Lengths of the prefixes of a list of count changes that are judged
+# beside its final look-ahead: those the bisection takes first with
+# p = early, strictly between 0 and count (7.7)
+proc congrelief::lookahead::early_lengths {count early} {
+  set lengths {}
+  for {set index 1} {$index <= $early} {incr index} {
+    set length [expr {int(round($index * double($count) / ($early + 1)))}]
+    if {$length > 0 && $length < $count && $length ni $lengths} {
+      lappend lengths $length
+    }
+  }
+  return $lengths
 }
 
 # Caps and time left for a feedback round's child. The round shares the
@@ -1702,7 +1757,7 @@ proc congrelief::lookahead::replay_list {changes odb log} {
 # are B: batch 1 drops each change of B alone, then all of B, then keeps
 # the prefix ahead of B's first change; batch 2 bisects on prefixes;
 # batch 3 is the empty list. A batch follows only when none before held.
-proc congrelief::lookahead::cut_back {judged lost reference} {
+proc congrelief::lookahead::cut_back {judged lost reference {state ""}} {
   variable results
   variable adopted
   variable outcome
@@ -1710,22 +1765,32 @@ proc congrelief::lookahead::cut_back {judged lost reference} {
   set named [responsible $lost]
   set blamed [lmap id $list {expr {$id in $named ? $id : [continue]}}]
   set parallel [budget lookahead_parallel 2]
-  set state [dict create judged $judged lost $lost reference $reference seen [dict create $list 1] \
-               names {} number 0 timed_out 0]
+
+  # The early candidates, judged beside the final look-ahead, stand as a
+  # batch ahead of batch 1
+  if {$state eq ""} {
+    set state [dict create judged $judged lost $lost reference $reference seen [dict create $list 1] \
+                 names {} number 0 timed_out 0]
+  } else {
+    dict set state lost $lost
+  }
+  set holding [holding_of $state]
 
   # Batch 1
-  set batch {}
-  foreach id $blamed {
-    lappend batch [lmap other $list {expr {$other eq $id ? [continue] : $other}}]
+  if {[llength $holding] == 0} {
+    set batch {}
+    foreach id $blamed {
+      lappend batch [lmap other $list {expr {$other eq $id ? [continue] : $other}}]
+    }
+    if {[llength $blamed] > 1} {
+      lappend batch [lmap other $list {expr {$other in $blamed ? [continue] : $other}}]
+    }
+    if {[llength $blamed]} {
+      lappend batch [lrange $list 0 [lsearch -exact $list [lindex $blamed 0]]-1]
+    }
+    set state [judge_batch $state $batch 1]
+    set holding [holding_of $state]
   }
-  if {[llength $blamed] > 1} {
-    lappend batch [lmap other $list {expr {$other in $blamed ? [continue] : $other}}]
-  }
-  if {[llength $blamed]} {
-    lappend batch [lrange $list 0 [lsearch -exact $list [lindex $blamed 0]]-1]
-  }
-  set state [judge_batch $state $batch 1]
-  set holding [holding_of $state]
 
   # Batch 2
   if {[llength $holding] == 0 && ![dict get $state timed_out]} {
@@ -1827,9 +1892,10 @@ proc congrelief::lookahead::prefix_bounds {state list} {
 # time, each in its own job process that runs the build, the replay and
 # the look-ahead. A candidate starts only while one group of the cut-back
 # still fits before the outputs' reserve.
-proc congrelief::lookahead::judge_batch {state batch number} {
+proc congrelief::lookahead::judge_batch {state batch number {early 0}} {
   variable results
   variable stopped
+  variable outputs
   set judged [dict get $state judged]
   set list [kept_of [dict get $judged changes]]
   set out_dir [dict get $::congrelief::config out_dir]
@@ -1853,10 +1919,25 @@ proc congrelief::lookahead::judge_batch {state batch number} {
   set load $::congrelief::trial::load_seconds
   set running {}
   set started {}
+
+  # An early group starts the relief run's own list first, by its replay
+  # and look-ahead in a job of its own, and every candidate beside it; the
+  # time left was checked for the whole group
+  if {$early} {
+    set parallel [expr {[llength $queue] + 1}]
+    set final_dir [file join $out_dir final_check]
+    file delete -force $final_dir
+    file mkdir $final_dir
+    set extra [dict create kind final changes [dict get $outputs changes] \
+                 odb [file join $out_dir lookahead_replayed.odb] log [file join $out_dir lookahead_replay.log] \
+                 spots $::congrelief::hotspots]
+    dict set running final [start_job $final_dir final {} {} $extra]
+    ::congrelief::log "final check: the relief list's look-ahead runs beside [llength $queue] early candidates"
+  }
   while {[llength $queue] || [dict size $running]} {
     while {[llength $queue] && [dict size $running] < $parallel} {
       set left [expr {([::congrelief::trial::deadline] - [clock milliseconds]) / 1000.0}]
-      if {$left < [group_seconds] + $load} {
+      if {!$early && $left < [group_seconds] + $load} {
         set note "cut-back stopped with [llength $queue] candidates unjudged: the time left is spent"
         incr ::congrelief::trial::time_stopped [llength $queue]
         set stopped [expr {$stopped eq "" ? $note : "$stopped; $note"}]
@@ -1889,12 +1970,28 @@ proc congrelief::lookahead::judge_batch {state batch number} {
     set running [poll_jobs $running]
   }
 
+  # The relief run's own list stops the run when its replay or look-ahead
+  # fails, as it does when judged alone
+  if {$early} {
+    set job [job_result $final_dir]
+    if {[dict get $job status] ne "ok"} {
+      ::congrelief::fail LOOKAHEAD "final look-ahead's [dict get $job step] failed: [dict get $job message]\
+        (see [file join $final_dir job.log])"
+    }
+    set metrics ""
+    source [file join $out_dir lookahead final metrics.tcl]
+    dict set results final $metrics
+    ::congrelief::log "look-ahead final: overflow [dict get $metrics overflow],\
+      area [format %.1f [dict get $metrics area_um2]] um2, [dict get $metrics seconds] s"
+  }
+
   # Figures and losses of each candidate, blamed on its own changes
   foreach candidate $started {
     set name [dict get $candidate name]
     set dir [file join $out_dir cut_back $name]
     set info [dict create name $name from [dict get $judged name] dropped [dict get $candidate dropped] \
-                kept [dict get $candidate kept] batch $number built 0 closed 0 overflow_removed 0 refused {}]
+                kept [dict get $candidate kept] batch $number early $early built 0 closed 0 overflow_removed 0 \
+                refused {}]
     set job [job_result $dir]
     if {[dict get $job status] ne "ok"} {
       set loss [dict create kind build text "[dict get $job step] failed: [dict get $job message]" changes {}]
@@ -1909,7 +2006,7 @@ proc congrelief::lookahead::judge_batch {state batch number} {
     set lost [blame [losses [dict get $state reference] $metrics [dict get $summary hotspots]] $metrics \
                 [dict get $state reference] [dict get $summary changes]]
     set info [dict merge $info [list_info $name [dict get $judged name] $summary [dict get $candidate dropped]] \
-                [dict create batch $number built 1]]
+                [dict create batch $number early $early built 1]]
     dict set results $name [dict merge $metrics [dict create lost $lost info $info]]
     ::congrelief::log "cut-back: $name [expr {[llength $lost] ? "loses ([join [loss_texts $lost] {; }])"
                                               : "holds"}], [dict get $info closed] spots closed"
@@ -1920,10 +2017,11 @@ proc congrelief::lookahead::judge_batch {state batch number} {
 # One candidate's build, replay and look-ahead run in a job process of
 # their own, so that candidates are judged side by side. Its output goes
 # to job.log in its folder, and it leaves job.tcl with its status.
-proc congrelief::lookahead::start_job {dir name limits calibration} {
+proc congrelief::lookahead::start_job {dir name limits calibration {extra {}}} {
   set job [dict create config [dict get $::congrelief::config source] \
              out_dir [dict get $::congrelief::config out_dir] dir $dir name $name limits $limits \
-             calibration $calibration reference [initial_metrics_file]]
+             calibration $calibration reference [initial_metrics_file] kind candidate]
+  set job [dict merge $job $extra]
   set file [file join $dir job_input.tcl]
   set channel [open $file w]
   puts $channel [list set job $job]
@@ -1980,20 +2078,32 @@ proc congrelief::lookahead::judge_job {file} {
   set dir [dict get $job dir]
   set name [dict get $job name]
   set result [dict create status ok]
-  foreach step {build replay look-ahead} {
+
+  # The relief run's own list is built already: its job replays the
+  # outputs' list and judges it with the run's spots
+  set final [expr {[dict exists $job kind] && [dict get $job kind] eq "final"}]
+  foreach step [expr {$final ? {replay look-ahead} : {build replay look-ahead}}] {
     set failed [catch {
       switch $step {
         build {
           child_run $dir {} [dict get $job limits] [dict get $job calibration]
         }
         replay {
-          replay_list [file join $dir changes.tcl] [file join $dir replayed.odb] [file join $dir replay.log]
+          if {$final} {
+            replay_list [dict get $job changes] [dict get $job odb] [dict get $job log]
+          } else {
+            replay_list [file join $dir changes.tcl] [file join $dir replayed.odb] [file join $dir replay.log]
+          }
         }
         look-ahead {
           set metrics ""
           source [dict get $job reference]
-          set spots [dict get [read_summary $dir] hotspots]
-          judge [file join $dir replayed.odb] $name $metrics $spots
+          if {$final} {
+            judge [dict get $job odb] final $metrics [dict get $job spots]
+          } else {
+            set spots [dict get [read_summary $dir] hotspots]
+            judge [file join $dir replayed.odb] $name $metrics $spots
+          }
         }
       }
     } message]

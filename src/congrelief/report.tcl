@@ -780,7 +780,8 @@ proc congrelief::report::list_json {record} {
   if {[dict exists $record excluded]} {
     lappend pairs excluded [strs [dict get $record excluded]]
   } elseif {[dict get $record name] ne "relief"} {
-    lappend pairs dropped [strs [dict get $record dropped]] batch [num_or_null [dict get $record batch]]
+    lappend pairs dropped [strs [dict get $record dropped]] batch [num_or_null [dict get $record batch]] \
+      early [expr {[dict get $record early] ? "true" : "false"}]
   }
   lappend pairs changes [num [dict get $record changes]] kept [strs [dict get $record kept]] \
     refused [strs [dict get $record refused]] closed [num_or_null [dict get $record closed]] \
@@ -921,6 +922,9 @@ proc congrelief::report::lookahead_text {lookahead} {
     set of [expr {$from eq "" || $from eq "relief" ? "" : " of $from"}]
     if {[regexp {^prefix([0-9]+)$} $name -> count]} {
       set what "cut-back to the first $count changes$of"
+      if {[dict get $record early]} {
+        append what ", judged beside the final look-ahead"
+      }
     } else {
       set what "cut-back $name, the $from list without [join [dict get $record dropped] ,]"
     }

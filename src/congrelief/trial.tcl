@@ -1381,7 +1381,11 @@ proc congrelief::trial::time_allows {} {
   }
   set budgets [dict get $::congrelief::config budgets]
   set due $load_seconds
-  if {[::congrelief::lookahead::enabled]} {
+  if {[::congrelief::lookahead::enabled] && [::congrelief::lookahead::budget lookahead_early 0] > 0} {
+    # The final look-ahead is judged side by side with its early prefixes,
+    # whose group takes the place of the cut-back's (8.3)
+    set due [expr {$due + [::congrelief::lookahead::early_seconds]}]
+  } elseif {[::congrelief::lookahead::enabled]} {
     set rounds [dict get $budgets rounds]
     set due [expr {$due + (1 + $rounds) * [::congrelief::lookahead::initial_seconds] \
                      + $rounds * $load_seconds + [::congrelief::lookahead::group_seconds]}]
