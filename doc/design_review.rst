@@ -467,6 +467,22 @@ listed in the following table.
      - ``tests/flow/test_stage_logs.py`` (written by a helper who did not
        write the change; four of its six tests fail on the script before
        it), and the continuation of ``runs/router_detail.rst`` section 6
+   * - R29
+     - The final check judged the relief list first and built cut-back
+       candidates only after it lost, so at full size, where one
+       look-ahead with the detailed step takes about 88 to 103 minutes,
+       the run judged one list and adopted the empty one unbuilt for
+       want of time (``runs/router_detail.rst`` section 6), although a
+       list of the same changes had met every bar.
+     - medium
+     - ``lookahead_early`` (specification 7.7 and 8.3): the relief list is
+       judged side by side with the prefixes the bisection would take
+       first, and the guard reserves one group and one detailed step for
+       each early prefix instead of two look-aheads one after the other.
+     - ``tests/unit/lookahead_early.test`` (44 tests, written by a helper
+       who did not write the change; 39 fail on the code before it, and
+       each of 21 planted faults fails at least one), and the reduced
+       router's run in ``runs/router_early.rst``
 
 4. Review of the floorplan and repair rule
 ==========================================

@@ -1554,9 +1554,10 @@ initial look-ahead's detailed step, its ``detail_seconds``, and zero when
 the look-ahead takes no detailed step. No group of the cut-back is
 reserved beyond the early one, which takes its place; a later group
 starts only while the time left allows it, as below. At full size, with
-T_LA of 88 minutes, T_DS of 33 and e = 2, the reserve is about 174
-minutes against 187 for the final look-ahead and one group judged one
-after the other, and it judges three lists instead of two. That is T_load as the run
+T_LA of 88 minutes, T_DS of 33, T_load of 2.5 and e = 2, the reserve is
+about 164 minutes against 186 for the final look-ahead and one group
+judged one after the other (T_LA - e x T_DS = 22 minutes less), and it
+judges three lists instead of two. That is T_load as the run
 measures it, the wall time from the start of loading to the first trial
 without the initial look-ahead. With the look-ahead off no final check or
 feedback round follows the trials, so only the outputs are reserved.

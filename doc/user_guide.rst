@@ -271,6 +271,21 @@ Each of those lists runs a tool process and a look-ahead at the same
 time, so its value is bounded by the machine's cores and memory
 (section 8).
 
+``lookahead_early``, 0 by default, makes the final check judge the relief
+run's list and that many of its prefixes at once, instead of waiting for
+the list to lose before the cut-back builds anything. Set it when one
+look-ahead takes a large part of ``time_min``, so that the run would
+otherwise judge one list and then adopt the empty one for want of time.
+The prefixes are those the cut-back's bisection would take first: with
+2 and a list of six changes, its first two and first four. When the
+relief list holds it is adopted as usual; when it loses, the best prefix
+that holds is adopted, and when none holds the cut-back goes on from the
+relief list's blamed changes. It needs ``rounds`` 0, since a feedback
+round builds from those blamed changes. The time guard then reserves one
+group of lists and, with the detailed step, one detailed route for each
+early prefix, since those take turns on a flow that runs one detailed
+route at a time.
+
 3. Commands
 ===========
 
@@ -849,6 +864,7 @@ Look-ahead with the detailed step      3,923 s route, 2,269 s detail    73%, ``r
                                        (detailed route peak 17.7 GB)
 ``relieve`` with the detailed step     8,743 s, peak 7.1 GB             73%, ``runs/router_detail.rst``
                                        2,894 s                          reduced router, ``runs/router_detail.rst``
+``relieve`` with two early candidates  2,997 s, peak 1.5 GB             reduced router, ``runs/router_early.rst``
 ``replay``                             75 s, 1.26 GB (329 steps)        82%, relief run 3
                                        6 minutes, 1.4 GB (4 guides)     82%, relief run 6
 ``verify``                             237 s                            78%, relief run 2

@@ -121,6 +121,13 @@ baseline's stages, not an empty one; its bars stopped undecided for a
 missing log (known issue 61, since fixed) and were met, 14 of 14, when
 judged by hand. Sign-off of the refused three-change list fails the same
 four bars with the same figures as the detailed step.
+Since commit 273abaf the final check can judge the relief list beside
+the cut-back's first prefixes (`lookahead_early`, specification 7.7), so
+that a run whose look-ahead takes most of its time judges three lists
+instead of one. On the reduced router (`runs/router_early.rst`) it judged
+four lists in 2,997 s where the run without it judged three; all four
+lost at the detailed step, and the empty list was adopted. It has not
+run at full size.
 The CI figures come from a clean clone of commit c7c7849, on which all
 eight steps passed in 674 s beside a full-size look-ahead (unit tests
 478 s with 638 passed and the 7 listed misses failed, bench 12 s, bench
@@ -269,7 +276,10 @@ slow; known issue 4).
 - The final check can judge two or three lists at full size without the
   detailed step and one or two with it, since a look-ahead there takes
   44 to 111 minutes and the detailed step 30 to 38 more (known issues 25
-  and 51), and no feedback round has run at full size. The pin-access pair cannot be
+  and 51), and no feedback round has run at full size. Early candidates
+  (commit 273abaf, `runs/router_early.rst`) judge three lists in a group
+  whose reserve is about 164 minutes at 73%, but have run on the reduced
+  router only, where all four lists judged lost. The pin-access pair cannot be
   derived from a clean baseline; the guard band of 0.153 ns derived at
   73% was used in `runs/router_lookahead2.rst` (known issue 55).
 - The reduced router's global route at placement does not overflow
@@ -869,7 +879,11 @@ it is left as it is.
     set) had 12 minutes of trials. Earlier, without the detailed step,
     `runs/router_lookahead2.rst` (200 set) took 148 minutes with 44
     minutes of trials and three lists judged. `relieve` itself does not
-    resume from `build/`.
+    resume from `build/`. With two early candidates (commit 273abaf) the
+    guard reserves about 164 minutes of the 220 at 73% for a group of
+    three lists, whose detailed steps take turns; that figure is derived,
+    not measured, since the feature has run on the reduced router only
+    (`runs/router_early.rst`, 2,997 s against 60 minutes, four lists).
     Bar: the time limit, and the number of lists the final check can
     judge.
 52. *weak* `flow/judge_bars.py` takes the noise of a figure as the size of
@@ -968,7 +982,11 @@ it is left as it is.
     of slow-mode setup WNS, and the time limit left no cut-back candidate,
     so no non-empty list has yet been adopted at 73%; what limits it now
     is the number of lists a run can judge (known issue 51), not the
-    check's error.
+    check's error. Early candidates (commit 273abaf) judge more lists in
+    the same time, but on the reduced router the prefixes of three and
+    five changes lost where the four-change prefix had held, since
+    prefixes of the same changes gain or lose about 6 ps of setup WNS in
+    no order after the stock repair and route (`runs/router_early.rst`).
     Bar: every bar that is judged against the baseline, through the list
     the tool adopts.
 60. *weak* The tool's own session and the look-ahead's route step read
