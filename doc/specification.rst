@@ -1044,9 +1044,10 @@ corner's Liberty alone and then the parasitics, and each mode's
 constraints are resolved there as above. Sign-off times a block so, and
 both points matter at full size. Reference pins picked from the clock
 arrivals follow the parasitics and the corner, and a session that read
-both corners' Liberty gave hold at FF 3 ps worse than sign-off on the
-router's baseline, most likely through the ports' driving cell, which the
-constraints name without its library. A missing or unreadable
+both corners' Liberty and gave both scenes one SPEF timed hold at FF
+3 ps worse than sign-off on the router's baseline, since the fast scene
+then takes the slow scene's pin capacitances
+(``runs/router_scene_parasitics.rst``). A missing or unreadable
 file, a count that is not a whole number, or a failed script stops the
 run with ``LOOKAHEAD``. Where detailed timing is meant, T_LA (8.3) is the
 time of both steps.

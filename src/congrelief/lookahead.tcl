@@ -435,8 +435,9 @@ proc congrelief::lookahead::measure_here {config_file odb dir {from ""}} {
 }
 
 # The configuration with the given corners alone, so that a session reads
-# only their Liberty. With both corners read, a cell named in the
-# constraints (a port's driving cell) is taken from the first library read.
+# only their Liberty. With both corners' scenes given one SPEF, the fast
+# scene was timed with the slow scene's pin capacitances
+# (runs/router_scene_parasitics.rst).
 proc congrelief::lookahead::corner_config {config corners} {
   set kept {}
   foreach corner $corners {

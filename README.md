@@ -989,18 +989,23 @@ it is left as it is.
     no order after the stock repair and route (`runs/router_early.rst`).
     Bar: every bar that is judged against the baseline, through the list
     the tool adopts.
-60. *weak* The tool's own session and the look-ahead's route step read
-    both corners' Liberty in one session. On the 73% baseline's final
-    database such a session gave hold at FF 3.0 ps worse than a session
-    that read the fast Liberty alone, which gives sign-off's figure
-    (`runs/router_detail.rst` section 2). The likeliest cause is the ports'
-    driving cell, which the constraints name without its library and which
-    is then taken from the slow library; it was not traced further. The
-    slow scenes are not affected, since the slow Liberty is read first.
-    The detailed step times each corner alone, so the final check of a
-    list without a route loss does not depend on it.
-    Bar: hold at FF, through the trials' hold limit and the timing of a
-    list that loses at the global route.
+60. *weak* A session that defines both corners' scenes and gives them
+    one SPEF times hold at FF with the slow scene's pin capacitances. On
+    the 73% baseline's final database such a session gave hold at FF 3.0 ps
+    worse than a session with the fast Liberty alone
+    (`runs/router_detail.rst` section 2). Traced on the reduced router with
+    `runs/scene_parasitics.tcl` (`runs/router_scene_parasitics.rst`): the
+    difference shows only when the scenes share one SPEF, whichever
+    corner's Liberty is read first, and goes away when each scene reads
+    the file under its own name; the ports' driving cell, which this item
+    named before, does not enter into it. No session of the tool shares a
+    SPEF: its own session and the look-ahead's route step estimate
+    parasitics from the global route, which gave the same figures in
+    both kinds of session, and the detailed step times each corner in a
+    session of its own. Whether the estimates agree at full size as well
+    was not run.
+    Bar: none now; hold at FF, should a later session give its scenes one
+    SPEF.
 61. *weak* Until commit 9725ca3 a stage was up to date when its stamp
     matched and its result existed, whether or not its logs were there.
     In the release run of `runs/router_detail.rst` the continuation of an
