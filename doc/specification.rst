@@ -1203,8 +1203,8 @@ When L loses, the cut-back follows with them already judged: the
 bisection counts them and never judges them again, and they stand as a
 batch judged before batch 1, so when one of them holds no batch starts
 and the one adopted is ranked among those that hold, as above. The early
-group is started only while the time left to the run's end is at least
-its reserve (8.3), and otherwise L is judged alone and the cut-back
+group is started only while the time left to the run's end holds its
+look-aheads (8.3), and otherwise L is judged alone and the cut-back
 follows as above. Feedback rounds build from L's blamed changes, which the
 early group is started without, so a configuration that sets both
 ``lookahead_early`` and ``rounds`` above 0 is refused (``CONFIG``).
@@ -1579,8 +1579,18 @@ which covers its own load and that reserve. With less time left the round
 is not run, and the cut-back follows (7.7).
 
 The early group of the final check is started only while the time
-left to the run's end is at least T_group + e x T_DS + T_out, and the
-deadline handed to its builds is that of a candidate, below. A candidate of the cut-back is started only while the time left to the
+left to the run's end is at least T_LA + e x T_DS, its look-aheads
+without their builds and replays. The guard stops the trials at
+T_reserve, but the last trial may start just above it and end after,
+and the outputs, with the unfixable test, are written before the final
+check, so a run that spent its trial time reaches the final check with
+T_group + e x T_DS less that overrun left. A start rule of the whole
+group would refuse it in every such run; the look-aheads alone refuse it
+only when the time left cannot hold them, in which case the group would
+run past the end by at least its detailed steps. Started at that limit,
+the group runs past the end by at most its builds and replays,
+3 x T_load. The deadline handed to its builds is that of a candidate,
+below. A candidate of the cut-back is started only while the time left to the
 run's end is at least T_group + T_out, and its build is handed the
 deadline of the run's end less T_out, T_replay and T_LA, which leaves it
 T_build at least. Its re-applied trials are stopped by the same guard as a

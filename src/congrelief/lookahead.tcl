@@ -1315,14 +1315,17 @@ proc congrelief::lookahead::final {result_odb} {
   set early [budget lookahead_early 0]
   set lengths [early_lengths [llength $list] $early]
   if {[llength $lengths]} {
+    # The last trial may end past the guard's reserve and the outputs are
+    # written since, so the group needs only its look-aheads to start (8.3)
     set left [expr {([::congrelief::trial::deadline] - [clock milliseconds]) / 1000.0}]
-    if {$left >= [early_seconds] + $::congrelief::trial::load_seconds} {
+    set needed [expr {[initial_seconds] + $early * [detail_step_seconds]}]
+    if {$left >= $needed} {
       set state [dict create judged $judged lost {} reference $reference seen [dict create $list 1] \
                    names {} number 0 timed_out 0]
       set state [judge_batch $state [lmap length $lengths {lrange $list 0 $length-1}] 2 1]
     } else {
       set stopped "early candidates not judged: the time left, [format %.0f $left] s, is less than\
-        their group's [format %.0f [expr {[early_seconds] + $::congrelief::trial::load_seconds}]] s"
+        their look-aheads' [format %.0f $needed] s"
       incr ::congrelief::trial::time_stopped [llength $lengths]
       ::congrelief::log $stopped
     }
