@@ -3,8 +3,9 @@
 # release.sh  Router release run at the frozen utilization
 #==============================================================================
 # The baseline, the no-edit run and the relief run start from one global
-# route and run side by side. Their detailed routes take turns, since
-# flow/stage.py holds one route at a time.
+# route. The baseline and the no-edit run go side by side, and the relief
+# run follows the baseline's final stage. Their detailed routes take turns,
+# since flow/stage.py holds one route at a time.
 set -u
 cd "$(dirname "$0")/.."
 freeze=${1:?usage: release.sh UTILIZATION}
@@ -65,12 +66,16 @@ baseline=$!
     signoff_run noedit ${variant}_noedit
 ) &
 noedit=$!
-# With the look-ahead on, the relief run waits for the baseline's global
-# route, so that its initial look-ahead is taken from there
+# With the look-ahead on, the relief run waits for the baseline's final
+# stage, so that its initial look-ahead takes every stage from there, the
+# detailed route and final stage of its detailed step included. Started
+# after the global route only, its detailed step found no finished route to
+# take, waited for the baseline's and the no-edit run's on the one route,
+# and counted the wait in T_LA, which left no time for trials.
 (
     case "${RELIEF_ARGS:-}" in
         *"-lookahead 0"*) ;;
-        *) until [ -f build/noc_router/stamps/${variant}_baseline/grt ]; do
+        *) until [ -f build/noc_router/stamps/${variant}_baseline/final ]; do
                kill -0 $baseline 2> /dev/null || exit 1
                sleep 60
            done ;;
