@@ -483,6 +483,24 @@ listed in the following table.
        who did not write the change; 39 fail on the code before it, and
        each of 21 planted faults fails at least one), and the reduced
        router's run in ``runs/router_early.rst``
+   * - R30
+     - The early group started only while T_group + e x T_DS + T_out was
+       left, but the guard stops the trials at that reserve less T_out,
+       the last trial ends past it and the outputs are written before the
+       final check, so every run that spent its trial time would have
+       judged the relief list alone. Found by reasoning before the first
+       full-size run; the reduced run started the group only because its
+       trials ran out first.
+     - high
+     - The group starts while its look-aheads fit, T_LA + e x T_DS
+       (specification 8.3), and may run past the end by its builds and
+       replays. The same shortfall in the start rule of later cut-back
+       candidates stays (README known issue 62).
+     - Tests early_time-4 to 10 of ``tests/unit/lookahead_early.test``,
+       rewritten and added by a second helper from the new text (47 tests
+       in all; four of them fail on the rule before the fix, and one is
+       the full-size arithmetic of a run stopped by the guard), and the
+       full-size run of ``runs/router_early.rst``
 
 4. Review of the floorplan and repair rule
 ==========================================

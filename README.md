@@ -1023,3 +1023,25 @@ it is left as it is.
     section 6).
     Bar: none directly; it stops the release run's judgment, never
     passes it.
+62. *weak* A cut-back candidate after the final look-ahead starts only
+    while T_group + T_out is left (specification 8.3), but the guard
+    reserves T_out + T_LA + T_group in all, and the outputs, the
+    unfixable test included, are written between the trials and the
+    final check. A run that spent its trial time therefore reaches the
+    cut-back short of its start rule by the last trial's overrun and by
+    any overrun of the final look-ahead: in `runs/router_detail.rst`
+    section 6 the final look-ahead took 6,193 s against T_LA 5,295 s and
+    no candidate started. The early group had the same fault in its first
+    form and now starts while its look-aheads fit (commit 8386cc9); the
+    rule of later candidates is unchanged.
+    Bar: every bar judged against the baseline, through the lists the
+    final check can judge in a run.
+63. *weak* `flow/release.sh` started the relief run at the baseline's
+    global route. From an empty build folder the relief run's initial
+    look-ahead then found no finished detailed route to take, queued its
+    own behind the baseline's and the no-edit run's on the one route, and
+    counted the wait in T_LA; the release run of this stop was stopped
+    there (`runs/router_release2.rst`). The script now waits for the
+    baseline's final stage (commit eb95ef7), which has not yet run as one
+    command from an empty build folder.
+    Bar: none directly; the release run's relief had no time for trials.
