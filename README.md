@@ -261,6 +261,13 @@ slow; known issue 4).
   change, and its bars stopped undecided for a missing global-route log
   of a stale continuation folder (known issue 61, fixed since in
   `flow/stage.py`, commit 9725ca3, and seen deciding them at full size).
+  From an empty build folder (`runs/router_release2.rst`, commit a71dede)
+  it rebuilt the baseline and the no-edit run with the earlier sign-off
+  figures in every item and zero noise, and was stopped at its relief
+  run, whose initial look-ahead queued a detailed route of its own behind
+  the baseline's (known issue 63). The script now waits for the
+  baseline's final stage (commit eb95ef7), which has not run as one
+  command; release 1.0 is not declared.
 - The freeze rule is not met (known issue 1): no step of the window that
   the stock flow completes leaves detailed-route violations, and the
   router is frozen at 73%, where the stock route ends clean.
