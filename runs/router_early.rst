@@ -79,14 +79,119 @@ of it, and both lost. Prefixes of the same eight changes gain or lose
 only by judging it; early candidates judge more lists in the same time,
 but do not choose better ones.
 
-3. Not run or not checked
+3. Full-size run
+================
+
+``make router_relief VARIANT=u73 FLOW_ARGS="ROUTER_UTILIZATION=73"`` ran
+from a clean clone of commit 22982b2 (``relief_run.cfg``: 200 minutes,
+``lookahead_early`` 2, ``rounds`` 0, ``lookahead_parallel`` 1) on the 73%
+baseline, beside the release run of ``runs/router_release2.rst`` for its
+first hour. The picture shows the relieved placement with the 55 spots,
+all of the pin-access class (``runs/router_u73_early_spots.png``).
+
+The initial look-ahead took all its stages from the baseline (T_LA
+5,101 s counted, of which T_DS 1,882 s), so the guard reserved about 158
+minutes. The trials took 39 minutes: 59 trials, with 57 candidates or
+actions left untried by the guard, kept five changes and took three back
+for setup. The list, C31, C32 and C37 (paddings at H10, H11 and H12),
+C48 (padding at H17) and C55 (pin swap at H29), is the five-change list
+that ``runs/router_lookahead2.rst`` kept and that the final check of that
+run refused on global-route timing. The final check judged it beside
+``prefix2`` and ``prefix3`` from 09:07; the three trees and routes ran at
+once (2,744 to 2,878 s for the route stage each), and the detailed steps
+took turns. The table gives the figures at the detailed step (ns); every
+detailed route ended with 0 violations and no overflow.
+
+=================  ========  =========  =========  =========
+Figure             initial   relief     prefix2    prefix3
+=================  ========  =========  =========  =========
+changes            0         5          2          3
+func SS setup WNS  -0.1552   -0.1126    -0.1320    -0.1330
+func SS setup TNS  -9.2777   -7.6002    -8.1610    -13.8635
+slow SS setup WNS  -0.0612   -0.0611    -0.0614    -0.0932
+slow SS setup TNS  -5.5983   -5.4011    -5.9809    -11.5388
+func FF hold WNS   -0.0084   -0.0082    -0.0083    -0.0078
+func FF hold TNS   -0.0162   -0.0159    -0.0164    -0.0131
+slow FF hold WNS   -0.0104   -0.0104    -0.0106    -0.0099
+slow FF hold TNS   -0.0202   -0.0202    -0.0243    -0.0203
+cell area (um2)    6,626.1   6,623.1    6,622.2    6,621.5
+look-ahead (s)     5,101     5,577      6,698      8,135
+result                       holds      loses      loses
+=================  ========  =========  =========  =========
+
+The relief list held, so it was adopted with the outcome ``held``::
+
+    congrelief: look-ahead final: overflow 0, area 6623.1 um2, 5577.275 s
+    congrelief: cut-back: prefix2 loses (func_fast hold_tns_ns -0.0164 against -0.0162;
+      slow_slow setup_wns_ns -0.0614 against -0.0612; ...)
+    congrelief: cut-back: prefix3 loses (func_slow setup_tns_ns -13.8635 against -9.2777;
+      slow_slow setup_wns_ns -0.0932 against -0.0612; ...)
+      outcome held
+      the outputs hold the list of this run's 5 kept changes
+
+``prefix3`` gave the same figures to the last digit as the three-change
+list of ``runs/router_detail.rst`` section 6, and the relief list those
+that sign-off gave the five-change list in ``runs/router_lookahead2.rst``
+section 9, so the flow repeats itself on the same list. Three spots are
+relieved (H10, H12 and H17), and H49, which no change touched, is
+reported open as the detailed step allows::
+
+    H10  pin_access  box 32.490 94.620 33.060 95.190 um 1 GCells  layers M2,M3
+      overflow 0 -> 0  peak ratio 1.000 -> 0.867  pins 19 -> 14
+      changes tried C31 kept C31
+      result relieved
+    H49  pin_access  box 46.740 94.620 47.310 95.190 um 1 GCells  layers M3
+      result open: found open by the final check, which adopted its list since the
+      detailed route and overflow meet the budgets: H49 open again on the look-ahead's
+      route: 1 GCells past both pin-access thresholds
+
+The report line of a relieved spot ended in an empty reason after a
+colon (``result relieved:``), which the text report now leaves out.
+
+The relief run took 11,115 s (185 minutes) of its 200, with a peak of
+8.3 GB for the tool and 25.2 GB for the largest process of the make
+target. The continuation took the tree, route, detailed route and final
+stages from the relief list's look-ahead by stamp. Verify passed (replay
+comparison 0 differences, equivalence proved). Sign-off in a fresh
+process (``signoff run --only timing,layout,logic``, variant
+``u73_relief``) judged against the baseline and no-edit run met every
+bar::
+
+    detailed-route violations  pass  0 (baseline 0)
+    global-route overflow      pass  0
+    setup WNS func SS          pass  -0.1126 ns against -0.1552 ns, noise 0.0000 ns
+    setup WNS slow SS          pass  -0.0611 ns against -0.0612 ns, noise 0.0000 ns
+    setup TNS func SS          pass  -7.6000 ns against -9.2780 ns, noise 0.0000 ns
+    setup TNS slow SS          pass  -5.4010 ns against -5.5980 ns, noise 0.0000 ns
+    hold WNS func FF           pass  -0.0082 ns against -0.0084 ns, noise 0.0000 ns
+    hold WNS slow FF           pass  -0.0104 ns against -0.0104 ns, noise 0.0000 ns
+    hold TNS func FF           pass  -0.0159 ns against -0.0162 ns, noise 0.0000 ns
+    hold TNS slow FF           pass  -0.0202 ns against -0.0202 ns, noise 0.0000 ns
+    legal placement            pass  pass
+    cell area                  pass  6623.1 um2, -0.04% (at most +3.0%)
+    logic equivalence          pass  pass
+    no other class grown       pass  none
+    judge_bars: 14 of 14 bars met
+
+This is the first list of changes that the tool itself adopted at 73%.
+Setup is better than the baseline's in both modes, hold is the same or
+better, and the sign-off figures equal the detailed step's.
+
+The relief list's detailed step ended first, at 10:43, and held; the two
+prefixes' steps then took the one route until 11:23, which only their
+report lines used (README known issue 64). The report gives the relief
+list's map at placement as "removes -186 tracks of overflow", as in
+``runs/router_lookahead2.rst`` (README known issue 6).
+
+4. Not run or not checked
 =========================
 
-- The feature has not run at full size. ``flow/noc_router/relief_run.cfg``
-  now sets ``lookahead_early`` 2, from which the guard reserves about 164
-  minutes of the 220 and leaves about 53 for trials; the release run of
-  this stop was started at commit a71dede, before the change.
-- The relief list held in no run with early candidates, so the path in
-  which it holds beside them ran only in the unit tests.
+- The relief list held in the full-size run, so no batch after the early
+  group ran there, and in the reduced run none of the early lists held.
+- No feedback round ran (``rounds`` 0, which early candidates need).
 - The reduced run's adopted list is the empty one, so it was not signed
   off again; its blocks are the baseline's.
+- The 200 minutes are above the specification's 120 (README known issue
+  51).
+- No bench was run on the relieved block's final netlist; equivalence
+  was proved by verify.

@@ -1094,7 +1094,12 @@ proc congrelief::report::text {runtime {lookahead {}} {area {}}} {
     if {[llength [dict get $spot changes]]} {
       lappend lines "  changes [join [dict get $spot changes] { }]"
     }
-    lappend lines "  result [dict get $spot result]: [dict get $spot reason]"
+    # A relieved spot has no reason, and its line ends at the result
+    if {[dict get $spot reason] eq ""} {
+      lappend lines "  result [dict get $spot result]"
+    } else {
+      lappend lines "  result [dict get $spot result]: [dict get $spot reason]"
+    }
     if {[dict get $spot arithmetic] ne ""} {
       set figures [dict get $spot arithmetic]
       lappend lines "  fixed demand [dict get $figures fixed_demand] against capacity\

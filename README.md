@@ -1052,3 +1052,12 @@ it is left as it is.
     baseline's final stage (commit eb95ef7), which has not yet run as one
     command from an empty build folder.
     Bar: none directly; the release run's relief had no time for trials.
+64. *weak* The early group waits for all its lists, so when the relief
+    list holds, which adopts it whatever its prefixes give, the prefixes'
+    look-aheads still run to their end. In the full-size run of
+    `runs/router_early.rst` the relief list's detailed step ended first
+    and held, and the two prefixes' detailed steps took about another
+    hour on the one route. Stopping them would need the job processes'
+    whole trees (stage script, make and the flow's tools) ended cleanly,
+    which the tool does not yet do.
+    Bar: the time limit only.
