@@ -865,6 +865,7 @@ Look-ahead with the detailed step      3,923 s route, 2,269 s detail    73%, ``r
 ``relieve`` with the detailed step     8,743 s, peak 7.1 GB             73%, ``runs/router_detail.rst``
                                        2,894 s                          reduced router, ``runs/router_detail.rst``
 ``relieve`` with two early candidates  2,997 s, peak 1.5 GB             reduced router, ``runs/router_early.rst``
+                                       11,115 s, peak 8.3 GB            73%, ``runs/router_early.rst`` section 3
 ``replay``                             75 s, 1.26 GB (329 steps)        82%, relief run 3
                                        6 minutes, 1.4 GB (4 guides)     82%, relief run 6
 ``verify``                             237 s                            78%, relief run 2
@@ -886,9 +887,10 @@ the time of the final look-ahead, the rounds and one group of cut-back
 candidates, and starts no trial once the time left is below that reserve
 (specification 8.3). The report counts the candidates left untried by
 this guard. The router's full-size runs set ``time_min`` to 200
-(``flow/noc_router/relief_run.cfg``) and each look-ahead to 14 threads,
-because the reserve of a final look-ahead and one cut-back group alone
-is about two hours at 73%. ``lookahead_parallel`` lists run
+(``flow/noc_router/relief_run.cfg``) with two early candidates and each
+look-ahead to 14 threads; the guard then reserves the early group, about
+158 minutes at 73%, and the run of ``runs/router_early.rst`` section 3
+had 39 minutes of trials and ended after 185. ``lookahead_parallel`` lists run
 side by side, each with its own tool process (about 4.4 GB in run 11)
 and its own look-ahead with its threads, so the cut-back needs that many
 times the memory and cores. Their memory together has not been measured.
@@ -901,12 +903,14 @@ On the reduced router, CI's end-to-end run without the look-ahead takes
 The main limits are listed below. Each is described, with its evidence,
 in the README's known issues, whose numbers are given.
 
-- No run has yet relieved the router within every bar. On the 73%
-  router both runs with the look-ahead handed back the baseline (issue 4).
-- The final check judges global-route timing with budgets from the
-  no-edit run, which are zero on a flow that repeats itself, so it can
-  refuse a list that meets every bar at sign-off, as the 73% router's
-  five-change list did (issue 59).
+- One run has relieved the 73% router within every bar, with five
+  changes that relieved three of its 55 spots (``runs/router_early.rst``
+  section 3); the runs before it handed back the baseline (issue 4).
+- The budgets from the no-edit run are zero on a flow that repeats
+  itself, and lists of the same changes gain or lose several picoseconds
+  after the stock repair and route in no order, so a run finds a list
+  that holds only by judging it; the detailed step and early candidates
+  let it judge about three lists at full size (issues 51 and 59).
 - Every list judged at full size lost slow-mode setup after the tree on
   endpoints that no change touched. The blame rule names changes on data
   paths only (issue 4).

@@ -124,10 +124,17 @@ four bars with the same figures as the detailed step.
 Since commit 273abaf the final check can judge the relief list beside
 the cut-back's first prefixes (`lookahead_early`, specification 7.7), so
 that a run whose look-ahead takes most of its time judges three lists
-instead of one. On the reduced router (`runs/router_early.rst`) it judged
-four lists in 2,997 s where the run without it judged three; all four
-lost at the detailed step, and the empty list was adopted. It has not
-run at full size.
+instead of one. On the reduced router (`runs/router_early.rst` section 2)
+all four lists judged lost and the empty list was adopted. At 73%
+(section 3, commit 22982b2, 200 minutes) the tool kept five changes,
+judged them at the detailed step beside two prefixes, and adopted them;
+sign-off in a fresh process met all 14 bars, with mission-mode setup WNS
+-112.6 against -155.2 ps and TNS -7.60 against -9.28 ns, slow-mode setup
+and every hold figure no worse, 0 violations, no overflow, cell area
+-0.04%, verify passed. This is the first non-empty list the tool has
+adopted at 73%. The run took 185 minutes against the specification's
+120 (known issue 51). The release target has still not completed from an
+empty build folder (`runs/router_release2.rst`, known issue 63).
 The CI figures come from a clean clone of commit c7c7849, on which all
 eight steps passed in 674 s beside a full-size look-ahead (unit tests
 478 s with 638 passed and the 7 listed misses failed, bench 12 s, bench
@@ -139,6 +146,14 @@ figures name their run record and commit.
 
 ### Met
 
+- The bars of the requirements at 73% with a list the tool adopted
+  itself (`runs/router_early.rst` section 3, tool at commit 22982b2):
+  five changes kept, judged at the detailed step beside two prefixes
+  (`lookahead_early`), adopted, replayed, continued through the stock
+  flow and signed off in a fresh process, 14 of 14 bars met with setup
+  better than the baseline's in both modes, 0 violations, no overflow,
+  cell area -0.04%, verify passed. One run so far; three of its 55
+  pin-access spots are relieved.
 - The router test block at both sizes, with its bench passing on both,
   each reset alone tested in mid-traffic with an access in the first
   cycle after it. The top selects its reduced parameter set under
@@ -245,8 +260,10 @@ slow; known issue 4).
 
 ### Open
 
-- The relief runs with the look-ahead at 73% meet all 14 bars only by
-  handing back the baseline. In `runs/router_detail.rst` section 6 the
+- One relief run with the look-ahead at 73% (`runs/router_early.rst`
+  section 3) met all 14 bars with a non-empty list, which relieved three
+  of 55 pin-access spots; the runs before it met them only by handing
+  back the baseline. In `runs/router_detail.rst` section 6 the
   final check timed the three-change list on its detailed route and
   found it worse than the baseline by 32 ps of slow-mode setup WNS and
   4.6 ns and 5.9 ns of setup TNS, on endpoints that no kept change
@@ -284,9 +301,9 @@ slow; known issue 4).
   detailed step and one or two with it, since a look-ahead there takes
   44 to 111 minutes and the detailed step 30 to 38 more (known issues 25
   and 51), and no feedback round has run at full size. Early candidates
-  (commit 273abaf, `runs/router_early.rst`) judge three lists in a group
-  whose reserve is about 164 minutes at 73%, but have run on the reduced
-  router only, where all four lists judged lost. The pin-access pair cannot be
+  (commit 273abaf, `runs/router_early.rst`) judge three lists in one
+  group; at 73% the group's relief list held, on the reduced router all
+  four lists judged lost. The pin-access pair cannot be
   derived from a clean baseline; the guard band of 0.153 ns derived at
   73% was used in `runs/router_lookahead2.rst` (known issue 55).
 - The reduced router's global route at placement does not overflow
@@ -377,8 +394,17 @@ it is left as it is.
    one blamed change lost 3.3 ps of slow-mode WNS, each loss on
    endpoints of the interface's receive logic that no change touched.
    With the zero noise of the no-edit run every such move is a loss.
+   The 82% figures stand as they are. At 73% the run of
+   `runs/router_early.rst` section 3 (commit 22982b2) judged its
+   five-change list at the detailed step beside two prefixes, adopted
+   it, and met all 14 bars at sign-off with setup better in both modes
+   (func SS WNS -112.6 against -155.2 ps, TNS -7.60 against -9.28 ns;
+   slow SS WNS -61.1 against -61.2 ps, TNS -5.40 against -5.60 ns). Its
+   two prefixes lost, so which list holds is still found only by
+   judging it.
    Bar: setup and hold against the baseline, through the list the final
-   check adopts; met at 73% only by handing back the baseline.
+   check adopts; met at 73% in one run with a non-empty list, missed at
+   82%.
 5. *weak* The look-ahead takes about 10 minutes on the reduced router and
    45 minutes at full size on the earlier machine (82% router: tree stage
    1,561 s and global route 1,005 s on six cores, `runs/router_relief.rst`
@@ -887,10 +913,12 @@ it is left as it is.
     `runs/router_lookahead2.rst` (200 set) took 148 minutes with 44
     minutes of trials and three lists judged. `relieve` itself does not
     resume from `build/`. With two early candidates (commit 273abaf) the
-    guard reserves about 164 minutes of the 220 at 73% for a group of
-    three lists, whose detailed steps take turns; that figure is derived,
-    not measured, since the feature has run on the reduced router only
-    (`runs/router_early.rst`, 2,997 s against 60 minutes, four lists).
+    guard reserves one group of three lists, whose detailed steps take
+    turns, instead of two look-aheads one after the other. At full size, with 200
+    minutes set, the guard reserved about 158 minutes (T_LA 5,101 s,
+    T_DS 1,882 s), the trials took 39 minutes, and the run ended after
+    11,115 s (185 minutes) with three lists judged
+    (`runs/router_early.rst` section 3), against the specification's 120.
     Bar: the time limit, and the number of lists the final check can
     judge.
 52. *weak* `flow/judge_bars.py` takes the noise of a figure as the size of
@@ -994,6 +1022,10 @@ it is left as it is.
     five changes lost where the four-change prefix had held, since
     prefixes of the same changes gain or lose about 6 ps of setup WNS in
     no order after the stock repair and route (`runs/router_early.rst`).
+    At full size the first run with early candidates (commit 22982b2,
+    `runs/router_early.rst` section 3) kept the same five changes, found
+    them holding at the detailed step and adopted them, and sign-off met
+    all 14 bars with the detailed step's figures.
     Bar: every bar that is judged against the baseline, through the list
     the tool adopts.
 60. *weak* A session that defines both corners' scenes and gives them
