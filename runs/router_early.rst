@@ -145,6 +145,20 @@ reported open as the detailed step allows::
       detailed route and overflow meet the budgets: H49 open again on the look-ahead's
       route: 1 GCells past both pin-access thresholds
 
+No spot was charged to a macro channel, and no macro guide, gap,
+blockage or buffer edit was proposed: every one of the 55 spots had no
+overflow in the map at placement, and the tool classes such a spot as
+pin access (specification 7.3), as its first report line says, for
+example ``H10  pin_access ... overflow 0 -> 0``. Rewiring was tried where
+the spots call for it, by pin swaps at pin-access spots, and kept where
+it gained::
+
+    H29  pin_access  box 57.000 110.010 57.570 110.580 um 1 GCells  layers M2,M3
+      overflow 0 -> 0  peak ratio 0.867 -> 0.800  pins 16 -> 16
+      changes tried C55 C56 kept C55
+      result reduced: 1 of 2 changes kept, 1 failed its checks (1 by the map, the
+      limits or the legalizer), and the trial caps of padding stopped further trials, ...
+
 The report line of a relieved spot ended in an empty reason after a
 colon (``result relieved:``), which the text report now leaves out.
 
