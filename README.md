@@ -135,13 +135,12 @@ and every hold figure no worse, 0 violations, no overflow, cell area
 adopted at 73%. The run took 185 minutes against the specification's
 120 (known issue 51). The release target has still not completed from an
 empty build folder (`runs/router_release2.rst`, known issue 63).
-The CI figures come from a clean clone of commit c7c7849, on which all
-eight steps passed in 674 s beside a full-size look-ahead (unit tests
-478 s with 638 passed and the 7 listed misses failed, bench 12 s, bench
-without probes 11 s, flow scripts 80 s with 121 passed, reduced router
-268 s, end to end 183 s, SRAM equivalence 88 s, planted faults 406 s).
-The commits after it change records, documents and the reduced router's
-detailed-step relief configuration, which CI does not use. The full-size
+The CI figures come from a clean clone of commit 1539685, on which all
+eight steps passed in 517 s (unit tests 408 s with 685 passed and the 7
+listed misses failed, bench 10 s, bench without probes 8 s, flow scripts
+78 s with 121 passed, reduced router 226 s, end to end 140 s, SRAM
+equivalence 61 s, planted faults 291 s). The commits after it change
+records and documents only. The full-size
 figures name their run record and commit.
 
 ### Met
