@@ -1198,7 +1198,14 @@ the cut-back's candidates are, each in a job process of its own, and L by
 its replay and look-ahead in a job process of its own, all side by side;
 they are named ``prefix<k>``, reported as batch 2 with ``early`` true, and
 their detailed steps take turns with L's on the flow's one detailed route.
-When L holds, it is adopted with the outcome ``held``, as without them.
+When L holds, it is adopted with the outcome ``held``, as without them,
+whatever its prefixes give: so when L's look-ahead ends and holds while
+prefixes still run, those are stopped at once, each with its job
+process and every process under it (the build, the replay and the
+look-ahead's stage flow) ended, and they are left unjudged. They appear
+in no list of the report; ``stopped`` names them and says that the
+relief list held. A prefix that ended before L's look-ahead stays judged
+and reported as above. When L loses, every prefix runs to its end.
 When L loses, the cut-back follows with them already judged: the
 bisection counts them and never judges them again, and they stand as a
 batch judged before batch 1, so when one of them holds no batch starts
