@@ -501,6 +501,20 @@ listed in the following table.
        in all; four of them fail on the rule before the fix, and one is
        the full-size arithmetic of a run stopped by the guard), and the
        full-size run of ``runs/router_early.rst``
+   * - R31
+     - The early group waited for all its lists, so when the relief list
+       held, its prefixes' look-aheads still ran to their end, about an
+       hour of detailed steps on the one route in the full-size run of
+       ``runs/router_early.rst`` section 3.
+     - medium
+     - When the relief list holds, the prefixes still running are stopped
+       and left unjudged (specification 7.7). Every process under each job
+       is stopped with SIGSTOP before any is killed, so that none escapes
+       the tree, which frees the detailed-route lock.
+     - ``tests/unit/lookahead_early_stop.test`` (12 tests, written by a
+       helper who did not write the change; 6 fail on the code before it
+       and 2 on a fix that ends the job process alone). Not yet run at
+       full size.
 
 4. Review of the floorplan and repair rule
 ==========================================

@@ -1204,8 +1204,10 @@ prefixes still run, those are stopped at once, each with its job
 process and every process under it (the build, the replay and the
 look-ahead's stage flow) ended, and they are left unjudged. They appear
 in no list of the report; ``stopped`` names them and says that the
-relief list held. A prefix that ended before L's look-ahead stays judged
-and reported as above. When L loses, every prefix runs to its end.
+relief list held. They are not counted in ``time_stopped``, and their
+folders keep whatever their steps wrote. A prefix whose job ended before
+L's losses were worked out stays judged and reported as above. When L
+loses, every prefix runs to its end.
 When L loses, the cut-back follows with them already judged: the
 bisection counts them and never judges them again, and they stand as a
 batch judged before batch 1, so when one of them holds no batch starts

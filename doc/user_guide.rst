@@ -278,7 +278,9 @@ look-ahead takes a large part of ``time_min``, so that the run would
 otherwise judge one list and then adopt the empty one for want of time.
 The prefixes are those the cut-back's bisection would take first: with
 2 and a list of six changes, its first two and first four. When the
-relief list holds it is adopted as usual; when it loses, the best prefix
+relief list holds it is adopted as usual, and prefixes still running
+then are stopped unjudged, which the report's ``stopped`` line names;
+when it loses, the best prefix
 that holds is adopted, and when none holds the cut-back goes on from the
 relief list's blamed changes. It needs ``rounds`` 0, since a feedback
 round builds from those blamed changes. The time guard then reserves one

@@ -1923,6 +1923,7 @@ proc congrelief::lookahead::judge_batch {state batch number {early 0}} {
   set load $::congrelief::trial::load_seconds
   set running {}
   set started {}
+  set final_done 0
 
   # An early group starts the relief run's own list first, by its replay
   # and look-ahead in a job of its own, and every candidate beside it; the
@@ -1972,21 +1973,25 @@ proc congrelief::lookahead::judge_batch {state batch number {early 0}} {
         [llength $list] changes of [dict get $judged name]"
     }
     set running [poll_jobs $running]
-  }
 
-  # The relief run's own list stops the run when its replay or look-ahead
-  # fails, as it does when judged alone
-  if {$early} {
-    set job [job_result $final_dir]
-    if {[dict get $job status] ne "ok"} {
-      ::congrelief::fail LOOKAHEAD "final look-ahead's [dict get $job step] failed: [dict get $job message]\
-        (see [file join $final_dir job.log])"
+    # A relief list that holds is adopted whatever its prefixes give, so
+    # the prefixes still running are ended with their whole process trees
+    if {$early && !$final_done && ![dict exists $running final]} {
+      set final_done 1
+      if {[dict get [job_result $final_dir] status] ne "ok"} {
+        set running [stop_jobs $running]
+      }
+      final_result $final_dir $out_dir
+      if {[llength [losses [dict get $state reference] [dict get $results final]]] == 0 && [dict size $running]} {
+        set ended [lsort [dict keys $running]]
+        set running [stop_jobs $running]
+        set started [lmap candidate $started {expr {[dict get $candidate name] in $ended ? [continue] : $candidate}}]
+        dict set state names [lmap name [dict get $state names] {expr {$name in $ended ? [continue] : $name}}]
+        set note "early candidates [join $ended {, }] stopped unjudged: the relief list held"
+        set stopped [expr {$stopped eq "" ? $note : "$stopped; $note"}]
+        ::congrelief::log $note
+      }
     }
-    set metrics ""
-    source [file join $out_dir lookahead final metrics.tcl]
-    dict set results final $metrics
-    ::congrelief::log "look-ahead final: overflow [dict get $metrics overflow],\
-      area [format %.1f [dict get $metrics area_um2]] um2, [dict get $metrics seconds] s"
   }
 
   # Figures and losses of each candidate, blamed on its own changes
@@ -2016,6 +2021,58 @@ proc congrelief::lookahead::judge_batch {state batch number {early 0}} {
                                               : "holds"}], [dict get $info closed] spots closed"
   }
   return $state
+}
+
+# The relief run's own list stops the run when its replay or look-ahead
+# fails, as it does when judged alone
+proc congrelief::lookahead::final_result {final_dir out_dir} {
+  variable results
+  set job [job_result $final_dir]
+  if {[dict get $job status] ne "ok"} {
+    ::congrelief::fail LOOKAHEAD "final look-ahead's [dict get $job step] failed: [dict get $job message]\
+      (see [file join $final_dir job.log])"
+  }
+  set metrics ""
+  source [file join $out_dir lookahead final metrics.tcl]
+  dict set results final $metrics
+  ::congrelief::log "look-ahead final: overflow [dict get $metrics overflow],\
+    area [format %.1f [dict get $metrics area_um2]] um2, [dict get $metrics seconds] s"
+}
+
+proc congrelief::lookahead::stop_jobs {running} {
+  dict for {name job} $running {
+    stop_tree [pid [dict get $job pipe]]
+  }
+  while {[dict size $running]} {
+    set running [poll_jobs $running]
+  }
+  return $running
+}
+
+# Every process under a job is stopped before any is killed, since a
+# process killed first would leave its children to init, outside the tree
+proc congrelief::lookahead::stop_tree {root} {
+  set tree {}
+  while 1 {
+    set parents [dict create]
+    foreach {child parent} [exec ps -e -o pid= -o ppid=] {
+      dict lappend parents $parent $child
+    }
+    set found [list $root]
+    for {set index 0} {$index < [llength $found]} {incr index} {
+      set pid [lindex $found $index]
+      if {[dict exists $parents $pid]} {
+        lappend found {*}[dict get $parents $pid]
+      }
+    }
+    set fresh [lmap pid $found {expr {$pid in $tree ? [continue] : $pid}}]
+    if {[llength $fresh] == 0} {
+      break
+    }
+    catch {exec kill -STOP {*}$fresh}
+    lappend tree {*}$fresh
+  }
+  catch {exec kill -KILL {*}$tree}
 }
 
 # One candidate's build, replay and look-ahead run in a job process of
