@@ -1083,12 +1083,17 @@ it is left as it is.
     baseline's final stage (commit eb95ef7), which has not yet run as one
     command from an empty build folder.
     Bar: none directly; the release run's relief had no time for trials.
-64. *weak* The early group waits for all its lists, so when the relief
-    list holds, which adopts it whatever its prefixes give, the prefixes'
-    look-aheads still run to their end. In the full-size run of
+64. *weak* The early group waited for all its lists, so when the relief
+    list held, which adopts it whatever its prefixes give, the prefixes'
+    look-aheads still ran to their end. In the full-size run of
     `runs/router_early.rst` the relief list's detailed step ended first
     and held, and the two prefixes' detailed steps took about another
-    hour on the one route. Stopping them would need the job processes'
-    whole trees (stage script, make and the flow's tools) ended cleanly,
-    which the tool does not yet do.
+    hour on the one route. Since commit 90bed83 the prefixes
+    still running when the relief list holds are stopped, each job's
+    whole process tree ended (`tests/unit/lookahead_early_stop.test`,
+    12 tests written from the specification by a helper who did not
+    write the change, 6 of them failing on the code before it). This has
+    run on the unit block only, not at full size, and the release run of
+    this stop ran the code before it. The tests end the tree during the
+    look-ahead step only, not during a prefix's build or replay.
     Bar: the time limit only.
