@@ -388,7 +388,10 @@ eight changes lost 3.7 ps of setup at the detailed step, the cut-back's
 bisection adopted its first four changes, and that list met all 14 bars
 at sign-off. At 73% the three-change list lost 32 ps of slow-mode setup
 at the detailed step, and with no time left for a cut-back candidate the
-empty list was adopted unbuilt. The walk-through below uses the relief
+empty list was adopted unbuilt. The release run of
+``runs/router_release3.rst`` kept five changes at 73%, judged them at the
+detailed step beside two prefixes, adopted them, and met all 14 bars at
+sign-off. The walk-through below uses the relief
 run of the 73% release without the look-ahead
 (``runs/router_release.rst`` section 3, tool at commit 7f8b263), which
 kept changes at full size. It ran
@@ -868,6 +871,9 @@ Look-ahead with the detailed step      3,923 s route, 2,269 s detail    73%, ``r
                                        2,894 s                          reduced router, ``runs/router_detail.rst``
 ``relieve`` with two early candidates  2,997 s, peak 1.5 GB             reduced router, ``runs/router_early.rst``
                                        11,115 s, peak 8.3 GB            73%, ``runs/router_early.rst`` section 3
+                                       11,587 s, peak 8.2 GB            73%, ``runs/router_release3.rst``
+``make router_release`` from an        4 h 55 min, largest process      73%, ``runs/router_release3.rst``
+empty build folder                     25.0 GB
 ``replay``                             75 s, 1.26 GB (329 steps)        82%, relief run 3
                                        6 minutes, 1.4 GB (4 guides)     82%, relief run 6
 ``verify``                             237 s                            78%, relief run 2

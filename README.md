@@ -34,8 +34,8 @@ as `build/<design>/results/asap7/<design>/<variant>/relief.cfg`.
 
 ## Tests
 
-CI runs `.ci/run`, which installs what is missing (Debian's `tcllib` and
-`tcllib-critcl`) and then runs the test command:
+CI runs `.ci/run`, which installs what is missing (Debian's `tcllib`,
+`tcllib-critcl` and `procps`) and then runs the test command:
 
 ```
 tests/ci.sh
@@ -97,6 +97,22 @@ kept in `runs/`.
 
 ## Status
 
+Release 1.0 is commit e8e68fc. `make router_release ROUTER_FREEZE=73`
+ran on it as one command from a clean clone with an empty build folder
+(`runs/router_release3.rst`, 4 h 55 min, largest process 25.0 GB). It
+built the router from its sources to the global route at placement, ran
+the stock baseline and the no-edit run, and ran the tool, which kept and
+adopted five changes. The replay, the continued stock flow and sign-off
+in fresh processes followed, and all 14 bars of the requirements were
+met against the baseline with zero noise. Setup improved in mission mode
+(WNS -112.6 against -155.2 ps, TNS -7.60 against -9.28 ns) and slow mode,
+hold is no worse, with 0 violations, no overflow and cell area -0.04%.
+The relief run took 193 minutes against the specification's 120 (known
+issue 51), and the freeze rule is not met (known issue 1). Commit
+90bed83, after the release, stops the early prefixes once the relief
+list holds (known issue 64), which would have saved about 55 minutes of
+that run; it has run on the unit block only.
+
 The router is frozen at 73%, the highest step that the stock flow
 completes, where the freeze rule of the requirements is not met (known
 issue 1). Its baseline, its no-edit run and a relief run without the
@@ -133,18 +149,24 @@ sign-off in a fresh process met all 14 bars, with mission-mode setup WNS
 and every hold figure no worse, 0 violations, no overflow, cell area
 -0.04%, verify passed. This is the first non-empty list the tool has
 adopted at 73%. The run took 185 minutes against the specification's
-120 (known issue 51). The release target has still not completed from an
-empty build folder (`runs/router_release2.rst`, known issue 63).
-The CI figures come from a clean clone of commit 1539685, on which all
-eight steps passed in 517 s (unit tests 408 s with 685 passed and the 7
+120 (known issue 51). The release target completed from an empty build folder
+in `runs/router_release3.rst` with the same lists, figures and bars.
+The CI figures come from a clean clone of commit be461c5, on which all
+eight steps passed in 674 s (unit tests 508 s with 697 passed and the 7
 listed misses failed, bench 10 s, bench without probes 8 s, flow scripts
-78 s with 121 passed, reduced router 226 s, end to end 140 s, SRAM
-equivalence 61 s, planted faults 291 s). The commits after it change
-records and documents only. The full-size
+93 s with 121 passed, reduced router 300 s, end to end 181 s, SRAM
+equivalence 90 s, planted faults 373 s), beside the release run's final
+check. The commits after it change records and documents only. The full-size
 figures name their run record and commit.
 
 ### Met
 
+- Release 1.0 (commit e8e68fc): the release target ran as one command
+  from an empty build folder and met 14 of 14 bars
+  (`runs/router_release3.rst`), with the same five-change list and the
+  same sign-off figures as the run below, verify passed, and the
+  baseline and no-edit run rebuilt with the earlier figures and zero
+  noise.
 - The bars of the requirements at 73% with a list the tool adopted
   itself (`runs/router_early.rst` section 3, tool at commit 22982b2):
   five changes kept, judged at the detailed step beside two prefixes
@@ -259,10 +281,11 @@ slow; known issue 4).
 
 ### Open
 
-- One relief run with the look-ahead at 73% (`runs/router_early.rst`
-  section 3) met all 14 bars with a non-empty list, which relieved three
-  of 55 pin-access spots; the runs before it met them only by handing
-  back the baseline. In `runs/router_detail.rst` section 6 the
+- Two relief runs with the look-ahead at 73% (`runs/router_early.rst`
+  section 3 and the release run of `runs/router_release3.rst`) met all
+  14 bars with the same non-empty list, which relieved three of 55
+  pin-access spots, and 52 spots stay open or reduced; the runs before
+  them met the bars only by handing back the baseline. In `runs/router_detail.rst` section 6 the
   final check timed the three-change list on its detailed route and
   found it worse than the baseline by 32 ps of slow-mode setup WNS and
   4.6 ns and 5.9 ns of setup TNS, on endpoints that no kept change
@@ -272,18 +295,6 @@ slow; known issue 4).
   same changes land far apart after the stock repair and route (known
   issues 4 and 59). The run took 146 minutes against the specification's
   120 (known issue 51).
-- The release target ran as one command in `runs/router_detail.rst`
-  section 5, but its relief run had 12 minutes for trials and kept no
-  change, and its bars stopped undecided for a missing global-route log
-  of a stale continuation folder (known issue 61, fixed since in
-  `flow/stage.py`, commit 9725ca3, and seen deciding them at full size).
-  From an empty build folder (`runs/router_release2.rst`, commit a71dede)
-  it rebuilt the baseline and the no-edit run with the earlier sign-off
-  figures in every item and zero noise, and was stopped at its relief
-  run, whose initial look-ahead queued a detailed route of its own behind
-  the baseline's (known issue 63). The script now waits for the
-  baseline's final stage (commit eb95ef7), which has not run as one
-  command; release 1.0 is not declared.
 - The freeze rule is not met (known issue 1): no step of the window that
   the stock flow completes leaves detailed-route violations, and the
   router is frozen at 73%, where the stock route ends clean.
@@ -918,6 +929,10 @@ it is left as it is.
     T_DS 1,882 s), the trials took 39 minutes, and the run ended after
     11,115 s (185 minutes) with three lists judged
     (`runs/router_early.rst` section 3), against the specification's 120.
+    The release run repeated it in 11,587 s (193 minutes), of which about
+    55 minutes went on the prefixes' detailed steps after the relief list
+    held (`runs/router_release3.rst`); commit 90bed83 stops those
+    (known issue 64), not yet run at full size.
     Bar: the time limit, and the number of lists the final check can
     judge.
 52. *weak* `flow/judge_bars.py` takes the noise of a figure as the size of
@@ -1080,9 +1095,10 @@ it is left as it is.
     own behind the baseline's and the no-edit run's on the one route, and
     counted the wait in T_LA; the release run of this stop was stopped
     there (`runs/router_release2.rst`). The script now waits for the
-    baseline's final stage (commit eb95ef7), which has not yet run as one
-    command from an empty build folder.
-    Bar: none directly; the release run's relief had no time for trials.
+    baseline's final stage (commit eb95ef7), and ran so from an empty
+    build folder in `runs/router_release3.rst`, where the initial
+    look-ahead took every stage from the baseline and the trials ran.
+    Bar: none; fixed, and kept here for the record of that stop.
 64. *weak* The early group waited for all its lists, so when the relief
     list held, which adopts it whatever its prefixes give, the prefixes'
     look-aheads still ran to their end. In the full-size run of
