@@ -240,8 +240,12 @@ figures name their run record and commit.
 - Power and IR drop signed off on the router (`runs/router_power_ir.rst`):
   every item passes on the 82% baseline and on run 12 (21.5 mW, worst
   drop 0.24% of the supply), with run 12's guides growing the worst
-  drops slightly (known issue 48). `signoff/pending` is empty.
-- Unit tests: the CI step passed on the clean clone of c507857, 580
+  drops slightly (known issue 48). `signoff/pending` is empty. At 73%
+  the release run's sign-off passed the power and IR groups on the
+  baseline, the no-edit run and the relieved block (21.879 mW and
+  21.88 mW, `runs/router_release3.rst`); the relief list there holds no
+  macro guide.
+- Unit tests: the CI step passed on the clean clone of be461c5, 697
   passed and 7 failed, the seven listed in `tests/unit/known_misses.txt`
   (known issues 6 and 53) and no other.
 - The tool restores the flow's global route on the re-placed router:
