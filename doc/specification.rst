@@ -215,9 +215,11 @@ Key                Value
                    and a sentence saying why it was adopted
 ``area``           ``before_um2`` and ``after_um2``, the cell area before and after,
                    and ``growth_pct``
-``runtime``        seconds, trial count, peak memory in MB, trial times, and
-                   ``time_stopped`` (section 8.3); the trials of every child run
-                   (7.7) are counted and timed with the run's own
+``runtime``        seconds, trial count, peak memory in MB, trial times,
+                   ``time_stopped``, ``time_min`` and ``trial_loop_seconds``, the
+                   wall time from the first trial's start to the last trial's
+                   end, 0 without a trial (section 8.3); the trials of every
+                   child run (7.7) are counted and timed with the run's own
 ``provisional``    the thresholds and budgets that the run took from provisional
                    defaults (section 8), each as ``thresholds.NAME`` or
                    ``budgets.NAME``; empty when every one was given
@@ -1429,6 +1431,8 @@ Name                      Default          Meaning
                                            side with its final look-ahead (7.7), from 0 to 15;
                                            above 0 only with ``rounds`` 0
 ``time_min``              120              wall time of one run, look-aheads included
+``trial_min``             20               wall time that the trial loop keeps from its first
+                                           trial, whatever the look-aheads cost (8.3)
 ========================  ===============  ======================================================
 
 Cell area, wherever the budgets, the report and the look-ahead use it, is
@@ -1571,6 +1575,25 @@ judges three lists instead of two. That is T_load as the run
 measures it, the wall time from the start of loading to the first trial
 without the initial look-ahead. With the look-ahead off no final check or
 feedback round follows the trials, so only the outputs are reserved.
+The reserve is taken from measured times, so on a slower machine it can
+take the whole run. The 73% router's initial look-ahead counted 6,289 s of
+recorded stage times on a machine about a quarter slower than the one that
+set its configuration, its reserve then exceeded the 200 minutes of the
+run, and the run tried nothing and handed back its input. The trial loop
+therefore keeps ``trial_min`` of its own. The guard fires only once the
+time left is below T_reserve and at least ``trial_min`` has passed since
+the first trial started, so a run with open spots always tries changes,
+and a slow run ends up to ``trial_min`` past ``time_min``. Everything after
+the trials still counts from ``time_min``: a run that used its trial time
+past the reserve judges its relief list alone, without the early group, and
+starts a cut-back candidate only while the time left allows it, as below.
+A child run of a feedback round and the re-applied trials of a cut-back
+build stop at the deadline they are handed, without ``trial_min``. With
+``trial_min`` 0 the guard is the reserve alone. The report gives the run's
+``seconds`` beside ``time_min`` and the trial loop's own wall time, and a
+run over ``time_min`` is over the specification's limit whatever the
+reason.
+
 Once the guard has fired, no more candidates are made, because making
 them takes about as long as a short trial at full size. The report
 counts the candidates left untried by this guard, and each action whose

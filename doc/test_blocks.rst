@@ -733,7 +733,11 @@ minutes and no feedback round, which leaves about 30 minutes for trials
 ahead of the final look-ahead and one group of the cut-back.
 ``RELIEF_ARGS="-lookahead 0"`` in the environment leaves the relief run's
 look-aheads out, and ``RELIEF_CFG=relief_run_nola.cfg`` then holds the run
-to the specification's default limit of 120 minutes. The thresholds step
+to the specification's default limit of 120 minutes. A relief run that reports open
+spots and no trial, with candidates left untried by its time guard
+(``time_stopped`` above 0), ends the release target with status 1 as a
+failure to relieve, whatever the bars give, because the block it hands
+back is the baseline itself. The thresholds step
 fails on a baseline without detailed-route violations, since the
 pin-access pair cannot be set there, and the bars are judged all the
 same. The log's first line
