@@ -370,7 +370,7 @@ listed in the following table.
      - Every global route of the tool takes as command mode the first mode
        whose clock nets the flow's route marked in the database, and the
        clock-net list asks each mode in turn (specification 7.1).
-     - ``restore_spec.test`` (written from 7.1 by a helper who did not
+     - ``restore_spec.test`` (written from 7.1 by an engineer who did not
        write the code; ``restore_spec-9``, a timing-driven route, is a
        listed miss) and ``gap_load.test`` 7 to 13; the 73% analyze and
        relieve pass the restore.
@@ -388,7 +388,7 @@ listed in the following table.
      - Each mode is read alone on the look-ahead's database with the tree
        built, written back with ``write_sdc`` and read from there, and a
        clock left ideal stops the run (specification 7.7).
-     - ``lookahead_sdc.test`` (written from 7.7 by a helper who did not
+     - ``lookahead_sdc.test`` (written from 7.7 by an engineer who did not
        write the code; six of its seven cases fail on the code before the
        fix), and ``runs/router_lookahead.rst`` section 8 on the reduced
        router
@@ -402,7 +402,7 @@ listed in the following table.
      - A taken stage brings its logs and reports by the stage's prefixes,
        as a stage reused from a finished run does (``flow/stage.py``).
      - ``tests/flow/test_lookahead_logs.py`` (written from the rule by a
-       helper who did not write the code; six of its nine tests fail on
+       engineer who did not write the code; six of its nine tests fail on
        the script before the fix), and the check run of the five-change
        list in ``runs/router_lookahead2.rst``
 
@@ -421,7 +421,7 @@ listed in the following table.
        look-ahead's detailed figures (specification 7.7).
      - ``lookahead_detail.test`` (26 cases) and
        ``tests/flow/test_lookahead_detail.py`` (15 tests), each written
-       from 7.7 by a helper who did not write the code and seen failing
+       from 7.7 by an engineer who did not write the code and seen failing
        on broken copies; on the 73% baseline's final database the step
        gave sign-off's figures in all eight scene checks
        (``runs/router_detail.rst``)
@@ -451,7 +451,7 @@ listed in the following table.
        each such spot ``open`` with the loss's figures in its reason, and
        its count of closed spots follows (specification 7.7).
      - ``lookahead_reopened.test`` (13 cases, written from 7.7 by a
-       helper who did not write the code and seen failing on broken
+       engineer who did not write the code and seen failing on broken
        copies; its case overflow-3 found the lost path unmarked, fixed in
        commit d7b67e9), and ``runs/router_detail.rst`` section 4
 
@@ -464,7 +464,7 @@ listed in the following table.
      - A stage whose ORFS log is missing from a variant that keeps logs is
        done again (``flow/stage.py``), and the stand-in flow writes the
        stage logs as ORFS does.
-     - ``tests/flow/test_stage_logs.py`` (written by a helper who did not
+     - ``tests/flow/test_stage_logs.py`` (written by an engineer who did not
        write the change; four of its six tests fail on the script before
        it), and the continuation of ``runs/router_detail.rst`` section 6
    * - R29
@@ -479,7 +479,7 @@ listed in the following table.
        judged side by side with the prefixes the bisection would take
        first, and the guard reserves one group and one detailed step for
        each early prefix instead of two look-aheads one after the other.
-     - ``tests/unit/lookahead_early.test`` (44 tests, written by a helper
+     - ``tests/unit/lookahead_early.test`` (44 tests, written by an engineer
        who did not write the change; 39 fail on the code before it, and
        each of 21 planted faults fails at least one), and the reduced
        router's run in ``runs/router_early.rst``
@@ -497,7 +497,7 @@ listed in the following table.
        replays. The same shortfall in the start rule of later cut-back
        candidates stays (README known issue 62).
      - Tests early_time-4 to 10 of ``tests/unit/lookahead_early.test``,
-       rewritten and added by a second helper from the new text (47 tests
+       rewritten and added by a second engineer from the new text (47 tests
        in all; four of them fail on the rule before the fix, and one is
        the full-size arithmetic of a run stopped by the guard), and the
        full-size run of ``runs/router_early.rst``
@@ -512,7 +512,7 @@ listed in the following table.
        is stopped with SIGSTOP before any is killed, so that none escapes
        the tree, which frees the detailed-route lock.
      - ``tests/unit/lookahead_early_stop.test`` (12 tests, written by a
-       helper who did not write the change; 6 fail on the code before it
+       engineer who did not write the change; 6 fail on the code before it
        and 2 on a fix that ends the job process alone). Not yet run at
        full size.
 

@@ -725,12 +725,13 @@ into ``build/signoff/release_baseline``, ``release_noedit`` and
 ``release_relief``, the thresholds of the tool are derived from the
 baseline, and ``flow/judge_bars.py`` judges the requirements' bars from the
 three sign-off reports and the relief run's global-route log.
-With the look-ahead on, the relief run starts once the baseline's global
-route stage has ended, and its initial look-ahead takes the baseline's
-tree and global route, whose stamps it equals, with their recorded run
-time as T_LA (111 minutes at 73%). ``relief_run.cfg`` therefore sets 280
-minutes and no feedback round, which leaves about 30 minutes for trials
-ahead of the final look-ahead and one group of the cut-back.
+With the look-ahead on, the relief run starts once the baseline's final
+stage has ended, and its initial look-ahead takes every stage from the
+baseline, whose stamps it equals, with their recorded run time as T_LA
+(4,928 s at 73% in ``runs/router_release3.rst``). ``relief_run.cfg``
+therefore sets 200 minutes, two early candidates and no feedback round,
+and keeps 30 minutes of trials (``trial_min``) whatever T_LA the machine
+records.
 ``RELIEF_ARGS="-lookahead 0"`` in the environment leaves the relief run's
 look-aheads out, and ``RELIEF_CFG=relief_run_nola.cfg`` then holds the run
 to the specification's default limit of 120 minutes. A relief run that reports open

@@ -20,11 +20,11 @@ the cut-back starts with them judged. The time guard reserves one group
 and one detailed step for each early prefix, since the flow runs one
 detailed route at a time, instead of a final look-ahead and a group one
 after the other. ``tests/unit/lookahead_early.test`` (44 tests) was
-written from the specification by a helper who did not write the change;
+written from the specification by an engineer who did not write the change;
 39 of its tests fail on the code before it, and each of 21 planted faults
 fails at least one. Its start rule of the early group was then found too
 strict by reasoning (design review R30) and changed in commit 8386cc9, and
-a second helper rewrote and added the time tests from the new text (47
+a second engineer rewrote and added the time tests from the new text (47
 tests; four fail on the earlier rule).
 
 2. Reduced router
