@@ -190,3 +190,22 @@ the release repeats that run from nothing.
   unit tests beside the baseline and the trials, which may have slowed
   them. The lists' figures equal those of the earlier run to the last
   digit, so no figure shows an effect.
+
+6. After the release
+====================
+
+The sign-off of this run left out the decks (DRC and LVS of the streamed
+layout), as section 5 lists. After the release they ran on the baseline's
+and the relieved block's final databases (``signoff run`` with ``--only
+decks``), and both passed. DRC passed 3 of 3 items with 0 judged
+violations. It found 22,998 markers in 16 rules, which stock ASAP7 blocks
+break too and which are not judged, on 36 of 144 windows. LVS passed 7 of
+7 items, with ``fakeram7_128x64`` taken as a black box with its LEF pins.
+ASAP7 has no LVS deck, so metal and vias were traced to cell pins without
+device extraction. The relieved run's figures are in
+``runs/router_decks.rst``.
+
+The release target run again from a clean checkout of this commit, on a
+machine about a quarter slower, tried nothing and handed back the
+baseline (``runs/router_release_rerun.rst``, README known issue 65), so
+the list of section 3 depends on the machine's speed.
