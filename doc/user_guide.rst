@@ -902,14 +902,15 @@ had 39 minutes of trials and ended after 185. ``lookahead_parallel`` lists run
 side by side, each with its own tool process (about 4.4 GB in run 11)
 and its own look-ahead with its threads, so the cut-back needs that many
 times the memory and cores. Their memory together has not been measured.
-On the reduced router, CI's end-to-end run without the look-ahead takes
-137 s (README, Status).
+On the reduced router, CI's end-to-end run without the look-ahead took
+122 s on a clean clone of commit 02b3142 (README, section 4).
 
 9. Known limits
 ===============
 
-The main limits are listed below. Each is described, with its evidence,
-in the README's known issues, whose numbers are given.
+The main limits are listed below. Each stands in the README's known
+issues, whose numbers are given, with its best figure and its record, and
+``runs/history.rst`` keeps the full text of issues 1 to 64.
 
 - One run has relieved the 73% router within every bar, with five
   changes that relieved three of its 55 spots (``runs/router_early.rst``
