@@ -215,7 +215,7 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
    `runs/history.rst`).
 8. *weak* Clock allowances are rounded to whole tracks, hold buffers are
    matched by name, and the allowances do not follow moved cells. At 73%
-   k was 1.151 tracks per sink, m 1 (`runs/router_lookahead2.rst`).
+   k was 1.151 tracks per sink, m 1 (`runs/router_lookahead.rst`).
 9. *weak* Macro guides shift and never flip, and no guide or buffer-edit
    inverse has been exercised in a kept change (`runs/history.rst`).
 10. *weak* `flow/thresholds.tcl` loads the routes without the guide check
