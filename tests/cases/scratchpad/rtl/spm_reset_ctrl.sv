@@ -1,0 +1,33 @@
+//==============================================================================
+// spm_reset_ctrl.sv  Reset synchronizers of both domains
+//==============================================================================
+module spm_reset_ctrl (
+  input  logic port_clock,
+  input  logic bank_clock,
+  input  logic rst_port_n,
+  input  logic rst_bank_n,
+  output logic port_rst_n,
+  output logic bank_rst_n,
+  output logic link_rst_n,
+  output logic bank_up
+);
+  // Port domain, cleared by either reset
+  spm_sync_2ff u_port_reset (
+    .clk (port_clock), .rst_n (rst_port_n & rst_bank_n), .d (1'b1), .q (port_rst_n)
+  );
+
+  // Bank domain. The arbiters take the bank reset alone, the bank sides of
+  // the FIFOs and the bank accesses either reset.
+  spm_sync_2ff u_bank_reset (
+    .clk (bank_clock), .rst_n (rst_bank_n), .d (1'b1), .q (bank_rst_n)
+  );
+
+  spm_sync_2ff u_link_reset (
+    .clk (bank_clock), .rst_n (rst_bank_n & rst_port_n), .d (1'b1), .q (link_rst_n)
+  );
+
+  // Bank side released, as seen by the port domain
+  spm_sync_2ff u_bank_up_sync (
+    .clk (port_clock), .rst_n (port_rst_n), .d (link_rst_n), .q (bank_up)
+  );
+endmodule
