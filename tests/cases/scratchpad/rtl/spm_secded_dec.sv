@@ -15,7 +15,7 @@ module spm_secded_dec #(
   output logic          uncorrectable
 );
   localparam int            HW   = CW - DW - 1;
-  localparam logic [HW-1:0] LAST = HW'(spm_secded_pkg::position(DW - 1));
+  localparam logic [HW-1:0] LAST = HW'(spm_pkg::position(DW - 1));
 
   logic [HW-1:0] syndrome;
   logic          odd;
@@ -24,7 +24,7 @@ module spm_secded_dec #(
   always_comb begin
     syndrome = code[DW +: HW];
     for (int k = 0; k < DW; k++)
-      syndrome ^= {HW{code[k]}} & HW'(spm_secded_pkg::position(k));
+      syndrome ^= {HW{code[k]}} & HW'(spm_pkg::position(k));
   end
 
   assign odd = ^code;
@@ -32,7 +32,7 @@ module spm_secded_dec #(
   // Correction
   always_comb
     for (int k = 0; k < DW; k++)
-      data[k] = code[k] ^ (odd && syndrome == HW'(spm_secded_pkg::position(k)));
+      data[k] = code[k] ^ (odd && syndrome == HW'(spm_pkg::position(k)));
 
   assign corrected     = odd && syndrome <= LAST;
   assign uncorrectable = odd ? (syndrome > LAST) : (syndrome != '0);

@@ -18,7 +18,7 @@ module spm_secded_enc #(
   always_comb begin
     hamming = '0;
     for (int k = 0; k < DW; k++)
-      hamming ^= {HW{data[k]}} & HW'(spm_secded_pkg::position(k));
+      hamming ^= {HW{data[k]}} & HW'(spm_pkg::position(k));
   end
 
   assign code = {^{hamming, data}, hamming, data};

@@ -87,6 +87,44 @@ module smoke_spm;
       port_traffic(3);
     join
     repeat (40) @(posedge clk_bank);
+    for (int p = 0; p < PORTS; p++)
+      if (expected[p].size() != 0) begin
+        $display("ERROR port %0d: %0d responses missing", p, expected[p].size());
+        errors++;
+        expected[p].delete();
+      end
+  endtask
+
+  // Reset of one domain in the middle of traffic on every port, and a mode
+  // change under the port reset. Responses in flight are dropped, so none
+  // may follow the reset.
+  task automatic reset_in_traffic(bit bank_domain);
+    fork
+      all_ports();
+    join_none
+    repeat (45) @(posedge clk_bank);
+    if (bank_domain) rst_bank_n = 0;
+    else             rst_port_n = 0;
+    #0.1;
+    if (req_ready !== '0 || bank_ready !== 1'b0) begin
+      $display("ERROR reset: req_ready %b bank_ready %b", req_ready, bank_ready);
+      errors++;
+    end
+    disable fork;
+    req_valid = '0;
+    for (int p = 0; p < PORTS; p++) expected[p].delete();
+    repeat (3) @(posedge clk_bank);
+    if (!bank_domain) slow_mode = ~slow_mode;
+    repeat (3) @(posedge clk_bank);
+    rst_port_n = 1;
+    rst_bank_n = 1;
+    @(posedge bank_ready);
+    #0.1;
+    if (req_ready !== '1) begin
+      $display("ERROR reset: req_ready %b as bank_ready rises", req_ready);
+      errors++;
+    end
+    all_ports();
   endtask
 
   // Stored-word flip through the kit model
@@ -120,6 +158,10 @@ module smoke_spm;
     expected[1].push_back({2'b10, 32'h0f0f_0f0f ^ 32'h0010_0008});
     request(1, 1'b0, 12'h305, 'x);
     repeat (40) @(posedge clk_bank);
+    if (expected[1].size() != 0) begin
+      $display("ERROR port 1: %0d responses missing", expected[1].size());
+      errors++;
+    end
 
     // Slow mode, selected under the port reset
     rst_port_n = 0;
@@ -134,12 +176,10 @@ module smoke_spm;
     wait (bank_ready);
     all_ports();
 
-    for (int p = 0; p < PORTS; p++)
-      if (expected[p].size() != 0) begin
-        $display("ERROR port %0d: %0d responses missing", p, expected[p].size());
-        errors++;
-      end
-    if (errors == 0 && checked == 2 * PORTS * (WORDS + 1) + 3) $display("SMOKE PASS %0d responses", checked);
+    reset_in_traffic(1'b1);
+    reset_in_traffic(1'b0);
+
+    if (errors == 0 && checked >= 4 * PORTS * (WORDS + 1) + 3) $display("SMOKE PASS %0d responses", checked);
     else $display("SMOKE FAIL %0d errors, %0d responses", errors, checked);
     $finish;
   end

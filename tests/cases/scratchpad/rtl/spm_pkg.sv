@@ -1,7 +1,7 @@
 //==============================================================================
-// spm_secded_pkg.sv  Extended Hamming code layout shared by encoder, decoder
+// spm_pkg.sv  Scratchpad code layout shared by its modules
 //==============================================================================
-package spm_secded_pkg;
+package spm_pkg;
   // Data bit k takes the k-th Hamming position from 3 up that is not a
   // power of two
   function automatic int position(int k);
