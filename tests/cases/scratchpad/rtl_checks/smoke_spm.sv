@@ -23,6 +23,39 @@ module smoke_spm;
 
   spm_top dut (.*);
 
+  // Code check beside the block, every single and double error
+  logic [DW-1:0] code_data, code_out;
+  logic [38:0]   code_word, code_read;
+  logic          code_corrected, code_uncorrectable;
+
+  spm_secded_enc u_code_enc (.data (code_data), .code (code_word));
+  spm_secded_dec u_code_dec (
+    .code (code_read), .data (code_out), .corrected (code_corrected), .uncorrectable (code_uncorrectable)
+  );
+
+  task automatic code_check(logic [DW-1:0] data);
+    code_data = data;
+    #1 code_read = code_word;
+    #1 if (code_out !== data || code_corrected || code_uncorrectable) begin
+      $display("ERROR code: clean word %h read as %h %b%b", data, code_out, code_uncorrectable, code_corrected);
+      errors++;
+    end
+    for (int i = 0; i < 39; i++) begin
+      code_read = code_word ^ (39'h1 << i);
+      #1 if (code_out !== data || !code_corrected || code_uncorrectable) begin
+        $display("ERROR code: bit %0d of %h read as %h %b%b", i, data, code_out, code_uncorrectable, code_corrected);
+        errors++;
+      end
+      for (int j = i + 1; j < 39; j++) begin
+        code_read = code_word ^ (39'h1 << i) ^ (39'h1 << j);
+        #1 if (code_out !== code_read[DW-1:0] || code_corrected || !code_uncorrectable) begin
+          $display("ERROR code: bits %0d, %0d of %h read as %h %b%b", i, j, data, code_out, code_uncorrectable, code_corrected);
+          errors++;
+        end
+      end
+    end
+  endtask
+
   int errors = 0;
   int checked = 0;
 
@@ -135,6 +168,12 @@ module smoke_spm;
       default: begin $display("ERROR flip: bank %0d not wired", addr[3:0]); errors++; end
     endcase
   endtask
+
+  initial begin
+    code_check('0);
+    code_check('1);
+    code_check(32'h8000_0001);
+  end
 
   initial begin
     repeat (4) @(posedge clk_bank);
