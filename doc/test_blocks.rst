@@ -840,7 +840,8 @@ and ``req_ready`` are high. ``rsp_valid`` has no ready, because a port
 takes a read only while it has room for the response. ``req_ready`` is low
 while the request FIFO is full, while a read would exceed ``RSP_DEPTH``
 reads outstanding on the port, and while the port is closed by a reset
-(section 2.6).
+(section 2.6). It does not depend on ``req_write``, so a write also waits
+while ``RSP_DEPTH`` reads are outstanding.
 
 2.3 Parameters
 --------------
@@ -892,7 +893,10 @@ the logic (R0 or MY with the logic below, R180 or MX with it above).
 
 The macro pins are driven as follows. A word's 39 stored bits use
 ``A_DIN[38:0]`` and ``A_DOUT[38:0]``, and ``A_BM[38:0]`` is high on a
-write. ``A_DIN[47:39]`` and ``A_BM[47:39]`` are tied low, and
+write. Bits 31 to 0 hold the data, bits 37 to 32 the Hamming bits and bit
+38 the parity bit, which makes the word's parity even. Data bit k takes
+the k-th Hamming position from 3 up that is not a power of two, and
+Hamming bit i covers the data bits whose position has bit i set. ``A_DIN[47:39]`` and ``A_BM[47:39]`` are tied low, and
 ``A_DOUT[47:39]`` is left open. A read drives ``A_MEN`` and ``A_REN``
 high, a write ``A_MEN`` and ``A_WEN``, and write-through is never used.
 ``A_BIST_EN`` and every other BIST input are tied low, and ``A_DLY`` is
