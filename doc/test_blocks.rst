@@ -906,8 +906,24 @@ tied high as the macro's datasheet recommends.
 The macro's clock-to-output delay is 5.32 ns at the slow corner, so each
 bank's read data is captured in a register before the crossbar. The bank
 clock's period cannot be shorter than that delay plus the register's setup
-time. The registers that drive the macro's inputs are reset synchronously,
-so an asynchronous reset never changes a macro input between clock edges.
+time. Of the registers that drive the macro's inputs only the enables
+have a reset, and it is synchronous, so an asynchronous reset never changes
+a macro input between clock edges. The address, data and mask registers
+have none and take zeros from the crossbar when idle, so a reset edge can
+cancel an access but never redirect it. Every register of the bank domain
+is reset synchronously by the synchronized bank reset, so a reset acts at
+the first bank clock edge after its assertion, while the port side's
+asynchronous clear closes the ports at once.
+
+``rsp_corrected`` is set for a single error in any of the 39 stored bits,
+check and parity bits included. ``rsp_uncorrectable`` is set for a word
+of even parity with a nonzero syndrome, or of odd parity with a syndrome
+that names no position, and the data bits then pass as read. A response is
+registered at the port, and ``rsp_rdata`` and the flags are zero while
+``rsp_valid`` is low. The response FIFO is written without a full check,
+because a port takes a read only while fewer than ``RSP_DEPTH`` are
+outstanding. A read of a word not written since power-up returns undefined
+data and flags.
 
 The slow corner uses the slow_1p08V_125C views of the standard cells and
 the macro. The fast corner uses fast_1p32V_m40C for the standard cells and
@@ -938,7 +954,9 @@ clock.
 
 The two clocks are asynchronous. Only the FIFOs' Gray-coded pointers and
 the reset and ready synchronizers cross between them, each with a maximum
-data-path delay of one period of the receiving clock.
+data-path delay of one period of the receiving clock. The storage ``mem``
+of each FIFO is written in one domain and read through a multiplexer in
+the other, with the same maximum delay of one period of the reading clock.
 
 2.6 Resets
 ----------
