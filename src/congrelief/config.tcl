@@ -35,6 +35,7 @@ namespace eval congrelief::config {
     lookahead_parallel  2
     lookahead_early     0
     time_min            120
+    trial_min           20
   }
   variable optional_budgets {hold_delta_ns}
 
@@ -138,6 +139,7 @@ proc congrelief::config::check_ranges {cfg} {
       got rounds [dict get $cfg budgets rounds]"
   }
   check_range $cfg budgets time_min 1 1e6
+  check_range $cfg budgets trial_min 0 1e6
 }
 
 proc congrelief::config::read {file} {
