@@ -14,6 +14,8 @@ namespace eval congrelief::trial {
   variable seconds    {}
   variable run_start  0
   variable deadline_ms ""
+  variable first_trial 0
+  variable last_trial 0
   variable load_seconds 0.0
   variable time_stopped 0
   variable spot_scene ""
@@ -73,7 +75,11 @@ proc congrelief::trial::reset {} {
   set hold_reference {}
   set spot_peaks {}
   variable deadline_ms
+  variable first_trial
+  variable last_trial
   set deadline_ms ""
+  set first_trial 0
+  set last_trial 0
 }
 
 #------------------------------------------------------------------------------
@@ -966,6 +972,11 @@ proc congrelief::trial::run {candidate} {
   variable spot_cells
 
   set start [clock milliseconds]
+  variable first_trial
+  variable last_trial
+  if {$first_trial == 0} {
+    set first_trial $start
+  }
   variable blamed
   variable spot_scene
   variable refused_by
@@ -1265,7 +1276,8 @@ proc congrelief::trial::run {candidate} {
     }
   }
   dict set ::congrelief::changes $id $record
-  lappend seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+  set last_trial [clock milliseconds]
+  lappend seconds [expr {($last_trial - $start) / 1000.0}]
   ::congrelief::log "$id [dict get $candidate kind] at $hotspot_id: $verdict[expr {$reason ne "" && $verdict ne "kept" ? " ($reason)" : ""}]\
     [format %.1f [lindex $seconds end]] s"
   return $record
@@ -1379,6 +1391,9 @@ proc congrelief::trial::time_allows {} {
   if {$run_start == 0} {
     return 1
   }
+  if {![trial_time_spent]} {
+    return 1
+  }
   set budgets [dict get $::congrelief::config budgets]
   set due $load_seconds
   if {[::congrelief::lookahead::enabled] && [::congrelief::lookahead::budget lookahead_early 0] > 0} {
@@ -1392,6 +1407,34 @@ proc congrelief::trial::time_allows {} {
   }
   set left [expr {([deadline] - [clock milliseconds]) / 1000.0}]
   return [expr {$left >= $due}]
+}
+
+# The trial loop keeps trial_min from the start of its first trial, so a
+# reserve measured on a slow machine cannot take every trial's time. A
+# child run stops at the deadline it was handed, as the run that started
+# it reserved the time after that deadline for itself.
+proc congrelief::trial::trial_time_spent {} {
+  variable deadline_ms
+  variable first_trial
+  set trial_min [dict get $::congrelief::config budgets trial_min]
+  if {$deadline_ms ne "" || $trial_min <= 0} {
+    return 1
+  }
+  if {$first_trial == 0} {
+    return 0
+  }
+  return [expr {[clock milliseconds] - $first_trial >= 60000.0 * $trial_min}]
+}
+
+# Wall time from the first trial's start to the last one's end, 0 without
+# a trial
+proc congrelief::trial::loop_seconds {} {
+  variable first_trial
+  variable last_trial
+  if {$first_trial == 0 || $last_trial == 0} {
+    return 0.0
+  }
+  return [expr {($last_trial - $first_trial) / 1000.0}]
 }
 
 # Time of each phase of the trials, summed over the run
@@ -1625,7 +1668,7 @@ proc congrelief::trial::write_runtime {file runtime} {
   puts $channel [format "%-28s %12d" trials $count]
   puts $channel [format "%-28s %12.2f" trial_mean_seconds [expr {$count ? $total / $count : 0.0}]]
   puts $channel [format "%-28s %12.2f" trial_max_seconds [expr {$count ? max(0.0, [tcl::mathfunc::max {*}$times]) : 0.0}]]
-  foreach key {full_route_seconds undo_drift resyncs resync_drift resync_seconds peak_mb} {
+  foreach key {trial_loop_seconds full_route_seconds undo_drift resyncs resync_drift resync_seconds peak_mb} {
     if {[dict exists $runtime $key]} {
       puts $channel [format "%-28s %12s" $key [dict get $runtime $key]]
     }
