@@ -122,7 +122,9 @@ proc congrelief::relieve {config_file {exclude {}} {out_dir ""} {final 1} {resul
                  trials [expr {$own_trials + $::congrelief::lookahead::round_trials}] \
                  peak_mb [load::peak_memory_mb] \
                  trial_seconds [concat $::congrelief::trial::seconds $::congrelief::lookahead::round_seconds] \
-                 time_stopped $::congrelief::trial::time_stopped] $::congrelief::trial::routes]
+                 time_stopped $::congrelief::trial::time_stopped \
+                 time_min [dict get $config budgets time_min] \
+                 trial_loop_seconds [trial::loop_seconds]] $::congrelief::trial::routes]
   set area [dict create before [dict get $::congrelief::trial::baseline area] after [trial::cell_area]]
   set lookahead [lookahead::report_entry]
   set area [adopted_figures $lookahead $area]

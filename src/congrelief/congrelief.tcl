@@ -78,7 +78,8 @@ proc congrelief::analyze {config_file} {
 
   variable config
   set runtime [dict create seconds [expr {([clock milliseconds] - $start) / 1000.0}] \
-                 trials 0 peak_mb [load::peak_memory_mb]]
+                 trials 0 peak_mb [load::peak_memory_mb] time_min [dict get $config budgets time_min] \
+                 trial_loop_seconds 0.0]
   report::write [dict get $config out_dir] $runtime
   return [llength [dict keys [set [namespace current]::hotspots]]]
 }

@@ -734,11 +734,24 @@ proc congrelief::report::runtime_json {runtime} {
     lappend pairs $key [num $value]
   }
   lappend pairs time_stopped [num [time_stopped $runtime]]
+  lappend pairs time_min [num [time_min $runtime]]
+  lappend pairs trial_loop_seconds [num [format %.1f [trial_loop_seconds $runtime]]]
   return [obj $pairs]
 }
 
 proc congrelief::report::time_stopped {runtime} {
   return [expr {[dict exists $runtime time_stopped] ? [dict get $runtime time_stopped] : 0}]
+}
+
+proc congrelief::report::time_min {runtime} {
+  if {[dict exists $runtime time_min]} {
+    return [dict get $runtime time_min]
+  }
+  return [dict get $::congrelief::config budgets time_min]
+}
+
+proc congrelief::report::trial_loop_seconds {runtime} {
+  return [expr {[dict exists $runtime trial_loop_seconds] ? [dict get $runtime trial_loop_seconds] : 0.0}]
 }
 
 proc congrelief::report::lookahead_figures_json {entry} {
@@ -1136,7 +1149,8 @@ proc congrelief::report::text {runtime {lookahead {}} {area {}}} {
   }
   lappend lines {*}[lookahead_text $lookahead]
   set trials [trial_figures $runtime]
-  lappend lines "run time [dict get $runtime seconds] s, [dict get $runtime trials] trials\
+  lappend lines "run time [dict get $runtime seconds] s against time_min [time_min $runtime] min,\
+    trial loop [format %.1f [trial_loop_seconds $runtime]] s, [dict get $runtime trials] trials\
     taking [dict get $trials trial_seconds] s (mean [dict get $trials trial_mean_seconds] s,\
     longest [dict get $trials trial_max_seconds] s), peak [dict get $runtime peak_mb] MB,\
     [time_stopped $runtime] candidates or actions left untried by the time guard"
