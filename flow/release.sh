@@ -93,6 +93,12 @@ for job in $baseline $noedit $relief; do
 done
 [ $status = 0 ] || { echo "release: a run failed"; exit 1; }
 
+# A relief run that tried nothing with spots open hands back the baseline
+# itself, which the bars cannot tell apart, so it fails the release after
+# the bars are judged
+python3 flow/relief_tried.py $results/$variant/relief/report.json 2>&1
+tried=$?
+
 # Bars
 step bars python3 flow/judge_bars.py --baseline build/signoff/release_baseline \
     --noedit build/signoff/release_noedit --relief build/signoff/release_relief \
@@ -101,4 +107,5 @@ status=$?
 cat "$logs/bars.log"
 echo "release: thresholds derived from this baseline, against flow/noc_router/relief_run.cfg:"
 cat $results/${variant}_baseline/thresholds.txt
+[ $tried = 0 ] || { echo "release: failure to relieve"; status=1; }
 exit $status
