@@ -264,7 +264,12 @@ setup and hold budgets  the no-edit run (``make router_noedit`` on the router): 
 The caps and limits bound the run rather than its result. The trial caps
 (specification 8.3) count trials of each kind, and a spot whose actions
 all reached their caps says so in its reason. ``time_min`` is the wall
-time of the whole run, look-aheads included. ``rounds`` is the number of
+time of the whole run, look-aheads included. ``trial_min``, 20 minutes by
+default, is the time that the trial loop keeps from its first trial
+whatever the look-aheads' reserve, since that reserve is measured and on
+a slow machine can take the whole run. Such a run ends up to
+``trial_min`` past ``time_min``, and 0 leaves the reserve alone to stop
+the trials. ``rounds`` is the number of
 feedback rounds after a lost final check, and ``lookahead_parallel`` the
 number of cut-back lists built and judged side by side, from 1 to 16.
 Each of those lists runs a tool process and a look-ahead at the same
@@ -349,6 +354,13 @@ Target                            Action
 ``make router_release``           the baseline, the no-edit run and the relief run at
                                   ``ROUTER_FREEZE``, each signed off, and the bars judged
 ================================  ============================================================
+
+``make router_release`` also ends with status 1, after judging the bars,
+when the relief run reports open spots and no trial with candidates left
+untried by its time guard, because the block it hands back is the
+baseline itself. ``flow/relief_tried.py`` reads the relief run's
+``report.json`` for this and prints one line, and a report it cannot read
+fails the release the same way.
 
 ``make router_relief`` copies ``flow/noc_router/*.cfg`` beside the
 configuration and runs ``RELIEF_CFG`` (``relief_run.cfg`` by default).
@@ -893,8 +905,12 @@ minutes on 14 threads, depending on the flows beside it.
 A run must fit in ``time_min``, 120 minutes by default. The tool reserves
 the time of the final look-ahead, the rounds and one group of cut-back
 candidates, and starts no trial once the time left is below that reserve
+and at least ``trial_min`` has passed since the first trial
 (specification 8.3). The report counts the candidates left untried by
-this guard. The router's full-size runs set ``time_min`` to 200
+this guard, and its run-time line gives the run's seconds beside
+``time_min`` and the trial loop's own seconds (``trial_loop_seconds`` in
+``report.json``). The router's full-size runs set ``time_min`` to 200
+and ``trial_min`` to 30
 (``flow/noc_router/relief_run.cfg``) with two early candidates and each
 look-ahead to 14 threads; the guard then reserves the early group, about
 158 minutes at 73%, and the run of ``runs/router_early.rst`` section 3
