@@ -720,7 +720,7 @@ its global route at utilization N, and from that database three runs side
 by side: the stock baseline, the forced no-edit run and the relief run,
 which relieves, replays, continues the stock flow and proves its edits
 (``congrelief verify``). Their detailed routes take turns. Each final
-database is signed off in a fresh process (``--only timing,layout,logic``)
+database is signed off in a fresh process (``--only timing,layout,logic,decks``)
 into ``build/signoff/release_baseline``, ``release_noedit`` and
 ``release_relief``, the thresholds of the tool are derived from the
 baseline, and ``flow/judge_bars.py`` judges the requirements' bars from the
@@ -767,7 +767,15 @@ The noise of a figure is the size of its difference, either way, between
 the no-edit run and the baseline, taken as the smaller over the two modes,
 as in the budgets of the specification (section 8.2). The placement,
 equivalence, slack and routing-rule items that the bars above judge are
-left out of the last row. TNS is the sum that sign-off gives for the
+left out of the last row. The decks (``drc`` and ``lvs`` of the streamed
+layout) are among the other classes, so a deck item that fails on the
+relieved block and passes on the baseline, or whose count grows, fails the
+last row, and a baseline or relieved report without both decks leaves the
+bars undecided. On ASAP7 the ``drc`` item judges only the rules that stock
+blocks do not break, and its markers in the other rules are not compared.
+The slow and fast sign-off corners are ``SS`` and ``FF`` unless the script
+is given others (``--slow-corner``, ``--fast-corner``), and the modes are
+those of the baseline's setup items at the slow corner. TNS is the sum that sign-off gives for the
 missed endpoints, and zero when none is missed. Figures are compared to
 1e-6 ns, below the last digit that sign-off prints. A report, check, item
 or log line that the script cannot read, a check that did not run, and a

@@ -7,9 +7,8 @@ import json
 import re
 import sys
 
-MODES = ("func", "slow")
-TIMED = [("setup", "SS"), ("hold", "FF")]
 AREA_BAR_PCT = 3.0
+DECKS = ("drc", "lvs")
 
 # Figures are printed to five significant digits, so equal values can
 # differ in the last one between runs
@@ -19,7 +18,9 @@ SLACK_TEXT = re.compile(r"^(-?[0-9.]+(?:e-?[0-9]+)?) ns \(at least 0\)")
 MISS_TEXT = re.compile(r"; ([0-9]+) of [0-9]+ endpoints miss, by ([0-9.]+(?:e-?[0-9]+)?) ns in all")
 COUNT_TEXTS = [re.compile(r"; ([0-9]+) of [0-9]+ [a-z ]+ (?:over|miss|fail)"),
                re.compile(r"^([0-9]+) in "),
-               re.compile(r"^([0-9]+) of [0-9]+ ")]
+               re.compile(r"^([0-9]+) of [0-9]+ "),
+               re.compile(r"^([0-9]+) of '"),
+               re.compile(r"^([0-9]+) [a-z]")]
 OVERFLOW_TEXT = re.compile(r"^Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+ /\s*[0-9]+ /\s*([0-9]+)\s*$")
 
 
@@ -85,8 +86,25 @@ def overflow(log_path):
     return total
 
 
-def judge(baseline, noedit, relief, grt_log):
+# Modes as the baseline's setup items at the slow corner name them
+def modes(report, corner):
+    check = report["checks"].get("slack")
+    if check is None:
+        raise Undecided(f"{report['name']}: no slack check")
+    found = []
+    for entry in check.get("items", []):
+        parts = entry["name"].split("/")
+        if len(parts) == 3 and parts[0] == "setup" and parts[2] == corner and parts[1] not in found:
+            found.append(parts[1])
+    if not found:
+        raise Undecided(f"{report['name']}: no setup item at corner {corner}")
+    return found
+
+
+def judge(baseline, noedit, relief, grt_log, slow="SS", fast="FF"):
     rows = []
+    timed = [("setup", slow), ("hold", fast)]
+    mode_names = modes(baseline, slow)
 
     def bar(name, passed, text):
         rows.append((name, "pass" if passed else "FAIL", text))
@@ -101,11 +119,11 @@ def judge(baseline, noedit, relief, grt_log):
     bar("global-route overflow", total == 0, f"{total}")
 
     # Timing, with the no-edit run's noise
-    for kind, corner in TIMED:
+    for kind, corner in timed:
         for index, figure in enumerate(("WNS", "TNS")):
             noise = min(abs(slack(noedit, kind, mode, corner)[index] -
-                            slack(baseline, kind, mode, corner)[index]) for mode in MODES)
-            for mode in MODES:
+                            slack(baseline, kind, mode, corner)[index]) for mode in mode_names)
+            for mode in mode_names:
                 base = slack(baseline, kind, mode, corner)[index]
                 now = slack(relief, kind, mode, corner)[index]
                 passed = now >= base - noise - TOLERANCE_NS
@@ -130,8 +148,14 @@ def judge(baseline, noedit, relief, grt_log):
         raise Undecided("relief report has no equiv check")
     bar("logic equivalence", equiv["status"] == "pass", equiv["status"])
 
+    # The decks count among the other classes, so both runs must have them
+    for name, report in (("baseline", baseline), ("relief", relief)):
+        for group in DECKS:
+            if group not in report["checks"]:
+                raise Undecided(f"{name} report has no {group} check: the decks did not run")
+
     # Every other class, item by item
-    judged = {("slack", f"{kind}/{mode}/{corner}") for kind, corner in TIMED for mode in MODES}
+    judged = {("slack", f"{kind}/{mode}/{corner}") for kind, corner in timed for mode in mode_names}
     for group, check in baseline["checks"].items():
         for entry in check.get("items", []):
             if entry["status"] == "error":
@@ -173,10 +197,13 @@ def main():
     parser.add_argument("--noedit", required=True, help="sign-off folder of the no-edit run")
     parser.add_argument("--relief", required=True, help="sign-off folder of the relieved run")
     parser.add_argument("--grt-log", required=True, help="relieved run's 5_1_grt.log")
+    parser.add_argument("--slow-corner", default="SS", help="sign-off corner of the setup bars")
+    parser.add_argument("--fast-corner", default="FF", help="sign-off corner of the hold bars")
     args = parser.parse_args()
 
     try:
-        rows = judge(load(args.baseline), load(args.noedit), load(args.relief), args.grt_log)
+        rows = judge(load(args.baseline), load(args.noedit), load(args.relief), args.grt_log,
+                     args.slow_corner, args.fast_corner)
     except Undecided as error:
         print(f"judge_bars: undecided: {error}")
         return 1

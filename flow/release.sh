@@ -38,7 +38,7 @@ step() {
 signoff_run() {
     local out=build/signoff/release_$1
     echo "release: signoff_$1 started $(date -u +%H:%M:%S)"
-    signoff run signoff/noc_router.toml --only timing,layout,logic \
+    signoff run signoff/noc_router.toml --only timing,layout,logic,decks \
         -D variant=$variant -D final=$2 --out $out > "$logs/signoff_$1.log" 2>&1
     echo "release: signoff_$1 $(tail -n 1 "$logs/signoff_$1.log")"
     test -f $out/report.json
