@@ -36,6 +36,11 @@ TEMPLATE_SLACK = {
 BASELINE_AREA = 1000.0
 BASELINE_VIOLATIONS = 8
 
+# Markers of the ASAP7 rules that stock blocks break too. Sign-off gives
+# them as a figure and judges none of them.
+STOCK_MARKERS = 22998
+STOCK_RULES = 16
+
 # Rows of a global-route congestion table, as ORFS prints them
 GRT_HEADER = """\
 [INFO GRT-0096] Final congestion report:
@@ -92,18 +97,56 @@ def item(name, status, text):
     return {"name": name, "status": status, "text": text}
 
 
-def check(status, items, notes=()):
-    return {"status": status, "seconds": 1.0, "figures": {}, "notes": list(notes),
+def check(status, items, notes=(), figures=None):
+    figures = {name: {"value": value, "recorded": False, "scale": None}
+               for name, value in (figures or {}).items()}
+    return {"status": status, "seconds": 1.0, "figures": figures, "notes": list(notes),
             "items": items}
 
 
+def stream_items():
+    """Items that compare the streamed layout with the database"""
+    return [
+        item("gds/wires", "pass", "0 wires, vias or pins of the database are missing from the GDS"),
+        item("gds/cells", "pass", "0 cells differ between the GDS and the database"),
+    ]
+
+
+def drc_check(markers=STOCK_MARKERS):
+    """The drc deck on ASAP7, clean in every rule that stock blocks keep"""
+    return check("pass", stream_items() + [
+        item("deck", "pass", "ran 258 rules; markers in drc/violations.txt"),
+    ], [
+        "black boxes with no layout, taken as their LEF pins: fakeram7_128x64",
+        "the deck ran on 36 of the die's 144 windows; --seed draws others",
+        f"{markers} markers lie in {STOCK_RULES} rules that stock blocks break too, "
+        "and are not judged",
+    ], {"drc_violations": 0, "drc_stock_markers": markers})
+
+
+def lvs_check():
+    """The lvs group on ASAP7, which traces the metal to the cells' pins"""
+    return check("pass", stream_items() + [
+        item("wells", "pass", "0 n-wells reach no tap (fill every row)"),
+        item("devices", "pass", "0 shapes on device layers are drawn over the cells"),
+        item("ports", "pass", "0 of 718 ports lack their label on their pin"),
+        item("shorts", "pass", "0 shorts"),
+        item("opens", "pass", "0 of 49770 nets open"),
+    ], [
+        "black boxes with no layout, taken as their LEF pins: fakeram7_128x64",
+        "asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, "
+        "and no device was extracted",
+    ])
+
+
 def template():
-    """A baseline report at 1000 um2 with 8 route violations"""
+    """A baseline report at 1000 um2 with 8 route violations and clean decks"""
     report = {
         "version": "1.6d", "name": "noc_router-release", "top": "noc_router_top",
         "verdict": "FAIL", "release": False, "not_run": ["lock", "design", "bench"],
         "figures": {"placed_cells": 47464, "cell_area_um2": BASELINE_AREA,
-                    "router_violations": BASELINE_VIOLATIONS},
+                    "router_violations": BASELINE_VIOLATIONS, "drc_violations": 0,
+                    "drc_stock_markers": STOCK_MARKERS},
         "checks": {
             "equiv": check("pass", [
                 item("ports", "pass", "the same port bits as the synthesised netlist"),
@@ -137,6 +180,8 @@ def template():
                 item("capacitance/func/SS", "pass",
                      "0 pins over; worst _42160_/Y 12.46 fF (at most 23.04)"),
             ]),
+            "drc": drc_check(),
+            "lvs": lvs_check(),
         },
     }
     for (kind, mode, corner), figures in TEMPLATE_SLACK.items():
