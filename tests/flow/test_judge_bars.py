@@ -223,6 +223,32 @@ def set_slack(report, kind, mode, corner, slack, missed=0, total=0.0):
         "fail" if any(entry["status"] == "fail" for entry in items) else "pass"
 
 
+def set_rule(report, rule, markers):
+    """A drc rule that stock blocks keep, broken by as many markers"""
+    text = (f"{markers} of 'Min. spacing between two M2' edges, when both edges are > 36 nm : "
+            "18nm' at (41.52, 87.31) in noc_router_top, (41.60, 87.31) in noc_router_top, "
+            f"(102.47, 12.05) in noc_router_top and {markers - 3} more; stock blocks have none")
+    drc = report["checks"]["drc"]
+    name = f"rule/{rule}"
+    if not any(entry["name"] == name for entry in drc["items"]):
+        drc["items"].append(item(name, "fail", text))
+    set_item(report, "drc", name, "fail", text)
+    rules = [entry for entry in drc["items"] if entry["name"].startswith("rule/")]
+    total = sum(int(entry["text"].split()[0]) for entry in rules)
+    drc["figures"]["drc_violations"]["value"] = total
+    report["figures"]["drc_violations"] = total
+
+
+def rename_corners(report, names):
+    """Timing items and figures under other corner names"""
+    for entry in report["checks"]["slack"]["items"]:
+        kind, mode, corner = entry["name"].split("/")
+        entry["name"] = f"{kind}/{mode}/{names[corner]}"
+    for figure in [name for name in report["figures"] if "_slack_" in name]:
+        stem, corner, unit = figure.rsplit("_", 2)
+        report["figures"][f"{stem}_{names[corner]}_{unit}"] = report["figures"].pop(figure)
+
+
 def set_item(report, group, name, status, text):
     entry = find_item(report, group, name)
     entry.update(status=status, text=text)
@@ -249,7 +275,7 @@ class Judgement:
                 self.bars[match["name"]] = (match["verdict"], match["text"])
 
     def failed(self):
-        return [name for name in BARS if self.bars.get(name, ("",))[0] == "FAIL"]
+        return [name for name, (verdict, _) in self.bars.items() if verdict == "FAIL"]
 
     def undecided(self):
         return [line for line in self.lines if line.startswith("judge_bars: undecided:")]
@@ -265,7 +291,7 @@ class JudgeBars(unittest.TestCase):
         self.relief = relieved(self.baseline)
         self.grt_log = GRT_HEADER + GRT_CLEAN_TOTAL + GRT_TAIL
 
-    def judge(self, skip=(), raw=None):
+    def judge(self, skip=(), raw=None, options=()):
         """Writes the three reports and the log, unless named in skip, and
         runs the script on them. raw gives a run's report file as text."""
         raw = raw or {}
@@ -283,25 +309,26 @@ class JudgeBars(unittest.TestCase):
         log = self.folder / "relief_grt" / "5_1_grt.log"
         if "grt_log" not in skip:
             write(log, self.grt_log)
-        result = subprocess.run(["python3", str(JUDGE_SCRIPT), *arguments, "--grt-log", str(log)],
+        result = subprocess.run(["python3", str(JUDGE_SCRIPT), *arguments, "--grt-log", str(log),
+                                 *options],
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                                 timeout=60)
         return Judgement(result.returncode, result.stdout)
 
-    def assert_met(self, judgement):
+    def assert_met(self, judgement, bars=BARS):
         self.assertEqual(judgement.status, 0, judgement.output)
-        self.assertEqual(list(judgement.bars), BARS, judgement.output)
+        self.assertEqual(list(judgement.bars), bars, judgement.output)
         self.assertEqual(judgement.failed(), [], judgement.output)
-        self.assertEqual(judgement.last, f"judge_bars: {len(BARS)} of {len(BARS)} bars met",
+        self.assertEqual(judgement.last, f"judge_bars: {len(bars)} of {len(bars)} bars met",
                          judgement.output)
 
-    def assert_failed(self, judgement, *names):
+    def assert_failed(self, judgement, *names, bars=BARS):
         """Exactly the bars named, in the order printed, are missed"""
         self.assertEqual(judgement.status, 1, judgement.output)
-        self.assertEqual(list(judgement.bars), BARS, judgement.output)
+        self.assertEqual(list(judgement.bars), bars, judgement.output)
         self.assertEqual(judgement.failed(), list(names), judgement.output)
         self.assertEqual(judgement.last,
-                         f"judge_bars: {len(BARS) - len(names)} of {len(BARS)} bars met, "
+                         f"judge_bars: {len(bars) - len(names)} of {len(bars)} bars met, "
                          f"failed: {', '.join(names)}", judgement.output)
 
     def assert_undecided(self, judgement, *words):
@@ -617,6 +644,194 @@ class JudgeBars(unittest.TestCase):
             set_item(report, "macros", "supply/fakeram7_128x64", "fail",
                      "the VDD pins have no via to the grid")
         self.assert_undecided(self.judge(), "supply/fakeram7_128x64")
+
+    #--------------------------------------------------------------------------
+    # Decks
+    #--------------------------------------------------------------------------
+    def drop_deck(self, report, group):
+        del report["checks"][group]
+        report["not_run"].append(group)
+
+    def test_baseline_without_drc(self):
+        self.drop_deck(self.baseline, "drc")
+        self.assert_undecided(self.judge(), "baseline", "drc")
+
+    def test_baseline_without_lvs(self):
+        self.drop_deck(self.baseline, "lvs")
+        self.assert_undecided(self.judge(), "baseline", "lvs")
+
+    def test_relief_without_drc(self):
+        self.drop_deck(self.relief, "drc")
+        self.assert_undecided(self.judge(), "relief", "drc")
+
+    def test_relief_without_lvs(self):
+        self.drop_deck(self.relief, "lvs")
+        self.assert_undecided(self.judge(), "relief", "lvs")
+
+    # Only the baseline and the relieved block need the decks
+    def test_noedit_without_decks_is_met(self):
+        self.drop_deck(self.noedit, "drc")
+        self.drop_deck(self.noedit, "lvs")
+        self.assert_met(self.judge())
+
+    def test_drc_rule_broken_on_relief_only(self):
+        set_rule(self.relief, "M2.S.1", 12)
+        self.assert_failed(self.judge(), "no other class grown")
+
+    def test_drc_rule_markers_grow(self):
+        for report in (self.baseline, self.noedit):
+            set_rule(report, "M2.S.1", 12)
+        set_rule(self.relief, "M2.S.1", 13)
+        self.assert_failed(self.judge(), "no other class grown")
+
+    def test_drc_rule_markers_equal(self):
+        for report in (self.baseline, self.noedit, self.relief):
+            set_rule(report, "M2.S.1", 12)
+        self.assert_met(self.judge())
+
+    def test_drc_rule_markers_fewer(self):
+        for report in (self.baseline, self.noedit):
+            set_rule(report, "M2.S.1", 12)
+        set_rule(self.relief, "M2.S.1", 4)
+        self.assert_met(self.judge())
+
+    # A rule kept on the relieved block is no excuse for another one broken
+    def test_drc_other_rule_broken(self):
+        for report in (self.baseline, self.noedit, self.relief):
+            set_rule(report, "M2.S.1", 12)
+        set_rule(self.relief, "M3.S.1", 5)
+        self.assert_failed(self.judge(), "no other class grown")
+
+    def test_lvs_shorts_on_relief_only(self):
+        set_item(self.relief, "lvs", "shorts", "fail",
+                 "3 shorts: _0412_ to _0413_, _1877_ to net_77, u_fifo/_12_ to u_fifo/_13_")
+        self.assert_failed(self.judge(), "no other class grown")
+
+    def test_lvs_opens_on_relief_only(self):
+        set_item(self.relief, "lvs", "opens", "fail",
+                 "5 of 49770 nets open: _0412_, _1877_, net_77, u_fifo/_12_, u_fifo/_13_")
+        self.assert_failed(self.judge(), "no other class grown")
+
+    def test_lvs_shorts_grow(self):
+        for report in (self.baseline, self.noedit):
+            set_item(report, "lvs", "shorts", "fail", "2 shorts: _0412_ to _0413_, _1877_ to net_77")
+        set_item(self.relief, "lvs", "shorts", "fail",
+                 "3 shorts: _0412_ to _0413_, _1877_ to net_77, u_fifo/_12_ to u_fifo/_13_")
+        self.assert_failed(self.judge(), "no other class grown")
+
+    def test_lvs_shorts_equal(self):
+        for report in (self.baseline, self.noedit, self.relief):
+            set_item(report, "lvs", "shorts", "fail", "2 shorts: _0412_ to _0413_, _1877_ to net_77")
+        self.assert_met(self.judge())
+
+    # Sign-off marks a check that could not run as an error, with a run item
+    def test_drc_error_on_relief(self):
+        self.relief["checks"]["drc"] = check("error", stream_items() + [
+            item("run", "error", "deck.drc stopped early: klayout was killed; see drc/window3.log"),
+        ], ["black boxes with no layout, taken as their LEF pins: fakeram7_128x64"])
+        del self.relief["figures"]["drc_violations"]
+        del self.relief["figures"]["drc_stock_markers"]
+        self.assert_undecided(self.judge(), "drc")
+
+    def test_drc_error_on_baseline(self):
+        self.baseline["checks"]["drc"] = check("error", stream_items() + [
+            item("run", "error", "deck.drc stopped early: klayout was killed; see drc/window3.log"),
+        ])
+        self.assert_undecided(self.judge(), "drc")
+
+    # Markers in the rules that stock blocks break are not compared
+    def test_stock_markers_grow(self):
+        markers = 10 * STOCK_MARKERS
+        self.relief["checks"]["drc"] = drc_check(markers)
+        self.relief["figures"]["drc_stock_markers"] = markers
+        self.assert_met(self.judge())
+
+    # A check that ran on the baseline and not on the relieved block
+    def test_other_check_not_run_on_relief(self):
+        del self.relief["checks"]["electrical"]
+        self.relief["not_run"].append("electrical")
+        self.assert_undecided(self.judge(), "electrical")
+
+    #--------------------------------------------------------------------------
+    # Corners and modes
+    #--------------------------------------------------------------------------
+    CORNER_BARS = [
+        "detailed-route violations",
+        "global-route overflow",
+        "setup WNS func slow",
+        "setup WNS slow slow",
+        "setup TNS func slow",
+        "setup TNS slow slow",
+        "hold WNS func fast",
+        "hold WNS slow fast",
+        "hold TNS func fast",
+        "hold TNS slow fast",
+        "legal placement",
+        "cell area",
+        "logic equivalence",
+        "no other class grown",
+    ]
+    CORNER_OPTIONS = ("--slow-corner", "slow", "--fast-corner", "fast")
+
+    def rename_corners(self):
+        for report in (self.baseline, self.noedit, self.relief):
+            rename_corners(report, {"SS": "slow", "TT": "typ", "FF": "fast"})
+
+    def test_named_corners(self):
+        self.rename_corners()
+        self.assert_met(self.judge(options=self.CORNER_OPTIONS), self.CORNER_BARS)
+
+    def test_named_corners_setup_loss(self):
+        self.rename_corners()
+        set_slack(self.relief, "setup", "func", "slow", -0.105000, 20, 1.5)
+        self.assert_failed(self.judge(options=self.CORNER_OPTIONS), "setup WNS func slow",
+                           bars=self.CORNER_BARS)
+
+    def test_named_corners_hold_loss(self):
+        self.rename_corners()
+        set_slack(self.relief, "hold", "slow", "fast", 0.003000)
+        self.assert_failed(self.judge(options=self.CORNER_OPTIONS), "hold WNS slow fast",
+                           bars=self.CORNER_BARS)
+
+    def test_named_corners_without_options(self):
+        self.rename_corners()
+        self.assert_undecided(self.judge(), "SS")
+
+    THIRD_MODE_BARS = [
+        "detailed-route violations",
+        "global-route overflow",
+        "setup WNS func SS",
+        "setup WNS slow SS",
+        "setup WNS scan SS",
+        "setup TNS func SS",
+        "setup TNS slow SS",
+        "setup TNS scan SS",
+        "hold WNS func FF",
+        "hold WNS slow FF",
+        "hold WNS scan FF",
+        "hold TNS func FF",
+        "hold TNS slow FF",
+        "hold TNS scan FF",
+        "legal placement",
+        "cell area",
+        "logic equivalence",
+        "no other class grown",
+    ]
+
+    def add_scan_mode(self):
+        for report in (self.baseline, self.noedit, self.relief):
+            for corner in ("SS", "TT", "FF"):
+                set_slack(report, "setup", "scan", corner, 0.350000)
+                set_slack(report, "hold", "scan", corner, 0.012000)
+
+    def test_third_mode(self):
+        self.add_scan_mode()
+        self.assert_met(self.judge(), self.THIRD_MODE_BARS)
+
+    def test_third_mode_hold_loss(self):
+        self.add_scan_mode()
+        set_slack(self.relief, "hold", "scan", "FF", 0.008000)
+        self.assert_failed(self.judge(), "hold WNS scan FF", bars=self.THIRD_MODE_BARS)
 
 
 if __name__ == "__main__":
