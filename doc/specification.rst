@@ -1585,8 +1585,9 @@ time left is below T_reserve and at least ``trial_min`` has passed since
 the first trial started, so a run with open spots always tries changes,
 and a slow run ends up to ``trial_min`` past ``time_min``. Everything after
 the trials still counts from ``time_min``: a run that used its trial time
-past the reserve judges its relief list alone, without the early group, and
-starts a cut-back candidate only while the time left allows it, as below.
+past the reserve starts the early group only while the time left holds its
+look-aheads, and otherwise judges its relief list alone, and it starts a
+cut-back candidate only while the time left allows it, as below.
 A child run of a feedback round and the re-applied trials of a cut-back
 build stop at the deadline they are handed, without ``trial_min``. With
 ``trial_min`` 0 the guard is the reserve alone. The report gives the run's

@@ -160,13 +160,19 @@ def judge(baseline, noedit, relief, grt_log, slow="SS", fast="FF"):
         for entry in check.get("items", []):
             if entry["status"] == "error":
                 raise Undecided(f"baseline {group}/{entry['name']} did not run: {entry['text']}")
+    # A check that ran on the baseline and not on the relieved block leaves
+    # its class unjudged
+    for group, check in baseline["checks"].items():
+        after = relief["checks"].get(group)
+        if after is None or after["status"] in ("error", "not run"):
+            state = "missing" if after is None else after["status"]
+            raise Undecided(f"relief {group} check did not run ({state}), baseline {check['status']}")
     grown = []
     for group, check in relief["checks"].items():
         if group in ("placement", "equiv"):
             continue
-        if check["status"] == "error" or check["status"] == "not run":
-            grown.append(f"{group}: {check['status']}")
-            continue
+        if check["status"] in ("error", "not run"):
+            raise Undecided(f"relief {group} check did not run ({check['status']})")
         for entry in check.get("items", []):
             if entry["status"] == "pass" or (group, entry["name"]) in judged:
                 continue

@@ -107,5 +107,9 @@ status=$?
 cat "$logs/bars.log"
 echo "release: thresholds derived from this baseline, against flow/noc_router/relief_run.cfg:"
 cat $results/${variant}_baseline/thresholds.txt
-[ $tried = 0 ] || { echo "release: failure to relieve"; status=1; }
+case $tried in
+    0) ;;
+    1) echo "release: failure to relieve"; status=1 ;;
+    *) echo "release: the relief report could not be judged"; status=1 ;;
+esac
 exit $status
