@@ -622,21 +622,37 @@ test lookahead_spec-19 {the slow final check puts the round past the one-minute 
     [expr {[lindex $calls 0 2] eq ""}]
 } -result {1 1 1}
 
-# Past the deadline the round still removes the responsible changes,
-# only without a replacement, and a new final look-ahead follows. The
-# guard counts the candidates it left unmade, and a spot it stopped says
-# so in its reason.
-test lookahead_spec-20 {the round past the deadline only removes, stopped by the time guard} -setup unit::ready -body {
-  set stopped {}
+# Past the deadline the round is not run, and the cut-back follows. The
+# time left is less than one group of the cut-back and the outputs, so no
+# candidate is built, and the empty list is adopted unbuilt with no
+# further look-ahead, the initial one standing for its check. The outputs
+# are a change list of its header alone and a copy of the input. Every
+# spot is open with its figures from analysis and a reason that names the
+# final check, and each candidate left unjudged counts once for the time
+# guard.
+test lookahead_spec-20 {past the deadline no round is run and the empty list is adopted unbuilt} -setup unit::ready -body {
+  set lookahead [dict get $late report lookahead]
+  set unjudged 0
+  regexp {\m([0-9]+) candidates unjudged} [dict get $lookahead stopped] -> unjudged
+  set spots {}
   foreach entry [dict get $late report hotspots] {
-    if {[regexp -nocase {time} [dict get $entry reason]]} {
-      lappend stopped [dict get $entry id]
-    }
+    lappend spots [list [dict get $entry result] [dict get $entry arithmetic] \
+                     [expr {[dict get $entry overflow before] == [dict get $entry overflow after]}] \
+                     [regexp {final check} [dict get $entry reason]]]
   }
   list [expr {[llength [relief_kept $late]] > 0}] [expr {[lindex [calls_of $late] 1 1] > 0}] \
-    [expr {[llength [calls_of $late]] >= 3}] [expr {[dict get $late report runtime time_stopped] >= 1}] \
-    [expr {[llength $stopped] > 0}]
-} -result {1 1 1 1 1}
+    [llength [calls_of $late]] [llength [dict get $lookahead rounds]] \
+    [regexp {^round 1 not run: the time left} [dict get $lookahead stopped]] \
+    [expr {$unjudged >= 1 && [dict get $late report runtime time_stopped] >= $unjudged}] \
+    [dict get $lookahead outcome] [dict get $lookahead adopted list] [dict get $lookahead adopted changes] \
+    [lmap record [dict get $lookahead cut_back] {list [dict get $record name] [dict get $record built]}] \
+    [dict get $lookahead final list] [dict get $lookahead final losses] \
+    [expr {[dict get $lookahead final overflow] == [dict get $lookahead initial overflow]
+           && [dict get $lookahead final scenes] eq [dict get $lookahead initial scenes]}] \
+    [listed_ids $late] [moved_from_input [dict get $late odb]] \
+    [expr {[unit::md5 [dict get $late odb]] eq [unit::md5 $base]}] \
+    [lsort -unique $spots] [report_kept $late] [dict get $late status]
+} -result {1 1 2 0 1 1 cut_back prefix0 0 {{prefix0 false}} prefix0 {} 1 {} {} 1 {{open null 1 1}} {} 0}
 
 #------------------------------------------------------------------------------
 # Area
