@@ -695,23 +695,82 @@ test deadline_corner-19 {a round with more than 2 x T_load left to its deadline 
   parent_cleanup
 } -result {1 3460000 1 {final round1} round round1}
 
-# With 16 s left the round starts no child, replays the list without the
-# blamed C2, checks it with a look-ahead and adopts it
-test deadline_corner-20 {a round with less than 2 x T_load left only removes the blamed change} -setup unit::ready -body {
-  set start [expr {[clock milliseconds] - 3540000 + 16000}]
-  with_parent {time_min 60 rounds 1 lookahead_area_pct 3.0} $start 10.0 50.0 {
-    set run [parent_final round_removes 1 $start [dict create final 110.0 round1 100.0] [list {}]]
+# Stand-ins for the cut-back's jobs, each of which leaves the files of a
+# build, a replay and a look-ahead that holds
+proc stand_in_jobs {} {
+  set ::stand_jobs {}
+  foreach name {start_job poll_jobs} {
+    rename congrelief::lookahead::$name ::real_$name
   }
-  set round_steps [unit::change_steps [file join [dict get $run out_dir] round1 changes.tcl]]
-  set output_steps [unit::change_steps [file join [dict get $run out_dir] changes.tcl]]
-  list [llength $::stand_rounds] $::stand_runs \
-    [lmap step [lsearch -all -inline -index 0 $round_steps change] {unit::step_option $step -id}] \
-    [lmap step [lsearch -all -inline -index 0 $output_steps change] {unit::step_option $step -id}] \
-    [dict get $congrelief::changes C1 verdict] [dict get $congrelief::changes C2 verdict] \
-    [dict get $run entry outcome] [dict get $run entry adopted list]
+  proc congrelief::lookahead::start_job {dir name limits calibration {extra {}}} {
+    set spec [unit::read_file [file join $dir rebuild.tcl]]
+    set changes [dict get $spec changes]
+    set steps {}
+    dict for {id reason} [dict get $spec dropped] {
+      dict set changes $id [dict replace [dict get $changes $id] verdict undone reason $reason steps {}]
+    }
+    dict for {id change} $changes {
+      lappend steps {*}[dict get $change steps]
+    }
+    unit::write_file [file join $dir changes.tcl] "[join $steps \n]\n"
+    unit::write_file [file join $dir relieved.odb] "\n"
+    unit::write_file [file join $dir summary.tcl] [list set summary [dict create changes $changes hotspots {} \
+      area_after 100.0 scenes_after {} overflow_after 0 status clean closed 0 overflow_in 0 refused {}]]\n
+    unit::write_file [file join [dict get $::congrelief::config out_dir] lookahead $name metrics.tcl] \
+      [list set metrics [dict create overflow 0 overflow_cells {} scenes {} failing {} area_um2 100.0 \
+                           seconds 1.0]]\n
+    unit::write_file [file join $dir job.tcl] [list set result [dict create status ok]]\n
+    lappend ::stand_jobs [list [clock milliseconds] $name $limits [dict get $spec dropped]]
+    return [dict create stand_in $name]
+  }
+  proc congrelief::lookahead::poll_jobs {running} {
+    return {}
+  }
+}
+
+proc stand_down_jobs {} {
+  foreach name {start_job poll_jobs} {
+    rename congrelief::lookahead::$name {}
+    rename ::real_$name congrelief::lookahead::$name
+  }
+}
+
+# With 16 s left to the round's deadline, and so 156 s to the run's end,
+# the round is not run, and the cut-back follows. The area loss names the
+# buffer insertion C2, so batch 1 builds the list without it, prefix1,
+# which needs one group of 80 s and T_out of 10 s. Its build is handed the
+# run's end less T_out, T_replay and T_LA, 70 s in all. The stand-in job
+# leaves the list and database of C1 alone and a look-ahead that holds, so
+# prefix1 is adopted.
+test deadline_corner-20 {a round with less than 2 x T_load left is not run, and the cut-back follows} -setup unit::ready -body {
+  set start [expr {[clock milliseconds] - 3460000 + 16000}]
+  stand_in_jobs
+  try {
+    with_parent {time_min 60 rounds 1 lookahead_area_pct 3.0} $start 10.0 50.0 {
+      set run [parent_final round_skipped 1 $start [dict create final 110.0 round1 110.0] [list {}]]
+    }
+  } finally {
+    stand_down_jobs
+  }
+  set out_dir [dict get $run out_dir]
+  set jobs [lmap job $::stand_jobs {
+    lassign $job called name limits dropped
+    list $name [dict keys $dropped] [regexp {final check} [dict values $dropped]] \
+      [expr {[dict get $limits deadline_ms] - $start}] [expr {[dict get $limits deadline_ms] - $called >= 20000}]
+  }]
+  set lists {}
+  foreach file {changes.tcl relief_changes.tcl} {
+    set steps [expr {[file exists [file join $out_dir $file]] ? [unit::change_steps [file join $out_dir $file]] : {}}]
+    lappend lists [lmap step [lsearch -all -inline -index 0 $steps change] {unit::step_option $step -id}]
+  }
+  list [llength $::stand_rounds] $::stand_runs [file exists [file join $out_dir round1]] \
+    [dict get $run entry rounds] [dict get $run entry stopped] $jobs \
+    [lmap record [dict get $run entry cut_back] {lmap key {name from dropped batch kept} {dict get $record $key}}] \
+    {*}$lists [dict get $run entry outcome] [dict get $run entry adopted list] [dict get $run entry final list]
 } -cleanup {
   parent_cleanup
-} -result {0 {final round1} C1 C1 kept undone round round1}
+} -result [list 0 final 0 {} {round 1 not run: the time left is spent} {{prefix1 C2 1 3530000 1}} \
+             {{prefix1 relief C2 1 C1}} C1 {C1 C2} cut_back prefix1 prefix1]
 
 #------------------------------------------------------------------------------
 # Limits file
