@@ -549,6 +549,41 @@ proc unit::fingerprint_of {out_dir} {
 }
 
 #------------------------------------------------------------------------------
+# Stand-in look-ahead with recorded stage times
+#------------------------------------------------------------------------------
+
+# A look-ahead script that routes the copy without a clock tree. On its
+# first call, the initial look-ahead, it routes as the run does, waits
+# STANDIN_WAIT seconds and then copies the file named by STANDIN_REUSED,
+# when given, to reused_seconds in its output folder, as a script that
+# took stages from an earlier run leaves it. Later calls route at full
+# capacity, so that the final check holds. Every call appends its input
+# to STANDIN_CALLS.
+proc unit::reused_standin {} {
+  return [write_file [path standin.tcl] {
+    set initial [expr {![file exists $::env(STANDIN_CALLS)]}]
+    read_db $::env(CONGRELIEF_LOOKAHEAD_IN)
+    source $::env(STANDIN_ROUTE)
+    if {!$initial} {
+      set_global_routing_layer_adjustment M2-M7 0.0
+    }
+    global_route -allow_congestion
+    write_db [file join $::env(CONGRELIEF_LOOKAHEAD_OUT) lookahead.odb]
+
+    set handle [open $::env(STANDIN_CALLS) a]
+    puts $handle $::env(CONGRELIEF_LOOKAHEAD_IN)
+    close $handle
+    if {$initial} {
+      after [expr {$::env(STANDIN_WAIT) * 1000}]
+      if {[info exists ::env(STANDIN_REUSED)]} {
+        file copy -force $::env(STANDIN_REUSED) \
+          [file join $::env(CONGRELIEF_LOOKAHEAD_OUT) reused_seconds]
+      }
+    }
+  }]
+}
+
+#------------------------------------------------------------------------------
 # GCell measures
 #------------------------------------------------------------------------------
 

@@ -5,12 +5,8 @@
 source [file join [file dirname [info script]] common.tcl]
 unit::begin [info script]
 
-# The look-ahead script is a stand-in that routes the copy without a clock
-# tree. On its first call, the initial look-ahead, it routes as the run
-# does, waits STANDIN_WAIT seconds and then copies the file named by
-# STANDIN_REUSED, when given, to reused_seconds in its output folder, as a
-# script that took stages from an earlier run leaves it. Later calls route
-# at full capacity, so that the final check holds.
+# The look-ahead script is unit::reused_standin, whose initial call leaves
+# the recorded stage times of STANDIN_REUSED.
 unit::setup {
   #------------------------------------------------------------------------------
   # Block, stand-in and run configuration
@@ -19,27 +15,7 @@ unit::setup {
   set base [unit::build_block reused [unit::congested_spec seed 31]]
   set wait 2
 
-  set standin [unit::write_file [unit::path standin.tcl] {
-    set initial [expr {![file exists $::env(STANDIN_CALLS)]}]
-    read_db $::env(CONGRELIEF_LOOKAHEAD_IN)
-    source $::env(STANDIN_ROUTE)
-    if {!$initial} {
-      set_global_routing_layer_adjustment M2-M7 0.0
-    }
-    global_route -allow_congestion
-    write_db [file join $::env(CONGRELIEF_LOOKAHEAD_OUT) lookahead.odb]
-
-    set handle [open $::env(STANDIN_CALLS) a]
-    puts $handle $::env(CONGRELIEF_LOOKAHEAD_IN)
-    close $handle
-    if {$initial} {
-      after [expr {$::env(STANDIN_WAIT) * 1000}]
-      if {[info exists ::env(STANDIN_REUSED)]} {
-        file copy -force $::env(STANDIN_REUSED) \
-          [file join $::env(CONGRELIEF_LOOKAHEAD_OUT) reused_seconds]
-      }
-    }
-  }]
+  set standin [unit::reused_standin]
 
   # With no feedback round the trials stop once the time left is below
   # 2 x T_LA + T_out + 3 x T_load, so in a 30-minute run a look-ahead of
