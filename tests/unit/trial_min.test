@@ -193,11 +193,12 @@ test trial_min-6 {trial_loop_seconds is 0 without a trial} -setup unit::ready -b
 } -result {1 1}
 
 # The loop runs from the first trial's start to the last trial's end, so
-# it holds every trial and lies within the run
+# it holds every trial and lies within the run. The report may round the
+# loop to a tenth of a second and the trials' sum to a hundredth.
 test trial_min-7 {trial_loop_seconds spans the trials and lies within the run's seconds} -setup unit::ready -body {
   lmap run [list $standard $brief] {
     set loop [runtime_of $run trial_loop_seconds]
-    list [expr {$loop > 0}] [expr {$loop >= [runtime_of $run trial_seconds] - 0.01}] \
+    list [expr {$loop > 0}] [expr {$loop >= [runtime_of $run trial_seconds] - 0.06}] \
       [expr {$loop <= [runtime_of $run seconds]}]
   }
 } -result {{1 1 1} {1 1 1}}
