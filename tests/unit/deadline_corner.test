@@ -312,14 +312,15 @@ unit::setup {
   #------------------------------------------------------------------------------
 
   # The congested block of lookahead_report.test, whose relief tries
-  # paddings when time allows
+  # paddings when time allows. trial_min 0 leaves the reserve alone as the
+  # guard of a run without limits.
   set hot [unit::build_block deadline_hot [unit::congested_spec seed 31]]
   proc hot_config {name time_min} {
     set config [unit::config_for $::hot asap7 -adjustment 0.7]
     dict set config caps {padding 2 blockage 0 gap 0 macro 0 pin_swap 0 buffer 0}
     dict set config thresholds {guard_band_ns -1000}
     dict set config budgets [dict create setup_wns_ns 1000 setup_tns_ns 1000 hold_delta_ns 1000 \
-                               area_pct 10 time_min $time_min]
+                               area_pct 10 time_min $time_min trial_min 0]
     dict set config out_dir [unit::path ${name}_out]
     return [unit::write_config $name $config]
   }
@@ -662,7 +663,7 @@ test deadline_corner-15 {a deadline already passed: no trial, time_stopped above
 } -result {0 {} 0 0 1 {1 1 1 1} 0 header}
 
 # 61 s of load reserved against a one-minute time_min
-test deadline_corner-16 {time_min 1 alone leaves the child no trial} -setup unit::ready -body {
+test deadline_corner-16 {time_min 1 alone, with trial_min 0, leaves the child no trial} -setup unit::ready -body {
   list [dict get $child_minute load] {*}[child_summary $child_minute]
 } -result {61.0 0 0 1}
 

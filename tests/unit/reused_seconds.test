@@ -17,9 +17,9 @@ unit::setup {
 
   set standin [unit::reused_standin]
 
-  # With no feedback round the trials stop once the time left is below
-  # 2 x T_LA + T_out + 3 x T_load, so in a 30-minute run a look-ahead of
-  # 1000 s stops them and one of 600 s does not.
+  # With no feedback round and trial_min 0 the trials stop once the time
+  # left is below 2 x T_LA + T_out + 3 x T_load, so in a 30-minute run a
+  # look-ahead of 1000 s stops them and one of 600 s does not.
   proc run_config {name content} {
     set config [unit::config_for $::base asap7 -adjustment 0.7]
     dict set config out_dir [unit::path ${name}_out]
@@ -27,7 +27,7 @@ unit::setup {
     dict set config thresholds {guard_band_ns -1000}
     dict set config budgets {setup_wns_ns 1000 setup_tns_ns 1000 hold_wns_ns 1000 hold_tns_ns 1000
                              hold_delta_ns 1000 area_pct 10 lookahead_area_pct 10 rounds 0
-                             time_min 30}
+                             time_min 30 trial_min 0}
     set vars [dict create STANDIN_ROUTE [dict get $config route_script] \
                 STANDIN_CALLS [unit::path $name.calls] STANDIN_WAIT $::wait]
     if {$content ne "none"} {

@@ -42,7 +42,8 @@ unit::setup {
   # are not reserved. The load of this block takes seconds, so each run
   # sets the load time that the guard sees: 61 s is above a one-minute
   # budget, and 100 s is within two hours but would not be with the
-  # rounds' replays added.
+  # rounds' replays added. trial_min 0 leaves the reserve alone as the
+  # guard.
   set rounds 100
   proc time_config {name time_min} {
     set config [unit::config_for $::hot asap7]
@@ -53,7 +54,7 @@ unit::setup {
     dict set config caps {padding 1 blockage 0 gap 0 macro 0 pin_swap 0 buffer 0}
     dict set config thresholds {guard_band_ns -1000 pin_density 1000}
     dict set config budgets [dict create setup_wns_ns 1000 setup_tns_ns 1000 hold_delta_ns 1000 \
-                               area_pct 3 rounds $::rounds time_min $time_min]
+                               area_pct 3 rounds $::rounds time_min $time_min trial_min 0]
     return $config
   }
 
