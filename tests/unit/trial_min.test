@@ -240,4 +240,49 @@ test trial_min-11 {a round's child stops at its passed deadline without trial_mi
     }]
 } -result {0 {} 0 0 1 {1 1 1 1}}
 
+#------------------------------------------------------------------------------
+# Guard rule
+#------------------------------------------------------------------------------
+
+# The guard in this process, look-ahead off so that the reserve is T_out,
+# the load time of 10 s. Times are in seconds before now (first trial) and
+# after it (time left); a child is handed the deadline at the time left.
+proc guard_at {trial_min first_ago left {child 0}} {
+  unit::load_package
+  congrelief::reset
+  foreach part {changes trial relief lookahead rebuild} {
+    congrelief::${part}::reset
+  }
+  congrelief::config::read [unit::path standard.cfg]
+  dict set congrelief::config lookahead enable 0
+  dict set congrelief::config budgets time_min 60
+  dict set congrelief::config budgets trial_min $trial_min
+  set now [clock milliseconds]
+  set congrelief::trial::load_seconds 10.0
+  set congrelief::trial::run_start [expr {$now - 3600000 + round(1000 * $left)}]
+  set congrelief::trial::deadline_ms [expr {$child ? $now + round(1000 * $left) : ""}]
+  if {$first_ago ne ""} {
+    set congrelief::trial::first_trial [expr {$now - round(1000 * $first_ago)}]
+  }
+  return [congrelief::trial::time_allows]
+}
+
+proc guard_cleanup {} {
+  foreach part {changes trial relief lookahead rebuild} {
+    congrelief::${part}::reset
+  }
+}
+
+test trial_min-12 {before the first trial only trial_min 0 lets the reserve stop the loop} -setup unit::ready -body {
+  list [guard_at 20 "" 5] [guard_at 20 "" -100] [guard_at 0 "" 9] [guard_at 0 "" 11]
+} -cleanup guard_cleanup -result {1 1 0 1}
+
+test trial_min-13 {the guard fires once the time left is below the reserve and trial_min has passed} -setup unit::ready -body {
+  list [guard_at 1 59 5] [guard_at 1 61 5] [guard_at 1 61 11] [guard_at 0.5 29 -100] [guard_at 0.5 31 -100]
+} -cleanup guard_cleanup -result {1 0 1 1 0}
+
+test trial_min-14 {a child handed a deadline keeps the reserve alone, whatever trial_min} -setup unit::ready -body {
+  list [guard_at 20 1 5 1] [guard_at 20 "" 5 1] [guard_at 20 1 11 1]
+} -cleanup guard_cleanup -result {0 0 1}
+
 unit::end
