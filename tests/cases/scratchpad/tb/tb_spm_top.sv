@@ -231,14 +231,10 @@ module tb_spm_top;
   int last_port   [BANKS];
   int burst_order [BANKS][$];
 
-  // Macro copies mapped to banks, and the code learnt from the first writes
+  // Macro copies mapped to banks, and the stored word of each data bit
   int            bank_of_macro [BANKS];
   int            macro_of_bank [BANKS];
-  bit            code_known = 1'b0;
-  logic [CW-1:0] code_base;
   logic [CW-1:0] code_column [DW];
-  bit            code_seen   [DW+1];
-  logic [CW-1:0] code_learnt [DW+1];
 
   function automatic int bank_of(logic [AW-1:0] address);
     return int'(address[3:0]);
@@ -248,33 +244,25 @@ module tb_spm_top;
     return int'(address[AW-1:4]);
   endfunction
 
+  // Data in bits 31 to 0, Hamming bits in 37 to 32 and the parity bit 38.
+  // Data bit k takes the k-th position from 3 up that is not a power of two,
+  // and Hamming bit i covers the data bits whose position has bit i set.
+  function automatic void build_code();
+    int position = 2;
+    for (int k = 0; k < DW; k++) begin
+      do position++; while ((position & (position - 1)) == 0);
+      code_column[k] = '0;
+      code_column[k][k] = 1'b1;
+      code_column[k][DW +: CW-DW-1] = (CW-DW-1)'(position);
+      code_column[k][CW-1] = ^code_column[k][CW-2:0];
+    end
+  endfunction
+
   function automatic logic [CW-1:0] encode(logic [DW-1:0] data);
-    logic [CW-1:0] word = code_base;
+    logic [CW-1:0] word = '0;
     for (int i = 0; i < DW; i++)
       if (data[i]) word ^= code_column[i];
     return word;
-  endfunction
-
-  // Data 0 and every one-hot word, written from one port, give the code
-  function automatic void learn_code(logic [DW-1:0] data, logic [CW-1:0] word);
-    int index = -1;
-    if (data == '0) index = DW;
-    else if ($onehot(data))
-      for (int i = 0; i < DW; i++) if (data[i]) index = i;
-    if (index < 0) return;
-    code_seen[index]   = 1'b1;
-    code_learnt[index] = word;
-    foreach (code_seen[i]) if (!code_seen[i]) return;
-    code_base = code_learnt[DW];
-    for (int i = 0; i < DW; i++) code_column[i] = code_learnt[i] ^ code_base;
-    code_known = 1'b1;
-
-    // Any two codewords of an extended Hamming code differ in four bits or more
-    for (int i = 0; i < DW; i++) begin
-      `CHECK($countones(code_column[i]) >= 4, $sformatf("codewords of 0 and bit %0d differ in %0d bits", i, $countones(code_column[i])))
-      for (int j = i + 1; j < DW; j++)
-        `CHECK($countones(code_column[i] ^ code_column[j]) >= 4, $sformatf("codewords of bits %0d and %0d differ in fewer than 4 bits", i, j))
-    end
   endfunction
 
   //----------------------------------------------------------------------------
@@ -290,7 +278,7 @@ module tb_spm_top;
   int     port_resets = 0, bank_resets = 0, first_checked = 0;
   int     max_outstanding [PORTS];
   int     max_pending [PORTS];
-  int     read_held [PORTS];
+  int     held [2][PORTS];
   real    ratio_min = 100.0, ratio_max = 0.0;
   int     rise_port_min = 1000, rise_port_max = 0;
   int     rise_bank_min = 1000, rise_bank_max = 0;
@@ -316,7 +304,7 @@ module tb_spm_top;
     if (pending[port].size() == 0) return 1'b0;
     head = pending[port][0];
     if (bank_of(head.addr) != bank || row_of(head.addr) != row || head.write != write) return 1'b0;
-    if (write && code_known && encode(head.data) != din[CW-1:0]) return 1'b0;
+    if (write && encode(head.data) != din[CW-1:0]) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -355,15 +343,15 @@ module tb_spm_top;
     served_time[port] = $realtime;
 
     if (request.write) begin
-      if (!code_known) learn_code(request.data, din[CW-1:0]);
       memory_data[address] = request.data;
       memory_flip[address] = '0;
       if (request.stale) stale_landed++;
     end else if (!request.stale) begin
       automatic expect_t value;
+      // A double error returns the stored data bits as they are
       automatic int flips = $countones(memory_flip[address]);
-      value.data          = memory_data[address];
-      value.check_data    = (flips < 2);
+      value.data          = memory_data[address] ^ ((flips == 2) ? memory_flip[address][DW-1:0] : '0);
+      value.check_data    = (flips <= 2);
       value.corrected     = (flips == 1);
       value.uncorrectable = (flips == 2);
       value.kind          = request.kind;
@@ -443,9 +431,17 @@ module tb_spm_top;
         left = retry;
       end
     end
-    foreach (left[i])
-      fail($sformatf("%s at macro %0d (bank %0d) row %0d matches no port's oldest request",
-                     left[i].write ? "write" : "read", left[i].macro, bank_of_macro[left[i].macro], left[i].row));
+    foreach (left[i]) begin
+      automatic string reason = $sformatf("%s at macro %0d (bank %0d) row %0d matches no port's oldest request",
+                                          left[i].write ? "write" : "read", left[i].macro, bank_of_macro[left[i].macro], left[i].row);
+      // A write at the right word with the wrong stored bits
+      for (int p = 0; p < PORTS; p++)
+        if (left[i].write && pending[p].size() > 0 && pending[p][0].write && bank_of(pending[p][0].addr) == bank_of_macro[left[i].macro]
+            && row_of(pending[p][0].addr) == left[i].row)
+          reason = $sformatf("write at bank %0d row %0d stores %h, the code of port %0d's data %h is %h", bank_of(pending[p][0].addr),
+                             left[i].row, left[i].din[CW-1:0], p, pending[p][0].data, encode(pending[p][0].data));
+      fail(reason);
+    end
 
     // Requests taken before a reset and not served by now were dropped
     if (window_open && bank_edges >= window_end) begin
@@ -594,8 +590,12 @@ module tb_spm_top;
     if (value.uncorrectable) double_checked++;
   endfunction
 
+  // req_ready does not depend on req_write, so a write also waits while
+  // RSP_DEPTH reads are outstanding
   function automatic void take(int port);
     request_t request;
+    `CHECK(outstanding[port].size() < RSP_DEPTH,
+           $sformatf("port %0d took a %s with %0d reads outstanding", port, req_write[port] ? "write" : "read", RSP_DEPTH))
     request.id    = next_id++;
     request.write = req_write[port];
     request.addr  = req_addr[port*AW +: AW];
@@ -612,7 +612,6 @@ module tb_spm_top;
       reads_taken++;
       outstanding[port].push_back(request.id);
     end
-    `CHECK(outstanding[port].size() <= RSP_DEPTH, $sformatf("port %0d took a read with %0d already outstanding", port, RSP_DEPTH))
     if (outstanding[port].size() > max_outstanding[port]) max_outstanding[port] = outstanding[port].size();
     if (pending[port].size() > max_pending[port]) max_pending[port] = pending[port].size();
 
@@ -721,7 +720,7 @@ module tb_spm_top;
         `CHECK(!closed[p] && !in_reset, $sformatf("port %0d took a transfer while closed by a reset", p))
         take(p);
         offering[p] = 1'b0;
-      end else if (req_valid[p] && !req_write[p] && outstanding[p].size() == RSP_DEPTH) read_held[p]++;
+      end else if (req_valid[p] && outstanding[p].size() == RSP_DEPTH) held[req_write[p]][p]++;
 
       // req_ready low with the FIFO well short of full and reads to spare
       if (req_valid[p] && !req_ready[p] && !closed[p] && !in_reset
@@ -794,8 +793,8 @@ module tb_spm_top;
       @(posedge clk_port_mux);
       waited++;
     end
-    if (!drained())
-      for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < PORTS; p++)
+      if (pending[p].size() > 0 || outstanding[p].size() > 0 || directed[p].size() > 0 || offering[p])
         fail($sformatf("%s: port %0d still has %0d requests queued, %0d reads outstanding, %0d offers",
                        stage, p, pending[p].size(), outstanding[p].size(), directed[p].size() + offering[p]));
     foreach (burst_order[b])
@@ -920,14 +919,15 @@ module tb_spm_top;
     drain(write ? "filling the memory" : "reading the memory back");
   endtask
 
-  // Back-to-back reads or writes of one bank from every port: the reads
-  // reach RSP_DEPTH outstanding and the writes fill the request FIFOs
+  // Back-to-back requests to one bank from every port: reads, with a write
+  // in every eight, reach RSP_DEPTH outstanding, and writes fill the
+  // request FIFOs
   task automatic pressure(bit write);
     int bank = $urandom_range(BANKS - 1);
     drain("before a pressure run");
     for (int p = 0; p < PORTS; p++)
       for (int i = 0; i < 64; i++)
-        directed[p].push_back('{write, {8'(p * 64 + i), 4'(bank)}, write ? new_write_data() : '0, SWEEP});
+        directed[p].push_back('{write || i % 8 == 7, {8'(p * 64 + i), 4'(bank)}, new_write_data(), SWEEP});
     drain("after a pressure run");
   endtask
 
@@ -1038,6 +1038,7 @@ module tb_spm_top;
     long_form = $test$plusargs("long");
     resets = long_form ? 4 : 1;
 
+    build_code();
     foreach (bank_of_macro[m]) bank_of_macro[m] = -1;
     foreach (macro_of_bank[b]) macro_of_bank[b] = -1;
     foreach (last_port[b]) last_port[b] = PORTS - 1;
@@ -1053,7 +1054,8 @@ module tb_spm_top;
       last_write[p] = -1;
       max_outstanding[p] = 0;
       max_pending[p] = 0;
-      read_held[p] = 0;
+      held[0][p] = 0;
+      held[1][p] = 0;
     end
     new_hot_set();
 
@@ -1068,16 +1070,12 @@ module tb_spm_top;
     reset_kind = 0;
     release_seen = 1'b0;
 
-    // Macros mapped to banks, one write at a time, then the code learnt
+    // Macros mapped to banks, one write at a time
     for (int b = 0; b < BANKS; b++) begin
       directed[0].push_back('{1'b1, {8'd0, 4'(b)}, DW'(b), DIRECTED});
       drain("mapping the banks");
       `CHECK(macro_of_bank[b] >= 0, $sformatf("no macro served the write to bank %0d", b))
     end
-    for (int i = 0; i <= DW; i++)
-      directed[0].push_back('{1'b1, {8'(ROWS - 1 - i / BANKS), 4'(i % BANKS)}, (i == DW) ? '0 : DW'(1) << i, DIRECTED});
-    drain("learning the code");
-    `CHECK(code_known, "codewords of the one-hot data not all seen")
 
     // Memory filled from all ports, then traffic, bursts and errors
     sweep(1'b1);
@@ -1112,7 +1110,7 @@ module tb_spm_top;
     //--------------------------------------------------------------------------
     for (int p = 0; p < PORTS; p++) begin
       `CHECK(max_outstanding[p] == RSP_DEPTH, $sformatf("port %0d reached %0d reads outstanding, not RSP_DEPTH %0d", p, max_outstanding[p], RSP_DEPTH))
-      `CHECK(read_held[p] > 0, $sformatf("port %0d never had a read held back at RSP_DEPTH", p))
+      `CHECK(held[0][p] > 0 && held[1][p] > 0, $sformatf("port %0d held back %0d reads and %0d writes at RSP_DEPTH", p, held[0][p], held[1][p]))
       `CHECK(max_pending[p] >= REQ_DEPTH, $sformatf("port %0d queued at most %0d requests, the FIFO never filled", p, max_pending[p]))
     end
     `CHECK(bursts_checked >= 20, $sformatf("only %0d bursts checked", bursts_checked))
