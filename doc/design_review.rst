@@ -283,8 +283,12 @@ sections named carry the fix.
        CI). It resets the interface alone (``ni_reset_pulse``) and the core
        alone (``core_reset_pulse``), each in mid-traffic, fails on a port
        active in reset, and checks the access in the first cycle after
-       each reset (``check_first_access``). The scratchpad testbench is
-       not written yet.
+       each reset (``check_first_access``). The scratchpad testbench
+       ``tests/cases/scratchpad/tb/tb_spm_top.sv``, run by
+       ``tests/cases/scratchpad/tb/run.sh`` (short in CI, long for a
+       release), resets each domain alone in mid-traffic on all four ports,
+       fails on a port open in reset, and checks the first access after
+       each reset and the arbiter order that follows it.
    * - R18
      - Tracing by connectivity cannot tell apart two combinational modules
        in series, such as a crossbar followed by a decoder, because every

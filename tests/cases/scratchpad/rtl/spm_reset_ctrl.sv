@@ -26,8 +26,10 @@ module spm_reset_ctrl (
     .clk (bank_clock), .rst_n (rst_bank_n & rst_port_n), .d (1'b1), .q (link_rst_n)
   );
 
-  // Bank side released, as seen by the port domain
+  // Bank side released, as seen by the port domain. It is cleared by the
+  // reset pins, not by port_rst_n, which a bank reset also holds and which
+  // would restart the chain two port edges late.
   spm_sync_2ff u_bank_up_sync (
-    .clk (port_clock), .rst_n (port_rst_n), .d (link_rst_n), .q (bank_up)
+    .clk (port_clock), .rst_n (rst_port_n & rst_bank_n), .d (link_rst_n), .q (bank_up)
   );
 endmodule

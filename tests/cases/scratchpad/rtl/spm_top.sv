@@ -163,7 +163,9 @@ module spm_top #(
     logic [XW-1:0]    bank_request;
 
     for (genvar p = 0; p < PORTS; p++) begin : g_request
-      assign request[p] = head_valid[p] && head_bank[p*BW +: BW] == BW'(b);
+      // No grant while a port reset holds the bank accesses, so that the
+      // arbiter never moves on past a request that the reset drops
+      assign request[p] = head_valid[p] && head_bank[p*BW +: BW] == BW'(b) && link_rst_n;
     end
 
     spm_rr_arbiter #(.N (PORTS)) u_arbiter (
