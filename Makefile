@@ -22,7 +22,7 @@ STAGE = python3 $(ROOT)/flow/stage.py --variant $(VARIANT) --make-args "$(FLOW_A
         router_small_relief_config router_small_relief router_small_noedit router_small_e2e \
         router_trace_score router_small_trace_score \
         router_fill_check router_small_fill_check router_thresholds router_small_thresholds \
-        router_release
+        router_release router_bench
 
 #------------------------------------------------------------------------------
 # Full size
@@ -160,6 +160,19 @@ router_small_e2e: router_small_relief_config
 router_release:
 	$(if $(ROUTER_FREEZE),,$(error ROUTER_FREEZE must give the frozen utilization))
 	$(ROOT)/flow/release.sh $(ROUTER_FREEZE)
+
+# Testbench on the full set and the drop, with and without probes, at the
+# drifting clocks and at the steady ones of the design file's second run
+ROUTER_BENCH_STEADY = +ni_period_ns=2.6 +slow_period_ns=3.2
+
+router_bench:
+	@failed=0; \
+	for size in full drop; do for probes in 1 0; do for args in "" "$(ROUTER_BENCH_STEADY)"; do \
+	    echo "router_bench: $$size, probes $$probes, clocks $${args:-drifting}"; \
+	    BENCH_PROBES=$$probes BENCH_ARGS="$$args" $(ROOT)/tests/cases/noc_router/tb/run.sh $$size \
+	        || failed=$$((failed + 1)); \
+	done; done; done; \
+	echo "router_bench: $$failed of 8 runs failed"; test $$failed -eq 0
 
 # Tracing scored against the hierarchical synthesis of each size
 router_small_trace_score:

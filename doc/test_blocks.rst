@@ -637,19 +637,22 @@ window stops in the floorplan stage, one step above it in the placer.
 1.14 Testbench
 --------------
 
-``tests/cases/noc_router/tb/run.sh [full|small]`` builds the testbench
-with Verilator (``--binary --timing``) in ``build/bench/`` and runs it.
-It exits non-zero unless the run prints ``BENCH PASS``. The testbench
-models the four neighbour routers and the host, with the router at node
-(1, 1) of a 4 by 4 mesh. It instantiates ``noc_router_top`` without
-parameters and takes its own sizes from ``NOC_ROUTER_REDUCED``, as the
-design does, so that it builds unchanged on the RTL and on a netlist of
-either size. ``clk_core`` runs at the period given as ``+period_ns=``
+``tests/cases/noc_router/tb/run.sh [full|drop|small]`` builds the
+testbench with Verilator (``--binary --timing``) in ``build/bench/`` and
+runs it. It exits non-zero unless the run prints ``BENCH PASS``. The
+testbench models the four neighbour routers and the host, with the router
+at node (1, 1) of a 4 by 4 mesh. It instantiates ``noc_router_top``
+without parameters and takes its own sizes from ``NOC_ROUTER_REDUCED``, as
+the design does, so that it builds unchanged on the RTL and on a netlist of
+either size. The drop has no define in the design, so under
+``NOC_ROUTER_DROP`` the testbench sets ``MESH_DEPTH`` and ``LOCAL_DEPTH``
+on the instance, and a netlist of the drop needs that override left out. ``clk_core`` runs at the period given as ``+period_ns=``
 (1.6 ns by default), ``clk_slow`` at 5.2 ns, and ``clk_ni`` drifts
 between 2.74 and 3.06 ns. A second run, listed in the design's JSON file,
 gives ``+ni_period_ns=2.6 +slow_period_ns=3.2``, so that every clock also
-runs steadily at its constrained period. Sign-off takes the first run as
-the power workload.
+runs steadily at its constrained period. ``BENCH_ARGS`` passes such plus
+arguments to ``run.sh``. Sign-off takes the first run as the power
+workload.
 
 The checks marked *probe* below read signals inside the design, and are
 built only with the define ``NOC_ROUTER_PROBES``, which ``run.sh`` sets
@@ -694,23 +697,44 @@ The testbench fails on any of the following:
   interface's transmit side;
 * (probe) no packet leaving the local input or entering the interface
   when an interface reset is aimed;
-* fewer flits and beats moved than 40,000 (full) or 15,000 (reduced).
+* fewer flits and beats moved than 40,000 (full and drop) or 15,000
+  (reduced).
 
 The results of the last runs, with ``clk_core`` at 1.6 ns, are given in
-the following table.
+the following table. ``make router_bench`` runs the full set and the drop
+in both forms at both clock settings, and CI runs the reduced set in both
+forms and the drop with probes at the drifting clocks.
 
-=========  ===========  =======  ======================  ==========
-Set        Probes       Result   Flits and beats moved   Messages
-=========  ===========  =======  ======================  ==========
-Full       built        pass     118,437                 19,045
-Full       left out     pass     107,665                 17,343
-Reduced    built        pass     38,587                  6,116
-Reduced    left out     pass     34,163                  5,402
-=========  ===========  =======  ======================  ==========
+=========  ===========  ========  =======  ======================  ==========
+Set        Probes       Clocks    Result   Flits and beats moved   Messages
+=========  ===========  ========  =======  ======================  ==========
+Full       built        drifting  pass     118,437                 19,045
+Full       built        steady    pass     121,941                 19,578
+Full       left out     drifting  pass     107,665                 17,343
+Full       left out     steady    pass     112,220                 18,070
+Drop       built        drifting  pass     123,753                 20,092
+Drop       built        steady    fail     116,657                 19,042
+Drop       left out     drifting  pass     121,683                 19,727
+Drop       left out     steady    pass     121,202                 19,678
+Reduced    built        drifting  pass     38,587                  6,116
+Reduced    left out     drifting  pass     34,163                  5,402
+=========  ===========  ========  =======  ======================  ==========
+
+The drop with probes at the steady clocks delivers three messages to the
+host after the testbench counted them lost. After the core reset, the
+reorder buffer resynchronized each source and skipped their numbers,
+since later messages of the same sources were complete while these three
+still waited in port W's VC 3, which a 128-flit buffer lets run far
+behind. They were still there when the next interface reset came, and
+the buffer, resynchronized on them, delivered them behind the later
+ones. Section 1.8 lets such a message be lost but does not say that it
+may come back out of order after a later reset, so the failure stands
+in the known issues until the specification or the design settles it.
 
 ``run.sh`` takes a planted fault as a second argument. ``drop_flit`` makes
 the testbench ignore one body flit at an output, and ``extra_credit`` gives
-one neighbour a credit it was never granted. Both fail as they must.
+one neighbour a credit it was never granted. Both fail as they must, on
+the full set and on the drop.
 
 1.15 Release run
 ----------------

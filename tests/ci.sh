@@ -26,6 +26,7 @@ steps=(
     "unit_tests        -                tests/unit_with_misses.sh"
     "router_bench      -                tests/cases/noc_router/tb/run.sh small"
     "router_ports      -                env BENCH_PROBES=0 tests/cases/noc_router/tb/run.sh small"
+    "router_drop_bench -               tests/cases/noc_router/tb/run.sh drop"
     "flow_scripts      -                tests/flow/run.sh"
     "router_small      -                make --no-print-directory router_small_groute"
     "tool_end_to_end   router_small     tests/e2e/run_small.sh"

@@ -16,12 +16,16 @@ case $size in
     defines=""
     models="$case_dir/models/sram_1rw_model.sv $case_dir/models/fakeram7_128x64.sv $case_dir/models/fakeram_256x64.sv"
     ;;
+  drop)
+    defines="-DNOC_ROUTER_DROP"
+    models="$case_dir/models/sram_1rw_model.sv $case_dir/models/fakeram7_128x64.sv $case_dir/models/fakeram_256x64.sv"
+    ;;
   small)
     defines="-DNOC_ROUTER_REDUCED"
     models="$case_dir/models/sram_1rw_model.sv $case_dir/models/fakeram7_64x21.sv"
     ;;
   *)
-    echo "usage: run.sh [full|small] [planted fault]" >&2
+    echo "usage: run.sh [full|drop|small] [planted fault]" >&2
     exit 2
     ;;
 esac
@@ -43,8 +47,9 @@ verilator --binary --timing -j 4 -O2 -Wno-fatal -Wno-WIDTH -Wno-SPECIFYIGN -Wno-
   $rtl "$case_dir/models/clock_mux.sv" $models "$case_dir/tb/tb_noc_router.sv" > "$build/build.log" 2>&1 \
   || { tail -n 30 "$build/build.log"; echo "BENCH FAIL: build"; exit 1; }
 
-# Run
-log=$build/run${plant:+_$plant}.log
-"$build/obj/tb_noc_router" ${plant:++plant=$plant} > "$log" 2>&1 || true
+# Run, with any plus arguments of BENCH_ARGS (the steady clocks of the
+# design file's second run, for example)
+log=$build/run${plant:+_$plant}${BENCH_ARGS:+_args}.log
+"$build/obj/tb_noc_router" ${plant:++plant=$plant} ${BENCH_ARGS:-} > "$log" 2>&1 || true
 grep -E "^BENCH|^  also|^FIGURE" "$log" || true
 grep -q "^BENCH PASS" "$log" && ! grep -q "^BENCH FAIL" "$log"

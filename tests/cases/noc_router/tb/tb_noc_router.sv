@@ -6,6 +6,8 @@
 module tb_noc_router;
   // The design's parameter set is chosen by the same define as in the
   // design, so that the testbench also builds on a netlist of either size.
+  // The drop has no define in the design, so the testbench passes its two
+  // depths to the RTL.
 `ifdef NOC_ROUTER_REDUCED
   localparam int VCS           = 2;
   localparam int DW            = 19;
@@ -19,8 +21,13 @@ module tb_noc_router;
 `else
   localparam int VCS           = 4;
   localparam int DW            = 62;
+`ifdef NOC_ROUTER_DROP
+  localparam int MESH_DEPTH    = 128;
+  localparam int LOCAL_DEPTH   = 8;
+`else
   localparam int MESH_DEPTH    = 64;
   localparam int LOCAL_DEPTH   = 5;
+`endif
   localparam int LOCAL_CREDITS = 2;
   localparam int WINDOW        = 4;
   localparam int MAX_BEATS     = 4;
@@ -95,7 +102,11 @@ module tb_noc_router;
   logic [3:0]       host_rx_src;
   logic [DW-1:0]    host_rx_data;
 
+`ifdef NOC_ROUTER_DROP
+  noc_router_top #(.MESH_DEPTH (MESH_DEPTH), .LOCAL_DEPTH (LOCAL_DEPTH)) dut (
+`else
   noc_router_top dut (
+`endif
     .clk_core (clk_core), .clk_slow (clk_slow), .clk_ni (clk_ni), .slow_mode (slow_mode),
     .rst_core_n (rst_core_n), .rst_ni_n (rst_ni_n), .node_x (2'd1), .node_y (2'd1),
     .link_in_valid (link_in_valid), .link_in_flit (link_in_flit), .link_in_credit (link_in_credit),
