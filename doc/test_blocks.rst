@@ -314,13 +314,14 @@ The SRAM macros are instantiated by ``sram_1rw``, which chooses the kit
 macro by size. Their instance paths in the flat netlist are given in the
 following table.
 
-===================================================================================  ==================  =======
-Instance                                                                             Index               Set
-===================================================================================  ==================  =======
-``u_router.g_mesh_in[p].u_input.g_sram.u_buffer.g_bank[b].u_sram.g_128x64.u_macro``  p 0 to 3, b 0, 1    full
-``u_ni.u_rx.g_bank[b].u_sram.g_128x64.u_macro``                                      b 0, 1              full
-``u_ni.u_rx.g_bank[b].u_sram.g_64x21.u_macro``                                       b 0, 1              reduced
-===================================================================================  ==================  =======
+===========================================================================================  ================  ==========
+Instance                                                                                     Index             Set
+===========================================================================================  ================  ==========
+``u_router.g_mesh_in[p].u_input.g_sram.u_buffer.g_bank[b].u_sram.g_128x64.u_macro``          p 0 to 3, b 0, 1  full
+``u_router.g_mesh_in[p].u_input.g_sram.u_buffer.g_bank[b].u_sram.genblk1.g_256x64.u_macro``  p 0 to 3, b 0, 1  drop
+``u_ni.u_rx.g_bank[b].u_sram.g_128x64.u_macro``                                              b 0, 1            full, drop
+``u_ni.u_rx.g_bank[b].u_sram.g_64x21.u_macro``                                               b 0, 1            reduced
+===========================================================================================  ================  ==========
 
 The macros are black boxes in synthesis. The flow reads their LEF and
 their single Liberty view, which serves both corners because the kit has
@@ -370,6 +371,7 @@ Set        Cells        Flops   Area (um2)               SRAMs
 =========  ===========  ======  =======================  =========
 Full       43,178       7,356   9,525 (3,440 of SRAM)    10
 Reduced    10,988       1,781   1,645 (113 of SRAM)      2
+Drop       47,968       8,237   12,906 (6,192 of SRAM)   10
 =========  ===========  ======  =======================  =========
 
 The reduced set exceeds its target of about 6,000 cells. Its reorder
@@ -797,6 +799,153 @@ missed endpoints, and zero when none is missed. Figures are compared to
 or log line that the script cannot read, a check that did not run, and a
 failing item on both runs without a count to compare leave the bars
 undecided, and the script exits with 1 as it does on a missed bar.
+
+1.16 Netlist drop floorplan
+---------------------------
+
+The drop keeps the full set's sources, pins and floorplan rules
+(sections 1.11 to 1.13). Its eight mesh banks are ``fakeram_256x64``,
+16.72 um wide and 42.00 um tall, and its two reorder banks stay
+``fakeram7_128x64``. The core is sized from ``A`` = 13,054.8 um2
+(6,714.6 um2 of cells and 6,340.2 um2 of SRAM), 35% more than the full
+set's. In this section C is the channel, w the banks' width, h the mesh
+banks' height and r the reorder banks' height (21.60 um).
+
+The full set's arrangement does not hold these banks. Its west and east
+columns put bank 0 at 2C + h and bank 1 at Y - C - h, so the two banks
+of a column clear each other only while Y >= 3C + 3h = 134.91 um, and
+their pocket reaches the minimum below only while Y >= 3C + 3h + 4 um +
+34.88 um = 173.79 um. The drop's core is 134.46 um tall at 72% and
+129.06 um at 78%, so both columns overlap at every step from 72% up, by
+4.47 um at 76% once the places are rounded to rows
+(``tests/unit/floorplan_check.test``). A core 173.79 um square holds
+30,203 um2, which is 43% utilization, and the final cells would then fill
+about a third of the rows, where the stock flow cannot be expected to
+leave violations.
+
+The drop's own arrangement gives ports W and E the four corners, one bank
+in each, so that each port's pins stand between its two banks as in the
+full set. Port N flanks its pins with its two banks side by side at the
+top edge, each a channel from the corner bank beside it. Port S stacks
+its banks on the south edge as far east of the south-west corner bank as
+the W pocket is tall, so that its pocket runs from that bank's halo and
+is as wide as the W pocket. The interface stacks its banks against the
+south-east corner bank, and the host pins stand between the two stacks.
+The places are given in the following table as the lower-left corner
+from the core origin. Coordinates are rounded as in section 1.11, except
+that the top row of banks stands exactly one channel below the core's
+top edge. A mesh bank is not a whole number of rows tall, so rounded
+down to a row that gap would grow past the reach of the edge channels'
+row cut and leave four rows walled in above the banks.
+
+==============  ====  ================  =========  ======  ======================================
+Unit            Bank  x                 y          Orient  Pin edge faces
+==============  ====  ================  =========  ======  ======================================
+input W (3)     0     C                 C          MY      the core
+input W (3)     1     C                 Y - C - h  MY      the channel to bank N 1
+input N (0)     0     X - 2C - 2w       Y - C - h  R0      port N's pins
+input N (0)     1     2C + w            Y - C - h  MY      port N's pins
+input E (1)     0     X - C - w         C          R0      the channel to the interface's banks
+input E (1)     1     X - C - w         Y - C - h  R0      the channel to bank N 0
+input S (2)     0     Y - C - 2h + w    C          R0      port S's pins
+input S (2)     1     Y - C - 2h + w    2C + h     R0      the core
+interface       0     X - 2C - 2w       2C + r     R0      the host pins
+interface       1     X - 2C - 2w       C          R0      the host pins
+==============  ====  ================  =========  ======  ======================================
+
+``flow/floorplan_plan_drop.tcl`` computes these places, and
+``flow/macro_place.tcl`` and ``flow/io_constraints.tcl`` serve the drop
+unchanged. Port S's stack stands over the middle of the south edge and
+reaches 89.94 um up, between the two N banks, whose lower edges lie 4 to
+9 um lower in the window, so no channel lies between the stack and
+either of them.
+
+The channel rule of section 1.12 gives the drop the full set's width. A
+``fakeram_256x64`` has 139 signal pins, one address bit more than a
+``fakeram7_128x64``, and 139 / 47.28 = 2.94 um rounds up to 11 rows,
+2.97 um. The channels and their buses are given in the following table.
+
+==============================  ==========  ========================================
+Channel                         Direction   Bus
+==============================  ==========  ========================================
+bank W 1 to bank N 1            vertical    the 139 pins of W 1
+bank N 0 to bank E 1            vertical    the 139 pins of E 1
+interface banks to bank E 0     vertical    the 139 pins of E 0
+bank S 0 to bank S 1            horizontal  none, both pin edges face west
+interface bank 1 to bank 0      horizontal  none, both pin edges face west
+12 strips to the core edges     both        none, their rows are cut
+==============================  ==========  ========================================
+
+``place_macro`` moves a bank up onto the M4 tracks, which narrows only
+the horizontal gaps, to no less than 2.92 um. None of them carries a
+bank's bus, since every pin edge faces west or east, so the vertical
+channels keep 2.97 um for their 2.94 um buses.
+
+The pockets are given in the following table, for the rows between the
+halos, from the floorplan check's report at 75% to 77% (X equals Y to
+within 0.3 um).
+
+=======================  ============================  =================
+Pocket                   Width                         75% to 77%, um
+=======================  ============================  =================
+W and E                  Y - 2C - 2h - 4 um            37.85 to 35.93
+S                        the W pocket                  37.87 to 35.98
+N                        X - 4C - 4w - 4 um            49.05 to 47.32
+host                     2h - C - 4w - 4 um            10.17 to 10.33
+=======================  ============================  =================
+
+The minimum pocket of a mesh port is 34.88 um, the W and E pockets of the
+full set at 76%, the narrowest that the stock flow ran. Its clock-tree
+repair filled them to 94.9% and 94.4% and left every cell placed
+(``runs/router_floorplan.rst`` section 6). The drop's ports carry the
+same 142 link pins and the same 64 data bits into each bank, so the same
+minimum holds. The host pocket is held to its pin span (6.7 um) as in
+section 1.11. The W, E and S pockets reach the minimum at Y = 2C + 2h +
+4 um + 34.88 um = 128.82 um, so 78% (129.06 um) is the last step whose
+pockets are wide enough.
+
+The SRAMs, their halo rings, the channels and the cut strips take
+8,871.9 um2 of rows at every step from 72% to 80%: 6,340.2 um2 of SRAM,
+1,044.2 um2 that ``flow/macro_place.tcl`` cuts in 12 strips to the core
+edges (the halo's share along those edges included), and 1,487.5 um2 of
+the other halo rings and the channels. The rows left are therefore
+
+    rows(u) = core(u) - 8,871.9 um2 (drop)
+
+and taps and end caps hold another 60 to 66 um2 of them. The final cell
+area is estimated as in section 1.13, from the 6,817.0 um2 of cells to
+place with the router's measured growth ``g`` = 0.0644, at 7,256.0 um2.
+The figures of the drop's floorplans are given in the following table
+(``runs/router_drop.rst`` section 2). The second column is the
+utilization that ORFS reports once the floorplan stage has repaired the
+netlist and placed the SRAMs.
+
+======  =====  =========  ========  ========  =====  ========  ===========================
+u       ORFS   Core, um2  Rows      Free      Fill   Pocket W  Result
+======  =====  =========  ========  ========  =====  ========  ===========================
+72%     73%    18,094.0   9,222.1   9,156.6   79.2%  40.54     passes
+73%     74%    17,826.2   8,954.3   8,889.4   81.6%  39.44     passes
+74%     75%    17,596.3   8,724.4   8,662.2   83.8%  38.62     passes
+75%     76%    17,374.9   8,503.0   8,441.2   86.0%  37.85     passes
+76%     77%    17,119.6   8,247.7   8,186.4   88.6%  36.75     passes
+77%     78%    16,901.3   8,029.4   7,968.5   91.1%  35.93     passes
+78%     79%    16,684.4   7,812.4   7,751.9   93.6%  35.12     passes
+79%     80%    16,475.8   7,603.8   7,543.8   96.2%  34.30     fails, pockets W, E, S
+80%     81%    16,268.5   7,396.6   7,336.6   98.9%  33.53     fails, pockets W, E, S
+======  =====  =========  ========  ========  =====  ========  ===========================
+
+At 79% and 80% the floorplan check stopped the stage before the row
+check, so their free rows and fill follow from the formula with 60 um2 of
+taps. The window begins at 75%, the lowest step whose estimated final
+fill reaches 85%, as for the full set. The 95% share and the pocket
+minimum would both allow 78%, but the placer's density lower bound, the
+cells with their pin-density allowance of about 13% (7,703 um2), is
+99.4% of the free rows there and 96.7% at 77%, and above 98% the
+flow's ``PLACE_DENSITY_LB_ADDON`` takes the target density past 1
+(section 1.13). The window therefore ends at 77%, and the ramp runs
+75%, 76% and 77% in 1% steps, with 78% run to see where the placer
+stops.
+
 
 2. Scratchpad
 =============

@@ -51,3 +51,47 @@ first, and the reorder buffer skipped it within its window, as section
 the first access after each reset. The committed runs keep the default
 seed. Neither cause was fixed here, since both lie between the
 specification's reset rules and the testbench's checks.
+
+2. Floorplans
+=============
+
+The drop was synthesized once (variant ``base``, 115 s, 404 MB): 47,968
+cells, 8,237 flops and 12,906.3 um2 of Liberty area, of which 6,191.7 um2
+is SRAM. The floorplan stage then ran at every utilization from 72% to
+80% with the drop's plan and check, on commit 7bbc0ec with this change::
+
+    python3 flow/stage.py --design noc_router_drop --variant dNN \
+        --stages synth,floorplan --make-args "ROUTER_UTILIZATION=NN"
+
+Each variant's synthesis was copied from ``base`` with its stamp, which
+the stage script then found up to date. Each stage took about 200 s at
+400 to 560 MB, most of it in the floorplan's own timing repair. The
+figures are those of ``doc/test_blocks.rst`` section 1.16. Every SRAM
+stood at its planned place, R0 or MY, and ``macro_place.tcl`` cut 12
+strips along the core edges at every step. The rows before and after
+each part of the stage, read from the stage's databases, are given in
+the following table for 72% and 76%.
+
+=================================  ===========  ===========
+Rows, um2                          72%          76%
+=================================  ===========  ===========
+Core, 2_1_floorplan.odb            18,094.0     17,119.6
+After the edge cuts, 2_2           17,049.8     16,075.4
+After the halo rings, 2_3          9,222.1      8,247.7
+=================================  ===========  ===========
+
+The row check passed from 72% to 78%. At 79% and 80% the new floorplan
+check stopped the stage on the pockets of ports W, E and S::
+
+    d79  Error: pdn.tcl, 9 check_floorplan.tcl: right holds 0 pockets of at least 34.88 um,
+         1 needed; bottom holds 0 pockets of at least 34.88 um, 1 needed; left holds 0
+         pockets of at least 34.88 um, 1 needed
+
+The first run at 76% placed the top row of banks on the row grid, 3.12 um
+below the core's top edge. That is past the reach of the edge cut
+(channel plus one site, 3.02 um), so the stage left four rows between the
+banks and the edge, and the check found no shadow on the top edge at all
+(one stretch of 131.00 um). The plan now stands those banks one channel
+below the edge, and the rerun cut 12 strips instead of 11. The same
+reach would not cut the strip above a full set's bank, whose height is
+80 rows, so the full set's gaps stay at one channel there.
