@@ -946,6 +946,26 @@ flow's ``PLACE_DENSITY_LB_ADDON`` takes the target density past 1
 75%, 76% and 77% in 1% steps, with 78% run to see where the placer
 stops.
 
+``flow/check_floorplan.tcl`` runs at the end of the drop's floorplan
+stage (``POST_PDN_TCL``) and then sources the row check of section 1.13.
+It fails the stage when two macros overlap, or when an edge holds fewer
+stretches of at least ``POCKET_MIN_WIDTH`` (34.88 um) than
+``POCKET_EDGES`` asks (one on every edge for the drop). A macro shadows
+an edge where no row lies between them, over its length and halo and on
+to the corner where it shadows the other edge too, and a stretch is a
+part of the edge that no shadow covers. The check names no block, takes
+its rule from the two variables and writes ``2_4_floorplan_check.rpt``.
+``place_macro`` refuses a macro that overlaps one placed before it
+(MPL-0041), so in the router's flow an overlap already stops the stage in
+``macro_place.tcl``, and the check catches one that any other placement
+leaves. ``tests/unit/floorplan_check.test`` builds router floorplans from
+the kit's LEF files. The check fails on the full set's arrangement with
+the drop's banks (banks 0 and 1 of ports W and E overlap by 4.47 um at
+76%) and on the drop's arrangement at 80% (pockets of 33.53 um), and
+passes on the drop's at 76% and on the full set's own at 73%. The full
+set's flow keeps ``check_rows.tcl`` alone, so that its built stages keep
+their stamps.
+
 
 2. Scratchpad
 =============
