@@ -22,16 +22,34 @@ STAGE = python3 $(ROOT)/flow/stage.py --variant $(VARIANT) --make-args "$(FLOW_A
         router_small_relief_config router_small_relief router_small_noedit router_small_e2e \
         router_trace_score router_small_trace_score \
         router_fill_check router_small_fill_check router_thresholds router_small_thresholds \
-        router_release router_bench
+        router_release router_bench router_drop router_drop_groute router_drop_continue \
+        router_drop_relief_config router_drop_relief router_drop_noedit router_drop_thresholds \
+        router_drop_fill_check
 
 #------------------------------------------------------------------------------
-# Full size
+# Stages
 #------------------------------------------------------------------------------
-router: router_groute
-	$(MAKE) --no-print-directory router_continue FROM=$(ROOT)/build/noc_router/results/asap7/noc_router/$(VARIANT)/3_6_groute.odb CONTINUE=$(VARIANT)_baseline
+# Targets for one size: $(1) is the target prefix and $(2) the design. The
+# first runs the stock flow through the global route at placement, and the
+# whole flow from there as the variant's stock baseline. FROM names a placed
+# database with its SDC beside it; CONTINUE names the flow variant whose
+# results folder receives it as 3_place.odb.
+define stage_targets
+$(1): $(1)_groute
+	$$(MAKE) --no-print-directory $(1)_continue FROM=$(ROOT)/build/$(2)/results/asap7/$(2)/$$(VARIANT)/3_6_groute.odb CONTINUE=$$(VARIANT)_baseline
 
-router_groute:
-	$(STAGE) --design noc_router --stages synth,floorplan,place,groute
+$(1)_groute:
+	$$(STAGE) --design $(2) --stages synth,floorplan,place,groute
+
+$(1)_continue:
+	python3 $(ROOT)/flow/stage.py --design $(2) --variant $$(CONTINUE) \
+	    --from-odb $$(FROM) --make-args "$$(FLOW_ARGS)" --stages seed,cts,grt,droute,final
+endef
+
+# Full size, reduced size for CI, and the netlist drop
+$(eval $(call stage_targets,router,noc_router))
+$(eval $(call stage_targets,router_small,noc_router_small))
+$(eval $(call stage_targets,router_drop,noc_router_drop))
 
 # Cells keep their module names here, as ground truth for tracing
 router_hier:
@@ -43,16 +61,6 @@ router_rtl_json:
 	    WORK_HOME=$(ROOT)/build/noc_router FLOW_VARIANT=$(VARIANT) $(FLOW_ARGS) run-yosys \
 	    RUN_YOSYS_ARGS="-c $(ROOT)/flow/rtl_hierarchy.tcl"
 
-#------------------------------------------------------------------------------
-# Reduced size
-#------------------------------------------------------------------------------
-router_small: router_small_groute
-	$(MAKE) --no-print-directory router_small_continue FROM=$(ROOT)/build/noc_router_small/results/asap7/noc_router_small/$(VARIANT)/3_6_groute.odb CONTINUE=$(VARIANT)_baseline
-
-router_small_groute:
-	$(STAGE) --design noc_router_small --stages synth,floorplan,place,groute
-
-# Cells keep their module names here, as ground truth for tracing
 router_small_hier:
 	python3 $(ROOT)/flow/stage.py --design noc_router_small --variant hier --stages synth \
 	    --make-args "SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 $(FLOW_ARGS)"
@@ -63,19 +71,6 @@ router_small_rtl_json:
 	    RUN_YOSYS_ARGS="-c $(ROOT)/flow/rtl_hierarchy.tcl"
 
 #------------------------------------------------------------------------------
-# Clock tree to final, from a given database
-#------------------------------------------------------------------------------
-# FROM names a placed database with its SDC beside it; CONTINUE names the
-# flow variant whose results folder receives it as 3_place.odb.
-router_continue:
-	python3 $(ROOT)/flow/stage.py --design noc_router --variant $(CONTINUE) \
-	    --from-odb $(FROM) --make-args "$(FLOW_ARGS)" --stages seed,cts,grt,droute,final
-
-router_small_continue:
-	python3 $(ROOT)/flow/stage.py --design noc_router_small --variant $(CONTINUE) \
-	    --from-odb $(FROM) --make-args "$(FLOW_ARGS)" --stages seed,cts,grt,droute,final
-
-#------------------------------------------------------------------------------
 # Relief
 #------------------------------------------------------------------------------
 # Folders and ORFS call for design $(1) in variant $(2)
@@ -84,9 +79,10 @@ reports = $(ROOT)/build/$(1)/reports/asap7/$(1)/$(2)
 orfs    = $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
           WORK_HOME=$(ROOT)/build/$(1) FLOW_VARIANT=$(VARIANT) $(FLOW_ARGS)
 
-# Targets for one size: $(1) is the target prefix and $(2) the design. The
-# tool runs on the variant's 3_6_groute.odb with the design's relief_run.cfg
-# over the flow's configuration, and writes to the variant's relief folder.
+# Targets for one size: $(1) is the target prefix, $(2) the design and $(3)
+# the design whose relief configurations it takes. The tool runs on the
+# variant's 3_6_groute.odb with that relief_run.cfg over the flow's
+# configuration, and writes to the variant's relief folder.
 # Its change list is replayed onto a fresh copy of that database into the
 # continuation's own variant, which then runs from the clock tree to final.
 # A look-ahead or continuation stage whose stamp equals the stock run
@@ -97,7 +93,7 @@ $(1)_relief_config: $(1)_groute
 	$$(call orfs,$(2)) run RUN_SCRIPT=$(ROOT)/flow/relief_config.tcl RUN_LOG_NAME_STEM=3_7_relief_config
 
 $(1)_relief: $(1)_relief_config
-	cp $(ROOT)/flow/$(2)/*.cfg $$(call results,$(2),$$(VARIANT))/
+	cp $(ROOT)/flow/$(3)/*.cfg $$(call results,$(2),$$(VARIANT))/
 	LOOKAHEAD_MAKE_ARGS="$$(FLOW_ARGS)" LOOKAHEAD_REUSE="$(ROOT)/build/$(2):$$(BASELINE)" \
 	    $(ROOT)/bin/congrelief relieve $$(call results,$(2),$$(VARIANT))/$$(RELIEF_CFG) $$(RELIEF_ARGS)
 	mkdir -p $$(call results,$(2),$$(VARIANT)_relief)
@@ -142,8 +138,10 @@ $(1)_fill_check:
 	    openroad -exit -no_init -no_splash $(ROOT)/flow/check_fill.tcl
 endef
 
-$(eval $(call relief_targets,router,noc_router))
-$(eval $(call relief_targets,router_small,noc_router_small))
+# The drop runs with the full size's relief configuration as it stands
+$(eval $(call relief_targets,router,noc_router,noc_router))
+$(eval $(call relief_targets,router_small,noc_router_small,noc_router_small))
+$(eval $(call relief_targets,router_drop,noc_router_drop,noc_router))
 
 # CI runs the tool end to end on the reduced router and stops before the
 # clock tree

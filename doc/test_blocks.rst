@@ -966,6 +966,17 @@ passes on the drop's at 76% and on the full set's own at 73%. The full
 set's flow keeps ``check_rows.tcl`` alone, so that its built stages keep
 their stamps.
 
+The drop is a design of its own for the flow, ``noc_router_drop``, built
+in ``build/noc_router_drop``. Its ``flow/noc_router_drop/config.mk`` takes
+the full set's settings from ``flow/noc_router.mk`` and sets the drop's
+``VERILOG_TOP_PARAMS``, SRAMs, plan and check, so that no file or
+variable that the full set's stages read changes. ``make router_drop_groute
+VARIANT=dNN FLOW_ARGS="ROUTER_UTILIZATION=NN"`` runs a step through the
+global route at placement, ``make router_drop`` goes on to the final
+stage, and the relief, no-edit and threshold targets are those of the
+full set under the prefix ``router_drop``, with the full set's relief
+configuration. Every target resumes by stage.
+
 
 2. Scratchpad
 =============

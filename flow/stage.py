@@ -50,6 +50,8 @@ OWN_VARIABLES = {
     "ROUTER_RTL_DIR":        ["synth"],
     "ROUTER_SRAMS":          ["synth"],
     "ROUTER_SLOW_SDC_FILE":  [],
+    "POCKET_MIN_WIDTH":      ["floorplan"],
+    "POCKET_EDGES":          ["floorplan"],
 }
 
 # Stages holding a detailed route, which may take 15 to 27 GB at full size.
