@@ -944,7 +944,10 @@ cells with their pin-density allowance of about 13% (7,703 um2), is
 flow's ``PLACE_DENSITY_LB_ADDON`` takes the target density past 1
 (section 1.13). The window therefore ends at 77%, and the ramp runs
 75%, 76% and 77% in 1% steps, with 78% run to see where the placer
-stops.
+stops. At placement the placer's lower bound came out at 0.92, 0.95 and
+0.97 from 75% to 77%, every step placed without a violation and none
+overflowed, and at 78% the placer stopped with FLW-0024
+(``runs/router_drop.rst`` section 3).
 
 ``flow/check_floorplan.tcl`` runs at the end of the drop's floorplan
 stage (``POST_PDN_TCL``) and then sources the row check of section 1.13.

@@ -95,3 +95,95 @@ banks and the edge, and the check found no shadow on the top edge at all
 below the edge, and the rerun cut 12 strips instead of 11. The same
 reach would not cut the strip above a full set's bank, whose height is
 80 rows, so the full set's gaps stay at one channel there.
+
+3. Ramp at placement
+====================
+
+The window's steps and the step above it were run through the global
+route at placement on commit 84d32d3, side by side on six CPUs, from the
+synthesis and floorplans of section 2::
+
+    TMPDIR=/tmp NUM_CORES=6 taskset -c 9-14 \
+        make router_drop_groute VARIANT=dNN FLOW_ARGS="ROUTER_UTILIZATION=NN"
+
+At 78% the placer stopped in its first step::
+
+    d78  [ERROR FLW-0024] Place density exceeds 1.0 (current PLACE_DENSITY_LB_ADDON =  0.10).
+
+The other three placed and routed. Their figures are given in the
+following table, from the stage logs, ``3_5_row_fill.rpt`` and
+``3_6_groute_figures.txt`` (ideal clocks, global-route parasitics, func
+mode). The utilization is the one that ORFS's ``report_design_area``
+prints at the end of the floorplan stage and of the place stage. Pin
+access is the stock ``pin_access`` step ahead of the global route.
+
+=================================  ==============  ==============  ==============
+Figure                             d75             d76             d77
+=================================  ==============  ==============  ==============
+Utilization, ORFS, floorplan       76%             77%             78%
+Utilization, ORFS, placed          76%             78%             79%
+Density lower bound / target       0.92 / 0.938    0.95 / 0.965    0.97 / 0.983
+Target, timing-driven, last        0.978           0.985           0.991
+Cells placed, um2                  6,877.6         6,889.1         6,872.8
+Fill of free rows, estimate        86.7%           89.6%           91.8%
+Placement violations               none            none            none
+Instances                          52,477          52,595          52,394
+Global-route overflow              0               0               0
+Route usage                        22.66%          22.88%          23.26%
+Usage M2 / M3 / M4                 40.8 / 42.5     41.3 / 42.6     40.6 / 41.7
+                                   / 20.2%         / 19.9%         / 20.1%
+Wirelength, um                     353,042         349,924         350,636
+Pins in pin access (DRT-0078)      3,608           3,432           3,597
+Pins left without access           0               0               0
+Setup WNS, func SS, ps             -378.2          -351.7          -257.9
+Setup TNS, func SS, ps             -128,450        -133,159        -120,190
+Hold WNS, func FF, ps              -16.0           -16.0           -16.0
+Place stage, s / MB                1,475 / 1,101   878 / 1,060     813 / 1,102
+Global route at placement, s / MB  583 / 1,268     922 / 1,268     942 / 1,364
+=================================  ==============  ==============  ==============
+
+No SRAM pin was reported off the M4 tracks (DRT-0419) or without an
+access point (DRT-0073), and ``macro_place.tcl`` found every signal pin
+on a track. The tool's map then read each global route
+(``make router_drop_relief_config``, then ``bin/congrelief analyze`` with
+the full set's ``relief_run.cfg``, 2.5 to 2.8 minutes and 2.9 to 3.0 GB
+each). Its figures are given in the following table.
+
+===============================  ==========  ==========  ==========
+Analysis                         d75         d76         d77
+===============================  ==========  ==========  ==========
+Pin-access hot spots             79          55          99
+GCells in them                   88          57          110
+Peak usage ratio on M2 and M3    1.000       1.000       1.000
+Most pins in one GCell           20          21          20
+Spots charged to a channel       0           0           0
+Spots led by ``u_ni/u_rx``       27          18          30
+===============================  ==========  ==========  ==========
+
+The 73% full router had 42 such spots and none overflowed, as here. The
+setup at the slow corner misses by 258 to 378 ps before the tree, against
+214 to 362 ps on the full set at 75% to 82%
+(``runs/router_floorplan.rst`` section 3). The placement of 76% is shown
+below, drawn with ``runs/picture.tcl`` and ``runs/picture.py`` from its
+``3_place.odb`` (``runs/router_drop_d76_place.png``): the SRAMs in grey
+with their pin edges in yellow, the cells in blue and the pins in green.
+Each port's pins stand on its own stretch, port N's between its two
+banks at the top, port S's between the south-west bank and its stack,
+and the host's in the 10 um gap between port S's stack and the
+interface's.
+
+.. image:: router_drop_d76_place.png
+
+4. Not run
+==========
+
+No step went on to the clock tree or a detailed route. Each step of the
+window, 75% to 77%, needs the tree stage, the global route stage with its
+repair (3,463 to 3,922 s on the full set) and then a detailed route,
+which on the full set took 1,786 s at 16.4 GB and, in the hand-moved
+probe, 19.3 GB (``runs/router_floorplan.rst`` sections 7 and 8). The
+drop has 10% more instances at placement (52,595 against 47,713 at
+76%), so each of its detailed routes is expected at 17 to 27 GB, the
+router's budget for a route, one at a time. The step below the window (74%) was
+floorplanned only, and the testbench was not run on a netlist of the
+drop.
