@@ -1,0 +1,189 @@
+==========================
+Router netlist drop
+==========================
+
+1. Testbench
+============
+
+The drop's parameter set (``MESH_DEPTH`` 128, ``LOCAL_DEPTH`` 8) was run
+through the router's testbench on commit 062c710 with this change, which
+adds ``run.sh drop`` and ``make router_bench``. The testbench resets each
+domain alone in mid-traffic as for the full set, and offers an access in
+the first cycle after each reset. ``make router_bench`` gave the results
+of ``doc/test_blocks.rst`` section 1.14: seven of eight runs pass, and
+the drop with probes at the steady clocks fails::
+
+    router_bench: drop, probes 1, clocks +ni_period_ns=2.6 +slow_period_ns=3.2
+    BENCH FAIL: host got message 11451 again or after it was lost (time 44220000)
+      also: host got message 11462 again or after it was lost (time 44274000)
+      also: host got message 11565 again or after it was lost (time 44740000)
+    router_bench: 1 of 8 runs failed
+
+A copy of the testbench with prints (not committed) traced the three
+messages. Their neighbour sent all three into port W's VC 3 between
+36.67 and 37.01 us, after the core reset of 33.85 us. At 37.97 and
+38.02 us the host received later messages of the same two sources (0
+and 12), so the testbench counted the three lost within the reorder
+window. They had not yet reached the interface when the interface reset
+came at 43.54 us, and were delivered at 44.22 to 44.74 us, after the
+reorder buffer had resynchronized on them. Both planted faults
+(``drop_flit``, ``extra_credit``) fail on the drop as on the full set.
+
+The runs were repeated with ``+verilator+seed+1`` to ``+verilator+seed+20``
+as well (binaries of ``run.sh``, 168 runs of about 0.6 s each). Three
+failed, two of them away from the committed seed:
+
+======================  ==========  ======  ==================================================
+Set and form            Clocks      Seed    First failure
+======================  ==========  ======  ==================================================
+drop, probes            steady      none    message 11451 delivered after it was counted lost
+drop, probes            drifting    9       message 17051, sent with the first credit after a
+                                            core reset, not delivered
+full, ports only        drifting    12      message 11889 delivered after it was counted lost
+======================  ==========  ======  ==================================================
+
+So the same kind of failure reaches the full set, and the drop's deeper
+buffers only make it likelier. Message 17051 (source 1, order 84) was the
+first flit after the core reset of 65.81 us. Its head reached the
+interface at 65.87 us, a later message of the same source was complete
+first, and the reorder buffer skipped it within its window, as section
+1.8 of the test-block specification allows, while the testbench demands
+the first access after each reset. The committed runs keep the default
+seed. Neither cause was fixed here, since both lie between the
+specification's reset rules and the testbench's checks.
+
+2. Floorplans
+=============
+
+The drop was synthesized once (variant ``base``, 115 s, 404 MB): 47,968
+cells, 8,237 flops and 12,906.3 um2 of Liberty area, of which 6,191.7 um2
+is SRAM. The floorplan stage then ran at every utilization from 72% to
+80% with the drop's plan and check, on commit 7bbc0ec with this change::
+
+    python3 flow/stage.py --design noc_router_drop --variant dNN \
+        --stages synth,floorplan --make-args "ROUTER_UTILIZATION=NN"
+
+Each variant's synthesis was copied from ``base`` with its stamp, which
+the stage script then found up to date. Each stage took about 200 s at
+400 to 560 MB, most of it in the floorplan's own timing repair. The
+figures are those of ``doc/test_blocks.rst`` section 1.16. Every SRAM
+stood at its planned place, R0 or MY, and ``macro_place.tcl`` cut 12
+strips along the core edges at every step. The rows before and after
+each part of the stage, read from the stage's databases, are given in
+the following table for 72% and 76%.
+
+=================================  ===========  ===========
+Rows, um2                          72%          76%
+=================================  ===========  ===========
+Core, 2_1_floorplan.odb            18,094.0     17,119.6
+After the edge cuts, 2_2           17,049.8     16,075.4
+After the halo rings, 2_3          9,222.1      8,247.7
+=================================  ===========  ===========
+
+The row check passed from 72% to 78%. At 79% and 80% the new floorplan
+check stopped the stage on the pockets of ports W, E and S::
+
+    d79  Error: pdn.tcl, 9 check_floorplan.tcl: right holds 0 pockets of at least 34.88 um,
+         1 needed; bottom holds 0 pockets of at least 34.88 um, 1 needed; left holds 0
+         pockets of at least 34.88 um, 1 needed
+
+The first run at 76% placed the top row of banks on the row grid, 3.12 um
+below the core's top edge. That is past the reach of the edge cut
+(channel plus one site, 3.02 um), so the stage left four rows between the
+banks and the edge, and the check found no shadow on the top edge at all
+(one stretch of 131.00 um). The plan now stands those banks one channel
+below the edge, and the rerun cut 12 strips instead of 11. The same
+reach would not cut the strip above a full set's bank, whose height is
+80 rows, so the full set's gaps stay at one channel there.
+
+3. Ramp at placement
+====================
+
+The window's steps and the step above it were run through the global
+route at placement on commit 84d32d3, side by side on six CPUs, from the
+synthesis and floorplans of section 2::
+
+    TMPDIR=/tmp NUM_CORES=6 taskset -c 9-14 \
+        make router_drop_groute VARIANT=dNN FLOW_ARGS="ROUTER_UTILIZATION=NN"
+
+At 78% the placer stopped in its first step::
+
+    d78  [ERROR FLW-0024] Place density exceeds 1.0 (current PLACE_DENSITY_LB_ADDON =  0.10).
+
+The other three placed and routed. Their figures are given in the
+following table, from the stage logs, ``3_5_row_fill.rpt`` and
+``3_6_groute_figures.txt`` (ideal clocks, global-route parasitics, func
+mode). The utilization is the one that ORFS's ``report_design_area``
+prints at the end of the floorplan stage and of the place stage. Pin
+access is the stock ``pin_access`` step ahead of the global route.
+
+=================================  ==============  ==============  ==============
+Figure                             d75             d76             d77
+=================================  ==============  ==============  ==============
+Utilization, ORFS, floorplan       76%             77%             78%
+Utilization, ORFS, placed          76%             78%             79%
+Density lower bound / target       0.92 / 0.938    0.95 / 0.965    0.97 / 0.983
+Target, timing-driven, last        0.978           0.985           0.991
+Cells placed, um2                  6,877.6         6,889.1         6,872.8
+Fill of free rows, estimate        86.7%           89.6%           91.8%
+Placement violations               none            none            none
+Instances                          52,477          52,595          52,394
+Global-route overflow              0               0               0
+Route usage                        22.66%          22.88%          23.26%
+Usage M2 / M3 / M4                 40.8 / 42.5     41.3 / 42.6     40.6 / 41.7
+                                   / 20.2%         / 19.9%         / 20.1%
+Wirelength, um                     353,042         349,924         350,636
+Pins in pin access (DRT-0078)      3,608           3,432           3,597
+Pins left without access           0               0               0
+Setup WNS, func SS, ps             -378.2          -351.7          -257.9
+Setup TNS, func SS, ps             -128,450        -133,159        -120,190
+Hold WNS, func FF, ps              -16.0           -16.0           -16.0
+Place stage, s / MB                1,475 / 1,101   878 / 1,060     813 / 1,102
+Global route at placement, s / MB  583 / 1,268     922 / 1,268     942 / 1,364
+=================================  ==============  ==============  ==============
+
+No SRAM pin was reported off the M4 tracks (DRT-0419) or without an
+access point (DRT-0073), and ``macro_place.tcl`` found every signal pin
+on a track. The tool's map then read each global route
+(``make router_drop_relief_config``, then ``bin/congrelief analyze`` with
+the full set's ``relief_run.cfg``, 2.5 to 2.8 minutes and 2.9 to 3.0 GB
+each). Its figures are given in the following table.
+
+===============================  ==========  ==========  ==========
+Analysis                         d75         d76         d77
+===============================  ==========  ==========  ==========
+Pin-access hot spots             79          55          99
+GCells in them                   88          57          110
+Peak usage ratio on M2 and M3    1.000       1.000       1.000
+Most pins in one GCell           20          21          20
+Spots charged to a channel       0           0           0
+Spots led by ``u_ni/u_rx``       27          18          30
+===============================  ==========  ==========  ==========
+
+The 73% full router had 42 such spots and none overflowed, as here. The
+setup at the slow corner misses by 258 to 378 ps before the tree, against
+214 to 362 ps on the full set at 75% to 82%
+(``runs/router_floorplan.rst`` section 3). The placement of 76% is shown
+below, drawn with ``runs/picture.tcl`` and ``runs/picture.py`` from its
+``3_place.odb`` (``runs/router_drop_d76_place.png``): the SRAMs in grey
+with their pin edges in yellow, the cells in blue and the pins in green.
+Each port's pins stand on its own stretch, port N's between its two
+banks at the top, port S's between the south-west bank and its stack,
+and the host's in the 10 um gap between port S's stack and the
+interface's.
+
+.. image:: router_drop_d76_place.png
+
+4. Not run
+==========
+
+No step went on to the clock tree or a detailed route. Each step of the
+window, 75% to 77%, needs the tree stage, the global route stage with its
+repair (3,463 to 3,922 s on the full set) and then a detailed route,
+which on the full set took 1,786 s at 16.4 GB and, in the hand-moved
+probe, 19.3 GB (``runs/router_floorplan.rst`` sections 7 and 8). The
+drop has 10% more instances at placement (52,595 against 47,713 at
+76%), so each of its detailed routes is expected at 17 to 27 GB, the
+router's budget for a route, one at a time. The step below the window (74%) was
+floorplanned only, and the testbench was not run on a netlist of the
+drop.
