@@ -996,3 +996,314 @@ form, with the read multiplexer of the request FIFO followed by the
 request crossbar ``spm_req_xbar``. The scratchpad's tracing score counts a
 tie as right when its candidates include the module that the hierarchical
 synthesis gives.
+
+2.8 Floorplan
+-------------
+
+The sixteen banks stand in four rows of four, two rows below one logic
+band and two above it, and every pin edge faces the band. The rows next
+to the band are the inner rows. An outer row stands flush with its core
+edge, behind an inner row, with a horizontal channel between the two, and
+its banks reach the band through the vertical channels between the inner
+row's banks and between those banks and the core edges. Each outer bank
+stands directly behind an inner bank. The band holds every standard cell
+and spans the whole core width. The banks' places are given in the
+following table as the lower-left corner from the core origin. X and Y are
+the core's width and height, w and h the bank's (596.48 um by 118.78 um),
+E and I the edge and inner channel widths and H the horizontal channel of
+section 2.9, and S the stack rows of section 2.10.
+
+=========  ==================  =====================  ======  ==================
+Banks      Row                 y                      Orient  Pin edge
+=========  ==================  =====================  ======  ==================
+0 to 3     lower outer         0                      MX      up, to the channel
+4 to 7     lower inner         (S - 1) x 3.78 - h     MX      up, to the band
+8 to 11    upper inner         Y - (S - 1) x 3.78     R0      down, to the band
+12 to 15   upper outer         Y - h                  R0      down, to the channel
+=========  ==================  =====================  ======  ==================
+
+Bank k stands in column k mod 4. Column 0 starts at x = E, and each next
+column one bank and one inner channel further on, each rounded up to the
+site grid (0.48 um), so that no channel is narrower than its width. The
+bank's pins lie on its bottom edge in R0, so R0 keeps the pin edge down
+and MX turns it up. MX and R0 keep bit 0 at the left end of every bank.
+
+The rows are kept only in the band. ``flow/spm_top/macro_place.tcl``
+(``MACRO_PLACEMENT_TCL``) places the banks FIRM and removes every row
+outside the band, so no channel and no gap between outer banks holds a
+cell. The rows halo (``MACRO_ROWS_HALO_X`` and ``_Y``, 2 um) is applied by
+``flow/spm_top/tapcell.tcl`` (``TAPCELL_TCL``), since the kit's own script
+cuts the rows with no halo. The inner banks' pin edges lie on the row
+grid, so the halo takes the whole row in front of each of them, 3.78 um.
+The bank's signal pins are not on a common pitch (their centers take
+every offset on the 0.48 um grid), so no place puts them all on the
+Metal2 tracks, and the banks stay on the site and row grid.
+
+Every pin stands on the west or east edge within the band's height, on
+Metal3, one track apart (``PLACE_PINS_ARGS``), as the following table
+shows (``flow/spm_top/io_constraints.tcl``). Each port's inputs and its
+outputs form one group each, in bit order.
+
+==================  =======================================================
+Edge, part          Pins
+==================  =======================================================
+west, lower half    port 0
+west, upper half    port 1
+west                ``clk_port``, ``clk_slow``, ``slow_mode``,
+                    ``rst_port_n``, ``bank_ready``
+east, lower half    port 2
+east, upper half    port 3
+east                ``clk_bank``, ``rst_bank_n``
+==================  =======================================================
+
+The core's origin is (17.76, 18.90) um, on the cells' pin grid (0.48 um
+across the rows, 0.42 um along them) and on the row grid, and the die
+adds the same margin on the far sides. The margin holds the kit's supply
+ring, which takes 16.5 um.
+
+2.9 Channel width
+-----------------
+
+The channels follow the rule of section 1.12 on IHP SG13G2. A channel is
+sized for the pins that its buses serve, one track along the channel for
+each pin, on the layers that run in the channel's direction, at the
+capacity that the global router leaves after its layer adjustment
+(section 2.13). The capacities are given in the following table. The
+tracks are the flow's (0.48 um for the vertical layers and 0.42 um for
+the horizontal ones), and no supply wire runs on Metal2 to Metal5 inside a
+channel, since the bank grid's Metal5 stripes end at the banks' edges.
+
+=====  =========  =========  ==========  ==========  ====================
+Layer  Direction  Pitch, um  Tracks/um   Adjustment  Used tracks/um
+=====  =========  =========  ==========  ==========  ====================
+Metal2 vertical   0.48       2.083       0.65        0.729
+Metal3 horizontal 0.42       2.381       0.50        1.190
+Metal4 vertical   0.48       2.083       0.15        1.771
+Metal5 horizontal 0.42       2.381       0.15        2.024
+=====  =========  =========  ==========  ==========  ====================
+
+A vertical channel therefore carries 2.500 tracks per um, and a
+horizontal one 3.214. Metal5 also crosses the inner banks, between their
+supply stripes, and that room is left out of the sizing.
+
+Of a bank's 266 signal pins, 257 carry a net: the 39 data inputs, the 39
+bit-mask inputs, the 39 read-data outputs, 8 address inputs and
+``A_CLK``, ``A_MEN``, ``A_WEN`` and ``A_REN`` (129), and 128 tied inputs
+(``A_DIN[47:39]``, ``A_BM[47:39]``, ``A_DLY`` and every BIST input). The
+nine unused read-data outputs are open. The flow gives every tied pin its
+own tie cell (``repair_tie_fanout``), and a channel holds no rows, so the
+tie cells of an outer bank stand in the band and each tied pin is a net
+through a channel like the others. The bit-mask inputs share one net in
+the RTL, which the flow buffers at the fanout limit of 8, and they are
+counted as pins all the same. Each pin leaves for the nearer of the two
+vertical channels beside its bank. The 26 address and control pins lie
+around the middle (298.24 um), between x = 282.3 um and 314.5 um, and
+each half takes those on its side. The left half then holds 135 pins (80
+functional and 55 tied) and the right half 122 (49 and 73), in R0 and MX
+alike. The channels, their buses and widths
+are given in the following table.
+
+======================  ======================================  ====  ========  ===============
+Channel                 Buses                                   Pins  Pins/rate Width
+======================  ======================================  ====  ========  ===============
+inner (3 in each stack) right half of the outer bank on its     257   102.8 um  103.20 um
+                        left, left half of the one on its right                 (215 sites)
+edge (2 in each stack)  the near half of the corner outer bank  135   54.0 um   54.24 um
+                        (135 on the west, 122 on the east)                      (113 sites)
+horizontal (1 in each   at any cross-section one half bank      135   42.0 um   42.16 um
+stack)                  heading for its vertical channel
+======================  ======================================  ====  ========  ===============
+
+The vertical channels are rounded up to whole sites. The horizontal
+channel lies between an outer bank flush with the core edge and an inner
+bank whose pin edge stands on the row grid, so it is the smallest gap of
+at least 42.0 um that puts that edge on a row boundary. 74 rows (279.72
+um) hold the two banks and 42.16 um between them. The rounding of each
+column to the site grid widens the inner channels to 103.36 um and the
+east edge channel to 54.40 um. The widths are set as ``SPM_CHANNEL_EDGE``,
+``SPM_CHANNEL_INNER`` and ``SPM_CHANNEL_STACK`` in
+``flow/spm_top/config.mk``, and the placement script stops if a column
+does not fit the core or the stack rows leave a narrower channel. Every
+width is far above the halo (2 um), so no bank stands in another's halo.
+
+The core width follows from the banks and channels:
+
+    X = 2 x 54.24 + 4 x 596.48 + 3 x 103.20 = 2,804.00 um,
+
+which the columns' rounding raises to 2,804.48 um and the core's site
+grid to 2,804.64 um (5,843 sites). It is set as
+``SPM_CORE_WIDTH`` and stays the same at every step of the ramp.
+
+2.10 Rows and utilization window
+--------------------------------
+
+The core height is Y = (2S + n) x 3.78 um, where each stack takes S = 75
+rows (74 for its two banks and channel and one for the halo row in front
+of the inner bank) and the band n rows (``SPM_STACK_ROWS`` and
+``SPM_LOGIC_ROWS``). The stacks take the same area at every step, as the
+following table shows for both stacks together.
+
+=======================================================  =============
+Part                                                     Area, um2
+=======================================================  =============
+Banks, 16 x 596.48 x 118.78                              1,133,598.3
+Horizontal channels, 2 x 42.16 x 2,804.64                  236,487.2
+Vertical channels and gaps between outer banks,
+4 x (54.24 + 54.40 + 3 x 103.36) x 118.78                  198,942.3
+Halo rows, 2 x 3.78 x 2,804.64                              21,203.1
+Total, 150 rows of 10,601.54 um2                         1,590,230.9
+=======================================================  =============
+
+The rows left for the cells are the band's, n x 10,601.54 um2, since the
+kit has no tap or end-cap cells. ORFS's own figure of utilization is the
+cell and bank area over the core area, and it is recorded for every step
+as ORFS reports it.
+
+The final cell area is estimated as the area of the cells to place, or of
+the placed cells after placement, times 1 + g. The growth g is the kit's
+20% (``BLOCK_AREA_GROWTH``) until the first full run of the block gives
+its own figure, and the window is then checked again with it. The
+estimate must not exceed 95% of the rows (``BLOCK_ROW_FILL``), so the
+band needs
+
+    n >= A (1 + g) / (0.95 x 10,601.54 um2)
+
+rows for A um2 of cells. The ramp takes the band's rows down from the
+first step, each step the largest n whose estimated fill reaches the next
+target, the targets two points apart. One row of the band is 10,601.54
+um2, 0.6 to 1.2 points of fill in the window, so a step removes two or
+three rows. The window runs from an estimated fill of 70% up to the last
+step within 95%, and the ramp rises through it until the stock flow
+leaves detailed-route violations. If the first step already leaves them,
+steps below 70% are added at the same spacing. The steps and their
+figures are given in section 2.14, with the run that measured A.
+
+``flow/check_rows.tcl`` applies the rule at the end of the floorplan stage
+(``POST_PDN_TCL``) and after detailed placement (``POST_DETAIL_PLACE_TCL``),
+as on the router, and fails a step above the window. It also fails the
+floorplan if any two macros overlap.
+
+2.11 Supply grid
+----------------
+
+The core grid is the kit's, Metal1 rails along the rows and TopMetal1
+and TopMetal2 straps 2.2 um wide every 75.6 um, with a ring on the two top
+metals in the core margin (``flow/spm_top/pdn.tcl``). It does not reach a
+bank, whose supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) run
+upright on Metal4 over the whole height, ``VDD!`` on the 38.8 um nearest
+the pin edge and ``VDDARRAY!`` on the remaining 73.3 um. A macro grid
+puts Metal5 stripes 2.0 um wide over every bank, a VDD and a VSS stripe
+every 20 um from 5 um, connects them to the Metal4 pins below and to the
+TopMetal1 straps above. Both VDD pins then meet at least two VDD stripes
+in either vertical orientation. Both bank supplies join VDD and
+``VSS!`` joins VSS. The stripes take 20% of the Metal5 tracks over the
+banks and none in the channels.
+
+2.12 Clock periods
+------------------
+
+The bank clock's period must cover the bank's clock-to-output delay at
+the slow corner and the setup of the register that captures the read
+data. In the slow view of the bank, ``A_DOUT`` rises 5.3248 ns and falls
+5.2093 ns after ``A_CLK`` at a clock slew of 0.1072 ns and a load of
+10 fF, the table point nearest one register input and a short wire, and
+the rise reaches the register with a slew of 0.0816 ns. The register is
+``sg13g2_dfrbpq_1``, whose setup for a rising input at that slew and the
+same clock slew is 0.1986 ns at the slow corner. The bare limit is
+
+    5.3248 + 0.1986 = 5.523 ns,
+
+and with the constraints' 5% late derate on the bank's delay and the setup
+uncertainty of 0.10 ns it is
+
+    1.05 x 5.3248 + 0.1986 + 0.10 = 5.890 ns.
+
+The bank clock is set at 6.0 ns, which leaves 0.11 ns for the wire from
+the pin to the register and the skew between the two clock pins. The
+port clock starts at 4.0 ns and the slow clock at 8.0 ns, and both are
+brought near the block's limit from the stock flow's runs, as section 2.5
+requires. The constraints are in ``tests/cases/scratchpad/sdc``, one file
+for each mode, arranged by clock and interface, with the derates of the
+router (5% early and late on cells and nets) and port budgets of 40% of
+the port clock's period on both sides.
+
+2.13 Kit settings
+-----------------
+
+The settings that the flow needs on IHP SG13G2 are given in the following
+table. They were set once at the first placement and are frozen with the
+sources before the ramp.
+
+========================  ========================  ====================================================
+Setting                   Value                     Reason
+========================  ========================  ====================================================
+Track grid                0.48 um across and 0.42   the kit's tracks (0.42 um for Metal2 and Metal4,
+(``MAKE_TRACKS``)         um along the rows on      0.48 um for Metal1, Metal3 and Metal5) miss the
+                          Metal1 to Metal5          cells' pins, which stand on this grid
+Layer adjustment          0.65 Metal2, 0.50         crowded Metal2 slows the detailed router most on
+(``FASTROUTE_TCL``)       Metal3, 0.15 Metal4 and   this kit, and sign-off's notes on the kit give these
+                          Metal5                    values as under half the route time of a flat 0.2
+``CTS_CLUSTER_SIZE``      8                         the Liberty fanout limit of 8 holds for the tree's
+                                                    leaves too
+``CTS_BUF_DISTANCE``      100 um                    the root needs buffering on a 2.8 mm core
+``ABC_AREA``              1                         the kit's default script gives slow logic, and this
+                                                    one maps for delay
+``REMOVE_ABC_BUFFERS``    0 (stock)                 1 replaces the floorplan stage's timing repair with
+                                                    plain buffer removal, and every stock repair stays
+                                                    on. The repair's unbuffer move takes out the ABC
+                                                    buffers on failing paths
+``SYNTH_HDL_FRONTEND``    slang                     the default front end refuses the RTL's package
+                                                    functions
+Bank timing views         the PDK's                 the platform's copies give the read data's
+                                                    capacitance limit in farads, which stops
+                                                    ``repair_design`` (RSZ-0169)
+``FILL_CELLS``            ``sg13g2_fill_1``,        decap cells break the Metal1 spacing next to some
+                          ``sg13g2_fill_2``         cells
+``HOLD_SLACK_MARGIN``     0.03 ns                   sign-off's notes on the kit give this margin as
+                                                    leaving no hold miss at sign-off
+``A_DLY``                 tied high in the RTL      the bank's datasheet asks for it, and its model
+                                                    ignores the pin
+========================  ========================  ====================================================
+
+Every stock repair step runs with its stock settings, as on the router.
+No ``TNS_END_PERCENT`` below 100, negative slack margin or ``SKIP_*``
+flag that leaves out a repair is used. ``SKIP_CTS_REPAIR_TIMING`` moves
+the clock tree stage's repair into ``POST_CTS_TCL``, after the
+constraints are read again with the tree built, as the port budgets
+require, and the repair runs there.
+
+2.14 Ramp steps
+---------------
+
+The cells to place at the end of the floorplan stage take A = 697,061.6
+um2 (ties, ABC buffers and the floorplan stage's repair included), the
+same at every step, since the stage sees no placement
+(``runs/scratchpad_floorplan.rst``). With the kit's growth the final
+estimate is 836,474.0 um2, and the band needs at least 83.05 rows, so 84.
+The steps are given in the following table. ORFS's utilization is the cell
+and bank area at the floorplan (1,830,660 um2) over the core, as its
+floorplan report gives it.
+
+====  ==========  ===========  ================  ===========  ===========
+Step  Band rows   Core height  Band rows, um2    Fill, est.   ORFS util.
+====  ==========  ===========  ================  ===========  ===========
+1     112         990.36 um    1,187,372.4       70.4%        65.9%
+2     109         979.02 um    1,155,567.8       72.4%        66.7%
+3     106         967.68 um    1,123,763.2       74.4%        67.5%
+4     103         956.34 um    1,091,958.5       76.6%        68.3%
+5     101         948.78 um    1,070,755.5       78.1%        68.8%
+6     98          937.44 um    1,038,950.8       80.5%        69.6%
+7     96          929.88 um    1,017,747.8       82.2%        70.2%
+8     93          918.54 um    985,943.1         84.8%        71.1%
+9     91          910.98 um    964,740.1         86.7%        71.7%
+10    89          903.42 um    943,537.0         88.7%        72.3%
+11    87          895.86 um    922,333.9         90.7%        72.9%
+12    85          888.30 um    901,130.8         92.8%        73.5%
+13    84          884.52 um    890,529.3         93.9%        73.8%
+====  ==========  ===========  ================  ===========  ===========
+
+A step is run as ``make scratchpad_groute FLOW_ARGS=SPM_LOGIC_ROWS=N`` in a
+variant of its own. At 83 rows the estimate is 95.06% and the floorplan
+check stops the step, which is the first step above the window. The
+window is checked again with the block's own growth once its first full
+run gives it.
