@@ -1,5 +1,5 @@
 #==============================================================================
-# Makefile  Router block flows, stage by stage
+# Makefile  Test block flows, stage by stage
 #==============================================================================
 ROOT      := $(abspath $(dir $(firstword $(MAKEFILE_LIST))))
 ifeq ($(FLOW_HOME),)
@@ -22,7 +22,9 @@ STAGE = python3 $(ROOT)/flow/stage.py --variant $(VARIANT) --make-args "$(FLOW_A
         router_small_relief_config router_small_relief router_small_noedit router_small_e2e \
         router_trace_score router_small_trace_score \
         router_fill_check router_small_fill_check router_thresholds router_small_thresholds \
-        router_release
+        router_release scratchpad scratchpad_groute scratchpad_hier scratchpad_rtl_json \
+        scratchpad_continue scratchpad_relief_config scratchpad_relief scratchpad_noedit \
+        scratchpad_thresholds scratchpad_fill_check
 
 #------------------------------------------------------------------------------
 # Full size
@@ -76,17 +78,42 @@ router_small_continue:
 	    --from-odb $(FROM) --make-args "$(FLOW_ARGS)" --stages seed,cts,grt,droute,final
 
 #------------------------------------------------------------------------------
+# Scratchpad
+#------------------------------------------------------------------------------
+SPM_STAGE = python3 $(ROOT)/flow/stage.py --design spm_top --platform ihp-sg13g2
+
+scratchpad: scratchpad_groute
+	$(MAKE) --no-print-directory scratchpad_continue FROM=$(ROOT)/build/spm_top/results/ihp-sg13g2/spm_top/$(VARIANT)/3_6_groute.odb CONTINUE=$(VARIANT)_baseline
+
+scratchpad_groute:
+	$(SPM_STAGE) --variant $(VARIANT) --make-args "$(FLOW_ARGS)" --stages synth,floorplan,place,groute
+
+# Cells keep their module names here, as ground truth for tracing
+scratchpad_hier:
+	$(SPM_STAGE) --variant hier --stages synth \
+	    --make-args "SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 $(FLOW_ARGS)"
+
+scratchpad_rtl_json:
+	$(call orfs,spm_top) run-yosys RUN_YOSYS_ARGS="-c $(ROOT)/flow/rtl_hierarchy.tcl"
+
+scratchpad_continue:
+	$(SPM_STAGE) --variant $(CONTINUE) --from-odb $(FROM) --make-args "$(FLOW_ARGS)" \
+	    --stages seed,cts,grt,droute,final
+
+#------------------------------------------------------------------------------
 # Relief
 #------------------------------------------------------------------------------
-# Folders and ORFS call for design $(1) in variant $(2)
-results = $(ROOT)/build/$(1)/results/asap7/$(1)/$(2)
-reports = $(ROOT)/build/$(1)/reports/asap7/$(1)/$(2)
+# Folders and ORFS call for design $(1) in variant $(2) on platform $(3),
+# ASAP7 unless given
+results = $(ROOT)/build/$(1)/results/$(or $(3),asap7)/$(1)/$(2)
+reports = $(ROOT)/build/$(1)/reports/$(or $(3),asap7)/$(1)/$(2)
 orfs    = $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
           WORK_HOME=$(ROOT)/build/$(1) FLOW_VARIANT=$(VARIANT) $(FLOW_ARGS)
 
-# Targets for one size: $(1) is the target prefix and $(2) the design. The
-# tool runs on the variant's 3_6_groute.odb with the design's relief_run.cfg
-# over the flow's configuration, and writes to the variant's relief folder.
+# Targets for one design: $(1) is the target prefix, $(2) the design and $(3)
+# its platform, ASAP7 unless given. The tool runs on the variant's
+# 3_6_groute.odb with the design's relief_run.cfg over the flow's
+# configuration, and writes to the variant's relief folder.
 # Its change list is replayed onto a fresh copy of that database into the
 # continuation's own variant, which then runs from the clock tree to final.
 # A look-ahead or continuation stage whose stamp equals the stock run
@@ -97,17 +124,17 @@ $(1)_relief_config: $(1)_groute
 	$$(call orfs,$(2)) run RUN_SCRIPT=$(ROOT)/flow/relief_config.tcl RUN_LOG_NAME_STEM=3_7_relief_config
 
 $(1)_relief: $(1)_relief_config
-	cp $(ROOT)/flow/$(2)/*.cfg $$(call results,$(2),$$(VARIANT))/
+	cp $(ROOT)/flow/$(2)/*.cfg $$(call results,$(2),$$(VARIANT),$(3))/
 	LOOKAHEAD_MAKE_ARGS="$$(FLOW_ARGS)" LOOKAHEAD_REUSE="$(ROOT)/build/$(2):$$(BASELINE)" \
-	    $(ROOT)/bin/congrelief relieve $$(call results,$(2),$$(VARIANT))/$$(RELIEF_CFG) $$(RELIEF_ARGS)
-	mkdir -p $$(call results,$(2),$$(VARIANT)_relief)
-	$(ROOT)/bin/congrelief replay $$(call results,$(2),$$(VARIANT))/$$(RELIEF_CFG) \
-	    -changes $$(call results,$(2),$$(VARIANT))/relief/changes.tcl \
-	    -output $$(call results,$(2),$$(VARIANT)_relief)/3_8_replayed.odb
-	cp $$(call results,$(2),$$(VARIANT))/3_6_groute.sdc $$(call results,$(2),$$(VARIANT)_relief)/3_8_replayed.sdc
-	python3 $(ROOT)/flow/stage.py --design $(2) --variant $$(VARIANT)_relief \
-	    --from-odb $$(call results,$(2),$$(VARIANT)_relief)/3_8_replayed.odb \
-	    --from-lookahead $$$$(python3 $(ROOT)/flow/adopted_lookahead.py $$(call results,$(2),$$(VARIANT))/relief) \
+	    $(ROOT)/bin/congrelief relieve $$(call results,$(2),$$(VARIANT),$(3))/$$(RELIEF_CFG) $$(RELIEF_ARGS)
+	mkdir -p $$(call results,$(2),$$(VARIANT)_relief,$(3))
+	$(ROOT)/bin/congrelief replay $$(call results,$(2),$$(VARIANT),$(3))/$$(RELIEF_CFG) \
+	    -changes $$(call results,$(2),$$(VARIANT),$(3))/relief/changes.tcl \
+	    -output $$(call results,$(2),$$(VARIANT)_relief,$(3))/3_8_replayed.odb
+	cp $$(call results,$(2),$$(VARIANT),$(3))/3_6_groute.sdc $$(call results,$(2),$$(VARIANT)_relief,$(3))/3_8_replayed.sdc
+	python3 $(ROOT)/flow/stage.py --design $(2) --platform $(or $(3),asap7) --variant $$(VARIANT)_relief \
+	    --from-odb $$(call results,$(2),$$(VARIANT)_relief,$(3))/3_8_replayed.odb \
+	    --from-lookahead $$$$(python3 $(ROOT)/flow/adopted_lookahead.py $$(call results,$(2),$$(VARIANT),$(3))/relief) \
 	    --reuse $(ROOT)/build/$(2):$$(BASELINE) \
 	    --make-args "$$(FLOW_ARGS)" --stages seed,cts,grt,droute,final
 
@@ -115,35 +142,36 @@ $(1)_relief: $(1)_relief_config
 # stages are forced, because the database equals the baseline's input and a
 # no-edit run must repeat the flow to measure its noise.
 $(1)_noedit: $(1)_relief_config
-	mkdir -p $$(call results,$(2),$$(VARIANT)_noedit)
-	NOEDIT_DB=$$(call results,$(2),$$(VARIANT))/3_6_groute.odb \
-	NOEDIT_CHANGES=$$(call results,$(2),$$(VARIANT)_noedit)/changes.tcl \
+	mkdir -p $$(call results,$(2),$$(VARIANT)_noedit,$(3))
+	NOEDIT_DB=$$(call results,$(2),$$(VARIANT),$(3))/3_6_groute.odb \
+	NOEDIT_CHANGES=$$(call results,$(2),$$(VARIANT)_noedit,$(3))/changes.tcl \
 	    openroad -exit -no_init -no_splash $(ROOT)/flow/noedit_changes.tcl
-	$(ROOT)/bin/congrelief replay $$(call results,$(2),$$(VARIANT))/relief.cfg \
-	    -changes $$(call results,$(2),$$(VARIANT)_noedit)/changes.tcl \
-	    -output $$(call results,$(2),$$(VARIANT)_noedit)/3_8_replayed.odb
-	cp $$(call results,$(2),$$(VARIANT))/3_6_groute.sdc $$(call results,$(2),$$(VARIANT)_noedit)/3_8_replayed.sdc
-	python3 $(ROOT)/flow/stage.py --design $(2) --variant $$(VARIANT)_noedit --force \
-	    --from-odb $$(call results,$(2),$$(VARIANT)_noedit)/3_8_replayed.odb \
+	$(ROOT)/bin/congrelief replay $$(call results,$(2),$$(VARIANT),$(3))/relief.cfg \
+	    -changes $$(call results,$(2),$$(VARIANT)_noedit,$(3))/changes.tcl \
+	    -output $$(call results,$(2),$$(VARIANT)_noedit,$(3))/3_8_replayed.odb
+	cp $$(call results,$(2),$$(VARIANT),$(3))/3_6_groute.sdc $$(call results,$(2),$$(VARIANT)_noedit,$(3))/3_8_replayed.sdc
+	python3 $(ROOT)/flow/stage.py --design $(2) --platform $(or $(3),asap7) --variant $$(VARIANT)_noedit --force \
+	    --from-odb $$(call results,$(2),$$(VARIANT)_noedit,$(3))/3_8_replayed.odb \
 	    --make-args "$$(FLOW_ARGS)" --stages seed,cts,grt,droute,final
 
 # Thresholds set from the stock run BASELINE that continued from the
 # variant's database, written beside its final database
 $(1)_thresholds: $(1)_relief_config
-	THRESHOLDS_CONFIG=$$(call results,$(2),$$(VARIANT))/relief.cfg \
-	THRESHOLDS_DRC=$$(call reports,$(2),$$(BASELINE))/5_route_drc.rpt \
-	THRESHOLDS_FINAL_ODB=$$(call results,$(2),$$(BASELINE))/6_final.odb \
-	THRESHOLDS_FINAL_SPEF=$$(call results,$(2),$$(BASELINE))/6_final.spef \
-	THRESHOLDS_OUT=$$(call results,$(2),$$(BASELINE))/thresholds.txt \
+	THRESHOLDS_CONFIG=$$(call results,$(2),$$(VARIANT),$(3))/relief.cfg \
+	THRESHOLDS_DRC=$$(call reports,$(2),$$(BASELINE),$(3))/5_route_drc.rpt \
+	THRESHOLDS_FINAL_ODB=$$(call results,$(2),$$(BASELINE),$(3))/6_final.odb \
+	THRESHOLDS_FINAL_SPEF=$$(call results,$(2),$$(BASELINE),$(3))/6_final.spef \
+	THRESHOLDS_OUT=$$(call results,$(2),$$(BASELINE),$(3))/thresholds.txt \
 	    openroad -exit -no_init -no_splash $(ROOT)/flow/thresholds.tcl
 
 $(1)_fill_check:
-	FILL_CHECK_DB=$$(or $$(DB),$$(call results,$(2),$$(VARIANT)_baseline)/6_final.odb) \
+	FILL_CHECK_DB=$$(or $$(DB),$$(call results,$(2),$$(VARIANT)_baseline,$(3))/6_final.odb) \
 	    openroad -exit -no_init -no_splash $(ROOT)/flow/check_fill.tcl
 endef
 
 $(eval $(call relief_targets,router,noc_router))
 $(eval $(call relief_targets,router_small,noc_router_small))
+$(eval $(call relief_targets,scratchpad,spm_top,ihp-sg13g2))
 
 # CI runs the tool end to end on the reduced router and stops before the
 # clock tree

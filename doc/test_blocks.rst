@@ -574,8 +574,8 @@ The final cell area is estimated as the placed cell area times ``1 + g``.
 fillers and SRAMs left out) from its placement to its final database,
 6,543.9 / 6,148.2 - 1 = 0.0644, from the 82% baseline of
 ``runs/router_baseline.rst`` section 6, and it is set as
-``ROUTER_AREA_GROWTH``. The estimate must not exceed 95% of the free rows
-(``ROUTER_ROW_FILL``). The figures of the full set's floorplans are given
+``BLOCK_AREA_GROWTH``. The estimate must not exceed 95% of the free rows
+(``BLOCK_ROW_FILL``). The figures of the full set's floorplans are given
 in the following table (``runs/router_floorplan.rst`` section 6). They
 take the cells before placement (6,181.5 um2), which the baseline's
 placement brought 0.5% lower.

@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         continue
     } elseif {$type eq "CORE_WELLTAP" || [string match ENDCAP* $type]
-              || [$master getName] eq $::env(TAP_CELL_NAME)} {
+              || ([info exists ::env(TAP_CELL_NAME)] && [$master getName] eq $::env(TAP_CELL_NAME))} {
         set tap_area [expr {$tap_area + $area}]
     } elseif {$type ne "CORE_SPACER"} {
         set cell_area [expr {$cell_area + $area}]
@@ -38,8 +38,8 @@ foreach inst [$block getInsts] {
 }
 
 set free_area  [expr {$row_area - $tap_area}]
-set final_area [expr {$cell_area * (1 + $::env(ROUTER_AREA_GROWTH))}]
-set limit      [expr {$::env(ROUTER_ROW_FILL) * $free_area}]
+set final_area [expr {$cell_area * (1 + $::env(BLOCK_AREA_GROWTH))}]
+set limit      [expr {$::env(BLOCK_ROW_FILL) * $free_area}]
 
 set cells_label [expr {$unplaced ? "cells to place" : "cells placed"}]
 set report_name [expr {$unplaced ? "2_4_row_fill.rpt" : "3_5_row_fill.rpt"}]
@@ -60,5 +60,5 @@ close $report
 
 if {$final_area > $limit} {
     error [format "check_rows.tcl: estimated final cell area %.1f um2 exceeds %.0f%% of the free rows (%.1f um2)" \
-        $final_area [expr {100 * $::env(ROUTER_ROW_FILL)}] $free_area]
+        $final_area [expr {100 * $::env(BLOCK_ROW_FILL)}] $free_area]
 }

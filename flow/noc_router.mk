@@ -13,11 +13,11 @@ export ROUTER_RTL_DIR ?= $(ROUTER_ROOT)/tests/cases/noc_router/rtl
 export VERILOG_FILES  ?= $(sort $(wildcard $(ROUTER_RTL_DIR)/*.sv))
 
 # SDC_FILE is gone by the clock-tree stage, which sources the file again.
-export SDC_FILE        = $(ROUTER_ROOT)/tests/cases/noc_router/sdc/func.sdc
-export ROUTER_SDC_FILE = $(SDC_FILE)
+export SDC_FILE       = $(ROUTER_ROOT)/tests/cases/noc_router/sdc/func.sdc
+export BLOCK_SDC_FILE = $(SDC_FILE)
 
 # The slow mode is timed by the tool and by sign-off, not by the stock flow.
-export ROUTER_SLOW_SDC_FILE = $(ROUTER_ROOT)/tests/cases/noc_router/sdc/slow.sdc
+export BLOCK_SLOW_SDC_FILE = $(ROUTER_ROOT)/tests/cases/noc_router/sdc/slow.sdc
 
 #------------------------------------------------------------------------------
 # Libraries and corners
@@ -52,8 +52,8 @@ export MACRO_ROWS_HALO_Y      = 2
 # The cell area, grown as the 82% baseline's grew from placement to its
 # final database, must fit the given share of the free rows.
 export POST_PDN_TCL           = $(ROUTER_ROOT)/flow/check_rows.tcl
-export ROUTER_AREA_GROWTH     = 0.0644
-export ROUTER_ROW_FILL        = 0.95
+export BLOCK_AREA_GROWTH      = 0.0644
+export BLOCK_ROW_FILL         = 0.95
 
 #------------------------------------------------------------------------------
 # Placement

@@ -47,7 +47,7 @@ if {[info exists ::router_sram_clocks]} {
 # Read the constraints again, so that port delays count from the tree's
 # mean arrival
 set ::clock_tree_built 1
-source $::env(ROUTER_SDC_FILE)
+source $::env(BLOCK_SDC_FILE)
 
 estimate_parasitics -placement
 repair_timing_helper

@@ -2,10 +2,14 @@
 # pre_final_report.tcl  Upper-metal resistance and parasitics per corner
 #==============================================================================
 
-# The platform gives M8 and M9 no resistance, which stops the drop analysis
-# (PSM-0021). These are the extraction rules' values.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# ASAP7's platform gives M8 and M9 no resistance, which stops the drop
+# analysis (PSM-0021). These are the extraction rules' values. Other kits
+# have no such layers.
+foreach {layer resistance} {M8 8.4e-3 M9 8.9e-3} {
+    if {[[ord::get_db_tech] findLayer $layer] ne "NULL"} {
+        set_layer_rc -layer $layer -resistance $resistance
+    }
+}
 
 # The stock report reads the extracted SPEF once, with no corner, and the
 # fast corner then times with other parasitics than the slow one. A read

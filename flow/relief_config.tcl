@@ -139,8 +139,8 @@ foreach {key value} [list \
         db            3_6_groute.odb \
         corners       [dict create slow [dict create liberty $::env(SLOW_LIB_FILES)] \
                                    fast [dict create liberty $::env(FAST_LIB_FILES)]] \
-        modes         [dict create func [dict create sdc $::env(ROUTER_SDC_FILE)] \
-                                   slow [dict create sdc $::env(ROUTER_SLOW_SDC_FILE)]] \
+        modes         [dict create func [dict create sdc $::env(BLOCK_SDC_FILE)] \
+                                   slow [dict create sdc $::env(BLOCK_SLOW_SDC_FILE)]] \
         rc_script     $rc_script \
         route_script  relief_route.tcl \
         floorplan     [dict create rows relief_rows.tcl taps relief_taps.tcl pdn relief_pdn.tcl] \

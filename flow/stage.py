@@ -44,12 +44,25 @@ OWN_VARIABLES = {
     "ROUTER_UTILIZATION":    ["floorplan"],
     "ROUTER_MACRO_CHANNEL":  ["floorplan"],
     "ROUTER_FLOORPLAN_PLAN": ["floorplan"],
-    "ROUTER_AREA_GROWTH":    ["floorplan", "place"],
-    "ROUTER_ROW_FILL":       ["floorplan", "place"],
-    "ROUTER_SDC_FILE":       ["cts"],
     "ROUTER_RTL_DIR":        ["synth"],
     "ROUTER_SRAMS":          ["synth"],
-    "ROUTER_SLOW_SDC_FILE":  [],
+    "SPM_LOGIC_ROWS":        ["floorplan"],
+    "SPM_STACK_ROWS":        ["floorplan"],
+    "SPM_CORE_WIDTH":        ["floorplan"],
+    "SPM_CORE_HEIGHT":       ["floorplan"],
+    "SPM_ORIGIN_X":          ["floorplan"],
+    "SPM_ORIGIN_Y":          ["floorplan"],
+    "SPM_CHANNEL_EDGE":      ["floorplan"],
+    "SPM_CHANNEL_INNER":     ["floorplan"],
+    "SPM_CHANNEL_STACK":     ["floorplan"],
+    "SPM_FLOORPLAN_PLAN":    ["floorplan"],
+    "SPM_RTL_DIR":           ["synth"],
+    "SPM_BANK":              ["synth"],
+    "SPM_BANK_LIB":          [],
+    "BLOCK_AREA_GROWTH":     ["floorplan", "place"],
+    "BLOCK_ROW_FILL":        ["floorplan", "place"],
+    "BLOCK_SDC_FILE":        ["cts"],
+    "BLOCK_SLOW_SDC_FILE":   [],
 }
 
 # Stages holding a detailed route, which may take 15 to 27 GB at full size.
@@ -66,11 +79,11 @@ STAGE_LOGS = {"cts": "4_1_cts.log", "grt": "5_1_grt.log", "droute": "5_2_route.l
 # Run settings that do not change any result. RESULTS_* list the files that
 # are already built, and are left out as well.
 IGNORED = {"NUM_CORES", "FLOW_VARIANT", "WORK_HOME", "DESIGN_CONFIG",
-           "DESIGN_DIR", "ROUTER_ROOT", "FLOW_HOME"}
+           "DESIGN_DIR", "ROUTER_ROOT", "SPM_ROOT", "FLOW_HOME"}
 # OPENROAD_ARGS carries NUM_CORES as -threads, which is dropped from it.
 
 
-def flow_environment(flow_variables):
+def flow_environment(flow_variables, platform):
     """The environment for ORFS. Variables given to the calling make
     (FLOW_ARGS, RELIEF_CFG and the like) reach ORFS through MAKEFLAGS and
     would enter every stamp. ORFS leaves variables that come from the
@@ -80,9 +93,9 @@ def flow_environment(flow_variables):
     (MIN_CLK_ROUTING_LAYER) before it starts a look-ahead."""
     names = set(flow_variables)
     pattern = re.compile(r"^\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*[:?]?=")
-    platform = os.path.join(FLOW_HOME, "platforms", "asap7", "config.mk")
-    if os.path.isfile(platform):
-        with open(platform) as handle:
+    platform_config = os.path.join(FLOW_HOME, "platforms", platform, "config.mk")
+    if os.path.isfile(platform_config):
+        with open(platform_config) as handle:
             names.update(match.group(1) for match in map(pattern.match, handle) if match)
     names.discard("FLOW_HOME")
     return {name: value for name, value in os.environ.items()
@@ -187,12 +200,12 @@ def write_stamp(stamp_file, digest, previous, lines, summary, note):
         handle.write(f"{time.strftime('%Y-%m-%d %H:%M:%S')}  {note}\n")
 
 
-def lookahead_outputs(folder, nickname, stage, digest):
+def lookahead_outputs(folder, platform, nickname, stage, digest):
     """The results of a look-ahead's stage whose stamp equals this run's: the
     look-ahead ran it through this script on a seed of the same content,
     with the same settings and file contents. Otherwise none."""
     work = os.path.join(os.path.abspath(folder), "orfs")
-    results = os.path.join(work, "results", "asap7", nickname, "lookahead")
+    results = os.path.join(work, "results", platform, nickname, "lookahead")
     names = {"cts": ["4_cts.odb", "4_cts.sdc"],
              "grt": ["5_1_grt.odb", "5_1_grt.sdc", "route.guide"],
              "droute": ["5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"],
@@ -216,7 +229,7 @@ def lookahead_outputs(folder, nickname, stage, digest):
 
     # Logs and reports go with the results, since the bars read the route's log
     for kind in ("logs", "reports"):
-        folder = os.path.join(work, kind, "asap7", nickname, "lookahead")
+        folder = os.path.join(work, kind, platform, nickname, "lookahead")
         if not os.path.isdir(folder):
             continue
         for name in sorted(os.listdir(folder)):
@@ -234,7 +247,7 @@ STAGE_FILES = {
 }
 
 
-def reused_outputs(source, nickname, stage, digest, output):
+def reused_outputs(source, platform, nickname, stage, digest, output):
     """The files of a finished variant's stage whose stamp equals this run's,
     given as WORK_HOME:VARIANT. The stamp covers the seed's content and every
     setting, so that stage would give the same result here. Otherwise none."""
@@ -247,13 +260,13 @@ def reused_outputs(source, nickname, stage, digest, output):
         return []
     files = []
     for kind in ("results", "logs", "reports"):
-        folder = os.path.join(work, kind, "asap7", nickname, variant)
+        folder = os.path.join(work, kind, platform, nickname, variant)
         if not os.path.isdir(folder):
             continue
         for name in sorted(os.listdir(folder)):
             if any(name.startswith(prefix) for prefix in STAGE_FILES[stage]):
                 files.append((kind, os.path.join(folder, name)))
-    if not os.path.isfile(os.path.join(work, "results", "asap7", nickname, variant, output)):
+    if not os.path.isfile(os.path.join(work, "results", platform, nickname, variant, output)):
         print(f"stage.py:   {variant} {stage} not reused: {output} missing", flush=True)
         return []
     return files
@@ -278,6 +291,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
     parser.add_argument("--variant", default="base")
+    parser.add_argument("--platform", default="asap7", help="ORFS platform of the design")
     parser.add_argument("--stages", required=True, help="comma-separated stage names")
     parser.add_argument("--from-odb", help="database that the seed stage copies in as 3_place.odb")
     parser.add_argument("--make-args", default="", help="extra ORFS variables, NAME=VALUE ...")
@@ -297,9 +311,10 @@ def main():
 
     build_dir = os.path.abspath(options.work_home or os.path.join(ROOT, "build", options.design))
     nickname = options.design
-    results = os.path.join(build_dir, "results", "asap7", nickname, options.variant)
-    objects = os.path.join(build_dir, "objects", "asap7", nickname, options.variant)
-    logs = os.path.join(build_dir, "logs", "asap7", nickname, options.variant)
+    platform = options.platform
+    results = os.path.join(build_dir, "results", platform, nickname, options.variant)
+    objects = os.path.join(build_dir, "objects", platform, nickname, options.variant)
+    logs = os.path.join(build_dir, "logs", platform, nickname, options.variant)
     stamps = os.path.join(build_dir, "stamps", options.variant)
     os.makedirs(stamps, exist_ok=True)
 
@@ -338,7 +353,7 @@ def main():
                        for name, entry in yaml.safe_load(handle).items()}
 
     os.makedirs(objects, exist_ok=True)
-    environment = flow_environment(yaml_stages)
+    environment = flow_environment(yaml_stages, platform)
     values = read_variables(make_args, objects, environment)
 
     requested = options.stages.split(",")
@@ -385,10 +400,10 @@ def main():
 
         taken = []
         if options.from_lookahead and stage in ("cts", "grt", "droute", "final") and not options.dry_run:
-            taken = lookahead_outputs(options.from_lookahead, nickname, stage, digest)
+            taken = lookahead_outputs(options.from_lookahead, platform, nickname, stage, digest)
         if taken:
             folders = {"results": results, "logs": logs,
-                       "reports": os.path.join(build_dir, "reports", "asap7", nickname, options.variant)}
+                       "reports": os.path.join(build_dir, "reports", platform, nickname, options.variant)}
             for kind, path in taken:
                 os.makedirs(folders[kind], exist_ok=True)
                 subprocess.run(["cp", "-r", path, folders[kind]], check=True)
@@ -401,12 +416,12 @@ def main():
 
         reused = []
         for source in options.reuse:
-            reused = reused_outputs(source, nickname, stage, digest, output)
+            reused = reused_outputs(source, platform, nickname, stage, digest, output)
             if reused:
                 break
         if reused:
             folders = {"results": results, "logs": logs,
-                       "reports": os.path.join(build_dir, "reports", "asap7", nickname, options.variant)}
+                       "reports": os.path.join(build_dir, "reports", platform, nickname, options.variant)}
             for kind, path in reused:
                 os.makedirs(folders[kind], exist_ok=True)
                 subprocess.run(["cp", "-r", path, folders[kind]], check=True)

@@ -28,7 +28,7 @@ export LIB_FILES                    ?= $(FLOW_HOME)/platforms/demo/cells.lib
 export DONT_USE_CELLS               ?= *x1p*
 export OPENROAD_HIERARCHICAL        ?= 0
 export SDC_FILE                     ?= $(FLOW_HOME)/designs/demo/constraint.sdc
-export ROUTER_SDC_FILE              ?= $(SDC_FILE)
+export BLOCK_SDC_FILE               ?= $(SDC_FILE)
 export ROUTER_UTILIZATION           ?= 50
 export CORE_UTILIZATION             ?= $(ROUTER_UTILIZATION)
 export PLACE_DENSITY                ?= 0.60
@@ -44,7 +44,7 @@ export GDS_ALLOW_EMPTY              ?=
 VARIABLES = PLATFORM DESIGN_DIR DESIGN_NICKNAME FLOW_VARIANT WORK_HOME RESULTS_DIR \
             LOG_DIR OBJECTS_DIR REPORTS_DIR SDC_FILE_CLOCK_PERIOD DESIGN_CONFIG \
             OPENROAD_ARGS LIB_FILES DONT_USE_CELLS OPENROAD_HIERARCHICAL SDC_FILE \
-            ROUTER_SDC_FILE ROUTER_UTILIZATION CORE_UTILIZATION PLACE_DENSITY \
+            BLOCK_SDC_FILE ROUTER_UTILIZATION CORE_UTILIZATION PLACE_DENSITY \
             PRE_CTS_TCL POST_CTS_TCL HOLD_SLACK_MARGIN SKIP_INCREMENTAL_REPAIR \
             ROUTING_LAYER_ADJUSTMENT DETAILED_ROUTE_END_ITERATION PRE_FILLCELL_TCL \
             GDS_ALLOW_EMPTY
