@@ -1,9 +1,30 @@
 #==============================================================================
-# check_rows.tcl  Estimated final cell area against the rows left
+# check_rows.tcl  Macro overlaps and estimated final row fill
 #==============================================================================
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set um2   [expr {double($dbu) * $dbu}]
+
+#------------------------------------------------------------------------------
+# Macro overlaps
+#------------------------------------------------------------------------------
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set overlaps {}
+for {set first 0} {$first < [llength $macros]} {incr first} {
+    set box [[lindex $macros $first] getBBox]
+    foreach other [lrange $macros [expr {$first + 1}] end] {
+        set near [$other getBBox]
+        if {min([$box xMax], [$near xMax]) > max([$box xMin], [$near xMin])
+            && min([$box yMax], [$near yMax]) > max([$box yMin], [$near yMin])} {
+            lappend overlaps "[[lindex $macros $first] getName] and [$other getName]"
+        }
+    }
+}
 
 # Row area after the SRAMs, their halo rings and the channels
 set row_area 0.0
@@ -50,14 +71,19 @@ set lines [list \
     [format "%-24s %10.1f um2" $cells_label            $cell_area] \
     [format "%-24s %10.1f um2" "cells final, estimate" $final_area] \
     [format "%-24s %10.1f um2" "limit"                 $limit] \
-    [format "%-24s %10.1f %%"  "fill final, estimate"  [expr {100 * $final_area / $free_area}]]]
+    [format "%-24s %10.1f %%"  "fill final, estimate"  [expr {100 * $final_area / $free_area}]] \
+    [format "%-24s %10d"       "macros"                [llength $macros]] \
+    [format "%-24s %10d"       "macro overlaps"        [llength $overlaps]]]
 set report [open [file join $::env(REPORTS_DIR) $report_name] w]
-foreach line $lines {
+foreach line [concat $lines $overlaps] {
     puts $line
     puts $report $line
 }
 close $report
 
+if {[llength $overlaps] > 0} {
+    error "check_rows.tcl: [llength $overlaps] pairs of macros overlap, first [lindex $overlaps 0]"
+}
 if {$final_area > $limit} {
     error [format "check_rows.tcl: estimated final cell area %.1f um2 exceeds %.0f%% of the free rows (%.1f um2)" \
         $final_area [expr {100 * $::env(BLOCK_ROW_FILL)}] $free_area]
