@@ -1,0 +1,31 @@
+#==============================================================================
+# spm_top.toml  Scratchpad block sign-off
+#==============================================================================
+include = "signoff/spm_top.limits.toml"
+design  = "designs/spm_top.json"
+
+name    = "spm_top-${variant}"
+
+# The flow variant that synthesis ran in, and the one that ran to final
+# (base and base_baseline unless -D variant=... -D final=... is given)
+[vars]
+variant = "base"
+final   = "base_baseline"
+
+[files]
+synth = "build/spm_top/results/ihp-sg13g2/spm_top/${variant}/1_2_yosys.v"
+odb   = "build/spm_top/results/ihp-sg13g2/spm_top/${final}/6_final.odb"
+gds   = "build/spm_top/results/ihp-sg13g2/spm_top/${final}/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["tests/cases/scratchpad/sdc/func.sdc"]
+
+[[mode]]
+name = "slow"
+sdc  = ["tests/cases/scratchpad/sdc/slow.sdc"]
+
+# A kit macro needs only its name. Sign-off mends the capacitance limit of
+# the platform's timing views itself.
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
