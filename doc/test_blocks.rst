@@ -1218,11 +1218,21 @@ uncertainty of 0.10 ns it is
 
     1.05 x 5.3248 + 0.1986 + 0.10 = 5.890 ns.
 
-The bank clock is set at 6.0 ns, which leaves 0.11 ns for the wire from
-the pin to the register and the skew between the two clock pins. The
-port clock starts at 4.0 ns and the slow clock at 8.0 ns, and both are
-brought near the block's limit from the stock flow's runs, as section 2.5
-requires. The constraints are in ``tests/cases/scratchpad/sdc``, one file
+This floor is not the bank clock's limit. At the first placement
+(``runs/scratchpad_floorplan.rst``), with the clocks at 4.0 ns and
+6.0 ns, the worst bank path took 9.48 ns and the worst port path 5.43 ns
+with placement parasitics. The bank path is the arbitration loop, from a
+request FIFO's read pointer through its head word to the arbiters of all
+sixteen banks and back through the pop to the pointer, which spans the
+band's 2.8 mm twice. The worst port path runs from a write-data input
+through the encoder to the request FIFO's storage, with its input budget
+of 40%. The clocks are therefore set at 6.0 ns for the port clock, 10.0 ns
+for the bank clock and 12.0 ns for the slow clock, twice the port clock's
+as on the router, and are brought nearer the limit from the stock flow's
+later runs, as section 2.5 requires. With the clocks first set, the
+clock tree stage's repair on a trial placement (77.6%) moved the worst
+slack by nothing in 1,600 iterations over its 5,715 failing endpoints,
+which is the slowness that a period far below the limit brings. The constraints are in ``tests/cases/scratchpad/sdc``, one file
 for each mode, arranged by clock and interface, with the derates of the
 router (5% early and late on cells and nets) and port budgets of 40% of
 the port clock's period on both sides.
@@ -1275,35 +1285,38 @@ require, and the repair runs there.
 2.14 Ramp steps
 ---------------
 
-The cells to place at the end of the floorplan stage take A = 697,061.6
+The cells to place at the end of the floorplan stage take A = 696,597.1
 um2 (ties, ABC buffers and the floorplan stage's repair included), the
 same at every step, since the stage sees no placement
 (``runs/scratchpad_floorplan.rst``). With the kit's growth the final
-estimate is 836,474.0 um2, and the band needs at least 83.05 rows, so 84.
+estimate is 835,916.5 um2, and the band needs at least 83.00 rows, so 83.
 The steps are given in the following table. ORFS's utilization is the cell
-and bank area at the floorplan (1,830,660 um2) over the core, as its
+and bank area at the floorplan (1,830,196 um2) over the core, as its
 floorplan report gives it.
 
 ====  ==========  ===========  ================  ===========  ===========
 Step  Band rows   Core height  Band rows, um2    Fill, est.   ORFS util.
 ====  ==========  ===========  ================  ===========  ===========
 1     112         990.36 um    1,187,372.4       70.4%        65.9%
-2     109         979.02 um    1,155,567.8       72.4%        66.7%
-3     106         967.68 um    1,123,763.2       74.4%        67.5%
-4     103         956.34 um    1,091,958.5       76.6%        68.3%
+2     109         979.02 um    1,155,567.8       72.3%        66.7%
+3     106         967.68 um    1,123,763.2       74.4%        67.4%
+4     103         956.34 um    1,091,958.5       76.6%        68.2%
 5     101         948.78 um    1,070,755.5       78.1%        68.8%
 6     98          937.44 um    1,038,950.8       80.5%        69.6%
-7     96          929.88 um    1,017,747.8       82.2%        70.2%
-8     93          918.54 um    985,943.1         84.8%        71.1%
-9     91          910.98 um    964,740.1         86.7%        71.7%
-10    89          903.42 um    943,537.0         88.7%        72.3%
-11    87          895.86 um    922,333.9         90.7%        72.9%
+7     96          929.88 um    1,017,747.8       82.1%        70.2%
+8     93          918.54 um    985,943.1         84.8%        71.0%
+9     91          910.98 um    964,740.1         86.6%        71.6%
+10    89          903.42 um    943,537.0         88.6%        72.2%
+11    87          895.86 um    922,333.9         90.6%        72.8%
 12    85          888.30 um    901,130.8         92.8%        73.5%
-13    84          884.52 um    890,529.3         93.9%        73.8%
+13    83          880.74 um    879,927.8         95.0%        74.1%
 ====  ==========  ===========  ================  ===========  ===========
 
-A step is run as ``make scratchpad_groute FLOW_ARGS=SPM_LOGIC_ROWS=N`` in a
-variant of its own. At 83 rows the estimate is 95.06% and the floorplan
-check stops the step, which is the first step above the window. The
-window is checked again with the block's own growth once its first full
-run gives it.
+A step is run as ``make scratchpad_groute VARIANT=NAME
+FLOW_ARGS=SPM_LOGIC_ROWS=N``. Step 13 passes the floorplan check by
+14.8 um2, and at 82 rows the estimate is 96.2% and the check stops the
+floorplan stage. The placement of step 1 came out with 3.4% less cell area
+than the floorplan stage had (673,209.5 um2), so the check after
+placement is not expected to stop a step that the floorplan check passes.
+The window is checked again with the block's own growth once its first
+full run gives it.

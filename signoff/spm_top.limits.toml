@@ -29,26 +29,26 @@ rc   = "min"
 # Clocks
 #------------------------------------------------------------------------------
 [timing]
-max_delay_ns = 8.0
+max_delay_ns = 12.0
 
 [[timing.clock]]
 name           = "*"
-period_ns      = 8.0
+period_ns      = 12.0
 uncertainty_ns = [0.03, 0.10]
 
 [[timing.clock]]
 name      = "clk_port"
 modes     = ["func"]
-period_ns = 4.0
+period_ns = 6.0
 
 [[timing.clock]]
 name      = "clk_bank"
-period_ns = 6.0
+period_ns = 10.0
 
 [[timing.clock]]
 name      = "clk_slow"
 modes     = ["slow"]
-period_ns = 8.0
+period_ns = 12.0
 
 #------------------------------------------------------------------------------
 # Port budgets

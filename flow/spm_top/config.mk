@@ -58,7 +58,7 @@ export ABC_AREA = 1
 # width is set by the banks and channels, and the ramp changes only the
 # logic band's rows (SPM_LOGIC_ROWS). Each bank stack takes SPM_STACK_ROWS
 # rows from its core edge: outer bank, channel, inner bank and halo row.
-export SPM_LOGIC_ROWS      ?= 76
+export SPM_LOGIC_ROWS      ?= 112
 export SPM_STACK_ROWS       = 75
 export SPM_CORE_WIDTH       = 2804.64
 export SPM_CHANNEL_EDGE     = 54.24

@@ -7,9 +7,9 @@
 #------------------------------------------------------------------------------
 # Synthesis takes the first clk_period in this file as its target, so the
 # port clock's period must stay on the first such line.
-set clk_period      4.0
-set bank_period     6.0
-set slow_period     8.0
+set clk_period      6.0
+set bank_period     10.0
+set slow_period     12.0
 
 #------------------------------------------------------------------------------
 # Mode
