@@ -1,106 +1,113 @@
 #==============================================================================
-# floorplan_check.test  Macro overlaps and pockets in the floorplan check
+# floorplan_check.test  Floorplan check on macro overlaps and row fill
 #==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 unit::begin [info script]
 
 unit::setup {
-  set check [unit::require_file [file join $unit::root flow check_floorplan.tcl]]
-  set full_plan [unit::require_file [file join $unit::root flow floorplan_plan.tcl]]
-  set drop_plan [unit::require_file [file join $unit::root flow floorplan_plan_drop.tcl]]
-  set builder [unit::require_file [file join $unit::here floorplan router_macros.tcl]]
+  set check [unit::require_file [file join $unit::root flow check_rows.tcl]]
 
-  # A router floorplan in its own openroad process, the SRAMs placed by
-  # the flow's macro_place.tcl with the given plan
-  proc router_block {name core mesh plan {placer flow}} {
-    set spec [unit::write_file [unit::path $name.spec] [dict create core $core mesh $mesh \
-      host fakeram7_128x64 plan $plan channel 2.97 placer $placer out [unit::path $name.odb]]]
-    set log [unit::path $name.build.log]
-    if {[catch {exec env ROUTER_BLOCK=$spec openroad -exit -no_init -threads 1 $::builder > $log 2>@1}]} {
-      error "building $name failed: [unit::tail_of $log 20]"
+  # Two macros apart on each kit, rows cut around them
+  set blocks [dict create \
+    ihp [unit::build_block check_ihp {
+      kit ihp die {1700 220} core {5.28 5.04 1694.88 214.2} halo 5 cells 300 flops 30
+      reach 60 route 0
+      macros {{ram0 RM_IHPSG13_1P_64x64_c2_bm_bist 50 60 R0}
+              {ram1 RM_IHPSG13_1P_64x64_c2_bm_bist 880 60 MY}}
+    }] \
+    asap7 [unit::build_block check_asap7 {
+      kit asap7 die {40 30} core {1.08 1.08 38.92 28.92} cells 400 flops 30 reach 3 route 0
+      macros {{ram0 fakeram7_64x21 10.0 9.0 R0} {ram1 fakeram7_64x21 24.0 9.0 MY}}
+    }]]
+
+  # Runs the check on a block after an edit, with the flow's settings, and
+  # returns {status report message}: status 0 when the check passed
+  proc run_check {kit name edit {growth 0.20}} {
+    set reports [unit::path reports_$name]
+    file mkdir $reports
+    set script [string map [list @REPORTS@ $reports @GROWTH@ $growth @CHECK@ $::check] {
+      set ::env(REPORTS_DIR) @REPORTS@
+      set ::env(BLOCK_AREA_GROWTH) @GROWTH@
+      set ::env(BLOCK_ROW_FILL) 0.95
+    }]
+    append script $edit "\n" "source [list $::check]\n"
+    set status [catch {unit::on_db [dict get $::blocks $kit] $script check_$name} message]
+    set report ""
+    foreach file [glob -nocomplain -directory $reports *_row_fill.rpt] {
+      append report [unit::read_file $file]
     }
-    return [unit::path $name.odb]
+    return [list $status $report $message]
   }
 
-  # The check on a database, with the drop's pocket rule unless told
-  # otherwise; returns its status and what it printed
-  proc floorplan_check {odb name {settings {}}} {
-    set settings [dict merge [dict create \
-      MACRO_PLACE_HALO "2 2" POCKET_MIN_WIDTH 34.88 POCKET_EDGES "top 1 right 1 bottom 1 left 1" \
-      REPORTS_DIR [unit::path ${name}_reports] ROUTER_AREA_GROWTH 0.0644 ROUTER_ROW_FILL 0.95 \
-      TAP_CELL_NAME TAPCELL_ASAP7_75t_R] $settings]
-    file mkdir [dict get $settings REPORTS_DIR]
-    set script ""
-    dict for {key value} $settings {
-      if {$value eq "-"} {
-        append script "unset -nocomplain ::env($key)\n"
-      } else {
-        append script "set ::env($key) [list $value]\n"
+  # The second macro moved onto the first, half its width along
+  set overlap {
+    set block [ord::get_db_block]
+    set first [$block findInst ram0]
+    set second [$block findInst ram1]
+    lassign [$first getLocation] x y
+    $second setPlacementStatus PLACED
+    $second setLocation [expr {$x + [[$first getMaster] getWidth] / 2}] $y
+    $second setPlacementStatus FIRM
+  }
+
+  # One row with room for half the cells in place of all rows, as a ramp
+  # step with far too few rows
+  set few_rows {
+    set block [ord::get_db_block]
+    set first [lindex [$block getRows] 0]
+    set site [$first getSite]
+    set origin [$first getOrigin]
+    set area 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isBlock]} {
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
       }
     }
-    append script "if {\[catch {source [list $::check]} message\]} {puts \"CHECK FAILED: \$message\"}\n"
-    set output [unit::on_db $odb $script $name]
-    return [dict create failed [regexp {CHECK FAILED} $output] output $output]
+    foreach row [$block getRows] {
+      odb::dbRow_destroy $row
+    }
+    set sites [expr {int($area / 2 / [$site getHeight] / [$site getWidth])}]
+    odb::dbRow_create $block ROW_LEFT $site {*}$origin R0 HORIZONTAL $sites [$site getWidth]
   }
-
-  # Cores of the drop at 76% and 80% and of the full set at 73%, as the
-  # floorplan stage makes them
-  set drop_76 {131.004 130.68}
-  set drop_80 {127.656 127.44}
-  set full_73 {115.182 115.02}
-
-  set mixed   [router_block mixed   $drop_76 fakeram_256x64  $full_plan plan]
-  set refused [unit::attempt {router_block refused $drop_76 fakeram_256x64 $full_plan}]
-  set drop    [router_block drop    $drop_76 fakeram_256x64  $drop_plan]
-  set crowded [router_block crowded $drop_80 fakeram_256x64  $drop_plan]
-  set full    [router_block full    $full_73 fakeram7_128x64 $full_plan]
 }
 
 #------------------------------------------------------------------------------
 # Tests
 #------------------------------------------------------------------------------
 
-# The full set's arrangement puts bank 0 of the west and east columns 2C + h
-# above the core edge and bank 1 C + h below the top, which leaves
-# Y - 3C - 3h = 4.2 um for two 42 um banks at 76%.
-test floorplan_check-1 {the full set's arrangement with the drop's banks fails on overlaps} -setup unit::ready -body {
-  set result [floorplan_check $mixed mixed]
-  set pairs {}
-  set pattern {^u_router\.(g_mesh_in\[\d\]\S*g_bank\[\d\])\S* and u_router\.(g_mesh_in\[\d\]\S*g_bank\[\d\])\S* overlap}
-  foreach {- first second} [regexp -all -inline -line $pattern [dict get $result output]] {
-    lappend pairs [list [regsub {\..*g_bank} $first :] [regsub {\..*g_bank} $second :]]
-  }
-  list [dict get $result failed] [lsort $pairs]
-} -result {1 {{{g_mesh_in[1]:[0]} {g_mesh_in[1]:[1]}} {{g_mesh_in[3]:[0]} {g_mesh_in[3]:[1]}}}}
+test floorplan_check-1 {IHP block with macros apart and room in the rows passes} -setup unit::ready -body {
+  lassign [run_check ihp ihp_good {}] status report
+  list $status [regexp {macro overlaps\s+0\n} $report] [regexp {fill final, estimate\s+[0-9.]+ %} $report]
+} -result {0 1 1}
 
-test floorplan_check-6 {the flow's macro placement stops on the same overlap} -setup unit::ready -body {
-  list [expr {[dict exists $refused status] && [dict get $refused status] eq "error"}] \
-    [regexp {MPL-0041.*g_mesh_in\[1\].*g_bank\[1\].*overlap} [dict get $refused output]]
+test floorplan_check-2 {IHP block with two overlapping macros fails} -setup unit::ready -body {
+  lassign [run_check ihp ihp_overlap $overlap] status report message
+  list $status [regexp {macro overlaps\s+1\n} $report] \
+    [regexp {1 pairs of macros overlap, first ram0 and ram1} $message]
+} -result {1 1 1}
+
+test floorplan_check-3 {IHP step with too few rows fails on the row fill} -setup unit::ready -body {
+  lassign [run_check ihp ihp_few_rows $few_rows] status report message
+  list $status [regexp {exceeds 95% of the free rows} $message]
 } -result {1 1}
 
-test floorplan_check-2 {the drop's arrangement passes at 76%, one pocket on every edge} -setup unit::ready -body {
-  set result [floorplan_check $drop drop]
-  list [dict get $result failed] [regexp -all -line {^(top|right|bottom|left) +1 of  1 } [dict get $result output]] \
-    [regexp {overlap} [dict get $result output]]
-} -result {0 4 0}
-
-# At 80% the west, east and south pockets are Y - 2C - 2h - 4 = 33.5 um
-test floorplan_check-3 {the drop's arrangement fails at 80% on pockets narrower than 34.88 um} -setup unit::ready -body {
-  set result [floorplan_check $crowded crowded]
-  set output [dict get $result output]
-  list [dict get $result failed] [regexp {overlap} $output] \
-    [lsort [regexp -all -inline {(?:left|right|bottom|top)(?= holds 0 pockets)} $output]]
-} -result {1 0 {bottom left right}}
-
-test floorplan_check-4 {the full set's own arrangement passes at 73%} -setup unit::ready -body {
-  set result [floorplan_check $full full]
-  list [dict get $result failed] [regexp -all -line {^(top|right|bottom|left) +1 of  1 } [dict get $result output]]
-} -result {0 4}
-
-test floorplan_check-5 {the check fails without its pocket rule} -setup unit::ready -body {
-  set result [floorplan_check $drop unset [dict create POCKET_EDGES -]]
-  list [dict get $result failed] [regexp {POCKET_EDGES is not set} [dict get $result output]]
+test floorplan_check-4 {IHP block fails on the fill once growth takes it past 95%} -setup unit::ready -body {
+  # The good block's estimate, raised until it just passes the limit
+  lassign [run_check ihp ihp_measure {}] status report
+  regexp {cells (?:to place|placed)\s+([0-9.]+) um2} $report -> cells
+  regexp {rows free\s+([0-9.]+) um2} $report -> free
+  set growth [expr {0.95 * $free / $cells - 1 + 0.001}]
+  lassign [run_check ihp ihp_growth {} $growth] status report message
+  list $status [regexp {exceeds 95% of the free rows} $message]
 } -result {1 1}
+
+test floorplan_check-5 {ASAP7 block with taps passes, and fails once two macros overlap} -setup unit::ready -body {
+  lassign [run_check asap7 asap7_good {}] good good_report
+  lassign [run_check asap7 asap7_overlap $overlap] bad bad_report message
+  list $good [regexp {taps and end caps\s+[1-9][0-9.]* um2} $good_report] \
+    $bad [regexp {pairs of macros overlap} $message]
+} -result {0 1 1 1}
 
 unit::end
