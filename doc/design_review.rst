@@ -626,3 +626,89 @@ The cases it found are listed in the following table.
        tracks routing past the stop). The check was seen failing on the
        stopped run's database. The reduced router in CI runs the same
        script.
+
+5. Review of the second release
+===============================
+
+The plan for the second release (the scratchpad on IHP SG13G2, the
+router's netlist drop and the release runs of both) was reviewed on the
+same terms before either block was floorplanned. The cases it found are
+listed in the following table. A row whose last column says "open" has
+its check or run still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - The drop's ``fakeram_256x64`` banks are 42.00 um tall. With the
+       full set's arrangement the west and east columns need about
+       135 um for three banks, their halos and channels in a core of
+       129 to 134 um, so their banks overlap at every step that fills the
+       rows.
+     - high
+     - The drop has its own arrangement, derived before its ramp
+       (``doc/test_blocks.rst`` section 1.16, ``flow/floorplan_plan_drop.tcl``),
+       and ``flow/check_floorplan.tcl`` fails a floorplan with two
+       overlapping macros or a pocket of rows narrower than the derived
+       34.88 um.
+     - ``tests/unit/floorplan_pockets.test`` fails the check on the full
+       set's arrangement with the drop's banks (4.47 um of overlap at
+       76%) and on the drop's arrangement at 80%, and passes it at 76%.
+       The drop's placement picture and ramp through the global route at
+       75% to 77% are in ``runs/router_drop.rst``.
+   * - T2
+     - On a block whose stock route leaves violations each detailed route
+       takes 2 to 2.5 hours, so three routes one at a time and a tool run
+       overrun one session.
+     - high
+     - A release target starts from a clean checkout of the release
+       candidate with an empty build folder and resumes by stage in the
+       next session. Routes at once follow from their measured peaks,
+       summed under 40 GB.
+     - open: the release records of the scratchpad and the drop, with
+       their stage times, peaks and resume points.
+   * - T3
+     - The scratchpad's banks take most of its area, so with a fixed
+       aspect ratio a 1% step of utilization moves the row fill by about
+       six points, and an area growth taken from the router lets a step
+       through whose real fill is over 100%.
+     - medium
+     - The die's width is set by the bank rows and their channels, and
+       the ramp shrinks only the logic band, in steps of about two points
+       of estimated row fill, with the kit's 20% growth until the block's
+       first full run (``doc/test_blocks.rst`` sections 2.8 to 2.10 and
+       2.14).
+     - The window's derivation, and ``runs/scratchpad_floorplan.rst``
+       with the fill of steps 1 to 4 and the check seen stopping 82 rows
+       (estimated fill 96.2%). The check again with the block's own
+       growth is open.
+   * - T4
+     - Thresholds set from the drop's own baseline contradict the rule
+       that no setting is chosen for one block, and the pin-access pair
+       was never set on ASAP7.
+     - medium
+     - The drop runs with ``flow/noc_router/relief_run.cfg`` as it
+       stands. On IHP the pair and the guard band are set once from the
+       scratchpad's frozen baseline and recorded before the tool is
+       judged there. The ASAP7 values are kept without a run that sets
+       them, and the README lists them as such.
+     - open: the scratchpad's thresholds record and the drop's relief
+       record.
+   * - T5
+     - A channel sized for its buses may never overflow, so macro-channel
+       relief may go unjudged at full size.
+     - medium
+     - The sizing rule stays. If no spot is charged to a channel, the
+       known issues say so and name the unit cases that cover channel
+       relief.
+     - open: the relief reports of the scratchpad and the drop. At
+       placement the drop's 75% to 77% steps charge none of their 55 to
+       99 pin-access spots to a channel (``runs/router_drop.rst``), while
+       the scratchpad's global route overflows over its inner banks from
+       step 3 (``runs/scratchpad_floorplan.rst``).

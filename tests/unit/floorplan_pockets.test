@@ -82,14 +82,14 @@ test floorplan_check-6 {the flow's macro placement stops on the same overlap} -s
 test floorplan_check-2 {the drop's arrangement passes at 76%, one pocket on every edge} -setup unit::ready -body {
   set result [floorplan_check $drop drop]
   list [dict get $result failed] [regexp -all -line {^(top|right|bottom|left) +1 of  1 } [dict get $result output]] \
-    [regexp {overlap} [dict get $result output]]
+    [regexp {overlap by} [dict get $result output]]
 } -result {0 4 0}
 
 # At 80% the west, east and south pockets are Y - 2C - 2h - 4 = 33.5 um
 test floorplan_check-3 {the drop's arrangement fails at 80% on pockets narrower than 34.88 um} -setup unit::ready -body {
   set result [floorplan_check $crowded crowded]
   set output [dict get $result output]
-  list [dict get $result failed] [regexp {overlap} $output] \
+  list [dict get $result failed] [regexp {overlap by} $output] \
     [lsort [regexp -all -inline {(?:left|right|bottom|top)(?= holds 0 pockets)} $output]]
 } -result {1 0 {bottom left right}}
 
