@@ -18,15 +18,15 @@ STAGE = python3 $(ROOT)/flow/stage.py --variant $(VARIANT) --make-args "$(FLOW_A
 
 .PHONY: router router_groute router_hier router_rtl_json router_small router_small_groute \
         router_small_hier router_small_rtl_json router_continue router_small_continue \
-        router_relief_config router_relief router_noedit \
-        router_small_relief_config router_small_relief router_small_noedit router_small_e2e \
-        router_trace_score router_small_trace_score \
-        router_fill_check router_small_fill_check router_thresholds router_small_thresholds \
-        router_release router_bench router_drop router_drop_groute router_drop_continue \
-        router_drop_relief_config router_drop_relief router_drop_noedit router_drop_thresholds \
-        router_drop_fill_check scratchpad scratchpad_groute scratchpad_continue scratchpad_hier \
-        scratchpad_rtl_json scratchpad_relief_config scratchpad_relief scratchpad_noedit \
-        scratchpad_thresholds scratchpad_fill_check
+        router_relief_config router_relief router_noedit router_small_relief_config \
+        router_small_relief router_small_noedit router_small_e2e router_trace_score \
+        router_small_trace_score router_fill_check router_small_fill_check router_thresholds \
+        router_small_thresholds router_release router_bench router_drop router_drop_groute \
+        router_drop_continue router_drop_relief_config router_drop_relief router_drop_noedit \
+        router_drop_thresholds router_drop_fill_check router_drop_release scratchpad \
+        scratchpad_groute scratchpad_continue scratchpad_hier scratchpad_rtl_json \
+        scratchpad_relief_config scratchpad_relief scratchpad_noedit scratchpad_thresholds \
+        scratchpad_fill_check scratchpad_release
 
 #------------------------------------------------------------------------------
 # Stages
@@ -167,11 +167,19 @@ router_small_e2e: router_small_relief_config
 	$(ROOT)/bin/congrelief verify $(call results,noc_router_small,$(VARIANT))/relief.cfg \
 	    -changes $(call results,noc_router_small,$(VARIANT))/relief/changes.tcl
 
-# Release run: baseline, no-edit run and relief at the frozen utilization,
-# each signed off, and the bars judged
+# Release runs: baseline, no-edit run and relief at the frozen utilization,
+# or the scratchpad's frozen band rows, each signed off, and the bars judged
 router_release:
 	$(if $(ROUTER_FREEZE),,$(error ROUTER_FREEZE must give the frozen utilization))
-	$(ROOT)/flow/release.sh $(ROUTER_FREEZE)
+	$(ROOT)/flow/release.sh router $(ROUTER_FREEZE)
+
+router_drop_release:
+	$(if $(DROP_FREEZE),,$(error DROP_FREEZE must give the drop's frozen utilization))
+	$(ROOT)/flow/release.sh router_drop $(DROP_FREEZE)
+
+scratchpad_release:
+	$(if $(SCRATCHPAD_FREEZE),,$(error SCRATCHPAD_FREEZE must give the frozen band rows))
+	$(ROOT)/flow/release.sh scratchpad $(SCRATCHPAD_FREEZE)
 
 # Testbench on the full set and the drop, with and without probes, at the
 # drifting clocks and at the steady ones of the design file's second run

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 #==============================================================================
-# release.sh  Router release run at the frozen utilization
+# release.sh  Block release run at the frozen utilization
 #==============================================================================
 # The baseline, the no-edit run and the relief run start from one global
 # route. The baseline and the no-edit run go side by side, and the relief
@@ -8,11 +8,47 @@
 # since flow/stage.py holds one route at a time.
 set -u
 cd "$(dirname "$0")/.."
-freeze=${1:?usage: release.sh UTILIZATION}
-variant=u$freeze
-flow_args="ROUTER_UTILIZATION=$freeze"
-results=build/noc_router/results/asap7/noc_router
-logs=build/release/$variant
+usage="usage: release.sh router|router_drop|scratchpad FREEZE"
+block=${1:?$usage}
+freeze=${2:?$usage}
+
+#------------------------------------------------------------------------------
+# Blocks
+#------------------------------------------------------------------------------
+# Make prefix, design and platform, the variant's letters and the flow
+# variable that the freeze sets, sign-off configuration, checks and
+# corners, the folder of the relief configurations, and the name of the
+# release's log and sign-off folders. The drop leaves out the rtl check,
+# because its design file elaborates the RTL at the full set's parameters.
+case $block in
+    router)
+        design=noc_router      platform=asap7      letters=u    setting=ROUTER_UTILIZATION
+        config=signoff/noc_router.toml       checks=timing,layout,logic,decks
+        slow=SS                fast=FF
+        relief_dir=flow/noc_router           name=release ;;
+    router_drop)
+        design=noc_router_drop platform=asap7      letters=d    setting=ROUTER_UTILIZATION
+        config=signoff/noc_router_drop.toml  checks=timing,layout,size,equiv,structure,crossings,frozen,decks
+        slow=SS                fast=FF
+        relief_dir=flow/noc_router           name=router_drop_release ;;
+    scratchpad)
+        design=spm_top         platform=ihp-sg13g2 letters=rows setting=SPM_LOGIC_ROWS
+        config=signoff/spm_top.toml          checks=timing,layout,logic,decks
+        slow=slow_1p08V_125C   fast=fast_1p32V_m40C
+        relief_dir=flow/spm_top              name=scratchpad_release ;;
+    *)
+        echo "$usage" >&2
+        exit 2 ;;
+esac
+case $freeze in
+    ''|*[!0-9]*) echo "$usage: FREEZE is a whole number" >&2; exit 2 ;;
+esac
+
+prefix=$block
+variant=$letters$freeze
+flow_args="$setting=$freeze"
+results=build/$design/results/$platform/$design
+logs=build/$name/$variant
 mkdir -p "$logs"
 
 # RELIEF_CFG and RELIEF_ARGS reach the relief run's make through the
@@ -36,33 +72,33 @@ step() {
 
 # Sign-off's verdict is left to judge_bars.py, which reads its report
 signoff_run() {
-    local out=build/signoff/release_$1
+    local out=build/signoff/${name}_$1
     echo "release: signoff_$1 started $(date -u +%H:%M:%S)"
-    signoff run signoff/noc_router.toml --only timing,layout,logic,decks \
+    signoff run $config --only $checks \
         -D variant=$variant -D final=$2 --out $out > "$logs/signoff_$1.log" 2>&1
     echo "release: signoff_$1 $(tail -n 1 "$logs/signoff_$1.log")"
     test -f $out/report.json
 }
 
 # Global route at placement and the tool's configuration
-step groute make --no-print-directory router_relief_config VARIANT=$variant FLOW_ARGS="$flow_args" || exit 1
+step groute make --no-print-directory ${prefix}_relief_config VARIANT=$variant FLOW_ARGS="$flow_args" || exit 1
 
 # The configuration is written once, as the three runs read it
-made="make --no-print-directory -o router_relief_config VARIANT=$variant"
+made="make --no-print-directory -o ${prefix}_relief_config VARIANT=$variant"
 
 # Three runs from it
 (
-    step baseline make --no-print-directory router_continue \
+    step baseline make --no-print-directory ${prefix}_continue \
         FROM=$PWD/$results/$variant/3_6_groute.odb CONTINUE=${variant}_baseline FLOW_ARGS="$flow_args" &&
     signoff_run baseline ${variant}_baseline || exit 1
 
     # A clean baseline sets no pin-access pair, and the thresholds step then
     # fails with the rest written; that judges no bar
-    step thresholds $made router_thresholds FLOW_ARGS="$flow_args" || true
+    step thresholds $made ${prefix}_thresholds FLOW_ARGS="$flow_args" || true
 ) &
 baseline=$!
 (
-    step noedit $made router_noedit FLOW_ARGS="$flow_args" &&
+    step noedit $made ${prefix}_noedit FLOW_ARGS="$flow_args" &&
     signoff_run noedit ${variant}_noedit
 ) &
 noedit=$!
@@ -75,12 +111,12 @@ noedit=$!
 (
     case "${RELIEF_ARGS:-}" in
         *"-lookahead 0"*) ;;
-        *) until [ -f build/noc_router/stamps/${variant}_baseline/final ]; do
+        *) until [ -f build/$design/stamps/${variant}_baseline/final ]; do
                kill -0 $baseline 2> /dev/null || exit 1
                sleep 60
            done ;;
     esac
-    step relief $made router_relief FLOW_ARGS="$flow_args" &&
+    step relief $made ${prefix}_relief FLOW_ARGS="$flow_args" &&
     step verify bin/congrelief verify $results/$variant/relief.cfg \
         -changes $results/$variant/relief/changes.tcl &&
     signoff_run relief ${variant}_relief
@@ -100,12 +136,13 @@ python3 flow/relief_tried.py $results/$variant/relief/report.json 2>&1
 tried=$?
 
 # Bars
-step bars python3 flow/judge_bars.py --baseline build/signoff/release_baseline \
-    --noedit build/signoff/release_noedit --relief build/signoff/release_relief \
-    --grt-log build/noc_router/logs/asap7/noc_router/${variant}_relief/5_1_grt.log
+step bars python3 flow/judge_bars.py --baseline build/signoff/${name}_baseline \
+    --noedit build/signoff/${name}_noedit --relief build/signoff/${name}_relief \
+    --grt-log build/$design/logs/$platform/$design/${variant}_relief/5_1_grt.log \
+    --slow-corner $slow --fast-corner $fast
 status=$?
 cat "$logs/bars.log"
-echo "release: thresholds derived from this baseline, against flow/noc_router/relief_run.cfg:"
+echo "release: thresholds derived from this baseline, against $relief_dir/relief_run.cfg:"
 cat $results/${variant}_baseline/thresholds.txt
 case $tried in
     0) ;;
