@@ -11,6 +11,7 @@ RELIEF_CFG ?= relief_run.cfg
 BASELINE  ?= $(VARIANT)_baseline
 FLOW_ARGS ?=
 RELIEF_ARGS ?=
+NOEDIT_FORCE ?= --force
 
 export FLOW_HOME NUM_CORES
 
@@ -90,6 +91,22 @@ results = $(ROOT)/build/$(1)/results/$(or $(3),asap7)/$(1)/$(2)
 reports = $(ROOT)/build/$(1)/reports/$(or $(3),asap7)/$(1)/$(2)
 orfs    = $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
           WORK_HOME=$(ROOT)/build/$(1) FLOW_VARIANT=$(VARIANT) $(FLOW_ARGS)
+stamps  = $(ROOT)/build/$(1)/stamps/$(2)
+
+# A tool run and a replay are done again only when their inputs or outputs
+# changed since they last finished (flow/step_stamp.py), so that a stopped
+# target resumes. The tool reads the variant's database, configurations and
+# global-route stamp, the files that relief.cfg names, the tool itself, the
+# flow's scripts and the design's settings, with the same arguments as $(4).
+# A replay reads the database, relief.cfg, the change list $(4) and the tool.
+stamped      = python3 $(ROOT)/flow/step_stamp.py run
+tool_inputs  = --file '$(call results,$(1),$(2),$(3))/3_6_groute.*' --file '$(call results,$(1),$(2),$(3))/*.cfg' \
+               --file '$(call results,$(1),$(2),$(3))/relief_*.tcl' --file $(call stamps,$(1),$(2))/groute \
+               --references $(call results,$(1),$(2),$(3))/relief.cfg --tree $(ROOT)/bin --tree $(ROOT)/src \
+               --tree $(ROOT)/flow/$(1) --file '$(ROOT)/flow/*.tcl' --file '$(ROOT)/flow/*.mk' \
+               --file $(ROOT)/flow/stage.py --text "$(4)"
+replay_inputs = --file $(call results,$(1),$(2),$(3))/3_6_groute.odb --file $(4) \
+                --references $(call results,$(1),$(2),$(3))/relief.cfg --tree $(ROOT)/bin --tree $(ROOT)/src
 
 # Targets for one block: $(1) is the target prefix, $(2) the design, $(3)
 # its platform, ASAP7 unless given, and $(4) the design whose relief
@@ -108,9 +125,17 @@ $(1)_relief_config: $(1)_groute
 $(1)_relief: $(1)_relief_config
 	cp $(ROOT)/flow/$(or $(4),$(2))/*.cfg $$(call results,$(2),$$(VARIANT),$(3))/
 	LOOKAHEAD_MAKE_ARGS="$$(FLOW_ARGS)" LOOKAHEAD_REUSE="$(ROOT)/build/$(2):$$(BASELINE)" \
+	    $$(stamped) $$(call stamps,$(2),$$(VARIANT))/relieve \
+	    $$(call tool_inputs,$(2),$$(VARIANT),$(3),$$(RELIEF_CFG) $$(RELIEF_ARGS) $$(FLOW_ARGS) $$(BASELINE)) \
+	    --output $$(call results,$(2),$$(VARIANT),$(3))/relief/report.json \
+	    --output $$(call results,$(2),$$(VARIANT),$(3))/relief/changes.tcl -- \
 	    $(ROOT)/bin/congrelief relieve $$(call results,$(2),$$(VARIANT),$(3))/$$(RELIEF_CFG) $$(RELIEF_ARGS)
 	mkdir -p $$(call results,$(2),$$(VARIANT)_relief,$(3))
-	$(ROOT)/bin/congrelief replay $$(call results,$(2),$$(VARIANT),$(3))/$$(RELIEF_CFG) \
+	$$(stamped) $$(call stamps,$(2),$$(VARIANT)_relief)/replay \
+	    $$(call replay_inputs,$(2),$$(VARIANT),$(3),$$(call results,$(2),$$(VARIANT),$(3))/relief/changes.tcl) \
+	    --file $$(call results,$(2),$$(VARIANT),$(3))/$$(RELIEF_CFG) \
+	    --output $$(call results,$(2),$$(VARIANT)_relief,$(3))/3_8_replayed.odb -- \
+	    $(ROOT)/bin/congrelief replay $$(call results,$(2),$$(VARIANT),$(3))/$$(RELIEF_CFG) \
 	    -changes $$(call results,$(2),$$(VARIANT),$(3))/relief/changes.tcl \
 	    -output $$(call results,$(2),$$(VARIANT)_relief,$(3))/3_8_replayed.odb
 	cp $$(call results,$(2),$$(VARIANT),$(3))/3_6_groute.sdc $$(call results,$(2),$$(VARIANT)_relief,$(3))/3_8_replayed.sdc
@@ -122,17 +147,22 @@ $(1)_relief: $(1)_relief_config
 
 # A header-only list goes through the same replay, write and read. Its
 # stages are forced, because the database equals the baseline's input and a
-# no-edit run must repeat the flow to measure its noise.
+# no-edit run must repeat the flow to measure its noise. NOEDIT_FORCE=
+# lets them resume from the no-edit variant's own stamps, which only its
+# own runs write.
 $(1)_noedit: $(1)_relief_config
 	mkdir -p $$(call results,$(2),$$(VARIANT)_noedit,$(3))
 	NOEDIT_DB=$$(call results,$(2),$$(VARIANT),$(3))/3_6_groute.odb \
 	NOEDIT_CHANGES=$$(call results,$(2),$$(VARIANT)_noedit,$(3))/changes.tcl \
 	    openroad -exit -no_init -no_splash $(ROOT)/flow/noedit_changes.tcl
-	$(ROOT)/bin/congrelief replay $$(call results,$(2),$$(VARIANT),$(3))/relief.cfg \
+	$$(stamped) $$(call stamps,$(2),$$(VARIANT)_noedit)/replay \
+	    $$(call replay_inputs,$(2),$$(VARIANT),$(3),$$(call results,$(2),$$(VARIANT)_noedit,$(3))/changes.tcl) \
+	    --output $$(call results,$(2),$$(VARIANT)_noedit,$(3))/3_8_replayed.odb -- \
+	    $(ROOT)/bin/congrelief replay $$(call results,$(2),$$(VARIANT),$(3))/relief.cfg \
 	    -changes $$(call results,$(2),$$(VARIANT)_noedit,$(3))/changes.tcl \
 	    -output $$(call results,$(2),$$(VARIANT)_noedit,$(3))/3_8_replayed.odb
 	cp $$(call results,$(2),$$(VARIANT),$(3))/3_6_groute.sdc $$(call results,$(2),$$(VARIANT)_noedit,$(3))/3_8_replayed.sdc
-	python3 $(ROOT)/flow/stage.py --design $(2) --platform $(or $(3),asap7) --variant $$(VARIANT)_noedit --force \
+	python3 $(ROOT)/flow/stage.py --design $(2) --platform $(or $(3),asap7) --variant $$(VARIANT)_noedit $$(NOEDIT_FORCE) \
 	    --from-odb $$(call results,$(2),$$(VARIANT)_noedit,$(3))/3_8_replayed.odb \
 	    --make-args "$$(FLOW_ARGS)" --stages seed,cts,grt,droute,final
 

@@ -58,25 +58,70 @@ mkdir -p "$logs"
 echo "release: commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)," \
     "RELIEF_CFG='${RELIEF_CFG:-relief_run.cfg}', RELIEF_ARGS='${RELIEF_ARGS:-}', NUM_CORES=${NUM_CORES:-default}"
 
+# A later start resumes from build/ and says so. Every step below runs
+# again, and finds the stages and stamped steps that ended on the same
+# inputs up to date.
+if [ -f "$logs/starts" ]; then
+    echo "release: resumed in $logs, begun before at $(paste -sd ';' "$logs/starts" | sed 's/;/, /g')"
+fi
+date -u "+%Y-%m-%d %H:%M:%S UTC" >> "$logs/starts"
+
+# Names the parts of a step that an earlier start had finished
+resumed() {
+    local found
+    found=$(sed -n -e 's/^stage\.py: [^ ]* \([a-z]*\) is up to date$/\1/p' \
+                   -e 's/^step_stamp: \([a-z_]*\) up to date.*/\1/p' "$logs/$1.log" | paste -sd, -)
+    [ -z "$found" ] || echo "release: $1 resumed, up to date in build/: ${found//,/, }"
+}
+
 step() {
     local name=$1
     shift
     echo "release: $name started $(date -u +%H:%M:%S)"
     if "$@" > "$logs/$name.log" 2>&1; then
         echo "release: $name passed $(date -u +%H:%M:%S)"
+        resumed $name
     else
         echo "release: $name FAILED, see $logs/$name.log"
         return 1
     fi
 }
 
-# Sign-off's verdict is left to judge_bars.py, which reads its report
+# A step of this script that ended on the same inputs is not run again.
+# Its options up to "--" name them for flow/step_stamp.py.
+stamped_step() {
+    local name=$1 options=()
+    shift
+    while [ "$1" != -- ]; do
+        options+=("$1")
+        shift
+    done
+    shift
+    if python3 flow/step_stamp.py check $logs/$name.stamp "${options[@]}" > "$logs/$name.stamp.log" 2>&1; then
+        echo "release: $name up to date, $(sed -n 's/.* up to date, //p' "$logs/$name.stamp.log")"
+        return 0
+    fi
+    step $name "$@" && python3 flow/step_stamp.py done $logs/$name.stamp "${options[@]}" >> "$logs/$name.stamp.log"
+}
+
+# Sign-off's verdict is left to judge_bars.py, which reads its report. A
+# report is stamped as finished when every check of it ran, and is taken
+# as it stands while its inputs, the sign-off configurations, the pending
+# list, the checks and the variants are the same.
 signoff_run() {
     local out=build/signoff/${name}_$1
+    local options=(--file $config --file 'signoff/*.toml' --file signoff/pending --file 'designs/*.json'
+                   --text "$checks $variant $2" --output $out/report.json --signoff $out)
+    if python3 flow/step_stamp.py check $logs/signoff_$1.stamp "${options[@]}" \
+            > "$logs/signoff_$1.stamp.log" 2>&1; then
+        echo "release: signoff_$1 up to date, $(sed -n 's/.* up to date, //p' "$logs/signoff_$1.stamp.log")"
+        return 0
+    fi
     echo "release: signoff_$1 started $(date -u +%H:%M:%S)"
     signoff run $config --only $checks \
         -D variant=$variant -D final=$2 --out $out > "$logs/signoff_$1.log" 2>&1
     echo "release: signoff_$1 $(tail -n 1 "$logs/signoff_$1.log")"
+    python3 flow/step_stamp.py done $logs/signoff_$1.stamp "${options[@]}" >> "$logs/signoff_$1.stamp.log"
     test -f $out/report.json
 }
 
@@ -86,10 +131,13 @@ step groute make --no-print-directory ${prefix}_relief_config VARIANT=$variant F
 # The configuration is written once, as the three runs read it
 made="make --no-print-directory -o ${prefix}_relief_config VARIANT=$variant"
 
-# Three runs from it
+# Three runs from it. The relief run waits for the baseline of this start.
+passed=$logs/baseline.passed
+rm -f $passed
 (
     step baseline make --no-print-directory ${prefix}_continue \
         FROM=$PWD/$results/$variant/3_6_groute.odb CONTINUE=${variant}_baseline FLOW_ARGS="$flow_args" &&
+    touch $passed &&
     signoff_run baseline ${variant}_baseline || exit 1
 
     # A clean baseline sets no pin-access pair, and the thresholds step then
@@ -98,7 +146,7 @@ made="make --no-print-directory -o ${prefix}_relief_config VARIANT=$variant"
 ) &
 baseline=$!
 (
-    step noedit $made ${prefix}_noedit FLOW_ARGS="$flow_args" &&
+    step noedit $made ${prefix}_noedit NOEDIT_FORCE= FLOW_ARGS="$flow_args" &&
     signoff_run noedit ${variant}_noedit
 ) &
 noedit=$!
@@ -111,14 +159,16 @@ noedit=$!
 (
     case "${RELIEF_ARGS:-}" in
         *"-lookahead 0"*) ;;
-        *) until [ -f build/$design/stamps/${variant}_baseline/final ]; do
+        *) until [ -f $passed ]; do
                kill -0 $baseline 2> /dev/null || exit 1
                sleep 60
            done ;;
     esac
     step relief $made ${prefix}_relief FLOW_ARGS="$flow_args" &&
-    step verify bin/congrelief verify $results/$variant/relief.cfg \
-        -changes $results/$variant/relief/changes.tcl &&
+    stamped_step verify --file $results/$variant/3_6_groute.odb --file $results/$variant/relief.cfg \
+        --file $results/$variant/relief/changes.tcl --references $results/$variant/relief.cfg \
+        --tree bin --tree src -- \
+        bin/congrelief verify $results/$variant/relief.cfg -changes $results/$variant/relief/changes.tcl &&
     signoff_run relief ${variant}_relief
 ) &
 relief=$!
