@@ -4,8 +4,8 @@
 #==============================================================================
 # The baseline, the no-edit run and the relief run start from one global
 # route. The baseline and the no-edit run go side by side, and the relief
-# run follows the baseline's final stage. Their detailed routes take turns,
-# since flow/stage.py holds one route at a time.
+# run follows the baseline's final stage. Their detailed routes run at once
+# as far as the route budget of flow/stage.py allows.
 set -u
 cd "$(dirname "$0")/.."
 usage="usage: release.sh router|router_drop|scratchpad FREEZE"

@@ -10,8 +10,11 @@ anew while the build folder is kept.
 """
 
 import argparse
+import contextlib
 import fcntl
+import glob
 import hashlib
+import json
 import os
 import re
 import shlex
@@ -68,9 +71,16 @@ OWN_VARIABLES = {
 }
 
 # Stages holding a detailed route, which may take 15 to 27 GB at full size.
-# One runs at a time on the machine, whichever checkout or variant starts it.
+# Routes run at once on the machine, whichever checkout or variant starts
+# them, while the sum of their expected peaks stays under the budget. A
+# route's expected peak is its design's last measured one, and a route
+# with none measured runs alone. Each running route holds the lock file
+# shared, and the ledger beside it lists the routes running and waiting.
 EXCLUSIVE = {"droute"}
+ROUTE_BUDGET_MB = 40 * 1024
 ROUTE_LOCK = os.path.join(tempfile.gettempdir(), "congrelief-detailed-route.lock")
+ROUTE_LEDGER = os.path.join(tempfile.gettempdir(), "congrelief-detailed-route.ledger")
+ROUTE_POLL_SECONDS = 1.0
 
 # Logs that the bars read, by stage. A stage whose log is missing from a
 # variant that keeps logs is run or taken again, since a folder written
@@ -274,6 +284,113 @@ def reused_outputs(source, platform, nickname, stage, digest, output):
     return files
 
 
+def route_peak(work_homes):
+    """The last detailed-route peak that the stamps' summaries of these work
+    folders recorded: (time, MB, variant), or None"""
+    latest = None
+    for work in work_homes:
+        for summary in sorted(glob.glob(os.path.join(work, "stamps", "*", "stages.txt"))):
+            variant = os.path.basename(os.path.dirname(summary))
+            for line in open(summary):
+                fields = line.split()
+                if len(fields) != 7 or fields[2] != "droute" or fields[4] != "s" or fields[6] != "MB":
+                    continue
+                when, peak = f"{fields[0]} {fields[1]}", float(fields[5])
+                if peak > 0 and (latest is None or when >= latest[0]):
+                    latest = (when, peak, variant)
+    return latest
+
+
+def process_start(pid):
+    """Start time of a live process, which tells it from a later one that
+    took its number"""
+    try:
+        with open(f"/proc/{pid}/stat") as handle:
+            return handle.read().rpartition(")")[2].split()[19]
+    except (OSError, IndexError):
+        return None
+
+
+class RouteBudget:
+    """Admits one detailed route under the machine's route budget. Routes
+    are admitted in the order they came. The first one waiting starts when
+    no route runs, or when it and every running route have an expected peak
+    and their sum stays under the budget. A route of an older stage script
+    holds the lock file alone, and no route starts beside it."""
+
+    def __init__(self, route, stage, peak_mb):
+        self.name = f"{route} {stage}"
+        self.peak_mb = peak_mb
+        self.entry = {"pid": os.getpid(), "start": process_start(os.getpid()), "route": route,
+                      "peak_mb": peak_mb, "state": "waiting", "since": time.time()}
+
+    def edit(self, change):
+        """Runs change on the ledger's live entries under its lock, and
+        writes back what it returns"""
+        with open(ROUTE_LEDGER, "a+") as ledger:
+            fcntl.flock(ledger, fcntl.LOCK_EX)
+            ledger.seek(0)
+            entries = []
+            for line in ledger:
+                try:
+                    entry = json.loads(line)
+                except ValueError:
+                    continue
+                if process_start(entry.get("pid")) == entry.get("start"):
+                    entries.append(entry)
+            entries, result = change(entries)
+            ledger.seek(0)
+            ledger.truncate()
+            ledger.writelines(json.dumps(entry) + "\n" for entry in entries)
+            return result
+
+    def try_admit(self, entries):
+        """Whether this route may start now, and why not"""
+        if not any(entry["pid"] == self.entry["pid"] for entry in entries):
+            entries.append(self.entry)
+        running = [entry for entry in entries if entry["state"] == "running"]
+        first = min((entry for entry in entries if entry["state"] == "waiting"),
+                    key=lambda entry: entry["since"])
+        admitted = sum(entry["peak_mb"] or 0 for entry in running)
+        alone = [entry["route"] for entry in running if entry["peak_mb"] is None]
+        if first["pid"] != self.entry["pid"]:
+            return entries, (False, f"{first['route']} came first")
+        if running and alone:
+            return entries, (False, f"{alone[0]} has no measured peak and runs alone")
+        if running and self.peak_mb is None:
+            return entries, (False, "it has no measured peak and runs alone")
+        if running and admitted + self.peak_mb >= ROUTE_BUDGET_MB:
+            return entries, (False, f"{len(running)} running routes expect {admitted:.0f} MB, "
+                                    f"and {self.peak_mb:.0f} MB more reaches the budget of "
+                                    f"{ROUTE_BUDGET_MB} MB")
+        try:
+            fcntl.flock(self.lock, fcntl.LOCK_SH | fcntl.LOCK_NB)
+        except BlockingIOError:
+            return entries, (False, "a route of an older stage script holds the lock")
+        for entry in entries:
+            if entry["pid"] == self.entry["pid"]:
+                entry["state"] = "running"
+        return entries, (True, None)
+
+    def __enter__(self):
+        self.lock = open(ROUTE_LOCK, "a")
+        said = None
+        while True:
+            admitted, why = self.edit(self.try_admit)
+            if admitted:
+                return self
+            if why != said:
+                print(f"stage.py: {self.name} waits for the detailed routes running elsewhere: "
+                      f"{why} ({ROUTE_LOCK})", flush=True)
+                said = why
+            time.sleep(ROUTE_POLL_SECONDS)
+
+    def __exit__(self, *error):
+        self.edit(lambda entries: ([entry for entry in entries
+                                    if entry["pid"] != self.entry["pid"]], None))
+        self.lock.close()
+
+
 def stage_seconds(work, variant, stage):
     """Run time of a stage as its stamps' summary recorded it"""
     seconds = 0.0
@@ -437,26 +554,27 @@ def main():
             continue
 
         time_file = os.path.join(stamps, f"{stage}.time")
-        lock = None
+        budget = contextlib.nullcontext()
         if stage in EXCLUSIVE:
-            lock = open(ROUTE_LOCK, "a")
-            try:
-                fcntl.flock(lock, fcntl.LOCK_EX | fcntl.LOCK_NB)
-            except BlockingIOError:
-                print(f"stage.py: {options.design}/{options.variant} {stage} waits for the "
-                      f"detailed route running elsewhere ({ROUTE_LOCK})", flush=True)
-                fcntl.flock(lock, fcntl.LOCK_EX)
-        print(f"stage.py: {options.design}/{options.variant} {stage} running", flush=True)
-        start = time.time()
-        peak = 0.0
-        for step in steps:
-            result = subprocess.run(["/usr/bin/time", "-v", "-o", time_file, *step], env=environment)
-            peak = max(peak, peak_memory_mb(time_file))
-            if result.returncode != 0:
-                sys.exit(f"stage.py: {options.design}/{options.variant} {stage} failed; logs in {logs}")
-        elapsed = time.time() - start
-        if lock is not None:
-            lock.close()
+            measured = route_peak([build_dir] + [source.rpartition(":")[0] for source in options.reuse])
+            if measured:
+                print(f"stage.py: {options.design}/{options.variant} {stage} expects a peak of "
+                      f"{measured[1]:.0f} MB, as the route of {measured[2]} measured at {measured[0]}",
+                      flush=True)
+            else:
+                print(f"stage.py: {options.design}/{options.variant} {stage} has no measured peak, "
+                      f"so it runs alone", flush=True)
+            budget = RouteBudget(f"{options.design}/{options.variant}", stage, measured and measured[1])
+        with budget:
+            print(f"stage.py: {options.design}/{options.variant} {stage} running", flush=True)
+            start = time.time()
+            peak = 0.0
+            for step in steps:
+                result = subprocess.run(["/usr/bin/time", "-v", "-o", time_file, *step], env=environment)
+                peak = max(peak, peak_memory_mb(time_file))
+                if result.returncode != 0:
+                    sys.exit(f"stage.py: {options.design}/{options.variant} {stage} failed; logs in {logs}")
+            elapsed = time.time() - start
 
         write_stamp(stamp_file, digest, previous, lines, summary,
                     f"{stage:<10} {elapsed:8.0f} s  {peak:8.0f} MB")
