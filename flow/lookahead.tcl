@@ -7,14 +7,20 @@
 # set to detail, a second start carries the same work tree through the
 # detailed route and final stage and leaves detailed.odb, detailed.spef and
 # detailed_violations there. LOOKAHEAD_DESIGN names the flow configuration
-# (noc_router or noc_router_small). The SDC is the one beside the input
-# database, or LOOKAHEAD_SDC. Both come from the vars of the run
-# configuration's lookahead entry, or from the caller's environment.
+# under flow/ and LOOKAHEAD_PLATFORM its ORFS platform. The SDC is the one
+# beside the input database, or LOOKAHEAD_SDC. They come from the vars of
+# the run configuration's lookahead entry, or from the caller's environment.
 
 set root   [file dirname [file dirname [file normalize [info script]]]]
 set input  [file normalize $::env(CONGRELIEF_LOOKAHEAD_IN)]
 set out    [file normalize $::env(CONGRELIEF_LOOKAHEAD_OUT)]
-set design $::env(LOOKAHEAD_DESIGN)
+foreach name {LOOKAHEAD_DESIGN LOOKAHEAD_PLATFORM} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set: the run configuration's lookahead vars must give it"
+  }
+}
+set design   $::env(LOOKAHEAD_DESIGN)
+set platform $::env(LOOKAHEAD_PLATFORM)
 
 set sdc [file rootname $input].sdc
 if {![file exists $sdc]} {
@@ -30,7 +36,7 @@ if {![file exists $sdc]} {
 # seed and settings are the same (flow/stage.py --from-lookahead).
 set work    [file join $out orfs]
 set variant lookahead
-set results [file join $work results asap7 $design $variant]
+set results [file join $work results $platform $design $variant]
 file mkdir $work
 file copy -force $input [file join $out seed.odb]
 file copy -force $sdc [file join $out seed.sdc]
@@ -44,8 +50,9 @@ set make_args ""
 if {[info exists ::env(LOOKAHEAD_MAKE_ARGS)]} {
   set make_args $::env(LOOKAHEAD_MAKE_ARGS)
 }
-set stage [list python3 [file join $root flow stage.py] --design $design --variant $variant \
-             --work-home $work --from-odb [file join $out seed.odb] --make-args $make_args]
+set stage [list python3 [file join $root flow stage.py] --design $design --platform $platform \
+             --variant $variant --work-home $work --from-odb [file join $out seed.odb] \
+             --make-args $make_args]
 
 # A finished stock run (WORK_HOME:VARIANT) whose stage stamps equal this
 # one's gave the same tree and route, so its results are copied instead.
@@ -109,7 +116,7 @@ if {$step eq "detail"} {
 
   file copy -force [file join $results 6_final.odb] [file join $out detailed.odb]
   file copy -force [file join $results 6_final.spef] [file join $out detailed.spef]
-  set report [file join $work reports asap7 $design $variant 5_route_drc.rpt]
+  set report [file join $work reports $platform $design $variant 5_route_drc.rpt]
   set channel [open $report]
   set violations [regexp -all -line {^violation type:} [read $channel]]
   close $channel

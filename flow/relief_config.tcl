@@ -84,8 +84,11 @@ make_rows -site %s -core_area [lmap value [list [$core xMin] [$core yMin] [$core
 } $::env(PLACE_SITE)]
 write_file [file join $results relief_rows.tcl] $text
 
+# A kit without tap cells (IHP SG13G2) has none to remove, and its taps
+# script only cuts the rows around the macros.
 set text [banner relief_taps.tcl "End caps and taps of $variant"]
-append text [format {
+if {[info exists ::env(TAP_CELL_NAME)] && $::env(TAP_CELL_NAME) ne ""} {
+    append text [format {
 # The old end caps and taps go first, because tapcell places a full set.
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq "%s"} {
@@ -94,6 +97,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 } $::env(TAP_CELL_NAME)]
+}
 append text [env_lines [list $::env(TAPCELL_TCL)]] [list source $::env(TAPCELL_TCL)] "\n"
 write_file [file join $results relief_taps.tcl] $text
 
@@ -150,6 +154,7 @@ foreach {key value} [list \
         global_padding_sites $global_padding \
         lookahead     [dict create script [file join $flow_dir lookahead.tcl] \
                            vars [dict create LOOKAHEAD_DESIGN $::env(DESIGN_NICKNAME) \
+                                             LOOKAHEAD_PLATFORM $::env(PLATFORM) \
                                              LOOKAHEAD_SDC [file join $results 3_6_groute.sdc] \
                                              FLOW_HOME $::env(FLOW_HOME)]] \
         out_dir       relief] {

@@ -12,14 +12,31 @@ set include_args {}
 if {[info exists ::env(VERILOG_INCLUDE_DIRS)]} {
     foreach dir $::env(VERILOG_INCLUDE_DIRS) { lappend include_args -I$dir }
 }
-if {[info exists ::env(VERILOG_DEFINES)] && $::env(VERILOG_DEFINES) ne ""} {
-    verilog_defaults -add {*}$::env(VERILOG_DEFINES)
+set defines {}
+if {[info exists ::env(VERILOG_DEFINES)]} {
+    set defines $::env(VERILOG_DEFINES)
 }
-foreach file $::env(VERILOG_FILES) {
-    read_verilog -defer -sv {*}$include_args $file
-}
+set parameters {}
 if {[info exists ::env(VERILOG_TOP_PARAMS)]} {
-    dict for {name value} $::env(VERILOG_TOP_PARAMS) { chparam -set $name $value $top }
+    set parameters $::env(VERILOG_TOP_PARAMS)
+}
+
+# The sources are read by the front end that synthesis uses. slang reads
+# them all at once with the hierarchy kept, as the stock synthesis calls it.
+if {[info exists ::env(SYNTH_HDL_FRONTEND)] && $::env(SYNTH_HDL_FRONTEND) eq "slang"} {
+    set slang_args [list -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions \
+                        --top $top {*}$include_args {*}$defines {*}$::env(VERILOG_FILES)]
+    dict for {name value} $parameters { lappend slang_args -G $name=$value }
+    read_slang {*}$slang_args
+    setattr -unset init
+} else {
+    if {$defines ne ""} {
+        verilog_defaults -add {*}$defines
+    }
+    foreach file $::env(VERILOG_FILES) {
+        read_verilog -defer -sv {*}$include_args $file
+    }
+    dict for {name value} $parameters { chparam -set $name $value $top }
 }
 
 hierarchy -check -top $top

@@ -193,8 +193,8 @@ class Flow:
         out = self.folder / "relief" / "lookahead" / name
         out.mkdir(parents=True)
         variables = {"CONGRELIEF_LOOKAHEAD_IN": str(odb), "CONGRELIEF_LOOKAHEAD_OUT": str(out),
-                     "LOOKAHEAD_DESIGN": DESIGN, "LOOKAHEAD_SDC": str(sdc),
-                     "LOOKAHEAD_MAKE_ARGS": make_args}
+                     "LOOKAHEAD_DESIGN": DESIGN, "LOOKAHEAD_PLATFORM": "asap7",
+                     "LOOKAHEAD_SDC": str(sdc), "LOOKAHEAD_MAKE_ARGS": make_args}
         variables.update(env or {})
         result = subprocess.run(LOOKAHEAD_COMMAND, env=self.environment(variables),
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,

@@ -62,8 +62,8 @@ class LookAheadDetail(unittest.TestCase):
         out = flow.folder / "relief" / "lookahead" / name
         out.mkdir(parents=True, exist_ok=True)
         variables = {"CONGRELIEF_LOOKAHEAD_IN": str(odb), "CONGRELIEF_LOOKAHEAD_OUT": str(out),
-                     "LOOKAHEAD_DESIGN": DESIGN, "LOOKAHEAD_SDC": str(sdc),
-                     "LOOKAHEAD_MAKE_ARGS": make_args}
+                     "LOOKAHEAD_DESIGN": DESIGN, "LOOKAHEAD_PLATFORM": "asap7",
+                     "LOOKAHEAD_SDC": str(sdc), "LOOKAHEAD_MAKE_ARGS": make_args}
         if stage is not None:
             variables["CONGRELIEF_LOOKAHEAD_STAGE"] = stage
         variables.update(env or {})
