@@ -745,7 +745,8 @@ the full set and on the drop.
 its global route at utilization N, and from that database three runs side
 by side: the stock baseline, the forced no-edit run and the relief run,
 which relieves, replays, continues the stock flow and proves its edits
-(``congrelief verify``). Their detailed routes take turns. Each final
+(``congrelief verify``). Their detailed routes run at once within the
+route budget of section 1.17. Each final
 database is signed off in a fresh process (``--only timing,layout,logic,decks``)
 into ``build/signoff/release_baseline``, ``release_noedit`` and
 ``release_relief``, the thresholds of the tool are derived from the
@@ -988,6 +989,196 @@ global route at placement, ``make router_drop`` goes on to the final
 stage, and the relief, no-edit and threshold targets are those of the
 full set under the prefix ``router_drop``, with the full set's relief
 configuration. Every target resumes by stage.
+
+1.17 Release targets, resume and route budget
+---------------------------------------------
+
+Every block that a release names has a release target, ``make
+BLOCK_release`` with its frozen value, which runs ``flow/release.sh BLOCK
+FREEZE`` through the steps of section 1.15 in the same order and with the
+same log lines. The blocks are given in the following table. The variant
+is the letters followed by the frozen value, and the frozen value is
+passed to the flow as the variable named.
+
+=============  ==========================  ===================  ============  =========  ==================  ====================
+Block          Frozen value                Design               Platform      Variant    Flow variable       Relief configuration
+=============  ==========================  ===================  ============  =========  ==================  ====================
+router         ``ROUTER_FREEZE=N``         ``noc_router``       asap7         ``uN``     ROUTER_UTILIZATION  ``flow/noc_router``
+router_drop    ``DROP_FREEZE=N``           ``noc_router_drop``  asap7         ``dN``     ROUTER_UTILIZATION  ``flow/noc_router``
+scratchpad     ``SCRATCHPAD_FREEZE=N``     ``spm_top``          ihp-sg13g2    ``rowsN``  SPM_LOGIC_ROWS      ``flow/spm_top``
+=============  ==========================  ===================  ============  =========  ==================  ====================
+
+The drop takes the full set's relief configurations as they stand.
+
+The sign-off of each block is given in the following table. The corners
+are those at which ``flow/judge_bars.py`` reads the setup and hold bars.
+
+===============  ===================================  =========================================  ===================================
+Block            Configuration                        Checks (``--only``)                        Slow and fast corners
+===============  ===================================  =========================================  ===================================
+router           ``signoff/noc_router.toml``          timing, layout, logic, decks               ``SS``, ``FF``
+router_drop      ``signoff/noc_router_drop.toml``     timing, layout, size, equiv, structure,    ``SS``, ``FF``
+                                                      crossings, frozen, decks
+scratchpad       ``signoff/spm_top.toml``             timing, layout, logic, decks               ``slow_1p08V_125C``,
+                                                                                                 ``fast_1p32V_m40C``
+===============  ===================================  =========================================  ===================================
+
+The drop's checks are the logic group without ``rtl``, because sign-off
+elaborates the design file's RTL at the full set's parameters and cannot
+set the drop's, so that check would compare the drop's netlist with the
+full set. The bars do not read it. ``signoff/noc_router_drop.toml`` names
+both bank macros, ``fakeram_256x64`` and ``fakeram7_128x64``, with their
+models. The router keeps its folders, ``build/release/uN`` for the logs
+and ``build/signoff/release_baseline``, ``_noedit`` and ``_relief`` for
+sign-off. The other blocks use ``build/NAME/VARIANT`` and
+``build/signoff/NAME_baseline`` and so on, where NAME is
+``router_drop_release`` or ``scratchpad_release``. An unknown block, or a
+frozen value that is not a whole number, stops the script with its usage
+line and status 2 before anything runs.
+
+The scratchpad's ``flow/spm_top/relief_run.cfg`` leaves the thresholds,
+budgets, caps and look-ahead settings at the tool's defaults. Its
+pin-access pair, channel width and guard band are set from its frozen
+baseline (``make scratchpad_thresholds``) and entered there before the
+tool is judged on the block. Until then the relief report lists the pair
+as provisional.
+
+A release target may not fit one session, so a second start resumes from
+``build/`` in the same checkout. Each step of the release runs again, and
+each part of it that ended on the same inputs is found up to date and not
+done again. The parts are given in the following table.
+
+==================  ===================================================================================
+Part                Done again unless
+==================  ===================================================================================
+stages              the stage's stamp equals its inputs (``flow/stage.py``); under the release the
+                    no-edit run's stages resume from the no-edit variant's own stamps
+                    (``NOEDIT_FORCE=``), which only its own runs write
+configuration       never: the RTL JSON files and ``relief.cfg`` are written again at every start,
+                    in seconds to minutes
+tool run            its stamp ``build/DESIGN/stamps/VARIANT/relieve`` holds the same inputs and
+                    outputs
+replays             the stamp ``stamps/VARIANT_relief/replay`` of the relief list, or
+                    ``stamps/VARIANT_noedit/replay`` of the no-edit list, holds the same inputs and
+                    output
+verify              ``LOGS/verify.stamp`` holds the same inputs
+sign-off            ``LOGS/signoff_RUN.stamp`` holds the same inputs and report, and the report is
+                    finished
+thresholds, bars    never: the thresholds, the relief check and the bars run again, in seconds to
+                    minutes
+==================  ===================================================================================
+
+LOGS is the release's log folder, ``build/release/uN`` for the router.
+
+A stamped part is judged by ``flow/step_stamp.py``. Its stamp holds a
+line ``inputs DIGEST`` and a line ``output PATH DIGEST`` for each output,
+each digest being SHA-256. The inputs' digest is taken over the part's
+settings as text, in the order given, then the contents of every file
+that each file pattern matches, in sorted order, every file under each
+folder given, and every existing file that a given configuration names by
+an absolute path. A part is up to date when its stamp exists, the inputs'
+digest equals the stamp's, the outputs are exactly the stamped ones, each
+exists with its stamped digest, and, for sign-off, the report is
+finished. Otherwise the stamp is removed before the part starts, and it
+is written again only after the part has ended with status 0 and left
+every output. A part that stops midway, fails or leaves an output
+missing is therefore never taken as finished. A part whose inputs cannot
+all be read runs unstamped, and ends with status 2 if its command passed.
+The inputs of each part are given in the following table.
+
+=============  ==========================================================================================
+Part           Inputs
+=============  ==========================================================================================
+tool run       the variant's ``3_6_groute.odb`` and ``.sdc``, every ``*.cfg`` and ``relief_*.tcl`` beside
+               them, its ``groute`` stage stamp, the files that ``relief.cfg`` names by absolute path
+               (Liberty, SDC, layer RC and the look-ahead script), ``bin/``, ``src/``, ``flow/*.tcl``,
+               ``flow/*.mk``, ``flow/stage.py``, the design's ``flow/DESIGN/`` and the settings
+               ``RELIEF_CFG``, ``RELIEF_ARGS``, ``FLOW_ARGS`` and ``BASELINE``; outputs
+               ``relief/report.json`` and ``relief/changes.tcl``
+replay         ``3_6_groute.odb``, the change list, ``relief.cfg`` and the files it names, ``bin/`` and
+               ``src/``, and for the relief list ``RELIEF_CFG``; output ``3_8_replayed.odb``
+verify         ``3_6_groute.odb``, ``relief.cfg`` and the files it names, ``relief/changes.tcl``,
+               ``bin/`` and ``src/``
+sign-off       the block's configuration, every ``signoff/*.toml``, ``signoff/pending``, every
+               ``designs/*.json``, and the checks, variant and final variant as text; output
+               ``report.json``
+=============  ==========================================================================================
+
+A sign-off report is finished when ``report.json`` reads as JSON, holds
+at least one check and no check whose status is ``error``, and every input
+that sign-off recorded in it still has the recorded SHA-256. Sign-off
+writes the report last and empties its folder first, so a sign-off that
+stopped leaves none. A report with a check that did not run is handed to
+the bars as before, which leave them undecided, and is not stamped, so
+the next start signs off again. A report that another release wrote into
+the same folder differs from the stamped one and is signed off again.
+
+The release log says where it resumed. A start that finds the log
+folder's list of starts prints the following line after its first one,
+with each earlier start's UTC time::
+
+    release: resumed in LOGS, begun before at TIME, TIME
+
+A step that passes with parts found up to date adds the following line::
+
+    release: STEP resumed, up to date in build/: PART, PART
+
+It names the stages that ``flow/stage.py`` and the parts that
+``flow/step_stamp.py`` reported up to date, in the order of the step's
+log. A stamped step of the release script that is up to date prints the
+following line in place of its started and passed lines::
+
+    release: STEP up to date, made TIME
+
+A first start prints none of these, so its log is that of section 1.15.
+The relief run waits for the baseline step of its own start to pass, not
+for a final stamp that an earlier start left.
+
+Detailed routes run at once within a route budget of 40 GB, taken as
+40,960 MB of the peak resident memory that ``/usr/bin/time`` reports
+divided by 1,024. ``flow/stage.py`` gives each detailed route an expected
+peak, the latest peak above 0 MB that a finished detailed route recorded
+in ``stamps/*/stages.txt`` of the run's work folder or of a work folder
+that it reuses stages from (``--reuse``). A stage taken or reused from
+another run records no peak. The routes of the machine are admitted in
+the order in which they asked. The first route waiting starts when no
+route runs, or when it and every running route have an expected peak and
+their sum stays below 40,960 MB. Every later route waits behind it, even
+one that would fit. A route with no expected peak therefore runs alone.
+The script polls once a second and prints one of the following lines
+before the route runs, and the waiting line again whenever its reason
+changes::
+
+    stage.py: DESIGN/VARIANT droute expects a peak of N MB, as the route of VARIANT measured at TIME
+    stage.py: DESIGN/VARIANT droute has no measured peak, so it runs alone
+    stage.py: DESIGN/VARIANT droute waits for the detailed routes running elsewhere: REASON (LOCK)
+
+The reasons are given in the following table.
+
+=========================================  ===========================================================================
+When                                       Reason
+=========================================  ===========================================================================
+an earlier route is waiting                ``ROUTE came first``
+a running route has no expected peak       ``ROUTE has no measured peak and runs alone``
+this route has none, and another runs      ``it has no measured peak and runs alone``
+the sum would reach 40,960 MB              ``N running routes expect X MB, and Y MB more reaches the budget of
+                                           40960 MB``
+an earlier stage script holds the lock     ``a route of an older stage script holds the lock``
+=========================================  ===========================================================================
+
+The routes share two files in the temporary folder (``TMPDIR``). The
+ledger ``congrelief-detailed-route.ledger`` holds one JSON object for
+each route waiting or running, with its process number and start time,
+its design and variant, its expected peak (null when none), its state
+(``waiting`` or ``running``) and the time it asked. It is edited under an
+exclusive lock of its own, and an entry whose process has ended, or whose
+number now belongs to a later process, is dropped at every reading. A
+running route holds ``congrelief-detailed-route.lock`` shared. An earlier
+stage script holds that file exclusive for its whole route, so no route
+starts while it runs, and it starts only when every running route has
+ended. A route that ends, fails or is stopped by a signal that Python
+handles removes its own entry. One killed outright leaves its entry
+until the next reading finds its process gone.
 
 
 2. Scratchpad

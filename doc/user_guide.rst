@@ -142,9 +142,11 @@ routed result as ``lookahead.odb`` in the folder named by
 ``CONGRELIEF_LOOKAHEAD_OUT``. The entries of ``vars`` are set as
 environment variables for it. The project's ``flow/lookahead.tcl`` reads
 ``LOOKAHEAD_DESIGN``, the name of a flow configuration under ``flow/``,
-``LOOKAHEAD_SDC``, used when no SDC lies beside the input, and
-``FLOW_HOME``, and takes ``LOOKAHEAD_CORES`` (4 by default) for the
-stages' threads. With ``LOOKAHEAD_REUSE`` naming finished runs
+``LOOKAHEAD_PLATFORM``, its ORFS platform, ``LOOKAHEAD_SDC``, used when
+no SDC lies beside the input, and ``FLOW_HOME``, and takes
+``LOOKAHEAD_CORES`` (4 by default) for the stages' threads. It stops with
+an error naming the variable when the design or the platform is not
+given. ``flow/relief_config.tcl`` writes both into ``relief.cfg``. With ``LOOKAHEAD_REUSE`` naming finished runs
 (``WORK_HOME:VARIANT``), it copies a stage whose stamp equals one of
 theirs instead of running it, and writes the time that stage took there
 into ``reused_seconds``, which the tool counts into the look-ahead's time.
@@ -290,8 +292,9 @@ that holds is adopted, and when none holds the cut-back goes on from the
 relief list's blamed changes. It needs ``rounds`` 0, since a feedback
 round builds from those blamed changes. The time guard then reserves one
 group of lists and, with the detailed step, one detailed route for each
-early prefix, since those take turns on a flow that runs one detailed
-route at a time.
+early prefix, as if those took turns on one detailed route. Under the
+flow's route budget they run at once when their expected peaks fit in
+40 GB, so the reserve is then larger than the time they take.
 
 3. Commands
 ===========
@@ -353,7 +356,13 @@ Target                            Action
 ``make router_fill_check``        fails on a row site with neither a cell nor a filler
 ``make router_release``           the baseline, the no-edit run and the relief run at
                                   ``ROUTER_FREEZE``, each signed off, and the bars judged
+``make router_drop_release``      the same for the netlist drop at ``DROP_FREEZE``
+``make scratchpad_release``       the same for the scratchpad at ``SCRATCHPAD_FREEZE`` band rows
 ================================  ============================================================
+
+The drop's and the scratchpad's targets carry the prefixes
+``router_drop`` and ``scratchpad``, and the release targets of all three
+blocks follow section 1.17 of the test-block specification.
 
 ``make router_release`` also ends with status 1, after judging the bars,
 when the relief run reports open spots and no trial with candidates left
@@ -369,6 +378,27 @@ configuration and runs ``RELIEF_CFG`` (``relief_run.cfg`` by default).
 global route from the final look-ahead of the adopted list where the
 stage stamps agree, and otherwise runs them. The target does not run
 ``verify``, which is run by hand after it.
+
+Every target resumes where an earlier start stopped. The stages keep
+their stamps, and ``make router_relief`` stamps its tool run
+(``build/noc_router/stamps/VARIANT/relieve``) and its replay
+(``stamps/VARIANT_relief/replay``) as well. A second start therefore
+skips a tool run that finished on the same database, configuration
+files, tool, flow scripts and arguments, and says so (``step_stamp:
+relieve up to date``). To run the tool again on the same inputs, remove
+that stamp. The no-edit target forces its stages unless it is given
+``NOEDIT_FORCE=``, which the release targets give so that a stopped
+release keeps the no-edit stages it finished. A release target that
+starts again in the same checkout runs every step once more, and each
+finds its finished parts up to date. The release log names the earlier
+starts and every part found up to date.
+
+Detailed routes, of any checkout or variant on the machine, run at once
+while the sum of their expected peaks stays under 40 GB. Each expects the
+peak of its design's last finished detailed route, as the stage stamps'
+summaries record it, and a route with none recorded runs alone, so the
+first full-size route of a block always runs by itself. The waiting
+route's log says why it waits.
 
 4.2 Analyze
 -----------

@@ -9,8 +9,9 @@
 set -u
 cd "$(dirname "$0")/.."
 usage="usage: release.sh router|router_drop|scratchpad FREEZE"
-block=${1:?$usage}
-freeze=${2:?$usage}
+[ $# = 2 ] || { echo "$usage" >&2; exit 2; }
+block=$1
+freeze=$2
 
 #------------------------------------------------------------------------------
 # Blocks
