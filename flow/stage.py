@@ -336,7 +336,8 @@ class RouteBudget:
                     entry = json.loads(line)
                 except ValueError:
                     continue
-                if process_start(entry.get("pid")) == entry.get("start"):
+                started = process_start(entry.get("pid"))
+                if started is not None and started == entry.get("start"):
                     entries.append(entry)
             entries, result = change(entries)
             ledger.seek(0)
