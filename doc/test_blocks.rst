@@ -1498,14 +1498,14 @@ tracks are the flow's (0.48 um for the vertical layers and 0.42 um for
 the horizontal ones), and no supply wire runs on Metal2 to Metal5 inside a
 channel, since the bank grid's Metal5 stripes end at the banks' edges.
 
-=====  =========  =========  ==========  ==========  ====================
-Layer  Direction  Pitch, um  Tracks/um   Adjustment  Used tracks/um
-=====  =========  =========  ==========  ==========  ====================
-Metal2 vertical   0.48       2.083       0.65        0.729
-Metal3 horizontal 0.42       2.381       0.50        1.190
-Metal4 vertical   0.48       2.083       0.15        1.771
-Metal5 horizontal 0.42       2.381       0.15        2.024
-=====  =========  =========  ==========  ==========  ====================
+======  ==========  =========  =========  ==========  ==============
+Layer   Direction   Pitch, um  Tracks/um  Adjustment  Used tracks/um
+======  ==========  =========  =========  ==========  ==============
+Metal2  vertical    0.48       2.083      0.65        0.729
+Metal3  horizontal  0.42       2.381      0.50        1.190
+Metal4  vertical    0.48       2.083      0.15        1.771
+Metal5  horizontal  0.42       2.381      0.15        2.024
+======  ==========  =========  =========  ==========  ==============
 
 A vertical channel therefore carries 2.500 tracks per um, and a
 horizontal one 3.214. Metal5 also crosses the inner banks, between their
@@ -1528,16 +1528,16 @@ functional and 55 tied) and the right half 122 (49 and 73), in R0 and MX
 alike. The channels, their buses and widths
 are given in the following table.
 
-======================  ======================================  ====  ========  ===============
-Channel                 Buses                                   Pins  Pins/rate Width
-======================  ======================================  ====  ========  ===============
-inner (3 in each stack) right half of the outer bank on its     257   102.8 um  103.20 um
-                        left, left half of the one on its right                 (215 sites)
-edge (2 in each stack)  the near half of the corner outer bank  135   54.0 um   54.24 um
-                        (135 on the west, 122 on the east)                      (113 sites)
-horizontal (1 in each   at any cross-section one half bank      135   42.0 um   42.16 um
-stack)                  heading for its vertical channel
-======================  ======================================  ====  ========  ===============
+=======================  =======================================  ====  =========  ===========
+Channel                  Buses                                    Pins  Pins/rate  Width
+=======================  =======================================  ====  =========  ===========
+inner (3 in each stack)  right half of the outer bank on its      257   102.8 um   103.20 um
+                         left, left half of the one on its right                   (215 sites)
+edge (2 in each stack)   the near half of the corner outer bank   135   54.0 um    54.24 um
+                         (135 on the west, 122 on the east)                        (113 sites)
+horizontal (1 in each    at any cross-section one half bank       135   42.0 um    42.16 um
+stack)                   heading for its vertical channel
+=======================  =======================================  ====  =========  ===========
 
 The vertical channels are rounded up to whole sites. The horizontal
 channel lies between an outer bank flush with the core edge and an inner

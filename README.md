@@ -36,6 +36,9 @@ in `build/`, a link to a cache folder made by hand.
 | `make router_thresholds VARIANT=V` | thresholds of specification 8.1 from the variant's baseline |
 | `make router_release ROUTER_FREEZE=N` | from one global route at N, the baseline, the no-edit run and the relief run, each signed off in a fresh process, bars judged by `flow/judge_bars.py` (`doc/test_blocks.rst` section 1.15) |
 | `make router_trace_score` | tracing score, from the stock and hierarchical syntheses only |
+| `make router_drop_groute VARIANT=V FLOW_ARGS="ROUTER_UTILIZATION=N"` | the router's netlist drop (`noc_router_drop`) through the global route at placement; `router_drop`, `router_drop_relief` and the other router targets exist for it too, with the router's relief configuration |
+| `make scratchpad_groute VARIANT=V FLOW_ARGS="SPM_LOGIC_ROWS=N"` | the scratchpad (`spm_top`, IHP SG13G2) through the global route at placement, N rows in its logic band; `scratchpad`, `scratchpad_hier` and the relief targets as for the router |
+| `make router_bench` | the router's testbench on the full set and the drop, with and without probes, at drifting and steady clocks |
 
 A stage runs again only when its stamp, a hash over its settings and the
 content of the files they name, changes, and a seed counts by content.
@@ -72,6 +75,9 @@ in 674 s beside the release run's final check.
 | `unit_tests` | `tests/unit_with_misses.sh`: unit tests on small ASAP7 and IHP SG13G2 blocks built from the installed LEF, failures compared with `tests/unit/known_misses.txt` (697 passed, the 7 listed misses failed) | 508 s |
 | `router_bench` | the router's self-checking bench on the reduced parameter set (Verilator) | 10 s |
 | `router_ports` | the same bench without its probes inside the design, the form that runs on a netlist | 8 s |
+| `scratchpad_rtl` | `tests/cases/scratchpad/rtl_checks/run.sh`: lint, the parameter rule, a synthesis by unit and a smoke run of the scratchpad RTL | about 40 s |
+| `scratchpad_bench` | the scratchpad's self-checking bench against its reference model, short form, three seeds (Verilator) | about 20 s |
+| `router_drop_bench` | the router's bench on the netlist drop's parameters | about 18 s |
 | `flow_scripts` | `tests/flow/run.sh`: stage stamps, the route lock, stage reuse and the look-ahead on a stand-in ORFS flow, and `flow/judge_bars.py` (121 passed) | 93 s |
 | `router_small` | `make router_small_groute`: the reduced router to `3_6_groute.odb` | 300 s |
 | `tool_end_to_end` | `tests/e2e/run_small.sh`: relieve, replay and verify on the reduced router without the look-ahead, report checked | 181 s |
