@@ -296,12 +296,19 @@ both together             Everything above, and the sequence state starts from z
 
 After a reset of either domain alone, the sequence numbers continue, and
 the reorder buffer does not know which messages were lost. Each source is
-therefore resynchronized on the first head that arrives from it (number
-k). For numbers below k + ``WINDOW`` the buffer may then skip a number
-whose slot holds nothing when a later message is complete, and from k +
-``WINDOW`` on it delivers strictly in order again. Messages of a source
-numbered from k - ``WINDOW`` + 1 to k + ``WINDOW`` - 1 may thus be lost
-or dropped as stale, and no other message is lost. Messages that this
+therefore resynchronized on the first head that arrives from it at or
+above its expected number e, which the reset keeps (number k). For
+numbers below k + ``WINDOW`` the buffer may then skip a number whose slot
+holds nothing when a later message is complete, and from k + ``WINDOW``
+on it delivers strictly in order again. Besides what the table above
+clears, messages of a source numbered from e to k + ``WINDOW`` - 1 may
+thus be lost or dropped as stale, and no other message is lost. A head below e stays stale across the reset and
+never resynchronizes its source, because a message that the buffer
+skipped before the reset may still wait in a mesh input VC for several
+microseconds, and delivering it would put it behind later messages of its
+source. k can lie more than ``WINDOW`` above e, since the messages lost in
+the reset no longer count against the source's window. As in section 1.6,
+k must lie less than half the number space above e. Messages that this
 node had sent and that a reset lost leave a gap that a remote reorder
 buffer in strict order waits on, because the protocol has no
 acknowledgment. A system must reset the remote interfaces as well, or
@@ -693,7 +700,8 @@ The testbench fails on any of the following:
 * a packet on the local link, in either direction, that starts without
   its head (probe);
 * no credit within 20 cycles of a core reset, or a first access after a
-  reset that is not delivered before the next reset;
+  reset that is not delivered before the next reset, unless section 1.8
+  allows its loss;
 * after each drain, a credit count other than the full buffer size at the
   mesh inputs, and (probe) at the router's five outputs and the
   interface's transmit side;

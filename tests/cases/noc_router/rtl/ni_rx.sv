@@ -66,11 +66,13 @@ module ni_rx #(
   assign flit_src   = link_flit[7:4];
   assign flit_seq   = link_flit[8 +: SEQW];
   assign flit_index = flit_seq[WW-1:0];
-  assign seq_offset = synced[flit_src] ? flit_seq - expected[flit_src] : '0;
+  assign seq_offset = flit_seq - expected[flit_src];
 
-  // Older than the expected number is stale, beyond the window must wait
+  // Older than the expected number is stale, beyond the window must wait.
+  // The expected number outlives a reset of one domain, so a message skipped
+  // before the reset stays stale and cannot resynchronize its source.
   assign behind   = seq_offset[SEQW-1];
-  assign ahead    = !behind && (seq_offset >= SEQW'(WINDOW));
+  assign ahead    = synced[flit_src] && !behind && (seq_offset >= SEQW'(WINDOW));
   assign stall    = is_head && (ahead || (!behind && slot_busy[flit_src][flit_index]));
   assign take     = !link_empty && !stall;
   assign link_pop = take;
@@ -192,7 +194,7 @@ module ni_rx #(
       recover     <= '0;
     end else
       for (int s = 0; s < 16; s++) begin
-        if (take && is_head && flit_src == s && !synced[s]) begin
+        if (take && is_head && !behind && flit_src == s && !synced[s]) begin
           synced[s]      <= 1'b1;
           recover[s]     <= 1'b1;
           expected[s]    <= flit_seq;

@@ -149,6 +149,7 @@ module tb_noc_router;
   bit              m_freed [MAXMSG];
   bit              m_passed[MAXMSG];
   bit              m_held  [MAXMSG];
+  bit              m_excused[MAXMSG];
   int              msg_count = 0;
 
   // Messages to this node, per source in sending order
@@ -159,6 +160,8 @@ module tb_noc_router;
   bit  resync_pending [16];
   int  resync_ord     [16];
   bit  resync_seen    [16];
+  int  resync_floor   [16];
+  int  pending_floor  [16];
 
   logic [SEQW-1:0] next_seq [16][16];
 
@@ -182,6 +185,7 @@ module tb_noc_router;
     m_freed[id] = 1'b0;
     m_passed[id] = 1'b0;
     m_held[id]   = 1'b0;
+    m_excused[id] = 1'b0;
     m_seq[id]   = next_seq[src][dest];
     next_seq[src][dest] = next_seq[src][dest] + 1'b1;
     for (int b = 0; b < MAX_BEATS; b++)
@@ -217,12 +221,28 @@ module tb_noc_router;
     return (int'(src) << 20) | (int'(dest) << 16) | int'(seq);
   endfunction
 
-  // A loss is allowed only around the resynchronization after a reset
+  // A loss is allowed only around the resynchronization after a reset,
+  // from the first message not yet delivered at the reset to the window
+  // above the first delivered after it
   function automatic bit loss_allowed(int id);
     int src = m_src[id];
     if (m_maybe[id]) return 1'b1;
     if (m_dest[id] != NODE || !resync_seen[src]) return 1'b0;
-    return (m_ord[id] > resync_ord[src] - WINDOW) && (m_ord[id] < resync_ord[src] + WINDOW);
+    return (m_ord[id] > resync_floor[src]) && (m_ord[id] < resync_ord[src] + WINDOW);
+  endfunction
+
+  function automatic void resolve_excused(int id);
+    if (m_state[id] == CREATED) m_excused[id] = 1'b1;
+    resolve(id, LOST);
+  endfunction
+
+  // Every source waits for its resynchronization, from the order it had
+  // delivered when the first of the resets came
+  function automatic void resync_all();
+    for (int s = 0; s < 16; s++) begin
+      if (!resync_pending[s]) pending_floor[s] = local_last_ord[s];
+      resync_pending[s] = 1'b1;
+    end
   endfunction
 
   //============================================================================
@@ -505,7 +525,7 @@ module tb_noc_router;
         end else if (m_dest[id] == NODE && m_passed[id]) resolve(id, LOST);
         else if (m_dest[id] == NODE && !PROBES && !tx_unsent(id)) m_maybe[id] = 1'b1;
       end
-    for (int s = 0; s < 16; s++) resync_pending[s] = 1'b1;
+    resync_all();
   endtask
 
   // Core reset: the router is emptied, the host queue keeps complete messages
@@ -528,7 +548,7 @@ module tb_noc_router;
           end else resolve(id, LOST);
         end
       end
-    for (int s = 0; s < 16; s++) resync_pending[s] = 1'b1;
+    resync_all();
   endtask
 
   function automatic bit tx_holds(int id);
@@ -604,13 +624,16 @@ module tb_noc_router;
               resync_pending[src] = 1'b0;
               resync_seen[src]    = 1'b1;
               resync_ord[src]     = m_ord[id];
+              resync_floor[src]   = pending_floor[src];
             end
             for (int k = local_last_ord[src] + 1; k < m_ord[id]; k++) begin
               automatic int skipped = ord_id[src][k];
               if (m_state[skipped] == CREATED) begin
-                if (!loss_allowed(skipped))
+                if (loss_allowed(skipped)) resolve_excused(skipped);
+                else begin
                   fail($sformatf("host never got message %0d from %0d (order %0d, next delivered %0d)", skipped, src, m_ord[skipped], m_ord[id]));
-                resolve(skipped, LOST);
+                  resolve(skipped, LOST);
+                end
               end
             end
             local_last_ord[src] = m_ord[id];
@@ -691,16 +714,17 @@ module tb_noc_router;
 `endif
   endtask
 
-  // Accesses right after a reset must have completed before the next reset
+  // Accesses right after a reset must have completed before the next reset,
+  // unless the resynchronization may lose them
   task automatic check_first_access();
     while (first_after_ni.size() > 0) begin
       automatic int id = first_after_ni.pop_front();
-      if (m_state[id] != DELIVERED)
+      if (m_state[id] != DELIVERED && !m_excused[id])
         fail($sformatf("message %0d offered in the first cycle after an interface reset was not delivered", id));
     end
     while (first_after_core_ids.size() > 0) begin
       automatic int id = first_after_core_ids.pop_front();
-      if (m_state[id] != DELIVERED)
+      if (m_state[id] != DELIVERED && !m_excused[id])
         fail($sformatf("message %0d sent with the first credit after a core reset was not delivered", id));
     end
   endtask
@@ -713,7 +737,7 @@ module tb_noc_router;
     check_credits();
     for (int id = 0; id < msg_count; id++)
       if (m_state[id] == CREATED) begin
-        if (loss_allowed(id)) resolve(id, LOST);
+        if (loss_allowed(id)) resolve_excused(id);
         else begin
           undelivered++;
           if (undelivered < 4)
@@ -781,6 +805,7 @@ module tb_noc_router;
       local_open[s]     = 0;
       resync_pending[s] = 1'b1;
       resync_seen[s]    = 1'b0;
+      pending_floor[s]  = -1;
       for (int d = 0; d < 16; d++) next_seq[s][d] = '0;
     end
     for (int p = 0; p < 4; p++) withhold[p] = 1'b0;
