@@ -684,7 +684,10 @@ an ``rst_core_n`` pulse that switches to the slow mode, another
 ``rst_core_n`` pulse back to the func mode, each in mid-traffic, and a
 final drain. The host offers a message during each interface reset and
 in the first cycle after it, and each neighbour sends with the first
-credit after a core reset.
+credit after a core reset. The testbench asserts ``rst_core_n`` in step
+with the router clock, so it can fall on a ``clk_ni`` edge. A host
+transfer on that edge takes place before the reset, and its message is
+cut as section 1.8 says.
 
 The testbench fails on any of the following:
 

@@ -265,6 +265,7 @@ module tb_noc_router;
   int  dropped_planted = 0;
   int  planted_credit = 0;
   int  first_after_core = 0;
+  realtime core_fall = -1.0;
   int  first_after_ni [$];
   int  first_after_core_ids [$];
 
@@ -528,24 +529,34 @@ module tb_noc_router;
     resync_all();
   endtask
 
+  // A message to this node may wait complete in the host queue, which a core reset keeps
+  function automatic void hold_or_lose(int id);
+    if (m_state[id] != CREATED) return;
+    if (m_dest[id] == NODE) begin
+      m_maybe[id] = 1'b1;
+      m_held[id]  = 1'b1;
+      free_window(id);
+    end else resolve(id, LOST);
+  endfunction
+
+  // The host message that a core reset cuts is dropped, apart from its
+  // chunks taken whole, which are treated as earlier messages
+  function automatic void cut_host_message();
+    foreach (host_ids[c])
+      if (c < host_chunk) hold_or_lose(host_ids[c]);
+      else resolve(host_ids[c], LOST);
+  endfunction
+
   // Core reset: the router is emptied, the host queue keeps complete messages
   task automatic on_core_reset();
-    if (host_started) foreach (host_ids[c]) resolve(host_ids[c], LOST);
+    if (host_started) cut_host_message();
     for (int id = 0; id < msg_count; id++)
       if (m_state[id] == CREATED) begin
         if (m_src[id] == NODE) begin
-          if (id >= host_first_pending()) continue;
-          if (m_dest[id] == NODE) begin
-            m_maybe[id] = 1'b1;
-            m_held[id]  = 1'b1;
-            free_window(id);
-          end else resolve(id, LOST);
+          if (id < host_first_pending()) hold_or_lose(id);
         end else if (!tx_holds(id)) begin
-          if (m_dest[id] == NODE && (m_passed[id] || !PROBES)) begin
-            m_maybe[id] = 1'b1;
-            m_held[id]  = 1'b1;
-            free_window(id);
-          end else resolve(id, LOST);
+          if (m_passed[id] || !PROBES) hold_or_lose(id);
+          else resolve(id, LOST);
         end
       end
     resync_all();
@@ -583,6 +594,11 @@ module tb_noc_router;
       if (!dut.ni_rst_n && (host_tx_ready || host_rx_valid)) fail("host port active while the interface is held");
 `endif
 
+      // The core reset falls in step with the router clock and can meet this
+      // edge, whose transfers then took place before the reset
+      if (!rst_core_n && $realtime != core_fall && (host_tx_valid && host_tx_ready || host_rx_valid && host_rx_ready))
+        fail("host port active while the router is in reset");
+
       // Transmit
       if (host_tx_valid && host_tx_ready) begin
         flits_moved++;
@@ -591,6 +607,7 @@ module tb_noc_router;
           host_beat = 0;
           host_chunk++;
         end else host_beat++;
+        if (!rst_core_n && traffic_on) cut_host_message();
         if (host_chunk == host_ids.size()) begin
           host_tx_valid <= 1'b0;
           if (traffic_on) host_new_message();
@@ -751,6 +768,7 @@ module tb_noc_router;
     check_first_access();
     run_core($urandom_range(200));
     #0.3;
+    core_fall  = $realtime;
     rst_core_n = 1'b0;
     #13;
     slow_mode = new_slow;
