@@ -682,9 +682,12 @@ and then an ``rst_ni_n`` pulse aimed at a packet leaving the local input,
 an ``rst_core_n`` pulse that switches to the slow mode, another
 ``rst_ni_n`` pulse aimed at a packet entering the interface, and an
 ``rst_core_n`` pulse back to the func mode, each in mid-traffic, and a
-final drain. The host offers a message during each interface reset and
-in the first cycle after it, and each neighbour sends with the first
-credit after a core reset. The testbench asserts ``rst_core_n`` in step
+final drain. No back-pressure spell starts during a drain. The host
+offers a message during each interface reset and in the first cycle
+after it, and each neighbour sends with the first credit after a core
+reset. A spell can hold such a first access back for longer than the
+phase, so the next reset waits until it is delivered or lost, for at
+most 6,000 router cycles. The testbench asserts ``rst_core_n`` in step
 with the router clock, so it can fall on a ``clk_ni`` edge. A host
 transfer on that edge takes place before the reset, and its message is
 cut as section 1.8 says.

@@ -436,7 +436,7 @@ module tb_noc_router;
 
       // Output side: drain and return credits, with spells of back-pressure
       for (int p = 0; p < 4; p++) begin
-        if ($urandom_range(400) == 0) withhold[p] = !withhold[p] && $urandom_range(2) == 0;
+        if ($urandom_range(400) == 0) withhold[p] = !withhold[p] && $urandom_range(2) == 0 && traffic_on;
         for (int v = 0; v < VCS; v++) begin
           if (rx_fill[p][v] > 0 && !withhold[p] && $urandom_range(2) == 0) begin
             rx_fill[p][v]--;
@@ -731,9 +731,18 @@ module tb_noc_router;
 `endif
   endtask
 
+  function automatic bit first_access_open();
+    foreach (first_after_ni[i]) if (m_state[first_after_ni[i]] == CREATED) return 1'b1;
+    foreach (first_after_core_ids[i]) if (m_state[first_after_core_ids[i]] == CREATED) return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Accesses right after a reset must have completed before the next reset,
-  // unless the resynchronization may lose them
+  // unless the resynchronization may lose them. A back-pressure spell can
+  // hold one back past the phase, so the next reset waits for it a while.
   task automatic check_first_access();
+    for (int wait_cycles = 0; wait_cycles < PHASE_CYCLES && first_access_open(); wait_cycles++)
+      @(posedge clk_router);
     while (first_after_ni.size() > 0) begin
       automatic int id = first_after_ni.pop_front();
       if (m_state[id] != DELIVERED && !m_excused[id])
