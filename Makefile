@@ -22,7 +22,7 @@ STAGE = python3 $(ROOT)/flow/stage.py --variant $(VARIANT) --make-args "$(FLOW_A
         router_small_relief_config router_small_relief router_small_noedit router_small_e2e \
         router_trace_score router_small_trace_score \
         router_fill_check router_small_fill_check router_thresholds router_small_thresholds \
-        router_release router_bench router_drop router_drop_groute router_drop_continue \
+        router_release router_bench router_bench_seeds router_drop router_drop_groute router_drop_continue \
         router_drop_relief_config router_drop_relief router_drop_noedit router_drop_thresholds \
         router_drop_fill_check scratchpad scratchpad_groute scratchpad_continue scratchpad_hier \
         scratchpad_rtl_json scratchpad_relief_config scratchpad_relief scratchpad_noedit \
@@ -180,11 +180,16 @@ ROUTER_BENCH_STEADY = +ni_period_ns=2.6 +slow_period_ns=3.2
 router_bench:
 	@failed=0; \
 	for size in full drop; do for probes in 1 0; do for args in "" "$(ROUTER_BENCH_STEADY)"; do \
-	    echo "router_bench: $$size, probes $$probes, clocks $${args:-drifting}"; \
-	    BENCH_PROBES=$$probes BENCH_ARGS="$$args" $(ROOT)/tests/cases/noc_router/tb/run.sh $$size \
+	    echo "router_bench: $$size, probes $$probes, clocks $${args:-drifting}$(if $(ROUTER_BENCH_SEEDS), (seeds $(ROUTER_BENCH_SEEDS)))"; \
+	    BENCH_PROBES=$$probes BENCH_ARGS="$$args" BENCH_SEEDS=$(ROUTER_BENCH_SEEDS) \
+	        $(ROOT)/tests/cases/noc_router/tb/run.sh $$size \
 	        || failed=$$((failed + 1)); \
 	done; done; done; \
 	echo "router_bench: $$failed of 8 runs failed"; test $$failed -eq 0
+
+# The same eight runs, each over the Verilator seeds ROUTER_BENCH_SEEDS
+router_bench_seeds:
+	@$(MAKE) --no-print-directory router_bench ROUTER_BENCH_SEEDS=$(or $(ROUTER_BENCH_SEEDS),1-20)
 
 # Tracing scored against the hierarchical synthesis of each size
 router_small_trace_score:

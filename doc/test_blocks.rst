@@ -719,33 +719,30 @@ The testbench fails on any of the following:
 The results of the last runs, with ``clk_core`` at 1.6 ns, are given in
 the following table. ``make router_bench`` runs the full set and the drop
 in both forms at both clock settings, and CI runs the reduced set in both
-forms and the drop with probes at the drifting clocks.
+forms and the drop with probes at the drifting clocks. ``run.sh`` runs a
+seed sweep when ``BENCH_SEEDS`` gives the first and last seed (``1-20``),
+passing each to Verilator as ``+verilator+seed+``, and ``make
+router_bench_seeds`` runs the eight forms of ``make router_bench`` over
+``ROUTER_BENCH_SEEDS`` (1 to 20 unless given).
 
 =========  ===========  ========  =======  ======================  ==========
 Set        Probes       Clocks    Result   Flits and beats moved   Messages
 =========  ===========  ========  =======  ======================  ==========
-Full       built        drifting  pass     118,437                 19,045
-Full       built        steady    pass     121,941                 19,578
-Full       left out     drifting  pass     107,665                 17,343
-Full       left out     steady    pass     112,220                 18,070
-Drop       built        drifting  pass     123,753                 20,092
-Drop       built        steady    fail     116,657                 19,042
-Drop       left out     drifting  pass     121,683                 19,727
-Drop       left out     steady    pass     121,202                 19,678
-Reduced    built        drifting  pass     38,587                  6,116
-Reduced    left out     drifting  pass     34,163                  5,402
+Full       built        drifting  pass     121,205                 19,463
+Full       built        steady    pass     123,149                 19,785
+Full       left out     drifting  pass     114,280                 18,318
+Full       left out     steady    pass     122,137                 19,547
+Drop       built        drifting  pass     125,366                 20,429
+Drop       built        steady    pass     128,286                 20,833
+Drop       left out     drifting  pass     118,265                 19,107
+Drop       left out     steady    pass     125,035                 20,339
+Reduced    built        drifting  pass     36,974                  5,882
+Reduced    left out     drifting  pass     35,441                  5,605
 =========  ===========  ========  =======  ======================  ==========
 
-The drop with probes at the steady clocks delivers three messages to the
-host after the testbench counted them lost. After the core reset, the
-reorder buffer resynchronized each source and skipped their numbers,
-since later messages of the same sources were complete while these three
-still waited in port W's VC 3, which a 128-flit buffer lets run far
-behind. They were still there when the next interface reset came, and
-the buffer, resynchronized on them, delivered them behind the later
-ones. Section 1.8 lets such a message be lost but does not say that it
-may come back out of order after a later reset, so the failure stands
-in the known issues until the specification or the design settles it.
+Every form of the three sets also passed on seeds 1 to 300, and the full
+set and the drop on seeds 301 to 1,000, at both clock settings
+(``runs/router_drop.rst`` section 5).
 
 ``run.sh`` takes a planted fault as a second argument. ``drop_flit`` makes
 the testbench ignore one body flit at an output, and ``extra_credit`` gives

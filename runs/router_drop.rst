@@ -50,7 +50,8 @@ first, and the reorder buffer skipped it within its window, as section
 1.8 of the test-block specification allows, while the testbench demands
 the first access after each reset. The committed runs keep the default
 seed. Neither cause was fixed here, since both lie between the
-specification's reset rules and the testbench's checks.
+specification's reset rules and the testbench's checks. Section 5
+settles both.
 
 2. Floorplans
 =============
@@ -187,3 +188,124 @@ drop has 10% more instances at placement (52,595 against 47,713 at
 router's budget for a route, one at a time. The step below the window (74%) was
 floorplanned only, and the testbench was not run on a netlist of the
 drop.
+
+5. Testbench failures settled
+=============================
+
+The failures of section 1, and those that a longer sweep found, were
+traced with a print copy of the testbench (not committed) and settled on
+commits f72a087 (design, specification 1.8 and testbench), d0d45b3 and
+836014a (testbench). Seeds were swept with the binaries of ``run.sh``,
+four at a time. On the commit before them (be17798), seeds 1 to 100 in
+all twelve forms (three sets, with and without probes, drifting and
+steady clocks) failed 24 of 1,200 runs, in the four kinds of the
+following table.
+
+==============================================  =====  ==============  ==========
+First failure                                   Runs   Cause           Commit
+==============================================  =====  ==============  ==========
+message delivered after it was counted lost     13     open in 1.8     f72a087
+message lost below k - ``WINDOW`` + 1           9      1.8 wrong       f72a087
+first access after a core reset not delivered   1      testbench       f72a087
+host message never arrived                      1      testbench       d0d45b3
+==============================================  =====  ==============  ==========
+
+*Delivered after it was counted lost.* The reorder buffer resynchronized
+a source on the first head after a reset, whatever its number. The print
+copy showed the committed run's source 0 after its core reset at
+33.85 us::
+
+    37.959 us  start src 0 seq 41, skip 2, expected 39    (39 and 40 skipped)
+    43.096 us  head  src 0 seq 39, expected 43, stale     (dropped)
+    43.541 us  interface reset
+    44.152 us  head  src 0 seq 40, not synchronized, expected 43
+    44.220 us  host gets seq 40 (message 11451)
+
+Section 1.8 did not say whether the expected number, which a reset of
+one domain keeps, still makes such a head stale. A block owner expects a
+source's order to hold across resets, so 1.8 now says that a head below
+the expected number e stays stale and never resynchronizes its source,
+and ``ni_rx.sv`` compares every head with e. The testbench needed no
+change for it. The change is in the RTL of every set, so the synthesis
+stamps of the full set, the reduced set and the drop change with it. A
+generic Yosys synthesis of ``ni_rx`` alone with the full set's
+parameters gave 7,094 cells before and 7,078 after.
+
+*Lost below k - WINDOW + 1.* The testbench's sources keep at most
+``WINDOW`` messages outstanding and count a message lost in a reset as
+no longer outstanding, so the first head after the reset can lie
+``WINDOW`` or more above e. In the drop at the steady clocks, seed 25,
+source 3 had e = 59, message 62 in the interface when it was reset, and
+59 to 61 still in the router. Its
+next message, 63, arrived first after the reset, and 59 to 61 were stale
+when they came. No buffer of ``WINDOW`` slots can take 59 and 63
+together, so 1.8's range could not hold. It now runs from e to
+k + ``WINDOW`` - 1, and the testbench allows a loss from the first
+message that the host had not received at the reset.
+
+*First access.* In the drop at the drifting clocks, seed 9, source 1's
+message 84 was the first flit after the core reset, and 85 followed on
+another VC. The router's local output sent 85's head first, the buffer
+resynchronized on 85, and 84 was dropped as stale (not skipped, as
+section 1 had it), which 1.8 allows. The testbench
+demanded its delivery, and section 1.14's list said so too. The list
+now excepts a loss that 1.8 allows, and the testbench follows it.
+
+*Never arrived.* In the drop without probes at the steady clocks, seed
+99, the testbench asserted ``rst_core_n`` (0.3 ns after a slow-clock
+edge) on a ``clk_ni`` edge, at which the interface took the first beat of
+host message 16664. The design dropped the message as 1.8 says, but the
+testbench had settled the host's message at the reset, before it saw
+the beat. It now cuts the message for a beat taken on that edge, and
+fails a host transfer on any later edge of the core reset, which section
+1.14's list asks for and which only the probes had checked.
+
+The changes of f72a087 and the edge rule of d0d45b3 were then swept on
+seeds 101 to 300, and four more runs failed. Each failed on be17798 as
+well, and each cause lay in the testbench:
+
+* full set without probes, steady clocks, seed 225: a chunk of a host
+  message to the node itself was complete in the host queue when a core
+  reset cut the next chunk. 1.8 keeps it, but the testbench counted
+  every chunk of the cut message lost. It now holds a chunk taken whole
+  as it holds earlier messages (d0d45b3).
+* drop with probes, steady clocks, seed 228: port W's neighbour began a
+  back-pressure spell during the first drain and held 33 flits of VC 0
+  through it, so the credit check after the drain failed. No spell now
+  starts during a drain, which 1.14 calls full (836014a).
+* reduced set without probes, seeds 207 (drifting) and 248 (steady): a
+  spell held a first access back for more than the 3,000 cycles to the
+  next reset. The next reset now waits for it, at most 6,000 router
+  cycles (836014a). A print copy found no wait in 200 checks of the drop
+  and the reduced set at seeds 1 to 20.
+
+The results before and after are given in the following table. Every
+figure after is from 836014a, and ``make router_bench_seeds`` repeats the
+second row.
+
+==================================  ======  ======  ======================  =====
+Runs                                Forms   Runs    Failed on be17798       After
+==================================  ======  ======  ======================  =====
+``make router_bench``               8       8       1                       0
+seeds 1 to 20, full set and drop    8       160     2                       0
+seeds 1 to 100                      12      1,200   24                      0
+seeds 101 to 300                    12      2,400   not run, 4 known        0
+seeds 301 to 1,000, full and drop   8       5,600   not run                 0
+==================================  ======  ======  ======================  =====
+
+Each change was seen to catch a fault. The testbench of 836014a failed
+18 of the 1,200 runs of seeds 1 to 100 on be17798's RTL, all of them a
+message delivered after it was counted lost, among them the drop with
+probes at the steady clocks, seed 9. Its eight runs of ``make
+router_bench`` all passed on that RTL, since the changed stimulus no
+longer meets the case at the default seed. A recovery range twice
+``WINDOW`` long in ``ni_rx.sv`` failed 40 of 40 runs of seeds 1 to 20 on
+the drop and on the full set. An interface reset that leaves out
+``rst_core_n`` failed the reduced set without probes on the new check of
+the host port. ``drop_flit`` and ``extra_credit`` still fail on the full
+set and on the drop, and CI's three short runs pass (reduced set with and
+without probes, 11 s and 10 s, the drop with probes, 15 s).
+
+The testbench was not run on a netlist of any set, and no flow was run
+from synthesis with the changed ``ni_rx.sv``, whose stamps no longer
+match the builds kept so far.

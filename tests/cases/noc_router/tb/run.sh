@@ -50,6 +50,27 @@ verilator --binary --timing -j 4 -O2 -Wno-fatal -Wno-WIDTH -Wno-SPECIFYIGN -Wno-
 # Run, with any plus arguments of BENCH_ARGS (the steady clocks of the
 # design file's second run, for example)
 log=$build/run${plant:+_$plant}${BENCH_ARGS:+_args}.log
-"$build/obj/tb_noc_router" ${plant:++plant=$plant} ${BENCH_ARGS:-} > "$log" 2>&1 || true
-grep -E "^BENCH|^  also|^FIGURE" "$log" || true
-grep -q "^BENCH PASS" "$log" && ! grep -q "^BENCH FAIL" "$log"
+
+run_bench() {
+  "$build/obj/tb_noc_router" ${plant:++plant=$plant} ${BENCH_ARGS:-} "$@" > "$log" 2>&1 || true
+  grep -q "^BENCH PASS" "$log" && ! grep -q "^BENCH FAIL" "$log"
+}
+
+if [ -z "${BENCH_SEEDS:-}" ]; then
+  run_bench && status=0 || status=1
+  grep -E "^BENCH|^  also|^FIGURE" "$log" || true
+  exit $status
+fi
+
+# Seed sweep, BENCH_SEEDS=first-last, each seed set by +verilator+seed+
+[[ $BENCH_SEEDS =~ ^([0-9]+)-([0-9]+)$ ]] || { echo "BENCH FAIL: BENCH_SEEDS must be first-last, not '$BENCH_SEEDS'"; exit 2; }
+failed=0
+for seed in $(seq "${BASH_REMATCH[1]}" "${BASH_REMATCH[2]}"); do
+  log=$build/run${plant:+_$plant}${BENCH_ARGS:+_args}_seed$seed.log
+  if ! run_bench "+verilator+seed+$seed"; then
+    failed=$((failed + 1))
+    echo "seed $seed: $(grep -m1 "^BENCH FAIL" "$log" || echo "BENCH FAIL: no result")"
+  fi
+done
+echo "BENCH SEEDS $BENCH_SEEDS: $failed failed"
+[ $failed -eq 0 ]
