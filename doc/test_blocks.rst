@@ -302,13 +302,14 @@ numbers below k + ``WINDOW`` the buffer may then skip a number whose slot
 holds nothing when a later message is complete, and from k + ``WINDOW``
 on it delivers strictly in order again. Besides what the table above
 clears, messages of a source numbered from e to k + ``WINDOW`` - 1 may
-thus be lost or dropped as stale, and no other message is lost. A head below e stays stale across the reset and
-never resynchronizes its source, because a message that the buffer
-skipped before the reset may still wait in a mesh input VC for several
-microseconds, and delivering it would put it behind later messages of its
-source. k can lie more than ``WINDOW`` above e, since the messages lost in
-the reset no longer count against the source's window. As in section 1.6,
-k must lie less than half the number space above e. Messages that this
+thus be lost or dropped as stale, and no other message is lost. A head
+below e stays stale across the reset and never resynchronizes its
+source, because a message that the buffer skipped before the reset may
+still wait in a mesh input VC for several microseconds, and delivering
+it would put it behind later messages of its source. k can lie more than
+``WINDOW`` above e, since the messages lost in the reset no longer count
+against the source's window. As in section 1.6, k must lie less than
+half the number space above e. Messages that this
 node had sent and that a reset lost leave a gap that a remote reorder
 buffer in strict order waits on, because the protocol has no
 acknowledgment. A system must reset the remote interfaces as well, or
