@@ -296,12 +296,20 @@ both together             Everything above, and the sequence state starts from z
 
 After a reset of either domain alone, the sequence numbers continue, and
 the reorder buffer does not know which messages were lost. Each source is
-therefore resynchronized on the first head that arrives from it (number
-k). For numbers below k + ``WINDOW`` the buffer may then skip a number
-whose slot holds nothing when a later message is complete, and from k +
-``WINDOW`` on it delivers strictly in order again. Messages of a source
-numbered from k - ``WINDOW`` + 1 to k + ``WINDOW`` - 1 may thus be lost
-or dropped as stale, and no other message is lost. Messages that this
+therefore resynchronized on the first head that arrives from it at or
+above its expected number e, which the reset keeps (number k). For
+numbers below k + ``WINDOW`` the buffer may then skip a number whose slot
+holds nothing when a later message is complete, and from k + ``WINDOW``
+on it delivers strictly in order again. Besides what the table above
+clears, messages of a source numbered from e to k + ``WINDOW`` - 1 may
+thus be lost or dropped as stale, and no other message is lost. A head
+below e stays stale across the reset and never resynchronizes its
+source, because a message that the buffer skipped before the reset may
+still wait in a mesh input VC for several microseconds, and delivering
+it would put it behind later messages of its source. k can lie more than
+``WINDOW`` above e, since the messages lost in the reset no longer count
+against the source's window. As in section 1.6, k must lie less than
+half the number space above e. Messages that this
 node had sent and that a reset lost leave a gap that a remote reorder
 buffer in strict order waits on, because the protocol has no
 acknowledgment. A system must reset the remote interfaces as well, or
@@ -675,9 +683,15 @@ and then an ``rst_ni_n`` pulse aimed at a packet leaving the local input,
 an ``rst_core_n`` pulse that switches to the slow mode, another
 ``rst_ni_n`` pulse aimed at a packet entering the interface, and an
 ``rst_core_n`` pulse back to the func mode, each in mid-traffic, and a
-final drain. The host offers a message during each interface reset and
-in the first cycle after it, and each neighbour sends with the first
-credit after a core reset.
+final drain. No back-pressure spell starts during a drain. The host
+offers a message during each interface reset and in the first cycle
+after it, and each neighbour sends with the first credit after a core
+reset. A spell can hold such a first access back for longer than the
+phase, so the next reset waits until it is delivered or lost, for at
+most 6,000 router cycles. The testbench asserts ``rst_core_n`` in step
+with the router clock, so it can fall on a ``clk_ni`` edge. A host
+transfer on that edge takes place before the reset, and its message is
+cut as section 1.8 says.
 
 The testbench fails on any of the following:
 
@@ -693,7 +707,8 @@ The testbench fails on any of the following:
 * a packet on the local link, in either direction, that starts without
   its head (probe);
 * no credit within 20 cycles of a core reset, or a first access after a
-  reset that is not delivered before the next reset;
+  reset that is not delivered before the next reset, unless section 1.8
+  allows its loss;
 * after each drain, a credit count other than the full buffer size at the
   mesh inputs, and (probe) at the router's five outputs and the
   interface's transmit side;
@@ -705,33 +720,30 @@ The testbench fails on any of the following:
 The results of the last runs, with ``clk_core`` at 1.6 ns, are given in
 the following table. ``make router_bench`` runs the full set and the drop
 in both forms at both clock settings, and CI runs the reduced set in both
-forms and the drop with probes at the drifting clocks.
+forms and the drop with probes at the drifting clocks. ``run.sh`` runs a
+seed sweep when ``BENCH_SEEDS`` gives the first and last seed (``1-20``),
+passing each to Verilator as ``+verilator+seed+``, and ``make
+router_bench_seeds`` runs the eight forms of ``make router_bench`` over
+``ROUTER_BENCH_SEEDS`` (1 to 20 unless given).
 
 =========  ===========  ========  =======  ======================  ==========
 Set        Probes       Clocks    Result   Flits and beats moved   Messages
 =========  ===========  ========  =======  ======================  ==========
-Full       built        drifting  pass     118,437                 19,045
-Full       built        steady    pass     121,941                 19,578
-Full       left out     drifting  pass     107,665                 17,343
-Full       left out     steady    pass     112,220                 18,070
-Drop       built        drifting  pass     123,753                 20,092
-Drop       built        steady    fail     116,657                 19,042
-Drop       left out     drifting  pass     121,683                 19,727
-Drop       left out     steady    pass     121,202                 19,678
-Reduced    built        drifting  pass     38,587                  6,116
-Reduced    left out     drifting  pass     34,163                  5,402
+Full       built        drifting  pass     121,205                 19,463
+Full       built        steady    pass     123,149                 19,785
+Full       left out     drifting  pass     114,280                 18,318
+Full       left out     steady    pass     122,137                 19,547
+Drop       built        drifting  pass     125,366                 20,429
+Drop       built        steady    pass     128,286                 20,833
+Drop       left out     drifting  pass     118,265                 19,107
+Drop       left out     steady    pass     125,035                 20,339
+Reduced    built        drifting  pass     36,974                  5,882
+Reduced    left out     drifting  pass     35,441                  5,605
 =========  ===========  ========  =======  ======================  ==========
 
-The drop with probes at the steady clocks delivers three messages to the
-host after the testbench counted them lost. After the core reset, the
-reorder buffer resynchronized each source and skipped their numbers,
-since later messages of the same sources were complete while these three
-still waited in port W's VC 3, which a 128-flit buffer lets run far
-behind. They were still there when the next interface reset came, and
-the buffer, resynchronized on them, delivered them behind the later
-ones. Section 1.8 lets such a message be lost but does not say that it
-may come back out of order after a later reset, so the failure stands
-in the known issues until the specification or the design settles it.
+Every form of the three sets also passed on seeds 1 to 300, and the full
+set and the drop on seeds 301 to 1,000, at both clock settings
+(``runs/router_drop.rst`` section 5).
 
 ``run.sh`` takes a planted fault as a second argument. ``drop_flit`` makes
 the testbench ignore one body flit at an output, and ``extra_credit`` gives

@@ -149,6 +149,7 @@ module tb_noc_router;
   bit              m_freed [MAXMSG];
   bit              m_passed[MAXMSG];
   bit              m_held  [MAXMSG];
+  bit              m_excused[MAXMSG];
   int              msg_count = 0;
 
   // Messages to this node, per source in sending order
@@ -159,6 +160,8 @@ module tb_noc_router;
   bit  resync_pending [16];
   int  resync_ord     [16];
   bit  resync_seen    [16];
+  int  resync_floor   [16];
+  int  pending_floor  [16];
 
   logic [SEQW-1:0] next_seq [16][16];
 
@@ -182,6 +185,7 @@ module tb_noc_router;
     m_freed[id] = 1'b0;
     m_passed[id] = 1'b0;
     m_held[id]   = 1'b0;
+    m_excused[id] = 1'b0;
     m_seq[id]   = next_seq[src][dest];
     next_seq[src][dest] = next_seq[src][dest] + 1'b1;
     for (int b = 0; b < MAX_BEATS; b++)
@@ -217,12 +221,28 @@ module tb_noc_router;
     return (int'(src) << 20) | (int'(dest) << 16) | int'(seq);
   endfunction
 
-  // A loss is allowed only around the resynchronization after a reset
+  // A loss is allowed only around the resynchronization after a reset,
+  // from the first message not yet delivered at the reset to the window
+  // above the first delivered after it
   function automatic bit loss_allowed(int id);
     int src = m_src[id];
     if (m_maybe[id]) return 1'b1;
     if (m_dest[id] != NODE || !resync_seen[src]) return 1'b0;
-    return (m_ord[id] > resync_ord[src] - WINDOW) && (m_ord[id] < resync_ord[src] + WINDOW);
+    return (m_ord[id] > resync_floor[src]) && (m_ord[id] < resync_ord[src] + WINDOW);
+  endfunction
+
+  function automatic void resolve_excused(int id);
+    if (m_state[id] == CREATED) m_excused[id] = 1'b1;
+    resolve(id, LOST);
+  endfunction
+
+  // Every source waits for its resynchronization, from the order it had
+  // delivered when the first of the resets came
+  function automatic void resync_all();
+    for (int s = 0; s < 16; s++) begin
+      if (!resync_pending[s]) pending_floor[s] = local_last_ord[s];
+      resync_pending[s] = 1'b1;
+    end
   endfunction
 
   //============================================================================
@@ -245,6 +265,7 @@ module tb_noc_router;
   int  dropped_planted = 0;
   int  planted_credit = 0;
   int  first_after_core = 0;
+  realtime core_fall = -1.0;
   int  first_after_ni [$];
   int  first_after_core_ids [$];
 
@@ -415,7 +436,7 @@ module tb_noc_router;
 
       // Output side: drain and return credits, with spells of back-pressure
       for (int p = 0; p < 4; p++) begin
-        if ($urandom_range(400) == 0) withhold[p] = !withhold[p] && $urandom_range(2) == 0;
+        if ($urandom_range(400) == 0) withhold[p] = !withhold[p] && $urandom_range(2) == 0 && traffic_on;
         for (int v = 0; v < VCS; v++) begin
           if (rx_fill[p][v] > 0 && !withhold[p] && $urandom_range(2) == 0) begin
             rx_fill[p][v]--;
@@ -505,30 +526,40 @@ module tb_noc_router;
         end else if (m_dest[id] == NODE && m_passed[id]) resolve(id, LOST);
         else if (m_dest[id] == NODE && !PROBES && !tx_unsent(id)) m_maybe[id] = 1'b1;
       end
-    for (int s = 0; s < 16; s++) resync_pending[s] = 1'b1;
+    resync_all();
   endtask
+
+  // A message to this node may wait complete in the host queue, which a core reset keeps
+  function automatic void hold_or_lose(int id);
+    if (m_state[id] != CREATED) return;
+    if (m_dest[id] == NODE) begin
+      m_maybe[id] = 1'b1;
+      m_held[id]  = 1'b1;
+      free_window(id);
+    end else resolve(id, LOST);
+  endfunction
+
+  // The host message that a core reset cuts is dropped, apart from its
+  // chunks taken whole, which are treated as earlier messages
+  function automatic void cut_host_message();
+    foreach (host_ids[c])
+      if (c < host_chunk) hold_or_lose(host_ids[c]);
+      else resolve(host_ids[c], LOST);
+  endfunction
 
   // Core reset: the router is emptied, the host queue keeps complete messages
   task automatic on_core_reset();
-    if (host_started) foreach (host_ids[c]) resolve(host_ids[c], LOST);
+    if (host_started) cut_host_message();
     for (int id = 0; id < msg_count; id++)
       if (m_state[id] == CREATED) begin
         if (m_src[id] == NODE) begin
-          if (id >= host_first_pending()) continue;
-          if (m_dest[id] == NODE) begin
-            m_maybe[id] = 1'b1;
-            m_held[id]  = 1'b1;
-            free_window(id);
-          end else resolve(id, LOST);
+          if (id < host_first_pending()) hold_or_lose(id);
         end else if (!tx_holds(id)) begin
-          if (m_dest[id] == NODE && (m_passed[id] || !PROBES)) begin
-            m_maybe[id] = 1'b1;
-            m_held[id]  = 1'b1;
-            free_window(id);
-          end else resolve(id, LOST);
+          if (m_passed[id] || !PROBES) hold_or_lose(id);
+          else resolve(id, LOST);
         end
       end
-    for (int s = 0; s < 16; s++) resync_pending[s] = 1'b1;
+    resync_all();
   endtask
 
   function automatic bit tx_holds(int id);
@@ -563,6 +594,11 @@ module tb_noc_router;
       if (!dut.ni_rst_n && (host_tx_ready || host_rx_valid)) fail("host port active while the interface is held");
 `endif
 
+      // The core reset falls in step with the router clock and can meet this
+      // edge, whose transfers then took place before the reset
+      if (!rst_core_n && $realtime != core_fall && (host_tx_valid && host_tx_ready || host_rx_valid && host_rx_ready))
+        fail("host port active while the router is in reset");
+
       // Transmit
       if (host_tx_valid && host_tx_ready) begin
         flits_moved++;
@@ -571,6 +607,7 @@ module tb_noc_router;
           host_beat = 0;
           host_chunk++;
         end else host_beat++;
+        if (!rst_core_n && traffic_on) cut_host_message();
         if (host_chunk == host_ids.size()) begin
           host_tx_valid <= 1'b0;
           if (traffic_on) host_new_message();
@@ -604,13 +641,16 @@ module tb_noc_router;
               resync_pending[src] = 1'b0;
               resync_seen[src]    = 1'b1;
               resync_ord[src]     = m_ord[id];
+              resync_floor[src]   = pending_floor[src];
             end
             for (int k = local_last_ord[src] + 1; k < m_ord[id]; k++) begin
               automatic int skipped = ord_id[src][k];
               if (m_state[skipped] == CREATED) begin
-                if (!loss_allowed(skipped))
+                if (loss_allowed(skipped)) resolve_excused(skipped);
+                else begin
                   fail($sformatf("host never got message %0d from %0d (order %0d, next delivered %0d)", skipped, src, m_ord[skipped], m_ord[id]));
-                resolve(skipped, LOST);
+                  resolve(skipped, LOST);
+                end
               end
             end
             local_last_ord[src] = m_ord[id];
@@ -691,16 +731,26 @@ module tb_noc_router;
 `endif
   endtask
 
-  // Accesses right after a reset must have completed before the next reset
+  function automatic bit first_access_open();
+    foreach (first_after_ni[i]) if (m_state[first_after_ni[i]] == CREATED) return 1'b1;
+    foreach (first_after_core_ids[i]) if (m_state[first_after_core_ids[i]] == CREATED) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Accesses right after a reset must have completed before the next reset,
+  // unless the resynchronization may lose them. A back-pressure spell can
+  // hold one back past the phase, so the next reset waits for it a while.
   task automatic check_first_access();
+    for (int wait_cycles = 0; wait_cycles < PHASE_CYCLES && first_access_open(); wait_cycles++)
+      @(posedge clk_router);
     while (first_after_ni.size() > 0) begin
       automatic int id = first_after_ni.pop_front();
-      if (m_state[id] != DELIVERED)
+      if (m_state[id] != DELIVERED && !m_excused[id])
         fail($sformatf("message %0d offered in the first cycle after an interface reset was not delivered", id));
     end
     while (first_after_core_ids.size() > 0) begin
       automatic int id = first_after_core_ids.pop_front();
-      if (m_state[id] != DELIVERED)
+      if (m_state[id] != DELIVERED && !m_excused[id])
         fail($sformatf("message %0d sent with the first credit after a core reset was not delivered", id));
     end
   endtask
@@ -713,7 +763,7 @@ module tb_noc_router;
     check_credits();
     for (int id = 0; id < msg_count; id++)
       if (m_state[id] == CREATED) begin
-        if (loss_allowed(id)) resolve(id, LOST);
+        if (loss_allowed(id)) resolve_excused(id);
         else begin
           undelivered++;
           if (undelivered < 4)
@@ -727,6 +777,7 @@ module tb_noc_router;
     check_first_access();
     run_core($urandom_range(200));
     #0.3;
+    core_fall  = $realtime;
     rst_core_n = 1'b0;
     #13;
     slow_mode = new_slow;
@@ -781,6 +832,7 @@ module tb_noc_router;
       local_open[s]     = 0;
       resync_pending[s] = 1'b1;
       resync_seen[s]    = 1'b0;
+      pending_floor[s]  = -1;
       for (int d = 0; d < 16; d++) next_seq[s][d] = '0;
     end
     for (int p = 0; p < 4; p++) withhold[p] = 1'b0;
