@@ -112,8 +112,8 @@ are given for each block in the following table.
 | router 73% | cell area, at most +3% | 6,626.1 um2 | 6,623.1 um2 (-0.04%) | yes | `runs/router_release3.rst` | e8e68fc |
 | router 73% | pin swaps and buffer edits equal | | proved equal, replay 0 differences | yes | `runs/router_release3.rst` | e8e68fc |
 | router 73% | no other violation class grown | | none grown | yes | `runs/router_release3.rst` | e8e68fc |
-| scratchpad, IHP SG13G2 | every bar | not built | not built | no | | |
-| router after netlist drop | every bar | not built | not built | no | | |
+| scratchpad, IHP SG13G2 | every bar | no baseline yet: ramp steps 1 to 4 placed and globally routed | not run | no | `runs/scratchpad_floorplan.rst` | 5ccf307 |
+| router after netlist drop | every bar | no baseline yet: 75% to 77% placed and globally routed, clean | not run | no | `runs/router_drop.rst` | 7178493 |
 
 The same list and figures came first from `runs/router_early.rst`
 section 3 (commit 22982b2). The other targets of the specification and
@@ -125,20 +125,21 @@ the requirements are given in the following table.
 | relief run time, with the look-ahead | 120 min | 193 min | no (known issue 51) | `runs/router_release3.rst` | e8e68fc |
 | release target repeated from a clean checkout | release 1.0's list | 0 trials, the baseline handed back | no (known issue 65) | `runs/router_release_rerun.rst` | e8e68fc |
 | power and IR drop, sign-off groups | pass | passed, 21.88 mW against 21.879 mW | yes | `runs/router_release3.rst` | e8e68fc |
-| DRC and LVS decks of the streamed layout | pass | passed on the baseline and the relieved block | yes | `runs/router_decks.rst` | release 1.0's databases |
+| DRC and LVS decks of the streamed layout, judged as another class | no deck item grown | passed on the baseline, the no-edit run and the relieved block, 14 of 14 bars with the decks | yes (known issue 69) | `runs/router_decks.rst` | d5bed8f, on the databases of `runs/router_early.rst` |
 | tracing, full router, exact, ancestor, wrong | 80%, 15%, 5% | 90.66%, 9.27%, 0.07% | yes | `runs/router_trace.rst` | working copy of 4478c52 |
 | tracing, reduced router | 80%, 15%, 5% | 89.85%, 10.03%, 0.12% | yes | `runs/router_small_trace.rst` | working copy of 4478c52 |
 | CI time | 20 min | 674 s | yes (known issue 24) | clean clone | be461c5 |
 
 Release 1.0's sign-off ran without the decks (DRC and LVS of the
-streamed layout). After the release the decks ran on the 73% router's
-baseline and relieved final databases (`signoff run` with `--only decks`),
-and both passed. DRC passed 3 of 3 items with 0 judged violations. It
-found 22,998 markers in 16 rules, which stock ASAP7 blocks break too and
-which are not judged, on 36 of 144 windows. LVS passed 7 of 7 items, with
-`fakeram7_128x64` taken as a black box with its LEF pins. ASAP7 has no
-LVS deck, so metal and vias were traced to cell pins without device
-extraction. For the relieved run's figures see `runs/router_decks.rst`.
+streamed layout), and the release figures above do not include them.
+Since d5bed8f the release target signs off with the decks, and
+`flow/judge_bars.py` needs both decks on the baseline and the relieved
+block and counts a grown deck item as another class grown. Sign-off with
+the decks then ran on the 73% router's baseline, no-edit and relieved
+databases of `runs/router_early.rst` (the release's list, differing from
+the release databases only in the RTL source paths they store), and the
+bars were met 14 of 14. DRC passed 3 of 3 items on 36 of 144 windows and
+LVS 7 of 7, with `fakeram7_128x64` a black box (`runs/router_decks.rst`).
 
 ## 4. Met and open
 
@@ -165,15 +166,23 @@ The following are met besides release 1.0.
 
 The following are open.
 
-- The five-change list and setup gains of release 1.0 depend on the
-  machine's speed. A rerun from a clean checkout of e8e68fc on a machine
-  about a quarter slower tried nothing, and met 14 of 14 bars because the
-  block was the baseline itself (known issue 65). The fix is in progress.
-  Specification 8.3 adds `trial_min`, and the release target is to fail a
-  relief run that tried nothing with spots open (`doc/test_blocks.rst`
-  section 1.15). Neither is built yet.
-- For the second release, the scratchpad on IHP SG13G2 and the router's
-  netlist drop are not built (known issue 18).
+- A rerun of release 1.0's target from a clean checkout of e8e68fc on a
+  machine about a quarter slower tried nothing and handed back the
+  baseline (known issue 65). Since 41de3dd the trial loop keeps
+  `trial_min` of its own (specification 8.3, 30 minutes for the router),
+  and the release target fails a relief run that tried nothing with spots
+  open (`flow/relief_tried.py`). Both are unit-tested
+  (`trial_min.test`, `test_relief_tried.py`). The fix has not run on a
+  slower machine; its full-size run on this machine is `runs/router_trial_min.rst`.
+- Release 2.0 is not reached. The scratchpad is written, its bench passes
+  short and long, and ramp steps 1 to 4 are placed and globally routed,
+  but no step has a detailed route, so it is not frozen
+  (`runs/scratchpad_floorplan.rst`, known issues 18, 66 and 67). The
+  netlist drop has its own floorplan and check (design review T1), its
+  bench passes, and 75% to 77% are placed and globally routed clean, with
+  no detailed route yet (`runs/router_drop.rst`, known issue 68). The
+  release target serves all three blocks and resumes by stage
+  (`doc/test_blocks.rst` section 1.17), untried at full size.
 - The freeze rule is not met, and the router is frozen at 73%, where the
   stock route ends clean (known issue 1).
 - The relief run takes 193 minutes against the specification's 120
@@ -214,8 +223,11 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
    cannot hold both look-aheads and the trials (`runs/router_relief.rst`
    sections 10 and 15).
 6. *weak* Feedback rounds and cut-back builds have run on the unit blocks
-   only, with a stand-in look-ahead. Six tests of replaced rules stay
-   listed misses (`lookahead_spec.test`, `runs/history.rst`).
+   only, with a stand-in look-ahead. The six tests of replaced rules were
+   rewritten from the current specification and pass, and only
+   `restore_spec-9` stays a listed miss (known issue 53). The miss list
+   matches tests by name alone, and two files share the names `report-3`
+   and `final-1` (`tests/unit/known_misses.txt`).
 7. *weak* A trial that passes the map checks costs 68 to 101 s at full
    size and an undone one 11 to 25 s, mostly timing (78%, relief run 2,
    `runs/history.rst`).
@@ -231,21 +243,26 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     every seed tried (`runs/history.rst`).
 12. *weak* An incremental route once ended in GRT-0228 (edge usage 65535)
     while undoing a trial on a unit block, untested (`runs/history.rst`).
-13. *weak* Sign-off's bench is the port-only form. Seed 12 fails at full
-    size without probes, unsettled, and two planted RTL faults pass it
-    (`runs/history.rst`).
+13. *weak* Sign-off's bench is the port-only form, and two planted RTL
+    faults pass it (`runs/history.rst`).
 14. *weak* The clock-mux cells are not set dont-touch in the flow, so the
     stock repair may resize them (`runs/history.rst`).
-15. *weak* After a single-domain reset, messages within one window may be
-    lost. Four of ten planted RTL faults passed the bench
-    (`runs/history.rst`).
+15. *weak* After a single-domain reset, messages of a source from its
+    expected number to one window above the first head after the reset
+    may be lost (`doc/test_blocks.rst` section 1.8). The interface RTL
+    changed in f72a087 so that a head below the expected number never
+    resynchronizes the reorder buffer, after the full-size runs, whose
+    figures come from the earlier RTL. Four of ten planted RTL faults
+    passed the bench (`runs/history.rst`, `runs/router_drop.rst` section 5).
 16. *weak* The stock flow repairs hold in the mission mode only. At 73%
     the baseline's slow FF hold is -10.4 ps (`runs/router_release.rst`).
 17. *weak* The stage stamps changed form twice, so the variants built
     before (u75, u78, u82) would run again (`runs/history.rst`).
-18. *miss* The scratchpad on IHP SG13G2 and the router's netlist drop are
-    specified but not built, for the second release. Tracing is not
-    scored on the scratchpad (`doc/test_blocks.rst` section 2).
+18. *miss* The second release's blocks have no baseline. Neither the
+    scratchpad nor the drop has had a detailed route, so neither is frozen,
+    no thresholds are set on IHP, the tool has not run on either, and
+    tracing is not scored on the scratchpad (`runs/scratchpad_floorplan.rst`,
+    `runs/router_drop.rst`).
 19. *weak* Tracing is scored on a twin synthesis. On the placed router 21
     of the crossbar's 330 input bits were found on flat nets, and 2,218
     cells stay ties (`runs/router_trace.rst` section 3).
@@ -257,8 +274,11 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
 22. *weak* The equivalence proof takes the SRAMs' outputs as free inputs,
     so an edit right only through SRAM contents fails, and an effect deeper
     than 20 frames is undecided (`runs/router_small_equivalence.rst`).
-23. *weak* The route lock lies in `TMPDIR`, and a stamp leaves out a
-    variable holding the work folder (`runs/history.rst`).
+23. *weak* The route budget's ledger and lock lie in `TMPDIR`, so runs
+    with another `TMPDIR` do not share them, a stage script killed
+    outright leaves its route uncounted until its process is gone, and a
+    stamp leaves out a variable holding the work folder
+    (`doc/test_blocks.rst` section 1.17).
 24. *weak* CI took 674 s on be461c5 but 1,481 s (6724c6c) and 2,312 s
     (d11bf44) beside three full-size flows. Stopping `tests/ci.sh`
     leaves its steps alive (`runs/history.rst`).
@@ -368,10 +388,49 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
 63. *weak* `flow/release.sh` started the relief run before the baseline's
     final stage. Fixed in eb95ef7 (`runs/router_release2.rst`).
 64. *weak* The early group ran its prefixes to their end after the relief
-    list held, about 55 minutes. Stopped since 90bed83, which has run on
-    the unit block only (`runs/router_release3.rst`).
-65. *miss* Release 1.0's result depends on the machine's speed. On a
+    list held, about 55 minutes. Stopped since 90bed83
+    (`runs/router_release3.rst`, `runs/router_trial_min.rst`).
+    `early_held-3` fails now and then on a loaded machine, because a
+    prefix whose look-ahead ended just before the relief list's but whose
+    job had not ended is stopped unjudged, as specification 7.7 says.
+65. *weak* Release 1.0's result depended on the machine's speed. On a
     machine a quarter slower the initial look-ahead counted 6,289 s
     against 4,928 s, the guard left no trial time, and 0 of 165 candidates
-    were tried. The fix (specification 8.3, `trial_min`) is in progress
-    (`runs/router_release_rerun.rst`).
+    were tried (`runs/router_release_rerun.rst`). Since 41de3dd the loop
+    keeps `trial_min` from its first trial, so a slow run overruns
+    `time_min` by up to `trial_min` instead. A run whose every candidate
+    is refused before a first trial never fires the guard, and
+    `trial_loop_seconds` leaves out the trials of a round's children. Not
+    run on a slower machine.
+66. *weak* The scratchpad is 43,331 cells at synthesis against the
+    estimate of 21,550, with 10,608 buffers and a tie cell for each tied
+    bank pin and each flop without a reset. Its clocks stand at 6, 10 and
+    12 ns (port, bank, slow) against a bank floor of 5.89 ns, since the
+    arbitration loop crosses the 2.8 mm logic band twice in a bank cycle
+    (`runs/scratchpad_floorplan.rst`).
+67. *weak* The scratchpad's global route at placement overflows from step
+    1 (484 tracks) and from step 3 runs wires over the inner banks on
+    blocked Metal2 and Metal4, so the plan's "a channel sized by the rule
+    never overflows" does not hold for the global router, which also
+    rounds each GCell's capacity down (`runs/scratchpad_floorplan.rst`).
+    Its relief configuration is at the tool's defaults, whose channel
+    width of 1.14 um is far below its bank channels.
+68. *weak* The drop's margins are thin: at 77% its pockets are 1 um above
+    the derived minimum, and `flow/floorplan_plan_drop.tcl` repeats the
+    full set's bank search. Its release sign-off leaves out the `rtl`
+    check, since sign-off elaborates the RTL at the full set's
+    parameters (`doc/test_blocks.rst` sections 1.16 and 1.17).
+69. *weak* The ASAP7 DRC deck runs on 36 of 144 windows drawn from each
+    layout's own wires, so the baseline and the relieved block may be
+    checked on different windows, and the markers of the 16 rules that
+    stock blocks break are not compared. The relieved 73% block has 142
+    more on `M4.S.5` and 24 more on `M5.S.5` (`runs/router_decks.rst`).
+70. *weak* Three sign-offs side by side beside unit tests ran out of
+    memory, and the kernel ended a routing-rule tile. Sign-off reported
+    the check as an error, and it passed when run alone
+    (`runs/router_decks.rst`).
+71. *weak* The scratchpad's reset rules were reasoned, not simulated, for
+    a reset that lands with both a port edge that takes a request and
+    the next bank edge. Its specification 2.7 is not quite true of the
+    RTL, since grant paths into `spm_req_xbar` skip the FIFO's read
+    multiplexer and the response push lies outside both read-path modules.
