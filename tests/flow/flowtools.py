@@ -2,6 +2,7 @@
 # flowtools.py  Stand-in flow folders and stage script calls
 #==============================================================================
 
+import hashlib
 import os
 import shutil
 import subprocess
@@ -9,8 +10,12 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-STAGE_SCRIPT = ROOT / "flow" / "stage.py"
-LOOKAHEAD_SCRIPT = ROOT / "flow" / "lookahead.tcl"
+
+# A copy with a planted fault can stand in for each script
+STAGE_SCRIPT = Path(os.environ.get("STAGE_SCRIPT") or ROOT / "flow" / "stage.py")
+LOOKAHEAD_SCRIPT = Path(os.environ.get("LOOKAHEAD_SCRIPT") or ROOT / "flow" / "lookahead.tcl")
+STEP_STAMP_SCRIPT = Path(os.environ.get("STEP_STAMP_SCRIPT") or ROOT / "flow" / "step_stamp.py")
+RELEASE_SCRIPT = Path(os.environ.get("RELEASE_SCRIPT") or ROOT / "flow" / "release.sh")
 
 # The tool starts the script in openroad, which refuses some commands that
 # tclsh allows at the top level of a script (a return outside a proc)
@@ -23,6 +28,7 @@ PLACE_STAGES = ["synth", "floorplan", "place", "groute"]
 CONTINUE_STAGES = ["seed", "cts", "grt", "droute", "final"]
 ORDER = PLACE_STAGES + CONTINUE_STAGES
 LOCK_NAME = "congrelief-detailed-route.lock"
+LEDGER_NAME = "congrelief-detailed-route.ledger"
 
 # ORFS steps of each stage, as the stand-in logs them. The seed stage only
 # copies files and calls none.
@@ -57,6 +63,19 @@ def write(path, text):
 
 def read(path):
     return Path(path).read_text()
+
+
+def digest(path):
+    return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+
+
+def rewrite(path, text):
+    """Other content of the same size and date"""
+    path = Path(path)
+    status = path.stat()
+    assert len(text) == status.st_size, "the new content must keep the size"
+    path.write_text(text)
+    os.utime(path, ns=(status.st_atime_ns, status.st_mtime_ns))
 
 
 def stand_in_log(stage, variant):
