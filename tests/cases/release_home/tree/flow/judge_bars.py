@@ -1,0 +1,10 @@
+#==============================================================================
+# judge_bars.py  Stand-in bars that record their call for release tests
+#==============================================================================
+
+import os
+import sys
+
+with open(os.environ["STAND_IN_CALLS"], "a") as calls:
+    calls.write(" ".join(["judge_bars.py", *sys.argv[1:]]) + "\n")
+print("judge_bars: stand-in, no bar judged")
