@@ -1,11 +1,11 @@
 #==============================================================================
-# test_route_lock.py  One detailed route at a time
+# test_route_lock.py  Detailed routes under the route budget
 #==============================================================================
 
 import shutil
 import unittest
 
-from flowtools import (CONTINUE_STAGES, LOCK_NAME, ORDER, PLACE_STAGES, STAGE_SCRIPT, STEPS,
+from flowtools import (CONTINUE_STAGES, DESIGN, LOCK_NAME, ORDER, PLACE_STAGES, STAGE_SCRIPT, STEPS,
                        Flow, calls, read, wait_for)
 
 SEED_ODB = "placed block\n"
@@ -18,7 +18,7 @@ def times(work, variant, event, steps):
             if name == event and step in steps and which == variant]
 
 
-class RouteLock(unittest.TestCase):
+class RouteBudget(unittest.TestCase):
 
     def setUp(self):
         self.processes = []
@@ -54,11 +54,12 @@ class RouteLock(unittest.TestCase):
         return process, release, log
 
     #--------------------------------------------------------------------------
-    # Two routes
+    # Unmeasured routes
     #--------------------------------------------------------------------------
-    # The second route runs from another checkout's copy of the script, in
-    # another work folder and variant.
-    def test_second_route_waits_for_first(self):
+    # Neither work folder holds a finished detailed route, so each route
+    # runs alone. The second runs from another checkout's copy of the
+    # script, in another work folder and variant.
+    def test_unmeasured_routes_run_one_at_a_time(self):
         flow = Flow("lock_two_routes")
         first_work = flow.folder / "first"
         second_work = flow.folder / "second"
@@ -76,7 +77,12 @@ class RouteLock(unittest.TestCase):
                  "the second route to wait or end")
         self.assertIsNone(second.poll(), f"second route ended while the first ran:\n"
                                          f"{read(second_log)}")
-        self.assertIn(str(flow.temp / LOCK_NAME), read(second_log))
+        for variant, log in (("one", first_log), ("two", second_log)):
+            self.assertIn(f"stage.py: {DESIGN}/{variant} droute has no measured peak, so it runs alone",
+                          read(log))
+        self.assertIn(f"stage.py: {DESIGN}/two droute waits for the detailed routes running "
+                      f"elsewhere: {DESIGN}/one has no measured peak and runs alone "
+                      f"({flow.temp / LOCK_NAME})", read(second_log))
         self.assertEqual(times(second_work, "two", "start", ROUTE_STEPS), [],
                          "second route started a step while the first held the lock")
 
