@@ -50,7 +50,7 @@ STAGE_LOGS = {"cts": "4_1_cts.log", "grt": "5_1_grt.log", "droute": "5_2_route.l
 # Variables of the calling shell that would reach the stand-in or the
 # scripts under test
 CLEARED = ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES", "NUM_CORES",
-           "TMPDIR", "TEMP", "TMP", "FLOW_HOME")
+           "TMPDIR", "TEMP", "TMP", "FLOW_HOME", "PLATFORM")
 CLEARED_PREFIXES = ("STAND_IN_", "LOOKAHEAD_", "CONGRELIEF_")
 
 
@@ -203,9 +203,10 @@ class Flow:
         write(Path(folder) / f"{name}.sdc", constraints)
         return odb
 
-    def lookahead(self, name, database, constraints, make_args="", env=None):
-        """A look-ahead run by flow/lookahead.tcl on a database with no SDC
-        beside it, as the tool leaves a replayed copy; returns its folder"""
+    def start_lookahead(self, name, database, constraints, make_args="", env=None):
+        """flow/lookahead.tcl on a database with no SDC beside it, as the
+        tool leaves a replayed copy; returns its result and folder. A
+        variable given as None is left unset."""
         inputs = self.folder / "tool" / name
         odb = write(inputs / "replayed.odb", database)
         sdc = write(inputs / "3_6_groute.sdc", constraints)
@@ -215,9 +216,15 @@ class Flow:
                      "LOOKAHEAD_DESIGN": DESIGN, "LOOKAHEAD_PLATFORM": "asap7",
                      "LOOKAHEAD_SDC": str(sdc), "LOOKAHEAD_MAKE_ARGS": make_args}
         variables.update(env or {})
-        result = subprocess.run(LOOKAHEAD_COMMAND, env=self.environment(variables),
-                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                timeout=120)
+        environment = {name: value for name, value in self.environment(variables).items()
+                       if value is not None}
+        result = subprocess.run(LOOKAHEAD_COMMAND, env=environment, stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, text=True, timeout=120)
+        return result, out
+
+    def lookahead(self, name, database, constraints, make_args="", env=None):
+        """A look-ahead that must pass; returns its folder"""
+        result, out = self.start_lookahead(name, database, constraints, make_args, env)
         if result.returncode != 0:
             log = out / "stages.log"
             raise AssertionError(f"lookahead.tcl exited {result.returncode}:\n{result.stdout}\n"

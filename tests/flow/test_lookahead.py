@@ -46,6 +46,32 @@ class LookAhead(unittest.TestCase):
                                 read(self.lookahead_results(lookahead) / name), name)
 
     #--------------------------------------------------------------------------
+    # Design and platform
+    #--------------------------------------------------------------------------
+    # The script stops with an error naming the variable, before it copies
+    # the seed or calls the stage script
+    def test_missing_design_or_platform_stops(self):
+        flow = Flow("lookahead_unset")
+        for name in ("LOOKAHEAD_PLATFORM", "LOOKAHEAD_DESIGN"):
+            for value in (None, ""):
+                with self.subTest(name=name, value=value):
+                    result, out = flow.start_lookahead(f"{name}_{'unset' if value is None else 'empty'}",
+                                                       SEED_ODB, SEED_SDC, FLOW_ARGS, env={name: value})
+                    self.assertNotEqual(result.returncode, 0, result.stdout)
+                    self.assertRegex(result.stdout, rf"Error\b.*\b{name}\b")
+                    self.assertEqual(list(out.iterdir()), [], result.stdout)
+
+    # A platform other than the stand-in's default names the folders that
+    # the script reads the stage script's results from
+    def test_platform_names_the_results_folders(self):
+        flow = Flow("lookahead_platform")
+        lookahead = flow.lookahead("final", SEED_ODB, SEED_SDC, f"{FLOW_ARGS} PLATFORM=ihp-sg13g2",
+                                   env={"LOOKAHEAD_PLATFORM": "ihp-sg13g2"})
+        results = lookahead / "orfs" / "results" / "ihp-sg13g2" / DESIGN / "lookahead"
+        self.assertEqual(read(lookahead / "lookahead.odb"), read(results / "5_1_grt.odb"))
+        self.assertFalse((lookahead / "orfs" / "results" / "asap7").exists())
+
+    #--------------------------------------------------------------------------
     # Equal seed, settings and files
     #--------------------------------------------------------------------------
     # The look-ahead runs on four cores and the continuation on eight.

@@ -2,12 +2,14 @@
 # Makefile  Stand-in ORFS flow for the stage script tests
 #==============================================================================
 # Answers vars as ORFS does. Every do-* target writes its results from its
-# input's content and logs its start and end in WORK_HOME/calls.log.
+# input's content and logs its start and end in WORK_HOME/calls.log. The
+# platform is asap7 unless PLATFORM is given, as a design's config.mk would
+# set another.
 
 #------------------------------------------------------------------------------
 # Folders
 #------------------------------------------------------------------------------
-export PLATFORM        = asap7
+export PLATFORM       ?= asap7
 export DESIGN_DIR      = $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
 export DESIGN_NICKNAME = $(notdir $(DESIGN_DIR))
 export FLOW_VARIANT   ?= base
