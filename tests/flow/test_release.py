@@ -203,6 +203,37 @@ class Release(unittest.TestCase):
                                 f"no log folder {logs}/{variant}")
 
     #--------------------------------------------------------------------------
+    # Verdict
+    #--------------------------------------------------------------------------
+    # The relief check's verdict stands whatever the bars give, and the
+    # bars are judged after it in every case
+    def test_failure_to_relieve_fails_release(self):
+        self.router_started()
+        cases = {"tried": ("0", "0", 0, None),
+                 "bars missed": ("0", "1", 1, None),
+                 "failure to relieve": ("1", "0", 1, "release: failure to relieve"),
+                 "unreadable report": ("2", "0", 1, "release: the relief report could not be judged")}
+        for what, (tried, bars, status, line) in cases.items():
+            with self.subTest(what):
+                start = self.start("router", "73", env={"STAND_IN_TRIED_STATUS": tried,
+                                                        "STAND_IN_BARS_STATUS": bars})
+                self.assertEqual(start.status, status, start.output + start.errors)
+                self.assertEqual(start.called("relief_tried.py"),
+                                 [f"relief_tried.py {RESULTS}/u73/relief/report.json"])
+                self.assertEqual(len(start.called("judge_bars.py")), 1, start.output)
+                if line:
+                    self.assertIn(line, start.release_lines())
+
+    # A clean baseline sets no pin-access pair, so its thresholds step
+    # fails, and the bars are judged all the same
+    def test_failed_thresholds_still_judge_bars(self):
+        self.router_started()
+        start = self.start("router", "73", env={"STAND_IN_MAKE_FAIL": "router_thresholds"})
+        self.assertIn(f"release: thresholds FAILED, see {LOGS}/thresholds.log", start.release_lines())
+        self.assertEqual(len(start.called("judge_bars.py")), 1, start.output)
+        self.assertEqual(start.status, 0, start.output + start.errors)
+
+    #--------------------------------------------------------------------------
     # Resume
     #--------------------------------------------------------------------------
     def test_second_start_resumes_finished_parts(self):
