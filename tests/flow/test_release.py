@@ -243,7 +243,8 @@ class Release(unittest.TestCase):
             self.assertNotRegex(line, r"resumed|up to date", "a first start logged a resume")
 
         said = write(self.folder / "stage_lines", "stage.py: noc_router/u73_baseline cts is up to date\n"
-                                                  "stage.py: noc_router/u73_baseline grt is up to date\n")
+                                                  "stage.py: noc_router/u73_baseline grt is up to date\n"
+                                                  "step_stamp: replay up to date, made 2026-12-01\n")
         second = self.start("router", "73", env={"STAND_IN_MAKE_OUTPUT": str(said)})
         lines = second.release_lines()
         self.assertEqual(lines[1], f"release: resumed in {LOGS}, begun before at {begun}", lines)
@@ -256,7 +257,7 @@ class Release(unittest.TestCase):
                 f"no up-to-date line of {part}:\n{second.output}")
             self.assertFalse([line for line in lines if line.startswith(f"release: {part} started")],
                              second.output)
-        self.assertIn("release: baseline resumed, up to date in build/: cts, grt", lines)
+        self.assertIn("release: baseline resumed, up to date in build/: cts, grt, replay", lines)
 
         third = self.start("router", "73")
         starts = read(self.tree / LOGS / "starts").splitlines()
@@ -285,6 +286,22 @@ class Release(unittest.TestCase):
                          third.output)
         fourth = self.start("router", "73")
         self.assertEqual(fourth.signed_off(), [], fourth.output)
+
+    # Sign-off runs unstamped without the pending list, and a part whose
+    # command passed on inputs it could not all read ends with status 2, so
+    # its run fails
+    def test_signoff_on_unreadable_inputs_runs_unstamped(self):
+        self.inputs(RESULTS, "u73")
+        for run in RUNS:
+            self.report(f"u73_{run}")
+        (self.tree / "signoff" / "pending").unlink()
+        first = self.start("router", "73")
+        self.assertEqual(first.signed_off(), ["u73_baseline", "u73_noedit", "u73_relief"],
+                         first.output + first.errors)
+        for run in RUNS:
+            self.assertFalse((self.tree / LOGS / f"signoff_{run}.stamp").exists())
+        self.assertNotEqual(first.status, 0, first.output)
+        self.assertIn("release: a run failed", first.release_lines())
 
     # The final database is no input of the sign-off stamp, so only the
     # report's record of it sees its content change
