@@ -5,6 +5,7 @@
 import json
 import os
 import shutil
+import signal
 import subprocess
 import unittest
 
@@ -300,6 +301,30 @@ class RouteBudget(unittest.TestCase):
         self.started(works["route"], "route", *route)
         self.finish(route)
         self.assertEqual(self.ledger(flow), [])
+
+    # A route that fails or is stopped by SIGINT removes its own entry. One
+    # killed outright leaves it until the next reading finds it gone.
+    def test_ended_routes_leave_the_ledger(self):
+        flow = Flow("budget_ended")
+        works = self.routes(flow, {"failed": None, "stopped": None, "killed": None, "next": None})
+        failed = flow.stage(works["failed"], "failed", ["droute"], env={"STAND_IN_FAIL": "do-5_2_route"},
+                            check=False)
+        self.assertNotEqual(failed.status, 0, failed.output)
+        self.assertEqual(self.ledger(flow), [], "a failed route left its entry")
+
+        stopped = self.hold_route(flow, works["stopped"], "stopped")
+        stopped[0].send_signal(signal.SIGINT)
+        self.assertNotEqual(stopped[0].wait(30), 0)
+        self.assertEqual(self.ledger(flow), [], "a route stopped by SIGINT left its entry")
+
+        killed = self.hold_route(flow, works["killed"], "killed")
+        killed[0].kill()
+        killed[0].wait()
+        self.assertEqual([entry["route"] for entry in self.ledger(flow)], [f"{DESIGN}/killed"])
+        following = self.hold_route(flow, works["next"], "next")
+        self.assertNotIn(" waits ", read(following[2]))
+        self.assertEqual([entry["route"] for entry in self.ledger(flow)], [f"{DESIGN}/next"])
+        self.finish(following)
 
     # The ledger and lock lie in TMPDIR, so routes started with different
     # temporary folders do not see each other and are not held to one budget
