@@ -326,6 +326,19 @@ class RouteBudget(unittest.TestCase):
         self.assertEqual([entry["route"] for entry in self.ledger(flow)], [f"{DESIGN}/next"])
         self.finish(following)
 
+    # A waiting route is a route of the ledger as well, and SIGINT stops it
+    # before it runs
+    def test_waiting_route_stopped_by_sigint_leaves_the_ledger(self):
+        flow = Flow("budget_stopped_waiting")
+        works = self.routes(flow, {"running": None, "waiting": None})
+        running = self.hold_route(flow, works["running"], "running")
+        waiting = self.held_waiting(flow, works["waiting"], "waiting")
+        waiting[0].send_signal(signal.SIGINT)
+        self.assertNotEqual(waiting[0].wait(30), 0)
+        self.assertEqual([entry["route"] for entry in self.ledger(flow)], [f"{DESIGN}/running"],
+                         "a waiting route stopped by SIGINT left its entry")
+        self.finish(running)
+
     # The ledger and lock lie in TMPDIR, so routes started with different
     # temporary folders do not see each other and are not held to one budget
     def test_other_temporary_folder_does_not_share(self):
