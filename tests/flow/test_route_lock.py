@@ -44,6 +44,12 @@ class RouteBudget(unittest.TestCase):
         self.processes = []
         self.releases = []
 
+        # A shell that starts the tests in the background ignores SIGINT,
+        # and the stage scripts would inherit that, so Python's own handler
+        # is put back for them
+        previous = signal.signal(signal.SIGINT, signal.default_int_handler)
+        self.addCleanup(signal.signal, signal.SIGINT, previous)
+
     # A failed test releases its held route before it stops the scripts,
     # so that no stand-in step is left waiting
     def tearDown(self):
