@@ -2,6 +2,7 @@
 # flowtools.py  Stand-in flow folders and stage script calls
 #==============================================================================
 
+import hashlib
 import os
 import shutil
 import subprocess
@@ -9,8 +10,12 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-STAGE_SCRIPT = ROOT / "flow" / "stage.py"
-LOOKAHEAD_SCRIPT = ROOT / "flow" / "lookahead.tcl"
+
+# A copy with a planted fault can stand in for each script
+STAGE_SCRIPT = Path(os.environ.get("STAGE_SCRIPT") or ROOT / "flow" / "stage.py")
+LOOKAHEAD_SCRIPT = Path(os.environ.get("LOOKAHEAD_SCRIPT") or ROOT / "flow" / "lookahead.tcl")
+STEP_STAMP_SCRIPT = Path(os.environ.get("STEP_STAMP_SCRIPT") or ROOT / "flow" / "step_stamp.py")
+RELEASE_SCRIPT = Path(os.environ.get("RELEASE_SCRIPT") or ROOT / "flow" / "release.sh")
 
 # The tool starts the script in openroad, which refuses some commands that
 # tclsh allows at the top level of a script (a return outside a proc)
@@ -23,6 +28,7 @@ PLACE_STAGES = ["synth", "floorplan", "place", "groute"]
 CONTINUE_STAGES = ["seed", "cts", "grt", "droute", "final"]
 ORDER = PLACE_STAGES + CONTINUE_STAGES
 LOCK_NAME = "congrelief-detailed-route.lock"
+LEDGER_NAME = "congrelief-detailed-route.ledger"
 
 # ORFS steps of each stage, as the stand-in logs them. The seed stage only
 # copies files and calls none.
@@ -44,7 +50,7 @@ STAGE_LOGS = {"cts": "4_1_cts.log", "grt": "5_1_grt.log", "droute": "5_2_route.l
 # Variables of the calling shell that would reach the stand-in or the
 # scripts under test
 CLEARED = ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES", "NUM_CORES",
-           "TMPDIR", "TEMP", "TMP", "FLOW_HOME")
+           "TMPDIR", "TEMP", "TMP", "FLOW_HOME", "PLATFORM")
 CLEARED_PREFIXES = ("STAND_IN_", "LOOKAHEAD_", "CONGRELIEF_")
 
 
@@ -57,6 +63,19 @@ def write(path, text):
 
 def read(path):
     return Path(path).read_text()
+
+
+def digest(path):
+    return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+
+
+def rewrite(path, text):
+    """Other content of the same size and date"""
+    path = Path(path)
+    status = path.stat()
+    assert len(text) == status.st_size, "the new content must keep the size"
+    path.write_text(text)
+    os.utime(path, ns=(status.st_atime_ns, status.st_mtime_ns))
 
 
 def stand_in_log(stage, variant):
@@ -184,9 +203,10 @@ class Flow:
         write(Path(folder) / f"{name}.sdc", constraints)
         return odb
 
-    def lookahead(self, name, database, constraints, make_args="", env=None):
-        """A look-ahead run by flow/lookahead.tcl on a database with no SDC
-        beside it, as the tool leaves a replayed copy; returns its folder"""
+    def start_lookahead(self, name, database, constraints, make_args="", env=None):
+        """flow/lookahead.tcl on a database with no SDC beside it, as the
+        tool leaves a replayed copy; returns its result and folder. A
+        variable given as None is left unset."""
         inputs = self.folder / "tool" / name
         odb = write(inputs / "replayed.odb", database)
         sdc = write(inputs / "3_6_groute.sdc", constraints)
@@ -196,9 +216,15 @@ class Flow:
                      "LOOKAHEAD_DESIGN": DESIGN, "LOOKAHEAD_PLATFORM": "asap7",
                      "LOOKAHEAD_SDC": str(sdc), "LOOKAHEAD_MAKE_ARGS": make_args}
         variables.update(env or {})
-        result = subprocess.run(LOOKAHEAD_COMMAND, env=self.environment(variables),
-                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                timeout=120)
+        environment = {name: value for name, value in self.environment(variables).items()
+                       if value is not None}
+        result = subprocess.run(LOOKAHEAD_COMMAND, env=environment, stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, text=True, timeout=120)
+        return result, out
+
+    def lookahead(self, name, database, constraints, make_args="", env=None):
+        """A look-ahead that must pass; returns its folder"""
+        result, out = self.start_lookahead(name, database, constraints, make_args, env)
         if result.returncode != 0:
             log = out / "stages.log"
             raise AssertionError(f"lookahead.tcl exited {result.returncode}:\n{result.stdout}\n"
