@@ -122,8 +122,11 @@ signoff_run() {
     signoff run $config --only $checks \
         -D variant=$variant -D final=$2 --out $out > "$logs/signoff_$1.log" 2>&1
     echo "release: signoff_$1 $(tail -n 1 "$logs/signoff_$1.log")"
-    python3 flow/step_stamp.py done $logs/signoff_$1.stamp "${options[@]}" >> "$logs/signoff_$1.stamp.log"
-    test -f $out/report.json
+    local stamped=0
+    python3 flow/step_stamp.py done $logs/signoff_$1.stamp "${options[@]}" >> "$logs/signoff_$1.stamp.log" 2>&1 ||
+        stamped=$?
+    [ $stamped = 0 ] || echo "release: signoff_$1 not stamped, see $logs/signoff_$1.stamp.log"
+    test -f $out/report.json && [ $stamped = 0 ]
 }
 
 # Global route at placement and the tool's configuration

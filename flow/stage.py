@@ -376,15 +376,20 @@ class RouteBudget:
     def __enter__(self):
         self.lock = open(ROUTE_LOCK, "a")
         said = None
-        while True:
-            admitted, why = self.edit(self.try_admit)
-            if admitted:
-                return self
-            if why != said:
-                print(f"stage.py: {self.name} waits for the detailed routes running elsewhere: "
-                      f"{why} ({ROUTE_LOCK})", flush=True)
-                said = why
-            time.sleep(ROUTE_POLL_SECONDS)
+        try:
+            while True:
+                admitted, why = self.edit(self.try_admit)
+                if admitted:
+                    return self
+                if why != said:
+                    print(f"stage.py: {self.name} waits for the detailed routes running elsewhere: "
+                          f"{why} ({ROUTE_LOCK})", flush=True)
+                    said = why
+                time.sleep(ROUTE_POLL_SECONDS)
+        except BaseException:
+            # A route stopped while it waits takes its entry out, as one that ends does
+            self.__exit__()
+            raise
 
     def __exit__(self, *error):
         self.edit(lambda entries: ([entry for entry in entries
