@@ -309,3 +309,19 @@ without probes, 11 s and 10 s, the drop with probes, 15 s).
 The testbench was not run on a netlist of any set, and no flow was run
 from synthesis with the changed ``ni_rx.sv``, whose stamps no longer
 match the builds kept so far.
+
+6. Tree stage started and stopped
+=================================
+
+The ramp steps 75%, 76% and 77% ran again through the global route at
+placement on commit be17798, side by side with three cores each and at
+low priority beside the router's relief run, and each then started its
+tree stage (``flow/stage.py --stages seed,cts,grt``). All three global
+routes at placement ended within 38 minutes. The tree stage's timing
+repair was still running after about 45 minutes, at 75% near iteration
+240 with setup WNS -113 ps and TNS -14.0 ns. The interface RTL had
+changed in the meantime (section 5), which makes these databases stale,
+so the three runs were stopped to give their cores to the relief run,
+and their figures are not used. No tree stage, global route after the
+tree or detailed route of the drop has ended, and none of its steps has
+a measured route peak.
