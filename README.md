@@ -173,7 +173,10 @@ The following are open.
   and the release target fails a relief run that tried nothing with spots
   open (`flow/relief_tried.py`). Both are unit-tested
   (`trial_min.test`, `test_relief_tried.py`). The fix has not run on a
-  slower machine; its full-size run on this machine is `runs/router_trial_min.rst`.
+  slower machine. At full size on this machine it made 42 trials and kept
+  three of release 1.0's paddings, and the run was stopped in its final
+  check, whose relief list waited behind both prefixes for the route
+  (`runs/router_trial_min.rst`, known issue 72).
 - Release 2.0 is not reached. The scratchpad is written, its bench passes
   short and long, and ramp steps 1 to 4 are placed and globally routed,
   but no step has a detailed route, so it is not frozen
@@ -434,3 +437,12 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     the next bank edge. Its specification 2.7 is not quite true of the
     RTL, since grant paths into `spm_req_xbar` skip the FIFO's read
     multiplexer and the response push lies outside both read-path modules.
+72. *weak* The final check's detailed steps take the route in the order
+    they ask for it, so a prefix can go before the relief list, whose
+    verdict then comes last and the early stop saves nothing. In the run
+    with `trial_min` both prefixes went first, and the run was stopped
+    by hand 217 minutes in, before its verdict (`runs/router_trial_min.rst`).
+    The route budget of 40 GB would let two such routes run at once, but
+    the relief list is not yet given the first place.
+73. *weak* Each tool run leaves an empty folder `congrelief-PID` in
+    `TMPDIR`, about 3,700 after a day of tests.
