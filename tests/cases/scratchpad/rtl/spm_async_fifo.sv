@@ -3,11 +3,21 @@
 //==============================================================================
 // The writer pushes only when it knows a slot is free and the reader pops
 // only when rd_empty is low, so neither side checks the other here.
+//
+// With FETCH set, a second read pointer runs ahead of the first. It takes
+// words in order (fetch_en, fetch_empty) and shows a field of each
+// (fetch_data), and rd_en then frees them. rd_data shows the word at the
+// first pointer as this cycle's rd_en leaves it, so the reader frees a word
+// a cycle after it has done with it and still sees the next one at once. A
+// slot is free to the writer only once rd_en has passed it.
 module spm_async_fifo #(
   parameter int W             = 52,
   parameter int DEPTH         = 16,
   parameter bit WR_SYNC_RESET = 1'b0,
-  parameter bit RD_SYNC_RESET = 1'b0
+  parameter bit RD_SYNC_RESET = 1'b0,
+  parameter bit FETCH         = 1'b0,
+  parameter int FETCH_LSB     = 0,
+  parameter int FETCH_W       = 1
 ) (
   input  logic         wr_clk,
   input  logic         wr_rst_n,
@@ -19,7 +29,11 @@ module spm_async_fifo #(
   input  logic         rd_rst_n,
   input  logic         rd_en,
   output logic [W-1:0] rd_data,
-  output logic         rd_empty
+  output logic         rd_empty,
+
+  input  logic               fetch_en,
+  output logic [FETCH_W-1:0] fetch_data,
+  output logic               fetch_empty
 );
   localparam int AW = $clog2(DEPTH);
 
@@ -52,5 +66,21 @@ module spm_async_fifo #(
   );
 
   assign rd_empty = (rd_gray == wr_gray_sync);
-  assign rd_data  = mem[rd_addr];
+
+  if (FETCH) begin : g_fetch
+    logic [AW-1:0] fetch_addr;
+    logic [AW:0]   fetch_gray;
+
+    spm_gray_counter #(.W (AW + 1), .SYNC_RESET (RD_SYNC_RESET)) u_fetch_ptr (
+      .clk (rd_clk), .rst_n (rd_rst_n), .advance (fetch_en), .addr (fetch_addr), .gray (fetch_gray)
+    );
+
+    assign fetch_empty = (fetch_gray == wr_gray_sync);
+    assign fetch_data  = mem[fetch_addr][FETCH_LSB +: FETCH_W];
+    assign rd_data     = mem[rd_addr + AW'(rd_en)];
+  end else begin : g_plain
+    assign fetch_empty = 1'b1;
+    assign fetch_data  = '0;
+    assign rd_data     = mem[rd_addr];
+  end
 endmodule

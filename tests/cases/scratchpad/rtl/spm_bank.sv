@@ -8,6 +8,7 @@ module spm_bank #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          read_rst_n,
   input  logic          enable,
   input  logic [PW-1:0] port,
   input  logic          write,
@@ -21,13 +22,15 @@ module spm_bank #(
   logic [RW-1:0] row_q;
   logic [CW-1:0] code_q;
   logic [PW-1:0] port_q;
-  logic          macro_read_q, out_valid_q;
+  logic          read_tag_q, macro_read_q, out_valid_q;
   logic [PW-1:0] macro_port_q, out_port_q;
   logic [CW-1:0] dout, rdata_q;
 
   // Macro inputs
   // Only the enables are reset, and synchronously, so that a reset edge can
-  // cancel an access but never change or redirect one.
+  // cancel an access but never change or redirect one. They take the bank
+  // reset alone, because an access already granted has moved its arbiter on
+  // and must reach the macro through a port reset.
   always_ff @(posedge clk)
     if (!rst_n) begin
       men_q <= 1'b0;
@@ -57,12 +60,16 @@ module spm_bank #(
   );
 
   // Read data register and its tag
+  // The tag takes either reset from the macro's input stage on, so a read
+  // that reaches the macro through a port reset returns no data.
   always_ff @(posedge clk)
-    if (!rst_n) begin
+    if (!read_rst_n) begin
+      read_tag_q   <= 1'b0;
       macro_read_q <= 1'b0;
       out_valid_q  <= 1'b0;
     end else begin
-      macro_read_q <= ren_q;
+      read_tag_q   <= enable && !write;
+      macro_read_q <= read_tag_q;
       out_valid_q  <= macro_read_q;
     end
 

@@ -16,8 +16,9 @@ module spm_reset_ctrl (
     .clk (port_clock), .rst_n (rst_port_n & rst_bank_n), .d (1'b1), .q (port_rst_n)
   );
 
-  // Bank domain. The arbiters take the bank reset alone, the bank sides of
-  // the FIFOs and the bank accesses either reset.
+  // Bank domain. The arbiters and the accesses they grant take the bank
+  // reset alone, the bank sides of the FIFOs, the head queues and the reads
+  // in flight either reset.
   spm_sync_2ff u_bank_reset (
     .clk (bank_clock), .rst_n (rst_bank_n), .d (1'b1), .q (bank_rst_n)
   );

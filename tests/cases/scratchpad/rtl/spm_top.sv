@@ -31,9 +31,13 @@ module spm_top #(
   localparam int PW = $clog2(PORTS);
   localparam int BW = $clog2(BANKS);
   localparam int RW = AW - BW;
-  localparam int QW = 1 + AW + CW;  // request FIFO entry {write, addr, code}
+  localparam int QW = 1 + AW + DW;  // request FIFO entry {write, addr, data}
   localparam int XW = 1 + RW + CW;  // bank request {write, row, code}
   localparam int SW = DW + 2;       // response FIFO entry {uncorrectable, corrected, data}
+
+  // Head queue entries, one for each bank cycle of the credit loop: queue,
+  // returned credit and counted credit
+  localparam int HEAD_DEPTH = 3;
 
   // Parameter checks, elaboration stops on an unknown module
   if (PORTS != 4 || BANKS < 2 || (BANKS & (BANKS - 1)) != 0 || AW <= BW ||
@@ -69,45 +73,69 @@ module spm_top #(
   assign bank_ready = bank_up;
 
   // Bank-side view of the ports
-  logic [PORTS-1:0]    head_valid, head_pop;
-  logic [PORTS*XW-1:0] head_request;
-  logic [PORTS*BW-1:0] head_bank;
-  logic [BANKS*PORTS-1:0] grant;
-  logic [BANKS*CW-1:0] bank_rdata;
-  logic [BANKS-1:0]    bank_read_valid;
-  logic [BANKS*PW-1:0] bank_read_port;
+  logic [PORTS-1:0]       head_pop;
+  logic [PORTS*BANKS-1:0] head_request;
+  logic [PORTS*XW-1:0]    issued;
+  logic [BANKS*PORTS-1:0] grant, granted;
+  logic [BANKS*CW-1:0]    bank_rdata;
+  logic [BANKS-1:0]       bank_read_valid;
+  logic [BANKS*PW-1:0]    bank_read_port;
 
   //----------------------------------------------------------------------------
   // Ports
   //----------------------------------------------------------------------------
   for (genvar p = 0; p < PORTS; p++) begin : g_port
-    logic          push, full, empty, pop, response_empty, response_push;
-    logic [CW-1:0] code, response_code;
+    logic          push, full, empty, take, returned, pop, response_empty, response_valid;
     logic [QW-1:0] head;
+    logic [BW-1:0] fetched;
+    logic [CW-1:0] response_code;
     logic [SW-1:0] response, response_head, rsp_entry;
 
     // Request path
-    spm_secded_enc #(.DW (DW), .CW (CW)) u_encoder (
-      .data (req_wdata[p*DW +: DW]),
-      .code (code)
-    );
-
+    // The FIFO keeps each word until its grant. Its fetch pointer hands the
+    // word's bank to the head queue beside the arbiters, and its read
+    // pointer frees the word the cycle after the grant.
     spm_async_fifo #(
-      .W (QW), .DEPTH (REQ_DEPTH), .WR_SYNC_RESET (1'b0), .RD_SYNC_RESET (1'b1)
+      .W (QW), .DEPTH (REQ_DEPTH), .WR_SYNC_RESET (1'b0), .RD_SYNC_RESET (1'b1),
+      .FETCH (1'b1), .FETCH_LSB (DW), .FETCH_W (BW)
     ) u_req_fifo (
-      .wr_clk   (port_clock), .wr_rst_n (port_rst_n), .wr_en (push),        .wr_data ({req_write[p], req_addr[p*AW +: AW], code}), .wr_full  (full),
-      .rd_clk   (clk_bank),   .rd_rst_n (link_rst_n), .rd_en (head_pop[p]), .rd_data (head),                                      .rd_empty (empty)
+      .wr_clk   (port_clock), .wr_rst_n (port_rst_n), .wr_en (push), .wr_data ({req_write[p], req_addr[p*AW +: AW], req_wdata[p*DW +: DW]}), .wr_full  (full),
+      .rd_clk   (clk_bank),   .rd_rst_n (link_rst_n), .rd_en (returned), .rd_data (head), .rd_empty (),
+      .fetch_en (take),       .fetch_data (fetched),  .fetch_empty (empty)
     );
 
-    assign head_valid[p]             = !empty;
-    assign head_bank[p*BW +: BW]     = head[CW +: BW];
-    assign head_request[p*XW +: XW]  = {head[QW-1], head[CW+BW +: RW], head[CW-1:0]};
+    spm_fetch #(.CREDITS (HEAD_DEPTH)) u_fetch (
+      .clk      (clk_bank),
+      .rst_n    (link_rst_n),
+      .empty    (empty),
+      .returned (returned),
+      .take     (take)
+    );
+
+    spm_head_tag #(.DEPTH (HEAD_DEPTH), .BANKS (BANKS)) u_head_tag (
+      .clk      (clk_bank),
+      .rst_n    (link_rst_n),
+      .push     (take),
+      .bank     (fetched),
+      .pop      (head_pop[p]),
+      .returned (returned),
+      .request  (head_request[p*BANKS +: BANKS])
+    );
+
+    spm_issue #(.AW (AW), .BW (BW), .DW (DW), .CW (CW)) u_issue (
+      .clk    (clk_bank),
+      .head   (head),
+      .issued (issued[p*XW +: XW])
+    );
 
     // Response path
     spm_rsp_xbar #(.BANKS (BANKS), .PW (PW), .PORT (p), .W (CW)) u_rsp_xbar (
+      .clk        (clk_bank),
+      .rst_n      (link_rst_n),
       .bank_data  (bank_rdata),
       .bank_valid (bank_read_valid),
       .bank_port  (bank_read_port),
+      .port_valid (response_valid),
       .port_data  (response_code)
     );
 
@@ -118,18 +146,13 @@ module spm_top #(
       .uncorrectable (response[DW+1])
     );
 
-    always_comb begin
-      response_push = 1'b0;
-      for (int b = 0; b < BANKS; b++)
-        response_push |= bank_read_valid[b] && bank_read_port[b*PW +: PW] == PW'(p);
-    end
-
     // The port's read credits keep a slot free for every read in flight
     spm_async_fifo #(
       .W (SW), .DEPTH (RSP_DEPTH), .WR_SYNC_RESET (1'b1), .RD_SYNC_RESET (1'b0)
     ) u_rsp_fifo (
-      .wr_clk   (clk_bank),   .wr_rst_n (link_rst_n), .wr_en (response_push), .wr_data (response),      .wr_full  (),
-      .rd_clk   (port_clock), .rd_rst_n (port_rst_n), .rd_en (pop),           .rd_data (response_head), .rd_empty (response_empty)
+      .wr_clk   (clk_bank),   .wr_rst_n (link_rst_n), .wr_en (response_valid), .wr_data (response),      .wr_full  (),
+      .rd_clk   (port_clock), .rd_rst_n (port_rst_n), .rd_en (pop),            .rd_data (response_head), .rd_empty (response_empty),
+      .fetch_en (1'b0),       .fetch_data (),         .fetch_empty ()
     );
 
     // Handshake and response register
@@ -159,34 +182,36 @@ module spm_top #(
   //----------------------------------------------------------------------------
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [PORTS-1:0] request;
-    logic [PW-1:0]    grant_index;
+    logic [PW-1:0]    granted_index;
     logic [XW-1:0]    bank_request;
 
+    // A grant at the edge on which a port reset clears the head queues is
+    // carried out, and the bank drops its read data
     for (genvar p = 0; p < PORTS; p++) begin : g_request
-      // No grant while a port reset holds the bank accesses, so that the
-      // arbiter never moves on past a request that the reset drops
-      assign request[p] = head_valid[p] && head_bank[p*BW +: BW] == BW'(b) && link_rst_n;
+      assign request[p] = head_request[p*BANKS + b];
     end
 
     spm_rr_arbiter #(.N (PORTS)) u_arbiter (
-      .clk         (clk_bank),
-      .rst_n       (bank_rst_n),
-      .request     (request),
-      .grant       (grant[b*PORTS +: PORTS]),
-      .grant_index (grant_index)
+      .clk           (clk_bank),
+      .rst_n         (bank_rst_n),
+      .request       (request),
+      .grant         (grant[b*PORTS +: PORTS]),
+      .granted       (granted[b*PORTS +: PORTS]),
+      .granted_index (granted_index)
     );
 
     spm_req_xbar #(.PORTS (PORTS), .W (XW)) u_req_xbar (
-      .port_request (head_request),
-      .grant        (grant[b*PORTS +: PORTS]),
+      .port_request (issued),
+      .grant        (granted[b*PORTS +: PORTS]),
       .bank_request (bank_request)
     );
 
     spm_bank #(.RW (RW), .CW (CW), .PW (PW)) u_bank (
       .clk        (clk_bank),
-      .rst_n      (link_rst_n),
-      .enable     (|grant[b*PORTS +: PORTS]),
-      .port       (grant_index),
+      .rst_n      (bank_rst_n),
+      .read_rst_n (link_rst_n),
+      .enable     (|granted[b*PORTS +: PORTS]),
+      .port       (granted_index),
       .write      (bank_request[XW-1]),
       .row        (bank_request[CW +: RW]),
       .code       (bank_request[CW-1:0]),

@@ -160,6 +160,54 @@ module smoke_spm;
     all_ports();
   endtask
 
+  // Bank rate. A port that streams to consecutive banks reaches one bank a
+  // bank cycle, and ports on banks of their own reach them side by side. The
+  // port clock is faster, so the request FIFOs stay full meanwhile.
+  logic [15:0] bank_enable;
+  int          accesses = 0;
+
+  for (genvar b = 0; b < 16; b++) begin : g_enable
+    assign bank_enable[b] = dut.g_bank[b].u_bank.u_sram.g_256x48.u_macro.A_MEN;
+  end
+
+  always @(posedge clk_bank) accesses += $countones(bank_enable);
+
+  task automatic stream(int p, int first_bank, int banks);
+    for (int k = 0; k < 120; k++)
+      request(p, 1'b1, AW'(first_bank + k % banks + 16 * (128 + k % 64)), pattern(p, k));
+  endtask
+
+  task automatic rate_check(bit spread);
+    int start, expected_rate;
+    expected_rate = spread ? PORTS : 1;
+    fork
+      stream(0, 0, spread ? 4 : 16);
+      begin if (spread) stream(1, 4, 4); end
+      begin if (spread) stream(2, 8, 4); end
+      begin if (spread) stream(3, 12, 4); end
+      begin
+        repeat (60) @(posedge clk_bank);
+        start = accesses;
+        repeat (40) @(posedge clk_bank);
+        if (accesses - start != 40 * expected_rate) begin
+          $display("ERROR rate: %0d accesses in 40 bank cycles, %0d expected", accesses - start, 40 * expected_rate);
+          errors++;
+        end
+      end
+    join
+  endtask
+
+  // Run as a process of its own, because the simulator's C++ splitting
+  // fails on a single initial block that inlines every task
+  bit rate_begin = 1'b0, rate_end = 1'b0;
+
+  initial begin
+    wait (rate_begin);
+    rate_check(1'b0);
+    rate_check(1'b1);
+    rate_end = 1'b1;
+  end
+
   // Stored-word flip through the kit model
   task automatic flip(logic [AW-1:0] addr, logic [47:0] mask);
     case (addr[3:0])
@@ -181,6 +229,8 @@ module smoke_spm;
     rst_bank_n = 1;
     wait (bank_ready);
     all_ports();
+    rate_begin = 1'b1;
+    wait (rate_end);
 
     // Single errors in a data bit and a check bit, then a double error
     request(1, 1'b1, 12'h105, 32'h1234_5678);
