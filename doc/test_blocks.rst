@@ -1022,6 +1022,42 @@ a write of one word from two ports in the same cycle therefore take the
 arbiter's order, and the read returns the old data when it is served
 first.
 
+On the bank side every path that spans the logic band starts and ends at a
+register, so that no bank-clock path crosses the band more than once in a
+cycle (section 2.8). Each request FIFO keeps a word until the word is
+granted. A second read pointer of the FIFO fetches the bank of each word,
+one-hot, into a head queue of three entries (``spm_head_tag``) against
+credits that the queue returns. The head queues hold nothing else, so
+they can stand among the arbiters, and the loop from a queue's head
+through the arbiters and back holds no FIFO storage and no word. Each
+bank's arbiter chooses among the four heads that name its bank, and the
+grant pops the chosen head and is registered beside the arbiter. In the
+same cycle the FIFO's oldest word, with its check bits from the SECDED
+encoder, is registered by ``spm_issue``, and the two registers drive the
+bank's request crossbar in the next cycle, in which the FIFO frees the
+word. A read's data is registered at its bank and again after the
+response crossbar, ahead of the decoder.
+
+A credit spends at least one bank cycle in each of three places before it
+admits the next word: the head queue, the queue's returned-credit register
+and the fetch pointer's counter. Three entries therefore let each port issue
+one request in every bank cycle, and two would allow two in three. The
+stages of an uncontested read are given in the following table, counted in
+bank clock edges from the cycle in which the bank side first sees the
+request in its FIFO.
+
+====  ==========================================  ===================================
+Edge  Register or storage written                 Unit
+====  ==========================================  ===================================
+1     head queue bank                             ``spm_head_tag``
+2     grant and issued word                       ``spm_rr_arbiter``, ``spm_issue``
+3     macro inputs                                ``spm_bank``
+4     macro access                                RM_IHPSG13_1P_256x48_c2_bm_bist
+5     read data and its tag                       ``spm_bank``
+6     response register                           ``spm_rsp_xbar``
+7     response FIFO storage                       ``spm_async_fifo``
+====  ==========================================  ===================================
+
 2.2 Ports
 ---------
 
@@ -1077,21 +1113,26 @@ Parameter        Default  Meaning
                           may have outstanding
 ===============  =======  ===============================================================
 
-The cell count is estimated by unit in the following table. The baseline
-run record replaces it with the synthesis figures.
+The cell count by unit is given in the following table, as the RTL
+checks' synthesis maps each unit with its hierarchy kept
+(``tests/cases/scratchpad/rtl_checks``, ``sg13g2_stdcell``, ABC's default
+script). The flat synthesis of the stock flow, whose delay script and
+buffers make it about twice as large, gives 43,461 cells
+(``runs/scratchpad_pipeline.rst``).
 
 ===============================================  =====  ================
-Unit                                             Count  Cells, estimate
+Unit                                             Count  Cells
 ===============================================  =====  ================
-Request FIFO, 16 entries of 52 bits              4      9,800
-Response FIFO, 8 entries of 34 bits              4      3,100
-SECDED encoder                                   4      500
-Request crossbar and bank arbiter                16     2,900
-Bank input and output registers                  16     1,450
-Response crossbar                                4      2,300
-SECDED decoder                                   4      1,200
-Pointers, synchronizers and control                     300
-Total after synthesis                                   21,550
+Request FIFO, 16 entries of 45 bits              4      7,850
+Response FIFO, 8 entries of 34 bits              4      2,700
+Head queue, credits and issue register           4      1,300
+SECDED encoder                                   4      300
+Request crossbar and bank arbiter                16     2,950
+Bank input and output registers                  16     1,700
+Response crossbar and register                   4      2,000
+SECDED decoder                                   4      750
+Pointers, synchronizers and control                     1,200
+Total after synthesis                                   20,750
 ===============================================  =====  ================
 
 With the buffers and repair of the stock flow the block comes to about
@@ -1125,10 +1166,14 @@ time. Of the registers that drive the macro's inputs only the enables
 have a reset, and it is synchronous, so an asynchronous reset never changes
 a macro input between clock edges. The address, data and mask registers
 have none and take zeros from the crossbar when idle, so a reset edge can
-cancel an access but never redirect it. Every register of the bank domain
-is reset synchronously by the synchronized bank reset, so a reset acts at
-the first bank clock edge after its assertion, while the port side's
-asynchronous clear closes the ports at once.
+cancel an access but never redirect it. The enables and the registered
+grants take the bank reset alone, so an access granted before a port reset
+still reaches its macro, as its arbiter has already moved on. The tag that
+carries a read's data to the response crossbar takes either reset from the
+macro's input stage on, so that read's data is dropped. Every register of
+the bank domain is reset synchronously by the synchronized bank reset, so
+a reset acts at the first bank clock edge after its assertion, while the
+port side's asynchronous clear closes the ports at once.
 
 ``rsp_corrected`` is set for a single error in any of the 39 stored bits,
 check and parity bits included. ``rsp_uncorrectable`` is set for a word
@@ -1153,10 +1198,10 @@ The block has two clocks, given in the following table.
 =============  ===============================  =============================================
 Clock          Func mode / slow mode            Drives
 =============  ===============================  =============================================
-port clock     ``clk_port`` / ``clk_slow``      port logic, encoders, the port sides of the
-                                                FIFOs
-bank clock     ``clk_bank`` / ``clk_bank``      arbiters, crossbars, decoders, bank
-                                                registers, macros, the bank sides of the FIFOs
+port clock     ``clk_port`` / ``clk_slow``      port logic, the port sides of the FIFOs
+bank clock     ``clk_bank`` / ``clk_bank``      head queues, encoders, arbiters, crossbars,
+                                                decoders, bank registers, macros, the bank
+                                                sides of the FIFOs
 =============  ===============================  =============================================
 
 The port clock passes through a clock multiplexer built from library
@@ -1190,12 +1235,12 @@ Part                       Port reset alone                 Bank reset alone
 ``req_ready``              low in all four ports            low in all four ports
 ``rsp_valid``              low                              low
 ``bank_ready``             low                              low
-Request FIFOs              both sides cleared, requests     both sides cleared, requests
-                           not yet granted dropped          not yet granted dropped
+Request FIFOs and head     both sides cleared, requests     both sides cleared, requests
+queues                     not yet granted dropped          not yet granted dropped
 Response FIFOs             both sides cleared               both sides cleared
 Outstanding-read counts    cleared                          cleared
 Granted requests           writes complete, read data       the write granted at the
-                           dropped at the response FIFO     asserting edge is done fully
+                           dropped at the bank              asserting edge is done fully
                                                             or not at all
 Arbiters                   keep running                     restart at port 0
 Bank contents              kept                             kept, the macros have no reset
@@ -1210,6 +1255,8 @@ through a synchronizer. After a bank reset ``bank_ready`` and
 ``req_ready`` rise together, two port clock edges after the bank logic
 leaves reset. A write accepted before a reset and still in flight may or
 may not reach its bank, and every other word keeps its last written value.
+A grant made at the first bank clock edge after a port reset asserts, the
+edge at which the head queues clear, is carried out like any other.
 A request offered in the first port cycle with ``req_ready`` high is
 taken.
 
@@ -1220,16 +1267,20 @@ each reset ends.
 2.7 Tracing
 -----------
 
-The read path puts two combinational modules in series between registers:
-the response crossbar ``spm_rsp_xbar`` and the SECDED decoder
-``spm_secded_dec``, from the bank output registers to the storage of the
-response FIFO. Every RTL path through a cell of either module passes
-through both, so tracing by connectivity finds both as candidates and
-reports the cell as inferred with the two. The request path has the same
-form, with the read multiplexer of the request FIFO followed by the
-request crossbar ``spm_req_xbar``. The scratchpad's tracing score counts a
-tie as right when its candidates include the module that the hierarchical
-synthesis gives.
+Three pairs of modules sit in series between registers. On the read path
+the SECDED decoder ``spm_secded_dec`` stands between the response
+crossbar's register and the write port of the response FIFO. On the
+request path the read multiplexer of the request FIFO feeds the SECDED
+encoder ahead of the issue register, and the FIFO's fetch multiplexer
+feeds the bank decoder of the head queue (``spm_head_tag``). Tracing by
+connectivity can find both modules of a pair as candidates for a cell on
+such a path and then reports the cell as inferred with the two. The
+crossbars stand alone: ``spm_req_xbar`` between the issue and grant
+registers and the bank's input registers, where only the enables add
+logic of ``spm_bank``, and ``spm_rsp_xbar`` between the bank's read data
+register and its own. The scratchpad's tracing score counts a tie as right
+when its candidates include the module that the hierarchical synthesis
+gives.
 
 2.8 Floorplan
 -------------
@@ -1307,14 +1358,14 @@ tracks are the flow's (0.48 um for the vertical layers and 0.42 um for
 the horizontal ones), and no supply wire runs on Metal2 to Metal5 inside a
 channel, since the bank grid's Metal5 stripes end at the banks' edges.
 
-=====  =========  =========  ==========  ==========  ====================
-Layer  Direction  Pitch, um  Tracks/um   Adjustment  Used tracks/um
-=====  =========  =========  ==========  ==========  ====================
-Metal2 vertical   0.48       2.083       0.65        0.729
-Metal3 horizontal 0.42       2.381       0.50        1.190
-Metal4 vertical   0.48       2.083       0.15        1.771
-Metal5 horizontal 0.42       2.381       0.15        2.024
-=====  =========  =========  ==========  ==========  ====================
+======  ==========  =========  ==========  ==========  ====================
+Layer   Direction   Pitch, um  Tracks/um   Adjustment  Used tracks/um
+======  ==========  =========  ==========  ==========  ====================
+Metal2  vertical    0.48       2.083       0.65        0.729
+Metal3  horizontal  0.42       2.381       0.50        1.190
+Metal4  vertical    0.48       2.083       0.15        1.771
+Metal5  horizontal  0.42       2.381       0.15        2.024
+======  ==========  =========  ==========  ==========  ====================
 
 A vertical channel therefore carries 2.500 tracks per um, and a
 horizontal one 3.214. Metal5 also crosses the inner banks, between their
@@ -1337,16 +1388,16 @@ functional and 55 tied) and the right half 122 (49 and 73), in R0 and MX
 alike. The channels, their buses and widths
 are given in the following table.
 
-======================  ======================================  ====  ========  ===============
-Channel                 Buses                                   Pins  Pins/rate Width
-======================  ======================================  ====  ========  ===============
-inner (3 in each stack) right half of the outer bank on its     257   102.8 um  103.20 um
-                        left, left half of the one on its right                 (215 sites)
-edge (2 in each stack)  the near half of the corner outer bank  135   54.0 um   54.24 um
-                        (135 on the west, 122 on the east)                      (113 sites)
-horizontal (1 in each   at any cross-section one half bank      135   42.0 um   42.16 um
-stack)                  heading for its vertical channel
-======================  ======================================  ====  ========  ===============
+=======================  =======================================  ====  =========  ===========
+Channel                  Buses                                    Pins  Pins/rate  Width
+=======================  =======================================  ====  =========  ===========
+inner (3 in each stack)  right half of the outer bank on its      257   102.8 um   103.20 um
+                         left, left half of the one on its right                   (215 sites)
+edge (2 in each stack)   the near half of the corner outer bank   135   54.0 um    54.24 um
+                         (135 on the west, 122 on the east)                        (113 sites)
+horizontal (1 in each    at any cross-section one half bank       135   42.0 um    42.16 um
+stack)                   heading for its vertical channel
+=======================  =======================================  ====  =========  ===========
 
 The vertical channels are rounded up to whole sites. The horizontal
 channel lies between an outer bank flush with the core edge and an inner
@@ -1466,7 +1517,37 @@ as on the router, and are brought nearer the limit from the stock flow's
 later runs, as section 2.5 requires. With the clocks first set, the
 clock tree stage's repair on a trial placement (77.6%) moved the worst
 slack by nothing in 1,600 iterations over its 5,715 failing endpoints,
-which is the slowness that a period far below the limit brings. The constraints are in ``tests/cases/scratchpad/sdc``, one file
+which is the slowness that a period far below the limit brings.
+
+The request and response paths of section 2.1 were then built so that no
+bank-clock path crosses the band more than once in a cycle, and the
+encoder moved to the bank side. A band of 112 rows (step 2 of section
+2.14) placed with the same clocks (``runs/scratchpad_pipeline.rst``) gives
+the worst paths in the following table with placement parasitics. A
+period is the path's delay plus its register's setup and the uncertainty
+of 0.10 ns, and for the port clock the input budget takes 40% of the
+period.
+
+=====  ========================================  ========  ========  =========
+Clock  Worst path                                Delay     Setup     Period
+=====  ========================================  ========  ========  =========
+bank   credit return to the issue register,      7.97 ns   0.21 ns   8.28 ns
+       through the FIFO's read multiplexer and
+       the encoder
+bank   macro read data to its register           7.03 ns   0.52 ns   7.65 ns
+port   ``req_valid`` to the request FIFO's       3.21 ns   0.24 ns   5.92 ns
+       storage, after the 2.40 ns budget
+=====  ========================================  ========  ========  =========
+
+The bank path was 8.82 ns (9.11 ns of period) and the port path 4.03 ns
+after its budget (7.23 ns) at the first placement. The macro's read path
+takes 7.03 ns against 5.59 ns at the floor's table point, because an outer
+bank's read data crosses its channel to a register in the band, and the
+bank clock's worst path now lies within 0.6 ns of it. The clocks stay as
+set until the stock flow's later runs, with the repair that a tighter
+period brings, show where they can be brought.
+
+The constraints are in ``tests/cases/scratchpad/sdc``, one file
 for each mode, arranged by clock and interface, with the derates of the
 router (5% early and late on cells and nets) and port budgets of 40% of
 the port clock's period on both sides.
@@ -1519,38 +1600,40 @@ require, and the repair runs there.
 2.14 Ramp steps
 ---------------
 
-The cells to place at the end of the floorplan stage take A = 696,597.1
+The cells to place at the end of the floorplan stage take A = 717,078.1
 um2 (ties, ABC buffers and the floorplan stage's repair included), the
 same at every step, since the stage sees no placement
-(``runs/scratchpad_floorplan.rst``). With the kit's growth the final
-estimate is 835,916.5 um2, and the band needs at least 83.00 rows, so 83.
+(``runs/scratchpad_pipeline.rst``). With the kit's growth the final
+estimate is 860,493.7 um2, and the band needs at least 85.44 rows, so 86.
 The steps are given in the following table. ORFS's utilization is the cell
-and bank area at the floorplan (1,830,196 um2) over the core, as its
+and bank area at the floorplan (1,850,676 um2) over the core, as its
 floorplan report gives it.
 
 ====  ==========  ===========  ================  ===========  ===========
 Step  Band rows   Core height  Band rows, um2    Fill, est.   ORFS util.
 ====  ==========  ===========  ================  ===========  ===========
-1     112         990.36 um    1,187,372.4       70.4%        65.9%
-2     109         979.02 um    1,155,567.8       72.3%        66.7%
-3     106         967.68 um    1,123,763.2       74.4%        67.4%
-4     103         956.34 um    1,091,958.5       76.6%        68.2%
-5     101         948.78 um    1,070,755.5       78.1%        68.8%
-6     98          937.44 um    1,038,950.8       80.5%        69.6%
-7     96          929.88 um    1,017,747.8       82.1%        70.2%
-8     93          918.54 um    985,943.1         84.8%        71.0%
-9     91          910.98 um    964,740.1         86.6%        71.6%
-10    89          903.42 um    943,537.0         88.6%        72.2%
-11    87          895.86 um    922,333.9         90.6%        72.8%
-12    85          888.30 um    901,130.8         92.8%        73.5%
-13    83          880.74 um    879,927.8         95.0%        74.1%
+1     115         1,001.70 um  1,219,177.0       70.6%        65.9%
+2     112         990.36 um    1,187,372.4       72.5%        66.6%
+3     109         979.02 um    1,155,567.8       74.5%        67.4%
+4     106         967.68 um    1,123,763.2       76.6%        68.2%
+5     104         960.12 um    1,102,560.1       78.0%        68.7%
+6     101         948.78 um    1,070,755.5       80.4%        69.5%
+7     98          937.44 um    1,038,950.8       82.8%        70.4%
+8     96          929.88 um    1,017,747.8       84.5%        71.0%
+9     94          922.32 um    996,544.7         86.3%        71.5%
+10    92          914.76 um    975,341.6         88.2%        72.1%
+11    90          907.20 um    954,138.5         90.2%        72.7%
+12    88          899.64 um    932,935.4         92.2%        73.3%
+13    86          892.08 um    911,732.4         94.4%        74.0%
 ====  ==========  ===========  ================  ===========  ===========
 
 A step is run as ``make scratchpad_groute VARIANT=NAME
 FLOW_ARGS=SPM_LOGIC_ROWS=N``. Step 13 passes the floorplan check by
-14.8 um2, and at 82 rows the estimate is 96.2% and the check stops the
-floorplan stage. The placement of step 1 came out with 3.4% less cell area
-than the floorplan stage had (673,209.5 um2), so the check after
-placement is not expected to stop a step that the floorplan check passes.
-The window is checked again with the block's own growth once its first
-full run gives it.
+5,652.0 um2, and at 85 rows the estimate is 95.5%, which the check stops.
+The placement of step 2 came out with 5.8% less cell area than the
+floorplan stage had (675,363.2 um2), so the check after placement is not
+expected to stop a step that the floorplan check passes. The window is
+checked again with the block's own growth once its first full run gives
+it. The first ramp steps (``runs/scratchpad_floorplan.rst``) ran on the
+netlist before the request and response paths took their registers, whose
+cells took A = 696,597.1 um2 and put step 1 at 112 rows.
