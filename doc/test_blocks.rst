@@ -1561,7 +1561,15 @@ tracks are the flow's (0.48 um for the vertical layers and 0.42 um for
 the horizontal ones), and no supply wire runs on Metal2 to Metal5 inside a
 channel, since the bank grid's Metal5 stripes end at the banks' edges.
 
-======  ==========  =========  =========  ==========  =======
+======  ==========  =========  =========  ==========  ==============
+Layer   Direction   Pitch, um  Tracks/um  Adjustment  Used tracks/um
+======  ==========  =========  =========  ==========  ==============
+Metal2  vertical    0.48       2.083      0.65        0.729
+Metal3  horizontal  0.42       2.381      0.50        1.190
+Metal4  vertical    0.48       2.083      0.15        1.771
+Metal5  horizontal  0.42       2.381      0.15        2.024
+======  ==========  =========  =========  ==========  ==============
+
 A vertical channel therefore carries 2.500 tracks per um, and a
 horizontal one 3.214. Metal5 also crosses the inner banks, between their
 supply stripes, and that room is left out of the sizing.
