@@ -405,12 +405,16 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     is refused before a first trial never fires the guard, and
     `trial_loop_seconds` leaves out the trials of a round's children. Not
     run on a slower machine.
-66. *weak* The scratchpad is 43,331 cells at synthesis against the
-    estimate of 21,550, with 10,608 buffers and a tie cell for each tied
-    bank pin and each flop without a reset. Its clocks stand at 6, 10 and
-    12 ns (port, bank, slow) against a bank floor of 5.89 ns, since the
-    arbitration loop crosses the 2.8 mm logic band twice in a bank cycle
-    (`runs/scratchpad_floorplan.rst`).
+66. *weak* The scratchpad is 43,461 cells at flat synthesis against the
+    estimate of 21,550, with about 10,600 buffers and a tie cell for each
+    tied bank pin and each flop without a reset. Its clocks stand at 6, 10
+    and 12 ns (port, bank, slow) against a bank floor of 5.89 ns. Since
+    the request path was pipelined (a371ed8) the worst paths at placement
+    support about 5.9 ns (port) and 8.3 ns (bank), but the clocks were not
+    set again from a full run, the change had no design review, and the
+    ramp's steps 1 to 4 ran on the earlier netlist, whose cells to place
+    were 3.4% fewer, so the window moves to 115 to 86 rows
+    (`runs/scratchpad_floorplan.rst`, `runs/scratchpad_pipeline.rst`).
 67. *weak* The scratchpad's global route at placement overflows from step
     1 (484 tracks) and from step 3 runs wires over the inner banks on
     blocked Metal2 and Metal4, so the plan's "a channel sized by the rule
