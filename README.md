@@ -393,9 +393,11 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
 64. *weak* The early group ran its prefixes to their end after the relief
     list held, about 55 minutes. Stopped since 90bed83
     (`runs/router_release3.rst`, `runs/router_trial_min.rst`).
-    `early_held-3` fails now and then on a loaded machine, because a
+    `early_held-3` failed now and then on a loaded machine, since a
     prefix whose look-ahead ended just before the relief list's but whose
-    job had not ended is stopped unjudged, as specification 7.7 says.
+    job had not ended is stopped unjudged, as specification 7.7 says. The
+    test now orders the two ends (6833a85), and `early_side-2` and `-3`
+    still cannot tell a judged prefix from a stopped one.
 65. *weak* Release 1.0's result depended on the machine's speed. On a
     machine a quarter slower the initial look-ahead counted 6,289 s
     against 4,928 s, the guard left no trial time, and 0 of 165 candidates
