@@ -1463,9 +1463,35 @@ edge at which the head queues clear, is carried out like any other.
 A request offered in the first port cycle with ``req_ready`` high is
 taken.
 
+Each reset is held asserted for at least four edges of the bank clock, in
+either mode. The port side needs no edge of the port clock, because every
+port-domain register, the synchronizers included, clears asynchronously at
+the assertion. The bank side clears at bank clock edges. At the first edge
+after a port reset asserts, the head queues, the bank sides of the FIFOs
+and the read tags clear, while the arbiters, which take the bank reset
+alone, still register a grant from the heads they held. The macro enables
+take that grant at the second edge and the macro carries it out at the
+third. A bank reset clears the arbiters and the enables at the first edge,
+and its last access reaches a macro at that edge. One more edge is added to
+the port reset's three because the assertion reaches the bank registers
+through the synchronizers' clear, asynchronously to the bank clock, and can
+arrive too late for the first edge to act on it. Held this long, every
+access granted before either reset has reached its macro or been dropped
+before the release, and the bank sides of the FIFOs are empty before the
+port side leaves reset and samples their pointers. A shorter reset still
+clears the bank side, since the synchronizers hold their outputs low for
+two bank edges after the release. A write granted before it can then land
+after the release. The response FIFOs' write pointers then clear at the
+bank edge that releases the bank side, and their synchronizers, if they
+resolve a port edge later than the one of ``bank_ready``, show a response
+that was never written.
+
 The scratchpad testbench tests each reset alone, asserted in the middle of
 traffic on all four ports, and offers an access in the first cycle after
-each reset ends.
+each reset ends. It holds each reset for 6 to 18 port cycles, or one in
+four for 2, and in every case until at least the first port clock edge
+after the fourth bank edge, so that the shortest reset allowed is met as
+the clocks drift.
 
 2.7 Tracing
 -----------

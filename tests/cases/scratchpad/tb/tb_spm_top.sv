@@ -100,6 +100,10 @@ module tb_spm_top;
   // many bank edges of the assertion (a grant already in the bank pipeline)
   localparam int RESET_WINDOW = 4;
 
+  // Shortest assertion of each reset that the specification allows, in
+  // bank clock edges after the assertion
+  localparam int RESET_HOLD = 4;
+
   // In random traffic a port passed over by the arbiter is a failure only
   // once its request has waited this long (ns), well past any crossing
   localparam realtime ARBITER_SLACK = 150.0;
@@ -282,6 +286,7 @@ module tb_spm_top;
   real    ratio_min = 100.0, ratio_max = 0.0;
   int     rise_port_min = 1000, rise_port_max = 0;
   int     rise_bank_min = 1000, rise_bank_max = 0;
+  int     hold_min = 1000, hold_max = 0;
   realtime latency_min = 1.0e9, latency_max = 0.0;
 
   //============================================================================
@@ -936,6 +941,8 @@ module tb_spm_top;
   task automatic reset_pulse(bit bank_side, bit new_slow);
     int waited = 0;
     int bank;
+    int asserted_edge;
+    int port_cycles;
     bit busy;
     drain("before a reset");
     traffic_on = 1'b1;
@@ -952,6 +959,7 @@ module tb_spm_top;
     #(0.3 + 0.5 * ($urandom_range(100) / 100.0));
     if (bank_side) rst_bank_n = 1'b0;
     else rst_port_n = 1'b0;
+    asserted_edge = bank_edges;
     if (trace) $display("%0t %s reset asserted", $realtime, bank_side ? "bank" : "port");
     traffic_on = 1'b0;
     heavy = 1'b0;
@@ -997,13 +1005,20 @@ module tb_spm_top;
       end
     set_burst(bank, '1, FIRST);
 
-    run_port(3 + $urandom_range(6));
+    // Held for 6 to 18 port cycles, or one reset in four for 2, and then
+    // until the first port edge after the minimum of bank edges, so that
+    // the shortest reset allowed is met as the clocks drift
+    port_cycles = ($urandom_range(3) == 0) ? 1 : 3 + $urandom_range(6);
+    run_port(port_cycles);
     if (!bank_side) slow_mode = new_slow;
-    run_port(3 + $urandom_range(6));
+    run_port(port_cycles == 1 ? 1 : 3 + $urandom_range(6));
+    while (bank_edges - asserted_edge < RESET_HOLD) @(posedge clk_port_mux);
     ready_plant = '0;
-    `CHECK(!window_open, "bank pipeline window still open at the release")
 
     #(0.2 + 0.6 * ($urandom_range(100) / 100.0));
+    `CHECK(!window_open, "bank pipeline window still open at the release")
+    if (bank_edges - asserted_edge < hold_min) hold_min = bank_edges - asserted_edge;
+    if (bank_edges - asserted_edge > hold_max) hold_max = bank_edges - asserted_edge;
     port_after_release = 0;
     after_edge2 = 0;
     after_edge3 = 0;
@@ -1132,6 +1147,7 @@ module tb_spm_top;
     $display("FIGURE errors injected and read: single %0d, double %0d, unused bit %0d", single_checked, double_checked, spare_checked);
     $display("FIGURE resets: port %0d, bank %0d; requests in flight: %0d writes landed, %0d dropped, %0d reads dropped",
              port_resets, bank_resets, stale_landed, stale_dropped, reads_dropped);
+    $display("FIGURE resets held %0d to %0d bank edges", hold_min, hold_max);
     $display("FIGURE req_ready first high at port edge %0d to %0d after the bank side left a port reset, %0d to %0d after a bank reset",
              rise_port_min, rise_port_max, rise_bank_min, rise_bank_max);
     $display("FIGURE port to bank period ratio %0.2f to %0.2f, request to bank %0.1f to %0.1f ns",
