@@ -164,6 +164,15 @@ The following are met besides release 1.0.
   reduced router, 20 spots and 7 changes tried in 122 s (clean clone of
   02b3142).
 
+- The scratchpad's RTL and its self-checking bench against a reference
+  model, each reset alone in mid-traffic on all four ports, held for the
+  four bank edges of `doc/test_blocks.rst` section 2.6, with an access
+  in the first cycle after it: short form in CI, and the long form of
+  8 seeds passed on db2ca3e.
+- The router's bench on the netlist drop, and every bench form over
+  seeds 1 to 20 in CI, after the interface fix of f72a087
+  (`runs/router_drop.rst` section 5).
+
 The following are open.
 
 - A rerun of release 1.0's target from a clean checkout of e8e68fc on a
