@@ -434,8 +434,9 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     Its relief configuration is at the tool's defaults, whose channel
     width of 1.14 um is far below its bank channels.
 68. *weak* The drop's margins are thin: at 77% its pockets are 1 um above
-    the derived minimum, and `flow/floorplan_plan_drop.tcl` repeats the
-    full set's bank search. Its release sign-off leaves out the `rtl`
+    the derived minimum, and `flow/floorplan_plan_drop.tcl` and
+    `flow/spm_top/floorplan_plan.tcl` repeat parts of the full set's bank
+    search. Its release sign-off leaves out the `rtl`
     check, since sign-off elaborates the RTL at the full set's
     parameters (`doc/test_blocks.rst` sections 1.16 and 1.17).
 69. *weak* The ASAP7 DRC deck runs on 36 of 144 windows drawn from each
