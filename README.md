@@ -64,25 +64,26 @@ CI runs `.ci/run`, which installs Debian's `tcllib`, `tcllib-critcl` and
 tests/ci.sh
 ```
 
-It needs OpenROAD, Yosys, Verilator and ORFS with `FLOW_HOME` set. It runs
-the steps of the following table, side by side where they do not depend
-on each other, and ends with a line `N passed, N failed`. The times are
-those of a clean clone of commit be461c5, on which all eight steps passed
-in 674 s beside the release run's final check.
+It needs OpenROAD, Yosys, Verilator and ORFS with `FLOW_HOME` and
+`PDK_ROOT` set. It runs the steps of the following table, side by side
+where they do not depend on each other, and ends with a line `N passed,
+N failed`. The times are those of a clean clone of commit bd1b682 with an
+empty `HOME`, on which all twelve steps passed in 599 s.
 
 | Step | What it runs | Time |
 |---|---|---|
-| `unit_tests` | `tests/unit_with_misses.sh`: unit tests on small ASAP7 and IHP SG13G2 blocks built from the installed LEF, failures compared with `tests/unit/known_misses.txt` (697 passed, the 7 listed misses failed) | 508 s |
-| `router_bench` | the router's self-checking bench on the reduced parameter set (Verilator) | 10 s |
-| `router_ports` | the same bench without its probes inside the design, the form that runs on a netlist | 8 s |
-| `scratchpad_rtl` | `tests/cases/scratchpad/rtl_checks/run.sh`: lint, the parameter rule, a synthesis by unit and a smoke run of the scratchpad RTL | about 40 s |
-| `scratchpad_bench` | the scratchpad's self-checking bench against its reference model, short form, three seeds (Verilator) | about 20 s |
-| `router_drop_bench` | the router's bench on the netlist drop's parameters | about 18 s |
-| `flow_scripts` | `tests/flow/run.sh`: stage stamps, the route lock, stage reuse and the look-ahead on a stand-in ORFS flow, and `flow/judge_bars.py` (121 passed) | 93 s |
-| `router_small` | `make router_small_groute`: the reduced router to `3_6_groute.odb` | 300 s |
-| `tool_end_to_end` | `tests/e2e/run_small.sh`: relieve, replay and verify on the reduced router without the look-ahead, report checked | 181 s |
-| `sram_equivalence` | `tests/e2e/equiv_sram.sh`: right edits beside the SRAMs must prove equal, and a wrong pin swap, a wrong-bit buffer and an inverting buffer must each end in a counterexample | 90 s |
-| `planted_faults` | `tests/faults/run.sh`: each row of `tests/faults/table.tsv` planted in a copy, and its check must fail | 373 s |
+| `unit_tests` | `tests/unit_with_misses.sh`: unit tests on small ASAP7 and IHP SG13G2 blocks built from the installed LEF, failures compared with `tests/unit/known_misses.txt` (728 passed, the one listed miss failed) | 517 s |
+| `router_bench` | the router's self-checking bench on the reduced parameter set (Verilator) | 13 s |
+| `router_ports` | the same bench without its probes inside the design, the form that runs on a netlist | 13 s |
+| `scratchpad_rtl` | `tests/cases/scratchpad/rtl_checks/run.sh`: lint, the parameter rule, a synthesis by unit and a smoke run of the scratchpad RTL | 44 s |
+| `scratchpad_bench` | the scratchpad's self-checking bench against its reference model, short form, three seeds (Verilator) | 23 s |
+| `router_drop_bench` | the router's bench on the netlist drop's parameters | 19 s |
+| `router_seeds` | `make router_bench_seeds`: the full set and the drop, with and without probes, at drifting and steady clocks, seeds 1 to 20 each | 108 s |
+| `flow_scripts` | `tests/flow/run.sh`: stage stamps, the route budget, stage reuse, the release script with stand-in tools and the look-ahead on a stand-in ORFS flow, `flow/relief_tried.py` and `flow/judge_bars.py` (202 passed) | 130 s |
+| `router_small` | `make router_small_groute`: the reduced router to `3_6_groute.odb` | 248 s |
+| `tool_end_to_end` | `tests/e2e/run_small.sh`: relieve, replay and verify on the reduced router without the look-ahead, report checked | 150 s |
+| `sram_equivalence` | `tests/e2e/equiv_sram.sh`: right edits beside the SRAMs must prove equal, and a wrong pin swap, a wrong-bit buffer and an inverting buffer must each end in a counterexample | 66 s |
+| `planted_faults` | `tests/faults/run.sh`: each row of `tests/faults/table.tsv` planted in a copy, and its check must fail | 350 s |
 
 ## 3. Bars by block
 
@@ -128,7 +129,7 @@ the requirements are given in the following table.
 | DRC and LVS decks of the streamed layout, judged as another class | no deck item grown | passed on the baseline, the no-edit run and the relieved block, 14 of 14 bars with the decks | yes (known issue 69) | `runs/router_decks.rst` | d5bed8f, on the databases of `runs/router_early.rst` |
 | tracing, full router, exact, ancestor, wrong | 80%, 15%, 5% | 90.66%, 9.27%, 0.07% | yes | `runs/router_trace.rst` | working copy of 4478c52 |
 | tracing, reduced router | 80%, 15%, 5% | 89.85%, 10.03%, 0.12% | yes | `runs/router_small_trace.rst` | working copy of 4478c52 |
-| CI time | 20 min | 674 s | yes (known issue 24) | clean clone | be461c5 |
+| CI time | 20 min | 599 s | yes (known issue 24) | clean clone | bd1b682 |
 
 Release 1.0's sign-off ran without the decks (DRC and LVS of the
 streamed layout), and the release figures above do not include them.
