@@ -463,3 +463,6 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     the relief list is not yet given the first place.
 73. *weak* Each tool run leaves an empty folder `congrelief-PID` in
     `TMPDIR`, about 3,700 after a day of tests.
+74. *weak* The router's and the scratchpad's mission-mode SDCs source
+    sign-off's port-budget helper by its installed path, as sign-off's
+    timing help gives it, so they hold one path of the machine.
