@@ -70,11 +70,29 @@ set_load 0.006 [all_outputs]
 #------------------------------------------------------------------------------
 # The two clocks are asynchronous. Only the FIFOs' Gray pointers and words
 # and the reset and ready synchronizers cross, and each way is bounded by
-# one period of the receiving clock instead of being timed to either clock.
+# one period of the receiving clock instead of being timed to either clock,
+# the pointers by the smaller period below.
 set_max_delay $bank_period -ignore_clock_latency \
     -from [get_clocks $port_clock] -to [get_clocks clk_bank]
 set_max_delay $port_period -ignore_clock_latency \
     -from [get_clocks clk_bank] -to [get_clocks $port_clock]
+# A Gray pointer is sampled safely only while the skew between its bits
+# stays under one period of the launching clock, so the pointer registers
+# are bounded by the smaller period of the mode. Synthesis merges each
+# pointer's binary top bit into its Gray top bit, so the binary registers
+# are taken too. Those of them that do not cross have no path to the other
+# clock. The patterns name the registers in a flat netlist and in one that
+# keeps the modules.
+set pointer_bound [expr {min($port_period, $bank_period)}]
+set port_pointers [get_cells -quiet {*u_req_fifo.u_wr_ptr.* *u_rsp_fifo.u_rd_ptr.*
+                                      *u_req_fifo/u_wr_ptr/* *u_rsp_fifo/u_rd_ptr/*}]
+set bank_pointers [get_cells -quiet {*u_req_fifo.u_rd_ptr.* *u_rsp_fifo.u_wr_ptr.*
+                                      *u_req_fifo/u_rd_ptr/* *u_rsp_fifo/u_wr_ptr/*}]
+if {[llength $port_pointers] == 0 || [llength $bank_pointers] == 0} {
+    error "func.sdc: no FIFO pointer register matches, so the Gray pointers would be bounded by the receiving period"
+}
+set_max_delay $pointer_bound -ignore_clock_latency -from $port_pointers -to [get_clocks clk_bank]
+set_max_delay $pointer_bound -ignore_clock_latency -from $bank_pointers -to [get_clocks $port_clock]
 # No hold check across the FIFOs, for the same reason.
 set_false_path -hold -from [get_clocks $port_clock] -to [get_clocks clk_bank]
 set_false_path -hold -from [get_clocks clk_bank] -to [get_clocks $port_clock]
