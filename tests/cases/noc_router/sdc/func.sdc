@@ -59,9 +59,15 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The fakeram7 views are typical only, so the SRAMs get a 10% derate.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*]
-set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_*]
+# Every SRAM view of the three sets (fakeram7_* and the drop's
+# fakeram_256x64) is typical only, so the SRAMs get a 10% derate.
+# The SRAMs would otherwise be timed with 5% unnoticed, so no match is an error.
+set typical_only_srams [get_lib_cells -quiet {*/fakeram7_* */fakeram_*}]
+if {[llength $typical_only_srams] == 0} {
+    error "func.sdc: no SRAM view loaded for the typical-only derate"
+}
+set_timing_derate -early -cell_delay 0.90 $typical_only_srams
+set_timing_derate -late  -cell_delay 1.10 $typical_only_srams
 
 #------------------------------------------------------------------------------
 # Drive and load
