@@ -53,9 +53,13 @@ Port                   Dir    Width       Clock      Function
 =====================  =====  ==========  =========  ==========================================
 
 A transfer on a host port takes place on a ``clk_ni`` edge at which valid
-and ready are both high. A mesh link has no ready. A flit is sent only
-against a credit, and a credit pulse returns one slot of one VC. The
-destination ``host_tx_dest`` is sampled with the first beat of a message.
+and ready are both high. A requester holds valid, with its data,
+destination and last flag, until the transfer. Once high,
+``host_rx_valid`` and its beat hold until the beat is taken or a reset
+asserts. A mesh link has no ready. A flit is sent only against a credit,
+and a credit pulse returns one slot of one VC. The destination
+``host_tx_dest`` is sampled with the first beat of a message. ``node_x``
+and ``node_y`` change only while both resets are asserted.
 
 1.3 Parameters
 --------------
@@ -139,6 +143,8 @@ output VC) and the route of the flit at the head of each VC. The route is
 dimension-ordered. A packet moves in x first, toward east when the
 destination column is higher, and then in y, toward north when the
 destination row is lower. A packet for this node goes to the local port.
+A mesh input carries only packets that XY routing brings to it, from
+sources on that side.
 
 A mesh input buffer is held in two single-port SRAM banks. Slot s of a VC
 lies in bank ``s mod 2``, so the flits of one VC alternate between the
@@ -168,7 +174,8 @@ interface) adds back. Each input port sends one credit pulse for a VC for
 each flit that leaves the VC. After a reset every credit counter starts
 at zero, and each input port grants its whole buffer by ``MESH_DEPTH``
 pulses on each VC, one per cycle, from its third cycle after the reset
-(section 1.8).
+(section 1.8). A neighbour first sees a pulse at the fourth router clock
+edge after ``rst_core_n`` rises.
 
 1.6 Network interface
 ---------------------
@@ -189,11 +196,16 @@ expected number. A head whose number is below it (in modular arithmetic,
 the lower half of the number space) is stale, and its packet is dropped.
 A head at or above the expected number plus ``WINDOW`` waits at the head of
 the FIFO from the router, so each source must keep at most ``WINDOW``
-messages outstanding toward one destination. Complete messages are
+messages outstanding toward one destination. A message counts against its
+source's window until its first beat is shown on ``host_rx``, a
+single-flit packet until a later message of its source is shown, and a
+message that the buffer skipped until it has left the destination router.
+Complete messages are
 delivered in sequence order, one source at a time and round robin among
 the sources whose next message is complete. A message is read into a
 host queue of ``MAX_BEATS`` beats and shown on ``host_rx`` only once all
-its beats are there. A single-flit packet is a message with no beats,
+its beats are there. Once shown, a message's beats follow on consecutive
+``clk_ni`` cycles while ``host_rx_ready`` is high. A single-flit packet is a message with no beats,
 which moves the expected number on without a delivery.
 
 The local link has its own credits. The router's local output starts from
@@ -263,7 +275,9 @@ after ``rst_core_n`` rises. A neighbour on the same reset returns its own
 credits no earlier than that, so the first credit the router receives
 always finds its counters out of reset, and the first flit sent with a
 granted credit is taken. A neighbour on another reset must wait for the
-router's first credit pulse in the same way.
+router's first credit pulse in the same way. Both ends of a mesh link are
+reset together, so a reset of one router alone also clears each
+neighbour's side of the links to it, as the neighbour's own reset would.
 
 The effect of each reset is given in the following table. The host-side
 state consists of the host queue and the record of a host message in
@@ -281,7 +295,10 @@ Reset                     Effect
                           reorder slots and credits are cleared. A host message of which some
                           beats were taken is dropped up to its last beat after the release.
                           Complete messages in the host queue are kept and shown after the
-                          release.
+                          release. A message of which the host has taken some beats shows
+                          only its remaining beats. The host port may take the rest of a cut
+                          message, which is dropped, once the interface leaves reset, before
+                          the router does.
 ``rst_ni_n`` alone        The network interface is cleared, host-side state included, and both
                           sides of both FIFOs and credit crossings are cleared. The router
                           stays up. Its local output takes no new packet, drops the remaining
@@ -291,11 +308,14 @@ Reset                     Effect
                           started one leave (it is complete, by store and forward) and grants
                           its credits again when it is empty. Mesh traffic continues, and
                           packets for the local port wait in their input VCs.
-both together             Everything above, and the sequence state starts from zero.
+both together             Both resets low at the same time, in either order. Everything above
+                          happens, and the sequence state starts from zero.
 ========================  ========================================================================
 
 After a reset of either domain alone, the sequence numbers continue, and
-the reorder buffer does not know which messages were lost. Each source is
+the reorder buffer does not know which messages were lost. A head sent
+for a message whose first beat has not been taken keeps its number if a
+reset drops it, and the message takes the next number. Each source is
 therefore resynchronized on the first head that arrives from it at or
 above its expected number e, which the reset keeps (number k). For
 numbers below k + ``WINDOW`` the buffer may then skip a number whose slot
@@ -1296,7 +1316,9 @@ takes a read only while it has room for the response. ``req_ready`` is low
 while the request FIFO is full, while a read would exceed ``RSP_DEPTH``
 reads outstanding on the port, and while the port is closed by a reset
 (section 2.6). It does not depend on ``req_write``, so a write also waits
-while ``RSP_DEPTH`` reads are outstanding.
+while ``RSP_DEPTH`` reads are outstanding. A read counts as outstanding
+until the port clock edge that raises its ``rsp_valid``. A port holds
+``req_valid`` and its request until the transfer.
 
 2.3 Parameters
 --------------
@@ -1416,10 +1438,15 @@ flow and are recorded in the baseline run record. No port is on a divided
 clock.
 
 The two clocks are asynchronous. Only the FIFOs' Gray-coded pointers and
-the reset and ready synchronizers cross between them, each with a maximum
-data-path delay of one period of the receiving clock. The storage ``mem``
-of each FIFO is written in one domain and read through a multiplexer in
-the other, with the same maximum delay of one period of the reading clock.
+the reset and ready synchronizers cross between them. A pointer is sampled
+safely only while the skew between its bits stays under one period of the
+launching clock, so the pointer registers, with the binary top bit that
+synthesis merges into each, have a maximum data-path delay of the smaller
+period of the mode (6.0 ns in the func mode and 10.0 ns in the slow mode
+at the periods of section 2.12). The synchronizers have a maximum delay of
+one period of the receiving clock. The storage ``mem`` of each FIFO is
+written in one domain and read through a multiplexer in the other, with a
+maximum delay of one period of the reading clock.
 
 2.6 Resets
 ----------
@@ -1445,7 +1472,8 @@ Outstanding-read counts    cleared                          cleared
 Granted requests           writes complete, read data       the write granted at the
                            dropped at the bank              asserting edge is done fully
                                                             or not at all
-Arbiters                   keep running                     restart at port 0
+Arbiters                   keep running                     restart by serving the lowest
+                                                            requesting port first
 Bank contents              kept                             kept, the macros have no reset
 =========================  ===============================  ===============================
 
@@ -1455,8 +1483,8 @@ asynchronous clear of the port-side synchronizers, and rises only once
 both sides of every crossing FIFO and the bank logic are out of reset.
 After a port reset the port side waits for the bank side's release, seen
 through a synchronizer. After a bank reset ``bank_ready`` and
-``req_ready`` rise together, two port clock edges after the bank logic
-leaves reset. A write accepted before a reset and still in flight may or
+``req_ready`` rise together. A port first sees them high at the third
+port clock edge after the bank logic leaves reset. A write accepted before a reset and still in flight may or
 may not reach its bank, and every other word keeps its last written value.
 A grant made at the first bank clock edge after a port reset asserts, the
 edge at which the head queues clear, is carried out like any other.
