@@ -188,9 +188,10 @@ WINDOW}`` and holds up to ``MAX_BEATS`` beats in the two SRAM banks (bank
 expected number. A head whose number is below it (in modular arithmetic,
 the lower half of the number space) is stale, and its packet is dropped.
 A head at or above the expected number plus ``WINDOW`` waits at the head of
-the FIFO from the router, so each source must keep at most ``WINDOW``
-messages outstanding toward one destination. Complete messages are
-delivered in sequence order, one source at a time and round robin among
+the FIFO from the router, apart from the resynchronization after a reset
+(section 1.8), so each source must keep at most ``WINDOW`` messages
+outstanding toward one destination. Complete messages are delivered in
+sequence order, one source at a time and round robin among
 the sources whose next message is complete. A message is read into a
 host queue of ``MAX_BEATS`` beats and shown on ``host_rx`` only once all
 its beats are there. A single-flit packet is a message with no beats,
@@ -295,21 +296,25 @@ both together             Everything above, and the sequence state starts from z
 ========================  ========================================================================
 
 After a reset of either domain alone, the sequence numbers continue, and
-the reorder buffer does not know which messages were lost. Each source is
-therefore resynchronized on the first head that arrives from it at or
-above its expected number e, which the reset keeps (number k). For
-numbers below k + ``WINDOW`` the buffer may then skip a number whose slot
-holds nothing when a later message is complete, and from k + ``WINDOW``
-on it delivers strictly in order again. Besides what the table above
-clears, messages of a source numbered from e to k + ``WINDOW`` - 1 may
-thus be lost or dropped as stale, and no other message is lost. A head
-below e stays stale across the reset and never resynchronizes its
-source, because a message that the buffer skipped before the reset may
-still wait in a mesh input VC for several microseconds, and delivering
-it would put it behind later messages of its source. k can lie more than
-``WINDOW`` above e, since the messages lost in the reset no longer count
-against the source's window. As in section 1.6, k must lie less than
-half the number space above e. Messages that this
+the reorder buffer does not know which messages were lost. Messages lost
+in the reset no longer count against their source's window, so a
+source's messages in flight can span more than ``WINDOW`` numbers. Each
+source is therefore resynchronized on the first head that arrives from
+it at or above its expected number e, which the reset keeps (number k),
+and k can lie more than ``WINDOW`` above e. For numbers below k +
+``WINDOW`` the buffer may then skip a number whose slot holds nothing
+when a later message is complete, and it gives up the expected number,
+with any part of its message already stored, when a head at or above the
+expected number plus ``WINDOW`` waits and no message of the source can
+be delivered. From k + ``WINDOW`` on it delivers strictly in order
+again. Besides what the table above clears, messages of a source
+numbered from e to k + ``WINDOW`` - 1 may thus be lost or dropped as
+stale, and no other message is lost. A head below e stays stale across
+the reset and never resynchronizes its source, because a message that
+the buffer skipped before the reset may still wait in a mesh input VC
+for several microseconds, and delivering it would put it behind later
+messages of its source. As in section 1.6, k must lie less than half
+the number space above e. Messages that this
 node had sent and that a reset lost leave a gap that a remote reorder
 buffer in strict order waits on, because the protocol has no
 acknowledgment. A system must reset the remote interfaces as well, or

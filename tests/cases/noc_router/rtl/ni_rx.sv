@@ -111,7 +111,7 @@ module ni_rx #(
       source_ready[s]   = 1'b0;
       source_skip[s]    = '0;
       // A head being stored this cycle must not be skipped
-      source_blocked[s] = !synced[s] || (!link_empty && is_head && flit_src == s);
+      source_blocked[s] = !synced[s] || (take && is_head && flit_src == s);
       for (int j = 0; j < WINDOW; j++)
         if (!source_ready[s] && !source_blocked[s]) begin
           if (done_ahead[s][j]) begin
@@ -145,6 +145,18 @@ module ni_rx #(
   assign recover_left = recover_end[grant_src] - grant_seq - 1'b1;
   assign queue_room   = (queue_free >= (LW+1)'(slot_beats[grant_src][grant_index]));
   assign start        = !deliver && |source_ready && queue_room && live;
+
+  // Numbers given up below a waiting head
+  // A source's window no longer counts a message lost in a reset, so a head
+  // can wait beyond the window for a number that never comes. While the
+  // source recovers, its expected number is given up one a cycle, with any
+  // part of its message stored, until the head fits.
+  logic          give_up;
+  logic [WW-1:0] give_up_index;
+
+  assign give_up       = !link_empty && is_head && ahead && recover[flit_src] && !past_end[flit_src][0]
+                      && !source_ready[flit_src] && !deliver;
+  assign give_up_index = expected[flit_src][WW-1:0];
 
   // Buffer banks, bank = beat[0]
   logic            read_en, read_bank;
@@ -206,6 +218,11 @@ module ni_rx #(
           expected[s] <= grant_seq + 1'b1;
           if (recover_left == 0 || recover_left[SEQW-1]) recover[s] <= 1'b0;
         end
+
+        if (give_up && flit_src == s) begin
+          expected[s] <= expected[s] + 1'b1;
+          if (recover_end[s] - expected[s] == SEQW'(1)) recover[s] <= 1'b0;
+        end
       end
 
   // Slots, written through decoded enables
@@ -225,7 +242,7 @@ module ni_rx #(
             slot_done[s][w]  <= 1'b1;
             slot_beats[s][w] <= write_en ? write_beat + 1'b1 : write_beat;
           end
-          if (finish && deliver_src == s && deliver_index == w) begin
+          if ((finish && deliver_src == s && deliver_index == w) || (give_up && flit_src == s && give_up_index == w)) begin
             slot_busy[s][w] <= 1'b0;
             slot_done[s][w] <= 1'b0;
           end
@@ -250,6 +267,10 @@ module ni_rx #(
           end else if (write_en) begin
             vc_beat[v] <= write_beat + 1'b1;
           end
+        end else if (give_up && vc_src[v] == flit_src && vc_index[v] == give_up_index) begin
+          // Only the VC of a message given up can be open on its slot, and
+          // a VC between packets clears the flag with its next head
+          vc_drop[v] <= 1'b1;
         end
 
   // Delivery sequencer
