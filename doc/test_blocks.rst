@@ -195,13 +195,14 @@ WINDOW}`` and holds up to ``MAX_BEATS`` beats in the two SRAM banks (bank
 expected number. A head whose number is below it (in modular arithmetic,
 the lower half of the number space) is stale, and its packet is dropped.
 A head at or above the expected number plus ``WINDOW`` waits at the head of
-the FIFO from the router, so each source must keep at most ``WINDOW``
-messages outstanding toward one destination. A message counts against its
+the FIFO from the router, apart from the resynchronization after a reset
+(section 1.8), so each source must keep at most ``WINDOW`` messages
+outstanding toward one destination. A message counts against its
 source's window until its first beat is shown on ``host_rx``, a
 single-flit packet until a later message of its source is shown, and a
 message that the buffer skipped until it has left the destination router.
-Complete messages are
-delivered in sequence order, one source at a time and round robin among
+Complete messages are delivered in sequence order, one source at a time
+and round robin among
 the sources whose next message is complete. A message is read into a
 host queue of ``MAX_BEATS`` beats and shown on ``host_rx`` only once all
 its beats are there. Once shown, a message's beats follow on consecutive
@@ -315,21 +316,25 @@ both together             Both resets low at the same time, in either order. Eve
 After a reset of either domain alone, the sequence numbers continue, and
 the reorder buffer does not know which messages were lost. A head sent
 for a message whose first beat has not been taken keeps its number if a
-reset drops it, and the message takes the next number. Each source is
-therefore resynchronized on the first head that arrives from it at or
-above its expected number e, which the reset keeps (number k). For
-numbers below k + ``WINDOW`` the buffer may then skip a number whose slot
-holds nothing when a later message is complete, and from k + ``WINDOW``
-on it delivers strictly in order again. Besides what the table above
-clears, messages of a source numbered from e to k + ``WINDOW`` - 1 may
-thus be lost or dropped as stale, and no other message is lost. A head
-below e stays stale across the reset and never resynchronizes its
-source, because a message that the buffer skipped before the reset may
-still wait in a mesh input VC for several microseconds, and delivering
-it would put it behind later messages of its source. k can lie more than
-``WINDOW`` above e, since the messages lost in the reset no longer count
-against the source's window. As in section 1.6, k must lie less than
-half the number space above e. Messages that this
+reset drops it, and the message takes the next number. Messages lost
+in the reset no longer count against their source's window, so a
+source's messages in flight can span more than ``WINDOW`` numbers. Each
+source is therefore resynchronized on the first head that arrives from
+it at or above its expected number e, which the reset keeps (number k),
+and k can lie more than ``WINDOW`` above e. For numbers below k +
+``WINDOW`` the buffer may then skip a number whose slot holds nothing
+when a later message is complete, and it gives up the expected number,
+with any part of its message already stored, when a head at or above the
+expected number plus ``WINDOW`` waits and no message of the source can
+be delivered. From k + ``WINDOW`` on it delivers strictly in order
+again. Besides what the table above clears, messages of a source
+numbered from e to k + ``WINDOW`` - 1 may thus be lost or dropped as
+stale, and no other message is lost. A head below e stays stale across
+the reset and never resynchronizes its source, because a message that
+the buffer skipped before the reset may still wait in a mesh input VC
+for several microseconds, and delivering it would put it behind later
+messages of its source. As in section 1.6, k must lie less than half
+the number space above e. Messages that this
 node had sent and that a reset lost leave a gap that a remote reorder
 buffer in strict order waits on, because the protocol has no
 acknowledgment. A system must reset the remote interfaces as well, or
@@ -1443,7 +1448,9 @@ safely only while the skew between its bits stays under one period of the
 launching clock, so the pointer registers, with the binary top bit that
 synthesis merges into each, have a maximum data-path delay of the smaller
 period of the mode (6.0 ns in the func mode and 10.0 ns in the slow mode
-at the periods of section 2.12). The synchronizers have a maximum delay of
+at the periods of section 2.12). The response FIFOs' read pointers do not
+cross, because the read credits keep a slot free for every read in flight
+and the write side has no full flag. The synchronizers have a maximum delay of
 one period of the receiving clock. The storage ``mem`` of each FIFO is
 written in one domain and read through a multiplexer in the other, with a
 maximum delay of one period of the reading clock.
