@@ -45,7 +45,7 @@ for name in "${names[@]}"; do
     continue
   fi
   if ! verilator --binary --timing -j 4 -O2 -Wno-fatal -Wno-WIDTH -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
-       --top-module "tb_$name" $defines -DNOC_ROUTER_PROBES ${BENCH_EXTRA:-} -Mdir "$build/obj" -o "tb_$name" \
+       -I"$here" --top-module "tb_$name" $defines -DNOC_ROUTER_PROBES ${BENCH_EXTRA:-} -Mdir "$build/obj" -o "tb_$name" \
        $rtl "$case_dir/models/clock_mux.sv" $models "$source_file" > "$build/build.log" 2>&1; then
     tail -n 20 "$build/build.log"
     echo "$name ($size): DIRECTED FAIL: build"
