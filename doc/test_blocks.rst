@@ -750,6 +750,45 @@ the testbench ignore one body flit at an output, and ``extra_credit`` gives
 one neighbour a credit it was never granted. Both fail as they must, on
 the full set and on the drop.
 
+Directed tests stand beside the testbench in
+``tests/cases/noc_router/tb/directed``, one top module ``tb_NAME`` in each
+``NAME.sv``, with the device, clocks and link models shared in
+``router_env.svh``. ``tests/cases/noc_router/tb/directed/run.sh all --
+full`` builds and runs every test on the full set, and ``drop`` or
+``small`` after ``--`` selects another set. Single tests are named in
+place of ``all``. A test passes only on a line starting ``DIRECTED PASS``
+with no ``DIRECTED FAIL``, and a build error or a time-out fails. The
+tests are built with the probes, with ``clk_core`` at 1.6 ns and
+``clk_ni`` steady at 2.9 ns. The router sits at node (1, 1), its
+neighbours send only against credits, and every flit on an output gets
+its credit back on the next cycle. The tests are given in the following
+table.
+
+======================  ==========  ===============================================================
+Test                    Sets        Passes when
+======================  ==========  ===============================================================
+``long_message_dest``   all         A host message of ``MAX_BEATS + 1`` beats, offered with
+                                    ``host_tx_dest`` 11 on its first beat and 2 on the others,
+                                    leaves east as two packets for node 11 numbered 1 and 2,
+                                    after a message to node 11 numbered 0 and before one numbered
+                                    3, and no packet is addressed to node 2.
+``resync_window_hang``  all         Source 9 sends from the south. A reset of ``rst_core_n`` alone
+                                    (4 router cycles), and then one of ``rst_ni_n`` alone (4
+                                    ``clk_ni`` cycles), loses message e + 1 in the interface with
+                                    e held back. After e is delivered, e + 1 + ``WINDOW`` is sent
+                                    on VC 1 and e + 2 to e + ``WINDOW`` on VC 0 40 cycles later.
+                                    Every message from e + ``WINDOW`` on, including
+                                    ``2 * WINDOW`` later ones, is delivered in order, each within
+                                    3,000 router cycles.
+``vc_stream_rate``      full, drop  40 packets of ``MAX_BEATS + 1`` flits, sent back to back on one
+                                    west input VC, leave east with one flit a cycle inside every
+                                    packet after the first.
+======================  ==========  ===============================================================
+
+The reduced set holds its mesh buffers in flip-flops of two flits, which
+cannot cover the credit loop of a link, so ``vc_stream_rate`` stops there
+with a failure.
+
 1.15 Release run
 ----------------
 
