@@ -750,6 +750,73 @@ the testbench ignore one body flit at an output, and ``extra_credit`` gives
 one neighbour a credit it was never granted. Both fail as they must, on
 the full set and on the drop.
 
+Directed tests are single top modules, ``tb_NAME`` in
+``tests/cases/noc_router/tb/directed/NAME.sv``, built with the RTL and the
+probes by ``tests/cases/noc_router/tb/directed/run.sh NAME -- full|drop|small``.
+Two of them sweep short ``rst_ni_n`` pulses at node (1, 1), each case
+starting from a reset of both domains, with ``clk_core`` at 1.6 ns and no
+edge shared by the two clocks. The pulse falls between router edges, is
+held over one or more rising edges of ``clk_ni`` and is released a quarter
+``clk_ni`` period after the last of them. The sweeps are given in the
+following table.
+
+================================  ================  ============  ==============  =====
+Test                              clk_ni / router   Edges held    Fall after      Cases
+================================  ================  ============  ==============  =====
+``short_ni_reset_local_input``    0.55 to 0.8       1 to 3        0 to 3 cycles   432
+``short_ni_reset_local_output``   0.9 to 1.15       1 or 2        0 to 4 cycles   576
+================================  ================  ============  ==============  =====
+
+``short_ni_reset_local_input`` fills the local input with host messages
+of 1 to ``MAX_BEATS`` beats to other nodes while the mesh outputs are short
+of credits, aims the pulse at the first host flit to leave once they are
+granted, and then starves and drains the outputs again. It fails if a host
+packet leaves a mesh output other than whole and as the interface sent it,
+if a message taken after the pulse never leaves, or (probe) if the
+interface holds more credits for a local-input VC than its depth, or the VC
+more flits. ``short_ni_reset_local_output`` aims the pulse at the head of a
+``MAX_BEATS`` message from node (1, 2), counted from the router edge that
+takes it, and then sends short messages from nodes (1, 2) and (0, 1) within
+the window. It fails if a message reaches the host with a beat missing or
+out of place, if a message is lost beyond what section 1.8 allows, or
+(probe) if ``u_fifo_to_ni`` is written while full, if the interface takes a
+packet without its head, or if the local output ends with other than
+``LOCAL_CREDITS`` credits.
+
+``tests/cases/noc_router/rdc/run.sh [full|small|drop|examples]`` checks the
+RTL for reset-domain crossings. Yosys (``read_slang``) elaborates and
+flattens it with the behavioural clock mux and the SRAM macros as black
+boxes, and ``rdc.py`` reads the result in single-bit cells. The rule is as
+follows.
+
+1. Each primary reset is asserted alone, with the other high or low. The
+   asynchronous controls of every flop are evaluated through the reset
+   logic, flops included, with every state that the event does not force
+   taken as free. A flop is reset by the event if some state has its
+   control inactive before and active after, and held in reset if its
+   control is active after.
+2. A combinational path from a flop with an asynchronous control to the
+   data, enable or synchronous reset of another such flop is a crossing if
+   an event resets the source while the capturing flop is not held in
+   reset. Every clock is taken to run.
+3. A capturing flop whose data input is the source's output, and whose
+   output drives only data inputs of flops on its clock, is a synchronizer
+   and is exempt. Synchronizers of several bits are listed apart, since a
+   reset can move several bits of a Gray bus at once.
+4. A path is isolated, and exempt, if a flop of the capturing clock, on
+   which the source's reset logic depends and which the event does not
+   reset, holds one value in every state of a crossing. That value was
+   then set before the source could be reset, and with it the capturing
+   flop's next state must not depend on the source in a three-valued
+   evaluation.
+
+Flops without an asynchronous reset are counted but not checked as
+capturing flops. The check fails on any crossing and prints each one with
+the events that cause it. ``examples`` runs it
+on ``bad_queue`` (a kept queue loaded from a stage that ``rst_core_n``
+clears), which must fail, and on ``good_queue``, which must pass. Neither
+the directed tests nor the check runs in CI.
+
 1.15 Release run
 ----------------
 
