@@ -103,9 +103,11 @@ module tb_short_ni_reset_local_output;
   int    case_checks [string];
   int    total_checks [string];
 
+  // The first failure of every check is shown, however late it comes
   function automatic void fail(string check, string reason);
     if (errors == 0) $display("DIRECTED FAIL: %s (%s, time %0t)", reason, case_name, $time);
-    else if (errors < 20) $display("  also: %s (%s, time %0t)", reason, case_name, $time);
+    else if (errors < 20 || !total_checks.exists(check) && !case_checks.exists(check))
+      $display("  also: %s (%s, time %0t)", reason, case_name, $time);
     errors++;
     case_checks[check] = 1;
   endfunction
