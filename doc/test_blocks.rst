@@ -775,7 +775,6 @@ the testbench ignore one body flit at an output, and ``extra_credit`` gives
 one neighbour a credit it was never granted. Both fail as they must, on
 the full set and on the drop.
 
-<<<<<<< HEAD
 Directed tests stand beside the testbench in
 ``tests/cases/noc_router/tb/directed``, one top module ``tb_NAME`` in each
 ``NAME.sv``, with the device, clocks and link models shared in
@@ -784,11 +783,10 @@ full`` builds and runs every test on the full set, and ``drop`` or
 ``small`` after ``--`` selects another set. Single tests are named in
 place of ``all``. A test passes only on a line starting ``DIRECTED PASS``
 with no ``DIRECTED FAIL``, and a build error or a time-out fails. The
-tests are built with the probes, with ``clk_core`` at 1.6 ns and
-``clk_ni`` steady at 2.9 ns. The router sits at node (1, 1), its
-neighbours send only against credits, and every flit on an output gets
-its credit back on the next cycle. The tests are given in the following
-table.
+tests are built with the probes, and the router sits at node (1, 1). The
+tests of the following table run with ``clk_core`` at 1.6 ns and
+``clk_ni`` steady at 2.9 ns, their neighbours send only against credits,
+and every flit on an output gets its credit back on the next cycle.
 
 ======================  ==========  ===============================================================
 Test                    Sets        Passes when
@@ -814,11 +812,8 @@ Test                    Sets        Passes when
 The reduced set holds its mesh buffers in flip-flops of two flits, which
 cannot cover the credit loop of a link, so ``vc_stream_rate`` stops there
 with a failure.
-=======
-Directed tests are single top modules, ``tb_NAME`` in
-``tests/cases/noc_router/tb/directed/NAME.sv``, built with the RTL and the
-probes by ``tests/cases/noc_router/tb/directed/run.sh NAME -- full|drop|small``.
-Two of them sweep short ``rst_ni_n`` pulses at node (1, 1), each case
+
+Two more tests sweep short ``rst_ni_n`` pulses at node (1, 1), each case
 starting from a reset of both domains, with ``clk_core`` at 1.6 ns and no
 edge shared by the two clocks. The pulse falls between router edges, is
 held over one or more rising edges of ``clk_ni`` and is released a quarter
@@ -879,9 +874,7 @@ Flops without an asynchronous reset are counted but not checked as
 capturing flops. The check fails on any crossing and prints each one with
 the events that cause it. ``examples`` runs it
 on ``bad_queue`` (a kept queue loaded from a stage that ``rst_core_n``
-clears), which must fail, and on ``good_queue``, which must pass. Neither
-the directed tests nor the check runs in CI.
->>>>>>> 6c37a1e61354fa72c03c0c6f55f63a7b40c77b9e
+clears), which must fail, and on ``good_queue``, which must pass.
 
 1.15 Release run
 ----------------
