@@ -11,6 +11,7 @@ module credit_cross #(
 
   input  logic               dst_clk,
   input  logic               dst_rst_n,
+  input  logic               dst_clear,
   output logic [VCS*CW-1:0]  dst_delta
 );
   logic [VCS-1:0][CW-1:0] src_bin, src_gray, dst_gray, dst_bin, dst_last;
@@ -29,7 +30,7 @@ module credit_cross #(
     end
 
   sync_2ff #(.W(VCS*CW)) u_count_sync (
-    .clk (dst_clk), .rst_n (dst_rst_n), .d (src_gray), .q (dst_gray)
+    .clk (dst_clk), .rst_n (dst_rst_n), .clear (dst_clear), .d (src_gray), .q (dst_gray)
   );
 
   // Destination difference
@@ -41,8 +42,9 @@ module credit_cross #(
     end
 
   always_ff @(posedge dst_clk or negedge dst_rst_n)
-    if (!dst_rst_n) dst_last <= '0;
-    else            dst_last <= dst_bin;
+    if (!dst_rst_n)     dst_last <= '0;
+    else if (dst_clear) dst_last <= '0;
+    else                dst_last <= dst_bin;
 
   always_comb
     for (int v = 0; v < VCS; v++)

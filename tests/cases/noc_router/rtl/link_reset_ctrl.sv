@@ -15,21 +15,32 @@ module link_reset_ctrl (
   output logic host_rst_n,
   output logic seq_rst_n
 );
-  logic link_up_sync;
+  logic       link_arst_n;
+  logic [1:0] link_stage;
 
   // Core domain
   reset_sync u_core_reset (.clk (clk_core), .arst_n (rst_core_n), .rst_n (core_rst_n));
 
-  reset_sync u_link_reset (.clk (clk_core), .arst_n (rst_core_n & rst_ni_n), .rst_n (link_rst_n));
+  // Link reset, released only once the local port is purged, so that the
+  // router sees every reset of the link however short it is
+  assign link_arst_n = rst_core_n & rst_ni_n;
 
-  sync_2ff u_link_up_sync (.clk (clk_core), .rst_n (core_rst_n), .d (link_rst_n), .q (link_up_sync));
+  always_ff @(posedge clk_core or negedge link_arst_n)
+    if (!link_arst_n) link_stage <= 2'b00;
+    else              link_stage <= {link_stage[0], link_stage[0] | purge};
+
+  sync_2ff u_link_up_sync (.clk (clk_core), .rst_n (core_rst_n), .clear (1'b0), .d (link_stage[1]), .q (link_up));
 
   // The local input keeps draining a packet it has started after the link drops
   always_ff @(posedge clk_core or negedge core_rst_n)
     if (!core_rst_n) purge <= 1'b1;
-    else             purge <= !link_up_sync || (purge && local_occupied);
+    else             purge <= !link_up || (purge && local_occupied);
 
-  assign link_up = link_up_sync;
+  // The router side that the interface samples is cleared at the assertion
+  // and held until the link is up again
+  always_ff @(posedge clk_core or negedge link_arst_n)
+    if (!link_arst_n) link_rst_n <= 1'b0;
+    else              link_rst_n <= link_up && link_stage[1];
 
   // Network-interface domain
   reset_sync u_ni_reset (.clk (clk_ni), .arst_n (rst_ni_n & rst_core_n), .rst_n (ni_rst_n));

@@ -48,7 +48,7 @@ module network_interface #(
     if (!rst_n) live_q <= 1'b0;
     else        live_q <= 1'b1;
 
-  sync_2ff u_live_sync (.clk (clk), .rst_n (host_rst_n), .d (live_q), .q (live));
+  sync_2ff u_live_sync (.clk (clk), .rst_n (host_rst_n), .clear (1'b0), .d (live_q), .q (live));
 
   assign live_now = live && live_q;
 

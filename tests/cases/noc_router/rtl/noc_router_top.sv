@@ -98,16 +98,20 @@ module noc_router_top #(
   logic [VCS-1:0]    up_credit_core;
   logic [VCS*TX_CW-1:0] up_credit_ni;
 
-  async_fifo #(.W (FW), .DEPTH (FIFO_DEPTH)) u_fifo_to_router (
-    .wr_clk   (clk_ni),     .wr_rst_n (ni_rst_n),   .wr_en (up_push),  .wr_data (up_flit_ni), .wr_full  (up_full),
-    .rd_clk   (clk_router), .rd_rst_n (link_rst_n), .rd_en (up_valid), .rd_data (up_flit),    .rd_empty (up_empty)
+  // The router side that the core reads is cleared on the router clock while
+  // the link is down, and the pointer toward it takes a third flop, so that
+  // the interface's reset reaches it only after the link is seen down
+  async_fifo #(.W (FW), .DEPTH (FIFO_DEPTH), .RD_SYNC_STAGES (3)) u_fifo_to_router (
+    .wr_clk   (clk_ni),     .wr_rst_n (ni_rst_n),   .wr_en    (up_push),  .wr_data      (up_flit_ni), .wr_full (up_full),
+    .rd_clk   (clk_router), .rd_rst_n (core_rst_n), .rd_clear (!link_up), .rd_ptr_rst_n (link_rst_n),
+    .rd_en    (up_valid),   .rd_data  (up_flit),    .rd_empty (up_empty)
   );
 
-  assign up_valid = !up_empty && !purge;
+  assign up_valid = !up_empty && link_up && !purge;
 
   credit_cross #(.VCS (VCS), .CW (TX_CW)) u_credit_to_ni (
-    .src_clk (clk_router), .src_rst_n (link_rst_n), .src_inc (up_credit_core),
-    .dst_clk (clk_ni),     .dst_rst_n (ni_rst_n),   .dst_delta (up_credit_ni)
+    .src_clk (clk_router), .src_rst_n (link_rst_n), .src_inc   (up_credit_core),
+    .dst_clk (clk_ni),     .dst_rst_n (ni_rst_n),   .dst_clear (1'b0),           .dst_delta (up_credit_ni)
   );
 
   // Local link, router to network interface
@@ -117,13 +121,14 @@ module noc_router_top #(
   logic [VCS*RX_CW-1:0] down_credit_core;
 
   async_fifo #(.W (FW), .DEPTH (FIFO_DEPTH)) u_fifo_to_ni (
-    .wr_clk   (clk_router), .wr_rst_n (link_rst_n), .wr_en (down_push), .wr_data (down_flit_core), .wr_full  (),
-    .rd_clk   (clk_ni),     .rd_rst_n (ni_rst_n),   .rd_en (down_pop),  .rd_data (down_flit),      .rd_empty (down_empty)
+    .wr_clk   (clk_router), .wr_rst_n (link_rst_n), .wr_en    (down_push), .wr_data      (down_flit_core), .wr_full (),
+    .rd_clk   (clk_ni),     .rd_rst_n (ni_rst_n),   .rd_clear (1'b0),      .rd_ptr_rst_n (ni_rst_n),
+    .rd_en    (down_pop),   .rd_data  (down_flit),  .rd_empty (down_empty)
   );
 
   credit_cross #(.VCS (VCS), .CW (RX_CW)) u_credit_to_router (
-    .src_clk (clk_ni),     .src_rst_n (ni_rst_n),   .src_inc (down_credit_ni),
-    .dst_clk (clk_router), .dst_rst_n (link_rst_n), .dst_delta (down_credit_core)
+    .src_clk (clk_ni),     .src_rst_n (ni_rst_n),   .src_inc   (down_credit_ni),
+    .dst_clk (clk_router), .dst_rst_n (core_rst_n), .dst_clear (!link_up),       .dst_delta (down_credit_core)
   );
 
   // Router

@@ -7,6 +7,7 @@ module sync_2ff #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         clear,
   input  logic [W-1:0] d,
   output logic [W-1:0] q
 );
@@ -14,13 +15,14 @@ module sync_2ff #(
   logic [W-1:0] sync_q;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      meta_q <= INIT;
-      sync_q <= INIT;
-    end else begin
-      meta_q <= d;
-      sync_q <= meta_q;
-    end
+    if (!rst_n) meta_q <= INIT;
+    else        meta_q <= d;
+
+  // The clear acts on the second flop only, so nothing stands in front of the first
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)     sync_q <= INIT;
+    else if (clear) sync_q <= INIT;
+    else            sync_q <= meta_q;
 
   assign q = sync_q;
 endmodule
