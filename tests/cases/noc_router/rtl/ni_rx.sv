@@ -264,9 +264,6 @@ module ni_rx #(
       deliver_beats <= '0;
       read_beat     <= '0;
       fetch_valid   <= 1'b0;
-      fetch_last    <= 1'b0;
-      fetch_src     <= '0;
-      fetch_bank    <= 1'b0;
     end else begin
       if (start) begin
         deliver       <= 1'b1;
@@ -280,42 +277,60 @@ module ni_rx #(
         read_beat <= read_beat + 1'b1;
       end
       fetch_valid <= read_en;
-      fetch_last  <= (read_beat + 1'b1 == deliver_beats);
-      fetch_src   <= deliver_src;
-      fetch_bank  <= read_bank;
     end
 
-  // Host queue, a message is shown only once all its beats are in
+  // The rest of a fetched beat has no reset, so it holds still when a reset
+  // of the router side clears fetch_valid
+  always_ff @(posedge clk) begin
+    fetch_last <= (read_beat + 1'b1 == deliver_beats);
+    fetch_src  <= deliver_src;
+    fetch_bank <= read_bank;
+  end
+
+  // Host queue, a message is shown only once all its beats are in. It is
+  // kept through a reset of the router side, so each beat taken in or shown
+  // is first recorded in one flop (store, shown), and the pointers move on
+  // the cycle after. The fetched beat is written every cycle into the entry
+  // that follows, which is free.
   localparam int QW = BW + 1;
 
   logic [MAX_BEATS-1:0][DW+4:0] queue;
-  logic [QW-1:0]                queue_wr, queue_commit, queue_rd;
+  logic [QW-1:0]                queue_wr, queue_commit, queue_rd, queue_next, queue_head;
+  logic                         store, shown;
+
+  assign queue_next = queue_wr + store;
+  assign queue_head = queue_rd + shown;
 
   always_ff @(posedge clk or negedge host_rst_n)
     if (!host_rst_n) begin
       queue_wr     <= '0;
       queue_commit <= '0;
       queue_rd     <= '0;
+      store        <= 1'b0;
+      shown        <= 1'b0;
     end else begin
-      if (!live)
+      if (!live) begin
         queue_wr <= queue_commit;
-      else if (fetch_valid) begin
-        queue_wr <= queue_wr + 1'b1;
-        if (fetch_last) queue_commit <= queue_wr + 1'b1;
+        store    <= 1'b0;
+      end else begin
+        queue_wr <= queue_next;
+        store    <= fetch_valid;
+        if (store && queue[queue_wr[BW-1:0]][DW]) queue_commit <= queue_next;
       end
-      if (host_rx_valid && host_rx_ready) queue_rd <= queue_rd + 1'b1;
+      queue_rd <= queue_head;
+      shown    <= host_rx_valid && host_rx_ready;
     end
 
   always_ff @(posedge clk)
-    for (int e = 0; e < MAX_BEATS; e++)
-      if (fetch_valid && queue_wr[BW-1:0] == e) queue[e] <= {fetch_src, fetch_last, bank_rdata[fetch_bank][DW-1:0]};
+    if (queue_next - queue_head != QW'(MAX_BEATS))
+      queue[queue_next[BW-1:0]] <= {fetch_src, fetch_last, bank_rdata[fetch_bank][DW-1:0]};
 
   logic [QW-1:0] queue_used;
 
-  assign queue_used    = queue_wr - queue_rd;
+  assign queue_used    = queue_next - queue_head;
   assign queue_free    = (LW+1)'(MAX_BEATS) - (LW+1)'(queue_used);
-  assign host_rx_valid = live_now && (queue_rd != queue_commit);
-  assign {host_rx_src, host_rx_last, host_rx_data} = queue[queue_rd[BW-1:0]];
+  assign host_rx_valid = live_now && (queue_head != queue_commit);
+  assign {host_rx_src, host_rx_last, host_rx_data} = queue[queue_head[BW-1:0]];
 
   // Credit return for the router's local output
   logic [VCS-1:0][CNW-1:0] pending;

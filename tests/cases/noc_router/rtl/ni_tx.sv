@@ -98,19 +98,23 @@ module ni_tx #(
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      sending  <= 1'b0;
-      send_vc  <= '0;
-      beat     <= '0;
+      sending <= 1'b0;
+      beat    <= '0;
     end else begin
       if (start) begin
-        sending                <= 1'b1;
-        send_vc                <= free_vc;
-        beat                   <= '0;
+        sending <= 1'b1;
+        beat    <= '0;
       end else if (beat_push) begin
         beat <= beat + 1'b1;
         if (beat_tail) sending <= 1'b0;
       end
     end
+
+  // The VC in use has no reset, so that a reset of the router side can only
+  // lower host_tx_ready, which host_open and cut record, and never glitch it
+  // through the credit of another VC
+  always_ff @(posedge clk)
+    if (start) send_vc <= free_vc;
 
   // Numbering survives a reset of one domain, so receivers keep their order
   always_ff @(posedge clk or negedge seq_rst_n)
