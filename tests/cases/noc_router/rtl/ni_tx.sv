@@ -36,6 +36,7 @@ module ni_tx #(
 
   logic [VCS-1:0][CRW-1:0] credit;
   logic [15:0][SEQW-1:0]   next_seq;
+  logic [SEQW-1:0]         seq_now, seq_step;
   logic                    sending;
   logic [VCW-1:0]          send_vc;
   logic [BW-1:0]           beat;
@@ -88,7 +89,7 @@ module ni_tx #(
       link_flit[DW +: VCW]      = free_vc;
       link_flit[3:0]            = host_tx_dest;
       link_flit[7:4]            = {node_y, node_x};
-      link_flit[8 +: SEQW]      = next_seq[host_tx_dest];
+      link_flit[8 +: SEQW]      = seq_now;
     end else begin
       link_flit[FW-1 -: 2]      = {1'b0, beat_tail};
       link_flit[DW +: VCW]      = send_vc;
@@ -116,12 +117,22 @@ module ni_tx #(
   always_ff @(posedge clk)
     if (start) send_vc <= free_vc;
 
-  // Numbering survives a reset of one domain, so receivers keep their order
+  // Numbering survives a reset of one domain, so receivers keep their order.
+  // Each number is held in Gray code, so that a head started as either reset
+  // is asserted changes one bit and leaves the old number or the next.
+  always_comb begin
+    seq_now[SEQW-1] = next_seq[host_tx_dest][SEQW-1];
+    for (int b = SEQW-2; b >= 0; b--)
+      seq_now[b] = seq_now[b+1] ^ next_seq[host_tx_dest][b];
+  end
+
+  assign seq_step = (seq_now + 1'b1) ^ ((seq_now + 1'b1) >> 1);
+
   always_ff @(posedge clk or negedge seq_rst_n)
     if (!seq_rst_n) next_seq <= '0;
     else
       for (int d = 0; d < 16; d++)
-        if (start && host_tx_dest == d) next_seq[d] <= next_seq[d] + 1'b1;
+        if (start && host_tx_dest == d) next_seq[d] <= seq_step;
 
   // Credits for the router's local input buffer
   logic [VCW-1:0] push_vc;
