@@ -204,7 +204,8 @@ credit return crosses the clock boundary as a Gray-coded count for each VC
 through a two-flop synchronizer (``credit_cross``), and the receiving side
 adds the difference to the last count it saw. Flits cross in an
 asynchronous FIFO of ``FIFO_DEPTH`` entries in each direction, with Gray
-pointers and two-flop synchronizers.
+pointers and two-flop synchronizers, except that the write pointer of the
+FIFO toward the router passes three flops (section 1.8).
 
 1.7 Clocks and modes
 --------------------
@@ -243,9 +244,10 @@ are never active together.
 ----------
 
 Each domain has its own reset, asserted asynchronously and released
-synchronously by a two-flop synchronizer in its own clock. No port takes
-a transfer while a domain behind it is in reset. The following table
-shows what is behind each port and what the port does meanwhile.
+synchronously by a two-flop synchronizer in its own clock. Either reset
+may be of any length and acts at its assertion. No port takes a transfer
+while a domain behind it is in reset. The following table shows what is
+behind each port and what the port does meanwhile.
 
 ==============================  ============  ================================================
 Port                            Domains       While in reset
@@ -283,14 +285,15 @@ Reset                     Effect
                           Complete messages in the host queue are kept and shown after the
                           release.
 ``rst_ni_n`` alone        The network interface is cleared, host-side state included, and both
-                          sides of both FIFOs and credit crossings are cleared. The router
-                          stays up. Its local output takes no new packet, drops the remaining
-                          flits of a packet whose head already went to the interface, and
-                          counts zero credits until the interface grants them again. Its
-                          local input drops every packet that has not started, lets the
-                          started one leave (it is complete, by store and forward) and grants
-                          its credits again when it is empty. Mesh traffic continues, and
-                          packets for the local port wait in their input VCs.
+                          sides of both FIFOs and credit crossings are cleared, the part that
+                          the router reads once it sees the link down. The router stays up.
+                          Its local output takes no new packet, drops the remaining flits of a
+                          packet whose head already went to the interface, and counts zero
+                          credits until the interface grants them again. Its local input drops
+                          every packet that has not started, lets the started one leave (it is
+                          complete, by store and forward) and grants its credits again when it
+                          is empty. Mesh traffic continues, and packets for the local port
+                          wait in their input VCs.
 both together             Everything above, and the sequence state starts from zero.
 ========================  ========================================================================
 
@@ -314,6 +317,58 @@ node had sent and that a reset lost leave a gap that a remote reorder
 buffer in strict order waits on, because the protocol has no
 acknowledgment. A system must reset the remote interfaces as well, or
 keep traffic to this node's sources quiet across such a reset.
+
+The router sees either reset as the link going down. The link reset
+(``u_reset.link_stage``) is asserted by either reset and released two
+router edges after ``purge`` is high, once both resets are high.
+``link_up`` is the link reset seen through a two-flop synchronizer, so it
+falls two or three router edges after the assertion, and ``purge`` rises
+one edge later. Both therefore take effect before the router side of the
+link leaves reset, however short the reset. While ``link_up`` is low, the
+local output takes no new packet and counts no credits, and the local
+input takes no flit.
+
+The resets inside the block are given in the following table. The router
+side of each crossing is split by what reads it. The part that the
+interface samples (the Gray read pointer of ``u_fifo_to_router``, the
+write side of ``u_fifo_to_ni`` and the counters of ``u_credit_to_ni``)
+takes ``link_rst_n``. The part that the router reads takes ``core_rst_n``
+and is also cleared on the router clock while ``link_up`` is low.
+
+==============  ======  =====================  ==================================  ===========================================
+Reset           Clock   Asserted at once by    Released                            Clears
+==============  ======  =====================  ==================================  ===========================================
+``core_rst_n``  router  ``rst_core_n``         two router edges after it rises     the router, the router side that it reads
+``link_rst_n``  router  either reset           one router edge after ``link_up``   the router side that the interface samples
+                                               rises
+``ni_rst_n``    ni      either reset           two ``clk_ni`` edges after both     the interface except host-side and sequence
+                                               are high                            state, the interface side of each crossing
+``host_rst_n``  ni      ``rst_ni_n``           two ``clk_ni`` edges after it       host-side state
+                                               rises
+``seq_rst_n``   ni      both together          two ``clk_ni`` edges after either   sequence state
+                                               rises
+==============  ======  =====================  ==================================  ===========================================
+
+A register that keeps running through a reset of one domain alone sees
+that reset only through its own clock. The third flop of the write
+pointer toward the router (section 1.6), one more than ``link_up`` has,
+makes the interface's cleared pointer reach the local input only after
+``link_up`` is low. The credit count toward the router may change on the
+edge before ``link_up`` falls, and the local output ignores its credits
+while the link is down. Each FIFO clears its write address and full flag
+on the write clock, so a write at the assertion can only land in a free
+entry, never in one that the other side still reads. In the interface,
+each beat taken into the host queue and each beat shown to the host is
+first recorded in one flop, from which the queue's pointers move. The
+fetched beat has no reset and is written into the entry after the last
+one taken, which is free, so a message is committed whole or not at all.
+``host_tx_ready`` can only fall at the assertion, and the transmit
+sequence numbers are held in Gray code, so a head formed as a reset is
+asserted leaves the old number or the next. The expected numbers of the
+reorder buffer are the exception. They load from the arriving flit and
+the delivery sequencer, which either reset clears at once, so a reset
+asserted at the ``clk_ni`` edge that moves one of them may leave it at
+any value.
 
 1.9 SRAMs, synchronizers and exceptions
 ---------------------------------------
@@ -339,7 +394,8 @@ own model of ``fakeram7_64x21`` ORs write data into the stored word, so
 it is not used.
 
 The clock-domain crossings are listed in the following table. The first
-flop of each synchronizer (``meta_q`` or ``stage[0]``) may go metastable.
+flop of each synchronizer (``meta_q``, ``stage[0]`` or ``link_stage[0]``)
+may go metastable.
 
 ==================================================  =============  =====================
 Flops                                               From / to      Carries
@@ -351,7 +407,7 @@ Flops                                               From / to      Carries
 ``u_credit_to_ni.u_count_sync.meta_q, sync_q``      router / ni    Gray credit counts
 ``u_credit_to_router.u_count_sync.meta_q, sync_q``  ni / router    Gray credit counts
 ``u_reset.u_core_reset.stage``                      pin / router   ``rst_core_n``
-``u_reset.u_link_reset.stage``                      pins / router  either reset
+``u_reset.link_stage``                              pins / router  either reset
 ``u_reset.u_link_up_sync.meta_q, sync_q``           router         link reset level
 ``u_reset.u_ni_reset.stage``                        pins / ni      either reset
 ``u_reset.u_host_reset.stage``                      pin / ni       ``rst_ni_n``
