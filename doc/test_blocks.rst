@@ -917,8 +917,10 @@ follows.
    reset. Every clock is taken to run.
 3. A capturing flop whose data input is the source's output, and whose
    output drives only data inputs of flops on its clock, is a synchronizer
-   and is exempt. Synchronizers of several bits are listed apart, since a
-   reset can move several bits of a Gray bus at once.
+   and is exempt. Its output may reach them through a synchronous clear or
+   set, which passes it on or forces a constant, but through no gate that
+   mixes in other data. Synchronizers of several bits are listed
+   apart, since a reset can move several bits of a Gray bus at once.
 4. A path is isolated, and exempt, if a flop of the capturing clock, on
    which the source's reset logic depends and which the event does not
    reset, holds one value in every state of a crossing. That value was
@@ -928,9 +930,24 @@ follows.
 
 Flops without an asynchronous reset are counted but not checked as
 capturing flops. The check fails on any crossing and prints each one with
-the events that cause it. ``examples`` runs it
-on ``bad_queue`` (a kept queue loaded from a stage that ``rst_core_n``
-clears), which must fail, and on ``good_queue``, which must pass.
+the events that cause it. ``examples`` runs it on the hand-made designs
+of the following table, with the shared source of ``examples/lib``. Each
+``bad_`` design must fail and each ``good_`` design must pass.
+
+===================  ========================================================================
+Design               Content
+===================  ========================================================================
+``bad_queue``        a kept queue loaded from a stage that ``rst_core_n`` clears
+``good_queue``       the same queue, which sees ``rst_core_n`` through a synchronizer
+                     and a flop that isolates a drain register
+``bad_sync_load``    a second synchronizer flop that loads a running register while the
+                     link is down
+``bad_sync_tap``     a first synchronizer flop that also drives a compare beside its
+                     cleared second flop
+``good_sync_clear``  a Gray count and a reset level synchronized by the router's
+                     ``sync_2ff``, whose clear is driven for the count and tied off for
+                     the level
+===================  ========================================================================
 
 1.15 Release run
 ----------------

@@ -247,6 +247,45 @@ class Netlist:
         return bit
 
     #--------------------------------------------------------------------------
+    # Synchronizer chains
+    #--------------------------------------------------------------------------
+    def clear_gate(self, out, bit):
+        """True if gate out passes bit on or forces a constant, as a
+        synchronous clear or set does, and mixes in no other data."""
+        kind, inputs = self.gates[out]
+        if kind == "$_BUF_":
+            return inputs == [bit]
+        if kind == "$_MUX_":
+            a, b, s = inputs
+            if s == bit or (a == bit) == (b == bit):
+                return False
+            other = b if a == bit else a
+            return other in ("0", "1")
+        if kind in ("$_AND_", "$_OR_"):
+            return inputs.count(bit) == 1
+        if kind in ("$_ANDNOT_", "$_ORNOT_"):
+            return inputs[0] == bit and inputs[1] != bit
+        return False
+
+    def feeds_data_only(self, bit, clock):
+        """True if bit reaches nothing but the data inputs of flops on clock,
+        directly or through synchronous clears."""
+        loads = self.loads.get(bit, [])
+        if not loads:
+            return False
+        for kind, target in loads:
+            if kind == "gate":
+                if not self.clear_gate(target, bit) or not self.feeds_data_only(target, clock):
+                    return False
+            elif kind == "next":
+                flop = self.flops[target]
+                if flop.d != bit or self.clock_key[target] != clock or bit in flop.next_inputs()[1:]:
+                    return False
+            else:
+                return False
+        return True
+
+    #--------------------------------------------------------------------------
     # Asynchronous controls under a reset state
     #--------------------------------------------------------------------------
     def reset_support(self, bits):
@@ -499,9 +538,7 @@ def check(netlist):
         flop = flops[capture]
         if flop.d != source or flop.enable or flop.sync_reset:
             return False
-        loads = netlist.loads.get(capture, [])
-        return bool(loads) and all(kind == "next" and flops[q].d == capture
-                                   and netlist.clock_key[q] == netlist.clock_key[capture] for kind, q in loads)
+        return netlist.feeds_data_only(capture, netlist.clock_key[capture])
 
     visit = netlist.fanin_sources(controlled)
     index = {i: q for i, q in enumerate(controlled)}

@@ -83,10 +83,13 @@ router() {
 # Hand-made examples: bad_* must be caught, good_* must pass
 #------------------------------------------------------------------------------
 examples() {
-  local failed=0 file name status
+  local failed=0 file name status shared
+
+  # The synchronizer examples share a source and use the router's synchronizer
+  shared="$(ls "$here"/examples/lib/*.sv) $case_dir/rtl/sync_2ff.sv"
   for file in "$here"/examples/*.sv; do
     name=$(basename "$file" .sv)
-    if ! elaborate "$name" "$name" "" "$file"; then
+    if ! elaborate "$name" "$name" "" "$file" $shared; then
       failed=$((failed + 1))
       continue
     fi
