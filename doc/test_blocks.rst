@@ -389,11 +389,15 @@ fetched beat has no reset and is written into the entry after the last
 one taken, which is free, so a message is committed whole or not at all.
 ``host_tx_ready`` can only fall at the assertion, and the transmit
 sequence numbers are held in Gray code, so a head formed as a reset is
-asserted leaves the old number or the next. The expected numbers of the
-reorder buffer are the exception. They load from the arriving flit and
-the delivery sequencer, which either reset clears at once, so a reset
-asserted at the ``clk_ni`` edge that moves one of them may leave it at
-any value.
+asserted leaves the old number or the next. The synchronizer through
+which the interface sees its own reset (``u_live_sync``) takes
+``seq_rst_n``, so the resynchronization of the reorder buffer starts on
+the clock. Of the reorder state only the expected numbers are kept. Which
+sources are resynchronized, and where their recovery ends, is cleared
+with the rest of the interface. The expected numbers are the exception to
+the rule above. They load from the arriving flit and the delivery
+sequencer, which either reset clears at once, so a reset asserted at the
+``clk_ni`` edge that moves one of them may leave it at any value.
 
 1.9 SRAMs, synchronizers and exceptions
 ---------------------------------------

@@ -41,14 +41,16 @@ module network_interface #(
   output logic              rx_pop,
   output logic [VCS-1:0]    rx_credit
 );
-  // Host-side state has its own reset and sees the rest come up two cycles late
+  // The rest of the interface is seen two cycles late. The synchronizer is
+  // kept through a reset of one domain, so the sequence state sees that
+  // reset only on the clock.
   logic live_q, live, live_now;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) live_q <= 1'b0;
     else        live_q <= 1'b1;
 
-  sync_2ff u_live_sync (.clk (clk), .rst_n (host_rst_n), .clear (1'b0), .d (live_q), .q (live));
+  sync_2ff u_live_sync (.clk (clk), .rst_n (seq_rst_n), .clear (1'b0), .d (live_q), .q (live));
 
   assign live_now = live && live_q;
 
@@ -90,6 +92,7 @@ module network_interface #(
     .host_rst_n    (host_rst_n),
     .seq_rst_n     (seq_rst_n),
     .resync        (!live && !cold),
+    .cold          (cold),
     .live          (live),
     .live_now      (live_now),
     .link_empty    (rx_empty),

@@ -17,6 +17,7 @@ module ni_rx #(
   input  logic            host_rst_n,
   input  logic            seq_rst_n,
   input  logic            resync,
+  input  logic            cold,
   input  logic            live,
   input  logic            live_now,
 
@@ -194,36 +195,45 @@ module ni_rx #(
     );
   end
 
-  // Sequence state, reset with both domains and resynchronized after a reset of one
+  // Expected numbers, reset with both domains and kept through a reset of one
   always_ff @(posedge clk or negedge seq_rst_n)
-    if (!seq_rst_n) begin
-      expected    <= '0;
+    if (!seq_rst_n) expected <= '0;
+    else if (!resync)
+      for (int s = 0; s < 16; s++) begin
+        if (take && is_head && !behind && flit_src == s && !synced[s]) expected[s] <= flit_seq;
+
+        // The window moves when a delivery starts, so skipped numbers turn stale at once
+        if (start && grant_src == s) expected[s] <= grant_seq + 1'b1;
+
+        if (give_up && flit_src == s) expected[s] <= expected[s] + 1'b1;
+      end
+
+  // Recovery state, cleared by either reset. Every source is in order after
+  // a reset of both domains, which no head can reach before its credits.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
       recover_end <= '0;
-      synced      <= '1;
+      synced      <= '0;
       recover     <= '0;
     end else if (resync) begin
       synced      <= '0;
       recover     <= '0;
-    end else
+    end else begin
+      if (cold) synced <= '1;
       for (int s = 0; s < 16; s++) begin
         if (take && is_head && !behind && flit_src == s && !synced[s]) begin
           synced[s]      <= 1'b1;
           recover[s]     <= 1'b1;
-          expected[s]    <= flit_seq;
           recover_end[s] <= flit_seq + SEQW'(WINDOW);
         end
 
-        // The window moves when a delivery starts, so skipped numbers turn stale at once
-        if (start && grant_src == s) begin
-          expected[s] <= grant_seq + 1'b1;
+        if (start && grant_src == s)
           if (recover_left == 0 || recover_left[SEQW-1]) recover[s] <= 1'b0;
-        end
 
-        if (give_up && flit_src == s) begin
-          expected[s] <= expected[s] + 1'b1;
+        if (give_up && flit_src == s)
           if (recover_end[s] - expected[s] == SEQW'(1)) recover[s] <= 1'b0;
-        end
       end
+    end
 
   // Slots, written through decoded enables
   always_ff @(posedge clk or negedge rst_n)
