@@ -44,7 +44,9 @@ for name in "${names[@]}"; do
     failed=$((failed + 1))
     continue
   fi
-  if ! verilator --binary --timing -j 4 -O2 -Wno-fatal -Wno-WIDTH -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+  # Verilator 5.046 stops in its gate optimization (V3Gate, "Consumer doesn't
+  # match lhs of assign") on one full-set build, so that pass is left out.
+  if ! verilator --binary --timing -j 4 -O2 -fno-gate -Wno-fatal -Wno-WIDTH -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
        -I"$here" --top-module "tb_$name" $defines -DNOC_ROUTER_PROBES ${BENCH_EXTRA:-} -Mdir "$build/obj" -o "tb_$name" \
        $rtl "$case_dir/models/clock_mux.sv" $models "$source_file" > "$build/build.log" 2>&1; then
     tail -n 20 "$build/build.log"
