@@ -74,6 +74,15 @@ module ni_tx #(
       else if (dropping && host_tx_valid && host_tx_last) cut <= 1'b0;
     end
 
+  // Later pieces of a long message keep the destination of its first beat
+  logic [3:0] open_dest, dest;
+
+  always_ff @(posedge clk or negedge host_rst_n)
+    if (!host_rst_n)                                       open_dest <= '0;
+    else if (host_tx_valid && host_tx_ready && !host_open) open_dest <= host_tx_dest;
+
+  assign dest = host_open ? open_dest : host_tx_dest;
+
   // Head flit, then one flit per beat
   assign start         = live && !cut && !sending && host_tx_valid && |vc_ready && !link_full;
   assign host_tx_ready = live_now && (dropping || (sending && (credit[send_vc] != 0) && !link_full));
@@ -86,9 +95,9 @@ module ni_tx #(
     if (start) begin
       link_flit[FW-1 -: 2]      = 2'b10;
       link_flit[DW +: VCW]      = free_vc;
-      link_flit[3:0]            = host_tx_dest;
+      link_flit[3:0]            = dest;
       link_flit[7:4]            = {node_y, node_x};
-      link_flit[8 +: SEQW]      = next_seq[host_tx_dest];
+      link_flit[8 +: SEQW]      = next_seq[dest];
     end else begin
       link_flit[FW-1 -: 2]      = {1'b0, beat_tail};
       link_flit[DW +: VCW]      = send_vc;
@@ -117,7 +126,7 @@ module ni_tx #(
     if (!seq_rst_n) next_seq <= '0;
     else
       for (int d = 0; d < 16; d++)
-        if (start && host_tx_dest == d) next_seq[d] <= next_seq[d] + 1'b1;
+        if (start && dest == d) next_seq[d] <= next_seq[d] + 1'b1;
 
   // Credits for the router's local input buffer
   logic [VCW-1:0] push_vc;
