@@ -144,12 +144,17 @@ A mesh input buffer is held in two single-port SRAM banks. Slot s of a VC
 lies in bank ``s mod 2``, so the flits of one VC alternate between the
 banks. In a cycle the bank ports serve, in this order, a write held over
 from the cycle before, one read and the arriving flit. An arriving flit
-that finds its bank taken waits in a one-flit skid register, which is
-always written on the next cycle. Reads fill a two-flit queue for each VC
-in flip-flops, from which the allocators and the crossbar take their
-flits, so each VC can stream one flit per cycle. The local input buffer is
-held in flip-flops and forwards a packet only when its tail is stored
-(store and forward), which section 1.8 relies on.
+that finds its bank taken, or kept for a read that depends on a pop,
+waits in a one-flit skid register, which is always written on the next
+cycle. Reads fill a two-flit queue for each VC in flip-flops, from which
+the allocators and the crossbar take their flits. The read goes round
+robin to a VC whose queue and read in flight hold fewer than two flits.
+When there is none, it goes to a VC that holds two and requests the
+switch, in the cycle in which that VC is popped, and that VC's bank is
+kept before the pop is known, because the pop settles late in the cycle.
+Each VC can thus stream one flit per cycle within a packet. The local
+input buffer is held in flip-flops and forwards a packet only when its
+tail is stored (store and forward), which section 1.8 relies on.
 
 An idle VC with a head at its front requests an output VC at its routed
 port. The VC allocator grants one request for each output port per cycle,
@@ -729,14 +734,14 @@ router_bench_seeds`` runs the eight forms of ``make router_bench`` over
 =========  ===========  ========  =======  ======================  ==========
 Set        Probes       Clocks    Result   Flits and beats moved   Messages
 =========  ===========  ========  =======  ======================  ==========
-Full       built        drifting  pass     121,205                 19,463
-Full       built        steady    pass     123,149                 19,785
-Full       left out     drifting  pass     114,280                 18,318
-Full       left out     steady    pass     122,137                 19,547
-Drop       built        drifting  pass     125,366                 20,429
-Drop       built        steady    pass     128,286                 20,833
-Drop       left out     drifting  pass     118,265                 19,107
-Drop       left out     steady    pass     125,035                 20,339
+Full       built        drifting  pass     112,184                 17,971
+Full       built        steady    pass     109,507                 17,676
+Full       left out     drifting  pass     120,465                 19,337
+Full       left out     steady    pass     107,490                 17,282
+Drop       built        drifting  pass     134,139                 21,852
+Drop       built        steady    pass     126,156                 20,465
+Drop       left out     drifting  pass     126,863                 20,692
+Drop       left out     steady    pass     130,352                 21,200
 Reduced    built        drifting  pass     36,974                  5,882
 Reduced    left out     drifting  pass     35,441                  5,605
 =========  ===========  ========  =======  ======================  ==========

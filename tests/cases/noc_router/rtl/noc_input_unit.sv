@@ -47,7 +47,7 @@ module noc_input_unit #(
     vc_buffer_sram #(.VCS(VCS), .DEPTH(DEPTH), .SW(SW)) u_buffer (
       .clk (clk), .rst_n (rst_n),
       .wr_valid (in_valid), .wr_vc (in_flit[DW +: VCW]), .wr_word ({in_flit[FW-1 -: 2], in_flit[DW-1:0]}),
-      .pop (pop), .head_valid (head_valid), .head_word (head_word)
+      .pop_request (sa_req), .pop (pop), .head_valid (head_valid), .head_word (head_word)
     );
   end else begin : g_flop
     vc_buffer_flop #(.VCS(VCS), .DEPTH(DEPTH), .SW(SW)) u_buffer (

@@ -11,6 +11,7 @@ module vc_buffer_sram #(
   input  logic                   wr_valid,
   input  logic [$clog2(VCS)-1:0] wr_vc,
   input  logic [SW-1:0]          wr_word,
+  input  logic [VCS-1:0]         pop_request,
   input  logic [VCS-1:0]         pop,
   output logic [VCS-1:0]         head_valid,
   output logic [VCS*SW-1:0]      head_word
@@ -38,31 +39,47 @@ module vc_buffer_sram #(
   logic [VCS-1:0]              front_rd, front_wr;
 
   // Read selection
-  logic [VCS-1:0] read_ok, read_grant;
-  logic           read_any;
-  logic [VCW-1:0] read_vc;
+  logic [VCS-1:0] read_ok, pop_ready, read_grant;
+  logic           read_any, read_wanted;
+  logic [VCW-1:0] read_vc, grant_vc, pop_vc;
   logic           read_bank;
   logic [SLW-1:0] read_slot;
 
   always_comb
-    for (int v = 0; v < VCS; v++)
-      read_ok[v] = (stored[v] != 0)
-                && ({1'b0, front_count[v]} + (fetch_valid && fetch_vc == v) < 3'd2)
-                && !(skid_valid && rd_slot[v][0] == skid_slot[0]);
+    for (int v = 0; v < VCS; v++) begin
+      logic       fetching;
+      logic [2:0] fill;
+      logic       can_read;
+      fetching     = fetch_valid && fetch_vc == v;
+      fill         = {1'b0, front_count[v]} + fetching;
+      can_read     = (stored[v] != (SLW + 1)'(fetching))
+                  && !(skid_valid && rd_slot[v][0] == skid_slot[0]);
+      read_ok[v]   = can_read && (fill < 3'd2);
+      pop_ready[v] = can_read && (fill == 3'd2) && pop_request[v];
+    end
 
   rr_arbiter #(.N(VCS)) u_read_arb (
     .clk (clk), .rst_n (rst_n), .req (read_ok), .advance (1'b1), .grant (read_grant)
   );
 
   always_comb begin
-    read_vc = '0;
-    for (int v = 0; v < VCS; v++)
-      if (read_grant[v]) read_vc = VCW'(v);
+    grant_vc = '0;
+    pop_vc   = '0;
+    for (int v = 0; v < VCS; v++) begin
+      if (read_grant[v]) grant_vc = VCW'(v);
+      if (pop_ready[v])  pop_vc   = VCW'(v);
+    end
   end
 
-  assign read_any  = |read_ok;
-  assign read_slot = rd_slot[read_vc];
-  assign read_bank = read_slot[0];
+  // A VC with two flits in its front queue and fetch reads in the cycle it
+  // pops, when no other VC reads. The pop settles late in the cycle, so the
+  // VC is chosen and its bank kept from the arriving flit before the pop is
+  // known, and the pop only enables the read.
+  assign read_wanted = |read_ok || |pop_ready;
+  assign read_any    = |read_ok || (|pop_ready && pop[pop_vc]);
+  assign read_vc     = |read_ok ? grant_vc : pop_vc;
+  assign read_slot   = rd_slot[read_vc];
+  assign read_bank   = read_slot[0];
 
   // Write placement, the skid entry goes first
   logic [SLW-1:0] in_slot;
@@ -71,7 +88,7 @@ module vc_buffer_sram #(
   assign in_slot   = wr_slot[wr_vc];
   assign in_direct = wr_valid
                   && !(skid_valid && in_slot[0] == skid_slot[0])
-                  && !(read_any && in_slot[0] == read_bank);
+                  && !(read_wanted && in_slot[0] == read_bank);
 
   // Bank ports
   logic [1:0]         bank_ce, bank_we;
@@ -93,8 +110,8 @@ module vc_buffer_sram #(
         bank_we[b]    = 1'b1;
         bank_addr[b]  = AW'({wr_vc, in_slot[SLW-1:1]});
         bank_wdata[b] = wr_word;
-      end else if (read_any && read_bank == b) begin
-        bank_ce[b]   = 1'b1;
+      end else if (read_bank == b) begin
+        bank_ce[b]   = read_any;
         bank_addr[b] = AW'({read_vc, read_slot[SLW-1:1]});
       end
     end
@@ -110,7 +127,8 @@ module vc_buffer_sram #(
     );
   end
 
-  // Pointers, skid and stored counts
+  // Pointers, skid and stored counts. A read leaves the stored count from
+  // the fetch stage, a cycle late, which keeps the pop off the counters.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       wr_slot     <= '0;
@@ -127,7 +145,7 @@ module vc_buffer_sram #(
         if (wr_valid && wr_vc == v)     wr_slot[v] <= in_slot + 1'b1;
         if (read_any && read_vc == v)   rd_slot[v] <= read_slot + 1'b1;
         stored[v] <= stored[v] + (skid_valid && skid_vc == v) + (in_direct && wr_vc == v)
-                   - (read_any && read_vc == v);
+                   - (fetch_valid && fetch_vc == v);
       end
       skid_valid  <= wr_valid && !in_direct;
       skid_vc     <= wr_vc;
