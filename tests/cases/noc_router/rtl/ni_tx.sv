@@ -75,6 +75,15 @@ module ni_tx #(
       else if (dropping && host_tx_valid && host_tx_last) cut <= 1'b0;
     end
 
+  // Later pieces of a long message keep the destination of its first beat
+  logic [3:0] open_dest, dest;
+
+  always_ff @(posedge clk or negedge host_rst_n)
+    if (!host_rst_n)                                       open_dest <= '0;
+    else if (host_tx_valid && host_tx_ready && !host_open) open_dest <= host_tx_dest;
+
+  assign dest = host_open ? open_dest : host_tx_dest;
+
   // Head flit, then one flit per beat
   assign start         = live && !cut && !sending && host_tx_valid && |vc_ready && !link_full;
   assign host_tx_ready = live_now && (dropping || (sending && (credit[send_vc] != 0) && !link_full));
@@ -87,7 +96,7 @@ module ni_tx #(
     if (start) begin
       link_flit[FW-1 -: 2]      = 2'b10;
       link_flit[DW +: VCW]      = free_vc;
-      link_flit[3:0]            = host_tx_dest;
+      link_flit[3:0]            = dest;
       link_flit[7:4]            = {node_y, node_x};
       link_flit[8 +: SEQW]      = seq_now;
     end else begin
@@ -121,9 +130,9 @@ module ni_tx #(
   // Each number is held in Gray code, so that a head started as either reset
   // is asserted changes one bit and leaves the old number or the next.
   always_comb begin
-    seq_now[SEQW-1] = next_seq[host_tx_dest][SEQW-1];
+    seq_now[SEQW-1] = next_seq[dest][SEQW-1];
     for (int b = SEQW-2; b >= 0; b--)
-      seq_now[b] = seq_now[b+1] ^ next_seq[host_tx_dest][b];
+      seq_now[b] = seq_now[b+1] ^ next_seq[dest][b];
   end
 
   assign seq_step = (seq_now + 1'b1) ^ ((seq_now + 1'b1) >> 1);
@@ -132,7 +141,7 @@ module ni_tx #(
     if (!seq_rst_n) next_seq <= '0;
     else
       for (int d = 0; d < 16; d++)
-        if (start && host_tx_dest == d) next_seq[d] <= seq_step;
+        if (start && dest == d) next_seq[d] <= seq_step;
 
   // Credits for the router's local input buffer
   logic [VCW-1:0] push_vc;
