@@ -360,19 +360,19 @@ write side of ``u_fifo_to_ni`` and the counters of ``u_credit_to_ni``)
 takes ``link_rst_n``. The part that the router reads takes ``core_rst_n``
 and is also cleared on the router clock while ``link_up`` is low.
 
-==============  ======  =====================  ==================================  ===========================================
-Reset           Clock   Asserted at once by    Released                            Clears
-==============  ======  =====================  ==================================  ===========================================
-``core_rst_n``  router  ``rst_core_n``         two router edges after it rises     the router, the router side that it reads
-``link_rst_n``  router  either reset           one router edge after ``link_up``   the router side that the interface samples
-                                               rises
-``ni_rst_n``    ni      either reset           two ``clk_ni`` edges after both     the interface except host-side and sequence
-                                               are high                            state, the interface side of each crossing
-``host_rst_n``  ni      ``rst_ni_n``           two ``clk_ni`` edges after it       host-side state
-                                               rises
-``seq_rst_n``   ni      both together          two ``clk_ni`` edges after either   sequence state
-                                               rises
-==============  ======  =====================  ==================================  ===========================================
+==============  ======  ==========================  ==================================  ===========================================
+Reset           Clock   Asserted by                 Released                            Clears
+==============  ======  ==========================  ==================================  ===========================================
+``core_rst_n``  router  ``rst_core_n``, at once     two router edges after it rises     the router, the router side that it reads
+``link_rst_n``  router  either reset, at once       one router edge after ``link_up``   the router side that the interface samples
+                                                    rises
+``ni_rst_n``    ni      either reset, at once       two ``clk_ni`` edges after both     the interface except host-side and sequence
+                                                    are high                            state, the interface side of each crossing
+``host_rst_n``  ni      ``rst_ni_n``, two or three  four ``clk_ni`` edges after it      host-side state
+                        ``clk_ni`` edges later      rises
+``seq_rst_n``   ni      both together, at once      two ``clk_ni`` edges after either   sequence state
+                                                    rises
+==============  ======  ==========================  ==================================  ===========================================
 
 A register that keeps running through a reset of one domain alone sees
 that reset only through its own clock. The third flop of the write
@@ -382,8 +382,10 @@ makes the interface's cleared pointer reach the local input only after
 edge before ``link_up`` falls, and the local output ignores its credits
 while the link is down. Each FIFO clears its write address and full flag
 on the write clock, so a write at the assertion can only land in a free
-entry, never in one that the other side still reads. In the interface,
-each beat taken into the host queue and each beat shown to the host is
+entry, never in one that the other side still reads. Host-side state
+sees ``rst_ni_n`` through two flops of ``clk_ni`` (``u_host_sync``), which
+take ``seq_rst_n``, while the host ports are closed from the assertion.
+In the interface, each beat taken into the host queue and each beat shown to the host is
 first recorded in one flop, from which the queue's pointers move. The
 fetched beat has no reset and is written into the entry after the last
 one taken, which is free, so a message is committed whole or not at all.
@@ -440,6 +442,7 @@ Flops                                               From / to      Carries
 ``u_reset.u_link_up_sync.meta_q, sync_q``           router         link reset level
 ``u_reset.u_ni_reset.stage``                        pins / ni      either reset
 ``u_reset.u_host_reset.stage``                      pin / ni       ``rst_ni_n``
+``u_reset.u_host_sync.meta_q, sync_q``              ni             host reset level
 ``u_reset.u_seq_reset.stage``                       pins / ni      both resets together
 ``u_ni.u_live_sync.meta_q, sync_q``                 ni             interface reset level
 ==================================================  =============  =====================

@@ -45,7 +45,14 @@ module link_reset_ctrl (
   // Network-interface domain
   reset_sync u_ni_reset (.clk (clk_ni), .arst_n (rst_ni_n & rst_core_n), .rst_n (ni_rst_n));
 
-  reset_sync u_host_reset (.clk (clk_ni), .arst_n (rst_ni_n), .rst_n (host_rst_n));
+  // Host-side state is kept through a reset of the router side, which its
+  // inputs see at once, so rst_ni_n reaches it only through two flops of
+  // clk_ni. The host ports are closed from the assertion meanwhile.
+  logic host_arst_n;
+
+  reset_sync u_host_reset (.clk (clk_ni), .arst_n (rst_ni_n), .rst_n (host_arst_n));
+
+  sync_2ff u_host_sync (.clk (clk_ni), .rst_n (seq_rst_n), .clear (1'b0), .d (host_arst_n), .q (host_rst_n));
 
   // Sequence numbers restart only when both domains are reset together
   reset_sync u_seq_reset (.clk (clk_ni), .arst_n (rst_ni_n | rst_core_n), .rst_n (seq_rst_n));
