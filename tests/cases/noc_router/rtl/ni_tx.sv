@@ -36,7 +36,7 @@ module ni_tx #(
 
   logic [VCS-1:0][CRW-1:0] credit;
   logic [15:0][SEQW-1:0]   next_seq;
-  logic [SEQW-1:0]         seq_now, seq_step;
+  logic [SEQW-1:0]         seq_now;
   logic                    sending;
   logic [VCW-1:0]          send_vc;
   logic [BW-1:0]           beat;
@@ -61,26 +61,29 @@ module ni_tx #(
   end
 
   // A message cut by a reset of the router side is dropped up to its last beat
-  logic host_open, cut, dropping;
+  logic host_open, cut, dropping, first_taken;
 
   assign dropping = cut && live;
 
   always_ff @(posedge clk or negedge host_rst_n)
     if (!host_rst_n) begin
-      host_open <= 1'b0;
-      cut       <= 1'b0;
+      host_open   <= 1'b0;
+      cut         <= 1'b0;
+      first_taken <= 1'b0;
     end else begin
       if (host_tx_valid && host_tx_ready) host_open <= !host_tx_last;
       if (!live && host_open)                          cut <= 1'b1;
       else if (dropping && host_tx_valid && host_tx_last) cut <= 1'b0;
+      first_taken <= host_tx_valid && host_tx_ready && !dropping && (beat == '0);
     end
 
-  // Later pieces of a long message keep the destination of its first beat
+  // The destination offered while no message is open, so that later pieces
+  // of a long message keep the destination of its first beat
   logic [3:0] open_dest, dest;
 
   always_ff @(posedge clk or negedge host_rst_n)
-    if (!host_rst_n)                                       open_dest <= '0;
-    else if (host_tx_valid && host_tx_ready && !host_open) open_dest <= host_tx_dest;
+    if (!host_rst_n)                       open_dest <= '0;
+    else if (host_tx_valid && !host_open) open_dest <= host_tx_dest;
 
   assign dest = host_open ? open_dest : host_tx_dest;
 
@@ -127,21 +130,29 @@ module ni_tx #(
     if (start) send_vc <= free_vc;
 
   // Numbering survives a reset of one domain, so receivers keep their order.
-  // Each number is held in Gray code, so that a head started as either reset
-  // is asserted changes one bit and leaves the old number or the next.
-  always_comb begin
-    seq_now[SEQW-1] = next_seq[dest][SEQW-1];
+  // A number is used up on the cycle after the first beat of its packet is
+  // taken, for the destination then held in open_dest, so a head that a
+  // reset drops before that leaves its number to the next head. A head
+  // formed on that cycle takes the next number directly. Each number is
+  // held in Gray code, so that a step seen late at an assertion changes one
+  // bit and leaves the old number or the next.
+  function automatic logic [SEQW-1:0] binary(logic [SEQW-1:0] gray);
+    binary[SEQW-1] = gray[SEQW-1];
     for (int b = SEQW-2; b >= 0; b--)
-      seq_now[b] = seq_now[b+1] ^ next_seq[dest][b];
-  end
+      binary[b] = binary[b+1] ^ gray[b];
+  endfunction
 
-  assign seq_step = (seq_now + 1'b1) ^ ((seq_now + 1'b1) >> 1);
+  logic [SEQW-1:0] used_next, used_step;
+
+  assign used_next = binary(next_seq[open_dest]) + 1'b1;
+  assign used_step = used_next ^ (used_next >> 1);
+  assign seq_now   = (first_taken && open_dest == dest) ? used_next : binary(next_seq[dest]);
 
   always_ff @(posedge clk or negedge seq_rst_n)
     if (!seq_rst_n) next_seq <= '0;
     else
       for (int d = 0; d < 16; d++)
-        if (start && dest == d) next_seq[d] <= seq_step;
+        if (first_taken && open_dest == d) next_seq[d] <= used_step;
 
   // Credits for the router's local input buffer
   logic [VCW-1:0] push_vc;
