@@ -32,8 +32,9 @@ module async_fifo #(
   assign wr_full     = ((wr_bin ^ (wr_bin >> 1)) == {~rd_gray_sync[AW:AW-1], rd_gray_sync[AW-2:0]});
 
   // The read side samples wr_gray, which the reset clears at once. The write
-  // address and the full flag clear on the clock instead, so a write at the
-  // reset's assertion can only land in a free entry.
+  // address and the full flag clear on the clock instead, and nothing is
+  // written during the reset, so a write at the reset's assertion can only
+  // land in a free entry and no later one in an entry still being read.
   always_ff @(posedge wr_clk)
     if (!wr_rst_n)               wr_bin <= '0;
     else if (wr_en && !wr_full)  wr_bin <= wr_bin_next;
@@ -43,7 +44,7 @@ module async_fifo #(
     else if (wr_en && !wr_full)  wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
 
   always_ff @(posedge wr_clk)
-    if (wr_en && !wr_full) mem[wr_bin[AW-1:0]] <= wr_data;
+    if (wr_rst_n && wr_en && !wr_full) mem[wr_bin[AW-1:0]] <= wr_data;
 
   sync_2ff #(.W(AW+1)) u_rd_ptr_sync (
     .clk (wr_clk), .rst_n (1'b1), .clear (!wr_rst_n), .d (rd_gray), .q (rd_gray_sync)

@@ -12,6 +12,7 @@ module link_reset_ctrl (
   output logic link_up,
   output logic purge,
   output logic ni_rst_n,
+  output logic ni_link_rst_n,
   output logic host_rst_n,
   output logic seq_rst_n
 );
@@ -43,7 +44,24 @@ module link_reset_ctrl (
     else              link_rst_n <= link_up && link_stage[1];
 
   // Network-interface domain
-  reset_sync u_ni_reset (.clk (clk_ni), .arst_n (rst_ni_n & rst_core_n), .rst_n (ni_rst_n));
+  logic       ni_arst_n;
+  logic [2:0] ni_stage;
+
+  assign ni_arst_n = rst_ni_n & rst_core_n;
+
+  // The interface side that the router samples, and the host ports' gate,
+  // are cleared at the assertion
+  always_ff @(posedge clk_ni or negedge ni_arst_n)
+    if (!ni_arst_n) ni_stage <= 3'b000;
+    else            ni_stage <= {ni_stage[1:0], 1'b1};
+
+  assign ni_link_rst_n = ni_stage[2];
+
+  // The rest of the interface keeps running into registers that outlive a
+  // reset of one domain, so it sees that reset through two flops of clk_ni,
+  // which only the sequence reset clears. They sample the first stage, so
+  // both resets of the interface are released on the same edge.
+  sync_2ff u_ni_sync (.clk (clk_ni), .rst_n (seq_rst_n), .clear (1'b0), .d (ni_stage[0]), .q (ni_rst_n));
 
   // Host-side state is kept through a reset of the router side, which its
   // inputs see at once, so rst_ni_n reaches it only through two flops of

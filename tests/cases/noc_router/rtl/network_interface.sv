@@ -15,6 +15,7 @@ module network_interface #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_rst_n,
   input  logic              host_rst_n,
   input  logic              seq_rst_n,
   input  logic [1:0]        node_x,
@@ -41,14 +42,14 @@ module network_interface #(
   output logic              rx_pop,
   output logic [VCS-1:0]    rx_credit
 );
-  // The rest of the interface is seen two cycles late. The synchronizer is
-  // kept through a reset of one domain, so the sequence state sees that
-  // reset only on the clock.
+  // The host ports close at the assertion of either reset through live_q,
+  // which the rest of the interface sees two cycles late through a
+  // synchronizer kept through a reset of one domain
   logic live_q, live, live_now;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) live_q <= 1'b0;
-    else        live_q <= 1'b1;
+  always_ff @(posedge clk or negedge port_rst_n)
+    if (!port_rst_n) live_q <= 1'b0;
+    else             live_q <= 1'b1;
 
   sync_2ff u_live_sync (.clk (clk), .rst_n (seq_rst_n), .clear (1'b0), .d (live_q), .q (live));
 

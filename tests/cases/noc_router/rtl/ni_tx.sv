@@ -60,21 +60,27 @@ module ni_tx #(
       if (vc_grant[v]) free_vc = VCW'(v);
   end
 
+  // The host port closes at the assertion of either reset, which the rest of
+  // the interface sees only on the clock. The interface therefore runs on its
+  // own view of a transfer (accept), and only the host records sample the port.
+  logic host_open, cut, dropping, accept, taken, first_taken;
+
+  assign dropping      = cut && live;
+  assign accept        = live && (dropping || (sending && (credit[send_vc] != 0) && !link_full));
+  assign host_tx_ready = live_now && accept;
+  assign taken         = host_tx_valid && host_tx_ready;
+
   // A message cut by a reset of the router side is dropped up to its last beat
-  logic host_open, cut, dropping, first_taken;
-
-  assign dropping = cut && live;
-
   always_ff @(posedge clk or negedge host_rst_n)
     if (!host_rst_n) begin
       host_open   <= 1'b0;
       cut         <= 1'b0;
       first_taken <= 1'b0;
     end else begin
-      if (host_tx_valid && host_tx_ready) host_open <= !host_tx_last;
+      if (taken) host_open <= !host_tx_last;
       if (!live && host_open)                          cut <= 1'b1;
       else if (dropping && host_tx_valid && host_tx_last) cut <= 1'b0;
-      first_taken <= host_tx_valid && host_tx_ready && !dropping && (beat == '0);
+      first_taken <= taken && !dropping && (beat == '0);
     end
 
   // The destination offered while no message is open, so that later pieces
@@ -88,11 +94,10 @@ module ni_tx #(
   assign dest = host_open ? open_dest : host_tx_dest;
 
   // Head flit, then one flit per beat
-  assign start         = live && !cut && !sending && host_tx_valid && |vc_ready && !link_full;
-  assign host_tx_ready = live_now && (dropping || (sending && (credit[send_vc] != 0) && !link_full));
-  assign beat_push     = host_tx_valid && host_tx_ready && !dropping;
-  assign beat_tail     = host_tx_last || (beat == BW'(MAX_BEATS - 1));
-  assign link_push     = start || beat_push;
+  assign start     = live && !cut && !sending && host_tx_valid && |vc_ready && !link_full;
+  assign beat_push = host_tx_valid && accept && !dropping;
+  assign beat_tail = host_tx_last || (beat == BW'(MAX_BEATS - 1));
+  assign link_push = start || beat_push;
 
   always_comb begin
     link_flit = '0;
@@ -123,9 +128,7 @@ module ni_tx #(
       end
     end
 
-  // The VC in use has no reset, so that a reset of the router side can only
-  // lower host_tx_ready, which host_open and cut record, and never glitch it
-  // through the credit of another VC
+  // VC of the packet in progress
   always_ff @(posedge clk)
     if (start) send_vc <= free_vc;
 

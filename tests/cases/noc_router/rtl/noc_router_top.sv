@@ -67,7 +67,7 @@ module noc_router_top #(
   end
 
   logic clk_router;
-  logic core_rst_n, link_rst_n, link_up, purge, ni_rst_n, host_rst_n, seq_rst_n, local_occupied;
+  logic core_rst_n, link_rst_n, link_up, purge, ni_rst_n, ni_link_rst_n, host_rst_n, seq_rst_n, local_occupied;
 
   // Clocks and resets
   clock_mux u_clock_mux (
@@ -88,6 +88,7 @@ module noc_router_top #(
     .link_up        (link_up),
     .purge          (purge),
     .ni_rst_n       (ni_rst_n),
+    .ni_link_rst_n  (ni_link_rst_n),
     .host_rst_n     (host_rst_n),
     .seq_rst_n      (seq_rst_n)
   );
@@ -102,9 +103,9 @@ module noc_router_top #(
   // the link is down, and the pointer toward it takes a third flop, so that
   // the interface's reset reaches it only after the link is seen down
   async_fifo #(.W (FW), .DEPTH (FIFO_DEPTH), .RD_SYNC_STAGES (3)) u_fifo_to_router (
-    .wr_clk   (clk_ni),     .wr_rst_n (ni_rst_n),   .wr_en    (up_push),  .wr_data      (up_flit_ni), .wr_full (up_full),
-    .rd_clk   (clk_router), .rd_rst_n (core_rst_n), .rd_clear (!link_up), .rd_ptr_rst_n (link_rst_n),
-    .rd_en    (up_valid),   .rd_data  (up_flit),    .rd_empty (up_empty)
+    .wr_clk   (clk_ni),     .wr_rst_n (ni_link_rst_n), .wr_en    (up_push),  .wr_data      (up_flit_ni), .wr_full (up_full),
+    .rd_clk   (clk_router), .rd_rst_n (core_rst_n),    .rd_clear (!link_up), .rd_ptr_rst_n (link_rst_n),
+    .rd_en    (up_valid),   .rd_data  (up_flit),       .rd_empty (up_empty)
   );
 
   assign up_valid = !up_empty && link_up && !purge;
@@ -120,15 +121,18 @@ module noc_router_top #(
   logic [VCS-1:0]    down_credit_ni;
   logic [VCS*RX_CW-1:0] down_credit_core;
 
-  async_fifo #(.W (FW), .DEPTH (FIFO_DEPTH)) u_fifo_to_ni (
-    .wr_clk   (clk_router), .wr_rst_n (link_rst_n), .wr_en    (down_push), .wr_data      (down_flit_core), .wr_full (),
-    .rd_clk   (clk_ni),     .rd_rst_n (ni_rst_n),   .rd_clear (1'b0),      .rd_ptr_rst_n (ni_rst_n),
-    .rd_en    (down_pop),   .rd_data  (down_flit),  .rd_empty (down_empty)
+  // The interface's read side is reset two or three clk_ni edges after the
+  // write side here, which clears at once, so the pointer toward it takes a
+  // third flop and shows the cleared write side only once it is in reset
+  async_fifo #(.W (FW), .DEPTH (FIFO_DEPTH), .RD_SYNC_STAGES (3)) u_fifo_to_ni (
+    .wr_clk   (clk_router), .wr_rst_n (link_rst_n),    .wr_en    (down_push), .wr_data      (down_flit_core), .wr_full (),
+    .rd_clk   (clk_ni),     .rd_rst_n (ni_rst_n),      .rd_clear (1'b0),      .rd_ptr_rst_n (ni_link_rst_n),
+    .rd_en    (down_pop),   .rd_data  (down_flit),     .rd_empty (down_empty)
   );
 
   credit_cross #(.VCS (VCS), .CW (RX_CW)) u_credit_to_router (
-    .src_clk (clk_ni),     .src_rst_n (ni_rst_n),   .src_inc   (down_credit_ni),
-    .dst_clk (clk_router), .dst_rst_n (core_rst_n), .dst_clear (!link_up),       .dst_delta (down_credit_core)
+    .src_clk (clk_ni),     .src_rst_n (ni_link_rst_n), .src_inc   (down_credit_ni),
+    .dst_clk (clk_router), .dst_rst_n (core_rst_n),    .dst_clear (!link_up),      .dst_delta (down_credit_core)
   );
 
   // Router
@@ -164,6 +168,7 @@ module noc_router_top #(
   ) u_ni (
     .clk           (clk_ni),
     .rst_n         (ni_rst_n),
+    .port_rst_n    (ni_link_rst_n),
     .host_rst_n    (host_rst_n),
     .seq_rst_n     (seq_rst_n),
     .node_x        (node_x),
