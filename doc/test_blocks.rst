@@ -222,8 +222,8 @@ credit return crosses the clock boundary as a Gray-coded count for each VC
 through a two-flop synchronizer (``credit_cross``), and the receiving side
 adds the difference to the last count it saw. Flits cross in an
 asynchronous FIFO of ``FIFO_DEPTH`` entries in each direction, with Gray
-pointers and two-flop synchronizers, except that the write pointer of the
-FIFO toward the router passes three flops (section 1.8).
+pointers. The read pointers pass two-flop synchronizers and the write
+pointers three flops (section 1.8).
 
 1.7 Clocks and modes
 --------------------
@@ -299,7 +299,7 @@ Reset                     Effect
                           mesh neighbours must drop any packet cut on a link. Both sides of
                           both FIFOs and credit crossings are cleared. The network interface
                           except its host-side state and sequence state is held in reset
-                          until two ``clk_ni`` cycles after ``rst_core_n`` rises, so its
+                          until three ``clk_ni`` cycles after ``rst_core_n`` rises, so its
                           reorder slots and credits are cleared. A host message of which some
                           beats were taken is dropped up to its last beat after the release.
                           Complete messages in the host queue are kept and shown after the
@@ -322,9 +322,10 @@ both together             Both resets low at the same time, in either order. Eve
 ========================  ========================================================================
 
 After a reset of either domain alone, the sequence numbers continue, and
-the reorder buffer does not know which messages were lost. A head sent
-for a message whose first beat has not been taken keeps its number if a
-reset drops it, and the message takes the next number. Messages lost
+the reorder buffer does not know which messages were lost. A number is
+used up once the first beat of its packet is taken from the host, so a
+head that a reset drops before that leaves its number to the message's
+next head. Messages lost
 in the reset no longer count against their source's window, so a
 source's messages in flight can span more than ``WINDOW`` numbers. Each
 source is therefore resynchronized on the first head that arrives from
@@ -358,26 +359,32 @@ link leaves reset, however short the reset. While ``link_up`` is low, the
 local output takes no new packet and counts no credits, and the local
 input takes no flit.
 
-The resets inside the block are given in the following table. The router
-side of each crossing is split by what reads it. The part that the
-interface samples (the Gray read pointer of ``u_fifo_to_router``, the
-write side of ``u_fifo_to_ni`` and the counters of ``u_credit_to_ni``)
-takes ``link_rst_n``. The part that the router reads takes ``core_rst_n``
-and is also cleared on the router clock while ``link_up`` is low.
+The resets inside the block are given in the following table. Each side
+of each crossing is split by what reads it. On the router side the part
+that the interface samples (the Gray read pointer of ``u_fifo_to_router``,
+the write side of ``u_fifo_to_ni`` and the counters of ``u_credit_to_ni``)
+takes ``link_rst_n``, and the part that the router reads takes
+``core_rst_n`` and is also cleared on the router clock while ``link_up``
+is low. On the interface side the part that the router samples (the write
+side of ``u_fifo_to_router``, the Gray read pointer of ``u_fifo_to_ni``
+and the counters of ``u_credit_to_router``) takes ``ni_link_rst_n``, and
+the part that the interface reads takes ``ni_rst_n``.
 
-==============  ======  ==========================  ==================================  ===========================================
-Reset           Clock   Asserted by                 Released                            Clears
-==============  ======  ==========================  ==================================  ===========================================
-``core_rst_n``  router  ``rst_core_n``, at once     two router edges after it rises     the router, the router side that it reads
-``link_rst_n``  router  either reset, at once       one router edge after ``link_up``   the router side that the interface samples
-                                                    rises
-``ni_rst_n``    ni      either reset, at once       two ``clk_ni`` edges after both     the interface except host-side and sequence
-                                                    are high                            state, the interface side of each crossing
-``host_rst_n``  ni      ``rst_ni_n``, two or three  four ``clk_ni`` edges after it      host-side state
-                        ``clk_ni`` edges later      rises
-``seq_rst_n``   ni      both together, at once      two ``clk_ni`` edges after either   sequence state
-                                                    rises
-==============  ======  ==========================  ==================================  ===========================================
+=================  ======  ==========================  ==================================  ===========================================
+Reset              Clock   Asserted by                 Released                            Clears
+=================  ======  ==========================  ==================================  ===========================================
+``core_rst_n``     router  ``rst_core_n``, at once     two router edges after it rises     the router, the router side that it reads
+``link_rst_n``     router  either reset, at once       one router edge after ``link_up``   the router side that the interface samples
+                                                       rises
+``ni_link_rst_n``  ni      either reset, at once       three ``clk_ni`` edges after both   the interface side that the router
+                                                       are high                            samples, the host ports' gate (``live_q``)
+``ni_rst_n``       ni      either reset, two or three  with ``ni_link_rst_n``              the interface except host-side and sequence
+                           ``clk_ni`` edges later                                          state, the interface side that it reads
+``host_rst_n``     ni      ``rst_ni_n``, two or three  four ``clk_ni`` edges after it      host-side state
+                           ``clk_ni`` edges later      rises
+``seq_rst_n``      ni      both together, at once      two ``clk_ni`` edges after either   sequence state
+                                                       rises
+=================  ======  ==========================  ==================================  ===========================================
 
 A register that keeps running through a reset of one domain alone sees
 that reset only through its own clock. The third flop of the write
@@ -385,26 +392,42 @@ pointer toward the router (section 1.6), one more than ``link_up`` has,
 makes the interface's cleared pointer reach the local input only after
 ``link_up`` is low. The credit count toward the router may change on the
 edge before ``link_up`` falls, and the local output ignores its credits
-while the link is down. Each FIFO clears its write address and full flag
-on the write clock, so a write at the assertion can only land in a free
-entry, never in one that the other side still reads. Host-side state
-sees ``rst_ni_n`` through two flops of ``clk_ni`` (``u_host_sync``), which
-take ``seq_rst_n``, while the host ports are closed from the assertion.
-In the interface, each beat taken into the host queue and each beat shown to the host is
-first recorded in one flop, from which the queue's pointers move. The
-fetched beat has no reset and is written into the entry after the last
-one taken, which is free, so a message is committed whole or not at all.
-``host_tx_ready`` can only fall at the assertion, and the transmit
-sequence numbers are held in Gray code, so a head formed as a reset is
-asserted leaves the old number or the next. The synchronizer through
-which the interface sees its own reset (``u_live_sync``) takes
-``seq_rst_n``, so the resynchronization of the reorder buffer starts on
-the clock. Of the reorder state only the expected numbers are kept. Which
-sources are resynchronized, and where their recovery ends, is cleared
-with the rest of the interface. The expected numbers are the exception to
-the rule above. They load from the arriving flit and the delivery
-sequencer, which either reset clears at once, so a reset asserted at the
-``clk_ni`` edge that moves one of them may leave it at any value.
+while the link is down.
+
+``ni_rst_n`` is the first stage of ``ni_link_rst_n`` seen through two
+flops of ``clk_ni`` (``u_ni_sync``), which take ``seq_rst_n``, so both
+are released on the same edge. The interface runs on until ``ni_rst_n``
+falls, while what the router samples is cleared at once, so the router
+never reads a stale pointer or count, whatever the ratio of the clocks.
+The third flop of the write pointer toward the interface shows the write
+side that cleared at the assertion only once the read side is in reset.
+The credit count toward the interface needs no third flop, since a count
+sampled at the first edge reaches only the transmit credits, which
+``ni_rst_n`` clears at the third edge at the latest, before any other
+register reads them. Each FIFO clears its write address and full flag on
+the write clock and writes nothing while its write side is in reset. A
+write at the assertion can therefore only land in a free entry, and a
+flit that either side pushes before it sees the reset is dropped.
+
+The host ports are closed from the assertion by ``live_q``. The transmit
+side runs on its own view of a host transfer, and only the host records
+sample the ports: ``host_open`` and ``first_taken`` for ``host_tx`` and
+``shown`` for ``host_rx``. At an assertion on the edge of a transfer,
+these records, like the host, may take the transfer or not. Host-side
+state sees ``rst_ni_n`` through two flops of ``clk_ni`` (``u_host_sync``),
+which take ``seq_rst_n``. In the interface, each beat taken into the host
+queue and each beat shown to the host is first recorded in one flop, from
+which the queue's pointers move. The fetched beat has no reset and is
+written into the entry after the last one taken, which is free, so a
+message is committed whole or not at all. A transmit sequence number
+steps on the cycle after ``first_taken`` records the first beat of its
+packet, and the numbers are held in Gray code, so a record that settles
+late at an assertion leaves the old number or the next. The
+synchronizer through which the interface sees its own reset
+(``u_live_sync``) takes ``seq_rst_n``, so the resynchronization of the
+reorder buffer starts on the clock. Of the reorder state only the
+expected numbers are kept. Which sources are resynchronized, and where
+their recovery ends, is cleared with the rest of the interface.
 
 1.9 SRAMs, synchronizers and exceptions
 ---------------------------------------
@@ -445,7 +468,8 @@ Flops                                               From / to      Carries
 ``u_reset.u_core_reset.stage``                      pin / router   ``rst_core_n``
 ``u_reset.link_stage``                              pins / router  either reset
 ``u_reset.u_link_up_sync.meta_q, sync_q``           router         link reset level
-``u_reset.u_ni_reset.stage``                        pins / ni      either reset
+``u_reset.ni_stage``                                pins / ni      either reset
+``u_reset.u_ni_sync.meta_q, sync_q``                ni             interface reset level
 ``u_reset.u_host_reset.stage``                      pin / ni       ``rst_ni_n``
 ``u_reset.u_host_sync.meta_q, sync_q``              ni             host reset level
 ``u_reset.u_seq_reset.stage``                       pins / ni      both resets together
@@ -822,21 +846,20 @@ router_bench_seeds`` runs the eight forms of ``make router_bench`` over
 =========  ===========  ========  =======  ======================  ==========
 Set        Probes       Clocks    Result   Flits and beats moved   Messages
 =========  ===========  ========  =======  ======================  ==========
-Full       built        drifting  pass     112,184                 17,971
-Full       built        steady    pass     109,507                 17,676
-Full       left out     drifting  pass     120,465                 19,337
-Full       left out     steady    pass     107,490                 17,282
-Drop       built        drifting  pass     134,139                 21,852
-Drop       built        steady    pass     126,156                 20,465
-Drop       left out     drifting  pass     126,863                 20,692
-Drop       left out     steady    pass     130,352                 21,200
-Reduced    built        drifting  pass     36,974                  5,882
-Reduced    left out     drifting  pass     35,441                  5,605
+Full       built        drifting  pass     107,198                 17,249
+Full       built        steady    pass     112,656                 18,067
+Full       left out     drifting  pass     102,368                 16,495
+Full       left out     steady    pass     117,655                 18,850
+Drop       built        drifting  pass     125,823                 20,388
+Drop       built        steady    pass     129,053                 21,070
+Drop       left out     drifting  pass     124,042                 20,066
+Drop       left out     steady    pass     129,630                 21,109
+Reduced    built        drifting  pass     40,087                  6,309
+Reduced    left out     drifting  pass     34,724                  5,507
 =========  ===========  ========  =======  ======================  ==========
 
-Every form of the three sets also passed on seeds 1 to 300, and the full
-set and the drop on seeds 301 to 1,000, at both clock settings
-(``runs/router_drop.rst`` section 5).
+Every form of the three sets also passed on seeds 1 to 20, the full set
+and the drop at both clock settings.
 
 ``run.sh`` takes a planted fault as a second argument. ``drop_flit`` makes
 the testbench ignore one body flit at an output, and ``extra_credit`` gives
