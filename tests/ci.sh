@@ -33,7 +33,7 @@ steps=(
     "router_directed   -                tests/cases/noc_router/tb/directed/run.sh all -- full"
     "directed_drop     -                tests/cases/noc_router/tb/directed/run.sh long_message_dest vc_stream_rate short_ni_reset_local_input -- drop"
     "directed_small    -                tests/cases/noc_router/tb/directed/run.sh long_message_dest resync_window_hang short_ni_reset_local_input short_ni_reset_local_output -- small"
-    "router_crossings  -                tests/cases/noc_router/rdc/run.sh full"
+    "router_crossings  -                tests/cases/noc_router/rdc/with_misses.sh full"
     "crossing_examples -                tests/cases/noc_router/rdc/run.sh examples"
     "router_sdc        -                tests/cases/noc_router/sdc_checks/run.sh"
     "scratchpad_sdc    -                tests/cases/scratchpad/sdc_checks/run.sh"
