@@ -494,9 +494,9 @@ repair.
 =========  ===========  ======  =======================  =========
 Set        Cells        Flops   Area (um2)               SRAMs
 =========  ===========  ======  =======================  =========
-Full       43,178       7,356   9,525 (3,440 of SRAM)    10
-Reduced    10,988       1,781   1,645 (113 of SRAM)      2
-Drop       47,968       8,237   12,906 (6,192 of SRAM)   10
+Full       44,737       7,381   9,658 (3,440 of SRAM)    10
+Reduced    11,805       1,804   1,722 (113 of SRAM)      2
+Drop       49,189       8,262   13,054 (6,188 of SRAM)   10
 =========  ===========  ======  =======================  =========
 
 The reduced set exceeds its target of about 6,000 cells. Its reorder
