@@ -325,3 +325,30 @@ so the three runs were stopped to give their cores to the relief run,
 and their figures are not used. No tree stage, global route after the
 tree or detailed route of the drop has ended, and none of its steps has
 a measured route peak.
+
+7. Placement on the repaired RTL
+================================
+
+The router RTL and the drop's SDC changed again (commits ea3a000 to
+a6f0846: a cut message's destination, the mesh VC's stream rate, the
+reorder buffer's give-up rule, resets seen through each domain's own
+clock, and the typical-only derate on ``fakeram_256x64``). The drop was
+synthesized on commit 026bfa0 (variant ``base``, 163 s, 49,189 cells,
+``doc/test_blocks.rst`` section 1.10), and the three steps ran through the
+global route at placement side by side with three cores each, beside the
+router's layout and testbench builds. They gave the figures of the
+following table.
+
+=====  ===========  ===========  ==================  ========  =========
+Step   Fill, est.   Fill, est.   Placer's target     Overflow  Placement
+       floorplan    placement    density (timing)              and route
+=====  ===========  ===========  ==================  ========  =========
+75%    86.0%        88.3%        0.911 (0.963)       0         37 min
+76%    88.4%        90.4%        0.938 (0.992)       0         37 min
+77%    90.7%        92.9%        0.956 (1.012)       0         38 min
+=====  ===========  ===========  ==================  ========  =========
+
+Every step placed without a violation and none overflowed, as on the
+earlier RTL. No tree stage or later stage ran, since its route would have
+no measured peak on this machine and would run alone, ahead of the
+router's two routes, so the ramp is still not frozen.
