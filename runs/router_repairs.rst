@@ -45,7 +45,7 @@ its head is stored in the same cycle (``take``) instead of whenever a head
 from it is at the front of the FIFO, so that a waiting head no longer
 stops a complete message of its own source. ``take`` depends on the head's
 window check against the expected number, which put that check in front
-of source selection and the expected numbers' update. The helper bench
+of source selection and the expected numbers' update. The testbench
 and the directed tests do not time paths, and the repairs were timed after
 synthesis only for the mesh buffer's pop (known issue 78), so the path was
 first seen here. Both runs were stopped by hand in their tree stage, after

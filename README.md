@@ -262,11 +262,14 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     stock repair may resize them (`runs/history.rst`).
 15. *weak* After a single-domain reset, messages of a source from its
     expected number to one window above the first head after the reset
-    may be lost (`doc/test_blocks.rst` section 1.8). The interface RTL
-    changed in f72a087 so that a head below the expected number never
-    resynchronizes the reorder buffer, after the full-size runs, whose
-    figures come from the earlier RTL. Four of ten planted RTL faults
-    passed the bench (`runs/history.rst`, `runs/router_drop.rst` section 5).
+    may be lost (`doc/test_blocks.rst` section 1.8). The router RTL
+    changed after the full-size runs of release 1.0, whose figures come
+    from the RTL of e8e68fc: in f72a087 (a head below the expected number
+    never resynchronizes) and from ea3a000 to a6f0846 (a cut message's
+    destination, the stream rate of a mesh VC, the give-up rule after a
+    reset, and resets seen through each domain's own clock). Four of ten
+    planted RTL faults passed the bench (`runs/history.rst`,
+    `runs/router_drop.rst` section 5).
 16. *weak* The stock flow repairs hold in the mission mode only. At 73%
     the baseline's slow FF hold is -10.4 ps (`runs/router_release.rst`).
 17. *weak* The stage stamps changed form twice, so the variants built
@@ -466,3 +469,39 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
 74. *weak* The router's and the scratchpad's mission-mode SDCs source
     sign-off's port-budget helper by its installed path, as sign-off's
     timing help gives it, so they hold one path of the machine.
+75. *weak* The reset-domain crossing check (`tests/cases/noc_router/rdc`)
+    lists three crossings that stay: the host port gate `live_q` sampled
+    by the records `shown`, `first_taken` and `host_open`, since section
+    1.8 closes the ports at the assertion. The check does not judge flops
+    without an asynchronous reset as captures (5,270 on the full
+    set), does not follow an exempt synchronizer of several bits
+    downstream, takes any AND or OR as a clear, and sees isolation only
+    through one flop.
+76. *weak* Parts of the reset repairs rest on reasoning that no check
+    covers: the credit count toward the interface keeps two synchronizer
+    flops, the records of a transfer settle in one `clk_ni` period, and the
+    router side that the interface samples leaves reset one edge after
+    the side that the router reads. The interface runs on for two or three
+    `clk_ni` edges after an assertion, and a message whose delivery starts
+    then is lost with the reorder state. Host latency grew by one `clk_ni`
+    cycle and the interface-to-router path by one router cycle.
+77. *weak* The give-up rule after a reset (section 1.8) was reasoned for
+    one reset and a source that keeps its window. A second reset during a
+    resynchronization was not analysed.
+78. *weak* The repaired paths were timed after synthesis only: the mesh
+    buffer's pop reaches an SRAM enable with 164.8 ps of slack at 1,600 ps
+    (79 ps less than the worst synthesis slack before), and the head's
+    number, the reorder buffer's source selection and the give-up rule
+    were not timed. A reserved bank waits idle when the pop does not come.
+79. *weak* The directed tests read internal names through the probes, so
+    they run on the RTL only. `vc_stream_rate` cannot pass on the reduced
+    set, whose two-flit mesh buffers cannot cover a link's credit loop,
+    and CI leaves it out there. Verilator 5.046 stops with an internal
+    error on one full-set build, so the directed builds leave out its gate
+    pass. The router's bench forms ran seeds 1 to 20 on the repaired RTL.
+80. *weak* The typical-only derate of the router's SRAMs covers cell
+    delays, not their setup and hold checks, and names the SRAMs by
+    library cell (`fakeram7_*`, `fakeram_*`) rather than by view. The
+    scratchpad SDC stops only when a whole domain's pointer patterns match
+    nothing; its test (`tests/cases/scratchpad/sdc_checks`) catches a
+    partial miss.
