@@ -50,43 +50,86 @@ module ni_rx #(
   logic [VCS-1:0][LW-1:0] vc_beat;
   logic [VCS-1:0]         vc_drop;
 
-  // Arriving flit
+  // Flit at the front, taken from the FIFO into a register so that its
+  // window check starts from flops
+  logic            front_valid, front_wait;
+  logic [FW-1:0]   front_flit;
+
   logic [VCW-1:0]  flit_vc;
   logic [3:0]      flit_src;
   logic [WW-1:0]   flit_index;
-  logic [SEQW-1:0] flit_seq, seq_offset;
-  logic            is_head, is_tail, behind, ahead, stall, take;
+  logic [SEQW-1:0] flit_seq;
+  logic            is_head, is_tail, behind, ahead, stall, take, take_head, take_body;
   logic            write_en;
   logic [3:0]      write_src;
   logic [WW-1:0]   write_index;
   logic [LW-1:0]   write_beat;
 
-  assign is_head    = link_flit[FW-1];
-  assign is_tail    = link_flit[FW-2];
-  assign flit_vc    = link_flit[DW +: VCW];
-  assign flit_src   = link_flit[7:4];
-  assign flit_seq   = link_flit[8 +: SEQW];
+  assign is_head    = front_flit[FW-1];
+  assign is_tail    = front_flit[FW-2];
+  assign flit_vc    = front_flit[DW +: VCW];
+  assign flit_src   = front_flit[7:4];
+  assign flit_seq   = front_flit[8 +: SEQW];
   assign flit_index = flit_seq[WW-1:0];
-  assign seq_offset = flit_seq - expected[flit_src];
 
+  // Window check of the front flit and of the FIFO's next one
   // Older than the expected number is stale, beyond the window must wait.
   // The expected number outlives a reset of one domain, so a message skipped
   // before the reset stays stale and cannot resynchronize its source.
-  assign behind   = seq_offset[SEQW-1];
-  assign ahead    = synced[flit_src] && !behind && (seq_offset >= SEQW'(WINDOW));
-  assign stall    = is_head && (ahead || (!behind && slot_busy[flit_src][flit_index]));
-  assign take     = !link_empty && !stall;
-  assign link_pop = take;
+  logic [1:0][FW-1:0] check_flit;
+  logic [1:0]         check_behind, check_ahead, check_wait;
+
+  assign check_flit = {link_flit, front_flit};
+
+  for (genvar i = 0; i < 2; i++) begin : g_check
+    logic [3:0]      src;
+    logic [SEQW-1:0] seq, offset;
+
+    assign src             = check_flit[i][7:4];
+    assign seq             = check_flit[i][8 +: SEQW];
+    assign offset          = seq - expected[src];
+    assign check_behind[i] = offset[SEQW-1];
+    assign check_ahead[i]  = synced[src] && !offset[SEQW-1] && (offset >= SEQW'(WINDOW));
+    assign check_wait[i]   = check_flit[i][FW-1]
+                          && (check_ahead[i] || (!check_behind[i] && slot_busy[src][seq[WW-1:0]]));
+  end
+
+  // The check is kept for the next cycle in front_wait. A head is taken only
+  // when that check agrees, because the window can move while a head waits,
+  // so front_wait alone tells the source selection which head may be stored.
+  assign behind    = check_behind[0];
+  assign ahead     = check_ahead[0];
+  assign stall     = check_wait[0] || front_wait;
+  assign take_head = front_valid && is_head && !stall;
+  assign take_body = front_valid && !is_head;
+  assign take      = take_head || take_body;
+  assign link_pop  = !link_empty && (!front_valid || take);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      front_valid <= 1'b0;
+      front_wait  <= 1'b0;
+    end else begin
+      if (link_pop)  front_valid <= 1'b1;
+      else if (take) front_valid <= 1'b0;
+      front_wait <= link_pop ? check_wait[1] : check_wait[0];
+    end
+
+  always_ff @(posedge clk)
+    if (link_pop) front_flit <= link_flit;
 
   assign write_src   = vc_src[flit_vc];
   assign write_index = vc_index[flit_vc];
   assign write_beat  = vc_beat[flit_vc];
-  assign write_en    = take && !is_head && !vc_drop[flit_vc] && (write_beat < LW'(MAX_BEATS));
+  assign write_en    = take_body && !vc_drop[flit_vc] && (write_beat < LW'(MAX_BEATS));
 
   // Source selection, after a reset a source may skip slots that hold nothing
-  logic [15:0]              source_ready, source_grant, source_blocked;
+  logic [15:0]              source_ready, source_grant, source_blocked, source_room, source_ends;
   logic [15:0][WW-1:0]      source_skip;
+  logic [15:0][SEQW-1:0]    source_seq, source_next;
+  logic [15:0][LW-1:0]      source_beats;
   logic [15:0][WINDOW-1:0]  done_ahead, busy_ahead, past_end;
+  logic [LW:0]              queue_free;
 
   for (genvar s = 0; s < 16; s++) begin : g_source
     logic [WINDOW-1:0] done_row, busy_row;
@@ -111,8 +154,8 @@ module ni_rx #(
     for (int s = 0; s < 16; s++) begin
       source_ready[s]   = 1'b0;
       source_skip[s]    = '0;
-      // A head being stored this cycle must not be skipped
-      source_blocked[s] = !synced[s] || (take && is_head && flit_src == s);
+      // A head that may be stored this cycle must not be skipped
+      source_blocked[s] = !synced[s] || (front_valid && is_head && !front_wait && flit_src == s);
       for (int j = 0; j < WINDOW; j++)
         if (!source_ready[s] && !source_blocked[s]) begin
           if (done_ahead[s][j]) begin
@@ -124,28 +167,43 @@ module ni_rx #(
         end
     end
 
+  // Each source's delivery worked out ahead of the arbiter
+  for (genvar s = 0; s < 16; s++) begin : g_offer
+    logic [SEQW-1:0] left;
+
+    assign source_seq[s]   = expected[s] + SEQW'(source_skip[s]);
+    assign source_next[s]  = expected[s] + SEQW'(source_skip[s]) + 1'b1;
+    assign source_beats[s] = slot_beats[s][source_seq[s][WW-1:0]];
+    assign source_room[s]  = (queue_free >= (LW+1)'(source_beats[s]));
+    assign left            = recover_end[s] - source_next[s];
+    assign source_ends[s]  = (left == 0) || left[SEQW-1];
+  end
+
   logic            deliver, finish, start, queue_room;
   logic [3:0]      grant_src, deliver_src;
-  logic [SEQW-1:0] grant_seq, recover_left;
+  logic [SEQW-1:0] grant_seq;
   logic [WW-1:0]   grant_index, deliver_index;
-  logic [LW-1:0]   deliver_beats, read_beat;
-  logic [LW:0]     queue_free;
+  logic [LW-1:0]   grant_beats, deliver_beats, read_beat;
 
   rr_arbiter #(.N(16)) u_source_arb (
     .clk (clk), .rst_n (rst_n), .req (source_ready), .advance (start), .grant (source_grant)
   );
 
   always_comb begin
-    grant_src = '0;
+    grant_src   = '0;
+    grant_seq   = '0;
+    grant_beats = '0;
     for (int s = 0; s < 16; s++)
-      if (source_grant[s]) grant_src = 4'(s);
+      if (source_grant[s]) begin
+        grant_src   = grant_src   | 4'(s);
+        grant_seq   = grant_seq   | source_seq[s];
+        grant_beats = grant_beats | source_beats[s];
+      end
   end
 
-  assign grant_seq    = expected[grant_src] + SEQW'(source_skip[grant_src]);
-  assign grant_index  = grant_seq[WW-1:0];
-  assign recover_left = recover_end[grant_src] - grant_seq - 1'b1;
-  assign queue_room   = (queue_free >= (LW+1)'(slot_beats[grant_src][grant_index]));
-  assign start        = !deliver && |source_ready && queue_room && live;
+  assign grant_index = grant_seq[WW-1:0];
+  assign queue_room  = |(source_grant & source_room);
+  assign start       = !deliver && |source_ready && queue_room && live;
 
   // Numbers given up below a waiting head
   // A source's window no longer counts a message lost in a reset, so a head
@@ -155,8 +213,8 @@ module ni_rx #(
   logic          give_up;
   logic [WW-1:0] give_up_index;
 
-  assign give_up       = !link_empty && is_head && ahead && recover[flit_src] && !past_end[flit_src][0]
-                      && !source_ready[flit_src] && !deliver;
+  assign give_up       = front_valid && is_head && front_wait && ahead && recover[flit_src]
+                      && !past_end[flit_src][0] && !source_ready[flit_src] && !deliver;
   assign give_up_index = expected[flit_src][WW-1:0];
 
   // Buffer banks, bank = beat[0]
@@ -190,7 +248,7 @@ module ni_rx #(
       .ce    (bank_ce[b]),
       .we    (bank_we[b]),
       .addr  (bank_addr[b]),
-      .wdata ({link_flit[FW-1 -: 2], link_flit[DW-1:0]}),
+      .wdata ({front_flit[FW-1 -: 2], front_flit[DW-1:0]}),
       .rdata (bank_rdata[b])
     );
   end
@@ -200,10 +258,10 @@ module ni_rx #(
     if (!seq_rst_n) expected <= '0;
     else if (!resync)
       for (int s = 0; s < 16; s++) begin
-        if (take && is_head && !behind && flit_src == s && !synced[s]) expected[s] <= flit_seq;
+        if (take_head && !behind && flit_src == s && !synced[s]) expected[s] <= flit_seq;
 
         // The window moves when a delivery starts, so skipped numbers turn stale at once
-        if (start && grant_src == s) expected[s] <= grant_seq + 1'b1;
+        if (start && source_grant[s]) expected[s] <= source_next[s];
 
         if (give_up && flit_src == s) expected[s] <= expected[s] + 1'b1;
       end
@@ -221,14 +279,13 @@ module ni_rx #(
     end else begin
       if (cold) synced <= '1;
       for (int s = 0; s < 16; s++) begin
-        if (take && is_head && !behind && flit_src == s && !synced[s]) begin
+        if (take_head && !behind && flit_src == s && !synced[s]) begin
           synced[s]      <= 1'b1;
           recover[s]     <= 1'b1;
           recover_end[s] <= flit_seq + SEQW'(WINDOW);
         end
 
-        if (start && grant_src == s)
-          if (recover_left == 0 || recover_left[SEQW-1]) recover[s] <= 1'b0;
+        if (start && source_grant[s] && source_ends[s]) recover[s] <= 1'b0;
 
         if (give_up && flit_src == s)
           if (recover_end[s] - expected[s] == SEQW'(1)) recover[s] <= 1'b0;
@@ -244,11 +301,11 @@ module ni_rx #(
     end else
       for (int s = 0; s < 16; s++)
         for (int w = 0; w < WINDOW; w++) begin
-          if (take && is_head && !behind && flit_src == s && flit_index == w) begin
+          if (take_head && !behind && flit_src == s && flit_index == w) begin
             slot_busy[s][w]  <= 1'b1;
             slot_done[s][w]  <= is_tail;
             slot_beats[s][w] <= '0;
-          end else if (take && !is_head && is_tail && !vc_drop[flit_vc] && write_src == s && write_index == w) begin
+          end else if (take_body && is_tail && !vc_drop[flit_vc] && write_src == s && write_index == w) begin
             slot_done[s][w]  <= 1'b1;
             slot_beats[s][w] <= write_en ? write_beat + 1'b1 : write_beat;
           end
@@ -266,13 +323,13 @@ module ni_rx #(
       vc_drop  <= '0;
     end else
       for (int v = 0; v < VCS; v++)
-        if (take && flit_vc == v) begin
-          if (is_head) begin
-            vc_drop[v]  <= behind && !is_tail;
-            vc_src[v]   <= flit_src;
-            vc_index[v] <= flit_index;
-            vc_beat[v]  <= '0;
-          end else if (vc_drop[v]) begin
+        if (take_head && flit_vc == v) begin
+          vc_drop[v]  <= behind && !is_tail;
+          vc_src[v]   <= flit_src;
+          vc_index[v] <= flit_index;
+          vc_beat[v]  <= '0;
+        end else if (take_body && flit_vc == v) begin
+          if (vc_drop[v]) begin
             if (is_tail) vc_drop[v] <= 1'b0;
           end else if (write_en) begin
             vc_beat[v] <= write_beat + 1'b1;
@@ -300,7 +357,7 @@ module ni_rx #(
         deliver       <= 1'b1;
         deliver_src   <= grant_src;
         deliver_index <= grant_index;
-        deliver_beats <= slot_beats[grant_src][grant_index];
+        deliver_beats <= grant_beats;
         read_beat     <= '0;
       end else if (finish) begin
         deliver <= 1'b0;
@@ -372,7 +429,7 @@ module ni_rx #(
       credit_return <= '0;
     end else
       for (int v = 0; v < VCS; v++) begin
-        pending[v]       <= pending[v] + (take && flit_vc == v) - (pending[v] != 0);
+        pending[v]       <= pending[v] + (link_pop && link_flit[DW +: VCW] == v) - (pending[v] != 0);
         credit_return[v] <= (pending[v] != 0);
       end
 endmodule
