@@ -199,10 +199,10 @@ WINDOW}`` and holds up to ``MAX_BEATS`` beats in the two SRAM banks (bank
 = beat number mod 2). For every source the interface holds the next
 expected number. A head whose number is below it (in modular arithmetic,
 the lower half of the number space) is stale, and its packet is dropped.
-A head at or above the expected number plus ``WINDOW`` waits at the head of
-the FIFO from the router, apart from the resynchronization after a reset
-(section 1.8), so each source must keep at most ``WINDOW`` messages
-outstanding toward one destination. A message counts against its
+A head at or above the expected number plus ``WINDOW`` waits in the
+interface, apart from the resynchronization after a reset (section 1.8),
+so each source must keep at most ``WINDOW`` messages outstanding toward
+one destination. A message counts against its
 source's window until its first beat is shown on ``host_rx``, a
 single-flit packet until a later message of its source is shown, and a
 message that the buffer skipped until it has left the destination router.
@@ -213,6 +213,14 @@ host queue of ``MAX_BEATS`` beats and shown on ``host_rx`` only once all
 its beats are there. Once shown, a message's beats follow on consecutive
 ``clk_ni`` cycles while ``host_rx_ready`` is high. A single-flit packet is a message with no beats,
 which moves the expected number on without a delivery.
+
+Each flit taken from the FIFO waits one ``clk_ni`` cycle in a one-flit
+front register before the reorder buffer takes it, and flits that need
+not wait pass at one per cycle. A head is checked against its source's window in the
+cycle before as well, and it is taken only when both checks let it in. A
+head whose window moved in the cycle before therefore waits one cycle
+more, and a number is given up only when both checks find the head beyond
+the window.
 
 The local link has its own credits. The router's local output starts from
 zero and is granted ``LOCAL_CREDITS`` per VC by the interface, which then
@@ -494,9 +502,9 @@ repair.
 =========  ===========  ======  =======================  =========
 Set        Cells        Flops   Area (um2)               SRAMs
 =========  ===========  ======  =======================  =========
-Full       44,737       7,381   9,658 (3,440 of SRAM)    10
-Reduced    11,805       1,804   1,722 (113 of SRAM)      2
-Drop       49,189       8,262   13,054 (6,188 of SRAM)   10
+Full       45,909       7,449   9,795 (3,440 of SRAM)    10
+Reduced    12,282       1,828   1,780 (113 of SRAM)      2
+Drop       50,516       8,330   13,211 (6,188 of SRAM)   10
 =========  ===========  ======  =======================  =========
 
 The reduced set exceeds its target of about 6,000 cells. Its reorder
