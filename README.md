@@ -79,6 +79,13 @@ empty `HOME`, on which all twelve steps passed in 599 s.
 | `scratchpad_bench` | the scratchpad's self-checking bench against its reference model, short form, three seeds (Verilator) | 23 s |
 | `router_drop_bench` | the router's bench on the netlist drop's parameters | 19 s |
 | `router_seeds` | `make router_bench_seeds`: the full set and the drop, with and without probes, at drifting and steady clocks, seeds 1 to 20 each | 108 s |
+| `router_directed` | `tests/cases/noc_router/tb/directed/run.sh all -- full`: directed tests of a cut message's destination, the resync after a reset, a VC's stream rate, a dropped head's number and two sweeps of short interface resets (`doc/test_blocks.rst` section 1.14) | 193 s |
+| `directed_drop` | the directed tests that apply, on the drop's parameters | 144 s |
+| `directed_small` | the directed tests that apply, on the reduced set | 153 s |
+| `router_crossings` | `tests/cases/noc_router/rdc/with_misses.sh full`: the reset-domain crossing check against its three listed crossings | 50 s |
+| `crossing_examples` | the crossing check on its hand-made designs, each bad one failing and each good one passing | 4 s |
+| `router_sdc` | `tests/cases/noc_router/sdc_checks/run.sh`: the SRAMs' typical-only derate on all three sets, with OpenSTA | 125 s |
+| `scratchpad_sdc` | `tests/cases/scratchpad/sdc_checks/run.sh`: the Gray pointer and word bounds in both modes on the flow's synthesized netlist | 162 s |
 | `flow_scripts` | `tests/flow/run.sh`: stage stamps, the route budget, stage reuse, the release script with stand-in tools and the look-ahead on a stand-in ORFS flow, `flow/relief_tried.py` and `flow/judge_bars.py` (202 passed) | 130 s |
 | `router_small` | `make router_small_groute`: the reduced router to `3_6_groute.odb` | 248 s |
 | `tool_end_to_end` | `tests/e2e/run_small.sh`: relieve, replay and verify on the reduced router without the look-ahead, report checked | 150 s |
@@ -113,8 +120,17 @@ are given for each block in the following table.
 | router 73% | cell area, at most +3% | 6,626.1 um2 | 6,623.1 um2 (-0.04%) | yes | `runs/router_release3.rst` | e8e68fc |
 | router 73% | pin swaps and buffer edits equal | | proved equal, replay 0 differences | yes | `runs/router_release3.rst` | e8e68fc |
 | router 73% | no other violation class grown | | none grown | yes | `runs/router_release3.rst` | e8e68fc |
-| scratchpad, IHP SG13G2 | every bar | no baseline yet: ramp steps 1 to 4 placed and globally routed | not run | no | `runs/scratchpad_floorplan.rst` | 5ccf307 |
-| router after netlist drop | every bar | no baseline yet: 75% to 77% placed and globally routed, clean | not run | no | `runs/router_drop.rst` | 7178493 |
+| scratchpad, IHP SG13G2 | every bar | no baseline yet: step 1 (115 rows) stops at the route stage's global route, 845 tracks over | not run | no | `runs/scratchpad_ramp.rst` | 026bfa0 |
+| router after netlist drop | every bar | no baseline yet: 75% to 77% placed and globally routed clean on the repaired RTL | not run | no | `runs/router_drop.rst` section 7 | 026bfa0 |
+
+The router's RTL has changed since (known issue 15). Commits ea3a000 to
+d51008b repair a cut message's destination, a mesh VC's stream rate, the
+reorder buffer's hang after a reset and the interface's reset-domain
+crossings, and the drop's SRAMs now take the typical-only derate. The
+first layout at 73% on that RTL (026bfa0) found a `clk_ni` path about 1 ns
+over its period in the tree stage and was stopped, and the interface was
+restructured (`runs/router_repairs.rst`, known issue 82). The router's
+figures below are therefore release 1.0's, on the RTL of e8e68fc.
 
 The same list and figures came first from `runs/router_early.rst`
 section 3 (commit 22982b2). The other targets of the specification and
@@ -173,6 +189,13 @@ The following are met besides release 1.0.
 - The router's bench on the netlist drop, and every bench form over
   seeds 1 to 20 in CI, after the interface fix of f72a087
   (`runs/router_drop.rst` section 5).
+- The repairs of the router's RTL (a cut message's destination, a mesh
+  VC's stream rate, the hang after a reset, the reset-domain crossings)
+  and of both blocks' constraints (the scratchpad's Gray pointer bound,
+  the drop's SRAM derate), each with a test by another engineer that
+  failed before the repair and passes after it: six directed tests, the
+  reset-domain crossing check with three crossings listed (known issue
+  75) and OpenSTA checks of both SDCs, all in CI.
 
 The following are open.
 
@@ -187,15 +210,21 @@ The following are open.
   three of release 1.0's paddings, and the run was stopped in its final
   check, whose relief list waited behind both prefixes for the route
   (`runs/router_trial_min.rst`, known issue 72).
-- Release 2.0 is not reached. The scratchpad is written, its bench passes
-  short and long, and ramp steps 1 to 4 are placed and globally routed,
-  but no step has a detailed route, so it is not frozen
-  (`runs/scratchpad_floorplan.rst`, known issues 18, 66 and 67). The
+- No layout on the repaired RTL and constraints is signed off. The
+  router at 73% misses `clk_ni` by about 1 ns in the reorder buffer, and
+  both runs were stopped in their tree stage (`runs/router_repairs.rst`,
+  known issue 82).
+- Release 2.0 is not reached. The scratchpad is written and its bench
+  passes short and long, but its first ramp step (115 rows) stops at the
+  route stage's global route with 845 tracks over, in the stacks around
+  the middle columns, which more band rows cannot reach
+  (`runs/scratchpad_ramp.rst`, known issues 18, 66, 67 and 81). The
   netlist drop has its own floorplan and check (design review T1), its
-  bench passes, and 75% to 77% are placed and globally routed clean, with
-  no detailed route yet (`runs/router_drop.rst`, known issue 68). The
-  release target serves all three blocks and resumes by stage
-  (`doc/test_blocks.rst` section 1.17), untried at full size.
+  bench passes, and 75% to 77% are placed and globally routed clean on
+  the repaired RTL, with no detailed route yet (`runs/router_drop.rst`,
+  known issue 68). The release target serves all three blocks and
+  resumes by stage (`doc/test_blocks.rst` section 1.17), untried at full
+  size.
 - The freeze rule is not met, and the router is frozen at 73%, where the
   stock route ends clean (known issue 1).
 - The relief run takes 193 minutes against the specification's 120
@@ -265,9 +294,10 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     may be lost (`doc/test_blocks.rst` section 1.8). The router RTL
     changed after the full-size runs of release 1.0, whose figures come
     from the RTL of e8e68fc: in f72a087 (a head below the expected number
-    never resynchronizes) and from ea3a000 to a6f0846 (a cut message's
+    never resynchronizes) and from ea3a000 to d51008b (a cut message's
     destination, the stream rate of a mesh VC, the give-up rule after a
-    reset, and resets seen through each domain's own clock). Four of ten
+    reset, resets seen through each domain's own clock, and the interface's
+    front register). Four of ten
     planted RTL faults passed the bench (`runs/history.rst`,
     `runs/router_drop.rst` section 5).
 16. *weak* The stock flow repairs hold in the mission mode only. At 73%
@@ -488,11 +518,12 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
 77. *weak* The give-up rule after a reset (section 1.8) was reasoned for
     one reset and a source that keeps its window. A second reset during a
     resynchronization was not analysed.
-78. *weak* The repaired paths were timed after synthesis only: the mesh
-    buffer's pop reaches an SRAM enable with 164.8 ps of slack at 1,600 ps
-    (79 ps less than the worst synthesis slack before), and the head's
-    number, the reorder buffer's source selection and the give-up rule
-    were not timed. A reserved bank waits idle when the pop does not come.
+78. *weak* The repaired paths were timed after synthesis only, without
+    parasitics: the mesh buffer's pop reaches an SRAM enable with 164.8 ps
+    of slack at 1,600 ps (79 ps less than the worst synthesis slack
+    before), and the worst `clk_ni` path after the front register takes
+    1,867.9 ps of 2,600. A reserved bank waits idle when the pop does not
+    come.
 79. *weak* The directed tests read internal names through the probes, so
     they run on the RTL only. `vc_stream_rate` cannot pass on the reduced
     set, whose two-flit mesh buffers cannot cover a link's credit loop,
@@ -505,3 +536,18 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     scratchpad SDC stops only when a whole domain's pointer patterns match
     nothing; its test (`tests/cases/scratchpad/sdc_checks`) catches a
     partial miss.
+81. *miss* The scratchpad's first ramp step (115 rows, 66.9% estimated
+    fill after placement) stops at the route stage's global route with 845
+    tracks over (GRT-0116) after 83 minutes. 652 of its 820 congested
+    GCells lie over banks on layers that they block, in the stacks around
+    the middle columns, so more band rows cannot reach them. The channels
+    of section 2.9 and the layer adjustment of section 2.13 were not
+    changed, and no step has a detailed route (`runs/scratchpad_ramp.rst`).
+82. *miss* The first layout on the repaired RTL (026bfa0, 73%) missed
+    `clk_ni` by about 1 ns: the tree stage's repair started at -1,183 ps
+    and stood at -956 ps after 355 iterations, on the reorder buffer's
+    expected numbers, and was stopped (`runs/router_repairs.rst`). The
+    give-up rule had put the head's window check in front of source
+    selection. The front register of d51008b brings that path to 1,867.9
+    ps at synthesis (3,255.4 ps before the repairs, 4,297.5 ps at 026bfa0),
+    not yet measured at placement.
