@@ -887,33 +887,45 @@ tests of the following table run with ``clk_core`` at 1.6 ns and
 ``clk_ni`` steady at 2.9 ns, their neighbours send only against credits,
 and every flit on an output gets its credit back on the next cycle.
 
-=======================  ==========  ===============================================================
-Test                     Sets        Passes when
-=======================  ==========  ===============================================================
-``dropped_head_number``  all         Message A leaves east for node 11 with number n. Once the head
-                                     of message B is formed and before B's first beat is taken, a
-                                     reset of ``rst_ni_n`` alone (4 ``clk_ni`` cycles), or in a
-                                     second case of ``rst_core_n`` alone (4 router cycles), drops
-                                     the head. B, offered again from its first beat, and then
-                                     message C leave east numbered n + 1 and n + 2, as they do
-                                     without a reset.
-``long_message_dest``    all         A host message of ``MAX_BEATS + 1`` beats, offered with
-                                     ``host_tx_dest`` 11 on its first beat and 2 on the others,
-                                     leaves east as two packets for node 11 numbered 1 and 2,
-                                     after a message to node 11 numbered 0 and before one numbered
-                                     3, and no packet is addressed to node 2.
-``resync_window_hang``   all         Source 9 sends from the south. A reset of ``rst_core_n`` alone
-                                     (4 router cycles), and then one of ``rst_ni_n`` alone (4
-                                     ``clk_ni`` cycles), loses message e + 1 in the interface with
-                                     e held back. After e is delivered, e + 1 + ``WINDOW`` is sent
-                                     on VC 1 and e + 2 to e + ``WINDOW`` on VC 0 40 cycles later.
-                                     Every message from e + ``WINDOW`` on, including
-                                     ``2 * WINDOW`` later ones, is delivered in order, each within
-                                     3,000 router cycles.
-``vc_stream_rate``       full, drop  40 packets of ``MAX_BEATS + 1`` flits, sent back to back on one
-                                     west input VC, leave east with one flit a cycle inside every
-                                     packet after the first.
-=======================  ==========  ===============================================================
+=========================  ==========  ===============================================================
+Test                       Sets        Passes when
+=========================  ==========  ===============================================================
+``dropped_head_number``    all         Message A leaves east for node 11 with number n. Once the head
+                                       of message B is formed and before B's first beat is taken, a
+                                       reset of ``rst_ni_n`` alone (4 ``clk_ni`` cycles), or in a
+                                       second case of ``rst_core_n`` alone (4 router cycles), drops
+                                       the head. B, offered again from its first beat, and then
+                                       message C leave east numbered n + 1 and n + 2, as they do
+                                       without a reset.
+``long_message_dest``      all         A host message of ``MAX_BEATS + 1`` beats, offered with
+                                       ``host_tx_dest`` 11 on its first beat and 2 on the others,
+                                       leaves east as two packets for node 11 numbered 1 and 2,
+                                       after a message to node 11 numbered 0 and before one numbered
+                                       3, and no packet is addressed to node 2.
+``resync_window_hang``     all         Source 9 sends from the south. A reset of ``rst_core_n`` alone
+                                       (4 router cycles), and then one of ``rst_ni_n`` alone (4
+                                       ``clk_ni`` cycles), loses message e + 1 in the interface with
+                                       e held back. After e is delivered, e + 1 + ``WINDOW`` is sent
+                                       on VC 1 and e + 2 to e + ``WINDOW`` on VC 0 40 cycles later.
+                                       Every message from e + ``WINDOW`` on, including
+                                       ``2 * WINDOW`` later ones, is delivered in order, each within
+                                       3,000 router cycles.
+``vc_stream_rate``         full, drop  40 packets of ``MAX_BEATS + 1`` flits, sent back to back on one
+                                       west input VC, leave east with one flit a cycle inside every
+                                       packet after the first.
+``window_moves_at_front``  all         Source 9 sends from the south, and the arrival of one head is
+                                       swept so that it reaches the front register on the ``clk_ni``
+                                       edge at which its window moves. The window moves by the start
+                                       and finish of a delivery (``WINDOW`` + 1 waits while 0 is held
+                                       in the host queue, 40 steps), by a skip of e + 1 after a reset
+                                       of ``rst_ni_n`` alone (40 steps), and by the resynchronization
+                                       on a single-flit packet k = e + 1, followed by k + ``WINDOW``
+                                       or by k + ``WINDOW`` + 1 with a give-up (6 gaps each). Every
+                                       message is delivered whole, once and in order within 3,000
+                                       router cycles, and e + 1 never after e + 2. The sweep must
+                                       land a head on a move in each kind, keep e + 1 in one step and
+                                       drop it in another, and give up a number.
+=========================  ==========  ===============================================================
 
 The reduced set holds its mesh buffers in flip-flops of two flits, which
 cannot cover the credit loop of a link, so ``vc_stream_rate`` stops there
