@@ -49,14 +49,45 @@ of source selection and the expected numbers' update. The testbench
 and the directed tests do not time paths, and the repairs were timed after
 synthesis only for the mesh buffer's pop (known issue 78), so the path was
 first seen here. Both runs were stopped by hand in their tree stage, after
-30 minutes, and no figure of them judges a bar. The interface is being
-restructured so that the check and the decisions that follow it are
-registered before they reach source selection, and the layout is to be
-run again on that RTL.
+30 minutes, and no figure of them judges a bar.
 
-4. Not run
+The interface was then restructured (commit b3137e2). Each flit moves
+from the FIFO into a one-flit front register, whose window check is
+worked out a cycle ahead, a head is stored only when that check and the
+current one agree, and each source's next number is worked out ahead of
+the arbiter. The stock synthesis timed with OpenSTA at SS without
+parasitics gives the worst ``clk_ni`` paths of the following table.
+
+=========================  ==========================  ===========  ==========
+RTL                        Worst ``clk_ni`` path        Arrival      Slack
+=========================  ==========================  ===========  ==========
+d1729c4, before repairs    FIFO read pointer to an     3,255.4 ps   -724.0 ps
+                           expected number
+026bfa0                    the same                    4,297.5 ps   -1,761.7 ps
+d51008b, front register    ``host_tx_valid`` (input    1,867.9 ps   +668.0 ps
+                           delay 1,040 ps) to a
+                           transmit credit
+=========================  ==========================  ===========  ==========
+
+4. Second run, on the front register
+====================================
+
+The same two runs started again on commit d51008b at 13:09, beside a CI
+run. Synthesis gave 45,909 cells, and the global route at placement ended
+in 31 minutes with no overflow. The tree stage's setup repair then began
+at -41.968 ps on 14 endpoints, none in the interface, and ended at
+-8.961 ps on one::
+
+       0*   |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -41.968 |    -1250.8 |     -242.0 |     14 | u_router.g_mesh_out\[3\].u_output.credit\[13\]...
+    final   |       0 |       9 |        7 |      0 |     5 |    +0.0% |   -8.961 |      -24.2 |       -9.0 |      1 | u_router.g_mesh_out\[3\].u_output.credit\[13\]...
+
+Its hold repair followed on 1,337 endpoints. The runs were stopped by hand
+before the session's end, in the stages that section 5 names, and their
+stamps keep every stage that ended for a later start.
+
+5. Not run
 ==========
 
-No route stage, detailed route, final stage or sign-off ran on the
-repaired RTL, so the figures of release 1.0 (commit e8e68fc) are still the
-router's last signed-off layout.
+No detailed route, final stage or sign-off ran on the repaired RTL, and
+no relief run, so the figures of release 1.0 (commit e8e68fc) are still
+the router's last signed-off layout.

@@ -67,30 +67,31 @@ tests/ci.sh
 It needs OpenROAD, Yosys, Verilator and ORFS with `FLOW_HOME` and
 `PDK_ROOT` set. It runs the steps of the following table, side by side
 where they do not depend on each other, and ends with a line `N passed,
-N failed`. The times are those of a clean clone of commit bd1b682 with an
-empty `HOME`, on which all twelve steps passed in 599 s.
+N failed`. The times are those of a clean clone of commit e1071a1 with an
+empty `HOME`, on which all nineteen steps passed in 1,142 s beside a
+full-size flow at six cores on the same machine.
 
 | Step | What it runs | Time |
 |---|---|---|
-| `unit_tests` | `tests/unit_with_misses.sh`: unit tests on small ASAP7 and IHP SG13G2 blocks built from the installed LEF, failures compared with `tests/unit/known_misses.txt` (728 passed, the one listed miss failed) | 517 s |
-| `router_bench` | the router's self-checking bench on the reduced parameter set (Verilator) | 13 s |
-| `router_ports` | the same bench without its probes inside the design, the form that runs on a netlist | 13 s |
-| `scratchpad_rtl` | `tests/cases/scratchpad/rtl_checks/run.sh`: lint, the parameter rule, a synthesis by unit and a smoke run of the scratchpad RTL | 44 s |
-| `scratchpad_bench` | the scratchpad's self-checking bench against its reference model, short form, three seeds (Verilator) | 23 s |
-| `router_drop_bench` | the router's bench on the netlist drop's parameters | 19 s |
-| `router_seeds` | `make router_bench_seeds`: the full set and the drop, with and without probes, at drifting and steady clocks, seeds 1 to 20 each | 108 s |
-| `router_directed` | `tests/cases/noc_router/tb/directed/run.sh all -- full`: directed tests of a cut message's destination, the resync after a reset, a VC's stream rate, a dropped head's number and two sweeps of short interface resets (`doc/test_blocks.rst` section 1.14) | 193 s |
-| `directed_drop` | the directed tests that apply, on the drop's parameters | 144 s |
-| `directed_small` | the directed tests that apply, on the reduced set | 153 s |
-| `router_crossings` | `tests/cases/noc_router/rdc/with_misses.sh full`: the reset-domain crossing check against its three listed crossings | 50 s |
+| `unit_tests` | `tests/unit_with_misses.sh`: unit tests on small ASAP7 and IHP SG13G2 blocks built from the installed LEF, failures compared with `tests/unit/known_misses.txt` (728 passed, the one listed miss failed) | 938 s |
+| `router_bench` | the router's self-checking bench on the reduced parameter set (Verilator) | 45 s |
+| `router_ports` | the same bench without its probes inside the design, the form that runs on a netlist | 42 s |
+| `scratchpad_rtl` | `tests/cases/scratchpad/rtl_checks/run.sh`: lint, the parameter rule, a synthesis by unit and a smoke run of the scratchpad RTL | 117 s |
+| `scratchpad_bench` | the scratchpad's self-checking bench against its reference model, short form, three seeds (Verilator) | 69 s |
+| `router_drop_bench` | the router's bench on the netlist drop's parameters | 50 s |
+| `router_seeds` | `make router_bench_seeds`: the full set and the drop, with and without probes, at drifting and steady clocks, seeds 1 to 20 each | 188 s |
+| `router_directed` | `tests/cases/noc_router/tb/directed/run.sh all -- full`: directed tests of a cut message's destination, the resync after a reset, a VC's stream rate, a dropped head's number, a head that meets a moving window and two sweeps of short interface resets (`doc/test_blocks.rst` section 1.14) | 188 s |
+| `directed_drop` | the directed tests that apply, on the drop's parameters | 150 s |
+| `directed_small` | the directed tests that apply, on the reduced set | 147 s |
+| `router_crossings` | `tests/cases/noc_router/rdc/with_misses.sh full`: the reset-domain crossing check against its three listed crossings | 44 s |
 | `crossing_examples` | the crossing check on its hand-made designs, each bad one failing and each good one passing | 4 s |
-| `router_sdc` | `tests/cases/noc_router/sdc_checks/run.sh`: the SRAMs' typical-only derate on all three sets, with OpenSTA | 125 s |
-| `scratchpad_sdc` | `tests/cases/scratchpad/sdc_checks/run.sh`: the Gray pointer and word bounds in both modes on the flow's synthesized netlist | 162 s |
-| `flow_scripts` | `tests/flow/run.sh`: stage stamps, the route budget, stage reuse, the release script with stand-in tools and the look-ahead on a stand-in ORFS flow, `flow/relief_tried.py` and `flow/judge_bars.py` (202 passed) | 130 s |
-| `router_small` | `make router_small_groute`: the reduced router to `3_6_groute.odb` | 248 s |
-| `tool_end_to_end` | `tests/e2e/run_small.sh`: relieve, replay and verify on the reduced router without the look-ahead, report checked | 150 s |
-| `sram_equivalence` | `tests/e2e/equiv_sram.sh`: right edits beside the SRAMs must prove equal, and a wrong pin swap, a wrong-bit buffer and an inverting buffer must each end in a counterexample | 66 s |
-| `planted_faults` | `tests/faults/run.sh`: each row of `tests/faults/table.tsv` planted in a copy, and its check must fail | 350 s |
+| `router_sdc` | `tests/cases/noc_router/sdc_checks/run.sh`: the SRAMs' typical-only derate on all three sets, with OpenSTA | 99 s |
+| `scratchpad_sdc` | `tests/cases/scratchpad/sdc_checks/run.sh`: the Gray pointer and word bounds in both modes on the flow's synthesized netlist | 132 s |
+| `flow_scripts` | `tests/flow/run.sh`: stage stamps, the route budget, stage reuse, the release script with stand-in tools and the look-ahead on a stand-in ORFS flow, `flow/relief_tried.py` and `flow/judge_bars.py` (202 passed) | 233 s |
+| `router_small` | `make router_small_groute`: the reduced router to `3_6_groute.odb` | 513 s |
+| `tool_end_to_end` | `tests/e2e/run_small.sh`: relieve, replay and verify on the reduced router without the look-ahead, report checked | 355 s |
+| `sram_equivalence` | `tests/e2e/equiv_sram.sh`: right edits beside the SRAMs must prove equal, and a wrong pin swap, a wrong-bit buffer and an inverting buffer must each end in a counterexample | 75 s |
+| `planted_faults` | `tests/faults/run.sh`: each row of `tests/faults/table.tsv` planted in a copy, and its check must fail | 629 s |
 
 ## 3. Bars by block
 
@@ -129,8 +130,10 @@ reorder buffer's hang after a reset and the interface's reset-domain
 crossings, and the drop's SRAMs now take the typical-only derate. The
 first layout at 73% on that RTL (026bfa0) found a `clk_ni` path about 1 ns
 over its period in the tree stage and was stopped, and the interface was
-restructured (`runs/router_repairs.rst`, known issue 82). The router's
-figures below are therefore release 1.0's, on the RTL of e8e68fc.
+restructured. On that RTL (d51008b) the tree stage ended at -8.961 ps,
+and the run was stopped before its detailed route
+(`runs/router_repairs.rst`, known issue 82). The router's figures below
+are therefore release 1.0's, on the RTL of e8e68fc.
 
 The same list and figures came first from `runs/router_early.rst`
 section 3 (commit 22982b2). The other targets of the specification and
@@ -145,7 +148,7 @@ the requirements are given in the following table.
 | DRC and LVS decks of the streamed layout, judged as another class | no deck item grown | passed on the baseline, the no-edit run and the relieved block, 14 of 14 bars with the decks | yes (known issue 69) | `runs/router_decks.rst` | d5bed8f, on the databases of `runs/router_early.rst` |
 | tracing, full router, exact, ancestor, wrong | 80%, 15%, 5% | 90.66%, 9.27%, 0.07% | yes | `runs/router_trace.rst` | working copy of 4478c52 |
 | tracing, reduced router | 80%, 15%, 5% | 89.85%, 10.03%, 0.12% | yes | `runs/router_small_trace.rst` | working copy of 4478c52 |
-| CI time | 20 min | 599 s | yes (known issue 24) | clean clone | bd1b682 |
+| CI time | 20 min | 1,142 s, beside a full-size flow | yes (known issue 24) | clean clone | e1071a1 |
 
 Release 1.0's sign-off ran without the decks (DRC and LVS of the
 streamed layout), and the release figures above do not include them.
@@ -195,7 +198,9 @@ The following are met besides release 1.0.
   the drop's SRAM derate), each with a test by another engineer that
   failed before the repair and passes after it: six directed tests, the
   reset-domain crossing check with three crossings listed (known issue
-  75) and OpenSTA checks of both SDCs, all in CI.
+  75) and OpenSTA checks of both SDCs, all in CI. A seventh directed test
+  covers the interface's front register, which replaced a path too slow
+  for its clock (known issues 82 and 83).
 
 The following are open.
 
@@ -211,9 +216,10 @@ The following are open.
   check, whose relief list waited behind both prefixes for the route
   (`runs/router_trial_min.rst`, known issue 72).
 - No layout on the repaired RTL and constraints is signed off. The
-  router at 73% misses `clk_ni` by about 1 ns in the reorder buffer, and
-  both runs were stopped in their tree stage (`runs/router_repairs.rst`,
-  known issue 82).
+  router's first layout at 73% on it missed `clk_ni` by about 1 ns in the
+  reorder buffer. On the restructured interface (d51008b) the tree stage
+  ends at -8.961 ps, and that run was stopped before its detailed route
+  for the end of the session (`runs/router_repairs.rst`, known issue 82).
 - Release 2.0 is not reached. The scratchpad is written and its bench
   passes short and long, but its first ramp step (115 rows) stops at the
   route stage's global route with 845 tracks over, in the stacks around
@@ -326,8 +332,10 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     stamp leaves out a variable holding the work folder
     (`doc/test_blocks.rst` section 1.17).
 24. *weak* CI took 674 s on be461c5 but 1,481 s (6724c6c) and 2,312 s
-    (d11bf44) beside three full-size flows. Stopping `tests/ci.sh`
-    leaves its steps alive (`runs/history.rst`).
+    (d11bf44) beside three full-size flows. With nineteen steps it took
+    1,142 s on e1071a1 beside one full-size flow and 1,435 s on a6f0846
+    beside several, within 20 minutes only on a machine not much busier.
+    Stopping `tests/ci.sh` leaves its steps alive (`runs/history.rst`).
 25. *miss* The stock repair after global route takes 47 minutes on the
     82% router against the plan's 30, and 3,922 s at 73%, since CRPR keeps
     88 arrivals per clock pin. Three attempts missed
@@ -550,4 +558,14 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     give-up rule had put the head's window check in front of source
     selection. The front register of d51008b brings that path to 1,867.9
     ps at synthesis (3,255.4 ps before the repairs, 4,297.5 ps at 026bfa0),
-    not yet measured at placement.
+    and on d51008b the tree stage's setup repair began at -41.968 ps on 14
+    endpoints, none in the interface, and ended at -8.961 ps on one. That
+    run was stopped before its detailed route, and no layout on the
+    repaired RTL is signed off.
+83. *weak* The front register takes a head only when its early and its
+    current window check agree, and gives up a number only when both see
+    the head beyond the window. Dropping either condition changed nothing
+    that the host sees in `window_moves_at_front` (92 cases on each set)
+    or in any other test, and reading the RTL finds no case where it can,
+    so both are margins that no test guards. That test does fail when the
+    head in front no longer blocks its source.
