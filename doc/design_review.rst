@@ -711,4 +711,7 @@ its check or run still to come.
        placement the drop's 75% to 77% steps charge none of their 55 to
        99 pin-access spots to a channel (``runs/router_drop.rst``), while
        the scratchpad's global route overflows over its inner banks from
-       step 3 (``runs/scratchpad_floorplan.rst``).
+       step 3 (``runs/scratchpad_floorplan.rst``), and its first step
+       stops at the route stage's global route with 845 tracks over, in
+       the stacks around the middle columns (``runs/scratchpad_ramp.rst``),
+       so the sizing rule does not hold there after the clock tree.
