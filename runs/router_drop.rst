@@ -330,10 +330,10 @@ a measured route peak.
 ================================
 
 The router RTL and the drop's SDC changed again (commits ea3a000 to
-a6f0846: a cut message's destination, the mesh VC's stream rate, the
+a4e2ae5: a cut message's destination, the mesh VC's stream rate, the
 reorder buffer's give-up rule, resets seen through each domain's own
 clock, and the typical-only derate on ``fakeram_256x64``). The drop was
-synthesized on commit 026bfa0 (variant ``base``, 163 s, 49,189 cells,
+synthesized on commit 5db9b98 (variant ``base``, 163 s, 49,189 cells,
 ``doc/test_blocks.rst`` section 1.10), and the three steps ran through the
 global route at placement side by side with three cores each, beside the
 router's layout and testbench builds. They gave the figures of the

@@ -5,12 +5,12 @@ Router at 73% on the repaired RTL
 1. Run
 ======
 
-The router's RTL was repaired in commits ea3a000 to 026bfa0: a cut host
+The router's RTL was repaired in commits ea3a000 to 5db9b98: a cut host
 message keeps its destination, a mesh VC streams one flit per cycle, the
 reorder buffer gives up a number below a waiting head after a reset, and
 each reset reaches running logic only through its own clock. The baseline
 and no-edit parts of ``make router_release ROUTER_FREEZE=73`` then ran on
-commit 026bfa0 by the same commands as ``flow/release.sh``, with
+commit 5db9b98 by the same commands as ``flow/release.sh``, with
 ``NUM_CORES=6``, beside the scratchpad's ramp, the drop's placements and
 a CI run (load 9 to 21 on 15 cores). The relief run was left out, since
 its look-ahead waits for the baseline's final stage.
@@ -51,7 +51,7 @@ synthesis only for the mesh buffer's pop (known issue 78), so the path was
 first seen here. Both runs were stopped by hand in their tree stage, after
 30 minutes, and no figure of them judges a bar.
 
-The interface was then restructured (commit b3137e2). Each flit moves
+The interface was then restructured (commit 90d0919). Each flit moves
 from the FIFO into a one-flit front register, whose window check is
 worked out a cycle ahead, a head is stored only when that check and the
 current one agree, and each source's next number is worked out ahead of
@@ -63,8 +63,8 @@ RTL                        Worst ``clk_ni`` path        Arrival      Slack
 =========================  ==========================  ===========  ==========
 d1729c4, before repairs    FIFO read pointer to an     3,255.4 ps   -724.0 ps
                            expected number
-026bfa0                    the same                    4,297.5 ps   -1,761.7 ps
-d51008b, front register    ``host_tx_valid`` (input    1,867.9 ps   +668.0 ps
+5db9b98                    the same                    4,297.5 ps   -1,761.7 ps
+5c2c344, front register    ``host_tx_valid`` (input    1,867.9 ps   +668.0 ps
                            delay 1,040 ps) to a
                            transmit credit
 =========================  ==========================  ===========  ==========
@@ -72,7 +72,7 @@ d51008b, front register    ``host_tx_valid`` (input    1,867.9 ps   +668.0 ps
 4. Second run, on the front register
 ====================================
 
-The same two runs started again on commit d51008b at 13:09, beside a CI
+The same two runs started again on commit 5c2c344 at 13:09, beside a CI
 run. Synthesis gave 45,909 cells, and the global route at placement ended
 in 31 minutes with no overflow. The tree stage's setup repair then began
 at -41.968 ps on 14 endpoints, none in the interface, and ended at

@@ -67,7 +67,7 @@ tests/ci.sh
 It needs OpenROAD, Yosys, Verilator and ORFS with `FLOW_HOME` and
 `PDK_ROOT` set. It runs the steps of the following table, side by side
 where they do not depend on each other, and ends with a line `N passed,
-N failed`. The times are those of a clean clone of commit e1071a1 with an
+N failed`. The times are those of a clean clone of commit 5f9402b with an
 empty `HOME`, on which all nineteen steps passed in 1,142 s beside a
 full-size flow at six cores on the same machine.
 
@@ -121,16 +121,16 @@ are given for each block in the following table.
 | router 73% | cell area, at most +3% | 6,626.1 um2 | 6,623.1 um2 (-0.04%) | yes | `runs/router_release3.rst` | e8e68fc |
 | router 73% | pin swaps and buffer edits equal | | proved equal, replay 0 differences | yes | `runs/router_release3.rst` | e8e68fc |
 | router 73% | no other violation class grown | | none grown | yes | `runs/router_release3.rst` | e8e68fc |
-| scratchpad, IHP SG13G2 | every bar | no baseline yet: step 1 (115 rows) stops at the route stage's global route, 845 tracks over | not run | no | `runs/scratchpad_ramp.rst` | 026bfa0 |
-| router after netlist drop | every bar | no baseline yet: 75% to 77% placed and globally routed clean on the repaired RTL | not run | no | `runs/router_drop.rst` section 7 | 026bfa0 |
+| scratchpad, IHP SG13G2 | every bar | no baseline yet: step 1 (115 rows) stops at the route stage's global route, 845 tracks over | not run | no | `runs/scratchpad_ramp.rst` | 5db9b98 |
+| router after netlist drop | every bar | no baseline yet: 75% to 77% placed and globally routed clean on the repaired RTL | not run | no | `runs/router_drop.rst` section 7 | 5db9b98 |
 
 The router's RTL has changed since (known issue 15). Commits ea3a000 to
-d51008b repair a cut message's destination, a mesh VC's stream rate, the
+5c2c344 repair a cut message's destination, a mesh VC's stream rate, the
 reorder buffer's hang after a reset and the interface's reset-domain
 crossings, and the drop's SRAMs now take the typical-only derate. The
-first layout at 73% on that RTL (026bfa0) found a `clk_ni` path about 1 ns
+first layout at 73% on that RTL (5db9b98) found a `clk_ni` path about 1 ns
 over its period in the tree stage and was stopped, and the interface was
-restructured. On that RTL (d51008b) the tree stage ended at -8.961 ps,
+restructured. On that RTL (5c2c344) the tree stage ended at -8.961 ps,
 and the run was stopped before its detailed route
 (`runs/router_repairs.rst`, known issue 82). The router's figures below
 are therefore release 1.0's, on the RTL of e8e68fc.
@@ -148,7 +148,7 @@ the requirements are given in the following table.
 | DRC and LVS decks of the streamed layout, judged as another class | no deck item grown | passed on the baseline, the no-edit run and the relieved block, 14 of 14 bars with the decks | yes (known issue 69) | `runs/router_decks.rst` | d5bed8f, on the databases of `runs/router_early.rst` |
 | tracing, full router, exact, ancestor, wrong | 80%, 15%, 5% | 90.66%, 9.27%, 0.07% | yes | `runs/router_trace.rst` | working copy of 4478c52 |
 | tracing, reduced router | 80%, 15%, 5% | 89.85%, 10.03%, 0.12% | yes | `runs/router_small_trace.rst` | working copy of 4478c52 |
-| CI time | 20 min | 1,142 s, beside a full-size flow | yes (known issue 24) | clean clone | e1071a1 |
+| CI time | 20 min | 1,142 s, beside a full-size flow | yes (known issue 24) | clean clone | 5f9402b |
 
 Release 1.0's sign-off ran without the decks (DRC and LVS of the
 streamed layout), and the release figures above do not include them.
@@ -217,7 +217,7 @@ The following are open.
   (`runs/router_trial_min.rst`, known issue 72).
 - No layout on the repaired RTL and constraints is signed off. The
   router's first layout at 73% on it missed `clk_ni` by about 1 ns in the
-  reorder buffer. On the restructured interface (d51008b) the tree stage
+  reorder buffer. On the restructured interface (5c2c344) the tree stage
   ends at -8.961 ps, and that run was stopped before its detailed route
   for the end of the session (`runs/router_repairs.rst`, known issue 82).
 - Release 2.0 is not reached. The scratchpad is written and its bench
@@ -300,7 +300,7 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     may be lost (`doc/test_blocks.rst` section 1.8). The router RTL
     changed after the full-size runs of release 1.0, whose figures come
     from the RTL of e8e68fc: in f72a087 (a head below the expected number
-    never resynchronizes) and from ea3a000 to d51008b (a cut message's
+    never resynchronizes) and from ea3a000 to 5c2c344 (a cut message's
     destination, the stream rate of a mesh VC, the give-up rule after a
     reset, resets seen through each domain's own clock, and the interface's
     front register). Four of ten
@@ -333,7 +333,7 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     (`doc/test_blocks.rst` section 1.17).
 24. *weak* CI took 674 s on be461c5 but 1,481 s (6724c6c) and 2,312 s
     (d11bf44) beside three full-size flows. With nineteen steps it took
-    1,142 s on e1071a1 beside one full-size flow and 1,435 s on a6f0846
+    1,142 s on 5f9402b beside one full-size flow and 1,435 s on a4e2ae5
     beside several, within 20 minutes only on a machine not much busier.
     Stopping `tests/ci.sh` leaves its steps alive (`runs/history.rst`).
 25. *miss* The stock repair after global route takes 47 minutes on the
@@ -551,14 +551,14 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     the middle columns, so more band rows cannot reach them. The channels
     of section 2.9 and the layer adjustment of section 2.13 were not
     changed, and no step has a detailed route (`runs/scratchpad_ramp.rst`).
-82. *miss* The first layout on the repaired RTL (026bfa0, 73%) missed
+82. *miss* The first layout on the repaired RTL (5db9b98, 73%) missed
     `clk_ni` by about 1 ns: the tree stage's repair started at -1,183 ps
     and stood at -956 ps after 355 iterations, on the reorder buffer's
     expected numbers, and was stopped (`runs/router_repairs.rst`). The
     give-up rule had put the head's window check in front of source
-    selection. The front register of d51008b brings that path to 1,867.9
-    ps at synthesis (3,255.4 ps before the repairs, 4,297.5 ps at 026bfa0),
-    and on d51008b the tree stage's setup repair began at -41.968 ps on 14
+    selection. The front register of 5c2c344 brings that path to 1,867.9
+    ps at synthesis (3,255.4 ps before the repairs, 4,297.5 ps at 5db9b98),
+    and on 5c2c344 the tree stage's setup repair began at -41.968 ps on 14
     endpoints, none in the interface, and ended at -8.961 ps on one. That
     run was stopped before its detailed route, and no layout on the
     repaired RTL is signed off.
