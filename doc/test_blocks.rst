@@ -194,33 +194,32 @@ destination. A message longer than ``MAX_BEATS`` is cut into packets of
 message of its own.
 
 The receive side keeps a reorder buffer of ``WINDOW`` slots for each of
-the sixteen sources. The slot of a message is ``{source, seq mod
-WINDOW}`` and holds up to ``MAX_BEATS`` beats in the two SRAM banks (bank
-= beat number mod 2). For every source the interface holds the next
-expected number. A head whose number is below it (in modular arithmetic,
-the lower half of the number space) is stale, and its packet is dropped.
-A head at or above the expected number plus ``WINDOW`` waits in the
-interface, apart from the resynchronization after a reset (section 1.8),
-so each source must keep at most ``WINDOW`` messages outstanding toward
-one destination. A message counts against its
-source's window until its first beat is shown on ``host_rx``, a
-single-flit packet until a later message of its source is shown, and a
-message that the buffer skipped until it has left the destination router.
-Complete messages are delivered in sequence order, one source at a time
-and round robin among
-the sources whose next message is complete. A message is read into a
-host queue of ``MAX_BEATS`` beats and shown on ``host_rx`` only once all
-its beats are there. Once shown, a message's beats follow on consecutive
-``clk_ni`` cycles while ``host_rx_ready`` is high. A single-flit packet is a message with no beats,
-which moves the expected number on without a delivery.
+the sixteen sources. The slot of a message is ``{source, seq mod WINDOW}``
+and holds up to ``MAX_BEATS`` beats in the two SRAM banks (bank = beat
+number mod 2). For every source the interface holds the next expected
+number. A head whose number is below it (in modular arithmetic, the lower
+half of the number space) is stale, and its packet is dropped. A head at
+or above the expected number plus ``WINDOW`` waits in the interface, apart
+from the resynchronization after a reset (section 1.8), so each source
+must keep at most ``WINDOW`` messages outstanding toward one destination.
+A message counts against its source's window until its first beat is shown
+on ``host_rx``, a single-flit packet until a later message of its source
+is shown, and a message that the buffer skipped until it has left the
+destination router. Complete messages are delivered in sequence order, one
+source at a time and round robin among the sources whose next message is
+complete. A message is read into a host queue of ``MAX_BEATS`` beats and
+shown on ``host_rx`` only once all its beats are there. Once shown, a
+message's beats follow on consecutive ``clk_ni`` cycles while
+``host_rx_ready`` is high. A single-flit packet is a message with no
+beats, which moves the expected number on without a delivery.
 
 Each flit taken from the FIFO waits one ``clk_ni`` cycle in a one-flit
-front register before the reorder buffer takes it, and flits that need
-not wait pass at one per cycle. A head is checked against its source's window in the
-cycle before as well, and it is taken only when both checks let it in. A
-head whose window moved in the cycle before therefore waits one cycle
-more, and a number is given up only when both checks find the head beyond
-the window.
+front register before the reorder buffer takes it, and flits that need not
+wait pass at one per cycle. A head is checked against its source's window
+in the cycle before as well, and it is taken only when both checks let it
+in. A head whose window moved in the cycle before therefore waits one
+cycle more, and a number is given up only when both checks find the head
+beyond the window.
 
 The local link has its own credits. The router's local output starts from
 zero and is granted ``LOCAL_CREDITS`` per VC by the interface, which then
