@@ -81,9 +81,22 @@ at -41.968 ps on 14 endpoints, none in the interface, and ended at
        0*   |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -41.968 |    -1250.8 |     -242.0 |     14 | u_router.g_mesh_out\[3\].u_output.credit\[13\]...
     final   |       0 |       9 |        7 |      0 |     5 |    +0.0% |   -8.961 |      -24.2 |       -9.0 |      1 | u_router.g_mesh_out\[3\].u_output.credit\[13\]...
 
-Its hold repair followed on 1,337 endpoints. The runs were stopped by hand
-before the session's end, in the stages that section 5 names, and their
-stamps keep every stage that ended for a later start.
+Its hold repair followed on 1,337 endpoints, and the tree stage took 11
+minutes. The route stage's global route ended with no overflow, and its
+setup repair began at -424.9 ps on 694 endpoints and stood at -185.0 ps
+(TNS -19.5 ns) after 270 iterations::
+
+       0*   |       0 |       0 |        0 |      0 |     0 |    +0.0% | -424.901 |   -53486.1 |   -56200.5 |    694 | u_router.g_mesh_in\[1\].u_input.g_sram.u_buffer.stored\[6\]...
+     270*   |      13 |     131 |       53 |      2 |    61 |    +0.1% | -185.041 |   -19458.1 |   -11722.4 |    694 | u_router.g_mesh_in\[1\].u_input.g_sram.u_buffer.stored\[6\]...
+
+The worst path at the tree stage's database, with placement parasitics,
+runs from a link input (640 ps of input budget) through the flit's VC
+decode and the stored count's adder to ``stored[6]`` of a mesh buffer,
+whose count the streaming read of item 5 now updates from its fetch stage
+(slack -333.1 ps). Release 1.0's block ended at -155 ps, and whether this
+repair ends near that was not seen. Both runs were stopped by hand at
+14:24, in the route stage's repair, so that the session ends with no run
+in flight. Their stamps keep every stage that ended for a later start.
 
 5. Not run
 ==========

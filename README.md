@@ -559,9 +559,11 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     selection. The front register of 5c2c344 brings that path to 1,867.9
     ps at synthesis (3,255.4 ps before the repairs, 4,297.5 ps at 5db9b98),
     and on 5c2c344 the tree stage's setup repair began at -41.968 ps on 14
-    endpoints, none in the interface, and ended at -8.961 ps on one. That
-    run was stopped before its detailed route, and no layout on the
-    repaired RTL is signed off.
+    endpoints, none in the interface, and ended at -8.961 ps on one. The
+    route stage's repair began at -424.9 ps on 694 endpoints, worst the
+    mesh buffer's stored count from a link input, and stood at -185.0 ps
+    after 270 iterations when the run was stopped, before its detailed
+    route. No layout on the repaired RTL is signed off.
 83. *weak* The front register takes a head only when its early and its
     current window check agree, and gives up a number only when both see
     the head beyond the window. Dropping either condition changed nothing
