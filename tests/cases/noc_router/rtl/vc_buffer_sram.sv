@@ -127,8 +127,21 @@ module vc_buffer_sram #(
     );
   end
 
-  // Pointers, skid and stored counts. A read leaves the stored count from
-  // the fetch stage, a cycle late, which keeps the pop off the counters.
+  // Stored counts. A read leaves the count from the fetch stage, a cycle
+  // late, which keeps the pop off the counters. The arriving flit only
+  // selects between two sums taken from registers, because in_direct
+  // settles late, behind the link input and the bank choice. Both sums are
+  // kept, since synthesis otherwise folds the select back into an adder
+  // that takes in_direct as its carry.
+  (* keep *) logic [VCS-1:0][SLW:0] stored_kept, stored_added;
+
+  always_comb
+    for (int v = 0; v < VCS; v++) begin
+      stored_kept[v]  = stored[v] + (skid_valid && skid_vc == v) - (fetch_valid && fetch_vc == v);
+      stored_added[v] = stored_kept[v] + 1'b1;
+    end
+
+  // Pointers and skid
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       wr_slot     <= '0;
@@ -144,8 +157,7 @@ module vc_buffer_sram #(
       for (int v = 0; v < VCS; v++) begin
         if (wr_valid && wr_vc == v)     wr_slot[v] <= in_slot + 1'b1;
         if (read_any && read_vc == v)   rd_slot[v] <= read_slot + 1'b1;
-        stored[v] <= stored[v] + (skid_valid && skid_vc == v) + (in_direct && wr_vc == v)
-                   - (fetch_valid && fetch_vc == v);
+        stored[v] <= (in_direct && wr_vc == v) ? stored_added[v] : stored_kept[v];
       end
       skid_valid  <= wr_valid && !in_direct;
       skid_vc     <= wr_vc;
