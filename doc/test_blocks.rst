@@ -1851,24 +1851,32 @@ ring, which takes 16.5 um.
 The channels follow the rule of section 1.12 on IHP SG13G2. A channel is
 sized for the pins that its buses serve, one track along the channel for
 each pin, on the layers that run in the channel's direction, at the
-capacity that the global router leaves after its layer adjustment
-(section 2.13). The capacities are given in the following table. The
-tracks are the flow's (0.48 um for the vertical layers and 0.42 um for
-the horizontal ones), and no supply wire runs on Metal2 to Metal5 inside a
-channel, since the bank grid's Metal5 stripes end at the banks' edges.
+capacity that the global router grants after its layer adjustment
+(section 2.13). The router counts capacity in GCells 7.20 um square (15
+tracks of 0.48 um), and it rounds each GCell's adjusted track count down.
+The tracks are the flow's (0.48 um for the vertical layers and 0.42 um
+for the horizontal ones), and no supply wire runs on Metal2 to Metal5
+inside a channel, since the bank grid's Metal5 stripes end at the banks'
+edges. The capacities are given in the following table.
 
-======  ==========  =========  =========  ==========  ==============
-Layer   Direction   Pitch, um  Tracks/um  Adjustment  Used tracks/um
-======  ==========  =========  =========  ==========  ==============
-Metal2  vertical    0.48       2.083      0.65        0.729
-Metal3  horizontal  0.42       2.381      0.50        1.190
-Metal4  vertical    0.48       2.083      0.15        1.771
-Metal5  horizontal  0.42       2.381      0.15        2.024
-======  ==========  =========  =========  ==========  ==============
+======  ==========  =========  =============  ==========  ===========
+Layer   Direction   Pitch, um  Tracks/GCell   Adjustment  Tracks left
+======  ==========  =========  =============  ==========  ===========
+Metal2  vertical    0.48       15             0.65        5
+Metal3  horizontal  0.42       17             0.50        8
+Metal4  vertical    0.48       15             0.15        12
+Metal5  horizontal  0.42       17             0.15        14
+======  ==========  =========  =============  ==========  ===========
 
-A vertical channel therefore carries 2.500 tracks per um, and a
-horizontal one 3.214. Metal5 also crosses the inner banks, between their
-supply stripes, and that room is left out of the sizing.
+A whole GCell in a vertical channel therefore carries 17 tracks (2.361 per
+um), and one in a horizontal channel 22 (3.056 per um). A GCell that
+straddles a bank edge keeps only the tracks beside the bank, less those
+within the bank's spacing, so only whole GCells are counted. The GCell
+grid starts at the die's origin, so its phase against a channel is
+arbitrary, and a channel that needs N whole GCells is made (N + 1) x 7.20
+um wide. The router gives no layer any capacity over a bank, Metal5
+included, since it extends the bank's Metal4 obstructions to the top
+routing layer, so every route goes around the banks.
 
 Of a bank's 266 signal pins, 257 carry a net: the 39 data inputs, the 39
 bit-mask inputs, the 39 read-data outputs, 8 address inputs and
@@ -1887,24 +1895,24 @@ functional and 55 tied) and the right half 122 (49 and 73), in R0 and MX
 alike. The channels, their buses and widths
 are given in the following table.
 
-=======================  =======================================  ====  =========  ===========
-Channel                  Buses                                    Pins  Pins/rate  Width
-=======================  =======================================  ====  =========  ===========
-inner (3 in each stack)  right half of the outer bank on its      257   102.8 um   103.20 um
-                         left, left half of the one on its right                   (215 sites)
-edge (2 in each stack)   the near half of the corner outer bank   135   54.0 um    54.24 um
-                         (135 on the west, 122 on the east)                        (113 sites)
-horizontal (1 in each    at any cross-section one half bank       135   42.0 um    42.16 um
+=======================  =======================================  ====  ======  ===========
+Channel                  Buses                                    Pins  GCells  Width
+=======================  =======================================  ====  ======  ===========
+inner (3 in each stack)  right half of the outer bank on its      257   16      122.40 um
+                         left, left half of the one on its right                (255 sites)
+edge (2 in each stack)   the near half of the corner outer bank   135   8       64.80 um
+                         (135 on the west, 122 on the east)                     (135 sites)
+horizontal (1 in each    at any cross-section one half bank       135   7       57.60 um
 stack)                   heading for its vertical channel
-=======================  =======================================  ====  =========  ===========
+=======================  =======================================  ====  ======  ===========
 
-The vertical channels are rounded up to whole sites. The horizontal
-channel lies between an outer bank flush with the core edge and an inner
-bank whose pin edge stands on the row grid, so it is the smallest gap of
-at least 42.0 um that puts that edge on a row boundary. 74 rows (279.72
-um) hold the two banks and 42.16 um between them. The rounding of each
-column to the site grid widens the inner channels to 103.36 um and the
-east edge channel to 54.40 um. The widths are set as ``SPM_CHANNEL_EDGE``,
+The vertical channels are whole sites. The horizontal channel lies
+between an outer bank flush with the core edge and an inner bank whose
+pin edge stands on the row grid, so it is the smallest gap of at least
+57.60 um that puts that edge on a row boundary. 79 rows (298.62 um) hold
+the two banks and 61.06 um between them. The rounding of each column to
+the site grid widens the inner channels to 122.56 um and the east edge
+channel to 64.96 um. The widths are set as ``SPM_CHANNEL_EDGE``,
 ``SPM_CHANNEL_INNER`` and ``SPM_CHANNEL_STACK`` in
 ``flow/spm_top/config.mk``, and the placement script stops if a column
 does not fit the core or the stack rows leave a narrower channel. Every
@@ -1912,17 +1920,17 @@ width is far above the halo (2 um), so no bank stands in another's halo.
 
 The core width follows from the banks and channels:
 
-    X = 2 x 54.24 + 4 x 596.48 + 3 x 103.20 = 2,804.00 um,
+    X = 2 x 64.80 + 4 x 596.48 + 3 x 122.40 = 2,882.72 um,
 
-which the columns' rounding raises to 2,804.48 um and the core's site
-grid to 2,804.64 um (5,843 sites). It is set as
+which the columns' rounding raises to 2,883.20 um and the core's site
+grid to 2,883.36 um (6,007 sites). It is set as
 ``SPM_CORE_WIDTH`` and stays the same at every step of the ramp.
 
 2.10 Rows and utilization window
 --------------------------------
 
-The core height is Y = (2S + n) x 3.78 um, where each stack takes S = 75
-rows (74 for its two banks and channel and one for the halo row in front
+The core height is Y = (2S + n) x 3.78 um, where each stack takes S = 80
+rows (79 for its two banks and channel and one for the halo row in front
 of the inner bank) and the band n rows (``SPM_STACK_ROWS`` and
 ``SPM_LOGIC_ROWS``). The stacks take the same area at every step, as the
 following table shows for both stacks together.
@@ -1931,14 +1939,14 @@ following table shows for both stacks together.
 Part                                                     Area, um2
 =======================================================  =============
 Banks, 16 x 596.48 x 118.78                              1,133,598.3
-Horizontal channels, 2 x 42.16 x 2,804.64                  236,487.2
+Horizontal channels, 2 x 61.06 x 2,883.36                  352,115.9
 Vertical channels and gaps between outer banks,
-4 x (54.24 + 54.40 + 3 x 103.36) x 118.78                  198,942.3
-Halo rows, 2 x 3.78 x 2,804.64                              21,203.1
-Total, 150 rows of 10,601.54 um2                         1,590,230.9
+4 x (64.80 + 64.96 + 3 x 122.56) x 118.78                  236,343.7
+Halo rows, 2 x 3.78 x 2,883.36                              21,798.2
+Total, 160 rows of 10,899.10 um2                         1,743,856.1
 =======================================================  =============
 
-The rows left for the cells are the band's, n x 10,601.54 um2, since the
+The rows left for the cells are the band's, n x 10,899.10 um2, since the
 kit has no tap or end-cap cells. ORFS's own figure of utilization is the
 cell and bank area over the core area, and it is recorded for every step
 as ORFS reports it.
@@ -1950,12 +1958,12 @@ its own figure, and the window is then checked again with it. The
 estimate must not exceed 95% of the rows (``BLOCK_ROW_FILL``), so the
 band needs
 
-    n >= A (1 + g) / (0.95 x 10,601.54 um2)
+    n >= A (1 + g) / (0.95 x 10,899.10 um2)
 
 rows for A um2 of cells. The ramp takes the band's rows down from the
 first step, each step the largest n whose estimated fill reaches the next
-target, the targets two points apart. One row of the band is 10,601.54
-um2, 0.6 to 1.2 points of fill in the window, so a step removes two or
+target, the targets two points apart. One row of the band is 10,899.10
+um2, 0.6 to 1.1 points of fill in the window, so a step removes two or
 three rows. The window runs from an estimated fill of 70% up to the last
 step within 95%, and the ramp rises through it until the stock flow
 leaves detailed-route violations. If the first step already leaves them,
@@ -2020,12 +2028,12 @@ which is the slowness that a period far below the limit brings.
 
 The request and response paths of section 2.1 were then built so that no
 bank-clock path crosses the band more than once in a cycle, and the
-encoder moved to the bank side. A band of 112 rows (step 2 of section
-2.14) placed with the same clocks (``runs/scratchpad_pipeline.rst``) gives
-the worst paths in the following table with placement parasitics. A
-period is the path's delay plus its register's setup and the uncertainty
-of 0.10 ns, and for the port clock the input budget takes 40% of the
-period.
+encoder moved to the bank side. A band of 112 rows on the narrower core of
+the earlier channel widths, placed with the same clocks
+(``runs/scratchpad_pipeline.rst``), gives the worst paths in the following
+table with placement parasitics. A period is the path's delay plus its
+register's setup and the uncertainty of 0.10 ns, and for the port clock
+the input budget takes 40% of the period.
 
 =====  ========================================  ========  ========  =========
 Clock  Worst path                                Delay     Setup     Period
@@ -2103,7 +2111,7 @@ The cells to place at the end of the floorplan stage take A = 717,078.1
 um2 (ties, ABC buffers and the floorplan stage's repair included), the
 same at every step, since the stage sees no placement
 (``runs/scratchpad_pipeline.rst``). With the kit's growth the final
-estimate is 860,493.7 um2, and the band needs at least 85.44 rows, so 86.
+estimate is 860,493.7 um2, and the band needs at least 83.11 rows, so 84.
 The steps are given in the following table. ORFS's utilization is the cell
 and bank area at the floorplan (1,850,676 um2) over the core, as its
 floorplan report gives it.
@@ -2111,28 +2119,29 @@ floorplan report gives it.
 ====  ==========  ===========  ================  ===========  ===========
 Step  Band rows   Core height  Band rows, um2    Fill, est.   ORFS util.
 ====  ==========  ===========  ================  ===========  ===========
-1     115         1,001.70 um  1,219,177.0       70.6%        65.9%
-2     112         990.36 um    1,187,372.4       72.5%        66.6%
-3     109         979.02 um    1,155,567.8       74.5%        67.4%
-4     106         967.68 um    1,123,763.2       76.6%        68.2%
-5     104         960.12 um    1,102,560.1       78.0%        68.7%
-6     101         948.78 um    1,070,755.5       80.4%        69.5%
-7     98          937.44 um    1,038,950.8       82.8%        70.4%
-8     96          929.88 um    1,017,747.8       84.5%        71.0%
-9     94          922.32 um    996,544.7         86.3%        71.5%
-10    92          914.76 um    975,341.6         88.2%        72.1%
-11    90          907.20 um    954,138.5         90.2%        72.7%
-12    88          899.64 um    932,935.4         92.2%        73.3%
-13    86          892.08 um    911,732.4         94.4%        74.0%
+1     112         1,028.16 um  1,220,699.3       70.5%        62.4%
+2     109         1,016.82 um  1,188,002.0       72.4%        63.1%
+3     106         1,005.48 um  1,155,304.7       74.5%        63.8%
+4     103         994.14 um    1,122,607.4       76.7%        64.6%
+5     101         986.58 um    1,100,809.2       78.2%        65.1%
+6     98          975.24 um    1,068,111.9       80.6%        65.8%
+7     96          967.68 um    1,046,313.7       82.2%        66.3%
+8     93          956.34 um    1,013,616.4       84.9%        67.1%
+9     91          948.78 um    991,818.2         86.8%        67.6%
+10    89          941.22 um    970,020.0         88.7%        68.2%
+11    87          933.66 um    948,221.8         90.7%        68.7%
+12    85          926.10 um    926,423.6         92.9%        69.3%
+13    84          922.32 um    915,524.5         94.0%        69.6%
 ====  ==========  ===========  ================  ===========  ===========
 
 A step is run as ``make scratchpad_groute VARIANT=NAME
 FLOW_ARGS=SPM_LOGIC_ROWS=N``. Step 13 passes the floorplan check by
-5,652.0 um2, and at 85 rows the estimate is 95.5%, which the check stops.
-The placement of step 2 came out with 5.8% less cell area than the
-floorplan stage had (675,363.2 um2), so the check after placement is not
-expected to stop a step that the floorplan check passes. The window is
-checked again with the block's own growth once its first full run gives
-it. The first ramp steps (``runs/scratchpad_floorplan.rst``) ran on the
-netlist before the request and response paths took their registers, whose
-cells took A = 696,597.1 um2 and put step 1 at 112 rows.
+9,254.5 um2, and at 83 rows the estimate is 95.1%, which the check stops.
+A placement of 112 band rows on the narrower core of the earlier channel
+widths came out with 5.8% less cell area than the floorplan stage had
+(675,363.2 um2), so the check after placement is not expected to stop a
+step that the floorplan check passes. The window is checked again with the
+block's own growth once its first full run gives it. The first ramp steps
+(``runs/scratchpad_floorplan.rst``) ran on the netlist before the request
+and response paths took their registers, whose cells took A = 696,597.1
+um2 and put step 1 at 112 rows of the narrower core.

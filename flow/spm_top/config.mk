@@ -58,12 +58,14 @@ export ABC_AREA = 1
 # width is set by the banks and channels, and the ramp changes only the
 # logic band's rows (SPM_LOGIC_ROWS). Each bank stack takes SPM_STACK_ROWS
 # rows from its core edge: outer bank, channel, inner bank and halo row.
+# The channels are counted in whole GCells at the capacity that
+# FASTROUTE_TCL leaves, so a change of the layer adjustment resizes them.
 export SPM_LOGIC_ROWS      ?= 112
-export SPM_STACK_ROWS       = 75
-export SPM_CORE_WIDTH       = 2804.64
-export SPM_CHANNEL_EDGE     = 54.24
-export SPM_CHANNEL_INNER    = 103.20
-export SPM_CHANNEL_STACK    = 42.00
+export SPM_STACK_ROWS       = 80
+export SPM_CORE_WIDTH       = 2883.36
+export SPM_CHANNEL_EDGE     = 64.80
+export SPM_CHANNEL_INNER    = 122.40
+export SPM_CHANNEL_STACK    = 57.60
 export SPM_FLOORPLAN_PLAN   = $(SPM_ROOT)/flow/spm_top/floorplan_plan.tcl
 
 # The core's origin lies on the Metal2 and Metal3 track grids and on the
