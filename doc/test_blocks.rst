@@ -1876,7 +1876,8 @@ grid starts at the die's origin, so its phase against a channel is
 arbitrary, and a channel that needs N whole GCells is made (N + 1) x 7.20
 um wide. The router gives no layer any capacity over a bank, Metal5
 included, since it extends the bank's Metal4 obstructions to the top
-routing layer, so every route goes around the banks.
+routing layer and those of Metal3 to Metal2, so every route goes around
+the banks.
 
 Of a bank's 266 signal pins, 257 carry a net: the 39 data inputs, the 39
 bit-mask inputs, the 39 read-data outputs, 8 address inputs and
@@ -1965,10 +1966,11 @@ first step, each step the largest n whose estimated fill reaches the next
 target, the targets two points apart. One row of the band is 10,899.10
 um2, 0.6 to 1.1 points of fill in the window, so a step removes two or
 three rows. The window runs from an estimated fill of 70% up to the last
-step within 95%, and the ramp rises through it until the stock flow
-leaves detailed-route violations. If the first step already leaves them,
-steps below 70% are added at the same spacing. The steps and their
-figures are given in section 2.14, with the run that measured A.
+step within 95%, and the ramp rises through it until the stock flow leaves
+detailed-route violations. If the first step already leaves them, or stops
+in the route stage's global route, steps below 70% are added at the same
+spacing. The steps and their figures are given in section 2.14, with the
+run that measured A.
 
 ``flow/check_rows.tcl`` applies the rule at the end of the floorplan stage
 (``POST_PDN_TCL``) and after detailed placement (``POST_DETAIL_PLACE_TCL``),
@@ -2133,6 +2135,15 @@ Step  Band rows   Core height  Band rows, um2    Fill, est.   ORFS util.
 12    85          926.10 um    926,423.6         92.9%        69.3%
 13    84          922.32 um    915,524.5         94.0%        69.6%
 ====  ==========  ===========  ================  ===========  ===========
+
+Step 1 stops in the route stage's global route with an overflow of 123
+tracks, 101 of them in the middle of the band, where the crossbar's buses
+cross it and the GCell columns under the TopMetal1 straps are full
+(``runs/scratchpad_ramp.rst``). The tracks across the band's middle grow
+with its rows, so the ramp starts below the window at the same spacing,
+with 116 rows (core height 1,043.28 um, 1,264,295.7 um2 of rows, an
+estimated fill of 68.1% and an ORFS utilization of 61.5%), whose route
+stage's global route is clean.
 
 A step is run as ``make scratchpad_groute VARIANT=NAME
 FLOW_ARGS=SPM_LOGIC_ROWS=N``. Step 13 passes the floorplan check by
