@@ -92,3 +92,151 @@ no-edit run, thresholds, relief run or tracing score. The channel widths
 and the layer adjustment were not changed, since either changes the
 floorplan or the kit settings that sections 2.8 to 2.14 derive and
 freeze before the ramp.
+
+5. Cause of the overflow
+========================
+
+The router's own grid (capacity and usage of every GCell and layer, kept
+in the database) was read back from the placement of r115 and from the
+failed database of the route stage. A second global route of the same
+database with every signal net removed gave the capacity that each GCell
+keeps after the blockages and the layer adjustment. The route stage's
+overflow of 845 lies as the following table shows. The band counts its
+halo rows.
+
+======================  ======  ======  ======  ======  =====
+Region                  Metal2  Metal3  Metal4  Metal5  Total
+======================  ======  ======  ======  ======  =====
+inner banks, inside     145     129     274     0       548
+inner banks, pin row    14      13      27      4       58
+outer banks             0       3       3       1       7
+vertical channels       11      1       12      0       24
+horizontal channels     7       7       12      8       34
+band                    8       25      36      105     174
+======================  ======  ======  ======  ======  =====
+
+Over a bank the router leaves no capacity on any layer. The bank's LEF
+blocks Metal3 whole and Metal4, with its supply pins, nearly whole, and
+the router extends a macro's obstructions to the routing layers at either
+end of the range: Metal2 takes those of Metal3, and Metal5, the top
+routing layer, those of Metal4. The Metal5 room between the bank grid's
+stripes, which section 2.9 set aside, does not exist for the router. The
+652 GCells of capacity 0 in ``congestion.rpt`` are therefore not pin
+access: 547 of them lie inside the inner banks, more than one GCell from
+the pin edge, on the routes of 44 nets that cross a bank, and 56 are the
+pin-row GCells. The crossings cluster over banks 5 and 9 at x = 950 to
+1,200 um and over banks 6 and 10 at x = 1,450 to 1,550 um, and the nets
+are mostly the read data of outer banks 1, 2 and 13
+(``g_bank[1].u_bank.u_sram.g_256x48.dout[10]`` to ``[17]`` and ``[35]``)
+with their buffers. No standard cell stood outside the band.
+
+The channels that those nets left were full. At the height of the inner
+banks the router granted the following tracks across each vertical
+channel, against the rule's 258 for an inner channel. The edge channels
+reach into the die's margin, where Metal2 and Metal4 are free.
+
+==============  =========  ==========  ===================  ==================
+Channel         Width      Capacity    Used at placement    Used after repair
+==============  =========  ==========  ===================  ==================
+west edge       54.24 um   166         157                  160
+inner, first    103.36 um  238         225                  232
+inner, middle   103.36 um  236         192                  189
+inner, last     103.36 um  239         224                  234
+east edge       54.40 um   168         142                  147
+==============  =========  ==========  ===================  ==================
+
+The rule of section 2.9 took 2.500 vertical tracks per um, but the router
+rounds each GCell's adjusted count down (Metal2 5 of 15, Metal4 12 of 15,
+so 17 per 7.20 um GCell or 2.361 per um), and the GCells that straddle a
+bank edge keep only a few tracks. An inner channel of 103.36 um held 238
+to 240 tracks for its 257 pins. The tree and the route stage's repair
+added the last few per cent, and the router, whose maze search stays near
+each net's box, took the read data of pins in the middle of an outer bank
+straight across the inner bank instead of several hundred um round through
+another channel. The horizontal channels had 119 to 134 tracks for the
+rule's 135 and carried at most 114.
+
+The band's own 174 sit at x = 1,300 to 1,550 um, where the crossbar's
+buses cross the middle of the band. 1,177 nets had pins on both sides of x
+= 1,350 um. The GCell columns with a TopMetal1 strap, whose via stacks
+take about two Metal5 tracks in every GCell, had 1,224 to 1,251 horizontal
+tracks over the band's height and used 96% to 100% of them. This part did
+not depend on the channels and was left to the runs.
+
+6. Fix
+======
+
+The channels are now sized in whole GCells at the capacity that the router
+grants after its rounding, 17 tracks in a vertical GCell and 22 in a
+horizontal one, with one GCell more than the pins need, since the GCell
+grid's phase against a channel is arbitrary (section 2.9). The inner
+channels grow from 103.20 to 122.40 um, the edge channels from 54.24 to
+64.80 um and the horizontal channels from 42.00 to 57.60 um (61.06 um on
+the row grid), so the core is 2,883.36 um wide and each stack takes 80
+rows. The layer adjustment of section 2.13 is kept. The band's rows for
+each fill were recomputed (section 2.14), and step 1 is now 112 rows at
+70.5%.
+
+7. Runs after the fix
+=====================
+
+The runs used the flow of commit 9677985 (``NUM_CORES=4`` at low priority,
+beside the router's runs), from synthesis through the route stage's global
+route with ``flow/stage.py --stages seed,cts,grt``. r115w keeps r115's
+band of 115 rows (68.7%), so that only the channels differ. r112w is the
+new step 1 (70.5%), r116w the first step below the window (68.1%), and
+r127w (62.2%) was run beside r115w in case the band's middle still
+overflowed. The figures are given in the following table, overflow per
+layer as Metal2 / Metal3 / Metal4 / Metal5.
+
+==========  ====  =================  ===================  =================  ===========================
+Variant     Rows  Overflow at        Route stage's        Times, s: place,   Peak, MB: place, groute,
+                  placement          global route         groute, cts, grt   cts, grt
+==========  ====  =================  ===================  =================  ===========================
+r115        115   1 / 34 / 27 / 54   185 / 178 / 364 /    501, 1,064, 144,   757, 1,004, 675, 1,128
+                  (116)              118 (845), GRT-0116  4,982
+r112w       112   6 / 23 / 6 / 60    6 / 34 / 6 / 77      590, 1,216, 180,   755, 1,001, 674, 1,127
+                  (95)               (123), GRT-0116      3,095
+r115w       115   0 / 0 / 0 / 0      0 / 0 / 0 / 0        689, 761, 177,     773, 993, 669, 1,406
+                                                          1,953
+r116w       116   0 / 0 / 0 / 0      0 / 0 / 0 / 0        557, 732, 171,     770, 997, 679, 1,395
+                                                          1,436
+r127w       127   0 / 0 / 0 / 0      0 / 0 / 0 / 0        674, 599, 185,     771, 994, 681, 1,371
+                                                          773
+==========  ====  =================  ===================  =================  ===========================
+
+r115w's route stage finished its first global route clean after 30 extra
+iterations (9 min), and the incremental routes after ``repair_design``
+(656 s) and ``repair_timing`` stayed clean. The stage's metrics give a
+setup WNS of +0.040 ns and a hold WNS of +0.019 ns after 44 hold buffers,
+and 97 nets still over the antenna ratio after 895 diodes (r116w: +0.185
+ns, +0.027 ns, 7 hold buffers, 90 nets). At the height of the inner banks
+r115w's inner channels used 241 to 249 of 282 to 285 tracks and the edge
+channels 134 to 143 of 185 and 194. The band's middle stayed full: the
+strap columns at x = 1,389.6 and 1,540.8 um used 1,227 of 1,227 and 1,228
+of 1,233 horizontal tracks (``runs/scratchpad_r115w_grt_full.png``, GCells
+whose horizontal or vertical use reaches the router's capacity red, those
+of fewer than 10 tracks left out). Of the 1,115 nets with pins on both
+sides of the middle of r115w's placement, 304 are ``bank_rdata`` nets and
+664 are driven by the placement's repair buffers.
+
+r112w, three rows fewer, overflowed at placement already, and its route
+stage stopped after three rounds of 30 extra iterations (51 min) with an
+overflow of 123: 101 in the band, most at x = 1,300 to 1,600 um, and 22 on
+the inner banks' ends beside the channels. Its strap columns at x =
+1,540.8 and 1,389.6 um had 1,199 and 1,191 horizontal tracks and used
+1,212 and 1,198, and its inner channels 260 to 264 of 282 to 285. The
+channels hold at every step, and what sets the first step is now the
+band's middle. Section 2.10 therefore adds steps below the window when the
+first step stops in the route stage's global route, and the ramp starts at
+r116w's 116 rows (section 2.14).
+
+8. What was not run
+===================
+
+No detailed route, final stage or sign-off ran on any of the variants, and
+the ramp still has no freeze or baseline. Whether 116 rows or any step
+below leaves detailed-route violations is not known. 112 rows stop in the
+global route, so the ramp may have no step between a clean detailed route
+and a stopped global route. The timing of section 2.12 was not placed
+again on the wider core.
