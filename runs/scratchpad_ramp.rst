@@ -97,12 +97,15 @@ freeze before the ramp.
 ========================
 
 The router's own grid (capacity and usage of every GCell and layer, kept
-in the database) was read back from the placement of r115 and from the
-failed database of the route stage. A second global route of the same
-database with every signal net removed gave the capacity that each GCell
-keeps after the blockages and the layer adjustment. The route stage's
-overflow of 845 lies as the following table shows. The band counts its
-halo rows.
+in the database) was read back with ``runs/grid_usage.tcl`` from the
+placement of r115 (``3_6_groute.odb``, since ``3_place.odb`` holds no
+grid) and from the failed database of the route stage
+(``5_1_grt-failed.odb``). A second global route of the same database with
+every signal net but one removed (``GRID_EMPTY=1``) gave the capacity that
+each GCell keeps after the blockages and the layer adjustment.
+``runs/grid_regions.py`` sorts the GCells into regions by the banks'
+placement. The route stage's overflow of 845 lies as the following table
+shows. The band counts its halo rows.
 
 ======================  ======  ======  ======  ======  =====
 Region                  Metal2  Metal3  Metal4  Metal5  Total
@@ -114,6 +117,9 @@ vertical channels       11      1       12      0       24
 horizontal channels     7       7       12      8       34
 band                    8       25      36      105     174
 ======================  ======  ======  ======  ======  =====
+
+``runs/grid_regions.py`` gives this table exactly from the dumps of
+``5_1_grt-failed.odb``.
 
 Over a bank the router leaves no capacity on any layer. The bank's LEF
 blocks Metal3 whole and Metal4, with its supply pins, nearly whole, and
@@ -128,40 +134,50 @@ pin-row GCells. The crossings cluster over banks 5 and 9 at x = 950 to
 1,200 um and over banks 6 and 10 at x = 1,450 to 1,550 um, and the nets
 are mostly the read data of outer banks 1, 2 and 13
 (``g_bank[1].u_bank.u_sram.g_256x48.dout[10]`` to ``[17]`` and ``[35]``)
-with their buffers. No standard cell stood outside the band.
+with their buffers. No standard cell stood outside the band. These counts
+from ``congestion.rpt`` and the netlist were read with scripts that were
+not kept.
 
 The channels that those nets left were full. At the height of the inner
 banks the router granted the following tracks across each vertical
 channel, against the rule's 258 for an inner channel. The edge channels
 reach into the die's margin, where Metal2 and Metal4 are free.
 
-==============  =========  ==========  ===================  ==================
-Channel         Width      Capacity    Used at placement    Used after repair
-==============  =========  ==========  ===================  ==================
+==============  =========  ==========  ===================  ===================
+Channel         Width      Capacity    Used at placement    Used after the tree
+==============  =========  ==========  ===================  ===================
 west edge       54.24 um   166         157                  160
 inner, first    103.36 um  238         225                  232
 inner, middle   103.36 um  236         192                  189
 inner, last     103.36 um  239         224                  234
 east edge       54.40 um   168         142                  147
-==============  =========  ==========  ===================  ==================
+==============  =========  ==========  ===================  ===================
+
+``runs/grid_regions.py`` gives these figures exactly for the middle GCell
+row of the lower inner banks (y = 239.2 um), from ``3_6_groute.odb`` at
+placement and ``5_1_grt-failed.odb`` after the tree, each against its own
+empty route.
 
 The rule of section 2.9 took 2.500 vertical tracks per um, but the router
 rounds each GCell's adjusted count down (Metal2 5 of 15, Metal4 12 of 15,
 so 17 per 7.20 um GCell or 2.361 per um), and the GCells that straddle a
-bank edge keep only a few tracks. An inner channel of 103.36 um held 238
-to 240 tracks for its 257 pins. The tree and the route stage's repair
-added the last few per cent, and the router, whose maze search stays near
-each net's box, took the read data of pins in the middle of an outer bank
-straight across the inner bank instead of several hundred um round through
-another channel. The horizontal channels had 119 to 134 tracks for the
-rule's 135 and carried at most 114.
+bank edge keep only a few tracks. An inner channel of 103.36 um held 236
+to 239 tracks for its 257 pins. The tree and its repair added the last few
+per cent (the route stage stopped in its global route, before its own
+repair), and the router, whose maze search stays near each net's box, took
+the read data of pins in the middle of an outer bank straight across the
+inner bank instead of several hundred um round through another channel.
+The horizontal channels had 119 to 134 tracks for the rule's 135 and
+carried at most 114, in 15 columns read with a script that was not kept.
 
-The band's own 174 sit at x = 1,300 to 1,550 um, where the crossbar's
-buses cross the middle of the band. 1,177 nets had pins on both sides of x
-= 1,350 um. The GCell columns with a TopMetal1 strap, whose via stacks
-take about two Metal5 tracks in every GCell, had 1,224 to 1,251 horizontal
-tracks over the band's height and used 96% to 100% of them. This part did
-not depend on the channels and was left to the runs.
+Most of the band's own 174 sit at x = 1,300 to 1,550 um, where the
+crossbar's buses cross the middle of the band. 1,177 nets had pins on both
+sides of x = 1,350 um. The seven GCell columns there that hold the centre
+line of a TopMetal1 strap, whose via stacks take about two Metal5 tracks
+in every GCell, had 1,224 to 1,257 horizontal tracks over the band's
+height and used 94.5% to 99.5% of them. ``runs/grid_regions.py`` gives
+both figures from ``5_1_grt-failed.odb``, with 1,350 um as its cut. This
+part did not depend on the channels and was left to the runs.
 
 6. Fix
 ======
@@ -205,31 +221,40 @@ r127w       127   0 / 0 / 0 / 0      0 / 0 / 0 / 0        674, 599, 185,     771
                                                           773
 ==========  ====  =================  ===================  =================  ===========================
 
+The overflow figures are the router's reports in the stage logs. The
+grids that ``runs/grid_usage.tcl`` reads back from the databases of r115,
+r112w, r115w and r116w give the same figures, except r115 at placement,
+whose stored grid holds 26 tracks on Metal4 (115 in all).
+
 r115w's route stage finished its first global route clean after 30 extra
 iterations (9 min), and the incremental routes after ``repair_design``
 (656 s) and ``repair_timing`` stayed clean. The stage's metrics give a
 setup WNS of +0.040 ns and a hold WNS of +0.019 ns after 44 hold buffers,
 and 97 nets still over the antenna ratio after 895 diodes (r116w: +0.185
 ns, +0.027 ns, 7 hold buffers, 90 nets). At the height of the inner banks
-r115w's inner channels used 241 to 249 of 282 to 285 tracks and the edge
-channels 134 to 143 of 185 and 194. The band's middle stayed full: the
-strap columns at x = 1,389.6 and 1,540.8 um used 1,227 of 1,227 and 1,228
-of 1,233 horizontal tracks (``runs/scratchpad_r115w_grt_full.png``, GCells
-whose horizontal or vertical use reaches the router's capacity red, those
-of fewer than 10 tracks left out). Of the 1,115 nets with pins on both
-sides of the middle of r115w's placement, 304 are ``bank_rdata`` nets and
-664 are driven by the placement's repair buffers.
+r115w's first and last inner channels used 241 to 249 of 282 and 285
+tracks, the middle one 218 and 222 of 284, and the edge channels 134 to
+143 of 185 and 194. The band's middle stayed full: the strap columns at x
+= 1,389.6 and 1,540.8 um used 1,227 of 1,227 and 1,228 of 1,233 horizontal
+tracks (``runs/scratchpad_r115w_grt_full.png``, GCells whose horizontal or
+vertical use reaches the router's capacity red, those of fewer than 10
+tracks left out). Of the 1,115 nets with pins on both sides of the middle
+of r115w's placement (x = 1,459.0 um), 304 are ``bank_rdata`` nets and 664
+are driven by the placement's repair buffers. ``runs/grid_regions.py``
+gives the channels and strap columns from the route stage's
+``5_1_grt.odb`` and the nets from ``3_6_groute.odb``.
 
 r112w, three rows fewer, overflowed at placement already, and its route
 stage stopped after three rounds of 30 extra iterations (51 min) with an
 overflow of 123: 101 in the band, most at x = 1,300 to 1,600 um, and 22 on
 the inner banks' ends beside the channels. Its strap columns at x =
 1,540.8 and 1,389.6 um had 1,199 and 1,191 horizontal tracks and used
-1,212 and 1,198, and its inner channels 260 to 264 of 282 to 285. The
-channels hold at every step, and what sets the first step is now the
-band's middle. Section 2.10 therefore adds steps below the window when the
-first step stops in the route stage's global route, and the ramp starts at
-r116w's 116 rows (section 2.14).
+1,212 and 1,198, and its first and last inner channels 260 to 264 of 282
+and 285, the middle one 204 and 176 of 284 (``runs/grid_regions.py`` on
+its ``5_1_grt-failed.odb``). The channels hold at every step, and what
+sets the first step is now the band's middle. Section 2.10 therefore adds
+steps below the window when the first step stops in the route stage's
+global route, and the ramp starts at r116w's 116 rows (section 2.14).
 
 8. What was not run
 ===================
