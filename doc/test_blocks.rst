@@ -501,9 +501,9 @@ repair.
 =========  ===========  ======  =======================  =========
 Set        Cells        Flops   Area (um2)               SRAMs
 =========  ===========  ======  =======================  =========
-Full       45,909       7,449   9,795 (3,440 of SRAM)    10
+Full       46,402       7,449   9,850 (3,440 of SRAM)    10
 Reduced    12,282       1,828   1,780 (113 of SRAM)      2
-Drop       50,516       8,330   13,211 (6,188 of SRAM)   10
+Drop       50,900       8,330   13,225 (6,188 of SRAM)   10
 =========  ===========  ======  =======================  =========
 
 The reduced set exceeds its target of about 6,000 cells. Its reorder

@@ -91,16 +91,100 @@ setup repair began at -424.9 ps on 694 endpoints and stood at -185.0 ps
 
 The worst path at the tree stage's database, with placement parasitics,
 runs from a link input (640 ps of input budget) through the flit's VC
-decode and the stored count's adder to ``stored[6]`` of a mesh buffer,
-whose count the streaming read of item 5 now updates from its fetch stage
-(slack -333.1 ps). Release 1.0's block ended at -155 ps, and whether this
-repair ends near that was not seen. Both runs were stopped by hand at
-14:24, in the route stage's repair, so that the session ends with no run
-in flight. Their stamps keep every stage that ended for a later start.
+decode and the bank choice into ``in_direct`` and then through the stored
+count's adder to ``stored[6]`` of a mesh buffer (slack -333.1 ps). Both
+runs were stopped at 14:24 so that the session ended with no run in
+flight, and the baseline was taken up again from its stamps in the next
+session. Its repair then ran 5,923 s and ended 111 ps short of release
+1.0's -74.3 ps, with the same worst endpoint::
 
-5. Not run
+     final    |      19 |     324 |      195 |      5 |   235 |    +0.2% | -185.041 |   -11366.2 |    -1664.6 |     45 | u_router.g_mesh_in\[1\].u_input.g_sram.u_buffer.stored\[6\]...
+
+5. Stored count
+===============
+
+The mesh buffer's RTL was synthesized alone at each version with the
+stock ORFS synthesis and timed with OpenSTA at SS, 1,600 ps, ideal clocks
+and no wires. The worst path into a stored count is given in the
+following table.
+
+==================================  ===========  ========  ====================
+RTL                                 Arrival      Slack     Worst ``clk_core``
+==================================  ===========  ========  ====================
+e8e68fc, release 1.0                1,412.7 ps   +123.0    (not read)
+5c2c344, streaming read             1,557.8 ps   -22.1     -85.6 ps (a credit)
+ceafda5, select between two sums    1,191.8 ps   +343.9    +4.5 ps (a credit)
+==================================  ===========  ========  ====================
+
+The streaming read of item 5 made the bank choice later, because the read
+VC now depends on the pop request as well as the round robin, and
+``in_direct`` then ran through a six-stage ripple of half adders to the
+count's top bit. In ceafda5 the count takes ``stored + skid - fetch`` and
+that sum plus one, both from registers, and ``in_direct`` only selects
+between them. A plain mux gave +20.9 ps and an and-or select +5.6 ps,
+since synthesis folded either back into an adder with ``in_direct`` as
+its carry, so both sums carry ``keep``. The full set grows by 493 cells
+and 54.6 um2. Yosys's ``equiv_make``, ``equiv_simple -seq 2`` and
+``equiv_induct`` proved the module equal to its previous version at the
+full set's depth (1,268 equivalence cells) and the drop's (1,285), with
+the SRAM as a black box, and a copy whose increment was two left 28
+unproven. The directed tests (full and drop) and ``make
+router_bench_seeds`` passed on ceafda5.
+
+6. Third run, on the stored count
+=================================
+
+``make router_release ROUTER_FREEZE=73`` ran on ceafda5 from 17:01,
+beside the drop's placements and the scratchpad's global routes at low
+priority (load 14 to 26 on 15 cores). Its relief step was stopped while it
+waited for the baseline, and the no-edit run was stopped in its tree
+stage, since neither could end inside the session. The earlier
+baseline's detailed route on 5c2c344 was stopped after 75 minutes, at its
+third iteration with 3,234 violations, to free the machine, so no
+figure of that run goes beyond its route stage's global route.
+
+Synthesis gave 46,402 cells, and the global route at placement ended with
+no overflow (usage 23.89%, estimated final fill 84.5%, setup WNS -150.9
+ps at placement). The stage times and peaks come from the stamps, and
+the repairs' course is given in the following table beside the two
+earlier runs.
+
+======================  ================  ================  ================
+Figure                  e8e68fc,          5c2c344           ceafda5
+                        release 1.0
+======================  ================  ================  ================
+Tree repair, start      (not read)        -41.968 ps, 14    -166.339 ps, 30
+Tree repair, end        (not read)        -8.961 ps, 1      -14.548 ps, 2
+Route stage, start      (not read)        -424.9 ps, 694    -145.3 ps, 423
+Route stage, end        -74.3 ps          -185.0 ps, 45     -37.5 ps, 16
+Route stage repair      about 34 min      5,923 s           3,873 s
+======================  ================  ================  ================
+
+On ceafda5 the tree stage took 29 min 39 s at 1.5 GB and the route stage
+1 h 22 min at 2.1 GB. Its repair ended on a mesh output's credit count::
+
+     final    |       8 |     123 |      121 |      1 |   135 |    +0.1% |  -37.518 |    -2255.5 |     -261.0 |     16 | u_router.g_mesh_out\[0\].u_output.credit\[6\]...
+
+Its detailed route began at 19:24 and ran alone, since no route of this
+design has a measured peak on the machine. Its first two iterations left
+18,693 and 3,426 violations, at a peak of 15.3 GB, and it was stopped at
+20:16, in its third iteration, so that the session ended with no run in
+flight. The stamps keep the tree and route stages for a later start.
+
+The placement is shown below with the 80 pin-access hot spots that
+``bin/congrelief analyze`` finds with ``flow/noc_router/relief_run.cfg``
+on its global route (none overflows), drawn with ``runs/picture.tcl`` and
+``runs/picture.py`` (``runs/router_u73_stored_count_spots.png``, SRAMs
+grey with their pin edges yellow, cells blue, spots orange). Release
+1.0's placement had 55.
+
+.. image:: router_u73_stored_count_spots.png
+
+7. Not run
 ==========
 
-No detailed route, final stage or sign-off ran on the repaired RTL, and
-no relief run, so the figures of release 1.0 (commit e8e68fc) are still
-the router's last signed-off layout.
+No layout on the repaired RTL has a finished detailed route, final
+stage or sign-off, and no relief run, no-edit run or bars ran on it, so
+the figures of release 1.0 (commit e8e68fc) are still the router's last
+signed-off layout. On ceafda5 the no-edit run was stopped in its tree
+stage and the relief step before it started.
