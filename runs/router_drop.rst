@@ -352,3 +352,58 @@ Every step placed without a violation and none overflowed, as on the
 earlier RTL. No tree stage or later stage ran, since its route would have
 no measured peak on this machine and would run alone, ahead of the
 router's two routes, so the ramp is still not frozen.
+
+8. Placement on the stored count
+================================
+
+The mesh buffer's stored count changed in commit ceafda5 (the arriving
+flit selects between two sums, ``runs/router_repairs.rst`` section 5), so
+the drop was synthesized again: 50,900 cells and 13,225 um2, against
+50,516 and 13,211 um2 on 5c2c344 (``doc/test_blocks.rst`` section 1.10).
+The three steps ran through the global route at placement side by side,
+three cores each at the lowest priority, beside the router's layout::
+
+    TMPDIR=/tmp NUM_CORES=3 nice -n 19 make router_drop_groute VARIANT=dNN FLOW_ARGS="ROUTER_UTILIZATION=NN"
+
+The figures are given in the following table, from ``2_4_row_fill.rpt``,
+``3_5_row_fill.rpt``, ``3_6_groute_figures.txt`` (ideal clocks,
+global-route parasitics, func mode) and the stamps.
+
+=================================  ==============  ==============  ==============
+Figure                             d75             d76             d77
+=================================  ==============  ==============  ==============
+Fill, estimate, floorplan          86.0%           88.2%           90.5%
+Fill, estimate, placement          85.6%           87.6%           90.0%
+Instances                          54,149          53,969          54,042
+Global-route overflow              0               0               0
+Route usage                        22.89%          23.19%          23.61%
+Setup WNS, func SS, ps             -68.5           -60.9           -82.1
+Setup TNS, func SS, ps             -6,181          -1,156          -2,843
+Hold WNS, func FF, ps              -7.1            -6.5            -6.2
+Place stage, s / MB                968 / 1,119     908 / 1,114     876 / 1,117
+Global route at placement, s / MB  1,232 / 1,287   1,261 / 1,288   1,287 / 1,374
+=================================  ==============  ==============  ==============
+
+The setup slack at placement is 0.18 to 0.32 ns better than on 5db9b98
+(section 7), where the reorder buffer's window check still ran in front of
+source selection. Every step placed and routed without overflow.
+
+Each step then ran its tree stage and the route stage's global route
+(``flow/stage.py --stages seed,cts,grt``, three cores each at the lowest
+priority). The tree stages ended at +0.433 ps (d75), -0.039 ps (d76)
+and -6.758 ps (d77) after 1,246 s, 1,392 s and 3,567 s at 1.5 to 1.6
+GB. The route stage's repair then began
+far below the router's (-145.3 ps on ceafda5), on the mesh buffers'
+write slots and stored counts, and why was not read::
+
+    d75        0* | ... | -481.950 |   -10499.2 |   -52534.5 |    847 | u_router.g_mesh_in\[0\].u_input.g_sram.u_buffer.wr_slot\[12\]...
+    d76        0* | ... | -816.973 |  -100245.2 |   -92924.5 |    876 | u_router.g_mesh_in\[1\].u_input.g_sram.u_buffer.stored\[30\]...
+
+d77 began at -955.441 ps on 972 endpoints. The three repairs were
+stopped at 19:51 so that the router's detailed route had the machine,
+d75 at -46.9 ps after 170 iterations, d76 at -305.3 ps after 330 and d77
+at -399.2 ps after 130. No route stage of the drop has ended, and its
+tree stages are kept in the stamps.
+
+No detailed route of the drop ran, since a route without a measured peak
+runs alone and would have held the router's.
