@@ -712,6 +712,10 @@ its check or run still to come.
        99 pin-access spots to a channel (``runs/router_drop.rst``), while
        the scratchpad's global route overflows over its inner banks from
        step 3 (``runs/scratchpad_floorplan.rst``), and its first step
-       stops at the route stage's global route with 845 tracks over, in
-       the stacks around the middle columns (``runs/scratchpad_ramp.rst``),
-       so the sizing rule does not hold there after the clock tree.
+       stopped at the route stage's global route with 845 tracks over,
+       548 of them inside the inner banks, because the rule took a rate
+       per um that the global router does not grant. Since 9677985 the
+       channels are counted in whole GCells at the router's rounded
+       capacity, and 115 and 116 rows pass that global route with no
+       overflow, while 112 rows stop there in the band's middle
+       (``runs/scratchpad_ramp.rst`` sections 5 to 7).

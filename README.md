@@ -69,7 +69,10 @@ It needs OpenROAD, Yosys, Verilator and ORFS with `FLOW_HOME` and
 where they do not depend on each other, and ends with a line `N passed,
 N failed`. The times are those of a clean clone of commit 5f9402b with an
 empty `HOME`, on which all nineteen steps passed in 1,142 s beside a
-full-size flow at six cores on the same machine.
+full-size flow at six cores on the same machine. A clean clone of
+8da5b98 passed all nineteen in 1,758 s, beside a detailed route, three
+global routes and an analysis at a load of 15 to 26 on 15 cores, so its
+times are not used here (known issue 24).
 
 | Step | What it runs | Time |
 |---|---|---|
@@ -121,19 +124,20 @@ are given for each block in the following table.
 | router 73% | cell area, at most +3% | 6,626.1 um2 | 6,623.1 um2 (-0.04%) | yes | `runs/router_release3.rst` | e8e68fc |
 | router 73% | pin swaps and buffer edits equal | | proved equal, replay 0 differences | yes | `runs/router_release3.rst` | e8e68fc |
 | router 73% | no other violation class grown | | none grown | yes | `runs/router_release3.rst` | e8e68fc |
-| scratchpad, IHP SG13G2 | every bar | no baseline yet: step 1 (115 rows) stops at the route stage's global route, 845 tracks over | not run | no | `runs/scratchpad_ramp.rst` | 5db9b98 |
-| router after netlist drop | every bar | no baseline yet: 75% to 77% placed and globally routed clean on the repaired RTL | not run | no | `runs/router_drop.rst` section 7 | 5db9b98 |
+| scratchpad, IHP SG13G2 | every bar | no baseline yet: on the channels of 9677985, 115 and 116 rows pass the route stage's global route with no overflow, and 112 rows stop there with 123 tracks over | not run | no | `runs/scratchpad_ramp.rst` sections 7 and 8 | 5258748 |
+| router after netlist drop | every bar | no baseline yet: 75% to 77% placed and globally routed clean on the RTL of ceafda5, no detailed route | not run | no | `runs/router_drop.rst` section 8 | ceafda5 |
 
 The router's RTL has changed since (known issue 15). Commits ea3a000 to
-5c2c344 repair a cut message's destination, a mesh VC's stream rate, the
+ceafda5 repair a cut message's destination, a mesh VC's stream rate, the
 reorder buffer's hang after a reset and the interface's reset-domain
-crossings, and the drop's SRAMs now take the typical-only derate. The
-first layout at 73% on that RTL (5db9b98) found a `clk_ni` path about 1 ns
-over its period in the tree stage and was stopped, and the interface was
-restructured. On that RTL (5c2c344) the tree stage ended at -8.961 ps,
-and the run was stopped before its detailed route
-(`runs/router_repairs.rst`, known issue 82). The router's figures below
-are therefore release 1.0's, on the RTL of e8e68fc.
+crossings, and the drop's SRAMs now take the typical-only derate. Two
+layouts at 73% on that RTL found paths that synthesis had passed, in the
+reorder buffer (5db9b98) and in the mesh buffer's stored count
+(5c2c344), and the RTL was restructured each time. On ceafda5 the route
+stage's repair ends at -37.5 ps, against -74.3 ps on release 1.0, and
+its detailed route was stopped in its third iteration for the end of the
+session, with no sign-off. The router's figures below are therefore release 1.0's, on the
+RTL of e8e68fc (`runs/router_repairs.rst`, known issue 82).
 
 The same list and figures came first from `runs/router_early.rst`
 section 3 (commit 22982b2). The other targets of the specification and
@@ -215,22 +219,24 @@ The following are open.
   three of release 1.0's paddings, and the run was stopped in its final
   check, whose relief list waited behind both prefixes for the route
   (`runs/router_trial_min.rst`, known issue 72).
-- No layout on the repaired RTL and constraints is signed off. The
-  router's first layout at 73% on it missed `clk_ni` by about 1 ns in the
-  reorder buffer. On the restructured interface (5c2c344) the tree stage
-  ends at -8.961 ps, and that run was stopped before its detailed route
-  for the end of the session (`runs/router_repairs.rst`, known issue 82).
+- No layout on the repaired RTL and constraints is signed off. On the
+  router's third layout at 73% (ceafda5) the route stage's repair ends at
+  -37.5 ps, and its detailed route was stopped in its third iteration
+  (3,426 violations after the second) for the end of the session, so it
+  has no final stage or sign-off. No relief run, no-edit run or bars ran
+  on that RTL (`runs/router_repairs.rst`, known issue 82).
 - Release 2.0 is not reached. The scratchpad is written and its bench
-  passes short and long, but its first ramp step (115 rows) stops at the
-  route stage's global route with 845 tracks over, in the stacks around
-  the middle columns, which more band rows cannot reach
-  (`runs/scratchpad_ramp.rst`, known issues 18, 66, 67 and 81). The
-  netlist drop has its own floorplan and check (design review T1), its
-  bench passes, and 75% to 77% are placed and globally routed clean on
-  the repaired RTL, with no detailed route yet (`runs/router_drop.rst`,
-  known issue 68). The release target serves all three blocks and
-  resumes by stage (`doc/test_blocks.rst` section 1.17), untried at full
-  size.
+  passes short and long. Its channels are now counted in whole GCells of
+  the global router, and 115 and 116 rows pass the route stage's global
+  route with no overflow, while the new first step of 112 rows stops there
+  in the band's middle, so the ramp starts at 116 rows, with no detailed
+  route yet (`runs/scratchpad_ramp.rst`, known issues 18, 66, 67, 81, 84
+  and 85). The netlist drop has its own floorplan and check (design review
+  T1), its bench passes, and 75% to 77% are placed and globally routed
+  clean on the RTL of ceafda5, with no detailed route yet
+  (`runs/router_drop.rst` section 8, known issue 68). The release target
+  serves all three blocks and resumes by stage (`doc/test_blocks.rst`
+  section 1.17), untried at full size.
 - The freeze rule is not met, and the router is frozen at 73%, where the
   stock route ends clean (known issue 1).
 - The relief run takes 193 minutes against the specification's 120
@@ -300,10 +306,10 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     may be lost (`doc/test_blocks.rst` section 1.8). The router RTL
     changed after the full-size runs of release 1.0, whose figures come
     from the RTL of e8e68fc: in f72a087 (a head below the expected number
-    never resynchronizes) and from ea3a000 to 5c2c344 (a cut message's
+    never resynchronizes) and from ea3a000 to ceafda5 (a cut message's
     destination, the stream rate of a mesh VC, the give-up rule after a
-    reset, resets seen through each domain's own clock, and the interface's
-    front register). Four of ten
+    reset, resets seen through each domain's own clock, the interface's
+    front register and the mesh buffer's stored count). Four of ten
     planted RTL faults passed the bench (`runs/history.rst`,
     `runs/router_drop.rst` section 5).
 16. *weak* The stock flow repairs hold in the mission mode only. At 73%
@@ -333,8 +339,9 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     (`doc/test_blocks.rst` section 1.17).
 24. *weak* CI took 674 s on be461c5 but 1,481 s (6724c6c) and 2,312 s
     (d11bf44) beside three full-size flows. With nineteen steps it took
-    1,142 s on 5f9402b beside one full-size flow and 1,435 s on a4e2ae5
-    beside several, within 20 minutes only on a machine not much busier.
+    1,142 s on 5f9402b beside one full-size flow, 1,435 s on a4e2ae5
+    and 1,758 s on 8da5b98 beside several, within 20 minutes only on a
+    machine not much busier.
     Stopping `tests/ci.sh` leaves its steps alive (`runs/history.rst`).
 25. *miss* The stock repair after global route takes 47 minutes on the
     82% router against the plan's 30, and 3,922 s at 73%, since CRPR keeps
@@ -468,13 +475,17 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     ramp's steps 1 to 4 ran on the earlier netlist, whose cells to place
     were 3.4% fewer, so the window moves to 115 to 86 rows
     (`runs/scratchpad_floorplan.rst`, `runs/scratchpad_pipeline.rst`).
-67. *weak* The scratchpad's global route at placement overflows from step
-    1 (484 tracks) and from step 3 runs wires over the inner banks on
-    blocked Metal2 and Metal4, so the plan's "a channel sized by the rule
-    never overflows" does not hold for the global router, which also
-    rounds each GCell's capacity down (`runs/scratchpad_floorplan.rst`).
-    Its relief configuration is at the tool's defaults, whose channel
-    width of 1.14 um is far below its bank channels.
+67. *weak* The scratchpad's channels were sized at first by a rate per um
+    that the global router does not grant: it rounds each GCell's adjusted
+    track count down and gives no capacity over a bank on any layer, so an
+    inner channel held 236 to 239 tracks for its 257 pins. Since 9677985
+    the channels are counted in whole GCells of 17 vertical and 22
+    horizontal tracks, with one GCell more for the grid's phase
+    (`runs/scratchpad_ramp.rst` sections 5 and 6). The router's own
+    channel rule (section 1.12) takes a rate per um in the same way and
+    was not checked against the router's rounding. The scratchpad's relief
+    configuration is at the tool's defaults, whose channel width of 1.14
+    um is far below its bank channels.
 68. *weak* The drop's margins are thin: at 77% its pockets are 1 um above
     the derived minimum, and `flow/floorplan_plan_drop.tcl` and
     `flow/spm_top/floorplan_plan.tcl` repeat parts of the full set's bank
@@ -526,12 +537,15 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
 77. *weak* The give-up rule after a reset (section 1.8) was reasoned for
     one reset and a source that keeps its window. A second reset during a
     resynchronization was not analysed.
-78. *weak* The repaired paths were timed after synthesis only, without
-    parasitics: the mesh buffer's pop reaches an SRAM enable with 164.8 ps
-    of slack at 1,600 ps (79 ps less than the worst synthesis slack
-    before), and the worst `clk_ni` path after the front register takes
-    1,867.9 ps of 2,600. A reserved bank waits idle when the pop does not
-    come.
+78. *weak* The repairs were timed after synthesis only, and the layouts
+    found two paths that synthesis had passed. The mesh buffer's streaming
+    read made its bank choice later, and on 5c2c344 the route stage's
+    repair ended at -185.0 ps on the stored count, fed from a link input
+    (-74.3 ps on release 1.0). ceafda5 selects the count between two sums
+    taken from registers (+343.9 ps at synthesis, -22.1 ps before), and
+    both sums carry `keep`, since synthesis folded a plain select back
+    into an adder twice (`runs/router_repairs.rst` section 5). A reserved
+    bank waits idle when the pop does not come.
 79. *weak* The directed tests read internal names through the probes, so
     they run on the RTL only. `vc_stream_rate` cannot pass on the reduced
     set, whose two-flit mesh buffers cannot cover a link's credit loop,
@@ -544,26 +558,29 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     scratchpad SDC stops only when a whole domain's pointer patterns match
     nothing; its test (`tests/cases/scratchpad/sdc_checks`) catches a
     partial miss.
-81. *miss* The scratchpad's first ramp step (115 rows, 66.9% estimated
-    fill after placement) stops at the route stage's global route with 845
-    tracks over (GRT-0116) after 83 minutes. 652 of its 820 congested
-    GCells lie over banks on layers that they block, in the stacks around
-    the middle columns, so more band rows cannot reach them. The channels
-    of section 2.9 and the layer adjustment of section 2.13 were not
-    changed, and no step has a detailed route (`runs/scratchpad_ramp.rst`).
-82. *miss* The first layout on the repaired RTL (5db9b98, 73%) missed
-    `clk_ni` by about 1 ns: the tree stage's repair started at -1,183 ps
-    and stood at -956 ps after 355 iterations, on the reorder buffer's
-    expected numbers, and was stopped (`runs/router_repairs.rst`). The
-    give-up rule had put the head's window check in front of source
-    selection. The front register of 5c2c344 brings that path to 1,867.9
-    ps at synthesis (3,255.4 ps before the repairs, 4,297.5 ps at 5db9b98),
-    and on 5c2c344 the tree stage's setup repair began at -41.968 ps on 14
-    endpoints, none in the interface, and ended at -8.961 ps on one. The
-    route stage's repair began at -424.9 ps on 694 endpoints, worst the
-    mesh buffer's stored count from a link input, and stood at -185.0 ps
-    after 270 iterations when the run was stopped, before its detailed
-    route. No layout on the repaired RTL is signed off.
+81. *miss* The scratchpad has no step with a detailed route. Its first
+    step of 115 rows stopped at the route stage's global route with 845
+    tracks over, 548 of them inside the inner banks, since the channels
+    were short of tracks (known issue 67). On the channels of 9677985 the
+    rows of 115 and 116 route with no overflow through that global route,
+    and the new first step of 112 rows (70.5%) stops there with 123 over,
+    101 in the band's middle, where about 1,100 nets cross and the columns
+    under the TopMetal1 straps are full. The ramp now starts below the
+    window at 116 rows (68.1%, specification 2.10 and 2.14). Whether 116
+    rows leave detailed-route violations is not known, so the ramp may have
+    no step between a clean detailed route and a stopped global route
+    (`runs/scratchpad_ramp.rst` sections 7 and 8). These runs went only
+    through the route stage's global route, in a helper's build folder.
+82. *miss* No layout on the repaired RTL is signed off. The first one
+    (5db9b98, 73%) missed `clk_ni` by about 1 ns in the reorder buffer and
+    was stopped in its tree stage, and the interface was restructured
+    (5c2c344). That layout's route stage ended its repair at -185.0 ps on
+    the mesh buffer's stored count (known issue 78), and its detailed
+    route was stopped. On ceafda5 the tree stage ended at -14.548 ps and
+    the route stage at -37.518 ps on 16 endpoints, against release 1.0's
+    -74.3 ps. Its detailed route was stopped in its third iteration, with
+    3,426 violations after the second, for the end of the session
+    (`runs/router_repairs.rst` sections 4 to 6).
 83. *weak* The front register takes a head only when its early and its
     current window check agree, and gives up a number only when both see
     the head beyond the window. Dropping either condition changed nothing
@@ -571,3 +588,18 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     or in any other test, and reading the RTL finds no case where it can,
     so both are margins that no test guards. That test does fail when the
     head in front no longer blocks its source.
+84. *weak* The scratchpad's timing of section 2.12 and the core width
+    quoted in 2.12 and 2.13 were not worked out again on the wider core of
+    9677985. `runs/grid_usage.tcl` and `runs/grid_regions.py` reproduce
+    the record's overflow, channel and strap-column figures from the
+    stored GCell grids, but the counts read from `congestion.rpt` (652
+    GCells of capacity 0) and the horizontal channels' tracks came from
+    scripts that were not kept, and the record marks them so
+    (`runs/scratchpad_ramp.rst` sections 5 and 7).
+85. *weak* After the route stage's antenna repair, 97 nets of r115w and 90
+    of r116w still exceed the antenna ratio. The detailed route's own
+    repair did not run on either (`runs/scratchpad_ramp.rst` section 7).
+86. *weak* The drop's route-stage repair begins at -482 to -955 ps on
+    the mesh buffers' write slots and stored counts, where the router's
+    begins at -145 ps, and stood at -47 to -399 ps when it was stopped.
+    Its cause was not read (`runs/router_drop.rst` section 8).
