@@ -264,9 +264,11 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
 2. *miss* The reduced router does not overflow at placement, best 0
    tracks with M2 at 45% in four attempts, since every fakeram7 pin
    reaches M5 in its own GCell (`runs/router_small_floorplan.rst`).
-3. *miss* The reduced router has about 11,000 cells at synthesis (13,600
-   placed) against about 6,000. Its reorder state alone is about 3,000
-   cells (`doc/test_blocks.rst` section 1.10).
+3. *miss* The reduced router has 12,282 cells at synthesis against about
+   6,000, and 12,792 after placement (12,790 standard cells and its two
+   SRAMs, tap cells not counted), both from `make router_small_groute` on
+   f794b46. Its reorder state alone is about 3,000 cells
+   (`doc/test_blocks.rst` section 1.10).
 4. *miss* The 82% relief does not hold setup TNS. At best (run 12) WNS
    is better in both modes and TNS worse by 0.541 ns func, 0.073 ns slow.
    Lists lost slow-mode WNS after the tree through the clock root's route,
