@@ -78,6 +78,42 @@ scheme = "synchroniser"
 from   = ["u_credit_to_ni.src_bin", "u_credit_to_router.src_bin"]
 reason = "synthesis merges the top bit of each Gray credit count with the binary count's, which is equal, so the synchronizer samples that bit from the binary register"
 
+# The router's copies of the interface's write pointer and credit count
+# are cleared while the link is down
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_fifo_to_router.wr_gray", "u_credit_to_router.src_gray", "u_credit_to_router.src_bin"]
+gated_by = ["u_reset.u_link_up_sync.sync_q"]
+reason   = "the second flop of each synchronizer is cleared from link_up, a register of the receiving clock"
+
+# The router side's copy of the interface's read pointer is cleared while
+# the link is held in reset
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_fifo_to_ni.rd_gray"]
+gated_by = ["u_reset.link_rst_n"]
+reason   = "the second flop of the pointer's synchronizer is cleared from link_rst_n, a register of the receiving clock"
+
+# The link and interface reset stages are not plain chains. Each is
+# taken on its reason and printed as not verified.
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_ni_n"]
+to     = ["u_reset.link_rst_n"]
+reason = "its input takes the last link stage, which the same reset clears and which rises two edges after the release at the earliest, so it is released on a steady low"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_ni_n"]
+to     = ["u_reset.link_stage"]
+reason = "the first stage loads its cleared output or purge, both steady at the release, and a high purge holds until link_up returns, so a metastable first stage feeds back a steady high and the second stage resolves it"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_ni_n"]
+to     = ["u_reset.ni_stage"]
+reason = "the first stage feeds the next stage and the first flop of u_ni_sync, both of clk_ni, so the two interface resets can part by one edge only when that stage stays unresolved for a whole clk_ni period, the failure of any two-flop synchronizer"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_ni_n"]

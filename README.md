@@ -605,3 +605,10 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     the mesh buffers' write slots and stored counts, where the router's
     begins at -145 ps, and stood at -47 to -399 ps when it was stopped.
     Its cause was not read (`runs/router_drop.rst` section 8).
+87. *weak* Sign-off's crossing check takes three stages of the repaired
+    reset controller on their written reasons and prints them as not
+    verified (`signoff/noc_router.limits.toml`): `link_rst_n`, released
+    on a steady low, the first link stage, which feeds itself, and the
+    first interface stage, which feeds two flops of `clk_ni`. The reasons
+    rest on the reset sequence of `doc/test_blocks.rst` section 1.8, which
+    no formal check covers.
