@@ -3,9 +3,9 @@
 #==============================================================================
 
 # The tree builder puts the SRAMs on a macro tree of their own, balanced
-# apart from the registers, which clocks them well ahead of their logic and
-# costs hold buffers at every SRAM input. Their clock pins are therefore
-# taken off the net here and hung on the register tree in post_cts.tcl.
+# apart from the registers with no regard to the SRAMs' hold time. Their
+# clock pins are therefore taken off the net here and clocked ahead of the
+# register tree in post_cts.tcl.
 set ::router_sram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
