@@ -407,3 +407,131 @@ tree stages are kept in the stamps.
 
 No detailed route of the drop ran, since a route without a measured peak
 runs alone and would have held the router's.
+
+9. SRAM clocks ahead of the registers
+=====================================
+
+The tree stage of d76 (section 8) closed its setup repair at -0.039 ps,
+but the global route of its database timed at -826.6 ps before the
+route stage's repair. The damage was
+done by the detailed placement that ``flow/post_cts.tcl`` runs after the
+repair. The repair had added 3,456 hold buffers (``BUFx2``, counted in
+``4_cts.odb``, since RSZ-0032 printed 582), and legalizing them moved
+cells by up to 39.5 um and raised the HPWL by 19%. Between the
+databases before and after the repair, 989 cells moved more than 5 um,
+345 of them nearest bank E 1, 309 nearest bank N 0 and 157 nearest bank
+S 0. Port E's stored count stands just below bank E 1, at (130 to 133,
+82 to 85) um. Its half adders (``HAxp5``, which the repair may not size)
+stayed in place, while the five inverters between them moved 22 to 29
+um, so its path through ``stored_added[30]`` grew from 953 ps at
+placement (ideal clocks) to 2,518 ps.
+
+The hold buffers stood at the SRAM inputs. Before the repair, every
+``wd_in`` pin of the mesh banks and most of their ``addr_in`` pins were
+short of hold at the fast corner, by up to 94.4 ps. Every SRAM input
+has a 50 ps hold time, and with the 10 ps uncertainty and the 10 ps
+margin a path from a link input or a flop (about 70 ps) falls short
+however the clocks stand. ``post_cts.tcl`` made it worse, because it hung
+each SRAM clock pin on the nearest leaf net. The pin's 25 fF and the
+wire to it, up to 26.2 um, made the SRAM and that leaf's registers late,
+so the mesh banks were clocked 10 to 63 ps behind the registers' mean at
+the fast corner (bank E 0 the latest). Their outputs take 218 ps from
+the clock and their read paths had 870 to 1,090 ps of setup slack, while
+their inputs had 43 to 312 ps.
+
+Each SRAM clock pin now gets a clock buffer of its own at the pin, driven
+from the net two levels above its nearest leaf buffer, so that the SRAM
+is clocked about one buffer stage ahead of the registers. The repair
+keeps its stock settings and the same margins. The SRAM clock arrivals
+against the registers' mean, taken with the sign-off script's measure
+before the repair, are given in the following table.
+
+===========================  ======================  ======================
+SRAM clock minus mean, ps    Fast corner             Slow corner
+===========================  ======================  ======================
+Mesh banks, on a leaf net    +10 to +63              +16 to +74
+Mesh banks, own buffer       -23 to +8               -41 to -5
+Interface banks, leaf net    -16 to 0                -13 to 0
+Interface banks, own buffer  -51 to -48              -71 to -70
+===========================  ======================  ======================
+
+The tree stage of d76 ran again on this change from the same
+``3_6_groute.odb`` (``flow/stage.py --stages seed,cts``, 1,480 s, 1,572
+MB), and a probe loaded each ``4_cts.odb``, ran the stock pin access and
+global route and timed it with global-route parasitics, as the route
+stage does before its repair. The figures before (the run of section 8)
+and after are given in the following table. The trial that repeated the
+old join from the same seed gave the figures of the first column to the
+last digit.
+
+============================================  ============  ============
+Drop, d76                                     Leaf net      Own buffer
+============================================  ============  ============
+Hold before repair, WNS, ps                   -94.4         -47.3
+Hold before repair, TNS, ps                   -35,127       -17,245
+Setup before repair, WNS, ps (endpoints)      -63.1 (44)    -49.4 (65)
+Hold buffers in ``4_cts.odb``                 3,456         1,483
+Area added by the hold repair                 1.8%          0.8%
+Setup at the end of the repair, WNS, ps       -0.039        +0.449
+Post-repair legalization, total, um           45,253        10,741
+Post-repair legalization, max, um             39.5          23.7
+HPWL over it                                  +19%          +4%
+``4_cts.odb``, setup WNS, ps                  -613.2        -63.7
+``4_cts.odb``, setup TNS, ps                  -60,272       -784
+``4_cts.odb``, hold WNS, ps                   +10.06        +7.29
+``4_cts.odb``, ``stored_added[30]`` path, ps  2,517.8       1,602.8
+Global route, usage                           28.80%        25.43%
+Global route, setup WNS, ps                   -826.6        -114.6
+Global route, setup TNS, ps                   -101,776      -13,246
+Global route, hold WNS, ps                    -3.3          +4.4
+Global route, ``stored_added[30]`` path, ps   2,732.5       1,657.5
+============================================  ============  ============
+
+The stored count now passes at the global route with 219.7 ps to spare,
+and nothing of port E's mesh buffer is among the worst paths. The worst
+path is port N's write slot (``g_mesh_in[0]...wr_slot[19]``, -114.6 ps).
+The route stage's repair was not run on the new database, so where it
+ends is not known. The stored count's structure was not changed: its
+ripple of ``HAxp5`` cells has 582 ps of slack at placement and 220 ps at
+the global route once its cells stay where placement put them.
+
+A third level was tried from the same seed (a probe of the same steps,
+not kept). It clocked the mesh banks 20 to 65 ps ahead at the fast corner
+and 49 to 103 ps at the slow one, and bought little hold (TNS -15,148 ps
+against -17,245 ps) for much setup (-69.0 ps and -4,369 ps before the
+repair, against -49.4 ps and -727 ps), since the same lead counts about
+1.7 times over at the slow corner. Its setup repair was still at -7.6 ps on
+247 endpoints after 240 iterations, where the second level's had ended
+at +0.449 ps after 108, and it was stopped there, so its hold buffers and
+legalization were not measured.
+
+The router shares ``post_cts.tcl``, so its tree stage at 73% ran again
+from the ``3_6_groute.odb`` of its third layout, with the same probe. Its
+figures are given in the following table, before from that layout's run.
+The probe's global-route figures before match the start of that run's
+route-stage repair (-145.268 ps).
+
+============================================  ============  ============
+Router, u73                                   Leaf net      Own buffer
+============================================  ============  ============
+Setup before repair, WNS, ps (endpoints)      -166.3 (30)   -179.5 (33)
+Hold buffers in ``4_cts.odb``                 2,540         1,101
+Area added by the hold repair                 1.8%          0.8%
+Setup at the end of the repair, WNS, ps       -14.548       -13.378
+Post-repair legalization, total, um           31,201        12,753
+Post-repair legalization, max, um             27.8          23.8
+HPWL over it                                  +13%          +6%
+``4_cts.odb``, setup WNS, ps                  -109.3        -51.8
+``4_cts.odb``, setup TNS, ps                  -8,514        -3,865
+``4_cts.odb``, hold WNS, ps                   +9.33         +8.99
+Global route, usage                           28.35%        26.52%
+Global route, setup WNS, ps                   -145.3        -112.2
+Global route, setup TNS, ps                   -21,211       -14,502
+Global route, hold WNS, ps                    +0.08         +1.27
+============================================  ============  ============
+
+Not run: the route stage's repair, the detailed route and sign-off on
+either block, and the steps d75 and d77 of the drop. The hold figures
+above are the flow's own at the fast corner with placement or global-
+route parasitics, not sign-off's. The scratchpad does not use
+``pre_cts.tcl`` and is not affected.
