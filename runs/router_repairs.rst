@@ -180,11 +180,82 @@ grey with their pin edges yellow, cells blue, spots orange). Release
 
 .. image:: router_u73_stored_count_spots.png
 
-7. Not run
-==========
+7. Third run, detailed route and sign-off
+=========================================
 
-No layout on the repaired RTL has a finished detailed route, final
-stage or sign-off, and no relief run, no-edit run or bars ran on it, so
-the figures of release 1.0 (commit e8e68fc) are still the router's last
-signed-off layout. On ceafda5 the no-edit run was stopped in its tree
-stage and the relief step before it started.
+The release target was started again on f794b46 (the RTL of ceafda5)
+with ``NUM_CORES=12``, ``RELIEF_CFG=relief_run_nola.cfg`` and
+``RELIEF_ARGS="-lookahead 0"``, so that the relief step began at once
+beside the other two runs instead of waiting for the baseline's final
+stage. It resumed the baseline from its tree and route stamps. The
+detailed route ran alone, since the design had no measured peak, and
+took 6,244 s. Its passes are given in the following table.
+
+==========  ==========  ===========  ==========
+Pass        Violations  Time         Peak
+==========  ==========  ===========  ==========
+0           18,693      23 min 52 s  15.8 GB
+1           3,426       25 min 34 s  17.3 GB
+2           2,822       21 min 16 s  17.4 GB
+3           55          11 min 21 s  17.4 GB
+4 and 5     12, 12      about 2 min  17.4 GB
+6           0           10 min 52 s  23.8 GB
+==========  ==========  ===========  ==========
+
+The peak of 23.8 GB came in the last pass, on the stubborn tiles, so two
+routes of this design no longer fit the route budget of 40 GB together.
+The final stage took 510 s at 2.3 GB.
+
+Sign-off ran in a fresh process with ``--only
+timing,layout,logic,decks``. Nineteen checks passed, among them DRC
+(none), routing, LVS, equivalence, parasitics, electrical, power and IR
+drop (0.67%). Setup in the func mode and the crossings failed. The
+baseline's figures are given in the following table beside release
+1.0's baseline (``runs/router_release3.rst``).
+
+=============================  ================  =====================
+Figure                         Release 1.0       ceafda5, baseline
+=============================  ================  =====================
+Setup WNS, func SS             -155.2 ps         -97.4 ps
+Setup TNS, func SS             -9.278 ns         -3.485 ns (156 of
+                                                 8,174 endpoints)
+Setup WNS, slow SS             -61.2 ps          +242.3 ps
+Hold WNS, FF                   -8.4 ps           +6.5 ps
+Detailed-route violations      0                 0
+Cell area                      6,626.1 um2       6,930.1 um2
+=============================  ================  =====================
+
+The worst setup path runs between two bits of a mesh output's credit
+count (``g_mesh_out[0].u_output.credit[5]`` to ``credit[6]``), the
+endpoint on which the route stage's repair had ended. The crossing check
+failed on three items, because the limits still described the reset
+controller from before the reset repairs. The second flop of three
+synchronizers is cleared from ``link_up`` or ``link_rst_n``, and three
+stages of the new reset controller are not plain chains. Commit 1a3e251
+names the clears under ``gated_by`` and lists the three stages with
+their reasons, which sign-off prints as not verified (README known issue
+87). ``signoff run --only crossings`` on the same layout then passed 12
+of 12 items.
+
+The no-edit run matched the baseline to the last digit through its route
+stage (-37.518 ps on 16 endpoints) and in its detailed route's first
+pass (18,693 violations). The relief step ran 7,139 s with 44 trials
+and kept 11 paddings (C11, C15, C25, C29 to C31 and C39 to C42, C44),
+with no pin swap or buffer edit, and the spots' setup WNS in the func
+mode went from -150.9 to -147.0 ps. Both runs were stopped at 00:36, in
+the no-edit run's detailed route and the relief run's route stage, when
+the tree stage's SRAM clock hookup was mended (section 8), since that
+change makes this layout stale. No bars were judged on it.
+
+8. Fourth run, on the SRAM clock buffers
+========================================
+
+The drop's route stage started at -826.6 ps because the hold buffers at
+its SRAM inputs, once legalized, pushed logic beside the SRAM pin edges
+up to 40 um away (``runs/router_drop.rst`` section 9). The router shows
+the same pattern on a smaller scale (2,540 hold buffers, +13% HPWL over
+the legalization), and its tree stage with each SRAM on a buffer of its
+own, one stage ahead of the registers, started its route stage at
+-112.2 ps instead of -145.3 ps in a probe. The release target was
+therefore started a fourth time on 6c49198, with the same settings.
+

@@ -601,10 +601,14 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
 85. *weak* After the route stage's antenna repair, 97 nets of r115w and 90
     of r116w still exceed the antenna ratio. The detailed route's own
     repair did not run on either (`runs/scratchpad_ramp.rst` section 7).
-86. *weak* The drop's route-stage repair begins at -482 to -955 ps on
-    the mesh buffers' write slots and stored counts, where the router's
-    begins at -145 ps, and stood at -47 to -399 ps when it was stopped.
-    Its cause was not read (`runs/router_drop.rst` section 8).
+86. *weak* The drop's route stage started at -826.6 ps at 76% because the
+    hold buffers at its SRAM inputs, once legalized, pushed logic beside
+    the SRAM pin edges up to 40 um away. Since 154b2ea each SRAM is clocked
+    by a buffer of its own, one stage ahead of the registers, and a probe
+    of the global route after the new tree stage gives -114.6 ps at 76%
+    and -112.2 ps on the router at 73% (-145.3 ps before). The route
+    stage's repair has not run on either, and 75% and 77% were not probed
+    (`runs/router_drop.rst` section 9).
 87. *weak* Sign-off's crossing check takes three stages of the repaired
     reset controller on their written reasons and prints them as not
     verified (`signoff/noc_router.limits.toml`): `link_rst_n`, released
@@ -612,3 +616,12 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     first interface stage, which feeds two flops of `clk_ni`. The reasons
     rest on the reset sequence of `doc/test_blocks.rst` section 1.8, which
     no formal check covers.
+88. *weak* The SRAM clock hookup of `flow/post_cts.tcl` takes a fixed
+    lead of two tree levels above the nearest leaf, not a target arrival,
+    so bank E 0 of the drop is still 8 ps behind the registers' mean at
+    the fast corner. It stops when a clock's tree has no leaf buffer, as on
+    a clock of a few hundred flops, and finds a tree's leaves by a name
+    pattern that a root name ending in another root's name would confuse.
+    Its unit test (`tests/unit/sram_clocks.test`) needs a shorter buffer
+    distance than the router's to build a tree deep enough to tell the
+    levels apart, and never reaches the branch for a shallow tree.
