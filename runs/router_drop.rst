@@ -535,3 +535,28 @@ either block, and the steps d75 and d77 of the drop. The hold figures
 above are the flow's own at the fast corner with placement or global-
 route parasitics, not sign-off's. The scratchpad does not use
 ``pre_cts.tcl`` and is not affected.
+
+10. Tree stages of the ramp on the SRAM clock buffers
+=====================================================
+
+The tree stages of 75%, 76% and 77% ran again in the kept build folder on
+6c49198, from the global routes of section 8 (``flow/stage.py --stages
+seed,cts,grt`` at low priority, beside the router's runs and a CI run,
+load 30 to 55 on 15 cores). Their figures are given in the following
+table.
+
+=========  =============  ============  ============  ==========
+Step       Setup at end   Hold buffers  HPWL over     Time
+           of repair      (RSZ-0032)    legalization
+=========  =============  ============  ============  ==========
+d75        +0.223 ps      790           +2%           3,540 s
+d76        +0.449 ps      1,483         +4%           3,705 s
+d77        -1.646 ps      1,173         +7%           6,280 s
+=========  =============  ============  ============  ==========
+
+d76 gives the same repair end, hold buffers and HPWL change as the tree
+stage of section 9. The route stages' repairs began at -104.9 ps (d75,
+465 endpoints) and -114.6 ps (d76, 494 endpoints), against -482 and -817
+ps on the leaf-net hookup (section 8), and d76's stood at -46.2 ps after
+60 iterations. The route stages were stopped at the end of the session,
+so none has ended on the new tree stages.

@@ -259,3 +259,38 @@ own, one stage ahead of the registers, started its route stage at
 -112.2 ps instead of -145.3 ps in a probe. The release target was
 therefore started a fourth time on 6c49198, with the same settings.
 
+The tree stage took 1,383 s at 1.5 GB and the route stage 3,954 s at 2.0
+GB, beside the relief step, the scratchpad's detailed route, the drop's
+tree stages and a CI run (load 30 to 55 on 15 cores). The tree stage and
+the route stage's start matched the probe, and the two repairs are given
+in the following table beside the third run.
+
+=============================  ===================  ===================
+Figure                         Third run (leaf      Fourth run (own
+                               net)                 buffer)
+=============================  ===================  ===================
+Hold buffers, tree stage       2,540                1,101
+HPWL over the legalization     +13%                 +6%
+Tree repair, end               -14.548 ps, 2        -13.378 ps, 1
+Route stage, start             -145.3 ps, 423       -112.2 ps, 396
+Route stage, end               -37.518 ps, 16       -39.746 ps, 11
+Route stage, end TNS           -2,255.5 ps          -2,341.5 ps
+=============================  ===================  ===================
+
+The route stage's repair ends on the same mesh output credit count as
+before, so the earlier clock at the SRAMs removed most of the hold
+buffers and their displacement but did not move the router's worst path.
+The no-edit run matched the baseline to the last digit through its route
+stage. Both detailed routes waited behind the scratchpad's, which had no
+measured peak, and were stopped with the relief step at the end of the
+session. The stamps keep the tree and route stages of both runs and
+the relief step's own for a later start.
+
+9. Not run
+==========
+
+No layout on the SRAM clock buffers has a detailed route, final stage or
+sign-off, and no bars ran on the repaired RTL. The figures of release 1.0
+(commit e8e68fc) stay the router's last judged release. The third run's
+baseline (section 7) is the last signed-off layout of the repaired RTL,
+on the leaf-net hookup.

@@ -259,9 +259,37 @@ global route, and the ramp starts at r116w's 116 rows (section 2.14).
 8. What was not run
 ===================
 
-No detailed route, final stage or sign-off ran on any of the variants, and
-the ramp still has no freeze or baseline. Whether 116 rows or any step
-below leaves detailed-route violations is not known. 112 rows stop in the
-global route, so the ramp may have no step between a clean detailed route
-and a stopped global route. The timing of section 2.12 was not placed
-again on the wider core.
+The variants of section 7 ran only through the route stage's global
+route. The timing of section 2.12 was not placed again on the wider core.
+
+9. Detailed route at 116 rows
+=============================
+
+r116 ran again in the kept build folder on 6c49198 (the scratchpad's
+sources and flow of 5258748), from synthesis through the final stage,
+beside the router's runs, at low priority. Its detailed route ran alone,
+since the design had no measured peak. The stages are given in the
+following table.
+
+==========  ===========  =========  =============================================
+Stage       Time         Peak       Result
+==========  ===========  =========  =============================================
+place       1,890 s      771 MB     stock placement
+groute      1,700 s      1,002 MB   0 overflow
+cts         325 s        679 MB     no setup violation, 1,188 hold buffers
+grt         3,753 s      1,401 MB   0 overflow, no setup violation, 7 hold
+                                    buffers
+droute      6,764 s      4,695 MB   0 violations, 7 nets over the antenna ratio
+final       660 s        1,698 MB   setup WNS -3.23 ns, TNS -57.13 ns (slow)
+==========  ===========  =========  =============================================
+
+The detailed route fell from 15,286 violations to none in five passes.
+Its antenna repair then ran five rounds of diodes and reroutes, and the
+nets over the ratio fell from 120 to 31, 16, 10 and 7, where the round
+limit stopped it. The route stage's repair had found no setup violation
+with global-route parasitics, but the final stage's extracted timing
+misses by 3.23 ns in the bank clock. On its worst path a ``sg13g2_nand2_1``
+in a port's head-tag logic drives 0.79 pF, with a slew of 7.43 ns and a
+delay of 4.99 ns. Why the routed net differs so much from its global
+route was not read.
+

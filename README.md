@@ -72,7 +72,14 @@ empty `HOME`, on which all nineteen steps passed in 1,142 s beside a
 full-size flow at six cores on the same machine. A clean clone of
 8da5b98 passed all nineteen in 1,758 s, beside a detailed route, three
 global routes and an analysis at a load of 15 to 26 on 15 cores, so its
-times are not used here (known issue 24).
+times are not used here. A clean clone of 58b20fc ran beside a detailed
+route, five tree or route stages and a relief step, at a load of 40 to
+56, and took 4,336 s: eighteen steps passed, and `unit_tests` failed
+because five of its files (`channel_spec`, `deadline_corner`,
+`guide_defer`, `lookahead_reopened`, `reused_seconds`) reached the time
+limit of 600 s a file. Those five files then passed alone on the same
+clone, 72 tests in 135 to 194 s each, so the step's tally is 733 passed
+and the one listed miss (known issue 24).
 
 | Step | What it runs | Time |
 |---|---|---|
@@ -124,8 +131,8 @@ are given for each block in the following table.
 | router 73% | cell area, at most +3% | 6,626.1 um2 | 6,623.1 um2 (-0.04%) | yes | `runs/router_release3.rst` | e8e68fc |
 | router 73% | pin swaps and buffer edits equal | | proved equal, replay 0 differences | yes | `runs/router_release3.rst` | e8e68fc |
 | router 73% | no other violation class grown | | none grown | yes | `runs/router_release3.rst` | e8e68fc |
-| scratchpad, IHP SG13G2 | every bar | no baseline yet: on the channels of 9677985, 115 and 116 rows pass the route stage's global route with no overflow, and 112 rows stop there with 123 tracks over | not run | no | `runs/scratchpad_ramp.rst` sections 7 and 8 | 5258748 |
-| router after netlist drop | every bar | no baseline yet: 75% to 77% placed and globally routed clean on the RTL of ceafda5, no detailed route | not run | no | `runs/router_drop.rst` section 8 | ceafda5 |
+| scratchpad, IHP SG13G2 | every bar | no baseline yet: 116 rows route clean, with 7 nets over the antenna ratio and setup missed by 3.23 ns at the final stage; 112 rows stop at the route stage's global route with 123 tracks over | not run | no | `runs/scratchpad_ramp.rst` sections 7 to 9 | 6c49198 |
+| router after netlist drop | every bar | no baseline yet: 75% to 77% placed and globally routed clean on the RTL of ceafda5, tree stages run again on the SRAM clock buffers, no detailed route | not run | no | `runs/router_drop.rst` sections 8 to 10 | 6c49198 |
 
 The router's RTL has changed since (known issue 15). Commits ea3a000 to
 ceafda5 repair a cut message's destination, a mesh VC's stream rate, the
@@ -133,11 +140,15 @@ reorder buffer's hang after a reset and the interface's reset-domain
 crossings, and the drop's SRAMs now take the typical-only derate. Two
 layouts at 73% on that RTL found paths that synthesis had passed, in the
 reorder buffer (5db9b98) and in the mesh buffer's stored count
-(5c2c344), and the RTL was restructured each time. On ceafda5 the route
-stage's repair ends at -37.5 ps, against -74.3 ps on release 1.0, and
-its detailed route was stopped in its third iteration for the end of the
-session, with no sign-off. The router's figures below are therefore release 1.0's, on the
-RTL of e8e68fc (`runs/router_repairs.rst`, known issue 82).
+(5c2c344), and the RTL was restructured each time. The third layout, on
+the RTL of ceafda5 (run on f794b46), routed clean, and its baseline was
+signed off with setup at -97.4 ps in the func mode (-155.2 ps on release
+1.0) and the crossings failing on limits older than the reset repairs,
+which 1a3e251 corrected. Its relief and no-edit runs were stopped when
+the tree stage's SRAM clock hookup was mended (154b2ea), and the fourth
+layout on that flow reached the detailed route. The router's figures
+below are therefore release 1.0's, on the RTL of e8e68fc
+(`runs/router_repairs.rst` sections 7 to 9, known issue 82).
 
 The same list and figures came first from `runs/router_early.rst`
 section 3 (commit 22982b2). The other targets of the specification and
@@ -219,22 +230,24 @@ The following are open.
   three of release 1.0's paddings, and the run was stopped in its final
   check, whose relief list waited behind both prefixes for the route
   (`runs/router_trial_min.rst`, known issue 72).
-- No layout on the repaired RTL and constraints is signed off. On the
-  router's third layout at 73% (ceafda5) the route stage's repair ends at
-  -37.5 ps, and its detailed route was stopped in its third iteration
-  (3,426 violations after the second) for the end of the session, so it
-  has no final stage or sign-off. No relief run, no-edit run or bars ran
-  on that RTL (`runs/router_repairs.rst`, known issue 82).
+- No release on the repaired RTL and constraints has its bars judged.
+  The router's third layout at 73% routed clean and its baseline was
+  signed off (setup -97.4 ps in the func mode, crossings corrected in
+  1a3e251), and the fourth, on the SRAM clock buffers of 154b2ea, has its
+  tree and route stages for a later start. No relief run, no-edit run or
+  bars finished on that RTL (`runs/router_repairs.rst`, known issue 82).
 - Release 2.0 is not reached. The scratchpad is written and its bench
   passes short and long. Its channels are now counted in whole GCells of
   the global router, and 115 and 116 rows pass the route stage's global
   route with no overflow, while the new first step of 112 rows stops there
-  in the band's middle, so the ramp starts at 116 rows, with no detailed
-  route yet (`runs/scratchpad_ramp.rst`, known issues 18, 66, 67, 81, 84
-  and 85). The netlist drop has its own floorplan and check (design review
+  in the band's middle, so the ramp starts at 116 rows. 116 rows route
+  clean, but its final stage misses setup by 3.23 ns on one long net and
+  7 nets stay over the antenna ratio (`runs/scratchpad_ramp.rst`, known
+  issues 18, 66, 67, 81, 84 and 85). The netlist drop has its own floorplan and check (design review
   T1), its bench passes, and 75% to 77% are placed and globally routed
-  clean on the RTL of ceafda5, with no detailed route yet
-  (`runs/router_drop.rst` section 8, known issue 68). The release target
+  clean on the RTL of ceafda5. Their tree stages ran again on the SRAM
+  clock buffers, with no detailed route yet (`runs/router_drop.rst`
+  sections 8 to 10, known issues 68 and 86). The release target
   serves all three blocks and resumes by stage (`doc/test_blocks.rst`
   section 1.17), untried at full size.
 - The freeze rule is not met, and the router is frozen at 73%, where the
@@ -343,7 +356,8 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     (d11bf44) beside three full-size flows. With nineteen steps it took
     1,142 s on 5f9402b beside one full-size flow, 1,435 s on a4e2ae5
     and 1,758 s on 8da5b98 beside several, within 20 minutes only on a
-    machine not much busier.
+    machine not much busier. On 58b20fc at a load of 40 to 56 five unit
+    test files reached their 600 s limit, and the step failed.
     Stopping `tests/ci.sh` leaves its steps alive (`runs/history.rst`).
 25. *miss* The stock repair after global route takes 47 minutes on the
     82% router against the plan's 30, and 3,922 s at 73%, since CRPR keeps
@@ -560,29 +574,30 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     scratchpad SDC stops only when a whole domain's pointer patterns match
     nothing; its test (`tests/cases/scratchpad/sdc_checks`) catches a
     partial miss.
-81. *miss* The scratchpad has no step with a detailed route. Its first
-    step of 115 rows stopped at the route stage's global route with 845
-    tracks over, 548 of them inside the inner banks, since the channels
-    were short of tracks (known issue 67). On the channels of 9677985 the
-    rows of 115 and 116 route with no overflow through that global route,
-    and the new first step of 112 rows (70.5%) stops there with 123 over,
-    101 in the band's middle, where about 1,100 nets cross and the columns
-    under the TopMetal1 straps are full. The ramp now starts below the
-    window at 116 rows (68.1%, specification 2.10 and 2.14). Whether 116
-    rows leave detailed-route violations is not known, so the ramp may have
-    no step between a clean detailed route and a stopped global route
-    (`runs/scratchpad_ramp.rst` sections 7 and 8). These runs went only
-    through the route stage's global route, in a helper's build folder.
-82. *miss* No layout on the repaired RTL is signed off. The first one
-    (5db9b98, 73%) missed `clk_ni` by about 1 ns in the reorder buffer and
-    was stopped in its tree stage, and the interface was restructured
-    (5c2c344). That layout's route stage ended its repair at -185.0 ps on
-    the mesh buffer's stored count (known issue 78), and its detailed
-    route was stopped. On ceafda5 the tree stage ended at -14.548 ps and
-    the route stage at -37.518 ps on 16 endpoints, against release 1.0's
-    -74.3 ps. Its detailed route was stopped in its third iteration, with
-    3,426 violations after the second, for the end of the session
-    (`runs/router_repairs.rst` sections 4 to 6).
+81. *miss* The scratchpad's ramp has no freeze. Its first step of 115
+    rows stopped at the route stage's global route with 845 tracks over,
+    since the channels were short of tracks (known issue 67). On the
+    channels of 9677985, 112 rows (70.5%) stop there with 123 over in the
+    band's middle, where about 1,100 nets cross and the columns under the
+    TopMetal1 straps are full, so the ramp starts below the window at 116
+    rows (68.1%, specification 2.10 and 2.14). 116 rows route clean
+    (0 violations, 6,764 s, 4.7 GB), but 7 nets stay over the antenna
+    ratio after the route's five repair rounds, and the final stage
+    misses setup by 3.23 ns in the bank clock on a net of 0.79 pF that a
+    `sg13g2_nand2_1` drives, which the route stage's global route had not
+    shown. Its cause was not read (`runs/scratchpad_ramp.rst` sections 7
+    to 9).
+82. *miss* No release on the repaired RTL has its bars judged. The first
+    layout (5db9b98, 73%) missed `clk_ni` by about 1 ns in the reorder
+    buffer, and the interface was restructured (5c2c344). That layout's
+    route stage ended at -185.0 ps on the mesh buffer's stored count (known
+    issue 78). The third, on ceafda5's RTL, routed clean in seven passes
+    (6,244 s, 23.8 GB), and its baseline's sign-off gave setup -97.4 ps on
+    156 endpoints in the func mode and failed the crossings on stale
+    limits. Its no-edit and relief runs were stopped when 154b2ea made its
+    tree stage stale. The fourth, on 154b2ea, ends its route stage at
+    -39.746 ps on 11 endpoints (-37.518 ps on 16 in the third), and its
+    detailed route has not run (`runs/router_repairs.rst` sections 6 to 9).
 83. *weak* The front register takes a head only when its early and its
     current window check agree, and gives up a number only when both see
     the head beyond the window. Dropping either condition changed nothing
@@ -599,8 +614,9 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     scripts that were not kept, and the record marks them so
     (`runs/scratchpad_ramp.rst` sections 5 and 7).
 85. *weak* After the route stage's antenna repair, 97 nets of r115w and 90
-    of r116w still exceed the antenna ratio. The detailed route's own
-    repair did not run on either (`runs/scratchpad_ramp.rst` section 7).
+    of r116w still exceed the antenna ratio. On r116 the detailed route's
+    own repair brought them from 120 to 7 in its five rounds, and the 7
+    stay (`runs/scratchpad_ramp.rst` sections 7 and 9).
 86. *weak* The drop's route stage started at -826.6 ps at 76% because the
     hold buffers at its SRAM inputs, once legalized, pushed logic beside
     the SRAM pin edges up to 40 um away. Since 154b2ea each SRAM is clocked
