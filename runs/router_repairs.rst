@@ -282,9 +282,13 @@ before, so the earlier clock at the SRAMs removed most of the hold
 buffers and their displacement but did not move the router's worst path.
 The no-edit run matched the baseline to the last digit through its route
 stage. Both detailed routes waited behind the scratchpad's, which had no
-measured peak, and were stopped with the relief step at the end of the
-session. The stamps keep the tree and route stages of both runs and
-the relief step's own for a later start.
+measured peak. The baseline's began at 02:29 and was stopped at 02:41,
+at the end of the session, with the no-edit run's, still waiting, and
+the relief run's tree stage. The relief step itself ended with its
+replay, after 7,195 s and 56 trials, keeping 17 paddings and one pin
+swap. The stamps keep the tree
+and route stages of both runs and the relief step with its replay for
+a later start.
 
 9. Not run
 ==========

@@ -293,3 +293,33 @@ in a port's head-tag logic drives 0.79 pF, with a slew of 7.43 ns and a
 delay of 4.99 ns. Why the routed net differs so much from its global
 route was not read.
 
+Sign-off (``--only timing,layout,logic,decks``) was started on the final
+database at the end of the session. The checks that had ended when it
+was read are given below. Size, placement, structure, grid, parasitics,
+corners, macros, equivalence, constraints, exceptions and SDC passed.
+The following failed.
+
+- Antenna: the 7 nets, the worst at a macro's ``A_DIN[24]`` on Metal3
+  (ratio 324.65, at most 200).
+- Electrical: 401 pins over their capacitance limit at the slow corner
+  (the worst a placement buffer at 1,261 fF against 600) and 377 over
+  the slew limit (the worst 8.59 ns against 2.51 ns, on the net of the
+  worst setup path).
+- Slack: setup -4.459 ns at the slow corner (57 endpoints in the func
+  mode), recovery -0.575 ns on the port FIFOs' pointer synchronizers
+  from the port reset, and hold -0.021 to -0.062 ns at an input of the
+  request FIFO.
+- Crossings: two synchronizer entries of the limits match no crossing
+  by name (the response FIFO's Gray pointers and the binary pointers).
+- Clocks: a slew of 1,369.5 ps at the clock pin of the bank-up
+  synchronizer, against 150 ps.
+
+These were read from the run's log, not from a finished report, and
+their causes were not read.
+
+The final placement is shown below, drawn with ``runs/picture.tcl`` and
+``runs/picture.py`` (``runs/scratchpad_r116_final.png``, SRAMs grey with
+their pin edges yellow, cells blue).
+
+.. image:: scratchpad_r116_final.png
+

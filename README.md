@@ -585,8 +585,11 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     ratio after the route's five repair rounds, and the final stage
     misses setup by 3.23 ns in the bank clock on a net of 0.79 pF that a
     `sg13g2_nand2_1` drives, which the route stage's global route had not
-    shown. Its cause was not read (`runs/scratchpad_ramp.rst` sections 7
-    to 9).
+    shown. Sign-off, started at the end of the session, also failed on
+    401 pins over their capacitance limit, recovery at the port FIFOs'
+    pointer synchronizers, hold at a request FIFO input, two crossing
+    entries that match no name and a slow clock pin. None of the causes
+    was read (`runs/scratchpad_ramp.rst` sections 7 to 9).
 82. *miss* No release on the repaired RTL has its bars judged. The first
     layout (5db9b98, 73%) missed `clk_ni` by about 1 ns in the reorder
     buffer, and the interface was restructured (5c2c344). That layout's
