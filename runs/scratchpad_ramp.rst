@@ -296,7 +296,8 @@ route was not read.
 Sign-off (``--only timing,layout,logic,decks``) was started on the final
 database at the end of the session. The checks that had ended when it
 was read are given below. Size, placement, structure, grid, parasitics,
-corners, macros, equivalence, constraints, exceptions and SDC passed.
+corners, macros, equivalence, constraints, exceptions, SDC, RTL,
+routing and LVS passed.
 The following failed.
 
 - Antenna: the 7 nets, the worst at a macro's ``A_DIN[24]`` on Metal3
@@ -314,8 +315,9 @@ The following failed.
 - Clocks: a slew of 1,369.5 ps at the clock pin of the bank-up
   synchronizer, against 150 ps.
 
-These were read from the run's log, not from a finished report, and
-their causes were not read.
+DRC, power and IR drop had not ended when the run was stopped for the
+end of the session, so it wrote no report. The figures above were read
+from its log, and their causes were not read.
 
 The final placement is shown below, drawn with ``runs/picture.tcl`` and
 ``runs/picture.py`` (``runs/scratchpad_r116_final.png``, SRAMs grey with
