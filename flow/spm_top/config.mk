@@ -118,6 +118,13 @@ export POST_CTS_TCL           = $(SPM_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.03
 export SETUP_SLACK_MARGIN     = 0
 
+# The platform's Metal5 capacitance is 41% of the extraction's, so the
+# estimates take the fitted table instead. Sign-off scales the extracted
+# capacitance by 1.12 at the slow corner, which the margins cover.
+export LAYER_PARASITICS_FILE = $(SPM_ROOT)/flow/spm_top/layer_rc.tcl
+export CAP_MARGIN            = 20
+export SLEW_MARGIN           = 20
+
 #------------------------------------------------------------------------------
 # Routing
 #------------------------------------------------------------------------------
