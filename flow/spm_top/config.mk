@@ -128,6 +128,12 @@ export SLEW_MARGIN           = 20
 #------------------------------------------------------------------------------
 # Routing
 #------------------------------------------------------------------------------
+# Repair once more after the stage's last reroute. The slow mode, which
+# the flow does not time, read its inputs' hold up to 0.14 ns below the
+# func mode's at sign-off, so that last repair keeps 0.08 ns of hold.
+export POST_GLOBAL_ROUTE_TCL = $(SPM_ROOT)/flow/post_grt.tcl
+export GRT_HOLD_SLACK_MARGIN = 0.08
+
 # Decap cells break Metal1 spacing next to some cells, so fill is plain
 export FILL_CELLS       = sg13g2_fill_1 sg13g2_fill_2
 export PRE_FILLCELL_TCL = $(SPM_ROOT)/flow/remove_gaps.tcl
