@@ -60,6 +60,7 @@ OWN_VARIABLES = {
     "SPM_CHANNEL_EDGE":      ["floorplan"],
     "SPM_CHANNEL_INNER":     ["floorplan"],
     "SPM_CHANNEL_STACK":     ["floorplan"],
+    "SPM_CHANNEL_CELL_ROWS": ["floorplan"],
     "SPM_FLOORPLAN_PLAN":    ["floorplan"],
     "SPM_RTL_DIR":           ["synth"],
     "SPM_BANK":              ["synth"],
@@ -67,6 +68,8 @@ OWN_VARIABLES = {
     "BLOCK_AREA_GROWTH":     ["floorplan", "place"],
     "BLOCK_ROW_FILL":        ["floorplan", "place"],
     "BLOCK_SDC_FILE":        ["cts"],
+    "MODE_CLOCK_PORTS":      ["cts"],
+    "GRT_HOLD_SLACK_MARGIN": ["grt"],
     "BLOCK_SLOW_SDC_FILE":   [],
 }
 

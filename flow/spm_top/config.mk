@@ -66,6 +66,7 @@ export SPM_CORE_WIDTH       = 2883.36
 export SPM_CHANNEL_EDGE     = 64.80
 export SPM_CHANNEL_INNER    = 122.40
 export SPM_CHANNEL_STACK    = 57.60
+export SPM_CHANNEL_CELL_ROWS = 4
 export SPM_FLOORPLAN_PLAN   = $(SPM_ROOT)/flow/spm_top/floorplan_plan.tcl
 
 # The core's origin lies on the Metal2 and Metal3 track grids and on the
@@ -90,7 +91,7 @@ export MACRO_ROWS_HALO_Y   = 2
 
 # Row fill check, once the grid is in and again after detailed placement,
 # with the kit's growth from placement to the final database
-export POST_PDN_TCL        = $(SPM_ROOT)/flow/check_rows.tcl
+export POST_PDN_TCL        = $(SPM_ROOT)/flow/spm_top/post_pdn.tcl
 export BLOCK_AREA_GROWTH   = 0.20
 export BLOCK_ROW_FILL      = 0.95
 
@@ -101,6 +102,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN      = 1
 export PLACE_DENSITY_LB_ADDON = 0.10
 export PLACE_PINS_ARGS        = -min_distance 1 -min_distance_in_tracks
+export PRE_RESIZE_TCL         = $(SPM_ROOT)/flow/spm_top/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL  = $(SPM_ROOT)/flow/check_rows.tcl
 
 #------------------------------------------------------------------------------
@@ -114,9 +116,13 @@ export CTS_BUF_DISTANCE = 100
 # Port budgets follow the tree, so timing is repaired in POST_CTS_TCL after
 # the SDC is read again with the tree in place.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(SPM_ROOT)/flow/post_cts.tcl
+export POST_CTS_TCL           = $(SPM_ROOT)/flow/spm_top/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.03
 export SETUP_SLACK_MARGIN     = 0
+
+# clk_slow is data in the mode that the flow times, and post_cts.tcl gives
+# its input buffer the root buffer's cell.
+export MODE_CLOCK_PORTS       = clk_slow
 
 # The platform's Metal5 capacitance is 41% of the extraction's, so the
 # estimates take the fitted table instead. Sign-off scales the extracted
