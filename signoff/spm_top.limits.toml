@@ -66,14 +66,13 @@ load_ff    = 6
 [[crossing]]
 scheme = "synchroniser"
 from   = ["g_port*.u_req_fifo.u_wr_ptr.gray", "g_port*.u_req_fifo.u_rd_ptr.gray",
-          "g_port*.u_rsp_fifo.u_wr_ptr.gray", "g_port*.u_rsp_fifo.u_rd_ptr.gray"]
-reason = "Gray-coded FIFO pointers between the port and bank clocks"
+          "g_port*.u_rsp_fifo.u_wr_ptr.gray"]
+reason = "Gray-coded FIFO pointers between the port and bank clocks. The response FIFO's writer never reads its full flag, so that FIFO's read pointer is not synchronised and does not cross"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["g_port*.u_req_fifo.u_wr_ptr.bin_q", "g_port*.u_req_fifo.u_rd_ptr.bin_q",
-          "g_port*.u_rsp_fifo.u_wr_ptr.bin_q", "g_port*.u_rsp_fifo.u_rd_ptr.bin_q"]
-reason = "synthesis merges the top bit of each Gray pointer with the binary count's, which is equal, so the synchronizer samples that bit from the binary register"
+from   = ["g_port*.u_req_fifo.u_wr_ptr.bin_q"]
+reason = "synthesis merges the top bit of the request write pointer's Gray code with the binary count's, which is equal, and keeps the binary register, so the synchroniser samples that bit from bin_q. The other pointers keep their Gray register"
 
 [[crossing]]
 scheme = "qualified"
