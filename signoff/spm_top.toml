@@ -17,6 +17,11 @@ synth = "build/spm_top/results/ihp-sg13g2/spm_top/${variant}/1_2_yosys.v"
 odb   = "build/spm_top/results/ihp-sg13g2/spm_top/${final}/6_final.odb"
 gds   = "build/spm_top/results/ihp-sg13g2/spm_top/${final}/6_final.gds"
 
+# Power is taken from the bench's run with every clock steady at its
+# signed-off period (the port clock's comes from sign-off's own +period_ns)
+[power]
+workload = "seed=2,bank_period_ns=10,slow_period_ns=12"
+
 [[mode]]
 name = "func"
 sdc  = ["tests/cases/scratchpad/sdc/func.sdc"]
@@ -25,7 +30,10 @@ sdc  = ["tests/cases/scratchpad/sdc/func.sdc"]
 name = "slow"
 sdc  = ["tests/cases/scratchpad/sdc/slow.sdc"]
 
-# A kit macro needs only its name. Sign-off mends the capacitance limit of
-# the platform's timing views itself.
+# A kit macro needs its name, and for the workload its models as the kit
+# installs them. Sign-off mends the capacitance limit of the platform's
+# timing views itself.
 [[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]

@@ -115,16 +115,39 @@ module tb_spm_top;
   //============================================================================
   // The periods sweep at different rates, so the ratio of port to bank
   // period drifts between about 0.4 and 2.3 in the func mode, and 1.2 and
-  // 3.6 in the slow mode, during the run.
+  // 3.6 in the slow mode, during the run. A clock given its period by
+  // +period_ns= (port), +bank_period_ns= or +slow_period_ns= runs steadily
+  // at it, as for a power workload at the signed-off periods.
   logic clk_port = 1'b0, clk_slow = 1'b0, clk_bank = 1'b0;
   logic slow_mode = 1'b0;
   logic rst_port_n = 1'b0, rst_bank_n = 1'b0;
   real  port_half = 2.3, slow_half = 6.1, bank_half = 2.9;
   real  port_step = 0.113, slow_step = 0.097, bank_step = 0.071;
+  bit   steady = 1'b0;
 
-  initial forever #(port_half) clk_port = ~clk_port;
-  initial forever #(slow_half) clk_slow = ~clk_slow;
-  initial forever #(bank_half) clk_bank = ~clk_bank;
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period) && period > 0.0) begin
+      port_half = period / 2.0;
+      port_step = 0.0;
+      steady    = 1'b1;
+    end
+    if ($value$plusargs("bank_period_ns=%f", period) && period > 0.0) begin
+      bank_half = period / 2.0;
+      bank_step = 0.0;
+      steady    = 1'b1;
+    end
+    if ($value$plusargs("slow_period_ns=%f", period) && period > 0.0) begin
+      slow_half = period / 2.0;
+      slow_step = 0.0;
+      steady    = 1'b1;
+    end
+    fork
+      forever #(port_half) clk_port = ~clk_port;
+      forever #(slow_half) clk_slow = ~clk_slow;
+      forever #(bank_half) clk_bank = ~clk_bank;
+    join
+  end
 
   always begin
     #611;
@@ -1138,7 +1161,8 @@ module tb_spm_top;
     `CHECK(port_resets >= 2 && bank_resets >= 2 && first_checked == port_resets + bank_resets, "resets not all run")
     `CHECK(first_orders[1] > 0 && first_orders[2] == bank_resets,
            $sformatf("arbiter order checked after %0d port resets and %0d bank resets", first_orders[1], first_orders[2]))
-    `CHECK(ratio_min < 0.7 && ratio_max > 1.5, $sformatf("clock ratio spanned only %0.2f to %0.2f", ratio_min, ratio_max))
+    if (!steady)
+      `CHECK(ratio_min < 0.7 && ratio_max > 1.5, $sformatf("clock ratio spanned only %0.2f to %0.2f", ratio_min, ratio_max))
     `CHECK(arbiter_checks > 1000, $sformatf("only %0d round-robin checks in random traffic", arbiter_checks))
 
     $display("FIGURE transfers %0d (%0d reads, %0d writes), responses %0d", transfers, reads_taken, writes_taken, responses);
@@ -1156,8 +1180,11 @@ module tb_spm_top;
              max_outstanding[0], max_outstanding[1], max_outstanding[2], max_outstanding[3],
              max_pending[0], max_pending[1], max_pending[2], max_pending[3]);
     if (plant != "" && errors == 0) $display("BENCH NOTE: planted fault %s was not detected", plant);
-    if (errors == 0) $display("BENCH PASS: %0d checks, %0d transfers, seed %0d", checks, transfers, seed);
-    else $display("BENCH FAIL: %0d errors in %0d checks, seed %0d", errors, checks, seed);
+    // Sign-off takes a run as passed only when its last line is BENCH PASS alone
+    if (errors == 0) begin
+      $display("FIGURE checks %0d, transfers %0d, seed %0d", checks, transfers, seed);
+      $display("BENCH PASS");
+    end else $display("BENCH FAIL: %0d errors in %0d checks, seed %0d", errors, checks, seed);
     $finish;
   end
 
