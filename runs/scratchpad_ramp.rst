@@ -325,3 +325,90 @@ their pin edges yellow, cells blue).
 
 .. image:: scratchpad_r116_final.png
 
+
+10. Causes of the 116-row sign-off failures
+===========================================
+
+The failures of section 9 were read on r116's stored databases with
+OpenROAD probes (``5_1_grt.odb`` with global-route parasitics,
+``6_final.odb`` with the final stage's SPEF) and with sign-off's own
+reports. No probe ran a detailed route. The causes found are given in the
+following table.
+
+==================  ==============================================  ==================================
+Failure             Cause read                                      Mend
+==================  ==============================================  ==================================
+capacitance, slew   333 of the 401 capacitance failures are         cell rows in front of the outer
+at SRAM pins        outer-bank ``A_DOUT`` pins (64 fF limit), and   banks (4 rows a stack), off for
+                    175 of the 176 SRAM input slew failures are on  global placement and back for
+                    outer banks. Their pin edges face the stack     placement repair
+                    channel, which held no rows, so the first
+                    buffer stood in the logic band, 0.4 to 2.7 mm
+                    of wire away.
+capacitance, slew   Global routes detour: the median of the         a table fitted to the extraction
+and setup at cells  flagged nets is 1.56 times its bounding box     (``flow/spm_top/layer_rc.tcl``),
+                    and 146 exceed 2 times. The platform's Metal5   20% capacitance and slew margins,
+                    capacitance, 0.086 fF/um, is 41% of the 0.208   and a repair after the route
+                    fF/um fitted to the extraction on 970 nets, so  stage's last reroute
+                    nets mostly on Metal5 were estimated at 55% of  (``flow/post_grt.tcl``)
+                    their load. The route stage repairs before its
+                    incremental routes and antenna repair, and
+                    ended with 157 capacitance and 36 slew
+                    failures by its own estimate, none repaired.
+                    The worst path's ``_61120_`` spans 715 um and
+                    was routed 4,442 um, 3,521 um on Metal5 (0.43
+                    pF estimated, 0.79 pF extracted).
+recovery            ``u_port_reset.q`` feeds four levels of         the same repair after the last
+                    placement buffers to 300 reset pins. Its net    reroute
+                    spans 1,666 um, routed 5,026 um: 533 fF
+                    estimated, 992 fF extracted.
+hold, func mode     The old table hid a miss of -0.01 to -0.03 ns   the fitted table
+                    at the fast corner.
+hold, slow mode     The flow does not time this mode. ``clk_slow``  ``clk_slow's`` input buffer takes
+                    kept a ``sg13g2_buf_1`` at its port, driving    the root buffer's cell
+                    432 fF with 1.68 to 1.85 ns, and an input's     (``MODE_CLOCK_PORTS``), and the
+                    hold check gets no credit for the clock path    last repair keeps 0.08 ns of hold
+                    it shares with the capture register, so that    (``GRT_HOLD_SLACK_MARGIN``)
+                    buffer's 5% derates cost 0.18 ns.
+clock pin slew,     The tree builder hung both bank-up              a register clock pin more than two
+output setup        synchronizer flops on a level-six net, 1.2 and  buffer distances from its driver
+                    0.94 mm from its buffer, routed 4,148 um.       moves to the nearest leaf with
+                    Sign-off judges clock pin slew at the typical   room
+                    corner only, hence one corner. The late clock   (``flow/spm_top/post_cts.tcl``)
+                    also cost ``req_ready[2]`` its output budget.
+antenna             All 90 nets left after the route stage and all  the same cell rows, where diodes
+                    7 after the detailed route are outer-bank       can stand beside the pins
+                    inputs. Their diodes stood about 180 um of
+                    wire away in the band, past the net's hop to
+                    an upper layer.
+crossings           The response FIFO's ``wr_full`` is              the limits name the registers that
+                    unconnected, so synthesis removes its read      the netlist has
+                    pointer's synchronizer, and the top Gray bit
+                    merges with ``bin_q`` only in the request
+                    write pointer.
+power, IR drop      ``designs/spm_top.json`` named no bench.        the bench, and a workload with a
+                                                                    steady 10 ns bank clock
+==================  ==============================================  ==================================
+
+The probes gave the following figures for each mend on r116's databases.
+
+- The fitted table on the route stage's database shows setup at -4.34 ns,
+  372 capacitance and 372 slew failures (+0.11 ns, 157 and 36 with the
+  platform's table), close to sign-off's figures.
+- The repair after the last reroute, run on that database, gave setup
+  +0.02 ns, hold +0.07 ns, recovery +1.77 ns, ``req_ready[2]`` +0.32 ns,
+  and 233 capacitance and 14 slew failures, all at outer-bank SRAM pins.
+- The clock pin move moved 4 pins, and the synchronizers' clock slew fell
+  from 0.47 and 0.29 ns to 0.07 and 0.08 ns.
+- ``clk_slow``'s slew at the clock mux fell from 1.98 to 0.73 ns.
+- Two rows of diode sites beside the outer banks' pin edges, added to a
+  copy of ``4_cts.odb`` with global routing and five rounds of
+  ``repair_antennas``, gave no net over the ratio after the second round,
+  against 95 after the fourth without them. That probe skipped the
+  repairs, and its rows were not the ones the flow now keeps.
+- With the corrected limits, sign-off's crossing check passed 10 of 10 on
+  r116. Power and IR drop then ran on r116 and passed, 88.78 mW and a
+  static drop of 2.53 mV (0.21%).
+
+The cell rows were not probed: they change the placement, which only a
+new layout shows.

@@ -581,15 +581,14 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     band's middle, where about 1,100 nets cross and the columns under the
     TopMetal1 straps are full, so the ramp starts below the window at 116
     rows (68.1%, specification 2.10 and 2.14). 116 rows route clean
-    (0 violations, 6,764 s, 4.7 GB), but 7 nets stay over the antenna
-    ratio after the route's five repair rounds, and the final stage
-    misses setup by 3.23 ns in the bank clock on a net of 0.79 pF that a
-    `sg13g2_nand2_1` drives, which the route stage's global route had not
-    shown. Sign-off, started at the end of the session, also failed on
-    401 pins over their capacitance limit, recovery at the port FIFOs'
-    pointer synchronizers, hold at a request FIFO input, two crossing
-    entries that match no name and a slow clock pin. None of the causes
-    was read (`runs/scratchpad_ramp.rst` sections 7 to 9).
+    (0 violations, 6,764 s, 4.7 GB), but its sign-off failed on antenna,
+    capacitance and slew, setup, recovery, hold, clock pin slew, and two
+    crossing entries. The causes were read on the stored databases: outer
+    banks with no cell rows in front of their pins, a Metal5 capacitance
+    at 41% of the extraction's, and no repair after the route stage's
+    last reroute, among others. The mends are in the flow, but only the
+    crossing limits and the power bench were judged again, on r116
+    (`runs/scratchpad_ramp.rst` sections 9 and 10).
 82. *miss* No release on the repaired RTL has its bars judged. The first
     layout (5db9b98, 73%) missed `clk_ni` by about 1 ns in the reorder
     buffer, and the interface was restructured (5c2c344). That layout's
@@ -617,9 +616,12 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     scripts that were not kept, and the record marks them so
     (`runs/scratchpad_ramp.rst` sections 5 and 7).
 85. *weak* After the route stage's antenna repair, 97 nets of r115w and 90
-    of r116w still exceed the antenna ratio. On r116 the detailed route's
-    own repair brought them from 120 to 7 in its five rounds, and the 7
-    stay (`runs/scratchpad_ramp.rst` sections 7 and 9).
+    of r116w still exceed the antenna ratio, all at outer-bank inputs,
+    whose nearest diode sites stood in the band. On r116 the detailed
+    route's own repair brought them from 120 to 7 in its five rounds, and
+    the 7 stay. The cell rows in front of the outer banks that should
+    hold the diodes were not run through a detailed route
+    (`runs/scratchpad_ramp.rst` sections 7, 9 and 10).
 86. *weak* The drop's route stage started at -826.6 ps at 76% because the
     hold buffers at its SRAM inputs, once legalized, pushed logic beside
     the SRAM pin edges up to 40 um away. Since 154b2ea each SRAM is clocked
@@ -644,3 +646,22 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     Its unit test (`tests/unit/sram_clocks.test`) needs a shorter buffer
     distance than the router's to build a tree deep enough to tell the
     levels apart, and never reaches the branch for a shallow tree.
+89. *weak* The scratchpad's mends of `runs/scratchpad_ramp.rst` section
+    10 rest on probes of one layout. The fitted capacitance table
+    (`flow/spm_top/layer_rc.tcl`) comes from r116's extraction, and its
+    fit on another layout was not measured. The repair after the route
+    stage's last reroute (`flow/post_grt.tcl`) runs after the stage's
+    metrics are written, so the stage's metrics do not show it, and it
+    prints its own counts in the log. The slow mode is still not timed by
+    the flow, and a hold margin of 0.08 ns stands in for it. The clock
+    pin move and the mode clock sizing run on the scratchpad only.
+90. *weak* Found by `tests/unit/spm_hooks.test` and by reading:
+    `flow/spm_top/post_cts.tcl` does not check that a cell swap of the
+    mode clock step took (OpenROAD refuses a master with other pins and
+    only warns), and its steps set top-level variables of the stage
+    script. `macro_place.tcl` does not check that the kept channel rows
+    stay clear of the inner banks; the row count check of `post_pdn.tcl`
+    would then stop the run. The relief tool's floorplan rebuild
+    (`flow/relief_config.tcl`) makes rows over the whole core and does
+    not keep the scratchpad's channel rows, so a macro guide rebuild of
+    the scratchpad would put rows in every channel.
