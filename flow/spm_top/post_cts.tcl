@@ -15,7 +15,9 @@ set block [ord::get_db_block]
 # saw 1.37 ns of slew. Each register pin farther than two buffer distances
 # from its driver moves to the output of the nearest leaf buffer of the
 # same tree that is below the fanout limit, and so is clocked like its
-# neighbours. A new buffer fed from a level above was tried instead, but
+# neighbours. A leaf farther than two buffer distances is no better and is
+# not taken, and only registers move: on the r116c layout a repair buffer
+# on a clock net and a register with no leaf near moved 744 and 463 um. A new buffer fed from a level above was tried instead, but
 # the added wire made the other leaves of that level 170 ps late.
 set stray_limit [expr {2 * ([info exists ::env(CTS_BUF_DISTANCE)] ? $::env(CTS_BUF_DISTANCE) : 100) \
                        * [$block getDbUnitsPerMicron]}]
@@ -46,6 +48,11 @@ foreach net [$block getNets] {
             || [string match "clk*" [$inst getName]]} {
             continue
         }
+        # Repair buffers and inverters on a clock net stay
+        set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+        if {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
+            continue
+        }
         set box [$iterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -67,6 +74,9 @@ foreach entry $strays {
     set target ""
     foreach candidate [lsort -integer -index 0 $ranked] {
         lassign $candidate distance leaf
+        if {$distance > $stray_limit} {
+            break
+        }
         foreach pin [$leaf getITerms] {
             if {[$pin isOutputSignal]} {
                 set net [$pin getNet]
@@ -79,7 +89,7 @@ foreach entry $strays {
         }
     }
     if {$target eq ""} {
-        puts "post_cts: no leaf of the $root tree has room for [$iterm getName]"
+        puts "post_cts: no leaf of the $root tree near [$iterm getName] has room, left"
         continue
     }
     $iterm disconnect

@@ -590,15 +590,16 @@ proc spm::masters {odb} {
 # Clock pins after the tree
 #------------------------------------------------------------------------------
 
-test spm_hooks-14 {post_cts moves each register pin beyond twice the buffer distance to the nearest leaf with room} -setup unit::ready -body {
+test spm_hooks-14 {post_cts moves each register pin beyond twice the buffer distance to the nearest leaf with room within that distance} -setup unit::ready -body {
   list [spm::stopped [dict get $spm::near output]] [spm::pin_nets [dict get $spm::near odb]]
-} -result {{} {reg_far_a clknet_leaf_1_clk reg_far_b clknet_leaf_2_clk reg_mid clknet_leaf_3_clk reg_near clknet_1_0_clk reg_root_far clknet_leaf_2_clk clkload0 clknet_1_0_clk bank0 clknet_1_0_clk reg_leaf_far clknet_leaf_2_clk reg_gated clk_gated}}
+} -result {{} {reg_far_a clknet_leaf_1_clk reg_far_b clknet_leaf_2_clk reg_mid clknet_leaf_3_clk reg_near clknet_1_0_clk reg_root_far clknet_0_clk clkload0 clknet_1_0_clk bank0 clknet_1_0_clk reg_leaf_far clknet_leaf_2_clk reg_gated clk_gated}}
 
 # Leaf 0 stays at nine terminals, leaf 1 takes one load to nine, leaf 2
-# two to five, leaf 3 one to three, and the clk2 leaf none
+# one to four, leaf 3 one to three, and the clk2 leaf none. reg_root_far's
+# nearest leaf is 110 um away, beyond the 100 um limit, so it stays.
 test spm_hooks-15 {post_cts skips a full leaf and leaves the other tree's leaves alone} -setup unit::ready -body {
   list [spm::terminals [unit::path clocks_16.odb]] [spm::terminals [dict get $spm::near odb]]
-} -result {{clknet_leaf_0_clk 9 clknet_leaf_1_clk 8 clknet_leaf_2_clk 3 clknet_leaf_3_clk 2 clknet_leaf_0_clk2 2 clknet_1_0_clk 11 clknet_0_clk 3} {clknet_leaf_0_clk 9 clknet_leaf_1_clk 9 clknet_leaf_2_clk 5 clknet_leaf_3_clk 3 clknet_leaf_0_clk2 2 clknet_1_0_clk 8 clknet_0_clk 2}}
+} -result {{clknet_leaf_0_clk 9 clknet_leaf_1_clk 8 clknet_leaf_2_clk 3 clknet_leaf_3_clk 2 clknet_leaf_0_clk2 2 clknet_1_0_clk 11 clknet_0_clk 3} {clknet_leaf_0_clk 9 clknet_leaf_1_clk 9 clknet_leaf_2_clk 4 clknet_leaf_3_clk 3 clknet_leaf_0_clk2 2 clknet_1_0_clk 8 clknet_0_clk 3}}
 
 # Without CTS_BUF_DISTANCE the limit is 200 um, so reg_mid at 150 um stays
 test spm_hooks-16 {post_cts takes a buffer distance of 100 um when none is set} -setup unit::ready -body {
