@@ -1948,7 +1948,15 @@ Total, 160 rows of 10,899.10 um2                         1,743,856.1
 =======================================================  =============
 
 The rows left for the cells are the band's, n x 10,899.10 um2, since the
-kit has no tap or end-cap cells. ORFS's own figure of utilization is the
+kit has no tap or end-cap cells. Each stack also keeps ``SPM_CHANNEL_CELL_ROWS`` (4) rows
+in its channel, in front of the outer banks' pin edges, for the buffers
+and diodes at those pins, since an outer bank's read data pin allows 64 fF
+and its band lies 0.4 mm or more of wire away. These rows get grid rails,
+are taken off for global placement, so that the logic stays in the band,
+and are put back before placement repair (``flow/spm_top/macro_place.tcl``,
+``post_pdn.tcl`` and ``pre_resize.tcl``). The floorplan check below counts
+the band's rows only, and the check after detailed placement counts all
+rows. ORFS's own figure of utilization is the
 cell and bank area over the core area, and it is recorded for every step
 as ORFS reports it.
 

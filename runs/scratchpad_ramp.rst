@@ -412,3 +412,45 @@ The probes gave the following figures for each mend on r116's databases.
 
 The cell rows were not probed: they change the placement, which only a
 new layout shows.
+
+11. 116 rows with the mends: stopped in the route stage's global route
+=======================================================================
+
+r116c ran the mends of section 10 on 0b05407 (the cell rows, the fitted
+table and margins, the clock pin move, the mode clock sizing and the
+repair after the last reroute), at 116 rows, from synthesis, in the kept
+build folder beside the router's runs. An earlier start on 59a2257 was
+stopped in its route stage after its tree stage had moved a repair buffer
+on a clock net and a register to leaves 744 and 463 um away; 0b05407
+moves registers only, to leaves within two buffer distances. The stages
+are given in the following table.
+
+========  =============  ====================================================
+Stage     Time           Result
+========  =============  ====================================================
+place     1,237 s        8 channel rows back for repair, 433 buffers in 289
+                         nets, fill 59.9% of all rows
+groute    341 s          0 overflow after 5 extra iterations, 4,425,667 um
+                         (r116: 25 iterations, 5,201,596 um)
+cts       244 s          2 clock pins moved (313.6 and 351.4 um from their
+                         driver, to leaves 147.4 and 127.1 um away), one left
+                         with no leaf near, ``clk_slow``'s input buffer made
+                         ``sg13g2_buf_16``, 1,335 hold buffers (r116: 1,188)
+grt       1,169 s        stopped: 2 GCells over after 30 extra iterations,
+                         5,240,145 um
+========  =============  ====================================================
+
+After placement 1,207 cells (200 of them buffers, 9,879.4 um2) stand in
+the channel rows. The two GCells over are in the band, at x = 2,484 to
+2,520 um and y = 367 to 374 um, on port 2's FIFO logic, one horizontal
+(21 of 20) and one vertical (18 of 17); the band's middle, where r116 was
+full, is not among them. The picture below shows them red on the stage's
+failed database (``runs/scratchpad_r116c_grt.png``, SRAMs grey with
+their pin edges yellow, cells blue).
+
+.. image:: scratchpad_r116c_grt.png
+
+Since the first step now stops in the route stage's global route,
+``doc/test_blocks.rst`` section 2.10 adds a step below it at the same
+spacing: 120 rows (an estimated fill of 65.8%), r120c, started on the
+same commit. Its results are not in this record.
