@@ -290,11 +290,77 @@ swap. The stamps keep the tree
 and route stages of both runs and the relief step with its replay for
 a later start.
 
-9. Not run
-==========
+9. Fourth run, detailed routes, sign-off and bars
+=================================================
 
-No layout on the SRAM clock buffers has a detailed route, final stage or
-sign-off, and no bars ran on the repaired RTL. The figures of release 1.0
-(commit e8e68fc) stay the router's last judged release. The third run's
-baseline (section 7) is the last signed-off layout of the repaired RTL,
-on the leaf-net hookup.
+The release target resumed the fourth run on 64f3c93 (the router's RTL,
+SDC and flow of 6c49198) with the same settings, from its stamps into the
+detailed routes, beside the scratchpad's and the drop's runs (load 15 to
+40 on 15 cores). The baseline's route ran alone, and its router gave a
+peak of 16.8 GB, so the no-edit and relief routes then ran together
+under the 40 GB budget. The three runs are given in the following table.
+
+=============================  ============  ============  ============
+Figure                         Baseline      No-edit       Relief
+=============================  ============  ============  ============
+Tree stage                     1,380 s       1,363 s       1,730 s
+Route stage                    3,952 s       3,989 s       5,485 s
+Detailed route                 4,784 s       5,518 s       5,841 s
+Passes to 0 violations         8             8             10
+First pass violations          16,744        16,744        17,010
+Process peak                   17.2 GB       17.3 GB       17.1 GB
+=============================  ============  ============  ============
+
+The relief step had ended before this start with 56 trials on 80
+pin-access spots: 15 relieved, 4 reduced and 61 open, with 17 paddings
+and one pin swap kept. Its own scenes, on the global route at placement,
+gave a func-mode setup WNS of -147.0 ps against -150.9 ps. The replay's
+check (``congrelief verify``) passed.
+
+Sign-off ran on each final database in a fresh process with ``--only
+timing,layout,logic,decks``. Each passed 20 checks, DRC (3 of 3), LVS,
+routing, equivalence, crossings (12 of 12), electrical, power and IR drop
+among them, and failed setup in the func mode. The no-edit run equalled
+the baseline in every figure, so the noise is zero. The bars
+(``flow/judge_bars.py``) are given in the following table.
+
+=============================  ===========  ===========  ======
+Bar                            Baseline     Relief       Met
+=============================  ===========  ===========  ======
+Detailed-route violations      0            0            yes
+Global-route overflow          0            0            yes
+Setup WNS, func SS             -67.6 ps     -81.3 ps     no
+Setup TNS, func SS             -0.3044 ns   -0.3615 ns   no
+Setup WNS, slow SS             +292.9 ps    +279.0 ps    no
+Setup TNS, slow SS             0            0            yes
+Hold WNS, func FF              +5.8 ps      +4.9 ps      no
+Hold WNS, slow FF              +5.8 ps      +4.9 ps      no
+Hold TNS, func and slow FF     0            0            yes
+Legal placement                pass         pass         yes
+Cell area                      6,827.3 um2  6,828.2 um2  yes
+                                            (+0.01%)
+Logic equivalence              pass         pass         yes
+No other class grown           none         none         yes
+=============================  ===========  ===========  ======
+
+Nine of 14 bars were met. The baseline's worst path runs from
+``g_mesh_out[3].u_output.credit[15]`` to ``g_mesh_out[0].u_output.credit[6]``,
+15 of 8,174 endpoints miss in the func mode at SS, and release 1.0's
+baseline was at -155.2 ps. The relief run took its list without the
+look-ahead (``-lookahead 0``), so its trials were judged on placement
+estimates only, which showed a gain that the routed block did not keep.
+Release 1.0 met its bars with the look-ahead, at 193 minutes against
+the specification's 120 (README known issue 51).
+
+The relieved placement is shown below with the 80 hot spots in orange
+(``runs/router_u73_relief4.png``, SRAMs grey with their pin edges yellow,
+cells blue).
+
+.. image:: router_u73_relief4.png
+
+10. Not run
+===========
+
+No relief run with the look-ahead ran on the repaired RTL, so the bars of
+release 1.0 (commit e8e68fc, on the RTL of e8e68fc) stay the router's
+last met release.

@@ -454,3 +454,53 @@ Since the first step now stops in the route stage's global route,
 ``doc/test_blocks.rst`` section 2.10 adds a step below it at the same
 spacing: 120 rows (an estimated fill of 65.8%), r120c, started on the
 same commit. Its results are not in this record.
+
+12. 120 rows with the mends: routed and signed off
+==================================================
+
+r120c ran the same commit (0b05407) at 120 rows from synthesis, in the
+kept build folder. Its detailed route was started again with 12 threads
+instead of 6 after 12 minutes, from the stamped route stage. The stages
+are given in the following table.
+
+========  =============  ====================================================
+Stage     Time           Result
+========  =============  ====================================================
+place     1,276 s        fill 58.3% of all rows after detailed placement
+groute    414 s          0 overflow after 6 extra iterations, 4,368,211 um
+cts       272 s          4 clock pins moved (200.6 to 307.0 um from their
+                         driver, to leaves 38.7 to 130.9 um away), 1,369
+                         hold buffers
+grt       1,216 s        0 overflow after 11 extra iterations, 4,630,075 um;
+                         antenna 336 to 0 in two rounds; the last repair
+                         left 0 capacitance and 1 slew failure, setup -0.01
+                         ns and hold +0.07 ns by the fitted estimate
+droute    2,091 s        0 violations after 5 passes, then 18 nets over the
+                         antenna ratio to 0 in its repair; peak 4.5 GB
+final     362 s          setup WNS +0.325 ns, hold WNS -0.069 ns, no
+                         capacitance or slew failure
+========  =============  ====================================================
+
+Sign-off ran on the final database in a fresh process with ``--only
+timing,layout,logic,decks``. Antenna, crossings (10 of 10), clocks,
+power, IR drop, routing, LVS, RTL, equivalence, parasitics and the other
+layout checks passed, and setup passed in every mode and corner. The
+following failed.
+
+- Electrical: one pin over each limit at the slow corner, an outer
+  bank's ``A_DIN[7]`` at a slew of 0.6009 ns (at most 0.5952) and an
+  outer bank's ``A_DOUT[21]`` at 67.07 fF (at most 64), against 377 and
+  401 pins on r116.
+- Hold, in both modes: -0.058 ns at the slow corner on 7 endpoints,
+  -0.015 ns typical and -0.020 ns fast, all at SRAM ``A_DIN`` pins fed
+  from a bank's ``code_q`` registers. On the worst path the SRAM's hold
+  time at the slow corner is 0.961 ns, at a clock pin slew of 0.164 ns
+  from a leaf buffer driving 241 fF to four loads, and the register's
+  path already holds a delay cell.
+
+The routed placement before fill is shown below, drawn from
+``5_2_route.odb`` (``runs/scratchpad_r120c_final.png``, SRAMs grey with
+their pin edges yellow, cells blue; the channel rows are the lines of
+cells beside the outer banks' pin edges).
+
+.. image:: scratchpad_r120c_final.png

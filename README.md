@@ -79,7 +79,12 @@ because five of its files (`channel_spec`, `deadline_corner`,
 `guide_defer`, `lookahead_reopened`, `reused_seconds`) reached the time
 limit of 600 s a file. Those five files then passed alone on the same
 clone, 72 tests in 135 to 194 s each, so the step's tally is 733 passed
-and the one listed miss (known issue 24).
+and the one listed miss (known issue 24). A clean clone of 9cc8505 ran beside
+the router's detailed routes and sign-offs and the scratchpad's and the
+drop's stages, at a load of 28 to 40, and took 5,507 s: eighteen steps
+passed, and `unit_tests` failed because nine files reached the 600 s
+limit. Those nine then passed alone on the same clone, 164 tests in 140
+to 298 s each, so the step's tally is 752 passed and the one listed miss.
 
 | Step | What it runs | Time |
 |---|---|---|
@@ -131,7 +136,14 @@ are given for each block in the following table.
 | router 73% | cell area, at most +3% | 6,626.1 um2 | 6,623.1 um2 (-0.04%) | yes | `runs/router_release3.rst` | e8e68fc |
 | router 73% | pin swaps and buffer edits equal | | proved equal, replay 0 differences | yes | `runs/router_release3.rst` | e8e68fc |
 | router 73% | no other violation class grown | | none grown | yes | `runs/router_release3.rst` | e8e68fc |
-| scratchpad, IHP SG13G2 | every bar | no baseline yet: 116 rows route clean, with 7 nets over the antenna ratio and setup missed by 3.23 ns at the final stage; 112 rows stop at the route stage's global route with 123 tracks over | not run | no | `runs/scratchpad_ramp.rst` sections 7 to 9 | 6c49198 |
+| router 73%, RTL of ceafda5 | detailed-route violations | 0 | 0 | yes | `runs/router_repairs.rst` section 9 | 64f3c93 |
+| router 73%, RTL of ceafda5 | setup WNS, func SS | -67.6 ps | -81.3 ps | no | `runs/router_repairs.rst` section 9 | 64f3c93 |
+| router 73%, RTL of ceafda5 | setup TNS, func SS | -0.3044 ns | -0.3615 ns | no | `runs/router_repairs.rst` section 9 | 64f3c93 |
+| router 73%, RTL of ceafda5 | setup WNS, slow SS | +292.9 ps | +279.0 ps | no | `runs/router_repairs.rst` section 9 | 64f3c93 |
+| router 73%, RTL of ceafda5 | hold WNS, func FF and slow FF | +5.8 ps | +4.9 ps | no | `runs/router_repairs.rst` section 9 | 64f3c93 |
+| router 73%, RTL of ceafda5 | cell area, at most +3% | 6,827.3 um2 | 6,828.2 um2 (+0.01%) | yes | `runs/router_repairs.rst` section 9 | 64f3c93 |
+| router 73%, RTL of ceafda5 | overflow, setup TNS slow, hold TNS, legal placement, equivalence, no other class grown | | met | yes | `runs/router_repairs.rst` section 9 | 64f3c93 |
+| scratchpad, IHP SG13G2 | every bar | no baseline yet: 120 rows (r120c) route clean and pass antenna, setup, crossings, clocks, power, IR drop and LVS at sign-off; hold misses by up to 0.058 ns at 7 SRAM data inputs, and one SRAM pin is over each of its slew and capacitance limits; 116 rows stop at the route stage's global route with 2 GCells over | not run | no | `runs/scratchpad_ramp.rst` sections 10 to 12 | 0b05407 |
 | router after netlist drop | every bar | no baseline yet: 75% to 77% placed and globally routed clean on the RTL of ceafda5, tree stages run again on the SRAM clock buffers, no detailed route | not run | no | `runs/router_drop.rst` sections 8 to 10 | 6c49198 |
 
 The router's RTL has changed since (known issue 15). Commits ea3a000 to
@@ -140,15 +152,15 @@ reorder buffer's hang after a reset and the interface's reset-domain
 crossings, and the drop's SRAMs now take the typical-only derate. Two
 layouts at 73% on that RTL found paths that synthesis had passed, in the
 reorder buffer (5db9b98) and in the mesh buffer's stored count
-(5c2c344), and the RTL was restructured each time. The third layout, on
-the RTL of ceafda5 (run on f794b46), routed clean, and its baseline was
-signed off with setup at -97.4 ps in the func mode (-155.2 ps on release
-1.0) and the crossings failing on limits older than the reset repairs,
-which 1a3e251 corrected. Its relief and no-edit runs were stopped when
-the tree stage's SRAM clock hookup was mended (154b2ea), and the fourth
-layout on that flow reached the detailed route. The router's figures
-below are therefore release 1.0's, on the RTL of e8e68fc
-(`runs/router_repairs.rst` sections 7 to 9, known issue 82).
+(5c2c344), and the RTL was restructured each time. The fourth layout, on
+the RTL of ceafda5 with each SRAM clocked by a buffer of its own
+(154b2ea), ran the release target to its bars, resumed on 64f3c93. Its
+baseline signed off with setup at -67.6 ps in the func mode (-155.2 ps
+on release 1.0) and every other check passed, and the no-edit run
+equalled it. The relief run, started without the look-ahead, met 9 of
+the 14 bars and lost 13.7 ps of setup WNS (`runs/router_repairs.rst`
+section 9, known issue 82). Release 1.0 above stays the router's last
+release that met its bars.
 
 The same list and figures came first from `runs/router_early.rst`
 section 3 (commit 22982b2). The other targets of the specification and
@@ -230,22 +242,20 @@ The following are open.
   three of release 1.0's paddings, and the run was stopped in its final
   check, whose relief list waited behind both prefixes for the route
   (`runs/router_trial_min.rst`, known issue 72).
-- No release on the repaired RTL and constraints has its bars judged.
-  The router's third layout at 73% routed clean and its baseline was
-  signed off (setup -97.4 ps in the func mode, crossings corrected in
-  1a3e251), and the fourth, on the SRAM clock buffers of 154b2ea, has its
-  tree and route stages for a later start. No relief run, no-edit run or
-  bars finished on that RTL (`runs/router_repairs.rst`, known issue 82).
+- No release on the repaired RTL and constraints meets its bars. The
+  router's fourth layout at 73% ran the release target to its bars: its
+  baseline signed off with setup at -67.6 ps in the func mode, and the
+  relief run, without the look-ahead, met 9 of 14 bars
+  (`runs/router_repairs.rst` section 9, known issue 82).
 - Release 2.0 is not reached. The scratchpad is written and its bench
-  passes short and long. Its channels are now counted in whole GCells of
-  the global router, and 115 and 116 rows pass the route stage's global
-  route with no overflow, while the new first step of 112 rows stops there
-  in the band's middle, so the ramp starts at 116 rows. 116 rows route
-  clean, but its final stage misses setup by 3.23 ns on one long net and
-  7 nets stay over the antenna ratio (`runs/scratchpad_ramp.rst`, known
-  issues 18, 66, 67, 81, 84 and 85). The netlist drop has its own floorplan and check (design review
-  T1), its bench passes, and 75% to 77% are placed and globally routed
-  clean on the RTL of ceafda5. Their tree stages ran again on the SRAM
+  passes short and long. With cell rows in front of its outer banks and
+  the other mends of `runs/scratchpad_ramp.rst` section 10, 120 rows
+  route clean and their sign-off fails only on hold at 7 SRAM data inputs
+  (up to 0.058 ns) and on one SRAM pin over each of its slew and
+  capacitance limits, while 116 rows now stop at the route stage's global
+  route (known issues 18, 66, 67, 81, 84 and 85). The netlist drop has
+  its own floorplan and check (design review T1), its bench passes, and
+  75% to 77% are placed and globally routed clean on the RTL of ceafda5. Their tree stages ran again on the SRAM
   clock buffers, with no detailed route yet (`runs/router_drop.rst`
   sections 8 to 10, known issues 68 and 86). The release target
   serves all three blocks and resumes by stage (`doc/test_blocks.rst`
@@ -357,7 +367,8 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     1,142 s on 5f9402b beside one full-size flow, 1,435 s on a4e2ae5
     and 1,758 s on 8da5b98 beside several, within 20 minutes only on a
     machine not much busier. On 58b20fc at a load of 40 to 56 five unit
-    test files reached their 600 s limit, and the step failed.
+    test files reached their 600 s limit, and the step failed, and on
+    9cc8505 at a load of 28 to 40 nine files did, in 5,507 s in all.
     Stopping `tests/ci.sh` leaves its steps alive (`runs/history.rst`).
 25. *miss* The stock repair after global route takes 47 minutes on the
     82% router against the plan's 30, and 3,922 s at 73%, since CRPR keeps
@@ -578,28 +589,32 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     rows stopped at the route stage's global route with 845 tracks over,
     since the channels were short of tracks (known issue 67). On the
     channels of 9677985, 112 rows (70.5%) stop there with 123 over in the
-    band's middle, where about 1,100 nets cross and the columns under the
-    TopMetal1 straps are full, so the ramp starts below the window at 116
-    rows (68.1%, specification 2.10 and 2.14). 116 rows route clean
-    (0 violations, 6,764 s, 4.7 GB), but its sign-off failed on antenna,
-    capacitance and slew, setup, recovery, hold, clock pin slew, and two
-    crossing entries. The causes were read on the stored databases: outer
-    banks with no cell rows in front of their pins, a Metal5 capacitance
-    at 41% of the extraction's, and no repair after the route stage's
-    last reroute, among others. The mends are in the flow, but only the
-    crossing limits and the power bench were judged again, on r116
-    (`runs/scratchpad_ramp.rst` sections 9 and 10).
-82. *miss* No release on the repaired RTL has its bars judged. The first
+    band's middle, so the ramp started below the window at 116 rows
+    (68.1%, specification 2.10 and 2.14). 116 rows routed clean, but its
+    sign-off failed on antenna, capacitance and slew, setup, recovery,
+    hold, clock pin slew and two crossing entries. The causes, read on its
+    databases, led to cell rows in front of the outer banks, a fitted
+    Metal5 capacitance, a repair after the route stage's last reroute and
+    two clock steps (section 10). With those, 116 rows stop at the route
+    stage's global route with 2 GCells over on a port's FIFO logic, so the
+    ramp added 120 rows (65.8%). 120 rows route clean and sign off with
+    setup, antenna, crossings, power and IR drop passed, but miss hold by
+    up to 0.058 ns at 7 SRAM data inputs, whose hold time at the slow
+    corner is 0.961 ns, and one SRAM pin is over each of its slew (1%) and
+    capacitance (5%) limits (`runs/scratchpad_ramp.rst` sections 9 to 12).
+82. *miss* No release on the repaired RTL meets its bars. The first
     layout (5db9b98, 73%) missed `clk_ni` by about 1 ns in the reorder
     buffer, and the interface was restructured (5c2c344). That layout's
     route stage ended at -185.0 ps on the mesh buffer's stored count (known
-    issue 78). The third, on ceafda5's RTL, routed clean in seven passes
-    (6,244 s, 23.8 GB), and its baseline's sign-off gave setup -97.4 ps on
-    156 endpoints in the func mode and failed the crossings on stale
-    limits. Its no-edit and relief runs were stopped when 154b2ea made its
-    tree stage stale. The fourth, on 154b2ea, ends its route stage at
-    -39.746 ps on 11 endpoints (-37.518 ps on 16 in the third), and its
-    detailed route has not run (`runs/router_repairs.rst` sections 6 to 9).
+    issue 78). The third, on ceafda5's RTL, routed clean, and its no-edit
+    and relief runs were stopped when 154b2ea made its tree stage stale.
+    The fourth, on 154b2ea, ran the release target to its bars (resumed
+    on 64f3c93): the baseline signed off with only setup failing
+    (-67.6 ps, 15 endpoints, func mode), the no-edit run equalled it, and
+    the relief run, without the look-ahead, met 9 of 14 bars. Its 17
+    paddings and pin swap, judged on placement estimates, lost 13.7 ps of
+    func-mode setup WNS and 0.9 ps of hold WNS after the route
+    (`runs/router_repairs.rst` sections 6 to 9).
 83. *weak* The front register takes a head only when its early and its
     current window check agree, and gives up a number only when both see
     the head beyond the window. Dropping either condition changed nothing
@@ -615,13 +630,12 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     GCells of capacity 0) and the horizontal channels' tracks came from
     scripts that were not kept, and the record marks them so
     (`runs/scratchpad_ramp.rst` sections 5 and 7).
-85. *weak* After the route stage's antenna repair, 97 nets of r115w and 90
-    of r116w still exceed the antenna ratio, all at outer-bank inputs,
-    whose nearest diode sites stood in the band. On r116 the detailed
-    route's own repair brought them from 120 to 7 in its five rounds, and
-    the 7 stay. The cell rows in front of the outer banks that should
-    hold the diodes were not run through a detailed route
-    (`runs/scratchpad_ramp.rst` sections 7, 9 and 10).
+85. *weak* Without cell rows in front of the outer banks, 97 nets of
+    r115w and 90 of r116w exceeded the antenna ratio after the route
+    stage's repair, and 7 of r116 after the detailed route, all at
+    outer-bank inputs. With the rows (r120c) the route stage's repair and
+    the detailed route's left none, on one layout only
+    (`runs/scratchpad_ramp.rst` sections 9 to 12).
 86. *weak* The drop's route stage started at -826.6 ps at 76% because the
     hold buffers at its SRAM inputs, once legalized, pushed logic beside
     the SRAM pin edges up to 40 um away. Since 154b2ea each SRAM is clocked
