@@ -120,7 +120,7 @@ export CTS_BUF_DISTANCE = 100
 # macro tree a bank's clock came 125 ps after the registers that feed it,
 # and its 0.961 ns hold time at the slow corner left 7 data inputs short.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(SPM_ROOT)/flow/pre_cts.tcl
+export PRE_CTS_TCL            = $(SPM_ROOT)/flow/spm_top/pre_cts.tcl
 export POST_CTS_TCL           = $(SPM_ROOT)/flow/spm_top/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.03
 export SETUP_SLACK_MARGIN     = 0
