@@ -2073,8 +2073,9 @@ the port clock's period on both sides.
 -----------------
 
 The settings that the flow needs on IHP SG13G2 are given in the following
-table. They were set once at the first placement and are frozen with the
-sources before the ramp.
+table. They were set at the first placement, and the five rows before
+``A_DLY`` after the sign-off of 116 rows (``runs/scratchpad_ramp.rst``
+section 10).
 
 ========================  ========================  ====================================================
 Setting                   Value                     Reason
@@ -2103,6 +2104,20 @@ Bank timing views         the PDK's                 the platform's copies give t
                           ``sg13g2_fill_2``         cells
 ``HOLD_SLACK_MARGIN``     0.03 ns                   sign-off's notes on the kit give this margin as
                                                     leaving no hold miss at sign-off
+Layer parasitics          fitted,                   the platform's Metal5 capacitance is 41% of the
+                          ``flow/spm_top/``         kit's extraction, so detoured nets were estimated at
+                          ``layer_rc.tcl``          half their load
+``CAP_MARGIN``,           20%                       sign-off scales the extracted capacitance by 1.12 at
+``SLEW_MARGIN``                                     the slow corner
+Route stage repair        again after the last      the stage repairs before its incremental routes and
+                          reroute,                  antenna repair, which detour nets
+                          ``flow/post_grt.tcl``
+Its hold margin           0.08 ns                   the flow does not time the slow mode
+Tree stage hooks          ``flow/spm_top/``         each bank is clocked one buffer stage ahead of the
+                          ``pre_cts.tcl`` and       registers for its 0.961 ns hold time, a register far
+                          ``post_cts.tcl``          from its tree buffer moves to a near leaf, and
+                                                    ``clk_slow``'s input buffer takes the root buffer's
+                                                    cell
 ``A_DLY``                 tied high in the RTL      the bank's datasheet asks for it, and its model
                                                     ignores the pin
 ========================  ========================  ====================================================

@@ -678,4 +678,6 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     would then stop the run. The relief tool's floorplan rebuild
     (`flow/relief_config.tcl`) makes rows over the whole core and does
     not keep the scratchpad's channel rows, so a macro guide rebuild of
-    the scratchpad would put rows in every channel.
+    the scratchpad would put rows in every channel. The scratchpad's
+    `flow/spm_top/pre_cts.tcl`, which keeps the banks' tied-off BIST
+    clock pins on their nets by their signal type, has no unit test.
