@@ -504,3 +504,43 @@ their pin edges yellow, cells blue; the channel rows are the lines of
 cells beside the outer banks' pin edges).
 
 .. image:: scratchpad_r120c_final.png
+
+13. 120 rows with each bank on a clock buffer of its own
+========================================================
+
+On r120c's worst hold path the bank's clock came from a leaf of the
+tree builder's macro tree that drove four banks (241 fF), 125 ps after
+the register that feeds it, and the bank's hold time at the slow corner
+is 0.961 ns. The router's hookup (``flow/pre_cts.tcl`` and
+``flow/post_cts.tcl``) takes each bank's clock pin off before the tree
+and clocks it on a buffer of its own, two levels above the nearest
+register leaf. The scratchpad's ``flow/spm_top/pre_cts.tcl`` keeps the
+banks' tied-off BIST clock pins on their nets, since the shared hookup
+stopped on their tie net at its first start. r120s ran this on d444cad
+from r120c's placement, in the kept build folder. The stages are given
+in the following table.
+
+========  =============  ====================================================
+Stage     Time           Result
+========  =============  ====================================================
+cts       193 s          16 bank clock pins on buffers of their own, 20 to
+                         260 um from the nearest leaf; 1,040 hold buffers
+                         (r120c: 1,369)
+grt       1,070 s        0 overflow after 7 extra iterations, no antenna
+                         net left; the last repair left no capacitance or
+                         slew failure, setup -0.17 ns and hold +0.07 ns by
+                         the fitted estimate
+droute    1,571 s        0 violations after 7 passes, then 403 to 0 in the
+                         antenna repair's rounds, no net over the ratio;
+                         peak 4.4 GB
+final     326 s          setup WNS +0.212 ns, hold WNS -0.013 ns, no
+                         capacitance or slew failure
+========  =============  ====================================================
+
+Sign-off ran on the final database with ``--only timing`` in a fresh
+process. Slack passed 42 of 42 items, hold included in both modes and
+every corner, and setup held. Electrical failed on two SRAM input pins
+over the slew limit at the slow corner: ``A_DIN[38]`` of an outer bank at
+0.6094 ns and ``A_REN`` of another at 0.598 ns (at most 0.5952 ns), with
+no pin over its capacitance limit. The layout, logic and deck checks were
+not run on r120s.

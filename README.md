@@ -143,7 +143,7 @@ are given for each block in the following table.
 | router 73%, RTL of ceafda5 | hold WNS, func FF and slow FF | +5.8 ps | +4.9 ps | no | `runs/router_repairs.rst` section 9 | 64f3c93 |
 | router 73%, RTL of ceafda5 | cell area, at most +3% | 6,827.3 um2 | 6,828.2 um2 (+0.01%) | yes | `runs/router_repairs.rst` section 9 | 64f3c93 |
 | router 73%, RTL of ceafda5 | overflow, setup TNS slow, hold TNS, legal placement, equivalence, no other class grown | | met | yes | `runs/router_repairs.rst` section 9 | 64f3c93 |
-| scratchpad, IHP SG13G2 | every bar | no baseline yet: 120 rows (r120c) route clean and pass antenna, setup, crossings, clocks, power, IR drop and LVS at sign-off; hold misses by up to 0.058 ns at 7 SRAM data inputs, and one SRAM pin is over each of its slew and capacitance limits; 116 rows stop at the route stage's global route with 2 GCells over | not run | no | `runs/scratchpad_ramp.rst` sections 10 to 12 | 0b05407 |
+| scratchpad, IHP SG13G2 | every bar | no baseline yet: 120 rows route clean; with each bank on a clock buffer of its own (r120s) sign-off's timing checks pass slack in every mode and corner, and two SRAM inputs exceed the 0.5952 ns slew limit (0.6094 and 0.598 ns); the layout, logic and deck checks ran on r120c only; 116 rows stop at the route stage's global route with 2 GCells over | not run | no | `runs/scratchpad_ramp.rst` sections 10 to 13 | d444cad |
 | router after netlist drop | every bar | no baseline yet: 75% to 77% placed and globally routed clean on the RTL of ceafda5, tree stages run again on the SRAM clock buffers, no detailed route | not run | no | `runs/router_drop.rst` sections 8 to 10 | 6c49198 |
 
 The router's RTL has changed since (known issue 15). Commits ea3a000 to
@@ -250,9 +250,9 @@ The following are open.
 - Release 2.0 is not reached. The scratchpad is written and its bench
   passes short and long. With cell rows in front of its outer banks and
   the other mends of `runs/scratchpad_ramp.rst` section 10, 120 rows
-  route clean and their sign-off fails only on hold at 7 SRAM data inputs
-  (up to 0.058 ns) and on one SRAM pin over each of its slew and
-  capacitance limits, while 116 rows now stop at the route stage's global
+  route clean. With each bank on a clock buffer of its own, their slack
+  passes at sign-off in every mode and corner, and two SRAM inputs stay
+  over the slew limit, while 116 rows now stop at the route stage's global
   route (known issues 18, 66, 67, 81, 84 and 85). The netlist drop has
   its own floorplan and check (design review T1), its bench passes, and
   75% to 77% are placed and globally routed clean on the RTL of ceafda5. Their tree stages ran again on the SRAM
@@ -598,10 +598,12 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     two clock steps (section 10). With those, 116 rows stop at the route
     stage's global route with 2 GCells over on a port's FIFO logic, so the
     ramp added 120 rows (65.8%). 120 rows route clean and sign off with
-    setup, antenna, crossings, power and IR drop passed, but miss hold by
-    up to 0.058 ns at 7 SRAM data inputs, whose hold time at the slow
-    corner is 0.961 ns, and one SRAM pin is over each of its slew (1%) and
-    capacitance (5%) limits (`runs/scratchpad_ramp.rst` sections 9 to 12).
+    setup, antenna, crossings, power and IR drop passed, but missed hold
+    by up to 0.058 ns at 7 SRAM data inputs, whose hold time at the slow
+    corner is 0.961 ns. With each bank clocked on a buffer of its own
+    (r120s) slack passes in every mode and corner, and two SRAM inputs
+    stay over the slew limit by 2.4% and 0.5%. r120s ran only the timing
+    checks of sign-off (`runs/scratchpad_ramp.rst` sections 9 to 13).
 82. *miss* No release on the repaired RTL meets its bars. The first
     layout (5db9b98, 73%) missed `clk_ni` by about 1 ns in the reorder
     buffer, and the interface was restructured (5c2c344). That layout's
