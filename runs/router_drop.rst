@@ -560,3 +560,10 @@ stage of section 9. The route stages' repairs began at -104.9 ps (d75,
 ps on the leaf-net hookup (section 8), and d76's stood at -46.2 ps after
 60 iterations. The route stages were stopped at the end of the session,
 so none has ended on the new tree stages.
+
+The route stages were started again on 64f3c93 from the stamped tree
+stages, at low priority beside the router's detailed routes and the
+scratchpad's runs, with three threads each. About 5 h 20 min in, their
+repairs stood at iteration 160 (d75, -47.5 ps), 200 (d76, -30.5 ps) and
+690 (d77, -35.2 ps), on 465, 494 and 690 endpoints, and they were
+stopped at the end of the session. None has ended.

@@ -498,6 +498,10 @@ following failed.
   from a leaf buffer driving 241 fF to four loads, and the register's
   path already holds a delay cell.
 
+DRC ran with the kit's deck for 92 minutes and had not ended when it was
+stopped at the end of the session, so sign-off wrote no report, and the
+figures above were read from its log.
+
 The routed placement before fill is shown below, drawn from
 ``5_2_route.odb`` (``runs/scratchpad_r120c_final.png``, SRAMs grey with
 their pin edges yellow, cells blue; the channel rows are the lines of
@@ -538,8 +542,9 @@ final     326 s          setup WNS +0.212 ns, hold WNS -0.013 ns, no
 ========  =============  ====================================================
 
 Sign-off ran on the final database with ``--only timing`` in a fresh
-process. Slack passed 42 of 42 items, hold included in both modes and
-every corner, and setup held. Electrical failed on two SRAM input pins
+process. Seven checks passed: slack (42 of 42 items, setup and hold in
+both modes and every corner), corners, parasitics, clocks, constraints,
+exceptions and SDC. Electrical failed on two SRAM input pins
 over the slew limit at the slow corner: ``A_DIN[38]`` of an outer bank at
 0.6094 ns and ``A_REN`` of another at 0.598 ns (at most 0.5952 ns), with
 no pin over its capacitance limit. The layout, logic and deck checks were

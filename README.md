@@ -144,7 +144,7 @@ are given for each block in the following table.
 | router 73%, RTL of ceafda5 | cell area, at most +3% | 6,827.3 um2 | 6,828.2 um2 (+0.01%) | yes | `runs/router_repairs.rst` section 9 | 64f3c93 |
 | router 73%, RTL of ceafda5 | overflow, setup TNS slow, hold TNS, legal placement, equivalence, no other class grown | | met | yes | `runs/router_repairs.rst` section 9 | 64f3c93 |
 | scratchpad, IHP SG13G2 | every bar | no baseline yet: 120 rows route clean; with each bank on a clock buffer of its own (r120s) sign-off's timing checks pass slack in every mode and corner, and two SRAM inputs exceed the 0.5952 ns slew limit (0.6094 and 0.598 ns); the layout, logic and deck checks ran on r120c only; 116 rows stop at the route stage's global route with 2 GCells over | not run | no | `runs/scratchpad_ramp.rst` sections 10 to 13 | d444cad |
-| router after netlist drop | every bar | no baseline yet: 75% to 77% placed and globally routed clean on the RTL of ceafda5, tree stages run again on the SRAM clock buffers, no detailed route | not run | no | `runs/router_drop.rst` sections 8 to 10 | 6c49198 |
+| router after netlist drop | every bar | no baseline yet: 75% to 77% placed and globally routed clean on the RTL of ceafda5, tree stages run again on the SRAM clock buffers, route stages stopped before their end, no detailed route | not run | no | `runs/router_drop.rst` sections 8 to 10 | 64f3c93 |
 
 The router's RTL has changed since (known issue 15). Commits ea3a000 to
 ceafda5 repair a cut message's destination, a mesh VC's stream rate, the
@@ -643,9 +643,11 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     the SRAM pin edges up to 40 um away. Since 154b2ea each SRAM is clocked
     by a buffer of its own, one stage ahead of the registers, and a probe
     of the global route after the new tree stage gives -114.6 ps at 76%
-    and -112.2 ps on the router at 73% (-145.3 ps before). The route
-    stage's repair has not run on either, and 75% and 77% were not probed
-    (`runs/router_drop.rst` section 9).
+    and -112.2 ps on the router at 73% (-145.3 ps before). On the router
+    the route stage's repair then ended at -39.746 ps. On the drop the
+    route stages of 75% to 77% began at -104.9 to -114.6 ps and were
+    stopped before their end, at -30.5 to -47.5 ps
+    (`runs/router_drop.rst` sections 9 and 10).
 87. *weak* Sign-off's crossing check takes three stages of the repaired
     reset controller on their written reasons and prints them as not
     verified (`signoff/noc_router.limits.toml`): `link_rst_n`, released
