@@ -2073,9 +2073,10 @@ the port clock's period on both sides.
 -----------------
 
 The settings that the flow needs on IHP SG13G2 are given in the following
-table. They were set at the first placement, and the five rows before
-``A_DLY`` after the sign-off of 116 rows (``runs/scratchpad_ramp.rst``
-section 10).
+table. They were set at the first placement, the five rows before
+``Bank input drivers`` after the sign-off of 116 rows
+(``runs/scratchpad_ramp.rst`` section 10), and the bank input drivers
+after that of r120s (section 14).
 
 ========================  ========================  ====================================================
 Setting                   Value                     Reason
@@ -2118,6 +2119,10 @@ Tree stage hooks          ``flow/spm_top/``         each bank is clocked one buf
                           ``post_cts.tcl``          from its tree buffer moves to a near leaf, and
                                                     ``clk_slow``'s input buffer takes the root buffer's
                                                     cell
+Bank input drivers        sized to an estimated     the banks' inputs take dense bundles, whose
+                          slew of 0.428 ns,         extracted slew came out up to 1.34 times the
+                          ``flow/spm_top/``         estimate against the SRAM's 0.5952 ns limit at the
+                          ``post_grt.tcl``          slow corner
 ``A_DLY``                 tied high in the RTL      the bank's datasheet asks for it, and its model
                                                     ignores the pin
 ========================  ========================  ====================================================

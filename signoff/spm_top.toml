@@ -37,3 +37,9 @@ sdc  = ["tests/cases/scratchpad/sdc/slow.sdc"]
 name  = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 model = ["$FLOW_HOME/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v",
          "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+
+# A release of a block of over 10,000 cells leaves out the kit's extra
+# rules, and every run here does the same. On the r120c layout two of them
+# ran flat on one thread for over 90 minutes without ending.
+[decks]
+extra_rules = false

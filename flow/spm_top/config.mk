@@ -139,10 +139,11 @@ export SLEW_MARGIN           = 20
 #------------------------------------------------------------------------------
 # Routing
 #------------------------------------------------------------------------------
-# Repair once more after the stage's last reroute. The slow mode, which
-# the flow does not time, read its inputs' hold up to 0.14 ns below the
-# func mode's at sign-off, so that last repair keeps 0.08 ns of hold.
-export POST_GLOBAL_ROUTE_TCL = $(SPM_ROOT)/flow/post_grt.tcl
+# Size the banks' input drivers, then repair once more after the stage's
+# last reroute. The slow mode, which the flow does not time, read its
+# inputs' hold up to 0.14 ns below the func mode's at sign-off, so that
+# last repair keeps 0.08 ns of hold.
+export POST_GLOBAL_ROUTE_TCL = $(SPM_ROOT)/flow/spm_top/post_grt.tcl
 export GRT_HOLD_SLACK_MARGIN = 0.08
 
 # Decap cells break Metal1 spacing next to some cells, so fill is plain
