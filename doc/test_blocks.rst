@@ -2112,7 +2112,8 @@ Layer parasitics          fitted,                   the platform's Metal5 capaci
 ``SLEW_MARGIN``                                     the slow corner
 Route stage repair        again after the last      the stage repairs before its incremental routes and
                           reroute,                  antenna repair, which detour nets
-                          ``flow/post_grt.tcl``
+                          ``flow/spm_top/``
+                          ``post_grt.tcl``
 Its hold margin           0.08 ns                   the flow does not time the slow mode
 Tree stage hooks          ``flow/spm_top/``         each bank is clocked one buffer stage ahead of the
                           ``pre_cts.tcl`` and       registers for its 0.961 ns hold time, a register far
@@ -2120,9 +2121,9 @@ Tree stage hooks          ``flow/spm_top/``         each bank is clocked one buf
                                                     ``clk_slow``'s input buffer takes the root buffer's
                                                     cell
 Bank input drivers        sized to an estimated     the banks' inputs take dense bundles, whose
-                          slew of 0.428 ns,         extracted slew came out up to 1.34 times the
-                          ``flow/spm_top/``         estimate against the SRAM's 0.5952 ns limit at the
-                          ``post_grt.tcl``          slow corner
+                          slew of 0.428 ns          extracted slew came out up to 1.34 times the
+                          between that stage's      estimate against the SRAM's 0.5952 ns limit at the
+                          two repairs               slow corner
 ``A_DLY``                 tied high in the RTL      the bank's datasheet asks for it, and its model
                                                     ignores the pin
 ========================  ========================  ====================================================

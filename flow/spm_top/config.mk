@@ -139,10 +139,10 @@ export SLEW_MARGIN           = 20
 #------------------------------------------------------------------------------
 # Routing
 #------------------------------------------------------------------------------
-# Size the banks' input drivers, then repair once more after the stage's
-# last reroute. The slow mode, which the flow does not time, read its
-# inputs' hold up to 0.14 ns below the func mode's at sign-off, so that
-# last repair keeps 0.08 ns of hold.
+# Repair once more after the stage's last reroute, with the banks' input
+# drivers sized between the two repairs. The slow mode, which the flow does
+# not time, read its inputs' hold up to 0.14 ns below the func mode's at
+# sign-off, so that last repair keeps 0.08 ns of hold.
 export POST_GLOBAL_ROUTE_TCL = $(SPM_ROOT)/flow/spm_top/post_grt.tcl
 export GRT_HOLD_SLACK_MARGIN = 0.08
 

@@ -1,8 +1,61 @@
 #==============================================================================
-# post_grt.tcl  Scratchpad bank pin drivers, then the shared repair
+# post_grt.tcl  Scratchpad repair after the route stage's last reroute
 #==============================================================================
-# The shared script (flow/post_grt.tcl) holds the repair after the last
-# reroute, and the scratchpad's own step stands here and runs first.
+
+# The stage repairs before its incremental routes and its antenna repair,
+# and those reroute nets around a crowded band, some of them several times
+# their length. The scratchpad's r116 ended the stage with 157 capacitance
+# and 36 slew violations under the stage's own estimate, none repaired.
+# Repair is therefore run once more on the final routes, and each round of
+# buffers is routed before timing is read again.
+proc post_grt_reroute {} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
+proc post_grt_count {label} {
+    puts [format "post_grt: %s, %d capacitance and %d slew violations" $label \
+        [sta::max_capacitance_violation_count] [sta::max_slew_violation_count]]
+}
+
+proc bank_inputs {} {
+    set pins {}
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
+                     -filter "direction==input"] {
+        if {![get_property $pin is_clock]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc bank_inputs_over {limit} {
+    set over {}
+    foreach pin [bank_inputs] {
+        if {[get_property $pin slew_max] > $limit} {
+            lappend over [get_full_name $pin]
+        }
+    }
+    return $over
+}
+
+# Port delays count from the register nearest the mean clock arrival, so
+# the constraints are read again, and that register is chosen on the
+# global routes instead of on the placed tree.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+source $::env(BLOCK_SDC_FILE)
+estimate_parasitics -global_routing
+post_grt_count "before repair"
+
+# Hold is repaired here to a margin of its own when one is set, because
+# sign-off also times modes that the flow does not.
+if {[info exists ::env(GRT_HOLD_SLACK_MARGIN)]} {
+    set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
+}
+repair_design_helper
 
 #------------------------------------------------------------------------------
 # Bank input drivers
@@ -12,34 +65,15 @@
 # route's estimate (0.91 at the median), and two pins ended over the SRAM's
 # 0.5952 ns limit at the slow corner, which the 20% slew margin did not
 # cover. Each driver of a bank input is therefore sized up, one buffer at a
-# time, until the estimate is at most 0.72 of that limit. Hold is repaired
-# afterwards by the shared script, since a stronger driver moves data
-# earlier.
+# time, until the estimate is at most 0.72 of that limit. The sizing runs
+# between the two repairs on the parasitics that the first one left, since
+# a cell swap after a fresh estimate stops the next repair (EST-0104), and
+# the timing repair then restores the hold that the faster drivers take.
 set bank_pin_slew 0.428
 set ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-
-proc bank_inputs {} {
-    get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
-        -filter "direction==input"
-}
-
-proc bank_pins_over {limit} {
-    set over {}
-    foreach pin [bank_inputs] {
-        if {![get_property $pin is_clock] && [get_property $pin slew_max] > $limit} {
-            lappend over [get_full_name $pin]
-        }
-    }
-    return $over
-}
-
-estimate_parasitics -global_routing
 set steps 0
 set left {}
 foreach pin [bank_inputs] {
-    if {[get_property $pin is_clock]} {
-        continue
-    }
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
         continue
@@ -59,16 +93,15 @@ foreach pin [bank_inputs] {
         incr steps
     }
 }
-puts "spm_post_grt: $steps driver steps, [llength $left] bank inputs left over $bank_pin_slew ns $left"
+puts "post_grt: $steps bank driver steps, [llength $left] bank inputs left over $bank_pin_slew ns $left"
 
-if {$steps > 0} {
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental
-}
+post_grt_reroute
+repair_timing_helper
+post_grt_reroute
 
-source [file join [file dirname [info script]] .. post_grt.tcl]
-
-# The shared repair reroutes, so the bank inputs are counted again
-set over [bank_pins_over $bank_pin_slew]
-puts "spm_post_grt: [llength $over] bank inputs over $bank_pin_slew ns after repair $over"
+post_grt_count "after repair"
+set over [bank_inputs_over $bank_pin_slew]
+puts "post_grt: [llength $over] bank inputs over $bank_pin_slew ns after repair $over"
+report_worst_slack -max
+report_worst_slack -min
+check_placement -verbose

@@ -668,7 +668,7 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     10 rest on probes of one layout. The fitted capacitance table
     (`flow/spm_top/layer_rc.tcl`) comes from r116's extraction, and its
     fit on another layout was not measured. The repair after the route
-    stage's last reroute (`flow/post_grt.tcl`) runs after the stage's
+    stage's last reroute (`flow/spm_top/post_grt.tcl`) runs after the stage's
     metrics are written, so the stage's metrics do not show it, and it
     prints its own counts in the log. The slow mode is still not timed by
     the flow, and a hold margin of 0.08 ns stands in for it. The clock
