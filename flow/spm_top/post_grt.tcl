@@ -65,17 +65,19 @@ repair_design_helper
 # route's estimate (0.91 at the median), and two pins ended over the SRAM's
 # 0.5952 ns limit at the slow corner, which the 20% slew margin did not
 # cover. Each driver of a bank input is therefore sized up, one buffer at a
-# time, until the estimate is at most 0.72 of that limit. The sizing runs
-# between the two repairs on the parasitics that the first one left, since
-# a cell swap after a fresh estimate stops the next repair (EST-0104), and
-# the timing repair then restores the hold that the faster drivers take.
+# time, until the estimate is at most 0.72 of that limit. A dont-touch
+# driver, or one off the buffer ladder, is left as it is and listed. The
+# sizing runs between the two repairs on the parasitics that the first one
+# left, since a cell swap after a fresh estimate stops the next repair
+# (EST-0104), and the timing repair then restores the hold that the faster
+# drivers take.
 set bank_pin_slew 0.428
 set ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set steps 0
 set left {}
 foreach pin [bank_inputs] {
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
+    if {$net in {"" NULL}} {
         continue
     }
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
@@ -83,13 +85,21 @@ foreach pin [bank_inputs] {
         continue
     }
     set inst [get_cells -of_objects $driver]
+    set fixed [[sta::sta_to_db_inst $inst] isDoNotTouch]
     while {[get_property $pin slew_max] > $bank_pin_slew} {
         set step [lsearch -exact $ladder [get_property $inst ref_name]]
-        if {$step < 0 || $step == [llength $ladder] - 1} {
+        if {$fixed || $step < 0 || $step == [llength $ladder] - 1} {
             lappend left [get_full_name $pin]
             break
         }
-        replace_cell $inst [lindex $ladder [expr {$step + 1}]]
+
+        # A master that does not fit is refused with a warning only
+        set master [lindex $ladder [expr {$step + 1}]]
+        replace_cell $inst $master
+        if {[get_property $inst ref_name] ne $master} {
+            lappend left [get_full_name $pin]
+            break
+        }
         incr steps
     }
 }
