@@ -30,15 +30,19 @@ namespace eval spm {
 #------------------------------------------------------------------------------
 
 # Runs a script in a fresh openroad process, on a database when one is
-# given, and returns what it printed
-proc spm::run {name script {odb ""}} {
+# given, and returns what it printed, stopping it after the given seconds
+proc spm::run {name script {odb ""} {seconds 0}} {
   set text ""
   if {$odb ne ""} {
     append text "read_db [list $odb]\n"
   }
   set file [unit::write_file [unit::path $name.tcl] "$text$script\n"]
   set log [unit::path $name.log]
-  if {[catch {exec openroad -exit -no_init -threads 1 $file > $log 2>@1}]} {
+  set command [list openroad -exit -no_init -threads 1 $file]
+  if {$seconds > 0} {
+    set command [list timeout $seconds {*}$command]
+  }
+  if {[catch {exec {*}$command > $log 2>@1}]} {
     error "$name failed: [unit::tail_of $log 20]"
   }
   return [unit::read_file $log]
@@ -621,5 +625,311 @@ test spm_hooks-19 {post_cts stops on a clock port that does not exist, before th
   set output [dict get $spm::missing output]
   list [regexp {clk_fast} [spm::stopped $output]] [regexp -line {^SHARED } $output]
 } -result {1 0}
+
+#------------------------------------------------------------------------------
+# Route block
+#------------------------------------------------------------------------------
+
+# One bank of the scratchpad's master is placed R0 with its pins on the
+# lower edge at y = 860 um, and its drivers stand below it on the cut rows,
+# each (dx, dy) um from the pin it feeds. The two drivers of A_WEN share
+# one net. The stray cell stands 0.1 um off the site grid, where any
+# legalization moves it. The probe before the hook (probe_mixed) gives
+# these slews at the slow corner with the fitted layer table:
+#
+#   Pin        Driver         Slew (ns)
+#   A_ADDR[0]  buf_1          0.279
+#   A_ADDR[1]  buf_1          0.695
+#   A_DIN[0]   buf_1          1.022
+#   A_CLK      buf_1          1.046
+#   A_MEN      inv_1          0.887
+#   A_DIN[47]  buf_16         0.524
+#   A_WEN      two buf_1      1.244
+#
+# With its net estimated again on each cell (ladder_probe), A_DIN[0] is at
+# 0.558 ns on buf_2 and 0.353 ns on buf_4.
+unit::setup {
+  # Bank views as the flow reads them
+  set spm::sram RM_IHPSG13_1P_256x48_c2_bm_bist
+  set spm::sram_lef [unit::require_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/$spm::sram.lef]
+  set spm::sram_lib [unit::require_file \
+    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${spm::sram}_slow_1p08V_125C.lib]
+  set spm::cell_lib [lindex [unit::liberty ihp slow] 0]
+  set spm::ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+  set spm::route_block {
+    read_lef @TECH@
+    read_lef @CELLS@
+    read_lef @SRAM@
+    set db [ord::get_db]
+    set chip [odb::dbChip_create $db [$db getTech]]
+    set block [odb::dbBlock_create $chip spm_route]
+    $block setDieArea [odb::new_Rect 0 0 1000000 1000000]
+    $block setCoreArea [odb::new_Rect 10080 11340 989280 986580]
+    source @ROWS@
+
+    set bank [odb::dbInst_create $block [$db findMaster @MASTER@] bank]
+    $bank setLocation 20160 860000
+    $bank setPlacementStatus FIRM
+    cut_rows -halo_width_x 5 -halo_width_y 5
+    source @TRACKS@
+
+    # Drivers on the site grid and rows below their pins
+    proc output_of {master} {
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+          return [$mterm getName]
+        }
+      }
+    }
+    set core [$block getCoreArea]
+    foreach {name master_name pin dx dy} {@DRIVERS@} {
+      set master [$db findMaster $master_name]
+      set inst [odb::dbInst_create $block $master $name]
+      set terminal [$bank findITerm $pin]
+      set box [$terminal getBBox]
+      set x [expr {[$box xMin] + round($dx * 1000) - [$core xMin]}]
+      set y [expr {[$box yMin] - round($dy * 1000) - [$core yMin]}]
+      set row [expr {$y / 3780}]
+      $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+      $inst setLocation [expr {[$core xMin] + $x / 480 * 480}] [expr {[$core yMin] + $row * 3780}]
+      $inst setPlacementStatus PLACED
+      set net [$block findNet net_$pin]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block net_$pin]
+        $terminal connect $net
+      }
+      [$inst findITerm [output_of $master]] connect $net
+    }
+    set stray [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] stray]
+    $stray setLocation [expr {[$core xMin] + 1500 * 480 + 100}] [expr {[$core yMin] + 20 * 3780}]
+    $stray setPlacementStatus PLACED
+    write_db @OUT@
+  }
+
+  # Name, master, bank pin and dx, dy in um
+  set spm::mixed_drivers {
+    drive_near    sg13g2_buf_1  A_ADDR[0]    0  150
+    drive_step    sg13g2_buf_1  A_ADDR[1] -100  350
+    drive_climb   sg13g2_buf_1  A_DIN[0]     0  700
+    drive_clock   sg13g2_buf_1  A_CLK      100  600
+    drive_invert  sg13g2_inv_1  A_MEN      200  400
+    drive_strong  sg13g2_buf_16 A_DIN[47]  350  820
+    drive_pair_a  sg13g2_buf_1  A_WEN     -150  550
+    drive_pair_b  sg13g2_buf_1  A_WEN      150  550
+  }
+  set spm::calm_drivers {
+    drive_near    sg13g2_buf_1  A_ADDR[0]    0  150
+    drive_clock   sg13g2_buf_1  A_CLK       50  100
+    drive_invert  sg13g2_inv_1  A_MEN        0  120
+    drive_strong  sg13g2_buf_16 A_DIN[47]    0  300
+  }
+  foreach name {mixed calm} {
+    spm::run route_$name [string map [list @TECH@ $spm::kit/sg13g2_tech.lef @CELLS@ $spm::kit/sg13g2_stdcell.lef \
+                                        @SRAM@ $spm::sram_lef @MASTER@ $spm::sram \
+                                        @ROWS@ [file join $unit::here floorplan rows.tcl] \
+                                        @TRACKS@ $spm::flow/spm_top/make_tracks.tcl \
+                                        @DRIVERS@ [set spm::${name}_drivers] @OUT@ [unit::path route_$name.odb]] \
+                            $spm::route_block]
+  }
+
+  # Global route as the flow sets it, on the slow corner
+  set spm::route_setup [string cat \
+    "read_liberty [list $spm::cell_lib]\nread_liberty [list $spm::sram_lib]\n" \
+    "source [list $spm::flow/spm_top/layer_rc.tcl]\n" \
+    "set ::env(MIN_ROUTING_LAYER) Metal2\nset ::env(MAX_ROUTING_LAYER) Metal5\n" \
+    "source [list $spm::flow/spm_top/fastroute.tcl]\nglobal_route\n"]
+
+  # Masters, places and bank input slews as a script finds them
+  set spm::route_state {
+    set block [ord::get_db_block]
+    foreach name [lsort [lmap inst [$block getInsts] {$inst getName}]] {
+      set inst [$block findInst $name]
+      puts "CELL $name [[$inst getMaster] getName] [$inst getLocation]"
+    }
+    foreach pin [get_pins bank/* -filter "direction==input"] {
+      if {[get_nets -quiet -of_objects $pin] ni {"" NULL}} {
+        puts "SLEW [get_full_name $pin] [get_property $pin slew_max]"
+      }
+    }
+  }
+
+  # Slews before the hook, and drive_climb's slew on each cell of the
+  # ladder with the net estimated again
+  foreach name {mixed calm} {
+    set spm::before_$name [spm::run probe_$name [string cat $spm::route_setup \
+      "estimate_parasitics -global_routing\n" $spm::route_state] [unit::path route_$name.odb]]
+  }
+  set spm::ladder_probe [spm::run ladder_probe [string cat $spm::route_setup \
+    [string map [list @LADDER@ $spm::ladder] {
+      foreach master {@LADDER@} {
+        replace_cell drive_climb $master
+        estimate_parasitics -global_routing
+        puts "LADDER $master [get_property [get_pins bank/A_DIN\[0\]] slew_max]"
+      }
+    }]] [unit::path route_mixed.odb]]
+
+  # The hook runs from a copy, with a stand-in for the shared repair one
+  # folder above it. The stand-in estimates again as the shared script
+  # does, prints the drivers as it finds them, and resizes a cell when told.
+  set spm::route_hooks [unit::path route_hooks]
+  file mkdir $spm::route_hooks/flow/spm_top
+  file copy -force $spm::flow/spm_top/post_grt.tcl $spm::route_hooks/flow/spm_top/post_grt.tcl
+  unit::write_file $spm::route_hooks/flow/post_grt.tcl {
+    estimate_parasitics -global_routing
+    set found {}
+    foreach name [lsort [lmap inst [get_cells drive_*] {get_full_name $inst}]] {
+      lappend found $name [get_property [get_cells $name] ref_name]
+    }
+    puts "SHARED [list $found]"
+    if {[info exists ::env(SPM_STANDIN_RESIZE)]} {
+      replace_cell {*}$::env(SPM_STANDIN_RESIZE)
+    }
+  }
+
+  # A hook run is stopped after 120 s, so that a sizing loop that never
+  # ends fails the tests of that run and not the whole file
+  proc spm::route_hook {name odb {resize ""}} {
+    variable route_hooks
+    variable route_setup
+    variable route_state
+    set text $route_setup
+    if {$resize ne ""} {
+      append text "set ::env(SPM_STANDIN_RESIZE) [list $resize]\n"
+    }
+    set out [unit::path $name.odb]
+    catch {run $name [string cat $text [hook $route_hooks/flow/spm_top/post_grt.tcl] \
+                        $route_state "write_db [list $out]\n"] $odb 120} output
+    return [dict create output $output odb $out]
+  }
+  set spm::mixed [spm::route_hook grt_mixed [unit::path route_mixed.odb]]
+  set spm::repaired [spm::route_hook grt_repaired [unit::path route_mixed.odb] {drive_invert sg13g2_inv_16}]
+  set spm::calm [spm::route_hook grt_calm [unit::path route_calm.odb]]
+}
+
+# Values of the lines that start with a tag, as a dictionary on their
+# first field
+proc spm::tagged {output tag} {
+  set found {}
+  foreach {- key value} [regexp -all -inline -line "^$tag (\\S+) (.*)\$" $output] {
+    dict set found $key $value
+  }
+  return $found
+}
+
+proc spm::master {output inst} {
+  return [lindex [dict get [tagged $output CELL] $inst] 0]
+}
+
+proc spm::slew {output pin} {
+  return [dict get [tagged $output SLEW] $pin]
+}
+
+# Steps, left-over count and listed pins of the hook's first line, and
+# count and pins of its line after the shared script
+proc spm::counts {output} {
+  set found {}
+  if {[regexp -line {^spm_post_grt: (\d+) driver steps, (\d+) bank inputs left over 0\.428 ns ?(.*)$} \
+         $output -> steps count pins]} {
+    lappend found $steps $count [lsort $pins]
+  }
+  if {[regexp -line {^spm_post_grt: (\d+) bank inputs over 0\.428 ns after repair ?(.*)$} \
+         $output -> count pins]} {
+    lappend found $count [lsort $pins]
+  }
+  return $found
+}
+
+#------------------------------------------------------------------------------
+# Bank input drivers
+#------------------------------------------------------------------------------
+
+test spm_hooks-20 {post_grt steps an over-limit bank input's buffer up the ladder to the smallest cell that meets 0.428 ns} -setup unit::ready -body {
+  set output [dict get $spm::mixed output]
+  set ladder [spm::tagged $spm::ladder_probe LADDER]
+  set first ""
+  foreach master $spm::ladder {
+    if {$first eq "" && [dict get $ladder $master] <= 0.428} {
+      set first $master
+    }
+  }
+  list [spm::stopped $output] $first \
+    [expr {[spm::slew $spm::before_mixed bank/A_DIN\[0\]] > 0.428}] \
+    [expr {[spm::slew $spm::before_mixed bank/A_ADDR\[1\]] > 0.428}] \
+    [spm::master $output drive_climb] [spm::master $output drive_step] \
+    [expr {[spm::slew $output bank/A_DIN\[0\]] <= 0.428}] \
+    [expr {[spm::slew $output bank/A_ADDR\[1\]] <= 0.428}] [lindex [spm::counts $output] 0]
+} -result {{} sg13g2_buf_4 1 1 sg13g2_buf_4 sg13g2_buf_2 1 1 3}
+
+test spm_hooks-21 {post_grt keeps the driver of a bank input already under 0.428 ns} -setup unit::ready -body {
+  set output [dict get $spm::mixed output]
+  list [expr {[spm::slew $spm::before_mixed bank/A_ADDR\[0\]] <= 0.428}] [spm::stopped $output] \
+    [spm::master $spm::before_mixed drive_near] [spm::master $output drive_near]
+} -result {1 {} sg13g2_buf_1 sg13g2_buf_1}
+
+test spm_hooks-22 {post_grt leaves the driver of the bank's clock pin alone and unlisted, though over} -setup unit::ready -body {
+  set output [dict get $spm::mixed output]
+  list [expr {[spm::slew $spm::before_mixed bank/A_CLK] > 0.428}] [spm::stopped $output] \
+    [spm::master $output drive_clock] [expr {[spm::slew $output bank/A_CLK] > 0.428}] \
+    [llength [regexp -all -inline -line {^spm_post_grt: .*$} $output]] \
+    [regexp {A_CLK} [regexp -all -inline -line {^spm_post_grt: .*$} $output]]
+} -result {1 {} sg13g2_buf_1 1 2 0}
+
+test spm_hooks-23 {post_grt leaves an inverter and a buf_16 still over unchanged and lists their pins} -setup unit::ready -body {
+  set output [dict get $spm::mixed output]
+  list [expr {[spm::slew $spm::before_mixed bank/A_MEN] > 0.428}] \
+    [expr {[spm::slew $spm::before_mixed bank/A_DIN\[47\]] > 0.428}] \
+    [spm::master $output drive_invert] [spm::master $output drive_strong] [lrange [spm::counts $output] 1 2]
+} -result [list 1 1 sg13g2_inv_1 sg13g2_buf_16 [list 2 {{bank/A_DIN[47]} bank/A_MEN}]]
+
+test spm_hooks-24 {post_grt skips a bank input with two drivers and goes on} -setup unit::ready -body {
+  set output [dict get $spm::mixed output]
+  set counts [spm::counts $output]
+  list [expr {[spm::slew $spm::before_mixed bank/A_WEN] > 0.428}] [spm::stopped $output] \
+    [spm::master $output drive_pair_a] [spm::master $output drive_pair_b] \
+    [llength $counts] [lsearch [lindex $counts 2] bank/A_WEN]
+} -result {1 {} sg13g2_buf_1 sg13g2_buf_1 5 -1}
+
+# The stray cell is 0.1 um right of a site before, and on it after
+test spm_hooks-25 {post_grt legalizes after a step} -setup unit::ready -body {
+  set before [lindex [dict get [spm::tagged $spm::before_mixed CELL] stray] 1]
+  set after [lindex [dict get [spm::tagged [dict get $spm::mixed output] CELL] stray] 1]
+  list [expr {([lindex $before 0] - 10080) % 480}] [expr {([lindex $after 0] - 10080) % 480}]
+} -result {100 0}
+
+# The stand-in finds the drivers already stepped. The count after it
+# takes every input but the clock, so A_WEN, skipped for its two drivers,
+# is counted there. With the inverter resized to inv_16 by the stand-in,
+# as a repair may do, A_MEN drops out of that count.
+test spm_hooks-26 {post_grt runs the shared script after the sizing and counts the bank inputs again after it} -setup unit::ready -body {
+  set found {}
+  foreach run [list $spm::mixed $spm::repaired] {
+    set output [dict get $run output]
+    set order [lmap line [regexp -all -inline -line {^(?:spm_post_grt:|SHARED) .*$} $output] {
+      lindex [split $line] 0
+    }]
+    regexp -line {^SHARED (.*)$} $output -> shared
+    lappend found $order [dict get [lindex $shared 0] drive_climb] [lrange [spm::counts $output] 3 4] \
+      [spm::master $output drive_invert]
+  }
+  list [expr {[unit::md5 $spm::route_hooks/flow/spm_top/post_grt.tcl] eq [unit::md5 $spm::flow/spm_top/post_grt.tcl]}] \
+    {*}$found
+} -result [list 1 {spm_post_grt: SHARED spm_post_grt:} sg13g2_buf_4 \
+              [list 3 {{bank/A_DIN[47]} bank/A_MEN bank/A_WEN}] sg13g2_inv_1 \
+              {spm_post_grt: SHARED spm_post_grt:} sg13g2_buf_4 [list 2 {{bank/A_DIN[47]} bank/A_WEN}] \
+              sg13g2_inv_16]
+
+# The stray cell keeps its place off the site grid
+test spm_hooks-27 {post_grt takes no step and does not legalize when no bank input is over} -setup unit::ready -body {
+  set output [dict get $spm::calm output]
+  set over {}
+  dict for {pin slew} [spm::tagged $spm::before_calm SLEW] {
+    if {$slew > 0.428} {
+      lappend over $pin
+    }
+  }
+  list $over [spm::counts $output] [regexp -line {^SHARED } $output] \
+    [expr {[spm::tagged $spm::before_calm CELL] eq [spm::tagged $output CELL]}]
+} -result {{} {0 0 {} 0 {}} 1 1}
 
 unit::end
