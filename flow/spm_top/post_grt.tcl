@@ -93,7 +93,7 @@ foreach pin [bank_inputs] {
             break
         }
 
-        # A master that does not fit is refused with a warning only
+        # replace_cell can refuse a master without an error
         set master [lindex $ladder [expr {$step + 1}]]
         replace_cell $inst $master
         if {[get_property $inst ref_name] ne $master} {

@@ -675,8 +675,8 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     pin move and the mode clock sizing run on the scratchpad only.
 90. *weak* Found by `tests/unit/spm_hooks.test` and by reading:
     `flow/spm_top/post_cts.tcl` does not check that a cell swap of the
-    mode clock step took (OpenROAD refuses a master with other pins and
-    only warns), and its steps set top-level variables of the stage
+    mode clock step took (OpenROAD's `replace_cell` refuses a master with
+    other pins without a warning), and its steps set top-level variables of the stage
     script. `macro_place.tcl` does not check that the kept channel rows
     stay clear of the inner banks; the row count check of `post_pdn.tcl`
     would then stop the run. The relief tool's floorplan rebuild
