@@ -2075,8 +2075,8 @@ the port clock's period on both sides.
 The settings that the flow needs on IHP SG13G2 are given in the following
 table. They were set at the first placement, the five rows before
 ``Bank input drivers`` after the sign-off of 116 rows
-(``runs/scratchpad_ramp.rst`` section 10), and the bank input drivers
-after that of r120s (section 14).
+(``runs/scratchpad_ramp.rst`` section 10), the bank input drivers after
+that of r120s and the bank output loads after that of r120t (section 14).
 
 ========================  ========================  ====================================================
 Setting                   Value                     Reason
@@ -2124,6 +2124,9 @@ Bank input drivers        sized to an estimated     the banks' inputs take dense
                           slew of 0.428 ns          extracted slew came out up to 1.34 times the
                           between that stage's      estimate against the SRAM's 0.5952 ns limit at the
                           two repairs               slow corner
+Bank output loads         a buffer at the pin       the outputs take the same bundles, whose extracted
+                          over 42.9 fF estimated,   load came out up to 1.48 times the estimate against
+                          before the input sizing   the SRAM's 64 fF limit
 ``A_DLY``                 tied high in the RTL      the bank's datasheet asks for it, and its model
                                                     ignores the pin
 ========================  ========================  ====================================================

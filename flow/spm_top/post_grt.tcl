@@ -20,10 +20,10 @@ proc post_grt_count {label} {
         [sta::max_capacitance_violation_count] [sta::max_slew_violation_count]]
 }
 
-proc bank_inputs {} {
+proc bank_pins {direction} {
     set pins {}
     foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
-                     -filter "direction==input"] {
+                     -filter "direction==$direction"] {
         if {![get_property $pin is_clock]} {
             lappend pins $pin
         }
@@ -33,12 +33,20 @@ proc bank_inputs {} {
 
 proc bank_inputs_over {limit} {
     set over {}
-    foreach pin [bank_inputs] {
+    foreach pin [bank_pins input] {
         if {[get_property $pin slew_max] > $limit} {
             lappend over [get_full_name $pin]
         }
     }
     return $over
+}
+
+proc net_load {net} {
+    sta::redirect_string_begin
+    report_net -digits 5 [get_full_name $net]
+    set text [sta::redirect_string_end]
+    regexp {Total capacitance: ([0-9.e-]+)} $text -> range
+    return [tcl::mathfunc::max {*}[split [string trim $range -] -]]
 }
 
 # Port delays count from the register nearest the mean clock arrival, so
@@ -58,6 +66,31 @@ if {[info exists ::env(GRT_HOLD_SLACK_MARGIN)]} {
 repair_design_helper
 
 #------------------------------------------------------------------------------
+# Bank output loads
+#------------------------------------------------------------------------------
+# The banks' outputs take the same bundles. On r120t one read data pin
+# drove 64.6 fF at sign-off against the SRAM's 64 fF limit, estimated at
+# 47.0 fF, and the extracted load of the bank outputs was up to 1.48 times
+# the estimate (0.96 at the median). A net whose estimated load is over
+# 0.67 of that limit gets a buffer at the bank pin, which then drives only
+# the buffer.
+set bank_out_cap 0.0429
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set buffered 0
+foreach pin [bank_pins output] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL} || [[sta::sta_to_db_net $net] isDoNotTouch]
+        || [net_load $net] <= $bank_out_cap} {
+        continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -buffer_name bank_out_buf -net_name bank_out_net \
+        -net [get_full_name $net] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr buffered
+}
+puts "post_grt: $buffered bank outputs buffered over [expr {$bank_out_cap * 1000}] fF"
+
+#------------------------------------------------------------------------------
 # Bank input drivers
 #------------------------------------------------------------------------------
 # The banks' inputs are fed by long nets in dense bundles. On the r120s
@@ -75,7 +108,7 @@ set bank_pin_slew 0.428
 set ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set steps 0
 set left {}
-foreach pin [bank_inputs] {
+foreach pin [bank_pins input] {
     set net [get_nets -quiet -of_objects $pin]
     if {$net in {"" NULL}} {
         continue
