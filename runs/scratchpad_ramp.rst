@@ -549,3 +549,59 @@ over the slew limit at the slow corner: ``A_DIN[38]`` of an outer bank at
 0.6094 ns and ``A_REN`` of another at 0.598 ns (at most 0.5952 ns), with
 no pin over its capacitance limit. The layout, logic and deck checks were
 not run on r120s.
+
+14. 120 rows with the bank pins mended
+======================================
+
+r120s left two SRAM inputs over the 0.5952 ns slew limit at the slow
+corner. Its global-route estimate was read beside the extraction for all
+1,459 bank inputs with a slew above 50 ps: the extracted slew was 0.91 of
+the estimate at the median, 1.24 at the 99th percentile and 1.34 at worst.
+The worst were ``sg13g2_buf_2`` cells driving 513 and 525 um of the dense
+bundles into the banks, one of them detoured by 180 um in the detailed
+route, and the 20% slew margin of ``repair_design`` had left up to 0.503
+ns on those pins. The route stage's repair after the last reroute now
+sizes each bank input's driver up the buffer ladder until the estimate is
+at most 0.428 ns, 0.72 of the limit. The first try did this after a fresh
+estimate and stopped the next repair with EST-0104, and the sizing alone
+took the worst bank input's hold slack from +0.080 to +0.013 ns, so the
+sizing now runs between ``repair_design`` and ``repair_timing`` in
+``flow/spm_top/post_grt.tcl``, which holds the whole repair (b3b3bf6).
+
+r120t ran with the route stage of b3b3bf6 from r120c's placement, in the
+kept build folder,
+beside the router's relief run and the drop's route stages (load 25 to
+46 on 15 cores). The stages are given in the following table.
+
+========  =============  ====================================================
+Stage     Time           Result
+========  =============  ====================================================
+cts       156 s          1,040 hold buffers, as r120s
+grt       1,333 s        78 driver steps, no bank input over 0.428 ns after
+                         the repair; setup -0.17 ns and hold +0.074 ns by
+                         the estimate; antenna 355 to 0
+droute    3,422 s        0 violations, antenna 0; peak 3.8 GB
+final     323 s          setup +0.249 ns, hold +0.005 ns, no slew or
+                         capacitance failure
+========  =============  ====================================================
+
+Sign-off ran the timing, layout, logic and deck checks in a fresh process
+(``--only timing,layout,logic,decks``), the kit's extra DRC rules left out
+as a release of over 10,000 cells leaves them (``signoff/spm_top.toml``).
+Twenty-one checks passed, DRC and LVS among them, with slack passing in
+both modes and every corner (setup +0.091 ns, hold +0.017 ns), no SRAM
+input over its slew limit, crossings 10 of 10, power 87.7 mW and IR drop.
+Electrical failed on one pin: ``A_DOUT[15]`` of ``g_bank[12]`` drove
+64.6 fF at the slow corner against the SRAM's 64 fF limit. That load was
+estimated at 47.0 fF in the route stage, and over the 617 bank outputs
+with a load above 5 fF the extracted load was 0.96 of the estimate at the
+median, 1.39 at the 99th percentile and 1.48 at worst. Each bank output
+whose estimated load is over 42.9 fF (0.67 of the limit) now gets a
+buffer at its pin before the input sizing (c297f5b). On r120t's global
+routes this buffered 35 outputs and left no bank output over 42.8 fF.
+
+The placement of r120t after the detailed route is shown below
+(``runs/scratchpad_r120t_final.png``, banks grey with their pin edges
+yellow, cells blue).
+
+.. image:: scratchpad_r120t_final.png
