@@ -569,9 +569,9 @@ sizing now runs between ``repair_design`` and ``repair_timing`` in
 ``flow/spm_top/post_grt.tcl``, which holds the whole repair (b3b3bf6).
 
 r120t ran with the route stage of b3b3bf6 from r120c's placement, in the
-kept build folder,
-beside the router's relief run and the drop's route stages (load 25 to
-46 on 15 cores). The stages are given in the following table.
+kept build folder, beside the router's relief run and the drop's route
+stages (load 25 to 46 on 15 cores). The stages are given in the following
+table.
 
 ========  =============  ====================================================
 Stage     Time           Result
