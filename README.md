@@ -664,24 +664,41 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     Its unit test (`tests/unit/sram_clocks.test`) needs a shorter buffer
     distance than the router's to build a tree deep enough to tell the
     levels apart, and never reaches the branch for a shallow tree.
-89. *weak* The scratchpad's mends of `runs/scratchpad_ramp.rst` section
-    10 rest on probes of one layout. The fitted capacitance table
+89. *weak* The scratchpad's mends of `runs/scratchpad_ramp.rst` section 10
+    rest on probes of one layout. The fitted capacitance table
     (`flow/spm_top/layer_rc.tcl`) comes from r116's extraction, and its
     fit on another layout was not measured. The repair after the route
-    stage's last reroute (`flow/spm_top/post_grt.tcl`) runs after the stage's
-    metrics are written, so the stage's metrics do not show it, and it
-    prints its own counts in the log. The slow mode is still not timed by
-    the flow, and a hold margin of 0.08 ns stands in for it. The clock
-    pin move and the mode clock sizing run on the scratchpad only.
+    stage's last reroute (`flow/spm_top/post_grt.tcl`) runs after the
+    stage's metrics are written, so the stage's metrics do not show it,
+    and it prints its own counts in the log. The slow mode is still not
+    timed by the flow, and a hold margin of 0.08 ns stands in for it. The
+    clock pin move and the mode clock sizing run on the scratchpad only.
 90. *weak* Found by `tests/unit/spm_hooks.test` and by reading:
     `flow/spm_top/post_cts.tcl` does not check that a cell swap of the
     mode clock step took (OpenROAD's `replace_cell` refuses a master with
-    other pins without a warning), and its steps set top-level variables of the stage
-    script. `macro_place.tcl` does not check that the kept channel rows
-    stay clear of the inner banks; the row count check of `post_pdn.tcl`
-    would then stop the run. The relief tool's floorplan rebuild
-    (`flow/relief_config.tcl`) makes rows over the whole core and does
-    not keep the scratchpad's channel rows, so a macro guide rebuild of
-    the scratchpad would put rows in every channel. The scratchpad's
-    `flow/spm_top/pre_cts.tcl`, which keeps the banks' tied-off BIST
-    clock pins on their nets by their signal type, has no unit test.
+    other pins without a warning), and its steps set top-level variables
+    of the stage script. `macro_place.tcl` does not check that the kept
+    channel rows stay clear of the inner banks; the row count check of
+    `post_pdn.tcl` would then stop the run. The relief tool's floorplan
+    rebuild (`flow/relief_config.tcl`) makes rows over the whole core and
+    does not keep the scratchpad's channel rows, so a macro guide rebuild
+    of the scratchpad would put rows in every channel. The scratchpad's
+    `flow/spm_top/pre_cts.tcl`, which keeps the banks' tied-off BIST clock
+    pins on their nets by their signal type, has no unit test.
+91. *weak* The scratchpad's bank pin steps in `flow/spm_top/post_grt.tcl`
+    rest on two layouts. The input slew target (0.428 ns, 0.72 of the
+    SRAM's limit) comes from r120s's worst extracted-to-estimated ratio of
+    1.34, and the output load target (42.9 fF, 0.67 of the limit) from
+    r120t's 1.48; a layout whose bundles couple more would need more. The
+    limits, the buffer ladder and the output buffer are written in the
+    script for this SRAM and kit, not read from the Liberty. The output
+    buffering calls `insert_buffer`, which in this OpenROAD crashes the
+    process when the detailed placer has not run before it in the same
+    process and when no buffer name is given; the route stage always runs
+    the placer first. The steps are not in the stage's metrics, and the
+    slew count after the last reroute can list an input just over the
+    target, which nothing sizes again (r120u: one pin). Its unit tests
+    (`spm_hooks-20` to `-39`) tell neither the larger of a min-max load
+    pair from the smaller nor a buffer placed at the pin from one placed
+    where `insert_buffer` puts it by default, and their nets are single
+    wires in an empty block, not the dense bundles of the layout.
