@@ -85,6 +85,9 @@ drop's stages, at a load of 28 to 40, and took 5,507 s: eighteen steps
 passed, and `unit_tests` failed because nine files reached the 600 s
 limit. Those nine then passed alone on the same clone, 164 tests in 140
 to 298 s each, so the step's tally is 752 passed and the one listed miss.
+A clean clone of 84fd60f passed all nineteen steps in 1,739 s, beside
+the router's relief run, two scratchpad route stages and a drop route
+stage at a load of 15 to 36.
 
 | Step | What it runs | Time |
 |---|---|---|
