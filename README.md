@@ -91,7 +91,7 @@ stage at a load of 15 to 36.
 
 | Step | What it runs | Time |
 |---|---|---|
-| `unit_tests` | `tests/unit_with_misses.sh`: unit tests on small ASAP7 and IHP SG13G2 blocks built from the installed LEF, among them the tree stage's SRAM clock hookup (`sram_clocks.test`: `flow/pre_cts.tcl`, `clock_tree_synthesis` and `flow/post_cts.tcl` on 460 registers and three fakeram7 macros) and the scratchpad's flow hooks (`spm_hooks.test`: `flow/spm_top/macro_place.tcl`, `post_pdn.tcl` and `pre_resize.tcl` on sixteen stand-in banks, the two steps of `flow/spm_top/post_cts.tcl` on a hand-built tree, with a stand-in for the shared script, and the bank input sizing of `flow/spm_top/post_grt.tcl` on one bank and its drivers, between stand-ins for ORFS's two repair helpers and once between the resizer's own repairs), failures compared with `tests/unit/known_misses.txt` (728 passed, the one listed miss failed, before `sram_clocks.test` added five and `spm_hooks.test` thirty-nine) | 938 s |
+| `unit_tests` | `tests/unit_with_misses.sh`: unit tests on small ASAP7 and IHP SG13G2 blocks built from the installed LEF, among them the tree stage's SRAM clock hookup (`sram_clocks.test`: `flow/pre_cts.tcl`, `clock_tree_synthesis` and `flow/post_cts.tcl` on 460 registers and three fakeram7 macros) and the scratchpad's flow hooks (`spm_hooks.test`: `flow/spm_top/macro_place.tcl`, `post_pdn.tcl` and `pre_resize.tcl` on sixteen stand-in banks, the two steps of `flow/spm_top/post_cts.tcl` on a hand-built tree, with a stand-in for the shared script, and the bank output buffering and input sizing of `flow/spm_top/post_grt.tcl` on one bank and its drivers, between stand-ins for ORFS's two repair helpers and once between the resizer's own repairs), failures compared with `tests/unit/known_misses.txt` (772 passed and the one listed miss failed on the clean clone of 84fd60f) | 938 s |
 | `router_bench` | the router's self-checking bench on the reduced parameter set (Verilator) | 45 s |
 | `router_ports` | the same bench without its probes inside the design, the form that runs on a netlist | 42 s |
 | `scratchpad_rtl` | `tests/cases/scratchpad/rtl_checks/run.sh`: lint, the parameter rule, a synthesis by unit and a smoke run of the scratchpad RTL | 117 s |
