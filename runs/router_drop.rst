@@ -567,3 +567,35 @@ scratchpad's runs, with three threads each. About 5 h 20 min in, their
 repairs stood at iteration 160 (d75, -47.5 ps), 200 (d76, -30.5 ps) and
 690 (d77, -35.2 ps), on 465, 494 and 690 endpoints, and they were
 stopped at the end of the session. None has ended.
+
+11. Route stage of 76%
+======================
+
+The route stages of 75%, 76% and 77% were started again on 41779b1, whose
+drop flow is that of 64f3c93, from the stamped tree stages, this time at normal priority with
+three or four threads each. Pin access, which had taken 7,995 to 8,946 s
+at low priority beside loads of 30 to 55, took 870 to 1,419 s, and the
+global route 16 to 19 s against 262 to 299 s, so the earlier route stages
+had been starved rather than slow. Their figures are given in the
+following table.
+
+=========  ===============  ============================  ==================
+Step       Repair began     Last row of the repair        Result
+=========  ===============  ============================  ==================
+d75        -104.9 ps, 465   iteration 140, -47.5 ps       stopped after 2 h
+           endpoints
+d76        -114.6 ps, 494   iteration 911, -26.2 ps,      ended, 13,501 s
+           endpoints        TNS -0.137 ns, 16 endpoints
+d77        -372.9 ps, 690   iteration 630, -35.2 ps       stopped after 2 h
+           endpoints
+=========  ===============  ============================  ==================
+
+d75 and d77 were stopped to give the machine to the router's relief run
+and the scratchpad. d76's repair took 12,097 s, inserted 88 buffers,
+resized 96 cells, swapped pins on 89 and inserted 17 hold buffers, and
+ended with setup at -26.2 ps on 16 endpoints by the global-route
+estimate, against -67.6 ps at sign-off for the router's baseline at 73%.
+The stage left no antenna violation and is stamped, so d76's detailed
+route can start from it. No detailed route of the drop has run, since
+its peak memory is not measured and ``flow/stage.py`` runs it alone.
+
