@@ -605,3 +605,39 @@ The placement of r120t after the detailed route is shown below
 yellow, cells blue).
 
 .. image:: scratchpad_r120t_final.png
+
+15. 120 rows with the bank outputs buffered
+===========================================
+
+r120u ran with the route stage of c297f5b from r120c's placement, beside
+the router's relief run. The stages are given in the following table.
+
+========  =============  ====================================================
+Stage     Time           Result
+========  =============  ====================================================
+cts       198 s          1,040 hold buffers, as r120s
+grt       1,078 s        35 bank outputs buffered, 78 driver steps; after the
+                         last reroute one bank input at just over 0.428 ns;
+                         hold repaired from -0.040 to +0.074 ns by the
+                         estimate, the last worst being a register
+droute    2,196 s        0 violations, antenna 0; peak 4.2 GB
+final     285 s          setup +0.231 ns, hold -0.017 ns, no slew or
+                         capacitance failure
+========  =============  ====================================================
+
+Sign-off ran the same checks as on r120t. Twenty-one passed, electrical
+among them with no SRAM pin over its slew or capacitance limit, and DRC,
+LVS, crossings, power (87.8 mW) and IR drop. Slack failed on one hold
+path in both modes at the slow corner: ``A_DIN[23]`` of ``g_bank[0]``
+missed by 2.7 ps against the SRAM's hold time of 0.921 ns there. The
+path runs from the bank's own register through one delay cell and a
+``sg13g2_buf_8`` that the sizing had stepped up, and the bank's clock
+comes from a tree buffer that drove 249 fF at sign-off. The route stage
+had left every bank input at +0.074 ns or more by its estimate. The
+margin of the repair after the last reroute was raised from 0.08 to
+0.12 ns (a8c65a7).
+
+The placement of r120u after the detailed route is shown below
+(``runs/scratchpad_r120u_final.png``).
+
+.. image:: scratchpad_r120u_final.png
