@@ -146,8 +146,8 @@ are given for each block in the following table.
 | router 73%, RTL of ceafda5 | hold WNS, func FF and slow FF | +5.8 ps | +4.9 ps | no | `runs/router_repairs.rst` section 9 | 64f3c93 |
 | router 73%, RTL of ceafda5 | cell area, at most +3% | 6,827.3 um2 | 6,828.2 um2 (+0.01%) | yes | `runs/router_repairs.rst` section 9 | 64f3c93 |
 | router 73%, RTL of ceafda5 | overflow, setup TNS slow, hold TNS, legal placement, equivalence, no other class grown | | met | yes | `runs/router_repairs.rst` section 9 | 64f3c93 |
-| scratchpad, IHP SG13G2 | every bar | no baseline yet: 120 rows route clean; with each bank on a clock buffer of its own (r120s) sign-off's timing checks pass slack in every mode and corner, and two SRAM inputs exceed the 0.5952 ns slew limit (0.6094 and 0.598 ns); the layout, logic and deck checks ran on r120c only; 116 rows stop at the route stage's global route with 2 GCells over | not run | no | `runs/scratchpad_ramp.rst` sections 10 to 13 | d444cad |
-| router after netlist drop | every bar | no baseline yet: 75% to 77% placed and globally routed clean on the RTL of ceafda5, tree stages run again on the SRAM clock buffers, route stages stopped before their end, no detailed route | not run | no | `runs/router_drop.rst` sections 8 to 10 | 64f3c93 |
+| scratchpad, IHP SG13G2 | every bar | no baseline yet: 120 rows route clean; with the bank input drivers sized and the bank outputs buffered (r120u) sign-off passes DRC, LVS and every electrical item and misses hold by 2.7 ps at one SRAM input; 116 rows stop at the route stage's global route with 2 GCells over | not run | no | `runs/scratchpad_ramp.rst` sections 10 to 15 | c297f5b |
+| router after netlist drop | every bar | no baseline yet: 75% to 77% placed and globally routed clean on the RTL of ceafda5; the route stage of 76% ended at -26.2 ps on 16 endpoints by the estimate, 75% and 77% were stopped in theirs; no detailed route | not run | no | `runs/router_drop.rst` sections 8 to 11 | 41779b1 |
 
 The router's RTL has changed since (known issue 15). Commits ea3a000 to
 ceafda5 repair a cut message's destination, a mesh VC's stream rate, the
@@ -258,9 +258,11 @@ The following are open.
   over the slew limit, while 116 rows now stop at the route stage's global
   route (known issues 18, 66, 67, 81, 84 and 85). The netlist drop has
   its own floorplan and check (design review T1), its bench passes, and
-  75% to 77% are placed and globally routed clean on the RTL of ceafda5. Their tree stages ran again on the SRAM
-  clock buffers, with no detailed route yet (`runs/router_drop.rst`
-  sections 8 to 10, known issues 68 and 86). The release target
+  75% to 77% are placed and globally routed clean on the RTL of
+  ceafda5. Their tree stages ran again on the SRAM clock buffers, the
+  route stage of 76% ended at -26.2 ps by the estimate, and no detailed
+  route has run (`runs/router_drop.rst` sections 8 to 11, known issues
+  68 and 86). The release target
   serves all three blocks and resumes by stage (`doc/test_blocks.rst`
   section 1.17), untried at full size.
 - The freeze rule is not met, and the router is frozen at 73%, where the
@@ -648,9 +650,11 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     of the global route after the new tree stage gives -114.6 ps at 76%
     and -112.2 ps on the router at 73% (-145.3 ps before). On the router
     the route stage's repair then ended at -39.746 ps. On the drop the
-    route stages of 75% to 77% began at -104.9 to -114.6 ps and were
-    stopped before their end, at -30.5 to -47.5 ps
-    (`runs/router_drop.rst` sections 9 and 10).
+    route stage of 76% began at -114.6 ps and ended after 12,097 s of
+    repair at -26.2 ps on 16 endpoints, while 75% and 77% were stopped at
+    -47.5 and -35.2 ps. The earlier stops came from starved runs: pin
+    access took 7,995 to 8,946 s at low priority and 870 to 1,419 s at
+    normal priority (`runs/router_drop.rst` sections 9 to 11).
 87. *weak* Sign-off's crossing check takes three stages of the repaired
     reset controller on their written reasons and prints them as not
     verified (`signoff/noc_router.limits.toml`): `link_rst_n`, released
