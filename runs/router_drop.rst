@@ -599,3 +599,22 @@ The stage left no antenna violation and is stamped, so d76's detailed
 route can start from it. No detailed route of the drop has run, since
 its peak memory is not measured and ``flow/stage.py`` runs it alone.
 
+The repair's rate was read on probes of d75's and the router's tree-stage
+databases, global-routed without pin access, at two threads. Every
+failing path is inside ``clk_core``. At the start of the repair d75 had
+505 failing endpoints, 220 of them the crossbar's output registers, which
+pass on the router: the switch allocator's select reaches its buffer tree
+after 16 cells on the drop and 11 on the router, about 290 ps later, which
+is in the drop's netlist rather than its placement. Another 177 are SRAM
+write data inputs fed from the mesh buffer's ``fetch_valid`` through 21
+cells. The repair stuck on the credit and switch allocation logic, at
+-47.5 ps on d75 from iteration 110 to 190 while the end TNS fell. Each
+endpoint attempt cost about one full timing update, 37 s an iteration on
+d75 even unstarved against 3.8 s on the router, because clock
+reconvergence pessimism removal keeps clock data for each register
+(69,604 tags and 33,380 clock infos on d75, against 2,892 and 20 without
+it). A first setup pass with that removal off, followed by the stock
+repair, brought d75 to -23.2 ps on 20 endpoints in 898 s of first pass
+in a probe, but on the router its stock pass then stood at -37.1 ps when
+the probe's time limit stopped it, against the stock stage's -39.746 ps,
+so it is not shown to be no worse and was not adopted (known issue 92).

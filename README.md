@@ -709,3 +709,13 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     pair from the smaller nor a buffer placed at the pin from one placed
     where `insert_buffer` puts it by default, and their nets are single
     wires in an empty block, not the dense bundles of the layout.
+92. *weak* The drop's route-stage repair costs about one full timing
+    update for each endpoint it attempts (37 s an iteration on d75 at
+    three threads, 3.8 s on the router), because clock reconvergence
+    pessimism removal keeps clock data for each register, and it sticks
+    on the credit and switch allocation logic, whose select reaches the
+    crossbar 290 ps later than on the router. A step of the ramp
+    therefore takes about 3.7 h in its route stage. A first setup pass
+    with that removal off brought d75 to -23.2 ps in a probe but was not
+    shown to be no worse on the router, and is not in the flow
+    (`runs/router_drop.rst` section 11).
