@@ -358,9 +358,36 @@ cells blue).
 
 .. image:: router_u73_relief4.png
 
-10. Not run
-===========
+10. Relief run with the look-ahead
+==================================
 
-No relief run with the look-ahead ran on the repaired RTL, so the bars of
-release 1.0 (commit e8e68fc, on the RTL of e8e68fc) stay the router's
-last met release.
+The release target ran the fourth layout's relief step again on 41779b1,
+now with the look-ahead (``RELIEF_CFG=relief_run.cfg``), beside the
+scratchpad's runs and the drop's route stages (load 7 to 46 on 15
+cores). The baseline and the no-edit run were taken from their stamps.
+The initial look-ahead was taken from the baseline's stages, whose 5,337
+s count in the run's time. The trial loop made 55 trials in 1,812 s and
+kept one padding (C28), which closed its spot. The final look-ahead then
+ran the tree, route, detailed route and final stages of the relieved
+placement, 7,201 s to the route stage and 5,148 s for the detailed step,
+which ended with 0 violations. Its scenes lost setup in the func mode at
+the slow corner: WNS -100.8 ps against the baseline's -67.6 ps, and TNS
+-0.4948 ns against -0.3044 ns. The cut-back dropped C28, and with the
+time spent it adopted the empty list unbuilt, so the run handed back the
+baseline with all 78 spots open. It took 15,113 s (252 minutes) against
+its 200-minute budget and the specification's 120 (known issue 51).
+
+The relief run's stages were then reused from the baseline's, the replay
+check passed, and sign-off in a fresh process gave the baseline's figures
+in every check. The bars (``flow/judge_bars.py``) were all met, 14 of 14,
+because the relief layout is the baseline's: setup WNS in the func mode
+-67.6 ps against -67.6 ps, TNS -0.3044 ns against -0.3044 ns, hold WNS
++5.8 ps against +5.8 ps and cell area +0.00%. No relief was delivered on
+the repaired RTL, so release 1.0 (commit e8e68fc) stays the router's last
+release whose relief run changed the layout and met its bars.
+
+The placement, which is the baseline's, is shown below with the 78 hot
+spots in orange (``runs/router_u73_lookahead.png``, SRAMs grey with their
+pin edges yellow, cells blue).
+
+.. image:: router_u73_lookahead.png
