@@ -146,6 +146,7 @@ are given for each block in the following table.
 | router 73%, RTL of ceafda5 | hold WNS, func FF and slow FF | +5.8 ps | +4.9 ps | no | `runs/router_repairs.rst` section 9 | 64f3c93 |
 | router 73%, RTL of ceafda5 | cell area, at most +3% | 6,827.3 um2 | 6,828.2 um2 (+0.01%) | yes | `runs/router_repairs.rst` section 9 | 64f3c93 |
 | router 73%, RTL of ceafda5 | overflow, setup TNS slow, hold TNS, legal placement, equivalence, no other class grown | | met | yes | `runs/router_repairs.rst` section 9 | 64f3c93 |
+| router 73%, RTL of ceafda5, relief with the look-ahead | all 14 bars | | met, because the relief run adopted the empty list: its one kept padding lost 33 ps of func setup WNS at the final look-ahead's detailed step, and all 78 spots stay open | yes, with no change | `runs/router_repairs.rst` section 10 | 41779b1 |
 | scratchpad, IHP SG13G2 | every bar | no baseline yet: 120 rows route clean; with the bank input drivers sized and the bank outputs buffered (r120u) sign-off passes DRC, LVS and every electrical item and misses hold by 2.7 ps at one SRAM input; 116 rows stop at the route stage's global route with 2 GCells over | not run | no | `runs/scratchpad_ramp.rst` sections 10 to 15 | c297f5b |
 | router after netlist drop | every bar | no baseline yet: 75% to 77% placed and globally routed clean on the RTL of ceafda5; the route stage of 76% ended at -26.2 ps on 16 endpoints by the estimate, 75% and 77% were stopped in theirs; no detailed route | not run | no | `runs/router_drop.rst` sections 8 to 11 | 41779b1 |
 
@@ -162,8 +163,12 @@ baseline signed off with setup at -67.6 ps in the func mode (-155.2 ps
 on release 1.0) and every other check passed, and the no-edit run
 equalled it. The relief run, started without the look-ahead, met 9 of
 the 14 bars and lost 13.7 ps of setup WNS (`runs/router_repairs.rst`
-section 9, known issue 82). Release 1.0 above stays the router's last
-release that met its bars.
+section 9, known issue 82). Run again with the look-ahead on 41779b1,
+the relief step kept one padding, which the final look-ahead's detailed
+step showed to lose 33 ps of setup WNS, and it handed back the baseline
+with every spot open, so the 14 bars were met with no change (section
+10). Release 1.0 above stays the router's last release whose relief run
+changed the layout and met its bars.
 
 The same list and figures came first from `runs/router_early.rst`
 section 3 (commit 22982b2). The other targets of the specification and
@@ -173,6 +178,7 @@ the requirements are given in the following table.
 |---|---|---|---|---|---|
 | freeze at the first step that leaves violations | the stock route leaves violations | none at 73%, and 74% to 76% stop before the detailed route | no (known issue 1) | `runs/router_floorplan.rst` section 8 | 1de8f96 |
 | relief run time, with the look-ahead | 120 min | 193 min | no (known issue 51) | `runs/router_release3.rst` | e8e68fc |
+| relief run time, with the look-ahead, fourth layout | 120 min | 252 min, beside other full-size runs | no (known issue 51) | `runs/router_repairs.rst` section 10 | 41779b1 |
 | release target repeated from a clean checkout | release 1.0's list | 0 trials, the baseline handed back | no (known issue 65) | `runs/router_release_rerun.rst` | e8e68fc |
 | power and IR drop, sign-off groups | pass | passed, 21.88 mW against 21.879 mW | yes | `runs/router_release3.rst` | e8e68fc |
 | DRC and LVS decks of the streamed layout, judged as another class | no deck item grown | passed on the baseline, the no-edit run and the relieved block, 14 of 14 bars with the decks | yes (known issue 69) | `runs/router_decks.rst` | d5bed8f, on the databases of `runs/router_early.rst` |
@@ -447,7 +453,10 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
 51. *miss* The relief run with the look-ahead takes 193 minutes against
     the specification's 120. A look-ahead takes 44 to 111 minutes and its
     detailed step 30 to 38 more (`runs/router_release3.rst`,
-    `runs/router_detail.rst`).
+    `runs/router_detail.rst`). On the fourth layout, beside other
+    full-size runs, it took 252 minutes, of which 120 went to the final
+    look-ahead and 86 to its detailed step (`runs/router_repairs.rst`
+    section 10).
 52. *weak* `flow/judge_bars.py` reads TNS from sign-off's text, and listed
     unfixable spots are judged by hand (`runs/history.rst`).
 53. *weak* The route restore rests on measured router behaviour, and
@@ -620,8 +629,12 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     (-67.6 ps, 15 endpoints, func mode), the no-edit run equalled it, and
     the relief run, without the look-ahead, met 9 of 14 bars. Its 17
     paddings and pin swap, judged on placement estimates, lost 13.7 ps of
-    func-mode setup WNS and 0.9 ps of hold WNS after the route
-    (`runs/router_repairs.rst` sections 6 to 9).
+    func-mode setup WNS and 0.9 ps of hold WNS after the route. Run
+    again with the look-ahead, the relief step kept one padding, which
+    lost 33 ps of func-mode setup WNS at the final look-ahead's detailed
+    step, so it adopted the empty list: the bars were met only because
+    the layout is the baseline's, and all 78 spots stay open
+    (`runs/router_repairs.rst` sections 6 to 10).
 83. *weak* The front register takes a head only when its early and its
     current window check agree, and gives up a number only when both see
     the head beyond the window. Dropping either condition changed nothing
