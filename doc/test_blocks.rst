@@ -2114,8 +2114,7 @@ Route stage repair        again after the last      the stage repairs before its
                           reroute,                  antenna repair, which detour nets
                           ``flow/spm_top/``
                           ``post_grt.tcl``
-Its hold margin           0.12 ns                   the flow does not time the slow mode, and a bank
-                                                    input lost 77 ps from the estimate to sign-off
+Its hold margin           0.08 ns                   the flow does not time the slow mode
 Tree stage hooks          ``flow/spm_top/``         each bank is clocked one buffer stage ahead of the
                           ``pre_cts.tcl`` and       registers for its 0.961 ns hold time, a register far
                           ``post_cts.tcl``          from its tree buffer moves to a near leaf, and

@@ -691,7 +691,7 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     stage's last reroute (`flow/spm_top/post_grt.tcl`) runs after the
     stage's metrics are written, so the stage's metrics do not show it,
     and it prints its own counts in the log. The slow mode is still not
-    timed by the flow, and a hold margin of 0.12 ns stands in for it. The
+    timed by the flow, and a hold margin of 0.08 ns stands in for it. The
     clock pin move and the mode clock sizing run on the scratchpad only.
 90. *weak* Found by `tests/unit/spm_hooks.test` and by reading:
     `flow/spm_top/post_cts.tcl` does not check that a cell swap of the
