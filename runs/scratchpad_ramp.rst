@@ -632,12 +632,44 @@ path in both modes at the slow corner: ``A_DIN[23]`` of ``g_bank[0]``
 missed by 2.7 ps against the SRAM's hold time of 0.921 ns there. The
 path runs from the bank's own register through one delay cell and a
 ``sg13g2_buf_8`` that the sizing had stepped up, and the bank's clock
-comes from a tree buffer that drove 249 fF at sign-off. The route stage
-had left every bank input at +0.074 ns or more by its estimate. The
-margin of the repair after the last reroute was raised from 0.08 to
-0.12 ns (a8c65a7).
+comes from a tree buffer that drove 249 fF at sign-off. The repair's
+last row, +0.074 ns, was read as that of the bank inputs, and the margin
+of the repair after the last reroute was raised from 0.08 to 0.12 ns
+(a8c65a7). That row was a register's (section 16).
 
 The placement of r120u after the detailed route is shown below
 (``runs/scratchpad_r120u_final.png``).
 
 .. image:: scratchpad_r120u_final.png
+
+16. 120 rows with a hold margin of 0.12 ns
+==========================================
+
+r120v ran with the route stage of a8c65a7 from r120c's placement. Its
+repair after the last reroute found 451 endpoints under 0.12 ns, grew the
+area by 0.3% against 0.1% on r120u, and its worst row stayed at +0.074 ns
+on a register. The detailed route took 2,213 s and ended with 0
+violations and no antenna net, and the final stage gave setup +0.200 ns
+and hold -0.017 ns.
+
+Sign-off, with the same checks, failed slack on the same path as r120u,
+``A_DIN[23]`` of ``g_bank[0]``, by 2.1 ps at the slow corner in both
+modes, and every other check of r120u passed again. The route stage's
+estimate had put that path at +0.194 ns, so the margin never reached it.
+The path's figures are given in the following table.
+
+==============================  ==============  ==============
+Figure at the slow corner       Estimate        Sign-off
+==============================  ==============  ==============
+Data slew at the bank pin       0.331 ns        0.194 ns
+Clock slew at ``A_CLK``         0.043 ns        0.041 ns
+SRAM hold time                  0.793 ns        0.919 ns
+Clock reconvergence credit      0.181 ns        0.150 ns
+Hold slack                      +0.194 ns       -0.002 ns
+==============================  ==============  ==============
+
+The estimate overstates the slew of this 128 fF net, and the SRAM's hold
+time grows as the data slew sharpens, by 0.126 ns here. The sizing of
+the bank input drivers sharpens those slews on purpose. The margin was
+set back to 0.08 ns (46ea95f), and the cause is open (known issue 93).
+

@@ -147,7 +147,7 @@ are given for each block in the following table.
 | router 73%, RTL of ceafda5 | cell area, at most +3% | 6,827.3 um2 | 6,828.2 um2 (+0.01%) | yes | `runs/router_repairs.rst` section 9 | 64f3c93 |
 | router 73%, RTL of ceafda5 | overflow, setup TNS slow, hold TNS, legal placement, equivalence, no other class grown | | met | yes | `runs/router_repairs.rst` section 9 | 64f3c93 |
 | router 73%, RTL of ceafda5, relief with the look-ahead | all 14 bars | | met, because the relief run adopted the empty list: its one kept padding lost 33 ps of func setup WNS at the final look-ahead's detailed step, and all 78 spots stay open | yes, with no change | `runs/router_repairs.rst` section 10 | 41779b1 |
-| scratchpad, IHP SG13G2 | every bar | no baseline yet: 120 rows route clean; with the bank input drivers sized and the bank outputs buffered (r120u) sign-off passes DRC, LVS and every electrical item and misses hold by 2.7 ps at one SRAM input; 116 rows stop at the route stage's global route with 2 GCells over | not run | no | `runs/scratchpad_ramp.rst` sections 10 to 15 | c297f5b |
+| scratchpad, IHP SG13G2 | every bar | no baseline yet: 120 rows route clean; with the bank input drivers sized and the bank outputs buffered (r120u, r120v) sign-off passes DRC, LVS and every electrical item and misses hold by 2.1 ps at one SRAM input (known issue 93); 116 rows stop at the route stage's global route with 2 GCells over | not run | no | `runs/scratchpad_ramp.rst` sections 10 to 16 | 46ea95f, r120v on a8c65a7 |
 | router after netlist drop | every bar | no baseline yet: 75% to 77% placed and globally routed clean on the RTL of ceafda5; the route stage of 76% ended at -26.2 ps on 16 endpoints by the estimate, 75% and 77% were stopped in theirs; no detailed route | not run | no | `runs/router_drop.rst` sections 8 to 11 | 41779b1 |
 
 The router's RTL has changed since (known issue 15). Commits ea3a000 to
@@ -259,10 +259,11 @@ The following are open.
 - Release 2.0 is not reached. The scratchpad is written and its bench
   passes short and long. With cell rows in front of its outer banks and
   the other mends of `runs/scratchpad_ramp.rst` section 10, 120 rows
-  route clean. With each bank on a clock buffer of its own, their slack
-  passes at sign-off in every mode and corner, and two SRAM inputs stay
-  over the slew limit, while 116 rows now stop at the route stage's global
-  route (known issues 18, 66, 67, 81, 84 and 85). The netlist drop has
+  route clean. With each bank on a clock buffer of its own, the bank
+  input drivers sized and the bank outputs buffered, sign-off passes DRC,
+  LVS and every electrical item and misses hold by 2.1 ps at one SRAM
+  input, while 116 rows stop at the route stage's global route (known
+  issues 18, 66, 67, 81, 84, 85 and 93). The netlist drop has
   its own floorplan and check (design review T1), its bench passes, and
   75% to 77% are placed and globally routed clean on the RTL of
   ceafda5. Their tree stages ran again on the SRAM clock buffers, the
@@ -616,8 +617,13 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     by up to 0.058 ns at 7 SRAM data inputs, whose hold time at the slow
     corner is 0.961 ns. With each bank clocked on a buffer of its own
     (r120s) slack passes in every mode and corner, and two SRAM inputs
-    stay over the slew limit by 2.4% and 0.5%. r120s ran only the timing
-    checks of sign-off (`runs/scratchpad_ramp.rst` sections 9 to 13).
+    stay over the slew limit by 2.4% and 0.5%. With the bank input
+    drivers sized (r120t) the slews pass and one bank output is 0.9% over
+    its capacitance limit; with the outputs buffered too (r120u, r120v)
+    every electrical item, DRC and LVS pass, and one bank input misses
+    hold by 2.1 to 2.7 ps (known issue 93). 120 rows are not yet frozen,
+    and the release target has not run on them (`runs/scratchpad_ramp.rst`
+    sections 9 to 16).
 82. *miss* No release on the repaired RTL meets its bars. The first
     layout (5db9b98, 73%) missed `clk_ni` by about 1 ns in the reorder
     buffer, and the interface was restructured (5c2c344). That layout's
@@ -732,3 +738,12 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     with that removal off brought d75 to -23.2 ps in a probe but was not
     shown to be no worse on the router, and is not in the flow
     (`runs/router_drop.rst` section 11).
+93. *miss* The scratchpad's 120 rows miss hold by 2.1 to 2.7 ps at one
+    SRAM data input (`g_bank[0]`'s `A_DIN[23]`, slow corner, both modes)
+    on r120u and r120v, while the route stage's estimate puts the path at
+    +0.19 ns. The estimate gives the pin a data slew of 0.331 ns against
+    0.194 ns at sign-off, and the SRAM's hold time grows from 0.793 to
+    0.919 ns as that slew sharpens; the bank input sizing sharpens it on
+    purpose. A larger hold margin (0.12 ns, r120v) did not reach the pin
+    and was taken back. No mend has run (`runs/scratchpad_ramp.rst`
+    sections 15 and 16).
