@@ -87,7 +87,8 @@ limit. Those nine then passed alone on the same clone, 164 tests in 140
 to 298 s each, so the step's tally is 752 passed and the one listed miss.
 A clean clone of 84fd60f passed all nineteen steps in 1,739 s, beside
 the router's relief run, two scratchpad route stages and a drop route
-stage at a load of 15 to 36.
+stage at a load of 15 to 36. The later commits change records and
+documents only, and CI was not run on them.
 
 | Step | What it runs | Time |
 |---|---|---|
