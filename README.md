@@ -746,5 +746,7 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     0.194 ns at sign-off, and the SRAM's hold time grows from 0.793 to
     0.919 ns as that slew sharpens; the bank input sizing sharpens it on
     purpose. A larger hold margin (0.12 ns, r120v) did not reach the pin
-    and was taken back. No mend has run (`runs/scratchpad_ramp.rst`
-    sections 15 and 16).
+    and was taken back. Of r120v's 1,424 timed bank inputs, one is below
+    0, two below 0.05 ns and four below 0.1 ns in the func mode at the
+    slow corner on sign-off's parasitics. No mend has run
+    (`runs/scratchpad_ramp.rst` sections 15 and 16).
