@@ -750,3 +750,10 @@ record. The full text of items 1 to 64, with the bar each bears on, is in
     0, two below 0.05 ns and four below 0.1 ns in the func mode at the
     slow corner on sign-off's parasitics. No mend has run
     (`runs/scratchpad_ramp.rst` sections 15 and 16).
+94. *weak* Found by reading `flow/stage.py`: a stage's stamp covers the
+    files that the flow's variables name, not the files that those
+    scripts source. The scratchpad's `flow/spm_top/pre_cts.tcl` and
+    `post_cts.tcl` source the shared `flow/pre_cts.tcl` and
+    `flow/post_cts.tcl`, so a change to a shared script alone does not
+    make the scratchpad's tree stage run again. Its route stage script
+    holds the whole repair and sources nothing.
